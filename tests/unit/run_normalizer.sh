@@ -1,0 +1,33 @@
+#!/bin/sh
+# Normalizer unit test: vectors, build, and runs with and without port 0 traffic
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/normalizer
+mkdir -p "$out"
+
+python3 "$root/tests/unit/normalizer_vectors.py" --out "$out/vectors" --seed 1
+
+verilator --binary --timing -j 4 -Wall -Wno-fatal --top-module tb_cmd_normalizer \
+  -Mdir "$out/obj" -o tb_cmd_normalizer \
+  "$root/rtl/cmd_split_multiplier.sv" "$root/rtl/cmd_scale_multiplier.sv" \
+  "$root/rtl/cmd_square_root.sv" "$root/rtl/cmd_reciprocal.sv" "$root/rtl/cmd_normalizer.sv" \
+  "$root/tests/unit/tb_cmd_normalizer.sv" > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
+
+status=0
+run() {
+  name=$1
+  shift
+  if "$out/obj/tb_cmd_normalizer" +vectors="$out/vectors" "$@" > "$out/$name.log" 2>&1 \
+      && grep -q '^PASS' "$out/$name.log"; then
+    echo "$name: $(grep '^PASS' "$out/$name.log")"
+  else
+    echo "$name: FAIL (see $out/$name.log)"
+    status=1
+  fi
+}
+
+run full_rate
+run ungated +gating=0
+run denied +deny=30 +seed=2
+run bursts +deny=5 +burst=300 +seed=3
+exit $status
