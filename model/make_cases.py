@@ -1,0 +1,311 @@
+"""Write the testbench cases in tests/cases from the reference model."""
+
+import argparse
+import math
+import random
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import akikiki_model as model
+
+TONES = model.TONES
+CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def beat(tone, phase, start=False, idle=0):
+    return (idle << 24) | (int(start) << 23) | (tone << 16) | (phase & 0xFFFF)
+
+
+def frame_beats(phases, order=None):
+    """Beats of one frame in tone order (or `order`), frame start on the first one."""
+    order = list(range(TONES)) if order is None else order
+    return [beat(tone, phases[tone], start=index == 0) for index, tone in enumerate(order)]
+
+
+def clamp16(value):
+    return max(-32768, min(32767, int(round(value))))
+
+
+def pattern(rng, spread=1.0):
+    return [rng.gauss(0.0, spread) for _ in range(TONES)]
+
+
+# Common-mode frames
+def common_mode_frames(seed, count, rank, amplitude, noise, offset):
+    """Frames of a rank-`rank` common mode plus independent noise on every tone."""
+    rng = random.Random(seed)
+    shapes = [pattern(rng) for _ in range(rank)]
+    offsets = [rng.uniform(-offset, offset) for _ in range(TONES)]
+    frames = []
+    for _ in range(count):
+        weights = [rng.gauss(0.0, amplitude / (r + 1)) for r in range(rank)]
+        phases = []
+        for tone in range(TONES):
+            value = offsets[tone] + rng.gauss(0.0, noise)
+            value += sum(w * shape[tone] for w, shape in zip(weights, shapes))
+            phases.append(clamp16(value))
+        frames.append(phases)
+    return frames
+
+
+def repace(beats, idles):
+    return [(idle << 24) | (word & 0xFFFFFF) for word, idle in zip(beats, idles)]
+
+
+# Cases
+def case_workload():
+    beats = []
+    for phases in common_mode_frames(seed=101, count=10, rank=3, amplitude=900, noise=60, offset=300):
+        beats += frame_beats(phases)
+    return beats, []
+
+
+def case_spread():
+    beats, settings = case_workload()
+    return repace(beats, [63] * len(beats)), settings
+
+
+def case_burst():
+    beats, settings = case_workload()
+    rng = random.Random(202)
+    idles = []
+    while len(idles) < len(beats):
+        length = rng.choice([4, 16, 32, 48, 96, 160])
+        idles += [rng.choice([1, 40, 128, 255])] + [0] * (length - 1)
+    return repace(beats, idles[:len(beats)]), settings
+
+
+def case_tones():
+    frames = common_mode_frames(seed=303, count=11, rank=2, amplitude=900, noise=60, offset=200)
+    beats = []
+
+    # Phases before any frame opens
+    beats += [beat(3, 1234), beat(4, -77), beat(127, 500)]
+
+    beats += frame_beats(frames[0])
+
+    # Dropped tone 40
+    beats += frame_beats(frames[1], [t for t in range(TONES) if t != 40])
+
+    # Duplicated tone 17, second copy differs
+    order = list(range(TONES))
+    order.insert(18, 17)
+    frame = frame_beats(frames[2], order)
+    frame[18] = beat(17, frames[2][17] + 4000)
+    beats += frame
+
+    # Frame start at tone 60 abandons the open frame
+    beats += frame_beats(frames[3])[:61]
+    beats += frame_beats(frames[4])
+
+    # Phases between frames
+    beats += [beat(10, 99), beat(11, -99), beat(127, 7)]
+
+    # Frame start on tone 5, tones 0 to 4 missing
+    beats += frame_beats(frames[5], list(range(5, TONES)))
+
+    # Tones out of order, tone 127 last
+    rng = random.Random(304)
+    order = list(range(TONES - 1))
+    rng.shuffle(order)
+    beats += frame_beats(frames[6], order + [TONES - 1])
+
+    # Duplicate of tone 126 and a gap of tones 100 to 110
+    order = [t for t in range(TONES - 1) if not 100 <= t <= 110] + [126, 127]
+    beats += frame_beats(frames[7], order)
+
+    # One-phase frame of tone 127
+    beats += [beat(127, frames[8][127], start=True)]
+
+    # Two abandons in a row, then a frame without tone 0
+    beats += frame_beats(frames[9])[:3]
+    beats += frame_beats(frames[9])[:100]
+    beats += frame_beats(frames[10], list(range(1, TONES)))
+
+    # Trailing phases outside a frame
+    beats += [beat(0, 1), beat(64, 2)]
+    return beats, []
+
+
+def case_settings():
+    beats = []
+    for phases in common_mode_frames(seed=404, count=11, rank=2, amplitude=900, noise=60, offset=1500):
+        beats += frame_beats(phases)
+    settings = [
+        (0, model.REG_MEAN_SHIFT, 4),
+        (0, model.REG_RESIDUAL_FLOOR, 0x100),
+        (2, model.REG_FORGET_SHIFT, 3),
+        (3, model.REG_CTRL, 0x1),
+        (4, model.REG_MODE_COUNT, 2),
+        (5, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
+        (6, model.REG_MEAN_SHIFT, 0),
+        (6, model.REG_RESIDUAL_FLOOR, 0),
+        (6, model.REG_MODE_COUNT, 7),
+        (8, model.REG_CTRL, 0x2),
+        (9, model.REG_CTRL, 0x3),
+        (9, model.REG_FORGET_SHIFT, 0),
+        (9, model.REG_MODE_COUNT, 0),
+        (10, model.REG_MEAN_SHIFT, 15),
+        (10, model.REG_FORGET_SHIFT, 15),
+        (10, model.REG_MODE_COUNT, 3),
+        (10, model.REG_RESIDUAL_FLOOR, 0x10000),
+    ]
+    return repace(beats, [63] * len(beats)), settings
+
+
+def case_degenerate():
+    dead = 3
+    live = [t for t in range(TONES) if t != dead]
+    beats = []
+
+    # Zero frames
+    for _ in range(2):
+        beats += frame_beats([0] * TONES, live)
+
+    # Constant frames
+    for _ in range(3):
+        beats += frame_beats([1000] * TONES, live)
+
+    for phases in common_mode_frames(seed=505, count=7, rank=2, amplitude=900, noise=60, offset=0):
+        beats += frame_beats(phases, live)
+    return beats, []
+
+
+def case_kinds():
+    rng = random.Random(606)
+
+    def sparse(values):
+        phases = [0] * TONES
+        for tone, value in values.items():
+            phases[tone] = value
+        return phases
+
+    # Pairs get three frames of one support, so that frame m + 2 shows the modes of pass m.
+    # The single tone gets two, and the first small dense frame shows its pass.
+    groups = [
+        ({4: 150, 70: -130}, "off-diagonal tile (0, 4): direct row 4, reduction row 70"),
+        ({1: 140, 9: -120}, "diagonal tile 0 in the upper half of slot 0"),
+        ({20: 160, 25: 110}, "diagonal tile 1 in the lower half of slot 0"),
+        ({90: 20000}, "variance alone, large enough to grow the exponent"),
+    ]
+    frames = []
+    for values, _ in groups:
+        for _ in range(3 if len(values) > 1 else 2):
+            frames.append(sparse({tone: value + rng.randint(-20, 20) for tone, value in values.items()}))
+
+    # Small dense frames let the exponent shrink again
+    for _ in range(3):
+        frames.append([rng.randint(-40, 40) for _ in range(TONES)])
+
+    beats = []
+    for phases in frames:
+        beats += frame_beats(phases)
+    settings = [
+        (0, model.REG_FORGET_SHIFT, 1),
+        (0, model.REG_MEAN_SHIFT, 15),
+        (0, model.REG_RESIDUAL_FLOOR, 1),
+    ]
+    return beats, settings
+
+
+def case_wrap():
+    rng = random.Random(707)
+    shape = [1.0 + 0.2 * rng.gauss(0.0, 1.0) for _ in range(TONES)]
+    frames = []
+    for _ in range(5):
+        weight = rng.choice([-1, 1]) * rng.uniform(6000, 9000)
+        frames.append([clamp16(weight * s + rng.gauss(0.0, 40)) for s in shape])
+
+    # Tones 60 to 67 against the rest
+    for sign in (1, -1, 1):
+        phases = [-sign * 30000] * TONES
+        for tone in range(60, 68):
+            phases[tone] = sign * 30000
+        frames.append(phases)
+
+    beats = []
+    for phases in frames:
+        beats += frame_beats(phases)
+    return beats, [(0, model.REG_MEAN_SHIFT, 15)]
+
+
+def case_saturate():
+    rng = random.Random(35)
+    shape = [rng.choice([1.0, 1.0, 1.0, -1.0]) * rng.uniform(0.7, 1.0) for _ in range(TONES)]
+    settings = [
+        (0, model.REG_RESIDUAL_FLOOR, 1),
+        (0, model.REG_MEAN_SHIFT, 15),
+    ]
+
+    def common_frame():
+        weight = 3000 * rng.choice([-1, 1]) * rng.uniform(0.8, 1.0)
+        return [clamp16(weight * s + rng.gauss(0.0, 2.0)) for s in shape]
+
+    # Two rank-one frames leave pass 1 with a long mode
+    beats = frame_beats(common_frame()) + frame_beats(common_frame())
+    _, state = model.run(beats, settings)
+    modes, flags = state.halves[1]
+    lengths = [sum(v * v for v in mode) if flag else 0 for mode, flag in zip(modes, flags)]
+    longest = modes[lengths.index(max(lengths))]
+
+    # A large frame along that mode saturates Y of pass 2
+    peak = max(abs(v) for v in longest)
+    beats += frame_beats([clamp16(24000 * v / peak) for v in longest])
+
+    for _ in range(2):
+        beats += frame_beats(common_frame())
+    return beats, settings
+
+
+CASES = {
+    "workload": case_workload,
+    "spread": case_spread,
+    "burst": case_burst,
+    "tones": case_tones,
+    "settings": case_settings,
+    "degenerate": case_degenerate,
+    "kinds": case_kinds,
+    "wrap": case_wrap,
+    "saturate": case_saturate,
+}
+
+
+# Files
+def write_case(directory, beats, settings):
+    words, state = model.run(beats, settings)
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / "stim.hex").write_text("".join(f"{word:08x}\n" for word in beats))
+    (directory / "expect.hex").write_text("".join(f"{word:08x}\n" for word in words))
+    counters = state.status_registers()
+    (directory / "counters.txt").write_text(
+        "".join(f"{address:03x} {value:08x}\n" for address, value in counters.items()))
+    settings_path = directory / "settings.txt"
+    if settings:
+        settings_path.write_text(
+            "".join(f"{frame} {address:03x} {value:08x}\n" for frame, address, value in settings))
+    elif settings_path.exists():
+        settings_path.unlink()
+    return words, counters
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=CASES_DIRECTORY)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    options = parser.parse_args(arguments)
+
+    for name in options.cases:
+        began = time.monotonic()
+        beats, settings = CASES[name]()
+        words, counters = write_case(options.out / name, beats, settings)
+        frames = counters[model.REG_FRAMES]
+        print(f"{name:12s} {len(beats):5d} beats {len(words):5d} words {frames:3d} frames "
+              f"{time.monotonic() - began:5.2f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

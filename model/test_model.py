@@ -1,0 +1,229 @@
+"""Self-checks of the reference model (pytest, or plain python3)."""
+
+import random
+import sys
+import tempfile
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import akikiki_model as model
+import make_cases
+
+TONES = model.TONES
+
+
+def rms(values):
+    return (sum(v * v for v in values) / len(values)) ** 0.5
+
+
+def signed(word, bits):
+    word &= (1 << bits) - 1
+    return word - (1 << bits) if word >> (bits - 1) else word
+
+
+# Slot tiles
+def slot_map_errors(slots):
+    errors = []
+    seen = {}
+    unused = 0
+    for index, slot in enumerate(slots):
+        for row in range(model.TILE):
+            for column in range(model.TILE):
+                entry = model.slot_entry(slot, row, column)
+                if entry is None:
+                    unused += 1
+                    continue
+                i, j = entry
+                if not 0 <= i < j < TONES:
+                    errors.append(f"slot {index} ({row}, {column}) holds ({i}, {j})")
+                if entry in seen:
+                    errors.append(f"({i}, {j}) in slots {seen[entry]} and {index}")
+                seen[entry] = index
+    missing = TONES * (TONES - 1) // 2 - len(seen)
+    if missing:
+        errors.append(f"{missing} entries have no slot")
+    if len(slots) != 32 or unused != 4 * model.TILE:
+        errors.append(f"{len(slots)} slots with {unused} unused entries")
+    return errors
+
+
+def test_slot_map_covers_every_entry_once():
+    assert slot_map_errors(model.SLOTS) == []
+
+
+def test_slot_map_check_catches_a_repeated_tile():
+    broken = list(model.SLOTS)
+    broken[5] = broken[4]
+    assert slot_map_errors(broken)
+
+
+def test_slot_order():
+    kinds = [slot[0] for slot in model.SLOTS]
+    assert [index for index, kind in enumerate(kinds) if kind == "diagonal"] == [0, 14, 24, 30]
+    assert model.SLOTS[13] == ("off", 1, 7)
+    assert model.slot_entry(model.SLOTS[0], 3, 1) == (17, 19)
+    assert model.slot_entry(model.SLOTS[0], 1, 3) == (1, 3)
+
+
+# Random sequences
+def test_lfsr_period_and_seeds():
+    seeds = [model.lane_seed(lane) for lane in range(model.LANES)]
+    assert len(set(seeds)) == model.LANES and 0 not in seeds
+    state = model.NORMALIZER_SEED
+    for step in range(1, 65536):
+        state = model.lfsr_step(state)
+        if state == model.NORMALIZER_SEED:
+            break
+    assert step == 65535
+
+
+# Ingest
+def test_ingest_counters():
+    beat = make_cases.beat
+    beats = [beat(5, 10)]
+    beats += [beat(0, 1, start=True), beat(1, 2), beat(1, 3), beat(3, 4)]
+    beats += [beat(2, 5, start=True)] + [beat(t, 0) for t in range(3, TONES)]
+    words, state = model.run(beats)
+    counters = state.status_registers()
+    assert counters[model.REG_DROPPED] == 1
+    assert counters[model.REG_DUPLICATES] == 1
+    assert counters[model.REG_ABANDONED] == 1
+    # Tone 1 again at count 2, tone 3 at count 3 is fine, then every tone of the new frame is off by two
+    assert counters[model.REG_MISMATCHES] == 1 + (TONES - 2)
+    assert counters[model.REG_FRAMES] == 1 and len(words) == TONES + model.MODES
+    assert words[0] == (1 << 31) | (1 << 16)
+    assert words[1] == (1 << 23) | (1 << 16)
+    assert signed(words[2], 16) == 5
+
+
+def test_mean_tracks_constant_phase():
+    beats = []
+    for _ in range(3):
+        beats += make_cases.frame_beats([1000] * TONES)
+    words, _ = model.run(beats, [(0, model.REG_MEAN_SHIFT, 1), (0, model.REG_CTRL, 0x2)])
+    frames = [words[n * 134:n * 134 + TONES] for n in range(3)]
+    assert [signed(frame[7], 16) for frame in frames] == [1000, 500, 250]
+
+
+# Covariance exponent
+def test_exponent_grows_and_shrinks():
+    state = model.AkikikiModel()
+    state.write_register(model.REG_FORGET_SHIFT, 1)
+    exponents = []
+    frames = [[20000] * TONES] * 3 + [[0] * TONES] * 6
+    for phases in frames:
+        for word in make_cases.frame_beats(phases):
+            state.phase(word)
+        exponents.append(state.exponent)
+    assert exponents[:3] == [0, 1, 2]
+    assert exponents[-1] < max(exponents)
+    assert all(abs(b - a) <= 1 for a, b in zip(exponents, exponents[1:]))
+
+
+# Convergence
+def rank_one_frames(seed, count, rank=1):
+    rng = random.Random(seed)
+    shapes = [[rng.gauss(0.0, 1.0) for _ in range(TONES)] for _ in range(rank)]
+    frames = []
+    for _ in range(count):
+        weights = [rng.choice([-1, 1]) * rng.uniform(150, 250) for _ in range(rank)]
+        frames.append([make_cases.clamp16(sum(w * s[t] for w, s in zip(weights, shapes)))
+                       for t in range(TONES)])
+    return frames, shapes[0]
+
+
+def first_mode_residual(frames):
+    """Residual of the last frame after subtracting mode 0 alone, relative to the frame."""
+    beats = []
+    for phases in frames:
+        beats += make_cases.frame_beats(phases)
+    settings = [(0, model.REG_MODE_COUNT, 1), (0, model.REG_MEAN_SHIFT, 15)]
+    words, _ = model.run(beats, settings)
+    last = words[-(TONES + model.MODES):]
+    cleaned = [signed(word, 16) for word in last[:TONES]]
+    valid = (last[TONES] >> 26) & 1
+    return valid, rms(cleaned) / rms(frames[-1])
+
+
+def test_rank_one_converges():
+    frames, shape = rank_one_frames(seed=11, count=8)
+    valid, residual = first_mode_residual(frames)
+    assert valid and residual < 0.02
+
+    beats = []
+    for phases in frames:
+        beats += make_cases.frame_beats(phases)
+    _, state = model.run(beats, [(0, model.REG_MEAN_SHIFT, 15)])
+    mode = state.halves[1][0][0]
+    cosine = sum(a * b for a, b in zip(mode, shape)) / (rms(mode) * rms(shape) * TONES)
+    assert abs(cosine) > 0.999
+
+
+def test_residual_check_catches_a_second_mode():
+    frames, _ = rank_one_frames(seed=11, count=8, rank=2)
+    valid, residual = first_mode_residual(frames)
+    assert valid and residual > 0.1
+
+
+def test_leading_modes_orthonormal():
+    beats, _ = make_cases.case_workload()
+    _, state = model.run(beats)
+    modes, flags = state.halves[1]
+    assert flags[:3] == [1, 1, 1]
+    for i in range(3):
+        for j in range(3):
+            dot = sum(a * b for a, b in zip(modes[i], modes[j])) / 2 ** 30
+            assert abs(dot - (i == j)) < 0.01
+
+
+def test_reset_modes_are_not_subtracted():
+    beats, _ = make_cases.case_workload()
+    words, _ = model.run(beats[:2 * TONES])
+    for frame in range(2):
+        amplitudes = words[frame * 134 + TONES:(frame + 1) * 134]
+        assert all(word & ((1 << 27) - 1) == 0 for word in amplitudes)
+
+
+# Case files
+def test_pacing_does_not_change_outputs():
+    results = []
+    for name in ("workload", "spread", "burst"):
+        beats, settings = make_cases.CASES[name]()
+        results.append(model.run(beats, settings)[0])
+    assert results[0] == results[1] == results[2]
+
+
+def test_committed_cases_match_generator():
+    began = time.monotonic()
+    with tempfile.TemporaryDirectory() as directory:
+        make_cases.main(["--out", directory])
+        for name in make_cases.CASES:
+            for path in sorted((Path(directory) / name).iterdir()):
+                committed = make_cases.CASES_DIRECTORY / name / path.name
+                assert committed.read_text() == path.read_text(), f"{committed} differs"
+    assert time.monotonic() - began < 60
+
+
+def test_committed_cases_check():
+    for name in make_cases.CASES:
+        assert model.check_case(make_cases.CASES_DIRECTORY / name) == []
+
+
+def main():
+    failed = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                print(f"PASS {name}")
+            except AssertionError as error:
+                failed += 1
+                print(f"FAIL {name} {error}")
+    print(f"{failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
