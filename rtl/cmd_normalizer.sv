@@ -84,6 +84,7 @@ module cmd_normalizer (
   logic [2:0]  b_column;
   logic [1:0]  b_bank;
   logic [5:0]  valid;
+  logic [7:0]  valid_wide;
   logic        column_valid;
 
   logic [7:0]  issue_tone;
@@ -109,6 +110,8 @@ module cmd_normalizer (
   logic        inject_step;
 
   logic signed [15:0] column [6];
+  logic signed [15:0] column_b;
+  logic signed [15:0] column_a;
   logic signed [15:0] operand_q [5];
   logic signed [15:0] operand_y_a;
   logic signed [15:0] operand_y_b;
@@ -131,9 +134,8 @@ module cmd_normalizer (
   logic signed [40:0] sum_c;
   logic signed [40:0] projected;
   logic signed [36:0] clamped;
-  logic signed [55:0] scaled;
-  logic signed [38:0] shifted;
   logic signed [38:0] coarse;
+  logic signed [38:0] shifted;
   logic signed [15:0] mode_next;
   logic signed [15:0] mode_value;
   logic [15:0] lfsr;
@@ -144,7 +146,8 @@ module cmd_normalizer (
   logic        root_busy;
   logic [18:0] root;
   logic        reciprocal_start;
-  logic        reciprocal_busy;
+  logic [4:0]  reciprocal_remaining;
+  logic        reciprocal_ending;
   logic [17:0] reciprocal;
   logic [18:0] top;
   logic [4:0]  top_index;
@@ -173,7 +176,8 @@ module cmd_normalizer (
   assign b_active = sweep != 3'd0;
   assign b_column = sweep - 3'd1;
   assign b_bank = b_column[2:1];
-  assign column_valid = valid[b_column];
+  assign column_valid = b_active && valid_wide[b_column];
+  assign valid_wide = {2'b00, valid};
 
   // tone issue on port 1
   assign issue = state == SWEEP && !issue_tone[7] && outstanding != 5'(QUEUE_DEPTH);
@@ -235,6 +239,28 @@ module cmd_normalizer (
   assign column[4] = mode2_port1_rdata[15:0];
   assign column[5] = mode2_port1_rdata[31:16];
 
+  always_comb begin
+    case (sweep)
+      3'd2: column_b = column[1];
+      3'd3: column_b = column[2];
+      3'd4: column_b = column[3];
+      3'd5: column_b = column[4];
+      3'd6: column_b = column[5];
+      default: column_b = column[0];
+    endcase
+  end
+
+  always_comb begin
+    case (sweep)
+      3'd1: column_a = column[1];
+      3'd2: column_a = column[2];
+      3'd3: column_a = column[3];
+      3'd4: column_a = column[4];
+      3'd5: column_a = column[5];
+      default: column_a = column[0];
+    endcase
+  end
+
   // operands, or the halves of r while squaring
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
@@ -246,8 +272,8 @@ module cmd_normalizer (
         operand_q[i] <= column[i];
       end
     end
-    operand_y_b <= state == SQUARE ? 16'sd0 : column[b_active ? b_column : 3'd0];
-    operand_y_a <= column[a_active ? sweep : 3'd5];
+    operand_y_b <= state == SQUARE ? 16'sd0 : column_b;
+    operand_y_a <= column_a;
   end
 
   // operand delays
@@ -316,22 +342,22 @@ module cmd_normalizer (
     end else begin
       for (int i = 0; i < 5; i++) begin
         if (forward_enable && b_column == 3'(i)) begin
-          dot[i] <= dot[i] + forward_product;
+          dot[i] <= dot[i] + 39'(forward_product);
         end else if (immediate_enable && 3'(i) < b_column) begin
-          dot[i] <= dot[i] + a_product[i];
+          dot[i] <= dot[i] + 39'(a_product[i]);
         end
       end
       if (tone_valid[6] && a_active) begin
-        norm_square <= norm_square + square_product;
+        norm_square <= norm_square + 39'(square_product);
       end
     end
   end
 
   // subtract projections
   always_ff @(posedge clk) begin
-    sum_a <= (41'(y_b_delay[6]) <<< 15) - b_product[0];
-    sum_b <= b_product[1] + b_product[2];
-    sum_c <= b_product[3] + b_product[4];
+    sum_a <= (41'(y_b_delay[6]) <<< 15) - 41'(b_product[0]);
+    sum_b <= 41'(b_product[1]) + 41'(b_product[2]);
+    sum_c <= 41'(b_product[3]) + 41'(b_product[4]);
   end
 
   always_ff @(posedge clk) begin
@@ -354,11 +380,10 @@ module cmd_normalizer (
     .value(clamped),
     .scale(reciprocal),
     .round({top, 16'd0}),
-    .product(scaled)
+    .product(coarse)
   );
 
   // normalize and saturate
-  assign coarse = scaled[55:17];
 
   always_ff @(posedge clk) begin
     shifted <= coarse >>> top_index;
@@ -415,6 +440,15 @@ module cmd_normalizer (
   assign root_start = state == CHECK && residual_valid;
   assign reciprocal_start = state == ROOT && !root_busy;
 
+  // The first tone meets the quotient ten cycles after the sweep starts, so the sweep starts that early.
+  assign reciprocal_ending = reciprocal_remaining <= 5'd10;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(tone_valid[9] && reciprocal_remaining != 5'd0));
+    end
+  end
+
   cmd_square_root u_square_root (
     .clk(clk),
     .rst_n(rst_n),
@@ -432,7 +466,7 @@ module cmd_normalizer (
     .quotient(reciprocal),
     .top(top),
     .top_index(top_index),
-    .busy(reciprocal_busy)
+    .remaining(reciprocal_remaining)
   );
 
   // control
@@ -508,7 +542,7 @@ module cmd_normalizer (
           end
         end
         RECIPROCAL: begin
-          if (!reciprocal_busy) begin
+          if (reciprocal_ending) begin
             sweep <= sweep + 3'd1;
             issue_tone <= 8'd0;
             state <= SWEEP;

@@ -7,12 +7,13 @@ module cmd_reciprocal (
   output logic [17:0] quotient,
   output logic [18:0] top,
   output logic [4:0]  top_index,
-  output logic        busy
+  output logic [4:0]  remaining
 );
 
   logic [18:0] held;
   logic [20:0] partial;
   logic [4:0]  count;
+  logic        busy;
   logic [18:0] leading;
   logic [4:0]  leading_index;
   logic [21:0] difference;
@@ -33,6 +34,7 @@ module cmd_reciprocal (
   assign difference = {1'b0, partial} - {3'b000, held};
   assign fits = !difference[21];
   assign busy = count != 5'd0;
+  assign remaining = count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -28,7 +28,7 @@ module cmd_split_multiplier #(
 
   // recombine
   always_ff @(posedge clk) begin
-    product <= (partial_high <<< LOW) + partial_low;
+    product <= ((A_WIDTH + B_WIDTH)'(partial_high) <<< LOW) + (A_WIDTH + B_WIDTH)'(partial_low);
   end
 
 endmodule
