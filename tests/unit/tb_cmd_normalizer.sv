@@ -48,6 +48,8 @@ module tb_cmd_normalizer;
   int          burst_left;
   int          gating;
   int          seed;
+  int          abort_pass;
+  int          abort_delay;
   int          cycle;
   string       vectors;
 
@@ -125,17 +127,15 @@ module tb_cmd_normalizer;
     end
   end
 
-  // projection traffic on port 0
+  // projection traffic on port 0, each bank denied on its own
   always_ff @(posedge clk) begin
-    logic deny;
-    deny = burst_left != 0 || ($urandom % 100) < deny_percent;
     if (burst_left != 0) begin
       burst_left <= burst_left - 1;
     end else if (burst_period != 0 && ($urandom % burst_period) == 0) begin
       burst_left <= 140;
     end
     for (int k = 0; k < 3; k++) begin
-      port0_gnt[k] <= !deny;
+      port0_gnt[k] <= burst_left == 0 && ($urandom % 100) >= deny_percent;
     end
   end
 
@@ -224,10 +224,73 @@ module tb_cmd_normalizer;
     errors += mismatches;
   endtask
 
-  initial begin
+  task automatic run_sequence(int abort_pass, int abort_delay);
     int start;
     int rejected_before;
     int rejected_expected;
+    products_done = 16'd0;
+    sweeps_done = 16'd0;
+    set_floor[0] = 32'hDEAD0000;
+    set_floor[1] = 32'hDEAD0001;
+
+    // reset and reset modes
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #1 rst_n = 1'b1;
+    start = cycle;
+    while (!init_done) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        $fatal(1, "init_done never rose");
+      end
+    end
+    repeat (3) @(posedge clk);
+    check_reset_modes();
+    if (passes_done !== 16'd0 || event_rejected !== 1'b0) begin
+      $display("ERROR: outputs after reset: passes %h rejected %b", passes_done, event_rejected);
+      errors++;
+    end
+    $display("init cycles %0d", cycle - start);
+
+    for (int pass = 0; pass < pass_count; pass++) begin
+      // The floor is captured when the sweep count reaches pass + 1 and must survive a later settings change.
+      load_y(pass);
+      set_floor[pass % 2] = pass_words[2 * pass];
+      repeat (2) @(posedge clk);
+      #1 sweeps_done = 16'(pass + 1);
+      repeat (3) @(posedge clk);
+      #1 set_floor[pass % 2] = ~pass_words[2 * pass];
+      repeat (5) @(posedge clk);
+      rejected_before = rejected_seen;
+      #1 products_done = 16'(pass + 1);
+      start = cycle;
+      if (pass == abort_pass) begin
+        repeat (abort_delay) @(posedge clk);
+        $display("core reset %0d cycles into pass %0d", abort_delay, pass);
+        return;
+      end
+      while (passes_done != 16'(pass + 1)) begin
+        @(posedge clk);
+        if (cycle - start > PASS_TIMEOUT) begin
+          $fatal(1, "pass %0d did not finish", pass);
+        end
+      end
+      repeat (3) @(posedge clk);
+      check_pass(pass);
+      rejected_expected = 0;
+      for (int mode = 0; mode < MODES; mode++) begin
+        rejected_expected += pass_words[2 * pass + 1][mode] ? 0 : 1;
+      end
+      if (rejected_seen - rejected_before != rejected_expected) begin
+        $display("ERROR: pass %0d: %0d rejected events, expected %0d", pass, rejected_seen - rejected_before,
+                 rejected_expected);
+        errors++;
+      end
+      $display("pass %0d cycles %0d flags %b", pass, cycle - start, mode_valid[pass % 2]);
+    end
+  endtask
+
+  initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
       vectors = "build/normalizer/vectors";
     end
@@ -239,6 +302,12 @@ module tb_cmd_normalizer;
     end
     if (!$value$plusargs("gating=%d", gating)) begin
       gating = 1;
+    end
+    if (!$value$plusargs("abort_pass=%d", abort_pass)) begin
+      abort_pass = -1;
+    end
+    if (!$value$plusargs("abort_delay=%d", abort_delay)) begin
+      abort_delay = 0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -257,62 +326,17 @@ module tb_cmd_normalizer;
     rejected_seen = 0;
     cycle = 0;
     burst_left = 0;
-    products_done = 16'd0;
-    sweeps_done = 16'd0;
-    set_floor[0] = 32'hDEAD0000;
-    set_floor[1] = 32'hDEAD0001;
     for (int k = 0; k < 3; k++) begin
       for (int a = 0; a < 256; a++) begin
         bank[k][a] = 32'h5A5A5A5A;
       end
     end
 
-    // reset and reset modes
-    rst_n = 1'b0;
-    repeat (4) @(posedge clk);
-    #1 rst_n = 1'b1;
-    start = cycle;
-    while (!init_done) begin
-      @(posedge clk);
-      if (cycle - start > 5000) begin
-        $fatal(1, "init_done never rose");
-      end
+    // A core reset in mid-pass must leave no trace: the second sequence starts over and is checked in full.
+    if (abort_pass >= 0) begin
+      run_sequence(abort_pass, abort_delay);
     end
-    repeat (3) @(posedge clk);
-    check_reset_modes();
-    $display("init cycles %0d", cycle - start);
-
-    for (int pass = 0; pass < pass_count; pass++) begin
-      // The floor is captured when the sweep count reaches pass + 1 and must survive a later settings change.
-      load_y(pass);
-      set_floor[pass % 2] = pass_words[2 * pass];
-      repeat (2) @(posedge clk);
-      #1 sweeps_done = 16'(pass + 1);
-      repeat (3) @(posedge clk);
-      #1 set_floor[pass % 2] = ~pass_words[2 * pass];
-      repeat (5) @(posedge clk);
-      rejected_before = rejected_seen;
-      #1 products_done = 16'(pass + 1);
-      start = cycle;
-      while (passes_done != 16'(pass + 1)) begin
-        @(posedge clk);
-        if (cycle - start > PASS_TIMEOUT) begin
-          $fatal(1, "pass %0d did not finish", pass);
-        end
-      end
-      repeat (3) @(posedge clk);
-      check_pass(pass);
-      rejected_expected = 0;
-      for (int mode = 0; mode < MODES; mode++) begin
-        rejected_expected += pass_words[2 * pass + 1][mode] ? 0 : 1;
-      end
-      if (rejected_seen - rejected_before != rejected_expected) begin
-        $display("ERROR: pass %0d: %0d rejected events, expected %0d", pass, rejected_seen - rejected_before,
-               rejected_expected);
-        errors++;
-      end
-      $display("pass %0d cycles %0d flags %b", pass, cycle - start, mode_valid[pass % 2]);
-    end
+    run_sequence(-1, 0);
 
     if (errors == 0) begin
       $display("PASS %0d passes", pass_count);
