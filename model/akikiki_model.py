@@ -216,6 +216,7 @@ class AkikikiModel:
             self.count(REG_DROPPED)
             return []
 
+        # The opening phase is compared with a count of 0
         if tone != self.frame_count:
             self.count(REG_MISMATCHES)
         self.frame_count += 1
@@ -224,6 +225,7 @@ class AkikikiModel:
             self.count(REG_DUPLICATES)
             return []
 
+        # A mean keeps its update even when the frame is later abandoned
         mean = self.means[tone]
         self.frame_x[tone] = sat16(value - (mean >> 16))
         self.means[tone] = mean + (((value << 16) - mean) >> self.frame_settings.mean_shift)
@@ -258,6 +260,7 @@ class AkikikiModel:
             else:
                 amplitudes.append(0)
 
+        # Amplitudes go out for every valid mode. MODE_COUNT and CLEAN_EN only limit the subtraction.
         subtracted = []
         if settings.clean_en:
             subtracted = [k for k in range(settings.mode_count) if flags[k]]
@@ -268,9 +271,10 @@ class AkikikiModel:
             for k in subtracted:
                 cleaned -= (amplitudes[k] * modes[k][tone] + (1 << 14)) >> 15
             word = (tone << 23) | ((1 << 31) if tone == 0 else 0)
+            # A missing tone is cleaned from 0 and counts when it wraps, although its word sends 0
+            if cleaned < -32768 or cleaned > 32767:
+                self.count(REG_WRAPPED)
             if mask[tone]:
-                if cleaned < -32768 or cleaned > 32767:
-                    self.count(REG_WRAPPED)
                 word |= cleaned & 0xFFFF
             else:
                 word |= 1 << 16
@@ -295,6 +299,7 @@ class AkikikiModel:
                 row[j] = row[j] << 1 if shift > 0 else row[j] >> 1
 
     def sweep(self, x, settings):
+        """Update the covariance with one frame. The LFSRs step whether dither is enabled or not."""
         self.adjust_exponent()
         forget = settings.forget_shift
         shift = forget + self.exponent
@@ -347,6 +352,7 @@ class AkikikiModel:
         return y, saturated
 
     def normalize(self, y, floor):
+        # A floor of 0 acts as 1, because a zero residual has no root to divide by
         floor = max(floor, 1)
         q = []
         flags = []
@@ -384,6 +390,7 @@ class AkikikiModel:
         return q, flags
 
     def run_pass(self, number, settings):
+        # Restart vectors of rejected modes are multiplied like any other mode
         modes, _ = self.halves[(number + 1) % 2]
         y, saturated = self.product(modes)
         q, flags = self.normalize(y, settings.floor)
@@ -423,7 +430,11 @@ def read_counters(path):
 
 
 def run(beats, settings=()):
-    """Run input beats (32-bit stim words) with settings rows (frame, address, value)."""
+    """Run input beats (32-bit stim words) with settings rows (frame, address, value).
+
+    Rows of frame F are written before the frame start that opens frame F. A frame reopened
+    after an abandon keeps its number, so it does not take the rows of the next frame.
+    """
     model = AkikikiModel()
     pending = sorted(settings, key=lambda row: row[0])
     words = []

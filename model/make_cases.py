@@ -1,7 +1,6 @@
 """Write the testbench cases in tests/cases from the reference model."""
 
 import argparse
-import math
 import random
 import sys
 import time
@@ -183,16 +182,18 @@ def case_kinds():
             phases[tone] = value
         return phases
 
-    # Pairs get three frames of one support, so that frame m + 2 shows the modes of pass m.
-    # The single tone gets two, and the first small dense frame shows its pass.
+    # Tile (0, 4) gives direct row 4 and reduction row 70, tones 1 and 9 the upper half of
+    # diagonal slot 0, tones 20 and 25 its lower half, and tone 90 a variance alone that is
+    # large enough to grow the exponent. Pairs get three frames of one support, so that
+    # frame m + 2 shows the modes of pass m, and the first small frame shows tone 90's pass.
     groups = [
-        ({4: 150, 70: -130}, "off-diagonal tile (0, 4): direct row 4, reduction row 70"),
-        ({1: 140, 9: -120}, "diagonal tile 0 in the upper half of slot 0"),
-        ({20: 160, 25: 110}, "diagonal tile 1 in the lower half of slot 0"),
-        ({90: 20000}, "variance alone, large enough to grow the exponent"),
+        {4: 150, 70: -130},
+        {1: 140, 9: -120},
+        {20: 160, 25: 110},
+        {90: 20000},
     ]
     frames = []
-    for values, _ in groups:
+    for values in groups:
         for _ in range(3 if len(values) > 1 else 2):
             frames.append(sparse({tone: value + rng.randint(-20, 20) for tone, value in values.items()}))
 
@@ -213,11 +214,13 @@ def case_kinds():
 
 def case_wrap():
     rng = random.Random(707)
-    shape = [1.0 + 0.2 * rng.gauss(0.0, 1.0) for _ in range(TONES)]
+    shape = [1.0 + 0.3 * rng.gauss(0.0, 1.0) for _ in range(TONES)]
+
+    # Small frames keep the covariance below saturation, so the modes learn the shape
     frames = []
     for _ in range(5):
-        weight = rng.choice([-1, 1]) * rng.uniform(6000, 9000)
-        frames.append([clamp16(weight * s + rng.gauss(0.0, 40)) for s in shape])
+        weight = rng.choice([-1, 1]) * rng.uniform(400, 600)
+        frames.append([clamp16(weight * s + rng.gauss(0.0, 10)) for s in shape])
 
     # Tones 60 to 67 against the rest
     for sign in (1, -1, 1):
@@ -226,9 +229,11 @@ def case_wrap():
             phases[tone] = sign * 30000
         frames.append(phases)
 
+    # The tone of largest weight is left out of the large frames, so its fitted value wraps
+    peak = max((t for t in range(TONES) if not 60 <= t < 68), key=lambda t: shape[t])
     beats = []
-    for phases in frames:
-        beats += frame_beats(phases)
+    for number, phases in enumerate(frames):
+        beats += frame_beats(phases, [t for t in range(TONES) if number < 5 or t != peak])
     return beats, [(0, model.REG_MEAN_SHIFT, 15)]
 
 
