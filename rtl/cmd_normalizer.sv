@@ -261,15 +261,17 @@ module cmd_normalizer (
     endcase
   end
 
-  // operands, or the halves of r while squaring
+  // Columns that the sweep does not use are forced to zero, so no stale bank data reaches a multiplier.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
       if (inject_low) begin
         operand_q[i] <= signed'({1'b0, r[i][14:0]});
       end else if (inject_high) begin
         operand_q[i] <= 16'(signed'(r[i][22:15]));
-      end else begin
+      end else if (3'(i) < b_column && b_active) begin
         operand_q[i] <= column[i];
+      end else begin
+        operand_q[i] <= 16'sd0;
       end
     end
     operand_y_b <= state == SQUARE ? 16'sd0 : column_b;

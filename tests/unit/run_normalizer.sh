@@ -7,13 +7,13 @@ mkdir -p "$out"
 
 python3 "$root/tests/unit/normalizer_vectors.py" --out "$out/vectors" --seed 1
 
-verilator --binary --timing -j 4 -Wall -Wno-fatal --top-module tb_cmd_normalizer \
+verilator --binary --timing --timescale 1ns/1ps -j 4 -Wall -Wno-fatal --top-module tb_cmd_normalizer \
   -Mdir "$out/obj" -o tb_cmd_normalizer \
   "$root/rtl/cmd_split_multiplier.sv" "$root/rtl/cmd_scale_multiplier.sv" \
   "$root/rtl/cmd_square_root.sv" "$root/rtl/cmd_reciprocal.sv" "$root/rtl/cmd_normalizer.sv" \
   "$root/tests/unit/tb_cmd_normalizer.sv" > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   --top-module tb_cmd_normalizer -Mdir "$out/obj_random" -o tb_cmd_normalizer \
   "$root/rtl/cmd_split_multiplier.sv" "$root/rtl/cmd_scale_multiplier.sv" \
   "$root/rtl/cmd_square_root.sv" "$root/rtl/cmd_reciprocal.sv" "$root/rtl/cmd_normalizer.sv" \

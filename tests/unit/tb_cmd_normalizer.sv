@@ -110,7 +110,7 @@ module tb_cmd_normalizer;
   assign gated_clk = clk && gate_enable;
 
   // Mode banks at the wrapper's pins: a read sampled at edge t is valid after edge t + 2.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
       if (port0_en[k] && port0_gnt[k] && port0_we[k]) begin
         for (int b = 0; b < 4; b++) begin
@@ -128,7 +128,7 @@ module tb_cmd_normalizer;
   end
 
   // projection traffic on port 0, each bank denied on its own
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (burst_left != 0) begin
       burst_left <= burst_left - 1;
     end else if (burst_period != 0 && ($urandom % burst_period) == 0) begin
@@ -140,7 +140,7 @@ module tb_cmd_normalizer;
   end
 
   // port rules
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     cycle <= cycle + 1;
     if (event_rejected) begin
       rejected_seen <= rejected_seen + 1;
@@ -224,7 +224,7 @@ module tb_cmd_normalizer;
     errors += mismatches;
   endtask
 
-  task automatic run_sequence(int abort_pass, int abort_delay);
+  task automatic run_sequence(int stop_pass, int stop_delay);
     int start;
     int rejected_before;
     int rejected_expected;
@@ -246,6 +246,11 @@ module tb_cmd_normalizer;
     end
     repeat (3) @(posedge clk);
     check_reset_modes();
+    if ($isunknown({passes_done, mode_valid[0], mode_valid[1], event_rejected, init_done, busy, port0_en[0],
+                    port0_en[1], port0_en[2], port1_en[0], port1_en[1], port1_en[2]})) begin
+      $display("ERROR: unknown control output after reset");
+      errors++;
+    end
     if (passes_done !== 16'd0 || event_rejected !== 1'b0) begin
       $display("ERROR: outputs after reset: passes %h rejected %b", passes_done, event_rejected);
       errors++;
@@ -264,9 +269,9 @@ module tb_cmd_normalizer;
       rejected_before = rejected_seen;
       #1 products_done = 16'(pass + 1);
       start = cycle;
-      if (pass == abort_pass) begin
-        repeat (abort_delay) @(posedge clk);
-        $display("core reset %0d cycles into pass %0d", abort_delay, pass);
+      if (pass == stop_pass) begin
+        repeat (stop_delay) @(posedge clk);
+        $display("core reset %0d cycles into pass %0d", stop_delay, pass);
         return;
       end
       while (passes_done != 16'(pass + 1)) begin
