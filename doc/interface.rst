@@ -1,0 +1,299 @@
+=======================
+Akikiki-CMD interface
+=======================
+
+Akikiki-CMD takes frames of 128 phases on a 24-bit valid/ready stream from the
+west, sends cleaned phases and amplitudes on a 32-bit valid/ready stream to
+the east, and is set up over an AXI4-Lite slave on the north side. This page
+gives what is seen at those ports. How the block computes its results is in
+*Akikiki-CMD specification*, and the reference model follows both.
+
+Ports
+=====
+
+==================  ===  =====  ==========  =====  ==========================================
+port                dir  width  clock       side   function
+==================  ===  =====  ==========  =====  ==========================================
+clk_core            in   1                  north  core clock, 102.4 MHz
+rst_core_n          in   1                  north  core reset, active low
+s_axi_aclk          in   1                  north  bus clock, clk_core / 2, rising with every other clk_core rising edge
+s_axi_aresetn       in   1                  north  bus reset, active low
+s_axi_awaddr        in   12     s_axi_aclk  north  write address
+s_axi_awvalid       in   1      s_axi_aclk  north
+s_axi_awready       out  1      s_axi_aclk  north
+s_axi_wdata         in   32     s_axi_aclk  north
+s_axi_wstrb         in   4      s_axi_aclk  north  byte strobes
+s_axi_wvalid        in   1      s_axi_aclk  north
+s_axi_wready        out  1      s_axi_aclk  north
+s_axi_bresp         out  2      s_axi_aclk  north  always OKAY
+s_axi_bvalid        out  1      s_axi_aclk  north
+s_axi_bready        in   1      s_axi_aclk  north
+s_axi_araddr        in   12     s_axi_aclk  north  read address
+s_axi_arvalid       in   1      s_axi_aclk  north
+s_axi_arready       out  1      s_axi_aclk  north
+s_axi_rdata         out  32     s_axi_aclk  north
+s_axi_rresp         out  2      s_axi_aclk  north  always OKAY
+s_axi_rvalid        out  1      s_axi_aclk  north
+s_axi_rready        in   1      s_axi_aclk  north
+s_phase_tdata       in   24     clk_core    west   [23] frame start, [22:16] tone, [15:0] phase
+s_phase_tvalid      in   1      clk_core    west
+s_phase_tready      out  1      clk_core    west
+m_clean_tdata       out  32     clk_core    east   phase and amplitude words
+m_clean_tvalid      out  1      clk_core    east
+m_clean_tready      in   1      clk_core    east
+scan_mode           in   1                  north  1 in scan shift, 0 in function
+scan_en             in   1                  north  scan shift enable, test enable of the clock gates
+scan_in             in   16                 north  chain inputs, connected when the chains are stitched
+scan_out            out  16                 north  chain outputs, 0 until the chains are stitched
+==================  ===  =====  ==========  =====  ==========================================
+
+Both streams follow the AXI4-Stream handshake. A beat is transferred on a
+rising clk_core edge where tvalid and tready are both high, and a sender keeps
+tvalid and tdata steady until then.
+
+Phase input
+===========
+
+==========  =====  =============================================
+bits        field  meaning
+==========  =====  =============================================
+[23]        start  1 on the first phase of a frame
+[22:16]     tone   tone index, 0 to 127
+[15:0]      phase  signed phase
+==========  =====  =============================================
+
+A frame normally arrives as tones 0 to 127 in order, with start set on tone 0.
+A phase with start set opens a frame. Each phase is stored at its tone, after
+its tone's running mean has been removed, and the frame closes when tone 127
+is accepted. Every closed frame gives one output frame. The phases may come
+one a cycle or spread out, in any order of tones.
+
+Ingest also counts the phases of the open frame. The count starts at 0 when
+the frame opens and increments on every accepted phase of the frame,
+duplicates included. A phase whose tone differs from the count before its
+increment is counted in MISMATCHES. The special cases are as follows.
+
+==============================================  ==============================================
+input                                           outcome
+==============================================  ==============================================
+tone missing from a frame                       x = 0 in the fit and sweep, mean unchanged, output word marked missing
+tone repeated in a frame                        first phase kept, later ones not stored and not used, counted in DUPLICATES
+start set while a frame is open                 open frame abandoned (no output, counted in ABANDONED), new frame opens in the same half
+start clear and no frame open                   phase accepted and dropped, counted in DROPPED
+start set on tone 127                           frame opens and closes on that phase
+==============================================  ==============================================
+
+For example, the tones 0, 1, 1, 2, 4, 5, ... 127 give one duplicate (the
+second 1) and two mismatches (the second 1 and the 2), after which the missing
+tone 3 brings the count back in step. Tone 3's output word is marked
+missing. An abandoned frame's phases have updated their means, and those
+updates stay.
+
+s_phase_tready is high except in these cases.
+
+* rst_core_n is asserted, or the core is initializing after it (STATUS.READY
+  is 0).
+* The offered phase has start set and the frame-buffer half for the next
+  frame number is not free (the previous frame in that half has not finished
+  its sweep or its output). After an abandon the half is the same one, and it
+  is free.
+* The offered phase is tone 127 of the open frame, and the fit has not caught
+  up with complete modes or the previous frame's output has not been sent.
+* For up to six cycles after ingest accepts a phase whose tone was accepted
+  in the previous six cycles, so that its mean update follows the earlier
+  one. In a well-formed frame tones do not repeat, so this happens only
+  around duplicates and abandoned frames.
+
+A frame start that finds no free half is held, not dropped, and is accepted
+when its half frees.
+
+Cleaned output
+==============
+
+Each closed frame gives 134 words in this order: 128 phase words for tones 0
+to 127, then 6 amplitude words for modes 0 to 5.
+
+==========  =====================================================
+bits        phase word
+==========  =====================================================
+[31]        1 on tone 0's word (frame start), else 0
+[30]        0
+[29:23]     tone
+[22:17]     0
+[16]        1 if the tone was missing
+[15:0]      cleaned phase (low 16 bits), 0 if the tone was missing
+==========  =====================================================
+
+==========  =====================================================
+bits        amplitude word
+==========  =====================================================
+[31]        0
+[30]        1
+[29:27]     mode k
+[26]        mode valid flag w_k
+[25:24]     0
+[23:0]      amplitude a_k (signed, 0 when w_k is 0)
+==========  =====================================================
+
+Revision A0 sends the low 16 bits of the cleaned phase, which wraps when the
+value is outside int16, and counts that case in WRAPPED for received tones.
+Revision A1 will saturate instead (not built yet). With CTRL.CLEAN_EN at 0
+the phase words carry the mean-removed phases and the amplitudes are still
+reported.
+
+While m_clean_tready is high, the first phase word of a frame is transferred
+at most 16 clk_core cycles after tone 127 is accepted, counted from the
+accepting edge to the edge of the transfer. Frames already closed keep their
+order under backpressure, and a stalled output in the end holds the input
+through the free-half rule.
+
+Registers
+=========
+
+The slave decodes awaddr[11:2] and araddr[11:2] and responds OKAY to every
+access. Unmapped addresses read 0 and ignore writes. Byte lanes whose wstrb
+bit is 0 are not written, and their bits have no effect in CLEAR or STATUS.
+Bits outside a field read 0.
+
+=======  ==============  ======  ======  ==========  =========================================
+addr     name            access  domain  reset       fields
+=======  ==============  ======  ======  ==========  =========================================
+0x000    ID              RO      none    0x414B4331  block identifier
+0x004    CTRL            RW      bus     0x3         [0] CLEAN_EN, [1] DITHER_EN
+0x008    MEAN_SHIFT      RW      bus     8           [3:0], 0 acts as 1
+0x00C    FORGET_SHIFT    RW      bus     6           [3:0], 0 acts as 1
+0x010    RESIDUAL_FLOOR  RW      bus     0x00010000  [31:0], 0 acts as 1
+0x014    MODE_COUNT      RW      bus     6           [2:0], 7 acts as 6
+0x020    STATUS          RO/W1C  core    0           [0] READY, [6:1] valid flags of the newest pass, [7] reserved W1C
+0x024    EXPONENT        RO      core    0           [4:0] covariance exponent E
+0x030    FRAMES          RO      core    0           frames whose last word has been sent
+0x034    ABANDONED       RO      core    0           frames abandoned by a frame start
+0x038    DROPPED         RO      core    0           phases outside a frame
+0x03C    DUPLICATES      RO      core    0           repeated tones
+0x040    MISMATCHES      RO      core    0           phases whose tone differs from the count
+0x044    WRAPPED         RO      core    0           received cleaned phases outside int16
+0x048    REJECTED        RO      core    0           modes below the residual floor
+0x04C    SATURATED       RO      core    0           Y entries saturated
+0x050    PASSES          RO      core    0           passes completed
+0x060    CLEAR           WO      core    none        bit n clears the counter at 0x030 + 4n (n = 0 to 8), bit 16 clears STATUS[7]
+=======  ==============  ======  ======  ==========  =========================================
+
+Settings registers read back what was written, so MEAN_SHIFT can read 0 while
+it acts as 1. STATUS[7] reads 0 in revision A0 and will hold the tone-gap flag
+in A1. Counters are 32 bits and stop at 2^32 - 1. They only report, so
+clearing one does not change the frame and pass numbering. STATUS[6:1]
+changes on the clk_core edge at which PASSES counts the pass, and EXPONENT
+changes when a sweep adjusts it.
+
+The slave handles one write and one read at a time. It takes the address and
+data beats of a write in either order and performs the write when it has
+both. While the core is in reset or initializing, an access to a core-domain
+address (0x020 to 0x060) is not performed. Its beats may be taken, but bvalid
+or rvalid stays low, and no further access of the same kind is taken, until
+READY is 1. Every other access completes without waiting for the core, so a
+master can set up the settings while the core is held in reset.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - bus read of a counter or status bit in the cycle it changes
+     - old or new value (order free), all 32 bits from one clk_core edge
+   * - CLEAR and an event in the same clk_core cycle
+     - the counter reads 1 afterwards
+   * - CLEAR and an event in adjacent cycles
+     - an event before the clear gives 0, an event after it gives 1
+   * - bus read and write of one register accepted together
+     - the read returns the old or the new value (order free)
+   * - settings write while a frame is open
+     - the open frame keeps its set. Frames whose first phase is accepted after bvalid use the new value, and a first phase accepted during the write gets either
+   * - settings write while a pass runs
+     - the pass uses the floor of its frame's set, copied when that frame's sweep ended
+   * - fit of frame m + 1 against the output of frame m (mode port 0, amplitude registers)
+     - output first, the fit stalls at a tone boundary, results unchanged
+   * - ingest write against the sweep's x read (frame buffer port 0)
+     - ingest first, the sweep stalls a cycle, results unchanged (they use different halves)
+   * - frame start with no free half
+     - tready low until the half frees, then accepted
+   * - repeated tone
+     - first kept, later ones counted and ignored
+   * - event when a counter is at 2^32 - 1
+     - the counter stays at 2^32 - 1
+
+The SRAM ports are shared by the units below. A secondary client is granted a
+port cycle exactly when no client above it asks for that port in that cycle.
+A refused client repeats the same access in the next cycle and stalls only at
+a column, tone or row-block boundary, so no data are lost and no result
+depends on the order.
+
+=============  ====================================================  ===============================
+bank           port 0 (read and write), first has priority            port 1 (read)
+=============  ====================================================  ===============================
+COV0 to COV7   sequencer only, fixed slots                           unused, tied off
+VARMEAN        ingest mean write, then sweep variance write or init  ingest mean read, then sequencer
+FRAME          ingest phase write, then sweep x read                 projection (fit catch-up, output)
+MODE0 to 2     projection read, then Y write, q write or init write  sequencer (product) or normalizer
+=============  ====================================================  ===============================
+
+The Y, q and init writes of a mode bank never overlap in time, and neither do
+the product's and the normalizer's port-1 reads, because each waits for the
+step before it. A read and a write of one address on the two ports in one
+cycle give undefined read data, and the design never issues them. Ingest
+writes the open frame's half while the sweep and the output read closed
+halves, the fit reads only words written in an earlier cycle, the normalize
+writes the half that the projection does not read, and the mean read of a
+tone follows the previous mean write of that tone (the stall above). Data
+read for an abandoned frame are discarded.
+
+Resets
+======
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain. Registers whose outputs
+cross into the other domain take a third, clocked stage, so they change only
+on their own clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - effect
+   * - rst_core_n alone
+     - Ingest, lanes, normalizer and projection return to idle, and frame
+       state, means, covariance, exponent, dither generators, modes, valid
+       flags, status and counters are reset. s_phase_tready and
+       m_clean_tvalid go low. A word being offered is withdrawn and the
+       frame in progress is lost. After the release an init sweep clears the
+       covariance and variance banks and loads the unit-vector modes. READY
+       rises within 600 clk_core cycles of the release, and from then on
+       phases are accepted and the next output word is a tone-0 word with
+       bit 31 set. Settings keep their values and stay writable. Accesses to
+       core registers wait for READY. A read whose response was already
+       under way returns the old value, and any later one the value after
+       the reset.
+   * - s_axi_aresetn alone
+     - The slave goes idle and abandons a transfer in progress (the master
+       is reset with it). awready, wready, arready, bvalid and rvalid are low
+       until the release. Settings return to their reset values on an
+       s_axi_aclk edge. The core keeps running, and frames already opened
+       keep the sets they captured. A frame whose first phase is accepted in
+       the cycle of the change gets the old or the reset value, never a mix.
+       Counters and STATUS keep their values, and a CLEAR write cut by the
+       reset either takes effect or not.
+   * - both
+     - The block returns to its power-up state, whatever the order and
+       overlap of the two.
+
+Each reset must stay asserted for at least 4 cycles of its own clock (4
+clk_core cycles for rst_core_n, 4 s_axi_aclk or 8 clk_core cycles for
+s_axi_aresetn). Those cycles cover the synchronizer and the clocked stage, a
+clear strobe in flight to the core (one s_axi_aclk cycle) and every
+handshake the reset clears. After a release, an access or a phase offered in
+the first cycle is held by its ready signal until the logic behind it is out
+of reset, and then completes normally.
