@@ -136,7 +136,9 @@ bits        amplitude word
 ==========  =====================================================
 
 Revision A0 sends the low 16 bits of the cleaned phase, which wraps when the
-value is outside int16, and counts that case in WRAPPED for received tones.
+value is outside int16, and counts that case in WRAPPED. A missing tone is
+cleaned from 0 at full width and counts the same way, although its word sends
+0.
 Revision A1 will saturate instead (not built yet). With CTRL.CLEAN_EN at 0
 the phase words carry the mean-removed phases and the amplitudes are still
 reported.
@@ -171,7 +173,7 @@ addr     name            access  domain  reset       fields
 0x038    DROPPED         RO      core    0           phases outside a frame
 0x03C    DUPLICATES      RO      core    0           repeated tones
 0x040    MISMATCHES      RO      core    0           phases whose tone differs from the count
-0x044    WRAPPED         RO      core    0           received cleaned phases outside int16
+0x044    WRAPPED         RO      core    0           cleaned phases outside int16, missing tones included
 0x048    REJECTED        RO      core    0           modes below the residual floor
 0x04C    SATURATED       RO      core    0           Y entries saturated
 0x050    PASSES          RO      core    0           passes completed

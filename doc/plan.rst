@@ -326,8 +326,8 @@ Frame m's amplitudes are a_k = sat24((sum_t v_k[t] x_t + 2^14) >>> 15) for a
 valid mode and 0 otherwise, with x_t = 0 for a missing tone. The cleaned
 phase is c_t = x_t minus the rounded terms (a_k v_k[t] + 2^14) >>> 15 for
 every valid k < MODE_COUNT when CLEAN_EN is set. It is computed at full width,
-and revision A0 sends its low 16 bits. A received tone whose c_t is outside
-int16 is counted (WRAPPED). Revision A1 will saturate instead (not built yet).
+and revision A0 sends its low 16 bits. A tone whose c_t is outside int16 is
+counted (WRAPPED), a missing tone too, although its word sends 0. Revision A1 will saturate instead (not built yet).
 
 The fit uses each stored phase of the open frame in the cycle it is written.
 When it cannot (it is waiting for its modes, or the previous frame's output
