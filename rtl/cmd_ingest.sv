@@ -1,0 +1,465 @@
+// Ingest accepts the phase stream, assembles frames by tone index and removes each tone's running mean.
+// A phase runs through seven stages: the mean is read from the variance and mean bank, the mean-removed
+// phase is written to the frame buffer and sent to the projection, and the updated mean is written back.
+// A phase whose tone is still in flight waits in the first stage until the earlier mean write can be
+// read back, so the mean read needs no bypass.
+module cmd_ingest (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         core_ready,
+
+  input  logic [23:0]  s_phase_tdata,
+  input  logic         s_phase_tvalid,
+  output logic         s_phase_tready,
+
+  input  logic [3:0]   mean_shift,
+  input  logic [3:0]   forget_shift,
+  input  logic         dither_en,
+  input  logic         clean_en,
+  input  logic [2:0]   mode_count,
+  input  logic [31:0]  residual_floor,
+
+  input  logic [15:0]  sweeps_done,
+  input  logic [15:0]  outputs_done,
+  input  logic         fit_caught_up,
+  output logic [15:0]  frames_closed,
+  output logic [127:0] rx_mask0,
+  output logic [127:0] rx_mask1,
+
+  output logic [3:0]   set_forget_shift0,
+  output logic [3:0]   set_forget_shift1,
+  output logic         set_dither_en0,
+  output logic         set_dither_en1,
+  output logic         set_clean_en0,
+  output logic         set_clean_en1,
+  output logic [2:0]   set_mode_count0,
+  output logic [2:0]   set_mode_count1,
+  output logic [31:0]  set_floor0,
+  output logic [31:0]  set_floor1,
+
+  output logic         fit_valid,
+  output logic [6:0]   fit_tone,
+  output logic [15:0]  fit_x,
+  output logic         fit_restart,
+
+  output logic         event_abandoned,
+  output logic         event_dropped,
+  output logic         event_duplicate,
+  output logic         event_mismatch,
+  output logic         status_reserved,
+  input  logic         clear_reserved,
+
+  output logic         varmean_0_en,
+  output logic         varmean_0_we,
+  output logic [3:0]   varmean_0_wmask,
+  output logic [7:0]   varmean_0_addr,
+  output logic [31:0]  varmean_0_wdata,
+  output logic         varmean_1_en,
+  output logic [7:0]   varmean_1_addr,
+  input  logic [31:0]  varmean_1_rdata,
+
+  output logic         frame_0_en,
+  output logic         frame_0_we,
+  output logic [3:0]   frame_0_wmask,
+  output logic [7:0]   frame_0_addr,
+  output logic [31:0]  frame_0_wdata
+);
+
+  // Pipeline registers
+  logic        s1_valid;
+  logic        s1_start;
+  logic        s1_abandon;
+  logic        s1_in_frame;
+  logic        s1_close;
+  logic        s1_half;
+  logic [6:0]  s1_tone;
+  logic [15:0] s1_phase;
+
+  logic        s2_valid;
+  logic        s2_start;
+  logic        s2_close;
+  logic        s2_half;
+  logic [6:0]  s2_tone;
+  logic [15:0] s2_phase;
+  logic [3:0]  s2_shift;
+
+  logic        s3_valid;
+  logic        s3_start;
+  logic        s3_close;
+  logic        s3_half;
+  logic [6:0]  s3_tone;
+  logic [15:0] s3_phase;
+  logic [3:0]  s3_shift;
+
+  logic        s4_valid;
+  logic        s4_start;
+  logic        s4_close;
+  logic        s4_half;
+  logic [6:0]  s4_tone;
+  logic [15:0] s4_phase;
+  logic [3:0]  s4_shift;
+
+  logic        s5_valid;
+  logic        s5_close;
+  logic [6:0]  s5_tone;
+  logic [31:0] s5_mean;
+  logic [32:0] s5_difference;
+  logic [3:0]  s5_shift;
+
+  logic        s6_valid;
+  logic [6:0]  s6_tone;
+  logic [31:0] s6_mean;
+  logic [31:0] s6_step;
+
+  logic        s7_valid;
+  logic [6:0]  s7_tone;
+  logic [31:0] s7_mean;
+
+  // Frame state
+  logic        frame_open;
+  logic [15:0] closes_accepted;
+  logic        half_free;
+  logic [2:0]  wait_count;
+  logic [7:0]  tone_count;
+  logic [3:0]  set_mean_shift0;
+  logic [3:0]  set_mean_shift1;
+
+  // Input beat
+  logic       in_start;
+  logic [6:0] in_tone;
+  logic       in_last;
+  logic       in_frame;
+  logic       in_close;
+  logic       accept;
+
+  assign in_start = s_phase_tdata[23];
+  assign in_tone = s_phase_tdata[22:16];
+  assign in_last = &in_tone;
+  assign in_frame = in_start | frame_open;
+  assign in_close = in_frame & in_last;
+
+  // Input holds
+  // Tone 127 waits while an earlier close is still on its way to the projection, because
+  // fit_caught_up only reflects a close two cycles after the close leaves stage 4.
+  logic close_in_flight;
+  logic hold_start;
+  logic hold_close;
+
+  assign close_in_flight = (s1_valid & s1_close) | (s2_valid & s2_close) | (s3_valid & s3_close) | (s4_valid & s4_close) | (s5_valid & s5_close);
+  assign hold_start = in_start & !half_free;
+  assign hold_close = in_close & (!fit_caught_up | close_in_flight);
+  assign s_phase_tready = core_ready & (wait_count == 3'd0) & !hold_start & !hold_close;
+  assign accept = s_phase_tvalid & s_phase_tready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+    end else if (accept) begin
+      frame_open <= in_frame & !in_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closes_accepted <= 16'd0;
+    end else if (accept & in_close) begin
+      closes_accepted <= closes_accepted + 16'd1;
+    end
+  end
+
+  // Free half for the next frame
+  logic [15:0] sweep_lead;
+  logic [15:0] output_lead;
+  logic        free_now;
+  logic        free_after_close;
+
+  assign sweep_lead = closes_accepted - sweeps_done;
+  assign output_lead = closes_accepted - outputs_done;
+  assign free_now = (sweep_lead[15:1] == 15'd0) & (output_lead[15:1] == 15'd0);
+  assign free_after_close = (sweep_lead == 16'd0) & (output_lead == 16'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_free <= 1'b0;
+    end else begin
+      half_free <= (accept & in_close) ? free_after_close : free_now;
+    end
+  end
+
+  // Tone hazard
+  // An accepted phase whose tone is still in stages 1 to 6 waits in stage 1 until that
+  // stage's mean write has been issued.
+  logic [5:0] tone_match;
+  logic [2:0] wait_start;
+
+  assign tone_match[0] = s1_valid & s1_in_frame & (s1_tone == in_tone);
+  assign tone_match[1] = s2_valid & (s2_tone == in_tone);
+  assign tone_match[2] = s3_valid & (s3_tone == in_tone);
+  assign tone_match[3] = s4_valid & (s4_tone == in_tone);
+  assign tone_match[4] = s5_valid & (s5_tone == in_tone);
+  assign tone_match[5] = s6_valid & (s6_tone == in_tone);
+
+  always_comb begin
+    wait_start = 3'd0;
+    for (int stage = 5; stage >= 0; stage--) begin
+      if (tone_match[stage]) begin
+        wait_start = 3'(6 - stage);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= 3'd0;
+    end else if (accept) begin
+      wait_count <= in_frame ? wait_start : 3'd0;
+    end else if (wait_count != 3'd0) begin
+      wait_count <= wait_count - 3'd1;
+    end
+  end
+
+  // Settings capture at the frame's first phase
+  logic [3:0] mean_shift_used;
+  logic [3:0] forget_shift_used;
+  logic [2:0] mode_count_used;
+  logic       capture0;
+  logic       capture1;
+
+  assign mean_shift_used = (mean_shift == 4'd0) ? 4'd1 : mean_shift;
+  assign forget_shift_used = (forget_shift == 4'd0) ? 4'd1 : forget_shift;
+  assign mode_count_used = (mode_count > 3'd6) ? 3'd6 : mode_count;
+  assign capture0 = accept & in_start & !closes_accepted[0];
+  assign capture1 = accept & in_start & closes_accepted[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_mean_shift0 <= 4'd8;
+      set_forget_shift0 <= 4'd6;
+      set_dither_en0 <= 1'b1;
+      set_clean_en0 <= 1'b1;
+      set_mode_count0 <= 3'd6;
+      set_floor0 <= 32'h0001_0000;
+    end else if (capture0) begin
+      set_mean_shift0 <= mean_shift_used;
+      set_forget_shift0 <= forget_shift_used;
+      set_dither_en0 <= dither_en;
+      set_clean_en0 <= clean_en;
+      set_mode_count0 <= mode_count_used;
+      set_floor0 <= residual_floor;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_mean_shift1 <= 4'd8;
+      set_forget_shift1 <= 4'd6;
+      set_dither_en1 <= 1'b1;
+      set_clean_en1 <= 1'b1;
+      set_mode_count1 <= 3'd6;
+      set_floor1 <= 32'h0001_0000;
+    end else if (capture1) begin
+      set_mean_shift1 <= mean_shift_used;
+      set_forget_shift1 <= forget_shift_used;
+      set_dither_en1 <= dither_en;
+      set_clean_en1 <= clean_en;
+      set_mode_count1 <= mode_count_used;
+      set_floor1 <= residual_floor;
+    end
+  end
+
+  // Stage 1: classify
+  logic        s1_advance;
+  logic        s1_mask_bit;
+  logic        s1_duplicate;
+  logic        s1_store;
+  logic [7:0]  s1_expected;
+  logic        s1_mismatch;
+  logic [127:0] s1_tone_bit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (accept) begin
+      s1_valid <= 1'b1;
+    end else if (s1_advance) begin
+      s1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      s1_start <= in_start;
+      s1_abandon <= in_start & frame_open;
+      s1_in_frame <= in_frame;
+      s1_close <= in_close;
+      s1_half <= closes_accepted[0];
+      s1_tone <= in_tone;
+      s1_phase <= s_phase_tdata[15:0];
+    end
+  end
+
+  assign s1_advance = s1_valid & (wait_count == 3'd0);
+  assign s1_mask_bit = s1_half ? rx_mask1[s1_tone] : rx_mask0[s1_tone];
+  assign s1_duplicate = s1_in_frame & !s1_start & s1_mask_bit;
+  assign s1_store = s1_in_frame & !s1_duplicate;
+  assign s1_expected = s1_start ? 8'd0 : tone_count;
+  assign s1_mismatch = s1_in_frame & ({1'b0, s1_tone} != s1_expected);
+  assign s1_tone_bit = 128'd1 << s1_tone;
+
+  // Received masks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_mask0 <= 128'd0;
+    end else if (s1_advance & s1_store & !s1_half) begin
+      rx_mask0 <= (rx_mask0 & {128{!s1_start}}) | s1_tone_bit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_mask1 <= 128'd0;
+    end else if (s1_advance & s1_store & s1_half) begin
+      rx_mask1 <= (rx_mask1 & {128{!s1_start}}) | s1_tone_bit;
+    end
+  end
+
+  // Phase count of the open frame
+  // The count stops at 128, where every later phase is a mismatch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_count <= 8'd0;
+    end else if (s1_advance & s1_in_frame) begin
+      tone_count <= s1_start ? 8'd1 : tone_count + {7'd0, !tone_count[7]};
+    end
+  end
+
+  // Events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_dropped <= 1'b0;
+      event_abandoned <= 1'b0;
+      event_duplicate <= 1'b0;
+      event_mismatch <= 1'b0;
+    end else begin
+      event_dropped <= s1_advance & !s1_in_frame;
+      event_abandoned <= s1_advance & s1_abandon;
+      event_duplicate <= s1_advance & s1_duplicate;
+      event_mismatch <= s1_advance & s1_mismatch;
+    end
+  end
+
+  // Reserved status bit for the tone-gap flag
+  assign status_reserved = 1'b0;
+
+  // Mean read
+  // The read repeats while the phase waits in stage 1; only the last one is used.
+  assign varmean_1_en = s1_valid & s1_in_frame;
+  assign varmean_1_addr = {1'b0, s1_tone};
+
+  // Stages 2 and 3: read latency
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_advance & s1_store;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_start <= s1_start;
+    s2_close <= s1_close;
+    s2_half <= s1_half;
+    s2_tone <= s1_tone;
+    s2_phase <= s1_phase;
+    s2_shift <= s1_half ? set_mean_shift1 : set_mean_shift0;
+    s3_start <= s2_start;
+    s3_close <= s2_close;
+    s3_half <= s2_half;
+    s3_tone <= s2_tone;
+    s3_phase <= s2_phase;
+    s3_shift <= s2_shift;
+    s4_start <= s3_start;
+    s4_close <= s3_close;
+    s4_half <= s3_half;
+    s4_tone <= s3_tone;
+    s4_phase <= s3_phase;
+    s4_shift <= s3_shift;
+  end
+
+  // Stage 4: mean removal and frame write
+  logic [16:0] centered;
+  logic [15:0] centered_sat;
+  logic [32:0] difference;
+
+  assign centered = {s4_phase[15], s4_phase} - {varmean_1_rdata[31], varmean_1_rdata[31:16]};
+  assign centered_sat = (centered[16] == centered[15]) ? centered[15:0] : {centered[16], {15{!centered[16]}}};
+  assign difference = {s4_phase[15], s4_phase, 16'd0} - {varmean_1_rdata[31], varmean_1_rdata};
+
+  assign frame_0_en = s4_valid;
+  assign frame_0_we = 1'b1;
+  assign frame_0_wmask = 4'hF;
+  assign frame_0_addr = {s4_half, s4_tone};
+  assign frame_0_wdata = {16'd0, centered_sat};
+
+  assign fit_valid = s4_valid;
+  assign fit_tone = s4_tone;
+  assign fit_x = centered_sat;
+  assign fit_restart = s4_valid & s4_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_closed <= 16'd0;
+    end else if (s4_valid & s4_close) begin
+      frames_closed <= frames_closed + 16'd1;
+    end
+  end
+
+  // Stage 5: shift
+  logic [32:0] step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+      s6_valid <= s5_valid;
+      s7_valid <= s6_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s5_close <= s4_close;
+    s5_tone <= s4_tone;
+    s5_mean <= varmean_1_rdata;
+    s5_difference <= difference;
+    s5_shift <= s4_shift;
+  end
+
+  assign step = $signed(s5_difference) >>> s5_shift;
+
+  always_ff @(posedge clk) begin
+    s6_tone <= s5_tone;
+    s6_mean <= s5_mean;
+    s6_step <= step[31:0];
+  end
+
+  // Stage 6: add
+  always_ff @(posedge clk) begin
+    s7_tone <= s6_tone;
+    s7_mean <= s6_mean + s6_step;
+  end
+
+  // Stage 7: mean write
+  assign varmean_0_en = s7_valid;
+  assign varmean_0_we = 1'b1;
+  assign varmean_0_wmask = 4'hF;
+  assign varmean_0_addr = {1'b0, s7_tone};
+  assign varmean_0_wdata = s7_mean;
+
+endmodule
