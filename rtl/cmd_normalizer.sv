@@ -51,10 +51,9 @@ module cmd_normalizer (
 );
 
   localparam int QUEUE_DEPTH = 16;
-  localparam int LAST_STAGE = 16;
+  localparam int LAST_STAGE = 15;
   localparam logic signed [15:0] RESTART = 16'sd2896;
-  localparam logic signed [40:0] CLAMP = 41'sd68719476735;
-  localparam logic signed [38:0] MODE_MAX = 39'sd32767;
+  localparam logic signed [37:0] MODE_MAX = 38'sd32767;
 
   typedef enum logic [3:0] {
     INIT,
@@ -115,7 +114,7 @@ module cmd_normalizer (
   logic signed [15:0] operand_q [5];
   logic signed [15:0] operand_y_a;
   logic signed [15:0] operand_y_b;
-  logic signed [15:0] y_a_delay [5:14];
+  logic signed [15:0] y_a_delay [5:13];
   logic signed [15:0] y_b_delay [5:6];
 
   logic signed [22:0] r [5];
@@ -133,9 +132,8 @@ module cmd_normalizer (
   logic signed [40:0] sum_b;
   logic signed [40:0] sum_c;
   logic signed [40:0] projected;
-  logic signed [36:0] clamped;
-  logic signed [38:0] coarse;
-  logic signed [38:0] shifted;
+  logic signed [37:0] coarse;
+  logic signed [37:0] shifted;
   logic signed [15:0] mode_next;
   logic signed [15:0] mode_value;
   logic [15:0] lfsr;
@@ -187,7 +185,7 @@ module cmd_normalizer (
   assign write_request = queue_count != 5'd0;
   assign write_grant = b_bank == 2'd0 ? mode0_port0_gnt : b_bank == 2'd1 ? mode1_port0_gnt : mode2_port0_gnt;
   assign write_done = write_request && write_grant;
-  assign queue_push = tone_valid[13] && b_active;
+  assign queue_push = tone_valid[12] && b_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,7 +281,7 @@ module cmd_normalizer (
     y_b_delay[5] <= operand_y_b;
     y_b_delay[6] <= y_b_delay[5];
     y_a_delay[5] <= operand_y_a;
-    for (int k = 6; k <= 14; k++) begin
+    for (int k = 6; k <= 13; k++) begin
       y_a_delay[k] <= y_a_delay[k-1];
     end
   end
@@ -327,7 +325,7 @@ module cmd_normalizer (
   ) u_forward_multiplier (
     .clk(clk),
     .a(mode_value),
-    .b(y_a_delay[14]),
+    .b(y_a_delay[13]),
     .product(forward_product)
   );
 
@@ -366,20 +364,11 @@ module cmd_normalizer (
     projected <= sum_a - sum_b - sum_c;
   end
 
-  // Every residual beyond 2^36 saturates the mode, so the scale product can stay at 37 bits.
-  always_ff @(posedge clk) begin
-    if (projected > CLAMP) begin
-      clamped <= CLAMP[36:0];
-    end else if (projected < -CLAMP) begin
-      clamped <= -CLAMP[36:0];
-    end else begin
-      clamped <= projected[36:0];
-    end
-  end
-
+  // A column passes the floor only when its squared projections sum below 2^37, which keeps every projected
+  // entry below 2^35 in magnitude, so 36 bits reach the scale. A rejected column's entries are not used.
   cmd_scale_multiplier u_scale (
     .clk(clk),
-    .value(clamped),
+    .value(projected[35:0]),
     .scale(reciprocal),
     .round({top, 16'd0}),
     .product(coarse)
@@ -442,13 +431,12 @@ module cmd_normalizer (
   assign root_start = state == CHECK && residual_valid;
   assign reciprocal_start = state == ROOT && !root_busy;
 
-  // The first tone meets the quotient ten cycles after the sweep starts, so the sweep starts that early.
-  assign reciprocal_ending = reciprocal_remaining <= 5'd10;
+  // The first tone meets the quotient nine cycles after the sweep starts, so the sweep starts that early.
+  assign reciprocal_ending = reciprocal_remaining <= 5'd9;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(tone_valid[9] && reciprocal_remaining != 5'd0));
-    end
+    assert (!(tone_valid[8] && reciprocal_remaining != 5'd0));
+    assert (!(tone_valid[8] && column_valid && projected[40:35] != {6{projected[35]}}));
   end
 
   cmd_square_root u_square_root (
