@@ -1,0 +1,75 @@
+// Pipelined adder tree over the lane products, one adder level per stage, with the return tag
+module cmd_reduce #(
+  parameter int LANES = 16
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [LANES*32-1:0]     products,
+  input  logic                    tag_valid,
+  input  logic [3:0]              tag_lane,
+  output logic signed [35:0]      sum,
+  output logic                    sum_valid,
+  output logic [3:0]              sum_lane
+);
+
+  localparam int LEVELS = $clog2(LANES);
+
+  logic       valid_pipe [LEVELS + 1];
+  logic [3:0] lane_pipe [LEVELS + 1];
+
+  // Adder levels
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+    localparam int COUNT = LANES >> level;
+    localparam int BITS = 32 + level;
+
+    logic signed [BITS-1:0] partial [COUNT];
+
+    for (genvar node = 0; node < COUNT; node++) begin : g_node
+      if (level == 1) begin : g_leaf
+        logic signed [31:0] left;
+        logic signed [31:0] right;
+
+        assign left = products[64*node +: 32];
+        assign right = products[64*node + 32 +: 32];
+
+        always_ff @(posedge clk) begin
+          partial[node] <= BITS'(left) + BITS'(right);
+        end
+      end else begin : g_inner
+        always_ff @(posedge clk) begin
+          partial[node] <= BITS'(g_level[level - 1].partial[2*node]) + BITS'(g_level[level - 1].partial[2*node + 1]);
+        end
+      end
+    end
+  end
+
+  // Output register toward the lanes
+  always_ff @(posedge clk) begin
+    sum <= 36'(g_level[LEVELS].partial[0]);
+  end
+
+  // Return tag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n <= LEVELS; n++) begin
+        valid_pipe[n] <= 1'b0;
+      end
+    end else begin
+      valid_pipe[0] <= tag_valid;
+      for (int n = 1; n <= LEVELS; n++) begin
+        valid_pipe[n] <= valid_pipe[n - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_pipe[0] <= tag_lane;
+    for (int n = 1; n <= LEVELS; n++) begin
+      lane_pipe[n] <= lane_pipe[n - 1];
+    end
+  end
+
+  assign sum_valid = valid_pipe[LEVELS];
+  assign sum_lane = lane_pipe[LEVELS];
+
+endmodule

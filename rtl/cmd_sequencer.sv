@@ -1,0 +1,1142 @@
+// Schedule of the covariance engine over its lanes: init clear, update sweep and product.
+// The sweep visits the 32 slot tiles in order, one column every two cycles because each covariance
+// word is read and written back on the same port, and updates the variances of each diagonal pair
+// beside it. The product runs the eight row blocks in six-cycle columns, one mode a cycle, fetching
+// the next column's words during the current one, and writes each row block's Y during the next.
+module cmd_sequencer #(
+  parameter int LANES = 16
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  output logic          enable,
+  output logic          init_done,
+
+  // Frames and passes
+  input  logic [15:0]   frames_closed,
+  input  logic [15:0]   passes_done,
+  input  logic [15:0]   outputs_done,
+  input  logic [127:0]  rx_mask0,
+  input  logic [127:0]  rx_mask1,
+  input  logic [3:0]    set_forget_shift0,
+  input  logic [3:0]    set_forget_shift1,
+  input  logic          set_dither_en0,
+  input  logic          set_dither_en1,
+  output logic [15:0]   sweeps_done,
+  output logic [15:0]   products_done,
+  output logic [4:0]    exponent,
+  output logic          event_saturated,
+
+  // Covariance banks, port 0 of all eight
+  output logic          cov_0_en,
+  output logic          cov_0_we,
+  output logic [3:0]    cov_0_wmask,
+  output logic [8:0]    cov_0_addr,
+  output logic [255:0]  cov_0_wdata,
+  input  logic [255:0]  cov_0_rdata,
+
+  // Variance and mean bank
+  output logic          varmean_0_en,
+  output logic          varmean_0_we,
+  output logic [3:0]    varmean_0_wmask,
+  output logic [7:0]    varmean_0_addr,
+  output logic [31:0]   varmean_0_wdata,
+  input  logic          varmean_0_gnt,
+  output logic          varmean_1_en,
+  output logic [7:0]    varmean_1_addr,
+  input  logic          varmean_1_gnt,
+  input  logic [31:0]   varmean_1_rdata,
+
+  // Frame bank
+  output logic          frame_0_en,
+  output logic [7:0]    frame_0_addr,
+  input  logic          frame_0_gnt,
+  input  logic [31:0]   frame_0_rdata,
+
+  // Mode banks 0 to 2
+  output logic [2:0]    mode_0_en,
+  output logic          mode_0_we,
+  output logic [3:0]    mode_0_wmask,
+  output logic [7:0]    mode_0_addr,
+  output logic [95:0]   mode_0_wdata,
+  input  logic [2:0]    mode_0_gnt,
+  output logic          mode_1_en,
+  output logic [7:0]    mode_1_addr,
+  input  logic [95:0]   mode_1_rdata
+);
+
+  localparam logic [2:0] KIND_DIRECT = 3'd0;
+  localparam logic [2:0] KIND_REDUCE = 3'd1;
+  localparam logic [2:0] KIND_DIAGONAL = 3'd2;
+  localparam logic [2:0] KIND_VARIANCE = 3'd3;
+  localparam logic [2:0] KIND_FLUSH = 3'd4;
+
+  localparam logic [1:0] TARGET_LOW = 2'd0;
+  localparam logic [1:0] TARGET_HIGH = 2'd1;
+  localparam logic [1:0] TARGET_VARIANCE = 2'd2;
+
+  localparam logic [1:0] ADJUST_NONE = 2'd0;
+  localparam logic [1:0] ADJUST_GROW = 2'd1;
+  localparam logic [1:0] ADJUST_SHRINK = 2'd2;
+
+  typedef enum logic [2:0] {
+    SWEEP_IDLE,
+    SWEEP_SETUP,
+    SWEEP_PREAMBLE,
+    SWEEP_COLUMNS,
+    SWEEP_NEXT_PAIR,
+    SWEEP_DRAIN
+  } sweep_state_t;
+
+  typedef enum logic [1:0] {
+    PRODUCT_IDLE,
+    PRODUCT_PREAMBLE,
+    PRODUCT_RUN,
+    PRODUCT_FINISH
+  } product_state_t;
+
+  // Slot tile numbers
+  function automatic logic [4:0] diagonal_slot(input logic [1:0] pair);
+    case (pair)
+      2'd0: diagonal_slot = 5'd0;
+      2'd1: diagonal_slot = 5'd14;
+      2'd2: diagonal_slot = 5'd24;
+      default: diagonal_slot = 5'd30;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] tile_slot(input logic [2:0] row_block, input logic [2:0] column_block);
+    logic [4:0] odd_base;
+    case (row_block[2:1])
+      2'd0: odd_base = 5'd6;
+      2'd1: odd_base = 5'd16;
+      2'd2: odd_base = 5'd22;
+      default: odd_base = 5'd28;
+    endcase
+    if (row_block[0]) begin
+      tile_slot = odd_base + 5'(column_block);
+    end else begin
+      tile_slot = diagonal_slot(row_block[2:1]) + 5'(column_block) - 5'(row_block);
+    end
+  endfunction
+
+  // Lane buses
+  logic                 op_sweep;
+  logic                 op_product;
+  logic [2:0]           op_kind;
+  logic [2:0]           op_mode;
+  logic [3:0]           op_column;
+  logic                 op_high;
+  logic                 op_first;
+  logic                 op_tile_start;
+  logic [15:0]          op_value_low;
+  logic [15:0]          op_value_high;
+  logic                 load_valid;
+  logic [3:0]           load_lane;
+  logic [1:0]           load_target;
+  logic [15:0]          load_data;
+  logic                 held_valid;
+  logic [3:0]           held_lane;
+  logic [95:0]          held_data;
+  logic [1:0]           adjust;
+  logic [3:0]           forget_shift;
+  logic [5:0]           update_shift;
+  logic                 dither_en;
+
+  logic [LANES*32-1:0]  lane_products;
+  logic [LANES*16-1:0]  lane_row_low;
+  logic [LANES*16-1:0]  lane_row_high;
+  logic [LANES-1:0]     lane_flag_valid;
+  logic [LANES-1:0]     lane_flag_huge;
+  logic [LANES-1:0]     lane_flag_large;
+  logic [LANES*96-1:0]  lane_y;
+  logic [LANES*6-1:0]   lane_y_saturated;
+  logic                 tag_valid [4];
+  logic [3:0]           tag_lane [4];
+  logic                 return_valid;
+  logic [3:0]           return_lane;
+  logic signed [35:0]   return_sum;
+
+  // Init clear
+  logic                 clear_cov_busy;
+  logic [8:0]           clear_cov_address;
+  logic                 clear_varmean_en;
+  logic [7:0]           clear_varmean_address;
+
+  // Work starts
+  logic signed [15:0]   frames_ahead;
+  logic signed [15:0]   outputs_ahead;
+  logic                 sweep_start;
+  logic                 product_start;
+  logic                 write_allowed;
+
+  // Sweep
+  sweep_state_t         sweep_state;
+  logic                 sweep_half;
+  logic [1:0]           pair;
+  logic                 grow_flag;
+  logic                 shrink_flag;
+  logic                 sweep_huge;
+  logic                 sweep_large;
+  logic [1:0]           adjust_next;
+  logic [4:0]           exponent_next;
+  logic [3:0]           forget_setting;
+  logic                 sweep_parity;
+  logic                 exec_diagonal;
+  logic [3:0]           exec_index;
+  logic [3:0]           exec_column;
+  logic [8:0]           sweep_address;
+  logic [3:0]           last_index;
+  logic                 exec_uses_high;
+  logic                 exec_row_high;
+  logic                 exec_ready;
+  logic                 sweep_issue;
+  logic                 slot_end;
+  logic                 low_full;
+  logic                 high_full;
+  logic [15:0]          low_buffer [16];
+  logic [15:0]          high_buffer [16];
+  logic                 low_load;
+  logic                 high_load;
+  logic                 low_shift;
+  logic                 high_shift;
+  logic                 preamble_active;
+  logic                 preamble_launch;
+  logic                 preamble_end;
+  logic [3:0]           load_index;
+  logic                 load_active;
+  logic                 load_high;
+  logic                 load_target_high;
+  logic [2:0]           load_block;
+  logic                 loader_launch;
+  logic                 loader_end;
+  logic                 writeback_valid [7];
+  logic [8:0]           writeback_address [7];
+  logic                 write_due;
+  logic [3:0]           drain_count;
+
+  // Frame reads
+  logic                 frame_start;
+  logic [7:0]           frame_base;
+  logic [5:0]           frame_count;
+  logic                 frame_data_valid;
+  logic [4:0]           frame_data_index;
+  logic [127:0]         sweep_mask;
+  logic [15:0]          mask_group;
+  logic [3:0]           mask_column;
+  logic                 mask_bit;
+  logic [15:0]          frame_x;
+
+  // Variance updates
+  logic                 variance_start;
+  logic                 variance_read_en;
+  logic [7:0]           variance_read_addr;
+  logic                 variance_write_en;
+  logic [7:0]           variance_write_addr;
+  logic [15:0]          variance_write_data;
+  logic                 variance_issue_done;
+  logic                 variance_done;
+  logic                 variance_flag_valid;
+  logic                 variance_flag_huge;
+  logic                 variance_flag_large;
+
+  // Product
+  product_state_t       product_state;
+  logic                 read_half;
+  logic                 write_half;
+  logic [4:0]           preamble_count;
+  logic                 preamble_request;
+  logic                 preamble_valid [3];
+  logic [3:0]           preamble_lane [3];
+  logic                 running;
+  logic                 window_end;
+  logic [2:0]           next_mode;
+  logic                 fetch_valid;
+  logic                 fetch_wait;
+  logic [2:0]           fetch_kind;
+  logic [3:0]           fetch_block;
+  logic [2:0]           fetch_tile;
+  logic [3:0]           fetch_column;
+  logic                 fetch_first;
+  logic                 fetch_reads_cov;
+  logic                 fetch_has_held;
+  logic [2:0]           held_block;
+  logic [2:0]           broadcast_block;
+  logic [4:0]           fetch_slot;
+  logic                 at_block_end;
+  logic [3:0]           block_next;
+  logic                 block_ready;
+  logic [2:0]           tile_next_kind;
+  logic                 broadcast_request;
+  logic                 cov_request;
+  logic                 held_request;
+  logic                 held_pending;
+  logic [3:0]           held_pending_lane;
+  logic [95:0]          broadcast_word;
+  logic [3:0]           exec_block;
+  logic                 run_end;
+  logic                 variance_ready;
+  logic                 variance_consume;
+  logic                 prefetch_start;
+  logic [2:0]           prefetch_block;
+  logic                 prefetch_en;
+  logic [7:0]           prefetch_addr;
+  logic                 prefetch_data_valid;
+  logic [4:0]           prefetch_data_index;
+
+  // Y writes
+  logic                 y_trigger;
+  logic [3:0]           y_countdown;
+  logic                 y_armed;
+  logic                 y_busy;
+  logic                 y_start;
+  logic [2:0]           y_block;
+  logic [3:0]           y_row;
+  logic [3:0]           y_next_row;
+  logic                 y_row_complete;
+  logic                 y_row_load;
+  logic                 y_idle;
+  logic [5:0]           y_row_saturated;
+  logic [2:0]           saturated_add;
+  logic [9:0]           saturated_pending;
+
+  // Init clear
+  // Every covariance word is written once from the lanes' write data, which is 0 after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_cov_busy <= 1'b1;
+      clear_cov_address <= '0;
+    end else if (clear_cov_busy) begin
+      clear_cov_address <= clear_cov_address + 9'd1;
+      if (clear_cov_address == 9'd511) begin
+        clear_cov_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_varmean_en <= 1'b1;
+      clear_varmean_address <= '0;
+    end else if (clear_varmean_en && varmean_0_gnt) begin
+      clear_varmean_address <= clear_varmean_address + 8'd1;
+      if (clear_varmean_address == 8'd255) begin
+        clear_varmean_en <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_done <= 1'b0;
+    end else begin
+      init_done <= !clear_cov_busy && !clear_varmean_en;
+    end
+  end
+
+  // Work starts
+  // Sweep m waits for frame m to close and for product m - 1. Product m waits for sweep m
+  // and for normalize m - 1. The counters wrap, so they are compared by difference.
+  assign frames_ahead = frames_closed - sweeps_done;
+  assign outputs_ahead = outputs_done - products_done;
+  assign sweep_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && frames_ahead > 16'sd0 && products_done == sweeps_done;
+  assign product_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && sweeps_done != products_done && passes_done == products_done;
+  assign write_allowed = outputs_ahead > 16'sd0;
+
+  // The clock may stop whenever nothing is running and nothing can start
+  assign enable = !init_done || sweep_state != SWEEP_IDLE || product_state != PRODUCT_IDLE || sweep_start || product_start || event_saturated;
+
+  // Sweep settings and exponent
+  assign forget_setting = sweeps_done[0] ? set_forget_shift1 : set_forget_shift0;
+
+  always_comb begin
+    if (grow_flag && exponent != 5'd31) begin
+      adjust_next = ADJUST_GROW;
+      exponent_next = exponent + 5'd1;
+    end else if (!grow_flag && shrink_flag && exponent != 5'd0) begin
+      adjust_next = ADJUST_SHRINK;
+      exponent_next = exponent - 5'd1;
+    end else begin
+      adjust_next = ADJUST_NONE;
+      exponent_next = exponent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_start) begin
+      sweep_half <= sweeps_done[0];
+      forget_shift <= (forget_setting == 4'd0) ? 4'd1 : forget_setting;
+      dither_en <= sweeps_done[0] ? set_dither_en1 : set_dither_en0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent <= '0;
+      adjust <= ADJUST_NONE;
+      update_shift <= '0;
+    end else if (sweep_state == SWEEP_SETUP) begin
+      exponent <= exponent_next;
+      adjust <= adjust_next;
+      update_shift <= 6'(forget_shift) + 6'(exponent_next);
+    end
+  end
+
+  // Growth flags over every stored result of the sweep
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_huge <= 1'b0;
+      sweep_large <= 1'b0;
+      grow_flag <= 1'b0;
+      shrink_flag <= 1'b0;
+    end else if (sweep_state == SWEEP_SETUP) begin
+      sweep_huge <= 1'b0;
+      sweep_large <= 1'b0;
+    end else begin
+      sweep_huge <= sweep_huge || |(lane_flag_valid & lane_flag_huge) || (variance_flag_valid && variance_flag_huge);
+      sweep_large <= sweep_large || |(lane_flag_valid & lane_flag_large) || (variance_flag_valid && variance_flag_large);
+      if (sweep_state == SWEEP_DRAIN && drain_count == 4'd0 && variance_done) begin
+        grow_flag <= sweep_huge;
+        shrink_flag <= !sweep_large;
+      end
+    end
+  end
+
+  // Sweep column order
+  // Off-diagonal slot n of a pair uses the high buffer when n is even. Slot 0 follows the
+  // diagonal pair, whose high half is exactly its column block, so only slots from 1 on are loaded.
+  assign last_index = 4'd12 - {pair, 2'b00};
+  assign exec_uses_high = !exec_index[0];
+  assign exec_row_high = exec_index >= (4'd7 - {1'b0, pair, 1'b0});
+  assign exec_ready = exec_diagonal ? (low_full && high_full) : (exec_uses_high ? high_full : low_full);
+  assign sweep_issue = sweep_state == SWEEP_COLUMNS && !sweep_parity && exec_ready;
+  assign slot_end = sweep_issue && exec_column == 4'd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_state <= SWEEP_IDLE;
+      sweeps_done <= '0;
+      pair <= '0;
+      sweep_parity <= 1'b0;
+      exec_diagonal <= 1'b0;
+      exec_index <= '0;
+      exec_column <= '0;
+      sweep_address <= '0;
+      drain_count <= '0;
+    end else begin
+      sweep_parity <= !sweep_parity;
+      case (sweep_state)
+        SWEEP_IDLE: begin
+          if (sweep_start) begin
+            sweep_state <= SWEEP_SETUP;
+          end
+        end
+        SWEEP_SETUP: begin
+          pair <= '0;
+          sweep_address <= '0;
+          sweep_state <= SWEEP_PREAMBLE;
+        end
+        SWEEP_PREAMBLE: begin
+          if (preamble_end) begin
+            exec_diagonal <= 1'b1;
+            exec_index <= '0;
+            exec_column <= '0;
+            sweep_state <= SWEEP_COLUMNS;
+          end
+        end
+        SWEEP_COLUMNS: begin
+          if (sweep_issue) begin
+            exec_column <= exec_column + 4'd1;
+            sweep_address <= sweep_address + 9'd1;
+          end
+          if (slot_end) begin
+            if (exec_diagonal) begin
+              exec_diagonal <= 1'b0;
+              exec_index <= '0;
+            end else if (exec_index != last_index) begin
+              exec_index <= exec_index + 4'd1;
+            end else if (pair == 2'd3) begin
+              drain_count <= 4'd12;
+              sweep_state <= SWEEP_DRAIN;
+            end else begin
+              sweep_state <= SWEEP_NEXT_PAIR;
+            end
+          end
+        end
+        SWEEP_NEXT_PAIR: begin
+          if (variance_issue_done) begin
+            pair <= pair + 2'd1;
+            sweep_state <= SWEEP_PREAMBLE;
+          end
+        end
+        SWEEP_DRAIN: begin
+          if (drain_count != 4'd0) begin
+            drain_count <= drain_count - 4'd1;
+          end else if (variance_done) begin
+            sweeps_done <= sweeps_done + 16'd1;
+            sweep_state <= SWEEP_IDLE;
+          end
+        end
+        default: begin
+          sweep_state <= SWEEP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Tone loads from the frame bank
+  // The preamble of a pair loads its 32 tones into the lanes' row registers and both column
+  // buffers. During the pair the loader fills the buffer that the next slot needs.
+  assign preamble_launch = sweep_state == SWEEP_PREAMBLE && !preamble_active;
+  assign preamble_end = preamble_active && frame_data_valid && frame_data_index == 5'd31;
+  assign load_target_high = !load_index[0];
+  assign load_block = (load_index < (4'd7 - {1'b0, pair, 1'b0})) ? 3'({pair, 1'b1} + load_index) : 3'(load_index + {pair, 2'b00} - 4'd5);
+  assign loader_launch = sweep_state == SWEEP_COLUMNS && !load_active && load_index <= last_index && !(load_target_high ? high_full : low_full);
+  assign loader_end = load_active && frame_data_valid && frame_data_index == 5'd15;
+
+  assign frame_start = preamble_launch || loader_launch;
+  assign frame_base = preamble_launch ? {sweep_half, pair, 5'd0} : {sweep_half, load_block, 4'd0};
+  assign frame_count = preamble_launch ? 6'd32 : 6'd16;
+
+  cmd_fetch #(
+    .ADDR_WIDTH (8)
+  ) u_frame_fetch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (frame_start),
+    .base       (frame_base),
+    .count      (frame_count),
+    .gnt        (frame_0_gnt),
+    .en         (frame_0_en),
+    .addr       (frame_0_addr),
+    .data_valid (frame_data_valid),
+    .data_index (frame_data_index)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preamble_active <= 1'b0;
+      load_active <= 1'b0;
+      load_index <= '0;
+      low_full <= 1'b0;
+      high_full <= 1'b0;
+    end else begin
+      if (preamble_launch) begin
+        preamble_active <= 1'b1;
+      end else if (preamble_end) begin
+        preamble_active <= 1'b0;
+      end
+
+      if (preamble_end) begin
+        load_index <= 4'd1;
+      end else if (loader_end) begin
+        load_index <= load_index + 4'd1;
+      end
+
+      if (loader_launch) begin
+        load_active <= 1'b1;
+      end else if (loader_end) begin
+        load_active <= 1'b0;
+      end
+
+      if (preamble_end || (loader_end && !load_high)) begin
+        low_full <= 1'b1;
+      end else if (slot_end && (exec_diagonal || !exec_uses_high)) begin
+        low_full <= 1'b0;
+      end
+
+      if (preamble_end || (loader_end && load_high)) begin
+        high_full <= 1'b1;
+      end else if (slot_end && !exec_diagonal && exec_uses_high) begin
+        high_full <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loader_launch) begin
+      load_high <= load_target_high;
+    end
+  end
+
+  // Received mask, resolved in two steps beside the read latency
+  // A missing tone's stored word is stale, so its x is forced to 0.
+  assign sweep_mask = sweep_half ? rx_mask1 : rx_mask0;
+
+  always_ff @(posedge clk) begin
+    mask_group <= sweep_mask[16*frame_0_addr[6:4] +: 16];
+    mask_column <= frame_0_addr[3:0];
+    mask_bit <= mask_group[mask_column];
+  end
+
+  assign frame_x = mask_bit ? frame_0_rdata[15:0] : 16'd0;
+
+  // Column buffers
+  // Issuing a column rotates the buffer in use, so after 16 columns it holds its tones again.
+  assign low_load = frame_data_valid && (preamble_active ? !frame_data_index[4] : (load_active && !load_high));
+  assign high_load = frame_data_valid && (preamble_active ? frame_data_index[4] : (load_active && load_high));
+  assign low_shift = low_load || (sweep_issue && (exec_diagonal || !exec_uses_high));
+  assign high_shift = high_load || (sweep_issue && (exec_diagonal || exec_uses_high));
+
+  always_ff @(posedge clk) begin
+    if (low_shift) begin
+      for (int n = 0; n < 15; n++) begin
+        low_buffer[n] <= low_buffer[n + 1];
+      end
+      low_buffer[15] <= low_load ? frame_x : low_buffer[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (high_shift) begin
+      for (int n = 0; n < 15; n++) begin
+        high_buffer[n] <= high_buffer[n + 1];
+      end
+      high_buffer[15] <= high_load ? frame_x : high_buffer[0];
+    end
+  end
+
+  // Write back seven cycles after the read, on the odd cycles of the sweep
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 7; n++) begin
+        writeback_valid[n] <= 1'b0;
+      end
+    end else begin
+      writeback_valid[0] <= sweep_issue;
+      for (int n = 1; n < 7; n++) begin
+        writeback_valid[n] <= writeback_valid[n - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_address[0] <= sweep_address;
+    for (int n = 1; n < 7; n++) begin
+      writeback_address[n] <= writeback_address[n - 1];
+    end
+  end
+
+  assign write_due = writeback_valid[6];
+
+  // Variance updates of the pair
+  assign variance_start = preamble_end;
+
+  cmd_variance u_variance (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (variance_start),
+    .pair         (pair),
+    .adjust       (adjust),
+    .forget_shift (forget_shift),
+    .update_shift (update_shift),
+    .dither_en    (dither_en),
+    .row_low      (lane_row_low),
+    .row_high     (lane_row_high),
+    .read_en      (variance_read_en),
+    .read_addr    (variance_read_addr),
+    .read_gnt     (varmean_1_gnt),
+    .read_data    (varmean_1_rdata),
+    .write_en     (variance_write_en),
+    .write_addr   (variance_write_addr),
+    .write_data   (variance_write_data),
+    .write_gnt    (varmean_0_gnt),
+    .issue_done   (variance_issue_done),
+    .done         (variance_done),
+    .flag_valid   (variance_flag_valid),
+    .flag_huge    (variance_flag_huge),
+    .flag_large   (variance_flag_large)
+  );
+
+  // Product schedule
+  // A window is the six cycles of one column in the lanes. During the window of column c the
+  // broadcast word of column c + 1 is read at mode 1, and its covariance word and one held-v word
+  // for the next tile at mode 4, so that they arrive just as column c + 1 starts.
+  assign running = product_state == PRODUCT_RUN;
+  assign window_end = op_mode == 3'd5;
+  assign next_mode = window_end ? 3'd0 : op_mode + 3'd1;
+
+  assign fetch_reads_cov = fetch_valid && (fetch_kind == KIND_DIRECT || fetch_kind == KIND_REDUCE || fetch_kind == KIND_DIAGONAL);
+  assign fetch_has_held = fetch_reads_cov && ((4'(fetch_tile) < fetch_block) || (fetch_tile == 3'd7 && fetch_block != 4'd7));
+  assign held_block = (4'(fetch_tile) < fetch_block) ? fetch_tile + 3'd1 : 3'd0;
+  assign broadcast_block = (fetch_kind == KIND_DIAGONAL) ? fetch_block[2:0] : fetch_tile;
+
+  always_comb begin
+    case (fetch_kind)
+      KIND_REDUCE: fetch_slot = tile_slot(fetch_tile, fetch_block[2:0]);
+      KIND_DIAGONAL: fetch_slot = diagonal_slot(fetch_block[2:1]);
+      default: fetch_slot = tile_slot(fetch_block[2:0], fetch_tile);
+    endcase
+  end
+
+  assign broadcast_request = running && op_mode == 3'd1 && fetch_valid && (fetch_kind == KIND_DIRECT || fetch_kind == KIND_DIAGONAL);
+  assign cov_request = running && op_mode == 3'd4 && fetch_reads_cov;
+  assign held_request = running && op_mode == 3'd4 && fetch_has_held;
+
+  // Tile order in a row block: reduction tiles, the diagonal tile, the variance column, direct tiles
+  assign at_block_end = fetch_valid && ((fetch_kind == KIND_VARIANCE && fetch_block == 4'd7) || (fetch_kind != KIND_VARIANCE && fetch_kind != KIND_FLUSH && fetch_column == 4'd15 && fetch_tile == 3'd7 && 4'(fetch_tile) != fetch_block));
+  assign block_next = fetch_wait ? fetch_block : fetch_block + 4'd1;
+  assign block_ready = y_idle && (block_next == 4'd8 || variance_ready);
+  assign variance_consume = (product_state == PRODUCT_PREAMBLE && preamble_count == 5'd16 && !preamble_valid[0] && !preamble_valid[1] && !preamble_valid[2] && variance_ready) || (running && window_end && (at_block_end || fetch_wait) && block_ready && block_next != 4'd8);
+
+  always_comb begin
+    if (4'(fetch_tile) + 4'd1 < fetch_block) begin
+      tile_next_kind = KIND_REDUCE;
+    end else if (4'(fetch_tile) + 4'd1 == fetch_block) begin
+      tile_next_kind = KIND_DIAGONAL;
+    end else begin
+      tile_next_kind = KIND_DIRECT;
+    end
+  end
+
+  assign run_end = running && window_end && op_product && op_kind == KIND_FLUSH;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_state <= PRODUCT_IDLE;
+      products_done <= '0;
+      preamble_count <= '0;
+      fetch_valid <= 1'b0;
+      fetch_wait <= 1'b0;
+      fetch_kind <= KIND_DIRECT;
+      fetch_block <= '0;
+      fetch_tile <= '0;
+      fetch_column <= '0;
+      fetch_first <= 1'b0;
+    end else begin
+      case (product_state)
+        PRODUCT_IDLE: begin
+          if (product_start) begin
+            preamble_count <= '0;
+            product_state <= PRODUCT_PREAMBLE;
+          end
+        end
+        PRODUCT_PREAMBLE: begin
+          if (preamble_request) begin
+            preamble_count <= preamble_count + 5'd1;
+          end
+          if (variance_consume) begin
+            fetch_valid <= 1'b1;
+            fetch_wait <= 1'b0;
+            fetch_kind <= KIND_DIAGONAL;
+            fetch_block <= '0;
+            fetch_tile <= '0;
+            fetch_column <= '0;
+            fetch_first <= 1'b1;
+            product_state <= PRODUCT_RUN;
+          end
+        end
+        PRODUCT_RUN: begin
+          if (run_end) begin
+            product_state <= PRODUCT_FINISH;
+          end
+          if (window_end) begin
+            if (at_block_end || fetch_wait) begin
+              fetch_block <= block_next;
+              fetch_tile <= '0;
+              fetch_column <= '0;
+              fetch_first <= 1'b1;
+              fetch_kind <= (block_next == 4'd8) ? KIND_FLUSH : KIND_REDUCE;
+              fetch_valid <= block_ready;
+              fetch_wait <= !block_ready;
+            end else if (fetch_valid) begin
+              fetch_first <= 1'b0;
+              if (fetch_kind == KIND_FLUSH) begin
+                fetch_valid <= 1'b0;
+              end else if (fetch_kind == KIND_VARIANCE) begin
+                fetch_kind <= KIND_DIRECT;
+                fetch_tile <= fetch_tile + 3'd1;
+                fetch_column <= '0;
+              end else if (fetch_column != 4'd15) begin
+                fetch_column <= fetch_column + 4'd1;
+              end else if (4'(fetch_tile) == fetch_block) begin
+                fetch_kind <= KIND_VARIANCE;
+              end else begin
+                fetch_kind <= tile_next_kind;
+                fetch_tile <= fetch_tile + 3'd1;
+                fetch_column <= '0;
+              end
+            end
+          end
+        end
+        PRODUCT_FINISH: begin
+          if (y_idle && saturated_pending == '0) begin
+            products_done <= products_done + 16'd1;
+            product_state <= PRODUCT_IDLE;
+          end
+        end
+        default: begin
+          product_state <= PRODUCT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_start) begin
+      read_half <= !products_done[0];
+      write_half <= products_done[0];
+    end
+  end
+
+  // Held-v preamble of the pass: lane l gets the modes of tone l for the first diagonal tile
+  assign preamble_request = product_state == PRODUCT_PREAMBLE && preamble_count != 5'd16;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preamble_valid[0] <= 1'b0;
+      preamble_valid[1] <= 1'b0;
+      preamble_valid[2] <= 1'b0;
+    end else begin
+      preamble_valid[0] <= preamble_request;
+      preamble_valid[1] <= preamble_valid[0];
+      preamble_valid[2] <= preamble_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    preamble_lane[0] <= preamble_count[3:0];
+    preamble_lane[1] <= preamble_lane[0];
+    preamble_lane[2] <= preamble_lane[1];
+  end
+
+  // Mode bank reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_1_en <= 1'b0;
+    end else begin
+      mode_1_en <= preamble_request || broadcast_request || held_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (preamble_request) begin
+      mode_1_addr <= {read_half, 3'd0, preamble_count[3:0]};
+    end else if (broadcast_request) begin
+      mode_1_addr <= {read_half, broadcast_block, fetch_column};
+    end else if (held_request) begin
+      mode_1_addr <= {read_half, held_block, fetch_column};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && op_mode == 3'd4) begin
+      broadcast_word <= mode_1_rdata;
+    end
+  end
+
+  // Held-v loads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_pending <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      if (held_request) begin
+        held_pending <= 1'b1;
+      end else if (running && op_mode == 3'd1) begin
+        held_pending <= 1'b0;
+      end
+      held_valid <= preamble_valid[2] || (running && op_mode == 3'd1 && held_pending);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_request) begin
+      held_pending_lane <= fetch_column;
+    end
+    if (preamble_valid[2]) begin
+      held_lane <= preamble_lane[2];
+      held_data <= mode_1_rdata;
+    end else if (running && op_mode == 3'd1 && held_pending) begin
+      held_lane <= held_pending_lane;
+      held_data <= mode_1_rdata;
+    end
+  end
+
+  // Variance prefetch of the next row block, after this block's variance column has left the lanes
+  assign prefetch_start = (product_start) || (running && window_end && op_product && op_kind == KIND_VARIANCE && exec_block != 4'd7);
+  assign prefetch_block = product_start ? 3'd0 : exec_block[2:0] + 3'd1;
+
+  cmd_fetch #(
+    .ADDR_WIDTH (8)
+  ) u_variance_fetch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (prefetch_start),
+    .base       ({1'b1, prefetch_block, 4'd0}),
+    .count      (6'd16),
+    .gnt        (varmean_1_gnt),
+    .en         (prefetch_en),
+    .addr       (prefetch_addr),
+    .data_valid (prefetch_data_valid),
+    .data_index (prefetch_data_index)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      variance_ready <= 1'b0;
+    end else if (prefetch_data_valid && prefetch_data_index == 5'd15) begin
+      variance_ready <= 1'b1;
+    end else if (variance_consume) begin
+      variance_ready <= 1'b0;
+    end
+  end
+
+  // Row loads into the lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= (preamble_active && frame_data_valid) || prefetch_data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_data_valid) begin
+      load_lane <= prefetch_data_index[3:0];
+      load_target <= TARGET_VARIANCE;
+      load_data <= varmean_1_rdata[15:0];
+    end else if (frame_data_valid) begin
+      load_lane <= frame_data_index[3:0];
+      load_target <= frame_data_index[4] ? TARGET_HIGH : TARGET_LOW;
+      load_data <= frame_x;
+    end
+  end
+
+  // Lane operations
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_sweep <= 1'b0;
+      op_product <= 1'b0;
+      op_mode <= '0;
+      op_tile_start <= 1'b0;
+      op_first <= 1'b0;
+      exec_block <= '0;
+    end else begin
+      op_sweep <= sweep_issue;
+      if (!running) begin
+        op_product <= 1'b0;
+        op_mode <= '0;
+        op_tile_start <= 1'b0;
+      end else if (window_end) begin
+        op_product <= fetch_valid;
+        op_mode <= '0;
+        op_first <= fetch_first;
+        op_tile_start <= fetch_valid && fetch_column == 4'd0 && (fetch_kind == KIND_REDUCE || fetch_kind == KIND_DIAGONAL);
+        exec_block <= fetch_block;
+      end else begin
+        op_mode <= op_mode + 3'd1;
+        op_tile_start <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_issue) begin
+      op_kind <= exec_diagonal ? KIND_DIAGONAL : KIND_DIRECT;
+      op_column <= exec_column;
+      op_high <= exec_row_high;
+      op_value_low <= (exec_diagonal || !exec_uses_high) ? low_buffer[0] : high_buffer[0];
+      op_value_high <= high_buffer[0];
+    end else if (running) begin
+      if (window_end) begin
+        op_kind <= fetch_kind;
+        op_column <= fetch_column;
+        op_high <= fetch_block[0];
+      end
+      op_value_low <= broadcast_word[16*next_mode +: 16];
+    end
+  end
+
+  // Return tag, aligned with the lane products entering the tree
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        tag_valid[n] <= 1'b0;
+      end
+    end else begin
+      tag_valid[0] <= op_product && (op_kind == KIND_REDUCE || op_kind == KIND_DIAGONAL);
+      for (int n = 1; n < 4; n++) begin
+        tag_valid[n] <= tag_valid[n - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_lane[0] <= op_column;
+    for (int n = 1; n < 4; n++) begin
+      tag_lane[n] <= tag_lane[n - 1];
+    end
+  end
+
+  // Y writes, one row block behind
+  // The first column of block B moves block B - 1 out of the accumulators; its last mode lands
+  // eleven cycles after the column starts. Y of pass m may only overwrite the half after the
+  // output of frame m has left.
+  assign y_trigger = running && op_product && op_first && op_mode == 3'd0 && exec_block != 4'd0;
+  assign y_start = y_armed && !y_busy && write_allowed;
+  assign y_row_complete = (mode_0_en & ~mode_0_gnt) == 3'd0;
+  assign y_next_row = y_busy ? y_row + 4'd1 : 4'd0;
+  assign y_row_load = y_start || (y_busy && y_row_complete && y_row != 4'd15);
+  assign y_idle = !y_armed && !y_busy && y_countdown == 4'd0;
+  assign y_row_saturated = lane_y_saturated[6*y_next_row +: 6];
+  assign saturated_add = y_row_load ? 3'(y_row_saturated[0]) + 3'(y_row_saturated[1]) + 3'(y_row_saturated[2]) + 3'(y_row_saturated[3]) + 3'(y_row_saturated[4]) + 3'(y_row_saturated[5]) : 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_countdown <= '0;
+      y_armed <= 1'b0;
+      y_busy <= 1'b0;
+      y_row <= '0;
+      mode_0_en <= '0;
+    end else begin
+      if (y_trigger) begin
+        y_countdown <= 4'd11;
+      end else if (y_countdown != 4'd0) begin
+        y_countdown <= y_countdown - 4'd1;
+      end
+
+      if (y_countdown == 4'd1) begin
+        y_armed <= 1'b1;
+      end else if (y_start) begin
+        y_armed <= 1'b0;
+      end
+
+      if (y_start) begin
+        y_busy <= 1'b1;
+        y_row <= '0;
+        mode_0_en <= 3'b111;
+      end else if (y_busy && y_row_complete) begin
+        if (y_row == 4'd15) begin
+          y_busy <= 1'b0;
+          mode_0_en <= '0;
+        end else begin
+          y_row <= y_row + 4'd1;
+          mode_0_en <= 3'b111;
+        end
+      end else begin
+        mode_0_en <= mode_0_en & ~mode_0_gnt;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (y_trigger) begin
+      y_block <= 3'(exec_block - 4'd1);
+    end
+    if (y_row_load) begin
+      mode_0_addr <= {write_half, y_block, y_next_row};
+      mode_0_wdata <= lane_y[96*y_next_row +: 96];
+    end
+  end
+
+  assign mode_0_we = 1'b1;
+  assign mode_0_wmask = 4'hF;
+
+  // Saturation events, one pulse per saturated Y entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_pending <= '0;
+      event_saturated <= 1'b0;
+    end else if (saturated_pending != '0) begin
+      saturated_pending <= saturated_pending - 10'd1 + 10'(saturated_add);
+      event_saturated <= 1'b1;
+    end else begin
+      saturated_pending <= 10'(saturated_add);
+      event_saturated <= 1'b0;
+    end
+  end
+
+  // Covariance port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cov_0_en <= 1'b0;
+      cov_0_we <= 1'b0;
+    end else begin
+      cov_0_en <= clear_cov_busy || write_due || sweep_issue || cov_request;
+      cov_0_we <= clear_cov_busy || write_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_cov_busy) begin
+      cov_0_addr <= clear_cov_address;
+    end else if (write_due) begin
+      cov_0_addr <= writeback_address[6];
+    end else if (sweep_issue) begin
+      cov_0_addr <= sweep_address;
+    end else if (cov_request) begin
+      cov_0_addr <= {fetch_slot, fetch_column};
+    end
+  end
+
+  assign cov_0_wmask = 4'hF;
+
+  // Variance and mean bank ports
+  // The init clear, the sweep and the product never overlap, so their requests are simply merged.
+  assign varmean_0_en = clear_varmean_en || variance_write_en;
+  assign varmean_0_we = 1'b1;
+  assign varmean_0_wmask = 4'hF;
+  assign varmean_0_addr = clear_varmean_en ? clear_varmean_address : variance_write_addr;
+  assign varmean_0_wdata = clear_varmean_en ? 32'd0 : {16'd0, variance_write_data};
+  assign varmean_1_en = variance_read_en || prefetch_en;
+  assign varmean_1_addr = prefetch_en ? prefetch_addr : variance_read_addr;
+
+  // Lanes
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    cmd_lane #(
+      .LANE (l)
+    ) u_lane (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .adjust         (adjust),
+      .forget_shift   (forget_shift),
+      .update_shift   (update_shift),
+      .dither_en      (dither_en),
+      .op_sweep       (op_sweep),
+      .op_product     (op_product),
+      .op_kind        (op_kind),
+      .op_mode        (op_mode),
+      .op_column      (op_column),
+      .op_high        (op_high),
+      .op_first       (op_first),
+      .op_tile_start  (op_tile_start),
+      .op_value_low   (op_value_low),
+      .op_value_high  (op_value_high),
+      .load_valid     (load_valid),
+      .load_lane      (load_lane),
+      .load_target    (load_target),
+      .load_data      (load_data),
+      .held_valid     (held_valid),
+      .held_lane      (held_lane),
+      .held_data      (held_data),
+      .return_valid   (return_valid),
+      .return_lane    (return_lane),
+      .return_sum     (return_sum),
+      .cov_rdata      (cov_0_rdata[16*l +: 16]),
+      .cov_wdata      (cov_0_wdata[16*l +: 16]),
+      .reduce_product (lane_products[32*l +: 32]),
+      .row_low        (lane_row_low[16*l +: 16]),
+      .row_high       (lane_row_high[16*l +: 16]),
+      .flag_valid     (lane_flag_valid[l]),
+      .flag_huge      (lane_flag_huge[l]),
+      .flag_large     (lane_flag_large[l]),
+      .y_word         (lane_y[96*l +: 96]),
+      .y_saturated    (lane_y_saturated[6*l +: 6])
+    );
+  end
+
+  // Reduction tree
+  cmd_reduce #(
+    .LANES (LANES)
+  ) u_reduce (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .products  (lane_products),
+    .tag_valid (tag_valid[3]),
+    .tag_lane  (tag_lane[3]),
+    .sum       (return_sum),
+    .sum_valid (return_valid),
+    .sum_lane  (return_lane)
+  );
+
+endmodule

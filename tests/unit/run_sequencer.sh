@@ -1,0 +1,46 @@
+#!/bin/sh
+# Covariance engine unit test: vectors, build, and runs with and without port traffic
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/lanes
+mkdir -p "$out"
+
+sources="$root/rtl/cmd_sequencer.sv $root/rtl/cmd_lane.sv $root/rtl/cmd_reduce.sv $root/rtl/cmd_mult.sv \
+  $root/rtl/cmd_update.sv $root/rtl/cmd_fetch.sv $root/rtl/cmd_variance.sv \
+  $root/rtl/cmd_sram_512x32.sv $root/rtl/cmd_sram_256x32.sv \
+  $root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $root/tests/unit/tb_cmd_sequencer.sv"
+
+python3 "$root/tests/unit/sequencer_vectors.py" --out "$out/random" --seed 1 --frames 6
+python3 "$root/tests/unit/sequencer_vectors.py" --out "$out/structured" --seed 2 --frames 8 --structured 1
+python3 "$root/tests/unit/sequencer_vectors.py" --out "$out/exponent" --seed 3 --frames 3 --exponent 31 --grow 1
+
+verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cmd_sequencer \
+  -Mdir "$out/obj" -o tb_cmd_sequencer $sources > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
+
+verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+  --top-module tb_cmd_sequencer -Mdir "$out/obj_random" -o tb_cmd_sequencer $sources > "$out/build_random.log" 2>&1 \
+  || { cat "$out/build_random.log"; exit 1; }
+
+status=0
+run() {
+  name=$1
+  build=$2
+  shift 2
+  if "$out/$build/tb_cmd_sequencer" "$@" > "$out/$name.log" 2>&1 && grep -q '^PASS' "$out/$name.log"; then
+    echo "$name: $(grep '^PASS' "$out/$name.log")"
+    grep '^frame' "$out/$name.log" | head -1
+  else
+    echo "$name: FAIL (see $out/$name.log)"
+    status=1
+  fi
+}
+
+run full_rate obj +vectors="$out/random"
+run ungated obj +vectors="$out/random" +gating=0
+run denied obj +vectors="$out/random" +deny=30 +seed=2
+run bursts obj +vectors="$out/random" +deny=5 +burst=400 +seed=3
+run structured obj +vectors="$out/structured" +deny=10 +seed=4
+run exponent obj +vectors="$out/exponent" +deny=10 +seed=5
+run random_state obj_random +vectors="$out/random" +verilator+rand+reset+2 +verilator+seed+7 +deny=10 +seed=6
+exit $status
