@@ -1,0 +1,369 @@
+# Floorplan and scan targets on a placed DEF
+# openroad -exit flow/check_floorplan.tcl, with CHECK_DEF naming another DEF than the placed one
+source [file join [file dirname [info script]] settings.tcl]
+
+set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$run_dir/3_3_place.def"}]
+set floorplan_def $run_dir/2_1_floorplan.def
+set chain_list $run_dir/reports/scan_chains.txt
+set failures 0
+
+proc fail {text} {
+    global failures
+    puts "FAIL: $text"
+    incr failures
+}
+
+proc pass {text} {
+    puts "ok: $text"
+}
+
+# Whether a net carries the net named source, straight or through buffers
+proc scan_follows {net source} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[$net getName] eq $source} {
+            return 1
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__*buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_def $placed_def
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+proc um {value} {
+    global unit
+    return [expr {$value / $unit}]
+}
+
+# Die and core
+# The DEF keeps no core box, so the core is the box of the rows, whose south edge the
+# flush COV row has taken: that edge is the die's less the north inset.
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect / $die_aspect - 1) > 0.005} {
+    fail [format "die %.1f x %.1f um is %.4f:1, not %.4f:1" $die_width $die_height $aspect $die_aspect]
+} else {
+    pass [format "die %.1f x %.1f um (%.3f mm2), %.3f:1" $die_width $die_height [expr {$die_width * $die_height / 1e6}] $aspect]
+}
+if {$die_width * $die_height > $die_limit_um2} {
+    fail [format "die area %.0f um2 over %.0f um2" [expr {$die_width * $die_height}] $die_limit_um2]
+}
+set rows [$block getRows]
+set row_box [[lindex $rows 0] getBBox]
+set core_x0 [$row_box xMin]
+set core_x1 [$row_box xMax]
+set core_y1 [$row_box yMax]
+foreach row $rows {
+    set box [$row getBBox]
+    set core_x0 [expr {min($core_x0, [$box xMin])}]
+    set core_x1 [expr {max($core_x1, [$box xMax])}]
+    set core_y1 [expr {max($core_y1, [$box yMax])}]
+}
+set core_y0 [expr {[$die yMax] - $core_y1}]
+set core [odb::Rect]
+$core init $core_x0 $core_y0 $core_x1 $core_y1
+set insets [list [um $core_x0] [um $core_y0] [um [expr {[$die xMax] - $core_x1}]] [um [expr {[$die yMax] - $core_y1}]]]
+set uneven [expr {abs([lindex $insets 0] - [lindex $insets 2])}]
+if {[tcl::mathfunc::max {*}[lmap inset $insets { expr {abs($inset - $core_inset)} }]] > 3.0 || $uneven > 0.01} {
+    fail "core insets [lmap inset $insets { format %.2f $inset }] um (west, south, east, north), not about $core_inset um"
+} else {
+    pass "core insets [lmap inset $insets { format %.2f $inset }] um (west, south, east, north)"
+}
+
+# Banks
+set banks {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lappend macros $inst
+    set plain [regsub -all {[^a-z0-9]} [string tolower [$inst getName]] ""]
+    foreach bank [concat $north_row $middle_row $south_row] {
+        if {[string first $bank $plain] >= 0} {
+            dict lappend banks $bank $inst
+        }
+    }
+}
+foreach row {north middle south} {
+    set previous ""
+    foreach bank [set ${row}_row] {
+        if {![dict exists $banks $bank] || [llength [dict get $banks $bank]] != 1} {
+            fail "bank $bank: [expr {[dict exists $banks $bank] ? [llength [dict get $banks $bank]] : 0}] SRAM instances"
+            continue
+        }
+        set inst [dict get $banks $bank]
+        set box [$inst getBBox]
+        set wanted [dict get $row_orientation $row]
+        if {[$inst getOrient] ne $wanted} {
+            fail "bank $bank ([$inst getName]) is [$inst getOrient], its row wants $wanted"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fail "bank $bank is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "bank $bank lies outside the core"
+        }
+        if {$previous ne "" && [$box xMin] < [[$previous getBBox] xMax]} {
+            fail "bank $bank is not east of the bank before it"
+        }
+        set previous $inst
+        dict set row_of $bank $row
+        dict set bottom_of $row [um [$box yMin]]
+        dict set top_of $row [um [$box yMax]]
+    }
+}
+if {[llength $macros] != [llength [concat $north_row $middle_row $south_row]]} {
+    fail "[llength $macros] SRAM instances, the rows hold [llength [concat $north_row $middle_row $south_row]]"
+}
+if {[dict exists $bottom_of north] && [dict exists $top_of middle] && [dict exists $bottom_of middle] && [dict exists $top_of south]} {
+    if {[dict get $bottom_of north] <= [dict get $top_of middle] || [dict get $bottom_of middle] <= [dict get $top_of south]} {
+        fail "SRAM rows out of order north to south"
+    }
+    set strip [expr {[um [$core yMax]] - [dict get $top_of north]}]
+    if {abs($strip - $north_strip) > $macro_grid} {
+        fail "north strip [format %.1f $strip] um, not about $north_strip um"
+    }
+    pass [format "SRAM rows in place and turned, north strip %.1f um" $strip]
+}
+foreach row {north south} {
+    if {[catch {
+        set first [lindex [dict get $banks [lindex [set ${row}_row] 0]] 0]
+        set last [lindex [dict get $banks [lindex [set ${row}_row] end]] 0]
+    }]} {
+        continue
+    }
+    if {[um [expr {[[$first getBBox] xMin] - [$core xMin]}]] > $keepout || [um [expr {[$core xMax] - [[$last getBBox] xMax]}]] > $keepout} {
+        fail "$row COV row does not reach both core edges"
+    }
+}
+
+# Keep-outs and utilization
+set margin [expr {round($keepout * $unit)}]
+set intruders {}
+set cell_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+        fail "[$inst getName] is not placed"
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
+            [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin} {
+            lappend intruders "[$inst getName] by [$macro getName]"
+        }
+    }
+}
+if {[llength $intruders]} {
+    fail "[llength $intruders] cells inside a keep-out, such as [lindex $intruders 0]"
+} else {
+    pass "no cell within $keepout um of an SRAM"
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set placed [expr {($cell_area + $tap_area) / $row_area}]
+if {$placed > $utilization_ceiling} {
+    fail [format "placed cells fill %.1f%% of the free area, over %.0f%%" [expr {100 * $placed}] [expr {100 * $utilization_ceiling}]]
+} else {
+    pass [format "placed cells and taps fill %.1f%% of the free area (%.0f um2)" [expr {100 * $placed}] $row_area]
+}
+
+# Utilization at sizing, from the floorplan's own DEF
+# The die is sized for the synthesized cells, unless the COV row needs a wider one.
+if {[llength $die_size] == 0} {
+    set channel [open $floorplan_def]
+    set synthesized 0.0
+    set in_components 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
+        if {[string match "END COMPONENTS*" $line]} { break }
+        if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq "NULL"} {
+                fail "floorplan DEF names an unknown cell $name"
+            } elseif {![$master isBlock]} {
+                set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
+            }
+        }
+    }
+    close $channel
+    set sized [expr {$synthesized / $row_area}]
+    set least_width [expr {[llength $north_row] * [um [[[lindex $macros 0] getMaster] getWidth]] + ([llength $north_row] - 1) * 2 * $keepout + 2 * $core_inset}]
+    if {$sized > $utilization + 0.01} {
+        fail [format "synthesized cells fill %.1f%% of the free area, over %.0f%%" [expr {100 * $sized}] [expr {100 * $utilization}]]
+    } elseif {$sized < $utilization - 0.01 && $die_width > $least_width + 1.0} {
+        fail [format "synthesized cells fill only %.1f%% of the free area, and the die is wider than the COV row needs" [expr {100 * $sized}]]
+    } else {
+        pass [format "synthesized cells fill %.1f%% of the free area" [expr {100 * $sized}]]
+    }
+}
+
+# Pins
+proc pin_side {name} {
+    if {[string match s_phase_* $name]} { return west }
+    if {[string match m_clean_* $name]} { return east }
+    return north
+}
+set signal_layers {}
+set inside 0
+foreach layer [[$block getTech] getLayers] {
+    if {[$layer getName] eq $signal_layer_min} { set inside 1 }
+    if {$inside && [$layer getType] eq "ROUTING"} { lappend signal_layers [$layer getName] }
+    if {[$layer getName] eq $signal_layer_max} { break }
+}
+if {$signal_layer_min ne "met1" || $signal_layer_max ne "met4"} {
+    fail "signal layers $signal_layer_min to $signal_layer_max, not met1 to met4"
+}
+if {[lsearch -exact $signal_layers $clock_layer_min] < 0 || [lsearch -exact $signal_layers $clock_layer_max] < 0} {
+    fail "clock layers $clock_layer_min to $clock_layer_max outside the signal layers"
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $supply_layer} {
+                    lappend misplaced "$name on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1} {
+        lappend misplaced "$name has [llength $bpins] shapes"
+        continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    switch [pin_side $name] {
+        west  { set ok [expr {[$box xMin] == [$die xMin]}] }
+        east  { set ok [expr {[$box xMax] == [$die xMax]}] }
+        north { set ok [expr {[$box yMax] == [$die yMax]}] }
+    }
+    if {!$ok} {
+        lappend misplaced "$name off the [pin_side $name] edge"
+    }
+    if {[lsearch -exact $signal_layers $layer] < 0} {
+        lappend misplaced "$name on $layer"
+    }
+}
+if {[llength $misplaced]} {
+    fail "[llength $misplaced] pins misplaced: [join [lrange $misplaced 0 9] {, }]"
+} else {
+    pass "[llength [$block getBTerms]] pins on their sides, signals on [join $signal_layers {, }], supplies on $supply_layer"
+}
+
+# Scan chains
+if {![file exists $chain_list]} {
+    fail "no scan chain list $chain_list"
+} else {
+    set channel [open $chain_list]
+    set chains {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^chain (\d+) (\S+) (\d+)} $line -> chain clock length]} {
+            dict set chains $chain [list $clock {}]
+        } elseif {[regexp {^\s+(\S+)} $line -> flop]} {
+            dict set chains $chain [list $clock [concat [lindex [dict get $chains $chain] 1] [list $flop]]]
+        }
+    }
+    close $channel
+    if {[dict size $chains] != $scan_chains} {
+        fail "[dict size $chains] scan chains, not $scan_chains"
+    }
+    set lengths {}
+    set chained {}
+    dict for {chain entry} $chains {
+        lassign $entry clock flops
+        set wanted [expr {$chain == $scan_bus_chain ? "s_axi_aclk" : "clk_core"}]
+        if {$clock ne $wanted} {
+            fail "chain $chain on $clock, not $wanted"
+        }
+        if {$clock eq "clk_core"} {
+            lappend lengths [llength $flops]
+        }
+        set previous [[[$block findBTerm "scan_in\[$chain\]"] getNet] getName]
+        foreach name $flops {
+            set flop [$block findInst $name]
+            if {$flop eq "NULL"} {
+                fail "chain $chain: no flop $name"
+                break
+            }
+            dict set chained $name 1
+            set scd [$flop findITerm SCD]
+            if {$scd eq "NULL" || ![scan_follows [$scd getNet] $previous]} {
+                fail "chain $chain broken at $name"
+                break
+            }
+            set previous [[[$flop findITerm Q] getNet] getName]
+        }
+        if {![scan_follows [[$block findBTerm "scan_out\[$chain\]"] getNet] $previous]} {
+            fail "chain $chain does not end on scan_out\[$chain\]"
+        }
+    }
+    if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        fail "clk_core chains from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+    }
+    set unchained {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__sdf* $master] && ![dict exists $chained [$inst getName]]} {
+            lappend unchained [$inst getName]
+        }
+        if {[regexp {^sky130_fd_sc_hd__df} $master]} {
+            set skip 0
+            foreach pattern $scan_skip {
+                if {[string match $pattern [$inst getName]]} { set skip 1 }
+            }
+            if {!$skip} {
+                lappend unchained [$inst getName]
+            }
+        }
+    }
+    if {[llength $unchained]} {
+        fail "[llength $unchained] flops outside the chains, such as [lindex $unchained 0]"
+    }
+    pass "[dict size $chains] scan chains, clk_core lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], [llength [lindex [dict get $chains $scan_bus_chain] 1]] on s_axi_aclk"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failures in $placed_def"
+    exit 1
+}
+puts "check_floorplan: passed, $placed_def"

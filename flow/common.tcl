@@ -1,0 +1,45 @@
+# Loading and saving of the layout stages
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+proc read_libraries {} {
+    global slow_lib fast_lib sram_libs
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+    foreach lib $sram_libs {
+        read_liberty -corner slow $lib
+        read_liberty -corner fast $lib
+    }
+}
+
+proc read_constraints {} {
+    global dont_use
+    read_sdc constraints/func.sdc
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock -layers {met3 met4}
+    set_dont_use $dont_use
+}
+
+proc load_stage {stage} {
+    read_libraries
+    read_db $::run_dir/$stage.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    write_db $::run_dir/$stage.odb
+    write_def $::run_dir/$stage.def
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc database_units {value} {
+    return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,25 @@
+# Design repair and detailed placement
+source flow/common.tcl
+load_stage 3_2_scan_chains
+
+# Repair
+# scan_en is constant in the functional constraints, yet switches in shift, so it is buffered too.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Placed timing
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+save_stage 3_3_place

@@ -1,0 +1,202 @@
+# Floorplan: die, rows, tracks and SRAM rows
+source flow/common.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_libraries
+read_verilog $run_dir/1_synth.v
+link_design $design
+read_constraints
+
+# Banks and cell area
+set cell_area 0.0
+set banks {}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        continue
+    }
+    set plain [regsub -all {[^a-z0-9]} [string tolower [$inst getName]] ""]
+    set found {}
+    foreach bank [concat $north_row $middle_row $south_row] {
+        if {[string first $bank $plain] >= 0} {
+            lappend found $bank
+        }
+    }
+    if {[llength $found] != 1 || [dict exists $banks $found]} {
+        error "SRAM [$inst getName] names banks {$found}"
+    }
+    dict set banks $found $inst
+}
+foreach bank [concat $north_row $middle_row $south_row] {
+    if {![dict exists $banks $bank]} {
+        error "no SRAM instance for bank $bank"
+    }
+}
+
+# Sizes
+set row_site [[lindex [[ord::get_db] getLibs] 0] findSite $site]
+set site_width [microns [$row_site getWidth]]
+set row_height [microns [$row_site getHeight]]
+set cov_master [[dict get $banks [lindex $north_row 0]] getMaster]
+set bank_master [[dict get $banks [lindex $middle_row 0]] getMaster]
+set cov_width [microns [$cov_master getWidth]]
+set cov_height [microns [$cov_master getHeight]]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+
+proc snap {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Each row lies on the 6.9 um grid; dir is the way it may move (1 up, -1 down, 0 nearest).
+proc grid_row {bottom height dir} {
+    global macro_grid macro_grid_offset
+    set above [expr {fmod($bottom + $height - $macro_grid_offset, $macro_grid)}]
+    if {$above < 0} { set above [expr {$above + $macro_grid}] }
+    if {$dir > 0 || ($dir == 0 && $above > $macro_grid / 2)} {
+        set bottom [expr {$bottom + $macro_grid - $above}]
+    } else {
+        set bottom [expr {$bottom - $above}]
+    }
+    return [expr {round($bottom * 200.0) / 200.0}]
+}
+
+# Core box {x0 y0 x1 y1} for a die height
+proc core_box {height} {
+    global die_aspect core_inset site_width row_height
+    set x0 [expr {round($core_inset / $site_width) * $site_width}]
+    set y0 [expr {round($core_inset / $row_height) * $row_height}]
+    set width [snap [expr {$die_aspect * $height - 2 * $x0}] $site_width]
+    set tall [snap [expr {$height - 2 * $y0}] $row_height]
+    return [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $tall}]]
+}
+
+# Macro boxes {bank x y width height orientation} for a core
+# COV rows run flush from core edge to core edge, the middle row is centred with its channels,
+# so the ends of the middle row take ingest (west) and the projection (east).
+proc macro_plan {core} {
+    global north_row middle_row south_row row_orientation north_strip middle_channel site_width
+    global cov_width cov_height bank_width bank_height
+    lassign $core x0 y0 x1 y1
+    set plan {}
+
+    set south_y [grid_row $y0 $cov_height 1]
+    set north_y [grid_row [expr {$y1 - $north_strip - $cov_height}] $cov_height -1]
+    set step [expr {($x1 - $x0 - $cov_width) / ([llength $north_row] - 1)}]
+    foreach north $north_row south $south_row index [lsearch -all $north_row *] {
+        set x [snap [expr {$x0 + $index * $step}] $site_width]
+        if {$x + $cov_width > $x1} { set x [snap [expr {$x1 - $cov_width}] $site_width] }
+        lappend plan [list $north $x $north_y $cov_width $cov_height [dict get $row_orientation north]]
+        lappend plan [list $south $x $south_y $cov_width $cov_height [dict get $row_orientation south]]
+    }
+
+    set count [llength $middle_row]
+    set span [expr {$count * $bank_width + ($count - 1) * $middle_channel}]
+    set gap_bottom [expr {$south_y + $cov_height}]
+    set middle_y [grid_row [expr {($gap_bottom + $north_y - $bank_height) / 2}] $bank_height 0]
+    set start [snap [expr {$x0 + ($x1 - $x0 - $span) / 2}] $site_width]
+    foreach bank $middle_row index [lsearch -all $middle_row *] {
+        set x [expr {$start + $index * ($bank_width + $middle_channel)}]
+        lappend plan [list $bank [snap $x $site_width] $middle_y $bank_width $bank_height [dict get $row_orientation middle]]
+    }
+    return $plan
+}
+
+# Core area outside the keep-outs
+proc free_area {core plan} {
+    global keepout
+    lassign $core x0 y0 x1 y1
+    set boxes {}
+    foreach macro $plan {
+        lassign $macro bank x y width height
+        lappend boxes [list [expr {max($x0, $x - $keepout)}] [expr {max($y0, $y - $keepout)}] \
+            [expr {min($x1, $x + $width + $keepout)}] [expr {min($y1, $y + $height + $keepout)}]]
+    }
+    set blocked 0.0
+    foreach box $boxes index [lsearch -all $boxes *] {
+        lassign $box ax0 ay0 ax1 ay1
+        set blocked [expr {$blocked + ($ax1 - $ax0) * ($ay1 - $ay0)}]
+        foreach other [lrange $boxes [expr {$index + 1}] end] {
+            lassign $other bx0 by0 bx1 by1
+            set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+            set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+            if {$overlap_x > 0 && $overlap_y > 0} {
+                set blocked [expr {$blocked - $overlap_x * $overlap_y}]
+            }
+        }
+    }
+    return [expr {($x1 - $x0) * ($y1 - $y0) - $blocked}]
+}
+
+# Die height
+# The smallest die at which the cells fill the free area to the utilization, and the COV row
+# still has a channel of twice the keep-out between its banks.
+if {[llength $die_size] == 2} {
+    lassign $die_size die_width die_height
+    set die_aspect [expr {$die_width / $die_height}]
+} else {
+    set low 500.0
+    set high 5000.0
+    while {$high - $low > 0.1} {
+        set height [expr {($low + $high) / 2}]
+        set core [core_box $height]
+        if {$cell_area / [free_area $core [macro_plan $core]] > $utilization} {
+            set low $height
+        } else {
+            set high $height
+        }
+    }
+    set die_height $high
+    set least_width [expr {[llength $north_row] * $cov_width + ([llength $north_row] - 1) * 2 * $keepout + 2 * $core_inset}]
+    if {$die_aspect * $die_height < $least_width} {
+        puts "Floorplan: $utilization of the free area would give a die [format %.1f [expr {$die_aspect * $die_height}]] um wide, too narrow for the COV rows; the die takes the rows' width"
+        set die_height [expr {$least_width / $die_aspect}]
+    }
+}
+set core [core_box $die_height]
+lassign $core core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$core_x1 + $core_x0}]
+set die_height [expr {$core_y1 + $core_y0}]
+set plan [macro_plan $core]
+set free [free_area $core $plan]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site
+make_tracks
+
+# SRAM rows
+foreach macro $plan {
+    lassign $macro bank x y width height orientation
+    set inst [dict get $banks $bank]
+    $inst setOrient $orientation
+    $inst setLocation [database_units $x] [database_units $y]
+    $inst setPlacementStatus FIRM
+}
+
+# Keep-outs
+cut_rows -halo_width_x $keepout -halo_width_y $keepout -row_min_width $tap_distance
+
+set row_area 0.0
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+
+# Report
+puts [format "Floorplan: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um" $die_width $die_height \
+    [expr {$die_width * $die_height / 1e6}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts [format "Floorplan: synthesized cell area %.0f um2, free area %.0f um2 (rows %.0f um2), utilization %.1f%%" \
+    $cell_area $free $row_area [expr {100.0 * $cell_area / $free}]]
+foreach macro $plan {
+    lassign $macro bank x y width height orientation
+    puts [format "Floorplan: %-8s %-40s %8.2f %8.2f %s" $bank [[dict get $banks $bank] getName] $x $y $orientation]
+}
+set cov_channel [expr {[lindex $plan 2 1] - [lindex $plan 0 1] - $cov_width}]
+puts [format "Floorplan: COV channels %.2f um, middle row ends %.2f um" $cov_channel \
+    [expr {[lindex $plan 8 1] - $core_x0}]]
+
+save_stage 2_1_floorplan

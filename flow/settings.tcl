@@ -1,0 +1,107 @@
+# Akikiki-CMD flow settings, by stage
+
+# Design and run
+set design akikiki_cmd
+set threads 8
+set run_dir [expr {[info exists ::env(FLOW_RUN_DIR)] ? $::env(FLOW_RUN_DIR) : "build/flow"}]
+set view_dir $run_dir/views
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set site unithd
+
+# SRAM macros
+# The flow reads copies of their views from view_dir: the Liberty without the 0.04 ns
+# pin slew limit and the LEF with gate areas on the inputs for antenna repair.
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set cov_macro sky130_sram_2kbyte_1rw1r_32x512_8
+set bank_macro sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_macros [list $cov_macro $bank_macro]
+set sram_libs [lmap macro $sram_macros { file join $view_dir ${macro}_TT_1p8V_25C.lib }]
+set sram_lefs [lmap macro $sram_macros { file join $view_dir $macro.lef }]
+set sram_limited_pins {addr0 wmask0 addr1}
+set sram_antenna_gate_area 0.06
+
+# Cells kept out of synthesis and repair
+# Flops with an enable pin stay out so that every register has a plain scan twin.
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dfbb*
+    sky130_fd_sc_hd__*_0
+}
+
+# Synthesis
+# Nets that revision A1 rewires: the reserved status bit from ingest, the clear strobe back to it,
+# the tone-mismatch net and the full-width cleaned phase with its out-of-range flag.
+set a1_nets {}
+
+# Floorplan
+# The die is a 3:2 rectangle. Until RTL freeze it is sized from the synthesized cell area,
+# so that the cells fill utilization of the core outside the macro keep-outs; die_size then
+# holds the frozen {width height}.
+set die_size {}
+set utilization 0.55
+set die_aspect 1.5
+set core_inset 12.0
+set keepout 20.0
+set north_strip 100.0
+set middle_channel 40.0
+set die_limit_um2 7.0e6
+
+# Macro rows, north to south, with bank names as they appear in the instance names
+set north_row {cov0 cov1 cov2 cov3}
+set middle_row {varmean frame mode0 mode1 mode2}
+set south_row {cov4 cov5 cov6 cov7}
+set row_orientation {north R0 middle R0 south MX}
+
+# SRAM rows route clean when their top edge lies 0.8 um above a multiple of 6.9 um.
+set macro_grid 6.9
+set macro_grid_offset 0.8
+
+# Scan
+set scan_chains 16
+set scan_bus_chain 15
+set scan_skip {*reset_sync*}
+
+# Pins
+set pin_layer_north met2
+set pin_layer_side met3
+set pin_pitch_north 6.9
+set pin_pitch_side 13.6
+set pin_depth 2.0
+
+# Routing layers
+set signal_layer_min met1
+set signal_layer_max met4
+set clock_layer_min met3
+set clock_layer_max met4
+
+# Power grid
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap_layer met4
+set strap_width 1.6
+set strap_pitch 54.0
+set strap_offset 20.0
+set supply_layer met5
+set supply_width 3.2
+set supply_pitch 40.8
+set supply_offset 13.6
+
+# Taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Placement
+set place_density 0.62
+set port_buffer sky130_fd_sc_hd__buf_4
+set tie_cells {sky130_fd_sc_hd__conb_1 HI sky130_fd_sc_hd__conb_1 LO}
+set tie_spacing 1
+set utilization_ceiling 0.68
