@@ -272,6 +272,7 @@ module cmd_sequencer #(
   logic                 held_pending;
   logic [3:0]           held_pending_lane;
   logic [95:0]          broadcast_word;
+  logic [15:0]          broadcast_next;
   logic [3:0]           exec_block;
   logic                 run_end;
   logic                 variance_ready;
@@ -824,6 +825,17 @@ module cmd_sequencer #(
     end
   end
 
+  always_comb begin
+    case (next_mode)
+      3'd1: broadcast_next = broadcast_word[31:16];
+      3'd2: broadcast_next = broadcast_word[47:32];
+      3'd3: broadcast_next = broadcast_word[63:48];
+      3'd4: broadcast_next = broadcast_word[79:64];
+      3'd5: broadcast_next = broadcast_word[95:80];
+      default: broadcast_next = broadcast_word[15:0];
+    endcase
+  end
+
   // Held-v loads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -943,7 +955,7 @@ module cmd_sequencer #(
         op_column <= fetch_column;
         op_high <= fetch_block[0];
       end
-      op_value_low <= broadcast_word[16*next_mode +: 16];
+      op_value_low <= broadcast_next;
     end
   end
 
