@@ -779,7 +779,7 @@ module cmd_sequencer #(
     end
   end
 
-  // Held-v preamble of the pass: lane l gets the modes of tone l for the first diagonal tile
+  // Held v of the first diagonal tile, loaded before the pass starts
   assign preamble_request = product_state == PRODUCT_PREAMBLE && preamble_count != 5'd16;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -981,9 +981,9 @@ module cmd_sequencer #(
   end
 
   // Y writes, one row block behind
-  // The first column of block B moves block B - 1 out of the accumulators; its last mode lands
-  // eleven cycles after the column starts. Y of pass m may only overwrite the half after the
-  // output of frame m has left.
+  // The first column of block B moves block B - 1 out of the accumulators, and its last mode
+  // lands eleven cycles after the column starts. Y of pass m may only overwrite the half after
+  // the output of frame m has left.
   assign y_trigger = running && op_product && op_first && op_mode == 3'd0 && exec_block != 4'd0;
   assign y_start = y_armed && !y_busy && write_allowed;
   assign y_row_complete = (mode_0_en & ~mode_0_gnt) == 3'd0;

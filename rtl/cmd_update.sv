@@ -1,4 +1,4 @@
-// Covariance entry update of the sweep, three pipeline stages.
+// Covariance entry update of the sweep.
 // The stored mantissa is first aligned to the new exponent, then forgotten by shift and subtract.
 // The product x_i x_j is scaled down by the forgetting and exponent shifts, rounded up when its
 // fraction plus the dither value carries, added, and saturated to 16 bits.
