@@ -1,0 +1,47 @@
+# Akikiki-CMD revision A1: metal-only change of A0 through spare cells
+include = "signoff/akikiki_cmd.limits.toml"
+name = "akikiki_cmd_a1"
+design = "build/a1/design.json"
+patience = 4
+
+related_clocks = [["clk_core", "s_axi_aclk"]]
+
+[files]
+synth = "build/a1/synth/akikiki_cmd.v"
+def = "build/a1/final/akikiki_cmd.def"
+gds = "build/a1/final/akikiki_cmd.gds"
+
+# A1 keeps every cell, the clock tree and all layers through li1 of A0
+[frozen]
+start = "build/flow/final/akikiki_cmd.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["li1"]
+reason = "revision A1 changes met1 and above only, using spare cells placed in A0"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "resets are asserted asynchronously and released through the two-flop synchronizer of their own domain"
