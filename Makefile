@@ -1,7 +1,6 @@
 # Akikiki-CMD build
 
-FLOW_DIR ?= build/flow
-RTL ?= $(sort $(wildcard rtl/*.sv))
+include flow/config.mk
 export FLOW_RUN_DIR := $(FLOW_DIR)
 
 .PHONY: all synth floorplan place check_floorplan check_floorplan_bad_input early clean_flow FORCE
@@ -31,7 +30,6 @@ define timed
 endef
 
 # Run-time views of the SRAMs
-SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 VIEW_FILES := $(foreach macro,$(SRAM_MACROS),$(FLOW_DIR)/views/$(macro).lef $(FLOW_DIR)/views/$(macro)_TT_1p8V_25C.lib)
 VIEWS = $(call content,$(VIEW_FILES))
 $(VIEW_FILES) &: $(call content,flow/views.tcl flow/settings.tcl)

@@ -1,6 +1,6 @@
 # Floorplan and scan targets on a placed DEF
 # openroad -exit flow/check_floorplan.tcl, with CHECK_DEF naming another DEF than the placed one
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$run_dir/3_3_place.def"}]
 set floorplan_def $run_dir/2_1_floorplan.def
@@ -203,7 +203,8 @@ if {$placed > $utilization_ceiling} {
 }
 
 # Utilization at sizing, from the floorplan's own DEF
-# The die is sized for the synthesized cells, unless the COV row needs a wider one.
+# The die is sized for the synthesized cells with flops at their scan twins' area, unless the
+# COV row needs a wider one.
 if {[llength $die_size] == 0} {
     set channel [open $floorplan_def]
     set synthesized 0.0
@@ -211,8 +212,9 @@ if {[llength $die_size] == 0} {
     while {[gets $channel line] >= 0} {
         if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
         if {[string match "END COMPONENTS*" $line]} { break }
-        if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
-            set master [[ord::get_db] findMaster $name]
+        if {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> instance name]} {
+            set twin [scan_twin $name [string map {\\ ""} $instance]]
+            set master [[ord::get_db] findMaster [expr {$twin eq "" ? $name : $twin}]]
             if {$master eq "NULL"} {
                 fail "floorplan DEF names an unknown cell $name"
             } elseif {![$master isBlock]} {

@@ -32,6 +32,21 @@ proc save_stage {stage} {
     write_def $::run_dir/$stage.def
 }
 
+# Scan twin of a flop, by the names of its master and instance; empty for cells that stay
+# The reset synchronizers stay plain, so that no chain starts or ends on a synchronizer stage.
+proc scan_twin {master name} {
+    global scan_skip
+    if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $master -> base]} {
+        return ""
+    }
+    foreach pattern $scan_skip {
+        if {[string match $pattern $name]} {
+            return ""
+        }
+    }
+    return sky130_fd_sc_hd__s$base
+}
+
 proc block {} {
     return [ord::get_db_block]
 }

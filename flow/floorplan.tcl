@@ -12,11 +12,16 @@ link_design $design
 read_constraints
 
 # Banks and cell area
+# Flops count at the area of their scan twins, which take their place after the floorplan.
 set cell_area 0.0
 set banks {}
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
+        set twin [scan_twin [$master getName] [$inst getName]]
+        if {$twin ne ""} {
+            set master [[ord::get_db] findMaster $twin]
+        }
         set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         continue
     }
@@ -189,7 +194,7 @@ foreach row [[block] getRows] {
 # Report
 puts [format "Floorplan: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um" $die_width $die_height \
     [expr {$die_width * $die_height / 1e6}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-puts [format "Floorplan: synthesized cell area %.0f um2, free area %.0f um2 (rows %.0f um2), utilization %.1f%%" \
+puts [format "Floorplan: synthesized cell area with scan flops %.0f um2, free area %.0f um2 (rows %.0f um2), utilization %.1f%%" \
     $cell_area $free $row_area [expr {100.0 * $cell_area / $free}]]
 foreach macro $plan {
     lassign $macro bank x y width height orientation

@@ -39,7 +39,7 @@ set dont_use {
 # Synthesis
 # Nets that revision A1 rewires: the reserved status bit from ingest, the clear strobe back to it,
 # the tone-mismatch net and the full-width cleaned phase with its out-of-range flag.
-set a1_nets {}
+set a1_nets {status_reserved clear_reserved event_mismatch u_project.out_of_range}
 
 # Floorplan
 # The die is a 3:2 rectangle. Until RTL freeze it is sized from the synthesized cell area,
@@ -67,7 +67,7 @@ set macro_grid_offset 0.8
 # Scan
 set scan_chains 16
 set scan_bus_chain 15
-set scan_skip {*reset_sync*}
+set scan_skip {u_core_reset.* u_axi_reset.*}
 
 # Pins
 set pin_layer_north met2
