@@ -203,7 +203,7 @@ module cmd_regs (
   assign dither_en = ctrl_value[1];
   assign mean_shift = mean_shift_value == 4'd0 ? 4'd1 : mean_shift_value;
   assign forget_shift = forget_shift_value == 4'd0 ? 4'd1 : forget_shift_value;
-  assign residual_floor = floor_value;
+  assign residual_floor = floor_value == 32'd0 ? 32'd1 : floor_value;
   assign mode_count = mode_count_value == 3'd7 ? 3'd6 : mode_count_value;
 
   // Clear requests

@@ -325,17 +325,7 @@ module cmd_regs_tb;
   longint      stop_cycle;
   int          pulses_before;
 
-  initial begin
-    // Watchdog
-    fork
-      begin
-        #2ms;
-        $display("FAIL: watchdog");
-        $display("cmd_regs_tb: %0d passed, %0d failed", passed, failed + 1);
-        $finish;
-      end
-    join_none
-
+  task automatic test_bus_release();
     // Reset: no handshake while the bus is in reset
     core_cycles(2);
     check("awready in reset", {31'd0, s_axi_awready}, 32'd0);
@@ -389,7 +379,9 @@ module cmd_regs_tb;
     check("CTRL write reaches clean_en", {31'd0, clean_en}, 32'd0);
     check("CTRL write reaches dither_en", {31'd0, dither_en}, 32'd1);
     expect_read(12'h004, 32'h2);
+  endtask
 
+  task automatic test_settings();
     // Settings, write orders and strobes
     axi_write(12'h008, 32'h0, 4'hF, 1);
     expect_read(12'h008, 32'h0);
@@ -407,6 +399,9 @@ module cmd_regs_tb;
     check("MODE_COUNT 7 acts as 6", {29'd0, mode_count}, 32'd6);
     axi_write(12'h014, 32'h3, 4'hF, 2);
     check("mode_count", {29'd0, mode_count}, 32'd3);
+    axi_write(12'h010, 32'h0, 4'hF, 2);
+    expect_read(12'h010, 32'h0);
+    check("RESIDUAL_FLOOR 0 acts as 1", residual_floor, 32'd1);
     axi_write(12'h010, 32'hA1B2_C3D4, 4'b0101, 0);
     expect_read(12'h010, 32'h00B2_00D4);
     axi_write(12'h010, 32'hA1B2_C3D4, 4'b1010, 1);
@@ -427,7 +422,9 @@ module cmd_regs_tb;
     expect_read(12'h030, 32'h0);
     expect_read(12'h004, 32'h2);
     expect_read(12'h008, 32'h5);
+  endtask
 
+  task automatic test_counters();
     // Status bits
     exponent = 5'd19;
     mode_valid0 = 6'b101010;
@@ -461,7 +458,9 @@ module cmd_regs_tb;
       expect_read(12'h034 + 12'(4 * n), 32'(n + 1));
     end
     expect_read(12'h050, 32'd3);
+  endtask
 
+  task automatic test_clears();
     // Clear pulses: CLEAR bit 16 and STATUS bit 7, one core cycle each
     pulses_before = reserved_pulses;
     axi_write(12'h060, 32'h0001_0000, 4'hF, 0);
@@ -508,7 +507,9 @@ module cmd_regs_tb;
     expect_read(12'h048, 32'hFFFF_FFFF);
     axi_write(12'h060, 32'h0000_0040, 4'hF, 0);
     expect_read(12'h048, 32'd0);
+  endtask
 
+  task automatic test_core_reset();
     // Core reset alone: settings stay, counters clear, core reads held, bus keeps working
     repeat (2) pulse_event(0);
     rst_core_n = 1'b0;
@@ -554,7 +555,9 @@ module cmd_regs_tb;
         normalizer_init_done = 1'b1;
       end
     join
+  endtask
 
+  task automatic test_bus_reset();
     // Bus reset alone mid-transfer: settings back, counters kept, no stray clear
     repeat (3) pulse_event(1);
     pulses_before = reserved_pulses;
@@ -594,6 +597,25 @@ module cmd_regs_tb;
     normalizer_init_done = 1'b1;
     expect_read(12'h038, 32'd0);
     check("no clear pulse from both resets", 32'(reserved_pulses - pulses_before), 32'd1);
+  endtask
+
+  initial begin
+    // Watchdog
+    fork
+      begin
+        #2ms;
+        $display("FAIL: watchdog");
+        $display("cmd_regs_tb: %0d passed, %0d failed", passed, failed + 1);
+        $finish;
+      end
+    join_none
+
+    test_bus_release();
+    test_settings();
+    test_counters();
+    test_clears();
+    test_core_reset();
+    test_bus_reset();
 
     core_cycles(4);
     if (failed == 0) begin

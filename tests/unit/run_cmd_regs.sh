@@ -6,10 +6,14 @@ out=${OUT:-$root/build/top/unit}
 sources="rtl/cmd_regs.sv rtl/cmd_status.sv rtl/cmd_reset_sync.sv"
 mkdir -p "$out"
 
+# Verilator 5.046 drops a fork's sync variable when it splits the test's long coroutine over
+# several C++ functions, so we keep functions whole.
 run() {
   local name=$1
   local dir=$2
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module cmd_regs_tb \
+  rm -rf "$out/$name/obj"
+  mkdir -p "$out/$name"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --output-split-cfuncs 0 --top-module cmd_regs_tb \
     -Mdir "$out/$name/obj" "$root/tests/unit/cmd_regs_tb.sv" $(for f in $sources; do echo "$dir/$f"; done) \
     >"$out/$name/build.log" 2>&1 || return 2
   "$out/$name/obj/Vcmd_regs_tb" >"$out/$name/run.log" 2>&1

@@ -10,6 +10,8 @@ models="$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $root/tb/models/sky1
 run() {
   local name=$1
   local dir=$2
+  rm -rf "$out/$name/obj"
+  mkdir -p "$out/$name"
   mkdir -p "$out/$name"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module cmd_sram_tb \
     -Mdir "$out/$name/obj" "$root/tests/unit/cmd_sram_tb.sv" $(for f in $sources; do echo "$dir/$f"; done) $models \
