@@ -13,9 +13,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
+# The tester loads every output alike, the west side included.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_load 0.010 [get_ports s_phase_tready]
 
 # Slew limit
 # The SRAM address and mask pins carry a 0.04 ns limit that no cell meets; this limit holds there instead.
