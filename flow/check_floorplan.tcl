@@ -17,11 +17,12 @@ proc pass {text} {
     puts "ok: $text"
 }
 
-# Whether a net carries the net named source, straight or through buffers
+# Whether a net carries the net named source, straight or through buffers and pairs of inverters
 proc scan_follows {net source} {
+    set inverted 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         if {[$net getName] eq $source} {
-            return 1
+            return [expr {!$inverted}]
         }
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -29,7 +30,13 @@ proc scan_follows {net source} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__*buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sky130_fd_sc_hd__*inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sky130_fd_sc_hd__*buf_* $master]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]
@@ -311,6 +318,7 @@ if {![file exists $chain_list]} {
     }
     set lengths {}
     set chained {}
+    set before $failures
     dict for {chain entry} $chains {
         lassign $entry clock flops
         set wanted [expr {$chain == $scan_bus_chain ? "s_axi_aclk" : "clk_core"}]
@@ -361,7 +369,9 @@ if {![file exists $chain_list]} {
     if {[llength $unchained]} {
         fail "[llength $unchained] flops outside the chains, such as [lindex $unchained 0]"
     }
-    pass "[dict size $chains] scan chains, clk_core lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], [llength [lindex [dict get $chains $scan_bus_chain] 1]] on s_axi_aclk"
+    if {$failures == $before} {
+        pass "[dict size $chains] scan chains, clk_core lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], [llength [lindex [dict get $chains $scan_bus_chain] 1]] on s_axi_aclk"
+    }
 }
 
 if {$failures} {

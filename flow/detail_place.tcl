@@ -9,6 +9,10 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Setup repair under ideal clocks; the tree's own repair follows it
+estimate_parasitics -placement
+repair_timing -setup
+
 set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
 detailed_placement
 optimize_mirroring

@@ -88,12 +88,12 @@ set ground_net VGND
 set rail_width 0.48
 set strap_layer met4
 set strap_width 1.6
-set strap_pitch 54.0
-set strap_offset 20.0
+set strap_pitch 100.0
+set strap_offset 25.0
 set supply_layer met5
-set supply_width 3.2
-set supply_pitch 40.8
-set supply_offset 13.6
+set supply_width 4.0
+set supply_pitch 200.0
+set supply_offset 50.0
 
 # Taps
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
