@@ -154,7 +154,7 @@ module tb_cmd_ingest;
 
   // Downstream progress
   // Sweeps and outputs follow the closed frames after a delay, and fit_caught_up drops for a
-  // while after every frame start, so both input holds are exercised.
+  // while after every accepted frame start, so both input holds are exercised.
   int sweep_lag = 40;
   int output_lag = 200;
   int caught_gap = 30;
@@ -173,7 +173,7 @@ module tb_cmd_ingest;
     if ((outputs_done < frames_closed) && (cycle >= close_cycle[outputs_done] + output_lag)) begin
       outputs_done <= outputs_done + 16'd1;
     end
-    if (fit_restart) begin
+    if (s_phase_tvalid & s_phase_tready & s_phase_tdata[23]) begin
       start_cycle <= cycle;
     end
     fit_caught_up <= (cycle >= start_cycle + caught_gap);

@@ -1,0 +1,517 @@
+// The projection fits six amplitudes to each frame and sends the cleaned frame on the output stream.
+// A phase is fitted from the ingest stream when the modes are complete and the mode port is free,
+// otherwise it is marked pending and fitted later from the frame buffer. Two accumulator sets
+// alternate by frame, so once a frame has closed its set serves the output while the next frame
+// fits into the other one. The output reads the 128 phases back and queues the cleaned words
+// behind a credit count, so long back-pressure stops the reads and nothing else.
+module cmd_project (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         fit_valid,
+  input  logic [6:0]   fit_tone,
+  input  logic [15:0]  fit_x,
+  input  logic         fit_restart,
+  output logic         fit_caught_up,
+
+  input  logic [127:0] rx_mask0,
+  input  logic [127:0] rx_mask1,
+  input  logic         set_clean_en0,
+  input  logic         set_clean_en1,
+  input  logic [2:0]   set_mode_count0,
+  input  logic [2:0]   set_mode_count1,
+  input  logic [15:0]  passes_done,
+  input  logic [5:0]   mode_valid0,
+  input  logic [5:0]   mode_valid1,
+  output logic [15:0]  outputs_done,
+
+  output logic         mode_0_en,
+  output logic [7:0]   mode_0_addr,
+  input  logic [95:0]  mode_0_rdata,
+
+  output logic         frame_1_en,
+  output logic [7:0]   frame_1_addr,
+  input  logic [31:0]  frame_1_rdata,
+
+  output logic [31:0]  m_clean_tdata,
+  output logic         m_clean_tvalid,
+  input  logic         m_clean_tready,
+  output logic         event_wrapped,
+
+  output logic         busy
+);
+
+  localparam int MODES = 6;
+  localparam int QUEUE_DEPTH = 8;
+  localparam logic [38:0] ROUND = 39'd16384;
+
+  // Fit state
+  logic         closing;
+  logic [15:0]  fit_number;
+  logic [127:0] pending;
+  logic [6:0]   scan_tone;
+  logic         modes_ready;
+
+  // Output state
+  logic         out_active;
+  logic         out_claimed;
+  logic         out_half;
+  logic [7:0]   issue_count;
+  logic [3:0]   credits_used;
+  logic [7:0]   word_count;
+  logic         word_last;
+
+  // Read pipeline: two stages of read latency, then the data register beside the projection
+  logic         p1_fit;
+  logic         p1_out;
+  logic         p1_scan;
+  logic         p1_missing;
+  logic [15:0]  p1_x;
+  logic         p2_fit;
+  logic         p2_out;
+  logic         p2_scan;
+  logic         p2_missing;
+  logic [15:0]  p2_x;
+  logic         p3_fit;
+  logic         p3_out;
+  logic         p3_scan;
+  logic         p3_missing;
+  logic [15:0]  p3_x;
+  logic         p4_fit;
+  logic         p4_out;
+  logic         p4_scan;
+  logic         p4_missing;
+  logic [15:0]  p4_x;
+  logic [95:0]  mode_data;
+  logic [15:0]  frame_data;
+
+  // Arithmetic pipeline
+  logic         m_fit;
+  logic         m_out;
+  logic         m_missing;
+  logic [15:0]  m_x;
+  logic [32:0]  m_low [MODES];
+  logic [30:0]  m_high [MODES];
+  logic         q_out;
+  logic         q_missing;
+  logic [15:0]  q_x;
+  logic [23:0]  q_term [MODES];
+  logic         u_out;
+  logic         u_missing;
+  logic [15:0]  u_x;
+  logic [24:0]  u_pair [3];
+
+  // Accumulator sets by frame parity, and the flags of the set being sent
+  logic [38:0]  accumulator [2][MODES];
+  logic [5:0]   amplitude_valid;
+  logic [5:0]   amplitude_clean;
+
+  // Output queue, head at entry 0
+  logic [25:0]  queue_value [QUEUE_DEPTH];
+  logic         queue_missing [QUEUE_DEPTH];
+  logic [3:0]   queue_count;
+
+  // Mode readiness
+  // Frame m needs pass m-2, that is passes_done >= m-1. The flag is registered against the
+  // next fit number, so it is at worst one cycle late when passes_done moves.
+  logic [15:0]  fit_number_next;
+  logic [15:0]  mode_lead;
+
+  assign mode_lead = passes_done - fit_number_next + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      modes_ready <= 1'b0;
+    end else begin
+      modes_ready <= !mode_lead[15];
+    end
+  end
+
+  // Port arbitration: output, then stream, then scan
+  logic         out_start;
+  logic         out_issue;
+  logic [6:0]   out_tone;
+  logic         out_issue_half;
+  logic         stream_take;
+  logic         stream_close;
+  logic         scan_allowed;
+  logic         scan_hit;
+  logic         scan_issue;
+  logic         scan_advance;
+  logic         fit_half;
+  logic         fit_drained;
+  logic         fit_late_drained;
+  logic         finish;
+  logic         flush;
+  logic         issue_missing;
+
+  assign fit_half = fit_number[0];
+  assign fit_late_drained = !p1_fit;
+  assign fit_drained = fit_late_drained & !p2_fit & !p3_fit & !p4_fit & !m_fit;
+  assign out_start = closing & !out_active & fit_late_drained;
+  assign finish = closing & fit_drained & (out_claimed | out_start);
+  assign out_issue = (out_start | (out_active & !issue_count[7])) & (credits_used != 4'(QUEUE_DEPTH));
+  assign out_tone = out_active ? issue_count[6:0] : 7'd0;
+  assign out_issue_half = out_active ? out_half : fit_half;
+  assign issue_missing = out_issue_half ? !rx_mask1[out_tone] : !rx_mask0[out_tone];
+
+  assign stream_take = fit_valid & !closing & modes_ready & !out_issue;
+  assign stream_close = fit_valid & (fit_tone == 7'd127) & !closing;
+  assign flush = fit_restart & !closing;
+  assign scan_allowed = !closing & modes_ready & !fit_restart;
+  assign scan_hit = pending[scan_tone];
+  assign scan_issue = scan_allowed & scan_hit & !out_issue & !fit_valid;
+  assign scan_advance = scan_allowed & (pending != 128'd0) & (!scan_hit | scan_issue);
+
+  always_comb begin
+    mode_0_en = out_issue | stream_take | scan_issue;
+    frame_1_en = out_issue | scan_issue;
+    if (out_issue) begin
+      mode_0_addr = {out_issue_half, out_tone};
+    end else if (fit_valid) begin
+      mode_0_addr = {fit_half, fit_tone};
+    end else begin
+      mode_0_addr = {fit_half, scan_tone};
+    end
+    frame_1_addr = out_issue ? {out_issue_half, out_tone} : {fit_half, scan_tone};
+  end
+
+  // Fit frame state
+  assign fit_number_next = fit_number + {15'd0, finish};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+      fit_number <= 16'd0;
+    end else begin
+      closing <= (closing & !finish) | stream_close;
+      fit_number <= fit_number_next;
+    end
+  end
+
+  // Pending phases
+  // Phases that arrive while the port is taken, the modes are incomplete or the previous frame is
+  // still closing are fitted later from the frame buffer. A restart drops the abandoned ones.
+  logic [127:0] pending_set;
+  logic [127:0] pending_clear;
+
+  assign pending_set = (fit_valid & !stream_take) ? (128'd1 << fit_tone) : 128'd0;
+  assign pending_clear = scan_issue ? (128'd1 << scan_tone) : 128'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 128'd0;
+    end else if (fit_restart) begin
+      pending <= pending_set;
+    end else begin
+      pending <= (pending & ~pending_clear) | pending_set;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_tone <= 7'd0;
+    end else if (scan_advance) begin
+      scan_tone <= scan_tone + 7'd1;
+    end
+  end
+
+  // A close always finds the fit caught up, because ingest holds tone 127 until it is.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!stream_close || stream_take);
+    end
+  end
+
+  // Caught up: a close accepted now is fitted from the stream and its output can start at once
+  logic caught_up_next;
+
+  assign caught_up_next = !closing & (pending == 128'd0) & modes_ready & (outputs_done == fit_number) & !out_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_caught_up <= 1'b0;
+    end else begin
+      fit_caught_up <= caught_up_next;
+    end
+  end
+
+  // Read latency stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_fit <= 1'b0;
+      p1_out <= 1'b0;
+      p2_fit <= 1'b0;
+      p2_out <= 1'b0;
+      p3_fit <= 1'b0;
+      p3_out <= 1'b0;
+      p4_fit <= 1'b0;
+      p4_out <= 1'b0;
+      m_fit <= 1'b0;
+      m_out <= 1'b0;
+      q_out <= 1'b0;
+      u_out <= 1'b0;
+    end else begin
+      p1_fit <= stream_take | scan_issue;
+      p1_out <= out_issue;
+      p2_fit <= p1_fit & !flush;
+      p2_out <= p1_out;
+      p3_fit <= p2_fit & !flush;
+      p3_out <= p2_out;
+      p4_fit <= p3_fit & !flush;
+      p4_out <= p3_out;
+      m_fit <= p4_fit & !flush;
+      m_out <= p4_out;
+      q_out <= m_out;
+      u_out <= q_out;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p1_scan <= !stream_take;
+    p1_missing <= issue_missing;
+    p1_x <= fit_x;
+    p2_scan <= p1_scan;
+    p2_missing <= p1_missing;
+    p2_x <= p1_x;
+    p3_scan <= p2_scan;
+    p3_missing <= p2_missing;
+    p3_x <= p2_x;
+    p4_scan <= p3_scan;
+    p4_missing <= p3_missing;
+    p4_x <= p3_x;
+  end
+
+  // The frame buffer is about 2 mm away, so both read results are registered on arrival
+  always_ff @(posedge clk) begin
+    if (p3_fit | p3_out) begin
+      mode_data <= mode_0_rdata;
+      frame_data <= frame_1_rdata[15:0];
+    end
+  end
+
+  // Data stage: partial products
+  // Each 24 x 16 product is split on the mode's byte boundary and finished in the next stage.
+  logic [15:0] fit_sample;
+  logic [15:0] out_sample;
+  logic [23:0] multiplicand [MODES];
+  logic [15:0] mode_value [MODES];
+
+  assign fit_sample = p4_scan ? frame_data : p4_x;
+  assign out_sample = p4_missing ? 16'd0 : frame_data;
+
+  always_comb begin
+    for (int k = 0; k < MODES; k++) begin
+      mode_value[k] = mode_data[16 * k +: 16];
+      if (p4_out) begin
+        multiplicand[k] = amplitude_clean[k] ? accumulator[out_half][k][38:15] : 24'd0;
+      end else begin
+        multiplicand[k] = {{8{fit_sample[15]}}, fit_sample};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m_missing <= p4_missing;
+    m_x <= out_sample;
+    for (int k = 0; k < MODES; k++) begin
+      m_low[k] <= 33'($signed(multiplicand[k]) * $signed({1'b0, mode_value[k][7:0]}));
+      m_high[k] <= 31'($signed(multiplicand[k]) * $signed(mode_value[k][15:8]));
+    end
+  end
+
+  // Product stage: accumulate a fit term or round an output term
+  // The accumulators start at 2^14, so an amplitude is its accumulator shifted right by 15.
+  // A sum of 128 products of two 16-bit values stays within 2^37, so the 24-bit amplitude
+  // never saturates.
+  logic [38:0] product_sum [MODES];
+
+  always_comb begin
+    for (int k = 0; k < MODES; k++) begin
+      product_sum[k] = 39'($signed(m_low[k])) + {m_high[k], 8'd0} + (m_fit ? accumulator[fit_half][k] : ROUND);
+    end
+  end
+
+  // A restart clears the set of the open frame, and a finished fit clears the other set for
+  // the next frame, whose output has been sent by then.
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < 2; set++) begin
+      for (int k = 0; k < MODES; k++) begin
+        if ((flush & (fit_half == 1'(set))) | (finish & (fit_half != 1'(set)))) begin
+          accumulator[set][k] <= ROUND;
+        end else if (m_fit & (fit_half == 1'(set))) begin
+          accumulator[set][k] <= product_sum[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q_missing <= m_missing;
+    q_x <= m_x;
+    for (int k = 0; k < MODES; k++) begin
+      q_term[k] <= product_sum[k][38:15];
+    end
+  end
+
+  // Pair sums
+  always_ff @(posedge clk) begin
+    u_missing <= q_missing;
+    u_x <= q_x;
+    for (int pair = 0; pair < 3; pair++) begin
+      u_pair[pair] <= 25'($signed(q_term[2 * pair])) + 25'($signed(q_term[2 * pair + 1]));
+    end
+  end
+
+  // Cleaned phase at full width
+  logic [25:0] cleaned;
+
+  assign cleaned = 26'($signed(u_x)) - 26'($signed(u_pair[0])) - 26'($signed(u_pair[1])) - 26'($signed(u_pair[2]));
+
+  // Flags of the frame being sent
+  logic [5:0] start_valid;
+  logic       start_clean_en;
+  logic [2:0] start_mode_count;
+
+  assign start_valid = fit_half ? mode_valid1 : mode_valid0;
+  assign start_clean_en = fit_half ? set_clean_en1 : set_clean_en0;
+  assign start_mode_count = fit_half ? set_mode_count1 : set_mode_count0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude_valid <= 6'd0;
+      amplitude_clean <= 6'd0;
+    end else if (out_start) begin
+      amplitude_valid <= start_valid;
+      for (int k = 0; k < MODES; k++) begin
+        amplitude_clean[k] <= start_valid[k] & start_clean_en & (3'(k) < start_mode_count);
+      end
+    end
+  end
+
+  // Output control
+  logic word_load;
+  logic word_take;
+  logic word_is_phase;
+  logic queue_pop;
+  logic frame_sent;
+
+  assign word_is_phase = !word_count[7];
+  assign word_load = out_active & (!m_clean_tvalid | m_clean_tready) & !word_last & (word_is_phase ? (queue_count != 4'd0) : 1'b1);
+  assign queue_pop = word_load & word_is_phase;
+  assign word_take = m_clean_tvalid & m_clean_tready;
+  assign frame_sent = word_take & word_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_active <= 1'b0;
+      out_claimed <= 1'b0;
+      out_half <= 1'b0;
+      issue_count <= 8'd0;
+      credits_used <= 4'd0;
+      outputs_done <= 16'd0;
+    end else begin
+      if (out_start) begin
+        out_active <= 1'b1;
+        out_half <= fit_half;
+      end else if (frame_sent) begin
+        out_active <= 1'b0;
+      end
+      out_claimed <= (out_claimed | out_start) & !finish;
+      if (out_start) begin
+        issue_count <= {7'd0, out_issue};
+      end else if (out_issue) begin
+        issue_count <= issue_count + 8'd1;
+      end
+      credits_used <= credits_used + {3'd0, out_issue} - {3'd0, queue_pop};
+      if (frame_sent) begin
+        outputs_done <= outputs_done + 16'd1;
+      end
+    end
+  end
+
+  // Output queue
+  logic [3:0] queue_write;
+
+  assign queue_write = queue_count - {3'd0, queue_pop};
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (u_out & (queue_write == 4'(entry))) begin
+        queue_value[entry] <= cleaned;
+        queue_missing[entry] <= u_missing;
+      end else if (queue_pop & (entry < QUEUE_DEPTH - 1)) begin
+        queue_value[entry] <= queue_value[(entry + 1) % QUEUE_DEPTH];
+        queue_missing[entry] <= queue_missing[(entry + 1) % QUEUE_DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 4'd0;
+    end else begin
+      queue_count <= queue_write + {3'd0, u_out};
+    end
+  end
+
+  // Output word
+  // The range check is taken from the registered full-width value, so a saturating stage can be
+  // placed in front of the output register with most of the cycle left.
+  logic        out_of_range;
+  logic [15:0] phase_field;
+  logic [2:0]  amplitude_index;
+  logic [31:0] phase_word;
+  logic [23:0] amplitude;
+  logic [31:0] amplitude_word;
+
+  assign out_of_range = queue_value[0][25:15] != {11{queue_value[0][15]}};
+  assign phase_field = queue_missing[0] ? 16'd0 : queue_value[0][15:0];
+  assign phase_word = {(word_count[6:0] == 7'd0), 1'b0, word_count[6:0], 6'd0, queue_missing[0], phase_field};
+  assign amplitude_index = word_count[2:0];
+  logic        amplitude_flag;
+
+  always_comb begin
+    amplitude_flag = 1'b0;
+    amplitude = 24'd0;
+    for (int k = 0; k < MODES; k++) begin
+      if (amplitude_index == 3'(k)) begin
+        amplitude_flag = amplitude_valid[k];
+        amplitude = amplitude_valid[k] ? accumulator[out_half][k][38:15] : 24'd0;
+      end
+    end
+  end
+
+  assign amplitude_word = {2'b01, amplitude_index, amplitude_flag, 2'b00, amplitude};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_clean_tvalid <= 1'b0;
+      m_clean_tdata <= 32'd0;
+      word_count <= 8'd0;
+      word_last <= 1'b0;
+      event_wrapped <= 1'b0;
+    end else begin
+      event_wrapped <= queue_pop & out_of_range;
+      if (word_load) begin
+        m_clean_tvalid <= 1'b1;
+        m_clean_tdata <= word_is_phase ? phase_word : amplitude_word;
+        word_last <= (word_count == 8'd133);
+        word_count <= word_count + 8'd1;
+      end else if (word_take) begin
+        m_clean_tvalid <= 1'b0;
+      end
+      if (frame_sent) begin
+        word_last <= 1'b0;
+        word_count <= 8'd0;
+      end
+    end
+  end
+
+  // Clock enable
+  logic pipeline_busy;
+
+  assign pipeline_busy = p1_fit | p1_out | p2_fit | p2_out | p3_fit | p3_out | p4_fit | p4_out | m_fit | m_out | q_out | u_out;
+  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | m_clean_tvalid | event_wrapped | ((pending != 128'd0) & modes_ready) | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[15]);
+
+endmodule

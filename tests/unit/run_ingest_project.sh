@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# Builds and runs the ingest and projection unit tests, then checks that they fail on broken copies
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${OUT:-$root/build/ingest/unit}
+sources="rtl/cmd_ingest.sv rtl/cmd_project.sv"
+cases="burst spread faults wrap"
+mkdir -p "$out"
+
+python3 "$root/tests/unit/ingest_project_golden.py" "$out/cases" >"$out/golden.log" || { echo "golden cases: FAIL"; exit 1; }
+
+build() {
+  local name=$1
+  local dir=$2
+  mkdir -p "$out/$name"
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_cmd_ingest \
+    -Mdir "$out/$name/ingest" "$dir/rtl/cmd_ingest.sv" "$root/tests/unit/tb_cmd_ingest.sv" \
+    >"$out/$name/build_ingest.log" 2>&1 || return 2
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_cmd_project \
+    -Mdir "$out/$name/project" "$dir/rtl/cmd_ingest.sv" "$dir/rtl/cmd_project.sv" "$root/tests/unit/tb_cmd_project.sv" \
+    >"$out/$name/build_project.log" 2>&1 || return 2
+}
+
+# One run of a bench: name, bench, case, options
+run() {
+  local name=$1
+  local bench=$2
+  local case=$3
+  shift 3
+  local log="$out/$name/$bench.$case.$(echo "$*" | tr -c 'a-z0-9' '_').log"
+  "$out/$name/$bench/Vtb_cmd_$bench" +case="$out/cases/$case" "$@" >"$log" 2>&1
+  grep -q '^PASS$' "$log" || { echo "  $bench $case $*: FAIL, see $log"; return 1; }
+  grep '^RESULT' "$log" | sed 's/^/  /'
+}
+
+passed=0
+failed=0
+
+# Design as written
+if build design "$root"; then
+  design_ok=1
+  for case in $cases; do
+    for options in "" "+sweep_lag=0 +output_lag=0 +caught_gap=0" "+sweep_lag=500 +output_lag=900 +caught_gap=300"; do
+      run design ingest $case $options || design_ok=0
+    done
+    for options in "" "+ready=1" "+ready=2" "+pass_lag=400" "+pass_lag=300 +ready=2 +gate" "+gate" "+sweep_lag=3000 +ready=1 +gate"; do
+      run design project $case $options || design_ok=0
+    done
+  done
+else
+  design_ok=0
+  echo "  build failed, see $out/design"
+fi
+if [ "$design_ok" -eq 1 ]; then
+  passed=$((passed + 1))
+  echo "design: pass"
+else
+  failed=$((failed + 1))
+  echo "design: FAIL"
+fi
+
+# Broken copies, each of which one run must reject
+mutate() {
+  local name=$1
+  local file=$2
+  local expression=$3
+  local bench=$4
+  local case=$5
+  shift 5
+  mkdir -p "$out/$name/rtl"
+  for f in $sources; do cp "$root/$f" "$out/$name/rtl/"; done
+  perl -0pi -e "$expression" "$out/$name/$file"
+  if cmp -s "$root/$file" "$out/$name/$file"; then
+    failed=$((failed + 1))
+    echo "$name: FAIL, the change did not apply"
+  elif build "$name" "$out/$name" && run "$name" "$bench" "$case" "$@" >/dev/null; then
+    failed=$((failed + 1))
+    echo "$name: FAIL, not detected"
+  else
+    passed=$((passed + 1))
+    echo "$name: detected"
+  fi
+}
+
+mutate no_tone_wait rtl/cmd_ingest.sv "s/wait_count <= in_frame \? wait_start : 3'd0;/wait_count <= 3'd0;/" ingest faults
+mutate no_close_hold rtl/cmd_ingest.sv "s/\(!fit_caught_up \| close_in_flight\)/close_in_flight/" ingest faults
+mutate duplicate_stored rtl/cmd_ingest.sv "s/assign s1_store = s1_in_frame & !s1_duplicate;/assign s1_store = s1_in_frame;/" ingest faults
+mutate early_output rtl/cmd_project.sv "s/assign fit_late_drained = !p1_fit;/assign fit_late_drained = 1'b1;/" project burst
+mutate no_scan rtl/cmd_project.sv "s/assign scan_issue = scan_allowed/assign scan_issue = 1'b0 & scan_allowed/" project burst +pass_lag=400
+mutate busy_without_pending rtl/cmd_project.sv "s/ \| \(\(pending != 128'd0\) & modes_ready\)//" project burst +pass_lag=400 +gate
+mutate missing_not_zero rtl/cmd_project.sv "s/assign out_sample = p4_missing \? 16'd0 : frame_data;/assign out_sample = frame_data;/" project faults
+mutate wrap_range rtl/cmd_project.sv "s/queue_value\[0\]\[25:15\] != \{11\{queue_value\[0\]\[15\]\}\}/queue_value[0][25:16] != {10{queue_value[0][16]}}/" project wrap
+
+echo "ingest and projection unit tests: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
