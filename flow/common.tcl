@@ -21,10 +21,16 @@ proc read_constraints {} {
     set_dont_use $dont_use
 }
 
+proc routing_layers {} {
+    global signal_layer_min signal_layer_max clock_layer_min clock_layer_max
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+}
+
 proc load_stage {stage} {
     read_libraries
     read_db $::run_dir/$stage.odb
     read_constraints
+    routing_layers
 }
 
 proc save_stage {stage} {

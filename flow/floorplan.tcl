@@ -172,6 +172,7 @@ set free [free_area $core $plan]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site
 make_tracks
+routing_layers
 
 # SRAM rows
 foreach macro $plan {
