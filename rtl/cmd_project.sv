@@ -59,7 +59,11 @@ module cmd_project (
   logic [7:0]   issue_count;
   logic [3:0]   credits_used;
   logic [7:0]   word_count;
-  logic         word_last;
+  logic         out_last;
+  logic         frame_counted;
+  logic         spare_valid;
+  logic         spare_last;
+  logic [31:0]  spare_word;
 
   // Read pipeline: two stages of read latency, then the data register beside the projection
   logic         p1_fit;
@@ -390,17 +394,23 @@ module cmd_project (
   end
 
   // Output control
+  // Words are formatted into a two-entry output stage (the output register and a spare), and a
+  // word is formatted only while the spare is empty. m_clean_tready then reaches only the two
+  // entries and the frame count, not the queue.
   logic word_load;
-  logic word_take;
   logic word_is_phase;
   logic queue_pop;
+  logic out_free;
   logic frame_sent;
 
   assign word_is_phase = !word_count[7];
-  assign word_load = out_active & (!m_clean_tvalid | m_clean_tready) & !word_last & (word_is_phase ? (queue_count != 4'd0) : 1'b1);
+  assign word_load = out_active & !spare_valid & (word_count != 8'd134) & (word_is_phase ? (queue_count != 4'd0) : 1'b1);
   assign queue_pop = word_load & word_is_phase;
-  assign word_take = m_clean_tvalid & m_clean_tready;
-  assign frame_sent = word_take & word_last;
+  assign out_free = !m_clean_tvalid | m_clean_tready;
+  assign frame_sent = m_clean_tvalid & m_clean_tready & out_last;
+
+  // outputs_done moves one cycle after the last word, to keep m_clean_tready off its adder.
+  // Every reader of it only waits on it, so the cycle costs nothing.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,6 +419,7 @@ module cmd_project (
       out_half <= 1'b0;
       issue_count <= 8'd0;
       credits_used <= 4'd0;
+      frame_counted <= 1'b0;
       outputs_done <= 16'd0;
     end else begin
       if (out_start) begin
@@ -424,7 +435,8 @@ module cmd_project (
         issue_count <= issue_count + 8'd1;
       end
       credits_used <= credits_used + {3'd0, out_issue} - {3'd0, queue_pop};
-      if (frame_sent) begin
+      frame_counted <= frame_sent;
+      if (frame_counted) begin
         outputs_done <= outputs_done + 16'd1;
       end
     end
@@ -484,27 +496,47 @@ module cmd_project (
 
   assign amplitude_word = {2'b01, amplitude_index, amplitude_flag, 2'b00, amplitude};
 
+  logic [31:0] next_word;
+  logic        next_last;
+
+  assign next_word = word_is_phase ? phase_word : amplitude_word;
+  assign next_last = word_count == 8'd133;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= 8'd0;
+      event_wrapped <= 1'b0;
+    end else begin
+      event_wrapped <= queue_pop & out_of_range;
+      if (frame_sent) begin
+        word_count <= 8'd0;
+      end else if (word_load) begin
+        word_count <= word_count + 8'd1;
+      end
+    end
+  end
+
+  // Output register and spare
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_clean_tvalid <= 1'b0;
       m_clean_tdata <= 32'd0;
-      word_count <= 8'd0;
-      word_last <= 1'b0;
-      event_wrapped <= 1'b0;
-    end else begin
-      event_wrapped <= queue_pop & out_of_range;
-      if (word_load) begin
-        m_clean_tvalid <= 1'b1;
-        m_clean_tdata <= word_is_phase ? phase_word : amplitude_word;
-        word_last <= (word_count == 8'd133);
-        word_count <= word_count + 8'd1;
-      end else if (word_take) begin
-        m_clean_tvalid <= 1'b0;
-      end
-      if (frame_sent) begin
-        word_last <= 1'b0;
-        word_count <= 8'd0;
-      end
+      out_last <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (out_free) begin
+      m_clean_tvalid <= spare_valid | word_load;
+      m_clean_tdata <= spare_valid ? spare_word : next_word;
+      out_last <= spare_valid ? spare_last : next_last;
+      spare_valid <= 1'b0;
+    end else if (word_load) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_load & !out_free) begin
+      spare_word <= next_word;
+      spare_last <= next_last;
     end
   end
 
@@ -512,6 +544,6 @@ module cmd_project (
   logic pipeline_busy;
 
   assign pipeline_busy = p1_fit | p1_out | p2_fit | p2_out | p3_fit | p3_out | p4_fit | p4_out | m_fit | m_out | q_out | u_out;
-  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | m_clean_tvalid | event_wrapped | ((pending != 128'd0) & modes_ready) | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[15]);
+  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | frame_counted | m_clean_tvalid | spare_valid | event_wrapped | ((pending != 128'd0) & modes_ready) | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[15]);
 
 endmodule
