@@ -67,3 +67,14 @@ run failed sdc on a 10 fF load of ``s_phase_tready`` in shift mode, where the li
 
 Not run: clock tree, routing, channel overflow, parasitic extraction, the shift mode's
 timing after placement, and the sign-off's slack, electrical and grid checks.
+
+Later RTL
+---------
+
+With the RTL as of the routing-layer change (133,094 cells), the same flow gives a die of
+3,118.3 x 2,078.1 um (6.48 mm2), 120.5 um COV channels and 59.4% of the rows filled. The
+placed slow-corner WNS is -0.238 ns and TNS -0.312 ns over two endpoints. The worst is
+``s_phase_tready``, whose path from ``s_phase_tdata[18]`` passes no register: with 3.9 ns
+outside on each end and the port buffers, it has 1.67 ns for its logic and misses under
+any repair (``LPN-0116``). The other is ``u_project.credits_used[3]`` at -0.074 ns. The
+early sign-off and both floorplan check targets gave the same verdicts as above.
