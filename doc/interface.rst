@@ -89,20 +89,30 @@ tone 3 brings the count back in step. Tone 3's output word is marked
 missing. An abandoned frame's phases have updated their means, and those
 updates stay.
 
-s_phase_tready is high except in these cases.
+s_phase_tready is driven straight from a register in ingest. The register is
+loaded from the state of the next cycle and never from the beat on offer, so
+s_phase_tdata and s_phase_tvalid do not reach it within a cycle. Any beat can
+be tone 127, and a start on tone 127 opens and closes a frame at once, so each
+hold below applies to every beat, whatever it carries. s_phase_tready is low
+in these cases.
 
-* rst_core_n is asserted, or the core is initializing after it (STATUS.READY
-  is 0).
-* The offered phase has start set and the frame-buffer half for the next
-  frame number is not free (the previous frame in that half has not finished
-  its sweep or its output). After an abandon the half is the same one, and it
-  is free.
-* The offered phase is tone 127 of the open frame, and the fit has not caught
-  up with complete modes or the previous frame's output has not been sent.
-* For up to six cycles after ingest accepts a phase whose tone was accepted
-  in the previous six cycles, so that its mean update follows the earlier
-  one. In a well-formed frame tones do not repeat, so this happens only
-  around duplicates and abandoned frames.
+* rst_core_n is asserted (s_phase_tready falls at once), or the core is
+  initializing after it. s_phase_tready rises one cycle after the core is
+  ready.
+* From the cycle after a frame closes until that frame's last word has been
+  sent and the modes of the next frame are complete (frame m uses pass
+  m - 2). With complete modes, s_phase_tready rises on the third clk_core
+  edge after the transfer of the last amplitude word. A frame's phases
+  therefore never overlap the output of the frame before it.
+* No frame is open and the frame-buffer half of the next frame number is not
+  free (the frame before it in that half has not finished its sweep or its
+  output). A phase without start set waits too, and is dropped once it is
+  accepted. A start in an open frame reuses that frame's half, so it never
+  waits for this.
+* For up to six cycles after ingest accepts a phase of a frame whose tone was
+  accepted in the previous six cycles, so that its mean update follows the
+  earlier one. In a well-formed frame tones do not repeat, so this happens
+  only around duplicates and abandoned frames.
 
 A frame start that finds no free half is held, not dropped, and is accepted
 when its half frees.
@@ -145,9 +155,9 @@ reported.
 
 While m_clean_tready is high, the first phase word of a frame is transferred
 at most 16 clk_core cycles after tone 127 is accepted, counted from the
-accepting edge to the edge of the transfer. Frames already closed keep their
-order under backpressure, and a stalled output in the end holds the input
-through the free-half rule.
+accepting edge to the edge of the transfer. A stalled output holds the input,
+because the next frame's phases are taken only after the frame before has
+been sent.
 
 Registers
 =========
@@ -217,7 +227,7 @@ Where requests meet
    * - settings write while a pass runs
      - the pass uses the floor of its frame's set, copied when that frame's sweep ended
    * - fit of frame m + 1 against the output of frame m (mode port 0, amplitude registers)
-     - output first, the fit stalls at a tone boundary, results unchanged
+     - never meet, because ingest takes no phase of frame m + 1 until frame m has been sent
    * - ingest write against the sweep's x read (frame buffer port 0)
      - ingest first, the sweep stalls a cycle, results unchanged (they use different halves)
    * - frame start with no free half
@@ -238,7 +248,7 @@ bank           port 0 (read and write), first has priority            port 1 (re
 =============  ====================================================  ===============================
 COV0 to COV7   sequencer only, fixed slots                           unused, tied off
 VARMEAN        ingest mean write, then sweep variance write or init  ingest mean read, then sequencer
-FRAME          ingest phase write, then sweep x read                 projection (fit catch-up, output)
+FRAME          ingest phase write, then sweep x read                 projection (output)
 MODE0 to 2     projection read, then Y write, q write or init write  sequencer (product) or normalizer
 =============  ====================================================  ===============================
 
@@ -247,10 +257,9 @@ the product's and the normalizer's port-1 reads, because each waits for the
 step before it. A read and a write of one address on the two ports in one
 cycle give undefined read data, and the design never issues them. Ingest
 writes the open frame's half while the sweep and the output read closed
-halves, the fit reads only words written in an earlier cycle, the normalize
-writes the half that the projection does not read, and the mean read of a
-tone follows the previous mean write of that tone (the stall above). Data
-read for an abandoned frame are discarded.
+halves, the normalize writes the half that the projection does not read, and
+the mean read of a tone follows the previous mean write of that tone (the
+stall above). Data read for an abandoned frame are discarded.
 
 Resets
 ======

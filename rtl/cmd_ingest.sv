@@ -2,7 +2,8 @@
 // A phase runs through seven stages: the mean is read from the variance and mean bank, the mean-removed
 // phase is written to the frame buffer and sent to the projection, and the updated mean is written back.
 // A phase whose tone is still in flight waits in the first stage until the earlier mean write can be
-// read back, so the mean read needs no bypass.
+// read back, so the mean read needs no bypass. s_phase_tready is a register loaded from the next
+// cycle's state, so a beat can change it only for the cycles after the one that takes it.
 module cmd_ingest (
   input  logic         clk,
   input  logic         rst_n,
@@ -118,7 +119,6 @@ module cmd_ingest (
   // Frame state
   logic        frame_open;
   logic [15:0] closes_accepted;
-  logic        half_free;
   logic [2:0]  wait_count;
   logic [7:0]  tone_count;
   logic [3:0]  set_mean_shift0;
@@ -138,24 +138,17 @@ module cmd_ingest (
   assign in_frame = in_start | frame_open;
   assign in_close = in_frame & in_last;
 
-  // Input holds
-  // Tone 127 waits while an earlier close is still on its way to the projection, because
-  // fit_caught_up only reflects a close two cycles after the close leaves stage 4.
-  logic close_in_flight;
-  logic hold_start;
-  logic hold_close;
-
-  assign close_in_flight = (s1_valid & s1_close) | (s2_valid & s2_close) | (s3_valid & s3_close) | (s4_valid & s4_close) | (s5_valid & s5_close);
-  assign hold_start = in_start & !half_free;
-  assign hold_close = in_close & (!fit_caught_up | close_in_flight);
-  assign s_phase_tready = core_ready & (wait_count == 3'd0) & !hold_start & !hold_close;
   assign accept = s_phase_tvalid & s_phase_tready;
+
+  logic frame_open_next;
+
+  assign frame_open_next = accept ? (in_frame & !in_last) : frame_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
-    end else if (accept) begin
-      frame_open <= in_frame & !in_last;
+    end else begin
+      frame_open <= frame_open_next;
     end
   end
 
@@ -172,19 +165,14 @@ module cmd_ingest (
   logic [15:0] output_lead;
   logic        free_now;
   logic        free_after_close;
+  logic        half_free_next;
 
   assign sweep_lead = closes_accepted - sweeps_done;
   assign output_lead = closes_accepted - outputs_done;
   assign free_now = (sweep_lead[15:1] == 15'd0) & (output_lead[15:1] == 15'd0);
   assign free_after_close = (sweep_lead == 16'd0) & (output_lead == 16'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      half_free <= 1'b0;
-    end else begin
-      half_free <= (accept & in_close) ? free_after_close : free_now;
-    end
-  end
+  assign half_free_next = (accept & in_close) ? free_after_close : free_now;
 
   // Tone hazard
   // An accepted phase whose tone is still in stages 1 to 6 waits in stage 1 until that
@@ -215,6 +203,36 @@ module cmd_ingest (
       wait_count <= in_frame ? wait_start : 3'd0;
     end else if (wait_count != 3'd0) begin
       wait_count <= wait_count - 3'd1;
+    end
+  end
+
+  // Input ready
+  // The register keeps the stream's inputs off the ready port, which has only part of a cycle
+  // left after the outside budgets. Any beat can be tone 127, and a start on tone 127 closes at
+  // once, so every beat waits until a close can be taken: the fit caught up, and no close still
+  // on its way to the projection, which lowers fit_caught_up two cycles after a close leaves
+  // stage 4. Without an open frame the beat can also be a start, which waits for a free half.
+  logic close_in_flight;
+  logic wait_over_next;
+  logic close_ready_next;
+
+  assign close_in_flight = (s1_valid & s1_close) | (s2_valid & s2_close) | (s3_valid & s3_close) | (s4_valid & s4_close) | (s5_valid & s5_close);
+  assign wait_over_next = accept ? (!in_frame | (tone_match == 6'd0)) : (wait_count <= 3'd1);
+  assign close_ready_next = fit_caught_up & !close_in_flight & !(accept & in_close);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_phase_tready <= 1'b0;
+    end else begin
+      s_phase_tready <= core_ready & wait_over_next & close_ready_next & (frame_open_next | half_free_next);
+    end
+  end
+
+  // The projection lowers fit_caught_up only after a close reaches it, so a beat taken on the
+  // strength of last cycle's flag still finds it high.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!accept || fit_caught_up);
     end
   end
 

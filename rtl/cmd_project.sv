@@ -1,9 +1,8 @@
 // The projection fits six amplitudes to each frame and sends the cleaned frame on the output stream.
-// A phase is fitted from the ingest stream when the modes are complete and the mode port is free,
-// otherwise it is marked pending and fitted later from the frame buffer. Two accumulator sets
-// alternate by frame, so once a frame has closed its set serves the output while the next frame
-// fits into the other one. The output reads the 128 phases back and queues the cleaned words
-// behind a credit count, so long back-pressure stops the reads and nothing else.
+// Ingest takes a frame's phases only while the fit is caught up (modes complete, previous frame
+// sent), so each phase is fitted from the ingest stream in the cycle it is written. Once the frame
+// closes, its amplitudes serve the output, which reads the 128 phases back and queues the cleaned
+// words behind a credit count, so long back-pressure stops the reads and nothing else.
 module cmd_project (
   input  logic         clk,
   input  logic         rst_n,
@@ -48,8 +47,6 @@ module cmd_project (
   // Fit state
   logic         closing;
   logic [15:0]  fit_number;
-  logic [127:0] pending;
-  logic [6:0]   scan_tone;
   logic         modes_ready;
 
   // Output state
@@ -68,22 +65,18 @@ module cmd_project (
   // Read pipeline: two stages of read latency, then the data register beside the projection
   logic         p1_fit;
   logic         p1_out;
-  logic         p1_scan;
   logic         p1_missing;
   logic [15:0]  p1_x;
   logic         p2_fit;
   logic         p2_out;
-  logic         p2_scan;
   logic         p2_missing;
   logic [15:0]  p2_x;
   logic         p3_fit;
   logic         p3_out;
-  logic         p3_scan;
   logic         p3_missing;
   logic [15:0]  p3_x;
   logic         p4_fit;
   logic         p4_out;
-  logic         p4_scan;
   logic         p4_missing;
   logic [15:0]  p4_x;
   logic [95:0]  mode_data;
@@ -105,8 +98,8 @@ module cmd_project (
   logic [15:0]  u_x;
   logic [24:0]  u_pair [3];
 
-  // Accumulator sets by frame parity, and the flags of the set being sent
-  logic [38:0]  accumulator [2][MODES];
+  // Amplitude accumulators, and the flags of the frame being sent
+  logic [38:0]  accumulator [MODES];
   logic [5:0]   amplitude_valid;
   logic [5:0]   amplitude_clean;
 
@@ -131,17 +124,12 @@ module cmd_project (
     end
   end
 
-  // Port arbitration: output, then stream, then scan
+  // Port requests and frame end
   logic         out_start;
   logic         out_issue;
   logic [6:0]   out_tone;
   logic         out_issue_half;
-  logic         stream_take;
   logic         stream_close;
-  logic         scan_allowed;
-  logic         scan_hit;
-  logic         scan_issue;
-  logic         scan_advance;
   logic         fit_half;
   logic         fit_drained;
   logic         fit_late_drained;
@@ -159,26 +147,13 @@ module cmd_project (
   assign out_issue_half = out_active ? out_half : fit_half;
   assign issue_missing = out_issue_half ? !rx_mask1[out_tone] : !rx_mask0[out_tone];
 
-  assign stream_take = fit_valid & !closing & modes_ready & !out_issue;
-  assign stream_close = fit_valid & (fit_tone == 7'd127) & !closing;
-  assign flush = fit_restart & !closing;
-  assign scan_allowed = !closing & modes_ready & !fit_restart;
-  assign scan_hit = pending[scan_tone];
-  assign scan_issue = scan_allowed & scan_hit & !out_issue & !fit_valid;
-  assign scan_advance = scan_allowed & (pending != 128'd0) & (!scan_hit | scan_issue);
+  assign stream_close = fit_valid & (fit_tone == 7'd127);
+  assign flush = fit_restart;
 
-  always_comb begin
-    mode_0_en = out_issue | stream_take | scan_issue;
-    frame_1_en = out_issue | scan_issue;
-    if (out_issue) begin
-      mode_0_addr = {out_issue_half, out_tone};
-    end else if (fit_valid) begin
-      mode_0_addr = {fit_half, fit_tone};
-    end else begin
-      mode_0_addr = {fit_half, scan_tone};
-    end
-    frame_1_addr = out_issue ? {out_issue_half, out_tone} : {fit_half, scan_tone};
-  end
+  assign mode_0_en = out_issue | fit_valid;
+  assign mode_0_addr = out_issue ? {out_issue_half, out_tone} : {fit_half, fit_tone};
+  assign frame_1_en = out_issue;
+  assign frame_1_addr = {out_issue_half, out_tone};
 
   // Fit frame state
   assign fit_number_next = fit_number + {15'd0, finish};
@@ -193,44 +168,19 @@ module cmd_project (
     end
   end
 
-  // Pending phases
-  // Phases that arrive while the port is taken, the modes are incomplete or the previous frame is
-  // still closing are fitted later from the frame buffer. A restart drops the abandoned ones.
-  logic [127:0] pending_set;
-  logic [127:0] pending_clear;
-
-  assign pending_set = (fit_valid & !stream_take) ? (128'd1 << fit_tone) : 128'd0;
-  assign pending_clear = scan_issue ? (128'd1 << scan_tone) : 128'd0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending <= 128'd0;
-    end else if (fit_restart) begin
-      pending <= pending_set;
-    end else begin
-      pending <= (pending & ~pending_clear) | pending_set;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_tone <= 7'd0;
-    end else if (scan_advance) begin
-      scan_tone <= scan_tone + 7'd1;
-    end
-  end
-
-  // A close always finds the fit caught up, because ingest holds tone 127 until it is.
+  // Every phase finds the modes complete and the mode port free, because ingest takes a phase
+  // only while fit_caught_up is high, and the flag falls only after a close.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!stream_close || stream_take);
+      assert (!fit_valid || (!closing & modes_ready & !out_issue));
     end
   end
 
-  // Caught up: a close accepted now is fitted from the stream and its output can start at once
+  // Caught up: the modes of the next close are complete and the previous frame has been sent, so a
+  // close accepted now is fitted from the stream and its output can start at once
   logic caught_up_next;
 
-  assign caught_up_next = !closing & (pending == 128'd0) & modes_ready & (outputs_done == fit_number) & !out_active;
+  assign caught_up_next = !closing & modes_ready & (outputs_done == fit_number) & !out_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,7 +206,7 @@ module cmd_project (
       q_out <= 1'b0;
       u_out <= 1'b0;
     end else begin
-      p1_fit <= stream_take | scan_issue;
+      p1_fit <= fit_valid;
       p1_out <= out_issue;
       p2_fit <= p1_fit & !flush;
       p2_out <= p1_out;
@@ -272,16 +222,12 @@ module cmd_project (
   end
 
   always_ff @(posedge clk) begin
-    p1_scan <= !stream_take;
     p1_missing <= issue_missing;
     p1_x <= fit_x;
-    p2_scan <= p1_scan;
     p2_missing <= p1_missing;
     p2_x <= p1_x;
-    p3_scan <= p2_scan;
     p3_missing <= p2_missing;
     p3_x <= p2_x;
-    p4_scan <= p3_scan;
     p4_missing <= p3_missing;
     p4_x <= p3_x;
   end
@@ -290,27 +236,27 @@ module cmd_project (
   always_ff @(posedge clk) begin
     if (p3_fit | p3_out) begin
       mode_data <= mode_0_rdata;
+    end
+    if (p3_out) begin
       frame_data <= frame_1_rdata[15:0];
     end
   end
 
   // Data stage: partial products
   // Each 24 x 16 product is split on the mode's byte boundary and finished in the next stage.
-  logic [15:0] fit_sample;
   logic [15:0] out_sample;
   logic [23:0] multiplicand [MODES];
   logic [15:0] mode_value [MODES];
 
-  assign fit_sample = p4_scan ? frame_data : p4_x;
   assign out_sample = p4_missing ? 16'd0 : frame_data;
 
   always_comb begin
     for (int k = 0; k < MODES; k++) begin
       mode_value[k] = mode_data[16 * k +: 16];
       if (p4_out) begin
-        multiplicand[k] = amplitude_clean[k] ? accumulator[out_half][k][38:15] : 24'd0;
+        multiplicand[k] = amplitude_clean[k] ? accumulator[k][38:15] : 24'd0;
       end else begin
-        multiplicand[k] = {{8{fit_sample[15]}}, fit_sample};
+        multiplicand[k] = {{8{p4_x[15]}}, p4_x};
       end
     end
   end
@@ -332,20 +278,18 @@ module cmd_project (
 
   always_comb begin
     for (int k = 0; k < MODES; k++) begin
-      product_sum[k] = 39'($signed(m_low[k])) + {m_high[k], 8'd0} + (m_fit ? accumulator[fit_half][k] : ROUND);
+      product_sum[k] = 39'($signed(m_low[k])) + {m_high[k], 8'd0} + (m_fit ? accumulator[k] : ROUND);
     end
   end
 
-  // A restart clears the set of the open frame, and a finished fit clears the other set for
-  // the next frame, whose output has been sent by then.
+  // Every frame opens with a restart, which comes only after the previous frame has been sent,
+  // so one set serves both the fit and the output.
   always_ff @(posedge clk) begin
-    for (int set = 0; set < 2; set++) begin
-      for (int k = 0; k < MODES; k++) begin
-        if ((flush & (fit_half == 1'(set))) | (finish & (fit_half != 1'(set)))) begin
-          accumulator[set][k] <= ROUND;
-        end else if (m_fit & (fit_half == 1'(set))) begin
-          accumulator[set][k] <= product_sum[k];
-        end
+    for (int k = 0; k < MODES; k++) begin
+      if (flush) begin
+        accumulator[k] <= ROUND;
+      end else if (m_fit) begin
+        accumulator[k] <= product_sum[k];
       end
     end
   end
@@ -489,7 +433,7 @@ module cmd_project (
     for (int k = 0; k < MODES; k++) begin
       if (amplitude_index == 3'(k)) begin
         amplitude_flag = amplitude_valid[k];
-        amplitude = amplitude_valid[k] ? accumulator[out_half][k][38:15] : 24'd0;
+        amplitude = amplitude_valid[k] ? accumulator[k][38:15] : 24'd0;
       end
     end
   end
@@ -544,6 +488,6 @@ module cmd_project (
   logic pipeline_busy;
 
   assign pipeline_busy = p1_fit | p1_out | p2_fit | p2_out | p3_fit | p3_out | p4_fit | p4_out | m_fit | m_out | q_out | u_out;
-  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | frame_counted | m_clean_tvalid | spare_valid | event_wrapped | ((pending != 128'd0) & modes_ready) | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[15]);
+  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | frame_counted | m_clean_tvalid | spare_valid | event_wrapped | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[15]);
 
 endmodule

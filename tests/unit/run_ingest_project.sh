@@ -83,13 +83,47 @@ mutate() {
 }
 
 mutate no_tone_wait rtl/cmd_ingest.sv "s/wait_count <= in_frame \? wait_start : 3'd0;/wait_count <= 3'd0;/" ingest faults
-mutate no_close_hold rtl/cmd_ingest.sv "s/\(!fit_caught_up \| close_in_flight\)/close_in_flight/" ingest faults
+mutate no_close_hold rtl/cmd_ingest.sv "s/assign close_ready_next = fit_caught_up & /assign close_ready_next = /" ingest faults
+mutate no_flight_hold rtl/cmd_ingest.sv "s/ & !close_in_flight & / & /" ingest faults
+mutate no_half_hold rtl/cmd_ingest.sv "s/\(frame_open_next \| half_free_next\)/1'b1/" ingest faults
+mutate combinational_ready rtl/cmd_ingest.sv "s/s_phase_tready <= /ready_register <= /g; s/(assign accept = s_phase_tvalid & s_phase_tready;)/logic ready_register;\n  assign s_phase_tready = ready_register & (s_phase_tdata[22:16] != 7'd64);\n  \1/" ingest burst
 mutate duplicate_stored rtl/cmd_ingest.sv "s/assign s1_store = s1_in_frame & !s1_duplicate;/assign s1_store = s1_in_frame;/" ingest faults
 mutate early_output rtl/cmd_project.sv "s/assign fit_late_drained = !p1_fit;/assign fit_late_drained = 1'b1;/" project burst
-mutate no_scan rtl/cmd_project.sv "s/assign scan_issue = scan_allowed/assign scan_issue = 1'b0 & scan_allowed/" project burst +pass_lag=400
-mutate busy_without_pending rtl/cmd_project.sv "s/ \| \(\(pending != 128'd0\) & modes_ready\)//" project burst +pass_lag=400 +gate
+mutate output_not_awaited rtl/cmd_project.sv "s/ & \(outputs_done == fit_number\) & !out_active;/;/" project burst
+mutate modes_not_awaited rtl/cmd_project.sv "s/assign caught_up_next = !closing & modes_ready & /assign caught_up_next = !closing & /" project burst +pass_lag=400
+mutate busy_without_caught_up rtl/cmd_project.sv "s/ \| \(caught_up_next != fit_caught_up\)//" project burst +gate
 mutate missing_not_zero rtl/cmd_project.sv "s/assign out_sample = p4_missing \? 16'd0 : frame_data;/assign out_sample = frame_data;/" project faults
 mutate wrap_range rtl/cmd_project.sv "s/queue_value\[0\]\[25:15\] != \{11\{queue_value\[0\]\[15\]\}\}/queue_value[0][25:16] != {10{queue_value[0][16]}}/" project wrap
+
+# s_phase_tready straight from a register: no output in the cone of the stream's inputs, and one flop drives it
+structure() {
+  local name=$1
+  local dir=$2
+  local check="$out/$name/structure"
+  mkdir -p "$check"
+  cat >"$check/check.ys" <<EOF
+read_slang $dir/rtl/cmd_ingest.sv --top cmd_ingest
+synth -top cmd_ingest -flatten
+select -write $check/cone.txt i:s_phase_tdata i:s_phase_tvalid %u %co*:-\$_DFF_PN0_:-\$_DFF_P_:-\$_DFFE_PN0P_:-\$_DFFE_PN1P_:-\$_DFFE_PP_ o:* %i
+select -write $check/driver.txt o:s_phase_tready %ci1:+[Q,Y] %ci1 t:\$_DFF_PN0_ %i
+EOF
+  yosys -q "$check/check.ys" >"$check/check.log" 2>&1 || return 2
+  [ -f "$check/cone.txt" ] && [ ! -s "$check/cone.txt" ] && [ "$(wc -l <"$check/driver.txt")" -eq 1 ]
+}
+
+if structure design "$root"; then
+  passed=$((passed + 1))
+  echo "ready register: pass"
+else
+  failed=$((failed + 1))
+  echo "ready register: FAIL, see $out/design/structure"
+fi
+structure combinational_ready "$out/combinational_ready"
+case $? in
+  1) passed=$((passed + 1)); echo "ready register, combinational_ready: detected" ;;
+  0) failed=$((failed + 1)); echo "ready register, combinational_ready: FAIL, not detected" ;;
+  *) failed=$((failed + 1)); echo "ready register, combinational_ready: FAIL, the check did not run" ;;
+esac
 
 echo "ingest and projection unit tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

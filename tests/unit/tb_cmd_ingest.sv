@@ -153,14 +153,15 @@ module tb_cmd_ingest;
   endtask
 
   // Downstream progress
-  // Sweeps and outputs follow the closed frames after a delay, and fit_caught_up drops for a
-  // while after every accepted frame start, so both input holds are exercised.
+  // Sweeps and outputs follow the closed frames after a delay. fit_caught_up falls as the
+  // projection's does, on the second edge after a close reaches the fit stream, and rises
+  // caught_gap cycles later, so both input holds are exercised.
   int sweep_lag = 40;
   int output_lag = 200;
   int caught_gap = 30;
   int cycle = 0;
   int close_cycle [64];
-  int start_cycle = -1000;
+  int caught_wait = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -173,10 +174,12 @@ module tb_cmd_ingest;
     if ((outputs_done < frames_closed) && (cycle >= close_cycle[outputs_done] + output_lag)) begin
       outputs_done <= outputs_done + 16'd1;
     end
-    if (s_phase_tvalid & s_phase_tready & s_phase_tdata[23]) begin
-      start_cycle <= cycle;
+    if (fit_valid & (fit_tone == 7'd127)) begin
+      caught_wait <= caught_gap + 1;
+    end else if (caught_wait != 0) begin
+      caught_wait <= caught_wait - 1;
     end
-    fit_caught_up <= (cycle >= start_cycle + caught_gap);
+    fit_caught_up <= (caught_wait == 0);
   end
 
   // Checks
@@ -191,6 +194,7 @@ module tb_cmd_ingest;
   int close_holds = 0;
   int tone_holds = 0;
   bit frame_open = 1'b0;
+  bit close_unseen = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -218,16 +222,24 @@ module tb_cmd_ingest;
           $error("frame start accepted into a busy half");
           errors++;
         end
+        if (!fit_caught_up) begin
+          $error("phase accepted before the fit caught up");
+          errors++;
+        end
+        if (close_unseen) begin
+          $error("phase accepted before the projection saw the last close");
+          errors++;
+        end
         if ((s_phase_tdata[23] || frame_open) && (s_phase_tdata[22:16] == 7'd127)) begin
-          if (!fit_caught_up) begin
-            $error("tone 127 accepted before the fit caught up");
-            errors++;
-          end
+          close_unseen <= 1'b1;
           closes_accepted <= closes_accepted + 1;
           frame_open <= 1'b0;
         end else begin
           frame_open <= s_phase_tdata[23] | frame_open;
         end
+      end
+      if (!fit_caught_up) begin
+        close_unseen <= 1'b0;
       end
       if (s_phase_tvalid & !s_phase_tready) begin
         start_holds <= start_holds + int'(s_phase_tdata[23]);
@@ -238,6 +250,22 @@ module tb_cmd_ingest;
         $error("reserved status bit is not 0");
         errors++;
       end
+    end
+  end
+
+  // tready comes from a register, so it never moves between clock edges when the beat changes
+  logic ready_after_edge;
+
+  always @(posedge clk) begin
+    #0.5;
+    ready_after_edge = s_phase_tready;
+  end
+
+  always @(negedge clk) begin
+    #2;
+    if (rst_n && s_phase_tready !== ready_after_edge) begin
+      $error("s_phase_tready changed between clock edges");
+      errors++;
     end
   end
 

@@ -260,7 +260,6 @@ module tb_cmd_project;
   int latency_frames = 0;
   int frames_started = 0;
   int gated_cycles = 0;
-  int scan_reads = 0;
   int stream_fits = 0;
   bit frame_open = 1'b0;
   bit held_valid = 1'b0;
@@ -274,8 +273,7 @@ module tb_cmd_project;
       abandoned <= abandoned + int'(event_abandoned);
       mismatches <= mismatches + int'(event_mismatch);
       gated_cycles <= gated_cycles + int'(!gate_enable);
-      scan_reads <= scan_reads + int'(u_project.scan_issue & gate_enable);
-      stream_fits <= stream_fits + int'(u_project.stream_take & gate_enable);
+      stream_fits <= stream_fits + int'(fit_valid);
       if (s_phase_tvalid & s_phase_tready) begin
         if ((s_phase_tdata[23] || frame_open) && (s_phase_tdata[22:16] == 7'd127)) begin
           accept_cycle[close_accepts] <= cycle;
@@ -369,8 +367,8 @@ module tb_cmd_project;
       $error("busy still asserted when idle");
       errors++;
     end
-    $display("RESULT project case=%s ready=%0d pass_lag=%0d gate=%0d words=%0d frames=%0d latency_max=%0d stream_fits=%0d scan_reads=%0d gated=%0d cycles=%0d errors=%0d",
-             case_dir, ready_mode, pass_lag, gate_on, words_seen, latency_frames, latency_max, stream_fits, scan_reads, gated_cycles, cycle, errors);
+    $display("RESULT project case=%s ready=%0d pass_lag=%0d gate=%0d words=%0d frames=%0d latency_max=%0d stream_fits=%0d gated=%0d cycles=%0d errors=%0d",
+             case_dir, ready_mode, pass_lag, gate_on, words_seen, latency_frames, latency_max, stream_fits, gated_cycles, cycle, errors);
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");
     $finish;
