@@ -60,7 +60,6 @@ module akikiki_cmd #(
   logic [31:0] residual_floor;
   logic [2:0]  mode_count;
   logic        core_ready;
-  logic        ingest_ready;
   logic        clear_reserved;
 
   // Frame and pass progress
@@ -272,14 +271,10 @@ module akikiki_cmd #(
   );
 
   // Ingest
-  // core_ready has a synchronous reset because the bus reads it, so it falls only on the second
-  // clock edge of a core reset. We also gate it with the reset itself to drop s_phase_tready at once.
-  assign ingest_ready = core_ready && core_reset_n;
-
   cmd_ingest u_ingest (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
-    .core_ready        (ingest_ready),
+    .core_ready        (core_ready),
     .s_phase_tdata     (s_phase_tdata),
     .s_phase_tvalid    (s_phase_tvalid),
     .s_phase_tready    (s_phase_tready),
