@@ -182,6 +182,12 @@ module akikiki_cmd #(
   logic [2:0][7:0] mode_addr1;
   logic [2:0][31:0] mode_rdata1;
 
+  // Read data one cycle later for ingest, projection and normalizer
+  logic [31:0]      varmean_late1;
+  logic [31:0]      frame_late1;
+  logic [2:0][31:0] mode_late0;
+  logic [2:0][31:0] mode_late1;
+
   // Reset synchronizers
   cmd_reset_sync u_core_reset (
     .clk          (clk_core),
@@ -317,7 +323,7 @@ module akikiki_cmd #(
     .varmean_0_wdata   (ingest_varmean_0_wdata),
     .varmean_1_en      (ingest_varmean_1_en),
     .varmean_1_addr    (ingest_varmean_1_addr),
-    .varmean_1_rdata   (varmean_rdata1),
+    .varmean_1_rdata   (varmean_late1),
     .frame_0_en        (ingest_frame_0_en),
     .frame_0_we        (ingest_frame_0_we),
     .frame_0_wmask     (ingest_frame_0_wmask),
@@ -399,7 +405,7 @@ module akikiki_cmd #(
     .mode0_port0_gnt   (!project_mode_0_en),
     .mode0_port1_en    (normalizer_mode_1_en[0]),
     .mode0_port1_addr  (normalizer_mode_1_addr[0]),
-    .mode0_port1_rdata (mode_rdata1[0]),
+    .mode0_port1_rdata (mode_late1[0]),
     .mode1_port0_en    (normalizer_mode_0_en[1]),
     .mode1_port0_we    (normalizer_mode_0_we[1]),
     .mode1_port0_wmask (normalizer_mode_0_wmask[1]),
@@ -408,7 +414,7 @@ module akikiki_cmd #(
     .mode1_port0_gnt   (!project_mode_0_en),
     .mode1_port1_en    (normalizer_mode_1_en[1]),
     .mode1_port1_addr  (normalizer_mode_1_addr[1]),
-    .mode1_port1_rdata (mode_rdata1[1]),
+    .mode1_port1_rdata (mode_late1[1]),
     .mode2_port0_en    (normalizer_mode_0_en[2]),
     .mode2_port0_we    (normalizer_mode_0_we[2]),
     .mode2_port0_wmask (normalizer_mode_0_wmask[2]),
@@ -417,7 +423,7 @@ module akikiki_cmd #(
     .mode2_port0_gnt   (!project_mode_0_en),
     .mode2_port1_en    (normalizer_mode_1_en[2]),
     .mode2_port1_addr  (normalizer_mode_1_addr[2]),
-    .mode2_port1_rdata (mode_rdata1[2])
+    .mode2_port1_rdata (mode_late1[2])
   );
 
   // Projection
@@ -441,10 +447,10 @@ module akikiki_cmd #(
     .outputs_done    (outputs_done),
     .mode_0_en       (project_mode_0_en),
     .mode_0_addr     (project_mode_0_addr),
-    .mode_0_rdata    (mode_rdata0),
+    .mode_0_rdata    (mode_late0),
     .frame_1_en      (project_frame_1_en),
     .frame_1_addr    (project_frame_1_addr),
-    .frame_1_rdata   (frame_rdata1),
+    .frame_1_rdata   (frame_late1),
     .m_clean_tdata   (m_clean_tdata),
     .m_clean_tvalid  (m_clean_tvalid),
     .m_clean_tready  (m_clean_tready),
@@ -550,6 +556,17 @@ module akikiki_cmd #(
         assert (!(sequencer_mode_1_en && normalizer_mode_1_en[k]));
       end
     end
+  end
+
+  // Late read registers
+  // Ingest, projection and normalizer sit across the macro row from their banks, so their read
+  // data is registered once more on the way and arrives three cycles after the request. The
+  // sequencer takes the wrapper's register directly, two cycles after the request.
+  always_ff @(posedge clk_core) begin
+    varmean_late1 <= varmean_rdata1;
+    frame_late1 <= frame_rdata1;
+    mode_late0 <= mode_rdata0;
+    mode_late1 <= mode_rdata1;
   end
 
   // Scan chains are stitched by the layout flow
