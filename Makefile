@@ -86,3 +86,18 @@ early: $(FLOW_DIR)/3_3_place.odb
 
 clean_flow:
 	rm -rf $(FLOW_DIR)
+
+# Landing checks
+# The bench, its cases and the model come first, then the flow through placement with the early
+# sign-off and the floorplan check on the placed design.
+SIGNOFF_CONFIG := signoff/akikiki_cmd.toml
+CHECK_DIR := build/check
+
+.PHONY: test model_check function
+model_check:
+	python3 model/test_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_DIR)/function
+
+test: model_check function place check_floorplan early

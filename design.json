@@ -58,9 +58,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=spread",
+      "+test=burst",
+      "+test=backpressure",
+      "+test=settings",
+      "+test=tones",
+      "+test=degenerate",
+      "+test=kinds",
+      "+test=resets",
+      "+test=clear"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,13 +20,21 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The SRAM models in the kit print every access; ours are quiet and behave alike.
+# The layout uses run-time copies of the SRAM LEFs that add antenna gate areas to the input pins.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# No cell drives 0.04 ns into these pins; the SDC's 0.75 ns limit holds there instead.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM views give the address and mask pins a 0.04 ns transition limit that no standard cell meets"
 
 # Scan is stitched after placement
 [[inserted]]
