@@ -13,7 +13,8 @@ module cmd_sram_512x32 (
   logic [31:0] dout1;
   logic        read0_pending;
 
-  // Port 1 is tied off through the routing band
+  // Port 1 is tied off through the routing band, its clock too, so the clock tree
+  // reaches 18 macro clock pins rather than 26
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
     .csb0   (!en0),
@@ -22,7 +23,7 @@ module cmd_sram_512x32 (
     .addr0  (addr0),
     .din0   (wdata0),
     .dout0  (dout0),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (dout1)
