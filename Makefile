@@ -58,31 +58,34 @@ $(FLOW_DIR)/2_5_taps.odb: $(call content,flow/taps.tcl $(LAYOUT_COMMON) $(FLOW_D
 $(FLOW_DIR)/3_1_global_place.odb: $(call content,flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/2_5_taps.odb)
 	$(call timed,3_1_global_place,$(call run_layout,flow/global_place.tcl))
 
-$(FLOW_DIR)/3_2_scan_chains.odb: $(call content,flow/scan_chains.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_1_global_place.odb)
-	$(call timed,3_2_scan_chains,$(call run_layout,flow/scan_chains.tcl))
+$(FLOW_DIR)/3_2_spares.odb: $(call content,flow/spares.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_1_global_place.odb)
+	$(call timed,3_2_spares,$(call run_layout,flow/spares.tcl))
 
-$(FLOW_DIR)/3_3_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_2_scan_chains.odb)
-	$(call timed,3_3_place,$(call run_layout,flow/detail_place.tcl))
+$(FLOW_DIR)/3_3_scan_chains.odb: $(call content,flow/scan_chains.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_2_spares.odb)
+	$(call timed,3_3_scan_chains,$(call run_layout,flow/scan_chains.tcl))
+
+$(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
+	$(call timed,3_4_place,$(call run_layout,flow/detail_place.tcl))
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_taps.odb
-place: $(FLOW_DIR)/3_3_place.odb
+place: $(FLOW_DIR)/3_4_place.odb
 
 # Floorplan and scan targets on the placed design
-check_floorplan: $(FLOW_DIR)/3_3_place.odb
+check_floorplan: $(FLOW_DIR)/3_4_place.odb
 	openroad -no_init -exit flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 || \
 		{ grep -E "FAIL|Error" $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
 	grep -E "^ok:|passed" $(FLOW_DIR)/logs/check_floorplan.log
 
 # The same check on a copy of the placed DEF with COV4 turned to R0, which it must refuse
-check_floorplan_bad_input: $(FLOW_DIR)/3_3_place.odb
-	sed '/- [^ ]*cov[^ ]*4[^ ]* sky130_sram_2kbyte/s/) FS ;/) N ;/' $(FLOW_DIR)/3_3_place.def > $(FLOW_DIR)/flipped.def
+check_floorplan_bad_input: $(FLOW_DIR)/3_4_place.odb
+	sed '/- [^ ]*cov[^ ]*4[^ ]* sky130_sram_2kbyte/s/) FS ;/) N ;/' $(FLOW_DIR)/3_4_place.def > $(FLOW_DIR)/flipped.def
 	! CHECK_DEF=$(FLOW_DIR)/flipped.def openroad -no_init -exit flow/check_floorplan.tcl \
 		> $(FLOW_DIR)/logs/check_floorplan_bad_input.log 2>&1
 	grep "FAIL: bank cov4 .* is R0, its row wants MX" $(FLOW_DIR)/logs/check_floorplan_bad_input.log
 
-early: $(FLOW_DIR)/3_3_place.odb
-	signoff run signoff/akikiki_cmd.toml --early $(FLOW_DIR)/3_3_place.def --out $(FLOW_DIR)/signoff_early
+early: $(FLOW_DIR)/3_4_place.odb
+	signoff run signoff/akikiki_cmd.toml --early $(FLOW_DIR)/3_4_place.def --out $(FLOW_DIR)/signoff_early
 
 clean_flow:
 	rm -rf $(FLOW_DIR)

@@ -2,7 +2,7 @@
 # openroad -exit flow/check_floorplan.tcl, with CHECK_DEF naming another DEF than the placed one
 source [file join [file dirname [info script]] common.tcl]
 
-set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$run_dir/3_3_place.def"}]
+set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$run_dir/3_4_place.def"}]
 set floorplan_def $run_dir/2_1_floorplan.def
 set chain_list $run_dir/reports/scan_chains.txt
 set failures 0

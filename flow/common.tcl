@@ -64,3 +64,119 @@ proc microns {value} {
 proc database_units {value} {
     return [expr {round($value * [[block] getDbUnitsPerMicron])}]
 }
+
+# Spare cells, by the prefix of their names
+proc spare_kind {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return ""
+    }
+    set master [[$inst getMaster] getName]
+    if {$master eq "sky130_fd_sc_hd__conb_1"} {
+        return tie
+    }
+    if {[string match sky130_fd_sc_hd__sdf* $master]} {
+        return flop
+    }
+    return gate
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Distance to the nearest site in 100 um bins, searched ring by ring until no nearer site can lie outside
+proc nearest_site {bins x y} {
+    set bx [expr {int(floor($x / 100))}]
+    set by [expr {int(floor($y / 100))}]
+    set distance inf
+    for {set ring 0} {$ring < 40 && $distance > 100.0 * ($ring - 1)} {incr ring} {
+        for {set dx -$ring} {$dx <= $ring} {incr dx} {
+            for {set dy -$ring} {$dy <= $ring} {incr dy} {
+                if {max(abs($dx), abs($dy)) != $ring} {
+                    continue
+                }
+                set key [expr {$bx + $dx}],[expr {$by + $dy}]
+                if {![dict exists $bins $key]} {
+                    continue
+                }
+                foreach site [dict get $bins $key] {
+                    lassign $site sx sy
+                    set distance [expr {min($distance, hypot($sx - $x, $sy - $y))}]
+                }
+            }
+        }
+    }
+    return $distance
+}
+
+# Every standard cell but spares, taps and fill, with its distance to the nearest spare gate and flop
+proc spare_coverage {} {
+    set gates {}
+    set flops {}
+    set cells {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        lassign [inst_centre $inst] x y
+        set key [expr {int(floor($x / 100))}],[expr {int(floor($y / 100))}]
+        switch [spare_kind $inst] {
+            gate { dict lappend gates $key [list $x $y] }
+            flop { dict lappend flops $key [list $x $y] }
+            tie { }
+            default { lappend cells [list [$inst getName] $x $y] }
+        }
+    }
+    return [lmap cell $cells {
+        lassign $cell name x y
+        list $name $x $y [nearest_site $gates $x $y] [nearest_site $flops $x $y]
+    }]
+}
+
+# Spare map: every spare cell with its place, then the share of the cell area and the coverage
+proc write_spare_map {file} {
+    global spare_gate_reach spare_flop_reach
+    set area 0.0
+    set spare_area 0.0
+    set lines {}
+    set counts [dict create gate 0 flop 0 tie 0]
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set kind [spare_kind $inst]
+        if {$kind eq ""} {
+            set area [expr {$area + $cell_area}]
+            continue
+        }
+        set spare_area [expr {$spare_area + $cell_area}]
+        dict incr counts $kind
+        lassign [$inst getLocation] x y
+        lappend lines [format "%-36s %-5s %-28s %9.2f %9.2f" [$inst getName] $kind \
+            [string map {sky130_fd_sc_hd__ ""} [$master getName]] [microns $x] [microns $y]]
+    }
+    set worst_gate {0 {}}
+    set worst_flop {0 {}}
+    foreach cell [spare_coverage] {
+        lassign $cell name x y gate flop
+        if {$gate > [lindex $worst_gate 0]} { set worst_gate [list $gate $name] }
+        if {$flop > [lindex $worst_flop 0]} { set worst_flop [list $flop $name] }
+    }
+    set channel [open $file w]
+    puts $channel "# Spare cells of [[block] getName], written by flow/spares.tcl and the final stage from the database"
+    puts $channel [format "# %d gates, %d flops, %d ties: %.0f um2, %.2f%% of %.0f um2 of other cells" \
+        [dict get $counts gate] [dict get $counts flop] [dict get $counts tie] $spare_area \
+        [expr {100 * $spare_area / $area}] $area]
+    puts $channel [format "# farthest cell from a spare gate: %.1f um (%s), limit %.0f um" {*}$worst_gate $spare_gate_reach]
+    puts $channel [format "# farthest cell from a spare flop: %.1f um (%s), limit %.0f um" {*}$worst_flop $spare_flop_reach]
+    puts $channel [format "# %-34s %-5s %-28s %9s %9s" instance kind cell x_um y_um]
+    puts $channel [join [lsort $lines] \n]
+    close $channel
+    puts [format "Spares: %.2f%% of the cell area, farthest cell %.1f um from a gate, %.1f um from a flop" \
+        [expr {100 * $spare_area / $area}] [lindex $worst_gate 0] [lindex $worst_flop 0]]
+    return [list [lindex $worst_gate 0] [lindex $worst_flop 0]]
+}

@@ -1,6 +1,6 @@
 # Design repair and detailed placement
 source flow/common.tcl
-load_stage 3_2_scan_chains
+load_stage 3_3_scan_chains
 
 # Repair
 # scan_en is constant in the functional constraints, yet switches in shift, so it is buffered too.
@@ -26,4 +26,4 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
-save_stage 3_3_place
+save_stage 3_4_place

@@ -1,6 +1,6 @@
 # Scan chains, stitched by location
 source flow/common.tcl
-load_stage 3_1_global_place
+load_stage 3_2_spares
 
 set db [ord::get_db]
 
@@ -132,4 +132,4 @@ dict for {chain entry} $chains {
 }
 close $listing
 
-save_stage 3_2_scan_chains
+save_stage 3_3_scan_chains
