@@ -101,6 +101,6 @@ model_check:
 	python3 model/test_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
 test: model_check function place check_floorplan early
