@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Equivalence of a layout netlist with the RTL by eqcheck: equiv.sh NETLIST OUT_DIR
+# The RTL reference comes from gatesyn ref. The scan outputs leave both designs and scan_en is
+# held at 0, so the chains are compared in functional mode only.
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=${1:-}
+out=${2:-}
+
+fail() {
+  echo "EQUIV FAIL: $*"
+  exit 1
+}
+
+[ -n "$out" ] || fail "usage: equiv.sh NETLIST OUT_DIR"
+[ -f "$netlist" ] || fail "missing netlist $netlist"
+for tool in gatesyn eqcheck python3 perl; do
+  command -v $tool > /dev/null || fail "no $tool"
+done
+cell_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+sram_libs="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+  $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
+for lib in $cell_lib $sram_libs; do
+  [ -f "$lib" ] || fail "missing library $lib"
+done
+
+# eqcheck refuses a path through a symbolic link and inputs in its working folder,
+# so it runs in the real folder with its inputs one level below.
+mkdir -p "$out"
+work=$(realpath "$out")
+inputs=$work/inputs
+rm -rf "$inputs" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$inputs"
+cp "$cell_lib" $sram_libs "$inputs/"
+cp "$root/tools/equiv.yaml" "$work/job.yaml"
+
+# Reference
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json") ||
+  fail "cannot read design.json"
+(cd "$root" && gatesyn ref --top akikiki_cmd --lib "$cell_lib" $(for lib in $sram_libs; do echo --lib "$lib"; done) \
+  --remove-port scan_out --findings "$inputs/ref.findings" -o "$inputs/ref.v" $rtl) > "$work/ref.log" 2>&1 ||
+  fail "gatesyn ref failed, see $work/ref.log"
+! grep -q '^stop' "$inputs/ref.findings" || fail "gatesyn ref stopped, see $inputs/ref.findings"
+
+# Netlist without scan_out, which becomes an internal wire
+perl -0pe 's/,\s*\n\s*scan_out\)/)/; s/\n\s*scan_out,\s*\n/\n/; s/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/m' \
+  "$netlist" > "$inputs/netlist.v"
+grep -q '^ wire \[15:0\] scan_out;' "$inputs/netlist.v" || fail "scan_out not found as an output of $netlist"
+
+start=$(date +%s)
+(cd "$work" && eqcheck --config job.yaml) > "$work/run.log" 2>&1
+status=$?
+echo "equivalence: exit $status after $(($(date +%s) - start)) s"
+grep 'Verdict:' "$work/run.log" | sed 's/^.*\] //' | cut -c1-400
+[ $status -eq 0 ] || fail "not proved (exit $status), see $work/run.log"
