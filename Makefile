@@ -104,3 +104,96 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
 test: model_check function place check_floorplan early
+
+# Project checks
+# Targets that the specification sets and sign-off does not measure, each with a run on a bad
+# input that it must refuse. Outputs go to build/checks.
+CHECKS_DIR := build/checks
+CHECK_FINAL_DEF ?= $(FLOW_DIR)/final/akikiki_cmd.def
+CHECK_PLACED_DEF ?= $(FLOW_DIR)/3_4_place.def
+CHECK_LAST_DEF ?= $(firstword $(wildcard $(CHECK_FINAL_DEF)) $(CHECK_PLACED_DEF))
+CHECK_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
+CHECK_SPARE_MAP ?= $(FLOW_DIR)/reports/spares.txt
+CLOCK_DEF ?= $(CHECK_FINAL_DEF)
+CLOCK_PARASITICS ?= extract
+CLOCK_SPEF_DIR ?=
+
+.PHONY: checks check_clock_tree check_spares check_scan_shift check_reset_x check_equiv
+.PHONY: check_clock_tree_bad_input check_spares_bad_input check_scan_shift_bad_input
+.PHONY: check_reset_x_bad_input check_equiv_bad_input
+
+checks: check_reset_x check_spares check_equiv check_scan_shift check_clock_tree
+
+# Netlist of the flow's last layout
+$(CHECKS_DIR)/netlist/last.v: $(CHECK_LAST_DEF) checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_OUT=$@ openroad -no_init -exit checks/write_netlist.tcl > $(@D)/last.log 2>&1 || \
+		{ tail -n 5 $(@D)/last.log; exit 1; }
+
+# Clock insertion delay and skew at every corner and mode, on the routed layout
+check_clock_tree:
+	checks/clock_tree.sh $(CLOCK_DEF) $(CLOCK_PARASITICS) $(CHECKS_DIR)/clock_tree $(CLOCK_SPEF_DIR)
+
+# The placed layout has no tree, so its clock pins sit far beyond the insertion limit.
+check_clock_tree_bad_input:
+	! checks/clock_tree.sh $(CHECK_PLACED_DEF) estimate $(CHECKS_DIR)/clock_tree_bad_input > $(CHECKS_DIR)/clock_tree_bad_input.log 2>&1
+	grep -E "^slow +func +clk_core .*FAIL insertion skew" $(CHECKS_DIR)/clock_tree_bad_input.log
+
+# Spare rules and the revision A1 nets, after synthesis and on the last layout
+check_spares:
+	@mkdir -p $(CHECKS_DIR)/spares
+	SPARES_INPUT=$(FLOW_DIR)/1_synth.v openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares/synthesis.log 2>&1; \
+		synthesis=$$?; grep -E "^(ok|FAIL|spares):" $(CHECKS_DIR)/spares/synthesis.log; \
+	SPARES_INPUT=$(CHECK_LAST_DEF) SPARES_CHAINS=$(CHECK_CHAINS) SPARES_MAP=$(CHECK_SPARE_MAP) \
+		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares/layout.log 2>&1; \
+		layout=$$?; grep -E "^(ok|FAIL|spares):" $(CHECKS_DIR)/spares/layout.log; \
+	test $$synthesis -eq 0 -a $$layout -eq 0
+
+# A copy of the layout with the output register's spare mux2 cells moved to the die's corner
+check_spares_bad_input:
+	@mkdir -p $(CHECKS_DIR)/spares_bad_input
+	sed -E 's/^( *- spare_a1_out_[0-9]+_mux2_0 [^ ]+ \+ PLACED \( )[0-9]+ [0-9]+/\120000 20000/' $(CHECK_LAST_DEF) \
+		> $(CHECKS_DIR)/spares_bad_input/moved.def
+	! SPARES_INPUT=$(CHECKS_DIR)/spares_bad_input/moved.def SPARES_CHAINS=$(CHECK_CHAINS) SPARES_MAP=$(CHECK_SPARE_MAP) \
+		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares_bad_input/layout.log 2>&1
+	grep "FAIL: no spare mux2 of its own within 50.0 um of output data bits 0, 1, 2," $(CHECKS_DIR)/spares_bad_input/layout.log
+
+# Scan shift through all chains of the last layout's netlist
+check_scan_shift: $(CHECKS_DIR)/netlist/last.v
+	checks/scan_shift.sh $< $(CHECK_CHAINS) $(CHECKS_DIR)/scan_shift
+
+# The same with chain 3 cut short: its 100th flop takes the scan output of its 98th.
+check_scan_shift_bad_input:
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad_input
+	BREAK_DEF=$(CHECK_LAST_DEF) BREAK_CHAINS=$(CHECK_CHAINS) BREAK_CHAIN=3 BREAK_POSITION=99 \
+		BREAK_OUT=$(CHECKS_DIR)/scan_shift_bad_input/broken.v \
+		openroad -no_init -exit tests/scan/break_chain.tcl > $(CHECKS_DIR)/scan_shift_bad_input/break.log 2>&1
+	! checks/scan_shift.sh $(CHECKS_DIR)/scan_shift_bad_input/broken.v $(CHECK_CHAINS) $(CHECKS_DIR)/scan_shift_bad_input \
+		> $(CHECKS_DIR)/scan_shift_bad_input/check.log 2>&1
+	grep "SCAN FAIL: chain 3: report says [0-9]* flops, scan_out follows scan_in after" $(CHECKS_DIR)/scan_shift_bad_input/check.log
+
+# No unknown control output after reset, in four-state simulation of the RTL
+check_reset_x:
+	tools/reset_x.sh $(CHECKS_DIR)/reset_x
+
+# A copy of the RTL whose output valid register has lost its reset
+check_reset_x_bad_input:
+	rm -rf $(CHECKS_DIR)/reset_x_bad_input
+	mkdir -p $(CHECKS_DIR)/reset_x_bad_input/rtl
+	cp rtl/*.sv $(CHECKS_DIR)/reset_x_bad_input/rtl/
+	perl -0pi -e 's/(if \(!rst_n\) begin\n\s*)m_clean_tvalid <= 1.b0;\n/$$1/' $(CHECKS_DIR)/reset_x_bad_input/rtl/cmd_project.sv
+	! cmp -s rtl/cmd_project.sv $(CHECKS_DIR)/reset_x_bad_input/rtl/cmd_project.sv
+	! tools/reset_x.sh $(CHECKS_DIR)/reset_x_bad_input/run $(CHECKS_DIR)/reset_x_bad_input > $(CHECKS_DIR)/reset_x_bad_input.log 2>&1
+	grep "X FAIL: m_clean_tvalid is" $(CHECKS_DIR)/reset_x_bad_input.log
+
+# Equivalence of the last layout's netlist with the RTL
+check_equiv: $(CHECKS_DIR)/netlist/last.v
+	tools/equiv.sh $< $(CHECKS_DIR)/equiv
+
+# The same netlist with its first nand2_1 turned into a nor2_1
+check_equiv_bad_input: $(CHECKS_DIR)/netlist/last.v
+	@mkdir -p $(CHECKS_DIR)/equiv_bad_input
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $< > $(CHECKS_DIR)/equiv_bad_input/changed.v
+	! cmp -s $< $(CHECKS_DIR)/equiv_bad_input/changed.v
+	! tools/equiv.sh $(CHECKS_DIR)/equiv_bad_input/changed.v $(CHECKS_DIR)/equiv_bad_input/run > $(CHECKS_DIR)/equiv_bad_input.log 2>&1
+	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_bad_input.log

@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# Clock insertion delay and skew at every corner and mode: clock_tree.sh DEF PARASITICS OUT_DIR [SPEF_DIR]
+# PARASITICS is extract (a routed DEF), spef (SPEF_DIR/CORNER.spef) or estimate (a placed DEF).
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+layout=${1:-}
+parasitics=${2:-}
+out=${3:-}
+spef_dir=${4:-}
+corners="slow typical fast"
+modes="func shift"
+insertion_limit=4.0
+skew_limit=0.6
+macro_pins=18
+
+fail() {
+  echo "CLOCK FAIL: $*"
+  exit 1
+}
+
+[ -n "$out" ] || fail "usage: clock_tree.sh DEF extract|spef|estimate OUT_DIR [SPEF_DIR]"
+[ -f "$layout" ] || fail "missing layout $layout"
+command -v openroad > /dev/null || fail "no openroad"
+case $parasitics in
+  extract | estimate) ;;
+  spef) [ -n "$spef_dir" ] || fail "spef needs a SPEF_DIR" ;;
+  *) fail "unknown parasitics source $parasitics" ;;
+esac
+mkdir -p "$out"
+rm -f "$out"/*.log "$out/clock_tree.txt"
+
+# One session for each corner and mode
+# An extracting session writes its corner's SPEF, which the second mode of that corner reads.
+run() {
+  local corner=$1
+  local mode=$2
+  local source=$3
+  local spef=$4
+  (cd "$root" && CLOCK_DEF=$layout CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_PARASITICS=$source \
+    CLOCK_SPEF=$spef openroad -no_init -exit checks/clock_tree.tcl) > "$out/${corner}_$mode.log" 2>&1
+}
+
+start=$(date +%s)
+for corner in $corners; do
+  (
+    case $parasitics in
+      extract)
+        run "$corner" func extract "$out/spef/$corner.spef" &&
+          run "$corner" shift spef "$out/spef/$corner.spef"
+        ;;
+      spef)
+        run "$corner" func spef "$spef_dir/$corner.spef" &&
+          run "$corner" shift spef "$spef_dir/$corner.spef"
+        ;;
+      estimate)
+        run "$corner" func estimate "" &&
+          run "$corner" shift estimate ""
+        ;;
+    esac
+  ) &
+done
+wait
+finished=$(date +%s)
+
+# Table and verdict
+failed=0
+for corner in $corners; do
+  for mode in $modes; do
+    log=$out/${corner}_$mode.log
+    if [ ! -f "$log" ] || grep -q '^FAIL' "$log" || [ "$(grep -c '^ARRIVAL' "$log")" -ne 2 ]; then
+      grep '^FAIL' "$log" 2> /dev/null
+      echo "CLOCK FAIL: $corner $mode did not run to the end, see $log"
+      failed=1
+    fi
+  done
+done
+[ $failed -eq 0 ] || exit 1
+
+grep -h '^ARRIVAL' "$out"/*.log | sort -k2,2 -k3,3 -k4,4 > "$out/arrivals.txt"
+awk -v insertion="$insertion_limit" -v skew="$skew_limit" \
+  -v macros="$macro_pins" -v seconds="$((finished - start))" '
+  BEGIN {
+    printf "%-8s %-6s %-11s %6s %6s %9s %9s %9s  %s\n", "corner", "mode", "clock", "pins", "macro", "min_ns", "max_ns", "skew_ns", "verdict"
+  }
+  {
+    verdict = "ok"
+    if ($8 > insertion) verdict = "FAIL insertion"
+    if ($9 > skew) verdict = (verdict == "ok" ? "FAIL" : verdict) " skew"
+    if ($4 == "clk_core" && $6 != macros) verdict = (verdict == "ok" ? "FAIL" : verdict) " macro pins"
+    if (verdict != "ok") failures++
+    printf "%-8s %-6s %-11s %6d %6d %9.3f %9.3f %9.3f  %s\n", $2, $3, $4, $5, $6, $7, $8, $9, verdict
+    source = $10
+    if ($8 > worst) { worst = $8; where = $2 " " $3 " " $4 " at " $12 }
+  }
+  END {
+    printf "parasitics: %s; limits: insertion %.1f ns, skew %.1f ns, %d SRAM clock pins on clk_core; %d s\n", source, insertion, skew, macros, seconds
+    printf "latest arrival: %.3f ns, %s\n", worst, where
+    if (NR != 12) { printf "CLOCK FAIL: %d of 12 rows\n", NR; exit 1 }
+    if (failures) { printf "CLOCK FAIL: %d of 12 rows over a limit\n", failures; exit 1 }
+    print "CLOCK PASS"
+  }' "$out/arrivals.txt" > "$out/clock_tree.txt"
+status=$?
+cat "$out/clock_tree.txt"
+exit $status
