@@ -4,11 +4,18 @@ Akikiki-CMD design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it (R1 to R15), and the specification that followed had a second
-review of its hazards (S1 to S5). Every finding below is fixed in
-*Akikiki-CMD specification* and *Akikiki-CMD interface*. The last column names
-the run that covers it. Bench runs are selected with ``+test=NAME`` and check
-every output word and counter against the reference model's cases in
-tests/cases.
+review of its hazards (S1 to S5). Driving s_phase_tready from a register later
+changed the architecture: every beat now waits while a close could not be
+taken, the projection lost its catch-up fit and its second amplitude set, and
+a frame's phases no longer overlap the previous frame's output. Its new holds
+were worked through in the same way (T1 and T2), and the rows that named the
+removed behaviour now give the fix as built. Every fix below is in
+*Akikiki-CMD specification* and *Akikiki-CMD interface*.
+
+The last column names the run or case that covers each finding. Bench runs
+are selected with ``+test=NAME`` and check every output word and counter
+against the reference model's cases in tests/cases. No run record in runs/
+reports the bench yet, so this table names coverage and claims no result.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +34,9 @@ tests/cases.
      - serious
      - Halves fixed by numbers: pass p writes half p mod 2 and frame m uses
        pass m - 2. A pass writes only after the half's last reader has sent
-       its last word, and ingest holds tone 127 until the fit has caught up.
+       its last word. Ingest takes no beat while a close could not be taken
+       (modes of the next frame complete, previous frame sent), so every
+       phase is fitted from the stream with complete modes.
      - ``+test=burst``, ``+test=spread`` and ``+test=workload`` on the same
        frames, with clean_latency_cycles in each
    * - R2
@@ -59,7 +68,9 @@ tests/cases.
      - serious
      - Floor on each residual's squared norm, valid flags, nothing subtracted
        before a valid mode, start modes of 32767. The whole-pass rejection
-       first planned was replaced by per-mode rejection (S1, S2).
+       first planned was replaced by per-mode rejection (S1, S2). The floor
+       is absolute, and the specification lists what that leaves (Known
+       limitations).
      - ``+test=degenerate`` (zero and constant frames, the first frames after
        a core reset), ``+test=resets``
    * - R6
@@ -76,11 +87,13 @@ tests/cases.
      - serious
      - Full-width cleaned phase with a live WRAPPED count, live mismatch net,
        reserved status bit and clear strobe kept between ingest and the
-       register file, spare mux2 group at the output register and spare flop
-       at ingest.
-     - the wrap case (live WRAPPED count), the netlist check for the kept
-       nets and cells after synthesis and layout, and the A1 ECO run
-       (neither written yet)
+       register file, 20 spare mux2 at the output register and a spare
+       cluster and flop at ingest.
+     - ``+test=backpressure`` (replays the ``wrap`` case and checks WRAPPED).
+       The spare stage of ``make place`` stops if the output register bits or
+       the mismatch register are missing. No check yet that the reserved bit,
+       the clear strobe and the out-of-range net survive synthesis and
+       layout, and no A1 ECO run, because A1 is not built.
    * - R8
      - A bus clear lasting two clk_core cycles loses an event that meets it.
      - minor
@@ -103,39 +116,48 @@ tests/cases.
        the frame.
      - minor
      - Forgetting by 1 - 2^-k as shift and subtract.
-     - the cycle derivation in the specification's Frame schedule (4 lanes
-       not built), ``+test=workload`` at 16 lanes
+     - ``+test=workload`` (frame_cycles at 16 lanes). No run covers 4 lanes,
+       because 4 lanes are not built.
    * - R12
      - The north covariance row with a 100 um middle channel is 2,952 um
        wide, wider than the core of the 55% outline.
      - serious
-     - North strip for the register file, clock entry and chain ends,
-       40 um channels (2,892.4 um in a 2,926 um core), row widths checked
+     - North strip for the register file, clock entry and chain ends, COV
+       rows from core edge to core edge with channels taking the rest of the
+       core width (about 119 um in the trial floorplan), row widths checked
        before the outline is frozen.
-     - the floorplan check and the first placement run
+     - ``make check_floorplan`` and the placement runs in
+       *First placement at full size*
    * - R13
      - The covariance port-0 pins were misplaced, and with the rows flush to
        the die edges the port-1 ties and the 144 north pins had no room.
      - serious
      - Pin edges corrected, 12 um routing band round the core, north pins
        over the north strip.
-     - the floorplan check (pin sides, orientation) and the router's
-       unrouted-net check in the placement and routing run
+     - ``make check_floorplan`` (pin sides, orientation, core insets). The
+       router's unrouted-net check does not cover it yet, because routing
+       has not been run.
    * - R14
      - The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
        meets, and the tree has 18 macro clock pins, not 13.
      - minor
      - Pins listed as macro pins under the constraints' limit, tree balanced
-       to 18 pins.
-     - the clock tree insertion and skew script, which counts macro clock
-       pins, in the placement run
+       to 18 pins. The 512x32 wrapper ties its unused clk1 low, so the
+       covariance banks add no sinks beyond clk0.
+     - None yet. The clock tree stage and its insertion and skew check are
+       not built.
    * - R15
      - A frame's fit and the previous frame's output both need mode port 0
        and the amplitude registers at once.
      - minor
-     - Two amplitude sets and half selects, output first, fit stalled at a
-       tone boundary.
-     - ``+test=workload``, ``+test=backpressure``
+     - First two amplitude sets with the output first and the fit stalled.
+       Since the registered s_phase_tready, ingest takes no phase of frame
+       m + 1 until frame m has been sent, so the two never meet and one
+       amplitude set serves both.
+     - ``+test=workload``, ``+test=backpressure``, and the ingest and
+       projection unit runs, whose checks fail if a fit beat meets an
+       output read or a phase is taken before the last close has reached the
+       projection
    * - S1
      - After a rejected pass, the next pass writes half p mod 2, which holds
        the only good modes, so both halves end with no valid mode.
@@ -156,8 +178,10 @@ tests/cases.
        stream fit skips it and the catch-up fit includes it, so the result
        depends on timing, and the stream counts a repeated tone twice.
      - serious
-     - Received masks per half, missing tones taken as 0 in fit, sweep and
-       output, repeated tones dropped before store, mean and fit.
+     - Received masks per half, missing tones taken as 0 in sweep and
+       output, repeated tones dropped before store, mean and fit. The
+       catch-up fit was later removed, so the fit reads only the stream, in
+       which a missing tone never appears.
      - ``+test=tones``, ``+test=spread``, ``+test=burst``
    * - S4
      - Asserting one reset clears the settings asynchronously inside the
@@ -166,8 +190,9 @@ tests/cases.
      - serious
      - Registers that cross domains are reset on a clock edge, through a
        clocked stage after the synchronizer.
-     - ``+test=resets`` (each reset alone and both, at minimum length,
-       mid-traffic, from a random state, in each cycle of a crossing)
+     - ``+test=resets`` (each reset alone and both, at minimum length, in
+       traffic, both from a random point, and a core reset in each of eight
+       cycles of a bus read and of a write)
    * - S5
      - A new frame overwrites the settings that a running product and
        normalize still use, because they outlast the frame-buffer half.
@@ -175,3 +200,29 @@ tests/cases.
      - The pass's floor is copied from its frame's set when the frame's
        sweep ends.
      - ``+test=settings``
+   * - T1
+     - While m_clean_tready is low during frame m's output, no phase of
+       frame m + 1 is taken, because every beat waits until frame m has been
+       sent. Before the change frame m + 1 could fill its own half, and the
+       input stalled only a frame later. A sender that cannot hold its
+       phases for as long as the packetizer stalls loses them.
+     - serious
+     - None in the design, because a registered ready cannot tell a close
+       from another beat. The interface states the hold (Phase input), and
+       the sender must buffer for the longest output stall, or the
+       packetizer must not stall.
+     - ``+test=backpressure`` (ready low in stretches of 100 to 3,099
+       cycles) checks that every word arrives in order. No run measures how
+       long the input is held.
+   * - T2
+     - Frame m + 1 needs pass m - 1, which ends about 8,700 cycles after
+       frame m - 1 closes, about 500 cycles after frame m closes. With one
+       phase every 64 cycles the first seven or eight phases of every frame
+       from frame 2 on are held. Before the change only tone 127 waited, and
+       with spread phases it never did.
+     - minor
+     - None. The frame rate is kept, because the lanes' period is below
+       8,192 cycles and held phases then enter one a cycle. The interface
+       states the hold, so the sender buffers up to eight phases.
+     - ``+test=spread`` compares every word and gives clean_latency_cycles.
+       No run measures how long the input is held.

@@ -117,6 +117,14 @@ in these cases.
 A frame start that finds no free half is held, not dropped, and is accepted
 when its half frees.
 
+Two of these holds can be long. Frame m + 1 needs the modes of pass m - 1,
+which are complete about 500 cycles after frame m closes when frames come
+every 8,192 cycles (*Akikiki-CMD specification*, Frame schedule). A sender
+with one phase every 64 cycles must therefore hold up to eight phases at the
+start of every frame from frame 2 on. And while m_clean_tready is low during
+a frame's output, no phase is taken at all, so the sender must hold its
+phases for as long as the output is stalled.
+
 Cleaned output
 ==============
 

@@ -34,7 +34,7 @@ cmd_clock_gate, cmd_reset_sync     clock gate and reset synchronizer wrappers
 
 The top has the parameter ``LANES``. Only ``LANES = 16`` is built. The 8- and
 4-lane schedules below are derived so that the choice stays open, and they are
-not built yet.
+not built. Floorplan gives the cell counts and why we stay at 16.
 
 Frame schedule
 ==============
@@ -46,7 +46,7 @@ frame's work starts when its tone-127 phase is accepted.
 ============  ================  ==================  ==============================================
 step          unit              cycles at 16 lanes  derivation
 ============  ================  ==================  ==============================================
-fit           projection        during the input    one phase a cycle, from the stream or the frame buffer
+fit           projection        during the input    one phase a cycle, from the ingest stream
 output        projection        134                 128 phase words and 6 amplitude words, one a cycle
 update sweep  sequencer, lanes  about 1,050         512 words per covariance bank, each read and written on one port
 product       lanes, reduce     about 6,400         8 row blocks of 8 x 96 + 6 = 774 cycles, plus a closing round trip each
@@ -58,69 +58,106 @@ the 512 words of a bank is read once and written once, so the sweep needs
 1,024 port cycles. A product row block visits 8 tiles of 16 columns, and each
 column takes six cycles (one mode a cycle), which gives 768 cycles, plus 6
 cycles for the variances. The lanes are therefore busy about 1,050 + 6,400 =
-7,450 cycles a frame. The normalize of pass m overlaps the output and sweep
-of frame m + 1. The sweep does not touch the mode banks, and the output reads
-the other half with priority on port 0, so the normalize only stalls. It is
-about 200 cycles longer than the sweep, so when frames come back to back the
-product of pass m + 1 waits for it and the lanes' period becomes about 7,650
-cycles. Ingest's writes have priority on the frame-buffer and variance ports
-and can take one cycle from each per accepted phase, so a frame arriving
-during the sweep costs at most 128 more cycles. That leaves about 400 cycles
-(5%) of the 8,192. The workload run measures the period (frame_cycles).
+7,450 cycles a frame. The normalize of pass m can overlap the sweep of frame
+m + 1 and, when phases are spread, the output of frame m + 1. The sweep does
+not touch the mode banks, and the projection reads the other half with
+priority on port 0, so the normalize only stalls. It is about 200 cycles
+longer than the sweep, so when frames come back to back the product of pass
+m + 1 waits for it and the lanes' period becomes about 7,650 cycles. Ingest's
+writes have priority on the frame-buffer and variance ports and can take one
+cycle from each per accepted phase, so a frame arriving during the sweep costs
+at most 128 more cycles. That leaves about 400 cycles (5%) of the 8,192. The
+workload run measured 7,600 cycles a frame (frame_cycles, in the sign-off run
+of lock, design and bench at revision 1026a10).
 
 A unit starts when the counters between the units allow it. F counts closed
 frames, S sweeps, Pr products, P passes and O output frames. All are 16-bit
 counters compared by difference.
 
-=====================  =============================================================
-step                   may start when
-=====================  =============================================================
-frame number F opens   F - S <= 1 and F - O <= 1 (its buffer half is free)
-sweep m                F > m and product m - 1 is done
-product m              sweep m is done and P >= m
-Y write of pass m      O >= m + 1 (frame m, the last reader of the half, has been sent)
-normalize m            Pr > m
-fit of frame m         P >= m - 1
-=====================  =============================================================
+==============================  =============================================================
+step                            may start when
+==============================  =============================================================
+any beat once F frames closed   O = F (frame F - 1 has been sent) and P >= F - 1 (frame F's modes are complete)
+start of frame F, none open     also F - S <= 1 (its buffer half is free)
+sweep m                         F > m and product m - 1 is done
+product m                       sweep m is done and P >= m
+Y write of pass m               O >= m + 1 (frame m, the last reader of the half, has been sent)
+normalize m                     Pr > m
+fit of frame m                  with each phase, which ingest takes only once P >= m - 1
+==============================  =============================================================
+
+s_phase_tready is a register loaded from the state of the next cycle, so that
+s_phase_tdata and s_phase_tvalid do not reach the ready port within a cycle.
+The port has 1.67 ns inside the block for such a path (Timing budgets), and
+the placed design missed it by 0.24 ns (*First placement at full size*, Later
+RTL). The register cannot look at the beat on offer, and any beat can be tone
+127 (a start on tone 127 opens and closes a frame at once), so every beat
+waits while a close could not be taken. That is the case from the cycle after
+a close until the projection has seen it, the frame's last word has been sent
+and the modes of the next frame are complete, as the first row of the table
+above gives it. A frame's phases therefore never overlap the previous frame's
+output, and the projection fits every phase in the cycle that ingest writes
+it.
+
+The hold is long at two points. First, frame m + 1 needs pass m - 1, which
+ends about 1,050 + 6,400 + 1,250 = 8,700 cycles after frame m - 1 closes.
+With frames every 8,192 cycles, that is about 500 cycles after frame m closes,
+so a sender with one phase every 64 cycles must hold up to eight phases at the
+start of every frame from frame 2 on. The frame rate is kept, because the
+lanes' period is below 8,192 cycles and the held phases then enter one a
+cycle. Second, while m_clean_tready is low during frame m's output, no phase
+of frame m + 1 is taken, so the sender must hold phases for as long as the
+output is stalled. Without back-pressure the output of a frame ends about 150
+cycles after its close (134 words after the 15 cycles below), and
+s_phase_tready rises on the third edge after the last word's transfer.
 
 The first cleaned phase must leave at most 16 cycles after the frame's last
 phase is accepted, counted from the accepting edge of tone 127 to the edge of
-the first word's transfer. Ingest holds tone 127 until the fit has caught up
-with complete modes and the previous frame's output has been sent, so only
-tone 127's own term is left. We budget the path as follows, with the output
-ready.
+the first word's transfer. Because of the hold, only tone 127's own term is
+missing from the amplitudes when the frame closes. Bank reads take two cycles
+to the wrapper's read register and one more to the top's read register
+(Floorplan). We budget the path as follows, with the output ready. The output
+starts its reads as soon as tone 127's mode read has left the projection's
+first stage, so its first words are ready in the cycle after tone 127's terms
+have been added to the amplitudes.
 
-===============================================  ============
-stage                                            done at edge
-===============================================  ============
-tone 127 accepted into the input register        0
-mean read issued                                 1
-mean available (two-cycle read)                  3
-x registered                                     4
-x times v_k (two-stage multiplier)               6
-amplitudes accumulated, rounded and saturated    8
-a_k times v_k[0] (two-stage multiplier)          10
-six terms rounded and added                      12
-subtracted from x_0, formatted, output register  13
-first word transferred                           14
-===============================================  ============
+====  ==============================================  ===========================================
+edge  tone 127 and the fit                            tone 0 and the output
+====  ==============================================  ===========================================
+0     accepted into ingest's input register
+1     mean read taken by the variance and mean bank
+2     mean in the wrapper's read register
+3     mean in the top's read register
+4     x written to the frame buffer, mode read taken
+5     mode word in the wrapper's read register
+6     mode word in the top's read register            frame and mode reads taken
+7     mode word in the projection's own register      words in the wrappers' read registers
+8     partial products of x and v_k                   words in the top's read registers
+9     terms added to the amplitudes                   words in the projection's own registers
+10                                                    partial products of a_k and v_k[0]
+11                                                    six terms rounded
+12                                                    terms added in pairs
+13                                                    subtracted from x_0, into the output queue
+14                                                    output register
+15                                                    first word transferred
+====  ==============================================  ===========================================
 
-That leaves two cycles. Ingest can also read the mean of the offered tone 127
-while the phase is held, which would save three more.
+That leaves one cycle. Every bench run that measures the figure gave 15
+(clean_latency_cycles, in the same sign-off run as frame_cycles).
 
-At 8 and 4 lanes (not built yet) the sweep keeps its length, because it is
+At 8 and 4 lanes (not built) the sweep keeps its length, because it is
 limited by the bank ports, and the lanes use both multipliers for it. Each
 frame runs LANES/2 of the eight row blocks after its sweep, so a pass spans
 n = 16/LANES frames and the modes refresh every n-th frame. A row block then
 takes n x 774 cycles, so each frame still needs about 6,400 product cycles.
 With only two mode halves, the frames pn to pn + n - 1 must use pass p - 1.
 Pass p overwrites the half of pass p - 2 as soon as its first row block ends,
-so the 16-lane rule (pass m - 2) cannot be carried over. The fit of frame pn
-then waits for the normalize of pass p - 1, which idles the lanes for about
-1,250 cycles once per pass. That gives about (2 x 7,450 + 1,250) / 2 = 8,075
-cycles a frame at 8 lanes and 7,760 at 4 lanes, before ingest's 128 cycles.
-At 8 lanes the sum can pass the 8,192-cycle frame, so that size would need a
-shorter normalize or another mode-half rule before it could be chosen.
+so the 16-lane rule (pass m - 2) cannot be carried over. The first phase of
+frame pn then waits for the normalize of pass p - 1, which idles the lanes for
+about 1,250 cycles once per pass. That gives about (2 x 7,450 + 1,250) / 2 =
+8,075 cycles a frame at 8 lanes and 7,760 at 4 lanes, before ingest's 128
+cycles. At 8 lanes the sum can pass the 8,192-cycle frame, so that size would
+need a shorter normalize or another mode-half rule before it could be chosen.
 
 Mode halves and ownership
 =========================
@@ -217,7 +254,8 @@ about 2^33.5, and the shift brings that below 2^15. For example, a flat
 rank-one covariance with every entry 2^13 and the flat mode (entries 2,896)
 gives y = 5,792 at every tone. The bound holds only for modes of unit norm,
 so saturation is still possible after rounding has moved a mode far from
-it, and saturated entries are counted (SATURATED).
+it, and saturated entries are counted (SATURATED). Known limitations says when
+that happens.
 
 Number formats and rounding
 ===========================
@@ -329,13 +367,20 @@ every valid k < MODE_COUNT when CLEAN_EN is set. It is computed at full width,
 and revision A0 sends its low 16 bits. A tone whose c_t is outside int16 is
 counted (WRAPPED), a missing tone too, although its word sends 0. Revision A1 will saturate instead (not built yet).
 
-The fit uses each stored phase of the open frame in the cycle it is written.
-When it cannot (it is waiting for its modes, or the previous frame's output
-holds the mode port), it catches up later from the frame buffer, using the
-received mask so that a missing tone counts as 0. The projection keeps two
-amplitude sets and two half selects, because a frame's fit overlaps the
-previous frame's output. The output goes first and the fit stalls at a tone
-boundary.
+The fit takes each phase of the open frame from ingest in the cycle that
+ingest writes it to the frame buffer, and a missing tone adds nothing because
+it never arrives. Ingest takes no phase of a frame until its modes are
+complete and the previous frame has been sent (Frame schedule), so the fit
+never waits and never meets the output on mode port 0. One amplitude set
+therefore serves both. It is cleared by each frame start, including one that
+abandons an open frame, and it holds the frame's amplitudes through its
+output.
+
+The output reads each tone's frame-buffer word (port 1) and mode words
+(port 0), cleans it in four stages, and queues the words in an eight-entry
+queue behind a credit count, so that back-pressure stops the reads and
+nothing else. The output register has one spare entry beside it, so
+m_clean_tready reaches only those two entries and the frame count.
 
 Settings sets
 =============
@@ -379,12 +424,36 @@ ports is specified in *Akikiki-CMD interface*, section Resets.
 Floorplan
 =========
 
-The die is a 3:2 rectangle. We estimate 1.05 mm2 of standard cells (about
-90,000 cells) and size the core so that the cells fill 55% of the area outside
-the macros' 20 um keep-outs. The core is inset 12 um on every side, a routing
-band for the north pins and the ties of unused SRAM pins. The outline is fixed
-at RTL freeze from the synthesized cell area. Until then the figures below
-are estimates.
+The die is a 3:2 rectangle. Until RTL freeze the flow sizes it from the
+synthesized cell area, with every flop counted at the area of its scan twin,
+which replaces it after the floorplan. The cells then fill 55% of the core
+outside the macros' 20 um keep-outs. Counting the plain flops instead let
+the scan swap raise placement to 65%, which left little room for the clock
+tree and repair (*First placement at full size*, Die sizing). The core is
+inset about 12 um on every side (11.96 um east and west, 10.88 um north and
+south, on the site and row grid), a routing band for the north pins and the
+ties of unused SRAM pins. The outline is frozen at RTL freeze and is not
+frozen yet.
+
+Size
+----
+
+The block was planned at about 90,000 cells (1.05 mm2), with ``LANES`` set at
+the first synthesis to come nearest that count. Only ``LANES = 16`` is built,
+and its first full synthesis gave 133,390 cells, not the planned 90,000. Later
+RTL gave 133,094 (*First placement at full size*), and the RTL of the trial
+floorplan below 131,382. The plan was low because the lanes take about 4,500
+cells each and the normalizer about 21,000. The 8- and 4-lane sizes were not
+built, so their counts were not measured. Leaving out 8 or 12 lanes would
+remove roughly 36,000 or 54,000 cells. We keep 16 lanes, because 8 lanes need
+about 8,075 cycles a frame before ingest's share (Frame schedule), too close
+to the 8,192 available, and 4 lanes refresh the modes only every fourth frame.
+
+Trial floorplan
+---------------
+
+These figures are the trial floorplan before RTL freeze, from the placement
+run at revision e7464ff (``make place`` and ``make check_floorplan``).
 
 =============================================  ============================
 quantity                                       value
@@ -392,16 +461,22 @@ quantity                                       value
 512x32 macro (8)                               683.1 x 416.54 um, 0.2845 mm2
 256x32 macro (5)                               479.78 x 397.5 um, 0.1907 mm2
 macros                                         3.23 mm2
-macros with keep-outs                          3.78 mm2
-free area for 1.05 mm2 at 55%                  1.91 mm2
-core                                           2,926 x 1,946 um, 5.69 mm2
-die                                            2,950 x 1,970 um, 5.81 mm2
+cells, flops at scan area                      131,382 cells, 1.46 mm2
+free area outside the keep-outs                2.66 mm2, 54.9% filled
+core                                           3,088.9 x 2,053.6 um, 6.34 mm2
+die                                            3,112.8 x 2,075.4 um, 6.46 mm2
+COV channels                                   118.7 um
+middle row ends                                265.0 um
+north strip                                    104.1 um
+placed cells and taps                          60.4% of the free area
 =============================================  ============================
 
-The die stays under 7 mm2 up to about 1.70 mm2 of cells. A floor exists too.
-The north covariance row needs 2,892.4 um of core width (below), so below
-about 0.98 mm2 of cells the row width sets the outline and the utilization
-falls under 55%.
+The macros and their keep-outs block about 3.69 mm2 of the core, nearly the
+same at any die near this size. A 7 mm2 die (a 6.88 mm2 core) therefore
+leaves about 3.19 mm2 of free area, and the die stays under 7 mm2 up to about
+1.75 mm2 of cells, 20% above the trial figure. The covariance rows set a floor too. Four banks with 40 um
+channels and the insets need a die 2,876.4 um wide, so below that the row
+width would set the outline.
 
 ::
 
@@ -416,14 +491,18 @@ falls under 55%.
    +-----------------------------------------------------------------+
    west: phase input                                east: cleaned output
 
-Each covariance row is four 683.1 um macros with 40 um channels (two
-keep-outs) and a keep-out at each end, 4 x 683.1 + 3 x 40 + 2 x 20 =
-2,892.4 um, which leaves 33.6 um of the 2,926 um core. The middle row is five
-479.78 um macros, 2,398.9 + 4 x 40 + 2 x 20 = 2,598.9 um, which leaves
-327 um for ingest at the west end and the projection at the east end. In
-height, the three rows with keep-outs take 2 x 456.54 + 437.5 = 1,350.6 um of
-the 1,946 um core. The remaining 595.4 um hold a north strip of 100 um and
-two lane strips of about 248 um.
+Each covariance row is four 683.1 um macros placed from core edge to core
+edge, so the three channels share what the core width leaves,
+(3,088.9 - 4 x 683.1) / 3 = 118.8 um, of which about 79 um between the
+keep-outs hold rows and logic. The middle row is five 479.78 um macros with
+40 um channels (two keep-outs), 2,558.9 um centred in the core, which leaves
+265.0 um at each end for ingest (west) and the projection (east). In height,
+from north to south, the core holds the north strip (104.1 um, with the north
+row's keep-out), the north row (416.5 um), strip 1 (316.3 um between
+keep-outs), the middle row (397.5 um), strip 2 (321.5 um between keep-outs)
+and the south row, which sits on the core's south edge. Every SRAM row lies
+on a 6.9 um grid, because the rows route clean when their top edge lies 0.8 um
+above a multiple of it.
 
 The covariance banks use port 0 only. Its pins lie on the south edge (din0,
 dout0, wmask0) and the west edge (addr0, csb0, web0, clk0). The north row is
@@ -432,20 +511,28 @@ strip 2. Each lane pair sits at its bank's south or north edge. The 256x32
 banks use both ports (port 0 on the south edge, port 1 and clk1 on the north
 edge), so they form the middle row between the strips. Ingest sits beside the
 phase pins, VARMEAN and FRAME, and the projection beside MODE2 and the output
-pins, and the projection extends into the east ends of both strips. The
-projection's frame-buffer reads cross about 2 mm and are registered at each
-end. The mode and frame broadcast reaches strip 2 through the middle row's
-channels and is registered once on each side. The normalizer sits in strip 2
-under the mode banks and reads port 1 through a channel. The register file,
-clock entry and scan chain ends sit in the north strip, so only settings,
-status, the clock trunk and the chain wires cross the north row. The port-1
-pins of the covariance banks are tied off through the routing band.
+pins, and the projection extends into the east ends of both strips. The mode
+and frame broadcast reaches strip 2 through the middle row's channels and is
+registered once on each side. The normalizer sits in strip 2 under the mode
+banks and reads port 1 through a channel. The register file, clock entry and
+scan chain ends sit in the north strip, so only settings, status, the clock
+trunk and the chain wires cross the north row. The port-1 pins of the
+covariance banks are tied off through the routing band, clk1 low.
+
+Every bank wrapper registers its read data on the rising edge after the macro
+drives it, so a read takes two cycles from the request to the wrapper's
+register. The sequencer and lanes take that register directly. Ingest, the
+projection and the normalizer sit across the macro row from their banks (the
+projection's frame-buffer reads cross about 2 mm), so the top registers their
+read data once more, and they take it three cycles after the request. The projection registers its data
+again on arrival.
 
 The 144 north pins (108 bus, 2 clock and reset, 34 scan) sit over the north
 strip, the 26 phase input pins on the west edge, and the 34 output pins on
 the east edge. The scripts place macros by query from the data flow. The
-first placement checks local density in the strips and the channels' global
-route overflow, and the rows move before any setting is tuned.
+placed cells fill 60.4% of the free area after the scan swap, the spare
+cells and repair, under the 68% at which the floorplan check fails. Local density in the
+strips and the channels' global-route overflow have not been checked yet.
 
 Power grid
 ==========
@@ -473,8 +560,9 @@ via stacks   at every rail and strap crossing     below 0.5 mV
 
 The met5 term assumes the worst case, in which the chip feeds each strap only
 at its ends. At a 200 um pitch every macro is crossed by at least two straps
-of each net. The static IR figure comes from the sign-off run, and the drop is
-dominated by the macro currents through met5.
+of each net. The static IR figure will come from the sign-off run, which has
+not been made yet, and the drop is dominated by the macro currents through
+met5.
 
 Clock tree
 ==========
@@ -482,36 +570,66 @@ Clock tree
 The clk_core tree starts at the north middle and reaches the 18 macro clock
 pins (clk0 of each 512x32 bank, clk0 and clk1 of each 256x32 bank) and all
 registers. Its insertion delay must be at most 4.0 ns and its skew at most
-0.6 ns at every corner. The clk1 pins of the 512x32 banks are tied off with
-the rest of their unused port, so they are not clock sinks. The farthest sinks are about 2.8 mm of trunk and
-branches away along an H-tree from the die centre, which we estimate at
-2.0 ns at the slow corner, plus about 1 ns for the clock gate and two leaf
-levels. s_axi_aclk is balanced to the same latency, so that the crossings see
-no more than the skew limit. Clock gates (sdlclkp, test enable from scan_en)
-gate the lanes, sequencer, normalizer and projection.
+0.6 ns at every corner. The 512x32 wrapper ties clk1 low with the rest of the
+unused port, so those pins are not clock sinks. The farthest sinks are about
+2.8 mm of trunk and branches away along an H-tree from the die centre, which
+we estimate at 2.0 ns at the slow corner, plus about 1 ns for the clock gate
+and two leaf levels. s_axi_aclk is balanced to the same latency, so that the
+crossings see no more than the skew limit. Three clock gates (sdlclkp, test
+enable from scan_en) gate the sequencer with its lanes, the normalizer and
+the projection. The clock tree stage is not built yet, so these figures are
+estimates.
 
 Scan
 ====
 
-There are 16 scan chains, shifted at 25 MHz on both clock ports. Every chain
-stays in one clock domain. One chain holds all s_axi_aclk flops (a few
-hundred), and the other 15 share the clk_core flops equally (about 800 each
-for an estimated 12,000). The chains are stitched by location after global
-placement, and the chain ends sit in the north strip beside the scan pins. In
-mode func, scan_mode and scan_en are 0. In mode shift, scan_mode is 1 and
-scan_en is timed as a port.
+There are 16 scan chains, shifted at 25 MHz on both clock ports, and every
+chain stays in one clock domain. Chain 15 holds every s_axi_aclk flop, and
+chains 0 to 14 share the clk_core flops equally. The flops become their scan
+twins after the floorplan (synthesis uses no flop with an enable pin, so every
+register has a plain twin), and the chains are stitched after the spare cells
+are placed, so the spare flops are in them. The reset synchronizers stay plain
+and out of the chains.
+
+The clk_core flops are sorted by x and cut into 15 columns of the die. Each
+chain runs down the west half of its column from the north and back up the
+east half, so both of its ends lie near the north edge beside the scan pins.
+scan_in reaches the first flop through a buffer beside its pin, and the last
+flop drives scan_out through another. In the trial placement the clk_core
+chains hold 1,763 or 1,764 flops and the s_axi_aclk chain 152 (``make
+check_floorplan``). In mode func, scan_mode and scan_en are 0. In mode shift,
+scan_mode is 1 and scan_en is timed as a port.
 
 Spare cells and revision A1
 ===========================
 
-Spare cells take 1.5 to 2% of the cell area. Gate clusters of 12 cells
-(2 nand2, 2 nor2, 2 inv, 2 mux2, a21oi, o21ai, and2, xor2, about 96 um2)
-sit on a 100 um grid over the free area, about 190 of them, so that one is
-within 100 um of every cell. Spare scan flops (sdfrtp, on a clk_core leaf and
-in a chain, D looped to Q in met1) sit on a 200 um grid, about 50 of them.
-Together with a group of 16 mux2 and 2 inverters beside the output data
-register, that is about 20,000 um2 (1.9%). Spare inputs are tied through
-met1, never li1.
+Spare cells must take 1.5 to 2% of the cell area, with a spare gate within
+100 um and a spare flop within 200 um of every cell. A spare stage after
+global placement places them and stops the flow if their share falls outside
+that range.
+
+* Gate clusters sit one in each 100 um square of the core that holds rows, at
+  the row point nearest the square's centre. Each has ten gates (2 inv_2,
+  nand2_2, nor2_2, and2_2, or2_2, a21oi_2, o21ai_2, mux2_2 and xor2_1) whose
+  inputs are tied low through a tie cell of its own.
+* Spare scan flops (sdfrtp_1) sit in every second square each way, a 200 um
+  grid, with D looped to Q. Each takes clk_core ahead of every clock gate and
+  the reset and scan enable of the nearest ungated core flop.
+* Where a cell lies more than 85 um from a cluster or 185 um from a flop (the
+  reach less 15 um for legalization and the tree's buffers), the stage adds a
+  cluster or a flop beside it.
+* For revision A1 the stage places 20 mux2_2, each with its own tie, beside
+  the phase bits of the output data register, and one cluster and one flop
+  beside ingest's tone-mismatch register.
+
+In the trial placement that gives 327 clusters and 131 flops on the grids
+(none added), 3,300 spare gates, 132 spare flops and 348 tie cells in all,
+29,053 um2 or 1.91% of the other cells' area. After detailed placement every
+cell lies within 69 um of a spare gate and 138 um of a spare flop. The stage
+writes the spare map (``reports/spares.txt`` in the run folder), which lists
+every spare cell and its place. Spare ties and the flops' D-to-Q loops must
+use met1 and above, never li1. Routing has not been run, so that rule is not
+enforced or checked yet.
 
 Revision A1 changes only met1 and above and uses at most 30 spare gates. Its
 two changes are not built yet. A0 provides for them as follows.
@@ -525,8 +643,9 @@ two changes are not built yet. A0 provides for them as follows.
   carried back to ingest. Both are kept through synthesis, so A1 rewires only
   inside ingest and uses the spare flop on an ungated clk_core leaf beside it.
 
-A0 leaves at least 3.0 ns of setup slack at the slow corner into the output
-data register and at the flag's site.
+A0 must leave at least 3.0 ns of setup slack at the slow corner into the
+output data register and at the flag's site. That slack has not been
+measured yet.
 
 Timing budgets
 ==============
@@ -540,7 +659,7 @@ elsewhere.
 =====================  ==========  ========  ========================================================================
 interface              clock       external  inside the block
 =====================  ==========  ========  ========================================================================
-phase input            clk_core    3.9 ns    5.57 ns into the first register, 1.67 ns for a path from tdata to tready
+phase input            clk_core    3.9 ns    5.57 ns into the first register and from the s_phase_tready register
 cleaned output         clk_core    5.0 ns    4.47 ns, so tdata and tvalid come straight from the output register
 register bus           s_axi_aclk  8.8 ns    10.43 ns
 resets                 own clock   5.0 ns    assertion asynchronous, release timed into the synchronizer
@@ -551,27 +670,66 @@ SRAM address, control  clk_core    none      one period from the request registe
 SRAM read data         clk_core    none      half a period from the falling edge, less the macro's output delay
 =====================  ==========  ========  ========================================================================
 
-The SRAM figures rest on the macros' typical-only timing views, so they are
-estimates. The address and write-mask pins carry a 0.04 ns slew limit that no
-cell meets. They are listed as macro pins under the constraints' own limit,
-and the flow repairs against a run-time copy of the view without it.
+A path from s_phase_tdata or s_phase_tvalid to s_phase_tready would have
+only 5.57 - 3.9 = 1.67 ns, so the block has none (Frame schedule).
+m_clean_tready reaches only the output register, its spare entry and the
+frame count. The SRAM figures rest on the macros' typical-only timing views,
+so they are estimates. The address and write-mask pins carry a 0.04 ns slew
+limit that no cell meets. They are listed as macro pins under the
+constraints' own limit, and the flow repairs against a run-time copy of the
+view without it.
+
+Known limitations
+=================
+
+* The shared exponent starts at 0 after a core reset and grows by one step a
+  sweep, so large phases saturate the covariance for several frames. With
+  ``|x_i x_j|`` near 2^30 and FORGET_SHIFT at 6, sweep n adds about
+  2^(30 - 6 - (n - 1)) to an entry, which reaches the mantissa's 2^15 for
+  n up to 10. A common mode near full scale therefore saturates the
+  covariance for about the first ten frames after a reset, and the modes of
+  those passes come from a clipped covariance.
+* The means also start at 0 and follow the phases with a time constant of
+  2^MEAN_SHIFT frames (256 at the default), so a static phase offset looks
+  like a common signal for the first few hundred frames after a core reset.
+* The residual floor is an absolute squared norm in y units, not relative to
+  the column's norm. A low floor therefore accepts residuals of a few LSB,
+  whose normalized modes can be far from unit norm. The default floor of 2^16
+  lets noise modes through in the first passes after a reset, while the
+  covariance has low rank and saturated entries.
+* Y saturates only for a mode far from unit norm (Product), so SATURATED
+  stays 0 in ordinary data. Only a constructed case makes it count (the
+  ``saturate`` case, a long mode from a low floor and then a frame along it,
+  which ``+test=clear`` replays).
+* The input holds at the start of each frame and during output back-pressure
+  (Frame schedule), so the sender must buffer up to eight phases at a frame
+  start, and any phases that arrive while the output is stalled.
 
 Build status
 ============
 
-At this writing the repository holds the RTL of cmd_normalizer (with its
-square root, reciprocal and multiplier modules), cmd_regs, cmd_status, the
-SRAM wrappers, cmd_reset_sync and cmd_clock_gate, unit testbenches for the
-normalizer, the register file and the wrappers, and the reference model with
-its cases. These are not built yet:
+The repository holds the RTL of every unit at ``LANES = 16``, the reference
+model with its cases, unit testbenches, the top-level testbench with its ten
+runs, and the layout flow through detailed placement (floorplan, scan swap,
+pins, power grid, taps, global placement, spare cells, scan chains, repair and
+detailed placement) with the floorplan check and the early sign-off. These
+are not built yet:
 
-* the top level akikiki_cmd, cmd_ingest, cmd_sequencer, cmd_lane, cmd_reduce
-  and cmd_project, and with them the frame assembly, the update sweep, the
-  product and the projection,
 * the 8- and 4-lane schedules,
 * revision A1 (saturation and the tone-gap flag),
-* the outline, which is fixed at RTL freeze.
+* the clock tree, routing and every later stage, and with them the static IR,
+  clock tree, slew and slack figures after placement,
+* the frozen outline.
 
-No synthesis or layout run has been made yet, so the floorplan, grid, clock
-tree, scan and spare figures, like every figure in this document, are
-derived here and not taken from a run.
+These figures come from runs. Every other figure in this document is derived
+here.
+
+=====================  ==========================  =====================================================
+figure                 value                       run
+=====================  ==========================  =====================================================
+synthesized cells      133,390, 133,094, 131,382   *First placement at full size*, placement at e7464ff
+trial die              3,112.8 x 2,075.4 um        placement at e7464ff
+spare cells            1.91% of the cell area      placement at e7464ff
+frame_cycles           7,600                       workload run, sign-off of lock, design and bench at 1026a10
+clean_latency_cycles   15                          the same run
+=====================  ==========================  =====================================================
