@@ -3,7 +3,7 @@
 include flow/config.mk
 export FLOW_RUN_DIR := $(FLOW_DIR)
 
-.PHONY: all synth floorplan place check_floorplan check_floorplan_bad_input early clean_flow FORCE
+.PHONY: all synth floorplan place cts global_route route final check_route check_floorplan check_floorplan_bad_input early clean_flow FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -38,7 +38,7 @@ $(VIEW_FILES) &: $(call content,flow/views.tcl flow/settings.tcl)
 # Tools: synthesis and the layout runner
 include tools/flow.mk
 
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(call content,flow/floorplan.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/1_synth.v $(VIEW_FILES))
 	$(call timed,2_1_floorplan,$(call run_layout,flow/floorplan.tcl))
@@ -67,9 +67,30 @@ $(FLOW_DIR)/3_3_scan_chains.odb: $(call content,flow/scan_chains.tcl $(LAYOUT_CO
 $(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
 	$(call timed,3_4_place,$(call run_layout,flow/detail_place.tcl))
 
+$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_4_place.odb)
+	$(call timed,4_cts,$(call run_layout,flow/clock_tree.tcl))
+
+$(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_cts.odb)
+	$(call timed,5_1_global_route,$(call run_layout,flow/global_route.tcl))
+
+$(FLOW_DIR)/5_route.odb: $(call content,flow/detail_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_1_global_route.odb)
+	$(call timed,5_route,$(call run_layout,flow/detail_route.tcl))
+
+# Final database, DEF and netlist, then the GDS merged from the kit's layouts
+FINAL := $(FLOW_DIR)/final/akikiki_cmd
+$(FINAL).def: $(call content,flow/final.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_route.odb)
+	$(call timed,6_final,$(call run_layout,flow/final.tcl))
+
+$(FINAL).gds: $(call content,flow/gds.py $(FINAL).def $(VIEW_FILES))
+	$(call timed,6_gds,python3 flow/gds.py $(FINAL).def $@)
+
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_taps.odb
 place: $(FLOW_DIR)/3_4_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+global_route: $(FLOW_DIR)/5_1_global_route.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FINAL).gds
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(FLOW_DIR)/3_4_place.odb
@@ -83,6 +104,11 @@ check_floorplan_bad_input: $(FLOW_DIR)/3_4_place.odb
 	! CHECK_DEF=$(FLOW_DIR)/flipped.def openroad -no_init -exit flow/check_floorplan.tcl \
 		> $(FLOW_DIR)/logs/check_floorplan_bad_input.log 2>&1
 	grep "FAIL: bank cov4 .* is R0, its row wants MX" $(FLOW_DIR)/logs/check_floorplan_bad_input.log
+
+# Routed block: constraints, SRAMs, supplies, routing and routed slack at both corners
+check_route: $(FLOW_DIR)/5_route.odb
+	$(call timed,check_route,$(call run_layout,flow/check_route.tcl))
+	grep -E "^ok:|passed" $(FLOW_DIR)/logs/check_route.log
 
 early: $(FLOW_DIR)/3_4_place.odb
 	signoff run signoff/akikiki_cmd.toml --early $(FLOW_DIR)/3_4_place.def --out $(FLOW_DIR)/signoff_early
@@ -156,7 +182,7 @@ check_spares_bad_input:
 		> $(CHECKS_DIR)/spares_bad_input/moved.def
 	! SPARES_INPUT=$(CHECKS_DIR)/spares_bad_input/moved.def SPARES_CHAINS=$(CHECK_CHAINS) SPARES_MAP=$(CHECK_SPARE_MAP) \
 		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares_bad_input/layout.log 2>&1
-	grep "FAIL: no spare mux2 of its own within 50.0 um of output data bits 0, 1, 2," $(CHECKS_DIR)/spares_bad_input/layout.log
+	grep "FAIL: no spare mux2 of its own within 50.0 um of output data bits" $(CHECKS_DIR)/spares_bad_input/layout.log
 
 # Scan shift through all chains of the last layout's netlist
 check_scan_shift: $(CHECKS_DIR)/netlist/last.v

@@ -14,8 +14,12 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
-    global dont_use
+    global dont_use platform_dir
     read_sdc constraints/func.sdc
+
+    # Wire values per layer, correlated with the extraction rules; without them the estimates
+    # take the technology LEF's, which put routed clock latency 60% and slow-corner setup 3 ns off.
+    source $platform_dir/setRC.tcl
     set_wire_rc -signal -layers {met2 met3}
     set_wire_rc -clock -layers {met3 met4}
     set_dont_use $dont_use
@@ -179,4 +183,73 @@ proc write_spare_map {file} {
     puts [format "Spares: %.2f%% of the cell area, farthest cell %.1f um from a gate, %.1f um from a flop" \
         [expr {100 * $spare_area / $area}] [lindex $worst_gate 0] [lindex $worst_flop 0]]
     return [list [lindex $worst_gate 0] [lindex $worst_flop 0]]
+}
+
+# Commands of the layout tool's own, kept with the tool in tools/layout
+proc runner_hook {name} {
+    set file [file join tools layout $name.tcl]
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}
+
+# Clock pins of a clock's registers and SRAMs, without the clock gates
+proc clock_sinks {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [[block] findInst [get_full_name [$pin instance]]]
+        if {[string match sky130_fd_sc_hd__*dlclkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set pins [get_full_name $pin] 1
+    }
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach name {clk0 clk1} {
+            set net [[$inst findITerm $name] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set pins [$inst getName]/$name 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+# Insertion delay (latest late arrival) and skew (spread of the midpoints between early and
+# late arrival, so that the derates cancel) of each clock at each corner
+proc clock_tree_figures {} {
+    set figures {}
+    foreach clock {clk_core s_axi_aclk} {
+        set sinks [clock_sinks $clock]
+        foreach scene {slow fast} {
+            set late_max 0.0
+            set middles {}
+            foreach name $sinks {
+                with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $name]]
+                if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+                    set late_max [expr {max($late_max, $late)}]
+                    lappend middles [expr {($early + $late) / 2}]
+                }
+            }
+            set first [tcl::mathfunc::min {*}$middles]
+            set last [tcl::mathfunc::max {*}$middles]
+            set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+            dict set figures $clock $scene [list [llength $middles] $late_max $mean [expr {$last - $first}]]
+        }
+    }
+    return $figures
+}
+
+proc report_clock_tree {} {
+    global clock_insertion_limit clock_skew_limit
+    puts [format "%-11s %-5s %6s %10s %8s %8s" clock corner sinks insertion mean skew]
+    dict for {clock scenes} [clock_tree_figures] {
+        dict for {scene figure} $scenes {
+            lassign $figure count insertion mean skew
+            set flag [expr {$insertion > $clock_insertion_limit || $skew > $clock_skew_limit ? "over the limits" : ""}]
+            puts [format "%-11s %-5s %6d %10.3f %8.3f %8.3f %s" $clock $scene $count $insertion $mean $skew $flag]
+        }
+    }
 }

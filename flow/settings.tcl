@@ -120,3 +120,24 @@ set spare_margin 15.0
 set spare_share {0.015 0.020}
 set spare_output_mux mux2_2
 set spare_output_muxes 20
+
+# Clock tree
+set clock_gates {u_sequencer_gate.u_gate u_normalizer_gate.u_gate u_project_gate.u_gate}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 24
+set clock_cluster_diameter 60
+set setup_margin 0.05
+set hold_margin 0.10
+set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_2
+set clock_delay_step 0.3
+set clock_insertion_limit 4.0
+set clock_skew_limit 0.6
+
+# Routing
+# Capacity held back by layer for the detailed router
+set route_adjustments {met1 0.5 met2 0.35 met3 0.15 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rc_rules $platform_dir/rcx_patterns.rules

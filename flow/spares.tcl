@@ -337,5 +337,6 @@ if {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} {
     error [format "spare cells take %.2f%% of the cell area, outside %.1f%% to %.1f%%" \
         [expr {100 * $share}] [expr {100 * [lindex $spare_share 0]}] [expr {100 * [lindex $spare_share 1]}]]
 }
+file mkdir $run_dir/reports
 write_spare_map $run_dir/reports/spares.txt
 save_stage 3_2_spares

@@ -1,0 +1,27 @@
+# Final database, DEF and netlist, with the routed timing on the flow's own extraction
+source flow/common.tcl
+load_stage 5_route
+set ::clock_tree_built 1
+read_constraints
+
+# Database, DEF and netlist
+# They are written ahead of extraction, which drops the router's patches.
+file mkdir $run_dir/final $run_dir/reports
+write_db $run_dir/final/$design.odb
+write_def $run_dir/final/$design.def
+write_verilog $run_dir/final/$design.v
+write_spare_map $run_dir/reports/spares.txt
+
+# Routed timing
+extract_parasitics -ext_model_file $rc_rules
+write_spef $run_dir/final/$design.spef
+read_spef $run_dir/final/$design.spef
+report_clock_tree
+report_design_area
+foreach scene {slow fast} {
+    puts [format "Routed %s: setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" $scene \
+        [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
+        [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3

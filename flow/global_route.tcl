@@ -1,0 +1,51 @@
+# Global routing, with repair on the routed estimates
+source flow/common.tcl
+load_stage 4_cts
+set ::clock_tree_built 1
+read_constraints
+
+# Routing resources
+# Capacity held back on each layer for the detailed router, most on the crowded lower layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+
+file mkdir $run_dir/reports
+global_route -congestion_report_file $run_dir/reports/congestion.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Antennas on the global routes
+# Diodes and repeaters go in first, so that the timing repair below sees them.
+global_route -start_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+
+# Repair on the global routes
+# scan_en is left free here as at the clock tree, for the hold of the shift paths.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $run_dir/reports/congestion.rpt
+set_case_analysis 0 [get_ports scan_en]
+check_placement -verbose
+global_connect
+
+
+# Report
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
+save_stage 5_1_global_route
