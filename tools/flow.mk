@@ -3,7 +3,12 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 
-run_layout = $(LAYOUT) -exit $(1)
+# Layout runs take eight threads, pinned to as many cores.
+LAYOUT_CPUS ?= 0-7
+run_layout = taskset -c $(LAYOUT_CPUS) $(LAYOUT) -exit $(1)
 
 $(FLOW_DIR)/1_synth.v: $(call content,tools/synth.tcl flow/settings.tcl constraints/func.sdc $(RTL) $(VIEW_FILES))
 	$(call timed,1_synth,$(SYNTHESIS) tools/synth.tcl $@ $(RTL))
+
+# Commands of the layout tool's own, sourced by the flow's runner_hook
+LAYOUT_HOOKS := $(wildcard tools/layout/*.tcl)
