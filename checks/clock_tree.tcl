@@ -144,16 +144,24 @@ if {[llength $unclocked]} {
     fail "[llength $unclocked] clock pins without a clock, such as [lindex $unclocked 0]"
 }
 
-# One line per clock: corner, mode, clock, pins, macro pins, earliest, latest, skew
+# One line per clock: corner, mode, clock, sinks, macro pins, earliest, latest, skew, then the
+# clock gates' input pins. Skew is taken over the sinks (register and SRAM clock pins), because a
+# gate's input lies above the subtree that it drives and is not balanced with the leaves.
 foreach clock {clk_core s_axi_aclk} {
     if {![dict exists $arrivals $clock]} {
         fail "no pin clocked by $clock"
     }
-    set sorted [lsort -real -index 0 [dict get $arrivals $clock]]
+    set all [dict get $arrivals $clock]
+    set sorted [lsort -real -index 0 [lmap entry $all { expr {[lindex $entry 2] eq "gate" ? [continue] : $entry} }]]
+    set gates [lsort -real -index 0 [lmap entry $all { expr {[lindex $entry 2] eq "gate" ? $entry : [continue]} }]]
+    if {![llength $sorted]} {
+        fail "no register or SRAM pin clocked by $clock"
+    }
     set earliest [lindex $sorted 0]
     set latest [lindex $sorted end]
     set macros [llength [lsearch -all -index 2 $sorted macro]]
-    puts [format "ARRIVAL %s %s %s %d %d %.3f %.3f %.3f %s %s %s" $corner $mode $clock [llength $sorted] $macros \
+    set gate_range [expr {[llength $gates] ? [format "%.3f %.3f" [lindex $gates 0 0] [lindex $gates end 0]] : "- -"}]
+    puts [format "ARRIVAL %s %s %s %d %d %.3f %.3f %.3f %s %s %s %d %s" $corner $mode $clock [llength $sorted] $macros \
         [lindex $earliest 0] [lindex $latest 0] [expr {[lindex $latest 0] - [lindex $earliest 0]}] \
-        $parasitics [lindex $earliest 1] [lindex $latest 1]]
+        $parasitics [lindex $earliest 1] [lindex $latest 1] [llength $gates] $gate_range]
 }

@@ -452,8 +452,11 @@ dict for {name kind} $spares {
     if {[source_port [dict get $pins SCE] unused] ne "scan_en"} {
         lappend flop_faults "$name SCE not on scan_en"
     }
-    if {[dict get $pins D] eq "NULL" || [dict get $pins D] ne [dict get $pins Q]} {
-        lappend flop_faults "$name D not looped to Q"
+    if {[dict get $pins D] eq "NULL"} {
+        lappend flop_faults "$name D open"
+    } elseif {[dict get $pins D] ne [dict get $pins Q]} {
+        set driver [driver_of [dict get $pins D]]
+        lappend flop_faults "$name D driven by [expr {$driver eq "NULL" ? "nothing" : [plain [$driver getName]]}], not looped to its Q"
     }
     if {[dict get $pins RESET_B] ne "NULL" && [driver_of [dict get $pins RESET_B]] eq "NULL"} {
         lappend flop_faults "$name reset undriven"
