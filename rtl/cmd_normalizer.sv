@@ -434,9 +434,12 @@ module cmd_normalizer (
   // The first tone meets the quotient nine cycles after the sweep starts, so the sweep starts that early.
   assign reciprocal_ending = reciprocal_remaining <= 5'd9;
 
+  // Checked only once the reset has acted, so four-state runs start clean
   always_ff @(posedge clk) begin
-    assert (!(tone_valid[8] && reciprocal_remaining != 5'd0));
-    assert (!(tone_valid[8] && column_valid && projected[40:35] != {6{projected[35]}}));
+    if (rst_n) begin
+      assert (!(tone_valid[8] && reciprocal_remaining != 5'd0));
+      assert (!(tone_valid[8] && column_valid && projected[40:35] != {6{projected[35]}}));
+    end
   end
 
   cmd_square_root u_square_root (
