@@ -151,10 +151,14 @@ CLOCK_SPEF_DIR ?=
 checks: check_reset_x check_spares check_equiv check_scan_shift check_clock_tree
 
 # Netlist of the flow's last layout
-$(CHECKS_DIR)/netlist/last.v: $(CHECK_LAST_DEF) checks/write_netlist.tcl
-	@mkdir -p $(@D)
-	NETLIST_DEF=$< NETLIST_OUT=$@ openroad -no_init -exit checks/write_netlist.tcl > $(@D)/last.log 2>&1 || \
-		{ tail -n 5 $(@D)/last.log; exit 1; }
+# Written afresh on every run, and never through the flow's own rules, so that a check judges
+# the layout as it stands and builds none.
+CHECK_NETLIST := $(CHECKS_DIR)/netlist/last.v
+.PHONY: check_netlist
+check_netlist:
+	@mkdir -p $(dir $(CHECK_NETLIST))
+	NETLIST_DEF=$(CHECK_LAST_DEF) NETLIST_OUT=$(CHECK_NETLIST) openroad -no_init -exit checks/write_netlist.tcl \
+		> $(basename $(CHECK_NETLIST)).log 2>&1 || { tail -n 5 $(basename $(CHECK_NETLIST)).log; exit 1; }
 
 # Clock insertion delay and skew at every corner and mode, on the routed layout
 check_clock_tree:
@@ -185,8 +189,8 @@ check_spares_bad_input:
 	grep "FAIL: no spare mux2 of its own within 50.0 um of output data bits" $(CHECKS_DIR)/spares_bad_input/layout.log
 
 # Scan shift through all chains of the last layout's netlist
-check_scan_shift: $(CHECKS_DIR)/netlist/last.v
-	checks/scan_shift.sh $< $(CHECK_CHAINS) $(CHECKS_DIR)/scan_shift
+check_scan_shift: check_netlist
+	checks/scan_shift.sh $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_DIR)/scan_shift
 
 # The same with chain 3 cut short: its 100th flop takes the scan output of its 98th.
 check_scan_shift_bad_input:
@@ -213,13 +217,13 @@ check_reset_x_bad_input:
 	grep "X FAIL: m_clean_tvalid is" $(CHECKS_DIR)/reset_x_bad_input.log
 
 # Equivalence of the last layout's netlist with the RTL
-check_equiv: $(CHECKS_DIR)/netlist/last.v
-	tools/equiv.sh $< $(CHECKS_DIR)/equiv
+check_equiv: check_netlist
+	tools/equiv.sh $(CHECK_NETLIST) $(CHECKS_DIR)/equiv
 
 # The same netlist with its first nand2_1 turned into a nor2_1
-check_equiv_bad_input: $(CHECKS_DIR)/netlist/last.v
+check_equiv_bad_input: check_netlist
 	@mkdir -p $(CHECKS_DIR)/equiv_bad_input
-	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $< > $(CHECKS_DIR)/equiv_bad_input/changed.v
-	! cmp -s $< $(CHECKS_DIR)/equiv_bad_input/changed.v
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(CHECK_NETLIST) > $(CHECKS_DIR)/equiv_bad_input/changed.v
+	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/equiv_bad_input/changed.v
 	! tools/equiv.sh $(CHECKS_DIR)/equiv_bad_input/changed.v $(CHECKS_DIR)/equiv_bad_input/run > $(CHECKS_DIR)/equiv_bad_input.log 2>&1
 	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_bad_input.log
