@@ -78,7 +78,7 @@ done
 
 grep -h '^ARRIVAL' "$out"/*.log | sort -k2,2 -k3,3 -k4,4 > "$out/arrivals.txt"
 awk -v insertion="$insertion_limit" -v skew="$skew_limit" \
-  -v macros="$macro_pins" -v seconds="$((finished - start))" '
+  -v macros="$macro_pins" -v seconds="$((finished - start))" -v source="$parasitics" '
   BEGIN {
     printf "%-8s %-6s %-11s %6s %6s %9s %9s %9s %6s %9s  %s\n", "corner", "mode", "clock", "sinks", "macro", "min_ns", "max_ns", "skew_ns", "gates", "gate_max", "verdict"
   }
@@ -89,9 +89,9 @@ awk -v insertion="$insertion_limit" -v skew="$skew_limit" \
     if ($4 == "clk_core" && $6 != macros) verdict = (verdict == "ok" ? "FAIL" : verdict) " macro pins"
     if (verdict != "ok") failures++
     printf "%-8s %-6s %-11s %6d %6d %9.3f %9.3f %9.3f %6d %9s  %s\n", $2, $3, $4, $5, $6, $7, $8, $9, $13, $15, verdict
-    source = $10
     if ($8 > worst) { worst = $8; where = $2 " " $3 " " $4 " at " $12 }
     key = $2 " " $3
+    if (!(key in low)) order[++keys] = key
     if (!(key in low) || $7 < low[key]) low[key] = $7
     if (!(key in high) || $8 > high[key]) high[key] = $8
     if ($9 > widest) { widest = $9; spread = $2 " " $3 " " $4 " from " $11 " to " $12 }
@@ -100,7 +100,10 @@ awk -v insertion="$insertion_limit" -v skew="$skew_limit" \
     printf "parasitics: %s; limits: insertion %.1f ns, skew %.1f ns, %d SRAM clock pins on clk_core; %d s\n", source, insertion, skew, macros, seconds
     printf "latest arrival: %.3f ns, %s\n", worst, where
     printf "widest skew: %.3f ns, %s\n", widest, spread
-    for (key in low) printf "both clocks, %s: %.3f to %.3f ns, %.3f ns apart (not judged)\n", key, low[key], high[key], high[key] - low[key]
+    for (k = 1; k <= keys; k++) {
+      key = order[k]
+      printf "both clocks, %s: %.3f to %.3f ns, %.3f ns apart (not judged)\n", key, low[key], high[key], high[key] - low[key]
+    }
     if (NR != 12) { printf "CLOCK FAIL: %d of 12 rows\n", NR; exit 1 }
     if (failures) { printf "CLOCK FAIL: %d of 12 rows over a limit\n", failures; exit 1 }
     print "CLOCK PASS"
