@@ -143,41 +143,44 @@ proc source_port {net gated_name} {
 }
 
 # Instances whose name matches a pattern within a bounded cone of a net
-# direction out follows loads, in follows drivers; through repeaters and logic, never registers.
+# direction out follows loads, in follows drivers, through logic and never through registers.
+# depth counts logic levels; repeaters that repair and the tree add are free.
 proc cone_reaches {net direction pattern depth} {
-    set frontier [list $net]
+    set frontier [list [list $net 0]]
     set seen {}
-    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
-        set next {}
-        foreach current $frontier {
-            if {[dict exists $seen [$current getId]]} {
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier entry]
+        lassign $entry current level
+        if {[dict exists $seen [$current getId]] || [dict size $seen] > 100000} {
+            continue
+        }
+        dict set seen [$current getId] 1
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            set output [$iterm isOutputSignal]
+            if {($direction eq "out" && $output) || ($direction eq "in" && !$output)} {
                 continue
             }
-            dict set seen [$current getId] 1
-            foreach iterm [$current getITerms] {
-                set inst [$iterm getInst]
-                set output [$iterm isOutputSignal]
-                if {($direction eq "out" && $output) || ($direction eq "in" && !$output)} {
+            if {[string match $pattern [plain [$inst getName]]]} {
+                return 1
+            }
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set next_level [expr {[is_repeater $inst] ? $level : $level + 1}]
+            if {$next_level >= $depth} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set other_net [$other getNet]
+                if {$other_net eq "NULL" || [$other getSigType] ne "SIGNAL"} {
                     continue
                 }
-                if {[string match $pattern [plain [$inst getName]]]} {
-                    return 1
-                }
-                if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-                    continue
-                }
-                foreach other [$inst getITerms] {
-                    set other_net [$other getNet]
-                    if {$other_net eq "NULL" || [$other getSigType] ne "SIGNAL"} {
-                        continue
-                    }
-                    if {($direction eq "out" && [$other isOutputSignal]) || ($direction eq "in" && [$other isInputSignal])} {
-                        lappend next $other_net
-                    }
+                if {($direction eq "out" && [$other isOutputSignal]) || ($direction eq "in" && [$other isInputSignal])} {
+                    lappend frontier [list $other_net $next_level]
                 }
             }
         }
-        set frontier $next
     }
     return 0
 }
@@ -435,6 +438,7 @@ dict for {name kind} $spares {
         continue
     }
     set inst [dict get $by_name $name]
+    set before [llength $flop_faults]
     set pins {}
     foreach pin {CLK D Q SCD SCE RESET_B} {
         set iterm [$inst findITerm $pin]
@@ -461,7 +465,7 @@ dict for {name kind} $spares {
     if {[dict get $pins RESET_B] ne "NULL" && [driver_of [dict get $pins RESET_B]] eq "NULL"} {
         lappend flop_faults "$name reset undriven"
     }
-    if {!$gated && $mismatch_flop ne ""} {
+    if {!$gated && $mismatch_flop ne "" && [llength $flop_faults] == $before} {
         set d [distance [centre $inst] [centre $mismatch_flop]]
         if {$d <= $ingest_flop_reach} {
             lappend ungated_near_ingest [list $name $d]
@@ -543,7 +547,7 @@ if {[llength $unmatched]} {
 if {$mismatch_flop eq ""} {
     fail "no tone-mismatch register u_ingest.event_mismatch"
 } elseif {![llength $ungated_near_ingest]} {
-    fail "no spare flop on an ungated clk_core leaf within $ingest_flop_reach um of the tone-mismatch register"
+    fail "no sound spare flop on an ungated clk_core leaf within $ingest_flop_reach um of the tone-mismatch register"
 } else {
     set nearest [lindex [lsort -real -index 1 $ungated_near_ingest] 0]
     pass [format "spare flop %s on ungated clk_core, %.0f um from the tone-mismatch register" {*}$nearest]
