@@ -27,11 +27,27 @@ if {$unmatched} {
 } else {
     pass "constraints read without warnings"
 }
+# After the tree the input budgets name a reference pin, and the layout tool then lists the
+# unused input ports (address bits 1 and 0 of the bus) as unconstrained endpoints, though they
+# drive nothing; OpenROAD does not. Such ports are named, every other entry fails.
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-if {[string trim $unconstrained] ne ""} {
+set endpoints {}
+set unused {}
+foreach line [split $unconstrained \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+        continue
+    }
+    set port [[block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
+        lappend unused $name
+    } else {
+        lappend endpoints $name
+    }
+}
+if {[llength $endpoints] || ([string trim $unconstrained] ne "" && ![llength $unused])} {
     fail "unconstrained endpoints: [string range [string trim $unconstrained] 0 300]"
 } else {
-    pass "no unconstrained endpoint"
+    pass "no unconstrained endpoint[expr {[llength $unused] ? ", apart from the unused inputs [join $unused {, }]" : ""}]"
 }
 
 # SRAMs

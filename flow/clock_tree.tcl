@@ -33,8 +33,7 @@ detailed_placement
 estimate_parasitics -placement
 set cts_options {}
 runner_hook cts_options
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$cts_options
 
 # Bus clock latency
@@ -73,7 +72,7 @@ read_constraints
 # scan_en is left free during repair, so that the shift paths from Q to SCD get hold repair too.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1

@@ -29,7 +29,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

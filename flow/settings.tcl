@@ -40,6 +40,8 @@ set dont_use {
 # Nets that revision A1 rewires: the reserved status bit from ingest, the clear strobe back to it,
 # the tone-mismatch net and the full-width cleaned phase with its out-of-range flag.
 set a1_nets {status_reserved clear_reserved event_mismatch u_project.out_of_range}
+# Kit cells that end the reserved status bit and the clear strobe in ingest
+set a1_cells {u_ingest.u_reserved_tie.u_cell u_ingest.u_clear_end.u_cell}
 
 # Floorplan
 # The die is a 3:2 rectangle. Until RTL freeze it is sized from the synthesized cell area,
@@ -123,11 +125,15 @@ set spare_output_muxes 20
 
 # Clock tree
 set clock_gates {u_sequencer_gate.u_gate u_normalizer_gate.u_gate u_project_gate.u_gate}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The tree's cells come from the library, inverters included: with clock buffers alone the
+# tree took 12 to 17 levels and 4.1 to 5.4 ns at the slow corner, against 9 to 14 levels and 3.7 ns.
 set clock_cluster_size 24
-set clock_cluster_diameter 60
+set clock_cluster_diameter 100
 set setup_margin 0.05
+
+# Repair
+# Longer wires get repeaters before their slew is judged.
+set max_wire_length 700
 set hold_margin 0.10
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_2
 set clock_delay_step 0.3
