@@ -1,0 +1,11 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+spares_first,e7464ff,4_cts,0.342,0,0.100,,,4859727,slow corner on placement estimates with the technology LEF's wire values; clk_core insertion 3.55 ns skew 0.09 ns; bus clock 3 delay cells
+spares_first,e7464ff,5_1_global_route,-1.196,-13.792,0.102,44471 over adjusted capacity; 0 edges over free tracks,,4895903,antenna repeaters added after the timing repair undid it
+channel_blockages,e7464ff,5_1_global_route,-0.238,-0.503,0.014,64582 over adjusted capacity; 0 edges over free tracks,,,soft blockages over the ten channels between SRAMs; crowding moved to the north COV row; dropped
+channel_blockages,e7464ff,5_route,-3.124,-1825.427,-0.221,,0,4898186,flow extraction: clk_core insertion 5.97 ns skew 1.26 ns against 3.68 ns estimated; hold -0.216 ns at the fast corner
+platform_rc,1c17e1e,4_cts,0.085,0,0.100,,,4981253,platform wire values in every estimate; clk_core insertion 5.63 ns skew 0.21 ns
+platform_rc,1c17e1e,5_1_global_route,-3.926,-803.066,0.007,23 edges over free tracks,,5097861,global routes put the clock 1.3 ns later than the placement estimate
+platform_rc,1c17e1e,5_route,-3.315,-347.177,-0.055,,0,5098384,flow extraction; hold miss at the fast corner; clk_core insertion 6.14 ns skew 0.61 ns slow; 4 unconstrained endpoints
+library_tree,59e6dc9,4_cts,0.297,0,0.100,,,4964912,placement estimates; clk_core insertion 3.93 ns skew 0.12 ns slow and 1.64 ns 0.14 ns fast; bus clock 8 delay cells
+library_tree,59e6dc9,5_1_global_route,-2.297,-358.383,-0.570,21 edges over free tracks,,5076492,repair added 15408 buffers; incremental routing left the die too crowded and every net was routed anew
+library_tree,59e6dc9,5_route,-1.249,-69.254,-0.350,,0,5077201,flow extraction; hold -0.166 ns slow and -0.350 ns fast; clk_core insertion 4.87 ns skew 1.06 ns slow; 0 antenna faults; spares 1.64%
