@@ -44,8 +44,8 @@ s_axi_aclk insertion / skew        3.790 / 0.012    1.365 / 0.008
 =================================  ===============  ===============
 
 Slack is from the flow's own extraction (the platform's ``rcx_patterns.rules``), both corners
-on the same parasitics. Global routing left 16 gcell edges short of free tracks and 12% of
-the die over the adjusted capacity; detailed routing closed them. Spares take 1.64% of the
+on the same parasitics. Global routing left 21 gcell edges short of free tracks and 16% of
+the die over the adjusted capacity; detailed routing still ended clean. Spares take 1.64% of the
 final cell area, and no cell lies more than 70.7 um from a spare gate or 137.4 um from a
 spare flop.
 
