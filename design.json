@@ -13,6 +13,8 @@
     "rtl/cmd_square_root.sv",
     "rtl/cmd_reciprocal.sv",
     "rtl/cmd_normalizer.sv",
+    "rtl/cmd_tie_low.sv",
+    "rtl/cmd_spare_buffer.sv",
     "rtl/cmd_ingest.sv",
     "rtl/cmd_project.sv",
     "rtl/cmd_fetch.sv",

@@ -366,8 +366,20 @@ module cmd_ingest (
     end
   end
 
-  // Reserved status bit for the tone-gap flag
-  assign status_reserved = 1'b0;
+  // Reserved status bit and its clear, for the tone-gap flag
+  // Both ends are kit cells that synthesis keeps by name, so that the nets to and from the register
+  // file are already routed and revision A1 rewires only inside ingest. The clear buffer's output
+  // is open until then.
+  logic clear_reserved_buffered;
+
+  cmd_tie_low u_reserved_tie (
+    .low (status_reserved)
+  );
+
+  cmd_spare_buffer u_clear_end (
+    .value    (clear_reserved),
+    .buffered (clear_reserved_buffered)
+  );
 
   // Mean read
   // The read repeats while the phase waits in stage 1; only the last one is used.

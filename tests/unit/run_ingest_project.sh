@@ -3,7 +3,10 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/ingest/unit}
-sources="rtl/cmd_ingest.sv rtl/cmd_project.sv"
+sources="rtl/cmd_tie_low.sv rtl/cmd_spare_buffer.sv rtl/cmd_ingest.sv rtl/cmd_project.sv"
+# Ingest instantiates two kit cells, which come from the kit's functional models and Liberty.
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd
+models="-DFUNCTIONAL -DUNIT_DELAY= -v $cells/verilog/primitives.v -v $cells/verilog/sky130_fd_sc_hd.v"
 cases="burst spread faults wrap"
 mkdir -p "$out"
 
@@ -13,11 +16,12 @@ build() {
   local name=$1
   local dir=$2
   mkdir -p "$out/$name"
+  local ingest="$dir/rtl/cmd_tie_low.sv $dir/rtl/cmd_spare_buffer.sv $dir/rtl/cmd_ingest.sv"
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_cmd_ingest \
-    -Mdir "$out/$name/ingest" "$dir/rtl/cmd_ingest.sv" "$root/tests/unit/tb_cmd_ingest.sv" \
+    -Mdir "$out/$name/ingest" $models $ingest "$root/tests/unit/tb_cmd_ingest.sv" \
     >"$out/$name/build_ingest.log" 2>&1 || return 2
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_cmd_project \
-    -Mdir "$out/$name/project" "$dir/rtl/cmd_ingest.sv" "$dir/rtl/cmd_project.sv" "$root/tests/unit/tb_cmd_project.sv" \
+    -Mdir "$out/$name/project" $models $ingest "$dir/rtl/cmd_project.sv" "$root/tests/unit/tb_cmd_project.sv" \
     >"$out/$name/build_project.log" 2>&1 || return 2
 }
 
@@ -102,7 +106,8 @@ structure() {
   local check="$out/$name/structure"
   mkdir -p "$check"
   cat >"$check/check.ys" <<EOF
-read_slang $dir/rtl/cmd_ingest.sv --top cmd_ingest
+read_liberty -lib $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_slang $dir/rtl/cmd_tie_low.sv $dir/rtl/cmd_spare_buffer.sv $dir/rtl/cmd_ingest.sv --top cmd_ingest
 synth -top cmd_ingest -flatten
 select -write $check/cone.txt i:s_phase_tdata i:s_phase_tvalid %u %co*:-\$_DFF_PN0_:-\$_DFF_P_:-\$_DFFE_PN0P_:-\$_DFFE_PN1P_:-\$_DFFE_PP_ o:* %i
 select -write $check/driver.txt o:s_phase_tready %ci1:+[Q,Y] %ci1 t:\$_DFF_PN0_ %i
