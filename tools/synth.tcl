@@ -32,9 +32,12 @@ set_tie_cells -per_port
 # Constraints
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# Nets kept for revision A1
+# Nets and cells kept for revision A1
 foreach net $a1_nets {
     set_dont_touch [get_nets $net]
+}
+foreach cell $a1_cells {
+    set_dont_touch [get_cells $cell]
 }
 
 synthesize
