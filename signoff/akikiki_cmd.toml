@@ -48,3 +48,15 @@ scheme = "reset"
 from = ["rst_core_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "resets are asserted asynchronously and released through the two-flop synchronizer of their own domain"
+
+# Every bus access completes with OKAY, so both response codes are constant
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the register file answers every access with OKAY, unmapped addresses included"
+
+# Registers are word-aligned
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits select nothing"
