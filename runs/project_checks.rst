@@ -2,27 +2,32 @@ First runs of the project checks
 ================================
 
 These runs took the five project checks (``make checks``) to the layouts that the flow had
-built so far: the placed layout (``3_4_place.def``), the layout after the clock tree
-(``4_cts.def``) and the synthesized netlist. No routed layout existed yet, so the clock check
-has not run on extracted parasitics, and every clock figure below rests on placement
-estimates. Each check was also run once on a bad input that it must refuse.
+built: the placed layout (``3_4_place.def``), the layout after the clock tree (``4_cts.def``),
+two routed final layouts and the synthesized netlist. The flow was being rerun beside these
+checks, so each final layout was copied before the checks read it, the second one together
+with the chain report and spare map of its own run. The first was read by the clock check alone. Each check was also run once on a bad input that it must refuse.
 
 Results
 -------
 
-======================  ===========================  ======  ==================================================
-target                  input                        time    result
-======================  ===========================  ======  ==================================================
-``check_reset_x``       RTL, four-state              1 s     pass: 929 cycles, 134 words, no unknown output
-``check_spares``        ``1_synth.v``                9 s     fail: 2 of the 4 A1 nets
-\                       ``3_4_place.def``            31 s    fail: the same 2 nets and 1 spare flop loop
-``check_equiv``         netlist of ``3_4_place``     102 s   pass: EQUIVALENT (exit 0)
-``check_scan_shift``    netlist of ``3_4_place``     243 s   pass: 16 chains, lengths as reported
-``check_clock_tree``    ``4_cts.def``, estimated     65 s    pass on the estimate: 3.544 ns, skew 0.229 ns
-======================  ===========================  ======  ==================================================
+======================  ================================  ======  ==============================================
+target                  input                             time    result
+======================  ================================  ======  ==============================================
+``check_reset_x``       RTL, four-state                   1 s     pass: 929 cycles, 134 words, no unknown output
+``check_spares``        ``1_synth.v``                     9 s     fail: 2 of the 4 A1 nets
+\                       ``3_4_place.def``                 31 s    fail: the same 2 nets and 1 spare flop loop
+\                       second final layout               45 s    fail: the same 2 nets and 8 spare flop loops
+``check_equiv``         netlist of ``3_4_place``          102 s   pass: EQUIVALENT (exit 0)
+\                       netlist of second final layout    100 s   pass: EQUIVALENT (exit 0)
+``check_scan_shift``    netlist of ``3_4_place``          243 s   pass: 16 chains, lengths as reported
+\                       netlist of second final layout    278 s   pass: 16 chains, lengths as reported
+``check_clock_tree``    ``4_cts.def``, estimated          65 s    pass on the estimate: 3.544 ns, skew 0.229 ns
+\                       first final layout, extracted     265 s   fail: slow 6.750 ns, skew 1.594 ns
+\                       second final layout, extracted    297 s   fail: slow 6.607 ns, skew 0.648 ns
+======================  ================================  ======  ==============================================
 
-Times are wall times on this machine with at most four threads a tool. The scan shift time
-is 236 s of building the simulation and 7 s of shifting.
+Times are wall times on this machine with at most four threads a tool. A scan shift run is
+mostly the building of the simulation (236 s and 271 s), and the shift itself takes 7 s.
 
 Spares and revision A1
 ----------------------
@@ -40,7 +45,9 @@ a net from ingest to the register file. The clear strobe exists but ends at the 
 the next chain flop in the register file, because ingest does not read it in A0. Both are the
 case that the design review (R7) set out to prevent. Setup repair put an inverter pair into the
 D-to-Q loop of one spare flop (``spare_flop_6_4`` in this run, ``spare_flop_8_0`` in the next), so
-that loop is no longer a short jumper that a met1 edit can cut.
+that loop is no longer a short jumper that a met1 edit can cut. On the second final layout eight
+spare flops have repair buffers in the loop (``rebuffer*`` and ``load_slew*`` cells), and the spares
+take 1.59% of the 1,824,310 um2 of cells, since the tree and repair grew the cell area.
 
 The rest passes on the placed layout: the spares take 1.87% of the 1,553,512 um2 of cells
 (3,300 gates, 132 flops, 348 ties), every cell lies within 100 um of a spare gate and 200 um of
@@ -54,24 +61,28 @@ Clock tree
 ----------
 
 On the placed layout without a tree the latest clk_core pin sits at 191.6 ns (slow), which is
-the bad input of ``check_clock_tree_bad_input``. After the tree, with placement estimates:
+the bad input of ``check_clock_tree_bad_input``. After the tree, with placement estimates, every
+row passed (3.544 ns and 0.229 ns at slow). Extraction with the kit's calibre rules tells
+otherwise. On the second final layout:
 
-=======  ==========  ======  ========  ========  =========  ===========
-corner   clock       sinks   min ns    max ns    skew ns    gate inputs
-=======  ==========  ======  ========  ========  =========  ===========
-slow     clk_core    26,468  3.315     3.544     0.229      3, at most 2.007 ns
-slow     s_axi_aclk  155     3.571     3.584     0.014
-typical  clk_core    26,468  1.889     2.041     0.152      3, at most 1.155 ns
-typical  s_axi_aclk  155     2.002     2.016     0.014
-fast     clk_core    26,468  1.296     1.414     0.118      3, at most 0.801 ns
-fast     s_axi_aclk  155     1.343     1.358     0.014
-=======  ==========  ======  ========  ========  =========  ===========
+=======  ==========  ======  ========  ========  =========  ===================  ========
+corner   clock       sinks   min ns    max ns    skew ns    gate inputs, max ns  verdict
+=======  ==========  ======  ========  ========  =========  ===================  ========
+slow     clk_core    26,468  5.960     6.607     0.648      4.213                fail
+slow     s_axi_aclk  155     5.589     5.629     0.040                           fail
+typical  clk_core    26,468  3.276     3.668     0.392      2.330                pass
+typical  s_axi_aclk  155     2.992     3.020     0.028                           pass
+fast     clk_core    26,468  2.144     2.372     0.227      1.519                pass
+fast     s_axi_aclk  155     1.941     1.957     0.017                           pass
+=======  ==========  ======  ========  ========  =========  ===================  ========
 
-The shift mode gives the same figures. The clk_core sinks include the 18 SRAM clock pins. The
-widest spread runs from ``g_cov[2].u_cov.rdata0[17]`` to a lane's LFSR. Skew is judged over
-register and SRAM clock pins. The three clock gates' input pins are read and held to the
-insertion limit, but not to the skew limit, because each lies above the subtree that it drives.
-Arrivals are the late rising arrivals with the constraints' 5% derate.
+The shift mode gives the same figures. The first final layout was worse (slow 5.156 to
+6.750 ns, typical skew 0.892 ns). The flow's own report on that layout, with its own extraction
+rules, read 5.965 ns and 1.259 ns of skew at slow, so both see the tree miss at the slow corner.
+The clk_core sinks include the 18 SRAM clock pins. Skew is judged over register and SRAM clock
+pins. The three clock gates' input pins are read and held to the insertion limit, but not to the
+skew limit, because each lies above the subtree that it drives. Arrivals are the late rising
+arrivals with the constraints' 5% derate.
 
 Bad inputs
 ----------
@@ -92,11 +103,8 @@ clk_core: the check names ``g_cov[0].u_cov.u_macro.clk1`` and exits 1.
 Not run or not checked
 ----------------------
 
-- The clock check on a routed layout with extracted parasitics (``make check_clock_tree``
-  reads ``build/flow/final/akikiki_cmd.def`` by default) and on sign-off's SPEF files. The
-  extraction branch of ``checks/clock_tree.tcl`` has not run yet.
-- Spares, scan shift and equivalence on the final layout. The targets take the final DEF once
-  it exists, else the placed one.
+- The clock check on sign-off's SPEF files (``CLOCK_PARASITICS=spef``), since no sign-off run
+  has left them yet.
 - Whether spare inputs are tied through met1 and not li1, which needs the routed layout.
 - The 3.0 ns of setup slack that the design review asks for into the output data register and
   at the flag's site, which no check reads yet.
