@@ -72,8 +72,30 @@ die too crowded and every net was routed anew (``GRT-9017``); the 905 hold buffe
 top. The crowding sits at the mouths of the COV channels (169% near 2415, 1546 um and 145%
 near 745, 1670 um), as in the first run.
 
+Sign-off
+--------
+
+``signoff run signoff/akikiki_cmd.toml --only slack,electrical,clocks`` on this DEF gave
+SIGNOFF FAIL with all three checks failed. Its extraction (the kit's calibre rules, max at
+the slow corner) reads slower than the flow's:
+
+::
+
+    fail setup/func/ss_100C_1v60: -1.99 ns (at least 0), u_sequencer.u_variance.index[1]$_DFF_PP0_/Q to u_sequencer.u_variance.x_1[3]$_DFF_P_/D; 496 of 53797 endpoints miss, by 198.2 ns in all
+    fail hold/func/ss_100C_1v60: -0.49447 ns (at least 0), g_cov[0].u_cov.rdata0[22]$_DFFE_PP_/Q to u_sequencer.g_lane[1].u_lane.u_update.whole_1[24]$_DFF_P_/SCD; 145 of 53795 endpoints miss, by 20.76 ns in all
+    fail hold/func/ff_n40C_1v95: -0.352 ns (at least 0), g_mode[0].u_mode.rdata1[6]$_DFFE_PP_/Q to u_sequencer.g_lane[4].u_lane.held_next[1][12]$_DFF_PP_/SCD; 725 of 53795 endpoints miss, by 85.2 ns in all
+    fail slew/func/ss_100C_1v60: 414 pins over; worst load_slew61668/A 2.914 ns (at most 0.75), rebuffer13705/A 2.876 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 10 pins over; worst rebuffer69756/Y 638.3 fF (at most 501.7), rebuffer10170/Y 632.7 fF (at most 501.7)
+    fail port_skew/func/ss_100C_1v60/clk_core: 0.53007 ns (at most 0.5), u_ingest.set_mode_count0[1]$_DFFE_PP1P_/CLK at 3.952, mean 4.482; 70 of 247 port registers over
+
+Removal also misses by 0.054 ns (typical) and 0.090 ns (fast) at one lane register. The
+clock slew at the typical corner passed at 146 ps (limit 150 ps). The mean clock arrival at
+ss was 4.48 ns for clk_core and 3.62 ns for s_axi_aclk: the bus clock's delay cells were
+matched to the placement estimate, and routing added more to clk_core's tree. Hold misses
+end on scan inputs (SCD) of the lanes, in both modes. No repair runs after detailed routing
+yet, so the slew and capacitance misses left by the repair on global routes stay.
+
 Not checked
 -----------
 
-Sign-off was not run on this layout. The slew of the clock pins at the typical corner, the
-shift mode's timing and the spare and clock checks of the project were not run either.
+The project's spare and clock tree checks and a whole sign-off were not run on this layout.

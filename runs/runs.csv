@@ -9,3 +9,4 @@ platform_rc,1c17e1e,5_route,-3.315,-347.177,-0.055,,0,5098384,flow extraction; h
 library_tree,59e6dc9,4_cts,0.297,0,0.100,,,4964912,placement estimates; clk_core insertion 3.93 ns skew 0.12 ns slow and 1.64 ns 0.14 ns fast; bus clock 8 delay cells
 library_tree,59e6dc9,5_1_global_route,-2.297,-358.383,-0.570,21 edges over free tracks,,5076492,repair added 15408 buffers; incremental routing left the die too crowded and every net was routed anew
 library_tree,59e6dc9,5_route,-1.249,-69.254,-0.350,,0,5077201,flow extraction; hold -0.166 ns slow and -0.350 ns fast; clk_core insertion 4.87 ns skew 1.06 ns slow; 0 antenna faults; spares 1.64%
+library_tree,59e6dc9,signoff,-1.990,-198.2,-0.494,,,,sign-off slack electrical clocks: hold -0.352 ns fast; 414 slew and 10 capacitance misses; clk_core mean arrival 4.48 ns skew 1.47 ns; port skew 0.53 ns; clock slew 146 ps typical
