@@ -83,7 +83,7 @@ the slow corner) reads slower than the flow's:
 
     fail setup/func/ss_100C_1v60: -1.99 ns (at least 0), u_sequencer.u_variance.index[1]$_DFF_PP0_/Q to u_sequencer.u_variance.x_1[3]$_DFF_P_/D; 496 of 53797 endpoints miss, by 198.2 ns in all
     fail hold/func/ss_100C_1v60: -0.49447 ns (at least 0), g_cov[0].u_cov.rdata0[22]$_DFFE_PP_/Q to u_sequencer.g_lane[1].u_lane.u_update.whole_1[24]$_DFF_P_/SCD; 145 of 53795 endpoints miss, by 20.76 ns in all
-    fail hold/func/ff_n40C_1v95: -0.352 ns (at least 0), g_mode[0].u_mode.rdata1[6]$_DFFE_PP_/Q to u_sequencer.g_lane[4].u_lane.held_next[1][12]$_DFF_PP_/SCD; 725 of 53795 endpoints miss, by 85.2 ns in all
+    fail hold/func/ff_n40C_1v95: -0.352 ns (at least 0), g_mode[0].u_mode.rdata1[6]$_DFFE_PP_/Q to u_sequencer.g_lane[4].u_lane.held_next[1][12]$_DFFE_PP_/SCD; 725 of 53795 endpoints miss, by 85.2 ns in all
     fail slew/func/ss_100C_1v60: 414 pins over; worst load_slew61668/A 2.914 ns (at most 0.75), rebuffer13705/A 2.876 ns (at most 0.75)
     fail capacitance/func/ss_100C_1v60: 10 pins over; worst rebuffer69756/Y 638.3 fF (at most 501.7), rebuffer10170/Y 632.7 fF (at most 501.7)
     fail port_skew/func/ss_100C_1v60/clk_core: 0.53007 ns (at most 0.5), u_ingest.set_mode_count0[1]$_DFFE_PP1P_/CLK at 3.952, mean 4.482; 70 of 247 port registers over
