@@ -85,12 +85,12 @@ Results
 =======
 
 These figures come from the sign-off run of bench, coverage and mutants at
-revision 66d3b5a.
+revision 22aa456.
 
 ====================================  ===============================================
 item                                  result
 ====================================  ===============================================
-bench                                 10 of 10 runs pass, 6.1 s of simulation in all
+bench                                 10 of 10 runs pass, 4.3 s of simulation in all
 frame_cycles                          7,600
 clean_latency_cycles                  15 (workload, spread, burst and tones)
 line coverage                         99.5% (1,558 of 1,566)
