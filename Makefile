@@ -117,8 +117,8 @@ clean_flow:
 	rm -rf $(FLOW_DIR)
 
 # Landing checks
-# The bench, its cases and the model come first, then the flow through placement with the early
-# sign-off and the floorplan check on the placed design.
+# The bench, its cases and the model come first, then the flow through detailed routing with the
+# early sign-off and the floorplan check on the placed design and the routed check at the end.
 SIGNOFF_CONFIG := signoff/akikiki_cmd.toml
 CHECK_DIR := build/check
 
@@ -129,7 +129,7 @@ model_check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
-test: model_check function place check_floorplan early
+test: model_check function place check_floorplan early route check_route check_equiv
 
 # Project checks
 # Targets that the specification sets and sign-off does not measure, each with a run on a bad
@@ -227,3 +227,13 @@ check_equiv_bad_input: check_netlist
 	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/equiv_bad_input/changed.v
 	! tools/equiv.sh $(CHECKS_DIR)/equiv_bad_input/changed.v $(CHECKS_DIR)/equiv_bad_input/run > $(CHECKS_DIR)/equiv_bad_input.log 2>&1
 	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_bad_input.log
+
+# Whole sign-off
+# Rebuilds the block to GDS, runs the sign-off command on it and then the project's own checks;
+# both run even when the first fails, and either failing fails the target.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/akikiki_cmd || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
