@@ -28,11 +28,17 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM views give the address and mask pins a 0.04 ns transition limit that no standard cell meets"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
