@@ -73,8 +73,12 @@ $(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl $(LAYOUT_COMMON) $(FLO
 $(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_cts.odb)
 	$(call timed,5_1_global_route,$(call run_layout,flow/global_route.tcl))
 
-$(FLOW_DIR)/5_route.odb: $(call content,flow/detail_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_1_global_route.odb)
-	$(call timed,5_route,$(call run_layout,flow/detail_route.tcl))
+$(FLOW_DIR)/5_2_detail_route.odb: $(call content,flow/detail_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_1_global_route.odb)
+	$(call timed,5_2_detail_route,$(call run_layout,flow/detail_route.tcl))
+
+# Repair on the routed wires, then fill
+$(FLOW_DIR)/5_route.odb: $(call content,flow/route_repair.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_2_detail_route.odb)
+	$(call timed,5_3_route_repair,$(call run_layout,flow/route_repair.tcl))
 
 # Final database, DEF and netlist, then the GDS merged from the kit's layouts
 FINAL := $(FLOW_DIR)/final/akikiki_cmd

@@ -163,9 +163,7 @@ if {[file exists signoff/pending]} {
     }
     close $channel
 }
-extract_parasitics -ext_model_file $rc_rules
-write_spef $run_dir/reports/check_route.spef
-read_spef $run_dir/reports/check_route.spef
+extract_corners $run_dir/reports/check_route
 foreach {scene corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
     foreach {side check} {max setup min hold} {
         set slack [worst_slack -$side -corner $scene]

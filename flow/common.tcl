@@ -42,6 +42,19 @@ proc save_stage {stage} {
     write_def $::run_dir/$stage.def
 }
 
+# Routed parasitics as sign-off takes them: the slow corner from the kit's maximum rules, the
+# fast one from its minimum rules
+proc extract_corners {prefix} {
+    global slow_rc_rules fast_rc_rules
+    foreach {scene rules} [list slow $slow_rc_rules fast $fast_rc_rules] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $prefix.$scene.spef
+    }
+    foreach scene {slow fast} {
+        read_spef -corner $scene $prefix.$scene.spef
+    }
+}
+
 # Scan twin of a flop, by the names of its master and instance; empty for cells that stay
 # The reset synchronizers stay plain, so that no chain starts or ends on a synchronizer stage.
 proc scan_twin {master name} {

@@ -1,4 +1,4 @@
-# Detailed routing on met1 to met4, antennas and fill
+# Detailed routing on met1 to met4 and antennas
 source flow/common.tcl
 load_stage 5_1_global_route
 set ::clock_tree_built 1
@@ -19,8 +19,6 @@ if {[ant::antenna_violation_count] > 0} {
     check_antennas -report_file $run_dir/reports/antenna.rpt
 }
 
-# Fill
-filler_placement $fill_cells
 global_connect
 check_placement -verbose
-save_stage 5_route
+save_stage 5_2_detail_route

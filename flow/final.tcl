@@ -1,4 +1,4 @@
-# Final database, DEF and netlist, with the routed timing on the flow's own extraction
+# Final database, DEF and netlist, with the routed timing on the kit's extraction rules
 source flow/common.tcl
 load_stage 5_route
 set ::clock_tree_built 1
@@ -13,9 +13,7 @@ write_verilog $run_dir/final/$design.v
 write_spare_map $run_dir/reports/spares.txt
 
 # Routed timing
-extract_parasitics -ext_model_file $rc_rules
-write_spef $run_dir/final/$design.spef
-read_spef $run_dir/final/$design.spef
+extract_corners $run_dir/final/$design
 report_clock_tree
 report_design_area
 foreach scene {slow fast} {

@@ -1,6 +1,17 @@
 # Global placement
 source flow/common.tcl
 load_stage 2_5_taps
+runner_hook repair_options
+
+# Revision A1 cells
+# They stay as synthesis left them: no tie sharing and no removal of the open buffer.
+foreach name $a1_cells {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no revision A1 cell $name"
+    }
+    $inst setDoNotTouch 1
+}
 
 # Port buffers
 # Inputs under case analysis in the functional mode get theirs by hand, since they switch in shift.
@@ -16,6 +27,31 @@ foreach {master pin} $tie_cells {
     repair_tie_fanout -separation $tie_spacing $master/$pin
 }
 set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+
+# Output stage of the projection
+# The projection's logic settles at the west end, and its output registers followed it about
+# 2.9 mm from the east pins. A region beside the pins keeps them there, so that the crossing
+# falls on a register-to-register path with the whole period.
+set pin_boxes {}
+foreach port [get_ports $output_stage_ports] {
+    set bterm [[block] findBTerm [get_full_name $port]]
+    lappend pin_boxes [[lindex [$bterm getBPins] 0] getBBox]
+}
+set core [[block] getCoreArea]
+set region_y0 [tcl::mathfunc::min {*}[lmap box $pin_boxes { $box yMin }]]
+set region_y1 [tcl::mathfunc::max {*}[lmap box $pin_boxes { $box yMax }]]
+set region [odb::dbRegion_create [block] output_stage]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$core xMax] - [database_units $output_stage_width]}] $region_y0 [$core xMax] $region_y1
+set group [odb::dbGroup_create $region output_stage]
+foreach pattern $output_stage_cells {
+    foreach inst [[block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+        }
+    }
+}
+puts "Output stage: [llength [$group getInsts]] registers within $output_stage_width um of the east edge"
 
 global_placement -timing_driven -routability_driven -density $place_density
 save_stage 3_1_global_place

@@ -25,12 +25,16 @@ detailed_placement
 global_route -end_incremental
 
 # Repair on the global routes
-# scan_en is left free here as at the clock tree, for the hold of the shift paths.
+# The tree is evened out on its routes first. scan_en is left free as at the clock tree, but
+# for setup.
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
+runner_hook global_route_clock
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $run_dir/reports/congestion.rpt

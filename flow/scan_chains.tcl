@@ -132,4 +132,45 @@ dict for {chain entry} $chains {
 }
 close $listing
 
+# Spare flop loops
+# Each spare flop's D-to-Q loop is held as it is, so that revision A1 can cut it in met1. The
+# chain takes the flop's Q through a buffer of its own, whose output net the hold repair of the
+# shift path may still pad; a dont_touch net refuses new connections, so this comes after the
+# stitch.
+set scan_buffer [$db findMaster $spare_scan_buffer]
+set held 0
+foreach inst [[block] getInsts] {
+    if {[spare_kind $inst] ne "flop"} {
+        continue
+    }
+    set loop [[$inst findITerm Q] getNet]
+    if {$loop ne [[$inst findITerm D] getNet]} {
+        error "[$inst getName]: D is not looped to Q"
+    }
+    set loads {}
+    foreach iterm [$loop getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads]} {
+        set name [$inst getName]
+        set buffer [odb::dbInst_create [block] $scan_buffer scan_buffer_$name]
+        set chain_net [odb::dbNet_create [block] scan_net_$name]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $chain_net
+        }
+        [$buffer findITerm A] connect $loop
+        [$buffer findITerm X] connect $chain_net
+        lassign [$inst getLocation] x y
+        $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+    }
+    $loop setDoNotTouch 1
+    incr held
+}
+puts "Scan: $held spare flop loops held"
+
 save_stage 3_3_scan_chains

@@ -107,6 +107,9 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set tie_cells {sky130_fd_sc_hd__conb_1 HI sky130_fd_sc_hd__conb_1 LO}
 set tie_spacing 1
 set utilization_ceiling 0.68
+set output_stage_ports {m_clean_tdata[*] m_clean_tvalid}
+set output_stage_cells {u_project.m_clean_tdata* u_project.m_clean_tvalid*}
+set output_stage_width 200.0
 
 # Spares
 # Gate clusters on a grid of this pitch, a flop in every second one each way, each cluster
@@ -122,6 +125,7 @@ set spare_margin 15.0
 set spare_share {0.015 0.020}
 set spare_output_mux mux2_2
 set spare_output_muxes 20
+set spare_scan_buffer sky130_fd_sc_hd__buf_2
 
 # Clock tree
 set clock_gates {u_sequencer_gate.u_gate u_normalizer_gate.u_gate u_project_gate.u_gate}
@@ -146,4 +150,14 @@ set route_adjustments {met1 0.5 met2 0.35 met3 0.15 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set rc_rules $platform_dir/rcx_patterns.rules
+
+# Routed repair
+# Sign-off extracts the slow corner with the kit's maximum rules and the fast one with its
+# minimum rules, so the routed stages do the same. The repair sees one extraction for both
+# corners, the maximum, and the hold margin covers the fast corner's lighter wires.
+set kit_rc_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set slow_rc_rules $kit_rc_dir/rules.openrcx.sky130A.max.calibre
+set fast_rc_rules $kit_rc_dir/rules.openrcx.sky130A.min.calibre
+set routed_setup_margin 0.05
+set routed_hold_margin 0.10
+set routed_repair_rounds 8

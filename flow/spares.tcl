@@ -17,7 +17,8 @@ proc area {master} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Driver of a net through buffers and the functional input of the test-mode reset mux
+# Driver of a net through buffers, inverters and the functional input of the test-mode reset mux
+# Timed placement may buffer a reset net with pairs of inverters.
 proc net_source {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver NULL
@@ -30,7 +31,7 @@ proc net_source {net} {
             return NULL
         }
         set cell [[$driver getMaster] getName]
-        if {[string match sky130_fd_sc_hd__*buf_* $cell]} {
+        if {[string match sky130_fd_sc_hd__*buf_* $cell] || [string match sky130_fd_sc_hd__*inv_* $cell]} {
             set net [[$driver findITerm A] getNet]
         } elseif {[string match sky130_fd_sc_hd__mux2_* $cell]} {
             set net [[$driver findITerm A0] getNet]
@@ -324,6 +325,19 @@ set box [$mismatch getBBox]
 lassign [row_point [microns [$box xMax]] [microns [$box yMin]] $cluster_width] x y
 spare_cluster spare_a1_ingest $x $y
 spare_flop spare_a1_ingest_flop [expr {$x + $cluster_width}] $y
+
+# The tie of the reserved status bit and the end of the clear strobe go to the other side of
+# the register, where revision A1 joins them to the flag's logic.
+set a1_width 0.0
+foreach name $a1_cells {
+    set a1_width [expr {$a1_width + [microns [[[[block] findInst $name] getMaster] getWidth]] + 1.38}]
+}
+lassign [row_point [expr {[microns [$box xMin]] - $a1_width}] [microns [$box yMin]] $a1_width] x y
+foreach name $a1_cells {
+    set inst [[block] findInst $name]
+    place_cell $inst $x $y
+    set x [expr {$x + [microns [[$inst getMaster] getWidth]] + 1.38}]
+}
 
 # Spare map
 set spare_area 0.0
