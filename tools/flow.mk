@@ -11,4 +11,5 @@ $(FLOW_DIR)/1_synth.v: $(call content,tools/synth.tcl flow/settings.tcl constrai
 	$(call timed,1_synth,$(SYNTHESIS) tools/synth.tcl $@ $(RTL))
 
 # Commands of the layout tool's own, sourced by the flow's runner_hook
-LAYOUT_HOOKS := $(wildcard tools/layout/*.tcl)
+# A stage depends on the hooks that it names, so that a hook's edit restarts the flow there.
+layout_hooks = $(foreach name,$(1),$(wildcard tools/layout/$(name).tcl))
