@@ -38,7 +38,7 @@ $(VIEW_FILES) &: $(call content,flow/views.tcl flow/settings.tcl)
 # Tools: synthesis and the layout runner
 include tools/flow.mk
 
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(LAYOUT_HOOKS)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(call content,flow/floorplan.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/1_synth.v $(VIEW_FILES))
 	$(call timed,2_1_floorplan,$(call run_layout,flow/floorplan.tcl))
@@ -55,7 +55,7 @@ $(FLOW_DIR)/2_4_power.odb: $(call content,flow/power.tcl $(LAYOUT_COMMON) $(FLOW
 $(FLOW_DIR)/2_5_taps.odb: $(call content,flow/taps.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/2_4_power.odb)
 	$(call timed,2_5_taps,$(call run_layout,flow/taps.tcl))
 
-$(FLOW_DIR)/3_1_global_place.odb: $(call content,flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/2_5_taps.odb)
+$(FLOW_DIR)/3_1_global_place.odb: $(call content,flow/global_place.tcl $(LAYOUT_COMMON) $(call layout_hooks,repair_options) $(FLOW_DIR)/2_5_taps.odb)
 	$(call timed,3_1_global_place,$(call run_layout,flow/global_place.tcl))
 
 $(FLOW_DIR)/3_2_spares.odb: $(call content,flow/spares.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_1_global_place.odb)
@@ -67,17 +67,17 @@ $(FLOW_DIR)/3_3_scan_chains.odb: $(call content,flow/scan_chains.tcl $(LAYOUT_CO
 $(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
 	$(call timed,3_4_place,$(call run_layout,flow/detail_place.tcl))
 
-$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_4_place.odb)
+$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options) $(FLOW_DIR)/3_4_place.odb)
 	$(call timed,4_cts,$(call run_layout,flow/clock_tree.tcl))
 
-$(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_cts.odb)
+$(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl $(LAYOUT_COMMON) $(call layout_hooks,global_route_clock) $(FLOW_DIR)/4_cts.odb)
 	$(call timed,5_1_global_route,$(call run_layout,flow/global_route.tcl))
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(call content,flow/detail_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_1_global_route.odb)
 	$(call timed,5_2_detail_route,$(call run_layout,flow/detail_route.tcl))
 
 # Repair on the routed wires, then fill
-$(FLOW_DIR)/5_route.odb: $(call content,flow/route_repair.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_2_detail_route.odb)
+$(FLOW_DIR)/5_route.odb: $(call content,flow/route_repair.tcl $(LAYOUT_COMMON) $(call layout_hooks,routed_clock_tree routed_repair) $(FLOW_DIR)/5_2_detail_route.odb)
 	$(call timed,5_3_route_repair,$(call run_layout,flow/route_repair.tcl))
 
 # Final database, DEF and netlist, then the GDS merged from the kit's layouts
