@@ -10,3 +10,12 @@ library_tree,59e6dc9,4_cts,0.297,0,0.100,,,4964912,placement estimates; clk_core
 library_tree,59e6dc9,5_1_global_route,-2.297,-358.383,-0.570,21 edges over free tracks,,5076492,repair added 15408 buffers; incremental routing left the die too crowded and every net was routed anew
 library_tree,59e6dc9,5_route,-1.249,-69.254,-0.350,,0,5077201,flow extraction; hold -0.166 ns slow and -0.350 ns fast; clk_core insertion 4.87 ns skew 1.06 ns slow; 0 antenna faults; spares 1.64%
 library_tree,59e6dc9,signoff,-1.990,-198.2,-0.494,,,,sign-off slack electrical clocks: hold -0.352 ns fast; 414 slew and 10 capacitance misses; clk_core mean arrival 4.48 ns skew 1.47 ns; port skew 0.53 ns; clock slew 146 ps typical
+routed_closing_1,60a6f48,4_cts,0.326,0,0.100,,,4944928,placement estimates; setup repaired in the functional mode; clk_core insertion 3.85 ns skew 0.18 ns slow; bus clock 8 delay cells
+routed_closing_1,60a6f48,5_1_global_route,-2.490,-103.856,0.052,3 edges over free tracks,,5008269,5529 repair buffers and 1450 hold buffers; no crosstalk cures; no full reroute; worst path varmean_late1 to u_project.p1_x
+routed_closing_1,60a6f48,5_route,-2.066,-82.959,0.083,,0,5008793,kit extraction by corner; hold +0.435 ns slow; clk_core insertion 4.32 ns skew 0.52 ns slow; routed repair rounds undone; 173848 cells; spare check passed
+routed_closing_2,60a6f48,5_1_global_route,-3.499,-707.770,0.092,,,5000524,no output region; projection at the east end anyway; stopped
+routed_closing_3,60a6f48,3_4_place,-1.739,-117.113,0.082,,,4968322,projection held west of VARMEAN; its paths from the MODE banks miss; stopped
+routed_closing_4,60a6f48,5_route,-2.066,-82.959,0.083,,0,5008793,eight routed repair rounds; slew and load repeaters took setup to -3.2 to -3.4 ns so every round was undone
+routed_closing_5,60a6f48,5_route,-2.066,-82.939,0.083,,0,,routed repair without its slew and load step; setup rounds changed no cell
+routed_closing_6,60a6f48,5_1_global_route,-4.972,-431.173,0.072,0 edges over free tracks,,5031437,projection's first register beside VARMEAN; variance unit's index to x_1 misses; stopped
+routed_closing_7,60a6f48,5_route,-2.066,-82.959,0.083,,0,5008793,flow of 60a6f48 from synthesis with each stage depending on its own hooks; same layout as run 1
