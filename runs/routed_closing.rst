@@ -90,6 +90,13 @@ The spare check (``make check_spares`` on run 1's layout) passed: all four revis
 the tie of the reserved bit 39 um from its register, the 132 spare flop loops intact and
 chained, and every cell within 67.8 um of a spare gate and 136.2 um of a spare flop.
 
+The project's clock check (``make check_clock_tree`` on run 7's layout, its own extraction with
+the kit's rules) still fails at the slow corner, now by less: clk_core arrives from 3.946 to
+4.572 ns, 0.627 ns apart (5.960 to 6.607 ns and 0.648 ns on the first routed layouts). The
+typical corner (2.183 to 2.568 ns) and the fast corner (1.429 to 1.702 ns) pass, and
+s_axi_aclk passes at every corner. The latest pin is a lane register behind the sequencer's
+clock gate, and the earliest the clock pin of COV4.
+
 Causes found
 ------------
 
@@ -124,5 +131,5 @@ Open
 - The 67 pins past their slew or load limit.
 - The global router still drops the tree's spacing rule where the die is crowded (warning
   GRT-0273), from the first global route on.
-- No sign-off run was made on these layouts, and the project's clock tree, scan and
-  equivalence checks were not run on them.
+- No sign-off run was made on these layouts, and the project's scan and equivalence checks were
+  not run on them.
