@@ -127,7 +127,8 @@ Open
 ----
 
 - Setup at the slow corner, listed in ``signoff/pending``.
-- clk_core insertion over 4.0 ns at the slow corner once routed.
+- clk_core insertion over 4.0 ns at the slow corner once routed, and skew 0.627 ns by the
+  project's clock check (0.523 ns by the flow's midpoints).
 - The 67 pins past their slew or load limit.
 - The global router still drops the tree's spacing rule where the die is crowded (warning
   GRT-0273), from the first global route on.
