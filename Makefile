@@ -241,3 +241,8 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/akikiki_cmd || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# Layout picture of the final block, committed for the README
+.PHONY: picture
+picture: $(FINAL).def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl

@@ -432,8 +432,14 @@ the scan swap raise placement to 65%, which left little room for the clock
 tree and repair (*First placement at full size*, Die sizing). The core is
 inset about 12 um on every side (11.96 um east and west, 10.88 um north and
 south, on the site and row grid), a routing band for the north pins and the
-ties of unused SRAM pins. The outline is frozen at RTL freeze and is not
-frozen yet.
+ties of unused SRAM pins.
+
+The RTL is frozen, and with it the outline. The RTL at freeze synthesizes to
+130,352 cells, which fill 55.2% of the free area in the die that the sizing
+above gives, 3,112.82 x 2,075.36 um (6.46 mm2, 1.5:1, under the 7 mm2
+allowed). The flow now takes this outline as fixed (``die_size`` in the flow
+settings) instead of sizing it again. Later work on revision A0 changes the
+layout only; revision A1 changes met1 and above.
 
 Size
 ----
@@ -452,8 +458,9 @@ to the 8,192 available, and 4 lanes refresh the modes only every fourth frame.
 Trial floorplan
 ---------------
 
-These figures are the trial floorplan before RTL freeze, from the placement
-run at revision e7464ff (``make place`` and ``make check_floorplan``).
+These figures are the trial floorplan, from the placement run at revision
+e7464ff (``make place`` and ``make check_floorplan``). Its die is the outline
+frozen at RTL freeze.
 
 =============================================  ============================
 quantity                                       value
@@ -710,16 +717,16 @@ Build status
 
 The repository holds the RTL of every unit at ``LANES = 16``, the reference
 model with its cases, unit testbenches, the top-level testbench with its ten
-runs, and the layout flow through detailed placement (floorplan, scan swap,
+runs, and the layout flow through routing, fill and GDS (floorplan, scan swap,
 pins, power grid, taps, global placement, spare cells, scan chains, repair and
-detailed placement) with the floorplan check and the early sign-off. These
-are not built yet:
+detailed placement, clock tree, global and detailed routing, routed repair),
+with the floorplan check, the early sign-off, the routed check and the
+project's own checks. The first whole sign-off ran on a routed layout
+(*First whole sign-off*); timing, the clock tree and two DRC rules are still
+open. These are not built yet:
 
 * the 8- and 4-lane schedules,
-* revision A1 (saturation and the tone-gap flag),
-* the clock tree, routing and every later stage, and with them the static IR,
-  clock tree, slew and slack figures after placement,
-* the frozen outline.
+* revision A1 (saturation and the tone-gap flag).
 
 These figures come from runs. Every other figure in this document is derived
 here.

@@ -43,6 +43,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# In shift mode scan_mode passes both reset pins straight through the synchronizers, so the
+# tester holds them inactive while it shifts.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "scan shift bypasses the reset synchronizers; both resets are held inactive during shift"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "s_axi_aresetn"]
@@ -60,3 +68,4 @@ reason = "the register file answers every access with OKAY, unmapped addresses i
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits select nothing"
+

@@ -46,6 +46,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# In shift mode scan_mode passes both reset pins straight through the synchronizers, so the
+# tester holds them inactive while it shifts.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "scan shift bypasses the reset synchronizers; both resets are held inactive during shift"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "s_axi_aresetn"]
