@@ -66,8 +66,8 @@ That path wants a register in ingest before the crossing, an RTL change that was
 
 The shift-mode crossings come from the reset synchronizers, which pass both reset pins straight
 through when scan_mode is 1. The configuration now lists them with scheme ``other`` for the shift
-mode; ``signoff run --only crossings`` on the same layout was run to confirm it
-(``build/lead/so_cross``), with the result given in the README.
+mode. ``signoff run --only crossings`` on the same layout then passed, 6 of 6 items, with
+the shift entry printed as listed with a reason and not verified.
 
 The RTL check's 18 registers are proved equal to the RTL by the project's equivalence job
 (``make check_equiv``, EQUIVALENT on the placed and the routed netlist), and the bench passes on
