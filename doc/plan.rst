@@ -96,7 +96,7 @@ waits while a close could not be taken. That is the case from the cycle after
 a close until the projection has seen it, the frame's last word has been sent
 and the modes of the next frame are complete, as the first row of the table
 above gives it. A frame's phases therefore never overlap the previous frame's
-output, and the projection fits every phase in the cycle that ingest writes
+output, and the projection fits every phase one cycle after ingest writes
 it.
 
 The hold is long at two points. First, frame m + 1 needs pass m - 1, which
@@ -108,7 +108,7 @@ lanes' period is below 8,192 cycles and the held phases then enter one a
 cycle. Second, while m_clean_tready is low during frame m's output, no phase
 of frame m + 1 is taken, so the sender must hold phases for as long as the
 output is stalled. Without back-pressure the output of a frame ends about 150
-cycles after its close (134 words after the 15 cycles below), and
+cycles after its close (134 words after the 16 cycles below), and
 s_phase_tready rises on the third edge after the last word's transfer.
 
 The first cleaned phase must leave at most 16 cycles after the frame's last
@@ -116,10 +116,13 @@ phase is accepted, counted from the accepting edge of tone 127 to the edge of
 the first word's transfer. Because of the hold, only tone 127's own term is
 missing from the amplitudes when the frame closes. Bank reads take two cycles
 to the wrapper's read register and one more to the top's read register
-(Floorplan). We budget the path as follows, with the output ready. The output
-starts its reads as soon as tone 127's mode read has left the projection's
-first stage, so its first words are ready in the cycle after tone 127's terms
-have been added to the amplitudes.
+(Floorplan). Ingest sends x to the projection from a fit register of its
+own, because the projection is placed across the die from the variance and
+mean bank, and the mean removal leaves no time for that wire. We budget the
+path as follows, with the output ready. The output starts its reads as soon as
+tone 127's mode read has left the projection's first stage, so its first
+words are ready in the cycle after tone 127's terms have been added to the
+amplitudes.
 
 ====  ==============================================  ===========================================
 edge  tone 127 and the fit                            tone 0 and the output
@@ -128,22 +131,24 @@ edge  tone 127 and the fit                            tone 0 and the output
 1     mean read taken by the variance and mean bank
 2     mean in the wrapper's read register
 3     mean in the top's read register
-4     x written to the frame buffer, mode read taken
-5     mode word in the wrapper's read register
-6     mode word in the top's read register            frame and mode reads taken
-7     mode word in the projection's own register      words in the wrappers' read registers
-8     partial products of x and v_k                   words in the top's read registers
-9     terms added to the amplitudes                   words in the projection's own registers
-10                                                    partial products of a_k and v_k[0]
-11                                                    six terms rounded
-12                                                    terms added in pairs
-13                                                    subtracted from x_0, into the output queue
-14                                                    output register
-15                                                    first word transferred
+4     x written to the frame buffer and fit register
+5     mode read taken
+6     mode word in the wrapper's read register
+7     mode word in the top's read register            frame and mode reads taken
+8     mode word in the projection's own register      words in the wrappers' read registers
+9     partial products of x and v_k                   words in the top's read registers
+10    terms added to the amplitudes                   words in the projection's own registers
+11                                                    partial products of a_k and v_k[0]
+12                                                    six terms rounded
+13                                                    terms added in pairs
+14                                                    subtracted from x_0, into the output queue
+15                                                    output register
+16                                                    first word transferred
 ====  ==============================================  ===========================================
 
-That leaves one cycle. Every bench run that measures the figure gave 15
-(clean_latency_cycles, in the same sign-off run as frame_cycles).
+That uses the whole budget, so any further stage on this path breaks the
+limit. Every bench run that measures the figure gave 16 (clean_latency_cycles,
+in the sign-off run of lock, design and bench with ingest's fit register).
 
 At 8 and 4 lanes (not built) the sweep keeps its length, because it is
 limited by the bank ports, and the lanes use both multipliers for it. Each
@@ -367,9 +372,9 @@ every valid k < MODE_COUNT when CLEAN_EN is set. It is computed at full width,
 and revision A0 sends its low 16 bits. A tone whose c_t is outside int16 is
 counted (WRAPPED), a missing tone too, although its word sends 0. Revision A1 will saturate instead (not built yet).
 
-The fit takes each phase of the open frame from ingest in the cycle that
-ingest writes it to the frame buffer, and a missing tone adds nothing because
-it never arrives. Ingest takes no phase of a frame until its modes are
+The fit takes each phase of the open frame from ingest's fit register, one
+cycle after ingest writes it to the frame buffer, and a missing tone adds
+nothing because it never arrives. Ingest takes no phase of a frame until its modes are
 complete and the previous frame has been sent (Frame schedule), so the fit
 never waits and never meets the output on mode port 0. One amplitude set
 therefore serves both. It is cleared by each frame start, including one that
@@ -738,5 +743,5 @@ synthesized cells      133,390, 133,094, 131,382   *First placement at full size
 trial die              3,112.8 x 2,075.4 um        placement at e7464ff
 spare cells            1.91% of the cell area      placement at e7464ff
 frame_cycles           7,600                       workload run, sign-off of lock, design and bench at 1026a10
-clean_latency_cycles   15                          the same run
+clean_latency_cycles   16                          sign-off of lock, design and bench with the fit register
 =====================  ==========================  =====================================================

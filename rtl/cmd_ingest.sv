@@ -1,6 +1,6 @@
 // Ingest accepts the phase stream, assembles frames by tone index and removes each tone's running mean.
 // A phase runs through seven stages: the mean is read from the variance and mean bank, the mean-removed
-// phase is written to the frame buffer and sent to the projection, and the updated mean is written back.
+// phase is written to the frame buffer and registered for the projection, and the updated mean is written back.
 // A phase whose tone is still in flight waits in the first stage until the earlier mean write can be
 // read back, so the mean read needs no bypass. s_phase_tready is a register loaded from the next
 // cycle's state, so a beat can change it only for the cycles after the one that takes it.
@@ -108,6 +108,7 @@ module cmd_ingest (
   logic [3:0]  s5_shift;
 
   logic        s6_valid;
+  logic        s6_close;
   logic [6:0]  s6_tone;
   logic [31:0] s6_mean;
   logic [31:0] s6_step;
@@ -210,13 +211,13 @@ module cmd_ingest (
   // The register keeps the stream's inputs off the ready port, which has only part of a cycle
   // left after the outside budgets. Any beat can be tone 127, and a start on tone 127 closes at
   // once, so every beat waits until a close can be taken: the fit caught up, and no close still
-  // on its way to the projection, which lowers fit_caught_up two cycles after a close leaves
-  // stage 4. Without an open frame the beat can also be a start, which waits for a free half.
+  // on its way to the projection, which lowers fit_caught_up two cycles after a close enters
+  // the fit register. Without an open frame the beat can also be a start, which waits for a free half.
   logic close_in_flight;
   logic wait_over_next;
   logic close_ready_next;
 
-  assign close_in_flight = (s1_valid & s1_close) | (s2_valid & s2_close) | (s3_valid & s3_close) | (s4_valid & s4_close) | (s5_valid & s5_close);
+  assign close_in_flight = (s1_valid & s1_close) | (s2_valid & s2_close) | (s3_valid & s3_close) | (s4_valid & s4_close) | (s5_valid & s5_close) | (s6_valid & s6_close);
   assign wait_over_next = accept ? (!in_frame | (tone_match == 6'd0)) : (wait_count <= 3'd1);
   assign close_ready_next = fit_caught_up & !close_in_flight & !(accept & in_close);
 
@@ -435,10 +436,23 @@ module cmd_ingest (
   assign frame_0_addr = {s4_half, s4_tone};
   assign frame_0_wdata = {16'd0, centered_sat};
 
-  assign fit_valid = s4_valid;
-  assign fit_tone = s4_tone;
-  assign fit_x = centered_sat;
-  assign fit_restart = s4_valid & s4_start;
+  // Fit stream register
+  // The projection sits across the die, so the stream leaves from flops here rather than from
+  // the mean removal. The fit therefore runs one cycle behind the frame write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_valid <= 1'b0;
+      fit_restart <= 1'b0;
+    end else begin
+      fit_valid <= s4_valid;
+      fit_restart <= s4_valid & s4_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fit_tone <= s4_tone;
+    fit_x <= centered_sat;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -474,6 +488,7 @@ module cmd_ingest (
   assign step = $signed(s5_difference) >>> s5_shift;
 
   always_ff @(posedge clk) begin
+    s6_close <= s5_close;
     s6_tone <= s5_tone;
     s6_mean <= s5_mean;
     s6_step <= step[31:0];

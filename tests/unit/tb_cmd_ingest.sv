@@ -160,18 +160,20 @@ module tb_cmd_ingest;
   int output_lag = 200;
   int caught_gap = 30;
   int cycle = 0;
+  int fit_closes = 0;
   int close_cycle [64];
   int caught_wait = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (fit_valid & (fit_tone == 7'd127)) begin
-      close_cycle[frames_closed] <= cycle;
+      close_cycle[fit_closes] <= cycle;
+      fit_closes <= fit_closes + 1;
     end
-    if ((sweeps_done < frames_closed) && (cycle >= close_cycle[sweeps_done] + sweep_lag)) begin
+    if ((sweeps_done < fit_closes) && (cycle >= close_cycle[sweeps_done] + sweep_lag)) begin
       sweeps_done <= sweeps_done + 16'd1;
     end
-    if ((outputs_done < frames_closed) && (cycle >= close_cycle[outputs_done] + output_lag)) begin
+    if ((outputs_done < fit_closes) && (cycle >= close_cycle[outputs_done] + output_lag)) begin
       outputs_done <= outputs_done + 16'd1;
     end
     if (fit_valid & (fit_tone == 7'd127)) begin
@@ -195,6 +197,9 @@ module tb_cmd_ingest;
   int tone_holds = 0;
   bit frame_open = 1'b0;
   bit close_unseen = 1'b0;
+  bit write_last = 1'b0;
+  logic [6:0] write_tone_last;
+  logic [15:0] write_x_last;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -202,10 +207,13 @@ module tb_cmd_ingest;
       duplicates <= duplicates + int'(event_duplicate);
       abandoned <= abandoned + int'(event_abandoned);
       mismatches <= mismatches + int'(event_mismatch);
-      if (fit_valid !== frame_0_en || (fit_valid && (frame_0_addr[6:0] !== fit_tone || frame_0_wdata[15:0] !== fit_x))) begin
-        $error("fit stream differs from the frame write");
+      if (fit_valid !== write_last || (fit_valid && (write_tone_last !== fit_tone || write_x_last !== fit_x))) begin
+        $error("fit stream differs from the last cycle's frame write");
         errors++;
       end
+      write_last <= frame_0_en;
+      write_tone_last <= frame_0_addr[6:0];
+      write_x_last <= frame_0_wdata[15:0];
       if (frame_0_en) begin
         if (stores_seen >= store_count) begin
           $error("unexpected store of tone %0d", frame_0_addr[6:0]);

@@ -222,17 +222,19 @@ module tb_cmd_project;
   int pass_lag = 0;
   int ready_mode = 0;
   int cycle = 0;
+  int fit_closes = 0;
   int close_cycle [256];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (fit_valid & (fit_tone == 7'd127)) begin
-      close_cycle[frames_closed] <= cycle;
+      close_cycle[fit_closes] <= cycle;
+      fit_closes <= fit_closes + 1;
     end
-    if ((sweeps_done < frames_closed) && (cycle >= close_cycle[sweeps_done] + sweep_lag)) begin
+    if ((sweeps_done < fit_closes) && (cycle >= close_cycle[sweeps_done] + sweep_lag)) begin
       sweeps_done <= sweeps_done + 16'd1;
     end
-    if ((32'(passes_done) + 2 <= 32'(frames_closed)) && (cycle >= close_cycle[passes_done + 1] + pass_lag)) begin
+    if ((32'(passes_done) + 2 <= fit_closes) && (cycle >= close_cycle[passes_done + 1] + pass_lag)) begin
       passes_done <= passes_done + 16'd1;
     end
   end
