@@ -92,7 +92,7 @@ item                                  result
 ====================================  ===============================================
 bench                                 10 of 10 runs pass, 4.3 s of simulation in all
 frame_cycles                          7,600
-clean_latency_cycles                  15 (workload, spread, burst and tones)
+clean_latency_cycles                  15 (workload, spread, burst and tones); 16 since 40a1b2a
 line coverage                         99.5% (1,558 of 1,566)
 branch coverage                       98.4% (728 of 740)
 mutants over all modules              30 of 30 caught (bar 26), 19 set aside and redrawn

@@ -32,7 +32,7 @@ Figures marked *flow* come from the routed closing runs of commit 08ac41e
 | static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.17% (3.1 mV) at 296 mW, an estimate since the SRAM models are typical only (sign-off) | met |
 | spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.64%, 70.7 um and 137.4 um (59e6dc9); `make check_spares` passes on the *flow* layout | met |
 | frame throughput | `bench_frame_cycles` at most 8,192 | 7,600 (bench) | met |
-| first cleaned phase | `bench_clean_latency_cycles` at most 16 | 15 (bench) | met |
+| first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 at 40a1b2a, with the fit stream registered at ingest's end (15 at 48fd05b) (bench) | met, no margin |
 | size | about 90,000 cells | 130,352 synthesized cells at `LANES = 16` | over the plan |
 | routing, DRC, LVS | no violation | 0 router violations, antennas clean, LVS passes; 13 DRC markers (ct.1_b, m3.7) | DRC not met |
 | revision A1 | at most 30 spare gates, equivalent, XOR empty through li1 | not built | open |
