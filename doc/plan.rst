@@ -439,10 +439,11 @@ inset about 12 um on every side (11.96 um east and west, 10.88 um north and
 south, on the site and row grid), a routing band for the north pins and the
 ties of unused SRAM pins.
 
-The RTL is frozen, and with it the outline. The RTL at freeze synthesizes to
-130,352 cells, which fill 55.2% of the free area in the die that the sizing
-above gives, 3,112.82 x 2,075.36 um (6.46 mm2, 1.5:1, under the 7 mm2
-allowed). The flow now takes this outline as fixed (``die_size`` in the flow
+The RTL is frozen at commit 40a1b2a, and with it the outline. The outline was
+sized for the RTL one change earlier, whose 130,352 cells fill 55.2% of the
+free area in a die of 3,112.82 x 2,075.36 um (6.46 mm2, 1.5:1, under the
+7 mm2 allowed). The frozen RTL adds the fit-stream register of ingest and
+synthesizes to 130,888 cells in the same outline. The flow now takes this outline as fixed (``die_size`` in the flow
 settings) instead of sizing it again. Later work on revision A0 changes the
 layout only; revision A1 changes met1 and above.
 

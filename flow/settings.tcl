@@ -46,7 +46,8 @@ set a1_cells {u_ingest.u_reserved_tie.u_cell u_ingest.u_clear_end.u_cell}
 # Floorplan
 # The die is a 3:2 rectangle. Until RTL freeze it was sized from the synthesized cell area,
 # so that the cells fill utilization of the core outside the macro keep-outs. The outline is
-# now frozen at the size that the RTL at freeze gave (130,352 cells, 55.2% of the free area).
+# now frozen at the size that 130,352 cells gave (55.2% of the free area), one register stage
+# before the frozen RTL.
 set die_size {3112.82 2075.36}
 set utilization 0.55
 set die_aspect 1.5
