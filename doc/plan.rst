@@ -727,9 +727,9 @@ runs, and the layout flow through routing, fill and GDS (floorplan, scan swap,
 pins, power grid, taps, global placement, spare cells, scan chains, repair and
 detailed placement, clock tree, global and detailed routing, routed repair),
 with the floorplan check, the early sign-off, the routed check and the
-project's own checks. The first whole sign-off ran on a routed layout
-(*First whole sign-off*); timing, the clock tree and two DRC rules are still
-open. These are not built yet:
+project's own checks. Two whole sign-offs ran on routed layouts (*First
+whole sign-off*, *Second whole sign-off*); setup at the slow corner, slew and
+capacitance, and the clock tree's insertion delay and skew are still open. These are not built yet:
 
 * the 8- and 4-lane schedules,
 * revision A1 (saturation and the tone-gap flag).

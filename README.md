@@ -11,30 +11,29 @@ respin (revision A1) through spare cells.
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
 **Status: revision A0 is routed to GDS and not signed off; revision A1 is not built.**
-The sign-off figures below come from the first whole sign-off (runs/signoff_first.rst), run with
-the RTL and configuration of commit 48fd05b on the layout built by the flow of commit 59e6dc9.
-Figures marked *flow* come from the routed closing runs of commit 08ac41e
-(runs/routed_closing.rst), on which no whole sign-off has run yet. The picture is of the
-59e6dc9 layout.
+The figures below come from the second whole sign-off (runs/signoff_second.rst), run with the
+configuration of commit 98ade2c on the layout built by the flow of commit 40a1b2a, which is also
+the layout in the picture. The project's own checks ran on the same layout.
 
 ## Targets and results
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | -1.99 ns, 496 endpoints (sign-off); -2.07 ns (*flow*) | not met |
-| hold | slack >= 0 with 50 ps uncertainty | -0.49 ns slow, -0.35 ns fast (sign-off); +0.44 ns slow, +0.08 ns fast (*flow*) | not met in sign-off |
-| AXI4-Lite 51.2 MHz, 8.8 ns in and out | port budgets from the mean clock arrival | budgets as specified (sdc check passes); their paths are in the setup and hold rows; bus port skew 0.01 ns (sign-off) | see setup and hold |
-| phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival | budgets as specified (sdc check passes); clk_core port skew 0.53 ns against 0.5 (sign-off) | not met |
-| clk_core insertion delay | at most 4.0 ns at every corner | 4.48 ns mean at ss (sign-off); 3.95 to 4.57 ns at ss (project clock check, *flow*) | not met |
-| clk_core skew | at most 0.6 ns | 1.47 ns (sign-off); 0.63 ns at ss, typical and fast pass (project clock check, *flow*) | not met |
+| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | -0.35 ns, 89 endpoints, TNS -10.2 ns | not met |
+| hold | slack >= 0 with 50 ps uncertainty | +0.35 ns slow, +0.08 ns fast | met |
+| AXI4-Lite 51.2 MHz, 8.8 ns in and out | port budgets from the mean clock arrival | budgets as specified (sdc check passes); bus port skew within its limit | met |
+| phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival | budgets as specified (sdc check passes); clk_core port skew within its limit | met |
+| clk_core insertion delay | at most 4.0 ns at every corner | 4.55 to 5.68 ns at ss, 2.53 to 3.15 ns typical, 1.67 to 2.02 ns fast (`make check_clock_tree`) | not met at ss |
+| clk_core skew | at most 0.6 ns | 1.12 ns at ss, 0.62 ns typical, 0.36 ns fast (`make check_clock_tree`) | not met |
 | starting utilization | 55% | 55.2% of the core outside the macro keep-outs (`make check_floorplan`) | met |
 | outline | 3:2, under 7 mm2 | 3,112.82 x 2,075.36 um, 6.46 mm2, frozen at RTL freeze | met |
-| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.17% (3.1 mV) at 296 mW, an estimate since the SRAM models are typical only (sign-off) | met |
-| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.64%, 70.7 um and 137.4 um (59e6dc9); `make check_spares` passes on the *flow* layout | met |
-| frame throughput | `bench_frame_cycles` at most 8,192 | 7,600 (bench) | met |
-| first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 at 40a1b2a, with the fit stream registered at ingest's end (15 at 48fd05b) (bench) | met, no margin |
-| size | about 90,000 cells | 130,352 synthesized cells at `LANES = 16` | over the plan |
-| routing, DRC, LVS | no violation | 0 router violations, antennas clean, LVS passes; 13 DRC markers (ct.1_b, m3.7) | DRC not met |
+| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.23% at 293 mW, an estimate since the SRAM models are typical only | met |
+| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.65%, every cell within both distances, A1 provisions in place (`make check_spares`) | met |
+| frame throughput | `bench_frame_cycles` at most 8,192 | 7,600 | met |
+| first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 | met, no margin |
+| slew, capacitance | Liberty's and the SDC's limits | 452 slew and 21 capacitance misses at ss | not met |
+| size | about 90,000 cells | 130,888 synthesized cells at `LANES = 16` | over the plan |
+| routing, DRC, LVS | no violation | 0 router violations, antennas clean, DRC clean, LVS clean | met |
 | revision A1 | at most 30 spare gates, equivalent, XOR empty through li1 | not built | open |
 
 ## What is closed and what is open
@@ -51,23 +50,21 @@ Closed:
 - Equivalence of the routed netlist with the RTL (`make check_equiv`, and sign-off's equiv).
 - Constraints for both modes, with sign-off's sdc, constrained and exceptions checks passing.
 - The flow from RTL to GDS, with 16 scan chains, spare cells, the clock tree and routing on met1
-  to met4: placement, macros, grid, routing, antennas, LVS, power and IR drop pass in sign-off.
+  to met4: placement, macros, grid, routing, antennas, DRC, LVS, power, IR drop, hold and port
+  skew pass in sign-off.
 - The project's own checks: scan shift through all 16 chains, the four-state reset check, the
   floorplan check, the spare and A1-provision check, each seen to fail once on a bad input.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 
-- Setup at the slow corner (-1.99 ns in sign-off). The worst path in the closing runs runs from
-  ingest's mean-removed phase across the die into the projection; it wants a register in ingest
-  before the crossing.
-- Hold in sign-off (met by the *flow* layout, not yet confirmed), reset removal at the fast
-  corner, clk_core port skew, slew and capacitance on repair buffers.
-- clk_core insertion delay and skew at the slow corner, which the project's clock check fails.
-- Two DRC rules (ct.1_b, m3.7), not traced yet.
+- Setup at the slow corner, -0.35 ns, now inside ingest's mean removal before the fit register.
+- Slew and capacitance on the routed repair's antenna and repair buffers.
+- clk_core insertion delay and skew at the slow corner (and skew at typical), which the project's
+  clock check fails; the north-west covariance bank's clock pin is the latest sink.
 - Sign-off's RTL check reports 18 sequencer registers as different, which the equivalence job
   proves equal; this stays open as a `tool:` row, with the equivalence job standing in.
 - The record check: no whole sign-off has been run with `--record` yet.
-- The size is 130,352 cells against the planned 90,000; 8 and 4 lanes are not built.
+- The size is 130,888 cells against the planned 90,000; 8 and 4 lanes are not built.
 - Revision A1: no ECO script, patched RTL, A1 sign-off, spare map hand-off or XOR yet.
 - Known limitations of the design (doc/plan.rst): the covariance exponent starts at 0 after a
   core reset and saturates for several frames at full scale, the residual floor is absolute, and
