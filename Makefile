@@ -129,6 +129,7 @@ CHECK_DIR := build/check
 .PHONY: test model_check function
 model_check:
 	python3 model/test_model.py
+	python3 model/test_model_a1.py
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function

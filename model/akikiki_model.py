@@ -38,6 +38,11 @@ REG_SATURATED = 0x04C
 REG_PASSES = 0x050
 REG_CLEAR = 0x060
 
+# Revisions: A1 saturates cleaned phases and has the tone-gap flag in STATUS bit 7
+REVISIONS = ("A0", "A1")
+STATUS_TONE_GAP = 7
+CLEAR_TONE_GAP = 16
+
 ID_VALUE = 0x414B4331
 COUNTER_ADDRESSES = [REG_FRAMES + 4 * n for n in range(9)]
 SETTINGS_RESET = {
@@ -143,7 +148,11 @@ def reset_modes():
 
 
 class AkikikiModel:
-    def __init__(self):
+    def __init__(self, revision="A0"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
+        self.tone_gap = 0
         self.registers = dict(SETTINGS_RESET)
         self.counters = {address: 0 for address in COUNTER_ADDRESSES}
 
@@ -177,6 +186,11 @@ class AkikikiModel:
             for n, counter in enumerate(COUNTER_ADDRESSES):
                 if (value >> n) & 1:
                     self.counters[counter] = 0
+            if (value >> CLEAR_TONE_GAP) & 1:
+                self.tone_gap = 0
+        elif address == REG_STATUS:
+            if (value >> STATUS_TONE_GAP) & 1:
+                self.tone_gap = 0
 
     def read_register(self, address):
         if address == REG_ID:
@@ -185,7 +199,7 @@ class AkikikiModel:
             return self.registers[address]
         if address == REG_STATUS:
             flags = sum(bit << k for k, bit in enumerate(self.newest_flags))
-            return 1 | (flags << 1)
+            return 1 | (flags << 1) | (self.tone_gap << STATUS_TONE_GAP)
         if address == REG_EXPONENT:
             return self.exponent
         if address in self.counters:
@@ -219,6 +233,8 @@ class AkikikiModel:
         # The opening phase is compared with a count of 0
         if tone != self.frame_count:
             self.count(REG_MISMATCHES)
+            if self.revision == "A1":
+                self.tone_gap = 1
         self.frame_count += 1
 
         if self.frame_mask[tone]:
@@ -271,9 +287,12 @@ class AkikikiModel:
             for k in subtracted:
                 cleaned -= (amplitudes[k] * modes[k][tone] + (1 << 14)) >> 15
             word = (tone << 23) | ((1 << 31) if tone == 0 else 0)
-            # A missing tone is cleaned from 0 and counts when it wraps, although its word sends 0
+            # A missing tone is cleaned from 0 and counts when it wraps, although its word sends 0.
+            # A0 sends the low 16 bits, A1 the saturated value, and both count the same phases.
             if cleaned < -32768 or cleaned > 32767:
                 self.count(REG_WRAPPED)
+                if self.revision == "A1":
+                    cleaned = sat16(cleaned)
             if mask[tone]:
                 word |= cleaned & 0xFFFF
             else:
@@ -420,6 +439,17 @@ def read_settings(path):
     return rows
 
 
+def read_flags(path):
+    """Rows (beats, flag): STATUS bit 7 once that many beats are taken, cleared after the read."""
+    rows = []
+    if Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            if line.strip():
+                beats, flag = line.split()
+                rows.append((int(beats), int(flag)))
+    return rows
+
+
 def read_counters(path):
     values = {}
     for line in Path(path).read_text().splitlines():
@@ -429,34 +459,42 @@ def read_counters(path):
     return values
 
 
-def run(beats, settings=()):
+def run(beats, settings=(), revision="A0", stops=()):
     """Run input beats (32-bit stim words) with settings rows (frame, address, value).
 
     Rows of frame F are written before the frame start that opens frame F. A frame reopened
     after an abandon keeps its number, so it does not take the rows of the next frame.
+    At each beat count in `stops` STATUS bit 7 is read into model.stop_flags and then cleared.
     """
-    model = AkikikiModel()
+    model = AkikikiModel(revision)
+    model.stop_flags = []
     pending = sorted(settings, key=lambda row: row[0])
+    stops = sorted(stops)
     words = []
-    for beat in beats:
+    for index, beat in enumerate(beats):
         if (beat >> 23) & 1:
             while pending and pending[0][0] <= model.frames_closed:
                 _, address, value = pending.pop(0)
                 model.write_register(address, value)
         words.extend(model.phase(beat & 0xFFFFFF))
+        while stops and stops[0] == index + 1:
+            stops.pop(0)
+            model.stop_flags.append((model.read_register(REG_STATUS) >> STATUS_TONE_GAP) & 1)
+            model.write_register(REG_STATUS, 1 << STATUS_TONE_GAP)
     return words, model
 
 
-def run_case(directory):
+def run_case(directory, revision="A0"):
     directory = Path(directory)
     beats = read_hex(directory / "stim.hex")
     settings = read_settings(directory / "settings.txt")
-    return run(beats, settings)
+    stops = [beats for beats, _ in read_flags(directory / "flags.txt")]
+    return run(beats, settings, revision, stops)
 
 
-def check_case(directory):
+def check_case(directory, revision="A0"):
     directory = Path(directory)
-    words, model = run_case(directory)
+    words, model = run_case(directory, revision)
     expected = read_hex(directory / "expect.hex")
     errors = []
     for index, (got, want) in enumerate(zip(words, expected)):
@@ -468,21 +506,31 @@ def check_case(directory):
         got = model.read_register(address)
         if got != want:
             errors.append(f"register {address:03x}: model {got:08x} file {want:08x}")
+    for (beats, want), got in zip(read_flags(directory / "flags.txt"), model.stop_flags):
+        if got != want:
+            errors.append(f"STATUS bit 7 after {beats} beats: model {got} file {want}")
     return errors
 
 
 def main(arguments):
+    revision = "A0"
+    if len(arguments) >= 2 and arguments[0] == "--revision":
+        revision = arguments[1]
+        arguments = arguments[2:]
     if len(arguments) != 1 and not (len(arguments) == 2 and arguments[0] == "--dump"):
-        print("usage: akikiki_model.py [--dump] CASE_DIRECTORY", file=sys.stderr)
+        print("usage: akikiki_model.py [--revision A0|A1] [--dump] CASE_DIRECTORY", file=sys.stderr)
+        return 2
+    if revision not in REVISIONS:
+        print(f"unknown revision {revision}", file=sys.stderr)
         return 2
     if arguments[0] == "--dump":
-        words, model = run_case(arguments[1])
+        words, model = run_case(arguments[1], revision)
         for word in words:
             print(f"{word:08x}")
         for address, value in model.status_registers().items():
             print(f"{address:03x} {value:08x}")
         return 0
-    errors = check_case(arguments[0])
+    errors = check_case(arguments[0], revision)
     for error in errors[:20]:
         print(error)
     print(f"{arguments[0]}: {'FAIL' if errors else 'PASS'}")

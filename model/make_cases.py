@@ -13,6 +13,9 @@ import akikiki_model as model
 TONES = model.TONES
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
+# Cases whose revision A1 results differ from A0's get a folder of their own here
+A1_FOLDER = "a1"
+
 
 def beat(tone, phase, start=False, idle=0):
     return (idle << 24) | (int(start) << 23) | (tone << 16) | (phase & 0xFFFF)
@@ -265,6 +268,55 @@ def case_saturate():
     return beats, settings
 
 
+def case_gaps():
+    """Frames with one kind of tone-index gap each, cut into stretches after which STATUS bit 7
+    is read and cleared. Returns beats, settings and the beat count of every stretch's end."""
+    frames = common_mode_frames(seed=808, count=9, rank=2, amplitude=900, noise=60, offset=200)
+    stretches = []
+
+    def frame(number, order):
+        return [beat(tone, frames[number][tone], start=index == 0) for index, tone in enumerate(order)]
+
+    # In order
+    stretches.append(frame(0, range(TONES)))
+
+    # Tone 40 skipped: the skip and every later phase are out of step
+    beats = frame(1, [t for t in range(TONES) if t != 40])
+    stretches += [beats[:40], beats[40:41], beats[41:]]
+
+    # Tone 17 repeated and tone 18 missing: only the repeat is out of step
+    order = list(range(18)) + [17] + list(range(19, TONES))
+    beats = frame(2, order)
+    stretches += [beats[:18], beats[18:19], beats[19:]]
+
+    # Tone 126 missing: only the closing phase is out of step
+    beats = frame(3, [t for t in range(TONES) if t != 126])
+    stretches += [beats[:126], beats[126:]]
+
+    # A frame start before tone 127 abandons a frame that was in step
+    stretches += [frame(4, range(60)), frame(4, range(TONES))]
+
+    # A frame start on tone 5 abandons a frame and opens one without tones 0 to 4
+    stretches += [frame(5, range(30)), frame(5, range(5, TONES))]
+
+    # Phases outside a frame are dropped
+    stretches.append([beat(10, 99), beat(11, -99)])
+
+    # A frame start on tone 127 opens and closes a frame of one phase
+    stretches.append([beat(127, frames[6][127], start=True)])
+
+    # Tones 10 and 11 swapped, none missing
+    beats = frame(7, list(range(10)) + [11, 10] + list(range(12, TONES)))
+    stretches += [beats[:10], beats[10:11], beats[11:12], beats[12:]]
+
+    beats = []
+    stops = []
+    for stretch in stretches:
+        beats += stretch
+        stops.append(len(beats))
+    return beats, [], stops
+
+
 CASES = {
     "workload": case_workload,
     "spread": case_spread,
@@ -275,12 +327,13 @@ CASES = {
     "kinds": case_kinds,
     "wrap": case_wrap,
     "saturate": case_saturate,
+    "gaps": case_gaps,
 }
 
 
 # Files
-def write_case(directory, beats, settings):
-    words, state = model.run(beats, settings)
+def write_case(directory, beats, settings, stops=(), revision="A0", results=None):
+    words, state = results if results else model.run(beats, settings, revision, stops)
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "stim.hex").write_text("".join(f"{word:08x}\n" for word in beats))
     (directory / "expect.hex").write_text("".join(f"{word:08x}\n" for word in words))
@@ -293,7 +346,18 @@ def write_case(directory, beats, settings):
             "".join(f"{frame} {address:03x} {value:08x}\n" for frame, address, value in settings))
     elif settings_path.exists():
         settings_path.unlink()
+    flags_path = directory / "flags.txt"
+    if stops:
+        flags_path.write_text("".join(f"{count} {flag}\n" for count, flag in zip(stops, state.stop_flags)))
+    elif flags_path.exists():
+        flags_path.unlink()
     return words, counters
+
+
+def results_differ(first, second):
+    (words, state), (other_words, other_state) = first, second
+    return (words != other_words or state.status_registers() != other_state.status_registers()
+            or state.stop_flags != other_state.stop_flags)
 
 
 def main(arguments):
@@ -304,10 +368,25 @@ def main(arguments):
 
     for name in options.cases:
         began = time.monotonic()
-        beats, settings = CASES[name]()
-        words, counters = write_case(options.out / name, beats, settings)
+        beats, settings, *stops = CASES[name]()
+        stops = stops[0] if stops else []
+        words, counters = write_case(options.out / name, beats, settings, stops)
         frames = counters[model.REG_FRAMES]
-        print(f"{name:12s} {len(beats):5d} beats {len(words):5d} words {frames:3d} frames "
+
+        # Revision A1 gets its own copy only where its results differ
+        first = model.run(beats, settings, "A0", stops)
+        second = model.run(beats, settings, "A1", stops)
+        a1_directory = options.out / A1_FOLDER / name
+        if results_differ(first, second):
+            write_case(a1_directory, beats, settings, stops, "A1", second)
+            revisions = "A0, A1"
+        else:
+            for path in sorted(a1_directory.glob("*")):
+                path.unlink()
+            if a1_directory.exists():
+                a1_directory.rmdir()
+            revisions = "A0 = A1"
+        print(f"{name:12s} {len(beats):5d} beats {len(words):5d} words {frames:3d} frames {revisions:8s} "
               f"{time.monotonic() - began:5.2f} s")
     return 0
 
