@@ -56,7 +56,9 @@
       "tb/akikiki_cmd_tb_bus.sv",
       "tb/akikiki_cmd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -71,7 +73,8 @@
       "+test=degenerate",
       "+test=kinds",
       "+test=resets",
-      "+test=clear"
+      "+test=clear",
+      "+test=gaps"
     ]
   },
   "spec": "doc/plan.rst",
