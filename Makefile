@@ -247,3 +247,5 @@ signoff: final
 .PHONY: picture
 picture: $(FINAL).def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+include eco/a1.mk

@@ -1,0 +1,29 @@
+--- a/rtl/cmd_project.sv
++++ b/rtl/cmd_project.sv
+@@ -412,9 +412,12 @@
+   end
+ 
+   // Output word
+-  // The range check is taken from the registered full-width value, so a saturating stage can be
+-  // placed in front of the output register with most of the cycle left.
++  // The range check is taken from the registered full-width value, so the saturating stage sits
++  // in front of the output register with most of the cycle left. In range, bit 25 equals bit 15,
++  // so the limit's sign bit needs no select.
+   logic        out_of_range;
++  logic [15:0] phase_limit;
++  logic [15:0] phase_saturated;
+   logic [15:0] phase_field;
+   logic [2:0]  amplitude_index;
+   logic [31:0] phase_word;
+@@ -422,7 +425,10 @@
+   logic [31:0] amplitude_word;
+ 
+   assign out_of_range = queue_value[0][25:15] != {11{queue_value[0][15]}};
+-  assign phase_field = queue_missing[0] ? 16'd0 : queue_value[0][15:0];
++  assign phase_limit = {queue_value[0][25], {15{!queue_value[0][25]}}};
++  assign phase_saturated[15] = queue_value[0][25];
++  assign phase_saturated[14:0] = out_of_range ? phase_limit[14:0] : queue_value[0][14:0];
++  assign phase_field = queue_missing[0] ? 16'd0 : phase_saturated;
+   assign phase_word = {(word_count[6:0] == 7'd0), 1'b0, word_count[6:0], 6'd0, queue_missing[0], phase_field};
+   assign amplitude_index = word_count[2:0];
+   logic        amplitude_flag;
