@@ -157,7 +157,7 @@ Revision A0 sends the low 16 bits of the cleaned phase, which wraps when the
 value is outside int16, and counts that case in WRAPPED. A missing tone is
 cleaned from 0 at full width and counts the same way, although its word sends
 0.
-Revision A1 will saturate instead (not built yet). With CTRL.CLEAN_EN at 0
+Revision A1 saturates instead (Revision A1). With CTRL.CLEAN_EN at 0
 the phase words carry the mean-removed phases and the amplitudes are still
 reported.
 
@@ -199,8 +199,8 @@ addr     name            access  domain  reset       fields
 =======  ==============  ======  ======  ==========  =========================================
 
 Settings registers read back what was written, so MEAN_SHIFT can read 0 while
-it acts as 1. STATUS[7] reads 0 in revision A0 and will hold the tone-gap flag
-in A1. Counters are 32 bits and stop at 2^32 - 1. They only report, so
+it acts as 1. STATUS[7] reads 0 in revision A0 and holds the tone-gap flag in
+A1 (Revision A1). Counters are 32 bits and stop at 2^32 - 1. They only report, so
 clearing one does not change the frame and pass numbering. STATUS[6:1]
 changes on the clk_core edge at which PASSES counts the pass, and EXPONENT
 changes when a sweep adjusts it.
@@ -316,3 +316,52 @@ clear strobe in flight to the core (one s_axi_aclk cycle) and every
 handshake the reset clears. After a release, an access or a phase offered in
 the first cycle is held by its ready signal until the logic behind it is out
 of reset, and then completes normally.
+
+Revision A1
+===========
+
+Revision A1 differs from A0 at the ports in two ways, and in nothing else.
+How the changes are built is in *Akikiki-CMD specification*, Revision A1.
+
+Bits [15:0] of a phase word carry the cleaned phase saturated to int16:
+32,767 when it is above that range and -32,768 when it is below. A missing
+tone still sends 0. WRAPPED counts the same words as in A0 (cleaned phases
+outside int16 at full width, missing tones included), so in A1 it counts
+the phase words that were clipped, plus missing tones whose full-width value
+was outside the range.
+
+STATUS bit 7 is the tone-gap flag. It is set by every phase that MISMATCHES
+counts, that is every phase of an open frame whose tone differs from the
+count of that frame's phases accepted before it, and it stays set until it
+is cleared.
+
+=======  ======  ======  ======  =====  ==============================================================
+addr     name    access  domain  reset  A1 fields
+=======  ======  ======  ======  =====  ==============================================================
+0x020    STATUS  RO/W1C  core    0      [0] READY, [6:1] valid flags of the newest pass, [7] tone-gap flag, W1C
+0x060    CLEAR   WO      core    none   bit n clears the counter at 0x030 + 4n (n = 0 to 8), bit 16 clears the tone-gap flag
+=======  ======  ======  ======  =====  ==============================================================
+
+================================================  ==========================================
+input                                             tone-gap flag
+================================================  ==========================================
+tones 0 to 127 in order                           not set
+a tone skipped, repeated or missing at the close  set
+a frame start before tone 127                     not set by the abandon, set by a start on a tone other than 0
+a start on tone 127                               set
+tones out of order, none missing                  set
+a phase outside a frame                           not set
+================================================  ==========================================
+
+A frame that closes with a tone missing always sets the flag, because its
+tones cannot all have matched the count. A repeated tone followed by a
+skipped one, as in 0, 1, 1, 3, sets it at the second 1 and not at 3.
+
+The flag is cleared by a write of STATUS with bit 7 at 1 (byte strobe 0) or
+of CLEAR with bit 16 at 1 (byte strobe 2). It follows the rules of the
+counters where requests meet: a gap and a clear in the same clk_core cycle
+leave it at 1, a gap in an earlier cycle is cleared, and a gap in a later
+cycle sets it again. STATUS bit 7 changes one clk_core cycle after
+MISMATCHES counts the same phase. rst_core_n clears the flag, and it reads 0
+after READY rises until the next gap. s_axi_aresetn leaves it unchanged, and
+a STATUS or CLEAR write cut by that reset either clears it or not.

@@ -370,7 +370,7 @@ valid mode and 0 otherwise, with x_t = 0 for a missing tone. The cleaned
 phase is c_t = x_t minus the rounded terms (a_k v_k[t] + 2^14) >>> 15 for
 every valid k < MODE_COUNT when CLEAN_EN is set. It is computed at full width,
 and revision A0 sends its low 16 bits. A tone whose c_t is outside int16 is
-counted (WRAPPED), a missing tone too, although its word sends 0. Revision A1 will saturate instead (not built yet).
+counted (WRAPPED), a missing tone too, although its word sends 0. Revision A1 saturates instead (Revision A1).
 
 The fit takes each phase of the open frame from ingest's fit register, one
 cycle after ingest writes it to the frame buffer, and a missing tone adds
@@ -645,7 +645,7 @@ use met1 and above, never li1. Routing has not been run, so that rule is not
 enforced or checked yet.
 
 Revision A1 changes only met1 and above and uses at most 30 spare gates. Its
-two changes are not built yet. A0 provides for them as follows.
+two changes are specified in Revision A1. A0 provides for them as follows.
 
 * Saturation of the cleaned phase. A0 computes it at full width and its
   out-of-range net drives the live WRAPPED count, so A1 needs 16 mux2 and an
@@ -659,6 +659,159 @@ two changes are not built yet. A0 provides for them as follows.
 A0 must leave at least 3.0 ns of setup slack at the slow corner into the
 output data register and at the flag's site. That slack has not been
 measured yet.
+
+Revision A1
+===========
+
+Revision A1 is A0 with two changes, made in met1 and above through the spare
+cells that A0 placed: cleaned phases saturate instead of wrapping, and a
+sticky flag in STATUS bit 7 reports a tone-index gap. Everything else is as in
+A0, including the latency, the frame schedule and every other register. The
+RTL of A1 is A0's frozen RTL with the patches in ``eco/``, which ``make
+a1_rtl`` applies to a copy in ``build/a1/rtl``. That copy is the reference
+for the equivalence proof of A1's routed netlist, and the A1 bench runs on it
+(*Akikiki-CMD verification*, Revision A1). A0 keeps wrapping and STATUS bit 7
+stays 0 there.
+
+Saturation
+----------
+
+A1 sends sat16(c_t) in bits [15:0] of a phase word: c_t itself from -32,768
+to 32,767, 32,767 above that range and -32,768 below it. A missing tone still
+sends 0. WRAPPED keeps its address and counts exactly what it counts in A0,
+the phase words whose full-width c_t lies outside -32,768 to 32,767. In A1
+that is every word sent at a saturation value because it was clipped, plus
+every missing tone whose c_t (cleaned from 0) is outside the range, whose
+word sends 0. A word that is exactly 32,767 or -32,768 before clipping is not
+counted, so the same input gives the same WRAPPED in both revisions.
+
+The output stage already has the registered full-width value
+(``queue_value[0]``, 26 bits, called q here) and ``out_of_range``, which is
+1 when q[25:15] are not all equal. In range, q[25] equals q[15], so bit 15
+of the saturated field is q[25] in every case and needs no gate. Bits 14 to 0
+are ``out_of_range ? !q[25] : q[i]``, one mux2 each, with one inverter for
+!q[25]. The missing-tone zero and the rest of the word follow as in A0.
+
+Tone-gap flag
+-------------
+
+Ingest counts the phases of the open frame (*Akikiki-CMD interface*, Phase
+input). A tone-index gap is a phase of an open frame whose tone differs from
+the number of phases of that frame accepted before it (0 for the phase that
+opens the frame). This is exactly the event that MISMATCHES counts, and every
+such phase sets the flag. The flag stays set until it is cleared.
+
+=====================================================  ===============================================================
+input                                                  flag
+=====================================================  ===============================================================
+tones 0 to 127 in order                                not set
+a tone skipped (0 to 39, then 41)                      set by 41 and every later phase while the count lags
+a tone repeated (17 twice)                             set by the repeat and every later phase while the count leads
+a frame closed with a tone missing                     always set, because its tones were not 0 to 127 in order. With only 126 missing, tone 127 sets it
+a frame start before tone 127                          the abandon does not set it. The new frame counts from 0, so a start on tone 0 is in step and a start on tone t > 0 (tones 0 to t - 1 missing) sets it. Phases of the abandoned frame have set it already if they were out of step
+a start on tone 127 (a frame of one phase)             set
+tones out of order with none missing (11 before 10)    set by each phase out of step (11 and 10), although no tone is lost
+a phase outside a frame (dropped)                      not set
+=====================================================  ===============================================================
+
+For example, tones 0 to 17, 17 again and then 19 to 127 set the flag only at
+the second 17, after which tone 19 meets a count of 19 and is in step again,
+although tone 18 is missing. The flag reports that a frame broke the index
+sequence, and the counters tell how.
+
+The flag is bit 7 of STATUS (0x020), read-only and write-one-to-clear, reset
+value 0, in the clk_core domain. Writing STATUS with bit 7 at 1 and byte
+strobe 0 set, or CLEAR with bit 16 at 1 and byte strobe 2 set, clears it.
+Both reach ingest as the clear strobe, a pulse one clk_core cycle long, in
+the same cycle as the counter clears of the same write. The flag sets on the
+same clk_core edge at which MISMATCHES counts, and STATUS bit 7 shows it one
+cycle later, because the status path is registered once more. A gap and a
+clear in the same clk_core cycle leave the flag at 1, as they leave a counter
+at 1 (*Akikiki-CMD interface*, Where requests meet). A gap in the cycle
+before the clear is cleared, and one in the cycle after sets the flag again.
+
+rst_core_n clears the flag. Its flop takes the core's asynchronous reset
+like the other ingest registers, and the STATUS register takes the core's
+synchronous reset, so STATUS bit 7 reads 0 from the first access after READY
+until the next gap. s_axi_aresetn leaves the flag as it is. A STATUS or CLEAR
+write cut by the bus reset either clears it or not, as for the counters.
+
+The logic is next = clear ? gap : (flag | gap), where gap is the registered
+tone-mismatch net ``event_mismatch`` and clear is the clear strobe that the
+buffer ``u_clear_end`` ends in A0. The flag drives the reserved status bit in
+place of the tie cell.
+
+Spare cells, nets and gate budget
+---------------------------------
+
+The requirements allow at most 30 spare gates for both changes together.
+
+==============  =================================================  =====
+change          spare cells                                        gates
+==============  =================================================  =====
+saturation      15 mux2_2 of the output group, 1 inv_2              16
+tone-gap flag   or2_2, mux2_2 and and2_2 of the cluster beside      3
+                ingest's tone-mismatch register, 1 sdfrtp_1
+total                                                              19
+==============  =================================================  =====
+
+The ECO script on A0's routed database makes these connections. Names are
+the RTL's and the spare stage's (*Spare cells and revision A1*). A spare
+gate's input is taken off its tie net only where the table connects it, and
+every other spare input stays tied.
+
+Saturation, for each bit i from 0 to 14, with one mux2_2 of
+``spare_a1_out_N_mux2_0`` (N from 0 to 19, any fifteen, nearest to bit i
+first) and one inv_2 of the nearest gate cluster:
+
+==========================  ===========================================================================
+pin                         net
+==========================  ===========================================================================
+inv_2 A                     ``u_project.queue_value[0][25]``
+inv_2 Y                     new net, to A1 of all fifteen mux2
+mux2 A0                     ``u_project.queue_value[0][i]``
+mux2 S                      ``u_project.out_of_range``
+mux2 X                      new net, to the pins that took ``u_project.queue_value[0][i]`` into the output word
+==========================  ===========================================================================
+
+Those pins are the logic of phase_field bit i, which feeds the D paths of
+``u_project.m_clean_tdata[i]`` and ``u_project.spare_word[i]``. They leave
+``u_project.queue_value[0][i]``, which keeps its other loads: entry 0's own
+next-state logic and the scan input (SCD) of the flop after it in its
+chain. For bit 15, the pins that took ``u_project.queue_value[0][15]`` into
+the output word move to ``u_project.queue_value[0][25]``, with no gate, and
+the other loads of bit 15 (the range check among them) stay. ``out_of_range``
+keeps its load into ``event_wrapped``, so WRAPPED counts as before.
+
+Tone-gap flag, with the cluster ``spare_a1_ingest`` and its flop:
+
+================================================  ============================================================
+pin                                               net
+================================================  ============================================================
+``spare_a1_ingest_or2_2_5`` A                     the flop's Q, ``spare_a1_ingest_flop_q``
+``spare_a1_ingest_or2_2_5`` B                     ``event_mismatch``
+``spare_a1_ingest_mux2_2_8`` A0                   the or2_2's X, new net
+``spare_a1_ingest_mux2_2_8`` A1                   ``event_mismatch``
+``spare_a1_ingest_mux2_2_8`` S                    X of ``u_ingest.u_clear_end.u_cell``, open in A0
+``spare_a1_ingest_flop`` D                        the mux2_2's X, new net, in place of the loop from Q
+``spare_a1_ingest_and2_2_4`` A                    ``spare_a1_ingest_flop_q``
+``spare_a1_ingest_and2_2_4`` B                    HI of ``spare_a1_ingest_tie``
+``spare_a1_ingest_and2_2_4`` X                    ``status_reserved``, taken off LO of ``u_ingest.u_reserved_tie.u_cell``
+================================================  ============================================================
+
+The flop keeps its clock leaf, its reset (the core reset of the nearest
+ungated ingest flop), its scan enable and chain connections, and Q keeps its
+load to the chain. The tie ``u_ingest.u_reserved_tie.u_cell`` stays placed
+with LO open. The and2_2 drives ``status_reserved`` because that net runs
+about 0.9 mm from ingest to the buffer that the routed antenna repair put on
+it in the A0 layout of 40a1b2a, too long for the flop's Q. In the RTL the
+flag is the register ``u_ingest.tone_gap``, which the equivalence proof must
+pair with ``spare_a1_ingest_flop``.
+
+Saturation adds a mux2 after the range check on the path into
+``m_clean_tdata``, and the flag adds an or2 and a mux2 after
+``event_mismatch``. Both use the setup slack that A0 reserves at those sites
+(*Spare cells and revision A1*).
 
 Timing budgets
 ==============
@@ -732,7 +885,9 @@ whole sign-off*, *Second whole sign-off*); setup at the slow corner, slew and
 capacitance, and the clock tree's insertion delay and skew are still open. These are not built yet:
 
 * the 8- and 4-lane schedules,
-* revision A1 (saturation and the tone-gap flag).
+* revision A1's layout: the ECO script, its equivalence proof, its sign-off
+  and the XOR with A0. Its RTL patches, its cases and its bench runs are in
+  place (Revision A1).
 
 These figures come from runs. Every other figure in this document is derived
 here.
