@@ -1,5 +1,6 @@
-"""Bit-exact, frame-exact reference model of akikiki_cmd at 16 lanes."""
+"""Bit-exact, frame-exact reference model of akikiki_cmd (8 lanes, or 16 as an option)."""
 
+import argparse
 import math
 import sys
 from dataclasses import dataclass
@@ -7,7 +8,8 @@ from pathlib import Path
 
 TONES = 128
 MODES = 6
-LANES = 16
+LANES = 8
+LANE_CHOICES = (8, 16)
 TILE = 16
 BLOCKS = TONES // TILE
 
@@ -72,8 +74,8 @@ def lfsr_step(state):
     return ((state << 1) & 0xFFFF) | feedback
 
 
-def lane_seed(lane):
-    seed = LANE_SEED ^ ((lane * LANE_SEED_STEP) & 0xFFFF)
+def row_seed(row):
+    seed = LANE_SEED ^ ((row * LANE_SEED_STEP) & 0xFFFF)
     return seed if seed else 0x0001
 
 
@@ -142,8 +144,25 @@ def reset_modes():
     return modes
 
 
+def modes_pass(frame, lanes=LANES):
+    """Pass whose result frame `frame` projects with (negative for the reset modes)."""
+    if lanes == 16:
+        return frame - 2
+    return (frame + 1) // 2 - 2
+
+
+def sweep_pass(sweep, lanes=LANES):
+    """Pass that runs right after sweep `sweep`, or None."""
+    if lanes == 16:
+        return sweep
+    return sweep // 2 if sweep % 2 == 0 else None
+
+
 class AkikikiModel:
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        if lanes not in LANE_CHOICES:
+            raise ValueError(f"no pass rule for {lanes} lanes")
+        self.lanes = lanes
         self.registers = dict(SETTINGS_RESET)
         self.counters = {address: 0 for address in COUNTER_ADDRESSES}
 
@@ -161,11 +180,13 @@ class AkikikiModel:
         self.exponent = 0
         self.grow = False
         self.shrink = False
-        self.lane_lfsr = [lane_seed(lane) for lane in range(LANES)]
+        self.row_lfsr = [row_seed(row) for row in range(TILE)]
         self.variance_lfsr = VARIANCE_SEED
 
-        # Mode halves
+        # Mode halves, each with the number of the pass that wrote it (negative for reset modes)
         self.halves = [(reset_modes(), [0] * MODES), (reset_modes(), [0] * MODES)]
+        self.half_pass = [-2, -1]
+        self.passes_run = 0
         self.normalizer_lfsr = NORMALIZER_SEED
         self.newest_flags = [0] * MODES
 
@@ -243,10 +264,19 @@ class AkikikiModel:
         mask = self.frame_mask
         settings = self.frame_settings
 
-        words = self.project(x, mask, settings, self.halves[number % 2])
+        # Both halves hold the two newest passes, so the frame's pass must still be in its half
+        source = modes_pass(number, self.lanes)
+        half = source % 2
+        if self.half_pass[half] != source and not (source < 0 and self.half_pass[half] < 0):
+            raise AssertionError(f"frame {number} needs pass {source}, half {half} holds {self.half_pass[half]}")
+        words = self.project(x, mask, settings, self.halves[half])
         self.count(REG_FRAMES)
         self.sweep(x, settings)
-        self.run_pass(number, settings)
+
+        # The pass takes the settings of the frame whose sweep it follows
+        number = sweep_pass(number, self.lanes)
+        if number is not None:
+            self.run_pass(number, settings)
         return words
 
     # Projection and output
@@ -323,17 +353,17 @@ class AkikikiModel:
                     self.variance_lfsr = lfsr_step(self.variance_lfsr)
 
             for column in columns:
-                for lane in range(LANES):
-                    entry = column[lane]
+                for row in range(TILE):
+                    entry = column[row]
                     if entry is None:
                         continue
                     i, j = entry
-                    dither = self.lane_lfsr[lane] if settings.dither_en else 0x8000
+                    dither = self.row_lfsr[row] if settings.dither_en else 0x8000
                     value = update(covariance[i][j], x[i] * x[j], dither)
                     covariance[i][j] = value
                     covariance[j][i] = value
                     largest = max(largest, abs(value))
-                self.lane_lfsr = [lfsr_step(state) for state in self.lane_lfsr]
+                self.row_lfsr = [lfsr_step(state) for state in self.row_lfsr]
 
         self.grow = largest >= (1 << 14)
         self.shrink = largest < (1 << 13)
@@ -391,10 +421,13 @@ class AkikikiModel:
 
     def run_pass(self, number, settings):
         # Restart vectors of rejected modes are multiplied like any other mode
+        assert number == self.passes_run and self.half_pass[(number + 1) % 2] == number - 1
         modes, _ = self.halves[(number + 1) % 2]
         y, saturated = self.product(modes)
         q, flags = self.normalize(y, settings.floor)
         self.halves[number % 2] = (q, flags)
+        self.half_pass[number % 2] = number
+        self.passes_run += 1
         self.newest_flags = flags
         self.count(REG_SATURATED, saturated)
         self.count(REG_REJECTED, flags.count(0))
@@ -429,13 +462,13 @@ def read_counters(path):
     return values
 
 
-def run(beats, settings=()):
+def run(beats, settings=(), lanes=LANES):
     """Run input beats (32-bit stim words) with settings rows (frame, address, value).
 
     Rows of frame F are written before the frame start that opens frame F. A frame reopened
     after an abandon keeps its number, so it does not take the rows of the next frame.
     """
-    model = AkikikiModel()
+    model = AkikikiModel(lanes)
     pending = sorted(settings, key=lambda row: row[0])
     words = []
     for beat in beats:
@@ -447,16 +480,16 @@ def run(beats, settings=()):
     return words, model
 
 
-def run_case(directory):
+def run_case(directory, lanes=LANES):
     directory = Path(directory)
     beats = read_hex(directory / "stim.hex")
     settings = read_settings(directory / "settings.txt")
-    return run(beats, settings)
+    return run(beats, settings, lanes)
 
 
-def check_case(directory):
+def check_case(directory, lanes=LANES):
     directory = Path(directory)
-    words, model = run_case(directory)
+    words, model = run_case(directory, lanes)
     expected = read_hex(directory / "expect.hex")
     errors = []
     for index, (got, want) in enumerate(zip(words, expected)):
@@ -472,20 +505,22 @@ def check_case(directory):
 
 
 def main(arguments):
-    if len(arguments) != 1 and not (len(arguments) == 2 and arguments[0] == "--dump"):
-        print("usage: akikiki_model.py [--dump] CASE_DIRECTORY", file=sys.stderr)
-        return 2
-    if arguments[0] == "--dump":
-        words, model = run_case(arguments[1])
+    parser = argparse.ArgumentParser(description="Check a case directory against the model, or print its words.")
+    parser.add_argument("--dump", action="store_true", help="print the output words and registers")
+    parser.add_argument("--lanes", type=int, choices=LANE_CHOICES, default=LANES)
+    parser.add_argument("case", type=Path)
+    options = parser.parse_args(arguments)
+    if options.dump:
+        words, model = run_case(options.case, options.lanes)
         for word in words:
             print(f"{word:08x}")
         for address, value in model.status_registers().items():
             print(f"{address:03x} {value:08x}")
         return 0
-    errors = check_case(arguments[0])
+    errors = check_case(options.case, options.lanes)
     for error in errors[:20]:
         print(error)
-    print(f"{arguments[0]}: {'FAIL' if errors else 'PASS'}")
+    print(f"{options.case}: {'FAIL' if errors else 'PASS'}")
     return 1 if errors else 0
 
 

@@ -57,7 +57,7 @@ def repace(beats, idles):
 # Cases
 def case_workload():
     beats = []
-    for phases in common_mode_frames(seed=101, count=10, rank=3, amplitude=900, noise=60, offset=300):
+    for phases in common_mode_frames(seed=101, count=16, rank=3, amplitude=900, noise=60, offset=300):
         beats += frame_beats(phases)
     return beats, []
 
@@ -78,7 +78,7 @@ def case_burst():
 
 
 def case_tones():
-    frames = common_mode_frames(seed=303, count=11, rank=2, amplitude=900, noise=60, offset=200)
+    frames = common_mode_frames(seed=303, count=13, rank=2, amplitude=900, noise=60, offset=200)
     beats = []
 
     # Phases before any frame opens
@@ -124,6 +124,10 @@ def case_tones():
     beats += frame_beats(frames[9])[:100]
     beats += frame_beats(frames[10], list(range(1, TONES)))
 
+    # Two whole frames, so that the passes of the irregular frames are projected
+    beats += frame_beats(frames[11])
+    beats += frame_beats(frames[12])
+
     # Trailing phases outside a frame
     beats += [beat(0, 1), beat(64, 2)]
     return beats, []
@@ -131,8 +135,11 @@ def case_tones():
 
 def case_settings():
     beats = []
-    for phases in common_mode_frames(seed=404, count=11, rank=2, amplitude=900, noise=60, offset=1500):
+    for phases in common_mode_frames(seed=404, count=15, rank=2, amplitude=900, noise=60, offset=1500):
         beats += frame_beats(phases)
+
+    # A pass takes the floor of the even frame whose sweep it follows. The odd frame after it
+    # sets another floor, which that pass must not take.
     settings = [
         (0, model.REG_MEAN_SHIFT, 4),
         (0, model.REG_RESIDUAL_FLOOR, 0x100),
@@ -144,9 +151,11 @@ def case_settings():
         (6, model.REG_RESIDUAL_FLOOR, 0),
         (6, model.REG_MODE_COUNT, 7),
         (8, model.REG_CTRL, 0x2),
+        (8, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
         (9, model.REG_CTRL, 0x3),
         (9, model.REG_FORGET_SHIFT, 0),
         (9, model.REG_MODE_COUNT, 0),
+        (9, model.REG_RESIDUAL_FLOOR, 0),
         (10, model.REG_MEAN_SHIFT, 15),
         (10, model.REG_FORGET_SHIFT, 15),
         (10, model.REG_MODE_COUNT, 3),
@@ -184,17 +193,19 @@ def case_kinds():
 
     # Tile (0, 4) gives direct row 4 and reduction row 70, tones 1 and 9 the upper half of
     # diagonal slot 0, tones 20 and 25 its lower half, and tone 90 a variance alone that is
-    # large enough to grow the exponent. Pairs get three frames of one support, so that
-    # frame m + 2 shows the modes of pass m, and the first small frame shows tone 90's pass.
+    # large enough to grow the exponent. A pass follows every even frame's sweep and is
+    # projected three and four frames later, so each pair gets four frames of one support from
+    # an even frame on, whose last frame shows the pass of the first. Tone 90 gets three, so
+    # that the first small frame shows the pass of tone 90 alone.
     groups = [
-        {4: 150, 70: -130},
-        {1: 140, 9: -120},
-        {20: 160, 25: 110},
-        {90: 20000},
+        ({4: 150, 70: -130}, 4),
+        ({1: 140, 9: -120}, 4),
+        ({20: 160, 25: 110}, 4),
+        ({90: 20000}, 3),
     ]
     frames = []
-    for values in groups:
-        for _ in range(3 if len(values) > 1 else 2):
+    for values, count in groups:
+        for _ in range(count):
             frames.append(sparse({tone: value + rng.randint(-20, 20) for tone, value in values.items()}))
 
     # Small dense frames let the exponent shrink again
@@ -249,14 +260,21 @@ def case_saturate():
         weight = 3000 * rng.choice([-1, 1]) * rng.uniform(0.8, 1.0)
         return [clamp16(weight * s + rng.gauss(0.0, 2.0)) for s in shape]
 
-    # Two rank-one frames leave pass 1 with a long mode
-    beats = frame_beats(common_frame()) + frame_beats(common_frame())
-    _, state = model.run(beats, settings)
-    modes, flags = state.halves[1]
-    lengths = [sum(v * v for v in mode) if flag else 0 for mode, flag in zip(modes, flags)]
-    longest = modes[lengths.index(max(lengths))]
+    # Rank-one frames, two at a time, until the newest pass holds a mode of more than 1.5 times
+    # unit norm. The next frame is then even, so a pass follows its sweep.
+    beats = []
+    longest_squared = 0
+    while longest_squared < (1.5 * 32768) ** 2:
+        beats += frame_beats(common_frame()) + frame_beats(common_frame())
+        _, state = model.run(beats, settings)
+        modes, flags = state.halves[(state.passes_run - 1) % 2]
+        lengths = [sum(v * v for v in mode) if flag else 0 for mode, flag in zip(modes, flags)]
+        longest_squared = max(lengths)
+        longest = modes[lengths.index(longest_squared)]
+        if len(beats) > 12 * TONES:
+            raise RuntimeError("no long mode in 12 frames")
 
-    # A large frame along that mode saturates Y of pass 2
+    # A large frame along that mode saturates Y of the pass that follows its sweep
     peak = max(abs(v) for v in longest)
     beats += frame_beats([clamp16(24000 * v / peak) for v in longest])
 

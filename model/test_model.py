@@ -23,6 +23,16 @@ def signed(word, bits):
     return word - (1 << bits) if word >> (bits - 1) else word
 
 
+def newest_modes(state):
+    newest = state.passes_run - 1
+    return state.halves[newest % 2]
+
+
+def frame_amplitudes(words, frame):
+    start = frame * (TONES + model.MODES) + TONES
+    return words[start:start + model.MODES]
+
+
 # Slot tiles
 def slot_map_errors(slots):
     errors = []
@@ -69,8 +79,9 @@ def test_slot_order():
 
 # Random sequences
 def test_lfsr_period_and_seeds():
-    seeds = [model.lane_seed(lane) for lane in range(model.LANES)]
-    assert len(set(seeds)) == model.LANES and 0 not in seeds
+    seeds = [model.row_seed(row) for row in range(model.TILE)]
+    assert len(set(seeds)) == model.TILE and 0 not in seeds
+    assert seeds[:4] == [0xACE1, 0xA3EE, 0xB2FF, 0x81CC] and seeds[15] == 0x4D00
     state = model.NORMALIZER_SEED
     for step in range(1, 65536):
         state = model.lfsr_step(state)
@@ -156,7 +167,7 @@ def test_rank_one_converges():
     for phases in frames:
         beats += make_cases.frame_beats(phases)
     _, state = model.run(beats, [(0, model.REG_MEAN_SHIFT, 15)])
-    mode = state.halves[1][0][0]
+    mode = newest_modes(state)[0][0]
     cosine = sum(a * b for a, b in zip(mode, shape)) / (rms(mode) * rms(shape) * TONES)
     assert abs(cosine) > 0.999
 
@@ -170,7 +181,7 @@ def test_residual_check_catches_a_second_mode():
 def test_leading_modes_orthonormal():
     beats, _ = make_cases.case_workload()
     _, state = model.run(beats)
-    modes, flags = state.halves[1]
+    modes, flags = newest_modes(state)
     assert flags[:3] == [1, 1, 1]
     for i in range(3):
         for j in range(3):
@@ -180,13 +191,63 @@ def test_leading_modes_orthonormal():
 
 def test_reset_modes_are_not_subtracted():
     beats, _ = make_cases.case_workload()
-    words, _ = model.run(beats[:2 * TONES])
-    for frame in range(2):
-        amplitudes = words[frame * 134 + TONES:(frame + 1) * 134]
-        assert all(word & ((1 << 27) - 1) == 0 for word in amplitudes)
+    words, _ = model.run(beats[:4 * TONES])
+    for frame in range(3):
+        assert all(word & ((1 << 27) - 1) == 0 for word in frame_amplitudes(words, frame))
+    assert any((word >> 26) & 1 for word in frame_amplitudes(words, 3))
+
+
+# Pass rule
+def pass_rule_errors(lanes):
+    """Only frame 4's floor accepts modes. At 8 lanes pass 2 follows sweep 4 and takes that
+    floor, and frames 7 and 8 project with it, so only they report valid amplitudes."""
+    beats = []
+    frames = 12
+    for phases in make_cases.common_mode_frames(seed=808, count=frames, rank=2, amplitude=900, noise=60, offset=0):
+        beats += make_cases.frame_beats(phases)
+    settings = [
+        (0, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
+        (4, model.REG_RESIDUAL_FLOOR, 1),
+        (5, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
+    ]
+    words, state = model.run(beats, settings, lanes)
+    errors = []
+    flags = [[(word >> 26) & 1 for word in frame_amplitudes(words, frame)] for frame in range(frames)]
+    valid = [frame for frame in range(frames) if any(flags[frame])]
+    if valid != [7, 8]:
+        errors.append(f"frames {valid} report valid amplitudes, expected [7, 8]")
+    elif flags[7] != flags[8]:
+        errors.append(f"frames 7 and 8 report valid flags {flags[7]} and {flags[8]}")
+    passes = state.read_register(model.REG_PASSES)
+    if passes != frames // 2:
+        errors.append(f"PASSES {passes}, expected {frames // 2}")
+    rejected = state.read_register(model.REG_REJECTED)
+    if rejected != (frames // 2) * model.MODES - sum(flags[7]):
+        errors.append(f"REJECTED {rejected}, expected {(frames // 2) * model.MODES - sum(flags[7])}")
+    return errors
+
+
+def test_pass_rule():
+    assert pass_rule_errors(8) == []
+
+
+def test_pass_rule_check_catches_the_16_lane_rule():
+    assert pass_rule_errors(16)
+
+
+def test_sweep_does_not_depend_on_lanes():
+    beats, _ = make_cases.case_workload()
+    states = [model.run(beats[:5 * TONES], (), lanes)[1] for lanes in model.LANE_CHOICES]
+    assert states[0].covariance == states[1].covariance
+    assert states[0].exponent == states[1].exponent and states[0].exponent > 0
 
 
 # Case files
+def test_frame_pass_mapping():
+    assert [model.modes_pass(frame) for frame in range(8)] == [-2, -1, -1, 0, 0, 1, 1, 2]
+    assert [model.sweep_pass(sweep) for sweep in range(5)] == [0, None, 1, None, 2]
+
+
 def test_pacing_does_not_change_outputs():
     results = []
     for name in ("workload", "spread", "burst"):
@@ -204,6 +265,28 @@ def test_committed_cases_match_generator():
                 committed = make_cases.CASES_DIRECTORY / name / path.name
                 assert committed.read_text() == path.read_text(), f"{committed} differs"
     assert time.monotonic() - began < 60
+
+
+def test_cases_reach_their_purpose():
+    results = {}
+    for name in ("workload", "kinds", "wrap", "saturate", "degenerate", "settings"):
+        beats, settings = make_cases.CASES[name]()
+        results[name] = model.run(beats, settings)
+
+    # Every frame from 3 on projects with valid modes of passes 0 to 6
+    words, state = results["workload"]
+    frames = state.read_register(model.REG_FRAMES)
+    assert frames >= 16 and state.read_register(model.REG_PASSES) == frames // 2
+    assert all(any((word >> 26) & 1 for word in frame_amplitudes(words, frame)) for frame in range(3, frames))
+
+    assert results["saturate"][1].read_register(model.REG_SATURATED) > 0
+    assert results["wrap"][1].read_register(model.REG_WRAPPED) > 3
+    assert results["degenerate"][1].read_register(model.REG_REJECTED) > 0
+
+    # The settings case has a pass that rejects every mode between passes that accept
+    words, state = results["settings"]
+    flags = [any((word >> 26) & 1 for word in frame_amplitudes(words, frame)) for frame in range(15)]
+    assert flags[9:15] == [True, True, False, False, True, True]
 
 
 def test_committed_cases_check():
