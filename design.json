@@ -71,7 +71,8 @@
       "+test=degenerate",
       "+test=kinds",
       "+test=resets",
-      "+test=clear"
+      "+test=clear",
+      "+test=floor"
     ]
   },
   "spec": "doc/plan.rst",

@@ -187,6 +187,7 @@ class AkikikiModel:
         self.halves = [(reset_modes(), [0] * MODES), (reset_modes(), [0] * MODES)]
         self.half_pass = [-2, -1]
         self.passes_run = 0
+        self.residuals = []
         self.normalizer_lfsr = NORMALIZER_SEED
         self.newest_flags = [0] * MODES
 
@@ -386,6 +387,7 @@ class AkikikiModel:
         floor = max(floor, 1)
         q = []
         flags = []
+        residuals = []
         for j in range(MODES):
             column = y[j]
             norm_squared = sum(v * v for v in column)
@@ -395,6 +397,7 @@ class AkikikiModel:
                     dot = sum(a * b for a, b in zip(q[i], column))
                     projections.append((i, (dot + (1 << 14)) >> 15))
             residual = norm_squared - sum(r * r for _, r in projections)
+            residuals.append(residual)
 
             restart = []
             for _ in range(TONES):
@@ -417,6 +420,7 @@ class AkikikiModel:
             else:
                 q.append(restart)
                 flags.append(0)
+        self.residuals.append(residuals)
         return q, flags
 
     def run_pass(self, number, settings):

@@ -283,6 +283,35 @@ def case_saturate():
     return beats, settings
 
 
+def case_floor():
+    """Floors on both sides of mode 5's residual, so that a pass shows whose floor it took."""
+    count = 16
+    frames = common_mode_frames(seed=909, count=count, rank=3, amplitude=900, noise=60, offset=300)
+
+    # Back to back for the first half, one phase every 64 cycles for the second
+    beats = []
+    for number, phases in enumerate(frames):
+        idle = 0 if number < count // 2 else 63
+        beats += [(idle << 24) | word for word in frame_beats(phases)]
+
+    # Pass p follows sweep 2p and takes frame 2p's floor. Where mode 5 has the smallest
+    # residual r of the pass, frame 2p gets r and frame 2p + 1 gets r + 1 (the other way round
+    # for odd p), so that taking the odd frame's floor flips mode 5 alone.
+    settings = []
+    for number in range(count // 2):
+        probe = settings + [(2 * number, model.REG_RESIDUAL_FLOOR, 1)]
+        _, state = model.run(beats[:(2 * number + 1) * TONES], probe)
+        residuals = state.residuals[number]
+        last = residuals[model.MODES - 1]
+        if last >= 1 and min(residuals[:-1]) > last + 1:
+            floors = [last, last + 1] if number % 2 == 0 else [last + 1, last]
+        else:
+            floors = [1, 1]
+        settings += [(2 * number, model.REG_RESIDUAL_FLOOR, floors[0]),
+                     (2 * number + 1, model.REG_RESIDUAL_FLOOR, floors[1])]
+    return beats, settings
+
+
 CASES = {
     "workload": case_workload,
     "spread": case_spread,
@@ -293,6 +322,7 @@ CASES = {
     "kinds": case_kinds,
     "wrap": case_wrap,
     "saturate": case_saturate,
+    "floor": case_floor,
 }
 
 

@@ -1,5 +1,6 @@
 """Self-checks of the reference model (pytest, or plain python3)."""
 
+import functools
 import random
 import sys
 import tempfile
@@ -233,6 +234,32 @@ def test_pass_rule():
 
 def test_pass_rule_check_catches_the_16_lane_rule():
     assert pass_rule_errors(16)
+
+
+@functools.lru_cache(maxsize=None)
+def floor_case():
+    return make_cases.case_floor()
+
+
+def floor_case_flags(swapped_pass=None):
+    """Valid flags of every frame, with the floors of frames 2p and 2p + 1 swapped for one pass."""
+    beats, settings = floor_case()
+    pair = () if swapped_pass is None else (2 * swapped_pass, 2 * swapped_pass + 1)
+    settings = [(frame ^ 1 if frame in pair else frame, address, value) for frame, address, value in settings]
+    words, _ = model.run(beats, settings)
+    return [[(word >> 26) & 1 for word in frame_amplitudes(words, frame)] for frame in range(16)]
+
+
+def test_floor_case_shows_the_floor_of_each_pass():
+    """Taking the odd frame's floor in pass p flips mode 5 in frame 2p + 3, its first user."""
+    right = floor_case_flags()
+    assert all(right[frame][:5] == [1] * 5 for frame in range(3, 16))
+    assert [right[frame][5] for frame in range(3, 16, 2)] == [1, 0, 1, 0, 1, 0, 1]
+    for number in range(7):
+        wrong = floor_case_flags(number)
+        frame = 2 * number + 3
+        assert wrong[:frame] == right[:frame]
+        assert wrong[frame][:5] == right[frame][:5] and wrong[frame][5] != right[frame][5]
 
 
 def test_sweep_does_not_depend_on_lanes():
