@@ -4,7 +4,7 @@
 // client always wins, and the secondary gets the port exactly in the cycles when the primary does
 // not ask for it (gnt = !primary request), retrying a refused access in the next cycle.
 module akikiki_cmd #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -390,7 +390,6 @@ module akikiki_cmd #(
     .products_done     (products_done),
     .sweeps_done       (sweeps_done),
     .set_floor0        (set_floor0),
-    .set_floor1        (set_floor1),
     .passes_done       (passes_done),
     .mode_valid0       (mode_valid0),
     .mode_valid1       (mode_valid1),

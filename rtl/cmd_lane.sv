@@ -1,8 +1,12 @@
-// One lane of the covariance engine, holding tile row LANE of every slot tile.
-// In the update sweep multiplier B forms x_i x_j and the lane rewrites its covariance entry with
-// forgetting, dithered rounding and saturation. In the product multiplier A feeds six 40-bit
-// accumulators that rotate one place per mode, and multiplier B feeds the reduction tree, whose sum
-// for this lane's row comes back exactly one column later and enters through the second adder input.
+// One lane of the covariance engine, fed by covariance bank LANE alone, which holds tile rows
+// 2 x LANE (low entry) and 2 x LANE + 1 (high entry) of every slot tile.
+// In the update sweep multiplier A forms x_i x_j for the low entry and multiplier B for the high one,
+// and each entry is rewritten with forgetting, dithered rounding and saturation by its own update unit.
+// In the product a row block runs as two sub-passes, and in sub-pass s the lane owns row 2 x LANE + s
+// of the block with six 40-bit accumulators that rotate one place per mode. A direct or variance
+// column feeds multiplier A into the accumulators. A reduction column multiplies both entries with
+// their held v, and both products go to the reduction tree, whose sum for the owned row comes back
+// exactly one column later and enters through the second adder input.
 module cmd_lane #(
   parameter int LANE = 0
 ) (
@@ -22,35 +26,36 @@ module cmd_lane #(
   input  logic [2:0]         op_mode,
   input  logic [3:0]         op_column,
   input  logic               op_high,
+  input  logic               op_sub,
   input  logic               op_first,
   input  logic               op_tile_start,
   input  logic [15:0]        op_value_low,
   input  logic [15:0]        op_value_high,
 
-  // Register loads
+  // Register loads, addressed by tile row
   input  logic               load_valid,
-  input  logic [3:0]         load_lane,
+  input  logic [3:0]         load_row,
   input  logic [1:0]         load_target,
   input  logic [15:0]        load_data,
   input  logic               held_valid,
-  input  logic [3:0]         held_lane,
+  input  logic [3:0]         held_row,
   input  logic [95:0]        held_data,
 
   // Reduction return
   input  logic               return_valid,
-  input  logic [3:0]         return_lane,
+  input  logic [2:0]         return_lane,
   input  logic signed [35:0] return_sum,
 
-  // Covariance bank half
-  input  logic [15:0]        cov_rdata,
-  output logic [15:0]        cov_wdata,
+  // Covariance bank word
+  input  logic [31:0]        cov_rdata,
+  output logic [31:0]        cov_wdata,
 
-  output logic signed [31:0] reduce_product,
-  output logic [15:0]        row_low,
-  output logic [15:0]        row_high,
-  output logic               flag_valid,
-  output logic               flag_huge,
-  output logic               flag_large,
+  output logic [63:0]        reduce_product,
+  output logic [31:0]        row_low,
+  output logic [31:0]        row_high,
+  output logic [1:0]         flag_valid,
+  output logic [1:0]         flag_huge,
+  output logic [1:0]         flag_large,
   output logic [95:0]        y_word,
   output logic [5:0]         y_saturated
 );
@@ -59,17 +64,27 @@ module cmd_lane #(
   localparam logic [2:0] KIND_REDUCE = 3'd1;
   localparam logic [2:0] KIND_DIAGONAL = 3'd2;
   localparam logic [2:0] KIND_VARIANCE = 3'd3;
+  localparam logic [2:0] KIND_DIAGONAL_REDUCE = 3'd5;
 
   localparam logic [1:0] TARGET_LOW = 2'd0;
   localparam logic [1:0] TARGET_HIGH = 2'd1;
 
-  localparam logic [3:0] INDEX = 4'(LANE);
-  localparam logic [15:0] SEED_MIXED = 16'hACE1 ^ 16'(LANE * 16'h0F0F);
-  localparam logic [15:0] SEED = (SEED_MIXED == 16'd0) ? 16'd1 : SEED_MIXED;
+  localparam logic [2:0] INDEX = 3'(LANE);
+  localparam logic [3:0] ROW_LOW = {INDEX, 1'b0};
+  localparam logic [3:0] ROW_HIGH = {INDEX, 1'b1};
+  localparam logic [15:0] SEED_LOW_MIXED = 16'hACE1 ^ 16'(2 * LANE * 16'h0F0F);
+  localparam logic [15:0] SEED_HIGH_MIXED = 16'hACE1 ^ 16'((2 * LANE + 1) * 16'h0F0F);
+  localparam logic [15:0] SEED_LOW = (SEED_LOW_MIXED == 16'd0) ? 16'd1 : SEED_LOW_MIXED;
+  localparam logic [15:0] SEED_HIGH = (SEED_HIGH_MIXED == 16'd0) ? 16'd1 : SEED_HIGH_MIXED;
 
-  logic [15:0]        variance;
-  logic [15:0]        held_current [6];
-  logic [15:0]        held_next [6];
+  // Tone values of the sweep and variances of the product, entry 0 low and entry 1 high
+  logic [15:0]        row_low_entry [2];
+  logic [15:0]        row_high_entry [2];
+  logic [15:0]        variance [2];
+  logic [15:0]        held_current_low [6];
+  logic [15:0]        held_current_high [6];
+  logic [15:0]        held_next_low [6];
+  logic [15:0]        held_next_high [6];
 
   logic               sweep_1;
   logic               product_1;
@@ -77,21 +92,34 @@ module cmd_lane #(
   logic [2:0]         mode_1;
   logic [3:0]         column_1;
   logic               high_1;
+  logic               sub_1;
   logic               first_1;
   logic               tile_start_1;
   logic [15:0]        value_low_1;
   logic [15:0]        value_high_1;
 
-  logic               below;
-  logic               above;
-  logic               sweep_used;
-  logic [15:0]        sweep_row;
-  logic [15:0]        sweep_column;
-  logic               triangle;
+  logic               below_low;
+  logic               below_high;
+  logic               above_low;
+  logic               above_high;
+  logic               used_low;
+  logic               used_high;
+  logic [15:0]        sweep_row_low;
+  logic [15:0]        sweep_row_high;
+  logic [15:0]        sweep_column_low;
+  logic [15:0]        sweep_column_high;
+  logic               triangle_low;
+  logic               triangle_high;
+  logic               owned_triangle;
+  logic [15:0]        owned_entry;
+  logic [15:0]        owned_variance;
   logic               direct_en;
-  logic               reduce_en;
+  logic               reduce_low_en;
+  logic               reduce_high_en;
   logic               variance_en;
-  logic [15:0]        held_value;
+  logic [15:0]        held_value_low;
+  logic [15:0]        held_value_high;
+  logic [15:0]        owned_held;
   logic [15:0]        a_x_next;
   logic [15:0]        a_y_next;
   logic [15:0]        b_x_next;
@@ -110,28 +138,37 @@ module cmd_lane #(
   logic               sweep_5;
   logic               sweep_6;
   logic               sweep_7;
-  logic               used_2;
-  logic               used_3;
-  logic               used_4;
-  logic               used_5;
-  logic               used_6;
-  logic               used_7;
+  logic [1:0]         used_2;
+  logic [1:0]         used_3;
+  logic [1:0]         used_4;
+  logic [1:0]         used_5;
+  logic [1:0]         used_6;
+  logic [1:0]         used_7;
   logic               product_2;
   logic               product_3;
   logic               product_4;
   logic               product_5;
+  logic               accumulate_2;
+  logic               accumulate_3;
+  logic               accumulate_4;
   logic               first_2;
   logic               first_3;
   logic               first_4;
   logic               first_5;
 
-  logic signed [15:0] entry_4;
-  logic [15:0]        lfsr;
-  logic [15:0]        dither;
-  logic signed [15:0] result;
+  logic signed [15:0] entry_low_4;
+  logic signed [15:0] entry_high_4;
+  logic [15:0]        lfsr_low;
+  logic [15:0]        lfsr_high;
+  logic [15:0]        dither_low;
+  logic [15:0]        dither_high;
+  logic signed [15:0] result_low;
+  logic signed [15:0] result_high;
 
   logic               return_hit;
   logic signed [35:0] return_value;
+  logic signed [36:0] direct_term;
+  logic signed [36:0] return_term;
   logic signed [36:0] sum_5;
   logic signed [39:0] accumulator [6];
   logic signed [39:0] base;
@@ -142,19 +179,27 @@ module cmd_lane #(
 
   // Register loads
   always_ff @(posedge clk) begin
-    if (load_valid && load_lane == INDEX) begin
+    if (load_valid && load_row[3:1] == INDEX) begin
       case (load_target)
-        TARGET_LOW: row_low <= load_data;
-        TARGET_HIGH: row_high <= load_data;
-        default: variance <= load_data;
+        TARGET_LOW: row_low_entry[load_row[0]] <= load_data;
+        TARGET_HIGH: row_high_entry[load_row[0]] <= load_data;
+        default: variance[load_row[0]] <= load_data;
       endcase
     end
   end
 
+  assign row_low = {row_low_entry[1], row_low_entry[0]};
+  assign row_high = {row_high_entry[1], row_high_entry[0]};
+
   always_ff @(posedge clk) begin
-    if (held_valid && held_lane == INDEX) begin
+    if (held_valid && held_row == ROW_LOW) begin
       for (int k = 0; k < 6; k++) begin
-        held_next[k] <= held_data[16*k +: 16];
+        held_next_low[k] <= held_data[16*k +: 16];
+      end
+    end
+    if (held_valid && held_row == ROW_HIGH) begin
+      for (int k = 0; k < 6; k++) begin
+        held_next_high[k] <= held_data[16*k +: 16];
       end
     end
   end
@@ -175,6 +220,7 @@ module cmd_lane #(
     mode_1 <= op_mode;
     column_1 <= op_column;
     high_1 <= op_high;
+    sub_1 <= op_sub;
     first_1 <= op_first;
     tile_start_1 <= op_tile_start;
     value_low_1 <= op_value_low;
@@ -182,77 +228,121 @@ module cmd_lane #(
   end
 
   // Sweep operands
-  // In a diagonal pair the upper triangle (lane below the column) pairs the low tones,
-  // the lower triangle pairs the high tones, and the lane on the diagonal holds no entry.
-  assign below = INDEX < column_1;
-  assign above = INDEX > column_1;
+  // In a diagonal pair the upper triangle (row below the column) pairs the low tones,
+  // the lower triangle pairs the high tones, and the entry on the diagonal holds nothing.
+  assign below_low = ROW_LOW < column_1;
+  assign below_high = ROW_HIGH < column_1;
+  assign above_low = ROW_LOW > column_1;
+  assign above_high = ROW_HIGH > column_1;
 
   always_comb begin
     if (kind_1 == KIND_DIAGONAL) begin
-      sweep_used = below || above;
-      sweep_row = above ? row_high : row_low;
-      sweep_column = above ? value_high_1 : value_low_1;
+      used_low = below_low || above_low;
+      used_high = below_high || above_high;
+      sweep_row_low = above_low ? row_high_entry[0] : row_low_entry[0];
+      sweep_row_high = above_high ? row_high_entry[1] : row_low_entry[1];
+      sweep_column_low = above_low ? value_high_1 : value_low_1;
+      sweep_column_high = above_high ? value_high_1 : value_low_1;
     end else begin
-      sweep_used = 1'b1;
-      sweep_row = high_1 ? row_high : row_low;
-      sweep_column = value_low_1;
+      used_low = 1'b1;
+      used_high = 1'b1;
+      sweep_row_low = high_1 ? row_high_entry[0] : row_low_entry[0];
+      sweep_row_high = high_1 ? row_high_entry[1] : row_low_entry[1];
+      sweep_column_low = value_low_1;
+      sweep_column_high = value_low_1;
     end
   end
 
   // Product operands
-  // A tile start takes the first held value straight from the loaded set, which is
+  // A diagonal pair of an even row block uses its upper triangle and one of an odd row block
+  // its lower triangle. The sub-pass picks the entry of the owned row for direct and variance
+  // columns. A tile start takes the first held value straight from the loaded set, which is
   // copied to the current set at the same edge.
-  assign triangle = high_1 ? above : below;
-  assign direct_en = product_1 && (kind_1 == KIND_DIRECT || (kind_1 == KIND_DIAGONAL && triangle));
-  assign reduce_en = product_1 && (kind_1 == KIND_REDUCE || (kind_1 == KIND_DIAGONAL && triangle));
+  assign triangle_low = high_1 ? above_low : below_low;
+  assign triangle_high = high_1 ? above_high : below_high;
+  assign owned_triangle = sub_1 ? triangle_high : triangle_low;
+  assign owned_entry = sub_1 ? cov_rdata[31:16] : cov_rdata[15:0];
+  assign owned_variance = sub_1 ? variance[1] : variance[0];
+
+  assign direct_en = product_1 && (kind_1 == KIND_DIRECT || (kind_1 == KIND_DIAGONAL && owned_triangle));
+  assign reduce_low_en = product_1 && (kind_1 == KIND_REDUCE || (kind_1 == KIND_DIAGONAL_REDUCE && triangle_low));
+  assign reduce_high_en = product_1 && (kind_1 == KIND_REDUCE || (kind_1 == KIND_DIAGONAL_REDUCE && triangle_high));
   assign variance_en = product_1 && kind_1 == KIND_VARIANCE;
 
   always_comb begin
     if (tile_start_1) begin
-      held_value = held_next[0];
+      held_value_low = held_next_low[0];
+      held_value_high = held_next_high[0];
     end else begin
       case (mode_1)
-        3'd1: held_value = held_current[1];
-        3'd2: held_value = held_current[2];
-        3'd3: held_value = held_current[3];
-        3'd4: held_value = held_current[4];
-        3'd5: held_value = held_current[5];
-        default: held_value = held_current[0];
+        3'd1: begin
+          held_value_low = held_current_low[1];
+          held_value_high = held_current_high[1];
+        end
+        3'd2: begin
+          held_value_low = held_current_low[2];
+          held_value_high = held_current_high[2];
+        end
+        3'd3: begin
+          held_value_low = held_current_low[3];
+          held_value_high = held_current_high[3];
+        end
+        3'd4: begin
+          held_value_low = held_current_low[4];
+          held_value_high = held_current_high[4];
+        end
+        3'd5: begin
+          held_value_low = held_current_low[5];
+          held_value_high = held_current_high[5];
+        end
+        default: begin
+          held_value_low = held_current_low[0];
+          held_value_high = held_current_high[0];
+        end
       endcase
     end
   end
 
+  assign owned_held = sub_1 ? held_value_high : held_value_low;
+
   always_ff @(posedge clk) begin
     if (product_1 && tile_start_1) begin
       for (int k = 0; k < 6; k++) begin
-        held_current[k] <= held_next[k];
+        held_current_low[k] <= held_next_low[k];
+        held_current_high[k] <= held_next_high[k];
       end
     end
   end
 
   always_comb begin
-    if (variance_en) begin
-      a_x_next = variance;
-      a_y_next = held_value;
+    if (sweep_1 && used_low) begin
+      a_x_next = sweep_row_low;
+      a_y_next = sweep_column_low;
+    end else if (variance_en) begin
+      a_x_next = owned_variance;
+      a_y_next = owned_held;
     end else if (direct_en) begin
-      a_x_next = cov_rdata;
+      a_x_next = owned_entry;
       a_y_next = value_low_1;
+    end else if (reduce_low_en) begin
+      a_x_next = cov_rdata[15:0];
+      a_y_next = held_value_low;
     end else begin
-      a_x_next = '0;
-      a_y_next = '0;
+      a_x_next = 16'd0;
+      a_y_next = 16'd0;
     end
   end
 
   always_comb begin
-    if (sweep_1 && sweep_used) begin
-      b_x_next = sweep_row;
-      b_y_next = sweep_column;
-    end else if (reduce_en) begin
-      b_x_next = cov_rdata;
-      b_y_next = held_value;
+    if (sweep_1 && used_high) begin
+      b_x_next = sweep_row_high;
+      b_y_next = sweep_column_high;
+    end else if (reduce_high_en) begin
+      b_x_next = cov_rdata[31:16];
+      b_y_next = held_value_high;
     end else begin
-      b_x_next = '0;
-      b_y_next = '0;
+      b_x_next = 16'd0;
+      b_y_next = 16'd0;
     end
   end
 
@@ -278,7 +368,8 @@ module cmd_lane #(
     .product (product_b)
   );
 
-  assign reduce_product = product_b;
+  // Both products enter the tree, which only returns the sums of reduction columns
+  assign reduce_product = {product_b, product_a};
 
   // Pipeline control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -289,16 +380,19 @@ module cmd_lane #(
       sweep_5 <= 1'b0;
       sweep_6 <= 1'b0;
       sweep_7 <= 1'b0;
-      used_2 <= 1'b0;
-      used_3 <= 1'b0;
-      used_4 <= 1'b0;
-      used_5 <= 1'b0;
-      used_6 <= 1'b0;
-      used_7 <= 1'b0;
+      used_2 <= 2'b00;
+      used_3 <= 2'b00;
+      used_4 <= 2'b00;
+      used_5 <= 2'b00;
+      used_6 <= 2'b00;
+      used_7 <= 2'b00;
       product_2 <= 1'b0;
       product_3 <= 1'b0;
       product_4 <= 1'b0;
       product_5 <= 1'b0;
+      accumulate_2 <= 1'b0;
+      accumulate_3 <= 1'b0;
+      accumulate_4 <= 1'b0;
     end else begin
       sweep_2 <= sweep_1;
       sweep_3 <= sweep_2;
@@ -306,7 +400,7 @@ module cmd_lane #(
       sweep_5 <= sweep_4;
       sweep_6 <= sweep_5;
       sweep_7 <= sweep_6;
-      used_2 <= sweep_1 && sweep_used;
+      used_2 <= {sweep_1 && used_high, sweep_1 && used_low};
       used_3 <= used_2;
       used_4 <= used_3;
       used_5 <= used_4;
@@ -316,6 +410,9 @@ module cmd_lane #(
       product_3 <= product_2;
       product_4 <= product_3;
       product_5 <= product_4;
+      accumulate_2 <= direct_en || variance_en;
+      accumulate_3 <= accumulate_2;
+      accumulate_4 <= accumulate_3;
     end
   end
 
@@ -329,36 +426,52 @@ module cmd_lane #(
   // Sweep update
   always_ff @(posedge clk) begin
     if (sweep_3) begin
-      entry_4 <= cov_rdata;
+      entry_low_4 <= cov_rdata[15:0];
+      entry_high_4 <= cov_rdata[31:16];
     end
   end
 
-  assign dither = dither_en ? lfsr : 16'h8000;
+  assign dither_low = dither_en ? lfsr_low : 16'h8000;
+  assign dither_high = dither_en ? lfsr_high : 16'h8000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lfsr <= SEED;
+      lfsr_low <= SEED_LOW;
+      lfsr_high <= SEED_HIGH;
     end else if (sweep_4) begin
-      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+      lfsr_low <= {lfsr_low[14:0], lfsr_low[15] ^ lfsr_low[13] ^ lfsr_low[12] ^ lfsr_low[10]};
+      lfsr_high <= {lfsr_high[14:0], lfsr_high[15] ^ lfsr_high[13] ^ lfsr_high[12] ^ lfsr_high[10]};
     end
   end
 
-  cmd_update u_update (
+  cmd_update u_update_low (
+    .clk          (clk),
+    .adjust       (adjust),
+    .forget_shift (forget_shift),
+    .update_shift (update_shift),
+    .product      (product_a),
+    .entry        (entry_low_4),
+    .dither       (dither_low),
+    .result       (result_low)
+  );
+
+  cmd_update u_update_high (
     .clk          (clk),
     .adjust       (adjust),
     .forget_shift (forget_shift),
     .update_shift (update_shift),
     .product      (product_b),
-    .entry        (entry_4),
-    .dither       (dither),
-    .result       (result)
+    .entry        (entry_high_4),
+    .dither       (dither_high),
+    .result       (result_high)
   );
 
   // The entry on the diagonal of a pair is written as 0
-  assign cov_wdata = used_7 ? result : 16'd0;
-  assign flag_valid = sweep_7 && used_7;
-  assign flag_huge = (result >= 16'sd16384) || (result <= -16'sd16384);
-  assign flag_large = (result >= 16'sd8192) || (result <= -16'sd8192);
+  assign cov_wdata[15:0] = used_7[0] ? result_low : 16'd0;
+  assign cov_wdata[31:16] = used_7[1] ? result_high : 16'd0;
+  assign flag_valid = {sweep_7 && used_7[1], sweep_7 && used_7[0]};
+  assign flag_huge = {(result_high >= 16'sd16384) || (result_high <= -16'sd16384), (result_low >= 16'sd16384) || (result_low <= -16'sd16384)};
+  assign flag_large = {(result_high >= 16'sd8192) || (result_high <= -16'sd8192), (result_low >= 16'sd8192) || (result_low <= -16'sd8192)};
 
   // Reduction return
   always_ff @(posedge clk or negedge rst_n) begin
@@ -374,16 +487,17 @@ module cmd_lane #(
   end
 
   // Accumulate
+  // Multiplier A serves the reduction in a reduction column, so its product counts here only
+  // in direct and variance columns.
+  assign direct_term = accumulate_4 ? 37'(product_a) : 37'sd0;
+  assign return_term = return_hit ? 37'(return_value) : 37'sd0;
+
   always_ff @(posedge clk) begin
-    if (return_hit) begin
-      sum_5 <= 37'(product_a) + 37'(return_value);
-    end else begin
-      sum_5 <= 37'(product_a);
-    end
+    sum_5 <= direct_term + return_term;
   end
 
   // The head of the rotation is always the accumulator of the mode in this stage. The first
-  // column of a row block restarts each accumulator and moves the finished sum out to y.
+  // column of a sub-pass restarts each accumulator and moves the finished sum out to y.
   assign base = first_5 ? 40'sd0 : accumulator[0];
 
   always_ff @(posedge clk) begin

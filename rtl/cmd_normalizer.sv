@@ -10,7 +10,6 @@ module cmd_normalizer (
   input  logic [15:0] products_done,
   input  logic [15:0] sweeps_done,
   input  logic [31:0] set_floor0,
-  input  logic [31:0] set_floor1,
 
   output logic [15:0] passes_done,
   output logic [5:0]  mode_valid0,
@@ -72,6 +71,7 @@ module cmd_normalizer (
   logic [7:0]  init_address;
   logic        init_grant;
   logic [15:0] floor_index;
+  logic [15:0] floors_behind;
   logic [31:0] floor_pending;
   logic [31:0] floor_active;
   logic        floor_capture;
@@ -155,7 +155,11 @@ module cmd_normalizer (
   logic [7:0]  write_address;
 
   // pass set and pass start
-  assign floor_capture = sweeps_done != floor_index;
+  // Pass p follows sweep 2p and takes the floor of frame 2p, whose set lives with frame-buffer
+  // half 0. We take it when sweep 2p ends, and only once the previous pass has moved its own
+  // floor to floor_active, because sweep 2p can end while that pass waits to start.
+  assign floors_behind = sweeps_done - {floor_index[14:0], 1'b1};
+  assign floor_capture = !floors_behind[15] && (floor_index == passes_done || state != IDLE);
   assign pass_start = state == IDLE && products_done != passes_done && floor_index != passes_done;
   assign busy = state != IDLE || floor_capture || pass_start;
 
@@ -165,7 +169,7 @@ module cmd_normalizer (
       floor_pending <= 32'd0;
     end else if (floor_capture) begin
       floor_index <= floor_index + 16'd1;
-      floor_pending <= floor_index[0] ? set_floor1 : set_floor0;
+      floor_pending <= set_floor0;
     end
   end
 

@@ -47,12 +47,14 @@ module cmd_project (
   // Fit state
   logic         closing;
   logic [15:0]  fit_number;
+  logic         fit_mode_half;
   logic         modes_ready;
 
   // Output state
   logic         out_active;
   logic         out_claimed;
   logic         out_half;
+  logic         out_mode_half;
   logic [7:0]   issue_count;
   logic [3:0]   credits_used;
   logic [7:0]   word_count;
@@ -109,18 +111,22 @@ module cmd_project (
   logic [3:0]   queue_count;
 
   // Mode readiness
-  // Frame m needs pass m-2, that is passes_done >= m-1. The flag is registered against the
-  // next fit number, so it is at worst one cycle late when passes_done moves.
+  // A pass spans two frames. Frame m needs pass (m + 1) / 2 - 2, rounded down, that is
+  // passes_done >= (m + 1) / 2 - 1, and reads it from mode half ((m + 1) / 2) mod 2. passes_done
+  // counts half as fast as the frames, so the difference is taken in 15 bits. The flag is
+  // registered against the next fit number, so it is at worst one cycle late when passes_done moves.
   logic [15:0]  fit_number_next;
-  logic [15:0]  mode_lead;
+  logic [15:0]  fit_pass_next;
+  logic [14:0]  mode_lead;
 
-  assign mode_lead = passes_done - fit_number_next + 16'd1;
+  assign fit_pass_next = 16'((17'(fit_number_next) + 17'd1) >> 1);
+  assign mode_lead = passes_done[14:0] - fit_pass_next[14:0] + 15'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       modes_ready <= 1'b0;
     end else begin
-      modes_ready <= !mode_lead[15];
+      modes_ready <= !mode_lead[14];
     end
   end
 
@@ -129,6 +135,7 @@ module cmd_project (
   logic         out_issue;
   logic [6:0]   out_tone;
   logic         out_issue_half;
+  logic         out_issue_mode_half;
   logic         stream_close;
   logic         fit_half;
   logic         fit_drained;
@@ -145,13 +152,14 @@ module cmd_project (
   assign out_issue = (out_start | (out_active & !issue_count[7])) & (credits_used != 4'(QUEUE_DEPTH));
   assign out_tone = out_active ? issue_count[6:0] : 7'd0;
   assign out_issue_half = out_active ? out_half : fit_half;
+  assign out_issue_mode_half = out_active ? out_mode_half : fit_mode_half;
   assign issue_missing = out_issue_half ? !rx_mask1[out_tone] : !rx_mask0[out_tone];
 
   assign stream_close = fit_valid & (fit_tone == 7'd127);
   assign flush = fit_restart;
 
   assign mode_0_en = out_issue | fit_valid;
-  assign mode_0_addr = out_issue ? {out_issue_half, out_tone} : {fit_half, fit_tone};
+  assign mode_0_addr = out_issue ? {out_issue_mode_half, out_tone} : {fit_mode_half, fit_tone};
   assign frame_1_en = out_issue;
   assign frame_1_addr = {out_issue_half, out_tone};
 
@@ -162,9 +170,11 @@ module cmd_project (
     if (!rst_n) begin
       closing <= 1'b0;
       fit_number <= 16'd0;
+      fit_mode_half <= 1'b0;
     end else begin
       closing <= (closing & !finish) | stream_close;
       fit_number <= fit_number_next;
+      fit_mode_half <= fit_number_next[1] ^ fit_number_next[0];
     end
   end
 
@@ -321,7 +331,7 @@ module cmd_project (
   logic       start_clean_en;
   logic [2:0] start_mode_count;
 
-  assign start_valid = fit_half ? mode_valid1 : mode_valid0;
+  assign start_valid = fit_mode_half ? mode_valid1 : mode_valid0;
   assign start_clean_en = fit_half ? set_clean_en1 : set_clean_en0;
   assign start_mode_count = fit_half ? set_mode_count1 : set_mode_count0;
 
@@ -361,6 +371,7 @@ module cmd_project (
       out_active <= 1'b0;
       out_claimed <= 1'b0;
       out_half <= 1'b0;
+      out_mode_half <= 1'b0;
       issue_count <= 8'd0;
       credits_used <= 4'd0;
       frame_counted <= 1'b0;
@@ -369,6 +380,7 @@ module cmd_project (
       if (out_start) begin
         out_active <= 1'b1;
         out_half <= fit_half;
+        out_mode_half <= fit_mode_half;
       end else if (frame_sent) begin
         out_active <= 1'b0;
       end
@@ -488,6 +500,6 @@ module cmd_project (
   logic pipeline_busy;
 
   assign pipeline_busy = p1_fit | p1_out | p2_fit | p2_out | p3_fit | p3_out | p4_fit | p4_out | m_fit | m_out | q_out | u_out;
-  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | frame_counted | m_clean_tvalid | spare_valid | event_wrapped | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[15]);
+  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | frame_counted | m_clean_tvalid | spare_valid | event_wrapped | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[14]);
 
 endmodule

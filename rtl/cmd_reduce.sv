@@ -1,25 +1,26 @@
-// Pipelined adder tree over the lane products, one adder level per stage, with the return tag
+// Pipelined adder tree over the lane products (two from each lane), one adder level per stage,
+// with the return tag
 module cmd_reduce #(
-  parameter int LANES = 16
+  parameter int INPUTS = 16
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic [LANES*32-1:0]     products,
+  input  logic [INPUTS*32-1:0]    products,
   input  logic                    tag_valid,
-  input  logic [3:0]              tag_lane,
+  input  logic [2:0]              tag_lane,
   output logic signed [35:0]      sum,
   output logic                    sum_valid,
-  output logic [3:0]              sum_lane
+  output logic [2:0]              sum_lane
 );
 
-  localparam int LEVELS = $clog2(LANES);
+  localparam int LEVELS = $clog2(INPUTS);
 
   logic       valid_pipe [LEVELS + 1];
-  logic [3:0] lane_pipe [LEVELS + 1];
+  logic [2:0] lane_pipe [LEVELS + 1];
 
   // Adder levels
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-    localparam int COUNT = LANES >> level;
+    localparam int COUNT = INPUTS >> level;
     localparam int BITS = 32 + level;
 
     logic signed [BITS-1:0] partial [COUNT];

@@ -1,10 +1,13 @@
-// Schedule of the covariance engine over its lanes: init clear, update sweep and product.
+// Schedule of the covariance engine over its eight lanes: init clear, update sweep and product.
 // The sweep visits the 32 slot tiles in order, one column every two cycles because each covariance
 // word is read and written back on the same port, and updates the variances of each diagonal pair
-// beside it. The product runs the eight row blocks in six-cycle columns, one mode a cycle, fetching
-// the next column's words during the current one, and writes each row block's Y during the next.
+// beside it. The product runs each of the eight row blocks as two sub-passes in six-cycle columns,
+// one mode a cycle, fetching the next column's words during the current one, and writes each
+// sub-pass's eight Y rows during the next. A reduction tile visits only the columns of the
+// sub-pass's parity, and the diagonal pair is visited once for its reduction part and once for
+// its direct part.
 module cmd_sequencer #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -69,6 +72,7 @@ module cmd_sequencer #(
   localparam logic [2:0] KIND_DIAGONAL = 3'd2;
   localparam logic [2:0] KIND_VARIANCE = 3'd3;
   localparam logic [2:0] KIND_FLUSH = 3'd4;
+  localparam logic [2:0] KIND_DIAGONAL_REDUCE = 3'd5;
 
   localparam logic [1:0] TARGET_LOW = 2'd0;
   localparam logic [1:0] TARGET_HIGH = 2'd1;
@@ -126,34 +130,35 @@ module cmd_sequencer #(
   logic [2:0]           op_mode;
   logic [3:0]           op_column;
   logic                 op_high;
+  logic                 op_sub;
   logic                 op_first;
   logic                 op_tile_start;
   logic [15:0]          op_value_low;
   logic [15:0]          op_value_high;
   logic                 load_valid;
-  logic [3:0]           load_lane;
+  logic [3:0]           load_row;
   logic [1:0]           load_target;
   logic [15:0]          load_data;
   logic                 held_valid;
-  logic [3:0]           held_lane;
+  logic [3:0]           held_row;
   logic [95:0]          held_data;
   logic [1:0]           adjust;
   logic [3:0]           forget_shift;
   logic [5:0]           update_shift;
   logic                 dither_en;
 
-  logic [LANES*32-1:0]  lane_products;
-  logic [LANES*16-1:0]  lane_row_low;
-  logic [LANES*16-1:0]  lane_row_high;
-  logic [LANES-1:0]     lane_flag_valid;
-  logic [LANES-1:0]     lane_flag_huge;
-  logic [LANES-1:0]     lane_flag_large;
+  logic [LANES*64-1:0]  lane_products;
+  logic [LANES*32-1:0]  lane_row_low;
+  logic [LANES*32-1:0]  lane_row_high;
+  logic [LANES*2-1:0]   lane_flag_valid;
+  logic [LANES*2-1:0]   lane_flag_huge;
+  logic [LANES*2-1:0]   lane_flag_large;
   logic [LANES*96-1:0]  lane_y;
   logic [LANES*6-1:0]   lane_y_saturated;
   logic                 tag_valid [4];
-  logic [3:0]           tag_lane [4];
+  logic [2:0]           tag_lane [4];
   logic                 return_valid;
-  logic [3:0]           return_lane;
+  logic [2:0]           return_lane;
   logic signed [35:0]   return_sum;
 
   // Init clear
@@ -164,6 +169,9 @@ module cmd_sequencer #(
 
   // Work starts
   logic signed [15:0]   frames_ahead;
+  logic [15:0]          products_due;
+  logic [14:0]          products_behind;
+  logic signed [15:0]   sweeps_ahead;
   logic signed [15:0]   outputs_ahead;
   logic                 sweep_start;
   logic                 product_start;
@@ -246,7 +254,7 @@ module cmd_sequencer #(
   logic [4:0]           preamble_count;
   logic                 preamble_request;
   logic                 preamble_valid [3];
-  logic [3:0]           preamble_lane [3];
+  logic [3:0]           preamble_row [3];
   logic                 running;
   logic                 window_end;
   logic [2:0]           next_mode;
@@ -257,23 +265,34 @@ module cmd_sequencer #(
   logic [2:0]           fetch_tile;
   logic [3:0]           fetch_column;
   logic                 fetch_first;
+  logic                 fetch_sub;
+  logic                 fetch_reduces;
+  logic [3:0]           fetch_column_b;
+  logic                 visit_end;
+  logic                 last_step;
   logic                 fetch_reads_cov;
   logic                 fetch_has_held;
   logic [2:0]           held_block;
   logic [2:0]           broadcast_block;
   logic [4:0]           fetch_slot;
-  logic                 at_block_end;
-  logic [3:0]           block_next;
-  logic                 block_ready;
-  logic [2:0]           tile_next_kind;
+  logic                 step_end;
+  logic [3:0]           step_block;
+  logic                 step_sub;
+  logic [2:0]           step_kind;
+  logic                 step_ready;
   logic                 broadcast_request;
   logic                 cov_request;
-  logic                 held_request;
-  logic                 held_pending;
-  logic [3:0]           held_pending_lane;
+  logic                 held_low_request;
+  logic                 held_high_request;
+  logic                 held_low_pending;
+  logic                 held_high_pending;
+  logic                 held_low_arrives;
+  logic                 held_high_arrives;
+  logic [2:0]           held_pending_pair;
   logic [95:0]          broadcast_word;
   logic [15:0]          broadcast_next;
   logic [3:0]           exec_block;
+  logic                 exec_sub;
   logic                 run_end;
   logic                 variance_ready;
   logic                 variance_consume;
@@ -291,8 +310,9 @@ module cmd_sequencer #(
   logic                 y_busy;
   logic                 y_start;
   logic [2:0]           y_block;
-  logic [3:0]           y_row;
-  logic [3:0]           y_next_row;
+  logic                 y_sub;
+  logic [2:0]           y_row;
+  logic [2:0]           y_next_row;
   logic                 y_row_complete;
   logic                 y_row_load;
   logic                 y_idle;
@@ -335,13 +355,19 @@ module cmd_sequencer #(
   end
 
   // Work starts
-  // Sweep m waits for frame m to close and for product m - 1. Product m waits for sweep m
-  // and for normalize m - 1. The counters wrap, so they are compared by difference.
+  // A pass spans two frames. Sweep m waits for frame m to close and for product (m + 1) / 2 - 1,
+  // rounded down, so product p runs between sweeps 2p and 2p + 1. Product p waits for sweep 2p and
+  // for normalize p - 1, and its Y writes wait until frame 2p, the last reader of the half, has
+  // been sent. The counters wrap, so they are compared by difference, and products_done, which
+  // counts half as fast as sweeps_done, is compared with it in 15 bits.
   assign frames_ahead = frames_closed - sweeps_done;
-  assign outputs_ahead = outputs_done - products_done;
-  assign sweep_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && frames_ahead > 16'sd0 && products_done == sweeps_done;
-  assign product_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && sweeps_done != products_done && passes_done == products_done;
-  assign write_allowed = outputs_ahead > 16'sd0;
+  assign products_due = 16'((17'(sweeps_done) + 17'd1) >> 1);
+  assign products_behind = products_done[14:0] - products_due[14:0];
+  assign sweeps_ahead = sweeps_done - {products_done[14:0], 1'b1};
+  assign outputs_ahead = outputs_done - {products_done[14:0], 1'b1};
+  assign sweep_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && frames_ahead > 16'sd0 && !products_behind[14];
+  assign product_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && !sweeps_ahead[15] && passes_done == products_done;
+  assign write_allowed = !outputs_ahead[15];
 
   // The clock may stop whenever nothing is running and nothing can start
   assign enable = !init_done || sweep_state != SWEEP_IDLE || product_state != PRODUCT_IDLE || sweep_start || product_start || event_saturated;
@@ -650,44 +676,67 @@ module cmd_sequencer #(
 
   // Product schedule
   // A window is the six cycles of one column in the lanes. During the window of column c the
-  // broadcast word of column c + 1 is read at mode 1, and its covariance word and one held-v word
-  // for the next tile at mode 4, so that they arrive just as column c + 1 starts.
+  // broadcast word of column c + 1 is read at mode 1, its covariance word at mode 4, and the held v
+  // of two tile rows for the next reduction visit at modes 4 and 5, so that they arrive just as
+  // column c + 1 starts.
   assign running = product_state == PRODUCT_RUN;
   assign window_end = op_mode == 3'd5;
   assign next_mode = window_end ? 3'd0 : op_mode + 3'd1;
 
-  assign fetch_reads_cov = fetch_valid && (fetch_kind == KIND_DIRECT || fetch_kind == KIND_REDUCE || fetch_kind == KIND_DIAGONAL);
-  assign fetch_has_held = fetch_reads_cov && ((4'(fetch_tile) < fetch_block) || (fetch_tile == 3'd7 && fetch_block != 4'd7));
-  assign held_block = (4'(fetch_tile) < fetch_block) ? fetch_tile + 3'd1 : 3'd0;
+  // Visits of a sub-pass: the reduction tiles, the diagonal pair's reduction part, the variance
+  // column, the diagonal pair's direct part and the direct tiles. A reduction visit takes only
+  // the eight columns of the sub-pass's parity, whose rows the lanes own.
+  assign fetch_reduces = fetch_kind == KIND_REDUCE || fetch_kind == KIND_DIAGONAL_REDUCE;
+  assign fetch_column_b = fetch_reduces ? {fetch_column[2:0], fetch_sub} : fetch_column;
+  assign visit_end = fetch_reduces ? fetch_column[2:0] == 3'd7 : fetch_column == 4'd15;
+  assign last_step = fetch_block == 4'd7 && fetch_sub;
+  assign fetch_reads_cov = fetch_valid && (fetch_kind == KIND_DIRECT || fetch_reduces || fetch_kind == KIND_DIAGONAL);
+  assign fetch_has_held = fetch_valid && (fetch_kind == KIND_REDUCE || (fetch_kind == KIND_DIAGONAL && !fetch_column[3] && !last_step));
+  assign held_block = (fetch_kind == KIND_REDUCE) ? fetch_tile + 3'd1 : 3'd0;
   assign broadcast_block = (fetch_kind == KIND_DIAGONAL) ? fetch_block[2:0] : fetch_tile;
 
   always_comb begin
     case (fetch_kind)
       KIND_REDUCE: fetch_slot = tile_slot(fetch_tile, fetch_block[2:0]);
       KIND_DIAGONAL: fetch_slot = diagonal_slot(fetch_block[2:1]);
+      KIND_DIAGONAL_REDUCE: fetch_slot = diagonal_slot(fetch_block[2:1]);
       default: fetch_slot = tile_slot(fetch_block[2:0], fetch_tile);
     endcase
   end
 
   assign broadcast_request = running && op_mode == 3'd1 && fetch_valid && (fetch_kind == KIND_DIRECT || fetch_kind == KIND_DIAGONAL);
   assign cov_request = running && op_mode == 3'd4 && fetch_reads_cov;
-  assign held_request = running && op_mode == 3'd4 && fetch_has_held;
+  assign held_low_request = running && op_mode == 3'd4 && fetch_has_held;
+  assign held_high_request = running && op_mode == 3'd5 && fetch_has_held;
 
-  // Tile order in a row block: reduction tiles, the diagonal tile, the variance column, direct tiles
-  assign at_block_end = fetch_valid && ((fetch_kind == KIND_VARIANCE && fetch_block == 4'd7) || (fetch_kind != KIND_VARIANCE && fetch_kind != KIND_FLUSH && fetch_column == 4'd15 && fetch_tile == 3'd7 && 4'(fetch_tile) != fetch_block));
-  assign block_next = fetch_wait ? fetch_block : fetch_block + 4'd1;
-  assign block_ready = y_idle && (block_next == 4'd8 || variance_ready);
-  assign variance_consume = (product_state == PRODUCT_PREAMBLE && preamble_count == 5'd16 && !preamble_valid[0] && !preamble_valid[1] && !preamble_valid[2] && variance_ready) || (running && window_end && (at_block_end || fetch_wait) && block_ready && block_next != 4'd8);
+  // Sub-pass order: (R, 0), (R, 1), (R + 1, 0), and a flush window after (7, 1)
+  assign step_end = fetch_valid && visit_end && ((fetch_kind == KIND_DIRECT && fetch_tile == 3'd7) || (fetch_kind == KIND_DIAGONAL && fetch_block == 4'd7));
 
   always_comb begin
-    if (4'(fetch_tile) + 4'd1 < fetch_block) begin
-      tile_next_kind = KIND_REDUCE;
-    end else if (4'(fetch_tile) + 4'd1 == fetch_block) begin
-      tile_next_kind = KIND_DIAGONAL;
+    if (fetch_wait) begin
+      step_block = fetch_block;
+      step_sub = fetch_sub;
+    end else if (fetch_sub) begin
+      step_block = fetch_block + 4'd1;
+      step_sub = 1'b0;
     end else begin
-      tile_next_kind = KIND_DIRECT;
+      step_block = fetch_block;
+      step_sub = 1'b1;
     end
   end
+
+  always_comb begin
+    if (step_block == 4'd8) begin
+      step_kind = KIND_FLUSH;
+    end else if (step_block == 4'd0) begin
+      step_kind = KIND_DIAGONAL_REDUCE;
+    end else begin
+      step_kind = KIND_REDUCE;
+    end
+  end
+
+  assign step_ready = y_idle && (step_block == 4'd8 || step_sub || variance_ready);
+  assign variance_consume = (product_state == PRODUCT_PREAMBLE && preamble_count == 5'd16 && !preamble_valid[0] && !preamble_valid[1] && !preamble_valid[2] && variance_ready) || (running && window_end && (step_end || fetch_wait) && step_ready && step_block != 4'd8 && !step_sub);
 
   assign run_end = running && window_end && op_product && op_kind == KIND_FLUSH;
 
@@ -700,6 +749,7 @@ module cmd_sequencer #(
       fetch_wait <= 1'b0;
       fetch_kind <= KIND_DIRECT;
       fetch_block <= '0;
+      fetch_sub <= 1'b0;
       fetch_tile <= '0;
       fetch_column <= '0;
       fetch_first <= 1'b0;
@@ -718,8 +768,9 @@ module cmd_sequencer #(
           if (variance_consume) begin
             fetch_valid <= 1'b1;
             fetch_wait <= 1'b0;
-            fetch_kind <= KIND_DIAGONAL;
+            fetch_kind <= KIND_DIAGONAL_REDUCE;
             fetch_block <= '0;
+            fetch_sub <= 1'b0;
             fetch_tile <= '0;
             fetch_column <= '0;
             fetch_first <= 1'b1;
@@ -731,31 +782,62 @@ module cmd_sequencer #(
             product_state <= PRODUCT_FINISH;
           end
           if (window_end) begin
-            if (at_block_end || fetch_wait) begin
-              fetch_block <= block_next;
+            if (step_end || fetch_wait) begin
+              fetch_block <= step_block;
+              fetch_sub <= step_sub;
               fetch_tile <= '0;
               fetch_column <= '0;
               fetch_first <= 1'b1;
-              fetch_kind <= (block_next == 4'd8) ? KIND_FLUSH : KIND_REDUCE;
-              fetch_valid <= block_ready;
-              fetch_wait <= !block_ready;
+              fetch_kind <= step_kind;
+              fetch_valid <= step_ready;
+              fetch_wait <= !step_ready;
             end else if (fetch_valid) begin
               fetch_first <= 1'b0;
-              if (fetch_kind == KIND_FLUSH) begin
-                fetch_valid <= 1'b0;
-              end else if (fetch_kind == KIND_VARIANCE) begin
-                fetch_kind <= KIND_DIRECT;
-                fetch_tile <= fetch_tile + 3'd1;
-                fetch_column <= '0;
-              end else if (fetch_column != 4'd15) begin
-                fetch_column <= fetch_column + 4'd1;
-              end else if (4'(fetch_tile) == fetch_block) begin
-                fetch_kind <= KIND_VARIANCE;
-              end else begin
-                fetch_kind <= tile_next_kind;
-                fetch_tile <= fetch_tile + 3'd1;
-                fetch_column <= '0;
-              end
+              case (fetch_kind)
+                KIND_FLUSH: begin
+                  fetch_valid <= 1'b0;
+                end
+                KIND_VARIANCE: begin
+                  fetch_kind <= KIND_DIAGONAL;
+                  fetch_column <= '0;
+                end
+                KIND_REDUCE: begin
+                  if (!visit_end) begin
+                    fetch_column <= fetch_column + 4'd1;
+                  end else if (4'(fetch_tile) + 4'd1 < fetch_block) begin
+                    fetch_tile <= fetch_tile + 3'd1;
+                    fetch_column <= '0;
+                  end else begin
+                    fetch_kind <= KIND_DIAGONAL_REDUCE;
+                    fetch_column <= '0;
+                  end
+                end
+                KIND_DIAGONAL_REDUCE: begin
+                  if (!visit_end) begin
+                    fetch_column <= fetch_column + 4'd1;
+                  end else begin
+                    fetch_kind <= KIND_VARIANCE;
+                    fetch_column <= '0;
+                  end
+                end
+                KIND_DIAGONAL: begin
+                  if (!visit_end) begin
+                    fetch_column <= fetch_column + 4'd1;
+                  end else begin
+                    fetch_kind <= KIND_DIRECT;
+                    fetch_tile <= 3'(fetch_block + 4'd1);
+                    fetch_column <= '0;
+                  end
+                end
+                default: begin
+                  if (!visit_end) begin
+                    fetch_column <= fetch_column + 4'd1;
+                  end else begin
+                    fetch_tile <= fetch_tile + 3'd1;
+                    fetch_column <= '0;
+                  end
+                end
+              endcase
             end
           end
         end
@@ -779,7 +861,7 @@ module cmd_sequencer #(
     end
   end
 
-  // Held v of the first diagonal tile, loaded before the pass starts
+  // Held v of the first visit, loaded before the pass starts
   assign preamble_request = product_state == PRODUCT_PREAMBLE && preamble_count != 5'd16;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -795,9 +877,9 @@ module cmd_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    preamble_lane[0] <= preamble_count[3:0];
-    preamble_lane[1] <= preamble_lane[0];
-    preamble_lane[2] <= preamble_lane[1];
+    preamble_row[0] <= preamble_count[3:0];
+    preamble_row[1] <= preamble_row[0];
+    preamble_row[2] <= preamble_row[1];
   end
 
   // Mode bank reads
@@ -805,7 +887,7 @@ module cmd_sequencer #(
     if (!rst_n) begin
       mode_1_en <= 1'b0;
     end else begin
-      mode_1_en <= preamble_request || broadcast_request || held_request;
+      mode_1_en <= preamble_request || broadcast_request || held_low_request || held_high_request;
     end
   end
 
@@ -814,8 +896,10 @@ module cmd_sequencer #(
       mode_1_addr <= {read_half, 3'd0, preamble_count[3:0]};
     end else if (broadcast_request) begin
       mode_1_addr <= {read_half, broadcast_block, fetch_column};
-    end else if (held_request) begin
-      mode_1_addr <= {read_half, held_block, fetch_column};
+    end else if (held_low_request) begin
+      mode_1_addr <= {read_half, held_block, fetch_column[2:0], 1'b0};
+    end else if (held_high_request) begin
+      mode_1_addr <= {read_half, held_block, fetch_column[2:0], 1'b1};
     end
   end
 
@@ -837,35 +921,49 @@ module cmd_sequencer #(
   end
 
   // Held-v loads
+  // The low row's word arrives at mode 1 and the high row's at mode 2 of the next window.
+  assign held_low_arrives = running && op_mode == 3'd1 && held_low_pending;
+  assign held_high_arrives = running && op_mode == 3'd2 && held_high_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_pending <= 1'b0;
+      held_low_pending <= 1'b0;
+      held_high_pending <= 1'b0;
       held_valid <= 1'b0;
     end else begin
-      if (held_request) begin
-        held_pending <= 1'b1;
-      end else if (running && op_mode == 3'd1) begin
-        held_pending <= 1'b0;
+      if (held_low_request) begin
+        held_low_pending <= 1'b1;
+      end else if (held_low_arrives) begin
+        held_low_pending <= 1'b0;
       end
-      held_valid <= preamble_valid[2] || (running && op_mode == 3'd1 && held_pending);
+      if (held_high_request) begin
+        held_high_pending <= 1'b1;
+      end else if (held_high_arrives) begin
+        held_high_pending <= 1'b0;
+      end
+      held_valid <= preamble_valid[2] || held_low_arrives || held_high_arrives;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_request) begin
-      held_pending_lane <= fetch_column;
+    if (held_low_request) begin
+      held_pending_pair <= fetch_column[2:0];
     end
     if (preamble_valid[2]) begin
-      held_lane <= preamble_lane[2];
+      held_row <= preamble_row[2];
       held_data <= mode_1_rdata;
-    end else if (running && op_mode == 3'd1 && held_pending) begin
-      held_lane <= held_pending_lane;
+    end else if (held_low_arrives) begin
+      held_row <= {held_pending_pair, 1'b0};
+      held_data <= mode_1_rdata;
+    end else if (held_high_arrives) begin
+      held_row <= {held_pending_pair, 1'b1};
       held_data <= mode_1_rdata;
     end
   end
 
-  // Variance prefetch of the next row block, after this block's variance column has left the lanes
-  assign prefetch_start = (product_start) || (running && window_end && op_product && op_kind == KIND_VARIANCE && exec_block != 4'd7);
+  // Variance prefetch of the next row block, after the variance column of this block's second
+  // sub-pass has left the lanes
+  assign prefetch_start = (product_start) || (running && window_end && op_product && op_kind == KIND_VARIANCE && exec_sub && exec_block != 4'd7);
   assign prefetch_block = product_start ? 3'd0 : exec_block[2:0] + 3'd1;
 
   cmd_fetch #(
@@ -904,11 +1002,11 @@ module cmd_sequencer #(
 
   always_ff @(posedge clk) begin
     if (prefetch_data_valid) begin
-      load_lane <= prefetch_data_index[3:0];
+      load_row <= prefetch_data_index[3:0];
       load_target <= TARGET_VARIANCE;
       load_data <= varmean_1_rdata[15:0];
     end else if (frame_data_valid) begin
-      load_lane <= frame_data_index[3:0];
+      load_row <= frame_data_index[3:0];
       load_target <= frame_data_index[4] ? TARGET_HIGH : TARGET_LOW;
       load_data <= frame_x;
     end
@@ -923,6 +1021,7 @@ module cmd_sequencer #(
       op_tile_start <= 1'b0;
       op_first <= 1'b0;
       exec_block <= '0;
+      exec_sub <= 1'b0;
     end else begin
       op_sweep <= sweep_issue;
       if (!running) begin
@@ -933,8 +1032,9 @@ module cmd_sequencer #(
         op_product <= fetch_valid;
         op_mode <= '0;
         op_first <= fetch_first;
-        op_tile_start <= fetch_valid && fetch_column == 4'd0 && (fetch_kind == KIND_REDUCE || fetch_kind == KIND_DIAGONAL);
+        op_tile_start <= fetch_valid && fetch_column == 4'd0 && fetch_reduces;
         exec_block <= fetch_block;
+        exec_sub <= fetch_sub;
       end else begin
         op_mode <= op_mode + 3'd1;
         op_tile_start <= 1'b0;
@@ -947,13 +1047,15 @@ module cmd_sequencer #(
       op_kind <= exec_diagonal ? KIND_DIAGONAL : KIND_DIRECT;
       op_column <= exec_column;
       op_high <= exec_row_high;
+      op_sub <= 1'b0;
       op_value_low <= (exec_diagonal || !exec_uses_high) ? low_buffer[0] : high_buffer[0];
       op_value_high <= high_buffer[0];
     end else if (running) begin
       if (window_end) begin
         op_kind <= fetch_kind;
-        op_column <= fetch_column;
+        op_column <= fetch_column_b;
         op_high <= fetch_block[0];
+        op_sub <= fetch_sub;
       end
       op_value_low <= broadcast_next;
     end
@@ -966,7 +1068,7 @@ module cmd_sequencer #(
         tag_valid[n] <= 1'b0;
       end
     end else begin
-      tag_valid[0] <= op_product && (op_kind == KIND_REDUCE || op_kind == KIND_DIAGONAL);
+      tag_valid[0] <= op_product && (op_kind == KIND_REDUCE || op_kind == KIND_DIAGONAL_REDUCE);
       for (int n = 1; n < 4; n++) begin
         tag_valid[n] <= tag_valid[n - 1];
       end
@@ -974,21 +1076,21 @@ module cmd_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    tag_lane[0] <= op_column;
+    tag_lane[0] <= op_column[3:1];
     for (int n = 1; n < 4; n++) begin
       tag_lane[n] <= tag_lane[n - 1];
     end
   end
 
-  // Y writes, one row block behind
-  // The first column of block B moves block B - 1 out of the accumulators, and its last mode
-  // lands eleven cycles after the column starts. Y of pass m may only overwrite the half after
-  // the output of frame m has left.
-  assign y_trigger = running && op_product && op_first && op_mode == 3'd0 && exec_block != 4'd0;
+  // Y writes, one sub-pass behind
+  // The first column of a sub-pass moves the previous sub-pass's eight rows out of the
+  // accumulators, and its last mode lands eleven cycles after the column starts. Y of pass p may
+  // only overwrite the half after the output of frame 2p has left.
+  assign y_trigger = running && op_product && op_first && op_mode == 3'd0 && (exec_block != 4'd0 || exec_sub);
   assign y_start = y_armed && !y_busy && write_allowed;
   assign y_row_complete = (mode_0_en & ~mode_0_gnt) == 3'd0;
-  assign y_next_row = y_busy ? y_row + 4'd1 : 4'd0;
-  assign y_row_load = y_start || (y_busy && y_row_complete && y_row != 4'd15);
+  assign y_next_row = y_busy ? y_row + 3'd1 : 3'd0;
+  assign y_row_load = y_start || (y_busy && y_row_complete && y_row != 3'd7);
   assign y_idle = !y_armed && !y_busy && y_countdown == 4'd0;
   assign y_row_saturated = lane_y_saturated[6*y_next_row +: 6];
   assign saturated_add = y_row_load ? 3'(y_row_saturated[0]) + 3'(y_row_saturated[1]) + 3'(y_row_saturated[2]) + 3'(y_row_saturated[3]) + 3'(y_row_saturated[4]) + 3'(y_row_saturated[5]) : 3'd0;
@@ -1018,11 +1120,11 @@ module cmd_sequencer #(
         y_row <= '0;
         mode_0_en <= 3'b111;
       end else if (y_busy && y_row_complete) begin
-        if (y_row == 4'd15) begin
+        if (y_row == 3'd7) begin
           y_busy <= 1'b0;
           mode_0_en <= '0;
         end else begin
-          y_row <= y_row + 4'd1;
+          y_row <= y_row + 3'd1;
           mode_0_en <= 3'b111;
         end
       end else begin
@@ -1033,10 +1135,11 @@ module cmd_sequencer #(
 
   always_ff @(posedge clk) begin
     if (y_trigger) begin
-      y_block <= 3'(exec_block - 4'd1);
+      y_block <= exec_sub ? exec_block[2:0] : 3'(exec_block - 4'd1);
+      y_sub <= !exec_sub;
     end
     if (y_row_load) begin
-      mode_0_addr <= {write_half, y_block, y_next_row};
+      mode_0_addr <= {write_half, y_block, y_next_row, y_sub};
       mode_0_wdata <= lane_y[96*y_next_row +: 96];
     end
   end
@@ -1077,7 +1180,7 @@ module cmd_sequencer #(
     end else if (sweep_issue) begin
       cov_0_addr <= sweep_address;
     end else if (cov_request) begin
-      cov_0_addr <= {fetch_slot, fetch_column};
+      cov_0_addr <= {fetch_slot, fetch_column_b};
     end
   end
 
@@ -1094,6 +1197,11 @@ module cmd_sequencer #(
   assign varmean_1_addr = prefetch_en ? prefetch_addr : variance_read_addr;
 
   // Lanes
+  // Lane l takes covariance bank l, so the eight banks fix the lane count.
+  if (LANES != 8) begin : g_lane_count
+    $error("cmd_sequencer needs LANES = 8, one lane per covariance bank");
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     cmd_lane #(
       .LANE (l)
@@ -1110,28 +1218,29 @@ module cmd_sequencer #(
       .op_mode        (op_mode),
       .op_column      (op_column),
       .op_high        (op_high),
+      .op_sub         (op_sub),
       .op_first       (op_first),
       .op_tile_start  (op_tile_start),
       .op_value_low   (op_value_low),
       .op_value_high  (op_value_high),
       .load_valid     (load_valid),
-      .load_lane      (load_lane),
+      .load_row       (load_row),
       .load_target    (load_target),
       .load_data      (load_data),
       .held_valid     (held_valid),
-      .held_lane      (held_lane),
+      .held_row       (held_row),
       .held_data      (held_data),
       .return_valid   (return_valid),
       .return_lane    (return_lane),
       .return_sum     (return_sum),
-      .cov_rdata      (cov_0_rdata[16*l +: 16]),
-      .cov_wdata      (cov_0_wdata[16*l +: 16]),
-      .reduce_product (lane_products[32*l +: 32]),
-      .row_low        (lane_row_low[16*l +: 16]),
-      .row_high       (lane_row_high[16*l +: 16]),
-      .flag_valid     (lane_flag_valid[l]),
-      .flag_huge      (lane_flag_huge[l]),
-      .flag_large     (lane_flag_large[l]),
+      .cov_rdata      (cov_0_rdata[32*l +: 32]),
+      .cov_wdata      (cov_0_wdata[32*l +: 32]),
+      .reduce_product (lane_products[64*l +: 64]),
+      .row_low        (lane_row_low[32*l +: 32]),
+      .row_high       (lane_row_high[32*l +: 32]),
+      .flag_valid     (lane_flag_valid[2*l +: 2]),
+      .flag_huge      (lane_flag_huge[2*l +: 2]),
+      .flag_large     (lane_flag_large[2*l +: 2]),
       .y_word         (lane_y[96*l +: 96]),
       .y_saturated    (lane_y_saturated[6*l +: 6])
     );
@@ -1139,7 +1248,7 @@ module cmd_sequencer #(
 
   // Reduction tree
   cmd_reduce #(
-    .LANES (LANES)
+    .INPUTS (2 * LANES)
   ) u_reduce (
     .clk       (clk),
     .rst_n     (rst_n),
