@@ -74,6 +74,7 @@
       "+test=kinds",
       "+test=resets",
       "+test=clear",
+      "+test=floor",
       "+test=gaps"
     ]
   },

@@ -52,7 +52,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -64,17 +63,17 @@
+@@ -64,18 +63,18 @@
      ],
      "seconds": 20,
      "plusargs": [
@@ -66,6 +66,7 @@
 -      "+test=kinds",
 -      "+test=resets",
 -      "+test=clear",
+-      "+test=floor",
 -      "+test=gaps"
 +      "+revision=a1 +test=workload",
 +      "+revision=a1 +test=spread",
@@ -77,6 +78,7 @@
 +      "+revision=a1 +test=kinds",
 +      "+revision=a1 +test=resets",
 +      "+revision=a1 +test=clear",
++      "+revision=a1 +test=floor",
 +      "+revision=a1 +test=gaps"
      ]
    },

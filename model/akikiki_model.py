@@ -1,5 +1,6 @@
-"""Bit-exact, frame-exact reference model of akikiki_cmd at 16 lanes."""
+"""Bit-exact, frame-exact reference model of akikiki_cmd (8 lanes, or 16 as an option)."""
 
+import argparse
 import math
 import sys
 from dataclasses import dataclass
@@ -7,7 +8,8 @@ from pathlib import Path
 
 TONES = 128
 MODES = 6
-LANES = 16
+LANES = 8
+LANE_CHOICES = (8, 16)
 TILE = 16
 BLOCKS = TONES // TILE
 
@@ -77,8 +79,8 @@ def lfsr_step(state):
     return ((state << 1) & 0xFFFF) | feedback
 
 
-def lane_seed(lane):
-    seed = LANE_SEED ^ ((lane * LANE_SEED_STEP) & 0xFFFF)
+def row_seed(row):
+    seed = LANE_SEED ^ ((row * LANE_SEED_STEP) & 0xFFFF)
     return seed if seed else 0x0001
 
 
@@ -147,10 +149,27 @@ def reset_modes():
     return modes
 
 
+def modes_pass(frame, lanes=LANES):
+    """Pass whose result frame `frame` projects with (negative for the reset modes)."""
+    if lanes == 16:
+        return frame - 2
+    return (frame + 1) // 2 - 2
+
+
+def sweep_pass(sweep, lanes=LANES):
+    """Pass that runs right after sweep `sweep`, or None."""
+    if lanes == 16:
+        return sweep
+    return sweep // 2 if sweep % 2 == 0 else None
+
+
 class AkikikiModel:
-    def __init__(self, revision="A0"):
+    def __init__(self, lanes=LANES, revision="A0"):
+        if lanes not in LANE_CHOICES:
+            raise ValueError(f"no pass rule for {lanes} lanes")
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision}")
+        self.lanes = lanes
         self.revision = revision
         self.tone_gap = 0
         self.registers = dict(SETTINGS_RESET)
@@ -170,11 +189,14 @@ class AkikikiModel:
         self.exponent = 0
         self.grow = False
         self.shrink = False
-        self.lane_lfsr = [lane_seed(lane) for lane in range(LANES)]
+        self.row_lfsr = [row_seed(row) for row in range(TILE)]
         self.variance_lfsr = VARIANCE_SEED
 
-        # Mode halves
+        # Mode halves, each with the number of the pass that wrote it (negative for reset modes)
         self.halves = [(reset_modes(), [0] * MODES), (reset_modes(), [0] * MODES)]
+        self.half_pass = [-2, -1]
+        self.passes_run = 0
+        self.residuals = []
         self.normalizer_lfsr = NORMALIZER_SEED
         self.newest_flags = [0] * MODES
 
@@ -259,10 +281,19 @@ class AkikikiModel:
         mask = self.frame_mask
         settings = self.frame_settings
 
-        words = self.project(x, mask, settings, self.halves[number % 2])
+        # Both halves hold the two newest passes, so the frame's pass must still be in its half
+        source = modes_pass(number, self.lanes)
+        half = source % 2
+        if self.half_pass[half] != source and not (source < 0 and self.half_pass[half] < 0):
+            raise AssertionError(f"frame {number} needs pass {source}, half {half} holds {self.half_pass[half]}")
+        words = self.project(x, mask, settings, self.halves[half])
         self.count(REG_FRAMES)
         self.sweep(x, settings)
-        self.run_pass(number, settings)
+
+        # The pass takes the settings of the frame whose sweep it follows
+        number = sweep_pass(number, self.lanes)
+        if number is not None:
+            self.run_pass(number, settings)
         return words
 
     # Projection and output
@@ -342,17 +373,17 @@ class AkikikiModel:
                     self.variance_lfsr = lfsr_step(self.variance_lfsr)
 
             for column in columns:
-                for lane in range(LANES):
-                    entry = column[lane]
+                for row in range(TILE):
+                    entry = column[row]
                     if entry is None:
                         continue
                     i, j = entry
-                    dither = self.lane_lfsr[lane] if settings.dither_en else 0x8000
+                    dither = self.row_lfsr[row] if settings.dither_en else 0x8000
                     value = update(covariance[i][j], x[i] * x[j], dither)
                     covariance[i][j] = value
                     covariance[j][i] = value
                     largest = max(largest, abs(value))
-                self.lane_lfsr = [lfsr_step(state) for state in self.lane_lfsr]
+                self.row_lfsr = [lfsr_step(state) for state in self.row_lfsr]
 
         self.grow = largest >= (1 << 14)
         self.shrink = largest < (1 << 13)
@@ -375,6 +406,7 @@ class AkikikiModel:
         floor = max(floor, 1)
         q = []
         flags = []
+        residuals = []
         for j in range(MODES):
             column = y[j]
             norm_squared = sum(v * v for v in column)
@@ -384,6 +416,7 @@ class AkikikiModel:
                     dot = sum(a * b for a, b in zip(q[i], column))
                     projections.append((i, (dot + (1 << 14)) >> 15))
             residual = norm_squared - sum(r * r for _, r in projections)
+            residuals.append(residual)
 
             restart = []
             for _ in range(TONES):
@@ -406,14 +439,18 @@ class AkikikiModel:
             else:
                 q.append(restart)
                 flags.append(0)
+        self.residuals.append(residuals)
         return q, flags
 
     def run_pass(self, number, settings):
         # Restart vectors of rejected modes are multiplied like any other mode
+        assert number == self.passes_run and self.half_pass[(number + 1) % 2] == number - 1
         modes, _ = self.halves[(number + 1) % 2]
         y, saturated = self.product(modes)
         q, flags = self.normalize(y, settings.floor)
         self.halves[number % 2] = (q, flags)
+        self.half_pass[number % 2] = number
+        self.passes_run += 1
         self.newest_flags = flags
         self.count(REG_SATURATED, saturated)
         self.count(REG_REJECTED, flags.count(0))
@@ -459,14 +496,14 @@ def read_counters(path):
     return values
 
 
-def run(beats, settings=(), revision="A0", stops=()):
+def run(beats, settings=(), lanes=LANES, revision="A0", stops=()):
     """Run input beats (32-bit stim words) with settings rows (frame, address, value).
 
     Rows of frame F are written before the frame start that opens frame F. A frame reopened
     after an abandon keeps its number, so it does not take the rows of the next frame.
     At each beat count in `stops` STATUS bit 7 is read into model.stop_flags and then cleared.
     """
-    model = AkikikiModel(revision)
+    model = AkikikiModel(lanes, revision)
     model.stop_flags = []
     pending = sorted(settings, key=lambda row: row[0])
     stops = sorted(stops)
@@ -484,17 +521,17 @@ def run(beats, settings=(), revision="A0", stops=()):
     return words, model
 
 
-def run_case(directory, revision="A0"):
+def run_case(directory, lanes=LANES, revision="A0"):
     directory = Path(directory)
     beats = read_hex(directory / "stim.hex")
     settings = read_settings(directory / "settings.txt")
     stops = [beats for beats, _ in read_flags(directory / "flags.txt")]
-    return run(beats, settings, revision, stops)
+    return run(beats, settings, lanes, revision, stops)
 
 
-def check_case(directory, revision="A0"):
+def check_case(directory, lanes=LANES, revision="A0"):
     directory = Path(directory)
-    words, model = run_case(directory, revision)
+    words, model = run_case(directory, lanes, revision)
     expected = read_hex(directory / "expect.hex")
     errors = []
     for index, (got, want) in enumerate(zip(words, expected)):
@@ -513,27 +550,23 @@ def check_case(directory, revision="A0"):
 
 
 def main(arguments):
-    revision = "A0"
-    if len(arguments) >= 2 and arguments[0] == "--revision":
-        revision = arguments[1]
-        arguments = arguments[2:]
-    if len(arguments) != 1 and not (len(arguments) == 2 and arguments[0] == "--dump"):
-        print("usage: akikiki_model.py [--revision A0|A1] [--dump] CASE_DIRECTORY", file=sys.stderr)
-        return 2
-    if revision not in REVISIONS:
-        print(f"unknown revision {revision}", file=sys.stderr)
-        return 2
-    if arguments[0] == "--dump":
-        words, model = run_case(arguments[1], revision)
+    parser = argparse.ArgumentParser(description="Check a case directory against the model, or print its words.")
+    parser.add_argument("--dump", action="store_true", help="print the output words and registers")
+    parser.add_argument("--lanes", type=int, choices=LANE_CHOICES, default=LANES)
+    parser.add_argument("--revision", choices=REVISIONS, default="A0")
+    parser.add_argument("case", type=Path)
+    options = parser.parse_args(arguments)
+    if options.dump:
+        words, model = run_case(options.case, options.lanes, options.revision)
         for word in words:
             print(f"{word:08x}")
         for address, value in model.status_registers().items():
             print(f"{address:03x} {value:08x}")
         return 0
-    errors = check_case(arguments[0], revision)
+    errors = check_case(options.case, options.lanes, options.revision)
     for error in errors[:20]:
         print(error)
-    print(f"{arguments[0]}: {'FAIL' if errors else 'PASS'}")
+    print(f"{options.case}: {'FAIL' if errors else 'PASS'}")
     return 1 if errors else 0
 
 
