@@ -699,14 +699,16 @@ Ingest counts the phases of the open frame (*Akikiki-CMD interface*, Phase
 input). A tone-index gap is a phase of an open frame whose tone differs from
 the number of phases of that frame accepted before it (0 for the phase that
 opens the frame). This is exactly the event that MISMATCHES counts, and every
-such phase sets the flag. The flag stays set until it is cleared.
+such phase sets the flag. A frame whose phases leave the order 0, 1, 2, ...
+therefore sets it at the first phase that leaves that order, whatever the
+kind of gap. The flag stays set until it is cleared.
 
 =====================================================  ===============================================================
 input                                                  flag
 =====================================================  ===============================================================
 tones 0 to 127 in order                                not set
 a tone skipped (0 to 39, then 41)                      set by 41 and every later phase while the count lags
-a tone repeated (17 twice)                             set by the repeat and every later phase while the count leads
+a tone repeated (17 twice)                             set by the repeat and every later phase while the count leads. A repeat is in step only when the first phase of its tone was not, so a repeat always sets the flag
 a frame closed with a tone missing                     always set, because its tones were not 0 to 127 in order. With only 126 missing, tone 127 sets it
 a frame start before tone 127                          the abandon does not set it. The new frame counts from 0, so a start on tone 0 is in step and a start on tone t > 0 (tones 0 to t - 1 missing) sets it. Phases of the abandoned frame have set it already if they were out of step
 a start on tone 127 (a frame of one phase)             set
@@ -804,7 +806,8 @@ ungated ingest flop), its scan enable and chain connections, and Q keeps its
 load to the chain. The tie ``u_ingest.u_reserved_tie.u_cell`` stays placed
 with LO open. The and2_2 drives ``status_reserved`` because that net runs
 about 0.9 mm from ingest to the buffer that the routed antenna repair put on
-it in the A0 layout of 40a1b2a, too long for the flop's Q. In the RTL the
+it, in the A0 layout that the second whole sign-off judged, too long for the
+flop's Q. In the RTL the
 flag is the register ``u_ingest.tone_gap``, which the equivalence proof must
 pair with ``spare_a1_ingest_flop``.
 

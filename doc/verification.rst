@@ -6,7 +6,7 @@ Akikiki-CMD is verified at its ports by one top-level testbench,
 ``akikiki_cmd_tb``. It replays the reference model's cases in tests/cases as a
 phase sender, an output sink and an AXI4-Lite master would, and compares every
 cleaned word and every counter with the model's. It reads nothing inside the
-design. The sign-off bench is its eleven runs, selected with ``+test=NAME``, and
+design. The sign-off bench is its twelve runs, selected with ``+test=NAME``, and
 the sign-off's coverage and mutant checks use the same runs.
 
 Every run
@@ -182,12 +182,12 @@ bit 7 (*Akikiki-CMD specification*, Revision A1). The same bench checks both
 revisions. With ``+revision=a1`` a run takes its case from tests/cases/a1
 where A1's results differ from A0's (``wrap``, ``tones``, ``degenerate`` and
 ``gaps``) and expects the flag's behaviour in the gaps run. Without it every
-run expects A0. ``make bench_a0`` runs the eleven runs on the frozen RTL, and
+run expects A0. ``make bench_a0`` runs the twelve runs on the frozen RTL, and
 ``make bench_a1`` runs them with ``+revision=a1`` on A1's RTL, the copy that
 ``make a1_rtl`` patches. Both call ``tb/run_bench.sh``, which builds the
 bench in the simulator from a design description and needs no sign-off.
 
-The gaps run is the eleventh run of both revisions. It checks these, with
+The gaps run is one of the twelve runs of both revisions. It checks these, with
 ``+gaps_part=sweep``, ``strobes`` or ``resets`` running one part alone.
 
 * The ``gaps`` case in 19 stretches, one kind of gap each (a skip, a repeat,
@@ -212,7 +212,7 @@ gaps run, and all 7 runs failed each way. For example, A0's RTL against A1's
 results gave ``STATUS bit 7 reads 0 after beat 169, expected 1`` (gaps),
 ``STATUS bit 7 reads 0 and MISMATCHES 1 with the out-of-step phase 3 cycles
 from the clear write`` (sweep), ``first mismatch at word 730 (frame 5, tone
-60): got ... phase -22440, expected ... phase 32767`` (backpressure) and
+60): got ... phase -22206, expected ... phase 32767`` (backpressure) and
 ``STATUS=00000007 (expected 00000087)`` (tones). Two broken copies of A1's
 RTL show the rules that both revisions share: a flag that a clear beats in
 the cycle they meet, and a flag without the core reset. ``make
@@ -222,22 +222,23 @@ must fail.
 ==================================  ===========================================
 run                                 result
 ==================================  ===========================================
-``make bench_a0``                   11 of 11 runs pass, 11.2 s of runs after a 56 s build
-``make bench_a1``                   11 of 11 runs pass, 9.3 s of runs after a 90 s build
+``make bench_a0``                   12 of 12 runs pass, 10.3 s of runs after an 86 s build
+``make bench_a1``                   12 of 12 runs pass, 10.4 s of runs after a 94 s build
 ``make bench_revisions_crossed``    7 of 7 runs fail each way, as they must
 ``make bench_a1_bad_input``         both copies refused, at offset 3 of the sweep and by STATUS 0x81 after the core reset
 ``make model_check``                14 and 8 self-checks pass, A1's cases rejected by the A0 model
 ==================================  ===========================================
 
-These were run in the simulator at revision 47da8f7, on three cores. The sweep
+These were run in the simulator at revision 012f6a6 (eight lanes), on three
+cores. The sweep
 shows the flag at 1 from offset 3 on, the offset at which MISMATCHES also
 reads 1.
 
 Sign-off's design and bench checks (``signoff run --only design,bench``)
-pass with the gaps run on both revisions at the same revision: 15 of 15
-bench items on A0 (``signoff/akikiki_cmd.toml``) and on A1
-(``signoff/akikiki_cmd_a1.toml``, on the patched copy). Coverage and mutants
-have not been run with the gaps run.
+passed with the gaps run on both revisions at revision 47da8f7, before the
+eight-lane merge: 15 of 15 bench items on A0 (``signoff/akikiki_cmd.toml``)
+and on A1 (``signoff/akikiki_cmd_a1.toml``, on the patched copy). Coverage
+and mutants have not been run with the gaps run.
 A1's netlists (the ECO on the routed A0 layout) do not exist yet, so no
 gate-level run or equivalence proof of A1 has been made. The unit benches of
 ingest and the projection run on A0's RTL only, and their projection cases
