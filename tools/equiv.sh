@@ -1,18 +1,21 @@
 #!/usr/bin/env bash
-# Equivalence of a layout netlist with the RTL by eqcheck: equiv.sh NETLIST OUT_DIR
+# Equivalence of a layout netlist with the RTL by eqcheck: equiv.sh NETLIST OUT_DIR [DESIGN_JSON]
+# DESIGN_JSON names the RTL of the reference (design.json, or build/a1/design.json for revision A1).
 # The RTL reference comes from gatesyn ref. The scan outputs leave both designs and scan_en is
 # held at 0, so the chains are compared in functional mode only.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-}
 out=${2:-}
+design=${3:-$root/design.json}
 
 fail() {
   echo "EQUIV FAIL: $*"
   exit 1
 }
 
-[ -n "$out" ] || fail "usage: equiv.sh NETLIST OUT_DIR"
+[ -n "$out" ] || fail "usage: equiv.sh NETLIST OUT_DIR [DESIGN_JSON]"
+[ -f "$design" ] || fail "missing design description $design"
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 for tool in gatesyn eqcheck python3 perl; do
   command -v $tool > /dev/null || fail "no $tool"
@@ -35,8 +38,8 @@ cp "$cell_lib" $sram_libs "$inputs/"
 cp "$root/tools/equiv.yaml" "$work/job.yaml"
 
 # Reference
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json") ||
-  fail "cannot read design.json"
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  fail "cannot read $design"
 (cd "$root" && gatesyn ref --top akikiki_cmd --lib "$cell_lib" $(for lib in $sram_libs; do echo --lib "$lib"; done) \
   --remove-port scan_out --findings "$inputs/ref.findings" -o "$inputs/ref.v" $rtl) > "$work/ref.log" 2>&1 ||
   fail "gatesyn ref failed, see $work/ref.log"
