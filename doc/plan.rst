@@ -669,7 +669,8 @@ sticky flag in STATUS bit 7 reports a tone-index gap. Everything else is as in
 A0, including the latency, the frame schedule and every other register. The
 RTL of A1 is A0's frozen RTL with the patches in ``eco/``, which ``make
 a1_rtl`` applies to a copy in ``build/a1/rtl``. That copy is the reference
-for the equivalence proof of A1's routed netlist, and the A1 bench runs on it
+for the equivalence proof of A1's routed netlist (the equivalence script
+takes ``build/a1/design.json`` as its reference), and the A1 bench runs on it
 (*Akikiki-CMD verification*, Revision A1). A0 keeps wrapping and STATUS bit 7
 stays 0 there.
 

@@ -235,10 +235,11 @@ shows the flag at 1 from offset 3 on, the offset at which MISMATCHES also
 reads 1.
 
 Sign-off's design and bench checks (``signoff run --only design,bench``)
-passed with the gaps run on both revisions at revision 47da8f7, before the
-eight-lane merge: 15 of 15 bench items on A0 (``signoff/akikiki_cmd.toml``)
-and on A1 (``signoff/akikiki_cmd_a1.toml``, on the patched copy). Coverage
-and mutants have not been run with the gaps run.
+pass with the gaps run on both revisions at revision 4c4e40d: 16 of 16 bench
+items on A0 (``signoff/akikiki_cmd.toml``) and on A1
+(``signoff/akikiki_cmd_a1.toml``, on the patched copy), frame_cycles 6,558
+and clean_latency_cycles 16 in both. Coverage and mutants have not been run
+with the gaps run.
 A1's netlists (the ECO on the routed A0 layout) do not exist yet, so no
 gate-level run or equivalence proof of A1 has been made. The unit benches of
 ingest and the projection run on A0's RTL only, and their projection cases

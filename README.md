@@ -65,7 +65,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   proves equal; this stays open as a `tool:` row, with the equivalence job standing in.
 - The record check: no whole sign-off has been run with `--record` yet.
 - The size is 130,888 cells against the planned 90,000; 8 and 4 lanes are not built.
-- Revision A1: no ECO script, patched RTL, A1 sign-off, spare map hand-off or XOR yet.
+- Revision A1: its RTL patches (`eco/`), cases and bench runs are in place and pass, and its
+  rewiring is specified (doc/plan.rst, Revision A1); no ECO script, A1 sign-off, spare map
+  hand-off or XOR yet.
 - Known limitations of the design (doc/plan.rst): the covariance exponent starts at 0 after a
   core reset and saturates for several frames at full scale, the residual floor is absolute, and
   the input is held at each frame start and during output back-pressure.
@@ -81,6 +83,7 @@ them and which tool runs each step). `build/` is the only output folder.
 | `make signoff` | rebuilds the block to GDS, runs the whole sign-off and then the project's own checks (`make checks`) | about 1.5 hours |
 | `make checks` | clock insertion and skew at every corner and mode, spare rules and the A1 provisions, scan shift through all 16 chains, the four-state reset check, equivalence | about 15 minutes |
 | `make place`, `route`, `final` | the flow to a stage; each stage restarts only when its inputs' content changes | |
+| `make bench_a0`, `bench_a1` | the top-level bench in the simulator on each revision's RTL (`make a1_rtl` patches A1's copy into `build/a1`) | about 2 minutes each |
 
 The sign-off command `signoff` is part of the installation this project needs; its verdict is
 the project's sign-off, and only SIGNOFF PASS counts as signed off.
