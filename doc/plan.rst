@@ -691,7 +691,9 @@ The output stage already has the registered full-width value
 1 when q[25:15] are not all equal. In range, q[25] equals q[15], so bit 15
 of the saturated field is q[25] in every case and needs no gate. Bits 14 to 0
 are ``out_of_range ? !q[25] : q[i]``, one mux2 each, with one inverter for
-!q[25]. The missing-tone zero and the rest of the word follow as in A0.
+!q[25]. A1 therefore takes 15 of the 20 mux2 placed for it, one fewer than
+first counted. The missing-tone zero and the rest of the word follow as in
+A0.
 
 Tone-gap flag
 -------------
@@ -808,9 +810,8 @@ load to the chain. The tie ``u_ingest.u_reserved_tie.u_cell`` stays placed
 with LO open. The and2_2 drives ``status_reserved`` because that net runs
 about 0.9 mm from ingest to the buffer that the routed antenna repair put on
 it, in the A0 layout that the second whole sign-off judged, too long for the
-flop's Q. In the RTL the
-flag is the register ``u_ingest.tone_gap``, which the equivalence proof must
-pair with ``spare_a1_ingest_flop``.
+flop's Q. In the RTL the flag is the register ``u_ingest.tone_gap``, which the
+equivalence proof must pair with ``spare_a1_ingest_flop``.
 
 Saturation adds a mux2 after the range check on the path into
 ``m_clean_tdata``, and the flag adds an or2 and a mux2 after

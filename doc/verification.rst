@@ -213,11 +213,12 @@ results gave ``STATUS bit 7 reads 0 after beat 169, expected 1`` (gaps),
 ``STATUS bit 7 reads 0 and MISMATCHES 1 with the out-of-step phase 3 cycles
 from the clear write`` (sweep), ``first mismatch at word 730 (frame 5, tone
 60): got ... phase -22206, expected ... phase 32767`` (backpressure) and
-``STATUS=00000007 (expected 00000087)`` (tones). Two broken copies of A1's
-RTL show the rules that both revisions share: a flag that a clear beats in
-the cycle they meet, and a flag without the core reset. ``make
-bench_a1_bad_input`` runs the sweep and the reset part on them, and each
-must fail.
+``STATUS=00000007 (expected 00000087)`` (tones). Three broken copies of A1's
+RTL show what the crossing cannot: a flag that a clear beats in the cycle
+they meet, a flag without the core reset, and a saturated phase whose bit 15
+is taken from bit 15 of the sum instead of its sign. ``make
+bench_a1_bad_input`` runs the sweep, the reset part and the backpressure run
+on them, and each must fail.
 
 ==================================  ===========================================
 run                                 result
@@ -225,7 +226,7 @@ run                                 result
 ``make bench_a0``                   12 of 12 runs pass, 10.3 s of runs after an 86 s build
 ``make bench_a1``                   12 of 12 runs pass, 10.4 s of runs after a 94 s build
 ``make bench_revisions_crossed``    7 of 7 runs fail each way, as they must
-``make bench_a1_bad_input``         both copies refused, at offset 3 of the sweep and by STATUS 0x81 after the core reset
+``make bench_a1_bad_input``         all three copies refused: at offset 3 of the sweep, by STATUS 0x81 after the core reset, and by phase -1 for 32,767 at word 730
 ``make model_check``                14 and 8 self-checks pass, A1's cases rejected by the A0 model
 ==================================  ===========================================
 

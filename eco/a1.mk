@@ -48,23 +48,25 @@ bench_revisions_crossed: $(A1_DIR)/design.json
 	grep -E '^\+|^bench runs' $(BENCH_DIR)/a1_rtl_a0_results.log
 	test "$$(grep -c ': FAIL' $(BENCH_DIR)/a1_rtl_a0_results.log)" -eq $(words $(A1_CROSSED_RUNS))
 
-# Copies of A1's RTL with a flag that a clear beats in the cycle they meet, and with a flag that
-# a core reset leaves set. The gaps run must refuse each.
+# Copies of A1's RTL with a flag that a clear beats in the cycle they meet, with a flag that a
+# core reset leaves set, and with bit 15 of the saturated phase taken from bit 15 of the sum.
+# A run must refuse each.
 A1_BAD_DIR := $(BENCH_DIR)/a1_bad_input
 
 define a1_bad_copy
 	rm -rf $(A1_BAD_DIR)/$(1)
 	mkdir -p $(A1_BAD_DIR)/$(1)
 	cp -r $(A1_DIR)/rtl $(A1_BAD_DIR)/$(1)/rtl
-	perl -0pi -e '$(2)' $(A1_BAD_DIR)/$(1)/rtl/cmd_ingest.sv
-	! cmp -s $(A1_DIR)/rtl/cmd_ingest.sv $(A1_BAD_DIR)/$(1)/rtl/cmd_ingest.sv
+	perl -0pi -e '$(3)' $(A1_BAD_DIR)/$(1)/rtl/$(2)
+	! cmp -s $(A1_DIR)/rtl/$(2) $(A1_BAD_DIR)/$(1)/rtl/$(2)
 	sed 's#"$(A1_DIR)/rtl/#"$(A1_BAD_DIR)/$(1)/rtl/#' $(A1_DIR)/design.json > $(A1_BAD_DIR)/$(1)/design.json
-	! tb/run_bench.sh $(A1_BAD_DIR)/$(1)/design.json $(A1_BAD_DIR)/$(1)/run "+revision=a1 +test=gaps +gaps_part=$(3)" \
+	! tb/run_bench.sh $(A1_BAD_DIR)/$(1)/design.json $(A1_BAD_DIR)/$(1)/run "+revision=a1 $(4)" \
 		> $(A1_BAD_DIR)/$(1).log 2>&1
 	grep -E '^\+' $(A1_BAD_DIR)/$(1).log
-	grep -E '$(4)' $(A1_BAD_DIR)/$(1).log
+	grep -E '$(5)' $(A1_BAD_DIR)/$(1).log
 endef
 
 bench_a1_bad_input: $(A1_DIR)/design.json
-	$(call a1_bad_copy,clear_wins,s/clear_reserved_buffered \? event_mismatch :/clear_reserved_buffered ? 1\x27b0 :/,sweep,STATUS bit 7 reads 0 and MISMATCHES 1)
-	$(call a1_bad_copy,no_core_reset,s/tone_gap <= 1.b0;/tone_gap <= tone_gap;/,resets,STATUS reads 00000081 after the init sweep)
+	$(call a1_bad_copy,clear_wins,cmd_ingest.sv,s/clear_reserved_buffered \? event_mismatch :/clear_reserved_buffered ? 1\x27b0 :/,+test=gaps +gaps_part=sweep,STATUS bit 7 reads 0 and MISMATCHES 1)
+	$(call a1_bad_copy,no_core_reset,cmd_ingest.sv,s/tone_gap <= 1.b0;/tone_gap <= tone_gap;/,+test=gaps +gaps_part=resets,STATUS reads 00000081 after the init sweep)
+	$(call a1_bad_copy,sign_from_bit_15,cmd_project.sv,s/phase_saturated\[15\] = queue_value\[0\]\[25\]/phase_saturated[15] = queue_value[0][15]/,+test=backpressure,first mismatch at word .*expected [0-9a-f]+ .start 0. tone [0-9]+. missing 0. phase 32767)
