@@ -246,3 +246,82 @@ signoff: final
 .PHONY: picture
 picture: $(FINAL).def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Hand-off views
+# GDS, abstract, timing views and parasitics at ss, tt and ff, netlists with and without supply
+# pins, and the constraints of each mode, of one routed revision under build/views/REVISION. The
+# revision's DEF and GDS are read as they stand, by their full paths, so that the views never
+# rebuild the layout. Revision A1's database comes from its ECO stage; until it exists, every
+# A1 target stops and names the missing file.
+VIEWS_DIR := build/views
+A0_DEF ?= $(FINAL).def
+A0_GDS ?= $(FINAL).gds
+A1_DEF ?= build/a1/final/akikiki_cmd.def
+A1_GDS ?= build/a1/final/akikiki_cmd.gds
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+
+.PHONY: views views_a0 views_a1 views_pins_bad_input
+
+views: views_a0 views_a1
+
+revision_input = $(if $(wildcard $(2)),$(abspath $(2)),no_$(1))
+
+# One layout session of the hand-off, with its log beside the views
+views_run = mkdir -p $(1)/logs && $(2) $(call run_layout,$(3)) > $(1)/logs/$(4).log 2>&1 || \
+	{ tail -n 20 $(1)/logs/$(4).log; exit 1; }
+
+define revision_views
+.PHONY: no_$(1)_def no_$(1)_gds
+no_$(1)_def:
+	@echo "views: revision $(2) has no routed DEF at $$($(2)_DEF); its ECO stage writes it, or set $(2)_DEF"; exit 1
+no_$(1)_gds:
+	@echo "views: revision $(2) has no GDS at $$($(2)_GDS); its ECO stage writes it, or set $(2)_GDS"; exit 1
+
+$(1)_VIEWS := $(VIEWS_DIR)/$(1)
+$(1)_DEF_INPUT = $$(call revision_input,$(1)_def,$$($(2)_DEF))
+$(1)_GDS_INPUT = $$(call revision_input,$(1)_gds,$$($(2)_GDS))
+$(1)_VIEW_FILES := $$(addprefix $(VIEWS_DIR)/$(1)/$(DESIGN_NAME), .gds .lef .v .pg.v \
+	$$(foreach corner,$(VIEW_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(VIEW_MODES),_$$(mode).sdc))
+
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).gds: $$($(1)_GDS_INPUT)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).pg.v &: \
+		$$($(1)_DEF_INPUT) flow/handoff_layout.tcl flow/settings.tcl $(VIEW_FILES)
+	$$(call views_run,$$(@D),HANDOFF_DEF=$$< HANDOFF_DIR=$$(@D),flow/handoff_layout.tcl,layout)
+
+# Each corner's parasitics and timing view come from a session of its own.
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.spef: \
+		$$($(1)_DEF_INPUT) flow/handoff_corner.tcl flow/settings.tcl constraints/func.sdc $(VIEW_FILES)
+	$$(call views_run,$$(@D),HANDOFF_DEF=$$< HANDOFF_DIR=$$(@D) HANDOFF_CORNER=$$*,flow/handoff_corner.tcl,corner_$$*)
+
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.sdc: $$($(1)_DEF_INPUT) flow/handoff_sdc.tcl flow/common.tcl constraints/%.sdc \
+		$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_ss.spef $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_ff.spef
+	$$(call views_run,$$(@D),HANDOFF_DEF=$$< HANDOFF_DIR=$$(@D) HANDOFF_MODE=$$*,flow/handoff_sdc.tcl,sdc_$$*)
+
+# Pins of the abstract and the timing views against the ports of the GDS and the netlists
+$(VIEWS_DIR)/$(1)/pins.txt: checks/views_pins.py $$($(1)_VIEW_FILES)
+	$$(PYTHON_EXE) checks/views_pins.py --lef $$(filter %.lef,$$^) --liberty $$(filter %.lib,$$^) \
+		--gds $$(filter %.gds,$$^) --netlist $$(filter %/$(DESIGN_NAME).v,$$^) --netlist-pg $$(filter %.pg.v,$$^) \
+		> $$@ || { cat $$@; exit 1; }
+	cat $$@
+
+views_$(1): $$($(1)_DEF_INPUT) $$($(1)_GDS_INPUT) $$($(1)_VIEW_FILES) $(VIEWS_DIR)/$(1)/pins.txt
+endef
+
+DESIGN_NAME := akikiki_cmd
+$(eval $(call revision_views,a0,A0))
+$(eval $(call revision_views,a1,A1))
+
+# A copy of A0's abstract in which scan_in[15] is called scan_in[16]
+views_pins_bad_input: views_a0
+	@mkdir -p $(VIEWS_DIR)/pins_bad_input
+	sed 's/^\( *\(PIN\|END\) scan_in\)\[15\]/\1[16]/' $(a0_VIEWS)/$(DESIGN_NAME).lef > $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef
+	! cmp -s $(a0_VIEWS)/$(DESIGN_NAME).lef $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef
+	! $(PYTHON_EXE) checks/views_pins.py --lef $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef \
+		--liberty $(filter %.lib,$(a0_VIEW_FILES)) --gds $(a0_VIEWS)/$(DESIGN_NAME).gds \
+		--netlist $(a0_VIEWS)/$(DESIGN_NAME).v --netlist-pg $(a0_VIEWS)/$(DESIGN_NAME).pg.v \
+		> $(VIEWS_DIR)/pins_bad_input/pins.txt 2>&1
+	grep "PINS FAIL: signal pins: 1 in LEF but not in GDS labels, such as \['scan_in\[16\]'\]" $(VIEWS_DIR)/pins_bad_input/pins.txt
