@@ -267,6 +267,9 @@ views: views_a0 views_a1
 
 revision_input = $(if $(wildcard $(2)),$(abspath $(2)),no_$(1))
 
+# Python with KLayout's module, on the layout's cores
+klayout_python = taskset -c $(LAYOUT_CPUS) $(PYTHON_EXE)
+
 # One layout session of the hand-off, with its log beside the views
 views_run = mkdir -p $(1)/logs && $(2) $(call run_layout,$(3)) > $(1)/logs/$(4).log 2>&1 || \
 	{ tail -n 20 $(1)/logs/$(4).log; exit 1; }
@@ -303,7 +306,7 @@ $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.sdc: $$($(1)_DEF_INPUT) flow/handoff_sdc.tcl 
 
 # Pins of the abstract and the timing views against the ports of the GDS and the netlists
 $(VIEWS_DIR)/$(1)/pins.txt: checks/views_pins.py $$($(1)_VIEW_FILES)
-	$$(PYTHON_EXE) checks/views_pins.py --lef $$(filter %.lef,$$^) --liberty $$(filter %.lib,$$^) \
+	$$(klayout_python) checks/views_pins.py --lef $$(filter %.lef,$$^) --liberty $$(filter %.lib,$$^) \
 		--gds $$(filter %.gds,$$^) --netlist $$(filter %/$(DESIGN_NAME).v,$$^) --netlist-pg $$(filter %.pg.v,$$^) \
 		> $$@ || { cat $$@; exit 1; }
 	cat $$@
@@ -320,8 +323,39 @@ views_pins_bad_input: views_a0
 	@mkdir -p $(VIEWS_DIR)/pins_bad_input
 	sed 's/^\( *\(PIN\|END\) scan_in\)\[15\]/\1[16]/' $(a0_VIEWS)/$(DESIGN_NAME).lef > $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef
 	! cmp -s $(a0_VIEWS)/$(DESIGN_NAME).lef $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef
-	! $(PYTHON_EXE) checks/views_pins.py --lef $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef \
+	! $(klayout_python) checks/views_pins.py --lef $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef \
 		--liberty $(filter %.lib,$(a0_VIEW_FILES)) --gds $(a0_VIEWS)/$(DESIGN_NAME).gds \
 		--netlist $(a0_VIEWS)/$(DESIGN_NAME).v --netlist-pg $(a0_VIEWS)/$(DESIGN_NAME).pg.v \
 		> $(VIEWS_DIR)/pins_bad_input/pins.txt 2>&1
 	grep "PINS FAIL: signal pins: 1 in LEF but not in GDS labels, such as \['scan_in\[16\]'\]" $(VIEWS_DIR)/pins_bad_input/pins.txt
+
+# Spare map
+# Every spare cell of A0 with its place, and each spare flop's clock leaf and chain position
+# from the chain report of the build; for A1, the spares that each change took into use,
+# against A0's map.
+SPARE_CHAINS ?= $(CHECK_CHAINS)
+.PHONY: spare_map spare_map_a1 no_spare_chains
+
+no_spare_chains:
+	@echo "spare map: no scan chain report at $(SPARE_CHAINS); the flow writes it at its scan chain stage, or set SPARE_CHAINS"; exit 1
+
+$(VIEWS_DIR)/a0/spare_map.txt: $(a0_DEF_INPUT) $(call revision_input,spare_chains,$(SPARE_CHAINS)) flow/spare_map.tcl flow/common.tcl $(VIEW_FILES)
+	$(call views_run,$(@D),SPARE_DEF=$< SPARE_CHAINS=$(word 2,$^) SPARE_OUT=$@,flow/spare_map.tcl,spare_map)
+	grep "^# [0-9]* gates" $@
+
+$(VIEWS_DIR)/a1/spare_map.txt: $(a1_DEF_INPUT) $(VIEWS_DIR)/a0/spare_map.txt flow/spare_map.tcl flow/common.tcl $(VIEW_FILES)
+	$(call views_run,$(@D),SPARE_DEF=$< SPARE_REFERENCE=$(word 2,$^) SPARE_OUT=$@,flow/spare_map.tcl,spare_map)
+	grep "^# change" $@
+
+spare_map: $(VIEWS_DIR)/a0/spare_map.txt
+spare_map_a1: $(VIEWS_DIR)/a1/spare_map.txt
+
+# The A1 half of the spare map on a trial revision: A0 with two spare mux2 in front of output
+# data bits, and a spare inverter and the spare flop beside ingest, connected but not routed
+.PHONY: spare_map_trial
+spare_map_trial: $(a0_DEF_INPUT) $(VIEWS_DIR)/a0/spare_map.txt tests/spares/a1_trial.tcl flow/spare_map.tcl
+	$(call views_run,$(VIEWS_DIR)/a1_trial,TRIAL_DEF=$< TRIAL_OUT=$(VIEWS_DIR)/a1_trial/$(DESIGN_NAME).def,tests/spares/a1_trial.tcl,trial)
+	$(call views_run,$(VIEWS_DIR)/a1_trial,SPARE_DEF=$(VIEWS_DIR)/a1_trial/$(DESIGN_NAME).def SPARE_REFERENCE=$(VIEWS_DIR)/a0/spare_map.txt \
+		SPARE_OUT=$(VIEWS_DIR)/a1_trial/spare_map.txt,flow/spare_map.tcl,spare_map)
+	grep "^# 4 spare cells in 2 changes" $(VIEWS_DIR)/a1_trial/spare_map.txt
+	grep "^# change" $(VIEWS_DIR)/a1_trial/spare_map.txt
