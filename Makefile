@@ -233,13 +233,14 @@ check_equiv_bad_input: check_netlist
 	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_bad_input.log
 
 # Whole sign-off
-# Rebuilds the block to GDS, runs the sign-off command on it and then the project's own checks;
-# both run even when the first fails, and either failing fails the target.
+# Rebuilds the block to GDS, runs the sign-off command on it, then the project's own checks and
+# the A0 to A1 XOR; each runs even when one before it fails, and any failing fails the target.
 .PHONY: signoff
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/akikiki_cmd || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) xor || status=1; \
 	exit $$status
 
 # Layout picture of the final block, committed for the README
@@ -349,6 +350,22 @@ $(VIEWS_DIR)/a1/spare_map.txt: $(a1_DEF_INPUT) $(VIEWS_DIR)/a0/spare_map.txt flo
 
 spare_map: $(VIEWS_DIR)/a0/spare_map.txt
 spare_map_a1: $(VIEWS_DIR)/a1/spare_map.txt
+
+# A0 to A1 XOR
+# Every layer through li1 must be equal; the layers above li1 that differ are listed.
+XOR_DIR := $(VIEWS_DIR)/xor
+.PHONY: xor xor_bad_input
+
+xor: $(call revision_input,a0_gds,$(A0_GDS)) $(call revision_input,a1_gds,$(A1_GDS)) checks/xor_a1.py
+	$(klayout_python) checks/xor_a1.py $(abspath $(A0_GDS)) $(abspath $(A1_GDS)) $(XOR_DIR)/a0_a1
+
+# A copy of A0's GDS with its westmost inv_2 moved east by one site
+xor_bad_input: $(call revision_input,a0_gds,$(A0_GDS)) checks/xor_a1.py
+	@mkdir -p $(XOR_DIR)/bad_input
+	$(klayout_python) checks/xor_a1.py --move-one-cell $< $(XOR_DIR)/bad_input/moved.gds
+	! $(klayout_python) checks/xor_a1.py $< $(XOR_DIR)/bad_input/moved.gds $(XOR_DIR)/bad_input \
+		> $(XOR_DIR)/bad_input.log 2>&1
+	grep "XOR FAIL: li1.drawing (67/20) differs" $(XOR_DIR)/bad_input.log
 
 # The A1 half of the spare map on a trial revision: A0 with two spare mux2 in front of output
 # data bits, and a spare inverter and the spare flop beside ingest, connected but not routed
