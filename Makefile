@@ -250,10 +250,10 @@ picture: $(FINAL).def
 
 # Hand-off views
 # GDS, abstract, timing views and parasitics at ss, tt and ff, netlists with and without supply
-# pins, and the constraints of each mode, of one routed revision under build/views/REVISION. The
-# revision's DEF and GDS are read as they stand, by their full paths, so that the views never
-# rebuild the layout. Revision A1's database comes from its ECO stage; until it exists, every
-# A1 target stops and names the missing file.
+# pins, the constraints of each mode and a table of the pins by edge, of one routed revision
+# under build/views/REVISION. The revision's DEF and GDS are read as they stand, by their full
+# paths, so that the views never rebuild the layout. Revision A1's database comes from its ECO
+# stage; until it exists, every A1 target stops and names the missing file.
 VIEWS_DIR := build/views
 A0_DEF ?= $(FINAL).def
 A0_GDS ?= $(FINAL).gds
@@ -312,7 +312,12 @@ $(VIEWS_DIR)/$(1)/pins.txt: checks/views_pins.py $$($(1)_VIEW_FILES)
 		> $$@ || { cat $$@; exit 1; }
 	cat $$@
 
-views_$(1): $$($(1)_DEF_INPUT) $$($(1)_GDS_INPUT) $$($(1)_VIEW_FILES) $(VIEWS_DIR)/$(1)/pins.txt
+# Pins by edge and layer, and the supply straps, for the integration notes
+$(VIEWS_DIR)/$(1)/pins_by_edge.rst: $$($(1)_DEF_INPUT) flow/pin_table.py
+	@mkdir -p $$(@D)
+	python3 flow/pin_table.py $$< > $$@
+
+views_$(1): $$($(1)_DEF_INPUT) $$($(1)_GDS_INPUT) $$($(1)_VIEW_FILES) $(VIEWS_DIR)/$(1)/pins.txt $(VIEWS_DIR)/$(1)/pins_by_edge.rst
 endef
 
 DESIGN_NAME := akikiki_cmd
