@@ -293,7 +293,7 @@ $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).gds: $$($(1)_GDS_INPUT)
 	cp $$< $$@
 
 $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).pg.v &: \
-		$$($(1)_DEF_INPUT) flow/handoff_layout.tcl flow/settings.tcl $(VIEW_FILES)
+		$$($(1)_DEF_INPUT) flow/handoff_layout.tcl flow/common.tcl flow/settings.tcl $$(call layout_hooks,abstract_options) $(VIEW_FILES)
 	$$(call views_run,$$(@D),HANDOFF_DEF=$$< HANDOFF_DIR=$$(@D),flow/handoff_layout.tcl,layout)
 
 # Each corner's parasitics and timing view come from a session of its own.

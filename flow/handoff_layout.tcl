@@ -1,6 +1,5 @@
 # Hand-off abstract and netlists of a routed revision
-source flow/settings.tcl
-set_thread_count $threads
+source flow/common.tcl
 
 set layout $::env(HANDOFF_DEF)
 set out_dir $::env(HANDOFF_DIR)
@@ -14,10 +13,10 @@ read_def $layout
 file mkdir $out_dir
 
 # Abstract
-# Shapes within 20 um of the edge stay as drawn, so that the chip's wires reach the pins
-# through the core inset; the rest of each busy layer is closed. The met5 straps are the
-# supply pins and stay whole.
-write_abstract_lef -edge_detail 20 $out_dir/$design.lef
+# The met5 straps are the supply pins and stay whole.
+set abstract_options {}
+runner_hook abstract_options
+write_abstract_lef {*}$abstract_options $out_dir/$design.lef
 
 # Netlists with and without supply pins
 write_verilog $out_dir/$design.v
