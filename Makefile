@@ -234,7 +234,7 @@ check_equiv_bad_input: check_netlist
 
 # Whole sign-off
 # Rebuilds the block to GDS, runs the sign-off command on it, then the project's own checks and
-# the A0 to A1 XOR; each runs even when one before it fails, and any failing fails the target.
+# the A0 to A1 XOR. Each runs even when one before it fails, and any failing fails the target.
 .PHONY: signoff
 signoff: final
 	status=0; \
@@ -253,7 +253,7 @@ picture: $(FINAL).def
 # pins, the constraints of each mode and a table of the pins by edge, of one routed revision
 # under build/views/REVISION. The revision's DEF and GDS are read as they stand, by their full
 # paths, so that the views never rebuild the layout. Revision A1's database comes from its ECO
-# stage; until it exists, every A1 target stops and names the missing file.
+# stage, and until it exists every A1 target stops and names the missing file.
 VIEWS_DIR := build/views
 A0_DEF ?= $(FINAL).def
 A0_GDS ?= $(FINAL).gds
@@ -337,8 +337,8 @@ views_pins_bad_input: views_a0
 
 # Spare map
 # Every spare cell of A0 with its place, and each spare flop's clock leaf and chain position
-# from the chain report of the build; for A1, the spares that each change took into use,
-# against A0's map.
+# from the chain report of the build. For A1, the spares that each change took into use,
+# against A0's map or the map that SPARE_REFERENCE names.
 SPARE_CHAINS ?= $(CHECK_CHAINS)
 .PHONY: spare_map spare_map_a1 no_spare_chains
 
@@ -349,15 +349,16 @@ $(VIEWS_DIR)/a0/spare_map.txt: $(a0_DEF_INPUT) $(call revision_input,spare_chain
 	$(call views_run,$(@D),SPARE_DEF=$< SPARE_CHAINS=$(word 2,$^) SPARE_OUT=$@,flow/spare_map.tcl,spare_map)
 	grep "^# [0-9]* gates" $@
 
-$(VIEWS_DIR)/a1/spare_map.txt: $(a1_DEF_INPUT) $(VIEWS_DIR)/a0/spare_map.txt flow/spare_map.tcl flow/common.tcl $(VIEW_FILES)
-	$(call views_run,$(@D),SPARE_DEF=$< SPARE_REFERENCE=$(word 2,$^) SPARE_OUT=$@,flow/spare_map.tcl,spare_map)
+SPARE_REFERENCE ?= $(VIEWS_DIR)/a0/spare_map.txt
+$(VIEWS_DIR)/a1/spare_map.txt: $(a1_DEF_INPUT) $(SPARE_REFERENCE) flow/spare_map.tcl flow/common.tcl $(VIEW_FILES)
+	$(call views_run,$(@D),SPARE_DEF=$< SPARE_REFERENCE=$(SPARE_REFERENCE) SPARE_OUT=$@,flow/spare_map.tcl,spare_map)
 	grep "^# change" $@
 
 spare_map: $(VIEWS_DIR)/a0/spare_map.txt
 spare_map_a1: $(VIEWS_DIR)/a1/spare_map.txt
 
 # A0 to A1 XOR
-# Every layer through li1 must be equal; the layers above li1 that differ are listed.
+# Every layer through li1 must be equal, and the layers above li1 that differ are listed.
 XOR_DIR := $(VIEWS_DIR)/xor
 .PHONY: xor xor_bad_input
 

@@ -1,6 +1,7 @@
-# Trial revision for the spare map: the routed revision's connections with two spare mux2 in front
-# of output data bits 0 and 1 under the out-of-range net, and a spare inverter and the spare flop
-# beside ingest on the tone-mismatch net. Only connections change; nothing is routed.
+# Trial revision for the spare map
+# Two spare mux2 go in front of output data bits 0 and 1 under the out-of-range net, and a spare
+# inverter and the spare flop beside ingest take the tone-mismatch net. Only connections change,
+# and nothing is routed.
 source flow/common.tcl
 
 read_lef $tech_lef
