@@ -65,7 +65,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   proves equal; this stays open as a `tool:` row, with the equivalence job standing in.
 - The record check: no whole sign-off has been run with `--record` yet.
 - The size is 130,888 cells against the planned 90,000; 8 and 4 lanes are not built.
-- Revision A1: no ECO script, patched RTL, A1 sign-off, spare map hand-off or XOR yet.
+- Revision A1: no ECO script, patched RTL or A1 sign-off yet, so its views, its spare usage and
+  the A0-to-A1 XOR (`make views_a1`, `spare_map_a1`, `xor`) stop for want of its database.
 - Known limitations of the design (doc/plan.rst): the covariance exponent starts at 0 after a
   core reset and saturates for several frames at full scale, the residual floor is absolute, and
   the input is held at each frame start and during output back-pressure.
@@ -78,9 +79,11 @@ them and which tool runs each step). `build/` is the only output folder.
 | command | what it does | time on 15 cores |
 |---|---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`): the model's self-check, sign-off's lock, design, bench, coverage and mutants, the flow through detailed routing with the floorplan check, the early sign-off on the placed design, the routed check and the equivalence proof of the routed netlist | about 25 minutes |
-| `make signoff` | rebuilds the block to GDS, runs the whole sign-off and then the project's own checks (`make checks`) | about 1.5 hours |
+| `make signoff` | rebuilds the block to GDS, runs the whole sign-off, then the project's own checks (`make checks`) and the A0-to-A1 XOR | about 1.5 hours |
 | `make checks` | clock insertion and skew at every corner and mode, spare rules and the A1 provisions, scan shift through all 16 chains, the four-state reset check, equivalence | about 15 minutes |
 | `make place`, `route`, `final` | the flow to a stage; each stage restarts only when its inputs' content changes | |
+| `make views_a0`, `spare_map` | the hand-off views of A0 (GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists, SDC) with their pin check, and the spare map, under `build/views` (doc/integration.rst) | about 2 minutes |
+| `make xor` | revision A1's GDS against A0's, equal through li1 | under a minute when equal |
 
 The sign-off command `signoff` is part of the installation this project needs; its verdict is
 the project's sign-off, and only SIGNOFF PASS counts as signed off.
@@ -96,5 +99,5 @@ the project's sign-off, and only SIGNOFF PASS counts as signed off.
 | `flow/`, `tools/` | the layout flow by stage, and everything that names the team's tools |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configurations of A0 and A1, the locked limits, the pending list |
-| `doc/` | specification (`plan.rst`), interface, design review, verification |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review, verification |
 | `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
