@@ -22,3 +22,4 @@ routed_closing_7,60a6f48,5_route,-2.066,-82.959,0.083,,0,5008793,flow of 60a6f48
 signoff_first,59e6dc9,signoff,-1.990,-198.2,-0.494,,13,5032997,whole sign-off of the 59e6dc9 layout with RTL and configuration of 48fd05b; DRC 12 ct.1_b and 1 m3.7; LVS passes; IR drop 0.17%; power 296 mW; clk_core mean arrival 4.48 ns skew 1.47 ns slow
 fit_register,40a1b2a,5_route,-0.116,,0.069,4 edges over free tracks,0,,fit stream registered at ingest's end; flow extraction with the kit's rules per corner; hold 0.360 ns slow; whole sign-off started on this layout
 signoff_second,40a1b2a,signoff,-0.351,-10.23,0.079,,0,4990098,whole sign-off of the 40a1b2a layout with configuration of 98ade2c; DRC and LVS clean; IR drop 0.23%; power 293 mW; clk_core mean arrival 4.65 ns; project clock check 4.55 to 5.68 ns skew 1.12 ns slow
+handoff_views,40a1b2a,views,-0.340,,-0.023,,,,hand-off views of the 40a1b2a layout; ss setup and ff hold of the view runs without input drivers; pin check passes with 204 signal and 2 supply pins; XOR of A0 with itself passes
