@@ -122,7 +122,8 @@ clean_flow:
 
 # Landing checks
 # The bench, its cases and the model come first, then the flow through detailed routing with the
-# early sign-off and the floorplan check on the placed design and the routed check at the end.
+# early sign-off and the floorplan check on the placed design and the routed check. The final
+# stage runs ahead of the equivalence job, so that the job proves the routed netlist.
 SIGNOFF_CONFIG := signoff/akikiki_cmd.toml
 CHECK_DIR := build/check
 
@@ -133,7 +134,7 @@ model_check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
-test: model_check function place check_floorplan early route check_route check_equiv
+test: model_check function place check_floorplan early route check_route final check_equiv
 
 # Project checks
 # Targets that the specification sets and sign-off does not measure, each with a run on a bad
