@@ -226,3 +226,105 @@ reports the bench yet, so this table names coverage and claims no result.
        states the hold, so the sender buffers up to eight phases.
      - ``+test=spread`` compares every word and gives clean_latency_cycles.
        No run measures how long the input is held.
+
+Eight-lane schedule
+===================
+
+Moving from 16 to 8 lanes changes the frame schedule. Pass p now belongs to
+frames 2p and 2p + 1 and runs its product between sweeps 2p and 2p + 1, frame
+m uses pass floor((m + 1) / 2) - 2, and new start conditions order the units.
+We reviewed this schedule and its mode-half rule against the requirements and
+*Akikiki-CMD specification* by working cases through them counter by counter
+(F, S, Pr, P and O). The cases were a core reset with frames 0 to 5 and the
+first pass, a pass with a rejected mode, writes of every setting during a
+frame and between frames, phases spread one every 64 cycles, bursts, frames
+offered back to back, and long stretches of m_clean_tready low. We also
+enumerated every order of the counter steps up to frame 12 and found no state
+in which nothing can start, and checked that no mode half is written while a
+projection or product still reads it and that no frame-buffer half is reused
+before its sweep.
+
+The cycle budget holds. Back to back, two frames take two sweeps and one
+product (2 x 1,050 + 12,600 to 12,800 cycles), plus up to 128 cycles of
+ingest writes in one sweep and up to about 390 cycles of port stalls in the
+product, which gives 7,350 to about 7,710 cycles a frame against 8,192. The
+frames then close in pairs, about 850 and 13,850 cycles apart. With phases
+spread, pass p ends about 14,900 cycles after frame 2p closes, about 1,500
+cycles (950 with the longest product and every stall) before frame 2p + 3,
+its first user, opens. The path from tone 127 to the first cleaned word uses
+no lane or covariance port and keeps its priority on the mode and frame
+ports, so its 16 edges are unchanged. The fixes below are proposed and not
+yet in the specification, and the eight-lane design is not built, so no run
+covers them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - E1
+     - The start conditions halve a 16-bit counter (P >= floor((F + 1) / 2)
+       - 1 for a beat, Pr >= floor((m + 1) / 2) for sweep m). At F = 65,535
+       the sum F + 1 wraps to 0 (at 65,536 with a 17-bit sum), the halved
+       value is 32,768 short, and the difference with P reads as about
+       -32,768. The beat condition is then false for good, P cannot advance
+       without the frame, and the block stops taking phases 5.2 s after a
+       core reset. Sweep 65,535 fails the same way, and the normalizer's
+       pass start (sweep count unequal to P) fails at pass 65,535, where the
+       two become equal modulo 2^16.
+     - serious
+     - Compare counters at one scale as signed 16-bit differences. A beat
+       needs O = F and 2P - F >= F[0] - 2. A frame start needs F - S <= 1.
+       Sweep m = S needs F - S >= 1 and 2Pr - S >= S[0]. Product p = Pr
+       needs S - 2Pr >= 1 and P - Pr >= 0, its Y write O - 2Pr >= 1, and
+       normalize p = P needs Pr - P >= 1. Every true difference stays within
+       a few counts, so each compare is exact through the wrap.
+     - Unit run of ingest, sequencer, normalizer and projection that
+       deposits the five counters at their values after frame 65,526 and
+       runs twelve frames across the wrap, checking every start against the
+       model's unbounded counts. It must be seen to fail with the halved
+       compare.
+   * - E2
+     - The specification loads the pending floor when each sweep ends
+       (Settings sets). At 8 lanes sweep 2p + 1 runs beside normalize p and
+       ends 1,050 to 1,180 cycles into it, depending on how many phases of
+       frame 2p + 2 arrive during it, while column 5's residual is tested
+       about 1,070 cycles in (six streams of 128 tones and five roots). With
+       RESIDUAL_FLOOR changed between the first phases of frames 2p and
+       2p + 1 and mode 5's residual between the two values, mode 5 of pass
+       p is kept or rejected depending on the spacing of the phases.
+     - serious
+     - Normalize p copies the pending floor into a register of its own when
+       it starts and uses that copy for all six columns. The pending
+       register is loaded from the set of half 0 (frame 2p) when sweep 2p
+       ends, odd sweeps load nothing, and the pass waits until that capture
+       has been made. The specification and interface state that pass p
+       uses frame 2p's floor, so a value held only by odd frames is never
+       used.
+     - Normalizer unit run that ends sweep 2p + 1 and changes both floor
+       sets at each cycle of a pass in turn, checking every column's floor.
+       ``+test=settings`` with a case that writes the floor between frames
+       2p and 2p + 1 and back before frame 2p + 2, spread and back to back.
+   * - E3
+     - The schedule states that with phases spread one every 64 cycles no
+       phase is held at a frame start, because normalize p ends before frame
+       2p + 2 opens. Frame 2p + 2 opens about 150 cycles after frame 2p + 1
+       closes, about 6,700 cycles before normalize p ends (harmless, because
+       frame 2p + 3 is the first user of pass p). Every beat still waits
+       until the previous frame has been sent, 149 cycles after its close
+       with s_phase_tready rising three edges later, so tones 0 and 1 of
+       every frame (offered 64 and 128 cycles after the close) are held,
+       and after a core reset the init sweep holds about ten phases. A
+       sender sized to hold nothing loses two phases a frame.
+     - minor
+     - The specification and interface state that a sender with spread
+       phases holds up to two phases at each frame start and about ten after
+       a core reset, besides those that arrive during output back-pressure
+       (T1). The eight phases of T2 no longer apply.
+     - ``+test=spread`` reports the largest number of offered phases waiting
+       at once and the longest wait after frame 0, and fails above two
+       phases.
