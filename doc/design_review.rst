@@ -267,15 +267,16 @@ covers them yet.
      - fix
      - covering test or run
    * - E1
-     - The start conditions halve a 16-bit counter (P >= floor((F + 1) / 2)
-       - 1 for a beat, Pr >= floor((m + 1) / 2) for sweep m). At F = 65,535
-       the sum F + 1 wraps to 0 (at 65,536 with a 17-bit sum), the halved
-       value is 32,768 short, and the difference with P reads as about
-       -32,768. The beat condition is then false for good, P cannot advance
-       without the frame, and the block stops taking phases 5.2 s after a
-       core reset. Sweep 65,535 fails the same way, and the normalizer's
-       pass start (sweep count unequal to P) fails at pass 65,535, where the
-       two become equal modulo 2^16.
+     - The start conditions halve a 16-bit counter (a beat needs
+       P >= floor((F + 1) / 2) - 1 and sweep m needs
+       Pr >= floor((m + 1) / 2)). At F = 65,535 the sum F + 1 wraps to 0
+       (at 65,536 with a 17-bit sum), the halved value is 32,768 short, and
+       the difference with P reads as about -32,768. The beat condition is
+       then false for good, P cannot advance without the frame, and the
+       block stops taking phases 5.2 s after a core reset. Sweep 65,535
+       fails the same way, and the normalizer's present test for a captured
+       floor (sweep count unequal to P) fails at pass 65,535, where the two
+       become equal modulo 2^16.
      - serious
      - Compare counters at one scale as signed 16-bit differences. A beat
        needs O = F and 2P - F >= F[0] - 2. A frame start needs F - S <= 1.
