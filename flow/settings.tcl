@@ -112,6 +112,9 @@ set output_stage_ports {m_clean_tdata[*] m_clean_tvalid}
 set output_stage_cells {u_project.m_clean_tdata* u_project.m_clean_tvalid*}
 set output_stage_width 200.0
 
+# Lane bands beside the covariance banks, filled to this density by the lanes' named cells
+set lane_density 0.5
+
 # Spares
 # Gate clusters on a grid of this pitch, a flop in every second one each way, each cluster
 # with its own tie cell. The reaches are the specification's; clusters are planned to
