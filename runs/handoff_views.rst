@@ -24,7 +24,8 @@ target                     input                                  time    result
                                                                           output register, inv_2 and sdfrtp_1 at
                                                                           ingest)
 ``xor``                    A0's GDS against itself                20 s    pass: 33 layers through li1, all equal by
-                                                                          the cell by cell comparison
+                                                                          the cell by cell comparison, and in 645 s
+                                                                          by XOR on all 52 layers
 ``xor_bad_input``          A0 with one inv_2 moved by 0.46 um     461 s   refused: 18 layers through li1 differ (li1
                                                                           20 shapes, 1.372 um2), met1 pin and label
                                                                           listed above li1
@@ -49,4 +50,5 @@ integration notes ask the chip to give these inputs at least that much.
 
 The XOR spends its time on the layers that the comparison cannot clear. A moved cell touches
 every base layer of the cell, and each of those is taken by XOR with its labels compared one by
-one, about 25 s a layer. Not run: ``XOR_EVERY_LAYER=1`` did not finish before this record.
+one, about 25 s a layer. With ``XOR_EVERY_LAYER=1`` the XOR of A0 against itself took every
+one of the 52 layers by XOR and passed in 645 s.
