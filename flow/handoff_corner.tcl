@@ -1,6 +1,4 @@
-# Hand-off parasitics and timing view of one corner, in a session of its own
-# With several corners loaded, a written view can take another corner's delays, so each
-# corner reads only its own Liberty.
+# Hand-off parasitics and timing view of one corner
 source flow/settings.tcl
 set_thread_count $threads
 
@@ -9,7 +7,8 @@ set out_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 
 # Corner views and extraction rules
-# The SRAMs have a typical view only, which serves at every corner.
+# With several corners loaded, a written view can take another corner's delays, so each corner
+# runs in a session of its own with only its Liberty. The SRAMs have a typical view only.
 set corner_libs [dict create \
     ss $slow_lib \
     tt $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \

@@ -1,6 +1,4 @@
-# Hand-off constraints of one mode, with the port budgets resolved on the routed revision
-# The budgets count from the mean clock arrival at the port registers, so the written file
-# names the register clock pin nearest that mean, with both timing corners loaded as in the flow.
+# Hand-off constraints of one mode
 source flow/common.tcl
 
 set layout $::env(HANDOFF_DEF)
@@ -17,6 +15,9 @@ read_def $layout
 read_spef -corner slow $out_dir/$design\_ss.spef
 read_spef -corner fast $out_dir/$design\_ff.spef
 
+# Port budgets
+# They count from the mean clock arrival at the port registers, so the written file names the
+# register clock pin nearest that mean, with both timing corners loaded as in the flow.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]

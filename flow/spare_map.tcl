@@ -1,6 +1,4 @@
-# Spare map of a routed revision: every spare cell with its place, and each spare flop's clock
-# leaf and scan chain position. Given the map of the revision before it (SPARE_REFERENCE), it
-# lists instead the spares that the revision has taken into use, grouped by the logic they join.
+# Spare map of a routed revision, or the spares it took into use against an earlier map
 source flow/common.tcl
 
 set layout $::env(SPARE_DEF)
@@ -175,7 +173,9 @@ if {$reference eq ""} {
     close $channel
     puts "Spare map: [dict get $counts gate] gates, [dict get $counts flop] flops, [dict get $counts tie] ties in $out"
 } else {
-    # Spares taken into use against the reference map
+    # Spares taken into use
+    # Against the map of the revision before (SPARE_REFERENCE), a spare is in use once its
+    # inputs are no longer tied, and the spares in use are grouped by the logic they join.
     set before {}
     set map [open $reference]
     foreach line [split [read $map] \n] {
