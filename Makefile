@@ -122,7 +122,8 @@ clean_flow:
 
 # Landing checks
 # The bench, its cases and the model come first, then the flow through detailed routing with the
-# early sign-off and the floorplan check on the placed design and the routed check at the end.
+# early sign-off and the floorplan check on the placed design and the routed check. The final
+# stage runs ahead of the equivalence job, so that the job proves the routed netlist.
 SIGNOFF_CONFIG := signoff/akikiki_cmd.toml
 CHECK_DIR := build/check
 
@@ -134,7 +135,7 @@ model_check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
-test: model_check function place check_floorplan early route check_route check_equiv
+test: model_check function place check_floorplan early route check_route final check_equiv
 
 # Project checks
 # Targets that the specification sets and sign-off does not measure, each with a run on a bad
@@ -234,18 +235,154 @@ check_equiv_bad_input: check_netlist
 	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_bad_input.log
 
 # Whole sign-off
-# Rebuilds the block to GDS, runs the sign-off command on it and then the project's own checks;
-# both run even when the first fails, and either failing fails the target.
+# Rebuilds the block to GDS, runs the sign-off command on it, then the project's own checks and
+# the A0 to A1 XOR. Each runs even when one before it fails, and any failing fails the target.
 .PHONY: signoff
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/akikiki_cmd || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) xor || status=1; \
 	exit $$status
 
 # Layout picture of the final block, committed for the README
 .PHONY: picture
 picture: $(FINAL).def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Hand-off views
+# GDS, abstract, timing views and parasitics at ss, tt and ff, netlists with and without supply
+# pins, the constraints of each mode and a table of the pins by edge, of one routed revision
+# under build/views/REVISION. The revision's DEF and GDS are read as they stand, by their full
+# paths, so that the views never rebuild the layout. Revision A1's database comes from its ECO
+# stage, and until it exists every A1 target stops and names the missing file.
+VIEWS_DIR := build/views
+A0_DEF ?= $(FINAL).def
+A0_GDS ?= $(FINAL).gds
+A1_DEF ?= build/a1/final/akikiki_cmd.def
+A1_GDS ?= build/a1/final/akikiki_cmd.gds
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+
+.PHONY: views views_a0 views_a1 views_pins_bad_input
+
+views: views_a0 views_a1
+
+revision_input = $(if $(wildcard $(2)),$(abspath $(2)),no_$(1))
+
+# Python with KLayout's module, on the layout's cores
+klayout_python = taskset -c $(LAYOUT_CPUS) $(PYTHON_EXE)
+
+# One layout session of the hand-off, with its log beside the views
+views_run = mkdir -p $(1)/logs && $(2) $(call run_layout,$(3)) > $(1)/logs/$(4).log 2>&1 || \
+	{ tail -n 20 $(1)/logs/$(4).log; exit 1; }
+
+define revision_views
+.PHONY: no_$(1)_def no_$(1)_gds
+no_$(1)_def:
+	@echo "views: revision $(2) has no routed DEF at $$($(2)_DEF); its ECO stage writes it, or set $(2)_DEF"; exit 1
+no_$(1)_gds:
+	@echo "views: revision $(2) has no GDS at $$($(2)_GDS); its ECO stage writes it, or set $(2)_GDS"; exit 1
+
+$(1)_VIEWS := $(VIEWS_DIR)/$(1)
+$(1)_DEF_INPUT = $$(call revision_input,$(1)_def,$$($(2)_DEF))
+$(1)_GDS_INPUT = $$(call revision_input,$(1)_gds,$$($(2)_GDS))
+$(1)_VIEW_FILES := $$(addprefix $(VIEWS_DIR)/$(1)/$(DESIGN_NAME), .gds .lef .v .pg.v \
+	$$(foreach corner,$(VIEW_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(VIEW_MODES),_$$(mode).sdc))
+
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).gds: $$($(1)_GDS_INPUT)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).pg.v &: \
+		$$($(1)_DEF_INPUT) flow/handoff_layout.tcl flow/common.tcl flow/settings.tcl $$(call layout_hooks,abstract_options) $(VIEW_FILES)
+	$$(call views_run,$$(@D),HANDOFF_DEF=$$< HANDOFF_DIR=$$(@D),flow/handoff_layout.tcl,layout)
+
+# Each corner's parasitics and timing view come from a session of its own.
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.spef: \
+		$$($(1)_DEF_INPUT) flow/handoff_corner.tcl flow/settings.tcl constraints/func.sdc $(VIEW_FILES)
+	$$(call views_run,$$(@D),HANDOFF_DEF=$$< HANDOFF_DIR=$$(@D) HANDOFF_CORNER=$$*,flow/handoff_corner.tcl,corner_$$*)
+
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.sdc: $$($(1)_DEF_INPUT) flow/handoff_sdc.tcl flow/common.tcl constraints/%.sdc \
+		$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_ss.spef $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_ff.spef
+	$$(call views_run,$$(@D),HANDOFF_DEF=$$< HANDOFF_DIR=$$(@D) HANDOFF_MODE=$$*,flow/handoff_sdc.tcl,sdc_$$*)
+
+# Pins of the abstract and the timing views against the ports of the GDS and the netlists
+$(VIEWS_DIR)/$(1)/pins.txt: checks/views_pins.py $$($(1)_VIEW_FILES)
+	$$(klayout_python) checks/views_pins.py --lef $$(filter %.lef,$$^) --liberty $$(filter %.lib,$$^) \
+		--gds $$(filter %.gds,$$^) --netlist $$(filter %/$(DESIGN_NAME).v,$$^) --netlist-pg $$(filter %.pg.v,$$^) \
+		> $$@ || { cat $$@; exit 1; }
+	cat $$@
+
+# Pins by edge and layer, and the supply straps, for the integration notes
+$(VIEWS_DIR)/$(1)/pins_by_edge.rst: $$($(1)_DEF_INPUT) flow/pin_table.py
+	@mkdir -p $$(@D)
+	python3 flow/pin_table.py $$< > $$@
+
+views_$(1): $$($(1)_DEF_INPUT) $$($(1)_GDS_INPUT) $$($(1)_VIEW_FILES) $(VIEWS_DIR)/$(1)/pins.txt $(VIEWS_DIR)/$(1)/pins_by_edge.rst
+endef
+
+DESIGN_NAME := akikiki_cmd
+$(eval $(call revision_views,a0,A0))
+$(eval $(call revision_views,a1,A1))
+
+# A copy of A0's abstract in which scan_in[15] is called scan_in[16]
+views_pins_bad_input: views_a0
+	@mkdir -p $(VIEWS_DIR)/pins_bad_input
+	sed 's/^\( *\(PIN\|END\) scan_in\)\[15\]/\1[16]/' $(a0_VIEWS)/$(DESIGN_NAME).lef > $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef
+	! cmp -s $(a0_VIEWS)/$(DESIGN_NAME).lef $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef
+	! $(klayout_python) checks/views_pins.py --lef $(VIEWS_DIR)/pins_bad_input/$(DESIGN_NAME).lef \
+		--liberty $(filter %.lib,$(a0_VIEW_FILES)) --gds $(a0_VIEWS)/$(DESIGN_NAME).gds \
+		--netlist $(a0_VIEWS)/$(DESIGN_NAME).v --netlist-pg $(a0_VIEWS)/$(DESIGN_NAME).pg.v \
+		> $(VIEWS_DIR)/pins_bad_input/pins.txt 2>&1
+	grep "PINS FAIL: signal pins: 1 in LEF but not in GDS labels, such as \['scan_in\[16\]'\]" $(VIEWS_DIR)/pins_bad_input/pins.txt
+
+# Spare map
+# Every spare cell of A0 with its place, and each spare flop's clock leaf and chain position
+# from the chain report of the build. For A1, the spares that each change took into use,
+# against A0's map or the map that SPARE_REFERENCE names.
+SPARE_CHAINS ?= $(CHECK_CHAINS)
+.PHONY: spare_map spare_map_a1 no_spare_chains
+
+no_spare_chains:
+	@echo "spare map: no scan chain report at $(SPARE_CHAINS); the flow writes it at its scan chain stage, or set SPARE_CHAINS"; exit 1
+
+$(VIEWS_DIR)/a0/spare_map.txt: $(a0_DEF_INPUT) $(call revision_input,spare_chains,$(SPARE_CHAINS)) flow/spare_map.tcl flow/common.tcl $(VIEW_FILES)
+	$(call views_run,$(@D),SPARE_DEF=$< SPARE_CHAINS=$(word 2,$^) SPARE_OUT=$@,flow/spare_map.tcl,spare_map)
+	grep "^# [0-9]* gates" $@
+
+SPARE_REFERENCE ?= $(VIEWS_DIR)/a0/spare_map.txt
+$(VIEWS_DIR)/a1/spare_map.txt: $(a1_DEF_INPUT) $(SPARE_REFERENCE) flow/spare_map.tcl flow/common.tcl $(VIEW_FILES)
+	$(call views_run,$(@D),SPARE_DEF=$< SPARE_REFERENCE=$(SPARE_REFERENCE) SPARE_OUT=$@,flow/spare_map.tcl,spare_map)
+	grep "^# change" $@
+
+spare_map: $(VIEWS_DIR)/a0/spare_map.txt
+spare_map_a1: $(VIEWS_DIR)/a1/spare_map.txt
+
+# A0 to A1 XOR
+# Every layer through li1 must be equal, and the layers above li1 that differ are listed.
+XOR_DIR := $(VIEWS_DIR)/xor
+.PHONY: xor xor_bad_input
+
+xor: $(call revision_input,a0_gds,$(A0_GDS)) $(call revision_input,a1_gds,$(A1_GDS)) checks/xor_a1.py
+	$(klayout_python) checks/xor_a1.py $(abspath $(A0_GDS)) $(abspath $(A1_GDS)) $(XOR_DIR)/a0_a1
+
+# A copy of A0's GDS with its westmost inv_2 moved east by one site
+xor_bad_input: $(call revision_input,a0_gds,$(A0_GDS)) checks/xor_a1.py
+	@mkdir -p $(XOR_DIR)/bad_input
+	$(klayout_python) checks/xor_a1.py --move-one-cell $< $(XOR_DIR)/bad_input/moved.gds
+	! $(klayout_python) checks/xor_a1.py $< $(XOR_DIR)/bad_input/moved.gds $(XOR_DIR)/bad_input \
+		> $(XOR_DIR)/bad_input.log 2>&1
+	grep "XOR FAIL: li1.drawing (67/20) differs" $(XOR_DIR)/bad_input.log
+
+# The A1 half of the spare map on a trial revision: A0 with two spare mux2 in front of output
+# data bits, and a spare inverter and the spare flop beside ingest, connected but not routed
+.PHONY: spare_map_trial
+spare_map_trial: $(a0_DEF_INPUT) $(VIEWS_DIR)/a0/spare_map.txt tests/spares/a1_trial.tcl flow/spare_map.tcl
+	$(call views_run,$(VIEWS_DIR)/a1_trial,TRIAL_DEF=$< TRIAL_OUT=$(VIEWS_DIR)/a1_trial/$(DESIGN_NAME).def,tests/spares/a1_trial.tcl,trial)
+	$(call views_run,$(VIEWS_DIR)/a1_trial,SPARE_DEF=$(VIEWS_DIR)/a1_trial/$(DESIGN_NAME).def SPARE_REFERENCE=$(VIEWS_DIR)/a0/spare_map.txt \
+		SPARE_OUT=$(VIEWS_DIR)/a1_trial/spare_map.txt,flow/spare_map.tcl,spare_map)
+	grep "^# 4 spare cells in 2 changes" $(VIEWS_DIR)/a1_trial/spare_map.txt
+	grep "^# change" $(VIEWS_DIR)/a1_trial/spare_map.txt
 
 include eco/a1.mk
