@@ -71,7 +71,9 @@ module cmd_normalizer (
   logic [7:0]  init_address;
   logic        init_grant;
   logic [15:0] floor_index;
-  logic [15:0] floors_behind;
+  logic signed [15:0] floors_behind;
+  logic signed [15:0] products_ahead;
+  logic signed [15:0] floors_ahead;
   logic [31:0] floor_pending;
   logic [31:0] floor_active;
   logic        floor_capture;
@@ -156,11 +158,14 @@ module cmd_normalizer (
 
   // pass set and pass start
   // Pass p follows sweep 2p and takes the floor of frame 2p, whose set lives with frame-buffer
-  // half 0. We take it when sweep 2p ends, and only once the previous pass has moved its own
-  // floor to floor_active, because sweep 2p can end while that pass waits to start.
+  // half 0, so odd sweeps load nothing. We take it when sweep 2p ends, and only once the previous
+  // pass has moved its own floor to floor_active. floor_index counts the floors taken, and the
+  // counters are compared by difference at one scale, which stays exact through their wrap.
   assign floors_behind = sweeps_done - {floor_index[14:0], 1'b1};
-  assign floor_capture = !floors_behind[15] && (floor_index == passes_done || state != IDLE);
-  assign pass_start = state == IDLE && products_done != passes_done && floor_index != passes_done;
+  assign products_ahead = products_done - passes_done;
+  assign floors_ahead = floor_index - passes_done;
+  assign floor_capture = floors_behind >= 16'sd0 && (floor_index == passes_done || state != IDLE);
+  assign pass_start = state == IDLE && products_ahead >= 16'sd1 && floors_ahead >= 16'sd1;
   assign busy = state != IDLE || floor_capture || pass_start;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -111,22 +111,21 @@ module cmd_project (
   logic [3:0]   queue_count;
 
   // Mode readiness
-  // A pass spans two frames. Frame m needs pass (m + 1) / 2 - 2, rounded down, that is
-  // passes_done >= (m + 1) / 2 - 1, and reads it from mode half ((m + 1) / 2) mod 2. passes_done
-  // counts half as fast as the frames, so the difference is taken in 15 bits. The flag is
-  // registered against the next fit number, so it is at worst one cycle late when passes_done moves.
+  // A pass spans two frames. Frame m needs pass (m + 1) / 2 - 2, rounded down, and reads it from
+  // mode half ((m + 1) / 2) mod 2. The condition passes_done >= (m + 1) / 2 - 1 is taken as
+  // 2 passes_done - m >= m[0] - 2, so that both counters are compared at one scale and the
+  // difference stays exact through their wrap. The flag is registered against the next fit
+  // number, so it is at worst one cycle late when passes_done moves.
   logic [15:0]  fit_number_next;
-  logic [15:0]  fit_pass_next;
-  logic [14:0]  mode_lead;
+  logic [15:0]  mode_lead;
 
-  assign fit_pass_next = 16'((17'(fit_number_next) + 17'd1) >> 1);
-  assign mode_lead = passes_done[14:0] - fit_pass_next[14:0] + 15'd1;
+  assign mode_lead = {passes_done[14:0], 1'b0} - fit_number_next - {15'd0, fit_number_next[0]} + 16'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       modes_ready <= 1'b0;
     end else begin
-      modes_ready <= !mode_lead[14];
+      modes_ready <= !mode_lead[15];
     end
   end
 
@@ -500,6 +499,6 @@ module cmd_project (
   logic pipeline_busy;
 
   assign pipeline_busy = p1_fit | p1_out | p2_fit | p2_out | p3_fit | p3_out | p4_fit | p4_out | m_fit | m_out | q_out | u_out;
-  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | frame_counted | m_clean_tvalid | spare_valid | event_wrapped | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[14]);
+  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | frame_counted | m_clean_tvalid | spare_valid | event_wrapped | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[15]);
 
 endmodule

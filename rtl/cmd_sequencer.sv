@@ -169,9 +169,9 @@ module cmd_sequencer #(
 
   // Work starts
   logic signed [15:0]   frames_ahead;
-  logic [15:0]          products_due;
-  logic [14:0]          products_behind;
+  logic signed [15:0]   products_ahead;
   logic signed [15:0]   sweeps_ahead;
+  logic signed [15:0]   passes_ahead;
   logic signed [15:0]   outputs_ahead;
   logic                 sweep_start;
   logic                 product_start;
@@ -355,19 +355,19 @@ module cmd_sequencer #(
   end
 
   // Work starts
-  // A pass spans two frames. Sweep m waits for frame m to close and for product (m + 1) / 2 - 1,
-  // rounded down, so product p runs between sweeps 2p and 2p + 1. Product p waits for sweep 2p and
+  // A pass spans two frames. Sweep m waits for frame m to close and, when m is odd, for product
+  // (m - 1) / 2, so product p runs between sweeps 2p and 2p + 1. Product p waits for sweep 2p and
   // for normalize p - 1, and its Y writes wait until frame 2p, the last reader of the half, has
-  // been sent. The counters wrap, so they are compared by difference, and products_done, which
-  // counts half as fast as sweeps_done, is compared with it in 15 bits.
+  // been sent. The counters wrap, so each start compares differences of counters at one scale
+  // (products_done doubled against sweeps_done and outputs_done), which stay exact through the wrap.
   assign frames_ahead = frames_closed - sweeps_done;
-  assign products_due = 16'((17'(sweeps_done) + 17'd1) >> 1);
-  assign products_behind = products_done[14:0] - products_due[14:0];
+  assign products_ahead = {products_done[14:0], 1'b0} - sweeps_done - {15'd0, sweeps_done[0]};
   assign sweeps_ahead = sweeps_done - {products_done[14:0], 1'b1};
+  assign passes_ahead = passes_done - products_done;
   assign outputs_ahead = outputs_done - {products_done[14:0], 1'b1};
-  assign sweep_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && frames_ahead > 16'sd0 && !products_behind[14];
-  assign product_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && !sweeps_ahead[15] && passes_done == products_done;
-  assign write_allowed = !outputs_ahead[15];
+  assign sweep_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && frames_ahead > 16'sd0 && products_ahead >= 16'sd0;
+  assign product_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && sweeps_ahead >= 16'sd0 && passes_ahead >= 16'sd0;
+  assign write_allowed = outputs_ahead >= 16'sd0;
 
   // The clock may stop whenever nothing is running and nothing can start
   assign enable = !init_done || sweep_state != SWEEP_IDLE || product_state != PRODUCT_IDLE || sweep_start || product_start || event_saturated;
