@@ -39,52 +39,67 @@ not built. Floorplan gives the cell counts and why we stay at 16.
 Frame schedule
 ==============
 
-Frame m is the m-th frame closed since the core reset. It lives in frame-buffer
-half m mod 2, and pass m (one product and one normalize) belongs to it. A
-frame's work starts when its tone-127 phase is accepted.
+Frame m is the m-th frame closed since the core reset, and it lives in
+frame-buffer half m mod 2. A pass (one product and one normalize) spans two
+frames, and pass p belongs to frames 2p and 2p + 1. A frame's work starts when
+its tone-127 phase is accepted.
 
-============  ================  ==================  ==============================================
-step          unit              cycles at 16 lanes  derivation
-============  ================  ==================  ==============================================
-fit           projection        during the input    one phase a cycle, from the ingest stream
-output        projection        134                 128 phase words and 6 amplitude words, one a cycle
-update sweep  sequencer, lanes  about 1,050         512 words per covariance bank, each read and written on one port
-product       lanes, reduce     about 6,400         8 row blocks of 8 x 96 + 6 = 774 cycles, plus a closing round trip each
-normalize     normalizer        about 1,250         7 streams of 128 tones, 6 square roots and reciprocals of about 60 cycles
-============  ================  ==================  ==============================================
+============  ================  ========================  ==============================================
+step          unit              cycles at 8 lanes         derivation
+============  ================  ========================  ==============================================
+fit           projection        during the input          one phase a cycle, from the ingest stream
+output        projection        134                       128 phase words and 6 amplitude words, one a cycle
+update sweep  sequencer, lanes  about 1,180, every frame  512 words per covariance bank, each read and written on one port
+product       lanes, reduce     about 10,500, every pass  16 sub-passes of 822 - 48R cycles (Product)
+normalize     normalizer        about 1,250, every pass   7 streams of 128 tones, 6 square roots and reciprocals of about 60 cycles
+============  ================  ========================  ==============================================
 
 The sweep is limited by the covariance banks, which use port 0 alone. Each of
 the 512 words of a bank is read once and written once, so the sweep needs
-1,024 port cycles. A product row block visits 8 tiles of 16 columns, and each
-column takes six cycles (one mode a cycle), which gives 768 cycles, plus 6
-cycles for the variances. The lanes are therefore busy about 1,050 + 6,400 =
-7,450 cycles a frame. The normalize of pass m can overlap the sweep of frame
-m + 1 and, when phases are spread, the output of frame m + 1. The sweep does
-not touch the mode banks, and the projection reads the other half with
-priority on port 0, so the normalize only stalls. It is about 200 cycles
-longer than the sweep, so when frames come back to back the product of pass
-m + 1 waits for it and the lanes' period becomes about 7,650 cycles. Ingest's
-writes have priority on the frame-buffer and variance ports and can take one
-cycle from each per accepted phase, so a frame arriving during the sweep costs
-at most 128 more cycles. That leaves about 400 cycles (5%) of the 8,192. The
-workload run measured 7,600 cycles a frame (frame_cycles, in the sign-off run
-of lock, design and bench at revision 1026a10).
+1,024 port cycles, and the tone loads of the four diagonal pairs bring it to
+about 1,180. The lanes run sweep 0, product 0, sweep 1, sweep 2, product 1,
+sweep 3, sweep 4, product 2 and so on, so product p runs right after sweep 2p.
+Pass p therefore sees the covariance of frames 0 to 2p, and no sweep runs
+during a pass. The normalize of pass p runs after product p, beside sweeps
+2p + 1 and 2p + 2, which do not touch the mode banks. It is only about 50
+cycles longer than sweep 2p + 1, and product p + 1 waits for sweep 2p + 2
+anyway, so the normalize does not hold the lanes.
+
+Per pair of frames the lanes are busy for two sweeps and one product, about
+2 x 1,180 + 10,500 = 12,860 cycles, or 6,430 a frame. Ingest's writes have
+priority on the frame-buffer and variance ports and can take one cycle from
+each per accepted phase, so a frame arriving during a sweep or a product costs
+at most 128 more cycles. That leaves about 1,600 cycles (20%) of the 8,192.
+The workload run measured 6,549 cycles a frame (frame_cycles, in the sign-off
+run of lock, design and bench at BENCHREF). With frames offered back to back,
+frames close in pairs, so the figure is a mean over whole pairs.
 
 A unit starts when the counters between the units allow it. F counts closed
-frames, S sweeps, Pr products, P passes and O output frames. All are 16-bit
-counters compared by difference.
+frames, S sweeps, Pr products, P passes, O output frames and C the residual
+floors taken for passes. All are 16-bit counters. Each condition compares two
+counters at one scale, doubling Pr or P where it meets a frame or sweep count,
+and reads the 16-bit difference as signed. No condition halves a counter, so
+every comparison stays exact through the wrap.
 
-==============================  =============================================================
+==============================  ========================================================================
 step                            may start when
-==============================  =============================================================
-any beat once F frames closed   O = F (frame F - 1 has been sent) and P >= F - 1 (frame F's modes are complete)
+==============================  ========================================================================
+any beat once F frames closed   O = F (frame F - 1 has been sent) and 2P - F >= F[0] - 2 (frame F's modes are complete)
 start of frame F, none open     also F - S <= 1 (its buffer half is free)
-sweep m                         F > m and product m - 1 is done
-product m                       sweep m is done and P >= m
-Y write of pass m               O >= m + 1 (frame m, the last reader of the half, has been sent)
-normalize m                     Pr > m
-fit of frame m                  with each phase, which ingest takes only once P >= m - 1
-==============================  =============================================================
+sweep m (m = S)                 F - S >= 1 and 2Pr - S >= S[0] (sweep 2p + 1 waits for product p)
+product p (p = Pr)              S - 2Pr >= 1 (sweep 2p is done) and P - Pr >= 0
+Y write of pass p               O - 2Pr >= 1 (frame 2p, the last reader of the half, has been sent)
+normalize p (p = P)             Pr - P >= 1 and C - P >= 1
+fit of frame m                  with each phase, which ingest takes only once 2P - m >= m[0] - 2
+==============================  ========================================================================
+
+For example, frame 3 needs pass 0, so 2P - 3 >= -1 asks for P >= 1, and
+frame 4 also needs pass 0, so 2P - 4 >= -2 asks for P >= 1 too.
+
+Pass p uses the RESIDUAL_FLOOR of frame 2p, whose set lives with frame-buffer
+half 0. The normalizer copies it into a pending register when sweep 2p ends
+(odd sweeps load nothing), and normalize p copies that register into its own
+when it starts, so a floor held only by odd frames is never used.
 
 s_phase_tready is a register loaded from the state of the next cycle, so that
 s_phase_tdata and s_phase_tvalid do not reach the ready port within a cycle.
@@ -99,17 +114,20 @@ above gives it. A frame's phases therefore never overlap the previous frame's
 output, and the projection fits every phase one cycle after ingest writes
 it.
 
-The hold is long at two points. First, frame m + 1 needs pass m - 1, which
-ends about 1,050 + 6,400 + 1,250 = 8,700 cycles after frame m - 1 closes.
-With frames every 8,192 cycles, that is about 500 cycles after frame m closes,
-so a sender with one phase every 64 cycles must hold up to eight phases at the
-start of every frame from frame 2 on. The frame rate is kept, because the
-lanes' period is below 8,192 cycles and the held phases then enter one a
-cycle. Second, while m_clean_tready is low during frame m's output, no phase
-of frame m + 1 is taken, so the sender must hold phases for as long as the
-output is stalled. Without back-pressure the output of a frame ends about 150
-cycles after its close (134 words after the 16 cycles below), and
-s_phase_tready rises on the third edge after the last word's transfer.
+With phases spread one every 64 cycles the modes are never the cause of a
+hold. Pass p ends about 1,180 + 10,500 + 1,250 = 12,930 cycles after frame 2p
+closes, and its first user is frame 2p + 3, whose first phase comes about
+16,500 cycles after that close. Frames 2p + 1 and 2p + 2 use pass p - 1, which
+ended long before. Each frame start still waits for the previous frame's
+output (O = F). Without back-pressure that output ends about 150 cycles after
+its close (134 words after the 16 cycles below), and s_phase_tready rises on
+the third edge after the last word's transfer, so a spread sender holds up to
+two phases at each frame start, and about ten after a core reset, while the
+init sweep runs. While m_clean_tready is low during frame m's output, no phase
+of frame m + 1 is taken, so the sender must also hold phases for as long as
+the output is stalled. With frames offered back to back, the lanes set the
+pace, and frame 2p + 1 waits for pass p - 1, whose normalize ends about 30
+cycles after sweep 2p - 1.
 
 The first cleaned phase must leave at most 16 cycles after the frame's last
 phase is accepted, counted from the accepting edge of tone 127 to the edge of
@@ -150,33 +168,33 @@ That uses the whole budget, so any further stage on this path breaks the
 limit. Every bench run that measures the figure gave 16 (clean_latency_cycles,
 in the sign-off run of lock, design and bench with ingest's fit register).
 
-At 8 and 4 lanes (not built) the sweep keeps its length, because it is
-limited by the bank ports, and the lanes use both multipliers for it. Each
-frame runs LANES/2 of the eight row blocks after its sweep, so a pass spans
-n = 16/LANES frames and the modes refresh every n-th frame. A row block then
-takes n x 774 cycles, so each frame still needs about 6,400 product cycles.
-With only two mode halves, the frames pn to pn + n - 1 must use pass p - 1.
-Pass p overwrites the half of pass p - 2 as soon as its first row block ends,
-so the 16-lane rule (pass m - 2) cannot be carried over. The first phase of
-frame pn then waits for the normalize of pass p - 1, which idles the lanes for
-about 1,250 cycles once per pass. That gives about (2 x 7,450 + 1,250) / 2 =
-8,075 cycles a frame at 8 lanes and 7,760 at 4 lanes, before ingest's 128
-cycles. At 8 lanes the sum can pass the 8,192-cycle frame, so that size would
-need a shorter normalize or another mode-half rule before it could be chosen.
+The sequencer is built for 8 lanes only, one lane for each covariance bank,
+and does not elaborate with another LANES. At 4 lanes each lane would have to
+serve two banks, and at 16 the old one-row lanes return, so either size needs
+its own lane and sequencer.
 
 Mode halves and ownership
 =========================
 
 Each of the three mode banks holds two halves of 128 words. Pass p reads the
-result of pass p - 1 from the current half as V and writes Y, then its own
-result, into half p mod 2. Frame m's projection uses half m mod 2, written by
-pass m - 2. Frames 0 and 1 use the reset modes. Which modes a frame uses is
-therefore fixed by frame and pass numbers, and timing decides only stalls.
+result of pass p - 1 from half (p - 1) mod 2 as V and writes Y, then its own
+result, into half p mod 2. Frame m's projection uses pass
+floor((m + 1) / 2) - 2 from half floor((m + 1) / 2) mod 2, so frames 2p + 1 and
+2p + 2 use pass p - 1, and frames 0, 1 and 2 use the reset modes. The
+projection takes the mode half and the valid flags from bit 1 of m + 1, and
+the frame-buffer half, the received mask and the settings set from bit 0 of m.
+Which modes a frame uses is therefore fixed by frame and pass numbers, and
+timing decides only stalls.
 
-Pass m writes its half only after frame m, the last projection that reads the
-half's old content, has sent its last word. After a core reset both halves
-hold the first six unit vectors (entry 32767 at tone k for mode k) with every
-valid flag 0, so nothing is subtracted until a pass produces a valid mode.
+For example, frame 5 uses pass 1 from half 1, and frame 6 lives in
+frame-buffer half 0 but also uses pass 1 from half 1. Frame 7 is the first
+user of pass 2, from half 0.
+
+Half p mod 2 last held pass p - 2, which frames 2p - 1 and 2p use, so pass p
+writes its half only after frame 2p has sent its last word (O - 2Pr >= 1).
+After a core reset both halves hold the first six unit vectors (entry 32767
+at tone k for mode k) with every valid flag 0, so nothing is subtracted until
+a pass produces a valid mode.
 
 Every pass is complete. A mode whose residual falls below the floor is marked
 invalid and replaced by a restart vector, and the other modes of the pass stay
@@ -206,10 +224,10 @@ m    diagonal pair slot            slots
 ===  ============================  ========
 
 The word of slot s, tile column b (0 to 15) is at address s x 16 + b in every
-bank. Bank b' holds tile row a = 2b' in bits [15:0] and a = 2b' + 1 in bits
-[31:16], and lane l handles tile row a = l. One word from each bank is one
-tile column of 16 entries, and bank b' feeds lanes 2b' and 2b' + 1 with no
-crossbar.
+bank. Bank l holds tile row a = 2l in bits [15:0] and a = 2l + 1 in bits
+[31:16], and lane l takes bank l alone and handles both of its tile rows. One
+word from each bank is one tile column of 16 entries, so the eight lanes see a
+whole tile column in one read, with no crossbar.
 
 * Off-diagonal tile (R, S), R < S: entry (a, b) = C[16R + a][16S + b].
 * Diagonal pair m, a < b: entry (a, b) = C[32m + a][32m + b].
@@ -217,8 +235,8 @@ crossbar.
 * Diagonal pair m, a = b: unused, written 0.
 
 For example, C[5][40] is in tile (0, 2), slot 2, at address 40 of bank 2,
-bits [31:16], on lane 5. C[50][60] is in diagonal pair 1 with a = 12 and
-b = 2, at address 226 of bank 6, bits [15:0], on lane 12.
+bits [31:16], on lane 2. C[50][60] is in diagonal pair 1 with a = 12 and
+b = 2, at address 226 of bank 6, bits [15:0], on lane 6.
 
 The variances C[i][i] use the same mantissa format and exponent and are held
 in the variance and mean bank at word 128 + i, bits [15:0].
@@ -232,28 +250,63 @@ the variance bank's ports.
 Product
 =======
 
-The product computes row block R on the lanes, with lane l owning row
-16R + l and six accumulators. Each row block visits eight slot tiles.
+The product computes row block R in two sub-passes, s = 0 and then s = 1. In
+sub-pass s lane l owns row 16R + 2l + s and six 40-bit accumulators, one per
+mode. Each sub-pass visits the slot tiles of the block in the order of the
+table. A column takes six cycles, one mode a cycle.
 
-==================  ============  =============================================  ============
-tile                visit         multiplier A                                   multiplier B
-==================  ============  =============================================  ============
-(R, S), S > R       direct        C x v_j, v_j broadcast                         idle
-(S, R), S < R       reduction     C x v_i, v_i held, summed over the lanes       idle
-diagonal pair of R  both          direct                                         reduction
-variance            once a block  C_ii x v_i                                     idle
-==================  ============  =============================================  ============
+==============================  ========================  ======================================  ======================================
+visit                           columns                   multiplier A                            multiplier B
+==============================  ========================  ======================================  ======================================
+(S, R), S < R, reduction        the 8 with b mod 2 = s    low entry x held v, to the tree         high entry x held v, to the tree
+diagonal pair of R, reduction   the 8 with b mod 2 = s    low entry of the triangle x held v      high entry of the triangle x held v
+variance                        one                       C_ii x v_i of the owned row             idle
+diagonal pair of R, direct      16                        owned entry of the triangle x v_j       idle
+(R, S), S > R, direct           16                        owned entry x v_j, v_j broadcast        idle
+==============================  ========================  ======================================  ======================================
 
-A reduction sum for tile column b belongs to row 16R + b. The adder tree
-returns it to lane b several cycles after the lane has moved on, so each
-accumulator takes a second input for returned sums, and the round trip is
-padded to a whole number of columns (we plan two, 12 cycles). A row block
-closes only after its last returned sum has been added.
+The owned entry is the low entry in sub-pass 0 and the high entry in
+sub-pass 1. An even row block uses the upper triangle of its diagonal pair
+(a < b) and an odd one the lower triangle (a > b), and the other entries are
+multiplied as 0.
 
-The sum is exact in 40 bits, with C in mantissas and v in Q1.15. It is stored
-as y = sat16(Y >>> ys) with ys = 19 - (E_now - E_pass_start), where E_now is
-the exponent when row i's block is computed. At 16 lanes the whole pass
-follows one sweep, so ys = 19. That shift is the smallest that cannot
+In a reduction column b every lane multiplies both of its entries with the v
+of their tile rows, so the 16 products of the 16-input adder tree are the
+whole column, and the sum belongs to row 16R + b. That row is owned in this
+sub-pass by lane b / 2, because a reduction visit takes only the columns of
+the sub-pass's parity. The tree returns the sum to that lane several cycles
+after the lane has moved on, so each accumulator takes a second input for
+returned sums, and the round trip is padded to exactly one column. The
+reduction visits come first and the variance column follows them, so the
+last returned sum of a sub-pass is added before its direct visits.
+
+Each lane holds the v of its two tile rows for the six modes, and a second
+set that is loaded for the next reduction visit during the current one, two
+mode-bank reads a column. The first reduction visit of every sub-pass takes
+the v of row block 0, which is loaded during the previous sub-pass's direct
+part of the diagonal pair, or before the pass for its first sub-pass. The
+variances of row block R are loaded into the lanes before sub-pass (R, 0) and
+serve both sub-passes.
+
+Sub-pass (R, s) takes 8R + 8 + 1 + 16 + 16(7 - R) = 137 - 8R columns, that is
+822 - 48R cycles, so the two sub-passes of all eight row blocks take
+2 x (8 x 822 - 48 x 28) = 10,464 cycles. With the loads before the first
+sub-pass, a flush column and the last Y writes, a pass took 10,512 cycles in
+the workload run without input traffic and 10,639 while a frame arrived (the
+variance loads share the variance bank's read port with ingest). Each lane
+multiplies both entries in reduction columns, so a reduction visit takes 48
+cycles a sub-pass, against 96 for a direct visit, and the pass stays below
+2 x 774 cycles a row block.
+
+The eight rows of a sub-pass move out of the accumulators in the first column
+of the next sub-pass, and the sequencer writes them as eight Y words during
+that sub-pass. The next sub-pass but one starts only after those writes.
+
+The sum is exact in 40 bits, with C in mantissas and v in Q1.15, so the order
+of its terms does not change it. It is stored as y = sat16(Y >>> ys) with
+ys = 19 - (E_now - E_pass_start), where E_now is the exponent when row i's
+block is computed. No sweep runs during a pass (Frame schedule), so ys = 19.
+That shift is the smallest that cannot
 overflow. With ``|c| <= 2^15`` and a unit-norm v, ``|Y| <= 2^15 x 2^15 x sqrt(128)``,
 about 2^33.5, and the shift brings that below 2^15. For example, a flat
 rank-one covariance with every entry 2^13 and the flat mode (entries 2,896)
@@ -320,17 +373,19 @@ x^16 + x^14 + x^13 + x^11 + 1. The next state is
 {s[14:0], s[15] ^ s[13] ^ s[12] ^ s[10]}. They are seeded by the core reset
 only and step whether dither is enabled or not.
 
-==========  ================================================  ===========================================
-generator   seed                                              steps
-==========  ================================================  ===========================================
-lane l      16'hACE1 ^ (l x 16'h0F0F), 16'h0001 if that is 0  once per covariance column issued in the sweep, valid entry or not
-variances   16'h5A5A                                          once per variance update, in variance order
-normalizer  16'h1D2C                                          once per tone for each column j = 0 to 5 of every pass
-==========  ================================================  ===========================================
+============  ================================================  ===========================================
+generator     seed                                              steps
+============  ================================================  ===========================================
+tile row a    16'hACE1 ^ (a x 16'h0F0F), 16'h0001 if that is 0  once per covariance column issued in the sweep, valid entry or not
+variances     16'h5A5A                                          once per variance update, in variance order
+normalizer    16'h1D2C                                          once per tone for each column j = 0 to 5 of every pass
+============  ================================================  ===========================================
 
-A column uses the state before the step. At 16 lanes the lane seeds are ACE1,
-A3EE, B2FF, 81CC, 90DD, E7AA, F6BB, C588, D499, 2B66, 3A77, 0944, 1855, 6F22,
-7E33 and 4D00, none of them 0.
+A column uses the state before the step. There are 16 tile-row generators,
+and lane l holds those of rows 2l and 2l + 1. Their seeds for a = 0 to 15 are
+ACE1, A3EE, B2FF, 81CC, 90DD, E7AA, F6BB, C588, D499, 2B66, 3A77, 0944, 1855,
+6F22, 7E33 and 4D00, none of them 0. The sweep and its dither are therefore
+the same as with one lane per tile row.
 
 Normalize
 =========
