@@ -70,8 +70,8 @@ Per pair of frames the lanes are busy for two sweeps and one product, about
 priority on the frame-buffer and variance ports and can take one cycle from
 each per accepted phase, so a frame arriving during a sweep or a product costs
 at most 128 more cycles. That leaves about 1,600 cycles (20%) of the 8,192.
-The workload run measured 6,549 cycles a frame (frame_cycles, in the sign-off
-run of lock, design and bench at BENCHREF). With frames offered back to back,
+The workload run measured 6,558 cycles a frame (frame_cycles, in the sign-off
+run of lock, design and bench at ab792de). With frames offered back to back,
 frames close in pairs, so the figure is a mean over whole pairs.
 
 A unit starts when the counters between the units allow it. F counts closed
@@ -166,7 +166,7 @@ edge  tone 127 and the fit                            tone 0 and the output
 
 That uses the whole budget, so any further stage on this path breaks the
 limit. Every bench run that measures the figure gave 16 (clean_latency_cycles,
-in the sign-off run of lock, design and bench with ingest's fit register).
+in the sign-off run of lock, design and bench at ab792de).
 
 The sequencer is built for 8 lanes only, one lane for each covariance bank,
 and does not elaborate with another LANES. At 4 lanes each lane would have to
@@ -291,9 +291,11 @@ serve both sub-passes.
 Sub-pass (R, s) takes 8R + 8 + 1 + 16 + 16(7 - R) = 137 - 8R columns, that is
 822 - 48R cycles, so the two sub-passes of all eight row blocks take
 2 x (8 x 822 - 48 x 28) = 10,464 cycles. With the loads before the first
-sub-pass, a flush column and the last Y writes, a pass took 10,512 cycles in
-the workload run without input traffic and 10,639 while a frame arrived (the
-variance loads share the variance bank's read port with ingest). Each lane
+sub-pass, a flush column and the last Y writes, a pass took 10,512 cycles
+without input traffic and 10,639 while a frame arrived, because the variance
+loads share the variance bank's read port with ingest. We counted these with a
+cycle monitor in a copy of the sequencer at 3a00a2c, in the simulator's
+workload run. Each lane
 multiplies both entries in reduction columns, so a reduction visit takes 48
 cycles a sub-pass, against 96 for a direct visit, and the pass stays below
 2 x 774 cycles a row block.
