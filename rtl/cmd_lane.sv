@@ -78,13 +78,13 @@ module cmd_lane #(
   localparam logic [15:0] SEED_HIGH = (SEED_HIGH_MIXED == 16'd0) ? 16'd1 : SEED_HIGH_MIXED;
 
   // Tone values of the sweep and variances of the product, entry 0 low and entry 1 high
-  logic [15:0]        row_low_entry [2];
-  logic [15:0]        row_high_entry [2];
-  logic [15:0]        variance [2];
-  logic [15:0]        held_current_low [6];
-  logic [15:0]        held_current_high [6];
-  logic [15:0]        held_next_low [6];
-  logic [15:0]        held_next_high [6];
+  logic [15:0]        row_low_entry [1:0];
+  logic [15:0]        row_high_entry [1:0];
+  logic [15:0]        variance [1:0];
+  logic [15:0]        held_current_low [5:0];
+  logic [15:0]        held_current_high [5:0];
+  logic [15:0]        held_next_low [5:0];
+  logic [15:0]        held_next_high [5:0];
 
   logic               sweep_1;
   logic               product_1;
@@ -170,9 +170,9 @@ module cmd_lane #(
   logic signed [36:0] direct_term;
   logic signed [36:0] return_term;
   logic signed [36:0] sum_5;
-  logic signed [39:0] accumulator [6];
+  logic signed [39:0] accumulator [5:0];
   logic signed [39:0] base;
-  logic [15:0]        y_value [6];
+  logic [15:0]        y_value [5:0];
   logic [5:0]         y_flag;
   logic               y_fits;
   logic [15:0]        y_next;

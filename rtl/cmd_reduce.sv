@@ -15,15 +15,15 @@ module cmd_reduce #(
 
   localparam int LEVELS = $clog2(INPUTS);
 
-  logic       valid_pipe [LEVELS + 1];
-  logic [2:0] lane_pipe [LEVELS + 1];
+  logic       valid_pipe [LEVELS:0];
+  logic [2:0] lane_pipe [LEVELS:0];
 
   // Adder levels
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     localparam int COUNT = INPUTS >> level;
     localparam int BITS = 32 + level;
 
-    logic signed [BITS-1:0] partial [COUNT];
+    logic signed [BITS-1:0] partial [COUNT-1:0];
 
     for (genvar node = 0; node < COUNT; node++) begin : g_node
       if (level == 1) begin : g_leaf

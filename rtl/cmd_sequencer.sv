@@ -155,8 +155,8 @@ module cmd_sequencer #(
   logic [LANES*2-1:0]   lane_flag_large;
   logic [LANES*96-1:0]  lane_y;
   logic [LANES*6-1:0]   lane_y_saturated;
-  logic                 tag_valid [4];
-  logic [2:0]           tag_lane [4];
+  logic                 tag_valid [3:0];
+  logic [2:0]           tag_lane [3:0];
   logic                 return_valid;
   logic [2:0]           return_lane;
   logic signed [35:0]   return_sum;
@@ -201,8 +201,8 @@ module cmd_sequencer #(
   logic                 slot_end;
   logic                 low_full;
   logic                 high_full;
-  logic [15:0]          low_buffer [16];
-  logic [15:0]          high_buffer [16];
+  logic [15:0]          low_buffer [15:0];
+  logic [15:0]          high_buffer [15:0];
   logic                 low_load;
   logic                 high_load;
   logic                 low_shift;
@@ -217,8 +217,8 @@ module cmd_sequencer #(
   logic [2:0]           load_block;
   logic                 loader_launch;
   logic                 loader_end;
-  logic                 writeback_valid [7];
-  logic [8:0]           writeback_address [7];
+  logic                 writeback_valid [6:0];
+  logic [8:0]           writeback_address [6:0];
   logic                 write_due;
   logic [3:0]           drain_count;
 
@@ -253,8 +253,8 @@ module cmd_sequencer #(
   logic                 write_half;
   logic [4:0]           preamble_count;
   logic                 preamble_request;
-  logic                 preamble_valid [3];
-  logic [3:0]           preamble_row [3];
+  logic                 preamble_valid [2:0];
+  logic [3:0]           preamble_row [2:0];
   logic                 running;
   logic                 window_end;
   logic [2:0]           next_mode;

@@ -67,8 +67,8 @@ module cmd_variance (
   logic signed [31:0] square;
   logic signed [15:0] result;
 
-  logic [7:0]         queue_address [DEPTH];
-  logic [15:0]        queue_value [DEPTH];
+  logic [7:0]         queue_address [DEPTH-1:0];
+  logic [15:0]        queue_value [DEPTH-1:0];
   logic [3:0]         queue_count;
 
   // Read requests
