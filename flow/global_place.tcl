@@ -80,7 +80,7 @@ set middle_y1 [tcl::mathfunc::max {*}$middle_y1]
 
 set lane_groups {}
 foreach inst [[block] getInsts] {
-    if {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    if {[regexp {g_lane\\?\[(\d+)\\?\]\.u_lane\.} [$inst getName] -> lane]} {
         dict lappend lane_groups $lane $inst
     }
 }
