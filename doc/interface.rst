@@ -101,7 +101,7 @@ in these cases.
   ready.
 * From the cycle after a frame closes until that frame's last word has been
   sent and the modes of the next frame are complete (frame m uses pass
-  m - 2). With complete modes, s_phase_tready rises on the third clk_core
+  floor((m + 1) / 2) - 2). With complete modes, s_phase_tready rises on the third clk_core
   edge after the transfer of the last amplitude word. A frame's phases
   therefore never overlap the output of the frame before it.
 * No frame is open and the frame-buffer half of the next frame number is not
@@ -117,13 +117,14 @@ in these cases.
 A frame start that finds no free half is held, not dropped, and is accepted
 when its half frees.
 
-Two of these holds can be long. Frame m + 1 needs the modes of pass m - 1,
-which are complete about 500 cycles after frame m closes when frames come
-every 8,192 cycles (*Akikiki-CMD specification*, Frame schedule). A sender
-with one phase every 64 cycles must therefore hold up to eight phases at the
-start of every frame from frame 2 on. And while m_clean_tready is low during
-a frame's output, no phase is taken at all, so the sender must hold its
-phases for as long as the output is stalled.
+Two of these holds can be long. Every frame waits until the previous frame
+has been sent, about 150 cycles after that frame closes, so a sender with one
+phase every 64 cycles holds up to two phases at the start of every frame, and
+about ten after a core reset while the init sweep runs (*Akikiki-CMD
+specification*, Frame schedule). The modes that a frame uses are complete
+long before it opens once the lanes run ahead of the frames. And while
+m_clean_tready is low during a frame's output, no phase is taken at all, so
+the sender must hold its phases for as long as the output is stalled.
 
 Cleaned output
 ==============

@@ -5,9 +5,10 @@ Akikiki-CMD specification
 Akikiki-CMD removes the common-mode signal from the 128 tones of one MKID
 feedline. Every 8,192 cycles a frame of 128 16-bit phases arrives on a
 valid/ready stream. Ingest removes each tone's running mean and stores the
-frame. Sixteen multiply-accumulate lanes update a 128 x 128 covariance from
-the frame, with exponential forgetting and dithered rounding, and then run one
-subspace iteration (Y = C V, then Gram-Schmidt) against the six current modes.
+frame. Eight multiply-accumulate lanes update a 128 x 128 covariance from
+every frame, with exponential forgetting and dithered rounding, and run one
+subspace iteration (Y = C V, then Gram-Schmidt) against the six current modes
+every second frame.
 The projection unit fits six amplitudes to each frame and subtracts the fitted
 modes. Cleaned phases and amplitudes leave on a 32-bit stream, and AXI4-Lite
 registers hold the settings and counters.
@@ -32,9 +33,10 @@ cmd_sram_512x32, cmd_sram_256x32   macro wrappers with the read register beside 
 cmd_clock_gate, cmd_reset_sync     clock gate and reset synchronizer wrappers
 =================================  ====================================================
 
-The top has the parameter ``LANES``. Only ``LANES = 16`` is built. The 8- and
-4-lane schedules below are derived so that the choice stays open, and they are
-not built. Floorplan gives the cell counts and why we stay at 16.
+The top has the parameter ``LANES``, set to 8, which the sequencer requires.
+The 16-lane design was built first and gave 130,888 cells against the planned
+90,000, so the lanes were halved (Floorplan, Size). The 4-lane schedule is not
+built.
 
 Frame schedule
 ==============
@@ -451,10 +453,13 @@ The settings cross from the bus domain into a set held with each frame-buffer
 half. The set is copied at the frame's first accepted phase and holds
 MEAN_SHIFT, FORGET_SHIFT, DITHER_EN, CLEAN_EN, MODE_COUNT and RESIDUAL_FLOOR.
 MEAN_SHIFT applies from that first phase on. The frame's fit, output and sweep
-use its set. The normalize of pass m outlasts the half, so it takes
-RESIDUAL_FLOOR into a pending register when sweep m ends. A write during a
-frame therefore applies from the next frame, whatever the spacing of the
-phases.
+use its set. Pass p, its product and its normalize, uses the set of frame 2p,
+whose sweep it follows. The normalize outlasts the half, so RESIDUAL_FLOOR of
+frame 2p is taken into a pending register when sweep 2p ends, and odd sweeps
+load nothing. Normalize p copies the pending register when it starts and uses
+that copy for every column, so a floor held only by odd frames is never used.
+A write during a frame therefore applies from the next frame, whatever the
+spacing of the phases.
 
 Clocks and resets
 =================
