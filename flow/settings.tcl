@@ -134,6 +134,18 @@ set clock_gates {u_sequencer_gate.u_gate u_normalizer_gate.u_gate u_project_gate
 # tree took 12 to 17 levels and 4.1 to 5.4 ns at the slow corner, against 9 to 14 levels and 3.7 ns.
 set clock_cluster_size 24
 set clock_cluster_diameter 100
+
+# Trunk from the clock pin to the taps in the logic strips
+set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_head_cell sky130_fd_sc_hd__clkbuf_16
+set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
+set clock_balance_step 0.3
+set clock_tap_pitch 800.0
+set clock_tap_loads 1500
+set clock_strip_min 40.0
+set clock_root_depth 40.0
+set clock_gate_offset 15.0
+set clock_domain_spacing 12.0
 set setup_margin 0.05
 
 # Repair
