@@ -136,6 +136,8 @@ set clock_cluster_size 24
 set clock_cluster_diameter 100
 
 # Trunk from the clock pin to the taps in the logic strips
+# It is off until it meets the insertion and skew limits on global routes; CLOCK_TRUNK=1 takes it.
+set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 0}]
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
@@ -143,6 +145,8 @@ set clock_balance_step 0.3
 set clock_tap_pitch 800.0
 set clock_tap_loads 1500
 set clock_strip_min 40.0
+set clock_channel_min 30.0
+set clock_trunk_detour 1.25
 set clock_root_depth 40.0
 set clock_gate_offset 15.0
 set clock_domain_spacing 12.0

@@ -1,0 +1,388 @@
+# Clock trunk from the floorplan: inverter trunks from the clock pin to taps in the logic strips,
+# balanced, with the tree builder on the leaf level under each tap
+
+# Core, clock pin and macro rows
+set core [[block] getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set clock_port [[block] findBTerm clk_core]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+
+set rows {}
+set row_macros {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_macros} {
+        continue
+    }
+    set box [$inst getBBox]
+    set bottom [format %.1f [microns [$box yMin]]]
+    dict set rows $bottom [expr {max([microns [$box yMax]], [dict exists $rows $bottom] ? [dict get $rows $bottom] : 0.0)}]
+    dict lappend row_macros $bottom [list [microns [$box xMin]] [microns [$box xMax]]]
+}
+set rows [lsort -real -stride 2 -index 0 $rows]
+
+# Channels through each macro row: the gaps between its macros and at its ends
+set channels {}
+dict for {bottom spans} $row_macros {
+    set edge $core_left
+    foreach span [concat [lsort -real -index 0 $spans] [list [list $core_right $core_right]]] {
+        if {[lindex $span 0] - $edge >= $clock_channel_min} {
+            dict lappend channels $bottom [expr {($edge + [lindex $span 0]) / 2}]
+        }
+        set edge [lindex $span 1]
+    }
+}
+
+# Channel of the macro row between two strips nearest to x
+proc crossing_x {upper lower x} {
+    global rows channels
+    foreach {bottom top} $rows {
+        if {$bottom >= [lindex $lower 1] && $top <= [lindex $upper 0]} {
+            return [lindex [lsort -real -index 1 [lmap centre [dict get $channels $bottom] { list $centre [expr {abs($centre - $x)}] }]] 0 0]
+        }
+    }
+    return $x
+}
+
+# Logic strips
+# A strip is the height between two macro rows, or between a row and the core edge, less the
+# keep-outs. Strips run the full core width; the middle row's ends fall to the nearer strip.
+set strips {}
+set floor $core_bottom
+foreach {bottom top} [concat $rows [list $core_top $core_top]] {
+    set low [expr {$floor == $core_bottom ? $floor : $floor + $keepout}]
+    set high [expr {$bottom == $core_top ? $core_top : $bottom - $keepout}]
+    if {$high - $low >= $clock_strip_min} {
+        lappend strips [list $low $high]
+    }
+    set floor $top
+}
+set strips [lsort -real -decreasing -index 0 $strips]
+set root_y [expr {[lindex $strips 0 1] - $clock_root_depth}]
+foreach strip $strips {
+    puts [format "Clock strip: %.1f to %.1f um" {*}$strip]
+}
+
+# Taps
+# Each strip gets taps at equal spacing across the core, joined in pairs by a branch buffer.
+set core_width [expr {$core_right - $core_left}]
+set taps_per_strip [expr {max(1, int(round($core_width / $clock_tap_pitch)))}]
+set taps {}
+set strip_index 0
+foreach strip $strips {
+    set y [expr {([lindex $strip 0] + [lindex $strip 1]) / 2}]
+    for {set tap 0} {$tap < $taps_per_strip} {incr tap} {
+        set x [expr {$core_left + ($tap + 0.5) * $core_width / $taps_per_strip}]
+        lappend taps [list $strip_index [expr {$tap / 2}] $x $y]
+    }
+    incr strip_index
+}
+puts [format "Clock taps: %d strips, %d taps each, %.0f um apart" [llength $strips] $taps_per_strip \
+    [expr {$core_width / $taps_per_strip}]]
+
+# Trunk of one clock net
+# The net's loads go to their nearest tap. Inverters are then inserted from the taps upwards, so
+# that every load sees the same four trunk levels (tap, pair, strip, and a strip driver beside
+# the net's root) and keeps its polarity.
+proc signal_term {master direction} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
+            return [$mterm getName]
+        }
+    }
+}
+
+proc insert_level {iterms cell x y name} {
+    global trunk_count
+    set master [[ord::get_db] findMaster $cell]
+    set source [[lindex $iterms 0] getNet]
+    incr trunk_count
+    set inst [odb::dbInst_create [block] $master ${name}_$trunk_count]
+    set net [odb::dbNet_create [block] ${name}_net_$trunk_count]
+    $net setSigType CLOCK
+    [$inst findITerm [signal_term $master INPUT]] connect $source
+    [$inst findITerm [signal_term $master OUTPUT]] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $inst setLocation [database_units $x] [database_units $y]
+    $inst setPlacementStatus PLACED
+    return [list [$inst findITerm [signal_term $master INPUT]] $net]
+}
+
+proc build_trunk {net domain offset} {
+    global taps strips root_x root_y clock_trunk_cell clock_head_cell branches
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [inst_centre [$iterm getInst]] x y
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach tap $taps {
+            set distance [expr {abs($x - [lindex $tap 2]) + abs($y - [lindex $tap 3])}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        dict lappend loads $best $iterm
+    }
+
+    set tap_nets {}
+    set trunk_nets {}
+    set pairs {}
+    set tap_outputs {}
+    # A tap with more loads than the limit is split by position, so that no leaf tree is deeper
+    # than the others for its load count alone.
+    global clock_tap_loads
+    dict for {index iterms} $loads {
+        lassign [lindex $taps $index] strip pair x y
+        set parts [expr {int(ceil([llength $iterms] / double($clock_tap_loads)))}]
+        set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [inst_centre [$iterm getInst]] 0] $iterm }]]
+        set size [expr {int(ceil([llength $sorted] / double($parts)))}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set group [lmap entry [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] { lindex $entry 1 }]
+            set group_x [expr {[tcl::mathop::+ {*}[lmap iterm $group { lindex [inst_centre [$iterm getInst]] 0 }]] / [llength $group]}]
+            lassign [insert_level $group $clock_trunk_cell [expr {$group_x + $offset}] $y clock_${domain}_tap] input output
+            lappend tap_nets $output
+            lappend ::tap_list [list $domain $input $output [expr {$group_x + $offset}] $y]
+            dict lappend pairs [list $strip $pair] $input
+            dict lappend tap_outputs $strip $output
+            puts [format "Clock tap %s %d: %d loads at %.0f %.0f um" $domain $index [llength $group] $group_x $y]
+        }
+    }
+    set strip_inputs {}
+    dict for {key iterms} $pairs {
+        lassign $key strip pair
+        set xs [lmap tap $taps { expr {[lindex $tap 0] == $strip && [lindex $tap 1] == $pair ? [lindex $tap 2] : [continue]} }]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
+        set inputs {}
+        foreach iterm $iterms {
+            lassign [insert_level [list $iterm] $clock_trunk_cell [expr {$x + $offset}] $y clock_${domain}_pair] input output
+            lappend trunk_nets $output
+            lappend inputs $input
+        }
+        dict lappend strip_inputs $strip $inputs
+    }
+    # A strip below the first is reached through the channels of the macro rows above it, with
+    # a clock buffer in each strip that the way crosses.
+    dict for {strip iterms} $strip_inputs {
+        set way [list $root_x]
+        for {set step 1} {$step <= $strip} {incr step} {
+            lappend way [crossing_x [lindex $strips [expr {$step - 1}]] [lindex $strips $step] [lindex $way end]]
+        }
+        set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
+        set inputs {}
+        foreach iterm $iterms {
+            lassign [insert_level $iterm $clock_trunk_cell [expr {[lindex $way end] + $offset}] $y clock_${domain}_strip] \
+                input output
+            lappend trunk_nets $output
+            lappend inputs $input
+        }
+        for {set relay [expr {$strip - 1}]} {$relay > 0} {incr relay -1} {
+            set relay_y [lindex [lsearch -inline -index 0 $taps $relay] 3]
+            lassign [insert_level $inputs $clock_head_cell [expr {[lindex $way [expr {$relay + 1}]] + $offset}] $relay_y \
+                clock_${domain}_relay] input output
+            lappend trunk_nets $output
+            set inputs [list $input]
+        }
+        lassign [insert_level $inputs $clock_trunk_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
+        lappend trunk_nets $output
+        lappend branches [list $domain $strip $output [expr {$root_x + $offset}] [dict get $tap_outputs $strip]]
+    }
+    return [list $tap_nets $trunk_nets]
+}
+
+# Clock gates at the root
+# Each gate's branch covers a whole strip or more, so the gates sit beside the clock pin and each
+# drives a trunk of its own. The ungated registers and the SRAMs get a head buffer in the gates'
+# place, at the same level.
+set trunk_count 0
+set branches {}
+set tap_list {}
+set offset 0.0
+set gate_insts {}
+set gates {}
+foreach iterm [[$clock_port getNet] getITerms] {
+    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    }
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    $inst setLocation [database_units [expr {$root_x + $offset}]] [database_units [expr {$root_y + $clock_gate_offset}]]
+    lappend gate_insts $inst
+    set offset [expr {$offset + $clock_domain_spacing}]
+}
+set ungated {}
+foreach iterm [[$clock_port getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $gate_insts} {
+        lappend ungated $iterm
+    }
+}
+lassign [insert_level $ungated $clock_head_cell [expr {$root_x + $offset}] [expr {$root_y + $clock_gate_offset}] clock_core_head] \
+    input head_net
+
+# A clock buffer after each gate, since the gate itself is too weak for the strip drivers
+set gate_nets {}
+foreach inst $gate_insts {
+    set output [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    lassign [insert_level $loads $clock_head_cell [microns [lindex [$inst getLocation] 0]] [expr {$root_y + $clock_gate_offset}] \
+        clock_gate_buffer] input net
+    lappend gate_nets $net
+}
+
+set tap_nets {}
+set trunk_nets [concat [list [$clock_port getNet]] [lmap inst $gate_insts { [$inst findITerm GCLK] getNet }]]
+set offset 0.0
+foreach domain [concat [list core] [lmap inst $gate_insts { string map {u_ "" _gate ""} [lindex [split [$inst getName] .] 0] }]] \
+    net [concat [list $head_net] $gate_nets] {
+    lassign [build_trunk $net $domain $offset] domain_taps domain_trunk
+    lappend tap_nets {*}$domain_taps
+    lappend trunk_nets $net {*}$domain_trunk
+    set offset [expr {$offset + $clock_domain_spacing}]
+}
+
+set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+detailed_placement
+
+# Leaf level
+# The tree builder drives each tap's loads, in clusters, with the skew bound keeping it from
+# spending skew on timing.
+estimate_parasitics -placement
+set cts_options {}
+runner_hook cts_options
+set bus_net [[[block] findBTerm s_axi_aclk] getNet]
+clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_net]] { $net getName }] \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_options
+
+# Balance
+# The tree builder balances the loads of each tap but not the taps against each other, and a
+# tap's depth follows its load count. So each branch from a strip driver is held back, by
+# buffers beside the driver, as far as all its taps allow, and then each tap at its input,
+# until every tap's latest load is within half a buffer of the latest tap's at the slow corner.
+proc latest_arrival {iterms} {
+    return [tcl::mathfunc::max {*}[lmap iterm $iterms {
+        get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+    }]]
+}
+
+proc tree_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {__(clk)?(buf|inv|dlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc room {outputs latest} {
+    global tap_sinks
+    return [tcl::mathfunc::min {*}[lmap output $outputs { expr {$latest - [latest_arrival [dict get $tap_sinks $output]]} }]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tap_sinks {}
+foreach tap $tap_list {
+    dict set tap_sinks [lindex $tap 2] [tree_sinks [lindex $tap 2]]
+}
+set latest [tcl::mathfunc::max {*}[lmap tap $tap_list { latest_arrival [dict get $tap_sinks [lindex $tap 2]] }]]
+
+foreach branch $branches {
+    lassign $branch domain strip driven x outputs
+    set step $clock_balance_step
+    set left [room $outputs $latest]
+    set cells 0
+    while {$left > $step / 2 && $step > 0 && $cells < 8} {
+        set loads [lmap iterm [$driven getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        lassign [insert_level $loads $clock_balance_cell $x [expr {$root_y - $clock_gate_offset}] clock_${domain}_hold] \
+            input driven
+        lappend trunk_nets $driven
+        estimate_parasitics -placement
+        set before $left
+        set left [room $outputs $latest]
+        set step [expr {$before - $left}]
+        incr cells
+    }
+    puts [format "Clock branch %s strip %d: %d balance cells, %.3f ns left to the latest tap" $domain $strip $cells $left]
+}
+
+foreach tap $tap_list {
+    lassign $tap domain input output x y
+    set step $clock_balance_step
+    set left [room [list $output] $latest]
+    set cells 0
+    while {$left > $step / 2 && $step > 0 && $cells < 8} {
+        lassign [insert_level [list $input] $clock_balance_cell $x [expr {$y - 5.0}] clock_${domain}_hold] input driven
+        lappend trunk_nets $driven
+        estimate_parasitics -placement
+        set before $left
+        set left [room [list $output] $latest]
+        set step [expr {$before - $left}]
+        incr cells
+    }
+    puts [format "Clock tap %s %s: %d loads, %d balance cells, latest %.3f ns against %.3f ns" $domain [$output getName] \
+        [llength [dict get $tap_sinks $output]] $cells [expr {$latest - $left}] $latest]
+}
+
+# Trunk wires
+# One and a half times the width and spacing on met3 and met4, for lower resistance and less
+# coupling; twice both crowded the channels between the macros.
+create_ndr -name clock_trunk -width {met3:met4 *1} -spacing {met3:met4 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The trunk's nets are routed first and kept near their shortest length, so that its balance
+# holds once routed.
+foreach net $trunk_nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [inst_centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] > 1} {
+        set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set_net_routing -max_length [expr {$clock_trunk_detour * $length + 50.0}] [get_nets [$net getName]]
+    }
+}
+
+# The trunk stays as built: the repairs below would buffer its long wires with data cells.
+foreach net $trunk_nets {
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
+set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+detailed_placement
+report_clock_tree
