@@ -1,5 +1,6 @@
 # Clock trunk from the floorplan: inverter trunks from the clock pin to taps in the logic strips,
 # balanced, with the tree builder on the leaf level under each tap
+source flow/clock_balance.tcl
 
 # Core, clock pin and macro rows
 set core [[block] getCoreArea]
@@ -67,7 +68,7 @@ foreach strip $strips {
 }
 
 # Taps
-# Each strip gets taps at equal spacing across the core, joined in pairs by a branch buffer.
+# Each strip gets taps at equal spacing across the core, joined in pairs.
 set core_width [expr {$core_right - $core_left}]
 set taps_per_strip [expr {max(1, int(round($core_width / $clock_tap_pitch)))}]
 set taps {}
@@ -87,35 +88,8 @@ puts [format "Clock taps: %d strips, %d taps each, %.0f um apart" [llength $stri
 # The net's loads go to their nearest tap. Inverters are then inserted from the taps upwards, so
 # that every load sees the same four trunk levels (tap, pair, strip, and a strip driver beside
 # the net's root) and keeps its polarity.
-proc signal_term {master direction} {
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
-            return [$mterm getName]
-        }
-    }
-}
-
-proc insert_level {iterms cell x y name} {
-    global trunk_count
-    set master [[ord::get_db] findMaster $cell]
-    set source [[lindex $iterms 0] getNet]
-    incr trunk_count
-    set inst [odb::dbInst_create [block] $master ${name}_$trunk_count]
-    set net [odb::dbNet_create [block] ${name}_net_$trunk_count]
-    $net setSigType CLOCK
-    [$inst findITerm [signal_term $master INPUT]] connect $source
-    [$inst findITerm [signal_term $master OUTPUT]] connect $net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    $inst setLocation [database_units $x] [database_units $y]
-    $inst setPlacementStatus PLACED
-    return [list [$inst findITerm [signal_term $master INPUT]] $net]
-}
-
 proc build_trunk {net domain offset} {
-    global taps strips root_x root_y clock_trunk_cell clock_head_cell branches
+    global taps strips root_x root_y clock_trunk_cell clock_head_cell
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -139,7 +113,6 @@ proc build_trunk {net domain offset} {
     set tap_nets {}
     set trunk_nets {}
     set pairs {}
-    set tap_outputs {}
     # A tap with more loads than the limit is split by position, so that no leaf tree is deeper
     # than the others for its load count alone.
     global clock_tap_loads
@@ -153,9 +126,7 @@ proc build_trunk {net domain offset} {
             set group_x [expr {[tcl::mathop::+ {*}[lmap iterm $group { lindex [inst_centre [$iterm getInst]] 0 }]] / [llength $group]}]
             lassign [insert_level $group $clock_trunk_cell [expr {$group_x + $offset}] $y clock_${domain}_tap] input output
             lappend tap_nets $output
-            lappend ::tap_list [list $domain $input $output [expr {$group_x + $offset}] $y]
             dict lappend pairs [list $strip $pair] $input
-            dict lappend tap_outputs $strip $output
             puts [format "Clock tap %s %d: %d loads at %.0f %.0f um" $domain $index [llength $group] $group_x $y]
         }
     }
@@ -174,7 +145,7 @@ proc build_trunk {net domain offset} {
         dict lappend strip_inputs $strip $inputs
     }
     # A strip below the first is reached through the channels of the macro rows above it, with
-    # a clock buffer in each strip that the way crosses.
+    # a pair of inverters in each strip that the way crosses.
     dict for {strip iterms} $strip_inputs {
         set way [list $root_x]
         for {set step 1} {$step <= $strip} {incr step} {
@@ -190,14 +161,15 @@ proc build_trunk {net domain offset} {
         }
         for {set relay [expr {$strip - 1}]} {$relay > 0} {incr relay -1} {
             set relay_y [lindex [lsearch -inline -index 0 $taps $relay] 3]
-            lassign [insert_level $inputs $clock_head_cell [expr {[lindex $way [expr {$relay + 1}]] + $offset}] $relay_y \
-                clock_${domain}_relay] input output
-            lappend trunk_nets $output
-            set inputs [list $input]
+            foreach stage {1 2} {
+                lassign [insert_level $inputs $clock_trunk_cell [expr {[lindex $way [expr {$relay + 1}]] + $offset}] $relay_y \
+                    clock_${domain}_relay] input output
+                lappend trunk_nets $output
+                set inputs [list $input]
+            }
         }
         lassign [insert_level $inputs $clock_trunk_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
         lappend trunk_nets $output
-        lappend branches [list $domain $strip $output [expr {$root_x + $offset}] [dict get $tap_outputs $strip]]
     }
     return [list $tap_nets $trunk_nets]
 }
@@ -206,9 +178,6 @@ proc build_trunk {net domain offset} {
 # Each gate's branch covers a whole strip or more, so the gates sit beside the clock pin and each
 # drives a trunk of its own. The ungated registers and the SRAMs get a head buffer in the gates'
 # place, at the same level.
-set trunk_count 0
-set branches {}
-set tap_list {}
 set offset 0.0
 set gate_insts {}
 set gates {}
@@ -266,93 +235,12 @@ clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_net]] { $n
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_options
 
 # Balance
-# The tree builder balances the loads of each tap but not the taps against each other, and a
-# tap's depth follows its load count. So each branch from a strip driver is held back, by
-# buffers beside the driver, as far as all its taps allow, and then each tap at its input,
-# until every tap's latest load is within half a buffer of the latest tap's at the slow corner.
-proc latest_arrival {iterms} {
-    return [tcl::mathfunc::max {*}[lmap iterm $iterms {
-        get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
-    }]]
-}
-
-proc tree_sinks {net} {
-    set sinks {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {__(clk)?(buf|inv|dlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            } else {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return $sinks
-}
-
-proc room {outputs latest} {
-    global tap_sinks
-    return [tcl::mathfunc::min {*}[lmap output $outputs { expr {$latest - [latest_arrival [dict get $tap_sinks $output]]} }]]
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set tap_sinks {}
-foreach tap $tap_list {
-    dict set tap_sinks [lindex $tap 2] [tree_sinks [lindex $tap 2]]
-}
-set latest [tcl::mathfunc::max {*}[lmap tap $tap_list { latest_arrival [dict get $tap_sinks [lindex $tap 2]] }]]
-
-foreach branch $branches {
-    lassign $branch domain strip driven x outputs
-    set step $clock_balance_step
-    set left [room $outputs $latest]
-    set cells 0
-    while {$left > $step / 2 && $step > 0 && $cells < 8} {
-        set loads [lmap iterm [$driven getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        lassign [insert_level $loads $clock_balance_cell $x [expr {$root_y - $clock_gate_offset}] clock_${domain}_hold] \
-            input driven
-        lappend trunk_nets $driven
-        estimate_parasitics -placement
-        set before $left
-        set left [room $outputs $latest]
-        set step [expr {$before - $left}]
-        incr cells
-    }
-    puts [format "Clock branch %s strip %d: %d balance cells, %.3f ns left to the latest tap" $domain $strip $cells $left]
-}
-
-foreach tap $tap_list {
-    lassign $tap domain input output x y
-    set step $clock_balance_step
-    set left [room [list $output] $latest]
-    set cells 0
-    while {$left > $step / 2 && $step > 0 && $cells < 8} {
-        lassign [insert_level [list $input] $clock_balance_cell $x [expr {$y - 5.0}] clock_${domain}_hold] input driven
-        lappend trunk_nets $driven
-        estimate_parasitics -placement
-        set before $left
-        set left [room [list $output] $latest]
-        set step [expr {$before - $left}]
-        incr cells
-    }
-    puts [format "Clock tap %s %s: %d loads, %d balance cells, latest %.3f ns against %.3f ns" $domain [$output getName] \
-        [llength [dict get $tap_sinks $output]] $cells [expr {$latest - $left}] $latest]
-}
+balance_clock_taps -placement
 
 # Trunk wires
-# One and a half times the width and spacing on met3 and met4, for lower resistance and less
-# coupling; twice both crowded the channels between the macros.
+# Twice the spacing on met3 and met4 at the normal width. The trunk's delay is set by its
+# capacitance, not its resistance, and wider rules (1.5 and 2 times width and spacing) added
+# capacitance and crowded the channels between the macros.
 create_ndr -name clock_trunk -width {met3:met4 *1} -spacing {met3:met4 *2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
