@@ -584,14 +584,65 @@ The clk_core tree starts at the north middle and reaches the 18 macro clock
 pins (clk0 of each 512x32 bank, clk0 and clk1 of each 256x32 bank) and all
 registers. Its insertion delay must be at most 4.0 ns and its skew at most
 0.6 ns at every corner. The 512x32 wrapper ties clk1 low with the rest of the
-unused port, so those pins are not clock sinks. The farthest sinks are about
-2.8 mm of trunk and branches away along an H-tree from the die centre, which
-we estimate at 2.0 ns at the slow corner, plus about 1 ns for the clock gate
-and two leaf levels. s_axi_aclk is balanced to the same latency, so that the
-crossings see no more than the skew limit. Three clock gates (sdlclkp, test
-enable from scan_en) gate the sequencer with its lanes, the normalizer and
-the projection. The clock tree stage is not built yet, so these figures are
-estimates.
+unused port, so those pins are not clock sinks. s_axi_aclk is balanced to the
+same mean latency by delay cells at its root, so that the crossings see no
+more than the skew limit. Three clock gates (sdlclkp, test enable from
+scan_en) gate the sequencer with its lanes (20,205 registers over the whole
+die west of x = 2.4 mm), the normalizer (2,850) and the projection (1,440).
+The 2,002 ungated loads, the SRAM pins among them, are spread over the whole
+die.
+
+The trunk is built from the floorplan (``flow/clock_trunk.tcl``). The three
+gates and a head buffer for the ungated loads sit beside the clock pin, and
+each drives a trunk of its own, so every gate is at the root of its branch.
+Each logic strip (the north strip and the strips between the macro rows) gets
+four taps at equal spacing across the core, and every load goes to its
+nearest tap, with a tap of over 1,500 loads split in two. From the taps
+upwards each trunk has the same inverter levels: tap, pair, strip node and a
+strip driver beside the root, with a pair of inverters in each strip that the
+way to a lower strip crosses, through the channel of the macro row nearest
+the pin. The tree builder makes the leaf level under each tap. Balance
+buffers then hold back each strip branch by as much as all its taps allow,
+and each tap at its input, until every tap's latest load is within half a
+buffer of the latest tap's (``flow/clock_balance.tcl``). The trunk nets get
+twice the spacing on met3 and met4 and are routed first.
+
+The farthest loads are those of strip 2, below the middle row, about 1.9 mm of
+trunk from the pin. The budget at the slow corner (ss, 1.60 V, 100 C) for that
+path is given below, from the kit's tables (clkinv_16 takes 0.17 ns into 50 fF
+and 0.29 ns into 230 fF, clkbuf_16 0.32 ns into 40 fF and 0.48 ns into
+180 fF) with 0.2 fF/um of trunk wire. The measured columns are one strip 2
+load of the sequencer in the last run of *Clock tree designed from the
+floorplan*, on placement estimates and on global routes.
+
+==================  ==============  ================  ======  ======  ========
+level               cell            load              budget  placed  global
+                                                      (ns)    (ns)    routes
+                                                                      (ns)
+==================  ==============  ================  ======  ======  ========
+clock pin           port            four cells        0.13    0.13    0.13
+clock gate          sdlclkp_4       one clkbuf_16     0.37    0.37    0.37
+gate buffer         clkbuf_16       three drivers     0.35    0.37    0.38
+strip driver        clkinv_16       0.65 mm           0.30    0.27    0.35
+relay pair          2 x clkinv_16   1.3 mm            0.40    0.38    0.51
+strip node          clkinv_16       0.8 mm            0.30    0.33    0.48
+pair node           clkinv_16       0.4 mm            0.20    0.16    0.20
+tap                 clkinv_16       leaf root         0.20    0.21    0.21
+leaf tree           library         clusters of 24    0.90    0.42    0.42
+total                                                 3.15    2.64    3.05
+==================  ==============  ================  ======  ======  ========
+
+The budget leaves 0.85 ns for the routed wires and the skew. The balance
+added three buffers (0.78 ns) before this tap, which the totals leave out,
+because its leaf tree is two levels deep while the deepest taps take 1.0 to
+1.5 ns. On global routes the trunk nets carry about 1.8 times the
+capacitance of the placement estimate, and the balance, made on placement
+estimates, no longer holds: clk_core reaches 4.39 ns with 1.10 ns of skew at
+the slow corner, on an ungated tap in strip 1. So the trunk does not meet the
+limits yet, and the flow still builds the library's tree below the clock
+gates by default (``CLOCK_TRUNK=1`` takes the trunk). With the library's
+tree the routed layout gives 4.55 to 5.68 ns and 1.12 ns of skew at the slow
+corner (``make check_clock_tree``).
 
 Scan
 ====

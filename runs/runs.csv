@@ -22,3 +22,9 @@ routed_closing_7,60a6f48,5_route,-2.066,-82.959,0.083,,0,5008793,flow of 60a6f48
 signoff_first,59e6dc9,signoff,-1.990,-198.2,-0.494,,13,5032997,whole sign-off of the 59e6dc9 layout with RTL and configuration of 48fd05b; DRC 12 ct.1_b and 1 m3.7; LVS passes; IR drop 0.17%; power 296 mW; clk_core mean arrival 4.48 ns skew 1.47 ns slow
 fit_register,40a1b2a,5_route,-0.116,,0.069,4 edges over free tracks,0,,fit stream registered at ingest's end; flow extraction with the kit's rules per corner; hold 0.360 ns slow; whole sign-off started on this layout
 signoff_second,40a1b2a,signoff,-0.351,-10.23,0.079,,0,4990098,whole sign-off of the 40a1b2a layout with configuration of 98ade2c; DRC and LVS clean; IR drop 0.23%; power 293 mW; clk_core mean arrival 4.65 ns; project clock check 4.55 to 5.68 ns skew 1.12 ns slow
+clock_tree_designed_3,80aa393,5_1_global_route,-6.367,-760.780,-0.062,,,5061337,clock trunk from the floorplan with a rule of twice width and spacing; clk_core insertion 6.33 ns skew 2.32 ns slow on global routes (3.87 ns 0.49 ns placed); data nets detoured
+clock_tree_designed_7,5bd7428,4_cts,0.271,0,0.100,,,4955006,CLOCK_TRUNK=1 with balance on the leaf loads and twice the spacing; clk_core insertion 3.50 ns skew 0.55 ns slow and 1.43 ns 0.24 ns fast on placement estimates
+clock_tree_designed_7,5bd7428,5_1_global_route,-8.858,-590.429,0.090,2 edges over free tracks,,5043248,clk_core insertion 4.29 ns skew 0.87 ns slow and 1.95 ns 0.60 ns fast; trunk nets about twice the placed capacitance
+clock_tree_designed_9,4c0e605,5_1_global_route,-2.868,-313.280,0.102,11 edges over free tracks,,5035940,balance cells of run 10 taken out and placed again on global routes; clk_core insertion 4.59 ns skew 0.82 ns slow; left out
+clock_tree_designed_10,4c0e605,4_cts,0.052,0,0.100,,,4950919,CLOCK_TRUNK=1 as committed; clk_core insertion 3.42 ns skew 0.58 ns slow and 1.41 ns 0.26 ns fast on placement estimates
+clock_tree_designed_10,4c0e605,5_1_global_route,-5.213,-367.837,-0.003,9 edges over free tracks,,5031669,clk_core insertion 4.39 ns skew 1.10 ns slow and 1.83 ns 0.49 ns fast; not routed since the limits are not met; library's tree stays the default
