@@ -50,7 +50,7 @@ proc crossing_x {upper lower x} {
 
 # Logic strips
 # A strip is the height between two macro rows, or between a row and the core edge, less the
-# keep-outs. Strips run the full core width; the middle row's ends fall to the nearer strip.
+# keep-outs. Strips run the full core width, and the middle row's ends fall to the nearer strip.
 set strips {}
 set floor $core_bottom
 foreach {bottom top} [concat $rows [list $core_top $core_top]] {
@@ -89,7 +89,7 @@ puts [format "Clock taps: %d strips, %d taps each, %.0f um apart" [llength $stri
 # that every load sees the same four trunk levels (tap, pair, strip, and a strip driver beside
 # the net's root) and keeps its polarity.
 proc build_trunk {net domain offset} {
-    global taps strips root_x root_y clock_trunk_cell clock_head_cell
+    global taps strips root_x root_y clock_trunk_cell clock_head_cell clock_tap_loads
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -115,7 +115,6 @@ proc build_trunk {net domain offset} {
     set pairs {}
     # A tap with more loads than the limit is split by position, so that no leaf tree is deeper
     # than the others for its load count alone.
-    global clock_tap_loads
     dict for {index iterms} $loads {
         lassign [lindex $taps $index] strip pair x y
         set parts [expr {int(ceil([llength $iterms] / double($clock_tap_loads)))}]
