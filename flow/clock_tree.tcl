@@ -2,39 +2,46 @@
 source flow/common.tcl
 load_stage 3_4_place
 
-# Clock gates beside their loads
-# Each gate moves to the centre of the registers it clocks, so that its branch of the tree
-# starts among them and the trunk reaches it once.
-foreach gate $clock_gates {
-    set inst [[block] findInst $gate]
-    if {$inst eq "NULL"} {
-        error "no clock gate $gate"
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [inst_centre [$iterm getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
-        }
-    }
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    $inst setLocation [database_units $x] [database_units $y]
-    puts [format "Clock gate %s: %d loads, centre %.1f %.1f um" $gate $count $x $y]
-}
-set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
-detailed_placement
-
 # Tree
-estimate_parasitics -placement
-set cts_options {}
-runner_hook cts_options
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    {*}$cts_options
+# The trunk designed from the floorplan (flow/clock_trunk.tcl) is taken with clock_trunk set;
+# otherwise the tree builder makes the whole tree below the clock gates.
+if {$clock_trunk} {
+    source flow/clock_trunk.tcl
+} else {
+    # Clock gates beside their loads
+    # Each gate moves to the centre of the registers it clocks, so that its branch of the tree
+    # starts among them and the trunk reaches it once.
+    foreach gate $clock_gates {
+        set inst [[block] findInst $gate]
+        if {$inst eq "NULL"} {
+            error "no clock gate $gate"
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [inst_centre [$iterm getInst]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        $inst setLocation [database_units $x] [database_units $y]
+        puts [format "Clock gate %s: %d loads, centre %.1f %.1f um" $gate $count $x $y]
+    }
+    set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+    detailed_placement
+
+    # Tree
+    estimate_parasitics -placement
+    set cts_options {}
+    runner_hook cts_options
+    clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+        {*}$cts_options
+}
 
 # Bus clock latency
 # The s_axi_aclk tree is short, so a chain of delay cells at its root brings its registers to
