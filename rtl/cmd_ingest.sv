@@ -103,8 +103,8 @@ module cmd_ingest (
   logic        s5_valid;
   logic        s5_close;
   logic [6:0]  s5_tone;
+  logic [15:0] s5_phase;
   logic [31:0] s5_mean;
-  logic [32:0] s5_difference;
   logic [3:0]  s5_shift;
 
   logic        s6_valid;
@@ -422,13 +422,72 @@ module cmd_ingest (
   end
 
   // Stage 4: mean removal and frame write
-  logic [16:0] centered;
-  logic [15:0] centered_sat;
-  logic [32:0] difference;
+  // The mean comes straight from the top's read register, so this stage keeps only the 16-bit
+  // difference and a range test beside it, and the mean update's difference waits for stage 5.
+  // The difference leaves the 16-bit range only when the phase and the mean differ in sign,
+  // and then the comparison of their low 15 bits decides it, which is the carry into bit 15.
+  // The carries come from a prefix tree whose nodes are kept nets. Synthesis otherwise builds a
+  // ripple chain of full adders here, since its estimate shows slack, and the routed wires to the
+  // fit register and the frame bank then take that slack and more.
+  logic [15:0]      mean_high;
+  logic [15:0]      mean_inverted;
+  logic [15:0]      half_sum;
+  (* keep *) logic [15:1] bit_generate;
+  (* keep *) logic [15:0] bit_propagate;
+  logic [4:0][15:0] carry_generate;
+  logic [4:0][15:0] carry_propagate;
+  logic [15:0]      carry;
+  logic [15:0]      centered;
+  logic             mean_low_greater;
+  logic             above_range;
+  logic             below_range;
+  logic [15:0]      centered_sat;
 
-  assign centered = {s4_phase[15], s4_phase} - {varmean_1_rdata[31], varmean_1_rdata[31:16]};
-  assign centered_sat = (centered[16] == centered[15]) ? centered[15:0] : {centered[16], {15{!centered[16]}}};
-  assign difference = {s4_phase[15], s4_phase, 16'd0} - {varmean_1_rdata[31], varmean_1_rdata};
+  assign mean_high = varmean_1_rdata[31:16];
+  assign mean_inverted = ~mean_high;
+  assign half_sum = s4_phase ^ mean_inverted;
+
+  // Carry tree
+  // The subtraction's carry-in of 1 makes bit 0 generate wherever it propagates.
+  assign bit_generate = s4_phase[15:1] & mean_inverted[15:1];
+  assign bit_propagate = s4_phase | mean_inverted;
+  assign carry_generate[0] = {bit_generate, bit_propagate[0]};
+  assign carry_propagate[0] = bit_propagate;
+
+  for (genvar level = 0; level < 4; level++) begin : g_carry_level
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_bit
+      if (bit_index & (1 << level)) begin : g_combine
+        localparam int LOWER = ((bit_index >> level) << level) - 1;
+
+        (* keep *) logic group_generate;
+        (* keep *) logic group_propagate;
+
+        assign group_generate = carry_generate[level][bit_index] | (carry_propagate[level][bit_index] & carry_generate[level][LOWER]);
+        assign group_propagate = carry_propagate[level][bit_index] & carry_propagate[level][LOWER];
+        assign carry_generate[level + 1][bit_index] = group_generate;
+        assign carry_propagate[level + 1][bit_index] = group_propagate;
+      end else begin : g_pass
+        assign carry_generate[level + 1][bit_index] = carry_generate[level][bit_index];
+        assign carry_propagate[level + 1][bit_index] = carry_propagate[level][bit_index];
+      end
+    end
+  end
+
+  assign carry = {carry_generate[4][14:0], 1'b1};
+  assign centered = half_sum ^ carry;
+  assign mean_low_greater = !carry[15];
+  assign above_range = !s4_phase[15] & mean_high[15] & !mean_low_greater;
+  assign below_range = s4_phase[15] & !mean_high[15] & mean_low_greater;
+
+  always_comb begin
+    if (above_range) begin
+      centered_sat = 16'h7FFF;
+    end else if (below_range) begin
+      centered_sat = 16'h8000;
+    end else begin
+      centered_sat = centered;
+    end
+  end
 
   assign frame_0_en = s4_valid;
   assign frame_0_we = 1'b1;
@@ -462,7 +521,8 @@ module cmd_ingest (
     end
   end
 
-  // Stage 5: shift
+  // Stage 5: mean difference and shift
+  logic [32:0] difference;
   logic [32:0] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -480,12 +540,13 @@ module cmd_ingest (
   always_ff @(posedge clk) begin
     s5_close <= s4_close;
     s5_tone <= s4_tone;
+    s5_phase <= s4_phase;
     s5_mean <= varmean_1_rdata;
-    s5_difference <= difference;
     s5_shift <= s4_shift;
   end
 
-  assign step = $signed(s5_difference) >>> s5_shift;
+  assign difference = {s5_phase[15], s5_phase, 16'd0} - {s5_mean[31], s5_mean};
+  assign step = $signed(difference) >>> s5_shift;
 
   always_ff @(posedge clk) begin
     s6_close <= s5_close;
