@@ -432,10 +432,10 @@ module cmd_ingest (
   logic [15:0]      mean_high;
   logic [15:0]      mean_inverted;
   logic [15:0]      half_sum;
-  (* keep *) logic [15:1] bit_generate;
-  (* keep *) logic [15:0] bit_propagate;
-  logic [4:0][15:0] carry_generate;
-  logic [4:0][15:0] carry_propagate;
+  (* keep *) logic [14:1] bit_generate;
+  (* keep *) logic [14:0] bit_propagate;
+  logic [4:0][14:0] carry_generate;
+  logic [4:0][14:0] carry_propagate;
   logic [15:0]      carry;
   logic [15:0]      centered;
   logic             mean_low_greater;
@@ -447,25 +447,32 @@ module cmd_ingest (
   assign mean_inverted = ~mean_high;
   assign half_sum = s4_phase ^ mean_inverted;
 
-  // Carry tree
-  // The subtraction's carry-in of 1 makes bit 0 generate wherever it propagates.
-  assign bit_generate = s4_phase[15:1] & mean_inverted[15:1];
-  assign bit_propagate = s4_phase | mean_inverted;
+  // Carry tree over bits 0 to 14
+  // The subtraction's carry-in of 1 makes bit 0 generate wherever it propagates. A group's
+  // propagate is kept only where a later level reads it.
+  assign bit_generate = s4_phase[14:1] & mean_inverted[14:1];
+  assign bit_propagate = s4_phase[14:0] | mean_inverted[14:0];
   assign carry_generate[0] = {bit_generate, bit_propagate[0]};
   assign carry_propagate[0] = bit_propagate;
 
   for (genvar level = 0; level < 4; level++) begin : g_carry_level
-    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_bit
+    for (genvar bit_index = 0; bit_index < 15; bit_index++) begin : g_bit
       if (bit_index & (1 << level)) begin : g_combine
         localparam int LOWER = ((bit_index >> level) << level) - 1;
 
         (* keep *) logic group_generate;
-        (* keep *) logic group_propagate;
 
         assign group_generate = carry_generate[level][bit_index] | (carry_propagate[level][bit_index] & carry_generate[level][LOWER]);
-        assign group_propagate = carry_propagate[level][bit_index] & carry_propagate[level][LOWER];
         assign carry_generate[level + 1][bit_index] = group_generate;
-        assign carry_propagate[level + 1][bit_index] = group_propagate;
+
+        if (level < 3 && (bit_index >> (level + 1)) != 0) begin : g_read_propagate
+          (* keep *) logic group_propagate;
+
+          assign group_propagate = carry_propagate[level][bit_index] & carry_propagate[level][LOWER];
+          assign carry_propagate[level + 1][bit_index] = group_propagate;
+        end else begin : g_unread_propagate
+          assign carry_propagate[level + 1][bit_index] = carry_propagate[level][bit_index] & carry_propagate[level][LOWER];
+        end
       end else begin : g_pass
         assign carry_generate[level + 1][bit_index] = carry_generate[level][bit_index];
         assign carry_propagate[level + 1][bit_index] = carry_propagate[level][bit_index];
