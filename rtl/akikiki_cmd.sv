@@ -79,7 +79,6 @@ module akikiki_cmd #(
   logic [2:0]   set_mode_count0;
   logic [2:0]   set_mode_count1;
   logic [31:0]  set_floor0;
-  logic [31:0]  set_floor1;
   logic [5:0]   mode_valid0;
   logic [5:0]   mode_valid1;
   logic [4:0]   exponent;
@@ -305,7 +304,6 @@ module akikiki_cmd #(
     .set_mode_count0   (set_mode_count0),
     .set_mode_count1   (set_mode_count1),
     .set_floor0        (set_floor0),
-    .set_floor1        (set_floor1),
     .fit_valid         (fit_valid),
     .fit_tone          (fit_tone),
     .fit_x             (fit_x),

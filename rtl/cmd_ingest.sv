@@ -36,7 +36,6 @@ module cmd_ingest (
   output logic [2:0]   set_mode_count0,
   output logic [2:0]   set_mode_count1,
   output logic [31:0]  set_floor0,
-  output logic [31:0]  set_floor1,
 
   output logic         fit_valid,
   output logic [6:0]   fit_tone,
@@ -275,14 +274,12 @@ module cmd_ingest (
       set_dither_en1 <= 1'b1;
       set_clean_en1 <= 1'b1;
       set_mode_count1 <= 3'd6;
-      set_floor1 <= 32'h0001_0000;
     end else if (capture1) begin
       set_mean_shift1 <= mean_shift_used;
       set_forget_shift1 <= forget_shift_used;
       set_dither_en1 <= dither_en;
       set_clean_en1 <= clean_en;
       set_mode_count1 <= mode_count_used;
-      set_floor1 <= residual_floor;
     end
   end
 
