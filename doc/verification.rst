@@ -6,8 +6,10 @@ Akikiki-CMD is verified at its ports by one top-level testbench,
 ``akikiki_cmd_tb``. It replays the reference model's cases in tests/cases as a
 phase sender, an output sink and an AXI4-Lite master would, and compares every
 cleaned word and every counter with the model's. It reads nothing inside the
-design. The sign-off bench is its ten runs, selected with ``+test=NAME``, and
-the sign-off's coverage and mutant checks use the same runs.
+design. The sign-off bench is its eleven runs, selected with ``+test=NAME``,
+and the sign-off's coverage and mutant checks use the same runs. The model is
+built for 8 lanes, the built configuration, and keeps the 16-lane pass rule as
+an option (``--lanes 16``) so that the two rules can be compared.
 
 Every run
 =========
@@ -24,6 +26,8 @@ and then applies the case. These checks hold in every run.
   its release, the shortest init sweep that can clear the covariance banks.
 * No tone 127 is accepted while words of the previous frame are unsent, and no
   frame start while words of the frame two back in the same half are unsent.
+* PASSES never exceeds the case's final count, which is one pass for every two
+  frames, rounded up.
 * With the output always ready, the first word of each frame leaves at most 16
   cycles after tone 127 is accepted.
 * Every bus response is OKAY, is held until taken and follows its request, and
@@ -41,7 +45,8 @@ Runs
 run            case        pacing and output ready     what the run adds
 =============  ==========  ==========================  ====================================================
 workload       workload    back to back, always ready  frame_cycles and clean_latency_cycles figures
-spread         spread      every 64 cycles, always     held phases at frame starts, latency
+spread         spread      every 64 cycles on a fixed  phases waiting at the sender after frame 0, at most
+                           schedule, always ready      two, latency
 burst          burst       bursts, always ready        latency with bursts of up to 160 phases
 backpressure   wrap        back to back, stretches     both input holds under a first stall of 6,000
                            of low ready                cycles and later stalls of 100 to 6,099, WRAPPED
@@ -56,7 +61,56 @@ resets         workload    random, random              core and bus resets in tr
                                                        cycle of a core-register access, both together
 clear          saturate    back to back, random        SATURATED, clear against an event, ingest counters,
                                                        accesses held by the init sweep
+floor          floor       8 frames back to back, 8    the floor each pass takes, one column from the
+                           every 64 cycles, always     limit
 =============  ==========  ==========================  ====================================================
+
+Pass rule
+=========
+
+At 8 lanes a pass follows the sweep of every even frame, so pass p sees the
+covariance of frames 0 to 2p and takes frame 2p's settings, and frame m
+projects with pass floor((m + 1) / 2) - 2. Frames 0, 1 and 2 use the reset
+modes. The cases are long enough that the mapping is seen over several passes
+with valid modes. In workload, spread and burst (16 frames) frames 3 to 15
+project with passes 0 to 6, and each pass is used by two frames. In kinds (18
+frames) each support runs for four frames from an even frame on, so the pass
+of its first frame is projected by its last. The 8-lane cases fail on the
+16-lane RTL at frame 2, the first frame whose pass differs, and the model's
+self-check holds a case in which only frame 4's floor accepts modes. It passes
+when frames 7 and 8 alone report valid amplitudes, and it is seen to fail on
+the 16-lane rule.
+
+The floor case places RESIDUAL_FLOOR on both sides of mode 5's residual. For
+each pass p one of frames 2p and 2p + 1 gets the residual and the other one
+more, alternating between passes, so mode 5 of each pass is kept or rejected
+according to whose floor the pass took. Mode 5 is the column tested last,
+about 1,070 cycles into the normalize, which is when sweep 2p + 1 ends beside
+it. The first eight frames come back to back and the last eight one phase
+every 64 cycles. Swapping the two floors of any single pass p in the model
+changes frame 2p + 3, and a run against expected words in which pass 0 took
+frame 1's floor failed at frame 3.
+
+The spread run sends each phase at a fixed cycle, one every 64 cycles, and
+keeps a phase that the block does not take waiting at the sender. After frame
+0 closes, the run fails when more than two phases wait at once, and it prints
+the largest number and the longest wait. With a limit of one it failed at the
+start of frame 1.
+
+The review of the eight-lane schedule (*Akikiki-CMD design review*,
+Eight-lane schedule) asks for these tests.
+
+====  ==========================================  ==============================================
+id    finding                                     covered by
+====  ==========================================  ==============================================
+E1    start conditions that halve a counter stop  not by this bench, see Not checked
+      the block after 65,535 frames
+E2    the floor of pass p changes when sweep      floor run, back to back and spread, and the
+      2p + 1 ends beside its normalize            settings run, whose odd frames 5 and 9 set
+                                                  floors that no pass may take
+E3    a spread sender holds two phases at each    spread run, at most two waiting after frame 0
+      frame start
+====  ==========================================  ==============================================
 
 The register map check of the settings run reads every register at reset,
 writes ID and six unmapped addresses and reads them back, writes each setting
@@ -193,3 +247,8 @@ The bench does not check these cases.
 * The first-word latency under random or stretched output ready. It is
   measured only with the output always ready.
 * The scan ports, which are held at 0.
+* The start conditions through the wrap of the 16-bit frame, sweep, product
+  and pass counters (review finding E1). The first wrap comes after 65,535
+  frames, about 430 million cycles back to back, and the bench cannot set the
+  counters. The review asks for a unit run that presets them below the wrap,
+  which does not exist yet, so the wrap is unchecked.
