@@ -26,8 +26,8 @@ and then applies the case. These checks hold in every run.
   its release, the shortest init sweep that can clear the covariance banks.
 * No tone 127 is accepted while words of the previous frame are unsent, and no
   frame start while words of the frame two back in the same half are unsent.
-* PASSES never exceeds the case's final count, which is one pass for every two
-  frames, rounded up.
+* PASSES, read after the last word until it reaches the case's final count
+  (one pass for every two frames, rounded up), never exceeds that count.
 * With the output always ready, the first word of each frame leaves at most 16
   cycles after tone 127 is accepted.
 * Every bus response is OKAY, is held until taken and follows its request, and
@@ -61,9 +61,32 @@ resets         workload    random, random              core and bus resets in tr
                                                        cycle of a core-register access, both together
 clear          saturate    back to back, random        SATURATED, clear against an event, ingest counters,
                                                        accesses held by the init sweep
-floor          floor       8 frames back to back, 8    the floor each pass takes, one column from the
-                           every 64 cycles, always     limit
+floor          floor       8 frames back to back, 8    the floor each pass takes, with mode 5's
+                           every 64 cycles, always     residual between the floors of its two frames
 =============  ==========  ==========================  ====================================================
+
+The register map check of the settings run reads every register at reset,
+writes ID and six unmapped addresses and reads them back, writes each setting
+with all ones, zero and its reset value, checks byte strobes on RESIDUAL_FLOOR
+and CTRL, and meets a write of FORGET_SHIFT four times with a read issued in
+the same cycle or two cycles later. Its bus reset falls during a frame, after
+which the settings read their reset values and are written again for the next
+frame.
+
+The resets run asserts rst_core_n for 4 cycles during a frame's output and
+then reads STATUS, which waits for the init sweep. It writes settings 40
+phases into a frame, which that frame ignores, and resets the bus for 8
+clk_core cycles with a read in flight, so the next frame finds the reset
+values. It holds the core in reset for 40 cycles while ID and the settings
+stay accessible and a FRAMES read waits, asserts the core reset in each of the
+8 clk_core cycles of a FRAMES read and of a CLEAR write, and finally asserts
+both resets together and replays the whole case.
+
+The clear run sweeps a dropped phase over 33 cycles around a CLEAR write of
+DROPPED. DROPPED must end at 0 for the early phases and at 1 for the late
+ones, never above 1, with one change between the two. It then injects short
+frames and checks ABANDONED, DROPPED, DUPLICATES and MISMATCHES against the
+frame rules.
 
 Pass rule
 =========
@@ -112,69 +135,84 @@ E3    a spread sender holds two phases at each    spread run, at most two waitin
       frame start
 ====  ==========================================  ==============================================
 
-The register map check of the settings run reads every register at reset,
-writes ID and six unmapped addresses and reads them back, writes each setting
-with all ones, zero and its reset value, checks byte strobes on RESIDUAL_FLOOR
-and CTRL, and meets a write of FORGET_SHIFT four times with a read issued in
-the same cycle or two cycles later. Its bus reset falls during a frame, after
-which the settings read their reset values and are written again for the next
-frame.
-
-The resets run asserts rst_core_n for 4 cycles during a frame's output and
-then reads STATUS, which waits for the init sweep. It writes settings 40
-phases into a frame, which that frame ignores, and resets the bus for 8
-clk_core cycles with a read in flight, so the next frame finds the reset
-values. It holds the core in reset for 40 cycles while ID and the settings
-stay accessible and a FRAMES read waits, asserts the core reset in each of the
-8 clk_core cycles of a FRAMES read and of a CLEAR write, and finally asserts
-both resets together and replays the whole case.
-
-The clear run sweeps a dropped phase over 33 cycles around a CLEAR write of
-DROPPED. DROPPED must end at 0 for the early phases and at 1 for the late
-ones, never above 1, with one change between the two. It then injects short
-frames and checks ABANDONED, DROPPED, DUPLICATES and MISMATCHES against the
-frame rules.
-
 Results
 =======
 
-These figures come from the sign-off run of bench, coverage and mutants at
-revision 22aa456.
+These figures come from sign-off runs at commit ec367f1, the 8-lane RTL with
+this bench and its cases: ``signoff run --only lock,design,bench`` and
+``--only coverage,mutants``, and ``--only gatesim`` on the synthesized
+netlist of the same commit.
 
 ====================================  ===============================================
 item                                  result
 ====================================  ===============================================
-bench                                 10 of 10 runs pass, 4.3 s of simulation in all
-frame_cycles                          7,600
-clean_latency_cycles                  15 (workload, spread, burst and tones); 16 since 40a1b2a
-line coverage                         99.5% (1,558 of 1,566)
-branch coverage                       98.4% (728 of 740)
-mutants over all modules              30 of 30 caught (bar 26), 19 set aside and redrawn
-mutants in control logic              16 of 20 caught (bar 14), 4 survive
+bench                                 11 of 11 runs pass, 7.2 s of simulation in all
+frame_cycles                          6,558 (workload, frames 3 to 15)
+clean_latency_cycles                  16 (workload, spread, burst, tones and floor)
+phases waiting at a spread sender     at most 2 after frame 0, longest wait 104 cycles
+line coverage                         99.6% (1,671 of 1,677)
+branch coverage                       98.5% (777 of 789)
+mutants over all modules              29 of 30 caught (bar 26), 19 set aside and redrawn,
+                                      1 survives
+mutants in control logic              15 of 20 caught (bar 14), 5 survive
+gatesim                               synthesized netlist only, see below
 ====================================  ===============================================
+
+At 16 lanes (revision 22aa456) the same bench had ten runs, and the figures
+were 7,600 cycles a frame, 30 of 30 and 16 of 20 mutants.
+
+Gate-level simulation is sign-off's gatesim check, which runs every bench run
+on the synthesized netlist and on the final layout's netlist, each from three
+random start states and from all ones. The 8-lane design has no layout yet, so
+only the synthesized netlist can be simulated, and the final-netlist item
+fails because its file is missing.
+
+==========  ============================  ===========================================
+commit      netlist                       result
+==========  ============================  ===========================================
+cc55e0d     synthesized, 106,631 cells    44 of 44 runs pass (11 runs from 4 starts)
+ec367f1     synthesized, 104,596 cells    GATESIM_EC367F1
+both        final layout                  not run, no 8-lane layout
+==========  ============================  ===========================================
 
 Surviving mutants
 =================
 
-The four survivors are control mutants that change no port in any cycle, so
-no test can catch them. The whole-design proof that would replace them does
-not finish in its time. For each we give the reason from the RTL. Each was
-also simulated through all ten runs of the mutated bench of the run above,
-and every run passed. To see that the runs reach the changed logic, we ran
-the unmutated RTL at the same revision with a probe that shadowed each
-mutant's register and counted, over the ten runs, the cycles where it differs
-from the design's and the cycles where a differing value is read. The probe reads internal
-signals, so it is an analysis aid and not part of the bench or the
-repository.
+The six survivors change no port in any cycle, so no test can catch them. The
+whole-design proof that would replace them does not finish in its time. For
+each we give the reason from the RTL. Each was simulated through all eleven
+runs of the mutated bench of the run above, and every run passed. To see that
+the runs reach the changed logic, we ran the unmutated RTL with a probe that
+shadows the mutant's register or condition and counts, over the runs, the
+cycles where it differs from the design's and the cycles where a differing
+value is read. The probe reads internal signals, so it is an analysis aid and
+not part of the bench or the repository. The probes of 21 and 108 ran at
+ec367f1. Those of 90, 94, 96 and 97 ran on the 16-lane RTL at 66d3b5a (then
+numbered 90, 95, 96 and 97), and the lines they probe are unchanged since.
 
 ====  =====================================  ================================================  ===============
 no.   place                                  change                                            differs / read
 ====  =====================================  ================================================  ===============
+21    cmd_lane, variance load of lane 4      a high tone load also writes the variance         185,021 / 0
 90    cmd_project, mode_data load            ``p3_fit | p3_out`` stuck at 1                    4,815 / 0
-95    cmd_normalizer, valid clear            ``pass_start`` inverted                           332,596 / 0
+94    cmd_normalizer, valid clear            ``pass_start`` inverted                           332,596 / 0
 96    cmd_reciprocal, top_index load         ``start`` stuck at 1                              7,398 / 0
 97    cmd_ingest, free_now                   ``output_lead[15:1] == 15'd0`` stuck at 1         0 / 0
+108   cmd_normalizer, floor capture          ``floor_index == passes_done`` stuck at 1         0 / 0
 ====  =====================================  ================================================  ===============
+
+Variance registers of a lane (21)
+---------------------------------
+
+The mutant lets every tone load of a high tile row in lane 4 also write the
+lane's variance register, so the sweep overwrites the variances with tone
+values. Tone loads come only in the sweep, and the variance registers are read
+only in the product's variance columns. No sweep runs during a product
+(*Akikiki-CMD specification*, Frame schedule), and every product loads the
+variances of row block 0 when it starts and those of each later block before
+its variance column. So a tone value written by a sweep is always replaced
+before it is read. In the runs lane 4's shadow differs in 185,021 cycles
+(5,561 to 35,464 a run) and is never read, and the other lanes behave alike.
 
 Mode read register (90)
 -----------------------
@@ -188,15 +226,15 @@ in any other cycle is replaced before it is used. The enable only saves power.
 In the runs the two differ only in the tones, clear and resets runs, which
 abandon frames with reads in flight or reset the core.
 
-Valid flags of a pass (95)
+Valid flags of a pass (94)
 --------------------------
 
 The original clears valid when a pass starts. The mutant clears it in every
 idle cycle without a pass start and keeps it at the start. After a core reset
 valid is already 0. After a pass the normalizer idles for at least one cycle
-without a start, because product m + 1 starts only once pass m has completed
-(*Akikiki-CMD specification*, Frame schedule), so PASSES and the product count
-are equal when it returns to idle. Valid is therefore 0 in both versions when
+without a start, because product p + 1 starts only once pass p has completed
+(P - Pr >= 0, *Akikiki-CMD specification*, Frame schedule), so PASSES and the
+product count are equal when it returns to idle. Valid is therefore 0 in both versions when
 each pass starts. Independently of that, each flag is written in the check of
 its own column before it is read in that pass (by the projection coefficients,
 the restart choice and the flags stored at the end), so the clear is
@@ -225,6 +263,22 @@ is 1 in every reachable state. The mutant changes no value at all, and the
 probe never saw the term at 0. The output part of the free-half rule is
 implied by the output hold, which the bench checks directly. Only the sweep
 part is a hold of its own.
+
+Floor capture (108)
+-------------------
+
+The normalizer takes frame 2p's floor into its pending register when sweep 2p
+has ended, but only when the previous pending floor has been used, that is
+when the capture count equals PASSES or a normalize is running (and so has
+copied it). The mutant drops that condition and captures as soon as the sweep
+has ended. The two differ only when sweep 2p + 2 has ended while normalize p
+has not started. Normalize p starts in the cycle after product p ends, since
+normalize p - 1 ended about 10,000 cycles earlier, and sweeps 2p + 1 and
+2p + 2 cannot start before product p ends (*Akikiki-CMD specification*, Frame
+schedule), so that state is never reached. The probe counted the cycles in
+which the mutant's capture condition holds and the design's does not, and
+found none in any run. The floor run, which would show a floor taken from the
+wrong frame, passes with the mutant.
 
 Not checked
 ===========
