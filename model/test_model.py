@@ -284,14 +284,15 @@ def test_pacing_does_not_change_outputs():
 
 
 def test_committed_cases_match_generator():
-    began = time.monotonic()
+    # Processor time, so that a loaded machine does not fail the limit
+    began = time.process_time()
     with tempfile.TemporaryDirectory() as directory:
         make_cases.main(["--out", directory])
         for name in make_cases.CASES:
             for path in sorted((Path(directory) / name).iterdir()):
                 committed = make_cases.CASES_DIRECTORY / name / path.name
                 assert committed.read_text() == path.read_text(), f"{committed} differs"
-    assert time.monotonic() - began < 60
+    assert time.process_time() - began < 60
 
 
 def test_cases_reach_their_purpose():
