@@ -171,7 +171,7 @@ fails because its file is missing.
 commit      netlist                       result
 ==========  ============================  ===========================================
 cc55e0d     synthesized, 106,631 cells    44 of 44 runs pass (11 runs from 4 starts)
-ec367f1     synthesized, 104,596 cells    GATESIM_EC367F1
+ec367f1     synthesized, 104,596 cells    44 of 44 runs pass (11 runs from 4 starts)
 both        final layout                  not run, no 8-lane layout
 ==========  ============================  ===========================================
 
