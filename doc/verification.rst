@@ -159,7 +159,9 @@ gatesim                               synthesized netlist only, see below
 ====================================  ===============================================
 
 At 16 lanes (revision 22aa456) the same bench had ten runs, and the figures
-were 7,600 cycles a frame, 30 of 30 and 16 of 20 mutants.
+were 7,600 cycles a frame, 30 of 30 and 16 of 20 mutants. At ec367f1 all
+eleven runs also pass in the project's four-state simulator (tools/README.rst),
+with the same figures.
 
 Gate-level simulation is sign-off's gatesim check, which runs every bench run
 on the synthesized netlist and on the final layout's netlist, each from three
