@@ -190,7 +190,9 @@ cycles where it differs from the design's and the cycles where a differing
 value is read. The probe reads internal signals, so it is an analysis aid and
 not part of the bench or the repository. The probes of 21 and 108 ran at
 ec367f1. Those of 90, 94, 96 and 97 ran on the 16-lane RTL at 66d3b5a (then
-numbered 90, 95, 96 and 97), and the lines they probe are unchanged since.
+numbered 90, 95, 96 and 97). Their mutated lines are unchanged since, but the
+pass start of 94 now compares the counters as differences, so its count is
+from the 16-lane schedule.
 
 ====  =====================================  ================================================  ===============
 no.   place                                  change                                            differs / read
