@@ -209,10 +209,21 @@ if {$placed > $utilization_ceiling} {
     pass [format "placed cells and taps fill %.1f%% of the free area (%.0f um2)" [expr {100 * $placed}] $row_area]
 }
 
-# Utilization at sizing, from the floorplan's own DEF
+# Starting utilization, from the floorplan's own DEF
 # The die is sized for the synthesized cells with flops at their scan twins' area, unless the
-# COV row needs a wider one.
-if {[llength $die_size] == 0} {
+# COV row needs a wider one. Once the outline is frozen the same figure is measured against it,
+# and a miss passes only while signoff/pending lists it under the key utilization.
+set utilization_listed 0
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^utilization\s} $line]} {
+            set utilization_listed 1
+        }
+    }
+    close $channel
+}
+if {1} {
     set channel [open $floorplan_def]
     set synthesized 0.0
     set in_components 0
@@ -234,6 +245,8 @@ if {[llength $die_size] == 0} {
     set least_width [expr {[llength $north_row] * [um [[[lindex $macros 0] getMaster] getWidth]] + ([llength $north_row] - 1) * 2 * $keepout + 2 * $core_inset}]
     if {$sized > $utilization + 0.01} {
         fail [format "synthesized cells fill %.1f%% of the free area, over %.0f%%" [expr {100 * $sized}] [expr {100 * $utilization}]]
+    } elseif {$sized < $utilization - 0.01 && $die_width > $least_width + 1.0 && $utilization_listed} {
+        pass [format "synthesized cells fill only %.1f%% of the free area against %.0f%%, listed in signoff/pending as utilization" [expr {100 * $sized}] [expr {100 * $utilization}]]
     } elseif {$sized < $utilization - 0.01 && $die_width > $least_width + 1.0} {
         fail [format "synthesized cells fill only %.1f%% of the free area, and the die is wider than the COV row needs" [expr {100 * $sized}]]
     } else {
