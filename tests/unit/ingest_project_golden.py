@@ -77,9 +77,12 @@ class Golden:
             self.counts["frames"] += 1
 
     def project(self, number, half):
+        # Frame m takes its settings from frame-buffer half m mod 2, and the modes and valid flags
+        # of pass floor((m + 1) / 2) - 2 from mode half floor((m + 1) / 2) mod 2.
         settings = self.sets[half]
-        valid = self.flags[half]
-        vectors = [[self.modes[half * TONES + t][k] for t in range(TONES)] for k in range(MODES)]
+        mode_half = ((number + 1) >> 1) & 1
+        valid = self.flags[mode_half]
+        vectors = [[self.modes[mode_half * TONES + t][k] for t in range(TONES)] for k in range(MODES)]
         amplitudes = []
         for k in range(MODES):
             if valid >> k & 1:

@@ -216,8 +216,9 @@ module tb_cmd_project;
   endtask
 
   // Sweeps and passes
-  // Sweep m ends sweep_lag cycles after frame m closes. Pass j ends pass_lag cycles after frame
-  // j + 1 closes, so with a long lag the fit of a burst frame has to catch up from the frame buffer.
+  // Sweep m ends sweep_lag cycles after frame m closes. Pass p belongs to frames 2p and 2p + 1 and
+  // ends pass_lag cycles after frame 2p + 1 closes. Its first user is frame 2p + 3, so with a long
+  // lag the frames after 2p + 2 wait for it.
   int sweep_lag = 60;
   int pass_lag = 0;
   int ready_mode = 0;
@@ -234,7 +235,7 @@ module tb_cmd_project;
     if ((sweeps_done < fit_closes) && (cycle >= close_cycle[sweeps_done] + sweep_lag)) begin
       sweeps_done <= sweeps_done + 16'd1;
     end
-    if ((32'(passes_done) + 2 <= fit_closes) && (cycle >= close_cycle[passes_done + 1] + pass_lag)) begin
+    if ((2 * 32'(passes_done) + 2 <= fit_closes) && (cycle >= close_cycle[2 * passes_done + 1] + pass_lag)) begin
       passes_done <= passes_done + 16'd1;
     end
   end
@@ -277,6 +278,13 @@ module tb_cmd_project;
       gated_cycles <= gated_cycles + int'(!gate_enable);
       stream_fits <= stream_fits + int'(fit_valid);
       if (s_phase_tvalid & s_phase_tready) begin
+        // Once F frames have closed, a beat is taken only when O = F and 2P - F >= F[0] - 2.
+        if (int'(outputs_done) != close_accepts || 2 * int'(passes_done) - close_accepts < close_accepts % 2 - 2) begin
+          if (errors < 12) begin
+            $display("ERROR beat taken with %0d frames closed, %0d sent and %0d passes", close_accepts, outputs_done, passes_done);
+          end
+          errors++;
+        end
         if ((s_phase_tdata[23] || frame_open) && (s_phase_tdata[22:16] == 7'd127)) begin
           accept_cycle[close_accepts] <= cycle;
           close_accepts <= close_accepts + 1;
