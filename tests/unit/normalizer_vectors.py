@@ -59,7 +59,7 @@ def random_column(rng, scale):
     return [sat16(int(rng.gauss(0, scale))) for _ in range(TONES)]
 
 
-def make_passes(rng):
+def make_passes(rng, count):
     passes = []
 
     # ordinary modes
@@ -104,7 +104,7 @@ def make_passes(rng):
     columns[4] = [32767] * TONES
     passes.append((columns, 0x00000100))
 
-    for _ in range(5):
+    while len(passes) < count:
         scale = rng.choice([50, 500, 5000, 20000])
         floor = rng.choice([0, 1, 0x10000, 0x1000000, rng.getrandbits(32)])
         passes.append(([random_column(rng, scale) for _ in range(MODES)], floor))
@@ -119,12 +119,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--passes", type=int, default=12)
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
 
     lfsr = 0x1D2C
-    passes = make_passes(rng)
+    passes = make_passes(rng, args.passes)
     with open(os.path.join(args.out, "y.hex"), "w") as y_file, \
             open(os.path.join(args.out, "q.hex"), "w") as q_file, \
             open(os.path.join(args.out, "pass.hex"), "w") as pass_file:

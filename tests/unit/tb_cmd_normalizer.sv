@@ -5,7 +5,7 @@ module tb_cmd_normalizer;
 
   localparam int TONES = 128;
   localparam int MODES = 6;
-  localparam int MAX_PASSES = 32;
+  localparam int MAX_PASSES = 1400;
   localparam int PASS_TIMEOUT = 20000;
 
   logic        clk;
@@ -14,7 +14,7 @@ module tb_cmd_normalizer;
   logic        gated_clk;
   logic [15:0] products_done;
   logic [15:0] sweeps_done;
-  logic [31:0] set_floor [2];
+  logic [31:0] set_floor;
   logic [15:0] passes_done;
   logic [5:0]  mode_valid [2];
   logic        event_rejected;
@@ -50,6 +50,11 @@ module tb_cmd_normalizer;
   int          seed;
   int          abort_pass;
   int          abort_delay;
+  int          odd_offset;
+  int          odd_step;
+  int          even_offset;
+  int          shortest;
+  int          longest;
   int          cycle;
   string       vectors;
 
@@ -58,8 +63,7 @@ module tb_cmd_normalizer;
     .rst_n(rst_n),
     .products_done(products_done),
     .sweeps_done(sweeps_done),
-    .set_floor0(set_floor[0]),
-    .set_floor1(set_floor[1]),
+    .set_floor0(set_floor),
     .passes_done(passes_done),
     .mode_valid0(mode_valid[0]),
     .mode_valid1(mode_valid[1]),
@@ -224,14 +228,43 @@ module tb_cmd_normalizer;
     errors += mismatches;
   endtask
 
+  // A floor that flips the outcome of the pass's residual tests, held wherever set 0 must not be read
+  function automatic logic [31:0] wrong_floor(int pass);
+    return pass_words[2 * pass + 1][5:0] != 6'd0 ? 32'hFFFFFFFF : 32'd1;
+  endfunction
+
+  // Sweep 2p ends with frame 2p's floor in set 0, which changes three cycles later
+  task automatic end_even_sweep(int pass);
+    set_floor = pass_words[2 * pass];
+    repeat (2) @(posedge clk);
+    #1 sweeps_done = 16'(2 * pass + 1);
+    repeat (3) @(posedge clk);
+    #1 set_floor = wrong_floor(pass);
+  endtask
+
+  // Sweeps 2p + 1 and 2p + 2 beside pass p: sweep 2p + 1 ends odd_offset + p x odd_step cycles after
+  // the pass starts and changes set 0, and sweep 2p + 2 ends even_offset cycles later with frame
+  // 2p + 2's floor.
+  task automatic sweeps_beside(int pass);
+    if (odd_offset >= 0) begin
+      repeat (odd_offset + pass * odd_step) @(posedge clk);
+      #1 sweeps_done = 16'(2 * pass + 2);
+      set_floor = ~set_floor;
+      if (even_offset >= 0 && pass + 1 < pass_count) begin
+        repeat (even_offset) @(posedge clk);
+        end_even_sweep(pass + 1);
+      end
+    end
+  endtask
+
   task automatic run_sequence(int stop_pass, int stop_delay);
     int start;
+    int finish;
     int rejected_before;
     int rejected_expected;
     products_done = 16'd0;
     sweeps_done = 16'd0;
-    set_floor[0] = 32'hDEAD0000;
-    set_floor[1] = 32'hDEAD0001;
+    set_floor = 32'hDEAD0000;
 
     // reset and reset modes
     rst_n = 1'b0;
@@ -257,14 +290,12 @@ module tb_cmd_normalizer;
     end
     $display("init cycles %0d", cycle - start);
 
+    // Pass p follows sweep 2p and must use the floor that set 0 held when that sweep ended.
     for (int pass = 0; pass < pass_count; pass++) begin
-      // The floor is captured when the sweep count reaches pass + 1 and must survive a later settings change.
       load_y(pass);
-      set_floor[pass % 2] = pass_words[2 * pass];
-      repeat (2) @(posedge clk);
-      #1 sweeps_done = 16'(pass + 1);
-      repeat (3) @(posedge clk);
-      #1 set_floor[pass % 2] = ~pass_words[2 * pass];
+      if (sweeps_done != 16'(2 * pass + 1)) begin
+        end_even_sweep(pass);
+      end
       repeat (5) @(posedge clk);
       rejected_before = rejected_seen;
       #1 products_done = 16'(pass + 1);
@@ -274,12 +305,18 @@ module tb_cmd_normalizer;
         $display("core reset %0d cycles into pass %0d", stop_delay, pass);
         return;
       end
-      while (passes_done != 16'(pass + 1)) begin
-        @(posedge clk);
-        if (cycle - start > PASS_TIMEOUT) begin
-          $fatal(1, "pass %0d did not finish", pass);
+      fork
+        sweeps_beside(pass);
+        begin
+          while (passes_done != 16'(pass + 1)) begin
+            @(posedge clk);
+            if (cycle - start > PASS_TIMEOUT) begin
+              $fatal(1, "pass %0d did not finish", pass);
+            end
+          end
+          finish = cycle;
         end
-      end
+      join
       repeat (3) @(posedge clk);
       check_pass(pass);
       rejected_expected = 0;
@@ -291,7 +328,15 @@ module tb_cmd_normalizer;
                  rejected_expected);
         errors++;
       end
-      $display("pass %0d cycles %0d flags %b", pass, cycle - start, mode_valid[pass % 2]);
+      shortest = finish - start < shortest ? finish - start : shortest;
+      longest = finish - start > longest ? finish - start : longest;
+      if (pass < 16 || pass % 100 == 0) begin
+        $display("pass %0d cycles %0d flags %b", pass, finish - start, mode_valid[pass % 2]);
+      end
+      if (sweeps_done == 16'(2 * pass + 1)) begin
+        #1 sweeps_done = 16'(2 * pass + 2);
+        set_floor = ~set_floor;
+      end
     end
   endtask
 
@@ -314,6 +359,15 @@ module tb_cmd_normalizer;
     if (!$value$plusargs("abort_delay=%d", abort_delay)) begin
       abort_delay = 0;
     end
+    if (!$value$plusargs("odd_offset=%d", odd_offset)) begin
+      odd_offset = -1;
+    end
+    if (!$value$plusargs("odd_step=%d", odd_step)) begin
+      odd_step = 0;
+    end
+    if (!$value$plusargs("even_offset=%d", even_offset)) begin
+      even_offset = -1;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -328,6 +382,8 @@ module tb_cmd_normalizer;
     end
 
     errors = 0;
+    shortest = PASS_TIMEOUT;
+    longest = 0;
     rejected_seen = 0;
     cycle = 0;
     burst_left = 0;
@@ -343,6 +399,7 @@ module tb_cmd_normalizer;
     end
     run_sequence(-1, 0);
 
+    $display("pass cycles %0d to %0d", shortest, longest);
     if (errors == 0) begin
       $display("PASS %0d passes", pass_count);
     end else begin
