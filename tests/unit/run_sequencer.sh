@@ -43,4 +43,30 @@ run bursts obj +vectors="$out/random" +deny=5 +burst=400 +seed=3
 run structured obj +vectors="$out/structured" +deny=10 +seed=4
 run exponent obj +vectors="$out/exponent" +deny=10 +seed=5
 run random_state obj_random +vectors="$out/random" +verilator+rand+reset+2 +verilator+seed+7 +deny=10 +seed=6
+
+# Broken copies, each of which the full-rate run must reject
+mutate() {
+  name=$1
+  expression=$2
+  copy="$out/$name"
+  mkdir -p "$copy"
+  sed "$expression" "$root/rtl/cmd_sequencer.sv" > "$copy/cmd_sequencer.sv"
+  if cmp -s "$root/rtl/cmd_sequencer.sv" "$copy/cmd_sequencer.sv"; then
+    echo "$name: FAIL, the change did not apply"
+    status=1
+  elif ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cmd_sequencer \
+      -Mdir "$copy/obj" -o tb_cmd_sequencer $(echo $sources | sed "s|$root/rtl/cmd_sequencer.sv|$copy/cmd_sequencer.sv|") \
+      > "$copy/build.log" 2>&1; then
+    echo "$name: FAIL, the copy did not build (see $copy/build.log)"
+    status=1
+  elif "$copy/obj/tb_cmd_sequencer" +vectors="$out/random" > "$copy/run.log" 2>&1 && grep -q '^PASS' "$copy/run.log"; then
+    echo "$name: FAIL, not detected"
+    status=1
+  else
+    echo "$name: detected ($(grep -m1 -E 'Y write|mismatch|expected|FAIL' "$copy/run.log"))"
+  fi
+}
+
+mutate y_write_not_held 's/assign write_allowed = outputs_ahead >= 16.sd0;/assign write_allowed = 1\x27b1;/'
+mutate sweep_before_product 's/ \&\& products_ahead >= 16.sd0;/;/'
 exit $status

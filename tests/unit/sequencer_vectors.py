@@ -7,7 +7,7 @@ import random
 
 TONES = 128
 MODES = 6
-LANES = 16
+TILE_ROWS = 16
 TILE = 16
 Y_SHIFT = 19
 VARIANCE_SEED = 0x5A5A
@@ -18,8 +18,8 @@ def lfsr_step(state):
     return ((state << 1) & 0xFFFF) | feedback
 
 
-def lane_seed(lane):
-    seed = 0xACE1 ^ ((lane * 0x0F0F) & 0xFFFF)
+def row_seed(row):
+    seed = 0xACE1 ^ ((row * 0x0F0F) & 0xFFFF)
     return seed if seed else 1
 
 
@@ -63,7 +63,7 @@ class Engine:
         self.exponent = exponent
         self.grow = grow
         self.shrink = shrink
-        self.lanes = [lane_seed(lane) for lane in range(LANES)]
+        self.rows = [row_seed(row) for row in range(TILE_ROWS)]
         self.variance_lfsr = VARIANCE_SEED
 
     def sweep(self, c, x, forget, dither_en):
@@ -94,16 +94,16 @@ class Engine:
                     c[tone][tone] = update(c[tone][tone], x[tone] * x[tone], dither)
                     self.variance_lfsr = lfsr_step(self.variance_lfsr)
             for column in range(TILE):
-                for lane in range(LANES):
-                    tones = entry_tones(slot, lane, column)
+                for row in range(TILE_ROWS):
+                    tones = entry_tones(slot, row, column)
                     if tones is None:
                         continue
                     i, j = tones
-                    dither = self.lanes[lane] if dither_en else 0x8000
+                    dither = self.rows[row] if dither_en else 0x8000
                     value = update(c[i][j], x[i] * x[j], dither)
                     c[i][j] = value
                     c[j][i] = value
-                self.lanes = [lfsr_step(state) for state in self.lanes]
+                self.rows = [lfsr_step(state) for state in self.rows]
 
         largest = max(abs(v) for v in results)
         self.grow = largest >= (1 << 14)
@@ -217,19 +217,24 @@ def main():
         mask_words = [sum(mask[32 * w + b] << b for b in range(32)) for w in range(4)]
         frames += stored + mask_words + [forget | (dither_en << 4)]
 
+        # Pass p runs its product right after sweep 2p, on the covariance of frames 0 to 2p, and
+        # its result becomes the V of pass p + 1. Odd frames carry no product.
         engine.sweep(c, x, forget, dither_en)
-        y, saturated = product(c, modes)
         expect += cov_image(c) + [c[t][t] & 0xFFFF for t in range(TONES)]
-        expect += mode_words(y) + [engine.exponent, saturated]
+        if f % 2 == 0:
+            y, saturated = product(c, modes)
+            expect += mode_words(y) + [engine.exponent, saturated]
+            if args.structured:
+                low = (4000, 12000, 1000)[f // 2 % 3]
+                modes = [[signs[t] * rng.randint(low, 32767) for t in range(TONES)] for _ in range(MODES)]
+            else:
+                modes = random_modes(rng, (9000, 20000, 3000)[f // 2 % 3])
+            new_modes += mode_words(modes)
+        else:
+            saturated = 0
+            expect += [0] * (3 * TONES) + [engine.exponent, 0]
         summary.append(f"frame {f}: exponent {engine.exponent} grow {int(engine.grow)} "
                        f"shrink {int(engine.shrink)} saturated {saturated}")
-
-        if args.structured:
-            low = (4000, 12000, 1000)[f % 3]
-            modes = [[signs[t] * rng.randint(low, 32767) for t in range(TONES)] for _ in range(MODES)]
-        else:
-            modes = random_modes(rng, (9000, 20000, 3000)[f % 3])
-        new_modes += mode_words(modes)
 
     write_hex(os.path.join(args.out, "frames.hex"), frames)
     write_hex(os.path.join(args.out, "modes.hex"), new_modes)

@@ -95,6 +95,8 @@ module tb_cmd_sequencer;
   int            sweep_cycles [MAX_FRAMES];
   int            product_begin [MAX_FRAMES];
   int            product_cycles [MAX_FRAMES];
+  int            pass_count;
+  int            sweeps_checked;
   string         vectors;
 
   // Clock and the clock gate that the top places in front of the unit
@@ -112,7 +114,7 @@ module tb_cmd_sequencer;
   assign gated_clk = clk && enable_latch;
 
   cmd_sequencer #(
-    .LANES (16)
+    .LANES (8)
   ) u_dut (
     .clk               (gated_clk),
     .rst_n             (rst_n),
@@ -260,6 +262,10 @@ module tb_cmd_sequencer;
     if (rst_n && varmean_1_en && varmean_0_en && !varmean_0_we) begin
       $error("variance bank port 0 read by the sequencer");
     end
+    if (rst_n && mode_0_en != 3'd0 && $signed(outputs_done - {products_done[14:0], 1'b0}) < 16'sd1) begin
+      $error("Y write of pass %0d before frame %0d was sent", products_done, 2 * products_done);
+      errors++;
+    end
     if (rst_n && enable == 1'b0 && (cov_0_en || varmean_0_en || varmean_1_en || frame_0_en || mode_0_en != 3'd0 || mode_1_en || event_saturated)) begin
       $error("request or event while enable is low");
     end
@@ -332,13 +338,14 @@ module tb_cmd_sequencer;
     endcase
   endfunction
 
-  task automatic write_modes(int f);
+  // Pass p's result goes into half p mod 2, where pass p + 1 reads it as V
+  task automatic write_modes(int p);
     int half;
-    half = f % 2;
+    half = p % 2;
     for (int t = 0; t < TONES; t++) begin
-      g_mode[0].u_bank.u_macro.mem[128*half + t] = mode_words[384*f + t];
-      g_mode[1].u_bank.u_macro.mem[128*half + t] = mode_words[384*f + 128 + t];
-      g_mode[2].u_bank.u_macro.mem[128*half + t] = mode_words[384*f + 256 + t];
+      g_mode[0].u_bank.u_macro.mem[128*half + t] = mode_words[384*p + t];
+      g_mode[1].u_bank.u_macro.mem[128*half + t] = mode_words[384*p + 128 + t];
+      g_mode[2].u_bank.u_macro.mem[128*half + t] = mode_words[384*p + 256 + t];
     end
   endtask
 
@@ -385,31 +392,34 @@ module tb_cmd_sequencer;
     errors += bad;
   endtask
 
-  task automatic check_product(int f);
+  // Product p follows sweep 2p and writes Y into half p mod 2
+  task automatic check_product(int p);
     int base;
     int half;
     int bad;
+    int f;
+    f = 2 * p;
     base = EXPECT_WORDS * f + 4224;
-    half = f % 2;
+    half = p % 2;
     bad = 0;
     for (int k = 0; k < 3; k++) begin
       for (int t = 0; t < TONES; t++) begin
         if (mode_word(k, 128*half + t) !== expect_words[base + 128*k + t]) begin
           if (bad < 8) begin
-            $display("frame %0d Y bank %0d tone %0d: %08x, expected %08x", f, k, t, mode_word(k, 128*half + t), expect_words[base + 128*k + t]);
+            $display("pass %0d Y bank %0d tone %0d: %08x, expected %08x", p, k, t, mode_word(k, 128*half + t), expect_words[base + 128*k + t]);
           end
           bad++;
         end
       end
     end
     if (saturated_seen != int'(expect_words[base + 385])) begin
-      $display("frame %0d saturated %0d, expected %0d", f, saturated_seen, expect_words[base + 385]);
+      $display("pass %0d saturated %0d, expected %0d", p, saturated_seen, expect_words[base + 385]);
       bad++;
     end
     errors += bad;
   endtask
 
-  // Frames: frame f is written into its half once sweep f - 2 no longer reads it
+  // Frames: frame f is written into its half once sweep f - 2 no longer reads it (F - S <= 1)
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
       vectors = "build/lanes/vectors";
@@ -433,6 +443,8 @@ module tb_cmd_sequencer;
     $readmemh({vectors, "/expect.hex"}, expect_words);
     $readmemh({vectors, "/config.hex"}, config_words);
     frame_count = int'(config_words[0]);
+    pass_count = (frame_count + 1) / 2;
+    sweeps_checked = 0;
 
     errors = 0;
     cycle = 0;
@@ -497,56 +509,83 @@ module tb_cmd_sequencer;
       @(negedge clk);
       write_frame(f);
       frames_closed = 16'(f + 1);
-      wait (u_dut.sweep_state != u_dut.SWEEP_IDLE);
-      sweep_begin[f] = cycle;
-      wait (sweeps_done == 16'(f + 1));
     end
   end
 
-  // Sweep results, checked in the cycle the sweep ends
+  // Sweep and product begin, seen as the first frame-bank read of the sweep and the first mode-bank read
+  // of the product, since only the sweep reads the frame bank and only the product the mode banks
   always @(posedge clk) begin
-    if (rst_n && u_dut.sweep_state == u_dut.SWEEP_DRAIN && u_dut.drain_count == 4'd0 && u_dut.variance_done && enable_latch) begin
-      sweep_cycles[sweeps_done] = cycle + 1 - sweep_begin[sweeps_done];
-      #1 check_sweep(int'(sweeps_done) - 1);
+    if (rst_n && init_checked && frame_0_en && int'(sweeps_done) < frame_count && sweep_begin[sweeps_done] < 0) begin
+      sweep_begin[sweeps_done] = cycle;
     end
   end
 
-  // Passes: output of frame m is released late, and the next modes arrive a while after Y
+  // Sweep results, checked as soon as the sweep count moves
+  always @(sweeps_done) begin
+    if (rst_n && init_checked && int'(sweeps_done) == sweeps_checked + 1) begin
+      #1;
+      sweep_cycles[sweeps_checked] = cycle - sweep_begin[sweeps_checked];
+      check_sweep(sweeps_checked);
+      sweeps_checked++;
+    end else if (rst_n && init_checked) begin
+      $display("sweep count moved from %0d to %0d", sweeps_checked, sweeps_done);
+      errors++;
+    end
+  end
+
+  // Passes: frame 2p is sent a while after product p starts, and pass p's modes arrive a while after Y
   initial begin
-    wait (rst_n);
     for (int f = 0; f < MAX_FRAMES; f++) begin
-      if (f >= frame_count) begin
-        break;
-      end
-      wait (u_dut.product_state != u_dut.PRODUCT_IDLE);
-      product_begin[f] = cycle;
+      sweep_begin[f] = -1;
+    end
+    wait (rst_n);
+    for (int p = 0; p < pass_count; p++) begin
+      wait (products_done == 16'(p) && mode_1_en);
+      product_begin[p] = cycle;
       saturated_seen = 0;
       repeat ($urandom % 1500) @(posedge clk);
       @(negedge clk);
-      outputs_done = 16'(f + 1);
+      outputs_done = 16'(2 * p + 1);
       fork
         begin
-          wait (products_done == 16'(f + 1));
+          wait (products_done == 16'(p + 1));
         end
         begin
           repeat (TIMEOUT) @(posedge clk);
-          $fatal(1, "product %0d did not finish", f);
+          $fatal(1, "product %0d did not finish", p);
         end
       join_any
       disable fork;
-      product_cycles[f] = cycle - product_begin[f];
-      check_product(f);
+      product_cycles[p] = cycle - product_begin[p];
+      check_product(p);
       repeat ($urandom % 300) @(posedge clk);
       @(negedge clk);
-      write_modes(f);
-      passes_done = 16'(f + 1);
+      write_modes(p);
+      passes_done = 16'(p + 1);
     end
+    fork
+      begin
+        wait (sweeps_checked == frame_count);
+      end
+      begin
+        repeat (TIMEOUT) @(posedge clk);
+        $fatal(1, "%0d of %0d sweeps done", sweeps_checked, frame_count);
+      end
+    join_any
+    disable fork;
     repeat (20) @(posedge clk);
+    if (products_done != 16'(pass_count)) begin
+      $display("%0d products, expected %0d", products_done, pass_count);
+      errors++;
+    end
     for (int f = 0; f < frame_count; f++) begin
-      $display("frame %0d: sweep %0d cycles, product %0d cycles", f, sweep_cycles[f], product_cycles[f]);
+      $display("frame %0d: sweep %0d cycles", f, sweep_cycles[f]);
+    end
+    for (int p = 0; p < pass_count; p++) begin
+      $display("pass %0d: product %0d cycles", p, product_cycles[p]);
     end
     if (errors == 0) begin
-      $display("PASS %0d frames", frame_count);
+      $display("PASS %0d frames, %0d passes", frame_count, pass_count);
     end else begin
       $display("FAIL %0d mismatches", errors);
     end
