@@ -136,6 +136,25 @@ function:
 
 test: model_check function place check_floorplan early route check_route final check_equiv
 
+# Unit benches
+# Each unit against its own golden vectors with the broken copies that it must reject, and the
+# counter wrap run of the whole block. They run outside the landing checks, every one even when
+# one before it fails, and any failing fails the target. Logs go to build/.
+UNIT_RUNS := cmd_regs cmd_sram sequencer normalizer ingest_project counter_wrap
+
+.PHONY: unit unit_counter_wrap_bad_input
+unit:
+	@status=0; \
+	for run in $(UNIT_RUNS); do \
+		echo "unit $$run"; \
+		tests/unit/run_$$run.sh || { echo "unit $$run: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# The counter wrap run on a copy whose projection halves the frame count against passes
+unit_counter_wrap_bad_input:
+	tests/unit/run_counter_wrap.sh bad_input
+
 # Project checks
 # Targets that the specification sets and sign-off does not measure, each with a run on a bad
 # input that it must refuse. Outputs go to build/checks.
