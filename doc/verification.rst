@@ -172,6 +172,76 @@ probe never saw the term at 0. The output part of the free-half rule is
 implied by the output hold, which the bench checks directly. Only the sweep
 part is a hold of its own.
 
+Unit benches
+============
+
+Each unit also has a bench of its own in tests/unit, written from the
+specification at eight lanes, with golden vectors from a small Python model of
+the unit. ``make unit`` runs them all, each with the broken copies of the RTL
+that it must reject, and fails if any run fails. They are not part of
+``make test`` or of sign-off. Unlike the top-level bench, some of them drive or
+read signals inside the design.
+
+==============  =============================================================  ===========================
+bench           what it checks                                                 result at c66818d
+==============  =============================================================  ===========================
+cmd_regs        bus accesses, held core-register reads, settings, counters,    197 checks pass,
+                one-cycle clear pulses, a clear meeting an event               3 of 3 copies rejected
+cmd_sram        wrapper read register and its hold on the behavioural macro    25 checks pass,
+                models                                                         1 of 1 copy rejected
+sequencer       every covariance word, variance and the exponent after each    7 of 7 runs pass,
+                sweep, Y of each pass bit for bit, product p after sweep 2p    2 of 2 copies rejected
+                with V from half (p - 1) mod 2 and Y into half p mod 2, no Y
+                write before frame 2p is sent, under port denial, bursts,
+                gating and a random start state
+normalizer      q and valid flags of each pass bit for bit, REJECTED, reset    9 of 9 runs pass,
+                modes, the floor of pass p taken from set 0 when sweep 2p      1 of 1 copy rejected
+                ends, core reset mid-pass and in a gap
+ingest_project  stored phases, means and counts, every output word, frame m's  44 of 44 runs pass,
+                modes and flags from half floor((m + 1) / 2) mod 2 and its     14 of 14 copies rejected,
+                settings from half m mod 2, every beat taken only with O = F   ready register check passes
+                and 2P - F >= F[0] - 2, first word within 16 cycles
+counter_wrap    the whole block on the workload case with F, S, O preset to    4 of 4 runs pass, the
+                65,526 and Pr, P, C to 32,763 or 65,531, every word and the    halved copy passes from
+                counters against the model's counts from frame 0 modulo 2^16   reset and fails across
+                                                                               the wrap
+==============  =============================================================  ===========================
+
+The normalizer's floor runs answer the second finding of the eight-lane
+review. Two runs of 1,300 passes end sweep 2p + 1, and change set 0, at each
+cycle of pass p in turn (passes of 1,064 to 1,244 cycles, every cycle at full
+rate and every second cycle with port 0 denied 30%), and sweep 2p + 2 then
+takes frame 2p + 2's floor while the pass still runs. Wherever the rule says
+set 0 is not read, the bench holds a floor there that flips the pass's residual
+tests. The copy that tests columns against the pending floor fails with 2,360
+errors.
+
+The counter wrap run answers the first finding. After the init sweep the bench
+deposits the counters of an idle block that has closed 65,526 frames (F, S and
+O in ingest, the sequencer and the projection, Pr, P and C in the sequencer and
+the normalizer, and the projection's fit number and the status unit's copies),
+so F wraps at the tenth of the 16 frames. The preset with 65,531 passes also
+wraps Pr, P and C after five passes. With 32,763 passes an odd pass count
+swaps the roles of the two mode halves, which hold the same reset modes, so
+the expected words are the case's own. The broken copy
+(``make unit_counter_wrap_bad_input``) takes the natural halved condition
+P - floor((m + 1) / 2) + 1 >= 0 in 16 bits. It passes from reset and fails
+across the wrap, where ingest's assertion that a beat is taken only while the
+projection has caught up fires.
+
+No unit run failed, so no miss is listed. Their weaknesses are these.
+
+* The projection bench keeps one set of modes in each half for a whole case,
+  so it shows which half a frame reads but not which pass.
+* The sequencer bench releases frames as soon as their buffer half is free and
+  passes as soon as their product ends, so it never holds a frame for its
+  modes as the block does.
+* The counter wrap run relies on the deposit reaching every copy of the
+  counters. A copy that the bench does not know of would keep its reset value
+  and show as a stall or wrong words, not as a wrap fault.
+* The halved copy is caught by an assertion in the RTL, built with assertions
+  on, before the bench's own time-out would catch the stall.
+
 Not checked
 ===========
 
