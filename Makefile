@@ -151,7 +151,7 @@ unit:
 	done; \
 	exit $$status
 
-# The counter wrap run on a copy whose projection halves the frame count against passes
+# The counter wrap run on copies whose projection hold or sweep wait halves the frame or sweep count
 unit_counter_wrap_bad_input:
 	tests/unit/run_counter_wrap.sh bad_input
 

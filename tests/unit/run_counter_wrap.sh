@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Counter wrap runs of the whole block, and a copy whose projection halves a counter, which must fail.
-# The argument picks the design runs (design), the copy (bad_input) or both (all, the default).
+# Counter wrap runs of the whole block, and copies with one start condition halved, which must fail.
+# The argument picks the design runs (design), the copies (bad_input) or both (all, the default).
 set -u
 part=${1:-all}
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -51,29 +51,39 @@ for preset in "from_reset +frames=0 +passes=0" "frames_wrap +frames=65526 +passe
 done
 fi
 
-# The projection's hold with passes halved against frames, P - floor((m + 1) / 2) + 1 >= 0 in 16 bits
 [ "$part" = design ] && exit $status
-mkdir -p "$out/halved/rtl"
-cp "$root"/rtl/*.sv "$out/halved/rtl/"
-sed -i "s/^  assign mode_lead = .*;/  assign mode_lead = passes_done - ((fit_number_next + 16'd1) >> 1) + 16'd1;/" "$out/halved/rtl/cmd_project.sv"
-if cmp -s "$root/rtl/cmd_project.sv" "$out/halved/rtl/cmd_project.sv"; then
-  echo "halved: FAIL, the change did not apply"
-  status=1
-elif ! build halved "$out/halved"; then
-  echo "halved: FAIL, the copy did not build (see $out/halved/build.log)"
-  status=1
-else
-  if run halved from_reset +case="$root/tests/cases/workload" +frames=0 +passes=0; then
-    echo "halved, from_reset: pass"
-  else
-    echo "halved, from_reset: FAIL, the copy must pass away from the wrap"
+
+# Copies with one start condition halved, each of which must pass from reset and fail across the wrap
+halved() {
+  local name=$1
+  local file=$2
+  local expression=$3
+  mkdir -p "$out/$name/rtl"
+  cp "$root"/rtl/*.sv "$out/$name/rtl/"
+  sed -i "$expression" "$out/$name/rtl/$file"
+  if cmp -s "$root/rtl/$file" "$out/$name/rtl/$file"; then
+    echo "$name: FAIL, the change did not apply"
     status=1
-  fi
-  if run halved frames_wrap +case="$root/tests/cases/workload" +frames=65526 +passes=32763; then
-    echo "halved, frames_wrap: FAIL, not detected"
+  elif ! build "$name" "$out/$name"; then
+    echo "$name: FAIL, the copy did not build (see $out/$name/build.log)"
     status=1
   else
-    echo "halved, frames_wrap: detected ($(grep -m1 -E 'ERROR|Error' "$out/halved/frames_wrap.log"))"
+    if run "$name" from_reset +case="$root/tests/cases/workload" +frames=0 +passes=0; then
+      echo "$name, from_reset: pass"
+    else
+      echo "$name, from_reset: FAIL, the copy must pass away from the wrap"
+      status=1
+    fi
+    if run "$name" frames_wrap +case="$root/tests/cases/workload" +frames=65526 +passes=32763; then
+      echo "$name, frames_wrap: FAIL, not detected"
+      status=1
+    else
+      echo "$name, frames_wrap: detected ($(grep -m1 -E 'ERROR|Error' "$out/$name/frames_wrap.log"))"
+    fi
   fi
-fi
+}
+
+# The projection's hold as P - floor((m + 1) / 2) + 1 >= 0, and sweep m's wait as Pr - floor((m + 1) / 2) >= 0
+halved halved cmd_project.sv "s/^  assign mode_lead = .*;/  assign mode_lead = passes_done - ((fit_number_next + 16'd1) >> 1) + 16'd1;/"
+halved halved_sweep cmd_sequencer.sv "s/^  assign products_ahead = .*;/  assign products_ahead = products_done - ((sweeps_done + 16'd1) >> 1);/"
 exit $status
