@@ -183,7 +183,7 @@ that it must reject, and fails if any run fails. They are not part of
 read signals inside the design.
 
 ==============  =============================================================  ===========================
-bench           what it checks                                                 result at c66818d
+bench           what it checks                                                 result at 6bb5b85
 ==============  =============================================================  ===========================
 cmd_regs        bus accesses, held core-register reads, settings, counters,    197 checks pass,
                 one-cycle clear pulses, a clear meeting an event               3 of 3 copies rejected
@@ -201,9 +201,9 @@ ingest_project  stored phases, means and counts, every output word, frame m's  4
                 modes and flags from half floor((m + 1) / 2) mod 2 and its     14 of 14 copies rejected,
                 settings from half m mod 2, every beat taken only with O = F   ready register check passes
                 and 2P - F >= F[0] - 2, first word within 16 cycles
-counter_wrap    the whole block on the workload case with F, S, O preset to    4 of 4 runs pass, the
-                65,526 and Pr, P, C to 32,763 or 65,531, every word and the    halved copy passes from
-                counters against the model's counts from frame 0 modulo 2^16   reset and fails across
+counter_wrap    the whole block on the workload case with F, S, O preset to    4 of 4 runs pass, both
+                65,526 and Pr, P, C to 32,763 or 65,531, every word and the    halved copies pass from
+                counters against the model's counts from frame 0 modulo 2^16   reset and fail across
                                                                                the wrap
 ==============  =============================================================  ===========================
 
@@ -223,11 +223,13 @@ the normalizer, and the projection's fit number and the status unit's copies),
 so F wraps at the tenth of the 16 frames. The preset with 65,531 passes also
 wraps Pr, P and C after five passes. With 32,763 passes an odd pass count
 swaps the roles of the two mode halves, which hold the same reset modes, so
-the expected words are the case's own. The broken copy
-(``make unit_counter_wrap_bad_input``) takes the natural halved condition
-P - floor((m + 1) / 2) + 1 >= 0 in 16 bits. It passes from reset and fails
-across the wrap, where ingest's assertion that a beat is taken only while the
-projection has caught up fires.
+the expected words are the case's own. Two broken copies
+(``make unit_counter_wrap_bad_input``) take the natural halved conditions in
+16 bits, P - floor((m + 1) / 2) + 1 >= 0 for the projection's hold and
+Pr - floor((m + 1) / 2) >= 0 for sweep m. Both pass from reset and fail across
+the wrap. In the first, ingest's assertion that a beat is taken only while the
+projection has caught up fires. The second stalls with the phases of frame
+65,537 held, which the bench's time-out reports.
 
 No unit run failed, so no miss is listed. Their weaknesses are these.
 
@@ -239,8 +241,8 @@ No unit run failed, so no miss is listed. Their weaknesses are these.
 * The counter wrap run relies on the deposit reaching every copy of the
   counters. A copy that the bench does not know of would keep its reset value
   and show as a stall or wrong words, not as a wrap fault.
-* The halved copy is caught by an assertion in the RTL, built with assertions
-  on, before the bench's own time-out would catch the stall.
+* The halved projection copy is caught by an assertion in the RTL, built with
+  assertions on, before the bench's own time-out would catch the stall.
 
 Not checked
 ===========
