@@ -42,7 +42,10 @@ if {$cells > 0} {
 }
 
 # Timing and limits
-# Repair runs in the functional mode; hold on the scan inputs is timed there too.
+# Repair runs in the functional mode; hold on the scan inputs is timed there too. The repair's
+# own extraction prices most nets quickly, so slew and load keep a tenth of their limits in hand.
+set routed_slew_margin 10
+set routed_cap_margin 10
 runner_hook routed_repair
 
 # Fill
