@@ -22,3 +22,9 @@ routed_closing_7,60a6f48,5_route,-2.066,-82.959,0.083,,0,5008793,flow of 60a6f48
 signoff_first,59e6dc9,signoff,-1.990,-198.2,-0.494,,13,5032997,whole sign-off of the 59e6dc9 layout with RTL and configuration of 48fd05b; DRC 12 ct.1_b and 1 m3.7; LVS passes; IR drop 0.17%; power 296 mW; clk_core mean arrival 4.48 ns skew 1.47 ns slow
 fit_register,40a1b2a,5_route,-0.116,,0.069,4 edges over free tracks,0,,fit stream registered at ingest's end; flow extraction with the kit's rules per corner; hold 0.360 ns slow; whole sign-off started on this layout
 signoff_second,40a1b2a,signoff,-0.351,-10.23,0.079,,0,4990098,whole sign-off of the 40a1b2a layout with configuration of 98ade2c; DRC and LVS clean; IR drop 0.23%; power 293 mW; clk_core mean arrival 4.65 ns; project clock check 4.55 to 5.68 ns skew 1.12 ns slow
+routed_repair_1,05f4f55,5_2_detail_route,-2.303,,,,,,detailed routing database on the flow's extraction: 607 pins past slew or load at the slow corner; worst antbuf101447/A 4.13 ns on a 3.7 mm net round the middle macro row
+routed_repair_2,05f4f55,5_route,-1.794,,0.054,,,,one slew and load repair on the final layout then rerouted: 349 pins over; repeaters beside the row and the crossing piece still 3.6 mm
+routed_repair_5,05f4f55,5_route,-6.765,,0.057,,,,buf_8 where 91 crossing wires pass the row's ends then one slew and load repair: 217 pins over; chains of buf_2 on the variance unit's paths; dropped
+routed_repair_6,05f4f55,5_route,-0.123,,0.101,,,,routed repair with its extra rounds and 10% slew and load margins on the detailed route: 420 pins over; setup not met after eight rounds so no rounds for limits
+routed_repair_8,1e32014,5_route,0.015,0,0.076,,0,5048854,make final: rounds for limits from round 13 took pins at or over a limit from 374 to 13 with setup held; hold 0.360 ns slow; stage 48 minutes
+routed_repair_8,1e32014,signoff,-0.096,-1.196,0.079,,,,slack and electrical only: slew misses 37 ss 6 tt 1 ff (452 273 165 before); capacitance 0 at every corner (21 1 0); fanout 0; setup tt +1.853 ff +2.661; worst setup now the reduction tree
