@@ -29,3 +29,9 @@ clock_tree_designed_7,5bd7428,5_1_global_route,-8.858,-590.429,0.090,2 edges ove
 clock_tree_designed_9,4c0e605,5_1_global_route,-2.868,-313.280,0.102,11 edges over free tracks,,5035940,balance cells of run 10 taken out and placed again on global routes; clk_core insertion 4.59 ns skew 0.82 ns slow; left out
 clock_tree_designed_10,4c0e605,4_cts,0.052,0,0.100,,,4950919,CLOCK_TRUNK=1 as committed; clk_core insertion 3.42 ns skew 0.58 ns slow and 1.41 ns 0.26 ns fast on placement estimates
 clock_tree_designed_10,4c0e605,5_1_global_route,-5.213,-367.837,-0.003,9 edges over free tracks,,5031669,clk_core insertion 4.39 ns skew 1.10 ns slow and 1.83 ns 0.49 ns fast; not routed since the limits are not met; library's tree stays the default
+routed_repair_1,05f4f55,5_2_detail_route,-2.303,,,,,,detailed routing database on the flow's extraction: 607 pins past slew or load at the slow corner; worst antbuf101447/A 4.13 ns on a 3.7 mm net round the middle macro row
+routed_repair_2,05f4f55,5_route,-1.794,,0.054,,,,one slew and load repair on the final layout then rerouted: 349 pins over; repeaters beside the row and the crossing piece still 3.6 mm
+routed_repair_5,05f4f55,5_route,-6.765,,0.057,,,,buf_8 where 91 crossing wires pass the row's ends then one slew and load repair: 217 pins over; chains of buf_2 on the variance unit's paths; dropped
+routed_repair_6,05f4f55,5_route,-0.123,,0.101,,,,routed repair with its extra rounds and 10% slew and load margins on the detailed route: 420 pins over; setup not met after eight rounds so no rounds for limits
+routed_repair_8,1e32014,5_route,0.015,0,0.076,,0,5048854,make final: rounds for limits from round 13 took pins at or over a limit from 374 to 13 with setup held; hold 0.360 ns slow; stage 48 minutes
+routed_repair_8,1e32014,signoff,-0.096,-1.196,0.079,,,,slack and electrical only: slew misses 37 ss 6 tt 1 ff (452 273 165 before); capacitance 0 at every corner (21 1 0); fanout 0; setup tt +1.853 ff +2.661; worst setup now the reduction tree
