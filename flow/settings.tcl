@@ -45,16 +45,20 @@ set a1_cells {u_ingest.u_reserved_tie.u_cell u_ingest.u_clear_end.u_cell}
 
 # Floorplan
 # The die is a 3:2 rectangle. Until RTL freeze it was sized from the synthesized cell area,
-# so that the cells fill utilization of the core outside the macro keep-outs. The outline is
-# now frozen at the size that 130,352 cells gave (55.2% of the free area), one register stage
-# before the frozen RTL.
+# so that the cells fill utilization of the core outside the macro keep-outs. The outline was
+# frozen at the size that 130,352 cells of the sixteen-lane RTL gave (55.2% of the free area).
+# It stays for the eight-lane RTL, which fills 43.6% of it, because the outlines sized for 55%
+# and 50% at eight lanes did not route (runs/outline_eight_lanes.rst).
 set die_size {3112.82 2075.36}
 set utilization 0.55
 set die_aspect 1.5
 set core_inset 12.0
 set keepout 20.0
 set north_strip 100.0
-set middle_channel 40.0
+# Every net between the two logic strips crosses the middle row in its channels or round its
+# ends, since the banks block met1 to met3 and their rings met4. Channels of twice the keep-out
+# hold no cells and were the tightest part of global routing (runs/outline_eight_lanes.rst).
+set middle_channel 80.0
 set die_limit_um2 7.0e6
 
 # Macro rows, north to south, with bank names as they appear in the instance names
@@ -112,8 +116,6 @@ set output_stage_ports {m_clean_tdata[*] m_clean_tvalid}
 set output_stage_cells {u_project.m_clean_tdata* u_project.m_clean_tvalid*}
 set output_stage_width 200.0
 
-# Lane bands beside the covariance banks, filled to this density by the lanes' named cells
-set lane_density 0.5
 
 # Spares
 # Gate clusters on a grid of this pitch, a flop in every second one each way, each cluster
@@ -121,7 +123,7 @@ set lane_density 0.5
 # reach every cell with the margin to spare, for legalization and the tree's buffers.
 set spare_gates {inv_2 inv_2 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 o21ai_2 mux2_2 xor2_1}
 set spare_flop sdfrtp_1
-set spare_pitch 100.0
+set spare_pitch 110.0
 set spare_flop_every 2
 set spare_gate_reach 100.0
 set spare_flop_reach 200.0
@@ -174,10 +176,12 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # Routed repair
 # Sign-off extracts the slow corner with the kit's maximum rules and the fast one with its
 # minimum rules, so the routed stages do the same. The repair sees one extraction for both
-# corners, the maximum, and the hold margin covers the fast corner's lighter wires.
+# corners, the maximum, and the hold margin covers the fast corner's lighter wires. Its setup
+# margin covers the 0.1 to 0.25 ns by which the flow's slack read better than sign-off's on the
+# same layout (runs/routed_repair.rst).
 set kit_rc_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set slow_rc_rules $kit_rc_dir/rules.openrcx.sky130A.max.calibre
 set fast_rc_rules $kit_rc_dir/rules.openrcx.sky130A.min.calibre
-set routed_setup_margin 0.05
+set routed_setup_margin 0.15
 set routed_hold_margin 0.10
 set routed_repair_rounds 8
