@@ -35,3 +35,10 @@ routed_repair_5,05f4f55,5_route,-6.765,,0.057,,,,buf_8 where 91 crossing wires p
 routed_repair_6,05f4f55,5_route,-0.123,,0.101,,,,routed repair with its extra rounds and 10% slew and load margins on the detailed route: 420 pins over; setup not met after eight rounds so no rounds for limits
 routed_repair_8,1e32014,5_route,0.015,0,0.076,,0,5048854,make final: rounds for limits from round 13 took pins at or over a limit from 374 to 13 with setup held; hold 0.360 ns slow; stage 48 minutes
 routed_repair_8,1e32014,signoff,-0.096,-1.196,0.079,,,,slack and electrical only: slew misses 37 ss 6 tt 1 ff (452 273 165 before); capacitance 0 at every corner (21 1 0); fanout 0; setup tt +1.853 ff +2.661; worst setup now the reduction tree
+outline_u55b,5d543f9,5_1_global_route,,,,55679 edges short of free tracks,,,eight lanes; 55% outline 2976.66 x 1982.88 um with lane bands; global routing fails with 44% of the die over capacity
+outline_u55,5d543f9,5_1_global_route,,,,17503 edges short of free tracks,,,eight lanes; 55% outline without lane bands; fails with 14% of the die over capacity
+outline_u50,5d543f9,5_1_global_route,,,,11296 edges short of free tracks,,,eight lanes; 50% outline 3030.02 x 2018.24 um without lane bands; fails with 12% over capacity
+outline_f40b,5d543f9,5_1_global_route,,,,34665 edges short of free tracks,,,eight lanes; frozen outline 43.6% with lane bands; fails with 35% over capacity
+outline_f40,5d543f9,5_1_global_route,-3.153,,0.100,14741 edges over adjusted capacity; 0 short,,,eight lanes; frozen outline 43.6% without lane bands; routes
+outline_f80b,5d543f9,5_1_global_route,,,,20491 edges short of free tracks,,,eight lanes; frozen outline with 80 um middle channels and lane bands; fails with 30% over capacity
+outline_f80,5d543f9,5_1_global_route,-1.914,,0.097,10564 edges over adjusted capacity; 6 short after the tree repair,,,eight lanes; frozen outline with 80 um middle channels without lane bands; chosen
