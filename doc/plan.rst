@@ -501,27 +501,34 @@ inset about 12 um on every side (11.96 um east and west, 10.88 um north and
 south, on the site and row grid), a routing band for the north pins and the
 ties of unused SRAM pins.
 
-The RTL is frozen at commit 40a1b2a, and with it the outline. The outline was
-sized for the RTL one change earlier, whose 130,352 cells fill 55.2% of the
-free area in a die of 3,112.82 x 2,075.36 um (6.46 mm2, 1.5:1, under the
-7 mm2 allowed). The frozen RTL adds the fit-stream register of ingest and
-synthesizes to 130,888 cells in the same outline. The flow now takes this outline as fixed (``die_size`` in the flow
-settings) instead of sizing it again. Later work on revision A0 changes the
-layout only; revision A1 changes met1 and above.
+The outline was frozen with the sixteen-lane RTL, whose 130,352 cells filled
+55.2% of the free area in a die of 3,112.82 x 2,075.36 um (6.46 mm2, 1.5:1,
+under the 7 mm2 allowed). The RTL was then reopened for eight lanes (Size) and
+is frozen again at commit 21d2b95, which synthesizes to 104,583 cells. Sized
+for 55% at that count, the die would be 2,976.66 x 1,982.88 um, and that
+outline, a 50% one and every outline with the lanes held to their banks
+overflowed global routing (*Outline at eight lanes*). The flow therefore keeps
+the frozen outline (``die_size`` in the flow settings), in which the
+eight-lane cells fill 43.6% of the free area, and widens the middle row's
+channels to 80 um. The 55% starting utilization stays a listed miss. Later
+work on revision A0 changes the layout only, and revision A1 changes met1 and
+above.
 
 Size
 ----
 
 The block was planned at about 90,000 cells (1.05 mm2), with ``LANES`` set at
-the first synthesis to come nearest that count. Only ``LANES = 16`` is built,
-and its first full synthesis gave 133,390 cells, not the planned 90,000. Later
-RTL gave 133,094 (*First placement at full size*), and the RTL of the trial
-floorplan below 131,382. The plan was low because the lanes take about 4,500
-cells each and the normalizer about 21,000. The 8- and 4-lane sizes were not
-built, so their counts were not measured. Leaving out 8 or 12 lanes would
-remove roughly 36,000 or 54,000 cells. We keep 16 lanes, because 8 lanes need
-about 8,075 cycles a frame before ingest's share (Frame schedule), too close
-to the 8,192 available, and 4 lanes refresh the modes only every fourth frame.
+synthesis to come nearest that count. The lanes were first built at 16 and
+gave 130,888 cells, because each lane takes about 3,300 cells and the
+normalizer about 21,000. At 8 lanes, one lane per covariance bank, the same
+synthesis gives 104,583 cells (RTL of 21d2b95). A 4-lane sequencer is not
+written, so its count is an estimate from the 8-lane netlist: about 98,000
+cells if every lane keeps both sweep multipliers, because the sweep is limited
+by the bank ports and must keep its length, or 82,000 to 85,000 with half the
+sweep multipliers and a sweep of about 2,300 cycles. Eight lanes hold the frame
+rate with margin (6,558 cycles a frame, Frame schedule) and refresh the modes
+every second frame, so we build 8. The count stays above the plan, mostly in
+the normalizer and the per-row accumulators that every lane count keeps.
 
 Trial floorplan
 ---------------
