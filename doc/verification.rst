@@ -407,17 +407,17 @@ on them, and each must fail.
 ==================================  ===========================================
 run                                 result
 ==================================  ===========================================
-``make bench_a0``                   12 of 12 runs pass, 10.3 s of runs after an 86 s build
-``make bench_a1``                   12 of 12 runs pass, 10.4 s of runs after a 94 s build
+``make bench_a0``                   12 of 12 runs pass, 9.5 s of runs after an 81 s build
+``make bench_a1``                   12 of 12 runs pass, 10.2 s of runs after a 72 s build
 ``make bench_revisions_crossed``    7 of 7 runs fail each way, as they must
 ``make bench_a1_bad_input``         all three copies refused: at offset 3 of the sweep, by STATUS 0x81 after the core reset, and by phase -1 for 32,767 at word 730
 ``make model_check``                14 and 8 self-checks pass, A1's cases rejected by the A0 model
 ==================================  ===========================================
 
-These were run in the simulator at revision 012f6a6 (eight lanes), on three
-cores. The sweep
-shows the flag at 1 from offset 3 on, the offset at which MISMATCHES also
-reads 1.
+These were run in the simulator at revision ee1e441 (eight lanes, with
+ingest's shortened mean removal), on three cores, and the RTL is the same at
+f100a70. The sweep shows the flag at 1 from offset 3 on, the offset at which
+MISMATCHES also reads 1.
 
 Sign-off's design and bench checks (``signoff run --only design,bench``)
 pass with the gaps run on both revisions at revision 4c4e40d: 16 of 16 bench
