@@ -420,7 +420,7 @@ f100a70. The sweep shows the flag at 1 from offset 3 on, the offset at which
 MISMATCHES also reads 1.
 
 Sign-off's design and bench checks (``signoff run --only design,bench``)
-pass with the gaps run on both revisions at revision 4c4e40d: 16 of 16 bench
+pass with the gaps run on both revisions at revision 77cb501: 16 of 16 bench
 items on A0 (``signoff/akikiki_cmd.toml``) and on A1
 (``signoff/akikiki_cmd_a1.toml``, on the patched copy), frame_cycles 6,558
 and clean_latency_cycles 16 in both. Coverage and mutants have not been run
