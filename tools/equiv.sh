@@ -1,19 +1,21 @@
 #!/usr/bin/env bash
-# Equivalence of a layout netlist with the RTL by eqcheck: equiv.sh NETLIST OUT_DIR
+# Equivalence of a layout netlist with the RTL by eqcheck: equiv.sh NETLIST OUT_DIR [DESIGN_JSON]
 # The RTL reference comes from gatesyn ref. The scan outputs leave both designs and scan_en is
 # held at 0, so the chains are compared in functional mode only.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-}
 out=${2:-}
+design=${3:-$root/design.json}
 
 fail() {
   echo "EQUIV FAIL: $*"
   exit 1
 }
 
-[ -n "$out" ] || fail "usage: equiv.sh NETLIST OUT_DIR"
+[ -n "$out" ] || fail "usage: equiv.sh NETLIST OUT_DIR [DESIGN_JSON]"
 [ -f "$netlist" ] || fail "missing netlist $netlist"
+[ -f "$design" ] || fail "missing design description $design"
 for tool in gatesyn eqcheck python3 perl; do
   command -v $tool > /dev/null || fail "no $tool"
 done
@@ -34,9 +36,9 @@ mkdir -p "$inputs"
 cp "$cell_lib" $sram_libs "$inputs/"
 cp "$root/tools/equiv.yaml" "$work/job.yaml"
 
-# Reference
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json") ||
-  fail "cannot read design.json"
+# Reference, from the RTL files that the design description names relative to the root
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  fail "cannot read $design"
 (cd "$root" && gatesyn ref --top akikiki_cmd --lib "$cell_lib" $(for lib in $sram_libs; do echo --lib "$lib"; done) \
   --remove-port scan_out --findings "$inputs/ref.findings" -o "$inputs/ref.v" $rtl) > "$work/ref.log" 2>&1 ||
   fail "gatesyn ref failed, see $work/ref.log"
