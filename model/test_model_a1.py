@@ -32,8 +32,8 @@ def flag_after(tones, revision="A1"):
 # Saturation
 def test_saturation_values_and_wrapped_count():
     beats, settings = make_cases.case_wrap()
-    words_a0, state_a0 = model.run(beats, settings, "A0")
-    words_a1, state_a1 = model.run(beats, settings, "A1")
+    words_a0, state_a0 = model.run(beats, settings, revision="A0")
+    words_a1, state_a1 = model.run(beats, settings, revision="A1")
     clipped = 0
     for index, (first, second) in enumerate(zip(words_a0, words_a1)):
         if index % FRAME_WORDS >= TONES or first == second:
@@ -51,7 +51,7 @@ def test_saturation_values_and_wrapped_count():
 
 def test_a0_is_the_default():
     beats, settings = make_cases.case_wrap()
-    assert model.run(beats, settings)[0] == model.run(beats, settings, "A0")[0]
+    assert model.run(beats, settings)[0] == model.run(beats, settings, revision="A0")[0]
 
 
 # Tone-gap flag
@@ -77,7 +77,7 @@ def test_flag_ignores_abandon_and_dropped_phases():
 
 def test_flag_clears():
     for address, value in ((model.REG_STATUS, 0x80), (model.REG_CLEAR, 1 << 16)):
-        state = model.AkikikiModel("A1")
+        state = model.AkikikiModel(revision="A1")
         for word in [make_cases.beat(3, 0, start=True)]:
             state.phase(word)
         assert flag(state) == 1
@@ -107,12 +107,12 @@ def test_committed_a1_cases_match_generator():
 def test_committed_a1_cases_check():
     folder = make_cases.CASES_DIRECTORY / make_cases.A1_FOLDER
     for case in folder.iterdir():
-        assert model.check_case(case, "A1") == []
+        assert model.check_case(case, revision="A1") == []
         # The A0 model must reject them, or the case would not tell the revisions apart
-        assert model.check_case(case, "A0") != []
+        assert model.check_case(case, revision="A0") != []
     for name in make_cases.CASES:
         if not (folder / name).exists():
-            assert model.check_case(make_cases.CASES_DIRECTORY / name, "A1") == []
+            assert model.check_case(make_cases.CASES_DIRECTORY / name, revision="A1") == []
 
 
 def main():

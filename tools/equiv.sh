@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist with the RTL by eqcheck: equiv.sh NETLIST OUT_DIR [DESIGN_JSON]
+# DESIGN_JSON names the RTL of the reference (design.json, or build/a1/design.json for revision A1).
 # The RTL reference comes from gatesyn ref. The scan outputs leave both designs and scan_en is
 # held at 0, so the chains are compared in functional mode only.
 set -u
@@ -14,8 +15,8 @@ fail() {
 }
 
 [ -n "$out" ] || fail "usage: equiv.sh NETLIST OUT_DIR [DESIGN_JSON]"
-[ -f "$netlist" ] || fail "missing netlist $netlist"
 [ -f "$design" ] || fail "missing design description $design"
+[ -f "$netlist" ] || fail "missing netlist $netlist"
 for tool in gatesyn eqcheck python3 perl; do
   command -v $tool > /dev/null || fail "no $tool"
 done
@@ -36,7 +37,7 @@ mkdir -p "$inputs"
 cp "$cell_lib" $sram_libs "$inputs/"
 cp "$root/tools/equiv.yaml" "$work/job.yaml"
 
-# Reference, from the RTL files that the design description names relative to the root
+# Reference
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
   fail "cannot read $design"
 (cd "$root" && gatesyn ref --top akikiki_cmd --lib "$cell_lib" $(for lib in $sram_libs; do echo --lib "$lib"; done) \
