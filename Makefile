@@ -88,6 +88,31 @@ $(FINAL).def: $(call content,flow/final.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_route
 $(FINAL).gds: $(call content,flow/gds.py $(FINAL).def $(VIEW_FILES))
 	$(call timed,6_gds,python3 flow/gds.py $(FINAL).def $@)
 
+# Revision A1
+# A metal-only change of the final A0 database through its spare cells: one stage for each
+# change, then the route of the changed nets and the final views, in the folder a1 beside the
+# flow's run folder.
+A1_LAYOUT := $(patsubst %/,%,$(dir $(FLOW_DIR)))/a1
+A1_FINAL := $(A1_LAYOUT)/final/akikiki_cmd
+ECO_COMMON := flow/eco.tcl $(LAYOUT_COMMON)
+
+$(A1_LAYOUT)/1_saturate.odb: $(call content,flow/eco_saturate.tcl $(ECO_COMMON) $(FINAL).def)
+	$(call timed,a1_1_saturate,$(call run_layout,flow/eco_saturate.tcl))
+
+$(A1_LAYOUT)/2_gap_flag.odb: $(call content,flow/eco_gap_flag.tcl $(ECO_COMMON) $(A1_LAYOUT)/1_saturate.odb)
+	$(call timed,a1_2_gap_flag,$(call run_layout,flow/eco_gap_flag.tcl))
+
+$(A1_FINAL).def: $(call content,flow/eco_route.tcl $(ECO_COMMON) $(A1_LAYOUT)/2_gap_flag.odb)
+	$(call timed,a1_3_route,$(call run_layout,flow/eco_route.tcl))
+
+# The GDS merge takes the SRAM views from beside the final folder.
+$(A1_FINAL).gds: $(call content,flow/gds.py $(A1_FINAL).def $(VIEW_FILES))
+	ln -sfn $(abspath $(FLOW_DIR)/views) $(A1_LAYOUT)/views
+	$(call timed,a1_gds,python3 flow/gds.py $(A1_FINAL).def $@)
+
+.PHONY: a1
+a1: $(A1_FINAL).gds
+
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_taps.odb
 place: $(FLOW_DIR)/3_4_place.odb

@@ -1,0 +1,236 @@
+# Revision A1 stages: loading, spare cells by query and rewiring with incremental routes
+source flow/common.tcl
+
+set eco_dir [file join [file dirname $run_dir] a1]
+set eco_touched {}
+set eco_used {}
+
+proc load_eco {file} {
+    read_libraries
+    read_db $file
+    set ::clock_tree_built 1
+    read_constraints
+    routing_layers
+}
+
+proc find_inst {name} {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name"
+    }
+    return $net
+}
+
+proc cell_name {inst} {
+    return [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+# A place is an instance or a point {x y} in microns
+proc place_of {target} {
+    if {[llength $target] == 2 && [string is double -strict [lindex $target 0]]} {
+        return $target
+    }
+    return [inst_centre $target]
+}
+
+proc distance {a b} {
+    lassign [place_of $a] ax ay
+    lassign [place_of $b] bx by
+    return [expr {hypot($ax - $bx, $ay - $by)}]
+}
+
+proc target_name {target} {
+    if {[llength $target] == 2 && [string is double -strict [lindex $target 0]]} {
+        return [format "(%.1f, %.1f)" {*}$target]
+    }
+    return [$target getName]
+}
+
+# Spares
+# The spare map of A0 lists the candidates; the database tells whether one is still free.
+# A gate is free while every input is on a spare tie and its output drives nothing, a flop
+# while its D is still looped to its Q.
+proc spare_map {} {
+    global run_dir
+    set spares {}
+    set channel [open $run_dir/reports/spares.txt]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(spare_\S+)\s+(gate|flop)\s+(\S+)\s} $line -> name kind cell]} {
+            dict set spares $name $cell
+        }
+    }
+    close $channel
+    return $spares
+}
+set eco_spares [spare_map]
+
+proc on_spare_tie {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver $net]
+    return [expr {$driver ne "NULL" && [string match spare_* [[$driver getInst] getName]]
+        && [cell_name [$driver getInst]] eq "conb_1" && [[$driver getMTerm] getName] eq "LO"}]
+}
+
+proc spare_free {inst} {
+    if {[string match sdf* [cell_name $inst]]} {
+        set loop [[$inst findITerm Q] getNet]
+        return [expr {$loop ne "NULL" && [[$inst findITerm D] getNet] eq $loop}]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![on_spare_tie [$iterm getNet]]} {
+            return 0
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [net_loads [$iterm getNet]]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Nearest free spare of a cell type to a target instance or point, taken for this stage,
+# among the spares whose names match a pattern
+proc nearest_spare {cell target {pattern spare_*}} {
+    global eco_spares eco_used
+    set best NULL
+    set best_distance inf
+    dict for {name type} $eco_spares {
+        if {$type ne $cell || $name in $eco_used || ![string match $pattern $name]} {
+            continue
+        }
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL" || ![spare_free $inst]} {
+            continue
+        }
+        set d [distance $inst $target]
+        if {$d < $best_distance} {
+            set best $inst
+            set best_distance $d
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no free spare $cell named $pattern left"
+    }
+    lappend eco_used [$best getName]
+    puts [format "Spare %s (%s) for %s, %.1f um away" [$best getName] $cell [target_name $target] $best_distance]
+    return $best
+}
+
+# Rewiring
+# Each net that gains or loses a pin is noted, and its wire is routed anew at the end.
+proc touch {net} {
+    global eco_touched
+    if {$net ne "NULL" && [$net getName] ni $eco_touched} {
+        lappend eco_touched [$net getName]
+    }
+}
+
+proc connect_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "no pin $pin on [$inst getName]"
+    }
+    set held [$inst isDoNotTouch]
+    set net_held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+    $inst setDoNotTouch 0
+    if {$net_held} {
+        $net setDoNotTouch 0
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        touch $old
+        $iterm disconnect
+        $old setDoNotTouch $old_held
+    }
+    if {$net ne "NULL"} {
+        $iterm connect $net
+        touch $net
+        $net setDoNotTouch $net_held
+    }
+    $inst setDoNotTouch $held
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [block] $name]
+    touch $net
+    return $net
+}
+
+# Routes of the touched nets
+# A net that has lost its last load (a spare tie whose gates are all used) is removed. Every
+# other touched net loses its wire and gets a new global route; detailed routing follows in
+# the route stage. Cells stay where they are, so nothing is placed.
+proc finish_eco {stage} {
+    global eco_touched eco_used eco_dir
+    set routed {}
+    foreach name $eco_touched {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {![llength [net_loads $net]]} {
+            $net setDoNotTouch 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $inst setDoNotTouch $held
+            }
+            odb::dbNet_destroy $net
+            puts "Removed net $name, which has no load left"
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend routed $name
+    }
+    global_route -end_incremental
+
+    file mkdir $eco_dir/reports
+    set channel [open $eco_dir/reports/$stage.txt w]
+    puts $channel "# Spares taken and nets routed anew by the $stage stage"
+    foreach name $eco_used {
+        puts $channel "spare $name [cell_name [[block] findInst $name]]"
+    }
+    foreach name $routed {
+        puts $channel "net $name"
+    }
+    close $channel
+    puts "$stage: [llength $eco_used] spares taken, [llength $routed] nets to route"
+    write_db $eco_dir/$stage.odb
+}

@@ -1,0 +1,57 @@
+# Revision A1: sticky tone-gap flag in the reserved status bit
+source flow/eco.tcl
+load_eco $eco_dir/1_saturate.odb
+global_route -start_incremental
+
+# Ends of the flag in ingest
+# The reserved status bit leaves ingest from a tie cell, and the clear strobe ends on a buffer
+# whose output is open in A0. Both cells are the ones that synthesis keeps for revision A1.
+lassign $a1_cells tie_name clear_name
+set status [find_net status_reserved]
+set mismatch [find_net event_mismatch]
+set reserved_tie [find_inst $tie_name]
+set clear_end [find_inst $clear_name]
+set clear [output_net $clear_end]
+if {$clear eq "NULL"} {
+    set clear [new_net a1_gap_clear]
+    connect_pin $clear_end X $clear
+}
+set mismatch_register [[net_driver $mismatch] getInst]
+
+# Spares beside the tone-mismatch register
+set flag [nearest_spare sdfrtp_1 $mismatch_register]
+set set_gate [nearest_spare or2_2 $flag]
+set clear_mux [nearest_spare mux2_2 $flag]
+set status_gate [nearest_spare and2_2 $flag]
+
+# Next state
+# next = clear ? gap : (flag | gap), so a gap in the cycle of a clear leaves the flag set. The
+# flop keeps its clock, reset and scan pins, and its Q keeps the next flop of its chain.
+set flag_q [[$flag findITerm Q] getNet]
+set flag_or_gap [new_net a1_gap_held]
+set next [new_net a1_gap_next]
+connect_pin $set_gate A $flag_q
+connect_pin $set_gate B $mismatch
+connect_pin $set_gate X $flag_or_gap
+connect_pin $clear_mux A0 $flag_or_gap
+connect_pin $clear_mux A1 $mismatch
+connect_pin $clear_mux S $clear
+connect_pin $clear_mux X $next
+connect_pin $flag D $next
+
+# Status bit
+# The reserved bit runs the length of the die to the register file, too far for the flop's Q,
+# so an and2 with its other input on the high side of its cluster's tie drives it in place of
+# the tie cell of ingest, whose output is left open.
+set tie [[net_driver [[$status_gate findITerm B] getNet]] getInst]
+set high [[$tie findITerm HI] getNet]
+if {$high eq "NULL"} {
+    set high [new_net [$tie getName]_high]
+    connect_pin $tie HI $high
+}
+connect_pin $reserved_tie LO NULL
+connect_pin $status_gate A $flag_q
+connect_pin $status_gate B $high
+connect_pin $status_gate X $status
+
+finish_eco 2_gap_flag
