@@ -259,6 +259,42 @@ check_equiv_bad_input: check_netlist
 	! tools/equiv.sh $(CHECKS_DIR)/equiv_bad_input/changed.v $(CHECKS_DIR)/equiv_bad_input/run > $(CHECKS_DIR)/equiv_bad_input.log 2>&1
 	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_bad_input.log
 
+# Equivalence of revision A1's routed netlist with A0's RTL patched for A1
+A1_NETLIST := $(CHECKS_DIR)/netlist/a1.v
+.PHONY: check_netlist_a1 check_equiv_a1 check_equiv_a1_bad_input
+check_netlist_a1:
+	@mkdir -p $(dir $(A1_NETLIST))
+	NETLIST_DEF=$(A1_FINAL).def NETLIST_OUT=$(A1_NETLIST) openroad -no_init -exit checks/write_netlist.tcl \
+		> $(basename $(A1_NETLIST)).log 2>&1 || { tail -n 5 $(basename $(A1_NETLIST)).log; exit 1; }
+
+check_equiv_a1: check_netlist_a1 a1_rtl
+	tools/equiv.sh $(A1_NETLIST) $(CHECKS_DIR)/equiv_a1 $(A1_DIR)/design.json
+
+# A0's routed netlist, which neither saturates nor sets the flag, against the patched RTL
+check_equiv_a1_bad_input: check_netlist a1_rtl
+	! tools/equiv.sh $(CHECK_NETLIST) $(CHECKS_DIR)/equiv_a1_bad_input $(A1_DIR)/design.json \
+		> $(CHECKS_DIR)/equiv_a1_bad_input.log 2>&1
+	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_a1_bad_input.log
+
+# Spare cells that revision A1 takes, counted between A0's final layout and A1's
+A1_SPARE_LIMIT := 30
+.PHONY: check_a1_spares check_a1_spares_bad_input
+check_a1_spares:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/a1_spares.py $(FINAL).def $(A1_FINAL).def $(CHECK_SPARE_MAP) $(A1_SPARE_LIMIT) \
+		> $(CHECKS_DIR)/a1_spares.log 2>&1; status=$$?; cat $(CHECKS_DIR)/a1_spares.log; exit $$status
+
+# A copy of the A1 layout in which the first two spare ties of the map drive nothing, so that
+# their clusters' gates count as taken too
+check_a1_spares_bad_input:
+	@mkdir -p $(CHECKS_DIR)/a1_spares_bad_input
+	ties=$$(awk '$$2 == "tie" && $$1 !~ /a1/ { print $$1 }' $(CHECK_SPARE_MAP) | head -n 2); \
+		sed -E "$$(for tie in $$ties; do printf 's/ [(] %s LO [)]//;' $$tie; done)" $(A1_FINAL).def \
+		> $(CHECKS_DIR)/a1_spares_bad_input/untied.def
+	! python3 checks/a1_spares.py $(FINAL).def $(CHECKS_DIR)/a1_spares_bad_input/untied.def $(CHECK_SPARE_MAP) \
+		$(A1_SPARE_LIMIT) > $(CHECKS_DIR)/a1_spares_bad_input.log 2>&1
+	grep -E "FAIL: [0-9]+ spare gates taken, above the limit of $(A1_SPARE_LIMIT)" $(CHECKS_DIR)/a1_spares_bad_input.log
+
 # Whole sign-off
 # Rebuilds the block to GDS, runs the sign-off command on it, then the project's own checks and
 # the A0 to A1 XOR. Each runs even when one before it fails, and any failing fails the target.
