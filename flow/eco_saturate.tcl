@@ -5,8 +5,8 @@ global_route -start_incremental
 
 # Phase path of each output bit
 # For bit b the phase field of the output word takes bit b of the full-width head of the output
-# queue. Its one load that leads to bit b of the output register or of the spare word, through
-# buffers and inverters of even count, is where the saturated bit goes in.
+# queue. Its loads that lead to bit b of the output register or of the spare word, through
+# buffers and inverters of even count, are where the saturated bit goes in (one in A0).
 set phase_bits 16
 set search_depth 8
 
@@ -73,10 +73,10 @@ proc phase_pins {bit} {
             }
         }
     }
-    if {[llength $pins] != 1 || [lindex $pins 0 1]} {
-        error "bit $bit: expected one load of even polarity on the phase path, found [llength $pins]"
+    if {![llength $pins] || [lsearch -index 1 $pins 1] >= 0} {
+        error "bit $bit: expected loads of even polarity on the phase path, found [llength $pins] with polarities [lmap pin $pins { lindex $pin 1 }]"
     }
-    return [lindex $pins 0 0]
+    return [lmap pin $pins { lindex $pin 0 }]
 }
 
 # Saturated field
@@ -132,24 +132,24 @@ foreach half [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]] {
 # Each phase-path load leaves its bit of the head for the mux output, or for bit 25 at bit 15.
 # The mux takes the bit from the net that reached that load, the head's own or a buffer of it.
 for {set bit 0} {$bit < $phase_bits} {incr bit} {
-    set pin [phase_pins $bit]
-    set load [$pin getInst]
-    set load_pin [[$pin getMTerm] getName]
-    set value [$pin getNet]
+    set pins [phase_pins $bit]
+    set value [[lindex $pins 0] getNet]
     if {$bit == $phase_bits - 1} {
-        connect_pin $load $load_pin $sign
-        puts "Bit $bit: [$load getName]/$load_pin from [$value getName] to [$sign getName]"
-        continue
+        set target $sign
+    } else {
+        set mux [lindex $muxes $bit]
+        set target [new_net a1_saturated_phase_$bit]
+        connect_pin $mux A0 $value
+        connect_pin $mux A1 $complement
+        connect_pin $mux S [dict get $selects $mux]
+        connect_pin $mux X $target
     }
-    set mux [lindex $muxes $bit]
-    set select [dict get $selects $mux]
-    set saturated [new_net a1_saturated_phase_$bit]
-    connect_pin $mux A0 $value
-    connect_pin $mux A1 $complement
-    connect_pin $mux S $select
-    connect_pin $mux X $saturated
-    connect_pin $load $load_pin $saturated
-    puts "Bit $bit: [$mux getName] between [$value getName] and [$load getName]/$load_pin"
+    foreach pin $pins {
+        set load [$pin getInst]
+        set load_pin [[$pin getMTerm] getName]
+        puts "Bit $bit: [$load getName]/$load_pin from [[$pin getNet] getName] to [$target getName]"
+        connect_pin $load $load_pin $target
+    }
 }
 
 finish_eco 1_saturate
