@@ -13,3 +13,15 @@ $(FLOW_DIR)/1_synth.v: $(call content,tools/synth.tcl flow/settings.tcl constrai
 # Commands of the layout tool's own, sourced by the flow's runner_hook
 # A stage depends on the hooks that it names, so that a hook's edit restarts the flow there.
 layout_hooks = $(foreach name,$(1),$(wildcard tools/layout/$(name).tcl))
+
+# Revision A1's RTL (the patched copy in build/a1), synthesized by the same script for sign-off's
+# comparison with A1's routed netlist. The tie cell that A1 removes from ingest is reported
+# missing by the script's dont_touch list, as a warning.
+A1_SYNTH := build/a1/synth/akikiki_cmd.v
+a1_rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/a1/design.json)
+$(A1_SYNTH): tools/synth.tcl flow/settings.tcl constraints/func.sdc build/a1/design.json $(VIEW_FILES)
+	@mkdir -p $(@D)
+	$(call timed,a1_synth,$(SYNTHESIS) tools/synth.tcl $@ $(a1_rtl_files))
+
+.PHONY: a1_synth
+a1_synth: $(A1_SYNTH)
