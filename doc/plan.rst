@@ -754,10 +754,11 @@ The requirements allow at most 30 spare gates for both changes together.
 ==============  =================================================  =====
 change          spare cells                                        gates
 ==============  =================================================  =====
-saturation      15 mux2_2 of the output group, 1 inv_2              16
+saturation      15 mux2_2 of the output group, 1 inv_2 for !q[25],  19
+                3 inv_2 for the select
 tone-gap flag   or2_2, mux2_2 and and2_2 of the cluster beside      3
                 ingest's tone-mismatch register, 1 sdfrtp_1
-total                                                              19
+total                                                              22
 ==============  =================================================  =====
 
 The ECO script on A0's routed database makes these connections. Names are
@@ -775,7 +776,7 @@ pin                         net
 inv_2 A                     ``u_project.queue_value[0][25]``
 inv_2 Y                     new net, to A1 of all fifteen mux2
 mux2 A0                     ``u_project.queue_value[0][i]``
-mux2 S                      ``u_project.out_of_range``
+mux2 S                      ``u_project.out_of_range`` through two inv_2 (see below)
 mux2 X                      new net, to the pins that took ``u_project.queue_value[0][i]`` into the output word
 ==========================  ===========================================================================
 
@@ -816,7 +817,13 @@ equivalence proof must pair with ``spare_a1_ingest_flop``.
 Saturation adds a mux2 after the range check on the path into
 ``m_clean_tdata``, and the flag adds an or2 and a mux2 after
 ``event_mismatch``. Both use the setup slack that A0 reserves at those sites
-(*Spare cells and revision A1*).
+(*Spare cells and revision A1*). That slack is smaller than planned at the
+output register: ``out_of_range`` comes from an o21ai_1 about 3.5 ns after
+the clock at the slow corner, and with all fifteen selects on it the
+saturated bits missed setup by up to 0.38 ns. The select therefore runs
+through three spare inv_2, one beside the range logic that drives one for
+each half of the fifteen mux2, which brings the worst saturated path to
++0.60 ns.
 
 Timing budgets
 ==============

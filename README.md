@@ -10,7 +10,8 @@ respin (revision A1) through spare cells.
 
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
-**Status: revision A0 is routed to GDS and not signed off; revision A1 is not built.**
+**Status: revision A0 is routed to GDS and not signed off; revision A1 is routed to GDS on the
+16-lane A0 layout and not signed off.**
 The figures below come from the second whole sign-off (runs/signoff_second.rst), run with the
 configuration of commit 98ade2c on the layout built by the flow of commit 40a1b2a, which is also
 the layout in the picture. The project's own checks ran on the same layout.
@@ -34,7 +35,7 @@ the layout in the picture. The project's own checks ran on the same layout.
 | slew, capacitance | Liberty's and the SDC's limits | 452 slew and 21 capacitance misses at ss | not met |
 | size | about 90,000 cells | 130,888 synthesized cells at `LANES = 16` | over the plan |
 | routing, DRC, LVS | no violation | 0 router violations, antennas clean, DRC clean, LVS clean | met |
-| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1 | not built | open |
+| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1 | 22 gates and 1 flop (`make check_a1_spares`), equal to the 16-lane RTL with A1's patches, XOR equal through li1 (runs/revision_a1.rst) | not signed off |
 
 ## What is closed and what is open
 
@@ -65,10 +66,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   proves equal; this stays open as a `tool:` row, with the equivalence job standing in.
 - The record check: no whole sign-off has been run with `--record` yet.
 - The size is 130,888 cells against the planned 90,000; 8 and 4 lanes are not built.
-- Revision A1: its RTL patches (`eco/`), cases and bench runs are in place and pass, and its
-  rewiring is specified (doc/plan.rst, Revision A1). No ECO script or A1 sign-off yet, so its
-  views, its spare usage and the A0-to-A1 XOR (`make views_a1`, `spare_map_a1`, `xor`) stop for
-  want of its database.
+- Revision A1 is built by `make a1` on the 16-lane A0 layout (runs/revision_a1.rst): all changed
+  paths meet timing, and the XOR is equal through li1, but sign-off's frozen comparison counts 70
+  new or moved mcon vias at cell pins as li1 changes. Its sign-off, its synthesized netlist and
+  its build on the eight-lane A0 are still to come.
 - Known limitations of the design (doc/plan.rst): the covariance exponent starts at 0 after a
   core reset and saturates for several frames at full scale, the residual floor is absolute, and
   the input is held at each frame start and during output back-pressure.
@@ -85,7 +86,9 @@ them and which tool runs each step). `build/` is the only output folder.
 | `make checks` | clock insertion and skew at every corner and mode, spare rules and the A1 provisions, scan shift through all 16 chains, the four-state reset check, equivalence | about 15 minutes |
 | `make place`, `route`, `final` | the flow to a stage; each stage restarts only when its inputs' content changes | |
 | `make views_a0`, `spare_map` | the hand-off views of A0 (GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists, SDC) with their pin check, and the spare map, under `build/views` (doc/integration.rst) | about 2 minutes |
-| `make xor` | revision A1's GDS against A0's, equal through li1 | under a minute when equal |
+| `make a1` | revision A1 on A0's final database: the saturation and tone-gap flag stages, the route of the changed nets and the GDS, in `build/a1` | about 6 minutes |
+| `make check_a1_spares`, `check_equiv_a1` | the spare gates and flops that A1 takes, against the limit of 30 gates; A1's routed netlist against the patched RTL | 20 seconds; 8 minutes |
+| `make xor` | revision A1's GDS against A0's, equal through li1 | under a minute when equal, 22 minutes for A1 on three cores |
 | `make bench_a0`, `bench_a1` | the top-level bench in the simulator on each revision's RTL (`make a1_rtl` patches A1's copy into `build/a1`) | about 2 minutes each |
 
 The sign-off command `signoff` is part of the installation this project needs; its verdict is
