@@ -276,6 +276,10 @@ check_equiv_a1_bad_input: check_netlist a1_rtl
 		> $(CHECKS_DIR)/equiv_a1_bad_input.log 2>&1
 	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_a1_bad_input.log
 
+# Revision A1's own checks, on its final layout
+.PHONY: checks_a1
+checks_a1: check_a1_spares check_equiv_a1
+
 # Spare cells that revision A1 takes, counted between A0's final layout and A1's
 A1_SPARE_LIMIT := 30
 .PHONY: check_a1_spares check_a1_spares_bad_input

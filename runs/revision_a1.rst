@@ -16,9 +16,9 @@ What each stage changed
 ``u_project.queue_value[0][i]`` that leads through buffers and inverters of even count to bit i
 of ``m_clean_tdata`` or ``spare_word``. It found exactly one for every bit, an ``a22o_1`` or
 ``a221oi_1`` input. For bits 0 to 14 that pin now takes a mux2 output (A0 the net that reached
-the pin, A1 the complement of bit 25, S out_of_range through the inverters below), with the 15 mux2 taken from the output
-group beside ``m_clean_tdata`` (``spare_a1_out_*``, 8.7 to 23.4 um from their register bits) and
-one inverter for the complement. The bit 15 pin moved to ``u_project.queue_value[0][25]``.
+the pin, A1 the complement of bit 25, S out_of_range through the inverters below), with the 15
+mux2 taken from the output group beside ``m_clean_tdata`` (``spare_a1_out_*``, 8.7 to 23.4 um
+from their register bits) and one inverter for the complement. The bit 15 pin moved to ``u_project.queue_value[0][25]``.
 
 ``eco_gap_flag.tcl`` (``2_gap_flag.odb``, 30 s) takes ``spare_a1_ingest_flop`` (39.8 um from
 ``u_ingest.event_mismatch``) and the or2_2, mux2_2 and and2_2 of its cluster. D takes
