@@ -241,8 +241,11 @@ items on A0 (``signoff/akikiki_cmd.toml``) and on A1
 (``signoff/akikiki_cmd_a1.toml``, on the patched copy), frame_cycles 6,558
 and clean_latency_cycles 16 in both. Coverage and mutants have not been run
 with the gaps run.
-A1's netlists (the ECO on the routed A0 layout) do not exist yet, so no
-gate-level run or equivalence proof of A1 has been made. The unit benches of
+A1's routed netlist, from the ECO stages on the routed 16-lane A0 layout, is
+proved equal to the 16-lane RTL with A1's patches by the equivalence job, and
+A0's routed netlist is refused against the same reference at STATUS bit 7
+(*Revision A1 on the routed A0 database* in ``runs/``). No gate-level run of A1
+has been made. The unit benches of
 ingest and the projection run on A0's RTL only, and their projection cases
 expect wrapping.
 

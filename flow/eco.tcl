@@ -190,9 +190,10 @@ proc new_net {name} {
 }
 
 # Routes of the touched nets
-# A net that has lost its last load (a spare tie whose gates are all used) is removed. Every
-# other touched net loses its wire and gets a new global route; detailed routing follows in
-# the route stage. Cells stay where they are, so nothing is placed.
+# Every touched net loses its wire and gets a new global route; detailed routing follows in the
+# route stage. A net left with its driver alone (a spare tie whose gates are all taken) keeps
+# it, so that the tie stays in the netlist as it stays in the layout, and needs no wire. A net
+# left with no pin is removed. Cells stay where they are, so nothing is placed.
 proc finish_eco {stage} {
     global eco_touched eco_used eco_dir
     set routed {}
@@ -201,23 +202,17 @@ proc finish_eco {stage} {
         if {$net eq "NULL"} {
             continue
         }
-        if {![llength [net_loads $net]]} {
-            $net setDoNotTouch 0
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set held [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $iterm disconnect
-                $inst setDoNotTouch $held
-            }
-            odb::dbNet_destroy $net
-            puts "Removed net $name, which has no load left"
-            continue
-        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        lappend routed $name
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+            puts "Removed net $name, which has no pin left"
+        } elseif {![llength [net_loads $net]]} {
+            puts "Net $name keeps its driver alone"
+        } else {
+            lappend routed $name
+        }
     }
     global_route -end_incremental
 

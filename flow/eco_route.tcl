@@ -36,9 +36,18 @@ set opens [check_wiring]
 if {$opens > 0} {
     lappend failures "$opens wiring faults"
 }
-set violations [detailed_route -check_only -output_drc $eco_dir/reports/route_drc.rpt -verbose 0]
-if {$violations ne "" && $violations > 0} {
-    lappend failures "$violations router violations"
+# The check writes its report afresh; each violation in it begins with its type.
+file delete $eco_dir/reports/route_drc.rpt
+detailed_route -check_only -output_drc $eco_dir/reports/route_drc.rpt -verbose 0
+if {![file exists $eco_dir/reports/route_drc.rpt]} {
+    lappend failures "the router's check wrote no report"
+} else {
+    set channel [open $eco_dir/reports/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    if {$violations > 0} {
+        lappend failures "$violations router violations"
+    }
 }
 foreach failure $failures {
     puts "ECO route: $failure"
