@@ -823,7 +823,7 @@ the clock at the slow corner, and with all fifteen selects on it the
 saturated bits missed setup by up to 0.38 ns. The select therefore runs
 through three spare inv_2, one beside the range logic that drives one for
 each half of the fifteen mux2, which brings the worst saturated path to
-+0.60 ns.
++0.59 ns.
 
 Timing budgets
 ==============

@@ -12,7 +12,7 @@ needed type to the target cell is taken.
 What each stage changed
 -----------------------
 
-``eco_saturate.tcl`` (``1_saturate.odb``, 29 s) finds, for each output bit i, the one load of
+``eco_saturate.tcl`` (``1_saturate.odb``, 29 to 40 s) finds, for each output bit i, the one load of
 ``u_project.queue_value[0][i]`` that leads through buffers and inverters of even count to bit i
 of ``m_clean_tdata`` or ``spare_word``. It found exactly one for every bit, an ``a22o_1`` or
 ``a221oi_1`` input. For bits 0 to 14 that pin now takes a mux2 output (A0 the net that reached
@@ -20,7 +20,7 @@ the pin, A1 the complement of bit 25, S out_of_range through the inverters below
 mux2 taken from the output group beside ``m_clean_tdata`` (``spare_a1_out_*``, 8.7 to 23.4 um
 from their register bits) and one inverter for the complement. The bit 15 pin moved to ``u_project.queue_value[0][25]``.
 
-``eco_gap_flag.tcl`` (``2_gap_flag.odb``, 30 s) takes ``spare_a1_ingest_flop`` (39.8 um from
+``eco_gap_flag.tcl`` (``2_gap_flag.odb``, 24 to 30 s) takes ``spare_a1_ingest_flop`` (39.8 um from
 ``u_ingest.event_mismatch``) and the or2_2, mux2_2 and and2_2 of its cluster. D takes
 ``clear ? event_mismatch : (flag | event_mismatch)``, with the clear from the output of
 ``u_ingest.u_clear_end.u_cell``, which was open in A0. The and2_2, with its second input on
@@ -28,11 +28,12 @@ the high side of its cluster's tie, drives ``status_reserved`` in place of the i
 whose output is left open. The flop keeps its clock leaf, reset, scan enable and chain.
 
 Both stages open ``global_route -start_incremental``, rewire, remove the wire of every net
-that gained or lost a pin (a spare tie net left without loads is removed), and close with
-``global_route -end_incremental``. ``eco_route.tcl`` (``a1_3_route``, 211 s, of which the
-detailed route took 22 s and extraction and timing the rest) locks every cell, routes on met1
+that gained or lost a pin (a spare tie whose gates are all taken keeps its net with the driver
+alone, so that it stays in the netlist), and close with
+``global_route -end_incremental``. ``eco_route.tcl`` (``a1_3_route``, 172 s, of which the
+detailed route took 18 s and extraction and timing the rest) locks every cell, routes on met1
 to met4 with ``-bridge_antennas``, so that antennas are cured with metal alone, and puts each
-cell's status back. The router started at 99 violations and ended at 0, bridged 6 antenna
+cell's status back. The router started at 81 violations and ended at 0, bridged 6 antenna
 nets with jumpers, and ``check_antennas`` and ``check_wiring`` found nothing. The cell count
 is checked to be unchanged.
 
@@ -53,8 +54,8 @@ log):
 =============================  ===========  ==========  ===============================
 spares                         setup ss     hold ff     worst path
 =============================  ===========  ==========  ===============================
-15 saturation mux2             +0.595 ns    +0.976 ns   queue_value[0][21] to m_clean_tdata[12]
-select and complement inv_2    +0.595 ns    +1.099 ns   through the select inverters
+15 saturation mux2             +0.586 ns    +0.976 ns   queue_value[0][21] to m_clean_tdata[12]
+select and complement inv_2    +0.586 ns    +1.093 ns   through the select inverters
 flag flop, or2, mux2, and2     +5.520 ns    +0.283 ns   event_mismatch to the flag's D
 =============================  ===========  ==========  ===============================
 
@@ -62,7 +63,7 @@ flag flop, or2, mux2, and2     +5.520 ns    +0.283 ns   event_mismatch to the fl
 figure                    A0 final    A1 first    A1
 ========================  ==========  ==========  ============
 setup WNS, slow           -0.116 ns   -0.383 ns   -0.116 ns
-setup TNS, slow           -1.651 ns   -4.355 ns   -1.668 ns
+setup TNS, slow           -1.651 ns   -4.355 ns   -1.670 ns
 hold WNS, slow            +0.360 ns   +0.360 ns   +0.360 ns
 setup WNS, fast           +2.457 ns   +2.457 ns   +2.457 ns
 hold WNS, fast            +0.069 ns   +0.069 ns   +0.069 ns
@@ -70,7 +71,7 @@ router violations         0           0           0
 spare gates taken         0           19          22
 ========================  ==========  ==========  ============
 
-The worst slow path of A1 is A0's own. TNS is 17 ps worse than A0's, which we have not traced
+The worst slow path of A1 is A0's own. TNS is 19 ps worse than A0's, which we have not traced
 to a path. The plan's 3.0 ns of slack at the output register did not hold: ``out_of_range``
 arrives 3.5 ns after the clock, so the budget left for the select and the mux was about
 2.5 ns at the slow corner.
@@ -87,18 +88,20 @@ taken, above the limit of 30``.
 Frozen comparison
 -----------------
 
-``signoff run signoff/akikiki_cmd_a1.toml --only frozen`` (820 s) passed ports, clock tree,
+``signoff run signoff/akikiki_cmd_a1.toml --only frozen`` (1,351 s) passed ports, clock tree,
 placement, base layers, pins, pin order and outline with 0 changes, and failed ``layer/li1``
-with 70 changes, all of them mcon vias (``L1M1_PR``) at cell pins. By our own comparison of
-the two DEFs, 74 such vias are new and 66 gone. They are the vias onto pins that A0 left open
+with 71 changes, all of them mcon vias (``L1M1_PR``) at cell pins. By our own comparison of
+the two DEFs, 78 such vias are new and 70 gone. They are the vias onto pins that A0 left open
 (the spares' outputs, the tie's high side, ``u_clear_end``), the vias of the touched nets and
-spare ties that the route placed anew, and one via each of 10 untouched nets, moved by 0.005
-to 0.68 um along their pins (one net on an input of a changed a22o, nine beside the new
-wires). A trial route with every untouched net under dont_touch gave exactly the same vias.
+spare ties that the route placed anew, and one via each of 13 untouched nets beside the new
+wires, moved by 0.05 to 1.7 um along their pins. An earlier run of the same stages, which
+removed the emptied tie nets, gave 70 changes, and a trial route of it with every untouched
+net under dont_touch gave exactly the same vias.
 
-The GDS XOR (``make xor``, 1,326 s) finds every layer through li1 equal, li1.drawing by an XOR
+The GDS XOR (``make xor``, 1,751 s) finds every layer through li1 equal, li1.drawing by an XOR
 of its merged shapes, so each of these vias lies inside the li1 of its pin, and lists mcon
-(332 shapes), met1 to met4 and their vias as changed. A connection to an li1 pin that A0 left
+(358 shapes), met1 to met4 and their vias as changed (``XOR PASS: every layer through li1 is
+equal``). A connection to an li1 pin that A0 left
 open needs an mcon via, whose li1 enclosure the frozen comparison counts, so that item cannot
 pass for any spare output that A1 takes unless A0 carries the via already. It stands in
 ``signoff/pending``.
@@ -114,10 +117,10 @@ layout is still the 16-lane one, so we ran the job three times:
 =============================================  ==========================================  ==========================
 netlist                                        reference                                   result
 =============================================  ==========================================  ==========================
-A1's routed netlist                            16-lane RTL of abdfd1c with A1's patches    equal, exit 0 after 473 s
+A1's routed netlist                            16-lane RTL of abdfd1c with A1's patches    equal, exit 0 after 1,465 s
 A0's routed netlist (bad input)                16-lane RTL of abdfd1c with A1's patches    differs at s_axi_rdata[7],
                                                                                            exit 1 after 458 s
-A1's routed netlist (``make check_equiv_a1``)  eight-lane RTL with A1's patches            no answer, exit 2 after
+A1's first netlist (``make check_equiv_a1``)   eight-lane RTL with A1's patches            no answer, exit 2 after
                                                                                            1,362 s, 13,068 registers
                                                                                            without a partner
 =============================================  ==========================================  ==========================

@@ -24,4 +24,4 @@ fit_register,40a1b2a,5_route,-0.116,,0.069,4 edges over free tracks,0,,fit strea
 signoff_second,40a1b2a,signoff,-0.351,-10.23,0.079,,0,4990098,whole sign-off of the 40a1b2a layout with configuration of 98ade2c; DRC and LVS clean; IR drop 0.23%; power 293 mW; clk_core mean arrival 4.65 ns; project clock check 4.55 to 5.68 ns skew 1.12 ns slow
 handoff_views,40a1b2a,views,-0.340,,-0.023,,,,hand-off views of the 40a1b2a layout; ss setup and ff hold of the view runs without input drivers; pin check passes with 204 signal and 2 supply pins; XOR of A0 with itself passes
 revision_a1,2429d65,a1_3_route,-0.383,-4.355,0.069,,0,,trial of the A1 stages with out_of_range driving the 15 selects directly (uncommitted); 12 of 15 saturated bits miss setup at ss by up to 0.383 ns; 19 spare gates
-revision_a1,2429d65,a1_3_route,-0.116,-1.668,0.069,,0,,A1 on the 16-lane A0 of 40a1b2a with three select inverters; changed paths +0.595 ns setup ss and +0.283 ns hold ff; worst path is A0's own; 22 spare gates and 1 flop; 0 antenna violations; frozen fails layer/li1 on 70 mcon vias; XOR equal through li1
+revision_a1,af85bf3,a1_3_route,-0.116,-1.670,0.069,,0,,A1 on the 16-lane A0 of 40a1b2a with three select inverters; changed paths +0.586 ns setup ss and +0.283 ns hold ff; worst path is A0's own; 22 spare gates and 1 flop; 0 antenna violations; frozen fails layer/li1 on 71 mcon vias; XOR equal through li1

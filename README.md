@@ -67,9 +67,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - The record check: no whole sign-off has been run with `--record` yet.
 - The size is 130,888 cells against the planned 90,000; 8 and 4 lanes are not built.
 - Revision A1 is built by `make a1` on the 16-lane A0 layout (runs/revision_a1.rst): all changed
-  paths meet timing, and the XOR is equal through li1, but sign-off's frozen comparison counts 70
-  new or moved mcon vias at cell pins as li1 changes. Its sign-off, its synthesized netlist and
-  its build on the eight-lane A0 are still to come.
+  paths meet timing, and the XOR is equal through li1, but sign-off's frozen comparison counts 71
+  new or moved mcon vias at cell pins as li1 changes. Its sign-off and its build on the
+  eight-lane A0 are still to come.
 - Known limitations of the design (doc/plan.rst): the covariance exponent starts at 0 after a
   core reset and saturates for several frames at full scale, the residual floor is absolute, and
   the input is held at each frame start and during output back-pressure.
