@@ -1,6 +1,6 @@
 --- a/rtl/cmd_project.sv
 +++ b/rtl/cmd_project.sv
-@@ -424,9 +424,12 @@
+@@ -423,9 +423,12 @@
    end
  
    // Output word
@@ -15,7 +15,7 @@
    logic [15:0] phase_field;
    logic [2:0]  amplitude_index;
    logic [31:0] phase_word;
-@@ -434,7 +437,10 @@
+@@ -433,7 +436,10 @@
    logic [31:0] amplitude_word;
  
    assign out_of_range = queue_value[0][25:15] != {11{queue_value[0][15]}};

@@ -1,6 +1,6 @@
 --- a/rtl/cmd_ingest.sv
 +++ b/rtl/cmd_ingest.sv
-@@ -367,21 +367,33 @@
+@@ -364,21 +364,33 @@
      end
    end
  

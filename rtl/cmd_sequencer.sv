@@ -155,8 +155,8 @@ module cmd_sequencer #(
   logic [LANES*2-1:0]   lane_flag_large;
   logic [LANES*96-1:0]  lane_y;
   logic [LANES*6-1:0]   lane_y_saturated;
-  logic                 tag_valid [4];
-  logic [2:0]           tag_lane [4];
+  logic                 tag_valid [3:0];
+  logic [2:0]           tag_lane [3:0];
   logic                 return_valid;
   logic [2:0]           return_lane;
   logic signed [35:0]   return_sum;
@@ -169,9 +169,9 @@ module cmd_sequencer #(
 
   // Work starts
   logic signed [15:0]   frames_ahead;
-  logic [15:0]          products_due;
-  logic [14:0]          products_behind;
+  logic signed [15:0]   products_ahead;
   logic signed [15:0]   sweeps_ahead;
+  logic signed [15:0]   passes_ahead;
   logic signed [15:0]   outputs_ahead;
   logic                 sweep_start;
   logic                 product_start;
@@ -201,8 +201,8 @@ module cmd_sequencer #(
   logic                 slot_end;
   logic                 low_full;
   logic                 high_full;
-  logic [15:0]          low_buffer [16];
-  logic [15:0]          high_buffer [16];
+  logic [15:0]          low_buffer [15:0];
+  logic [15:0]          high_buffer [15:0];
   logic                 low_load;
   logic                 high_load;
   logic                 low_shift;
@@ -217,8 +217,8 @@ module cmd_sequencer #(
   logic [2:0]           load_block;
   logic                 loader_launch;
   logic                 loader_end;
-  logic                 writeback_valid [7];
-  logic [8:0]           writeback_address [7];
+  logic                 writeback_valid [6:0];
+  logic [8:0]           writeback_address [6:0];
   logic                 write_due;
   logic [3:0]           drain_count;
 
@@ -253,8 +253,8 @@ module cmd_sequencer #(
   logic                 write_half;
   logic [4:0]           preamble_count;
   logic                 preamble_request;
-  logic                 preamble_valid [3];
-  logic [3:0]           preamble_row [3];
+  logic                 preamble_valid [2:0];
+  logic [3:0]           preamble_row [2:0];
   logic                 running;
   logic                 window_end;
   logic [2:0]           next_mode;
@@ -355,19 +355,19 @@ module cmd_sequencer #(
   end
 
   // Work starts
-  // A pass spans two frames. Sweep m waits for frame m to close and for product (m + 1) / 2 - 1,
-  // rounded down, so product p runs between sweeps 2p and 2p + 1. Product p waits for sweep 2p and
+  // A pass spans two frames. Sweep m waits for frame m to close and, when m is odd, for product
+  // (m - 1) / 2, so product p runs between sweeps 2p and 2p + 1. Product p waits for sweep 2p and
   // for normalize p - 1, and its Y writes wait until frame 2p, the last reader of the half, has
-  // been sent. The counters wrap, so they are compared by difference, and products_done, which
-  // counts half as fast as sweeps_done, is compared with it in 15 bits.
+  // been sent. The counters wrap, so each start compares differences of counters at one scale
+  // (products_done doubled against sweeps_done and outputs_done), which stay exact through the wrap.
   assign frames_ahead = frames_closed - sweeps_done;
-  assign products_due = 16'((17'(sweeps_done) + 17'd1) >> 1);
-  assign products_behind = products_done[14:0] - products_due[14:0];
+  assign products_ahead = {products_done[14:0], 1'b0} - sweeps_done - {15'd0, sweeps_done[0]};
   assign sweeps_ahead = sweeps_done - {products_done[14:0], 1'b1};
+  assign passes_ahead = passes_done - products_done;
   assign outputs_ahead = outputs_done - {products_done[14:0], 1'b1};
-  assign sweep_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && frames_ahead > 16'sd0 && !products_behind[14];
-  assign product_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && !sweeps_ahead[15] && passes_done == products_done;
-  assign write_allowed = !outputs_ahead[15];
+  assign sweep_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && frames_ahead > 16'sd0 && products_ahead >= 16'sd0;
+  assign product_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && sweeps_ahead >= 16'sd0 && passes_ahead >= 16'sd0;
+  assign write_allowed = outputs_ahead >= 16'sd0;
 
   // The clock may stop whenever nothing is running and nothing can start
   assign enable = !init_done || sweep_state != SWEEP_IDLE || product_state != PRODUCT_IDLE || sweep_start || product_start || event_saturated;
