@@ -36,6 +36,7 @@ set opens [check_wiring]
 if {$opens > 0} {
     lappend failures "$opens wiring faults"
 }
+
 # The check writes its report afresh; each violation in it begins with its type.
 file delete $eco_dir/reports/route_drc.rpt
 detailed_route -check_only -output_drc $eco_dir/reports/route_drc.rpt -verbose 0
@@ -82,6 +83,7 @@ proc path_slack {delay scene args} {
 
 puts [format "%-28s %-9s %10s %10s" spare cell "setup ss" "hold ff"]
 set outputs {}
+set misses {}
 foreach stage {1_saturate 2_gap_flag} {
     set channel [open $eco_dir/reports/$stage.txt]
     foreach line [split [read $channel] \n] {
@@ -99,7 +101,12 @@ foreach stage {1_saturate 2_gap_flag} {
             set paths [list [list -through [get_pins $name/$output]]]
         }
         foreach path $paths {
-            puts [format "%-28s %-9s %10s %10s" $name $cell [path_slack max slow {*}$path] [path_slack min fast {*}$path]]
+            set setup [path_slack max slow {*}$path]
+            set hold [path_slack min fast {*}$path]
+            puts [format "%-28s %-9s %10s %10s" $name $cell $setup $hold]
+            if {![string is double -strict $setup] || ![string is double -strict $hold] || $setup < 0 || $hold < 0} {
+                lappend misses $name
+            }
         }
     }
     close $channel
@@ -108,3 +115,8 @@ foreach stage {1_saturate 2_gap_flag} {
 # Worst changed paths in full
 report_checks -path_delay max -corner slow -through $outputs -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -through $outputs -fields {slew cap fanout} -digits 3
+
+# A changed path that misses, or that has no timed path, stops the stage after the reports.
+if {[llength $misses]} {
+    error "changed paths miss or are untimed at [llength $misses] spares: [lsort -unique $misses]"
+}
