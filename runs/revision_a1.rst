@@ -4,7 +4,10 @@ Revision A1 on the routed A0 database
 Revision A1 is built as three layout stages on A0's final database (``make a1``), each a
 script of its own in ``flow/``. They ran on the routed 16-lane A0 layout of the flow at
 40a1b2a (``build/flow/final/akikiki_cmd.odb``), on three cores, and wrote
-``build/a1/final/akikiki_cmd.{odb,def,v,gds}``. Every spare is found by query: the candidates
+``build/a1/final/akikiki_cmd.{odb,def,v,gds}``. The content stamps of that copy did not
+match its files, so a plain ``make a1`` started to rebuild A0 from synthesis; the runs here
+used ``make a1 -o build/flow/final/akikiki_cmd.def``, which takes A0's final DEF as it is.
+Every spare is found by query: the candidates
 come from A0's spare map and the database tells whether each is still free (inputs on a spare
 tie and output open, or a flop's D still looped to its Q), and the nearest free one of the
 needed type to the target cell is taken.
@@ -34,8 +37,9 @@ alone, so that it stays in the netlist), and close with
 detailed route took 18 s and extraction and timing the rest) locks every cell, routes on met1
 to met4 with ``-bridge_antennas``, so that antennas are cured with metal alone, and puts each
 cell's status back. The router started at 81 violations and ended at 0, bridged 6 antenna
-nets with jumpers, and ``check_antennas`` and ``check_wiring`` found nothing. The cell count
-is checked to be unchanged.
+nets with jumpers, and ``check_antennas`` and ``check_wiring`` found nothing. The stage stops
+on a new cell, a router violation, an antenna, an open, or a changed path that misses setup at
+ss or hold at ff.
 
 Timing of the changed paths
 ---------------------------
@@ -106,6 +110,11 @@ open needs an mcon via, whose li1 enclosure the frozen comparison counts, so tha
 pass for any spare output that A1 takes unless A0 carries the via already. It stands in
 ``signoff/pending``.
 
+The same sign-off run (``--only frozen,routing,antenna``, verdict SIGNOFF PARTIAL with frozen
+open) passed ``routing`` (0 of 179,157 signal nets open, 0 rule violations, 0 shorts, no net
+above met4, 2,547 s) and ``antenna`` (0 nets, 1,606 s), with cells_added, cells_removed,
+cells_resized and cells_moved all 0 and 116 nets rerouted.
+
 Equivalence
 -----------
 
@@ -136,9 +145,11 @@ Not run
 -------
 
 The whole A1 sign-off, its timing with sign-off's own extraction, DRC and LVS of the A1 GDS,
-and gate-level simulation of the A1 netlist were not run. ``make a1_synth`` synthesized the
+the structure and crossings checks, and gate-level simulation of the A1 netlist were not
+run. ``make a1_synth`` synthesized the
 eight-lane A1 RTL into ``build/a1/synth`` for the configuration's ``files.synth``, which
 matches the A1 layout only once A0 is rebuilt at eight lanes. The eight-lane A0 has not been
 built, so the stages have not yet run on its database; a rebuilt A0 whose synthesis or repair
 changes the phase path stops the saturation stage with a message rather than guess. The
-spare count, the route checks and the XOR were run.
+spare count, the route checks, sign-off's frozen, routing and antenna checks and the XOR
+were run.

@@ -36,4 +36,4 @@ routed_repair_6,05f4f55,5_route,-0.123,,0.101,,,,routed repair with its extra ro
 routed_repair_8,1e32014,5_route,0.015,0,0.076,,0,5048854,make final: rounds for limits from round 13 took pins at or over a limit from 374 to 13 with setup held; hold 0.360 ns slow; stage 48 minutes
 routed_repair_8,1e32014,signoff,-0.096,-1.196,0.079,,,,slack and electrical only: slew misses 37 ss 6 tt 1 ff (452 273 165 before); capacitance 0 at every corner (21 1 0); fanout 0; setup tt +1.853 ff +2.661; worst setup now the reduction tree
 revision_a1,2429d65,a1_3_route,-0.383,-4.355,0.069,,0,,trial of the A1 stages with out_of_range driving the 15 selects directly (uncommitted); 12 of 15 saturated bits miss setup at ss by up to 0.383 ns; 19 spare gates
-revision_a1,af85bf3,a1_3_route,-0.116,-1.670,0.069,,0,,A1 on the 16-lane A0 of 40a1b2a with three select inverters; changed paths +0.586 ns setup ss and +0.283 ns hold ff; worst path is A0's own; 22 spare gates and 1 flop; 0 antenna violations; frozen fails layer/li1 on 71 mcon vias; XOR equal through li1
+revision_a1,af85bf3,a1_3_route,-0.116,-1.670,0.069,,0,,A1 on the 16-lane A0 of 40a1b2a with three select inverters; changed paths +0.586 ns setup ss and +0.283 ns hold ff; worst path is A0's own; 22 spare gates and 1 flop; 0 antenna violations; frozen fails layer/li1 on 71 mcon vias; sign-off routing and antenna pass; XOR equal through li1
