@@ -94,6 +94,8 @@ $(FINAL).gds: $(call content,flow/gds.py $(FINAL).def $(VIEW_FILES))
 # flow's run folder.
 A1_LAYOUT := $(patsubst %/,%,$(dir $(FLOW_DIR)))/a1
 A1_FINAL := $(A1_LAYOUT)/final/akikiki_cmd
+A1_DEF ?= $(A1_FINAL).def
+A1_GDS ?= $(A1_FINAL).gds
 ECO_COMMON := flow/eco.tcl $(LAYOUT_COMMON)
 
 $(A1_LAYOUT)/1_saturate.odb: $(call content,flow/eco_saturate.tcl $(ECO_COMMON) $(FINAL).def)
