@@ -360,76 +360,6 @@ No unit run failed, so no miss is listed. Their weaknesses are these.
 
 Revision A1
 ===========
-
-Revision A1 saturates cleaned phases and sets the tone-gap flag in STATUS
-bit 7 (*Akikiki-CMD specification*, Revision A1). The same bench checks both
-revisions. With ``+revision=a1`` a run takes its case from tests/cases/a1
-where A1's results differ from A0's (``wrap``, ``tones``, ``degenerate`` and
-``gaps``) and expects the flag's behaviour in the gaps run. Without it every
-run expects A0. ``make bench_a0`` runs the twelve runs on the frozen RTL, and
-``make bench_a1`` runs them with ``+revision=a1`` on A1's RTL, the copy that
-``make a1_rtl`` patches. Both call ``tb/run_bench.sh``, which builds the
-bench in the simulator from a design description and needs no sign-off.
-
-The gaps run is one of the twelve runs of both revisions. It checks these, with
-``+gaps_part=sweep``, ``strobes`` or ``resets`` running one part alone.
-
-* The ``gaps`` case in 19 stretches, one kind of gap each (a skip, a repeat,
-  a tone missing at the close, abandons, starts on tones 5 and 127, dropped
-  phases, two tones swapped). After each stretch STATUS bit 7 must read the
-  model's value, and must read 0 after a STATUS write of bit 7. Words and
-  counters are then checked as in every run.
-* A phase out of step swept over 33 cycles around one CLEAR write of
-  MISMATCHES and the flag. After each step the flag must read 1 exactly when
-  MISMATCHES reads 1, so it meets the clear as the counter does, in the same
-  cycle too, and both orders must be seen with one change between them.
-* A STATUS write without byte strobe 0 and a CLEAR write without byte strobe
-  2 leave the flag set, and CLEAR bit 16 clears it.
-* s_axi_aresetn leaves the flag set, and it reads 0 after a core reset.
-
-In A0 the flag reads 0 in all of these.
-
-Each check was seen to fail on the other revision (``make
-bench_revisions_crossed``): each revision's RTL was run against the other's
-results in the three case runs whose results differ and in each part of the
-gaps run, and all 7 runs failed each way. For example, A0's RTL against A1's
-results gave ``STATUS bit 7 reads 0 after beat 169, expected 1`` (gaps),
-``STATUS bit 7 reads 0 and MISMATCHES 1 with the out-of-step phase 3 cycles
-from the clear write`` (sweep), ``first mismatch at word 730 (frame 5, tone
-60): got ... phase -22206, expected ... phase 32767`` (backpressure) and
-``STATUS=00000007 (expected 00000087)`` (tones). Three broken copies of A1's
-RTL show what the crossing cannot: a flag that a clear beats in the cycle
-they meet, a flag without the core reset, and a saturated phase whose bit 15
-is taken from bit 15 of the sum instead of its sign. ``make
-bench_a1_bad_input`` runs the sweep, the reset part and the backpressure run
-on them, and each must fail.
-
-==================================  ===========================================
-run                                 result
-==================================  ===========================================
-``make bench_a0``                   12 of 12 runs pass, 9.5 s of runs after an 81 s build
-``make bench_a1``                   12 of 12 runs pass, 10.2 s of runs after a 72 s build
-``make bench_revisions_crossed``    7 of 7 runs fail each way, as they must
-``make bench_a1_bad_input``         all three copies refused: at offset 3 of the sweep, by STATUS 0x81 after the core reset, and by phase -1 for 32,767 at word 730
-``make model_check``                14 and 8 self-checks pass, A1's cases rejected by the A0 model
-==================================  ===========================================
-
-These were run in the simulator at revision ee1e441 (eight lanes, with
-ingest's shortened mean removal), on three cores, and the RTL is the same at
-f100a70. The sweep shows the flag at 1 from offset 3 on, the offset at which
-MISMATCHES also reads 1.
-
-Sign-off's design and bench checks (``signoff run --only design,bench``)
-pass with the gaps run on both revisions at revision 77cb501: 16 of 16 bench
-items on A0 (``signoff/akikiki_cmd.toml``) and on A1
-(``signoff/akikiki_cmd_a1.toml``, on the patched copy), frame_cycles 6,558
-and clean_latency_cycles 16 in both. Coverage and mutants have not been run
-with the gaps run.
-A1's netlists (the ECO on the routed A0 layout) do not exist yet, so no
-gate-level run or equivalence proof of A1 has been made. The unit benches of
-ingest and the projection run on A0's RTL only, and their projection cases
-expect wrapping.
-
 Not checked
 ===========
 

@@ -42,3 +42,5 @@ outline_f40b,5d543f9,5_1_global_route,,,,34665 edges short of free tracks,,,eigh
 outline_f40,5d543f9,5_1_global_route,-3.153,,0.100,14741 edges over adjusted capacity; 0 short,,,eight lanes; frozen outline 43.6% without lane bands; routes
 outline_f80b,5d543f9,5_1_global_route,,,,20491 edges short of free tracks,,,eight lanes; frozen outline with 80 um middle channels and lane bands; fails with 30% over capacity
 outline_f80,5d543f9,5_1_global_route,-1.914,,0.097,10564 edges over adjusted capacity; 6 short after the tree repair,,,eight lanes; frozen outline with 80 um middle channels without lane bands; chosen
+revision_a1,2429d65,a1_3_route,-0.383,-4.355,0.069,,0,,trial of the A1 stages with out_of_range driving the 15 selects directly (uncommitted); 12 of 15 saturated bits miss setup at ss by up to 0.383 ns; 19 spare gates
+revision_a1,af85bf3,a1_3_route,-0.116,-1.670,0.069,,0,,A1 on the 16-lane A0 of 40a1b2a with three select inverters; changed paths +0.586 ns setup ss and +0.283 ns hold ff; worst path is A0's own; 22 spare gates and 1 flop; 0 antenna violations; frozen fails layer/li1 on 71 mcon vias; sign-off routing and antenna pass; XOR equal through li1
