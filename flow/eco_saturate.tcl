@@ -81,9 +81,13 @@ proc phase_pins {bit} {
 
 # Saturated field
 # In range, bit 25 of the full-width value equals bit 15, so bit 15 of the field is bit 25 in
-# every case and needs no gate. Bits 14 to 0 take the complement of bit 25 when the value is out
-# of range, through one mux2 each from the group that A0 placed beside the output register
-# (nearest to the register bit first) and one inverter.
+# every case. Bits 14 to 0 take the complement of bit 25 when the value is out of range, through
+# one mux2 each from the group that A0 placed beside the output register (nearest to the
+# register bit first). Bit 25 comes from a small head register that also feeds the range logic,
+# so the complement is taken by an inverter beside that register, which drives the long wire to
+# the muxes, and bit 15 by a second inverter beside the muxes. On the eight-lane layout a
+# complement taken at the muxes loaded the head register's own output with the whole wire and
+# missed setup at the slow corner by 0.20 ns (runs/revision_a1.rst).
 set sign [head_net 25]
 set out_of_range [find_net u_project.out_of_range]
 
@@ -95,10 +99,15 @@ for {set bit 0} {$bit < $phase_bits - 1} {incr bit} {
 set xs [lmap mux $muxes { lindex [inst_centre $mux] 0 }]
 set ys [lmap mux $muxes { lindex [inst_centre $mux] 1 }]
 set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-set complement_gate [nearest_spare inv_2 $centre]
+set complement_gate [nearest_spare inv_2 [[net_driver $sign] getInst]]
 set complement [new_net a1_saturate_sign_n]
 connect_pin $complement_gate A $sign
 connect_pin $complement_gate Y $complement
+
+set sign_copy_gate [nearest_spare inv_2 $centre]
+set sign_copy [new_net a1_saturate_sign]
+connect_pin $sign_copy_gate A $complement
+connect_pin $sign_copy_gate Y $sign_copy
 
 # Select timing
 # out_of_range comes from an o21ai_1 late in the cycle, and driving all fifteen selects itself
@@ -135,7 +144,7 @@ for {set bit 0} {$bit < $phase_bits} {incr bit} {
     set pins [phase_pins $bit]
     set value [[lindex $pins 0] getNet]
     if {$bit == $phase_bits - 1} {
-        set target $sign
+        set target $sign_copy
     } else {
         set mux [lindex $muxes $bit]
         set target [new_net a1_saturated_phase_$bit]
