@@ -12,10 +12,21 @@ were worked through in the same way (T1 and T2), and the rows that named the
 removed behaviour now give the fix as built. Every fix below is in
 *Akikiki-CMD specification* and *Akikiki-CMD interface*.
 
-The last column names the run or case that covers each finding. Bench runs
-are selected with ``+test=NAME`` and check every output word and counter
-against the reference model's cases in tests/cases. No run record in runs/
-reports the bench yet, so this table names coverage and claims no result.
+The last column names the run or case that covers each finding and gives
+its result with the commit it ran at. Bench runs are selected with
+``+test=NAME`` and check every output word and counter against the reference
+model's cases in tests/cases. At 16 lanes the whole sign-off records report
+the bench (*First whole sign-off*, *Second whole sign-off*). At 8 lanes, the
+built configuration, all eleven runs pass in sign-off's bench at ec367f1
+(*Akikiki-CMD verification*, Results), and we ran the bench again at c4bcff0
+(``signoff run signoff/akikiki_cmd.toml --only lock,design,bench``), where
+its design and bench checks passed with the same figures. "Bench at ec367f1
+and c4bcff0" below means these two runs. Unit runs are those of ``make unit``
+at 6bb5b85 (*Akikiki-CMD verification*, Unit benches), which we ran again at
+c4bcff0 with the same results. Layout figures come
+from the latest routed layout, the sixteen-lane layout of 40a1b2a, because
+the eight-lane design has so far only been taken to global routing
+(*Outline at eight lanes*).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +36,7 @@ reports the bench yet, so this table names coverage and claims no result.
      - failing case
      - severity
      - fix
-     - covering test or run
+     - covering test or run and its result
    * - R1
      - Mode halves chosen as the newest complete pass depend on timing. With
        phases one every 64 cycles the projection still holds the half that
@@ -37,8 +48,10 @@ reports the bench yet, so this table names coverage and claims no result.
        its last word. Ingest takes no beat while a close could not be taken
        (modes of the next frame complete, previous frame sent), so every
        phase is fitted from the stream with complete modes.
-     - ``+test=burst``, ``+test=spread`` and ``+test=workload`` on the same
-       frames, with clean_latency_cycles in each
+     - ``+test=burst``, ``+test=spread`` and ``+test=workload`` pass on the
+       same frames with clean_latency_cycles 16 in each (bench at ec367f1 and
+       c4bcff0). They check the 8-lane rule that replaced pass m - 2, in which
+       frame m uses pass floor((m + 1) / 2) - 2.
    * - R2
      - A reduction sum returns to its lane after the lane has moved on, so
        two terms reach one accumulator in one cycle and one is lost, at every
@@ -46,7 +59,10 @@ reports the bench yet, so this table names coverage and claims no result.
      - serious
      - Second accumulator input for returned sums, round trip padded to whole
        columns, row block closed after its last returned sum.
-     - ``+test=kinds`` (single-tone and two-tone frames for each tile kind)
+     - ``+test=kinds`` passes (bench at ec367f1 and c4bcff0), now on the 8-lane
+       product with its two sub-passes. The sequencer unit bench checks Y of
+       each pass bit for bit and passes 7 of 7 runs, rejecting 2 of 2 broken
+       copies (``make unit`` at 6bb5b85 and c4bcff0).
    * - R3
      - Settings copied at the next frame's first phase reach the previous
        frame's sweep and output when phases are spread, so a write's effect
@@ -54,13 +70,15 @@ reports the bench yet, so this table names coverage and claims no result.
      - serious
      - A settings set per frame-buffer half, copied at the frame's first
        phase and used by its fit, output and sweep.
-     - ``+test=settings``
+     - ``+test=settings`` passes (bench at ec367f1 and c4bcff0).
    * - R4
      - The sweep and the output both read frame-buffer port 1 right after
        each frame closes, so the sweep stalls about 128 cycles a frame.
      - minor
      - The sweep reads x on port 0, behind ingest's writes.
-     - ``+test=workload`` (frame_cycles)
+     - ``+test=workload`` passes with frame_cycles 6,558 against 8,192 (bench
+       at ec367f1 and c4bcff0). At 16 lanes it gave 7,600 (*Second whole
+       sign-off*, layout of 40a1b2a).
    * - R5
      - After a core reset the covariance has rank k after frame k, so
        Gram-Schmidt normalizes zero or noise residuals. Zero and constant
@@ -71,15 +89,17 @@ reports the bench yet, so this table names coverage and claims no result.
        first planned was replaced by per-mode rejection (S1, S2). The floor
        is absolute, and the specification lists what that leaves (Known
        limitations).
-     - ``+test=degenerate`` (zero and constant frames, the first frames after
-       a core reset), ``+test=resets``
+     - ``+test=degenerate`` and ``+test=resets`` pass (bench at ec367f1 and
+       c4bcff0). The normalizer unit bench, which checks REJECTED, the reset
+       modes and a core reset mid-pass, passes 9 of 9 runs (``make unit`` at
+       6bb5b85 and c4bcff0).
    * - R6
      - Storing the k-th phase at address k lets one lost phase move the means
        of every later tone, for many frames.
      - serious
      - Phases and means addressed by tone, frame closed at tone 127,
        tone-count mismatches counted on a live net.
-     - ``+test=tones``
+     - ``+test=tones`` passes (bench at ec367f1 and c4bcff0).
    * - R7
      - Revision A1 cannot be built from A0. Wrapping lets synthesis remove
        the bits that saturation needs, a constant status bit is folded away,
@@ -89,35 +109,47 @@ reports the bench yet, so this table names coverage and claims no result.
        reserved status bit and clear strobe kept between ingest and the
        register file, 20 spare mux2 at the output register and a spare
        cluster and flop at ingest.
-     - ``+test=backpressure`` (replays the ``wrap`` case and checks WRAPPED).
-       The spare stage of ``make place`` stops if the output register bits or
-       the mismatch register are missing. No check yet that the reserved bit,
-       the clear strobe and the out-of-range net survive synthesis and
-       layout, and no A1 ECO run, because A1 is not built.
+     - ``+test=backpressure`` passes on the ``wrap`` case with WRAPPED checked
+       (bench at ec367f1 and c4bcff0). ``make check_spares`` now checks that
+       the reserved bit, the clear strobe, the mismatch net and the
+       out-of-range net survive synthesis and layout (*Revision A1 nets kept by
+       kit cells in ingest*), and it passed on the sixteen-lane layout of
+       40a1b2a (*Second whole sign-off*). The A1 ECO has not been run, because
+       A1 is not built (signoff/pending, revision_a1).
    * - R8
      - A bus clear lasting two clk_core cycles loses an event that meets it.
      - minor
      - Status and counters in clk_core, cleared by a one-cycle pulse.
-     - ``+test=clear``
+     - ``+test=clear`` passes (bench at ec367f1 and c4bcff0), with a dropped
+       phase swept over 33 cycles around a CLEAR write. The cmd_regs unit
+       bench, which meets an event with a clear, passes 197 checks and rejects
+       3 of 3 broken copies (``make unit`` at 6bb5b85 and c4bcff0). The exact
+       cycle of the meeting is not checked (*Akikiki-CMD verification*, Not
+       checked).
    * - R9
      - A core reset during the output leaves a word-counting packetizer out
        of step for good.
      - minor
      - Frame-start bit in the output words (bit 31 on tone 0).
-     - ``+test=resets``
+     - ``+test=resets`` passes (bench at ec367f1 and c4bcff0), with a 4-cycle
+       core reset during a frame's output and the next frames checked.
    * - R10
      - Holding every bus access during a core reset hangs a master that sets
        the block up before releasing the core.
      - minor
      - Only core-domain accesses wait for READY.
-     - ``+test=resets``
+     - ``+test=resets`` passes (bench at ec367f1 and c4bcff0), with settings
+       written during a 40-cycle core reset and a FRAMES read held until the
+       init sweep ends.
    * - R11
      - At 4 lanes a multiplied forgetting factor would push the sweep past
        the frame.
      - minor
      - Forgetting by 1 - 2^-k as shift and subtract.
-     - ``+test=workload`` (frame_cycles at 16 lanes). No run covers 4 lanes,
-       because 4 lanes are not built.
+     - No run covers 4 lanes, because 4 lanes are not built. At 8 lanes, the
+       built configuration, ``+test=workload`` gives frame_cycles 6,558 (bench
+       at ec367f1 and c4bcff0), and at 16 lanes it gave 7,600 (*Second whole
+       sign-off*).
    * - R12
      - The north covariance row with a 100 um middle channel is 2,952 um
        wide, wider than the core of the 55% outline.
@@ -126,17 +158,25 @@ reports the bench yet, so this table names coverage and claims no result.
        rows from core edge to core edge with channels taking the rest of the
        core width (about 119 um in the trial floorplan), row widths checked
        before the outline is frozen.
-     - ``make check_floorplan`` and the placement runs in
-       *First placement at full size*
+     - ``make check_floorplan`` passed on the sixteen-lane placement of
+       e7464ff, from which the outline was frozen (*First placement at full
+       size*). At 8 lanes only the frozen outline routes globally, and with
+       80 um middle channels it gives 10,564 edges over the adjusted capacity
+       and 6 short of free tracks (run f80 at 5d543f9, *Outline at eight
+       lanes*). The floorplan check is not recorded on an eight-lane placement
+       yet.
    * - R13
      - The covariance port-0 pins were misplaced, and with the rows flush to
        the die edges the port-1 ties and the 144 north pins had no room.
      - serious
      - Pin edges corrected, 12 um routing band round the core, north pins
        over the north strip.
-     - ``make check_floorplan`` (pin sides, orientation, core insets). The
-       router's unrouted-net check does not cover it yet, because routing
-       has not been run.
+     - ``make check_floorplan`` passed on the placement of e7464ff and refused
+       COV4 turned to R0 (*First placement at full size*). The routed check's
+       unrouted-net test (``make check_route``) passed on the first routed
+       layout of 59e6dc9 (*First routed block*), and sign-off's routing check
+       passed with 0 router violations on the sixteen-lane layout of 40a1b2a
+       (*Second whole sign-off*).
    * - R14
      - The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
        meets, and the tree has 18 macro clock pins, not 13.
@@ -144,8 +184,16 @@ reports the bench yet, so this table names coverage and claims no result.
      - Pins listed as macro pins under the constraints' limit, tree balanced
        to 18 pins. The 512x32 wrapper ties its unused clk1 low, so the
        covariance banks add no sinks beyond clk0.
-     - None yet. The clock tree stage and its insertion and skew check are
-       not built.
+     - ``make check_clock_tree`` counts the 18 macro clock pins among
+       clk_core's sinks. On the sixteen-lane layout of 40a1b2a it fails at the
+       slow corner (clk_core 4.554 to 5.675 ns, skew 1.120 ns, against 4.0 and
+       0.6 ns) and on skew at typical (0.621 ns), and passes at the fast corner
+       (*Second whole sign-off*, listed in signoff/pending). Sign-off's clock
+       check passed there. On a copy of that layout after the routed repair of
+       1e32014, sign-off's slew check left 37 misses at the slow corner
+       (*Routed repair of slew and load*). The tree built from the floorplan
+       missed both limits on global routes at 4c0e605 and was not routed
+       (*Clock tree designed from the floorplan*).
    * - R15
      - A frame's fit and the previous frame's output both need mode port 0
        and the amplitude registers at once.
@@ -154,17 +202,21 @@ reports the bench yet, so this table names coverage and claims no result.
        Since the registered s_phase_tready, ingest takes no phase of frame
        m + 1 until frame m has been sent, so the two never meet and one
        amplitude set serves both.
-     - ``+test=workload``, ``+test=backpressure``, and the ingest and
-       projection unit runs, whose checks fail if a fit beat meets an
-       output read or a phase is taken before the last close has reached the
-       projection
+     - ``+test=workload`` and ``+test=backpressure`` pass (bench at ec367f1 and
+       c4bcff0). The ingest and projection unit runs, in which an assertion
+       fails if a fit beat meets an output read and the bench fails a phase
+       taken before the last close has reached the projection, pass 44 of 44
+       runs and reject 14 of 14 broken copies (``make unit`` at 6bb5b85 and
+       c4bcff0).
    * - S1
      - After a rejected pass, the next pass writes half p mod 2, which holds
        the only good modes, so both halves end with no valid mode.
      - serious
      - Per-mode rejection with restart vectors. Every pass is complete, so
        halves always alternate and no pass leaves a half without good modes.
-     - ``+test=degenerate`` (zero and constant frames)
+     - ``+test=degenerate`` passes (bench at ec367f1 and c4bcff0). The
+       normalizer unit bench checks q and the valid flags of each pass bit for
+       bit and passes 9 of 9 runs (``make unit`` at 6bb5b85 and c4bcff0).
    * - S2
      - One dead tone among tones 0 to 5 gives its unit-vector start mode a
        zero column, so the whole pass is rejected every time and cleaning
@@ -172,7 +224,8 @@ reports the bench yet, so this table names coverage and claims no result.
      - serious
      - Per-mode rejection. An invalid mode gets a restart vector of
        +-2,896 with dither signs, which starts the next pass.
-     - ``+test=degenerate`` (tone 3 never sent), ``+test=tones``
+     - ``+test=degenerate`` (tone 3 never sent) and ``+test=tones`` pass (bench
+       at ec367f1 and c4bcff0).
    * - S3
      - A missing tone's buffer word still holds frame m - 2's phase. The
        stream fit skips it and the catch-up fit includes it, so the result
@@ -182,7 +235,8 @@ reports the bench yet, so this table names coverage and claims no result.
        output, repeated tones dropped before store, mean and fit. The
        catch-up fit was later removed, so the fit reads only the stream, in
        which a missing tone never appears.
-     - ``+test=tones``, ``+test=spread``, ``+test=burst``
+     - ``+test=tones``, ``+test=spread`` and ``+test=burst`` pass (bench at
+       ec367f1 and c4bcff0).
    * - S4
      - Asserting one reset clears the settings asynchronously inside the
        setup window of the core's registers that sample them, corrupting the
@@ -190,16 +244,19 @@ reports the bench yet, so this table names coverage and claims no result.
      - serious
      - Registers that cross domains are reset on a clock edge, through a
        clocked stage after the synchronizer.
-     - ``+test=resets`` (each reset alone and both, at minimum length, in
-       traffic, both from a random point, and a core reset in each of eight
-       cycles of a bus read and of a write)
+     - ``+test=resets`` passes (bench at ec367f1 and c4bcff0), with each reset
+       alone and both together in traffic, and a core reset in each of the 8
+       cycles of a FRAMES read and of a CLEAR write.
    * - S5
      - A new frame overwrites the settings that a running product and
        normalize still use, because they outlast the frame-buffer half.
      - serious
      - The pass's floor is copied from its frame's set when the frame's
        sweep ends.
-     - ``+test=settings``
+     - Superseded by E2. Pass p now takes frame 2p's floor when sweep 2p ends,
+       and normalize p copies it when it starts. ``+test=settings`` and
+       ``+test=floor`` pass (bench at ec367f1 and c4bcff0), and so do the
+       normalizer's floor runs (E2).
    * - T1
      - While m_clean_tready is low during frame m's output, no phase of
        frame m + 1 is taken, because every beat waits until frame m has been
@@ -211,9 +268,9 @@ reports the bench yet, so this table names coverage and claims no result.
        from another beat. The interface states the hold (Phase input), and
        the sender must buffer for the longest output stall, or the
        packetizer must not stall.
-     - ``+test=backpressure`` (ready low in stretches of 100 to 3,099
-       cycles) checks that every word arrives in order. No run measures how
-       long the input is held.
+     - ``+test=backpressure`` passes with a first stall of 6,000 cycles and
+       later stalls of 100 to 6,099 cycles, every word in order (bench at
+       ec367f1 and c4bcff0). No run measures how long the input is held.
    * - T2
      - Frame m + 1 needs pass m - 1, which ends about 8,700 cycles after
        frame m - 1 closes, about 500 cycles after frame m closes. With one
@@ -224,8 +281,9 @@ reports the bench yet, so this table names coverage and claims no result.
      - None. The frame rate is kept, because the lanes' period is below
        8,192 cycles and held phases then enter one a cycle. The interface
        states the hold, so the sender buffers up to eight phases.
-     - ``+test=spread`` compares every word and gives clean_latency_cycles.
-       No run measures how long the input is held.
+     - Superseded by E3. A spread sender now holds at most two phases at a
+       frame start, which ``+test=spread`` checks (E3). It passes with
+       clean_latency_cycles 16 (bench at ec367f1 and c4bcff0).
 
 Eight-lane schedule
 ===================
@@ -253,9 +311,10 @@ spread, pass p ends about 14,900 cycles after frame 2p closes, about 1,500
 cycles (950 with the longest product and every stall) before frame 2p + 3,
 its first user, opens. The path from tone 127 to the first cleaned word uses
 no lane or covariance port and keeps its priority on the mode and frame
-ports, so its 16 edges are unchanged. The fixes below are proposed and not
-yet in the specification, and the eight-lane design is not built, so no run
-covers them yet.
+ports, so its 16 edges are unchanged. The fixes below are now in
+*Akikiki-CMD specification* and *Akikiki-CMD interface*, and the eight-lane
+RTL is built, so the last column gives each run's result as in the first
+table.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +324,7 @@ covers them yet.
      - failing case
      - severity
      - fix
-     - covering test or run
+     - covering test or run and its result
    * - E1
      - The start conditions halve a 16-bit counter (a beat needs
        P >= floor((F + 1) / 2) - 1 and sweep m needs
@@ -284,11 +343,12 @@ covers them yet.
        needs S - 2Pr >= 1 and P - Pr >= 0, its Y write O - 2Pr >= 1, and
        normalize p = P needs Pr - P >= 1. Every true difference stays within
        a few counts, so each compare is exact through the wrap.
-     - Unit run of ingest, sequencer, normalizer and projection that
-       deposits the five counters at their values after frame 65,526 and
-       runs twelve frames across the wrap, checking every start against the
-       model's unbounded counts. It must be seen to fail with the halved
-       compare.
+     - The counter wrap run runs the whole block on the workload case with F, S
+       and O preset to 65,526 and Pr, P and C to 32,763 or 65,531, so that F
+       wraps at the tenth frame and in the second preset the pass counters wrap
+       too. All 4 runs pass, and both copies with a halved compare pass from
+       reset and fail across the wrap (``make unit`` at 6bb5b85 and c4bcff0).
+       The top-level bench does not reach the wrap.
    * - E2
      - The specification loads the pending floor when each sweep ends
        (Settings sets). At 8 lanes sweep 2p + 1 runs beside normalize p and
@@ -306,10 +366,13 @@ covers them yet.
        has been made. The specification and interface state that pass p
        uses frame 2p's floor, so a value held only by odd frames is never
        used.
-     - Normalizer unit run that ends sweep 2p + 1 and changes both floor
-       sets at each cycle of a pass in turn, checking every column's floor.
-       ``+test=settings`` with a case that writes the floor between frames
-       2p and 2p + 1 and back before frame 2p + 2, spread and back to back.
+     - The normalizer's two floor runs of 1,300 passes end sweep 2p + 1 at each
+       cycle of a pass in turn. They pass among its 9 of 9 runs, and the copy
+       that tests columns against the pending floor fails with 2,360 errors
+       (``make unit`` at 6bb5b85 and c4bcff0). ``+test=floor`` (the floor
+       changed between frames 2p and 2p + 1, back to back and spread) and
+       ``+test=settings`` (floors on odd frames that no pass may take) pass
+       (bench at ec367f1 and c4bcff0).
    * - E3
      - The schedule states that with phases spread one every 64 cycles no
        phase is held at a frame start, because normalize p ends before frame
@@ -326,6 +389,8 @@ covers them yet.
        phases holds up to two phases at each frame start and about ten after
        a core reset, besides those that arrive during output back-pressure
        (T1). The eight phases of T2 no longer apply.
-     - ``+test=spread`` reports the largest number of offered phases waiting
-       at once and the longest wait after frame 0, and fails above two
-       phases.
+     - ``+test=spread`` passes with at most 2 phases waiting at once after
+       frame 0 and a longest wait of 104 cycles (bench at ec367f1 and c4bcff0).
+       With a limit of one it failed at the start of frame 1 (*Akikiki-CMD
+       verification*, Pass rule). The phases held after a core reset are not
+       measured.
