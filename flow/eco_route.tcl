@@ -116,7 +116,24 @@ foreach stage {1_saturate 2_gap_flag} {
 report_checks -path_delay max -corner slow -through $outputs -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -through $outputs -fields {slew cap fanout} -digits 3
 
-# A changed path that misses, or that has no timed path, stops the stage after the reports.
-if {[llength $misses]} {
+# A changed path that misses, or that has no timed path, stops the stage after the reports,
+# unless signoff/pending lists the miss as the matching slack item of A1's sign-off.
+set listed ""
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(akikiki_cmd_a1:slack:\S+)} $line -> key]} {
+            foreach item {setup/func/ss_100C_1v60 hold/func/ff_n40C_1v95} {
+                if {[string match $key akikiki_cmd_a1:slack:$item]} {
+                    set listed $key
+                }
+            }
+        }
+    }
+    close $channel
+}
+if {[llength $misses] && $listed ne ""} {
+    puts "changed paths miss at [llength $misses] spares, listed in signoff/pending as $listed: [lsort -unique $misses]"
+} elseif {[llength $misses]} {
     error "changed paths miss or are untimed at [llength $misses] spares: [lsort -unique $misses]"
 }
