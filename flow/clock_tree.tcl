@@ -8,29 +8,34 @@ load_stage 3_4_place
 if {$clock_trunk} {
     source flow/clock_trunk.tcl
 } else {
-    # Clock gates beside their loads
-    # Each gate moves to the centre of the registers it clocks, so that its branch of the tree
-    # starts among them and the trunk reaches it once.
-    foreach gate $clock_gates {
-        set inst [[block] findInst $gate]
-        if {$inst eq "NULL"} {
-            error "no clock gate $gate"
-        }
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [inst_centre [$iterm getInst]] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
+    if {$clock_copies} {
+        # Clock gate copies by location (flow/clock_clones.tcl)
+        source flow/clock_clones.tcl
+    } else {
+        # Clock gates beside their loads
+        # Each gate moves to the centre of the registers it clocks, so that its branch of the tree
+        # starts among them and the trunk reaches it once.
+        foreach gate $clock_gates {
+            set inst [[block] findInst $gate]
+            if {$inst eq "NULL"} {
+                error "no clock gate $gate"
             }
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [inst_centre [$iterm getInst]] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+            set x [expr {$sum_x / $count}]
+            set y [expr {$sum_y / $count}]
+            $inst setLocation [database_units $x] [database_units $y]
+            puts [format "Clock gate %s: %d loads, centre %.1f %.1f um" $gate $count $x $y]
         }
-        set x [expr {$sum_x / $count}]
-        set y [expr {$sum_y / $count}]
-        $inst setLocation [database_units $x] [database_units $y]
-        puts [format "Clock gate %s: %d loads, centre %.1f %.1f um" $gate $count $x $y]
     }
     set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
     detailed_placement
@@ -41,6 +46,10 @@ if {$clock_trunk} {
     runner_hook cts_options
     clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
         {*}$cts_options
+    if {$clock_copies} {
+        # Spare flops onto the nearest ungated leaf (flow/clock_spares.tcl)
+        source flow/clock_spares.tcl
+    }
 }
 
 # Bus clock latency

@@ -138,6 +138,13 @@ set clock_gates {u_sequencer_gate.u_gate u_normalizer_gate.u_gate u_project_gate
 set clock_cluster_size 24
 set clock_cluster_diameter 100
 
+# Clock gate copies by location, each for a compact group of at most clock_clone_loads registers,
+# and each spare flop moved onto an ungated leaf whose driver lies within clock_spare_reach.
+# They are off, since they do not meet the limits on global routes; CLOCK_COPIES=1 takes them.
+set clock_copies [expr {[info exists ::env(CLOCK_COPIES)] ? $::env(CLOCK_COPIES) : 0}]
+set clock_spare_reach 50.0
+set clock_clone_loads [expr {[info exists ::env(CLOCK_CLONE_LOADS)] ? $::env(CLOCK_CLONE_LOADS) : 1000}]
+
 # Trunk from the clock pin to the taps in the logic strips
 # It is off until it meets the insertion and skew limits on global routes; CLOCK_TRUNK=1 takes it.
 set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 0}]
