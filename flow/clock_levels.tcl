@@ -51,6 +51,11 @@ foreach clock {clk_core s_axi_aclk} {
         [lindex $first 0] [expr {$mean / [llength $rows]}] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}] [lindex $first 1] [lindex $last 1]]
     if {$clock eq "clk_core"} {
         set core_rows $rows
+        set table [open $run_dir/arrivals_${stage}_$corner.txt w]
+        foreach row $rows {
+            puts $table $row
+        }
+        close $table
     }
 }
 

@@ -1,5 +1,5 @@
 # Trial of a clock tree on global routes, without the data repairs between
-# FLOW_RUN_DIR=DIR [CLOCK_CLONES=1] [CLOCK_WIRE="R C"] [CLOCK_RULES=1] [CLOCK_CLUSTER="size um"] [CTS_TRIAL=options] laypnr -exit flow/clock_trial.tcl
+# FLOW_RUN_DIR=DIR [CLOCK_CLONES=1] [CLOCK_WIRE="R C"] [CLOCK_RULES=1] [CLOCK_ROUTES=1] [CLOCK_CLUSTER="size um"] [CTS_TRIAL=options] laypnr -exit flow/clock_trial.tcl
 source flow/common.tcl
 load_stage 3_4_place
 
@@ -58,6 +58,10 @@ if {$clock_trunk} {
     if {[info exists ::env(CLOCK_SPARES)] && $::env(CLOCK_SPARES)} {
         source flow/clock_spares.tcl
     }
+}
+# CLOCK_ROUTES routes the clock nets first, near their shortest length
+if {[info exists ::env(CLOCK_ROUTES)] && $::env(CLOCK_ROUTES)} {
+    source flow/clock_routes.tcl
 }
 set ::clock_tree_built 1
 read_constraints

@@ -143,6 +143,8 @@ set clock_cluster_diameter 100
 # They are off, since they do not meet the limits on global routes; CLOCK_COPIES=1 takes them.
 set clock_copies [expr {[info exists ::env(CLOCK_COPIES)] ? $::env(CLOCK_COPIES) : 0}]
 set clock_spare_reach 50.0
+set clock_route_detour 1.25
+set clock_route_detour_wide 1.5
 set clock_clone_loads [expr {[info exists ::env(CLOCK_CLONE_LOADS)] ? $::env(CLOCK_CLONE_LOADS) : 1000}]
 
 # Trunk from the clock pin to the taps in the logic strips
