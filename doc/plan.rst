@@ -706,6 +706,18 @@ gates by default (``CLOCK_TRUNK=1`` takes the trunk). With the library's
 tree the routed layout gives 4.55 to 5.68 ns and 1.12 ns of skew at the slow
 corner (``make check_clock_tree``).
 
+A third way copies each clock gate by location (``flow/clock_clones.tcl``,
+``CLOCK_COPIES=1``): each gate's registers are cut by recursive halving into
+compact groups of at most 1,000, and each group gets an exact copy of the
+gate at its centre, on the same clock, enable and test enable, so that the
+tree builder reaches the copies in one tree with the ungated loads and each
+copy's tree stays short. On the eight-lane placement it took the latest pin
+from 3.73 to 3.33 ns on placement estimates and from 5.75 to 5.16 ns on
+global routes, with 0.87 ns of skew (*Clock tree with gate copies on the
+eight-lane layout*). Those routes are congested, since the eight-lane
+outline does not route yet, and no tree was routed there. The default is
+unchanged.
+
 Scan
 ====
 

@@ -29,3 +29,9 @@ clock_tree_designed_7,5bd7428,5_1_global_route,-8.858,-590.429,0.090,2 edges ove
 clock_tree_designed_9,4c0e605,5_1_global_route,-2.868,-313.280,0.102,11 edges over free tracks,,5035940,balance cells of run 10 taken out and placed again on global routes; clk_core insertion 4.59 ns skew 0.82 ns slow; left out
 clock_tree_designed_10,4c0e605,4_cts,0.052,0,0.100,,,4950919,CLOCK_TRUNK=1 as committed; clk_core insertion 3.42 ns skew 0.58 ns slow and 1.41 ns 0.26 ns fast on placement estimates
 clock_tree_designed_10,4c0e605,5_1_global_route,-5.213,-367.837,-0.003,9 edges over free tracks,,5031669,clk_core insertion 4.39 ns skew 1.10 ns slow and 1.83 ns 0.49 ns fast; not routed since the limits are not met; library's tree stays the default
+clock_tree_third_base,bcff37f,4_cts,0.222,0,0.100,,,4675408,eight-lane placement at 2978.04 x 1985.60 um; library's tree; clk_core 3.61 to 3.92 ns skew 0.31 ns slow and 1.40 to 1.59 ns fast on placement estimates; bus clock 7 delay cells
+clock_tree_third_base,bcff37f,5_1_global_route,,,,45% of the die over capacity (up to 1179%),,,GRT-0116: global routing of the eight-lane placement does not finish; least feasible placement density 0.74
+clock_tree_third_lib,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,trial without data repair; library's tree; clk_core 4.71 to 5.75 ns skew 1.04 ns slow on congested global routes
+clock_tree_third_copies,3f36e0e,4_cts,0.266,0,0.100,,,4684175,CLOCK_COPIES=1: 20 gate copies; clk_core 3.31 to 3.50 ns skew 0.20 ns slow and 1.29 to 1.43 ns fast on placement estimates; bus clock 5 delay cells; gate enables 0.42 ns
+clock_tree_third_copies,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,trial without data repair; gate copies; clk_core 4.30 to 5.16 ns skew 0.87 ns slow and 1.70 to 2.03 ns fast on congested global routes; not routed
+clock_tree_third_wire,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,trial; gate copies built on met3 and met4 at 1.45 R and 1.27 C; clk_core 5.08 to 5.69 ns skew 0.61 ns slow on congested global routes
