@@ -715,8 +715,9 @@ copy's tree stays short. On the eight-lane placement it took the latest pin
 from 3.73 to 3.33 ns on placement estimates and from 5.75 to 5.16 ns on
 global routes, with 0.87 ns of skew (*Clock tree with gate copies on the
 eight-lane layout*). Those routes are congested, since the eight-lane
-outline does not route yet, and no tree was routed there. The default is
-unchanged.
+outline does not route yet, and no tree was routed there. On the
+sixteen-lane placement the copies gave 5.90 ns against 5.78 ns on global
+routes, so the gain does not hold, and the default is unchanged.
 
 Scan
 ====

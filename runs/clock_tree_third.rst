@@ -82,38 +82,42 @@ eight-lane placement with the flow's options, then routes globally at once, with
 repairs between. Figures are at the slow corner: the tree builder's own latency line, the range over the sinks on the placement estimate,
 and the range on global routes (insertion from the latest sink, skew from the spread).
 
-=======  ===============================================  ==============  ==============  ==============
-run      change                                           tree builder    placed          global routes
-=======  ===============================================  ==============  ==============  ==============
-lib      library's tree below the gates (the default)     3.45-3.73 /     3.62-3.92 /     4.71-5.75 /
-                                                          0.28            0.30            1.04
-copies   gate copies, at most 1,000 registers each        3.19-3.33 /     3.30-3.49 /     4.30-5.16 /
-                                                          0.14            0.19            0.87
-c2000    copies of at most 2,000 registers                                3.80-4.06 /     4.92-6.06 /
-                                                                          0.26            1.15
-wire     copies, clock layers at 1.45 R and 1.27 C while  4.12-4.37 /     3.80-4.17 /     5.08-5.69 /
-         the tree is built                                0.25            0.37            0.61
-c500     as wire, copies of at most 500 registers         4.75-4.97 /     4.35-4.74 /
-                                                          0.21            0.39
-spares   copies, spare flops onto the nearest ungated                     3.17-4.87 /
-         leaf at any distance                                             1.69
-sp50     the same within 50 um (4 flops moved)                            3.30-3.50 /
-                                                                          0.20
-inv      as wire, tree of inverters alone                 5.63-6.56 /     5.15-6.18 /
-                                                          0.93            1.03
-clk      as wire, clock inverters and clock buffers       4.60-4.90 /     4.28-4.56 /
-         alone                                            0.30            0.28
-rules    copies, estimates foretelling extraction by the  4.17-4.50 /     3.96-4.49 /     5.41-6.53 /
-         kit's maximum rules while the tree is built      0.33            0.54            1.12
-cl48     copies, leaf clusters of 48 within 150 um        4.15-4.33 /     4.36-4.58 /
-                                                          0.18            0.22
-lib48    library's tree, leaf clusters of 48 within       4.06-4.34 /     4.26-4.56 /
-         150 um                                           0.29            0.30
-routes   copies, clock nets of up to eight pins routed                    3.30-3.49 /     4.30-5.16 /
-         first within 1.25 or 1.5 times their box                         0.19            0.87
-trunk    the trunk designed from the floorplan                            3.42-3.70 /     3.70-4.71 /
-         (CLOCK_TRUNK=1)                                                  0.28            1.01
-=======  ===============================================  ==============  ==============  ==============
+========  ===============================================  ==============  ==============  ==============
+run       change                                           tree builder    placed          global routes
+========  ===============================================  ==============  ==============  ==============
+lib       library's tree below the gates (the default)     3.45-3.73 /     3.62-3.92 /     4.71-5.75 /
+                                                           0.28            0.30            1.04
+copies    gate copies, at most 1,000 registers each        3.19-3.33 /     3.30-3.49 /     4.30-5.16 /
+                                                           0.14            0.19            0.87
+c2000     copies of at most 2,000 registers                                3.80-4.06 /     4.92-6.06 /
+                                                                           0.26            1.15
+wire      copies, clock layers at 1.45 R and 1.27 C while  4.12-4.37 /     3.80-4.17 /     5.08-5.69 /
+          the tree is built                                0.25            0.37            0.61
+c500      as wire, copies of at most 500 registers         4.75-4.97 /     4.35-4.74 /
+                                                           0.21            0.39
+spares    copies, spare flops onto the nearest ungated                     3.17-4.87 /
+          leaf at any distance                                             1.69
+sp50      the same within 50 um (4 flops moved)                            3.30-3.50 /
+                                                                           0.20
+inv       as wire, tree of inverters alone                 5.63-6.56 /     5.15-6.18 /
+                                                           0.93            1.03
+clk       as wire, clock inverters and clock buffers       4.60-4.90 /     4.28-4.56 /
+          alone                                            0.30            0.28
+rules     copies, estimates foretelling extraction by the  4.17-4.50 /     3.96-4.49 /     5.41-6.53 /
+          kit's maximum rules while the tree is built      0.33            0.54            1.12
+cl48      copies, leaf clusters of 48 within 150 um        4.15-4.33 /     4.36-4.58 /
+                                                           0.18            0.22
+lib48     library's tree, leaf clusters of 48 within       4.06-4.34 /     4.26-4.56 /
+          150 um                                           0.29            0.30
+routes    copies, clock nets of up to eight pins routed                    3.30-3.49 /     4.30-5.16 /
+          first within 1.25 or 1.5 times their box                         0.19            0.87
+trunk     the trunk designed from the floorplan                            3.42-3.70 /     3.70-4.71 /
+          (CLOCK_TRUNK=1)                                                  0.28            1.01
+lib16     library's tree, sixteen-lane placement           3.99-4.10 /     4.19-4.32 /     4.93-5.78 /
+                                                           0.11            0.14            0.85
+copies16  gate copies, sixteen-lane placement              4.24-4.44 /     4.46-4.66 /     5.23-5.90 /
+                                                           0.19            0.20            0.67
+========  ===============================================  ==============  ==============  ==============
 
 The gate copies (``flow/clock_clones.tcl``) cut each gate's registers by recursive halving into
 compact groups of at most 1,000 and give each group an exact copy of the gate, on the same clock,
@@ -150,6 +154,13 @@ latest pin on global routes (4.71 ns, an SRAM clock pin of a mode bank) and the 
 pin (3.70 ns), but 1.01 ns of skew, and its pins spread over the whole range (mean 4.19 ns, 937
 pins later than 4.5 ns).
 
+On the sixteen-lane placement of the last routed layout, which routes, the copies do not help:
+the library's tree gives 4.19 to 4.32 ns placed and 4.93 to 5.78 ns with 0.85 ns of skew on global
+routes (that layout routed gave 4.55 to 5.68 ns), and the copies (21 of the sequencer's gate)
+4.46 to 4.66 ns placed and 5.23 to 5.90 ns with 0.67 ns of skew. So the copies' gain on the
+eight-lane placement is not a property of the method, and the tree builder's result moves by
+several tenths of a nanosecond with the placement of its sinks.
+
 The global routing stage's own evening of the tree (``repair_clock_tree`` on the global routes)
 undid its round on the library's tree (skew 1.60 ns after the round against 0.99 ns before), and
 left the copies runs as they were.
@@ -177,9 +188,11 @@ sequencer's), the same function at a lower drive.
 Checks on the copies
 --------------------
 
-Sign-off's equivalence check (``signoff run signoff/akikiki_cmd.toml --only rtl,equiv``, with the
-copies run's DEF from its global routes in place of the final DEF) passed, 6 of 6 items, in 531 s,
-with scan_en and scan_mode at 0 and the scan outputs not compared. ``make check_spares`` on the
+Sign-off's checks ``signoff run signoff/akikiki_cmd.toml --only rtl,equiv``, with the copies
+run's DEF from its global routes in place of the final DEF, passed: equiv 6 of 6 items in 531 s
+and rtl 7 of 7 in 1,849 s, with scan_en and scan_mode at 0 and the scan outputs not compared. Its
+rtl note says that 1,754 of 63,487 compare points, in the normalizer's multipliers, rest on 20,000
+random cycles rather than a proof. ``make check_spares`` on the
 same DEF fails four items, and on the eight-lane placement without copies it fails the same four
 (no net u_project.out_of_range, cells beyond a spare gate's and a spare flop's reach, and no spare
 mux2 beside output bit 15), so they belong to the eight-lane placement, not to the copies. The
@@ -188,8 +201,9 @@ spare flop beside ingest stays on an ungated clk_core leaf, 42 um from the tone-
 Result
 ------
 
-No tree meets the limits on this layout, and the layout cannot be routed until its outline or
-placement changes, so nothing was routed and ``make check_clock_tree`` was not run on it. The flow
+No tree meets the limits on this layout, the copies' gain did not hold on the sixteen-lane
+placement, and the layout cannot be routed until its outline or placement changes, so nothing was
+routed and ``make check_clock_tree`` was not run on it. The flow
 keeps the library's tree by default; ``CLOCK_COPIES=1`` takes the gate copies (with the spare flop
 step, which moves nothing at a reach of 50 um). The project's clock check stays open with the
 routed figures of the sixteen-lane layout (4.55 to 5.68 ns, skew 1.12 ns at the slow corner).

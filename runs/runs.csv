@@ -35,3 +35,5 @@ clock_tree_third_lib,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,
 clock_tree_third_copies,3f36e0e,4_cts,0.266,0,0.100,,,4684175,CLOCK_COPIES=1: 20 gate copies; clk_core 3.31 to 3.50 ns skew 0.20 ns slow and 1.29 to 1.43 ns fast on placement estimates; bus clock 5 delay cells; gate enables 0.42 ns
 clock_tree_third_copies,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,trial without data repair; gate copies; clk_core 4.30 to 5.16 ns skew 0.87 ns slow and 1.70 to 2.03 ns fast on congested global routes; not routed
 clock_tree_third_wire,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,trial; gate copies built on met3 and met4 at 1.45 R and 1.27 C; clk_core 5.08 to 5.69 ns skew 0.61 ns slow on congested global routes
+clock_tree_third_lib16,643a682,5_1_global_route,,,,,,,trial on the sixteen-lane placement of the last routed layout; library's tree; clk_core 4.93 to 5.78 ns skew 0.85 ns slow on global routes (4.19 to 4.32 ns placed)
+clock_tree_third_copies16,643a682,5_1_global_route,,,,,,,trial on the sixteen-lane placement; gate copies; clk_core 5.23 to 5.90 ns skew 0.67 ns slow on global routes (4.46 to 4.66 ns placed); the copies' gain does not hold
