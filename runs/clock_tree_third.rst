@@ -203,10 +203,12 @@ Result
 
 No tree meets the limits on this layout, the copies' gain did not hold on the sixteen-lane
 placement, and the layout cannot be routed until its outline or placement changes, so nothing was
-routed and ``make check_clock_tree`` was not run on it. The flow
-keeps the library's tree by default; ``CLOCK_COPIES=1`` takes the gate copies (with the spare flop
-step, which moves nothing at a reach of 50 um). The project's clock check stays open with the
-routed figures of the sixteen-lane layout (4.55 to 5.68 ns, skew 1.12 ns at the slow corner).
+routed and ``make check_clock_tree`` was not run on it. The flow keeps the library's tree by
+default: with CLOCK_COPIES unset, the clock tree stage of c1699ec builds the same tree as before,
+to the same latency line and 7 bus delay cells. ``CLOCK_COPIES=1`` takes the gate copies, with the
+spare flop step, which moves 4 of the 102 spare flops at a reach of 50 um. The project's clock
+check stays open with the routed figures of the sixteen-lane layout (4.55 to 5.68 ns, skew
+1.12 ns at the slow corner).
 
 ========  ==========  ==========================  ==========================  ==========================  ==========================
 corner    clock       library's tree (lib)        gate copies (copies)        copies at measured wire     trunk (trunk)
