@@ -717,7 +717,8 @@ global routes, with 0.87 ns of skew (*Clock tree with gate copies on the
 eight-lane layout*). Those routes are congested, since the eight-lane
 outline does not route yet, and no tree was routed there. On the
 sixteen-lane placement the copies gave 5.90 ns against 5.78 ns on global
-routes, so the gain does not hold, and the default is unchanged.
+routes, so the gain does not hold. The project's equivalence job left the
+copies undecided after its hour, so the default is unchanged.
 
 Scan
 ====

@@ -192,7 +192,13 @@ Sign-off's checks ``signoff run signoff/akikiki_cmd.toml --only rtl,equiv``, wit
 run's DEF from its global routes in place of the final DEF, passed: equiv 6 of 6 items in 531 s
 and rtl 7 of 7 in 1,849 s, with scan_en and scan_mode at 0 and the scan outputs not compared. Its
 rtl note says that 1,754 of 63,487 compare points, in the normalizer's multipliers, rest on 20,000
-random cycles rather than a proof. ``make check_spares`` on the
+random cycles rather than a proof.
+
+The project's equivalence job (``make check_equiv`` with ``CHECK_LAST_DEF`` set to that DEF) did
+not prove the copies: it ended undecided (exit 2, 105 compare points open when its 3,600 s budget
+ran out), so the check fails. The same job on the library tree's trial DEF from the same placement
+proved it equivalent in 87 s, and on the flow's clock tree stage with the library's tree in 115 s.
+The copies would need that proof before they could become the default. ``make check_spares`` on the
 same DEF fails four items, and on the eight-lane placement without copies it fails the same four
 (no net u_project.out_of_range, cells beyond a spare gate's and a spare flop's reach, and no spare
 mux2 beside output bit 15), so they belong to the eight-lane placement, not to the copies. The

@@ -37,3 +37,4 @@ clock_tree_third_copies,3f36e0e,5_1_global_route,,,,congested (allow_congestion)
 clock_tree_third_wire,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,trial; gate copies built on met3 and met4 at 1.45 R and 1.27 C; clk_core 5.08 to 5.69 ns skew 0.61 ns slow on congested global routes
 clock_tree_third_lib16,643a682,5_1_global_route,,,,,,,trial on the sixteen-lane placement of the last routed layout; library's tree; clk_core 4.93 to 5.78 ns skew 0.85 ns slow on global routes (4.19 to 4.32 ns placed)
 clock_tree_third_copies16,643a682,5_1_global_route,,,,,,,trial on the sixteen-lane placement; gate copies; clk_core 5.23 to 5.90 ns skew 0.67 ns slow on global routes (4.46 to 4.66 ns placed); the copies' gain does not hold
+clock_tree_third_copies_equiv,643a682,check_equiv,,,,,,,make check_equiv on the netlist of the copies trial's DEF: undecided (exit 2) after 3592 s with 105 compare points open; the library tree's trial DEF of the same placement proves in 87 s
