@@ -140,7 +140,8 @@ set clock_cluster_diameter 100
 
 # Clock gate copies by location, each for a compact group of at most clock_clone_loads registers,
 # and each spare flop moved onto an ungated leaf whose driver lies within clock_spare_reach.
-# They are off, since they do not meet the limits on global routes; CLOCK_COPIES=1 takes them.
+# They are off: they do not meet the limits on global routes, and the equivalence job leaves
+# them undecided; CLOCK_COPIES=1 takes them.
 set clock_copies [expr {[info exists ::env(CLOCK_COPIES)] ? $::env(CLOCK_COPIES) : 0}]
 set clock_spare_reach 50.0
 set clock_route_detour 1.25
