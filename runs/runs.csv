@@ -44,3 +44,12 @@ outline_f80b,5d543f9,5_1_global_route,,,,20491 edges short of free tracks,,,eigh
 outline_f80,5d543f9,5_1_global_route,-1.914,,0.097,10564 edges over adjusted capacity; 6 short after the tree repair,,,eight lanes; frozen outline with 80 um middle channels without lane bands; chosen
 revision_a1,2429d65,a1_3_route,-0.383,-4.355,0.069,,0,,trial of the A1 stages with out_of_range driving the 15 selects directly (uncommitted); 12 of 15 saturated bits miss setup at ss by up to 0.383 ns; 19 spare gates
 revision_a1,af85bf3,a1_3_route,-0.116,-1.670,0.069,,0,,A1 on the 16-lane A0 of 40a1b2a with three select inverters; changed paths +0.586 ns setup ss and +0.283 ns hold ff; worst path is A0's own; 22 spare gates and 1 flop; 0 antenna violations; frozen fails layer/li1 on 71 mcon vias; sign-off routing and antenna pass; XOR equal through li1
+clock_tree_third_base,bcff37f,4_cts,0.222,0,0.100,,,4675408,eight-lane placement at 2978.04 x 1985.60 um; library's tree; clk_core 3.61 to 3.92 ns skew 0.31 ns slow and 1.40 to 1.59 ns fast on placement estimates; bus clock 7 delay cells
+clock_tree_third_base,bcff37f,5_1_global_route,,,,45% of the die over capacity (up to 1179%),,,GRT-0116: global routing of the eight-lane placement does not finish; least feasible placement density 0.74
+clock_tree_third_lib,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,trial without data repair; library's tree; clk_core 4.71 to 5.75 ns skew 1.04 ns slow on congested global routes
+clock_tree_third_copies,3f36e0e,4_cts,0.266,0,0.100,,,4684175,CLOCK_COPIES=1: 20 gate copies; clk_core 3.31 to 3.50 ns skew 0.20 ns slow and 1.29 to 1.43 ns fast on placement estimates; bus clock 5 delay cells; gate enables 0.42 ns
+clock_tree_third_copies,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,trial without data repair; gate copies; clk_core 4.30 to 5.16 ns skew 0.87 ns slow and 1.70 to 2.03 ns fast on congested global routes; not routed
+clock_tree_third_wire,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,,trial; gate copies built on met3 and met4 at 1.45 R and 1.27 C; clk_core 5.08 to 5.69 ns skew 0.61 ns slow on congested global routes
+clock_tree_third_lib16,643a682,5_1_global_route,,,,,,,trial on the sixteen-lane placement of the last routed layout; library's tree; clk_core 4.93 to 5.78 ns skew 0.85 ns slow on global routes (4.19 to 4.32 ns placed)
+clock_tree_third_copies16,643a682,5_1_global_route,,,,,,,trial on the sixteen-lane placement; gate copies; clk_core 5.23 to 5.90 ns skew 0.67 ns slow on global routes (4.46 to 4.66 ns placed); the copies' gain does not hold
+clock_tree_third_copies_equiv,643a682,check_equiv,,,,,,,make check_equiv on the netlist of the copies trial's DEF: undecided (exit 2) after 3592 s with 105 compare points open; the library tree's trial DEF of the same placement proves in 87 s
