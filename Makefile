@@ -321,13 +321,18 @@ check_a1_spares_bad_input:
 	grep -E "FAIL: [0-9]+ spare gates taken, above the limit of $(A1_SPARE_LIMIT)" $(CHECKS_DIR)/a1_spares_bad_input.log
 
 # Whole sign-off
-# Rebuilds the block to GDS, runs the sign-off command on it, then the project's own checks and
-# the A0 to A1 XOR. Each runs even when one before it fails, and any failing fails the target.
+# Rebuilds revision A0 to GDS and revision A1 from it, runs the sign-off command on each, then
+# the project's own checks of both and the A0 to A1 XOR. Each runs even when one before it
+# fails, and any failing fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_A1_CONFIG := signoff/akikiki_cmd_a1.toml
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final
+signoff: final a1 a1_synth
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/akikiki_cmd || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/akikiki_cmd || status=1; \
+	signoff run $(SIGNOFF_A1_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/akikiki_cmd_a1 || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks_a1 || status=1; \
 	$(MAKE) xor || status=1; \
 	exit $$status
 
