@@ -153,3 +153,38 @@ built, so the stages have not yet run on its database; a rebuilt A0 whose synthe
 changes the phase path stops the saturation stage with a message rather than guess. The
 spare count, the route checks, sign-off's frozen, routing and antenna checks and the XOR
 were run.
+
+On the eight-lane A0
+--------------------
+
+The same stages ran on the eight-lane A0 layout of the flow at 661dcb2 (the layout of the
+third whole sign-off), with the stage scripts of 4a3fb6c and fbdaeec, each stage started by
+hand with the flow's own command, on four cores. ``make a1`` on that build folder had started
+to rebuild A0 from synthesis, and was stopped before anything past the taps stage was
+written, since the whole sign-off of A0 was reading the same folder.
+
+=========================================  ==========================  ==========================
+run                                        first route                 as committed (4a3fb6c)
+=========================================  ==========================  ==========================
+complement of bit 25 taken                 beside the muxes            beside the head register
+bit 15                                     from the head register      second inverter at the muxes
+worst changed path, setup at ss            -0.197 ns                   -0.119 ns
+changed paths that miss                    8 spares                    5 spares
+hold at ff of the changed paths            +0.24 ns or more            +0.24 ns or more
+=========================================  ==========================  ==========================
+
+The head register ``u_project.queue_value[0][25]`` is an sdfxtp_1, and with the complement's
+inverter at the muxes it drove the whole wire to them besides A0's own range logic: 0.108 pF
+and a slew of 1.58 ns at ss. Moving the inverter beside it took 0.08 ns back. What is left runs
+from A0's range logic (``_126189_``, an o21ai_1 at 6.93 ns) through the select root and a half
+driver to ``spare_a1_out_2_mux2_0``, whose output drives 0.116 pF back to the phase-path load
+and on through A0's output formatting (six cells) to ``m_clean_tdata[2]``. The eight-lane A0
+does not leave the planned 3.0 ns of slack into the output register, so the miss stays listed
+(``akikiki_cmd_a1:slack:setup/*``). A trial that took the free spare mux2 nearest to each
+phase-path load instead spread the muxes up to 270 um apart and missed by 0.62 ns, so it was
+not kept.
+
+The spare count (``make check_a1_spares``) passes: 23 gates and 1 flop of 2,926 spare cells, the
+15 output-group mux2, 5 inv_2 and the or2, mux2 and and2 beside ingest with its flop. The XOR
+(``make xor``, 256 s) finds every layer through li1 equal, and mcon, met1 to met4 and their
+vias differ, as a metal change must.
