@@ -4,7 +4,7 @@ Third whole sign-off
 This whole ``signoff run signoff/akikiki_cmd.toml --record`` ran on the eight-lane layout that
 the flow of commit 661dcb2 built (RTL frozen at 21d2b95, the frozen outline with middle-row
 channels of 80 um, *Outline at eight lanes*), with the configuration and pending list of commit
-cd9e74c. It took 43 minutes, the DRC alone 43 of them in parallel with the rest. The verdict was
+cd9e74c. It took 46 minutes, 43 of them in the DRC, which ran beside the other checks. The verdict was
 SIGNOFF FAIL: 27 checks passed, slack and electrical stay open under their pending rows, and
 record failed only because this run wrote runs/signoff.csv for the first time, so its row was
 removed. The rtl check now passes, since the eight-lane sequencer declares its register arrays
