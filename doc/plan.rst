@@ -1015,26 +1015,24 @@ Known limitations
   ``saturate`` case, a long mode from a low floor and then a frame along it,
   which ``+test=clear`` replays).
 * The input holds at the start of each frame and during output back-pressure
-  (Frame schedule), so the sender must buffer up to eight phases at a frame
-  start, and any phases that arrive while the output is stalled.
+  (Frame schedule), so a sender with one phase every 64 cycles must buffer up
+  to two phases at a frame start, about ten after a core reset, and any phases
+  that arrive while the output is stalled.
 
 Build status
 ============
 
-The repository holds the RTL of every unit at ``LANES = 16``, the reference
-model with its cases, unit testbenches, the top-level testbench with its ten
-runs, and the layout flow through routing, fill and GDS (floorplan, scan swap,
+The repository holds the RTL of every unit at ``LANES = 8``, the reference
+model with its cases, unit testbenches, the top-level testbench with its twelve
+runs, the layout flow through routing, fill and GDS (floorplan, scan swap,
 pins, power grid, taps, global placement, spare cells, scan chains, repair and
 detailed placement, clock tree, global and detailed routing, routed repair),
-with the floorplan check, the early sign-off, the routed check and the
-project's own checks. Two whole sign-offs ran on routed layouts (*First
-whole sign-off*, *Second whole sign-off*); setup at the slow corner, slew and
-capacitance, and the clock tree's insertion delay and skew are still open. These are not built yet:
-
-* the 8- and 4-lane schedules,
-* revision A1's layout: the ECO script, its equivalence proof, its sign-off
-  and the XOR with A0. Its RTL patches, its cases and its bench runs are in
-  place (Revision A1).
+revision A1's patches and its stages on A0's routed database, with the
+floorplan check, the early sign-off, the routed check and the project's own
+checks. Three whole sign-offs ran on routed A0 layouts, the third on the
+eight-lane layout (*Third whole sign-off*), and one on revision A1. Setup at
+the slow corner, slew and capacitance, and the clock tree's insertion delay
+and skew at the slow corner are still open. The 4-lane schedule is not built.
 
 These figures come from runs. Every other figure in this document is derived
 here.
@@ -1042,9 +1040,9 @@ here.
 =====================  ==========================  =====================================================
 figure                 value                       run
 =====================  ==========================  =====================================================
-synthesized cells      133,390, 133,094, 131,382   *First placement at full size*, placement at e7464ff
-trial die              3,112.8 x 2,075.4 um        placement at e7464ff
-spare cells            1.91% of the cell area      placement at e7464ff
-frame_cycles           7,600                       workload run, sign-off of lock, design and bench at 1026a10
-clean_latency_cycles   16                          sign-off of lock, design and bench with the fit register
+synthesized cells      104,583 at eight lanes      synthesis of the RTL of 21d2b95 (130,888 at sixteen)
+die                    3,112.8 x 2,075.4 um        frozen outline, *Outline at eight lanes*
+spare cells            1.80% of the cell area      ``make check_spares`` on the layout of 661dcb2
+frame_cycles           6,558                       workload run, sign-off bench at ec367f1 and in the third whole sign-off
+clean_latency_cycles   16                          the same runs
 =====================  ==========================  =====================================================
