@@ -886,15 +886,15 @@ Spare cells, nets and gate budget
 
 The requirements allow at most 30 spare gates for both changes together.
 
-==============  =================================================  =====
-change          spare cells                                        gates
-==============  =================================================  =====
-saturation      15 mux2_2 of the output group, 1 inv_2 for !q[25],  19
-                3 inv_2 for the select
-tone-gap flag   or2_2, mux2_2 and and2_2 of the cluster beside      3
+==============  ====================================================  =====
+change          spare cells                                           gates
+==============  ====================================================  =====
+saturation      15 mux2_2 of the output group, 2 inv_2 for !q[25]      20
+                and its copy at the muxes, 3 inv_2 for the select
+tone-gap flag   or2_2, mux2_2 and and2_2 of the cluster beside         3
                 ingest's tone-mismatch register, 1 sdfrtp_1
-total                                                              22
-==============  =================================================  =====
+total                                                                  23
+==============  ====================================================  =====
 
 The ECO script on A0's routed database makes these connections. Names are
 the RTL's and the spare stage's (*Spare cells and revision A1*). A spare
@@ -903,13 +903,15 @@ every other spare input stays tied.
 
 Saturation, for each bit i from 0 to 14, with one mux2_2 of
 ``spare_a1_out_N_mux2_0`` (N from 0 to 19, any fifteen, nearest to bit i
-first) and one inv_2 of the nearest gate cluster:
+first), one inv_2 beside the head register of bit 25 and one beside the
+muxes:
 
 ==========================  ===========================================================================
 pin                         net
 ==========================  ===========================================================================
-inv_2 A                     ``u_project.queue_value[0][25]``
-inv_2 Y                     new net, to A1 of all fifteen mux2
+inv_2 A (beside bit 25)     ``u_project.queue_value[0][25]``
+inv_2 Y (beside bit 25)     new net, to A1 of all fifteen mux2 and to the second inv_2
+second inv_2 Y              new net, to the pins of bit 15 (below)
 mux2 A0                     ``u_project.queue_value[0][i]``
 mux2 S                      ``u_project.out_of_range`` through two inv_2 (see below)
 mux2 X                      new net, to the pins that took ``u_project.queue_value[0][i]`` into the output word
@@ -920,7 +922,8 @@ Those pins are the logic of phase_field bit i, which feeds the D paths of
 ``u_project.queue_value[0][i]``, which keeps its other loads: entry 0's own
 next-state logic and the scan input (SCD) of the flop after it in its
 chain. For bit 15, the pins that took ``u_project.queue_value[0][15]`` into
-the output word move to ``u_project.queue_value[0][25]``, with no gate, and
+the output word move to the second inverter's output, a copy of
+``u_project.queue_value[0][25]``, and
 the other loads of bit 15 (the range check among them) stay. ``out_of_range``
 keeps its load into ``event_wrapped``, so WRAPPED counts as before.
 
