@@ -53,3 +53,6 @@ clock_tree_third_wire,3f36e0e,5_1_global_route,,,,congested (allow_congestion),,
 clock_tree_third_lib16,643a682,5_1_global_route,,,,,,,trial on the sixteen-lane placement of the last routed layout; library's tree; clk_core 4.93 to 5.78 ns skew 0.85 ns slow on global routes (4.19 to 4.32 ns placed)
 clock_tree_third_copies16,643a682,5_1_global_route,,,,,,,trial on the sixteen-lane placement; gate copies; clk_core 5.23 to 5.90 ns skew 0.67 ns slow on global routes (4.46 to 4.66 ns placed); the copies' gain does not hold
 clock_tree_third_copies_equiv,643a682,check_equiv,,,,,,,make check_equiv on the netlist of the copies trial's DEF: undecided (exit 2) after 3592 s with 105 compare points open; the library tree's trial DEF of the same placement proves in 87 s
+eight_lane_route,661dcb2,5_route,-0.141,-0.638,0.054,6 edges short after the tree repair,0,,eight-lane A0 on the frozen outline with 80 um middle channels; flow view; routed repair rounds 1 to 4 undone; 293 pins over limits in the flow's view
+signoff_third,661dcb2,signoff,-0.225,-1.637,0.061,,0,6460220,whole sign-off of the eight-lane A0 with configuration of cd9e74c; SIGNOFF FAIL on slack and electrical (267 slew and 10 capacitance at ss); DRC LVS rtl equiv pass; 241.1 mW; IR 0.15%; clk_core 3.42 to 4.20 ns skew 0.78 ns slow
+a1_eight_lane,4a3fb6c,a1_route,-0.119,,0.242,,0,,revision A1 on the eight-lane A0; changed paths; 23 spare gates and 1 flop; XOR equal through li1; equivalence exit 0 after 108 s
