@@ -23,10 +23,9 @@ built configuration, all eleven runs pass in sign-off's bench at ec367f1
 its design and bench checks passed with the same figures. "Bench at ec367f1
 and c4bcff0" below means these two runs. Unit runs are those of ``make unit``
 at 6bb5b85 (*Akikiki-CMD verification*, Unit benches), which we ran again at
-c4bcff0 with the same results. Layout figures come
-from the latest routed layout, the sixteen-lane layout of 40a1b2a, because
-the eight-lane design has so far only been taken to global routing
-(*Outline at eight lanes*).
+c4bcff0 with the same results. Layout figures come from the eight-lane
+layout of the flow at 661dcb2 (*Third whole sign-off*) where it has been
+measured, and from the sixteen-lane layout of 40a1b2a where noted.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +113,11 @@ the eight-lane design has so far only been taken to global routing
        the reserved bit, the clear strobe, the mismatch net and the
        out-of-range net survive synthesis and layout (*Revision A1 nets kept by
        kit cells in ingest*), and it passed on the sixteen-lane layout of
-       40a1b2a (*Second whole sign-off*). The A1 ECO has not been run, because
-       A1 is not built (signoff/pending, revision_a1).
+       40a1b2a (*Second whole sign-off*) and again on the eight-lane layout of
+       661dcb2. The A1 ECO ran on that layout with 23 spare gates and 1 flop,
+       its routed netlist is equal to the patched RTL and its XOR with A0 is
+       equal through li1 (*Revision A1 on the routed A0 database*); its
+       changed paths miss setup at ss by 0.12 ns (listed in signoff/pending).
    * - R8
      - A bus clear lasting two clk_core cycles loses an event that meets it.
      - minor
@@ -163,8 +165,9 @@ the eight-lane design has so far only been taken to global routing
        size*). At 8 lanes only the frozen outline routes globally, and with
        80 um middle channels it gives 10,564 edges over the adjusted capacity
        and 6 short of free tracks (run f80 at 5d543f9, *Outline at eight
-       lanes*). The floorplan check is not recorded on an eight-lane placement
-       yet.
+       lanes*). The floorplan check passes on the eight-lane placement of
+       the landing checks at 8913779, with the 43.8% starting utilization
+       listed in signoff/pending.
    * - R13
      - The covariance port-0 pins were misplaced, and with the rows flush to
        the die edges the port-1 ties and the 144 north pins had no room.
@@ -176,7 +179,8 @@ the eight-lane design has so far only been taken to global routing
        unrouted-net test (``make check_route``) passed on the first routed
        layout of 59e6dc9 (*First routed block*), and sign-off's routing check
        passed with 0 router violations on the sixteen-lane layout of 40a1b2a
-       (*Second whole sign-off*).
+       (*Second whole sign-off*) and on the eight-lane layout of 661dcb2
+       (*Third whole sign-off*).
    * - R14
      - The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
        meets, and the tree has 18 macro clock pins, not 13.
@@ -185,7 +189,9 @@ the eight-lane design has so far only been taken to global routing
        to 18 pins. The 512x32 wrapper ties its unused clk1 low, so the
        covariance banks add no sinks beyond clk0.
      - ``make check_clock_tree`` counts the 18 macro clock pins among
-       clk_core's sinks. On the sixteen-lane layout of 40a1b2a it fails at the
+       clk_core's sinks. On the eight-lane layout of 661dcb2 it fails at the
+       slow corner only (3.420 to 4.196 ns, skew 0.776 ns) and passes at
+       typical and fast (*Third whole sign-off*). On the sixteen-lane layout of 40a1b2a it failed at the
        slow corner (clk_core 4.554 to 5.675 ns, skew 1.120 ns, against 4.0 and
        0.6 ns) and on skew at typical (0.621 ns), and passes at the fast corner
        (*Second whole sign-off*, listed in signoff/pending). Sign-off's clock
