@@ -167,16 +167,15 @@ with the same figures.
 
 Gate-level simulation is sign-off's gatesim check, which runs every bench run
 on the synthesized netlist and on the final layout's netlist, each from three
-random start states and from all ones. The 8-lane design has no layout yet, so
-only the synthesized netlist can be simulated, and the final-netlist item
-fails because its file is missing.
+random start states and from all ones. The whole sign-offs of the eight-lane
+layout simulate both the synthesized and the final netlist.
 
 ==========  ============================  ===========================================
 commit      netlist                       result
 ==========  ============================  ===========================================
 cc55e0d     synthesized, 106,631 cells    44 of 44 runs pass (11 runs from 4 starts)
 ec367f1     synthesized, 104,596 cells    44 of 44 runs pass (11 runs from 4 starts)
-both        final layout                  not run, no 8-lane layout
+661dcb2     synthesized and final layout  gatesim 24 of 24 items pass (*Third whole sign-off*, A0 and A1)
 ==========  ============================  ===========================================
 
 Surviving mutants
@@ -384,5 +383,5 @@ The bench does not check these cases.
 * The start conditions through the wrap of the 16-bit frame, sweep, product
   and pass counters (review finding E1). The first wrap comes after 65,535
   frames, about 430 million cycles back to back, and the bench cannot set the
-  counters. The review asks for a unit run that presets them below the wrap,
-  which does not exist yet, so the wrap is unchecked.
+  counters. The counter wrap unit run (Unit benches) presets them below the
+  wrap instead, so the top-level bench itself does not reach it.
