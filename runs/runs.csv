@@ -56,3 +56,4 @@ clock_tree_third_copies_equiv,643a682,check_equiv,,,,,,,make check_equiv on the 
 eight_lane_route,661dcb2,5_route,-0.141,-0.638,0.054,6 edges short after the tree repair,0,,eight-lane A0 on the frozen outline with 80 um middle channels; flow view; routed repair rounds 1 to 4 undone; 293 pins over limits in the flow's view
 signoff_third,661dcb2,signoff,-0.225,-1.637,0.061,,0,6460220,whole sign-off of the eight-lane A0 with configuration of cd9e74c; SIGNOFF FAIL on slack and electrical (267 slew and 10 capacitance at ss); DRC LVS rtl equiv pass; 241.1 mW; IR 0.15%; clk_core 3.42 to 4.20 ns skew 0.78 ns slow
 a1_eight_lane,4a3fb6c,a1_route,-0.119,,0.242,,0,,revision A1 on the eight-lane A0; changed paths; 23 spare gates and 1 flop; XOR equal through li1; equivalence exit 0 after 108 s
+signoff_a1,4a3fb6c,signoff,-0.224,-1.635,0.061,,0,6460220,whole sign-off of A1 on the eight-lane A0; SIGNOFF FAIL on equiv (1 register undecided) and electrical (352 slew and 15 capacitance at ss); frozen li1 86 mcon vias; DRC LVS rtl pass; 241.1 mW
