@@ -72,5 +72,42 @@ builder's upper levels use data buffers (buf_4, buf_16, bufbuf_16) at 0.36 to 0.
 the three clock gates' own pins arrive at 1.91 ns at the slow corner, so half the insertion
 lies above the gates.
 
-Not run in this record: the whole sign-off of revision A1 and the project's checks, which
-follow below once they end.
+The project's other checks on the same layout pass: the four-state reset check (931 cycles, no
+unknown control output), the spare check (1.80% of the cell area, every cell within reach, the
+A1 provisions in place), the equivalence job (exit 0 after 91 s) and the scan shift through all
+16 chains (1,588 shift cycles).
+
+Revision A1
+-----------
+
+``signoff run signoff/akikiki_cmd_a1.toml --record`` ran next, on A1 as the stages of 4a3fb6c
+and fbdaeec built it on this A0 (*Revision A1 on the routed A0 database*), with the
+configuration of 8913779. It took 45 minutes. The verdict was SIGNOFF FAIL.
+
+=============  ======  ===================================================================
+check          result  figure or first item
+=============  ======  ===================================================================
+bench, design  pass    the twelve runs with A1's results, frame_cycles 6,558
+coverage,      pass
+mutants,
+gatesim
+rtl            pass    A1's routed netlist against A1's patched RTL
+equiv          error   1 of 20,871 registers undecided, u_project.m_low[3][23]
+frozen         open    ports, clock tree, placement, base layers, pins, pin order and outline
+                       unchanged; layer li1 shows 86 changes, all L1M1 vias at cell pins
+slack          open    setup -0.224 ns at ss (A0's path), hold +0.061 ns
+electrical     fail    352 slew and 15 capacitance misses at ss
+drc, lvs,      pass
+routing,
+antenna, ir
+power          pass    241.1 mW
+=============  ======  ===================================================================
+
+The undecided register is a product term of the projection's fit, which sign-off's equiv
+did not settle in its time, with no counterexample. The project's equivalence job proves the
+same netlist equal to the patched RTL (``make check_equiv_a1``, exit 0 after 108 s), and
+``make check_a1_spares`` (23 gates and 1 flop) and ``make xor`` (equal through li1) pass. The
+frozen item counts the vias that connect the spares' li1 pins to met1 as li1 changes, while the
+GDS XOR finds li1 itself unchanged. Electrical failed rather than stayed open because A1 had no
+electrical row yet; A1 shows 85 more slew pins at ss than A0, with the same worst pins, and
+they were not traced. The rows for equiv and electrical are now in signoff/pending.

@@ -17,28 +17,29 @@ slow corner; the project's clock check fails at the slow corner. Revision A1 is 
 routed database by metal-only stages. The A0 figures below come from the third whole sign-off
 (runs/signoff_third.rst), run with the configuration of commit cd9e74c on the layout that the
 flow of commit 661dcb2 built, which is also the layout in the picture. The A1 figures come from
-the stages and checks of the same record.
+its own whole sign-off in the same record, run with the configuration of 8913779 on the A1
+stages of 4a3fb6c and fbdaeec.
 
 ## Targets and results
 
 | target | specification | A0 measured | A1 measured | status |
 |---|---|---|---|---|
-| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | -0.225 ns, 19 endpoints, TNS -1.64 ns | {A1SETUP} | not met |
-| hold | slack >= 0 with 50 ps uncertainty | +0.061 ns | {A1HOLD} | met |
-| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew | sdc, constrained and exceptions checks pass; port skew within its limits | {A1PORT} | met |
+| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | -0.225 ns, 19 endpoints, TNS -1.64 ns | -0.224 ns (A0's path); the saturation's changed paths -0.12 ns | not met |
+| hold | slack >= 0 with 50 ps uncertainty | +0.061 ns | +0.061 ns | met |
+| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew | sdc, constrained and exceptions checks pass; port skew within its limits | the same checks pass | met |
 | clk_core insertion delay | at most 4.0 ns at every corner | 3.42 to 4.20 ns at ss, 1.92 to 2.36 ns typical, 1.25 to 1.56 ns fast (`make check_clock_tree`) | the same tree | not met at ss |
 | clk_core skew | at most 0.6 ns | 0.78 ns at ss, 0.44 ns typical, 0.31 ns fast | the same tree | not met at ss |
 | s_axi_aclk | matched to clk_core | 3.73 to 3.74 ns at ss, 2.01 to 2.02 ns typical, 1.32 to 1.33 ns fast | the same tree | met |
-| slew, capacitance | Liberty's and the SDC's limits | 267 slew and 10 capacitance misses at ss, 143 and 86 slew misses at tt and ff | {A1ELEC} | not met |
+| slew, capacitance | Liberty's and the SDC's limits | 267 slew and 10 capacitance misses at ss, 143 and 86 slew misses at tt and ff | 352 slew and 15 capacitance misses at ss | not met |
 | starting utilization | 55% | 43.6% of the free area of the frozen outline; the 55% and 50% outlines did not route (runs/outline_eight_lanes.rst) | the same | not met |
 | outline | 3:2, under 7 mm2, die_area_um2 at most 6,460,223 | 3,112.82 x 2,075.36 um, 6.46 mm2 | the same | met |
-| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.15% on each rail at 241 mW, an estimate since the SRAM models are typical only | {A1IR} | met |
+| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.15% on each rail at 241 mW, an estimate since the SRAM models are typical only | 0.15% at 241 mW | met |
 | spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.80% (2,820 gates, 106 flops, 300 ties), every cell within both distances, A1 provisions in place (`make check_spares`) | | met |
 | frame throughput | `bench_frame_cycles` at most 8,192 | 6,558 | A1's RTL passes the same twelve runs | met |
 | first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 | | met, no margin |
 | size | about 90,000 cells | 104,583 synthesized cells at `LANES = 8` | | over the plan |
-| routing, antennas, DRC, LVS | no violation | 0 router violations, antennas clean, DRC clean, LVS clean | {A1PHYS} | {PHYSST} |
-| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1 | | 23 gates and 1 flop (`make check_a1_spares`), {A1EQ}, XOR equal through li1 (`make xor`) | {A1ST} |
+| routing, antennas, DRC, LVS | no violation | 0 router violations, antennas clean, DRC clean, LVS clean | the same, DRC and LVS clean | met |
+| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1 | | 23 gates and 1 flop (`make check_a1_spares`), equal to the patched RTL by the equivalence job (`make check_equiv_a1`), one register left undecided by sign-off's equiv, XOR equal through li1 (`make xor`) | not signed off |
 
 ## What is closed and what is open
 
@@ -51,7 +52,7 @@ Closed:
   its cases. The lane count was set by the cell count: 16 lanes gave 130,888 cells.
 - The top-level testbench: twelve runs pass against the model in the simulator and in sign-off
   on A0's RTL, and the same twelve with A1's results on A1's patched RTL; 99.6% of lines and
-  98.5% of branches covered; gate-level simulation passes on the synthesized netlist. The unit
+  98.5% of branches covered; gate-level simulation passes on the synthesized and routed netlists of both revisions. The unit
   benches (`make unit`) pass, the counter-wrap run among them.
 - Sign-off on A0: lock, design, bench, size, coverage, mutants, structure, equiv, rtl, crossings,
   placement, macros, grid, routing, antenna, power, IR, corners, parasitics, clocks, sdc,
@@ -74,7 +75,7 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
 - The size, 104,583 cells against the planned 90,000.
 - Mutants: 29 of 30 over all modules; survivor 21 writes a lane register that every product
   reloads before it is read (doc/verification.rst).
-- Revision A1: {A1OPEN}
+- Revision A1: the whole sign-off of A1 (runs/signoff_third.rst) gives SIGNOFF FAIL: equiv leaves one register undecided, which the project's equivalence job proves; 352 slew and 15 capacitance misses at ss; the frozen check counts 86 new L1M1 vias at spare pins as li1 changes, while the XOR through li1 is empty; and the saturation's changed paths miss setup at ss by 0.12 ns, because the eight-lane A0 does not leave the planned 3.0 ns into the output register.
 - Known limitations of the design (doc/plan.rst): the covariance exponent starts at 0 after a
   core reset and saturates for several frames at full scale, the residual floor is absolute, and
   the input is held at each frame start and during output back-pressure.
