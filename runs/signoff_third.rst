@@ -10,9 +10,9 @@ record failed only because this run wrote runs/signoff.csv for the first time, s
 removed. The rtl check now passes, since the eight-lane sequencer declares its register arrays
 with descending ranges, and its ``tool:`` row was removed too.
 
-=============  ======  ===================================================================
+=============  ======  ==================================================================================
 check          result  figure or first item
-=============  ======  ===================================================================
+=============  ======  ==================================================================================
 bench          pass    frame_cycles 6,558, clean_latency_cycles 16
 coverage,      pass    mutants 29 of 30 over all modules, 15 of 20 in control logic
 mutants
@@ -35,7 +35,7 @@ exceptions
 electrical     open    267 slew and 10 capacitance misses at ss, 143 and 86 slew misses at tt
                        and ff
 record         fail    first run with --record; 15 figures written
-=============  ======  ===================================================================
+=============  ======  ==================================================================================
 
 Excerpts::
 
@@ -84,9 +84,9 @@ Revision A1
 and fbdaeec built it on this A0 (*Revision A1 on the routed A0 database*), with the
 configuration of 8913779. It took 45 minutes. The verdict was SIGNOFF FAIL.
 
-=============  ======  ===================================================================
+=============  ======  ==================================================================================
 check          result  figure or first item
-=============  ======  ===================================================================
+=============  ======  ==================================================================================
 bench, design  pass    the twelve runs with A1's results, frame_cycles 6,558
 coverage,      pass
 mutants,
@@ -101,7 +101,7 @@ drc, lvs,      pass
 routing,
 antenna, ir
 power          pass    241.1 mW
-=============  ======  ===================================================================
+=============  ======  ==================================================================================
 
 The undecided register is a product term of the projection's fit, which sign-off's equiv
 did not settle in its time, with no counterexample. The project's equivalence job proves the
