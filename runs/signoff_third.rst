@@ -21,8 +21,8 @@ equiv, rtl     pass
 structure,     pass
 crossings
 placement,     pass    7.13 m of wire, 0 router violations, no antenna net
-routing, grid,
-macros,
+routing,
+grid, macros,
 antenna
 power, ir      pass    241.1 mW, 0.15% static drop on each rail (estimates, SRAMs from Liberty
                        and the limits)
