@@ -56,7 +56,7 @@ Closed:
   benches (`make unit`) pass, the counter-wrap run among them.
 - Sign-off on A0: lock, design, bench, size, coverage, mutants, structure, equiv, rtl, crossings,
   placement, macros, grid, routing, antenna, power, IR, corners, parasitics, clocks, sdc,
-  constrained, exceptions, gatesim and LVS pass.
+  constrained, exceptions, gatesim, DRC and LVS pass.
 - Equivalence of A0's routed netlist with the RTL (sign-off's equiv and rtl).
 - Revision A1's specification, model, cases, RTL patches (eco/), stages on A0's routed database,
   spare count and XOR through li1.
