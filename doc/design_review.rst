@@ -400,3 +400,189 @@ table.
        With a limit of one it failed at the start of frame 1 (*Akikiki-CMD
        verification*, Pass rule). The phases held after a core reset are not
        measured.
+
+Four-lane schedule
+==================
+
+At four lanes lane l serves covariance banks 2l and 2l + 1, and the product
+of pass p is spread over four frames. After sweep 4p + k the lanes run row
+blocks k and 7 - k of pass p (pair 4p + k), normalize p follows pair 4p + 3
+beside sweep 4p + 4, and frame m uses pass floor((m + 3) / 4) - 2. The units
+are ordered by the counters F, S, K (pairs), P, O and C, each compare made
+at one scale as a signed 16-bit difference. The rows D1 to D5 are the
+findings on the first four-lane plan and how the four-lane schedule answers
+them, and F1 to F4 are new.
+
+We worked these cases through the start conditions and the mode-half rule,
+counter by counter: a core reset and the first 16 frames, a rejected mode,
+settings changed between the frames of one pass, phases spread one every 64
+cycles, frames sent as bursts and back to back, long stretches of
+m_clean_tready low, the wrap of every counter, and the exponent stepping
+inside a pass. The order holds. Frames 0 to 4 use the reset modes, frame 5 is
+the first that waits for pass 0, and pass 1's first Y write into half 1
+waits until frame 4, the last reader of the reset modes there, has been sent.
+No mode half is written while a projection or pair still reads it, no
+frame-buffer half is reused before its sweep, and no condition waits, through
+the others, on itself. A long output stall holds pair j at its first Y write
+until frame j has been sent, and the output itself waits on no lane. Every true
+difference stays between -5 and 4, and 2^16 is a multiple of 8, so the
+compares and the half selects (bit 2 of m + 3 and of K, bit 0 of P) are exact
+through the wrap of F at P near 16,383 and through the wrap of P itself.
+
+The crossing budget and the outline were derived again. Half the vertical
+tracks of met2 (0.46 um pitch) and met4 (0.92 um) give 1.63 nets per um of
+cell-free width, 65 nets in a 40 um channel and 261 in four. The crossing
+list of about 420 nets at natural widths therefore needs 258 um of cell-free
+width across the middle row. The outline was sized with 11.05 um2 a cell
+and about 3.68 mm2 of macros and keep-outs (*Outline at eight lanes*). All
+figures of this section are derived from the specification's arithmetic and the
+eight-lane measurements that it quotes. The four-lane RTL is not built, so
+the last column names the run that must cover each row, and none has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run and its result
+   * - D1
+     - An unbroken product of about 20,930 cycles after sweep 4p outlasts two
+       frame periods. With frames one every 8,192 cycles frame 4p + 3 waits
+       about 6,800 cycles for a free half, and holding a half for the pass's
+       settings until its normalize deadlocks at frame 2 after a reset.
+     - serious
+     - Pairs of row blocks k and 7 - k after sweep 4p + k. The product reads
+       no frame setting, normalize p takes the floor of frame 4p + 3 when
+       sweep 4p + 3 ends, and a half is free when its frame's sweep ends
+       (a frame start needs F - S <= 1). With phases spread no frame waits
+       for a half.
+     - ``+test=workload``, ``+test=spread``, ``+test=burst`` and
+       ``+test=backpressure`` at four lanes against the model, with the most
+       phases held at a frame start, and ``+test=settings`` and
+       ``+test=floor`` with changes between the frames of one pass. Not run.
+   * - D2
+     - With sweeps between the pairs of a pass, the shared exponent steps
+       inside the pass, and Y taken at the pass's first exponent scales the
+       later row blocks by one half against the first.
+     - serious
+     - y = sat16(Y >>> ys) with ys = 19 - (E_j - E_4p), saturating and
+       counted. At most three sweeps lie between the first and last pair of
+       a pass, so ys stays within 16 to 22. The shift is right for the
+       exponent but leaves the growth of the covariance itself (F1).
+     - The power-step run and the core-reset run over the first 16 frames,
+       against the model and a floating-point reference. Not run.
+   * - D3
+     - The crossing list left out the net groups that the middle banks'
+       ports force, about 420 nets at natural widths against about 260 at
+       half the tracks of four 40 um channels.
+     - serious
+     - Every crossing group listed with its width, and the channels and end
+       corridors sized from the list (258 um of cell-free width for 420
+       nets). The four-lane schedule does not change the list. The budget's
+       ends need a stricter count (F4).
+     - The floorplan check's crossing count on the placed design, seen to
+       fail once on a bad input, and global routing's overflow per region.
+       Not run.
+   * - D4
+     - The 55% outline narrows below the width of a covariance row with
+       40 um channels (a die of 2,876.3 um) at about 85,900 cells, inside the
+       four-lane estimate of 82,000 to 98,000.
+     - minor
+     - The four-lane lanes keep one sweep multiplier a bank, the estimate of
+       about 98,000 cells, where the 55% die is about 2,940 x 1,960 um with
+       61 um covariance channels and 517 um beside the middle row's macros.
+       Below 85,900 cells the outline is held at the row's width and the
+       lower utilization is listed as a miss.
+     - The synthesized four-lane count and the floorplan check's row widths.
+       Not run.
+   * - D5
+     - Two row blocks in index order after each sweep give 7,564 cycles in
+       the first frame of a pass and 5,260 in the last.
+     - minor
+     - Pairs k and 7 - k take 4 x (822 - 48k + 822 - 48(7 - k)) = 5,232
+       cycles for every k, 6,412 with the sweep. F3 gives the figure with
+       loads and stalls.
+     - ``+test=workload``, frame cycles and the per-frame maximum. Not run.
+   * - F1
+     - Each pair uses the covariance after its own sweep, so a covariance
+       that grows inside a pass tilts the modes. After a core reset with
+       every phase at 256 (a static offset, which the means take hundreds of
+       frames to remove), FORGET_SHIFT 6, MEAN_SHIFT 8 and dither off, the
+       exponent stays 0 but every entry is 1,024, 2,024, 3,009 and 3,970
+       after sweeps 0 to 3. Pass 0's rows of blocks 3 and 4 are then 3.9
+       times those of blocks 0 and 7, its first mode lies 23.8 degrees from
+       the flat leading mode, and frames 5 to 8 keep 40% of the common
+       mode's amplitude. Passes 1 to 4 lie 9.1, 5.4, 3.7 and 2.7 degrees off.
+       A product on one covariance, as at eight lanes, gives the flat mode
+       exactly. With every phase at 16,384 the entries clip, the exponent
+       steps every sweep, pass 0 lies 35.6 degrees off, and Y saturates 160
+       entries in pass 1 and 64 in pass 2, so SATURATED counts in ordinary
+       data. An amplitude step of x2 at a pass's first frame tilts that pass
+       by 2.6 degrees, and a FORGET_SHIFT change inside a pass does the
+       same. A power-step run checked against the leading mode therefore
+       fails.
+     - serious
+     - Scale each pair's Y by the ratio of variance-mantissa sums,
+       y = sat16((Y x T_4p / T_j) >>> 19) with T_j the sum of the 128
+       variance mantissas after sweep j (ratio 1 where either sum is 0), in
+       place of the exponent shift. The sums carry the exponent steps, so
+       D2's case stays covered, and a uniform growth, clipped or not, no
+       longer tilts the mode. That costs one adder in the sweep, one
+       reciprocal a pair and one multiply a Y entry. Without it the
+       limitations must state the tilt with these figures, and the
+       floating-point reference must build each pair's rows from the
+       covariance after that pair's sweep.
+     - The core-reset run over the first 16 frames and the power-step run,
+       each reporting every pass's angle to the leading eigenvector and the
+       SATURATED count. Not run.
+   * - F2
+     - The schedule gives one dither generator a covariance bank, but the
+       eight-lane sweep has one a tile row, 16 with seeds
+       16'hACE1 ^ (a x 16'h0F0F). The two rows of a bank differ in every
+       column, for example 16'hB387 and 16'h8FB9 for tile rows 0 and 1 in the
+       third column after the seeds. With DITHER_EN set and a fraction of
+       16'h6000, row 0 rounds up (16'h6000 + 16'hB387 >= 2^16) and row 1 down,
+       which one generator cannot give both, so the sweep differs from the
+       model.
+     - minor
+     - Two generators a bank, one a tile row, with the eight-lane seeds and
+       steps. Lane l holds those of tile rows 4l to 4l + 3.
+     - The sweep unit bench and ``+test=workload`` with dither on, at four
+       lanes against the model. Not run.
+   * - F3
+     - The schedule expects 6,410 to 6,500 cycles a frame and at most 8,192
+       per frame. Back to back, frame m starts only after sweep m - 2, and
+       frame 4p + 5 also waits for normalize p. With a sweep of 1,180
+       cycles, a pair of 5,232 and 48 of loads and a normalize of 1,256,
+       each group of four frames closes 12,996, 277, 6,183 and 6,460 cycles
+       apart. The mean is 6,479 cycles, or 6,606 with the 127 cycles a frame
+       that ingest took from the variance loads at eight lanes, and the
+       longest gap is about 13,000, so a per-frame limit of 8,192 fails.
+     - minor
+     - The limit applies to the mean over whole groups of four frames, and
+       the per-frame maximum is reported, as the eight-lane frames closed
+       about 850 and 13,850 cycles apart. The specification gives 6,480 to
+       6,610 cycles a frame. At the frame rate no frame waits for its modes.
+       With phases spread normalize p ends about 7,736 cycles after frame
+       4p + 3 closes, 609 cycles before frame 4p + 5 may take a phase, so
+       only the two phases of E3 wait, and frames sent as bursts every 8,192
+       cycles wait for nothing.
+     - ``+test=workload`` (mean and per-frame maximum), ``+test=spread`` (at
+       most two phases waiting) and ``+test=burst``. Not run.
+   * - F4
+     - The budget counts both ends of the middle row at half their vertical
+       tracks. At 98,000 cells the 55% outline leaves 178.5 um at each end
+       beside 40 um channels, so the ends alone count 582 nets and the budget
+       reaches 843, twice the list, while ingest and the projection fill the
+       ends. The check then passes a floorplan whose crossings all squeeze
+       through the channels.
+     - minor
+     - Count only cell-free width at 1.63 nets per um: the channels, the
+       20 um keep-outs at the ends and a corridor held clear by a placement
+       blockage. The 420 nets fit, for example, in four 40 um channels, both
+       end keep-outs and a 29 um corridor at each end (258 um).
+     - The floorplan check's crossing count, seen to fail once on a
+       floorplan without the corridors. Not run.
