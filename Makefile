@@ -3,8 +3,8 @@
 include flow/config.mk
 export FLOW_RUN_DIR := $(FLOW_DIR)
 
-.PHONY: all synth floorplan place cts global_route route final check_route check_floorplan check_floorplan_bad_input early clean_flow FORCE
-.SECONDARY:
+.PHONY: all synth floorplan place cts global_route route final check_route check_floorplan check_floorplan_bad_input crossings
+.PHONY: check_floorplan_crossings_bad_input early clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -12,6 +12,9 @@ all: place
 # Content stamps
 # A stage depends on the stamps of its inputs, and a stamp is rewritten only when the sum of
 # its file changes, so an edit that leaves a file as it was rebuilds nothing behind it.
+# No target may be secondary (.SECONDARY without names): make then skips a missing stamp and
+# judges the target behind it by the stamp's own prerequisites, where FORCE never exists, so
+# one missing stamp rebuilds every stage before it.
 STAMP_DIR := $(FLOW_DIR)/stamps
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
@@ -70,7 +73,11 @@ $(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON)
 $(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options) $(FLOW_DIR)/3_4_place.odb)
 	$(call timed,4_cts,$(call run_layout,flow/clock_tree.tcl))
 
-$(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl $(LAYOUT_COMMON) $(call layout_hooks,global_route_clock) $(FLOW_DIR)/4_cts.odb)
+# Crossings of the middle row and long wires, buffered before global routing
+$(FLOW_DIR)/4_2_crossings.odb: $(call content,flow/crossings.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_cts.odb)
+	$(call timed,4_2_crossings,$(call run_layout,flow/crossings.tcl))
+
+$(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl $(LAYOUT_COMMON) $(call layout_hooks,global_route_clock) $(FLOW_DIR)/4_2_crossings.odb)
 	$(call timed,5_1_global_route,$(call run_layout,flow/global_route.tcl))
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(call content,flow/detail_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_1_global_route.odb)
@@ -80,9 +87,13 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(call content,flow/detail_route.tcl $(LAYOUT_
 $(FLOW_DIR)/5_route.odb: $(call content,flow/route_repair.tcl $(LAYOUT_COMMON) $(call layout_hooks,routed_clock_tree routed_repair) $(FLOW_DIR)/5_2_detail_route.odb)
 	$(call timed,5_3_route_repair,$(call run_layout,flow/route_repair.tcl))
 
+# Landings at the open pins of the spare cells, with the route round them
+$(FLOW_DIR)/5_4_landings.odb: $(call content,flow/spare_landings.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_route.odb)
+	$(call timed,5_4_landings,$(call run_layout,flow/spare_landings.tcl))
+
 # Final database, DEF and netlist, then the GDS merged from the kit's layouts
 FINAL := $(FLOW_DIR)/final/akikiki_cmd
-$(FINAL).def: $(call content,flow/final.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_route.odb)
+$(FINAL).def: $(call content,flow/final.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_4_landings.odb)
 	$(call timed,6_final,$(call run_layout,flow/final.tcl))
 
 $(FINAL).gds: $(call content,flow/gds.py $(FINAL).def $(VIEW_FILES))
@@ -107,9 +118,10 @@ $(A1_LAYOUT)/2_gap_flag.odb: $(call content,flow/eco_gap_flag.tcl $(ECO_COMMON) 
 $(A1_FINAL).def: $(call content,flow/eco_route.tcl $(ECO_COMMON) $(A1_LAYOUT)/2_gap_flag.odb)
 	$(call timed,a1_3_route,$(call run_layout,flow/eco_route.tcl))
 
-# The GDS merge takes the SRAM views from beside the final folder.
+# The GDS merge takes the SRAM views from beside the final folder, through a relative link so
+# that a copy of the build folder keeps its own views.
 $(A1_FINAL).gds: $(call content,flow/gds.py $(A1_FINAL).def $(VIEW_FILES))
-	ln -sfn $(abspath $(FLOW_DIR)/views) $(A1_LAYOUT)/views
+	ln -sfn ../$(notdir $(FLOW_DIR))/views $(A1_LAYOUT)/views
 	$(call timed,a1_gds,python3 flow/gds.py $(A1_FINAL).def $@)
 
 .PHONY: a1
@@ -119,6 +131,7 @@ synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_taps.odb
 place: $(FLOW_DIR)/3_4_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
+crossings: $(FLOW_DIR)/4_2_crossings.odb
 global_route: $(FLOW_DIR)/5_1_global_route.odb
 route: $(FLOW_DIR)/5_route.odb
 final: $(FINAL).gds
@@ -126,8 +139,8 @@ final: $(FINAL).gds
 # Floorplan and scan targets on the placed design
 check_floorplan: $(FLOW_DIR)/3_4_place.odb
 	openroad -no_init -exit flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 || \
-		{ grep -E "FAIL|Error" $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
-	grep -E "^ok:|passed" $(FLOW_DIR)/logs/check_floorplan.log
+		{ grep -E "^crossings:|FAIL|Error" $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
+	grep -E "^ok:|^crossings:|passed" $(FLOW_DIR)/logs/check_floorplan.log
 
 # The same check on a copy of the placed DEF with COV4 turned to R0, which it must refuse
 check_floorplan_bad_input: $(FLOW_DIR)/3_4_place.odb
@@ -135,6 +148,15 @@ check_floorplan_bad_input: $(FLOW_DIR)/3_4_place.odb
 	! CHECK_DEF=$(FLOW_DIR)/flipped.def openroad -no_init -exit flow/check_floorplan.tcl \
 		> $(FLOW_DIR)/logs/check_floorplan_bad_input.log 2>&1
 	grep "FAIL: bank cov4 .* is R0, its row wants MX" $(FLOW_DIR)/logs/check_floorplan_bad_input.log
+
+# The same check with the middle row's ends closed, which leaves its channels too few tracks
+# for the nets that cross it
+check_floorplan_crossings_bad_input: $(FLOW_DIR)/3_4_place.odb
+	! CROSSING_END_CORRIDOR=200 openroad -no_init -exit flow/check_floorplan.tcl \
+		> $(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log 2>&1
+	grep -E "^crossings: openings" $(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log
+	grep -E "^FAIL: [0-9]+ signal nets cross the middle row .* against a budget of [0-9]+, ends less 200.0 um" \
+		$(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log
 
 # Routed block: constraints, SRAMs, supplies, routing and routed slack at both corners
 check_route: $(FLOW_DIR)/5_route.odb
@@ -197,7 +219,7 @@ CLOCK_PARASITICS ?= extract
 CLOCK_SPEF_DIR ?=
 
 .PHONY: checks check_clock_tree check_spares check_scan_shift check_reset_x check_equiv
-.PHONY: check_clock_tree_bad_input check_spares_bad_input check_scan_shift_bad_input
+.PHONY: check_clock_tree_bad_input check_clock_tree_slew_bad_input check_spares_bad_input check_scan_shift_bad_input
 .PHONY: check_reset_x_bad_input check_equiv_bad_input
 
 checks: check_reset_x check_spares check_equiv check_scan_shift check_clock_tree
@@ -212,7 +234,7 @@ check_netlist:
 	NETLIST_DEF=$(CHECK_LAST_DEF) NETLIST_OUT=$(CHECK_NETLIST) openroad -no_init -exit checks/write_netlist.tcl \
 		> $(basename $(CHECK_NETLIST)).log 2>&1 || { tail -n 5 $(basename $(CHECK_NETLIST)).log; exit 1; }
 
-# Clock insertion delay and skew at every corner and mode, on the routed layout
+# Clock insertion delay, skew, level delays and slews at every corner and mode, on the routed layout
 check_clock_tree:
 	checks/clock_tree.sh $(CLOCK_DEF) $(CLOCK_PARASITICS) $(CHECKS_DIR)/clock_tree $(CLOCK_SPEF_DIR)
 
@@ -221,7 +243,19 @@ check_clock_tree_bad_input:
 	! checks/clock_tree.sh $(CHECK_PLACED_DEF) estimate $(CHECKS_DIR)/clock_tree_bad_input > $(CHECKS_DIR)/clock_tree_bad_input.log 2>&1
 	grep -E "^slow +func +clk_core .*FAIL insertion skew" $(CHECKS_DIR)/clock_tree_bad_input.log
 
-# Spare rules and the revision A1 nets, after synthesis and on the last layout
+# A copy of the routed layout whose clk_core taps are clkinv_1, too weak for their leaf trees
+CLOCK_WEAK_DEF := $(CHECKS_DIR)/clock_tree_slew_bad_input/weak_taps.def
+check_clock_tree_slew_bad_input:
+	@mkdir -p $(dir $(CLOCK_WEAK_DEF))
+	sed -E 's/^( *- clock_core_tap_[0-9]+ )sky130_fd_sc_hd__clkinv_16 /\1sky130_fd_sc_hd__clkinv_1 /' $(CLOCK_DEF) > $(CLOCK_WEAK_DEF)
+	! cmp -s $(CLOCK_DEF) $(CLOCK_WEAK_DEF)
+	! checks/clock_tree.sh $(CLOCK_WEAK_DEF) estimate $(CHECKS_DIR)/clock_tree_slew_bad_input/run \
+		> $(CHECKS_DIR)/clock_tree_slew_bad_input.log 2>&1
+	grep -E "^slow +func +clk_core .*FAIL slew" $(CHECKS_DIR)/clock_tree_slew_bad_input.log
+
+# Spare rules, landings and the revision A1 nets, after synthesis and on the last layout, and the
+# setup slack that the final layout leaves where A1 changes paths
+CHECK_SLOW_SPEF ?= $(FLOW_DIR)/final/akikiki_cmd.slow.spef
 check_spares:
 	@mkdir -p $(CHECKS_DIR)/spares
 	SPARES_INPUT=$(FLOW_DIR)/1_synth.v openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares/synthesis.log 2>&1; \
@@ -229,7 +263,10 @@ check_spares:
 	SPARES_INPUT=$(CHECK_LAST_DEF) SPARES_CHAINS=$(CHECK_CHAINS) SPARES_MAP=$(CHECK_SPARE_MAP) \
 		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares/layout.log 2>&1; \
 		layout=$$?; grep -E "^(ok|FAIL|spares):" $(CHECKS_DIR)/spares/layout.log; \
-	test $$synthesis -eq 0 -a $$layout -eq 0
+	SLACK_DEF=$(CHECK_FINAL_DEF) SLACK_SPEF=$(CHECK_SLOW_SPEF) \
+		openroad -no_init -exit checks/a1_slack.tcl > $(CHECKS_DIR)/spares/slack.log 2>&1; \
+		slack=$$?; grep -E "^(ok|FAIL|a1 slack):" $(CHECKS_DIR)/spares/slack.log; \
+	test $$synthesis -eq 0 -a $$layout -eq 0 -a $$slack -eq 0
 
 # A copy of the layout with the output register's spare mux2 cells moved to the die's corner
 check_spares_bad_input:
@@ -239,6 +276,28 @@ check_spares_bad_input:
 	! SPARES_INPUT=$(CHECKS_DIR)/spares_bad_input/moved.def SPARES_CHAINS=$(CHECK_CHAINS) SPARES_MAP=$(CHECK_SPARE_MAP) \
 		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares_bad_input/layout.log 2>&1
 	grep "FAIL: no spare mux2 of its own within 50.0 um of output data bits" $(CHECKS_DIR)/spares_bad_input/layout.log
+
+# A copy of the layout in which the first spare output's landing has lost its wire
+.PHONY: check_spares_landing_bad_input check_spares_slack_bad_input
+check_spares_landing_bad_input:
+	@mkdir -p $(CHECKS_DIR)/spares_landing_bad_input
+	awk 'strip && /;$$/ { strip = 0; next } strip { next } \
+		!done && /^ *- spare_[^ ]*_(X|Y) \(/ && /\+ USE SIGNAL$$/ { print $$0 " ;"; strip = 1; done = 1; next } { print }' \
+		$(CHECK_LAST_DEF) > $(CHECKS_DIR)/spares_landing_bad_input/bare.def
+	! cmp -s $(CHECK_LAST_DEF) $(CHECKS_DIR)/spares_landing_bad_input/bare.def
+	! SPARES_INPUT=$(CHECKS_DIR)/spares_landing_bad_input/bare.def SPARES_CHAINS=$(CHECK_CHAINS) SPARES_MAP=$(CHECK_SPARE_MAP) \
+		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares_landing_bad_input/layout.log 2>&1
+	grep "FAIL: 1 spare pins without an mcon landing" $(CHECKS_DIR)/spares_landing_bad_input/layout.log
+
+# The final layout with every capacitance of its slow parasitics eight times larger
+check_spares_slack_bad_input:
+	@mkdir -p $(CHECKS_DIR)/spares_slack_bad_input
+	awk '/^\*CAP/ { cap = 1; print; next } /^\*(RES|END|CONN|D_NET|I |P )/ { cap = 0 } \
+		cap && NF >= 3 { $$NF = $$NF * 8 } { print }' $(CHECK_SLOW_SPEF) > $(CHECKS_DIR)/spares_slack_bad_input/heavy.spef
+	! SLACK_DEF=$(CHECK_FINAL_DEF) SLACK_SPEF=$(CHECKS_DIR)/spares_slack_bad_input/heavy.spef \
+		openroad -no_init -exit checks/a1_slack.tcl > $(CHECKS_DIR)/spares_slack_bad_input/slack.log 2>&1
+	grep -E "FAIL: output data register, phase bits: setup slack -?[0-9.]+ ns, below the reserve of 3.0 ns" \
+		$(CHECKS_DIR)/spares_slack_bad_input/slack.log
 
 # Scan shift through all chains of the last layout's netlist
 check_scan_shift: check_netlist

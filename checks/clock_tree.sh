@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock insertion delay and skew at every corner and mode: clock_tree.sh DEF PARASITICS OUT_DIR [SPEF_DIR]
+# Clock insertion delay, skew, level delays and slews at every corner and mode: clock_tree.sh DEF PARASITICS OUT_DIR [SPEF_DIR]
 # PARASITICS is extract (a routed DEF), spef (SPEF_DIR/CORNER.spef) or estimate (a placed DEF).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -67,7 +67,8 @@ failed=0
 for corner in $corners; do
   for mode in $modes; do
     log=$out/${corner}_$mode.log
-    if [ ! -f "$log" ] || grep -q '^FAIL' "$log" || [ "$(grep -c '^ARRIVAL' "$log")" -ne 2 ]; then
+    if [ ! -f "$log" ] || grep -q '^FAIL' "$log" || [ "$(grep -c '^ARRIVAL' "$log")" -ne 2 ] ||
+      [ "$(grep -c '^LEVEL' "$log")" -ne 3 ] || [ "$(grep -c '^SLEW' "$log")" -ne 2 ]; then
       grep '^FAIL' "$log" 2> /dev/null
       echo "CLOCK FAIL: $corner $mode did not run to the end, see $log"
       failed=1
@@ -106,8 +107,45 @@ awk -v insertion="$insertion_limit" -v skew="$skew_limit" \
     }
     if (NR != 12) { printf "CLOCK FAIL: %d of 12 rows\n", NR; exit 1 }
     if (failures) { printf "CLOCK FAIL: %d of 12 rows over a limit\n", failures; exit 1 }
-    print "CLOCK PASS"
   }' "$out/arrivals.txt" > "$out/clock_tree.txt"
 status=$?
+
+# Levels of clk_core against their budgets, and slews against the SDC's limit
+grep -h '^LEVEL' "$out"/*.log | sort -k2,2 -k3,3 > "$out/levels.txt"
+grep -h '^SLEW' "$out"/*.log | sort -k2,2 -k3,3 -k4,4 > "$out/slews.txt"
+grep -h '^DATA' "$out"/*.log | sort -u > "$out/data_cells.txt"
+awk '
+  BEGIN {
+    printf "%-8s %-6s %-11s %-6s %9s %9s  %-8s %s\n", "corner", "mode", "clock", "level", "budget_ns", "worst_ns", "verdict", "at"
+  }
+  {
+    verdict = ($7 == "missing") ? "FAIL no tap" : (($7 > $6) ? "FAIL" : "ok")
+    if (verdict != "ok") failures++
+    printf "%-8s %-6s %-11s %-6s %9.3f %9s  %-8s %s\n", $2, $3, $4, $5, $6, $7, verdict, $8
+  }
+  END {
+    if (NR != 18) { printf "CLOCK FAIL: %d of 18 level rows\n", NR; exit 1 }
+    if (failures) { printf "CLOCK FAIL: %d of 18 level rows over their budget\n", failures; exit 1 }
+  }' "$out/levels.txt" >> "$out/clock_tree.txt" || status=1
+awk '
+  BEGIN {
+    printf "%-8s %-6s %-11s %6s %9s %9s %5s  %-8s %s\n", "corner", "mode", "clock", "pins", "limit_ns", "worst_ns", "over", "verdict", "at"
+  }
+  {
+    verdict = ($8 > 0 || $7 > $6) ? "FAIL slew" : "ok"
+    if (verdict != "ok") failures++
+    printf "%-8s %-6s %-11s %6d %9.3f %9.3f %5d  %-8s %s\n", $2, $3, $4, $5, $6, $7, $8, verdict, $9
+  }
+  END {
+    if (NR != 12) { printf "CLOCK FAIL: %d of 12 slew rows\n", NR; exit 1 }
+    if (failures) { printf "CLOCK FAIL: %d of 12 slew rows over the limit\n", failures; exit 1 }
+  }' "$out/slews.txt" >> "$out/clock_tree.txt" || status=1
+if [ -s "$out/data_cells.txt" ]; then
+  echo "CLOCK FAIL: $(awk '{ print $5 }' "$out/data_cells.txt" | sort -u | wc -l) cells of the clock networks are not clock cells, such as $(head -n 1 "$out/data_cells.txt" | cut -d' ' -f5-)" >> "$out/clock_tree.txt"
+  status=1
+fi
+if [ $status -eq 0 ]; then
+  echo "CLOCK PASS" >> "$out/clock_tree.txt"
+fi
 cat "$out/clock_tree.txt"
 exit $status

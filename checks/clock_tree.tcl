@@ -1,6 +1,7 @@
 # Clock arrival at every clock pin, for one corner and one mode
 # openroad -exit checks/clock_tree.tcl, with CLOCK_DEF, CLOCK_CORNER, CLOCK_MODE and CLOCK_PARASITICS
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow clock_levels.tcl]
 set_thread_count 1
 
 proc fail {text} {
@@ -34,6 +35,17 @@ if {![dict exists $corner_libs $corner]} {
 set kit_sram_libs [lmap macro $sram_macros { file join $sram_dir lib ${macro}_TT_1p8V_25C.lib }]
 set kit_sram_lefs [lmap macro $sram_macros { file join $sram_dir lef $macro.lef }]
 set sdc constraints/$mode.sdc
+
+# Slew limit of the mode, as the SDC gives it for the whole design
+set slew_limit ""
+if {[file exists $sdc]} {
+    set constraints [open $sdc]
+    regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $constraints] -> slew_limit
+    close $constraints
+}
+if {$slew_limit eq ""} {
+    fail "no set_max_transition on the design in $sdc"
+}
 set inputs [concat [list $layout $sdc $tech_lef $cell_lef [file join $cell_lib_dir [dict get $corner_libs $corner]]] $kit_sram_libs $kit_sram_lefs]
 foreach input $inputs {
     if {![file exists $input]} {
@@ -164,4 +176,35 @@ foreach clock {clk_core s_axi_aclk} {
     puts [format "ARRIVAL %s %s %s %d %d %.3f %.3f %.3f %s %s %s %d %s" $corner $mode $clock [llength $sorted] $macros \
         [lindex $earliest 0] [lindex $latest 0] [expr {[lindex $latest 0] - [lindex $earliest 0]}] \
         $parasitics [lindex $earliest 1] [lindex $latest 1] [llength $gates] $gate_range]
+}
+
+# Levels of clk_core: clock pin to the gates' outputs, gates to the trunk's taps, taps to the
+# clock pins, each as its worst over the clock pins against its budget
+set core_sinks [lmap entry [dict get $arrivals clk_core] { expr {[lindex $entry 2] eq "gate" ? [continue] : [lindex $entry 1]} }]
+set levels [clock_level_delays $core_sinks $clock_head_name $clock_tap_name]
+# A layout without the trunk has pins that reach no gate or head cell and tap, and its levels
+# are not judged but failed.
+if {[dict exists $levels missing]} {
+    set missing [dict get $levels missing]
+    puts "[llength $missing] clk_core pins reach no gate or head cell and tap, such as [lindex $missing 0]"
+    foreach level {gate trunk leaf} {
+        puts [format "LEVEL %s %s clk_core %s %.3f missing %s" $corner $mode $level [dict get $clock_level_budget $level] [lindex $missing 0]]
+    }
+} else {
+    foreach level {gate trunk leaf} {
+        lassign [dict get $levels $level] delay where
+        puts [format "LEVEL %s %s clk_core %s %.3f %.3f %s" $corner $mode $level [dict get $clock_level_budget $level] $delay $where]
+    }
+}
+
+# Slew at every pin of each clock's network: tree cells, gates and clock pins
+foreach {clock port} {clk_core clk_core s_axi_aclk s_axi_aclk} {
+    lassign [clock_network_slew $port $slew_limit] count worst where over
+    puts [format "SLEW %s %s %s %d %.3f %.3f %d %s" $corner $mode $clock $count $slew_limit $worst [llength $over] $where]
+    foreach name [lrange $over 0 9] {
+        puts "over the slew limit: $name"
+    }
+    dict for {name master} [clock_data_cells $port] {
+        puts "DATA $corner $mode $clock $name $master"
+    }
 }

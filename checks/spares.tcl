@@ -502,6 +502,112 @@ if {[llength $loose]} {
     pass "every spare gate input tied"
 }
 
+# Landings
+# Every signal pin of a spare cell, and of the cells that A1 joins in ingest, is on a net whose
+# wire has an mcon via on the pin's li1, with its met1 cover, so that A1 connects it in met1 and
+# above. A pin drawn with met1 of its own carries the cell's mcon and needs none.
+proc pin_li1 {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x0 y0
+    set rects {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "met1"} {
+                return met1
+            }
+            if {$layer ne "li1"} {
+                continue
+            }
+            set xl [$box xMin]
+            set yl [$box yMin]
+            set xh [$box xMax]
+            set yh [$box yMax]
+            switch [$inst getOrient] {
+                R0 { set rect [list $xl $yl $xh $yh] }
+                MX { set rect [list $xl [expr {$height - $yh}] $xh [expr {$height - $yl}]] }
+                MY { set rect [list [expr {$width - $xh}] $yl [expr {$width - $xl}] $yh] }
+                R180 { set rect [list [expr {$width - $xh}] [expr {$height - $yh}] [expr {$width - $xl}] [expr {$height - $yl}]] }
+                default { return {} }
+            }
+            lassign $rect xl yl xh yh
+            lappend rects [list [expr {$x0 + $xl}] [expr {$y0 + $yl}] [expr {$x0 + $xh}] [expr {$y0 + $yh}]]
+        }
+    }
+    return $rects
+}
+
+set net_vias {}
+proc net_vias {net} {
+    global net_vias
+    if {[dict exists $net_vias [$net getId]]} {
+        return [dict get $net_vias [$net getId]]
+    }
+    set points {}
+    if {[$net getWire] ne "NULL"} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set last {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set last [lrange [$decoder getPoint] 0 1]
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA && [[[$decoder getTechVia] getBottomLayer] getName] eq "li1"} {
+                lappend points $last
+            }
+        }
+    }
+    dict set net_vias [$net getId] $points
+    return $points
+}
+
+set bare {}
+set landed 0
+set a1_ends [lmap name $a1_cells { plain $name }]
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {![dict exists $spares $name] && $name ni $a1_ends} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set rects [pin_li1 $iterm]
+        set ok 0
+        if {$net ne "NULL" && $rects eq "met1"} {
+            set ok 1
+        } elseif {$net ne "NULL"} {
+            foreach point [net_vias $net] {
+                lassign $point x y
+                foreach rect $rects {
+                    lassign $rect xl yl xh yh
+                    if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+                        set ok 1
+                        break
+                    }
+                }
+                if {$ok} {
+                    break
+                }
+            }
+        }
+        if {$ok} {
+            incr landed
+        } else {
+            lappend bare "$name/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $bare]} {
+    fail "[llength $bare] spare pins without an mcon landing, such as [join [lrange $bare 0 2] {, }]"
+} else {
+    pass "all $landed signal pins of the spare cells and the A1 ends carry an mcon and met1 landing"
+}
+
 # Revision A1 spares
 # A spare mux2 for each bit of the phase field beside its output register bit, and a spare
 # flop on an ungated clk_core leaf beside the tone-mismatch register, where the flag goes.

@@ -11,7 +11,10 @@ BENCH_DIR := build/bench
 
 a1_rtl: $(A1_DIR)/design.json
 
-$(A1_DIR)/design.json: $(wildcard rtl/*.sv) design.json $(A1_PATCHES)
+# The copy is remade, and synthesized again, only when the content of the RTL, the design
+# description or a patch changes.
+A1_RTL := $(patsubst rtl/%,$(A1_DIR)/rtl/%,$(RTL))
+$(A1_DIR)/design.json $(A1_RTL) &: $(call content,$(RTL) design.json $(A1_PATCHES))
 	rm -rf $(A1_DIR)/rtl $(A1_DIR)/patched
 	mkdir -p $(A1_DIR)/patched
 	cp -r rtl design.json $(A1_DIR)/patched/
@@ -19,8 +22,10 @@ $(A1_DIR)/design.json: $(wildcard rtl/*.sv) design.json $(A1_PATCHES)
 		patch -p1 --batch --forward --no-backup-if-mismatch -d $(A1_DIR)/patched < $$file || exit 1; \
 	done
 	mv $(A1_DIR)/patched/rtl $(A1_DIR)/rtl
-	mv $(A1_DIR)/patched/design.json $@
+	mv $(A1_DIR)/patched/design.json $(A1_DIR)/design.json
 	rm -rf $(A1_DIR)/patched
+
+$(A1_SYNTH): $(call content,$(A1_DIR)/design.json $(A1_RTL))
 
 # Top-level bench in the simulator without sign-off: A0's RTL with A0's results, A1's with A1's
 bench_a0:

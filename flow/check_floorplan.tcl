@@ -163,6 +163,173 @@ foreach row {north south} {
     }
 }
 
+# Middle row crossings
+# Every signal net with pins on both sides of the middle row must pass it in a channel between
+# its banks or round one of its ends. A pin of a cell or port counts on the side of the row's
+# centre line where it lies, so ingest and the projection at the row's ends count on the side
+# of their own cells. A pin of a middle bank counts on the side of its port, taken from where
+# most of that port's pins lie, because a few port-1 address pins sit on the bank's south edge.
+# Supply and clock nets are left out.
+set crossing_share 0.5
+set crossing_layers {met2 met4}
+# Each end is open from the outermost bank to the core edge, less a corridor of one keep-out
+# beside the core edge, which the side pins' wires use. CROSSING_END_CORRIDOR sets another
+# corridor, for the run that narrows the ends.
+set end_corridor [expr {[info exists ::env(CROSSING_END_CORRIDOR)] ? $::env(CROSSING_END_CORRIDOR) : $keepout}]
+
+set middle_banks {}
+foreach bank $middle_row {
+    if {[dict exists $banks $bank]} {
+        lappend middle_banks [lindex [dict get $banks $bank] 0]
+    }
+}
+set middle_banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $middle_banks]
+if {[llength $middle_banks] != [llength $middle_row]} {
+    fail "middle row crossings: [llength $middle_banks] of [llength $middle_row] middle banks found"
+} else {
+    set row_bottom [tcl::mathfunc::min {*}[lmap inst $middle_banks { [$inst getBBox] yMin }]]
+    set row_top [tcl::mathfunc::max {*}[lmap inst $middle_banks { [$inst getBBox] yMax }]]
+    set centre [expr {($row_bottom + $row_top) / 2}]
+
+    # Openings
+    set openings {}
+    set first [lindex $middle_banks 0]
+    set last [lindex $middle_banks end]
+    lappend openings [list "west end" [expr {max(0.0, [um [expr {[[$first getBBox] xMin] - [$core xMin]}]] - $end_corridor)}]]
+    foreach west [lrange $middle_banks 0 end-1] east [lrange $middle_banks 1 end] {
+        set name "[lindex [dict keys [dict filter $banks script {bank insts} { expr {[lindex $insts 0] eq $west} }]] 0]-[lindex [dict keys [dict filter $banks script {bank insts} { expr {[lindex $insts 0] eq $east} }]] 0]"
+        lappend openings [list "channel $name" [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]]
+    }
+    lappend openings [list "east end" [expr {max(0.0, [um [expr {[$core xMax] - [[$last getBBox] xMax]}]] - $end_corridor)}]]
+    set pitches {}
+    foreach name $crossing_layers {
+        set layer [[$block getTech] findLayer $name]
+        if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} {
+            fail "middle row crossings: $name is no vertical routing layer"
+            continue
+        }
+        dict set pitches $name [um [$layer getPitchX]]
+    }
+    set budget 0
+    set opening_text {}
+    foreach opening $openings {
+        lassign $opening name width
+        set tracks 0
+        dict for {layer pitch} $pitches {
+            incr tracks [expr {int($width / $pitch)}]
+        }
+        set share [expr {int($crossing_share * $tracks)}]
+        incr budget $share
+        lappend opening_text [format "%s %.2f um %d" $name $width $share]
+    }
+    puts "crossings: openings (width, nets at [format %.0f [expr {100 * $crossing_share}]]% of the [join [lmap {layer pitch} $pitches { format "%s %.2f um" $layer $pitch }] { and }] tracks) [join $opening_text {, }]"
+
+    # Side of each middle bank's ports
+    set port_side {}
+    foreach inst $middle_banks {
+        set votes {}
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^[a-z_]+?([01])(\[|$)} [[$iterm getMTerm] getName] -> port]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            dict incr votes $port,[expr {([$box yMin] + [$box yMax]) / 2 > $centre ? "north" : "south"}]
+        }
+        foreach port {0 1} {
+            set north [expr {[dict exists $votes $port,north] ? [dict get $votes $port,north] : 0}]
+            set south [expr {[dict exists $votes $port,south] ? [dict get $votes $port,south] : 0}]
+            dict set port_side $inst $port [expr {$north > $south ? "north" : "south"}]
+        }
+    }
+
+    # A net that repair or synthesis named is traced back through buffers and inverters to a
+    # named net, or else named after the cell that drives it.
+    proc source_name {net} {
+        for {set depth 0} {$depth < 16} {incr depth} {
+            set name [string map {\\ ""} [$net getName]]
+            if {![regexp {^(net|load_slew|split|max_length|wire|clone|rebuffer|place|_)[0-9]+} $name]} {
+                return $name
+            }
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "NULL"} {
+                return $name
+            }
+            if {![regexp {__(buf|inv|clkbuf|clkinv|bufinv|bufbuf)_} [[$driver getMaster] getName]]} {
+                return [regsub {\$.*$} [string map {\\ ""} [$driver getName]] ""]
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                return $name
+            }
+            set net [$input getNet]
+        }
+        return [string map {\\ ""} [$net getName]]
+    }
+
+    set crossing 0
+    set groups {}
+    set prefixes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set north 0
+        set south 0
+        set clock 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] eq "CLOCK" || ([[$inst getMaster] isBlock] && [string match clk* [$mterm getName]])} {
+                set clock 1
+                break
+            }
+            if {[dict exists $port_side $inst] && [regexp {^[a-z_]+?([01])(\[|$)} [$mterm getName] -> port]} {
+                set side [dict get $port_side $inst $port]
+            } else {
+                set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+                set side [expr {([$box yMin] + [$box yMax]) / 2 > $centre ? "north" : "south"}]
+            }
+            if {$side eq "north"} { incr north } else { incr south }
+        }
+        if {$clock} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            if {([$box yMin] + [$box yMax]) / 2 > $centre} { incr north } else { incr south }
+        }
+        if {!$north || !$south} {
+            continue
+        }
+        incr crossing
+        set name [source_name $net]
+        set group [regsub {[0-9]+$} [regsub -all {\[[0-9]+\]} $name {[*]}] {*}]
+        dict incr groups $group
+        dict incr prefixes [lindex [split $group .] 0]
+    }
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $groups]
+    set top {}
+    foreach {group count} [lrange $ranked 0 39] {
+        lappend top "$group $count"
+    }
+    puts "crossings: net groups, most first: [join $top {, }]"
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $prefixes]
+    set top {}
+    foreach {prefix count} [lrange $ranked 0 19] {
+        lappend top "$prefix $count"
+    }
+    puts "crossings: by top-level name: [join $top {, }]"
+    set line [format "%d signal nets cross the middle row (centre line y = %.2f um) against a budget of %d, ends less %.1f um" $crossing [um $centre] $budget $end_corridor]
+    if {$crossing > $budget} {
+        fail $line
+    } else {
+        pass $line
+    }
+}
+
 # Keep-outs and utilization
 set margin [expr {round($keepout * $unit)}]
 set intruders {}

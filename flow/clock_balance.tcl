@@ -88,17 +88,13 @@ proc room {taps latest} {
     return [tcl::mathfunc::min {*}[lmap tap $taps { expr {$latest - [latest_arrival [dict get $tap_sinks $tap]]} }]]
 }
 
-proc hold_back {driven cell x y name} {
-    lassign [insert_level [input_loads $driven] $cell $x $y $name] input net
-    return $net
-}
-
 # Balance of the taps
 # The tree builder balances the loads of each tap but not the taps against each other, and a
 # tap's depth follows its load count. So the balance cells of an earlier round are taken out,
-# each branch from a strip driver is held back, by buffers beside the driver, as far as all its
+# each branch from a strip driver is held back, by buffers ahead of the driver, as far as all its
 # taps allow, and then each tap at its input, until every tap's latest load is within half a
-# buffer of the latest tap's at the slow corner.
+# buffer of the latest tap's at the slow corner. The buffers go ahead of the cells they hold
+# back, so that the long trunk nets keep their global routes when the balance is redone there.
 proc balance_clock_taps {estimate} {
     global clock_balance_cell clock_balance_step clock_gate_offset tap_sinks
 
@@ -144,7 +140,7 @@ proc balance_clock_taps {estimate} {
         set left [room $taps $latest]
         set cells 0
         while {$left > $step / 2 && $step > 0 && $cells < 8} {
-            set driven [hold_back $driven $clock_balance_cell $x [expr {$y - $clock_gate_offset}] clock_${domain}_hold]
+            insert_level [list [$inst findITerm A]] $clock_balance_cell $x [expr {$y - $clock_gate_offset}] clock_${domain}_hold
             estimate_parasitics $estimate
             set before $left
             set left [room $taps $latest]

@@ -1,5 +1,6 @@
 # Clock tree, then setup and hold repair against the built tree
 source flow/common.tcl
+source flow/clock_levels.tcl
 load_stage 3_4_place
 
 # Tree
@@ -75,6 +76,7 @@ detailed_placement
 # Port budgets count from the registers' mean clock arrival once the tree stands.
 set ::clock_tree_built 1
 read_constraints
+reserve_a1_slack
 
 # scan_en is left free for its buffer tree and for hold, so that the shift paths from Q to SCD
 # get hold repair too. Setup is repaired in the functional mode: with scan_en free, its paths
@@ -95,6 +97,7 @@ global_connect
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_tree
+report_clock_levels
 report_design_area
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

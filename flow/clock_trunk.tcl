@@ -84,10 +84,19 @@ foreach strip $strips {
 puts [format "Clock taps: %d strips, %d taps each, %.0f um apart" [llength $strips] $taps_per_strip \
     [expr {$core_width / $taps_per_strip}]]
 
+# Pin place, so that an SRAM's clock pin goes to the tap on its own side of the macro row
+proc iterm_location {iterm} {
+    if {[catch {$iterm getAvgXY} place] || [llength $place] != 3 || ![lindex $place 0]} {
+        return [inst_centre [$iterm getInst]]
+    }
+    return [list [microns [lindex $place 1]] [microns [lindex $place 2]]]
+}
+
 # Trunk of one clock net
 # The net's loads go to their nearest tap. Inverters are then inserted from the taps upwards, so
-# that every load sees the same four trunk levels (tap, pair, strip, and a strip driver beside
-# the net's root) and keeps its polarity.
+# that every load sees the same four inverter levels (tap, pair, strip, and a strip driver
+# beside the net's root) and keeps its polarity, with a clock buffer in each strip crossed on
+# the way to a lower one.
 proc build_trunk {net domain offset} {
     global taps strips root_x root_y clock_trunk_cell clock_head_cell clock_tap_loads
     set loads {}
@@ -95,7 +104,7 @@ proc build_trunk {net domain offset} {
         if {![$iterm isInputSignal]} {
             continue
         }
-        lassign [inst_centre [$iterm getInst]] x y
+        lassign [iterm_location $iterm] x y
         set best 0
         set best_distance inf
         set index 0
@@ -118,33 +127,31 @@ proc build_trunk {net domain offset} {
     dict for {index iterms} $loads {
         lassign [lindex $taps $index] strip pair x y
         set parts [expr {int(ceil([llength $iterms] / double($clock_tap_loads)))}]
-        set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [inst_centre [$iterm getInst]] 0] $iterm }]]
+        set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [iterm_location $iterm] 0] $iterm }]]
         set size [expr {int(ceil([llength $sorted] / double($parts)))}]
         for {set part 0} {$part < $parts} {incr part} {
             set group [lmap entry [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] { lindex $entry 1 }]
-            set group_x [expr {[tcl::mathop::+ {*}[lmap iterm $group { lindex [inst_centre [$iterm getInst]] 0 }]] / [llength $group]}]
+            set group_x [expr {[tcl::mathop::+ {*}[lmap iterm $group { lindex [iterm_location $iterm] 0 }]] / [llength $group]}]
             lassign [insert_level $group $clock_trunk_cell [expr {$group_x + $offset}] $y clock_${domain}_tap] input output
             lappend tap_nets $output
             dict lappend pairs [list $strip $pair] $input
             puts [format "Clock tap %s %d: %d loads at %.0f %.0f um" $domain $index [llength $group] $group_x $y]
         }
     }
+    # One inverter between the taps of a pair drives them all, since each inverter's input
+    # weighs on the long strip net above it.
     set strip_inputs {}
     dict for {key iterms} $pairs {
         lassign $key strip pair
-        set xs [lmap tap $taps { expr {[lindex $tap 0] == $strip && [lindex $tap 1] == $pair ? [lindex $tap 2] : [continue]} }]
+        set xs [lmap iterm $iterms { lindex [inst_centre [$iterm getInst]] 0 }]
         set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
-        set inputs {}
-        foreach iterm $iterms {
-            lassign [insert_level [list $iterm] $clock_trunk_cell [expr {$x + $offset}] $y clock_${domain}_pair] input output
-            lappend trunk_nets $output
-            lappend inputs $input
-        }
-        dict lappend strip_inputs $strip $inputs
+        lassign [insert_level $iterms $clock_trunk_cell $x $y clock_${domain}_pair] input output
+        lappend trunk_nets $output
+        dict lappend strip_inputs $strip [list $input]
     }
     # A strip below the first is reached through the channels of the macro rows above it, with
-    # a pair of inverters in each strip that the way crosses.
+    # a clock buffer in each strip that the way crosses.
     dict for {strip iterms} $strip_inputs {
         set way [list $root_x]
         for {set step 1} {$step <= $strip} {incr step} {
@@ -160,12 +167,10 @@ proc build_trunk {net domain offset} {
         }
         for {set relay [expr {$strip - 1}]} {$relay > 0} {incr relay -1} {
             set relay_y [lindex [lsearch -inline -index 0 $taps $relay] 3]
-            foreach stage {1 2} {
-                lassign [insert_level $inputs $clock_trunk_cell [expr {[lindex $way [expr {$relay + 1}]] + $offset}] $relay_y \
-                    clock_${domain}_relay] input output
-                lappend trunk_nets $output
-                set inputs [list $input]
-            }
+            lassign [insert_level $inputs $clock_head_cell [expr {[lindex $way [expr {$relay + 1}]] + $offset}] $relay_y \
+                clock_${domain}_relay] input output
+            lappend trunk_nets $output
+            set inputs [list $input]
         }
         lassign [insert_level $inputs $clock_trunk_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
         lappend trunk_nets $output
@@ -230,17 +235,16 @@ estimate_parasitics -placement
 set cts_options {}
 runner_hook cts_options
 set bus_net [[[block] findBTerm s_axi_aclk] getNet]
-clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_net]] { $net getName }] \
+clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_net]] { $net getName }] -buf_list $clock_leaf_cells \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_options
 
 # Balance
 balance_clock_taps -placement
 
 # Trunk wires
-# Twice the spacing on met3 and met4 at the normal width. The trunk's delay is set by its
-# capacitance, not its resistance, and wider rules (1.5 and 2 times width and spacing) added
-# capacitance and crowded the channels between the macros.
-create_ndr -name clock_trunk -width {met3:met4 *1} -spacing {met3:met4 *2}
+# Half as wide again and twice the spacing on met3 and met4, which keeps the coupling off the
+# trunk and its resistance low over the longest nets.
+create_ndr -name clock_trunk -width {met3:met4 *1.5} -spacing {met3:met4 *2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -266,3 +266,211 @@ proc report_clock_tree {} {
         }
     }
 }
+
+# Landings at cell pins
+# An mcon via on an li1 pin with its met1 cover. Revision A1 changes met1 and above only, so
+# every spare pin carries one in A0, and A1's route keeps each where it stands.
+set landing_via L1M1_PR
+set landing_stub_half 170
+
+# li1 shapes of an instance pin in database units, placed and oriented
+proc pin_rects {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x0 y0
+    set orient [$inst getOrient]
+    set rects {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "li1"} {
+                continue
+            }
+            set xl [$box xMin]
+            set yl [$box yMin]
+            set xh [$box xMax]
+            set yh [$box yMax]
+            switch $orient {
+                R0 { }
+                MX { lassign [list $xl [expr {$height - $yh}] $xh [expr {$height - $yl}]] xl yl xh yh }
+                MY { lassign [list [expr {$width - $xh}] $yl [expr {$width - $xl}] $yh] xl yl xh yh }
+                R180 {
+                    lassign [list [expr {$width - $xh}] [expr {$height - $yh}] [expr {$width - $xl}] [expr {$height - $yl}]] xl yl xh yh
+                }
+                default { error "unexpected orientation $orient of [$inst getName]" }
+            }
+            lappend rects [list [expr {$x0 + $xl}] [expr {$y0 + $yl}] [expr {$x0 + $xh}] [expr {$y0 + $yh}]]
+        }
+    }
+    return $rects
+}
+
+proc inside {point rects margin} {
+    lassign $point x y
+    foreach rect $rects {
+        lassign $rect xl yl xh yh
+        if {$x - $margin >= $xl && $x + $margin <= $xh && $y - $margin >= $yl && $y + $margin <= $yh} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Pins drawn with met1 of their own (the flops' reset) carry the cell's mcon and are entered on met1
+proc met1_pin {iterm} {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "met1"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# mcon vias of a net's wire
+proc wire_vias {net} {
+    set points {}
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return $points
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia] && [string match L1M1* [[$shape getTechVia] getName]]} {
+            set box [$shape getBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $points
+}
+
+# A net's wire made anew from landings alone, each with a met1 stub where no route will join it
+proc add_landings {net points stubs} {
+    global landing_via landing_stub_half
+    set tech [ord::get_db_tech]
+    set via [$tech findVia $landing_via]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength $points]} {
+        return
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach point $points {
+        lassign $point x y
+        if {$stubs} {
+            $encoder newPath [$tech findLayer met1] ROUTED
+            $encoder addPoint [expr {$x - $landing_stub_half}] $y
+            $encoder addPoint [expr {$x + $landing_stub_half}] $y
+        }
+        $encoder newPath [$tech findLayer li1] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia $via
+    }
+    $encoder end
+}
+
+# Setup reserve for revision A1
+# A1 puts a mux2 and its select into the phase path before the output data register, so the
+# layout stages ask that many more nanoseconds of setup slack there than the constraints do.
+# The reserve is the clock pins' own setup uncertainty, which stands in for the clock's; it is
+# never part of the sign-off constraints.
+proc reserve_a1_slack {} {
+    global setup_uncertainty a1_setup_reserve a1_reserved_registers
+    if {$a1_setup_reserve <= 0} {
+        return
+    }
+    set pins {}
+    foreach pattern $a1_reserved_registers {
+        foreach inst [[block] getInsts] {
+            if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "no registers match $a1_reserved_registers"
+    }
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $a1_setup_reserve}] $pins
+    puts "Revision A1 reserve: $a1_setup_reserve ns more setup slack asked at [llength $pins] registers"
+}
+
+# Banks of the middle row, west to east, as {x0 y0 x1 y1} in microns, found by their names
+proc middle_row_boxes {} {
+    global middle_row
+    set boxes {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set plain [regsub -all {[^a-z0-9]} [string tolower [$inst getName]] ""]
+        foreach bank $middle_row {
+            if {[string first $bank $plain] >= 0} {
+                set box [$inst getBBox]
+                lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+            }
+        }
+    }
+    if {[llength $boxes] != [llength $middle_row]} {
+        error "middle row: [llength $boxes] banks found, [llength $middle_row] named"
+    }
+    return [lsort -real -index 0 $boxes]
+}
+
+# Vertical signal tracks between two x values
+proc vertical_tracks {x0 x1} {
+    global signal_layer_min signal_layer_max
+    set tech [[block] getTech]
+    set low [[$tech findLayer $signal_layer_min] getRoutingLevel]
+    set high [[$tech findLayer $signal_layer_max] getRoutingLevel]
+    set count 0
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < $low || $level > $high || [$layer getDirection] ne "VERTICAL"} {
+            continue
+        }
+        foreach x [[[block] findTrackGrid $layer] getGridX] {
+            set x [microns $x]
+            if {$x > $x0 && $x < $x1} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# Openings of the middle row: its two ends and the channels between its banks, each as a dict
+# with its span in x, the row's span in y, the column of rows kept for crossing buffers and its
+# vertical tracks
+proc row_openings {} {
+    global keepout crossing_column
+    set boxes [middle_row_boxes]
+    set core [[block] getCoreArea]
+    set core_x0 [microns [$core xMin]]
+    set core_x1 [microns [$core xMax]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+
+    set spans [list [list west $core_x0 [lindex $boxes 0 0]]]
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+        lappend spans [list channel$index [lindex $boxes [expr {$index - 1}] 2] [lindex $boxes $index 0]]
+    }
+    lappend spans [list east [lindex $boxes end 2] $core_x1]
+
+    set openings {}
+    foreach span $spans {
+        lassign $span name x0 x1
+        switch -glob $name {
+            west { set column [list [expr {$x1 - $keepout - $crossing_column}] [expr {$x1 - $keepout}]] }
+            east { set column [list [expr {$x0 + $keepout}] [expr {$x0 + $keepout + $crossing_column}]] }
+            default { set column [list [expr {$x0 + $keepout}] [expr {$x1 - $keepout}]] }
+        }
+        lappend openings [dict create name $name x0 $x0 x1 $x1 y0 $y0 y1 $y1 column $column \
+            tracks [vertical_tracks $x0 $x1]]
+    }
+    return $openings
+}

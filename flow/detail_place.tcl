@@ -1,6 +1,7 @@
 # Design repair and detailed placement
 source flow/common.tcl
 load_stage 3_3_scan_chains
+reserve_a1_slack
 
 # Repair
 # scan_en is constant in the functional constraints, yet switches in shift, so it is buffered too.

@@ -167,6 +167,11 @@ proc connect_pin {inst pin net} {
     if {$net_held} {
         $net setDoNotTouch 0
     }
+    # A pin taken off its net keeps its landing on a net of its own, as A0's open pins do.
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] [$inst getName]_$pin]
+        set net_held 0
+    }
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         set old_held [$old isDoNotTouch]
@@ -175,11 +180,9 @@ proc connect_pin {inst pin net} {
         $iterm disconnect
         $old setDoNotTouch $old_held
     }
-    if {$net ne "NULL"} {
-        $iterm connect $net
-        touch $net
-        $net setDoNotTouch $net_held
-    }
+    $iterm connect $net
+    touch $net
+    $net setDoNotTouch $net_held
     $inst setDoNotTouch $held
 }
 
@@ -191,24 +194,72 @@ proc new_net {name} {
 
 # Routes of the touched nets
 # Every touched net loses its wire and gets a new global route; detailed routing follows in the
-# route stage. A net left with its driver alone (a spare tie whose gates are all taken) keeps
-# it, so that the tie stays in the netlist as it stays in the layout, and needs no wire. A net
-# left with no pin is removed. Cells stay where they are, so nothing is placed.
+# route stage. The mcon vias of the old wires stay where A0 put them, each given to the net that
+# now holds its pin, so that the route joins them in met1 and above. A net left with its driver
+# alone (a spare tie whose gates are all taken) keeps it and its landing, so that the tie stays
+# in the netlist as it stays in the layout. A net left with no pin is removed. Cells stay where
+# they are, so nothing is placed.
 proc finish_eco {stage} {
     global eco_touched eco_used eco_dir
-    set routed {}
+    set pins {}
+    set points {}
     foreach name $eco_touched {
         set net [[block] findNet $name]
         if {$net eq "NULL"} {
             continue
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        foreach iterm [$net getITerms] {
+            dict set pins [$iterm getId] [list $iterm [pin_rects $iterm]]
+        }
+        lappend points {*}[wire_vias $net]
+    }
+    set landings {}
+    set stray {}
+    foreach point [lsort -unique $points] {
+        set owner ""
+        dict for {id pin} $pins {
+            if {[inside $point [lindex $pin 1] 0]} {
+                set owner $id
+                break
+            }
+        }
+        if {$owner eq ""} {
+            lappend stray $point
+        } else {
+            dict lappend landings $owner $point
+        }
+    }
+    if {[llength $stray]} {
+        error "[llength $stray] mcon vias of the touched nets lie on none of their pins, such as [lindex $stray 0]"
+    }
+
+    set routed {}
+    set kept {}
+    foreach name $eco_touched {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set net_points {}
+        foreach iterm [$net getITerms] {
+            if {[dict exists $landings [$iterm getId]]} {
+                lappend net_points {*}[dict get $landings [$iterm getId]]
+            }
         }
         if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
             odb::dbNet_destroy $net
             puts "Removed net $name, which has no pin left"
-        } elseif {![llength [net_loads $net]]} {
+            continue
+        }
+        set alone [expr {![llength [net_loads $net]]}]
+        add_landings $net $net_points 1
+        foreach point $net_points {
+            lappend kept [list $name {*}$point]
+        }
+        if {$alone} {
             puts "Net $name keeps its driver alone"
         } else {
             lappend routed $name
@@ -218,14 +269,17 @@ proc finish_eco {stage} {
 
     file mkdir $eco_dir/reports
     set channel [open $eco_dir/reports/$stage.txt w]
-    puts $channel "# Spares taken and nets routed anew by the $stage stage"
+    puts $channel "# Spares taken, nets routed anew and the landings that they keep, by the $stage stage"
     foreach name $eco_used {
         puts $channel "spare $name [cell_name [[block] findInst $name]]"
     }
     foreach name $routed {
         puts $channel "net $name"
     }
+    foreach landing $kept {
+        puts $channel "landing [join $landing]"
+    }
     close $channel
-    puts "$stage: [llength $eco_used] spares taken, [llength $routed] nets to route"
+    puts "$stage: [llength $eco_used] spares taken, [llength $routed] nets to route, [llength $kept] landings kept"
     write_db $eco_dir/$stage.odb
 }

@@ -14,10 +14,265 @@ foreach inst [[block] getInsts] {
     incr cell_count
 }
 
-file mkdir $eco_dir/reports
-detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-    -bridge_antennas -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
+# Landings moved by the route
+# The route may line a pin's via up with its met1 wire a little off the landing, inside the hole
+# of the blockage. That via goes back onto the landing, and a met1 piece joins the two places.
+proc wire_items {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set items {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $op \
+            $odb::dbWireDecoder_PATH { lappend items [list path [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_JUNCTION { lappend items [list junction [$decoder getJunctionValue] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_POINT { lappend items [list point {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend items [list point_ext {*}[$decoder getPoint_ext]] } \
+            $odb::dbWireDecoder_TECH_VIA { lappend items [list tech_via [$decoder getTechVia]] } \
+            $odb::dbWireDecoder_VIA { lappend items [list via [$decoder getVia]] } \
+            $odb::dbWireDecoder_RECT { lappend items [list rect {*}[$decoder getRect]] } \
+            $odb::dbWireDecoder_ITERM { lappend items [list iterm [$decoder getITerm]] } \
+            $odb::dbWireDecoder_BTERM { lappend items [list bterm [$decoder getBTerm]] } \
+            default { error "wire of [$net getName] holds an element ($op) that the landing repair does not rewrite" }
+    }
+    return $items
+}
 
+proc rewrite_wire {net moves {type ""}} {
+    set items [wire_items $net]
+    set tech [ord::get_db_tech]
+    set met1 [$tech findLayer met1]
+    for {set i 0} {$i + 2 < [llength $items]} {incr i} {
+        lassign [lindex $items $i] kind layer
+        lassign [lindex $items [expr {$i + 1}]] point_kind x y
+        lassign [lindex $items [expr {$i + 2}]] via_kind via
+        if {$kind eq "path" && [$layer getName] eq "li1" && $point_kind eq "point" && $via_kind eq "tech_via"
+                && [dict exists $moves "$x $y"]} {
+            lset items [expr {$i + 1}] [list point {*}[dict get $moves "$x $y"]]
+        }
+    }
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach item $items {
+        set arguments [lassign $item kind]
+        switch $kind {
+            path - junction {
+                if {$type ne ""} {
+                    lset arguments 1 $type
+                }
+                $encoder newPath {*}$arguments
+            }
+            point - point_ext { $encoder addPoint {*}$arguments }
+            tech_via { $encoder addTechVia {*}$arguments }
+            via { $encoder addVia {*}$arguments }
+            rect { $encoder addRect {*}$arguments }
+            iterm { $encoder addITerm {*}$arguments }
+            bterm { $encoder addBTerm {*}$arguments }
+        }
+    }
+    dict for {from to} $moves {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        $encoder newPath $met1 ROUTED
+        $encoder addPoint $x0 $y0
+        if {$x0 != $x1 && $y0 != $y1} {
+            $encoder addPoint $x1 $y0
+        }
+        $encoder addPoint $x1 $y1
+    }
+    $encoder end
+}
+
+# Landings
+# Each touched net must keep exactly the mcon vias that A0 left on its pins, so that the change
+# stays in met1 and above. The router places its own vias where it finds a way into a pin, so
+# for the route an mcon blockage covers every such pin but for a hole at its landing. The
+# blockage keeps a cut's half width inside the pin's edges (a thin line along a narrow shape),
+# which holds every via of the pin off it but for the landing's and stays clear of the
+# neighbours' vias. The router keeps a cut's spacing from a blockage, so the hole is that
+# spacing and a half cut wide on each side.
+set landings {}
+foreach stage {1_saturate 2_gap_flag} {
+    set channel [open $eco_dir/reports/$stage.txt]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^landing (\S+) (-?[0-9]+) (-?[0-9]+)$} $line -> name x y]} {
+            dict lappend landings $name [list $x $y]
+        } elseif {[regexp {^net (\S+)$} $line -> name] && ![dict exists $landings $name]} {
+            dict set landings $name {}
+        }
+    }
+    close $channel
+}
+# Nets beside the change
+# The router moves sound wires to make way for new ones, and on this layout it moved the pin vias
+# of untouched nets beside the change. Every net with a pin within reach of a touched net's pins
+# is therefore held as fixed wire for the route, and its pin vias are held by blockages and put
+# back like the landings.
+set reach [database_units 30.0]
+set boxes {}
+dict for {name points} $landings {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+}
+set held {}
+foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $landings [$net getName]]} {
+            continue
+        }
+        dict set held [$net getName] $net
+    }
+}
+dict for {name net} $held {
+    dict set landings $name [wire_vias $net]
+    rewrite_wire $net {} FIXED
+}
+puts "ECO route: [dict size $held] nets beside the change held as fixed wire"
+
+set blockages {}
+set mcon [[ord::get_db_tech] findLayer mcon]
+set hole 280
+set sliver 10
+set edge 85
+dict for {name points} $landings {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set rects [pin_rects $iterm]
+        set holes [lmap point $points { expr {[inside $point $rects 0] ? $point : [continue]} }]
+        foreach rect $rects {
+            lassign $rect xl yl xh yh
+            set x0 [expr {$xl + $edge}]
+            set x1 [expr {$xh - $edge}]
+            set y0 [expr {$yl + $edge}]
+            set y1 [expr {$yh - $edge}]
+            if {$x1 - $x0 < $sliver} {
+                set x0 [expr {($xl + $xh) / 2 - $sliver / 2}]
+                set x1 [expr {$x0 + $sliver}]
+            }
+            if {$y1 - $y0 < $sliver} {
+                set y0 [expr {($yl + $yh) / 2 - $sliver / 2}]
+                set y1 [expr {$y0 + $sliver}]
+            }
+            set pieces [list [list $x0 $y0 $x1 $y1]]
+            foreach point $holes {
+                lassign $point px py
+                set cut_pieces {}
+                foreach piece $pieces {
+                    lassign $piece x0 y0 x1 y1
+                    if {$px + $hole <= $x0 || $px - $hole >= $x1 || $py + $hole <= $y0 || $py - $hole >= $y1} {
+                        lappend cut_pieces $piece
+                        continue
+                    }
+                    lappend cut_pieces [list $x0 $y0 $x1 [expr {$py - $hole}]] [list $x0 [expr {$py + $hole}] $x1 $y1] \
+                        [list $x0 [expr {max($y0, $py - $hole)}] [expr {$px - $hole}] [expr {min($y1, $py + $hole)}]] \
+                        [list [expr {$px + $hole}] [expr {max($y0, $py - $hole)}] $x1 [expr {min($y1, $py + $hole)}]]
+                }
+                set pieces $cut_pieces
+            }
+            foreach piece $pieces {
+                lassign $piece x0 y0 x1 y1
+                if {$x1 > $x0 && $y1 > $y0} {
+                    lappend blockages [odb::dbObstruction_create [block] $mcon $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+    }
+}
+puts "ECO route: [llength $blockages] mcon blockages round the landings of [dict size $landings] nets"
+
+file mkdir $eco_dir/reports
+
+
+# Route, then put back the vias that moved and route again to clear what that left, until no
+# via moves
+proc route_round {round} {
+    global signal_layer_min signal_layer_max eco_dir landings
+    detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+        -bridge_antennas -via_in_pin_bottom_layer li1 -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
+    set snapped 0
+    dict for {name points} $landings {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set found [lsort -unique [wire_vias $net]]
+        set extra [lmap point $found { expr {$point in $points ? [continue] : $point} }]
+        set lost [lmap point $points { expr {$point in $found ? [continue] : $point} }]
+        if {![llength $extra] && [llength $lost] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            add_landings $net $points 1
+            incr snapped [llength $lost]
+            continue
+        }
+        if {![llength $extra] || [llength $extra] != [llength $lost]} {
+            continue
+        }
+        set moves {}
+        foreach iterm [$net getITerms] {
+            set rects [pin_rects $iterm]
+            set pin_extra [lmap point $extra { expr {[inside $point $rects 0] ? $point : [continue]} }]
+            set pin_lost [lmap point $lost { expr {[inside $point $rects 0] ? $point : [continue]} }]
+            if {[llength $pin_extra] == 1 && [llength $pin_lost] == 1} {
+                dict set moves [lindex $pin_extra 0] [lindex $pin_lost 0]
+            }
+        }
+        if {[dict size $moves] == [llength $extra]} {
+            rewrite_wire $net $moves
+            incr snapped [dict size $moves]
+        }
+    }
+    puts "ECO route: round $round put $snapped vias back onto their landings"
+    return $snapped
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    if {![route_round $round]} {
+        break
+    }
+}
+
+# Antennas
+# Held wires cannot take the metal bridges that cure an antenna, so where the route left
+# antennas the held nets are freed, and their vias stay held by the blockages.
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+    dict for {name net} $held {
+        rewrite_wire $net {} ROUTED
+    }
+    set held {}
+    for {set round 4} {$round <= 10} {incr round} {
+        if {![route_round $round]} {
+            break
+        }
+    }
+}
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+dict for {name net} $held {
+    rewrite_wire $net {} ROUTED
+}
 foreach inst [[block] getInsts] {
     $inst setPlacementStatus [dict get $statuses [$inst getName]]
 }
@@ -32,7 +287,17 @@ check_antennas -report_file $eco_dir/reports/antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
     lappend failures "[ant::antenna_violation_count] antenna violations"
 }
-set opens [check_wiring]
+# The landings of open pins end in the air by design, so faults on nets of one pin are not counted.
+with_output_to_variable wiring { check_wiring -verbose }
+set opens 0
+foreach line [split $wiring \n] {
+    if {[regexp {^(\S+) (\S+) (li1|met[0-9]|via[0-9]*|mcon) \(} $line -> kind name]} {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr opens
+        }
+    }
+}
 if {$opens > 0} {
     lappend failures "$opens wiring faults"
 }
@@ -49,6 +314,25 @@ if {![file exists $eco_dir/reports/route_drc.rpt]} {
     if {$violations > 0} {
         lappend failures "$violations router violations"
     }
+}
+set moved {}
+dict for {name points} $landings {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set found [lsort -unique [wire_vias $net]]
+    set wanted [lsort -unique $points]
+    if {$found ne $wanted} {
+        set extra [lmap point $found { expr {$point in $wanted ? [continue] : $point} }]
+        set lost [lmap point $wanted { expr {$point in $found ? [continue] : $point} }]
+        lappend moved "$name ([llength $extra] new, [llength $lost] lost: $extra against $lost)"
+    }
+}
+if {[llength $moved]} {
+    lappend failures "[llength $moved] nets with mcon vias other than their landings, such as [join [lrange $moved 0 4] {, }]"
+} else {
+    puts "ECO route: [dict size $landings] nets hold exactly their landings and pin vias"
 }
 foreach failure $failures {
     puts "ECO route: $failure"

@@ -1,6 +1,6 @@
 # Final database, DEF and netlist, with the routed timing on the kit's extraction rules
 source flow/common.tcl
-load_stage 5_route
+load_stage 5_4_landings
 set ::clock_tree_built 1
 read_constraints
 

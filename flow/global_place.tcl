@@ -1,6 +1,7 @@
 # Global placement
 source flow/common.tcl
 load_stage 2_5_taps
+reserve_a1_slack
 runner_hook repair_options
 
 # Revision A1 cells
@@ -52,6 +53,16 @@ foreach pattern $output_stage_cells {
     }
 }
 puts "Output stage: [llength [$group getInsts]] registers within $output_stage_width um of the east edge"
+
+# Crossing columns
+# Soft blockages keep logic out of each opening's column of rows, so that the crossing buffers
+# find their sites there.
+foreach opening [row_openings] {
+    lassign [dict get $opening column] x0 x1
+    create_blockage -soft -region [list $x0 [dict get $opening y0] $x1 [dict get $opening y1]]
+    puts [format "Crossing column %-9s %8.2f to %8.2f um, %d vertical tracks in the opening" \
+        [dict get $opening name] $x0 $x1 [dict get $opening tracks]]
+}
 
 global_placement -timing_driven -routability_driven -density $place_density
 save_stage 3_1_global_place

@@ -1,8 +1,10 @@
 # Global routing, with repair on the routed estimates
 source flow/common.tcl
-load_stage 4_cts
+source flow/clock_levels.tcl
+load_stage 4_2_crossings
 set ::clock_tree_built 1
 read_constraints
+reserve_a1_slack
 
 # Routing resources
 # Capacity held back on each layer for the detailed router, most on the crowded lower layers
@@ -30,6 +32,14 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 runner_hook global_route_clock
+
+# Trunk balance on the global routes
+# The trunk's routes carry more than the placement estimate that it was balanced on, so its
+# balance cells are placed again on the routes' parasitics.
+if {$clock_trunk} {
+    source flow/clock_balance.tcl
+    balance_clock_taps -global_routing
+}
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
@@ -45,6 +55,9 @@ global_connect
 
 # Report
 estimate_parasitics -global_routing
+set_propagated_clock [all_clocks]
+report_clock_tree
+report_clock_levels
 report_design_area
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

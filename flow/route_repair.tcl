@@ -3,6 +3,7 @@ source flow/common.tcl
 load_stage 5_2_detail_route
 set ::clock_tree_built 1
 read_constraints
+reserve_a1_slack
 
 file mkdir $run_dir/reports
 set route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \

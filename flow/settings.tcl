@@ -2,7 +2,8 @@
 
 # Design and run
 set design akikiki_cmd
-set threads 8
+# Thread count; LAYOUT_THREADS lowers it where runs share the machine
+set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 set run_dir [expr {[info exists ::env(FLOW_RUN_DIR)] ? $::env(FLOW_RUN_DIR) : "build/flow"}]
 set view_dir $run_dir/views
 
@@ -42,6 +43,13 @@ set dont_use {
 set a1_nets {status_reserved clear_reserved event_mismatch u_project.out_of_range}
 # Kit cells that end the reserved status bit and the clear strobe in ingest
 set a1_cells {u_ingest.u_reserved_tie.u_cell u_ingest.u_clear_end.u_cell}
+# Phase bits of the output data register, where A1's saturation ends, and the setup slack that
+# the layout stages keep there for it above the constraints' own uncertainty. It is off unless
+# A1_SETUP_RESERVE gives it: at 3.0 ns the repair's buffers overflowed global routing
+# (runs/spare_landings.rst).
+set a1_reserved_registers {{u_project.m_clean_tdata\[[0-9]\]$*} {u_project.m_clean_tdata\[1[0-5]\]$*}}
+set a1_setup_reserve [expr {[info exists ::env(A1_SETUP_RESERVE)] ? $::env(A1_SETUP_RESERVE) : 0.0}]
+set setup_uncertainty 0.30
 
 # Floorplan
 # The die is a 3:2 rectangle. Until RTL freeze it was sized from the synthesized cell area,
@@ -140,15 +148,23 @@ set clock_gates {u_sequencer_gate.u_gate u_normalizer_gate.u_gate u_project_gate
 set clock_cluster_size 24
 set clock_cluster_diameter 100
 
+# Level budgets at the slow corner: clock pin to the gates' outputs, gates to the taps, taps to
+# the clock pins. The levels are told apart by the names of the head and tap cells.
+set clock_level_budget {gate 0.8 trunk 1.6 leaf 1.2}
+set clock_head_name clock_*_head_*
+set clock_tap_name clock_*_tap_*
+
 # Trunk from the clock pin to the taps in the logic strips
-# It is off until it meets the insertion and skew limits on global routes; CLOCK_TRUNK=1 takes it.
+# It is off until it meets the limits once routed; CLOCK_TRUNK=1 takes it.
 set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 0}]
+# Leaf trees under the taps are built from clock cells alone, never from data buffers.
+set clock_leaf_cells [lmap cell {clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4 clkinv_8 clkinv_16} { string cat sky130_fd_sc_hd__ $cell }]
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.3
 set clock_tap_pitch 800.0
-set clock_tap_loads 1500
+set clock_tap_loads 800
 set clock_strip_min 40.0
 set clock_channel_min 30.0
 set clock_trunk_detour 1.25
@@ -158,13 +174,25 @@ set clock_domain_spacing 12.0
 set setup_margin 0.05
 
 # Repair
-# Longer wires get repeaters before their slew is judged.
-set max_wire_length 700
+# Longer wires get repeaters before their slew is judged. A buf_4 at the slow corner keeps
+# 550 um of met2 or met3 within 0.6 ns, a fifth inside the 0.75 ns limit (the specification's
+# derivation in Long nets and crossings).
+set max_wire_length 550
 set hold_margin 0.10
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_2
 set clock_delay_step 0.3
 set clock_insertion_limit 4.0
 set clock_skew_limit 0.6
+
+# Crossings of the middle row
+# Every net with pins on both sides of the middle row is given to one opening of the row (a
+# channel or an end) and gets a buffer in that opening's column, at the end that faces its
+# driver, so the router has no reason to take it round. Each opening takes nets up to a share
+# of its vertical tracks, and the columns are kept free of logic in global placement.
+set crossing_buffer sky130_fd_sc_hd__buf_8
+set crossing_column 40.0
+set crossing_share 0.5
+set crossing_inset 6.0
 
 # Routing
 # Capacity held back by layer for the detailed router

@@ -57,3 +57,12 @@ eight_lane_route,661dcb2,5_route,-0.141,-0.638,0.054,6 edges short after the tre
 signoff_third,661dcb2,signoff,-0.225,-1.637,0.061,,0,6460220,whole sign-off of the eight-lane A0 with configuration of cd9e74c; SIGNOFF FAIL on slack and electrical (267 slew and 10 capacitance at ss); DRC LVS rtl equiv pass; 241.1 mW; IR 0.15%; clk_core 3.42 to 4.20 ns skew 0.78 ns slow
 a1_eight_lane,4a3fb6c,a1_route,-0.119,,0.242,,0,,revision A1 on the eight-lane A0; changed paths; 23 spare gates and 1 flop; XOR equal through li1; equivalence exit 0 after 108 s
 signoff_a1,4a3fb6c,signoff,-0.224,-1.635,0.061,,0,6460220,whole sign-off of A1 on the eight-lane A0; SIGNOFF FAIL on equiv (1 register undecided) and electrical (352 slew and 15 capacitance at ss); frozen li1 86 mcon vias; DRC LVS rtl pass; 241.1 mW
+spare_landings,df6d73c,5_4_landings,-0.142,-0.652,0.064,,0,,rebuilt eight-lane A0 with 3122 spare landings; router 1530 to 0 violations; antennas 0; check_spares landings pass; output register phase bits 2.068 ns against the 3.0 ns reserve
+a1_reserve_trial,df6d73c,5_1_global_route,,,,8525,,,A1_SETUP_RESERVE=3.0 at placement tree and repair; tree stage worst into output register -0.667 ns against the reserve (2.33 ns by the constraints) from m_clean_tready; global route overflow GRT-0232
+a1_landings_route,232d520,a1_route,,,,,2,,A1 on the rebuilt A0; 5352 touched and held nets keep exactly their mcon vias; after seven rounds past the antenna cure one via still slides off each round and 2 router violations and 2 wiring faults are left; A1 not written
+build_rules,c67d87c,rules,,,,,,,make a1 no longer rebuilds A0 after dropping .SECONDARY; make final twice redoes nothing; a touched input redoes nothing and a changed one only its stage
+crossings_check,d431b4b,3_4_place,,,,,,,890 signal nets cross the middle row against a budget of 1056 (channels 519 and ends 537 at half the met2 and met4 tracks); closing the ends gives 519 and fails
+a1_equiv_cone,57d40be,a1_route,,,,,,,m_low[3][23] cone identical in A0 and A1 routed; A1 synthesized builds it in another form; cone proof 70 s against 0.2 s with A0's synthesis
+crossing_buffers_a,7204ec6,signoff,0.018,,0.113,5858 over adjusted capacity at first route,0,,stage with a 600 um wire limit; 608 crossing nets buffered; slack and electrical pass at every corner; flow clk_core 4.33 ns skew 0.44 ns slow
+crossing_buffers_b,7204ec6,signoff,-0.103,-0.425,0.122,5687 over adjusted capacity at first route,0,,as committed (550 um); 620 crossing nets; 1 slew miss at ss (u_frame.read1_pending SCE 0.85 ns); flow clk_core 4.93 ns skew 0.36 ns slow
+clock_tree_levels,28cef6d,routed_check,,,,,,,trunk t2 on the eight-lane placement; clk_core 3.45 to 4.48 ns skew 1.03 ns slow; trunk level 3.47 ns against 1.6; 8 clock pins over 0.75 ns slew

@@ -19,7 +19,8 @@ layout_hooks = $(foreach name,$(1),$(wildcard tools/layout/$(name).tcl))
 # missing by the script's dont_touch list, as a warning.
 A1_SYNTH := build/a1/synth/akikiki_cmd.v
 a1_rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/a1/design.json)
-$(A1_SYNTH): tools/synth.tcl flow/settings.tcl constraints/func.sdc build/a1/design.json $(VIEW_FILES)
+# The patched copy's own files are added to the prerequisites in eco/a1.mk.
+$(A1_SYNTH): $(call content,tools/synth.tcl flow/settings.tcl constraints/func.sdc $(VIEW_FILES))
 	@mkdir -p $(@D)
 	$(call timed,a1_synth,$(SYNTHESIS) tools/synth.tcl $@ $(a1_rtl_files))
 
