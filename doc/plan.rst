@@ -616,6 +616,90 @@ placed cells fill 60.4% of the free area after the scan swap, the spare
 cells and repair, under the 68% at which the floorplan check fails. Local density in the
 strips and the channels' global-route overflow have not been checked yet.
 
+Long nets and crossings
+-----------------------
+
+Every pin of a signal net must see a transition of at most 0.75 ns at the
+slow corner (ss_100C_1v60). The flow buffers long wires before global routing
+so that no piece of a net is longer than ``max_wire_length``, which we derive
+from that limit for the smallest repeater that the repairs commonly use,
+sky130_fd_sc_hd__buf_4.
+
+At the slow corner and an input transition of 0.22 ns, the Liberty gives
+buf_4 an output transition of 0.129 ns at 24 fF, 0.396 ns at 89 fF and
+1.394 ns at 326 fF, about 4.2 ns per pF. The kit's maximum extraction rules
+(the ones sign-off uses at this corner) give the wire values below for a
+minimum-width wire with neighbours on both sides at the least pitch, its
+couplings counted as ground. The long nets of the eight-lane layout came to
+0.15 to 0.17 fF per um in extraction, so these values are on the safe side.
+
+=======  ==========  ===========  ============
+layer    width (um)  ohm per um   fF per um
+=======  ==========  ===========  ============
+met2     0.14        1.665        0.186
+met3     0.30        0.232        0.228
+=======  ==========  ===========  ============
+
+The transition at the far end of a wire of length L with a load C_L is taken
+as the driver's transition at the total load, plus ln 4 times the wire's
+Elmore delay r L (c L / 2 + C_L) for the 20% to 80% thresholds of the
+library. With C_L = 10 fF (a few inputs):
+
+=======  ==============================  ==============================
+L (um)   met2: load, far-end transition  met3: load, far-end transition
+=======  ==============================  ==============================
+400      84 fF, 0.420 ns                 101 fF, 0.454 ns
+550      112 fF, 0.571 ns                135 fF, 0.603 ns
+700      140 fF, 0.732 ns                170 fF, 0.755 ns
+=======  ==============================  ==============================
+
+Up to about 700 um the driver's part dominates and the layer matters little,
+because met3's higher capacitance makes up for met2's resistance. We keep a
+fifth of the limit in hand for coupling, the repair's quick extraction and a
+second load, so ``max_wire_length`` is 550 um (0.60 ns on met3). The same
+formula shows why a detour cannot be repaired by sizing: a crossing net taken
+round an end of the middle row runs about 2.8 mm, and on met2 its wire term
+alone is about 1.7 ns, whatever drives it.
+
+The middle row blocks met1 to met3 over its banks and met4 at their rings, so
+a net between the two logic strips passes either through one of the four
+channels or round one of the row's ends. Before global routing the flow
+(``flow/crossings.tcl``) finds every signal net whose driver lies on one side
+of the row and some of whose loads lie on the other, and gives it to one
+opening. Each opening takes nets up to half of its vertical met2 and met4
+tracks, half being the share that the router can fill there, and a net goes to the
+opening nearest to its pins on both sides, with the nets that lose most by a
+second choice choosing first. A buf_8 in the opening, at the end that faces
+the driver, then takes over the loads on the far side, so the wire through
+the opening is a piece of its own (about 440 um, straight) and the router has
+no reason to take it round. These buffers are kept through the later repairs.
+Each opening has a column of rows for them: the rows of a channel between the
+keep-outs (40 um) and a 40 um column beside the end bank at each end of the
+row. Soft blockages keep logic out of these columns in global placement. Nets
+driven from inside an opening (ingest at the west end, the projection at the
+east end) reach both sides from there and are left alone. Every opening and
+width is found from the placed banks, so the stage needs no change when the
+row or the number of crossing nets changes.
+
+The eight-lane layout has 608 such nets (run A of *Crossing buffers*, with
+the stage of commit 7204ec6 and a 600 um wire limit):
+
+=========  ===================  ======  ======  =====  ==================
+opening    x (um)               tracks  limit   nets   extra length (um)
+=========  ===================  ======  ======  =====  ==================
+west end   11.96 to 196.88      603     301     161    98,684
+channel 1  676.66 to 756.24     259     129     129    5,234
+channel 2  1,236.02 to 1,316.06 260     130     130    0
+channel 3  1,795.84 to 1,875.88 261     130     130    68,095
+channel 4  2,355.66 to 2,435.70 260     130     28     14,429
+east end   2,915.48 to 3,100.86 604     302     30     0
+=========  ===================  ======  ======  =====  ==================
+
+The extra length is what the nets given to an opening travel beyond their
+best opening. Channels 1 to 3 are full, so the 161 nets at the west end
+travel about 610 um further each, which is the price of the eight-lane
+partition and falls away with the four-lane clusters.
+
 Power grid
 ==========
 
