@@ -18,7 +18,10 @@ routed database by metal-only stages. The A0 figures below come from the third w
 (runs/signoff_third.rst), run with the configuration of commit cd9e74c on the layout that the
 flow of commit 661dcb2 built, which is also the layout in the picture. The A1 figures come from
 its own whole sign-off in the same record, run with the configuration of 8913779 on the A1
-stages of 4a3fb6c and fbdaeec.
+stages of 4a3fb6c and fbdaeec. Since then the flow buffers the nets that cross the middle macro
+row before global routing and lands every spare pin on met1 (runs/crossing_buffers.rst,
+runs/spare_landings.rst); no whole sign-off has run on a layout of that flow, so the table
+still gives the figures of the third sign-off, with the flow's own figures named beside them.
 
 ## Targets and results
 
@@ -60,6 +63,11 @@ Closed:
 - Equivalence of A0's routed netlist with the RTL (sign-off's equiv and rtl).
 - Revision A1's specification, model, cases, RTL patches (eco/), stages on A0's routed database,
   spare count and XOR through li1.
+- The build redoes a stage only when its inputs' content changes: `make a1` no longer rebuilds A0
+  (runs/build_rules.rst). The floorplan check counts the signal nets that cross the middle row
+  against half the vertical tracks of its openings (890 against 1,056 on the eight-lane
+  placement, with its bad input), and sign-off's undecided A1 register was traced to the
+  second synthesis of the patched RTL that sign-off compares against (runs/a1_equiv_cone.rst).
 
 Open (each miss stands in `signoff/pending` with its figure and cause):
 
@@ -79,6 +87,18 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
 - Known limitations of the design (doc/plan.rst): the covariance exponent starts at 0 after a
   core reset and saturates for several frames at full scale, the residual floor is absolute, and
   the input is held at each frame start and during output back-pressure.
+- The flow of this round, each figure from its run record and not from a whole sign-off: the
+  crossing buffers took the slew and capacitance misses at ss from 267 and 10 to 0 with a
+  600 um wire limit and to 1 with the committed 550 um, at setup +0.018 and -0.103 ns
+  (runs/crossing_buffers.rst); the clock tree at ss then reads 4.33 to 4.93 ns of insertion.
+  The clock check now reports each level against the plan's budget (pin to gates 0.8 ns, trunk
+  1.6 ns, leaves 1.2 ns) and the slew at every clock pin; the trunk built to that budget missed
+  it at 3.47 ns (runs/clock_tree_levels.rst). The spare landings hold, but the output data
+  register keeps 2.07 ns of setup slack at ss against the 3.0 ns that A1 needs, and A1's route
+  on the landed A0 ends with 2 router violations (runs/spare_landings.rst).
+- The four-lane RTL, its model, cases and bench and the lane clusters of the plan are not in
+  this repository yet; the review of the four-lane schedule is (doc/design_review.rst, rows D1
+  to D5 and F1 to F4).
 
 ## Building and testing
 
