@@ -91,6 +91,8 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
   crossing buffers took the slew and capacitance misses at ss from 267 and 10 to 0 with a
   600 um wire limit and to 1 with the committed 550 um, at setup +0.018 and -0.103 ns
   (runs/crossing_buffers.rst); the clock tree at ss then reads 4.33 to 4.93 ns of insertion.
+  The landing checks (`make test`) on a clean clone at ffbbc40 gave the flow's own routed setup
+  slack +0.085 ns at the slow corner and hold +0.122 ns at the fast one (runs/runs.csv).
   The clock check now reports each level against the plan's budget (pin to gates 0.8 ns, trunk
   1.6 ns, leaves 1.2 ns) and the slew at every clock pin; the trunk built to that budget missed
   it at 3.47 ns (runs/clock_tree_levels.rst). The spare landings hold, but the output data
