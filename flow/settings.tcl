@@ -129,9 +129,9 @@ set output_stage_width 200.0
 # Gate clusters on a grid of this pitch, a flop in every second one each way, each cluster
 # with its own tie cell. The reaches are the specification's; clusters are planned to
 # reach every cell with the margin to spare, for legalization and the tree's buffers.
-set spare_gates {inv_2 inv_2 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 o21ai_2 mux2_2 xor2_1}
+set spare_gates {inv_2 inv_2 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 mux2_2}
 set spare_flop sdfrtp_1
-set spare_pitch 110.0
+set spare_pitch 124.0
 set spare_flop_every 2
 set spare_gate_reach 100.0
 set spare_flop_reach 200.0

@@ -4,7 +4,8 @@
 // client always wins, and the secondary gets the port exactly in the cycles when the primary does
 // not ask for it (gnt = !primary request), retrying a refused access in the next cycle.
 module akikiki_cmd #(
-  parameter int LANES = 8
+  // The sequencer and lanes elaborate only at LANES = 4
+  parameter int LANES = 4
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -65,7 +66,7 @@ module akikiki_cmd #(
   // Frame and pass progress
   logic [15:0]  frames_closed;
   logic [15:0]  sweeps_done;
-  logic [15:0]  products_done;
+  logic [15:0]  pairs_done;
   logic [15:0]  passes_done;
   logic [15:0]  outputs_done;
   logic [127:0] rx_mask0;
@@ -78,7 +79,7 @@ module akikiki_cmd #(
   logic         set_clean_en1;
   logic [2:0]   set_mode_count0;
   logic [2:0]   set_mode_count1;
-  logic [31:0]  set_floor0;
+  logic [31:0]  set_floor1;
   logic [5:0]   mode_valid0;
   logic [5:0]   mode_valid1;
   logic [4:0]   exponent;
@@ -303,7 +304,7 @@ module akikiki_cmd #(
     .set_clean_en1     (set_clean_en1),
     .set_mode_count0   (set_mode_count0),
     .set_mode_count1   (set_mode_count1),
-    .set_floor0        (set_floor0),
+    .set_floor1        (set_floor1),
     .fit_valid         (fit_valid),
     .fit_tone          (fit_tone),
     .fit_x             (fit_x),
@@ -347,7 +348,7 @@ module akikiki_cmd #(
     .set_dither_en0    (set_dither_en0),
     .set_dither_en1    (set_dither_en1),
     .sweeps_done       (sweeps_done),
-    .products_done     (products_done),
+    .pairs_done        (pairs_done),
     .exponent          (exponent),
     .event_saturated   (event_saturated),
     .cov_0_en          (cov_en),
@@ -385,9 +386,9 @@ module akikiki_cmd #(
   cmd_normalizer u_normalizer (
     .clk               (normalizer_clk),
     .rst_n             (core_reset_n),
-    .products_done     (products_done),
+    .pairs_done        (pairs_done),
     .sweeps_done       (sweeps_done),
-    .set_floor0        (set_floor0),
+    .set_floor1        (set_floor1),
     .passes_done       (passes_done),
     .mode_valid0       (mode_valid0),
     .mode_valid1       (mode_valid1),

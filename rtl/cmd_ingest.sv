@@ -35,7 +35,7 @@ module cmd_ingest (
   output logic         set_clean_en1,
   output logic [2:0]   set_mode_count0,
   output logic [2:0]   set_mode_count1,
-  output logic [31:0]  set_floor0,
+  output logic [31:0]  set_floor1,
 
   output logic         fit_valid,
   output logic [6:0]   fit_tone,
@@ -256,14 +256,12 @@ module cmd_ingest (
       set_dither_en0 <= 1'b1;
       set_clean_en0 <= 1'b1;
       set_mode_count0 <= 3'd6;
-      set_floor0 <= 32'h0001_0000;
     end else if (capture0) begin
       set_mean_shift0 <= mean_shift_used;
       set_forget_shift0 <= forget_shift_used;
       set_dither_en0 <= dither_en;
       set_clean_en0 <= clean_en;
       set_mode_count0 <= mode_count_used;
-      set_floor0 <= residual_floor;
     end
   end
 
@@ -274,12 +272,14 @@ module cmd_ingest (
       set_dither_en1 <= 1'b1;
       set_clean_en1 <= 1'b1;
       set_mode_count1 <= 3'd6;
+      set_floor1 <= 32'h0001_0000;
     end else if (capture1) begin
       set_mean_shift1 <= mean_shift_used;
       set_forget_shift1 <= forget_shift_used;
       set_dither_en1 <= dither_en;
       set_clean_en1 <= clean_en;
       set_mode_count1 <= mode_count_used;
+      set_floor1 <= residual_floor;
     end
   end
 

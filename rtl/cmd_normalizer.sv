@@ -7,9 +7,9 @@ module cmd_normalizer (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [15:0] products_done,
+  input  logic [15:0] pairs_done,
   input  logic [15:0] sweeps_done,
-  input  logic [31:0] set_floor0,
+  input  logic [31:0] set_floor1,
 
   output logic [15:0] passes_done,
   output logic [5:0]  mode_valid0,
@@ -72,7 +72,7 @@ module cmd_normalizer (
   logic        init_grant;
   logic [15:0] floor_index;
   logic signed [15:0] floors_behind;
-  logic signed [15:0] products_ahead;
+  logic signed [15:0] pairs_ahead;
   logic signed [15:0] floors_ahead;
   logic [31:0] floor_pending;
   logic [31:0] floor_active;
@@ -157,15 +157,16 @@ module cmd_normalizer (
   logic [7:0]  write_address;
 
   // pass set and pass start
-  // Pass p follows sweep 2p and takes the floor of frame 2p, whose set lives with frame-buffer
-  // half 0, so odd sweeps load nothing. We take it when sweep 2p ends, and only once the previous
-  // pass has moved its own floor to floor_active. floor_index counts the floors taken, and the
-  // counters are compared by difference at one scale, which stays exact through their wrap.
-  assign floors_behind = sweeps_done - {floor_index[14:0], 1'b1};
-  assign products_ahead = products_done - passes_done;
+  // Pass p follows pair 4p + 3 and takes the floor of frame 4p + 3, whose set lives with
+  // frame-buffer half 1, so other sweeps load nothing. We take it when sweep 4p + 3 ends, and only
+  // once the previous pass has moved its own floor to floor_active. floor_index counts the floors
+  // taken, and the counters are compared by difference at one scale (passes and floors times four
+  // against pairs and sweeps), which stays exact through their wrap.
+  assign floors_behind = sweeps_done - {floor_index[13:0], 2'b00} - 16'd4;
+  assign pairs_ahead = pairs_done - {passes_done[13:0], 2'b00};
   assign floors_ahead = floor_index - passes_done;
   assign floor_capture = floors_behind >= 16'sd0 && (floor_index == passes_done || state != IDLE);
-  assign pass_start = state == IDLE && products_ahead >= 16'sd1 && floors_ahead >= 16'sd1;
+  assign pass_start = state == IDLE && pairs_ahead >= 16'sd4 && floors_ahead >= 16'sd1;
   assign busy = state != IDLE || floor_capture || pass_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,7 +175,7 @@ module cmd_normalizer (
       floor_pending <= 32'd0;
     end else if (floor_capture) begin
       floor_index <= floor_index + 16'd1;
-      floor_pending <= set_floor0;
+      floor_pending <= set_floor1;
     end
   end
 

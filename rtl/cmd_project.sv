@@ -111,15 +111,19 @@ module cmd_project (
   logic [3:0]   queue_count;
 
   // Mode readiness
-  // A pass spans two frames. Frame m needs pass (m + 1) / 2 - 2, rounded down, and reads it from
-  // mode half ((m + 1) / 2) mod 2. The condition passes_done >= (m + 1) / 2 - 1 is taken as
-  // 2 passes_done - m >= m[0] - 2, so that both counters are compared at one scale and the
-  // difference stays exact through their wrap. The flag is registered against the next fit
-  // number, so it is at worst one cycle late when passes_done moves.
+  // A pass spans four frames. Frame m needs pass (m + 3) / 4 - 2, rounded down, and reads it from
+  // mode half ((m + 3) / 4) mod 2, bit 2 of m + 3. The condition passes_done >= (m + 3) / 4 - 1
+  // is taken as 4 passes_done - m >= -1 - ((m + 3) mod 4), so that both counters are compared at
+  // one scale and the difference stays exact through their wrap. The flag is registered against
+  // the next fit number, so it is at worst one cycle late when passes_done moves.
   logic [15:0]  fit_number_next;
+  logic [15:0]  fit_number_ahead;
+  logic [1:0]   fit_residue;
   logic [15:0]  mode_lead;
 
-  assign mode_lead = {passes_done[14:0], 1'b0} - fit_number_next - {15'd0, fit_number_next[0]} + 16'd2;
+  assign fit_number_ahead = fit_number_next + 16'd3;
+  assign fit_residue = fit_number_next[1:0] + 2'd3;
+  assign mode_lead = {passes_done[13:0], 2'b00} - fit_number_next + 16'd1 + {14'd0, fit_residue};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,7 +177,7 @@ module cmd_project (
     end else begin
       closing <= (closing & !finish) | stream_close;
       fit_number <= fit_number_next;
-      fit_mode_half <= fit_number_next[1] ^ fit_number_next[0];
+      fit_mode_half <= fit_number_ahead[2];
     end
   end
 

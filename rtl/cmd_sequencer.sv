@@ -1,13 +1,14 @@
-// Schedule of the covariance engine over its eight lanes: init clear, update sweep and product.
+// Schedule of the covariance engine over its four lanes: init clear, update sweep and product.
 // The sweep visits the 32 slot tiles in order, one column every two cycles because each covariance
 // word is read and written back on the same port, and updates the variances of each diagonal pair
-// beside it. The product runs each of the eight row blocks as two sub-passes in six-cycle columns,
-// one mode a cycle, fetching the next column's words during the current one, and writes each
-// sub-pass's eight Y rows during the next. A reduction tile visits only the columns of the
-// sub-pass's parity, and the diagonal pair is visited once for its reduction part and once for
-// its direct part.
+// beside it. After sweep 4p + k the lanes run row blocks k and 7 - k of pass p (pair 4p + k), each
+// as four sub-passes in columns of one mode a cycle, fetching the next column's words during the
+// current one, and write each sub-pass's four Y rows during the next. A reduction tile visits only
+// the four columns of the sub-pass's residue in twelve cycles each, and the diagonal pair is visited
+// once for its reduction part and once for its direct part.
 module cmd_sequencer #(
-  parameter int LANES = 8
+  // The schedule, lanes and banks are built for four lanes only
+  parameter int LANES = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -25,7 +26,7 @@ module cmd_sequencer #(
   input  logic          set_dither_en0,
   input  logic          set_dither_en1,
   output logic [15:0]   sweeps_done,
-  output logic [15:0]   products_done,
+  output logic [15:0]   pairs_done,
   output logic [4:0]    exponent,
   output logic          event_saturated,
 
@@ -128,13 +129,16 @@ module cmd_sequencer #(
   logic                 op_product;
   logic [2:0]           op_kind;
   logic [2:0]           op_mode;
+  logic                 op_phase;
+  logic                 op_long;
   logic [3:0]           op_column;
   logic                 op_high;
-  logic                 op_sub;
+  logic [1:0]           op_sub;
   logic                 op_first;
   logic                 op_tile_start;
   logic [15:0]          op_value_low;
   logic [15:0]          op_value_high;
+  logic [2:0]           y_shift;
   logic                 load_valid;
   logic [3:0]           load_row;
   logic [1:0]           load_target;
@@ -148,18 +152,18 @@ module cmd_sequencer #(
   logic                 dither_en;
 
   logic [LANES*64-1:0]  lane_products;
-  logic [LANES*32-1:0]  lane_row_low;
-  logic [LANES*32-1:0]  lane_row_high;
-  logic [LANES*2-1:0]   lane_flag_valid;
-  logic [LANES*2-1:0]   lane_flag_huge;
-  logic [LANES*2-1:0]   lane_flag_large;
+  logic [LANES*64-1:0]  lane_row_low;
+  logic [LANES*64-1:0]  lane_row_high;
+  logic [LANES*4-1:0]   lane_flag_valid;
+  logic [LANES*4-1:0]   lane_flag_huge;
+  logic [LANES*4-1:0]   lane_flag_large;
   logic [LANES*96-1:0]  lane_y;
   logic [LANES*6-1:0]   lane_y_saturated;
   logic                 tag_valid [3:0];
-  logic [2:0]           tag_lane [3:0];
+  logic [1:0]           tag_lane [3:0];
   logic                 return_valid;
-  logic [2:0]           return_lane;
-  logic signed [35:0]   return_sum;
+  logic [1:0]           return_lane;
+  logic signed [34:0]   return_sum;
 
   // Init clear
   logic                 clear_cov_busy;
@@ -169,7 +173,7 @@ module cmd_sequencer #(
 
   // Work starts
   logic signed [15:0]   frames_ahead;
-  logic signed [15:0]   products_ahead;
+  logic signed [15:0]   pairs_ahead;
   logic signed [15:0]   sweeps_ahead;
   logic signed [15:0]   passes_ahead;
   logic signed [15:0]   outputs_ahead;
@@ -217,8 +221,8 @@ module cmd_sequencer #(
   logic [2:0]           load_block;
   logic                 loader_launch;
   logic                 loader_end;
-  logic                 writeback_valid [6:0];
-  logic [8:0]           writeback_address [6:0];
+  logic                 writeback_valid [8:0];
+  logic [8:0]           writeback_address [8:0];
   logic                 write_due;
   logic [3:0]           drain_count;
 
@@ -249,51 +253,50 @@ module cmd_sequencer #(
 
   // Product
   product_state_t       product_state;
+  logic [1:0]           pair_index;
   logic                 read_half;
   logic                 write_half;
-  logic [4:0]           preamble_count;
-  logic                 preamble_request;
-  logic                 preamble_valid [2:0];
-  logic [3:0]           preamble_row [2:0];
+  logic [4:0]           pass_exponent;
+  logic [4:0]           pass_exponent_next;
+  logic signed [5:0]    exponent_change;
   logic                 running;
   logic                 window_end;
+  logic                 window_tail;
   logic [2:0]           next_mode;
   logic                 fetch_valid;
   logic                 fetch_wait;
   logic [2:0]           fetch_kind;
-  logic [3:0]           fetch_block;
+  logic                 fetch_second;
+  logic [2:0]           fetch_block;
+  logic [1:0]           fetch_sub;
   logic [2:0]           fetch_tile;
   logic [3:0]           fetch_column;
   logic                 fetch_first;
-  logic                 fetch_sub;
   logic                 fetch_reduces;
   logic [3:0]           fetch_column_b;
   logic                 visit_end;
   logic                 last_step;
   logic                 fetch_reads_cov;
-  logic                 fetch_has_held;
-  logic [2:0]           held_block;
   logic [2:0]           broadcast_block;
   logic [4:0]           fetch_slot;
   logic                 step_end;
-  logic [3:0]           step_block;
-  logic                 step_sub;
+  logic                 step_flush;
+  logic                 step_second;
+  logic [2:0]           step_block;
+  logic [1:0]           step_sub;
   logic [2:0]           step_kind;
   logic                 step_ready;
   logic                 broadcast_request;
   logic                 cov_request;
-  logic                 held_low_request;
-  logic                 held_high_request;
-  logic                 held_low_pending;
-  logic                 held_high_pending;
-  logic                 held_low_arrives;
-  logic                 held_high_arrives;
-  logic [2:0]           held_pending_pair;
   logic [95:0]          broadcast_word;
   logic [15:0]          broadcast_next;
-  logic [3:0]           exec_block;
-  logic                 exec_sub;
+  logic [2:0]           exec_block;
+  logic                 exec_second;
+  logic [1:0]           exec_sub;
   logic                 run_end;
+  logic                 subpass_begin;
+  logic [2:0]           run_block;
+  logic [1:0]           run_sub;
   logic                 variance_ready;
   logic                 variance_consume;
   logic                 prefetch_start;
@@ -303,6 +306,16 @@ module cmd_sequencer #(
   logic                 prefetch_data_valid;
   logic [4:0]           prefetch_data_index;
 
+  // Held-v stream
+  logic                 stream_launch;
+  logic [2:0]           stream_launch_block;
+  logic [4:0]           stream_count;
+  logic [2:0]           stream_block;
+  logic                 stream_request;
+  logic                 stream_valid [2:0];
+  logic [3:0]           stream_row [2:0];
+  logic                 stream_idle;
+
   // Y writes
   logic                 y_trigger;
   logic [3:0]           y_countdown;
@@ -310,9 +323,9 @@ module cmd_sequencer #(
   logic                 y_busy;
   logic                 y_start;
   logic [2:0]           y_block;
-  logic                 y_sub;
-  logic [2:0]           y_row;
-  logic [2:0]           y_next_row;
+  logic [1:0]           y_sub;
+  logic [1:0]           y_row;
+  logic [1:0]           y_next_row;
   logic                 y_row_complete;
   logic                 y_row_load;
   logic                 y_idle;
@@ -355,17 +368,17 @@ module cmd_sequencer #(
   end
 
   // Work starts
-  // A pass spans two frames. Sweep m waits for frame m to close and, when m is odd, for product
-  // (m - 1) / 2, so product p runs between sweeps 2p and 2p + 1. Product p waits for sweep 2p and
-  // for normalize p - 1, and its Y writes wait until frame 2p, the last reader of the half, has
-  // been sent. The counters wrap, so each start compares differences of counters at one scale
-  // (products_done doubled against sweeps_done and outputs_done), which stay exact through the wrap.
+  // Pass p spans four frames. Sweep m waits for frame m to close and for pair m - 1, and pair j
+  // waits for sweep j. The first pair of a pass (j = 4p) also waits for normalize p - 1, and the
+  // Y writes of pair j wait until frame j has been sent (for j = 4p the last reader of the half).
+  // The counters wrap, so each start compares differences of counters at one scale (passes_done
+  // times four against pairs_done), which stay exact through the wrap.
   assign frames_ahead = frames_closed - sweeps_done;
-  assign products_ahead = {products_done[14:0], 1'b0} - sweeps_done - {15'd0, sweeps_done[0]};
-  assign sweeps_ahead = sweeps_done - {products_done[14:0], 1'b1};
-  assign passes_ahead = passes_done - products_done;
-  assign outputs_ahead = outputs_done - {products_done[14:0], 1'b1};
-  assign sweep_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && frames_ahead > 16'sd0 && products_ahead >= 16'sd0;
+  assign pairs_ahead = pairs_done - sweeps_done;
+  assign sweeps_ahead = sweeps_done - pairs_done - 16'd1;
+  assign passes_ahead = {passes_done[13:0], 2'b00} - pairs_done + {14'd0, pairs_done[1:0]};
+  assign outputs_ahead = outputs_done - pairs_done - 16'd1;
+  assign sweep_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && frames_ahead > 16'sd0 && pairs_ahead >= 16'sd0;
   assign product_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && sweeps_ahead >= 16'sd0 && passes_ahead >= 16'sd0;
   assign write_allowed = outputs_ahead >= 16'sd0;
 
@@ -482,7 +495,7 @@ module cmd_sequencer #(
             end else if (exec_index != last_index) begin
               exec_index <= exec_index + 4'd1;
             end else if (pair == 2'd3) begin
-              drain_count <= 4'd12;
+              drain_count <= 4'd14;
               sweep_state <= SWEEP_DRAIN;
             end else begin
               sweep_state <= SWEEP_NEXT_PAIR;
@@ -622,15 +635,16 @@ module cmd_sequencer #(
     end
   end
 
-  // Write back seven cycles after the read, on the odd cycles of the sweep
+  // Write back nine cycles after the read, on the even cycles of the sweep, once the lanes hold
+  // both results of each bank word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 0; n < 7; n++) begin
+      for (int n = 0; n < 9; n++) begin
         writeback_valid[n] <= 1'b0;
       end
     end else begin
       writeback_valid[0] <= sweep_issue;
-      for (int n = 1; n < 7; n++) begin
+      for (int n = 1; n < 9; n++) begin
         writeback_valid[n] <= writeback_valid[n - 1];
       end
     end
@@ -638,12 +652,13 @@ module cmd_sequencer #(
 
   always_ff @(posedge clk) begin
     writeback_address[0] <= sweep_address;
-    for (int n = 1; n < 7; n++) begin
+    for (int n = 1; n < 9; n++) begin
       writeback_address[n] <= writeback_address[n - 1];
     end
   end
 
-  assign write_due = writeback_valid[6];
+  assign write_due = writeback_valid[8];
+
 
   // Variance updates of the pair
   assign variance_start = preamble_end;
@@ -673,83 +688,86 @@ module cmd_sequencer #(
     .flag_huge    (variance_flag_huge),
     .flag_large   (variance_flag_large)
   );
-
   // Product schedule
-  // A window is the six cycles of one column in the lanes. During the window of column c the
-  // broadcast word of column c + 1 is read at mode 1, its covariance word at mode 4, and the held v
-  // of two tile rows for the next reduction visit at modes 4 and 5, so that they arrive just as
-  // column c + 1 starts.
+  // A window is the columns' time in the lanes, one mode a cycle: twelve cycles for a reduction
+  // column (two halves of six) and six for any other. During the last six cycles of the window of
+  // column c the broadcast word of column c + 1 is read at mode 1 and its covariance word at mode 4,
+  // so that they arrive just as column c + 1 starts.
   assign running = product_state == PRODUCT_RUN;
-  assign window_end = op_mode == 3'd5;
-  assign next_mode = window_end ? 3'd0 : op_mode + 3'd1;
+  assign window_tail = !op_long || op_phase;
+  assign window_end = op_mode == 3'd5 && window_tail;
+  assign next_mode = (op_mode == 3'd5) ? 3'd0 : op_mode + 3'd1;
 
   // Visits of a sub-pass: the reduction tiles, the diagonal pair's reduction part, the variance
   // column, the diagonal pair's direct part and the direct tiles. A reduction visit takes only
-  // the eight columns of the sub-pass's parity, whose rows the lanes own.
+  // the four columns b with b mod 4 = s, whose rows the lanes own in sub-pass s.
+  assign fetch_block = fetch_second ? 3'd7 - {1'b0, pair_index} : {1'b0, pair_index};
   assign fetch_reduces = fetch_kind == KIND_REDUCE || fetch_kind == KIND_DIAGONAL_REDUCE;
-  assign fetch_column_b = fetch_reduces ? {fetch_column[2:0], fetch_sub} : fetch_column;
-  assign visit_end = fetch_reduces ? fetch_column[2:0] == 3'd7 : fetch_column == 4'd15;
-  assign last_step = fetch_block == 4'd7 && fetch_sub;
+  assign fetch_column_b = fetch_reduces ? {fetch_column[1:0], fetch_sub} : fetch_column;
+  assign visit_end = fetch_reduces ? fetch_column[1:0] == 2'd3 : fetch_column == 4'd15;
+  assign last_step = fetch_second && fetch_sub == 2'd3;
   assign fetch_reads_cov = fetch_valid && (fetch_kind == KIND_DIRECT || fetch_reduces || fetch_kind == KIND_DIAGONAL);
-  assign fetch_has_held = fetch_valid && (fetch_kind == KIND_REDUCE || (fetch_kind == KIND_DIAGONAL && !fetch_column[3] && !last_step));
-  assign held_block = (fetch_kind == KIND_REDUCE) ? fetch_tile + 3'd1 : 3'd0;
-  assign broadcast_block = (fetch_kind == KIND_DIAGONAL) ? fetch_block[2:0] : fetch_tile;
+  assign broadcast_block = (fetch_kind == KIND_DIAGONAL) ? fetch_block : fetch_tile;
 
   always_comb begin
     case (fetch_kind)
-      KIND_REDUCE: fetch_slot = tile_slot(fetch_tile, fetch_block[2:0]);
+      KIND_REDUCE: fetch_slot = tile_slot(fetch_tile, fetch_block);
       KIND_DIAGONAL: fetch_slot = diagonal_slot(fetch_block[2:1]);
       KIND_DIAGONAL_REDUCE: fetch_slot = diagonal_slot(fetch_block[2:1]);
-      default: fetch_slot = tile_slot(fetch_block[2:0], fetch_tile);
+      default: fetch_slot = tile_slot(fetch_block, fetch_tile);
     endcase
   end
 
-  assign broadcast_request = running && op_mode == 3'd1 && fetch_valid && (fetch_kind == KIND_DIRECT || fetch_kind == KIND_DIAGONAL);
-  assign cov_request = running && op_mode == 3'd4 && fetch_reads_cov;
-  assign held_low_request = running && op_mode == 3'd4 && fetch_has_held;
-  assign held_high_request = running && op_mode == 3'd5 && fetch_has_held;
+  assign broadcast_request = running && window_tail && op_mode == 3'd1 && fetch_valid && (fetch_kind == KIND_DIRECT || fetch_kind == KIND_DIAGONAL);
+  assign cov_request = running && window_tail && op_mode == 3'd4 && fetch_reads_cov;
 
-  // Sub-pass order: (R, 0), (R, 1), (R + 1, 0), and a flush window after (7, 1)
-  assign step_end = fetch_valid && visit_end && ((fetch_kind == KIND_DIRECT && fetch_tile == 3'd7) || (fetch_kind == KIND_DIAGONAL && fetch_block == 4'd7));
+  // Sub-pass order of pair k: (k, 0) to (k, 3), (7 - k, 0) to (7 - k, 3), and a flush window
+  assign step_end = fetch_valid && visit_end && ((fetch_kind == KIND_DIRECT && fetch_tile == 3'd7) || (fetch_kind == KIND_DIAGONAL && fetch_block == 3'd7));
 
   always_comb begin
-    if (fetch_wait) begin
-      step_block = fetch_block;
+    step_flush = 1'b0;
+    if (fetch_wait || fetch_kind == KIND_FLUSH) begin
+      step_second = fetch_second;
       step_sub = fetch_sub;
-    end else if (fetch_sub) begin
-      step_block = fetch_block + 4'd1;
-      step_sub = 1'b0;
+      step_flush = fetch_kind == KIND_FLUSH;
+    end else if (fetch_sub != 2'd3) begin
+      step_second = fetch_second;
+      step_sub = fetch_sub + 2'd1;
     end else begin
-      step_block = fetch_block;
-      step_sub = 1'b1;
+      step_second = 1'b1;
+      step_sub = 2'd0;
+      step_flush = fetch_second;
     end
   end
 
+  assign step_block = step_second ? 3'd7 - {1'b0, pair_index} : {1'b0, pair_index};
+
   always_comb begin
-    if (step_block == 4'd8) begin
+    if (step_flush) begin
       step_kind = KIND_FLUSH;
-    end else if (step_block == 4'd0) begin
+    end else if (step_block == 3'd0) begin
       step_kind = KIND_DIAGONAL_REDUCE;
     end else begin
       step_kind = KIND_REDUCE;
     end
   end
 
-  assign step_ready = y_idle && (step_block == 4'd8 || step_sub || variance_ready);
-  assign variance_consume = (product_state == PRODUCT_PREAMBLE && preamble_count == 5'd16 && !preamble_valid[0] && !preamble_valid[1] && !preamble_valid[2] && variance_ready) || (running && window_end && (step_end || fetch_wait) && step_ready && step_block != 4'd8 && !step_sub);
+  // A sub-pass starts once the previous one's Y rows are written and, for the first sub-pass of a
+  // row block, once the block's variances are loaded
+  assign step_ready = y_idle && (step_flush || step_sub != 2'd0 || variance_ready);
+  assign variance_consume = (product_state == PRODUCT_PREAMBLE && stream_idle && variance_ready) || (running && window_end && (step_end || fetch_wait) && step_ready && !step_flush && step_sub == 2'd0);
 
   assign run_end = running && window_end && op_product && op_kind == KIND_FLUSH;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_state <= PRODUCT_IDLE;
-      products_done <= '0;
-      preamble_count <= '0;
+      pairs_done <= '0;
       fetch_valid <= 1'b0;
       fetch_wait <= 1'b0;
       fetch_kind <= KIND_DIRECT;
-      fetch_block <= '0;
-      fetch_sub <= 1'b0;
+      fetch_second <= 1'b0;
+      fetch_sub <= '0;
       fetch_tile <= '0;
       fetch_column <= '0;
       fetch_first <= 1'b0;
@@ -757,20 +775,16 @@ module cmd_sequencer #(
       case (product_state)
         PRODUCT_IDLE: begin
           if (product_start) begin
-            preamble_count <= '0;
             product_state <= PRODUCT_PREAMBLE;
           end
         end
         PRODUCT_PREAMBLE: begin
-          if (preamble_request) begin
-            preamble_count <= preamble_count + 5'd1;
-          end
           if (variance_consume) begin
             fetch_valid <= 1'b1;
             fetch_wait <= 1'b0;
-            fetch_kind <= KIND_DIAGONAL_REDUCE;
-            fetch_block <= '0;
-            fetch_sub <= 1'b0;
+            fetch_kind <= (pair_index == 2'd0) ? KIND_DIAGONAL_REDUCE : KIND_REDUCE;
+            fetch_second <= 1'b0;
+            fetch_sub <= '0;
             fetch_tile <= '0;
             fetch_column <= '0;
             fetch_first <= 1'b1;
@@ -783,7 +797,7 @@ module cmd_sequencer #(
           end
           if (window_end) begin
             if (step_end || fetch_wait) begin
-              fetch_block <= step_block;
+              fetch_second <= step_second;
               fetch_sub <= step_sub;
               fetch_tile <= '0;
               fetch_column <= '0;
@@ -804,7 +818,7 @@ module cmd_sequencer #(
                 KIND_REDUCE: begin
                   if (!visit_end) begin
                     fetch_column <= fetch_column + 4'd1;
-                  end else if (4'(fetch_tile) + 4'd1 < fetch_block) begin
+                  end else if (fetch_tile + 3'd1 < fetch_block) begin
                     fetch_tile <= fetch_tile + 3'd1;
                     fetch_column <= '0;
                   end else begin
@@ -825,7 +839,7 @@ module cmd_sequencer #(
                     fetch_column <= fetch_column + 4'd1;
                   end else begin
                     fetch_kind <= KIND_DIRECT;
-                    fetch_tile <= 3'(fetch_block + 4'd1);
+                    fetch_tile <= fetch_block + 3'd1;
                     fetch_column <= '0;
                   end
                 end
@@ -843,7 +857,7 @@ module cmd_sequencer #(
         end
         PRODUCT_FINISH: begin
           if (y_idle && saturated_pending == '0) begin
-            products_done <= products_done + 16'd1;
+            pairs_done <= pairs_done + 16'd1;
             product_state <= PRODUCT_IDLE;
           end
         end
@@ -854,32 +868,71 @@ module cmd_sequencer #(
     end
   end
 
+  // Pair and pass constants
+  // Pair 4p + k runs row blocks k and 7 - k of pass p, reading V from half (p - 1) mod 2 and
+  // writing Y into half p mod 2. Y is shifted by 19 - (E - E_4p), with E_4p the exponent of the
+  // pass's first pair. A sweep moves the exponent by at most one, so the shift stays within 16 to 22.
+  assign pass_exponent_next = (pairs_done[1:0] == 2'd0) ? exponent : pass_exponent;
+  assign exponent_change = 6'(exponent) - 6'(pass_exponent_next);
+
   always_ff @(posedge clk) begin
     if (product_start) begin
-      read_half <= !products_done[0];
-      write_half <= products_done[0];
+      pair_index <= pairs_done[1:0];
+      read_half <= !pairs_done[2];
+      write_half <= pairs_done[2];
+      pass_exponent <= pass_exponent_next;
+      y_shift <= 3'(6'sd3 - exponent_change);
     end
   end
 
-  // Held v of the first visit, loaded before the pass starts
-  assign preamble_request = product_state == PRODUCT_PREAMBLE && preamble_count != 5'd16;
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!product_start || (exponent_change <= 6'sd3 && exponent_change >= -6'sd3));
+    end
+  end
+
+  // Held-v stream
+  // Sixteen mode-bank reads load the v of one row block into the lanes' second held set: before
+  // the pair (block 0), from the start of each reduction tile but the last (the next tile's block),
+  // and from the start of the diagonal pair's direct part (block 0 for the next sub-pass). A read
+  // gives way to the broadcast read. Its words arrive only after the visit's first column has
+  // copied the second set to the first.
+  assign stream_launch = product_start || (running && window_end && fetch_valid && fetch_column == 4'd0 && (fetch_kind == KIND_REDUCE || (fetch_kind == KIND_DIAGONAL && !last_step)));
+  assign stream_launch_block = (running && fetch_kind == KIND_REDUCE) ? fetch_tile + 3'd1 : 3'd0;
+  assign stream_request = stream_count != 5'd16 && !broadcast_request;
+  assign stream_idle = stream_count == 5'd16 && !stream_valid[0] && !stream_valid[1] && !stream_valid[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      preamble_valid[0] <= 1'b0;
-      preamble_valid[1] <= 1'b0;
-      preamble_valid[2] <= 1'b0;
+      stream_count <= 5'd16;
+      for (int n = 0; n < 3; n++) begin
+        stream_valid[n] <= 1'b0;
+      end
     end else begin
-      preamble_valid[0] <= preamble_request;
-      preamble_valid[1] <= preamble_valid[0];
-      preamble_valid[2] <= preamble_valid[1];
+      if (stream_launch) begin
+        stream_count <= '0;
+      end else if (stream_request) begin
+        stream_count <= stream_count + 5'd1;
+      end
+      stream_valid[0] <= stream_request;
+      stream_valid[1] <= stream_valid[0];
+      stream_valid[2] <= stream_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    preamble_row[0] <= preamble_count[3:0];
-    preamble_row[1] <= preamble_row[0];
-    preamble_row[2] <= preamble_row[1];
+    if (stream_launch) begin
+      stream_block <= stream_launch_block;
+    end
+    stream_row[0] <= stream_count[3:0];
+    stream_row[1] <= stream_row[0];
+    stream_row[2] <= stream_row[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!stream_launch || stream_count == 5'd16);
+    end
   end
 
   // Mode bank reads
@@ -887,24 +940,20 @@ module cmd_sequencer #(
     if (!rst_n) begin
       mode_1_en <= 1'b0;
     end else begin
-      mode_1_en <= preamble_request || broadcast_request || held_low_request || held_high_request;
+      mode_1_en <= stream_request || broadcast_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (preamble_request) begin
-      mode_1_addr <= {read_half, 3'd0, preamble_count[3:0]};
-    end else if (broadcast_request) begin
+    if (broadcast_request) begin
       mode_1_addr <= {read_half, broadcast_block, fetch_column};
-    end else if (held_low_request) begin
-      mode_1_addr <= {read_half, held_block, fetch_column[2:0], 1'b0};
-    end else if (held_high_request) begin
-      mode_1_addr <= {read_half, held_block, fetch_column[2:0], 1'b1};
+    end else if (stream_request) begin
+      mode_1_addr <= {read_half, stream_block, stream_count[3:0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (running && op_mode == 3'd4) begin
+    if (running && window_tail && op_mode == 3'd4) begin
       broadcast_word <= mode_1_rdata;
     end
   end
@@ -920,51 +969,26 @@ module cmd_sequencer #(
     endcase
   end
 
-  // Held-v loads
-  // The low row's word arrives at mode 1 and the high row's at mode 2 of the next window.
-  assign held_low_arrives = running && op_mode == 3'd1 && held_low_pending;
-  assign held_high_arrives = running && op_mode == 3'd2 && held_high_pending;
-
+  // Held-v loads into the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_low_pending <= 1'b0;
-      held_high_pending <= 1'b0;
       held_valid <= 1'b0;
     end else begin
-      if (held_low_request) begin
-        held_low_pending <= 1'b1;
-      end else if (held_low_arrives) begin
-        held_low_pending <= 1'b0;
-      end
-      if (held_high_request) begin
-        held_high_pending <= 1'b1;
-      end else if (held_high_arrives) begin
-        held_high_pending <= 1'b0;
-      end
-      held_valid <= preamble_valid[2] || held_low_arrives || held_high_arrives;
+      held_valid <= stream_valid[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_low_request) begin
-      held_pending_pair <= fetch_column[2:0];
-    end
-    if (preamble_valid[2]) begin
-      held_row <= preamble_row[2];
-      held_data <= mode_1_rdata;
-    end else if (held_low_arrives) begin
-      held_row <= {held_pending_pair, 1'b0};
-      held_data <= mode_1_rdata;
-    end else if (held_high_arrives) begin
-      held_row <= {held_pending_pair, 1'b1};
+    if (stream_valid[2]) begin
+      held_row <= stream_row[2];
       held_data <= mode_1_rdata;
     end
   end
 
-  // Variance prefetch of the next row block, after the variance column of this block's second
-  // sub-pass has left the lanes
-  assign prefetch_start = (product_start) || (running && window_end && op_product && op_kind == KIND_VARIANCE && exec_sub && exec_block != 4'd7);
-  assign prefetch_block = product_start ? 3'd0 : exec_block[2:0] + 3'd1;
+  // Variance prefetch: block k before the pair, and block 7 - k after the variance column of
+  // block k's last sub-pass has left the lanes
+  assign prefetch_start = product_start || (running && window_end && op_product && op_kind == KIND_VARIANCE && exec_sub == 2'd3 && !exec_second);
+  assign prefetch_block = product_start ? {1'b0, pairs_done[1:0]} : 3'd7 - {1'b0, pair_index};
 
   cmd_fetch #(
     .ADDR_WIDTH (8)
@@ -1013,28 +1037,43 @@ module cmd_sequencer #(
   end
 
   // Lane operations
+  // A reduction column's second half repeats the modes with the other entry of each bank, and
+  // only its first half restarts the accumulators of a new sub-pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_sweep <= 1'b0;
       op_product <= 1'b0;
       op_mode <= '0;
+      op_phase <= 1'b0;
+      op_long <= 1'b0;
       op_tile_start <= 1'b0;
       op_first <= 1'b0;
       exec_block <= '0;
-      exec_sub <= 1'b0;
+      exec_second <= 1'b0;
+      exec_sub <= '0;
     end else begin
       op_sweep <= sweep_issue;
       if (!running) begin
         op_product <= 1'b0;
         op_mode <= '0;
+        op_phase <= 1'b0;
+        op_long <= 1'b0;
         op_tile_start <= 1'b0;
       end else if (window_end) begin
         op_product <= fetch_valid;
         op_mode <= '0;
+        op_phase <= 1'b0;
+        op_long <= fetch_valid && fetch_reduces;
         op_first <= fetch_first;
         op_tile_start <= fetch_valid && fetch_column == 4'd0 && fetch_reduces;
         exec_block <= fetch_block;
+        exec_second <= fetch_second;
         exec_sub <= fetch_sub;
+      end else if (op_mode == 3'd5) begin
+        op_mode <= '0;
+        op_phase <= 1'b1;
+        op_first <= 1'b0;
+        op_tile_start <= 1'b0;
       end else begin
         op_mode <= op_mode + 3'd1;
         op_tile_start <= 1'b0;
@@ -1047,7 +1086,7 @@ module cmd_sequencer #(
       op_kind <= exec_diagonal ? KIND_DIAGONAL : KIND_DIRECT;
       op_column <= exec_column;
       op_high <= exec_row_high;
-      op_sub <= 1'b0;
+      op_sub <= 2'd0;
       op_value_low <= (exec_diagonal || !exec_uses_high) ? low_buffer[0] : high_buffer[0];
       op_value_high <= high_buffer[0];
     end else if (running) begin
@@ -1076,24 +1115,32 @@ module cmd_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    tag_lane[0] <= op_column[3:1];
+    tag_lane[0] <= op_column[3:2];
     for (int n = 1; n < 4; n++) begin
       tag_lane[n] <= tag_lane[n - 1];
     end
   end
 
   // Y writes, one sub-pass behind
-  // The first column of a sub-pass moves the previous sub-pass's eight rows out of the
-  // accumulators, and its last mode lands eleven cycles after the column starts. Y of pass p may
-  // only overwrite the half after the output of frame 2p has left.
-  assign y_trigger = running && op_product && op_first && op_mode == 3'd0 && (exec_block != 4'd0 || exec_sub);
+  // The first column of a sub-pass moves the previous sub-pass's four rows out of the
+  // accumulators, and its last mode lands eleven cycles after the column starts. Y of pair j may
+  // only overwrite the half after the output of frame j has left.
+  assign subpass_begin = running && op_product && op_first && op_mode == 3'd0;
+  assign y_trigger = subpass_begin && (exec_second || exec_sub != 2'd0);
   assign y_start = y_armed && !y_busy && write_allowed;
   assign y_row_complete = (mode_0_en & ~mode_0_gnt) == 3'd0;
-  assign y_next_row = y_busy ? y_row + 3'd1 : 3'd0;
-  assign y_row_load = y_start || (y_busy && y_row_complete && y_row != 3'd7);
+  assign y_next_row = y_busy ? y_row + 2'd1 : 2'd0;
+  assign y_row_load = y_start || (y_busy && y_row_complete && y_row != 2'd3);
   assign y_idle = !y_armed && !y_busy && y_countdown == 4'd0;
   assign y_row_saturated = lane_y_saturated[6*y_next_row +: 6];
   assign saturated_add = y_row_load ? 3'(y_row_saturated[0]) + 3'(y_row_saturated[1]) + 3'(y_row_saturated[2]) + 3'(y_row_saturated[3]) + 3'(y_row_saturated[4]) + 3'(y_row_saturated[5]) : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (subpass_begin) begin
+      run_block <= exec_block;
+      run_sub <= exec_sub;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1120,11 +1167,11 @@ module cmd_sequencer #(
         y_row <= '0;
         mode_0_en <= 3'b111;
       end else if (y_busy && y_row_complete) begin
-        if (y_row == 3'd7) begin
+        if (y_row == 2'd3) begin
           y_busy <= 1'b0;
           mode_0_en <= '0;
         end else begin
-          y_row <= y_row + 3'd1;
+          y_row <= y_row + 2'd1;
           mode_0_en <= 3'b111;
         end
       end else begin
@@ -1135,8 +1182,8 @@ module cmd_sequencer #(
 
   always_ff @(posedge clk) begin
     if (y_trigger) begin
-      y_block <= exec_sub ? exec_block[2:0] : 3'(exec_block - 4'd1);
-      y_sub <= !exec_sub;
+      y_block <= run_block;
+      y_sub <= run_sub;
     end
     if (y_row_load) begin
       mode_0_addr <= {write_half, y_block, y_next_row, y_sub};
@@ -1176,7 +1223,7 @@ module cmd_sequencer #(
     if (clear_cov_busy) begin
       cov_0_addr <= clear_cov_address;
     end else if (write_due) begin
-      cov_0_addr <= writeback_address[6];
+      cov_0_addr <= writeback_address[8];
     end else if (sweep_issue) begin
       cov_0_addr <= sweep_address;
     end else if (cov_request) begin
@@ -1195,11 +1242,10 @@ module cmd_sequencer #(
   assign varmean_0_wdata = clear_varmean_en ? 32'd0 : {16'd0, variance_write_data};
   assign varmean_1_en = variance_read_en || prefetch_en;
   assign varmean_1_addr = prefetch_en ? prefetch_addr : variance_read_addr;
-
   // Lanes
-  // Lane l takes covariance bank l, so the eight banks fix the lane count.
-  if (LANES != 8) begin : g_lane_count
-    $error("cmd_sequencer needs LANES = 8, one lane per covariance bank");
+  // Lane l takes covariance banks 2l and 2l + 1, so the eight banks fix the lane count.
+  if (LANES != 4) begin : g_lane_count
+    $error("cmd_sequencer needs LANES = 4, one lane per pair of covariance banks");
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -1216,6 +1262,7 @@ module cmd_sequencer #(
       .op_product     (op_product),
       .op_kind        (op_kind),
       .op_mode        (op_mode),
+      .op_phase       (op_phase),
       .op_column      (op_column),
       .op_high        (op_high),
       .op_sub         (op_sub),
@@ -1223,6 +1270,7 @@ module cmd_sequencer #(
       .op_tile_start  (op_tile_start),
       .op_value_low   (op_value_low),
       .op_value_high  (op_value_high),
+      .y_shift        (y_shift),
       .load_valid     (load_valid),
       .load_row       (load_row),
       .load_target    (load_target),
@@ -1233,14 +1281,14 @@ module cmd_sequencer #(
       .return_valid   (return_valid),
       .return_lane    (return_lane),
       .return_sum     (return_sum),
-      .cov_rdata      (cov_0_rdata[32*l +: 32]),
-      .cov_wdata      (cov_0_wdata[32*l +: 32]),
+      .cov_rdata      (cov_0_rdata[64*l +: 64]),
+      .cov_wdata      (cov_0_wdata[64*l +: 64]),
       .reduce_product (lane_products[64*l +: 64]),
-      .row_low        (lane_row_low[32*l +: 32]),
-      .row_high       (lane_row_high[32*l +: 32]),
-      .flag_valid     (lane_flag_valid[2*l +: 2]),
-      .flag_huge      (lane_flag_huge[2*l +: 2]),
-      .flag_large     (lane_flag_large[2*l +: 2]),
+      .row_low        (lane_row_low[64*l +: 64]),
+      .row_high       (lane_row_high[64*l +: 64]),
+      .flag_valid     (lane_flag_valid[4*l +: 4]),
+      .flag_huge      (lane_flag_huge[4*l +: 4]),
+      .flag_large     (lane_flag_large[4*l +: 4]),
       .y_word         (lane_y[96*l +: 96]),
       .y_saturated    (lane_y_saturated[6*l +: 6])
     );
