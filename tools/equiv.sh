@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Equivalence of a layout netlist with the RTL by eqcheck: equiv.sh NETLIST OUT_DIR [DESIGN_JSON]
+# Equivalence of a layout netlist with the RTL by eqcheck: equiv.sh NETLIST OUT_DIR STAGES_DIR [DESIGN_JSON]
+# STAGES_DIR is the folder of inner stages that gatesyn wrote beside the synthesized netlist
+# (synthesize -stages), given to eqcheck as hints.
 # DESIGN_JSON names the RTL of the reference (design.json, or build/a1/design.json for revision A1).
 # The RTL reference comes from gatesyn ref. The scan outputs leave both designs and scan_en is
 # held at 0, so the chains are compared in functional mode only.
@@ -7,14 +9,16 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-}
 out=${2:-}
-design=${3:-$root/design.json}
+stages=${3:-}
+design=${4:-$root/design.json}
 
 fail() {
   echo "EQUIV FAIL: $*"
   exit 1
 }
 
-[ -n "$out" ] || fail "usage: equiv.sh NETLIST OUT_DIR [DESIGN_JSON]"
+[ -n "$stages" ] || fail "usage: equiv.sh NETLIST OUT_DIR STAGES_DIR [DESIGN_JSON]"
+[ -f "$stages/hints.lec" ] || fail "missing synthesis stages in $stages"
 [ -f "$design" ] || fail "missing design description $design"
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 for tool in gatesyn eqcheck python3 perl; do
@@ -35,6 +39,7 @@ inputs=$work/inputs
 rm -rf "$inputs" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$inputs"
 cp "$cell_lib" $sram_libs "$inputs/"
+cp -r "$stages" "$inputs/stages"
 cp "$root/tools/equiv.yaml" "$work/job.yaml"
 
 # Reference
@@ -46,9 +51,9 @@ rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[
 ! grep -q '^stop' "$inputs/ref.findings" || fail "gatesyn ref stopped, see $inputs/ref.findings"
 
 # Netlist without scan_out, which becomes an internal wire
-perl -0pe 's/,\s*\n\s*scan_out\)/)/; s/\n\s*scan_out,\s*\n/\n/; s/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/m' \
+perl -0pe 's/,\s*scan_out\s*\)/)/; s/\n\s*scan_out,\s*\n/\n/; s/^(\s*)output \[15:0\] scan_out;/$1wire [15:0] scan_out;/m' \
   "$netlist" > "$inputs/netlist.v"
-grep -q '^ wire \[15:0\] scan_out;' "$inputs/netlist.v" || fail "scan_out not found as an output of $netlist"
+grep -qE '^\s*wire \[15:0\] scan_out;' "$inputs/netlist.v" || fail "scan_out not found as an output of $netlist"
 
 start=$(date +%s)
 (cd "$work" && eqcheck --config job.yaml) > "$work/run.log" 2>&1

@@ -7,6 +7,9 @@ LAYOUT := laypnr
 LAYOUT_CPUS ?= 0-7
 run_layout = taskset -c $(LAYOUT_CPUS) $(LAYOUT) -exit $(1)
 
+# Synthesis also writes its inner stages beside the netlist, the equivalence job's hints.
+SYNTH_STAGES := $(FLOW_DIR)/1_synth_stages
+
 $(FLOW_DIR)/1_synth.v: $(call content,tools/synth.tcl flow/settings.tcl constraints/func.sdc $(RTL) $(VIEW_FILES))
 	$(call timed,1_synth,$(SYNTHESIS) tools/synth.tcl $@ $(RTL))
 

@@ -40,7 +40,10 @@ foreach cell $a1_cells {
     set_dont_touch [get_cells $cell]
 }
 
-synthesize
+# The design at inner stages, beside the netlist, guides the equivalence proof.
+set stages [file rootname $netlist]_stages
+file delete -force $stages
+synthesize -stages $stages
 report_results
 report_cell_usage -flat
 write_netlist $netlist
