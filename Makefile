@@ -329,14 +329,14 @@ check_reset_x_bad_input:
 
 # Equivalence of the last layout's netlist with the RTL
 check_equiv: check_netlist
-	tools/equiv.sh $(CHECK_NETLIST) $(CHECKS_DIR)/equiv
+	tools/equiv.sh $(CHECK_NETLIST) $(CHECKS_DIR)/equiv $(SYNTH_STAGES)
 
 # The same netlist with its first nand2_1 turned into a nor2_1
 check_equiv_bad_input: check_netlist
 	@mkdir -p $(CHECKS_DIR)/equiv_bad_input
 	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(CHECK_NETLIST) > $(CHECKS_DIR)/equiv_bad_input/changed.v
 	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/equiv_bad_input/changed.v
-	! tools/equiv.sh $(CHECKS_DIR)/equiv_bad_input/changed.v $(CHECKS_DIR)/equiv_bad_input/run > $(CHECKS_DIR)/equiv_bad_input.log 2>&1
+	! tools/equiv.sh $(CHECKS_DIR)/equiv_bad_input/changed.v $(CHECKS_DIR)/equiv_bad_input/run $(SYNTH_STAGES) > $(CHECKS_DIR)/equiv_bad_input.log 2>&1
 	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_bad_input.log
 
 # Equivalence of revision A1's routed netlist with A0's RTL patched for A1
@@ -348,11 +348,11 @@ check_netlist_a1:
 		> $(basename $(A1_NETLIST)).log 2>&1 || { tail -n 5 $(basename $(A1_NETLIST)).log; exit 1; }
 
 check_equiv_a1: check_netlist_a1 a1_rtl
-	tools/equiv.sh $(A1_NETLIST) $(CHECKS_DIR)/equiv_a1 $(A1_DIR)/design.json
+	tools/equiv.sh $(A1_NETLIST) $(CHECKS_DIR)/equiv_a1 $(SYNTH_STAGES) $(A1_DIR)/design.json
 
 # A0's routed netlist, which neither saturates nor sets the flag, against the patched RTL
 check_equiv_a1_bad_input: check_netlist a1_rtl
-	! tools/equiv.sh $(CHECK_NETLIST) $(CHECKS_DIR)/equiv_a1_bad_input $(A1_DIR)/design.json \
+	! tools/equiv.sh $(CHECK_NETLIST) $(CHECKS_DIR)/equiv_a1_bad_input $(SYNTH_STAGES) $(A1_DIR)/design.json \
 		> $(CHECKS_DIR)/equiv_a1_bad_input.log 2>&1
 	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_a1_bad_input.log
 
