@@ -337,7 +337,7 @@ check_equiv_bad_input: check_netlist
 	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(CHECK_NETLIST) > $(CHECKS_DIR)/equiv_bad_input/changed.v
 	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/equiv_bad_input/changed.v
 	! tools/equiv.sh $(CHECKS_DIR)/equiv_bad_input/changed.v $(CHECKS_DIR)/equiv_bad_input/run $(SYNTH_STAGES) > $(CHECKS_DIR)/equiv_bad_input.log 2>&1
-	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_bad_input.log
+	grep -E "equivalence: exit [1-9] " $(CHECKS_DIR)/equiv_bad_input.log
 
 # Equivalence of revision A1's routed netlist with A0's RTL patched for A1
 A1_NETLIST := $(CHECKS_DIR)/netlist/a1.v
@@ -354,7 +354,7 @@ check_equiv_a1: check_netlist_a1 a1_rtl
 check_equiv_a1_bad_input: check_netlist a1_rtl
 	! tools/equiv.sh $(CHECK_NETLIST) $(CHECKS_DIR)/equiv_a1_bad_input $(SYNTH_STAGES) $(A1_DIR)/design.json \
 		> $(CHECKS_DIR)/equiv_a1_bad_input.log 2>&1
-	grep "equivalence: exit 1 " $(CHECKS_DIR)/equiv_a1_bad_input.log
+	grep -E "equivalence: exit [1-9] " $(CHECKS_DIR)/equiv_a1_bad_input.log
 
 # Revision A1's own checks, on its final layout
 .PHONY: checks_a1

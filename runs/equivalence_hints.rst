@@ -1,0 +1,51 @@
+Equivalence of the four-lane netlists
+=====================================
+
+The equivalence job ended with exit 2 ("no relation between the registers was found") on every
+netlist of the four-lane RTL, while the eight-lane RTL had passed the same job in about a minute.
+These runs found the two causes and decided the proof. All ran on the four-lane RTL (86,554
+synthesized cells) with the job of ``tools/equiv.yaml``, four threads.
+
+Causes
+------
+
+The job had no hints. Synthesis can write its inner stages (``synthesize -stages``), and the job
+can name that folder under ``hints``. Without them the proof had to find the register relations
+of a netlist whose registers are free in mode replace, and found none.
+
+The reference holds an x. The lane's held-value read ``held_current[6*e + mode]`` can pass the
+end of its 24 entries for modes 6 and 7, which never occur in a product column. ``gatesyn ref``
+lists it in ``ref.findings`` (``x Index``) and in a warning on ``rtl/cmd_lane.sv``. Under
+``golden_x: free`` the netlist must agree with every value of that x, and it gives one value
+only, so the points of lane 0's ``a_y`` register differed.
+
+Runs
+----
+
+=========================  ===============================  ====================  ======  =======
+netlist                    job                              outcome               exit    time
+=========================  ===============================  ====================  ======  =======
+synthesized                hints, golden_x free             32 points of lane 0's ``a_y`` differ, then no register relation   2    88 s
+synthesized                no hints, golden_x dont_care     no register relation  2       209 s
+synthesized                hints, golden_x dont_care        equivalent            0       25 s
+routed (final stage)       hints, golden_x dont_care        equivalent            0       23 s
+routed, first nand2_1      hints, golden_x dont_care        no register relation  2       111 s
+made a nor2_1
+routed, 500th nand2_1      hints, golden_x dont_care        no register relation  2       807 s
+made a nor2_1
+routed, first and2_1       hints, golden_x dont_care        no register relation  2       116 s
+made an or2_1
+=========================  ===============================  ====================  ======  =======
+
+The routed netlist came from the flow of this commit's parent run to ``final`` in a clean build
+folder (``make final``, then ``make check_equiv``). A changed cell ends as exit 2, not as a
+counterexample (exit 1), because mode replace leaves the registers free and the changed cone no
+longer lines up with synthesis's hints. Only exit 0 passes, so the job fails on each bad input,
+and ``make check_equiv_bad_input`` now accepts any nonzero exit from it.
+
+Fix
+---
+
+Synthesis writes ``build/flow/1_synth_stages`` beside its netlist, the job copies it under
+``inputs/stages`` and names it as hints, and ``golden_x`` is ``dont_care``. The x read itself is
+left in the lane's RTL, where no product column reaches it.
