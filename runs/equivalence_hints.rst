@@ -22,22 +22,19 @@ only, so the points of lane 0's ``a_y`` register differed.
 Runs
 ----
 
-=========================  ===============================  ====================  ======  =======
-netlist                    job                              outcome               exit    time
-=========================  ===============================  ====================  ======  =======
-synthesized                hints, golden_x free             32 points of lane 0's ``a_y`` differ, then no register relation   2    88 s
-synthesized                no hints, golden_x dont_care     no register relation  2       209 s
-synthesized                hints, golden_x dont_care        equivalent            0       25 s
-routed (final stage)       hints, golden_x dont_care        equivalent            0       23 s
-routed, first nand2_1      hints, golden_x dont_care        no register relation  2       111 s
-made a nor2_1
-routed, 500th nand2_1      hints, golden_x dont_care        no register relation  2       807 s
-made a nor2_1
-routed, first and2_1       hints, golden_x dont_care        no register relation  2       116 s
-made an or2_1
-=========================  ===============================  ====================  ======  =======
+=====================================  ==============  ===========  ====  ======  ======================================
+netlist                                hints           golden_x     exit  time    outcome
+=====================================  ==============  ===========  ====  ======  ======================================
+synthesized                            yes             free         2     88 s    32 points of lane 0's ``a_y`` differ
+synthesized                            no              dont_care    2     209 s   no register relation
+synthesized                            yes             dont_care    0     25 s    equivalent
+routed (final stage)                   yes             dont_care    0     23 s    equivalent
+routed, first nand2_1 made a nor2_1    yes             dont_care    2     111 s   no register relation
+routed, 500th nand2_1 made a nor2_1    yes             dont_care    2     807 s   no register relation
+routed, first and2_1 made an or2_1     yes             dont_care    2     116 s   no register relation
+=====================================  ==============  ===========  ====  ======  ======================================
 
-The routed netlist came from the flow of this commit's parent run to ``final`` in a clean build
+The routed netlist came from the flow of commit 8486c60, run to ``final`` in a clean build
 folder (``make final``, then ``make check_equiv``). A changed cell ends as exit 2, not as a
 counterexample (exit 1), because mode replace leaves the registers free and the changed cone no
 longer lines up with synthesis's hints. Only exit 0 passes, so the job fails on each bad input,
