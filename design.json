@@ -22,6 +22,7 @@
     "rtl/cmd_variance.sv",
     "rtl/cmd_lane.sv",
     "rtl/cmd_reduce.sv",
+    "rtl/cmd_cluster.sv",
     "rtl/cmd_sequencer.sv",
     "rtl/akikiki_cmd.sv"
   ],

@@ -1,8 +1,9 @@
 // Akikiki-CMD common-mode decorrelator, top level.
-// We instantiate the units, the thirteen SRAM banks behind their wrappers, the reset synchronizers
-// and the clock gates, and arbitrate the shared bank ports here. On a shared port the primary
-// client always wins, and the secondary gets the port exactly in the cycles when the primary does
-// not ask for it (gnt = !primary request), retrying a refused access in the next cycle.
+// We instantiate the units, the two lane clusters, the thirteen SRAM banks behind their wrappers,
+// the reset synchronizers and the clock gates, and arbitrate the shared bank ports here. On a
+// shared port the primary client always wins, and the secondary gets the port exactly in the
+// cycles when the primary does not ask for it (gnt = !primary request), retrying a refused access
+// in the next cycle. Every gate takes its enable from a register beside it, set a cycle ahead.
 module akikiki_cmd #(
   // The sequencer and lanes elaborate only at LANES = 4
   parameter int LANES = 4
@@ -52,6 +53,13 @@ module akikiki_cmd #(
   logic sequencer_clk;
   logic normalizer_clk;
   logic project_clk;
+  logic north_clk;
+  logic south_clk;
+  logic sequencer_gate_enable;
+  logic normalizer_gate_enable;
+  logic project_gate_enable;
+  logic north_gate_enable;
+  logic south_gate_enable;
 
   // Settings and status
   logic        clean_en;
@@ -65,6 +73,9 @@ module akikiki_cmd #(
 
   // Frame and pass progress
   logic [15:0]  frames_closed;
+  logic         frame_closing;
+  logic         sequencer_counting;
+  logic         outputs_counting;
   logic [15:0]  sweeps_done;
   logic [15:0]  pairs_done;
   logic [15:0]  passes_done;
@@ -91,6 +102,7 @@ module akikiki_cmd #(
 
   // Fit stream
   logic        fit_valid;
+  logic        fit_valid_next;
   logic [6:0]  fit_tone;
   logic [15:0] fit_x;
   logic        fit_restart;
@@ -106,13 +118,44 @@ module akikiki_cmd #(
   logic event_saturated;
   logic status_reserved;
 
-  // Covariance banks
-  logic         cov_en;
-  logic         cov_we;
-  logic [3:0]   cov_wmask;
-  logic [8:0]   cov_addr;
-  logic [255:0] cov_wdata;
-  logic [255:0] cov_rdata;
+  // Lane clusters
+  logic [2:0]         command_op;
+  logic [11:0]        command_field;
+  logic               command_held;
+  logic [3:0]         command_held_row;
+  logic [1:0]         command_y_second;
+  logic [15:0]        broadcast_value;
+  logic [15:0]        broadcast_second;
+  logic               broadcast_load;
+  logic [3:0]         broadcast_load_row;
+  logic [1:0]         broadcast_load_target;
+  logic [1:0]         lane_adjust;
+  logic [3:0]         lane_forget_shift;
+  logic [5:0]         lane_update_shift;
+  logic               lane_dither_en;
+  logic [2:0]         lane_y_shift;
+  logic               return_valid;
+  logic [1:0]         return_lane;
+  logic signed [34:0] return_sum;
+  logic signed [33:0] north_sum;
+  logic signed [33:0] south_sum;
+  logic               north_flag_huge;
+  logic               north_flag_large;
+  logic               south_flag_huge;
+  logic               south_flag_large;
+  logic [95:0]        north_y;
+  logic [95:0]        south_y;
+  logic [5:0]         north_y_saturated;
+  logic [5:0]         south_y_saturated;
+  logic [95:0]        mode_copy;
+
+  // Covariance banks, 0 to 3 on the north cluster and 4 to 7 on the south
+  logic [1:0]         cov_en;
+  logic [1:0]         cov_we;
+  logic [1:0][3:0]    cov_wmask;
+  logic [1:0][8:0]    cov_addr;
+  logic [255:0]       cov_wdata;
+  logic [255:0]       cov_rdata;
 
   // Variance and mean bank
   logic        ingest_varmean_0_en;
@@ -205,26 +248,61 @@ module akikiki_cmd #(
     .reset_sync_n (axi_reset_sync_n)
   );
 
+  // Clock gate enables
+  // Each enable is decided a cycle before the gate needs it: a unit's own busy flag, or an input
+  // that will wake it at the next edge (a closing frame, the next fit phase, a moving counter of
+  // another unit). A cluster follows the sequencer's command word by one cycle, so its gate takes
+  // the sequencer's decision and keeps it one cycle longer.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      sequencer_gate_enable <= 1'b1;
+      normalizer_gate_enable <= 1'b1;
+      project_gate_enable <= 1'b1;
+      north_gate_enable <= 1'b1;
+      south_gate_enable <= 1'b1;
+    end else begin
+      sequencer_gate_enable <= sequencer_enable || frame_closing || normalizer_busy || outputs_counting;
+      normalizer_gate_enable <= normalizer_busy || sequencer_counting;
+      project_gate_enable <= project_busy || fit_valid_next || normalizer_busy;
+      north_gate_enable <= sequencer_enable || sequencer_gate_enable;
+      south_gate_enable <= sequencer_enable || sequencer_gate_enable;
+    end
+  end
+
   // Clock gates
   cmd_clock_gate u_sequencer_gate (
     .clk         (clk_core),
-    .enable      (sequencer_enable),
+    .enable      (sequencer_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (sequencer_clk)
   );
 
   cmd_clock_gate u_normalizer_gate (
     .clk         (clk_core),
-    .enable      (normalizer_busy),
+    .enable      (normalizer_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (normalizer_clk)
   );
 
   cmd_clock_gate u_project_gate (
     .clk         (clk_core),
-    .enable      (project_busy),
+    .enable      (project_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (project_clk)
+  );
+
+  cmd_clock_gate u_north_gate (
+    .clk         (clk_core),
+    .enable      (north_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (north_clk)
+  );
+
+  cmd_clock_gate u_south_gate (
+    .clk         (clk_core),
+    .enable      (south_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (south_clk)
   );
 
   // Register file
@@ -294,6 +372,7 @@ module akikiki_cmd #(
     .outputs_done      (outputs_done),
     .fit_caught_up     (fit_caught_up),
     .frames_closed     (frames_closed),
+    .frame_closing     (frame_closing),
     .rx_mask0          (rx_mask0),
     .rx_mask1          (rx_mask1),
     .set_forget_shift0 (set_forget_shift0),
@@ -306,6 +385,7 @@ module akikiki_cmd #(
     .set_mode_count1   (set_mode_count1),
     .set_floor1        (set_floor1),
     .fit_valid         (fit_valid),
+    .fit_valid_next    (fit_valid_next),
     .fit_tone          (fit_tone),
     .fit_x             (fit_x),
     .fit_restart       (fit_restart),
@@ -330,7 +410,7 @@ module akikiki_cmd #(
     .frame_0_wdata     (ingest_frame_0_wdata)
   );
 
-  // Sequencer with the lanes and the reduction tree
+  // Sequencer with the last level of the reduction tree
   cmd_sequencer #(
     .LANES (LANES)
   ) u_sequencer (
@@ -351,12 +431,35 @@ module akikiki_cmd #(
     .pairs_done        (pairs_done),
     .exponent          (exponent),
     .event_saturated   (event_saturated),
-    .cov_0_en          (cov_en),
-    .cov_0_we          (cov_we),
-    .cov_0_wmask       (cov_wmask),
-    .cov_0_addr        (cov_addr),
-    .cov_0_wdata       (cov_wdata),
-    .cov_0_rdata       (cov_rdata),
+    .command_op            (command_op),
+    .command_field         (command_field),
+    .command_held          (command_held),
+    .command_held_row      (command_held_row),
+    .command_y_second      (command_y_second),
+    .broadcast_value       (broadcast_value),
+    .broadcast_second      (broadcast_second),
+    .broadcast_load        (broadcast_load),
+    .broadcast_load_row    (broadcast_load_row),
+    .broadcast_load_target (broadcast_load_target),
+    .adjust                (lane_adjust),
+    .forget_shift          (lane_forget_shift),
+    .update_shift          (lane_update_shift),
+    .dither_en             (lane_dither_en),
+    .y_shift               (lane_y_shift),
+    .counting              (sequencer_counting),
+    .north_sum             (north_sum),
+    .south_sum             (south_sum),
+    .return_valid          (return_valid),
+    .return_lane           (return_lane),
+    .return_sum            (return_sum),
+    .north_flag_huge       (north_flag_huge),
+    .north_flag_large      (north_flag_large),
+    .south_flag_huge       (south_flag_huge),
+    .south_flag_large      (south_flag_large),
+    .north_y               (north_y),
+    .south_y               (south_y),
+    .north_y_saturated     (north_y_saturated),
+    .south_y_saturated     (south_y_saturated),
     .varmean_0_en      (sequencer_varmean_0_en),
     .varmean_0_we      (sequencer_varmean_0_we),
     .varmean_0_wmask   (sequencer_varmean_0_wmask),
@@ -443,6 +546,7 @@ module akikiki_cmd #(
     .mode_valid0     (mode_valid0),
     .mode_valid1     (mode_valid1),
     .outputs_done    (outputs_done),
+    .outputs_counting (outputs_counting),
     .mode_0_en       (project_mode_0_en),
     .mode_0_addr     (project_mode_0_addr),
     .mode_0_rdata    (mode_late0),
@@ -456,14 +560,98 @@ module akikiki_cmd #(
     .busy            (project_busy)
   );
 
+  // Lane clusters
+  // The north cluster takes the mode word from port 1's read register. The south cluster takes
+  // it from a copy registered beside the banks, which the cluster registers once more on its own
+  // side of the row, so that both hold it in the same cycle.
+  always_ff @(posedge south_clk) begin
+    mode_copy <= mode_rdata1;
+  end
+
+  cmd_cluster #(
+    .FIRST_LANE    (0),
+    .MODE_REGISTER (1)
+  ) u_north (
+    .clk                   (north_clk),
+    .rst_n                 (core_reset_n),
+    .command_op            (command_op),
+    .command_field         (command_field),
+    .command_held          (command_held),
+    .command_held_row      (command_held_row),
+    .command_y_second      (command_y_second[0]),
+    .broadcast_value       (broadcast_value),
+    .broadcast_second      (broadcast_second),
+    .broadcast_load        (broadcast_load),
+    .broadcast_load_row    (broadcast_load_row),
+    .broadcast_load_target (broadcast_load_target),
+    .adjust                (lane_adjust),
+    .forget_shift          (lane_forget_shift),
+    .update_shift          (lane_update_shift),
+    .dither_en             (lane_dither_en),
+    .y_shift               (lane_y_shift),
+    .mode_word             (mode_rdata1),
+    .return_valid          (return_valid),
+    .return_lane           (return_lane),
+    .return_sum            (return_sum),
+    .cov_en                (cov_en[0]),
+    .cov_we                (cov_we[0]),
+    .cov_wmask             (cov_wmask[0]),
+    .cov_addr              (cov_addr[0]),
+    .cov_wdata             (cov_wdata[127:0]),
+    .cov_rdata             (cov_rdata[127:0]),
+    .reduced_sum           (north_sum),
+    .flag_huge             (north_flag_huge),
+    .flag_large            (north_flag_large),
+    .y_word                (north_y),
+    .y_saturated           (north_y_saturated)
+  );
+
+  cmd_cluster #(
+    .FIRST_LANE    (2),
+    .MODE_REGISTER (0)
+  ) u_south (
+    .clk                   (south_clk),
+    .rst_n                 (core_reset_n),
+    .command_op            (command_op),
+    .command_field         (command_field),
+    .command_held          (command_held),
+    .command_held_row      (command_held_row),
+    .command_y_second      (command_y_second[1]),
+    .broadcast_value       (broadcast_value),
+    .broadcast_second      (broadcast_second),
+    .broadcast_load        (broadcast_load),
+    .broadcast_load_row    (broadcast_load_row),
+    .broadcast_load_target (broadcast_load_target),
+    .adjust                (lane_adjust),
+    .forget_shift          (lane_forget_shift),
+    .update_shift          (lane_update_shift),
+    .dither_en             (lane_dither_en),
+    .y_shift               (lane_y_shift),
+    .mode_word             (mode_copy),
+    .return_valid          (return_valid),
+    .return_lane           (return_lane),
+    .return_sum            (return_sum),
+    .cov_en                (cov_en[1]),
+    .cov_we                (cov_we[1]),
+    .cov_wmask             (cov_wmask[1]),
+    .cov_addr              (cov_addr[1]),
+    .cov_wdata             (cov_wdata[255:128]),
+    .cov_rdata             (cov_rdata[255:128]),
+    .reduced_sum           (south_sum),
+    .flag_huge             (south_flag_huge),
+    .flag_large            (south_flag_large),
+    .y_word                (south_y),
+    .y_saturated           (south_y_saturated)
+  );
+
   // Covariance banks, port 0 only
   for (genvar b = 0; b < 8; b++) begin : g_cov
     cmd_sram_512x32 u_cov (
       .clk    (clk_core),
-      .en0    (cov_en),
-      .we0    (cov_we),
-      .wmask0 (cov_wmask),
-      .addr0  (cov_addr),
+      .en0    (cov_en[b / 4]),
+      .we0    (cov_we[b / 4]),
+      .wmask0 (cov_wmask[b / 4]),
+      .addr0  (cov_addr[b / 4]),
       .wdata0 (cov_wdata[32 * b +: 32]),
       .rdata0 (cov_rdata[32 * b +: 32])
     );

@@ -24,6 +24,7 @@ module cmd_ingest (
   input  logic [15:0]  outputs_done,
   input  logic         fit_caught_up,
   output logic [15:0]  frames_closed,
+  output logic         frame_closing,
   output logic [127:0] rx_mask0,
   output logic [127:0] rx_mask1,
 
@@ -38,6 +39,7 @@ module cmd_ingest (
   output logic [31:0]  set_floor1,
 
   output logic         fit_valid,
+  output logic         fit_valid_next,
   output logic [6:0]   fit_tone,
   output logic [15:0]  fit_x,
   output logic         fit_restart,
@@ -516,6 +518,10 @@ module cmd_ingest (
     fit_tone <= s4_tone;
     fit_x <= centered_sat;
   end
+
+  // The next cycle's fit_valid and frame count, for the clock enables of their readers
+  assign fit_valid_next = s4_valid;
+  assign frame_closing = s4_valid & s4_close;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -23,6 +23,7 @@ module cmd_project (
   input  logic [5:0]   mode_valid0,
   input  logic [5:0]   mode_valid1,
   output logic [15:0]  outputs_done,
+  output logic         outputs_counting,
 
   output logic         mode_0_en,
   output logic [7:0]   mode_0_addr,
@@ -400,6 +401,8 @@ module cmd_project (
       end
     end
   end
+
+  assign outputs_counting = frame_counted;
 
   // Output queue
   logic [3:0] queue_write;

@@ -30,13 +30,38 @@ module cmd_sequencer #(
   output logic [4:0]    exponent,
   output logic          event_saturated,
 
-  // Covariance banks, port 0 of all eight
-  output logic          cov_0_en,
-  output logic          cov_0_we,
-  output logic [3:0]    cov_0_wmask,
-  output logic [8:0]    cov_0_addr,
-  output logic [255:0]  cov_0_wdata,
-  input  logic [255:0]  cov_0_rdata,
+  // Command word and broadcast to the lane clusters
+  output logic [2:0]          command_op,
+  output logic [11:0]         command_field,
+  output logic                command_held,
+  output logic [3:0]          command_held_row,
+  output logic [1:0]          command_y_second,
+  output logic [15:0]         broadcast_value,
+  output logic [15:0]         broadcast_second,
+  output logic                broadcast_load,
+  output logic [3:0]          broadcast_load_row,
+  output logic [1:0]          broadcast_load_target,
+  output logic [1:0]          adjust,
+  output logic [3:0]          forget_shift,
+  output logic [5:0]          update_shift,
+  output logic                dither_en,
+  output logic [2:0]          y_shift,
+  output logic                counting,
+
+  // Results of the north and south clusters
+  input  logic signed [33:0]  north_sum,
+  input  logic signed [33:0]  south_sum,
+  output logic                return_valid,
+  output logic [1:0]          return_lane,
+  output logic signed [34:0]  return_sum,
+  input  logic                north_flag_huge,
+  input  logic                north_flag_large,
+  input  logic                south_flag_huge,
+  input  logic                south_flag_large,
+  input  logic [95:0]         north_y,
+  input  logic [95:0]         south_y,
+  input  logic [5:0]          north_y_saturated,
+  input  logic [5:0]          south_y_saturated,
 
   // Variance and mean bank
   output logic          varmean_0_en,
@@ -74,6 +99,13 @@ module cmd_sequencer #(
   localparam logic [2:0] KIND_VARIANCE = 3'd3;
   localparam logic [2:0] KIND_FLUSH = 3'd4;
   localparam logic [2:0] KIND_DIAGONAL_REDUCE = 3'd5;
+
+  localparam logic [2:0] OP_NONE = 3'd0;
+  localparam logic [2:0] OP_CLEAR = 3'd1;
+  localparam logic [2:0] OP_SWEEP = 3'd2;
+  localparam logic [2:0] OP_RUN = 3'd3;
+  localparam logic [2:0] OP_READ = 3'd4;
+  localparam logic [2:0] OP_WINDOW = 3'd5;
 
   localparam logic [1:0] TARGET_LOW = 2'd0;
   localparam logic [1:0] TARGET_HIGH = 2'd1;
@@ -124,46 +156,22 @@ module cmd_sequencer #(
     end
   endfunction
 
-  // Lane buses
-  logic                 op_sweep;
+  // Operation registers, the sequencer's own copy of what the clusters repeat a cycle later
   logic                 op_product;
   logic [2:0]           op_kind;
   logic [2:0]           op_mode;
   logic                 op_phase;
   logic                 op_long;
-  logic [3:0]           op_column;
-  logic                 op_high;
-  logic [1:0]           op_sub;
+  logic [1:0]           op_lane;
   logic                 op_first;
-  logic                 op_tile_start;
-  logic [15:0]          op_value_low;
-  logic [15:0]          op_value_high;
-  logic [2:0]           y_shift;
-  logic                 load_valid;
-  logic [3:0]           load_row;
-  logic [1:0]           load_target;
-  logic [15:0]          load_data;
-  logic                 held_valid;
-  logic [3:0]           held_row;
-  logic [95:0]          held_data;
-  logic [1:0]           adjust;
-  logic [3:0]           forget_shift;
-  logic [5:0]           update_shift;
-  logic                 dither_en;
-
-  logic [LANES*64-1:0]  lane_products;
-  logic [LANES*64-1:0]  lane_row_low;
-  logic [LANES*64-1:0]  lane_row_high;
-  logic [LANES*4-1:0]   lane_flag_valid;
-  logic [LANES*4-1:0]   lane_flag_huge;
-  logic [LANES*4-1:0]   lane_flag_large;
-  logic [LANES*96-1:0]  lane_y;
-  logic [LANES*6-1:0]   lane_y_saturated;
-  logic                 tag_valid [3:0];
-  logic [1:0]           tag_lane [3:0];
-  logic                 return_valid;
-  logic [1:0]           return_lane;
-  logic signed [34:0]   return_sum;
+  logic [15:0]          row_low_copy [15:0];
+  logic [15:0]          row_high_copy [15:0];
+  logic [255:0]         row_low;
+  logic [255:0]         row_high;
+  logic                 tag_valid [4:0];
+  logic [1:0]           tag_lane [4:0];
+  logic                 y_next_north;
+  logic [95:0]          y_next_word;
 
   // Init clear
   logic                 clear_cov_busy;
@@ -196,7 +204,7 @@ module cmd_sequencer #(
   logic                 exec_diagonal;
   logic [3:0]           exec_index;
   logic [3:0]           exec_column;
-  logic [8:0]           sweep_address;
+  logic                 sweep_first;
   logic [3:0]           last_index;
   logic                 exec_uses_high;
   logic                 exec_row_high;
@@ -221,10 +229,7 @@ module cmd_sequencer #(
   logic [2:0]           load_block;
   logic                 loader_launch;
   logic                 loader_end;
-  logic                 writeback_valid [8:0];
-  logic [8:0]           writeback_address [8:0];
-  logic                 write_due;
-  logic [3:0]           drain_count;
+  logic [4:0]           drain_count;
 
   // Frame reads
   logic                 frame_start;
@@ -382,6 +387,9 @@ module cmd_sequencer #(
   assign product_start = init_done && sweep_state == SWEEP_IDLE && product_state == PRODUCT_IDLE && sweeps_ahead >= 16'sd0 && passes_ahead >= 16'sd0;
   assign write_allowed = outputs_ahead >= 16'sd0;
 
+  // Counters that move at the next edge, for the other units' clock enables
+  assign counting = (sweep_state == SWEEP_DRAIN && drain_count == 5'd0 && variance_done) || (product_state == PRODUCT_FINISH && y_idle && saturated_pending == '0);
+
   // The clock may stop whenever nothing is running and nothing can start
   assign enable = !init_done || sweep_state != SWEEP_IDLE || product_state != PRODUCT_IDLE || sweep_start || product_start || event_saturated;
 
@@ -432,9 +440,9 @@ module cmd_sequencer #(
       sweep_huge <= 1'b0;
       sweep_large <= 1'b0;
     end else begin
-      sweep_huge <= sweep_huge || |(lane_flag_valid & lane_flag_huge) || (variance_flag_valid && variance_flag_huge);
-      sweep_large <= sweep_large || |(lane_flag_valid & lane_flag_large) || (variance_flag_valid && variance_flag_large);
-      if (sweep_state == SWEEP_DRAIN && drain_count == 4'd0 && variance_done) begin
+      sweep_huge <= sweep_huge || north_flag_huge || south_flag_huge || (variance_flag_valid && variance_flag_huge);
+      sweep_large <= sweep_large || north_flag_large || south_flag_large || (variance_flag_valid && variance_flag_large);
+      if (sweep_state == SWEEP_DRAIN && drain_count == 5'd0 && variance_done) begin
         grow_flag <= sweep_huge;
         shrink_flag <= !sweep_large;
       end
@@ -460,7 +468,7 @@ module cmd_sequencer #(
       exec_diagonal <= 1'b0;
       exec_index <= '0;
       exec_column <= '0;
-      sweep_address <= '0;
+      sweep_first <= 1'b0;
       drain_count <= '0;
     end else begin
       sweep_parity <= !sweep_parity;
@@ -472,7 +480,7 @@ module cmd_sequencer #(
         end
         SWEEP_SETUP: begin
           pair <= '0;
-          sweep_address <= '0;
+          sweep_first <= 1'b1;
           sweep_state <= SWEEP_PREAMBLE;
         end
         SWEEP_PREAMBLE: begin
@@ -486,7 +494,7 @@ module cmd_sequencer #(
         SWEEP_COLUMNS: begin
           if (sweep_issue) begin
             exec_column <= exec_column + 4'd1;
-            sweep_address <= sweep_address + 9'd1;
+            sweep_first <= 1'b0;
           end
           if (slot_end) begin
             if (exec_diagonal) begin
@@ -495,7 +503,7 @@ module cmd_sequencer #(
             end else if (exec_index != last_index) begin
               exec_index <= exec_index + 4'd1;
             end else if (pair == 2'd3) begin
-              drain_count <= 4'd14;
+              drain_count <= 5'd16;
               sweep_state <= SWEEP_DRAIN;
             end else begin
               sweep_state <= SWEEP_NEXT_PAIR;
@@ -509,8 +517,8 @@ module cmd_sequencer #(
           end
         end
         SWEEP_DRAIN: begin
-          if (drain_count != 4'd0) begin
-            drain_count <= drain_count - 4'd1;
+          if (drain_count != 5'd0) begin
+            drain_count <= drain_count - 5'd1;
           end else if (variance_done) begin
             sweeps_done <= sweeps_done + 16'd1;
             sweep_state <= SWEEP_IDLE;
@@ -635,29 +643,6 @@ module cmd_sequencer #(
     end
   end
 
-  // Write back nine cycles after the read, on the even cycles of the sweep, once the lanes hold
-  // both results of each bank word
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 9; n++) begin
-        writeback_valid[n] <= 1'b0;
-      end
-    end else begin
-      writeback_valid[0] <= sweep_issue;
-      for (int n = 1; n < 9; n++) begin
-        writeback_valid[n] <= writeback_valid[n - 1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    writeback_address[0] <= sweep_address;
-    for (int n = 1; n < 9; n++) begin
-      writeback_address[n] <= writeback_address[n - 1];
-    end
-  end
-
-  assign write_due = writeback_valid[8];
 
 
   // Variance updates of the pair
@@ -672,8 +657,8 @@ module cmd_sequencer #(
     .forget_shift (forget_shift),
     .update_shift (update_shift),
     .dither_en    (dither_en),
-    .row_low      (lane_row_low),
-    .row_high     (lane_row_high),
+    .row_low      (row_low),
+    .row_high     (row_high),
     .read_en      (variance_read_en),
     .read_addr    (variance_read_addr),
     .read_gnt     (varmean_1_gnt),
@@ -970,18 +955,18 @@ module cmd_sequencer #(
   end
 
   // Held-v loads into the lanes
+  // The clusters take the mode word itself from the banks' read port, a cycle after it was read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
+      command_held <= 1'b0;
     end else begin
-      held_valid <= stream_valid[2];
+      command_held <= stream_valid[2];
     end
   end
 
   always_ff @(posedge clk) begin
     if (stream_valid[2]) begin
-      held_row <= stream_row[2];
-      held_data <= mode_1_rdata;
+      command_held_row <= stream_row[2];
     end
   end
 
@@ -1016,24 +1001,55 @@ module cmd_sequencer #(
   end
 
   // Row loads into the lanes
+  // The second broadcast value carries the load data, and the sweep's high column value in the
+  // cycle after an issue, which never meets a load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_valid <= 1'b0;
+      broadcast_load <= 1'b0;
     end else begin
-      load_valid <= (preamble_active && frame_data_valid) || prefetch_data_valid;
+      broadcast_load <= (preamble_active && frame_data_valid) || prefetch_data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (prefetch_data_valid) begin
-      load_row <= prefetch_data_index[3:0];
-      load_target <= TARGET_VARIANCE;
-      load_data <= varmean_1_rdata[15:0];
+      broadcast_load_row <= prefetch_data_index[3:0];
+      broadcast_load_target <= TARGET_VARIANCE;
     end else if (frame_data_valid) begin
-      load_row <= frame_data_index[3:0];
-      load_target <= frame_data_index[4] ? TARGET_HIGH : TARGET_LOW;
-      load_data <= frame_x;
+      broadcast_load_row <= frame_data_index[3:0];
+      broadcast_load_target <= frame_data_index[4] ? TARGET_HIGH : TARGET_LOW;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_issue) begin
+      broadcast_second <= high_buffer[0];
+    end else if (prefetch_data_valid) begin
+      broadcast_second <= varmean_1_rdata[15:0];
+    end else if (frame_data_valid) begin
+      broadcast_second <= frame_x;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(sweep_issue && ((preamble_active && frame_data_valid) || prefetch_data_valid)));
+    end
+  end
+
+  // Tone rows of the pair for the variance updates, the same rows that the lanes load
+  always_ff @(posedge clk) begin
+    if (broadcast_load && broadcast_load_target == TARGET_LOW) begin
+      row_low_copy[broadcast_load_row] <= broadcast_second;
+    end
+    if (broadcast_load && broadcast_load_target == TARGET_HIGH) begin
+      row_high_copy[broadcast_load_row] <= broadcast_second;
+    end
+  end
+
+  for (genvar n = 0; n < 16; n++) begin : g_row
+    assign row_low[16*n +: 16] = row_low_copy[n];
+    assign row_high[16*n +: 16] = row_high_copy[n];
   end
 
   // Lane operations
@@ -1041,31 +1057,26 @@ module cmd_sequencer #(
   // only its first half restarts the accumulators of a new sub-pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_sweep <= 1'b0;
       op_product <= 1'b0;
       op_mode <= '0;
       op_phase <= 1'b0;
       op_long <= 1'b0;
-      op_tile_start <= 1'b0;
       op_first <= 1'b0;
       exec_block <= '0;
       exec_second <= 1'b0;
       exec_sub <= '0;
     end else begin
-      op_sweep <= sweep_issue;
       if (!running) begin
         op_product <= 1'b0;
         op_mode <= '0;
         op_phase <= 1'b0;
         op_long <= 1'b0;
-        op_tile_start <= 1'b0;
       end else if (window_end) begin
         op_product <= fetch_valid;
         op_mode <= '0;
         op_phase <= 1'b0;
         op_long <= fetch_valid && fetch_reduces;
         op_first <= fetch_first;
-        op_tile_start <= fetch_valid && fetch_column == 4'd0 && fetch_reduces;
         exec_block <= fetch_block;
         exec_second <= fetch_second;
         exec_sub <= fetch_sub;
@@ -1073,10 +1084,8 @@ module cmd_sequencer #(
         op_mode <= '0;
         op_phase <= 1'b1;
         op_first <= 1'b0;
-        op_tile_start <= 1'b0;
       end else begin
         op_mode <= op_mode + 3'd1;
-        op_tile_start <= 1'b0;
       end
     end
   end
@@ -1084,47 +1093,75 @@ module cmd_sequencer #(
   always_ff @(posedge clk) begin
     if (sweep_issue) begin
       op_kind <= exec_diagonal ? KIND_DIAGONAL : KIND_DIRECT;
-      op_column <= exec_column;
-      op_high <= exec_row_high;
-      op_sub <= 2'd0;
-      op_value_low <= (exec_diagonal || !exec_uses_high) ? low_buffer[0] : high_buffer[0];
-      op_value_high <= high_buffer[0];
+      op_lane <= exec_column[3:2];
+      broadcast_value <= (exec_diagonal || !exec_uses_high) ? low_buffer[0] : high_buffer[0];
     end else if (running) begin
       if (window_end) begin
         op_kind <= fetch_kind;
-        op_column <= fetch_column_b;
-        op_high <= fetch_block[0];
-        op_sub <= fetch_sub;
+        op_lane <= fetch_column_b[3:2];
       end
-      op_value_low <= broadcast_next;
+      broadcast_value <= broadcast_next;
     end
   end
 
-  // Return tag, aligned with the lane products entering the tree
+  // Command word
+  // One operation a cycle: the init clear with its address, a sweep column, or a product cycle,
+  // which is the start of a window with its column, a covariance read with its address, or
+  // neither. The clusters count the modes of a window and the sweep addresses themselves, from 0
+  // at the column that the sweep's first bit marks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 0; n < 4; n++) begin
+      command_op <= OP_NONE;
+      command_field <= '0;
+    end else begin
+      if (clear_cov_busy) begin
+        command_op <= OP_CLEAR;
+        command_field <= {3'd0, clear_cov_address};
+      end else if (sweep_issue) begin
+        command_op <= OP_SWEEP;
+        command_field <= {5'd0, sweep_first, exec_diagonal, exec_column, exec_row_high};
+      end else if (!running) begin
+        command_op <= OP_NONE;
+      end else if (window_end) begin
+        command_op <= OP_WINDOW;
+        command_field <= {fetch_valid, fetch_kind, fetch_column_b, fetch_block[0], fetch_sub, fetch_first};
+      end else if (cov_request) begin
+        command_op <= OP_READ;
+        command_field <= {3'd0, fetch_slot, fetch_column_b};
+      end else begin
+        command_op <= OP_RUN;
+      end
+    end
+  end
+
+  // Return tag, aligned with the lane products entering the tree, which the clusters' lanes
+  // compute one cycle after this copy of their operation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 5; n++) begin
         tag_valid[n] <= 1'b0;
       end
     end else begin
       tag_valid[0] <= op_product && (op_kind == KIND_REDUCE || op_kind == KIND_DIAGONAL_REDUCE);
-      for (int n = 1; n < 4; n++) begin
+      for (int n = 1; n < 5; n++) begin
         tag_valid[n] <= tag_valid[n - 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_lane[0] <= op_column[3:2];
-    for (int n = 1; n < 4; n++) begin
+    tag_lane[0] <= op_lane;
+    for (int n = 1; n < 5; n++) begin
       tag_lane[n] <= tag_lane[n - 1];
     end
   end
 
   // Y writes, one sub-pass behind
   // The first column of a sub-pass moves the previous sub-pass's four rows out of the
-  // accumulators, and its last mode lands eleven cycles after the column starts. Y of pair j may
-  // only overwrite the half after the output of frame j has left.
+  // accumulators, and its last mode reaches the clusters' Y registers thirteen cycles after the
+  // column starts here. Y of pair j may only overwrite the half after the output of frame j has
+  // left. The rows are written north, south, north, south (rows 0, 2, 1 and 3), and each cluster
+  // turns to its second lane once its first row has been taken.
   assign subpass_begin = running && op_product && op_first && op_mode == 3'd0;
   assign y_trigger = subpass_begin && (exec_second || exec_sub != 2'd0);
   assign y_start = y_armed && !y_busy && write_allowed;
@@ -1132,7 +1169,9 @@ module cmd_sequencer #(
   assign y_next_row = y_busy ? y_row + 2'd1 : 2'd0;
   assign y_row_load = y_start || (y_busy && y_row_complete && y_row != 2'd3);
   assign y_idle = !y_armed && !y_busy && y_countdown == 4'd0;
-  assign y_row_saturated = lane_y_saturated[6*y_next_row +: 6];
+  assign y_next_north = !y_next_row[0];
+  assign y_next_word = y_next_north ? north_y : south_y;
+  assign y_row_saturated = y_next_north ? north_y_saturated : south_y_saturated;
   assign saturated_add = y_row_load ? 3'(y_row_saturated[0]) + 3'(y_row_saturated[1]) + 3'(y_row_saturated[2]) + 3'(y_row_saturated[3]) + 3'(y_row_saturated[4]) + 3'(y_row_saturated[5]) : 3'd0;
 
   always_ff @(posedge clk) begin
@@ -1151,7 +1190,7 @@ module cmd_sequencer #(
       mode_0_en <= '0;
     end else begin
       if (y_trigger) begin
-        y_countdown <= 4'd11;
+        y_countdown <= 4'd13;
       end else if (y_countdown != 4'd0) begin
         y_countdown <= y_countdown - 4'd1;
       end
@@ -1186,8 +1225,18 @@ module cmd_sequencer #(
       y_sub <= run_sub;
     end
     if (y_row_load) begin
-      mode_0_addr <= {write_half, y_block, y_next_row, y_sub};
-      mode_0_wdata <= lane_y[96*y_next_row +: 96];
+      mode_0_addr <= {write_half, y_block, y_next_row[0], y_next_row[1], y_sub};
+      mode_0_wdata <= y_next_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_y_second <= '0;
+    end else if (y_busy && y_row_complete && y_row == 2'd3) begin
+      command_y_second <= '0;
+    end else if (y_row_load) begin
+      command_y_second[y_next_row[0]] <= 1'b1;
     end
   end
 
@@ -1208,31 +1257,6 @@ module cmd_sequencer #(
     end
   end
 
-  // Covariance port
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cov_0_en <= 1'b0;
-      cov_0_we <= 1'b0;
-    end else begin
-      cov_0_en <= clear_cov_busy || write_due || sweep_issue || cov_request;
-      cov_0_we <= clear_cov_busy || write_due;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear_cov_busy) begin
-      cov_0_addr <= clear_cov_address;
-    end else if (write_due) begin
-      cov_0_addr <= writeback_address[8];
-    end else if (sweep_issue) begin
-      cov_0_addr <= sweep_address;
-    end else if (cov_request) begin
-      cov_0_addr <= {fetch_slot, fetch_column_b};
-    end
-  end
-
-  assign cov_0_wmask = 4'hF;
-
   // Variance and mean bank ports
   // The init clear, the sweep and the product never overlap, so their requests are simply merged.
   assign varmean_0_en = clear_varmean_en || variance_write_en;
@@ -1242,70 +1266,21 @@ module cmd_sequencer #(
   assign varmean_0_wdata = clear_varmean_en ? 32'd0 : {16'd0, variance_write_data};
   assign varmean_1_en = variance_read_en || prefetch_en;
   assign varmean_1_addr = prefetch_en ? prefetch_addr : variance_read_addr;
-  // Lanes
-  // Lane l takes covariance banks 2l and 2l + 1, so the eight banks fix the lane count.
+  // Reduction over the clusters and the return to the lanes
   if (LANES != 4) begin : g_lane_count
     $error("cmd_sequencer needs LANES = 4, one lane per pair of covariance banks");
   end
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    cmd_lane #(
-      .LANE (l)
-    ) u_lane (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .adjust         (adjust),
-      .forget_shift   (forget_shift),
-      .update_shift   (update_shift),
-      .dither_en      (dither_en),
-      .op_sweep       (op_sweep),
-      .op_product     (op_product),
-      .op_kind        (op_kind),
-      .op_mode        (op_mode),
-      .op_phase       (op_phase),
-      .op_column      (op_column),
-      .op_high        (op_high),
-      .op_sub         (op_sub),
-      .op_first       (op_first),
-      .op_tile_start  (op_tile_start),
-      .op_value_low   (op_value_low),
-      .op_value_high  (op_value_high),
-      .y_shift        (y_shift),
-      .load_valid     (load_valid),
-      .load_row       (load_row),
-      .load_target    (load_target),
-      .load_data      (load_data),
-      .held_valid     (held_valid),
-      .held_row       (held_row),
-      .held_data      (held_data),
-      .return_valid   (return_valid),
-      .return_lane    (return_lane),
-      .return_sum     (return_sum),
-      .cov_rdata      (cov_0_rdata[64*l +: 64]),
-      .cov_wdata      (cov_0_wdata[64*l +: 64]),
-      .reduce_product (lane_products[64*l +: 64]),
-      .row_low        (lane_row_low[64*l +: 64]),
-      .row_high       (lane_row_high[64*l +: 64]),
-      .flag_valid     (lane_flag_valid[4*l +: 4]),
-      .flag_huge      (lane_flag_huge[4*l +: 4]),
-      .flag_large     (lane_flag_large[4*l +: 4]),
-      .y_word         (lane_y[96*l +: 96]),
-      .y_saturated    (lane_y_saturated[6*l +: 6])
-    );
-  end
-
-  // Reduction tree
-  cmd_reduce #(
-    .INPUTS (2 * LANES)
-  ) u_reduce (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .products  (lane_products),
-    .tag_valid (tag_valid[3]),
-    .tag_lane  (tag_lane[3]),
-    .sum       (return_sum),
-    .sum_valid (return_valid),
-    .sum_lane  (return_lane)
+  cmd_reduce u_reduce (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .north_sum   (north_sum),
+    .south_sum   (south_sum),
+    .tag_valid   (tag_valid[4]),
+    .tag_lane    (tag_lane[4]),
+    .sum         (return_sum),
+    .sum_valid   (return_valid),
+    .sum_lane    (return_lane)
   );
 
 endmodule
