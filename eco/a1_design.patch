@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -1,29 +1,28 @@
+@@ -1,30 +1,29 @@
  {
    "top": "akikiki_cmd",
    "files": [
@@ -25,6 +25,7 @@
 -    "rtl/cmd_variance.sv",
 -    "rtl/cmd_lane.sv",
 -    "rtl/cmd_reduce.sv",
+-    "rtl/cmd_cluster.sv",
 -    "rtl/cmd_sequencer.sv",
 -    "rtl/akikiki_cmd.sv"
 +    "build/a1/rtl/cmd_sram_512x32.sv",
@@ -47,12 +48,13 @@
 +    "build/a1/rtl/cmd_variance.sv",
 +    "build/a1/rtl/cmd_lane.sv",
 +    "build/a1/rtl/cmd_reduce.sv",
++    "build/a1/rtl/cmd_cluster.sv",
 +    "build/a1/rtl/cmd_sequencer.sv",
 +    "build/a1/rtl/akikiki_cmd.sv"
    ],
    "inc": [],
    "clocks": [
-@@ -64,18 +63,18 @@
+@@ -65,18 +64,18 @@
      ],
      "seconds": 20,
      "plusargs": [

@@ -142,7 +142,7 @@ set spare_output_muxes 20
 set spare_scan_buffer sky130_fd_sc_hd__buf_2
 
 # Clock tree
-set clock_gates {u_sequencer_gate.u_gate u_normalizer_gate.u_gate u_project_gate.u_gate}
+set clock_gates {u_sequencer_gate.u_gate u_normalizer_gate.u_gate u_project_gate.u_gate u_north_gate.u_gate u_south_gate.u_gate}
 # The tree's cells come from the library, inverters included: with clock buffers alone the
 # tree took 12 to 17 levels and 4.1 to 5.4 ns at the slow corner, against 9 to 14 levels and 3.7 ns.
 set clock_cluster_size 24
