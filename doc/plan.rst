@@ -700,6 +700,111 @@ best opening. Channels 1 to 3 are full, so the 161 nets at the west end
 travel about 610 um further each, which is the price of the eight-lane
 partition and falls away with the four-lane clusters.
 
+Middle-row crossings
+--------------------
+
+With four lanes the RTL is partitioned by strip. Each strip holds a lane
+cluster (``cmd_cluster``): ``u_north`` has lanes 0 and 1 and the port-0
+control of COV0 to COV3, ``u_south`` lanes 2 and 3 and COV4 to COV7. A cluster
+also holds its lanes' dither generators and the first two levels of the
+reduction, so only its 34-bit partial sum leaves it. The sequencer keeps the
+schedule (counters, tile and sub-pass state), the variance updates and the
+last reduction level in one place, beside the mode banks' port 1, and sends
+both clusters one registered command word a cycle:
+
+==========  =====  ==============================================================
+field       bits   content
+==========  =====  ==============================================================
+operation   3      none, init clear, sweep column, product cycle, product window start, covariance read
+field       12     clear or read address, sweep column (with the sweep's first-column bit), or window column, kind, row block half, sub-pass and first-window bit
+held        5      held-v load strobe and tile row
+Y select    1      the cluster's second lane for the Y rows, one bit for each cluster
+==========  =====  ==============================================================
+
+A cluster repeats the sequencer's operation registers one cycle later: it
+counts the modes of each window itself, keeps its own sweep address, and
+writes every sweep word back nine cycles after reading it. The whole lane
+schedule therefore runs one cycle behind the eight-lane arrangement's, the
+sweep's drain is two cycles longer (the clusters register their growth flags)
+and the Y rows are taken two cycles later. Outputs are unchanged. Y rows are
+written in the order 0, 2, 1, 3, so each cluster turns to its second lane only
+after its first row has been taken.
+
+x, v and the variances reach both clusters as one registered broadcast (two
+16-bit values and the load strobe, tile row and target). The second value
+carries the sweep's high column value in the issue cycle and load data
+otherwise, since the two never meet. The mode word of the held-v stream comes
+from port 1's read register: the north cluster registers it on arrival, and
+the south cluster takes a copy registered beside the banks and registers it
+once more on its own side of the row, so both hold it in the same cycle. The
+sequencer keeps its own copy of the pair's 32 tone values for the variance
+updates, loaded from the broadcast, because the lanes that hold them now sit
+in two strips.
+
+Every clock gate takes its enable from a register beside it, decided one
+cycle before the gate must open:
+
+==============  ============================================================================
+gate            enable register input
+==============  ============================================================================
+sequencer       the sequencer's own enable, a frame closing in ingest, the normalizer busy, or the projection counting a sent frame
+normalizer      its own busy flag, or the sequencer's sweep or pair counter moving
+projection      its own busy flag, ingest's fit_valid of the next cycle, or the normalizer busy
+north, south    the sequencer's enable decision, held one cycle longer, since a cluster follows the command word by one cycle
+==============  ============================================================================
+
+Each wake-up term is the event that changes an input of the unit at the next
+edge, so the gates open in every cycle in which the unit's own enable opened
+them before, and a few more in which nothing changes.
+
+The table counts every net group that crosses the middle row, from the RTL
+of the four-lane clusters. We take the north side to hold the north strip
+(register file, clock entry, the gates and their enable registers, reset
+synchronizers), the north cluster, the sequencer, the normalizer, the south
+cluster's mode copy register and the port-1 pins of the middle banks, and the
+south side to hold the south cluster and the port-0 pins of the middle banks,
+with each bank's port arbitration beside its pins. Ingest and the projection
+sit in the row's ends and reach both sides from there, so their nets are not
+counted. Constant bits (the Y write mask, the upper half of the variance
+write word) are not nets, and a net that several bank ports share (the
+normalizer's write address and mask) counts once.
+
+======================================================  ==========================  =====
+net group                                               direction                   nets
+======================================================  ==========================  =====
+command word                                            sequencer to south          21
+broadcast                                               sequencer to south          39
+lane settings (adjust, shifts, dither enable)           sequencer to south          16
+reduced sum                                             south to sequencer          34
+returned sum, valid and lane                            sequencer to south          38
+growth flags                                            south to sequencer          2
+south Y rows and saturation flags                       south to sequencer          102
+mode copy                                               copy register to south      96
+Y writes on the mode banks' port 0                      sequencer to port 0         107
+normalizer writes on the mode banks' port 0             normalizer to port 0        111
+mode port-0 grant                                       port 0 to north             1
+VARMEAN sweep writes on port 0, and grant               both                        26
+FRAME sweep reads on port 0 (request, data, grant)      both                        26
+settings and status                                     none cross                  0
+scan chains (about five chains in and out)              north to south and back     10
+core reset                                              north to south              1
+scan enable                                             north to south              1
+gate enables                                            none cross (gates north)    0
+clocks (clk_core, south cluster's gated clock)          north to south              2
+total                                                                               633
+======================================================  ==========================  =====
+
+VARMEAN's variance reads use port 1 and stay on the north side. The scan
+count is an estimate: the south cluster has 4,796 of the 18,319 registers
+in synthesis of the clustered RTL, about 4.2 chains' worth of the 16, and the
+chains are stitched by location. The groups beyond the partition's own (command word,
+broadcast, sums, mode copy, 246 nets together) are the mode banks' port 0,
+which the sequencer and normalizer reach from the north, and the south
+lanes' Y rows, which come north to the Y write register. Placing that
+register at port 0 would carry the north Y rows (102) across instead, so it
+changes nothing. Channel widths and the crossing budget follow from this list
+in the flow.
+
 Power grid
 ==========
 
