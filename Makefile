@@ -205,6 +205,16 @@ unit:
 unit_counter_wrap_bad_input:
 	tests/unit/run_counter_wrap.sh bad_input
 
+# Every case on the RTL of DIFFERENTIAL_BASE and on this RTL, compared word by word and read by
+# read; the bad input takes the south cluster's Y rows from one lane
+DIFFERENTIAL_BASE ?= 6f33c6e
+.PHONY: differential differential_bad_input
+differential:
+	tests/unit/run_differential.sh $(DIFFERENTIAL_BASE)
+
+differential_bad_input:
+	tests/unit/run_differential.sh $(DIFFERENTIAL_BASE) bad_input
+
 # Project checks
 # Targets that the specification sets and sign-off does not measure, each with a run on a bad
 # input that it must refuse. Outputs go to build/checks.

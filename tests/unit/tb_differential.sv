@@ -1,0 +1,44 @@
+// Differential bench: a base commit's RTL and this RTL on the same case, each with its own
+// driver, so that either may run its schedule a few cycles later than the other
+module tb_differential;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic clk_core = 1'b0;
+  logic s_axi_aclk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic s_axi_aresetn = 1'b0;
+  int unsigned edges = 0;
+
+  // Both clocks from one process, so that their common edges fall in one time step
+  initial begin
+    forever begin
+      #4.8828125;
+      clk_core = 1'b1;
+      if (edges % 2 == 0) s_axi_aclk = 1'b1;
+      #4.8828125;
+      clk_core = 1'b0;
+      if (edges % 2 == 1) s_axi_aclk = 1'b0;
+      edges++;
+    end
+  end
+
+  tb_differential_unit #(.BASE(1'b1)) u_base (.*);
+  tb_differential_unit #(.BASE(1'b0)) u_design (.*);
+
+  initial begin
+    int limit;
+    if (!$value$plusargs("limit=%d", limit)) limit = 3000000;
+    repeat (8) @(posedge clk_core);
+    rst_core_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    fork
+      wait (u_base.done && u_design.done);
+      begin
+        repeat (limit) @(posedge clk_core);
+        $display("TIMEOUT base %0d and design %0d words", u_base.words, u_design.words);
+      end
+    join_any
+    $finish;
+  end
+endmodule
