@@ -269,6 +269,17 @@ module akikiki_cmd #(
     end
   end
 
+  // A unit that asks for the next edge finds its gate open, and a cluster finds its gate open
+  // for every command
+  always_ff @(posedge clk_core) begin
+    if (core_reset_sync_n) begin
+      assert (!sequencer_enable || sequencer_gate_enable);
+      assert (!normalizer_busy || normalizer_gate_enable);
+      assert (!project_busy || project_gate_enable);
+      assert ((command_op == 3'd0 && !command_held && !broadcast_load) || (north_gate_enable && south_gate_enable));
+    end
+  end
+
   // Clock gates
   cmd_clock_gate u_sequencer_gate (
     .clk         (clk_core),

@@ -30,7 +30,7 @@ if [ "$mode" = bad_input ]; then
   files=$(echo "$files" | sed "s|rtl/cmd_cluster.sv|$out/bad/cmd_cluster.sv|")
 fi
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
   -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" --top-module tb_differential -Mdir "$out/obj" \
   $files $base_files tb/models/*.v tests/unit/tb_differential_unit.sv tests/unit/tb_differential.sv \
   > "$out/build.log" 2>&1 || { echo "differential: FAIL, build (see $out/build.log)"; exit 1; }
