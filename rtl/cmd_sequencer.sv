@@ -5,7 +5,8 @@
 // as four sub-passes in columns of one mode a cycle, fetching the next column's words during the
 // current one, and write each sub-pass's four Y rows during the next. A reduction tile visits only
 // the four columns of the sub-pass's residue in twelve cycles each, and the diagonal pair is visited
-// once for its reduction part and once for its direct part.
+// once for its reduction part and once for its direct part. The lanes sit in the two clusters,
+// which follow the command word that we send them one cycle later.
 module cmd_sequencer #(
   // The schedule, lanes and banks are built for four lanes only
   parameter int LANES = 4
@@ -643,8 +644,6 @@ module cmd_sequencer #(
     end
   end
 
-
-
   // Variance updates of the pair
   assign variance_start = preamble_end;
 
@@ -1001,8 +1000,8 @@ module cmd_sequencer #(
   end
 
   // Row loads into the lanes
-  // The second broadcast value carries the load data, and the sweep's high column value in the
-  // cycle after an issue, which never meets a load.
+  // The second broadcast value carries the sweep's high column value with each issue and the load
+  // data otherwise, because an issue never meets a load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       broadcast_load <= 1'b0;
