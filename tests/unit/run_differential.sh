@@ -1,9 +1,10 @@
 #!/bin/bash
 # Differential bench against a base commit: run_differential.sh [BASE [bad_input]]
 # Every case of tests/cases runs on the base's RTL and on this RTL, back to back, at the case's
-# own pacing, with output back-pressure, and paused before every frame with the counters read
-# once the core is idle. Every output word and register read must be equal. The schedule may
-# differ by whole cycles, so reads taken while phases still arrive are logged but not compared.
+# own pacing, with output back-pressure, from a random start state, and paused before every
+# frame with the counters read once the core is idle. Every output word and register read must
+# be equal. The schedule may differ by whole cycles, so reads taken while phases still arrive are
+# logged but not compared.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 base=${1:-6f33c6e}
@@ -30,15 +31,26 @@ if [ "$mode" = bad_input ]; then
   files=$(echo "$files" | sed "s|rtl/cmd_cluster.sv|$out/bad/cmd_cluster.sv|")
 fi
 
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-  -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" --top-module tb_differential -Mdir "$out/obj" \
-  $files $base_files tb/models/*.v tests/unit/tb_differential_unit.sv tests/unit/tb_differential.sv \
-  > "$out/build.log" 2>&1 || { echo "differential: FAIL, build (see $out/build.log)"; exit 1; }
+for build in obj obj_random; do
+  options=""
+  [ $build = obj_random ] && options="--x-assign unique --x-initial unique"
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style $options -DFUNCTIONAL -DUNIT_DELAY= \
+    -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" --top-module tb_differential -Mdir "$out/$build" \
+    $files $base_files tb/models/*.v tests/unit/tb_differential_unit.sv tests/unit/tb_differential.sv \
+    > "$out/$build.log" 2>&1 || { echo "differential: FAIL, build (see $out/$build.log)"; exit 1; }
+done
 
-# One run: CASE PACING BACKPRESSURE PAUSE (pacing -1 is the case's own, pause in cycles)
+# One run: CASE PACING BACKPRESSURE PAUSE SEED (pacing -1 is the case's own, pause in cycles,
+# seed 0 for a start state of zeros)
 run() {
-  local tag=$1_p$2_b$3_s$4
-  "$out/obj/Vtb_differential" +case=tests/cases/$1 +pacing=$2 +backpressure=$3 +stepped=$4 \
+  local tag=$1_p$2_b$3_s$4_r$5
+  local build=obj
+  local random=""
+  if [ "$5" != 0 ]; then
+    build=obj_random
+    random="+verilator+rand+reset+2 +verilator+seed+$5"
+  fi
+  "$out/$build/Vtb_differential" $random +case=tests/cases/$1 +pacing=$2 +backpressure=$3 +stepped=$4 \
     +base_log="$out/logs/$tag.base" +log="$out/logs/$tag.design" > "$out/logs/$tag.sim" 2>&1
   local status=$?
   if [ $status -ne 0 ] || grep -q 'TIMEOUT\|Assertion\|%Error' "$out/logs/$tag.sim"; then
@@ -59,11 +71,14 @@ export -f run
 export out
 
 cases=$(cd tests/cases && ls -d */ | tr -d / | grep -v '^a1$\|^rtl_check_array$')
+seed=1
 for name in $cases; do
-  echo "$name 0 0 0"
-  echo "$name -1 0 0"
-  echo "$name -1 1 0"
-  echo "$name -1 0 30000"
+  echo "$name 0 0 0 0"
+  echo "$name -1 0 0 0"
+  echo "$name -1 1 0 0"
+  echo "$name -1 1 0 $seed"
+  echo "$name -1 0 30000 0"
+  seed=$((seed + 1))
 done > "$out/runs.txt"
 xargs -P 3 -L 1 bash -c 'run "$@"' _ < "$out/runs.txt" | sort > "$out/results.txt"
 cat "$out/results.txt"

@@ -6,8 +6,9 @@ module tb_differential;
 
   logic clk_core = 1'b0;
   logic s_axi_aclk = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic s_axi_aresetn = 1'b0;
+  // Both resets fall before the first clock edge, so that a random start state is cleared
+  logic rst_core_n = 1'b1;
+  logic s_axi_aresetn = 1'b1;
   int unsigned edges = 0;
 
   // Both clocks from one process, so that their common edges fall in one time step
@@ -29,7 +30,15 @@ module tb_differential;
   initial begin
     int limit;
     if (!$value$plusargs("limit=%d", limit)) limit = 3000000;
-    repeat (8) @(posedge clk_core);
+    // A random start state holds until the first edges clock the reset into the synchronous
+    // reset flops, so assertions wait for them.
+    $assertoff;
+    #1;
+    rst_core_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    repeat (4) @(posedge clk_core);
+    $asserton;
+    repeat (4) @(posedge clk_core);
     rst_core_n = 1'b1;
     s_axi_aresetn = 1'b1;
     fork

@@ -206,7 +206,7 @@ module tb_differential_unit #(
     cycle <= cycle + 1;
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     if (backpressure != 0) clean_ready <= lfsr[1:0] != 2'b00;
-    if (clean_valid && clean_ready) begin
+    if (rst_core_n && clean_valid && clean_ready) begin
       $fdisplay(log_file, "OUT %08h", clean);
       words <= words + 1;
       last_word_cycle <= cycle;
