@@ -716,17 +716,17 @@ both clusters one registered command word a cycle:
 field       bits   content
 ==========  =====  ==============================================================
 operation   3      none, init clear, sweep column, product cycle, product window start, covariance read
-field       12     clear or read address, sweep column (with the sweep's first-column bit), or window column, kind, row block half, sub-pass and first-window bit
+field       12     clear or read address, sweep column (with the sweep's first-column bit), or the window's valid bit, kind, column, row block half, sub-pass and first-window bit
 held        5      held-v load strobe and tile row
 Y select    1      the cluster's second lane for the Y rows, one bit for each cluster
 ==========  =====  ==============================================================
 
 A cluster repeats the sequencer's operation registers one cycle later: it
 counts the modes of each window itself, keeps its own sweep address, and
-writes every sweep word back nine cycles after reading it. The whole lane
-schedule therefore runs one cycle behind the eight-lane arrangement's, the
-sweep's drain is two cycles longer (the clusters register their growth flags)
-and the Y rows are taken two cycles later. Outputs are unchanged. Y rows are
+writes every sweep word back nine cycles after reading it. The lanes
+therefore run one cycle later than when the sequencer drove them directly,
+the sweep's drain is two cycles longer (the clusters register their growth
+flags) and the Y rows are taken two cycles later. Outputs are unchanged. Y rows are
 written in the order 0, 2, 1, 3, so each cluster turns to its second lane only
 after its first row has been taken.
 
@@ -796,9 +796,10 @@ total                                                                           
 
 VARMEAN's variance reads use port 1 and stay on the north side. The scan
 count is an estimate: the south cluster has 4,796 of the 18,319 registers
-in synthesis of the clustered RTL, about 4.2 chains' worth of the 16, and the
-chains are stitched by location. The groups beyond the partition's own (command word,
-broadcast, sums, mode copy, 246 nets together) are the mode banks' port 0,
+(``make synth`` of the RTL of commit ba9ab73, 87,784 cells), about 4.2
+chains' worth of the 16, and the chains are stitched by location. The groups
+beyond the partition's own (command word, broadcast, lane settings, sums,
+flags and mode copy, 246 nets together) are the mode banks' port 0,
 which the sequencer and normalizer reach from the north, and the south
 lanes' Y rows, which come north to the Y write register. Placing that
 register at port 0 would carry the north Y rows (102) across instead, so it
