@@ -147,6 +147,9 @@ module akikiki_cmd #(
   logic [95:0]        south_y;
   logic [5:0]         north_y_saturated;
   logic [5:0]         south_y_saturated;
+  logic [3:0]         variance_row;
+  logic [15:0]        north_x;
+  logic [15:0]        south_x;
   logic [95:0]        mode_copy;
 
   // Covariance banks, 0 to 3 on the north cluster and 4 to 7 on the south
@@ -471,6 +474,9 @@ module akikiki_cmd #(
     .south_y               (south_y),
     .north_y_saturated     (north_y_saturated),
     .south_y_saturated     (south_y_saturated),
+    .variance_row          (variance_row),
+    .north_x               (north_x),
+    .south_x               (south_x),
     .varmean_0_en          (sequencer_varmean_0_en),
     .varmean_0_we          (sequencer_varmean_0_we),
     .varmean_0_wmask       (sequencer_varmean_0_wmask),
@@ -601,6 +607,7 @@ module akikiki_cmd #(
     .dither_en             (lane_dither_en),
     .y_shift               (lane_y_shift),
     .mode_word             (mode_rdata1),
+    .variance_row          (variance_row),
     .return_valid          (return_valid),
     .return_lane           (return_lane),
     .return_sum            (return_sum),
@@ -614,7 +621,8 @@ module akikiki_cmd #(
     .flag_huge             (north_flag_huge),
     .flag_large            (north_flag_large),
     .y_word                (north_y),
-    .y_saturated           (north_y_saturated)
+    .y_saturated           (north_y_saturated),
+    .variance_x            (north_x)
   );
 
   cmd_cluster #(
@@ -639,6 +647,7 @@ module akikiki_cmd #(
     .dither_en             (lane_dither_en),
     .y_shift               (lane_y_shift),
     .mode_word             (mode_copy),
+    .variance_row          (variance_row),
     .return_valid          (return_valid),
     .return_lane           (return_lane),
     .return_sum            (return_sum),
@@ -652,7 +661,8 @@ module akikiki_cmd #(
     .flag_huge             (south_flag_huge),
     .flag_large            (south_flag_large),
     .y_word                (south_y),
-    .y_saturated           (south_y_saturated)
+    .y_saturated           (south_y_saturated),
+    .variance_x            (south_x)
   );
 
   // Covariance banks, port 0 only

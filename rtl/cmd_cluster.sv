@@ -38,6 +38,9 @@ module cmd_cluster #(
   // Mode word of the held-v stream
   input  logic [95:0]        mode_word,
 
+  // Tone row of a variance update, high half in bit 3
+  input  logic [3:0]         variance_row,
+
   // Returned reduction sum
   input  logic               return_valid,
   input  logic [1:0]         return_lane,
@@ -55,7 +58,8 @@ module cmd_cluster #(
   output logic               flag_huge,
   output logic               flag_large,
   output logic [95:0]        y_word,
-  output logic [5:0]         y_saturated
+  output logic [5:0]         y_saturated,
+  output logic [15:0]        variance_x
 );
 
   localparam logic [2:0] OP_CLEAR = 3'd1;
@@ -108,6 +112,8 @@ module cmd_cluster #(
 
   // Lane results
   logic [127:0]       lane_products;
+  logic [127:0]       lane_row_low;
+  logic [127:0]       lane_row_high;
   logic [7:0]         lane_flag_valid;
   logic [7:0]         lane_flag_huge;
   logic [7:0]         lane_flag_large;
@@ -282,6 +288,8 @@ module cmd_cluster #(
       .cov_rdata      (cov_rdata[64*l +: 64]),
       .cov_wdata      (cov_wdata[64*l +: 64]),
       .reduce_product (lane_products[64*l +: 64]),
+      .row_low        (lane_row_low[64*l +: 64]),
+      .row_high       (lane_row_high[64*l +: 64]),
       .flag_valid     (lane_flag_valid[4*l +: 4]),
       .flag_huge      (lane_flag_huge[4*l +: 4]),
       .flag_large     (lane_flag_large[4*l +: 4]),
@@ -307,6 +315,11 @@ module cmd_cluster #(
       flag_huge <= |(lane_flag_valid & lane_flag_huge);
       flag_large <= |(lane_flag_valid & lane_flag_large);
     end
+  end
+
+  // Tone value for the variance update, a cycle after its index
+  always_ff @(posedge clk) begin
+    variance_x <= variance_row[3] ? lane_row_high[16*variance_row[2:0] +: 16] : lane_row_low[16*variance_row[2:0] +: 16];
   end
 
   // Y rows toward the mode banks, the first lane's until the sequencer has taken it

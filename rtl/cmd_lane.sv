@@ -55,6 +55,8 @@ module cmd_lane #(
   output logic [63:0]        cov_wdata,
 
   output logic [63:0]        reduce_product,
+  output logic [63:0]        row_low,
+  output logic [63:0]        row_high,
   output logic [3:0]         flag_valid,
   output logic [3:0]         flag_huge,
   output logic [3:0]         flag_large,
@@ -192,6 +194,9 @@ module cmd_lane #(
       endcase
     end
   end
+
+  assign row_low = {row_low_entry[3], row_low_entry[2], row_low_entry[1], row_low_entry[0]};
+  assign row_high = {row_high_entry[3], row_high_entry[2], row_high_entry[1], row_high_entry[0]};
 
   always_ff @(posedge clk) begin
     if (held_valid && held_row[3:2] == INDEX) begin

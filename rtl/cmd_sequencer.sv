@@ -48,6 +48,7 @@ module cmd_sequencer #(
   output logic                dither_en,
   output logic [2:0]          y_shift,
   output logic                counting,
+  output logic [3:0]          variance_row,
 
   // Results of the north and south clusters
   input  logic signed [33:0]  north_sum,
@@ -63,6 +64,8 @@ module cmd_sequencer #(
   input  logic [95:0]         south_y,
   input  logic [5:0]          north_y_saturated,
   input  logic [5:0]          south_y_saturated,
+  input  logic [15:0]         north_x,
+  input  logic [15:0]         south_x,
 
   // Variance and mean bank
   output logic          varmean_0_en,
@@ -165,10 +168,9 @@ module cmd_sequencer #(
   logic                 op_long;
   logic [1:0]           op_lane;
   logic                 op_first;
-  logic [15:0]          row_low_copy [15:0];
-  logic [15:0]          row_high_copy [15:0];
-  logic [255:0]         row_low;
-  logic [255:0]         row_high;
+  logic [4:0]           variance_index;
+  logic                 variance_south;
+  logic [15:0]          variance_x;
   logic                 tag_valid [4:0];
   logic [1:0]           tag_lane [4:0];
   logic                 y_next_north;
@@ -645,6 +647,15 @@ module cmd_sequencer #(
   end
 
   // Variance updates of the pair
+  // The tone values come from the lanes' row registers: both clusters select the row that the
+  // index names within their half and register it, and we take the half of the index's lane.
+  assign variance_row = {variance_index[4], variance_index[2:0]};
+  assign variance_x = variance_south ? south_x : north_x;
+
+  always_ff @(posedge clk) begin
+    variance_south <= variance_index[3];
+  end
+
   assign variance_start = preamble_end;
 
   cmd_variance u_variance (
@@ -656,8 +667,8 @@ module cmd_sequencer #(
     .forget_shift (forget_shift),
     .update_shift (update_shift),
     .dither_en    (dither_en),
-    .row_low      (row_low),
-    .row_high     (row_high),
+    .x_index      (variance_index),
+    .x_value      (variance_x),
     .read_en      (variance_read_en),
     .read_addr    (variance_read_addr),
     .read_gnt     (varmean_1_gnt),
@@ -1036,20 +1047,6 @@ module cmd_sequencer #(
     end
   end
 
-  // Tone rows of the pair for the variance updates, the same rows that the lanes load
-  always_ff @(posedge clk) begin
-    if (broadcast_load && broadcast_load_target == TARGET_LOW) begin
-      row_low_copy[broadcast_load_row] <= broadcast_second;
-    end
-    if (broadcast_load && broadcast_load_target == TARGET_HIGH) begin
-      row_high_copy[broadcast_load_row] <= broadcast_second;
-    end
-  end
-
-  for (genvar n = 0; n < 16; n++) begin : g_row
-    assign row_low[16*n +: 16] = row_low_copy[n];
-    assign row_high[16*n +: 16] = row_high_copy[n];
-  end
 
   // Lane operations
   // A reduction column's second half repeats the modes with the other entry of each bank, and

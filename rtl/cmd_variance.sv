@@ -2,7 +2,8 @@
 // The 32 variances of the pair are read in order on the variance bank's read port, updated with
 // x_i^2 through the same arithmetic as a covariance entry, and written back through a small queue,
 // because both bank ports are shared with ingest and may be refused. The dither comes from the
-// variance LFSR, which steps once per update in that order.
+// variance LFSR, which steps once per update in that order. The lanes hold the tone values: we
+// send them the index of each read and take the value back registered, a cycle later.
 module cmd_variance (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,8 +14,8 @@ module cmd_variance (
   input  logic [3:0]   forget_shift,
   input  logic [5:0]   update_shift,
   input  logic         dither_en,
-  input  logic [255:0] row_low,
-  input  logic [255:0] row_high,
+  output logic [4:0]   x_index,
+  input  logic [15:0]  x_value,
 
   output logic         read_en,
   output logic [7:0]   read_addr,
@@ -42,7 +43,6 @@ module cmd_variance (
   logic [3:0]         reserved;
   logic [3:0]         reserved_next;
   logic               pop;
-  logic signed [15:0] x_selected;
   logic [15:0]        lfsr;
   logic [15:0]        dither;
 
@@ -98,8 +98,9 @@ module cmd_variance (
   assign issue_done = (index == 6'd32);
   assign done = issue_done && reserved == '0;
 
-  // Tone value from the lanes
-  assign x_selected = index[4] ? row_high[16*index[3:0] +: 16] : row_low[16*index[3:0] +: 16];
+  // Tone value from the lanes, whose register stands for the first stage
+  assign x_index = index[4:0];
+  assign x_1 = x_value;
 
   // Square and update
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,7 +124,6 @@ module cmd_variance (
   end
 
   always_ff @(posedge clk) begin
-    x_1 <= x_selected;
     x_2 <= x_1;
     address_1 <= read_addr;
     address_2 <= address_1;
