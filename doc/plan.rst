@@ -737,9 +737,11 @@ otherwise, since the two never meet. The mode word of the held-v stream comes
 from port 1's read register: the north cluster registers it on arrival, and
 the south cluster takes a copy registered beside the banks and registers it
 once more on its own side of the row, so both hold it in the same cycle. The
-sequencer keeps its own copy of the pair's 32 tone values for the variance
-updates, loaded from the broadcast, because the lanes that hold them now sit
-in two strips.
+variance updates take each tone value from the lanes' row registers: the
+sequencer sends the index of each variance read to both clusters, each
+cluster registers the row that the index names within its half, and the
+sequencer takes the value of the half that holds the row, one cycle after
+the index, as it did from its own lanes.
 
 Every clock gate takes its enable from a register beside it, decided one
 cycle before the gate must open:
@@ -778,6 +780,8 @@ lane settings (adjust, shifts, dither enable)           sequencer to south      
 reduced sum                                             south to sequencer          34
 returned sum, valid and lane                            sequencer to south          38
 growth flags                                            south to sequencer          2
+variance tone index                                     sequencer to south          4
+variance tone value                                     south to sequencer          16
 south Y rows and saturation flags                       south to sequencer          102
 mode copy                                               copy register to south      96
 Y writes on the mode banks' port 0                      sequencer to port 0         107
@@ -791,15 +795,16 @@ core reset                                              north to south          
 scan enable                                             north to south              1
 gate enables                                            none cross (gates north)    0
 clocks (clk_core, south cluster's gated clock)          north to south              2
-total                                                                               633
+total                                                                               653
 ======================================================  ==========================  =====
 
 VARMEAN's variance reads use port 1 and stay on the north side. The scan
-count is an estimate: the south cluster has 4,796 of the 18,319 registers
-(``make synth`` of the RTL of commit ba9ab73, 87,784 cells), about 4.2
+count is an estimate: the south cluster has 4,812 of the 17,824 registers
+(``make synth`` of the RTL of commit 8fdf2c2, 87,101 cells), about 4.3
 chains' worth of the 16, and the chains are stitched by location. The groups
 beyond the partition's own (command word, broadcast, lane settings, sums,
-flags and mode copy, 246 nets together) are the mode banks' port 0,
+flags, variance tone index and value and mode copy, 266 nets together) are
+the mode banks' port 0,
 which the sequencer and normalizer reach from the north, and the south
 lanes' Y rows, which come north to the Y write register. Placing that
 register at port 0 would carry the north Y rows (102) across instead, so it
