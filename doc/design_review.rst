@@ -586,3 +586,187 @@ the last column names the run that must cover each row, and none has run.
        end keep-outs and a 29 um corridor at each end (258 um).
      - The floorplan check's crossing count, seen to fail once on a
        floorplan without the corridors. Not run.
+
+Registered port paths
+=====================
+
+The plan now keeps every input port to the logic into its first register.
+The settings capture and the enables that the phase stream decides are to be
+taken from ingest's input register, because s_phase_tvalid reaches the
+enables of both settings sets (58 flops in the four-lane ingest) and gave the
+worst setup path of the routed eight-lane design, -0.225 ns at ss (*Third
+whole sign-off*).
+m_clean_tready is to be registered at the output stage by a two-entry skid
+buffer, so that the output data register's enable comes from a register and
+keeps the 3.0 ns that revision A1 needs there.
+
+We worked these paths through the four-lane ingest and projection RTL, the
+latency table of *Akikiki-CMD specification* (Frame schedule) and the rules of
+*Akikiki-CMD interface* (Phase input, Cleaned output, Where requests meet,
+Resets), edge by edge. The cases were the output stage empty, with one entry
+and with two, with m_clean_tready falling and rising in each; a core reset in
+each of those states, with a start waiting in ingest's first stage and in mid
+frame; the first accepted phase of a frame and its settings capture, a frame
+start before tone 127 and a start on tone 127; the beat offered in the cycle
+after a close; the 16 edges from tone 127 to the first cleaned word with the
+added registers; and the paths that A1's saturation lengthens. The rows below
+give what fails. These cases held, by our reading of the RTL and without a
+simulation:
+
+* The present output register and its spare entry already form a two-entry
+  skid buffer. The formatter and the queue see only the spare's flag, and in
+  every state and ready pattern each word leaves once and in order.
+* A capture made one edge after the accepting edge still keeps the rule for a
+  settings write, because the settings registers change on the s_axi_aclk
+  edge at which bvalid rises. A first phase accepted before that edge reads
+  the old value, one accepted on it either, and one accepted after it the new
+  value. Every flop of a set loads on one edge, so an s_axi_aresetn alone
+  still gives the old or the reset value, never a mix.
+* A core reset clears s_phase_tready, ingest's first stage, both output
+  entries and m_clean_tvalid asynchronously in every state, and a beat
+  offered in the first cycle after the release is held until one cycle after
+  READY. The next word is a tone-0 word with bit 31 set.
+
+Case G4 runs as follows, with m_clean_tready driving the output register's
+enable through a flop (W0 in the output register, W1 in
+the spare, W2 next in the queue).
+
+====  ==============  ==================  ==================================  ==================================
+edge  m_clean_tready  enable from the     output register after the edge,     output register after the edge,
+      at the edge     flop (ready at the  as the handshake requires           with the enable from the flop
+                      edge before)
+====  ==============  ==================  ==================================  ==================================
+3     0               0                   W0, nothing sent                    W0, nothing sent
+4     1               0                   W1, W0 sent                         W0, W0 sent
+5     1               1                   W2, W1 sent                         W1, W0 sent again
+6     0               1                   W2, nothing sent                    W2, nothing sent, W1 lost
+====  ==============  ==================  ==================================  ==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run and its result
+   * - G1
+     - s_phase_tready is a flop loaded on the edge that accepts a beat. If
+       its input is taken from the input register, as the plan takes the
+       other enables, it cannot see a close accepted on that edge. With
+       frames back to back, tone 127 of frame m is accepted at edge N and
+       frame m + 1's start is offered from N + 1. The ready loaded at N is
+       still high, so the start is accepted at N + 1. Its fit restart
+       reaches the projection at N + 5 and clears the amplitude set at
+       N + 6, which also drops tone 127's term from the read pipeline, so
+       frame m leaves with amplitudes built from frame m + 1's first phase.
+       The projection's assertion that no fit beat meets a closing frame
+       fails at N + 6.
+     - serious
+     - The ready flop keeps its decode of the beat on offer, which the rule
+       allows because the flop is itself a first register. A valid beat
+       with tone 127 holds it whatever the frame state (a tone 127 outside a
+       frame then costs one idle cycle), and the tone compares against
+       stage 1 and the mean pipeline stay as today. Stage 1's data flops
+       load whenever s_phase_tready is high, so s_phase_tvalid reaches only
+       stage 1's valid flag, the wait counter and the ready flop. The other
+       way, a ready that is high only every other cycle, from registers
+       alone, halves the input rate. The specification states which is
+       built.
+     - The ingest unit bench offering a beat in every cycle after each close
+       (a start, a phase without start, a tone 127), and ``+test=burst`` and
+       ``+test=workload`` at four lanes with the next frame's start offered in
+       the cycle after tone 127, with the ingest and projection assertions
+       on and every word checked against the model. Not run.
+   * - G2
+     - Suppose frame_open and the close count load from stage 1 while the
+       beat's class (in a frame, abandon, close, half) is still decided at
+       the port, as today. The beat accepted one edge after a start then
+       reads frame_open before the start has set it. With phases one a
+       cycle, a start on tone 0 at edge N and tone 1 at N + 1, tone 1 is
+       taken as outside a frame, dropped and counted in DROPPED, so every
+       frame sent one phase a cycle loses tone 1 (marked missing, x = 0 in
+       fit and sweep). A start at N and another at N + 1 is not counted in
+       ABANDONED, and a start at N with tone 127 at N + 1 drops tone 127, so
+       the frame never closes and the next start abandons it.
+     - serious
+     - Stage 1 holds the raw beat and decides its class from frame_open and
+       the close count, which the beat before updated as it left stage 1.
+       The ready flop's port decode uses only tvalid, the tone and the
+       stage registers (G1).
+     - ``+test=burst`` and ``+test=tones`` at four lanes with phases one a
+       cycle, DROPPED, ABANDONED and the missing flags checked against the
+       model, including a start followed at once by a start, by tone 1 and by
+       tone 127. Not run.
+   * - G3
+     - A capture made when stage 1 passes the start on breaks two rules.
+       Stage 2 loads the half's MEAN_SHIFT on that same edge, before the
+       capture, so the frame's first phase updates its mean with the shift
+       of the half's previous frame. With MEAN_SHIFT written from 8 to 2
+       between frames 1 and 2, frame 2's tone 0 moves its mean by
+       (x - mean) >>> 8 instead of >>> 2, and tone 0's later words differ
+       from the model. And a start that waits in stage 1 captures late:
+       tone 9 of an open frame accepted at edge E - 4 and a start on tone 9
+       at E - 3 keep the start in stage 1 until E + 4, so a MEAN_SHIFT write
+       whose address and data beats are taken at E - 2, after the start,
+       changes the register at E and reaches the new frame, which must keep
+       the old value.
+     - serious
+     - The capture is made once, on the edge after the accept, from a flag
+       that the accept sets, whether or not the beat then waits. Stage 2
+       takes a start's MEAN_SHIFT from the capture's input, not from the
+       set.
+     - ``+test=settings`` at four lanes with MEAN_SHIFT, CLEAN_EN and
+       MODE_COUNT changed before every frame and phases one a cycle, and a
+       write whose beats arrive in each of the eight cycles after a start
+       that waits in stage 1, checked against the model. Not run.
+   * - G4
+     - A register that drives m_clean_tdata must load on the edge of a
+       transfer, so its enable needs m_clean_tready at that edge. Taken
+       from a flop, the enable sends W0 twice and never W1 when ready is
+       high on two edges after a low one (table above). A skid buffer in front
+       of the output register leaves that register's enable on
+       m_clean_tready, and the present output register and spare already
+       keep ready off the queue. The plan's aim cannot be built with tdata
+       straight from a register, as the specification's Timing budgets
+       require. The reserve as now checked, on every path into the
+       register, is not met either: the phase bits had
+       2.068 ns at ss on the rebuilt eight-lane A0, and a 3.0 ns reserve in
+       the layout stages left 2.33 ns on the enable from m_clean_tready and
+       overflowed global routing (*Spare landings and the A1 reserve*).
+     - serious
+     - Keep the output register and its spare, with m_clean_tready on
+       their enables, on m_clean_tvalid and on the frame-sent flag. State
+       the 3.0 ns reserve on the paths that A1's saturation lengthens, from
+       the queue head through out_of_range and the phase field into both
+       entries (5.068 ns through out_of_range on that A0), and hold the
+       other legs, which A1 does not change (the enable from m_clean_tready
+       and the formatting selects), to setup with no margin in both
+       revisions. If the reserve must hold on every path, two data
+       registers loaded from their own full flags can drive tdata through
+       a mux2 on a registered select, which the Timing budgets must then
+       allow inside the 4.47 ns.
+     - ``+test=backpressure`` with a ready pattern that holds each state
+       (empty, one, two entries) with ready low and high for one cycle and
+       for many (the present stretches hold it low for at least 100
+       cycles), every word checked once and in order against the model,
+       and ``make check_spares`` reporting the reserve by path on the
+       four-lane A0, seen to fail once on a bad input. Not run.
+   * - G5
+     - The latency table uses all 16 edges. An input register in front of
+       stage 1 moves the mean read from edge 1 to edge 2, and every later
+       step by one, so the first word is transferred at edge 17. A skid
+       register after the output register holds the first word at edge 16
+       and sends it at 17. With both it is 18, against at most 16. Loading
+       the output register straight from the subtraction at edge 14 would
+       win the cycle back, but puts the four-operand subtraction, the range
+       test and A1's mux in one cycle in front of the output register,
+       where the reserve is needed.
+     - serious
+     - Stage 1 is the input register: it loads from the port and requests
+       the mean read as today (G2). The output register and its spare stay
+       the output stage (G4). The 16 edges of the table are then unchanged.
+     - ``clean_latency_cycles`` at most 16 in ``+test=burst``,
+       ``+test=spread``, ``+test=workload`` and ``+test=backpressure`` at four
+       lanes. Not run.
