@@ -595,23 +595,27 @@ The settings capture and the enables that the phase stream decides are to be
 taken from ingest's input register, because s_phase_tvalid reaches the
 enables of both settings sets (58 flops in the four-lane ingest) and gave the
 worst setup path of the routed eight-lane design, -0.225 ns at ss (*Third
-whole sign-off*).
-m_clean_tready is to be registered at the output stage by a two-entry skid
+whole sign-off*). m_clean_tready is to be registered at the output stage by a two-entry skid
 buffer, so that the output data register's enable comes from a register and
 keeps the 3.0 ns that revision A1 needs there.
 
 We worked these paths through the four-lane ingest and projection RTL, the
 latency table of *Akikiki-CMD specification* (Frame schedule) and the rules of
 *Akikiki-CMD interface* (Phase input, Cleaned output, Where requests meet,
-Resets), edge by edge. The cases were the output stage empty, with one entry
-and with two, with m_clean_tready falling and rising in each; a core reset in
-each of those states, with a start waiting in ingest's first stage and in mid
-frame; the first accepted phase of a frame and its settings capture, a frame
-start before tone 127 and a start on tone 127; the beat offered in the cycle
-after a close; the 16 edges from tone 127 to the first cleaned word with the
-added registers; and the paths that A1's saturation lengthens. The rows below
-give what fails. These cases held, by our reading of the RTL and without a
-simulation:
+Resets), edge by edge, in these cases:
+
+* the output stage empty, with one entry and with two, with m_clean_tready
+  falling and rising in each
+* a core reset in each of those states, with a start waiting in ingest's
+  first stage and in mid frame
+* the first accepted phase of a frame and its settings capture, a frame start
+  before tone 127, a start on tone 127 and the beat offered in the cycle
+  after a close
+* the 16 edges from tone 127 to the first cleaned word with the added
+  registers, and the paths that A1's saturation lengthens
+
+The rows below give what fails. These cases held, by our reading of the RTL
+and without a simulation:
 
 * The present output register and its spare entry already form a two-entry
   skid buffer. The formatter and the queue see only the spare's flag, and in
@@ -731,7 +735,7 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        keep ready off the queue. The plan's aim cannot be built with tdata
        straight from a register, as the specification's Timing budgets
        require. The reserve as now checked, on every path into the
-       register, is not met either: the phase bits had
+       register, is not met either. The phase bits had
        2.068 ns at ss on the rebuilt eight-lane A0, and a 3.0 ns reserve in
        the layout stages left 2.33 ns on the enable from m_clean_tready and
        overflowed global routing (*Spare landings and the A1 reserve*).
@@ -764,8 +768,8 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        test and A1's mux in one cycle in front of the output register,
        where the reserve is needed.
      - serious
-     - Stage 1 is the input register: it loads from the port and requests
-       the mean read as today (G2). The output register and its spare stay
+     - Stage 1 is the input register, which loads from the port and
+       requests the mean read as today (G2). The output register and its spare stay
        the output stage (G4). The 16 edges of the table are then unchanged.
      - ``clean_latency_cycles`` at most 16 in ``+test=burst``,
        ``+test=spread``, ``+test=workload`` and ``+test=backpressure`` at four
