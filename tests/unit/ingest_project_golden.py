@@ -78,9 +78,9 @@ class Golden:
 
     def project(self, number, half):
         # Frame m takes its settings from frame-buffer half m mod 2, and the modes and valid flags
-        # of pass floor((m + 1) / 2) - 2 from mode half floor((m + 1) / 2) mod 2.
+        # of pass floor((m + 3) / 4) - 2 from mode half floor((m + 3) / 4) mod 2.
         settings = self.sets[half]
-        mode_half = ((number + 1) >> 1) & 1
+        mode_half = ((number + 3) >> 2) & 1
         valid = self.flags[mode_half]
         vectors = [[self.modes[mode_half * TONES + t][k] for t in range(TONES)] for k in range(MODES)]
         amplitudes = []
@@ -134,7 +134,7 @@ def build_cases(rng):
 
     # Bursts, back to back
     beats = []
-    for _ in range(5):
+    for _ in range(7):
         beats += frame_beats(rng, offsets, lambda: 0)
     cases["burst"] = dict(beats=beats, modes=random_modes(rng, 12000), flags=(0x3F, 0x3F))
 
