@@ -1,13 +1,13 @@
 --- a/rtl/cmd_project.sv
 +++ b/rtl/cmd_project.sv
-@@ -423,9 +423,12 @@
+@@ -439,9 +439,12 @@
    end
  
    // Output word
 -  // The range check is taken from the registered full-width value, so a saturating stage can be
--  // placed in front of the output register with most of the cycle left.
+-  // placed in front of the output entries with most of the cycle left.
 +  // The range check is taken from the registered full-width value, so the saturating stage sits
-+  // in front of the output register with most of the cycle left. In range, bit 25 equals bit 15,
++  // in front of the output entries with most of the cycle left. In range, bit 25 equals bit 15,
 +  // so the limit's sign bit needs no select.
    logic        out_of_range;
 +  logic [15:0] phase_limit;
@@ -15,7 +15,7 @@
    logic [15:0] phase_field;
    logic [2:0]  amplitude_index;
    logic [31:0] phase_word;
-@@ -433,7 +436,10 @@
+@@ -449,7 +452,10 @@
    logic [31:0] amplitude_word;
  
    assign out_of_range = queue_value[0][25:15] != {11{queue_value[0][15]}};

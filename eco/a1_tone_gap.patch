@@ -1,6 +1,6 @@
 --- a/rtl/cmd_ingest.sv
 +++ b/rtl/cmd_ingest.sv
-@@ -364,21 +364,33 @@
+@@ -376,21 +376,33 @@
      end
    end
  

@@ -1,9 +1,10 @@
 // Ingest accepts the phase stream, assembles frames by tone index and removes each tone's running mean.
 // A phase runs through seven stages: the mean is read from the variance and mean bank, the mean-removed
 // phase is written to the frame buffer and registered for the projection, and the updated mean is written back.
+// The first stage is the input register: it takes the raw beat and classifies it there, so the
+// stream's inputs reach only that register, the tone wait count and the s_phase_tready register.
 // A phase whose tone is still in flight waits in the first stage until the earlier mean write can be
-// read back, so the mean read needs no bypass. s_phase_tready is a register loaded from the next
-// cycle's state, so a beat can change it only for the cycles after the one that takes it.
+// read back, so the mean read needs no bypass.
 module cmd_ingest (
   input  logic         clk,
   input  logic         rst_n,
@@ -67,11 +68,8 @@ module cmd_ingest (
 
   // Pipeline registers
   logic        s1_valid;
+  logic        s1_new;
   logic        s1_start;
-  logic        s1_abandon;
-  logic        s1_in_frame;
-  logic        s1_close;
-  logic        s1_half;
   logic [6:0]  s1_tone;
   logic [15:0] s1_phase;
 
@@ -129,56 +127,67 @@ module cmd_ingest (
   logic [6:0] in_tone;
   logic       in_last;
   logic       in_frame;
-  logic       in_close;
   logic       accept;
-
-  assign in_start = s_phase_tdata[23];
-  assign in_tone = s_phase_tdata[22:16];
-  assign in_last = &in_tone;
-  assign in_frame = in_start | frame_open;
-  assign in_close = in_frame & in_last;
 
   assign accept = s_phase_tvalid & s_phase_tready;
 
-  logic frame_open_next;
+  // Stage 1 classification
+  // The frame state and close count are those that the beat before left as it moved on, so a
+  // beat that waits here keeps its class.
+  logic s1_last;
+  logic s1_in_frame;
+  logic s1_abandon;
+  logic s1_close;
+  logic s1_half;
+  logic s1_advance;
+  logic open_after_s1;
 
-  assign frame_open_next = accept ? (in_frame & !in_last) : frame_open;
+  assign s1_last = &s1_tone;
+  assign s1_in_frame = s1_start | frame_open;
+  assign s1_abandon = s1_start & frame_open;
+  assign s1_close = s1_in_frame & s1_last;
+  assign s1_half = closes_accepted[0];
+  assign s1_advance = s1_valid & (wait_count == 3'd0);
+  assign open_after_s1 = s1_valid ? (s1_in_frame & !s1_last) : frame_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
-    end else begin
-      frame_open <= frame_open_next;
+    end else if (s1_advance) begin
+      frame_open <= s1_in_frame & !s1_last;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closes_accepted <= 16'd0;
-    end else if (accept & in_close) begin
+    end else if (s1_advance & s1_close) begin
       closes_accepted <= closes_accepted + 16'd1;
     end
   end
 
   // Free half for the next frame
+  // A close still in stage 1 holds the input anyway, so the count here is final for any start
+  // that the ready register admits.
   logic [15:0] sweep_lead;
   logic [15:0] output_lead;
   logic        free_now;
-  logic        free_after_close;
-  logic        half_free_next;
 
   assign sweep_lead = closes_accepted - sweeps_done;
   assign output_lead = closes_accepted - outputs_done;
-  assign free_now = (sweep_lead[15:1] == 15'd0) & (output_lead[15:1] == 15'd0);
-  assign free_after_close = (sweep_lead == 16'd0) & (output_lead == 16'd0);
+  assign free_now = (sweep_lead <= 16'd1) & (output_lead <= 16'd1);
 
-  assign half_free_next = (accept & in_close) ? free_after_close : free_now;
-
-  // Tone hazard
+  // Tone hazard at the port
   // An accepted phase whose tone is still in stages 1 to 6 waits in stage 1 until that
-  // stage's mean write has been issued.
+  // stage's mean write has been issued. The beat on offer is in a frame when it starts one or
+  // finds the frame open after the beat in stage 1.
   logic [5:0] tone_match;
   logic [2:0] wait_start;
+
+  assign in_start = s_phase_tdata[23];
+  assign in_tone = s_phase_tdata[22:16];
+  assign in_last = &in_tone;
+  assign in_frame = in_start | open_after_s1;
 
   assign tone_match[0] = s1_valid & s1_in_frame & (s1_tone == in_tone);
   assign tone_match[1] = s2_valid & (s2_tone == in_tone);
@@ -211,43 +220,51 @@ module cmd_ingest (
   // left after the outside budgets. Any beat can be tone 127, and a start on tone 127 closes at
   // once, so every beat waits until a close can be taken: the fit caught up, and no close still
   // on its way to the projection, which lowers fit_caught_up two cycles after a close enters
-  // the fit register. Without an open frame the beat can also be a start, which waits for a free half.
+  // the fit register. A close taken now is not in stage 1 yet, so the register decodes tone 127
+  // on the port itself, in or out of a frame. Without an open frame the next beat can also be a
+  // start, which waits for a free half.
   logic close_in_flight;
   logic wait_over_next;
   logic close_ready_next;
 
   assign close_in_flight = (s1_valid & s1_close) | (s2_valid & s2_close) | (s3_valid & s3_close) | (s4_valid & s4_close) | (s5_valid & s5_close) | (s6_valid & s6_close);
   assign wait_over_next = accept ? (!in_frame | (tone_match == 6'd0)) : (wait_count <= 3'd1);
-  assign close_ready_next = fit_caught_up & !close_in_flight & !(accept & in_close);
+  assign close_ready_next = fit_caught_up & !close_in_flight & !(accept & in_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_phase_tready <= 1'b0;
     end else begin
-      s_phase_tready <= core_ready & wait_over_next & close_ready_next & (frame_open_next | half_free_next);
+      s_phase_tready <= core_ready & wait_over_next & close_ready_next & (open_after_s1 | free_now);
     end
   end
 
   // The projection lowers fit_caught_up only after a close reaches it, so a beat taken on the
-  // strength of last cycle's flag still finds it high.
+  // strength of last cycle's flag still finds it high. A beat is taken only into a free stage 1.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!accept || fit_caught_up);
+      assert (!s_phase_tready || !s1_valid || s1_advance);
     end
   end
 
   // Settings capture at the frame's first phase
+  // The capture is made on the edge after the start is accepted, from stage 1, whether or not
+  // the start then waits there. A start that leaves stage 1 on that edge takes its mean shift
+  // from the capture's input, since the set loads on the same edge.
   logic [3:0] mean_shift_used;
   logic [3:0] forget_shift_used;
   logic [2:0] mode_count_used;
+  logic       capture;
   logic       capture0;
   logic       capture1;
 
   assign mean_shift_used = (mean_shift == 4'd0) ? 4'd1 : mean_shift;
   assign forget_shift_used = (forget_shift == 4'd0) ? 4'd1 : forget_shift;
   assign mode_count_used = (mode_count > 3'd6) ? 3'd6 : mode_count;
-  assign capture0 = accept & in_start & !closes_accepted[0];
-  assign capture1 = accept & in_start & closes_accepted[0];
+  assign capture = s1_new & s1_start;
+  assign capture0 = capture & !s1_half;
+  assign capture1 = capture & s1_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,8 +300,9 @@ module cmd_ingest (
     end
   end
 
-  // Stage 1: classify
-  logic        s1_advance;
+  // Stage 1: input register
+  // Its data load whenever s_phase_tready is high, which the ready register allows only when
+  // stage 1 is empty or moves on at that edge.
   logic        s1_mask_bit;
   logic        s1_duplicate;
   logic        s1_store;
@@ -295,26 +313,20 @@ module cmd_ingest (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-    end else if (accept) begin
-      s1_valid <= 1'b1;
-    end else if (s1_advance) begin
-      s1_valid <= 1'b0;
+      s1_new <= 1'b0;
+    end else begin
+      s1_valid <= s_phase_tready ? s_phase_tvalid : (s1_valid & !s1_advance);
+      s1_new <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (s_phase_tready) begin
       s1_start <= in_start;
-      s1_abandon <= in_start & frame_open;
-      s1_in_frame <= in_frame;
-      s1_close <= in_close;
-      s1_half <= closes_accepted[0];
       s1_tone <= in_tone;
       s1_phase <= s_phase_tdata[15:0];
     end
   end
-
-  assign s1_advance = s1_valid & (wait_count == 3'd0);
   assign s1_mask_bit = s1_half ? rx_mask1[s1_tone] : rx_mask0[s1_tone];
   assign s1_duplicate = s1_in_frame & !s1_start & s1_mask_bit;
   assign s1_store = s1_in_frame & !s1_duplicate;
@@ -403,7 +415,11 @@ module cmd_ingest (
     s2_half <= s1_half;
     s2_tone <= s1_tone;
     s2_phase <= s1_phase;
-    s2_shift <= s1_half ? set_mean_shift1 : set_mean_shift0;
+    if (capture) begin
+      s2_shift <= mean_shift_used;
+    end else begin
+      s2_shift <= s1_half ? set_mean_shift1 : set_mean_shift0;
+    end
     s3_start <= s2_start;
     s3_close <= s2_close;
     s3_half <= s2_half;

@@ -2,7 +2,8 @@
 // Ingest takes a frame's phases only while the fit is caught up (modes complete, previous frame
 // sent), so each phase is fitted from the ingest stream in the cycle it is written. Once the frame
 // closes, its amplitudes serve the output, which reads the 128 phases back and queues the cleaned
-// words behind a credit count, so long back-pressure stops the reads and nothing else.
+// words behind a credit count, so long back-pressure stops the reads and nothing else. The words
+// leave through a two-entry buffer whose data registers load only on enables from registers.
 module cmd_project (
   input  logic         clk,
   input  logic         rst_n,
@@ -58,11 +59,17 @@ module cmd_project (
   logic [7:0]   issue_count;
   logic [3:0]   credits_used;
   logic [7:0]   word_count;
-  logic         out_last;
   logic         frame_counted;
-  logic         spare_valid;
-  logic         spare_last;
-  logic [31:0]  spare_word;
+
+  // Output buffer
+  logic [31:0]  entry_word0;
+  logic [31:0]  entry_word1;
+  logic         entry_last0;
+  logic         entry_last1;
+  logic         entry_full0;
+  logic         entry_full1;
+  logic         write_select;
+  logic         read_select;
 
   // Read pipeline: two stages of read latency, then the data register beside the projection
   logic         p1_fit;
@@ -351,23 +358,28 @@ module cmd_project (
   end
 
   // Output control
-  // Words are formatted into a two-entry output stage (the output register and a spare), and a
-  // word is formatted only while the spare is empty. m_clean_tready then reaches only the two
-  // entries and the frame count, not the queue.
+  // A word is formatted into the entry at the write select while that entry is empty, judged
+  // from registers only, so the enables of the queue and of both data entries never see
+  // m_clean_tready. A word popped in this cycle frees its entry for the next one.
   logic word_load;
   logic word_is_phase;
   logic queue_pop;
-  logic out_free;
+  logic entry_free;
+  logic transfer;
+  logic out_last;
   logic frame_sent;
 
+  assign entry_free = write_select ? !entry_full1 : !entry_full0;
   assign word_is_phase = !word_count[7];
-  assign word_load = out_active & !spare_valid & (word_count != 8'd134) & (word_is_phase ? (queue_count != 4'd0) : 1'b1);
+  assign word_load = out_active & entry_free & (word_count != 8'd134) & (word_is_phase ? (queue_count != 4'd0) : 1'b1);
   assign queue_pop = word_load & word_is_phase;
-  assign out_free = !m_clean_tvalid | m_clean_tready;
-  assign frame_sent = m_clean_tvalid & m_clean_tready & out_last;
+  assign transfer = m_clean_tvalid & m_clean_tready;
+  assign out_last = read_select ? entry_last1 : entry_last0;
+  assign frame_sent = transfer & out_last;
 
-  // outputs_done moves one cycle after the last word, to keep m_clean_tready off its adder.
-  // Every reader of it only waits on it, so the cycle costs nothing.
+  // The frame end is taken from the registered frame_sent, so m_clean_tready stops at that flag
+  // and outputs_done, out_active and the word count move one cycle after the last word. Every
+  // reader of them only waits on them, so the cycle costs nothing.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,7 +396,7 @@ module cmd_project (
         out_active <= 1'b1;
         out_half <= fit_half;
         out_mode_half <= fit_mode_half;
-      end else if (frame_sent) begin
+      end else if (frame_counted) begin
         out_active <= 1'b0;
       end
       out_claimed <= (out_claimed | out_start) & !finish;
@@ -428,7 +440,7 @@ module cmd_project (
 
   // Output word
   // The range check is taken from the registered full-width value, so a saturating stage can be
-  // placed in front of the output register with most of the cycle left.
+  // placed in front of the output entries with most of the cycle left.
   logic        out_of_range;
   logic [15:0] phase_field;
   logic [2:0]  amplitude_index;
@@ -467,7 +479,7 @@ module cmd_project (
       event_wrapped <= 1'b0;
     end else begin
       event_wrapped <= queue_pop & out_of_range;
-      if (frame_sent) begin
+      if (frame_counted) begin
         word_count <= 8'd0;
       end else if (word_load) begin
         word_count <= word_count + 8'd1;
@@ -475,27 +487,57 @@ module cmd_project (
     end
   end
 
-  // Output register and spare
+  // Output buffer
+  // Both entries share the formatted word as D input, where revision A1 puts its saturation.
+  // m_clean_tready reaches only the full flags, the read select and frame_sent.
+  logic load0;
+  logic load1;
+
+  assign load0 = word_load & !write_select;
+  assign load1 = word_load & write_select;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_clean_tvalid <= 1'b0;
-      m_clean_tdata <= 32'd0;
-      out_last <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (out_free) begin
-      m_clean_tvalid <= spare_valid | word_load;
-      m_clean_tdata <= spare_valid ? spare_word : next_word;
-      out_last <= spare_valid ? spare_last : next_last;
-      spare_valid <= 1'b0;
-    end else if (word_load) begin
-      spare_valid <= 1'b1;
+      entry_word0 <= 32'd0;
+      entry_last0 <= 1'b0;
+    end else if (load0) begin
+      entry_word0 <= next_word;
+      entry_last0 <= next_last;
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_word1 <= 32'd0;
+      entry_last1 <= 1'b0;
+    end else if (load1) begin
+      entry_word1 <= next_word;
+      entry_last1 <= next_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_full0 <= 1'b0;
+      entry_full1 <= 1'b0;
+      write_select <= 1'b0;
+      read_select <= 1'b0;
+    end else begin
+      entry_full0 <= load0 | (entry_full0 & !(transfer & !read_select));
+      entry_full1 <= load1 | (entry_full1 & !(transfer & read_select));
+      write_select <= write_select ^ word_load;
+      read_select <= read_select ^ transfer;
+    end
+  end
+
+  assign m_clean_tvalid = read_select ? entry_full1 : entry_full0;
+  assign m_clean_tdata = read_select ? entry_word1 : entry_word0;
+
+  // Each entry is written only while empty and read in the order written
   always_ff @(posedge clk) begin
-    if (word_load & !out_free) begin
-      spare_word <= next_word;
-      spare_last <= next_last;
+    if (rst_n) begin
+      assert (!word_load || !(write_select ? entry_full1 : entry_full0));
+      assert ((entry_full0 & entry_full1) || !(entry_full0 | entry_full1) || (read_select != write_select));
     end
   end
 
@@ -503,6 +545,6 @@ module cmd_project (
   logic pipeline_busy;
 
   assign pipeline_busy = p1_fit | p1_out | p2_fit | p2_out | p3_fit | p3_out | p4_fit | p4_out | m_fit | m_out | q_out | u_out;
-  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | frame_counted | m_clean_tvalid | spare_valid | event_wrapped | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[15]);
+  assign busy = fit_valid | fit_restart | closing | pipeline_busy | out_active | frame_counted | entry_full0 | entry_full1 | event_wrapped | (caught_up_next != fit_caught_up) | (modes_ready == mode_lead[15]);
 
 endmodule

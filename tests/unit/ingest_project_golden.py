@@ -41,7 +41,9 @@ class Golden:
         self.sets = [Settings(), Settings()]
         self.frame_x = {}
         self.stores = []
+        self.closed_sets = []
         self.words = []
+        self.words_a1 = []
         self.counts = dict(frames=0, dropped=0, duplicates=0, abandoned=0, mismatches=0, wrapped=0)
 
     def beat(self, start, tone, phase, settings):
@@ -73,6 +75,7 @@ class Golden:
         if tone == 127:
             self.open = False
             self.project(self.closes, half)
+            self.closed_sets.append((half, self.sets[half].clean_en, self.sets[half].mode_count))
             self.closes += 1
             self.counts["frames"] += 1
 
@@ -100,12 +103,14 @@ class Golden:
                         cleaned -= (amplitudes[k] * vectors[k][t] + (1 << 14)) >> 15
             if cleaned < -32768 or cleaned > 32767:
                 self.counts["wrapped"] += 1
-            field = 0 if missing else cleaned & 0xFFFF
-            word = (int(t == 0) << 31) | (t << 23) | (int(missing) << 16) | field
-            self.words.append(word)
+            # Revision A0 wraps the field, A1 saturates it
+            head = (int(t == 0) << 31) | (t << 23) | (int(missing) << 16)
+            self.words.append(head | (0 if missing else cleaned & 0xFFFF))
+            self.words_a1.append(head | (0 if missing else sat(cleaned, 16) & 0xFFFF))
         for k in range(MODES):
             word = (1 << 30) | (k << 27) | ((valid >> k & 1) << 26) | (amplitudes[k] & 0xFFFFFF)
             self.words.append(word)
+            self.words_a1.append(word)
 
 
 def random_modes(rng, scale):
@@ -160,6 +165,11 @@ def build_cases(rng):
     beats += [[0, 1, 127, -4000]]
     beats += [[0, 1, 1, 55], [0, 0, 0, 66], [0, 1, 0, 77], [0, 0, 0, 88]]
     beats += frame_beats(rng, offsets, lambda: 0)
+    # Each offered in the cycle after a close: a phase without start, a tone 127 outside a
+    # frame, then a start followed at once by a start, by tone 1 and by tone 127
+    beats += [[0, 0, 5, 111], [0, 0, 127, 222]]
+    beats += [[0, 1, 0, 333], [0, 1, 0, 444], [0, 0, 1, 555], [0, 0, 127, 666]]
+    beats += frame_beats(rng, offsets, lambda: 0)
     cases["faults"] = dict(beats=beats, modes=random_modes(rng, 16000), flags=(0x3F, 0x37))
 
     # Wrapping phases and settings changes between frames
@@ -171,6 +181,24 @@ def build_cases(rng):
             beat += list(settings)
         beats += frame
     cases["wrap"] = dict(beats=beats, modes=random_modes(rng, 32767), flags=(0x3F, 0x3F))
+
+    # Settings changed before every frame, phases one a cycle. Every third frame is abandoned
+    # after ten tones by a start on tone 9, which waits in the first stage behind tone 9.
+    beats = []
+    for number in range(9):
+        settings = [1 + number % 9, int((number + 1) % 3 != 0), 1 + (number * 5) % 7]
+        if number % 3 == 2:
+            cut = frame_beats(rng, offsets, lambda: 0)[:10]
+            for beat in cut:
+                beat += [15 - number, 1, 7]
+            beats += cut
+            frame = frame_beats(rng, offsets, lambda: 0, order=[9] + list(range(10, TONES)))
+        else:
+            frame = frame_beats(rng, offsets, lambda: 0)
+        for beat in frame:
+            beat += settings
+        beats += frame
+    cases["settings"] = dict(beats=beats, modes=random_modes(rng, 16000), flags=(0x3F, 0x2F))
     return cases
 
 
@@ -194,9 +222,15 @@ def write_case(directory, case):
     with open(os.path.join(directory, "expect_words.hex"), "w") as words:
         for word in golden.words:
             words.write(f"{word:08x}\n")
+    with open(os.path.join(directory, "expect_words_a1.hex"), "w") as words:
+        for word in golden.words_a1:
+            words.write(f"{word:08x}\n")
     with open(os.path.join(directory, "expect_stores.txt"), "w") as stores:
         for half, tone, x in golden.stores:
             stores.write(f"{half} {tone} {x & 0xFFFF}\n")
+    with open(os.path.join(directory, "expect_sets.txt"), "w") as sets:
+        for half, clean_en, mode_count in golden.closed_sets:
+            sets.write(f"{half} {int(clean_en)} {mode_count}\n")
     with open(os.path.join(directory, "expect_means.hex"), "w") as means:
         for mean in golden.means:
             means.write(f"{mean & 0xFFFFFFFF:08x}\n")

@@ -21,6 +21,10 @@ module tb_cmd_ingest;
   logic [15:0]  frames_closed;
   logic [127:0] rx_mask0;
   logic [127:0] rx_mask1;
+  logic         set_clean_en0;
+  logic         set_clean_en1;
+  logic [2:0]   set_mode_count0;
+  logic [2:0]   set_mode_count1;
   logic         fit_valid;
   logic [6:0]   fit_tone;
   logic [15:0]  fit_x;
@@ -50,7 +54,7 @@ module tb_cmd_ingest;
     .mean_shift, .forget_shift(4'd0), .dither_en(1'b1), .clean_en, .mode_count, .residual_floor(32'h1234_5678),
     .sweeps_done, .outputs_done, .fit_caught_up, .frames_closed, .rx_mask0, .rx_mask1,
     .set_forget_shift0(), .set_forget_shift1(), .set_dither_en0(), .set_dither_en1(),
-    .set_clean_en0(), .set_clean_en1(), .set_mode_count0(), .set_mode_count1(), .set_floor1(),
+    .set_clean_en0, .set_clean_en1, .set_mode_count0, .set_mode_count1, .set_floor1(),
     .fit_valid, .fit_tone, .fit_x, .fit_restart,
     .event_abandoned, .event_dropped, .event_duplicate, .event_mismatch, .status_reserved, .clear_reserved(1'b0),
     .varmean_0_en, .varmean_0_we, .varmean_0_wmask, .varmean_0_addr, .varmean_0_wdata,
@@ -107,6 +111,10 @@ module tb_cmd_ingest;
   int    store_half [4096];
   int    store_tone [4096];
   int    store_x [4096];
+  int    set_count = 0;
+  int    set_half [64];
+  int    set_clean [64];
+  int    set_modes [64];
   logic [31:0] expect_means [128];
   int    expect_frames;
   int    expect_dropped;
@@ -143,6 +151,17 @@ module tb_cmd_ingest;
         store_tone[store_count] = values[1];
         store_x[store_count] = values[2];
         store_count++;
+      end
+    end
+    $fclose(file);
+    file = $fopen({case_dir, "/expect_sets.txt"}, "r");
+    while (!$feof(file)) begin
+      fields = $fscanf(file, "%d %d %d\n", values[0], values[1], values[2]);
+      if (fields == 3) begin
+        set_half[set_count] = values[0];
+        set_clean[set_count] = values[1];
+        set_modes[set_count] = values[2];
+        set_count++;
       end
     end
     $fclose(file);
@@ -187,6 +206,7 @@ module tb_cmd_ingest;
   // Checks
   int errors = 0;
   int stores_seen = 0;
+  int sets_seen = 0;
   int dropped = 0;
   int duplicates = 0;
   int abandoned = 0;
@@ -224,6 +244,21 @@ module tb_cmd_ingest;
           errors++;
         end
         stores_seen <= stores_seen + 1;
+        // A stored tone 127 closes its frame, whose set must hold the settings of its start
+        if (frame_0_addr[6:0] == 7'd127) begin
+          if (sets_seen >= set_count) begin
+            $error("unexpected close");
+            errors++;
+          end else if (frame_0_addr[7] !== 1'(set_half[sets_seen])
+                       || (frame_0_addr[7] ? set_clean_en1 : set_clean_en0) !== 1'(set_clean[sets_seen])
+                       || (frame_0_addr[7] ? set_mode_count1 : set_mode_count0) !== 3'(set_modes[sets_seen])) begin
+            $error("close %0d: half %0d set clean_en %b mode_count %0d, expected half %0d clean_en %0d mode_count %0d", sets_seen,
+                   frame_0_addr[7], frame_0_addr[7] ? set_clean_en1 : set_clean_en0, frame_0_addr[7] ? set_mode_count1 : set_mode_count0,
+                   set_half[sets_seen], set_clean[sets_seen], set_modes[sets_seen]);
+            errors++;
+          end
+          sets_seen <= sets_seen + 1;
+        end
       end
       if (s_phase_tvalid & s_phase_tready) begin
         if (s_phase_tdata[23] && ((closes_accepted - sweeps_done > 1) || (closes_accepted - outputs_done > 1))) begin
@@ -277,9 +312,29 @@ module tb_cmd_ingest;
     end
   end
 
+  // Settings writes after a start
+  // With +poke the settings follow the start beats only, and j clk_core edges after each accepted
+  // start (j = 1 to 8 in turn) they change to other values, as a register write would on that
+  // edge. The frame must keep the values of its start, whether or not the start still waits in
+  // the first stage.
+  bit poke = 1'b0;
+  int starts_offered = 0;
+  int starts_taken = 0;
+
+  task automatic poke_after_start(int start_index, int edges, logic [3:0] shift, logic clean, logic [2:0] modes);
+    repeat (edges) @(posedge clk);
+    #0.1;
+    if (starts_offered == start_index + 1) begin
+      mean_shift = shift ^ 4'b0101;
+      clean_en = !clean;
+      mode_count = modes ^ 3'b011;
+    end
+  endtask
+
   // Stimulus
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "build/ingest/cases/faults";
+    poke = $test$plusargs("poke");
     void'($value$plusargs("sweep_lag=%d", sweep_lag));
     void'($value$plusargs("output_lag=%d", output_lag));
     void'($value$plusargs("caught_gap=%d", caught_gap));
@@ -300,15 +355,28 @@ module tb_cmd_ingest;
       repeat (beat_idle[b]) @(negedge clk);
       s_phase_tvalid = 1'b1;
       s_phase_tdata = {1'(beat_start[b]), 7'(beat_tone[b]), 16'(beat_phase[b])};
-      mean_shift = 4'(beat_mean_shift[b]);
-      clean_en = 1'(beat_clean[b]);
-      mode_count = 3'(beat_modes[b]);
+      if (!poke || beat_start[b] != 0) begin
+        mean_shift = 4'(beat_mean_shift[b]);
+        clean_en = 1'(beat_clean[b]);
+        mode_count = 3'(beat_modes[b]);
+      end
+      starts_offered += int'(beat_start[b] != 0);
       do begin
         #1;
         taken = s_phase_tready;
         @(posedge clk);
         if (!taken) @(negedge clk);
       end while (!taken);
+      if (poke && beat_start[b] != 0) begin
+        automatic int index = starts_taken;
+        automatic logic [3:0] shift = mean_shift;
+        automatic logic clean = clean_en;
+        automatic logic [2:0] modes = mode_count;
+        fork
+          poke_after_start(index, 1 + index % 8, shift, clean, modes);
+        join_none
+        starts_taken++;
+      end
     end
     @(negedge clk);
     s_phase_tvalid = 1'b0;
@@ -318,6 +386,10 @@ module tb_cmd_ingest;
         $error("mean of tone %0d is %h, expected %h", t, varmean[t], expect_means[t]);
         errors++;
       end
+    end
+    if (sets_seen != set_count) begin
+      $error("%0d closes, expected %0d", sets_seen, set_count);
+      errors++;
     end
     if (stores_seen != store_count) begin
       $error("%0d stores, expected %0d", stores_seen, store_count);
@@ -330,8 +402,8 @@ module tb_cmd_ingest;
              expect_frames, expect_dropped, expect_duplicates, expect_abandoned, expect_mismatches);
       errors++;
     end
-    $display("RESULT ingest case=%s beats=%0d stores=%0d frames=%0d start_holds=%0d close_holds=%0d tone_holds=%0d errors=%0d",
-             case_dir, beat_count, stores_seen, frames_closed, start_holds, close_holds, tone_holds, errors);
+    $display("RESULT ingest case=%s poke=%0d beats=%0d stores=%0d frames=%0d start_holds=%0d close_holds=%0d tone_holds=%0d errors=%0d",
+             case_dir, poke, beat_count, stores_seen, frames_closed, start_holds, close_holds, tone_holds, errors);
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");
     $finish;

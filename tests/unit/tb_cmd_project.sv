@@ -195,7 +195,8 @@ module tb_cmd_project;
       end
     end
     $fclose(file);
-    file = $fopen({case_dir, "/expect_words.hex"}, "r");
+    // Revision A1's saturated words with +a1
+    file = $fopen({case_dir, $test$plusargs("a1") ? "/expect_words_a1.hex" : "/expect_words.hex"}, "r");
     while (!$feof(file)) begin
       fields = $fscanf(file, "%h\n", word);
       if (fields == 1) begin
@@ -241,12 +242,56 @@ module tb_cmd_project;
   end
 
   // Output pacing
+  // Mode 3 drops ready for single cycles with 1 to 5 cycles between them, and mode 4 raises it
+  // for single cycles with 1 to 3 cycles between them, so that each state of the output buffer
+  // meets a one-cycle change of ready.
+  int pace_count = 0;
+  int pace_gap = 1;
+
   always @(negedge clk) begin
     case (ready_mode)
       0: m_clean_tready = 1'b1;
       1: m_clean_tready = ($urandom_range(1) == 1);
-      default: m_clean_tready = ((cycle % 700) < 400);
+      2: m_clean_tready = ((cycle % 700) < 400);
+      3, 4: begin
+        if (pace_count >= pace_gap) begin
+          m_clean_tready = (ready_mode == 4);
+          pace_count = 0;
+          pace_gap = (ready_mode == 3) ? 1 + pace_gap % 5 : 1 + pace_gap % 3;
+        end else begin
+          m_clean_tready = (ready_mode == 3);
+          pace_count++;
+        end
+      end
+      default: m_clean_tready = 1'b1;
     endcase
+  end
+
+  // Output buffer states met
+  // Cycles with 0, 1 and 2 entries full, each with ready low and high, and one-cycle lows and
+  // highs of ready in each state. A cycle with ready high leaves at most one entry full, so a
+  // one-cycle low meets only the states of 0 and 1 entries.
+  int state_cycles [3][2];
+  int single_lows [3];
+  int single_highs [3];
+  logic ready_before = 1'b1;
+  logic ready_before_2 = 1'b1;
+  int entries_before = 0;
+
+  always @(posedge clk) begin
+    automatic int entries = int'(u_project.entry_full0) + int'(u_project.entry_full1);
+    if (rst_n) begin
+      state_cycles[entries][m_clean_tready] <= state_cycles[entries][m_clean_tready] + 1;
+      if (ready_before_2 && !ready_before && m_clean_tready) begin
+        single_lows[entries_before] <= single_lows[entries_before] + 1;
+      end
+      if (!ready_before_2 && ready_before && !m_clean_tready) begin
+        single_highs[entries_before] <= single_highs[entries_before] + 1;
+      end
+    end
+    ready_before_2 <= ready_before;
+    ready_before <= m_clean_tready;
+    entries_before <= entries;
   end
 
   // Checks
@@ -373,12 +418,24 @@ module tb_cmd_project;
       $error("first word left %0d cycles after tone 127", latency_max);
       errors++;
     end
+    for (int n = 0; n < 3; n++) begin
+      if (ready_mode == 3 && (state_cycles[n][1] == 0 || (n < 2 && single_lows[n] == 0))) begin
+        $error("buffer state with %0d entries full not met with ready high and low for one cycle", n);
+        errors++;
+      end
+      if (ready_mode == 4 && (state_cycles[n][0] == 0 || single_highs[n] == 0)) begin
+        $error("buffer state with %0d entries full not met with ready low and high for one cycle", n);
+        errors++;
+      end
+    end
     if (busy !== 1'b0) begin
       $error("busy still asserted when idle");
       errors++;
     end
-    $display("RESULT project case=%s ready=%0d pass_lag=%0d gate=%0d words=%0d frames=%0d latency_max=%0d stream_fits=%0d gated=%0d cycles=%0d errors=%0d",
-             case_dir, ready_mode, pass_lag, gate_on, words_seen, latency_frames, latency_max, stream_fits, gated_cycles, cycle, errors);
+    $display("RESULT project case=%s ready=%0d pass_lag=%0d gate=%0d words=%0d frames=%0d latency_max=%0d stream_fits=%0d gated=%0d cycles=%0d buffer_states=%0d/%0d,%0d/%0d,%0d/%0d single_lows=%0d,%0d,%0d single_highs=%0d,%0d,%0d errors=%0d",
+             case_dir, ready_mode, pass_lag, gate_on, words_seen, latency_frames, latency_max, stream_fits, gated_cycles, cycle,
+             state_cycles[0][0], state_cycles[0][1], state_cycles[1][0], state_cycles[1][1], state_cycles[2][0], state_cycles[2][1],
+             single_lows[0], single_lows[1], single_lows[2], single_highs[0], single_highs[1], single_highs[2], errors);
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");
     $finish;
