@@ -682,7 +682,10 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        (a start, a phase without start, a tone 127), and ``+test=burst`` and
        ``+test=workload`` at four lanes with the next frame's start offered in
        the cycle after tone 127, with the ingest and projection assertions
-       on and every word checked against the model. Not run.
+       on and every word checked against the model. The unit benches pass
+       (``make unit``, ingest_project, faults and burst cases), and the copy
+       whose ready register ignores the tone 127 on offer is rejected. The
+       top-level runs have not run.
    * - G2
      - Suppose frame_open and the close count load from stage 1 while the
        beat's class (in a frame, abandon, close, half) is still decided at
@@ -702,7 +705,9 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
      - ``+test=burst`` and ``+test=tones`` at four lanes with phases one a
        cycle, DROPPED, ABANDONED and the missing flags checked against the
        model, including a start followed at once by a start, by tone 1 and by
-       tone 127. Not run.
+       tone 127. The unit benches' faults case holds those three sequences
+       and passes with every count and word checked. The top-level runs have
+       not run.
    * - G3
      - A capture made when stage 1 passes the start on breaks two rules.
        Stage 2 loads the half's MEAN_SHIFT on that same edge, before the
@@ -724,7 +729,12 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
      - ``+test=settings`` at four lanes with MEAN_SHIFT, CLEAN_EN and
        MODE_COUNT changed before every frame and phases one a cycle, and a
        write whose beats arrive in each of the eight cycles after a start
-       that waits in stage 1, checked against the model. Not run.
+       that waits in stage 1, checked against the model. The unit benches'
+       settings case does this at the settings inputs (``+poke`` changes them
+       1 to 8 edges after each start, and every third start waits six cycles
+       in stage 1) and passes. Copies that capture when the start leaves
+       stage 1, or take a start's MEAN_SHIFT from the set, are rejected. The
+       top-level run has not run.
    * - G4
      - A register that drives m_clean_tdata must load on the edge of a
        transfer, so its enable needs m_clean_tready at that edge. Taken
@@ -740,23 +750,30 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        the layout stages left 2.33 ns on the enable from m_clean_tready and
        overflowed global routing (*Spare landings and the A1 reserve*).
      - serious
-     - Keep the output register and its spare, with m_clean_tready on
-       their enables, on m_clean_tvalid and on the frame-sent flag. State
-       the 3.0 ns reserve on the paths that A1's saturation lengthens, from
-       the queue head through out_of_range and the phase field into both
-       entries (5.068 ns through out_of_range on that A0), and hold the
-       other legs, which A1 does not change (the enable from m_clean_tready
-       and the formatting selects), to setup with no margin in both
-       revisions. If the reserve must hold on every path, two data
-       registers loaded from their own full flags can drive tdata through
-       a mux2 on a registered select, which the Timing budgets must then
-       allow inside the 4.47 ns.
+     - Built the other way that the row allows. Two data registers
+       (entry_word0 and entry_word1) load the formatted word on enables made
+       from registers alone (the write select, their full flags, the queue
+       and word counts), and m_clean_tdata and m_clean_tvalid are a mux2 of
+       them on the registered read select. m_clean_tready reaches only the
+       two full flags, the read select and the frame-sent flag, so no data
+       register's enable carries it, and the 3.0 ns reserve is stated on the
+       phase bits of both entries. The Timing budgets allow the mux inside
+       the 4.47 ns (1.62 ns on the data and 2.32 ns on the select at ss
+       without wires). A1's saturation stays a mux2 at the entries' shared D
+       input.
      - ``+test=backpressure`` with a ready pattern that holds each state
        (empty, one, two entries) with ready low and high for one cycle and
        for many (the present stretches hold it low for at least 100
        cycles), every word checked once and in order against the model,
        and ``make check_spares`` reporting the reserve by path on the
-       four-lane A0, seen to fail once on a bad input. Not run.
+       four-lane A0, seen to fail once on a bad input. The unit bench runs
+       ready patterns with one-cycle lows and one-cycle highs that meet the
+       buffer empty, with one entry and with two, every word checked once
+       and in order, and rejects a copy that pops on a registered ready (the
+       failure of the table above). A structure check of the synthesized
+       projection lists the flops that m_clean_tready reaches and rejects a
+       copy that refills an entry in the cycle of its transfer. The
+       top-level run and the reserve on a layout have not run.
    * - G5
      - The latency table uses all 16 edges. An input register in front of
        stage 1 moves the mean read from edge 1 to edge 2, and every later
@@ -769,8 +786,11 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        where the reserve is needed.
      - serious
      - Stage 1 is the input register, which loads from the port and
-       requests the mean read as today (G2). The output register and its spare stay
-       the output stage (G4). The 16 edges of the table are then unchanged.
+       requests the mean read as today (G2). The output entries load at edge
+       15 where the output register did and drive the port through the mux
+       (G4). The 16 edges of the table are then unchanged.
      - ``clean_latency_cycles`` at most 16 in ``+test=burst``,
        ``+test=spread``, ``+test=workload`` and ``+test=backpressure`` at four
-       lanes. Not run.
+       lanes. The projection unit bench measures 16 in its 20 runs with the
+       output ready, and in the 2 on A1's RTL. The top-level runs have not
+       run.

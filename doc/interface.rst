@@ -89,16 +89,19 @@ tone 3 brings the count back in step. Tone 3's output word is marked
 missing. An abandoned frame's phases have updated their means, and those
 updates stay.
 
-s_phase_tready is driven straight from a register in ingest. The register is
-loaded from the state of the next cycle and never from the beat on offer, so
-s_phase_tdata and s_phase_tvalid do not reach it within a cycle. Any beat can
-be tone 127, and a start on tone 127 opens and closes a frame at once, so each
-hold below applies to every beat, whatever it carries. s_phase_tready is low
-in these cases.
+s_phase_tready is driven straight from a register in ingest, so
+s_phase_tdata and s_phase_tvalid never reach it within a cycle. The register
+is loaded from ingest's state and from the tone of a beat accepted on that
+edge. Any beat can be tone 127, and a start on tone 127 opens and closes a
+frame at once, so each hold below applies to every beat, whatever it carries.
+s_phase_tready is low in these cases.
 
 * rst_core_n is asserted (s_phase_tready falls at once), or the core is
   initializing after it. s_phase_tready rises one cycle after the core is
   ready.
+* For the cycle after a tone 127 is accepted, whether or not it is in a
+  frame. A tone 127 outside a frame is dropped, and the next beat is taken one
+  cycle later.
 * From the cycle after a frame closes until that frame's last word has been
   sent and the modes of the next frame are complete (frame m uses pass
   floor((m + 1) / 2) - 2). With complete modes, s_phase_tready rises on the third clk_core
@@ -168,6 +171,22 @@ accepting edge to the edge of the transfer. A stalled output holds the input,
 because the next frame's phases are taken only after the frame before has
 been sent.
 
+m_clean_tvalid and m_clean_tdata come from a two-entry output buffer through
+one mux2 on a registered select, and m_clean_tready only updates the buffer's
+flags on each clk_core edge. The stream follows the handshake on every edge,
+whatever the pattern of m_clean_tready:
+
+* A word is transferred only on an edge where m_clean_tready is high. No word
+  is sent on or after the first edge with m_clean_tready low, and none is
+  sent twice or skipped.
+* Once m_clean_tvalid is high it stays high, with m_clean_tdata steady, until
+  the word is transferred. Neither changes between clock edges.
+* With m_clean_tready high on every edge the words of a frame leave one a
+  cycle. After m_clean_tready has been low for any number of cycles, the word
+  after the next transfer is offered in the following cycle, so the frame
+  goes on without a gap.
+* m_clean_tvalid does not depend on m_clean_tready within a cycle.
+
 Registers
 =========
 
@@ -232,7 +251,7 @@ Where requests meet
    * - bus read and write of one register accepted together
      - the read returns the old or the new value (order free)
    * - settings write while a frame is open
-     - the open frame keeps its set. Frames whose first phase is accepted after bvalid use the new value, and a first phase accepted during the write gets either
+     - the open frame keeps its set. A frame whose first phase is accepted on or after the clk_core edge at which bvalid rises uses the new value, and one accepted on an earlier edge the old value
    * - settings write while a pass runs
      - the pass uses the floor of its frame's set, copied when that frame's sweep ended
    * - fit of frame m + 1 against the output of frame m (mode port 0, amplitude registers)
@@ -302,8 +321,9 @@ on their own clock edge.
        is reset with it). awready, wready, arready, bvalid and rvalid are low
        until the release. Settings return to their reset values on an
        s_axi_aclk edge. The core keeps running, and frames already opened
-       keep the sets they captured. A frame whose first phase is accepted in
-       the cycle of the change gets the old or the reset value, never a mix.
+       keep the sets they captured. A frame whose first phase is accepted on
+       or after the s_axi_aclk edge of the change gets the reset values, one
+       accepted earlier the old values, never a mix.
        Counters and STATUS keep their values, and a CLEAR write cut by the
        reset either takes effect or not.
    * - both

@@ -103,18 +103,30 @@ half 0. The normalizer copies it into a pending register when sweep 2p ends
 (odd sweeps load nothing), and normalize p copies that register into its own
 when it starts, so a floor held only by odd frames is never used.
 
-s_phase_tready is a register loaded from the state of the next cycle, so that
-s_phase_tdata and s_phase_tvalid do not reach the ready port within a cycle.
-The port has 1.67 ns inside the block for such a path (Timing budgets), and
-the placed design missed it by 0.24 ns (*First placement at full size*, Later
-RTL). The register cannot look at the beat on offer, and any beat can be tone
-127 (a start on tone 127 opens and closes a frame at once), so every beat
-waits while a close could not be taken. That is the case from the cycle after
-a close until the projection has seen it, the frame's last word has been sent
-and the modes of the next frame are complete, as the first row of the table
-above gives it. A frame's phases therefore never overlap the previous frame's
-output, and the projection fits every phase one cycle after ingest writes
-it.
+s_phase_tready is a register, so that s_phase_tdata and s_phase_tvalid do
+not reach the ready port within a cycle. The port has 1.67 ns inside the
+block for such a path (Timing budgets), and the placed design missed it by
+0.24 ns (*First placement at full size*, Later RTL). The stream's inputs reach
+only three first registers: ingest's input register (stage 1), the tone wait
+count and the ready register. Stage 1's data load whenever s_phase_tready is
+high, and s_phase_tvalid sets only its valid flag. The beat is classified in
+stage 1 (in a frame, abandon, close, frame-buffer half) from the frame state
+and close count that the beat before it left as it moved on, so a beat that
+waits there keeps its class. The settings capture and every other enable that
+the stream decides come from stage 1 (Settings sets).
+
+The ready register decodes only the valid flag and tone of the beat on offer,
+against the tones in stage 1 and the mean pipeline. Any beat can be tone 127
+(a start on tone 127 opens and closes a frame at once), and a close accepted
+on an edge is not in stage 1 before the next, so a valid tone 127 holds the
+register low for the next cycle whether or not a frame is open. A tone 127
+outside a frame therefore costs one idle cycle. After that, every beat waits
+while a close could not be taken. That is the case while a close is in stage
+1 or the mean pipeline, and then until the projection has seen it, the
+frame's last word has been sent and the modes of the next frame are
+complete, as the first row of the table above gives it. A frame's phases
+therefore never overlap the previous frame's output, and the projection fits
+every phase one cycle after ingest writes it.
 
 With phases spread one every 64 cycles the modes are never the cause of a
 hold. Pass p ends about 1,180 + 10,500 + 1,250 = 12,930 cycles after frame 2p
@@ -162,13 +174,24 @@ edge  tone 127 and the fit                            tone 0 and the output
 12                                                    six terms rounded
 13                                                    terms added in pairs
 14                                                    subtracted from x_0, into the output queue
-15                                                    output register
+15                                                    formatted into output entry 0
 16                                                    first word transferred
 ====  ==============================================  ===========================================
 
 That uses the whole budget, so any further stage on this path breaks the
-limit. Every bench run that measures the figure gave 16 (clean_latency_cycles,
-in the sign-off run of lock, design and bench at ab792de).
+limit. The registered ports add none. At edge 0 tone 127 is loaded into
+ingest's input register, which is stage 1 itself and requests the mean read
+at edge 1 as before. At edge 15 the word is loaded from the queue head into
+the output entry that the write select names, on an enable made from
+registers in the cycle before (the entry's full flag, the write select, the
+queue count and the word count), exactly where the output register used to
+load. The entry drives m_clean_tdata through the output mux, with no register
+between, so the word is offered from edge 15 and transferred at edge 16 with
+m_clean_tready high. Every bench run that measures the figure gave 16 at
+eight lanes (clean_latency_cycles, in the sign-off run of lock, design and
+bench at ab792de). At four lanes with the registered ports, the unit bench of
+ingest and projection gives 16 in every run with the output ready (``make
+unit``). The top-level bench has not run at four lanes.
 
 The sequencer is built for 8 lanes only, one lane for each covariance bank,
 and does not elaborate with another LANES. At 4 lanes each lane would have to
@@ -443,16 +466,60 @@ output.
 The output reads each tone's frame-buffer word (port 1) and mode words
 (port 0), cleans it in four stages, and queues the words in an eight-entry
 queue behind a credit count, so that back-pressure stops the reads and
-nothing else. The output register has one spare entry beside it, so
-m_clean_tready reaches only those two entries and the frame count.
+nothing else.
+
+The words leave through a two-entry output buffer placed beside the east
+pins. A word is formatted from the queue head into the entry that the write
+select names whenever that entry's full flag is clear. The queue pop and
+both entries' enables therefore come from registers alone, and
+m_clean_tready never reaches a data register's enable. m_clean_tdata and
+m_clean_tvalid are one mux2 of the two entries on the registered read
+select. m_clean_tready reaches only the two full flags, the read select and
+the frame-sent flag.
+
+==================================  ====  ============================================================
+register                            bits  loaded
+==================================  ====  ============================================================
+entry_word0, entry_word1            32    the formatted word, when the write select names the entry and it is empty
+entry_last0, entry_last1            1     with the word, set on the last amplitude word of a frame
+entry_full0, entry_full1            1     set by a load, cleared by the transfer of the entry's word
+write_select                        1     toggles on every load
+read_select                         1     toggles on every transfer
+frame_counted                       1     the transfer of a frame's last word
+==================================  ====  ============================================================
+
+An entry freed by a transfer takes the next word one cycle later, because
+its enable cannot see the transfer. With m_clean_tready high the buffer
+therefore holds one word and sends one a cycle. With it low the buffer fills
+to two words and the formatter stops. When it rises again the first transfer
+frees an entry, the second word is offered in the next cycle, and the word
+after it has been formatted by then, so the stream has no gap. frame_counted
+moves outputs_done, clears out_active and resets the word count one cycle
+later, so m_clean_tready stops at that flag. Every reader of those only waits
+on them, so the cycle costs nothing (s_phase_tready still rises on the third
+edge after the last transfer).
+
+For example, with words W0 to W3 ready in the queue, W0 is loaded into entry
+0 at edge 1 and W1 into entry 1 at edge 2. With m_clean_tready low at edges 2
+and 3 the buffer stays full. With it high at edge 4, W0 is transferred, the
+read select moves to entry 1 and W1 is offered. Entry 0 takes W2 at edge 5,
+as W1 is transferred with m_clean_tready high there, and W3 goes into entry 1
+at edge 6.
 
 Settings sets
 =============
 
 The settings cross from the bus domain into a set held with each frame-buffer
-half. The set is copied at the frame's first accepted phase and holds
-MEAN_SHIFT, FORGET_SHIFT, DITHER_EN, CLEAN_EN, MODE_COUNT and RESIDUAL_FLOOR.
-MEAN_SHIFT applies from that first phase on. The frame's fit, output and sweep
+half. The set holds MEAN_SHIFT, FORGET_SHIFT, DITHER_EN, CLEAN_EN, MODE_COUNT
+and RESIDUAL_FLOOR. It is copied on the clk_core edge after the frame's first
+phase is accepted, from a flag that the start sets in ingest's input
+register, whether or not the start then waits there for a tone. MEAN_SHIFT
+applies from that first phase on. A start that leaves the input register on
+the capture's own edge takes its MEAN_SHIFT from the capture's input, since
+the set loads on that edge. A settings register changes on the s_axi_aclk
+edge at which bvalid rises, so a frame whose first phase is accepted on or
+after that edge uses the new value, and one accepted on an earlier clk_core
+edge the old one. The frame's fit, output and sweep
 use its set. Pass p, its product and its normalize, uses the set of frame 2p,
 whose sweep it follows. The normalize outlasts the half, so RESIDUAL_FLOOR of
 frame 2p is taken into a pending register when sweep 2p ends, and odd sweeps
@@ -851,8 +918,8 @@ that range.
   reach less 15 um for legalization and the tree's buffers), the stage adds a
   cluster or a flop beside it.
 * For revision A1 the stage places 20 mux2_2, each with its own tie, beside
-  the phase bits of the output data register, and one cluster and one flop
-  beside ingest's tone-mismatch register.
+  the phase bits of output entry 0 (``entry_word0``), and one cluster and one
+  flop beside ingest's tone-mismatch register.
 
 In the trial placement that gives 327 clusters and 131 flops on the grids
 (none added), 3,300 spare gates, 132 spare flops and 348 tie cells in all,
@@ -868,7 +935,7 @@ two changes are specified in Revision A1. A0 provides for them as follows.
 
 * Saturation of the cleaned phase. A0 computes it at full width and its
   out-of-range net drives the live WRAPPED count, so A1 needs 16 mux2 and an
-  inverter beside the output register.
+  inverter beside the output entries, at their shared D input.
 * The tone-gap flag (STATUS bit 7). The tone-mismatch net of ingest is live.
   The registered status path from ingest to the register file carries a
   reserved bit, tied to 0 at the ingest end, and the CLEAR strobe for it is
@@ -876,8 +943,10 @@ two changes are specified in Revision A1. A0 provides for them as follows.
   inside ingest and uses the spare flop on an ungated clk_core leaf beside it.
 
 A0 must leave at least 3.0 ns of setup slack at the slow corner into the
-output data register and at the flag's site. That slack has not been
-measured yet.
+phase bits of both output entries and at the flag's site. The entries'
+enables come from registers, so the paths that A1 lengthens, from the queue
+head through ``out_of_range`` and the phase field, are the ones that set
+that slack. It has not been measured at four lanes yet.
 
 Revision A1
 ===========
@@ -1002,8 +1071,8 @@ mux2 X                      new net, to the pins that took ``u_project.queue_val
 ==========================  ===========================================================================
 
 Those pins are the logic of phase_field bit i, which feeds the D paths of
-``u_project.m_clean_tdata[i]`` and ``u_project.spare_word[i]``. They leave
-``u_project.queue_value[0][i]``, which keeps its other loads: entry 0's own
+``u_project.entry_word0[i]`` and ``u_project.entry_word1[i]``. They leave
+``u_project.queue_value[0][i]``, which keeps its other loads: queue entry 0's own
 next-state logic and the scan input (SCD) of the flop after it in its
 chain. For bit 15, the pins that took ``u_project.queue_value[0][15]`` into
 the output word move to the second inverter's output, a copy of
@@ -1036,11 +1105,11 @@ it, in the A0 layout that the second whole sign-off judged, too long for the
 flop's Q. In the RTL the flag is the register ``u_ingest.tone_gap``, which the
 equivalence proof must pair with ``spare_a1_ingest_flop``.
 
-Saturation adds a mux2 after the range check on the path into
-``m_clean_tdata``, and the flag adds an or2 and a mux2 after
+Saturation adds a mux2 after the range check on the paths into both output
+entries, and the flag adds an or2 and a mux2 after
 ``event_mismatch``. Both use the setup slack that A0 reserves at those sites
-(*Spare cells and revision A1*). That slack is smaller than planned at the
-output register: ``out_of_range`` comes from an o21ai_1 about 3.5 ns after
+(*Spare cells and revision A1*). On the eight-lane layout that slack was
+smaller than planned at the output register: ``out_of_range`` comes from an o21ai_1 about 3.5 ns after
 the clock at the slow corner, and with all fifteen selects on it the
 saturated bits missed setup by up to 0.38 ns. The select therefore runs
 through three spare inv_2, one beside the range logic that drives one for
@@ -1060,7 +1129,7 @@ elsewhere.
 interface              clock       external  inside the block
 =====================  ==========  ========  ========================================================================
 phase input            clk_core    3.9 ns    5.57 ns into the first register and from the s_phase_tready register
-cleaned output         clk_core    5.0 ns    4.47 ns, so tdata and tvalid come straight from the output register
+cleaned output         clk_core    5.0 ns    4.47 ns from the output entries and the read select through the output mux
 register bus           s_axi_aclk  8.8 ns    10.43 ns
 resets                 own clock   5.0 ns    assertion asynchronous, release timed into the synchronizer
 scan_mode, scan_en     func        none      0 by case analysis
@@ -1072,8 +1141,34 @@ SRAM read data         clk_core    none      half a period from the falling edge
 
 A path from s_phase_tdata or s_phase_tvalid to s_phase_tready would have
 only 5.57 - 3.9 = 1.67 ns, so the block has none (Frame schedule).
-m_clean_tready reaches only the output register, its spare entry and the
-frame count. The SRAM figures rest on the macros' typical-only timing views,
+m_clean_tready reaches only the output buffer's two full flags, its read
+select and the frame-sent flag (Projection and output).
+
+The cleaned output leaves 9.77 - 5.0 - 0.30 = 4.47 ns from the clock at the
+output registers to the pins. tdata and tvalid no longer come straight from
+a register but through one mux2, which the budget allows. At ss, 1.60 V and
+100 C the library gives these cell delays, without wires:
+
+==============================================  ========  ===============================
+path                                            cells     delay at ss
+==============================================  ========  ===============================
+entry bit to m_clean_tdata                      dfrtp_1   0.68 ns clock to Q
+                                                mux2_1    0.64 ns
+                                                buf_4     0.30 ns into 20 fF
+                                                total     1.62 ns, 2.85 ns left
+read select to m_clean_tdata and m_clean_tvalid dfrtp_4   0.95 ns clock to Q
+                                                buf_8     0.35 ns into the 33 selects (0.13 pF)
+                                                mux2_1    0.72 ns
+                                                buf_4     0.30 ns into 20 fF
+                                                total     2.32 ns, 2.15 ns left
+==============================================  ========  ===============================
+
+The old output register alone took about 0.98 ns to the pin, so the mux
+costs about 0.64 ns on the data and 1.34 ns on the select. The 2.15 ns left
+on the select covers the 5% OCV (about 0.12 ns) and the wires from the
+output stage's region, which reaches at most 200 um from the east edge.
+We took these figures from the kit's Liberty in the static timer on a small
+netlist of these cells alone, so they are not figures of the layout. The SRAM figures rest on the macros' typical-only timing views,
 so they are estimates. The address and write-mask pins carry a 0.04 ns slew
 limit that no cell meets. They are listed as macro pins under the
 constraints' own limit, and the flow repairs against a run-time copy of the

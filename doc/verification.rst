@@ -310,10 +310,15 @@ sequencer       every covariance word, variance and the exponent after each    7
 normalizer      q and valid flags of each pass bit for bit, REJECTED, reset    9 of 9 runs pass,
                 modes, the floor of pass p taken from set 0 when sweep 2p      1 of 1 copy rejected
                 ends, core reset mid-pass and in a gap
-ingest_project  stored phases, means and counts, every output word, frame m's  44 of 44 runs pass,
-                modes and flags from half floor((m + 1) / 2) mod 2 and its     14 of 14 copies rejected,
-                settings from half m mod 2, every beat taken only with O = F   ready register check passes
-                and 2P - F >= F[0] - 2, first word within 16 cycles
+ingest_project  stored phases, means, counts and each closed frame's set,      at b0d7c70 (four lanes):
+                every output word, frame m's modes and flags from half         75 of 75 runs pass, A1's
+                floor((m + 3) / 4) mod 2 and its settings from half m mod 2,   RTL passes 6 with A1's
+                every beat taken only with O = F and                           words, 20 of 20 copies
+                4P - F >= -1 - ((F + 3) mod 4), first word within 16 cycles,   rejected, both structure
+                settings written 1 to 8 edges after each start, ready low      checks pass and reject
+                and high for one cycle in each state of the output buffer,    their 3 copies
+                and the cones of s_phase_tdata, s_phase_tvalid and
+                m_clean_tready in the synthesized units
 counter_wrap    the whole block on the workload case with F, S, O preset to    4 of 4 runs pass, both
                 65,526 and Pr, P, C to 32,763 or 65,531, every word and the    halved copies pass from
                 counters against the model's counts from frame 0 modulo 2^16   reset and fail across
