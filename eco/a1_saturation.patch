@@ -1,6 +1,6 @@
 --- a/rtl/cmd_project.sv
 +++ b/rtl/cmd_project.sv
-@@ -439,9 +439,12 @@
+@@ -440,9 +440,12 @@
    end
  
    // Output word
@@ -15,7 +15,7 @@
    logic [15:0] phase_field;
    logic [2:0]  amplitude_index;
    logic [31:0] phase_word;
-@@ -449,7 +452,10 @@
+@@ -450,7 +453,10 @@
    logic [31:0] amplitude_word;
  
    assign out_of_range = queue_value[0][25:15] != {11{queue_value[0][15]}};

@@ -70,6 +70,7 @@ module cmd_project (
   logic         entry_full1;
   logic         write_select;
   logic         read_select;
+  logic [3:0]   byte_select;
 
   // Read pipeline: two stages of read latency, then the data register beside the projection
   logic         p1_fit;
@@ -489,7 +490,7 @@ module cmd_project (
 
   // Output buffer
   // Both entries share the formatted word as D input, where revision A1 puts its saturation.
-  // m_clean_tready reaches only the full flags, the read select and frame_sent.
+  // m_clean_tready reaches only the full flags, the read selects and frame_sent.
   logic load0;
   logic load1;
 
@@ -530,14 +531,28 @@ module cmd_project (
     end
   end
 
+  // The read select is copied once for each byte of tdata. With one flop on all 33 selects,
+  // synthesis estimated the path to the pins 0.14 ns past the output budget.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_select <= 4'd0;
+    end else begin
+      byte_select <= {4{read_select ^ transfer}};
+    end
+  end
+
   assign m_clean_tvalid = read_select ? entry_full1 : entry_full0;
-  assign m_clean_tdata = read_select ? entry_word1 : entry_word0;
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_output_byte
+    assign m_clean_tdata[8 * byte_index +: 8] = byte_select[byte_index] ? entry_word1[8 * byte_index +: 8] : entry_word0[8 * byte_index +: 8];
+  end
 
   // Each entry is written only while empty and read in the order written
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!word_load || !(write_select ? entry_full1 : entry_full0));
       assert ((entry_full0 & entry_full1) || !(entry_full0 | entry_full1) || (read_select != write_select));
+      assert (byte_select == {4{read_select}});
     end
   end
 

@@ -1,5 +1,5 @@
 # Trial revision for the spare map
-# Two spare mux2 go in front of output data bits 0 and 1 under the out-of-range net, and a spare
+# Two spare mux2 go in front of bits 0 and 1 of output entry 0 under the out-of-range net, and a spare
 # inverter and the spare flop beside ingest take the tone-mismatch net. Only connections change,
 # and nothing is routed.
 source flow/common.tcl
@@ -31,7 +31,7 @@ proc net {name} {
 # Saturating muxes on two output bits
 set select [net u_project.out_of_range]
 foreach bit {0 1} {
-    set register [take "u_project.m_clean_tdata\\\[$bit\\\]\$_DFFE_PP0P_"]
+    set register [take "u_project.entry_word0\\\[$bit\\\]\$_DFFE_PP0P_"]
     set mux [take spare_a1_out_${bit}_mux2_0]
     set data [[$register findITerm D] getNet]
     set muxed [odb::dbNet_create [block] trial_saturated_$bit]

@@ -165,7 +165,7 @@ EOF
     && ! grep -qvxE 's1_valid|s1_new|s1_start|s1_tone|s1_phase|wait_count|s_phase_tready' "$check/reached_names.txt"
 }
 
-# m_clean_tready reaches only the output buffer's full flags, its read select and the frame-sent
+# m_clean_tready reaches only the output buffer's full flags, its read selects and the frame-sent
 # flag, never the enable or data input of a register that drives m_clean_tdata
 output_structure() {
   local name=$1
@@ -181,7 +181,7 @@ EOF
   yosys -q "$check/check.ys" >"$check/check.log" 2>&1 || return 2
   [ -s "$check/reached.txt" ] || return 2
   sed 's#.*/##' "$check/reached.txt" | sort -u >"$check/reached_names.txt"
-  ! grep -qvxE 'entry_full0|entry_full1|read_select|frame_counted' "$check/reached_names.txt"
+  ! grep -qvxE 'entry_full0|entry_full1|read_select|byte_select|frame_counted' "$check/reached_names.txt"
 }
 
 # Copies for the structure checks: the settings captured at the port, and an entry that may load
