@@ -73,14 +73,14 @@ proc worst_through {net_name} {
     return [get_property [lindex $paths 0] slack]
 }
 
-# Output data register
-# The phase bits, into which A1's saturating mux2 cells feed
+# Output entries
+# The phase bits of both, into which A1's saturating mux2 cells feed
 set block [ord::get_db_block]
 set worst ""
 set found 0
 for {set bit 0} {$bit < $phase_bits} {incr bit} {
     foreach inst [$block getInsts] {
-        if {[string match "u_project.m_clean_tdata\\\[$bit\\\]\$*" [string map {\\ ""} [$inst getName]]]} {
+        if {[string match "u_project.entry_word\[01\]\\\[$bit\\\]\$*" [string map {\\ ""} [$inst getName]]]} {
             set slack [get_property [get_pins [$inst getName]/D] slack_max]
             incr found
             if {$worst eq "" || $slack < $worst} {
@@ -89,10 +89,10 @@ for {set bit 0} {$bit < $phase_bits} {incr bit} {
         }
     }
 }
-if {$found != $phase_bits} {
-    fail "$found of the $phase_bits phase bits of the output data register found"
+if {$found != 2 * $phase_bits} {
+    fail "$found of the [expr {2 * $phase_bits}] phase bits of the output entries found"
 }
-judge "output data register, phase bits" $worst
+judge "output entries, phase bits" $worst
 
 # Select of the saturation, and the two nets that the flag's logic takes beside ingest
 judge "through u_project.out_of_range" [worst_through u_project.out_of_range]

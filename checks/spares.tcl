@@ -609,7 +609,7 @@ if {[llength $bare]} {
 }
 
 # Revision A1 spares
-# A spare mux2 for each bit of the phase field beside its output register bit, and a spare
+# A spare mux2 for each bit of the phase field beside that bit of output entry 0, and a spare
 # flop on an ungated clk_core leaf beside the tone-mismatch register, where the flag goes.
 set muxes {}
 dict for {name kind} $spares {
@@ -620,9 +620,9 @@ dict for {name kind} $spares {
 set unmatched {}
 set used {}
 for {set bit 0} {$bit < $phase_bits} {incr bit} {
-    set flops [find_insts "u_project.m_clean_tdata\\\[$bit\\\]*"]
+    set flops [find_insts "u_project.entry_word0\\\[$bit\\\]*"]
     if {[llength $flops] != 1} {
-        fail "[llength $flops] output data registers for m_clean_tdata\[$bit\]"
+        fail "[llength $flops] output entry registers for entry_word0\[$bit\]"
         continue
     }
     set here [centre [lindex $flops 0]]
@@ -647,7 +647,7 @@ for {set bit 0} {$bit < $phase_bits} {incr bit} {
 if {[llength $unmatched]} {
     fail "no spare mux2 of its own within $output_mux_reach um of output data bits [join $unmatched {, }]"
 } else {
-    pass "a spare mux2 of its own within $output_mux_reach um of each of the $phase_bits phase bits of the output register"
+    pass "a spare mux2 of its own within $output_mux_reach um of each of the $phase_bits phase bits of output entry 0"
 }
 
 if {$mismatch_flop eq ""} {

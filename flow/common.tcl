@@ -375,7 +375,7 @@ proc add_landings {net points stubs} {
 }
 
 # Setup reserve for revision A1
-# A1 puts a mux2 and its select into the phase path before the output data register, so the
+# A1 puts a mux2 and its select into the phase path before both output entries, so the
 # layout stages ask that many more nanoseconds of setup slack there than the constraints do.
 # The reserve is the clock pins' own setup uncertainty, which stands in for the clock's; it is
 # never part of the sign-off constraints.

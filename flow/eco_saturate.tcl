@@ -5,13 +5,13 @@ global_route -start_incremental
 
 # Phase path of each output bit
 # For bit b the phase field of the output word takes bit b of the full-width head of the output
-# queue. Its loads that lead to bit b of the output register or of the spare word, through
-# buffers and inverters of even count, are where the saturated bit goes in (one in A0).
+# queue. Its loads that lead to bit b of either output entry, through buffers and inverters of
+# even count, are where the saturated bit goes in (one in A0, at the entries' shared D input).
 set phase_bits 16
 set search_depth 8
 
 proc register_bit {name bit} {
-    return [find_inst "u_project.$name\\\[$bit\\\]\$_DFFE_[expr {$name eq "m_clean_tdata" ? "PP0P" : "PP"}]_"]
+    return [find_inst "u_project.$name\\\[$bit\\\]\$_DFFE_PP0P_"]
 }
 
 proc head_net {bit} {
@@ -55,7 +55,7 @@ proc reaches_registers {inst registers} {
 }
 
 proc phase_pins {bit} {
-    set registers [list [register_bit m_clean_tdata $bit] [register_bit spare_word $bit]]
+    set registers [list [register_bit entry_word0 $bit] [register_bit entry_word1 $bit]]
     set pins {}
     set nets [list [list [head_net $bit] 0]]
     while {[llength $nets]} {
@@ -82,8 +82,8 @@ proc phase_pins {bit} {
 # Saturated field
 # In range, bit 25 of the full-width value equals bit 15, so bit 15 of the field is bit 25 in
 # every case. Bits 14 to 0 take the complement of bit 25 when the value is out of range, through
-# one mux2 each from the group that A0 placed beside the output register (nearest to the
-# register bit first). Bit 25 comes from a small head register that also feeds the range logic,
+# one mux2 each from the group that A0 placed beside output entry 0 (nearest to the
+# entry bit first). Bit 25 comes from a small head register that also feeds the range logic,
 # so the complement is taken by an inverter beside that register, which drives the long wire to
 # the muxes, and bit 15 by a second inverter beside the muxes. On the eight-lane layout a
 # complement taken at the muxes loaded the head register's own output with the whole wire and
@@ -93,7 +93,7 @@ set out_of_range [find_net u_project.out_of_range]
 
 set muxes {}
 for {set bit 0} {$bit < $phase_bits - 1} {incr bit} {
-    lappend muxes [nearest_spare mux2_2 [register_bit m_clean_tdata $bit] spare_a1_out_*]
+    lappend muxes [nearest_spare mux2_2 [register_bit entry_word0 $bit] spare_a1_out_*]
 }
 
 set xs [lmap mux $muxes { lindex [inst_centre $mux] 0 }]

@@ -43,11 +43,11 @@ set dont_use {
 set a1_nets {status_reserved clear_reserved event_mismatch u_project.out_of_range}
 # Kit cells that end the reserved status bit and the clear strobe in ingest
 set a1_cells {u_ingest.u_reserved_tie.u_cell u_ingest.u_clear_end.u_cell}
-# Phase bits of the output data register, where A1's saturation ends, and the setup slack that
+# Phase bits of both output entries, where A1's saturation ends, and the setup slack that
 # the layout stages keep there for it above the constraints' own uncertainty. It is off unless
 # A1_SETUP_RESERVE gives it: at 3.0 ns the repair's buffers overflowed global routing
 # (runs/spare_landings.rst).
-set a1_reserved_registers {{u_project.m_clean_tdata\[[0-9]\]$*} {u_project.m_clean_tdata\[1[0-5]\]$*}}
+set a1_reserved_registers {{u_project.entry_word[01]\[[0-9]\]$*} {u_project.entry_word[01]\[1[0-5]\]$*}}
 set a1_setup_reserve [expr {[info exists ::env(A1_SETUP_RESERVE)] ? $::env(A1_SETUP_RESERVE) : 0.0}]
 set setup_uncertainty 0.30
 
@@ -121,7 +121,7 @@ set tie_cells {sky130_fd_sc_hd__conb_1 HI sky130_fd_sc_hd__conb_1 LO}
 set tie_spacing 1
 set utilization_ceiling 0.68
 set output_stage_ports {m_clean_tdata[*] m_clean_tvalid}
-set output_stage_cells {u_project.m_clean_tdata* u_project.m_clean_tvalid*}
+set output_stage_cells {u_project.entry_word* u_project.entry_last* u_project.entry_full* u_project.read_select* u_project.write_select*}
 set output_stage_width 200.0
 
 

@@ -288,14 +288,15 @@ foreach {index reach kind} [list 3 $spare_gate_reach cluster 4 $spare_flop_reach
 puts "Spares: [llength $clusters] grid clusters and [llength $added_clusters] added, [llength $flops] grid flops and [llength $added_flops] added"
 
 # Spares of revision A1
-# Saturating the cleaned phase takes a mux2 for each bit of the phase field, beside its
-# output register bit. The tone-gap flag takes a flop on ungated clk_core beside ingest,
-# where the tone-mismatch net starts, and a cluster of gates there.
+# Saturating the cleaned phase takes a mux2 for each bit of the phase field, beside that bit
+# of output entry 0, since both entries take the muxed bit at their shared D input. The tone-gap
+# flag takes a flop on ungated clk_core beside ingest, where the tone-mismatch net starts, and a
+# cluster of gates there.
 set output_bits {}
 for {set bit 0} {$bit < 16} {incr bit} {
-    set flop [[block] findInst "u_project.m_clean_tdata\\\[$bit\\\]\$_DFFE_PP0P_"]
+    set flop [[block] findInst "u_project.entry_word0\\\[$bit\\\]\$_DFFE_PP0P_"]
     if {$flop eq "NULL"} {
-        error "no output register bit m_clean_tdata\[$bit\] in u_project"
+        error "no output entry bit entry_word0\[$bit\] in u_project"
     }
     lappend output_bits $flop
 }
