@@ -754,13 +754,13 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        (entry_word0 and entry_word1) load the formatted word on enables made
        from registers alone (the write select, their full flags, the queue
        and word counts), and m_clean_tdata and m_clean_tvalid are a mux2 of
-       them on the registered read select. m_clean_tready reaches only the
-       two full flags, the read select and the frame-sent flag, so no data
-       register's enable carries it, and the 3.0 ns reserve is stated on the
-       phase bits of both entries. The Timing budgets allow the mux inside
-       the 4.47 ns (1.62 ns on the data and 2.32 ns on the select at ss
-       without wires). A1's saturation stays a mux2 at the entries' shared D
-       input.
+       them on the registered read select, copied for each byte of tdata.
+       m_clean_tready reaches only the two full flags, the read selects and
+       the frame-sent flag, so no data register's enable carries it, and the
+       3.0 ns reserve is stated on the phase bits of both entries. The Timing
+       budgets allow the mux inside the 4.47 ns (1.62 ns on the data and
+       1.95 ns on a byte select at ss without wires). A1's saturation stays
+       a mux2 at the entries' shared D input.
      - ``+test=backpressure`` with a ready pattern that holds each state
        (empty, one, two entries) with ready low and high for one cycle and
        for many (the present stretches hold it low for at least 100
@@ -772,8 +772,11 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        and in order, and rejects a copy that pops on a registered ready (the
        failure of the table above). A structure check of the synthesized
        projection lists the flops that m_clean_tready reaches and rejects a
-       copy that refills an entry in the cycle of its transfer. The
-       top-level run and the reserve on a layout have not run.
+       copy that refills an entry in the cycle of its transfer. Static
+       timing of the synthesized netlist gives 4.885 ns into the entries'
+       phase bits at ss without wires (1.767 ns into the old output
+       register). The top-level run and the reserve on a layout have not
+       run.
    * - G5
      - The latency table uses all 16 edges. An input register in front of
        stage 1 moves the mean read from edge 1 to edge 2, and every later

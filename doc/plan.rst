@@ -191,7 +191,7 @@ m_clean_tready high. Every bench run that measures the figure gave 16 at
 eight lanes (clean_latency_cycles, in the sign-off run of lock, design and
 bench at ab792de). At four lanes with the registered ports, the unit bench of
 ingest and projection gives 16 in every run with the output ready (``make
-unit``). The top-level bench has not run at four lanes.
+unit`` at a82e83d). The top-level bench has not run at four lanes.
 
 The sequencer is built for 8 lanes only, one lane for each covariance bank,
 and does not elaborate with another LANES. At 4 lanes each lane would have to
@@ -474,8 +474,10 @@ select names whenever that entry's full flag is clear. The queue pop and
 both entries' enables therefore come from registers alone, and
 m_clean_tready never reaches a data register's enable. m_clean_tdata and
 m_clean_tvalid are one mux2 of the two entries on the registered read
-select. m_clean_tready reaches only the two full flags, the read select and
-the frame-sent flag.
+select, which is kept in four more copies, one for each byte of
+m_clean_tdata, so that no flop drives all 33 selects. m_clean_tready reaches
+only the two full flags, the read select and its copies, and the frame-sent
+flag.
 
 ==================================  ====  ============================================================
 register                            bits  loaded
@@ -484,7 +486,8 @@ entry_word0, entry_word1            32    the formatted word, when the write sel
 entry_last0, entry_last1            1     with the word, set on the last amplitude word of a frame
 entry_full0, entry_full1            1     set by a load, cleared by the transfer of the entry's word
 write_select                        1     toggles on every load
-read_select                         1     toggles on every transfer
+read_select                         1     toggles on every transfer, selects m_clean_tvalid
+byte_select                         4     copies of read_select, each selects one byte of m_clean_tdata
 frame_counted                       1     the transfer of a frame's last word
 ==================================  ====  ============================================================
 
@@ -1106,11 +1109,11 @@ flop's Q. In the RTL the flag is the register ``u_ingest.tone_gap``, which the
 equivalence proof must pair with ``spare_a1_ingest_flop``.
 
 Saturation adds a mux2 after the range check on the paths into both output
-entries, and the flag adds an or2 and a mux2 after
-``event_mismatch``. Both use the setup slack that A0 reserves at those sites
-(*Spare cells and revision A1*). On the eight-lane layout that slack was
-smaller than planned at the output register: ``out_of_range`` comes from an o21ai_1 about 3.5 ns after
-the clock at the slow corner, and with all fifteen selects on it the
+entries, and the flag adds an or2 and a mux2 after ``event_mismatch``. Both
+use the setup slack that A0 reserves at those sites (*Spare cells and
+revision A1*). On the eight-lane layout that slack was smaller than planned
+at the output register: ``out_of_range`` comes from an o21ai_1 about 3.5 ns
+after the clock at the slow corner, and with all fifteen selects on it the
 saturated bits missed setup by up to 0.38 ns. The select therefore runs
 through three spare inv_2, one beside the range logic that drives one for
 each half of the fifteen mux2, which brings the worst saturated path to
@@ -1142,7 +1145,11 @@ SRAM read data         clk_core    none      half a period from the falling edge
 A path from s_phase_tdata or s_phase_tvalid to s_phase_tready would have
 only 5.57 - 3.9 = 1.67 ns, so the block has none (Frame schedule).
 m_clean_tready reaches only the output buffer's two full flags, its read
-select and the frame-sent flag (Projection and output).
+selects and the frame-sent flag (Projection and output). The SRAM figures
+rest on the macros' typical-only timing views, so they are estimates. The
+address and write-mask pins carry a 0.04 ns slew limit that no cell meets.
+They are listed as macro pins under the constraints' own limit, and the flow
+repairs against a run-time copy of the view without it.
 
 The cleaned output leaves 9.77 - 5.0 - 0.30 = 4.47 ns from the clock at the
 output registers to the pins. tdata and tvalid no longer come straight from
@@ -1156,23 +1163,42 @@ entry bit to m_clean_tdata                      dfrtp_1   0.68 ns clock to Q
                                                 mux2_1    0.64 ns
                                                 buf_4     0.30 ns into 20 fF
                                                 total     1.62 ns, 2.85 ns left
-read select to m_clean_tdata and m_clean_tvalid dfrtp_4   0.95 ns clock to Q
-                                                buf_8     0.35 ns into the 33 selects (0.13 pF)
-                                                mux2_1    0.72 ns
+byte select to m_clean_tdata                    dfrtp_2   0.92 ns clock to Q into 30 fF (8 selects and wire)
+                                                mux2_1    0.73 ns
                                                 buf_4     0.30 ns into 20 fF
-                                                total     2.32 ns, 2.15 ns left
+                                                total     1.95 ns, 2.51 ns left
 ==============================================  ========  ===============================
 
 The old output register alone took about 0.98 ns to the pin, so the mux
-costs about 0.64 ns on the data and 1.34 ns on the select. The 2.15 ns left
-on the select covers the 5% OCV (about 0.12 ns) and the wires from the
-output stage's region, which reaches at most 200 um from the east edge.
-We took these figures from the kit's Liberty in the static timer on a small
-netlist of these cells alone, so they are not figures of the layout. The SRAM figures rest on the macros' typical-only timing views,
-so they are estimates. The address and write-mask pins carry a 0.04 ns slew
-limit that no cell meets. They are listed as macro pins under the
-constraints' own limit, and the flow repairs against a run-time copy of the
-view without it.
+costs about 0.64 ns on the data and 0.97 ns on the select. What is left
+covers the 5% OCV (about 0.1 ns) and the wires from the output stage's
+region, which reaches at most 200 um from the east edge. We took these
+figures from the kit's Liberty in the static timer on a small netlist of
+these cells alone, so they are not figures of the layout. One read select
+on all 33 selects took 2.32 ns through a buf_8 in the same count, and
+synthesis's own estimate of the layout put that path 0.14 ns past the
+budget, which is why the select is copied for each byte.
+
+Static timing of the synthesized netlist (ideal clocks, no wires, ss, the
+constraints' uncertainty and derates) gives these worst setup slacks on the
+port paths, before and after the change. Both netlists came from the
+project's synthesis script with four threads, the old one from the RTL of
+44fd4d6 (86,554 cells) and the new one from the RTL of a82e83d (87,239
+cells).
+
+=================================================  ===============  ===============
+path                                               RTL of 44fd4d6   registered ports
+=================================================  ===============  ===============
+s_phase_tdata, s_phase_tvalid to any register      1.320 ns         2.227 ns
+s_phase_tdata, s_phase_tvalid to the settings sets 2.346 ns         no path
+m_clean_tready to any register                     1.767 ns         3.484 ns
+into the phase bits of the output data registers   1.767 ns         4.885 ns
+output registers to m_clean_tdata, m_clean_tvalid  3.535 ns         2.909 ns
+=================================================  ===============  ===============
+
+The 4.885 ns into the output entries stands against the 3.0 ns that
+revision A1 needs there. The layout's wires and clock tree will take part of
+it, and it has not been measured on a layout at four lanes.
 
 Known limitations
 =================

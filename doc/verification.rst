@@ -310,13 +310,13 @@ sequencer       every covariance word, variance and the exponent after each    7
 normalizer      q and valid flags of each pass bit for bit, REJECTED, reset    9 of 9 runs pass,
                 modes, the floor of pass p taken from set 0 when sweep 2p      1 of 1 copy rejected
                 ends, core reset mid-pass and in a gap
-ingest_project  stored phases, means, counts and each closed frame's set,      at b0d7c70 (four lanes):
+ingest_project  stored phases, means, counts and each closed frame's set,      at a82e83d (four lanes):
                 every output word, frame m's modes and flags from half         75 of 75 runs pass, A1's
                 floor((m + 3) / 4) mod 2 and its settings from half m mod 2,   RTL passes 6 with A1's
                 every beat taken only with O = F and                           words, 20 of 20 copies
                 4P - F >= -1 - ((F + 3) mod 4), first word within 16 cycles,   rejected, both structure
                 settings written 1 to 8 edges after each start, ready low      checks pass and reject
-                and high for one cycle in each state of the output buffer,    their 3 copies
+                and high for one cycle in each state of the output buffer,     their 3 copies
                 and the cones of s_phase_tdata, s_phase_tvalid and
                 m_clean_tready in the synthesized units
 counter_wrap    the whole block on the workload case with F, S, O preset to    4 of 4 runs pass, both
