@@ -1,6 +1,6 @@
 --- a/rtl/cmd_ingest.sv
 +++ b/rtl/cmd_ingest.sv
-@@ -376,21 +376,33 @@
+@@ -377,21 +377,33 @@
      end
    end
  

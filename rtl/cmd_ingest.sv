@@ -327,6 +327,7 @@ module cmd_ingest (
       s1_phase <= s_phase_tdata[15:0];
     end
   end
+
   assign s1_mask_bit = s1_half ? rx_mask1[s1_tone] : rx_mask0[s1_tone];
   assign s1_duplicate = s1_in_frame & !s1_start & s1_mask_bit;
   assign s1_store = s1_in_frame & !s1_duplicate;

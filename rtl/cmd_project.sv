@@ -361,7 +361,7 @@ module cmd_project (
   // Output control
   // A word is formatted into the entry at the write select while that entry is empty, judged
   // from registers only, so the enables of the queue and of both data entries never see
-  // m_clean_tready. A word popped in this cycle frees its entry for the next one.
+  // m_clean_tready. An entry that a transfer frees takes a word one cycle later.
   logic word_load;
   logic word_is_phase;
   logic queue_pop;
