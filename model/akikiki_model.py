@@ -1,4 +1,4 @@
-"""Bit-exact, frame-exact reference model of akikiki_cmd (8 lanes, or 16 as an option)."""
+"""Bit-exact, frame-exact reference model of akikiki_cmd at four lanes."""
 
 import argparse
 import math
@@ -8,8 +8,7 @@ from pathlib import Path
 
 TONES = 128
 MODES = 6
-LANES = 8
-LANE_CHOICES = (8, 16)
+LANES = 4
 TILE = 16
 BLOCKS = TONES // TILE
 
@@ -149,27 +148,21 @@ def reset_modes():
     return modes
 
 
-def modes_pass(frame, lanes=LANES):
+def modes_pass(frame):
     """Pass whose result frame `frame` projects with (negative for the reset modes)."""
-    if lanes == 16:
-        return frame - 2
-    return (frame + 1) // 2 - 2
+    return (frame + 3) // 4 - 2
 
 
-def sweep_pass(sweep, lanes=LANES):
-    """Pass that runs right after sweep `sweep`, or None."""
-    if lanes == 16:
-        return sweep
-    return sweep // 2 if sweep % 2 == 0 else None
+def sweep_pair(sweep):
+    """Pass and row blocks of the pair that runs right after sweep `sweep`."""
+    step = sweep % 4
+    return sweep // 4, (step, BLOCKS - 1 - step)
 
 
 class AkikikiModel:
-    def __init__(self, lanes=LANES, revision="A0"):
-        if lanes not in LANE_CHOICES:
-            raise ValueError(f"no pass rule for {lanes} lanes")
+    def __init__(self, revision="A0"):
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision}")
-        self.lanes = lanes
         self.revision = revision
         self.tone_gap = 0
         self.registers = dict(SETTINGS_RESET)
@@ -196,6 +189,8 @@ class AkikikiModel:
         self.halves = [(reset_modes(), [0] * MODES), (reset_modes(), [0] * MODES)]
         self.half_pass = [-2, -1]
         self.passes_run = 0
+        self.pass_y = None
+        self.pass_exponent = 0
         self.residuals = []
         self.normalizer_lfsr = NORMALIZER_SEED
         self.newest_flags = [0] * MODES
@@ -282,7 +277,7 @@ class AkikikiModel:
         settings = self.frame_settings
 
         # Both halves hold the two newest passes, so the frame's pass must still be in its half
-        source = modes_pass(number, self.lanes)
+        source = modes_pass(number)
         half = source % 2
         if self.half_pass[half] != source and not (source < 0 and self.half_pass[half] < 0):
             raise AssertionError(f"frame {number} needs pass {source}, half {half} holds {self.half_pass[half]}")
@@ -290,10 +285,8 @@ class AkikikiModel:
         self.count(REG_FRAMES)
         self.sweep(x, settings)
 
-        # The pass takes the settings of the frame whose sweep it follows
-        number = sweep_pass(number, self.lanes)
-        if number is not None:
-            self.run_pass(number, settings)
+        # The pair and a normalize that follows it take the settings of the frame whose sweep they follow
+        self.run_pair(number, settings)
         return words
 
     # Projection and output
@@ -389,17 +382,19 @@ class AkikikiModel:
         self.shrink = largest < (1 << 13)
 
     # Product and normalize
-    def product(self, modes):
-        y = [[0] * TONES for _ in range(MODES)]
+    def product_rows(self, modes, blocks, shift):
+        """Y rows of the given row blocks on the covariance as it is now, stored as 16 bits."""
         saturated = 0
-        for i, row in enumerate(self.covariance):
-            for k in range(MODES):
-                total = sum(c * v for c, v in zip(row, modes[k]))
-                value = total >> Y_SHIFT
-                if value < -32768 or value > 32767:
-                    saturated += 1
-                y[k][i] = sat16(value)
-        return y, saturated
+        for block in blocks:
+            for i in range(TILE * block, TILE * block + TILE):
+                row = self.covariance[i]
+                for k in range(MODES):
+                    total = sum(c * v for c, v in zip(row, modes[k]))
+                    value = total >> shift
+                    if value < -32768 or value > 32767:
+                        saturated += 1
+                    self.pass_y[k][i] = sat16(value)
+        return saturated
 
     def normalize(self, y, floor):
         # A floor of 0 acts as 1, because a zero residual has no root to divide by
@@ -442,17 +437,27 @@ class AkikikiModel:
         self.residuals.append(residuals)
         return q, flags
 
-    def run_pass(self, number, settings):
+    def run_pair(self, sweep, settings):
         # Restart vectors of rejected modes are multiplied like any other mode
-        assert number == self.passes_run and self.half_pass[(number + 1) % 2] == number - 1
+        number, blocks = sweep_pair(sweep)
+        if blocks[0] == 0:
+            assert number == self.passes_run and self.half_pass[(number + 1) % 2] == number - 1
+            self.pass_y = [[0] * TONES for _ in range(MODES)]
+            self.pass_exponent = self.exponent
+
+        # Rows of later pairs are scaled back to the exponent of the pass's first pair
         modes, _ = self.halves[(number + 1) % 2]
-        y, saturated = self.product(modes)
-        q, flags = self.normalize(y, settings.floor)
+        shift = Y_SHIFT - (self.exponent - self.pass_exponent)
+        self.count(REG_SATURATED, self.product_rows(modes, blocks, shift))
+        if blocks[0] != 3:
+            return
+
+        q, flags = self.normalize(self.pass_y, settings.floor)
         self.halves[number % 2] = (q, flags)
         self.half_pass[number % 2] = number
         self.passes_run += 1
         self.newest_flags = flags
-        self.count(REG_SATURATED, saturated)
+        self.pass_y = None
         self.count(REG_REJECTED, flags.count(0))
         self.count(REG_PASSES)
 
@@ -496,14 +501,14 @@ def read_counters(path):
     return values
 
 
-def run(beats, settings=(), lanes=LANES, revision="A0", stops=()):
+def run(beats, settings=(), revision="A0", stops=()):
     """Run input beats (32-bit stim words) with settings rows (frame, address, value).
 
     Rows of frame F are written before the frame start that opens frame F. A frame reopened
     after an abandon keeps its number, so it does not take the rows of the next frame.
     At each beat count in `stops` STATUS bit 7 is read into model.stop_flags and then cleared.
     """
-    model = AkikikiModel(lanes, revision)
+    model = AkikikiModel(revision)
     model.stop_flags = []
     pending = sorted(settings, key=lambda row: row[0])
     stops = sorted(stops)
@@ -521,17 +526,17 @@ def run(beats, settings=(), lanes=LANES, revision="A0", stops=()):
     return words, model
 
 
-def run_case(directory, lanes=LANES, revision="A0"):
+def run_case(directory, revision="A0"):
     directory = Path(directory)
     beats = read_hex(directory / "stim.hex")
     settings = read_settings(directory / "settings.txt")
     stops = [beats for beats, _ in read_flags(directory / "flags.txt")]
-    return run(beats, settings, lanes, revision, stops)
+    return run(beats, settings, revision, stops)
 
 
-def check_case(directory, lanes=LANES, revision="A0"):
+def check_case(directory, revision="A0"):
     directory = Path(directory)
-    words, model = run_case(directory, lanes, revision)
+    words, model = run_case(directory, revision)
     expected = read_hex(directory / "expect.hex")
     errors = []
     for index, (got, want) in enumerate(zip(words, expected)):
@@ -552,18 +557,17 @@ def check_case(directory, lanes=LANES, revision="A0"):
 def main(arguments):
     parser = argparse.ArgumentParser(description="Check a case directory against the model, or print its words.")
     parser.add_argument("--dump", action="store_true", help="print the output words and registers")
-    parser.add_argument("--lanes", type=int, choices=LANE_CHOICES, default=LANES)
     parser.add_argument("--revision", choices=REVISIONS, default="A0")
     parser.add_argument("case", type=Path)
     options = parser.parse_args(arguments)
     if options.dump:
-        words, model = run_case(options.case, options.lanes, options.revision)
+        words, model = run_case(options.case, options.revision)
         for word in words:
             print(f"{word:08x}")
         for address, value in model.status_registers().items():
             print(f"{address:03x} {value:08x}")
         return 0
-    errors = check_case(options.case, options.lanes, options.revision)
+    errors = check_case(options.case, options.revision)
     for error in errors[:20]:
         print(error)
     print(f"{options.case}: {'FAIL' if errors else 'PASS'}")

@@ -81,7 +81,7 @@ def case_burst():
 
 
 def case_tones():
-    frames = common_mode_frames(seed=303, count=13, rank=2, amplitude=900, noise=60, offset=200)
+    frames = common_mode_frames(seed=303, count=14, rank=2, amplitude=900, noise=60, offset=200)
     beats = []
 
     # Phases before any frame opens
@@ -127,9 +127,9 @@ def case_tones():
     beats += frame_beats(frames[9])[:100]
     beats += frame_beats(frames[10], list(range(1, TONES)))
 
-    # Two whole frames, so that the passes of the irregular frames are projected
-    beats += frame_beats(frames[11])
-    beats += frame_beats(frames[12])
+    # Whole frames, so that the passes of the irregular frames are projected
+    for number in range(11, 14):
+        beats += frame_beats(frames[number])
 
     # Trailing phases outside a frame
     beats += [beat(0, 1), beat(64, 2)]
@@ -138,11 +138,12 @@ def case_tones():
 
 def case_settings():
     beats = []
-    for phases in common_mode_frames(seed=404, count=15, rank=2, amplitude=900, noise=60, offset=1500):
+    for phases in common_mode_frames(seed=404, count=16, rank=2, amplitude=900, noise=60, offset=1500):
         beats += frame_beats(phases)
 
-    # A pass takes the floor of the even frame whose sweep it follows. The odd frame after it
-    # sets another floor, which that pass must not take.
+    # Pass p takes the floor of frame 4p + 3, the last of its four sweeps. The other frames of
+    # each pass set floors that the pass must not take: pass 1 accepts on frame 7's floor of 0
+    # between rejecting floors, pass 2 rejects on frame 11's, and pass 3 accepts on frame 15's.
     settings = [
         (0, model.REG_MEAN_SHIFT, 4),
         (0, model.REG_RESIDUAL_FLOOR, 0x100),
@@ -151,18 +152,20 @@ def case_settings():
         (4, model.REG_MODE_COUNT, 2),
         (5, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
         (6, model.REG_MEAN_SHIFT, 0),
-        (6, model.REG_RESIDUAL_FLOOR, 0),
         (6, model.REG_MODE_COUNT, 7),
+        (7, model.REG_RESIDUAL_FLOOR, 0),
         (8, model.REG_CTRL, 0x2),
-        (8, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
+        (8, model.REG_RESIDUAL_FLOOR, 0),
         (9, model.REG_CTRL, 0x3),
         (9, model.REG_FORGET_SHIFT, 0),
         (9, model.REG_MODE_COUNT, 0),
-        (9, model.REG_RESIDUAL_FLOOR, 0),
         (10, model.REG_MEAN_SHIFT, 15),
         (10, model.REG_FORGET_SHIFT, 15),
         (10, model.REG_MODE_COUNT, 3),
-        (10, model.REG_RESIDUAL_FLOOR, 0x10000),
+        (11, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
+        (12, model.REG_RESIDUAL_FLOOR, 0),
+        (14, model.REG_FORGET_SHIFT, 6),
+        (15, model.REG_RESIDUAL_FLOOR, 0x10000),
     ]
     return repace(beats, [63] * len(beats)), settings
 
@@ -196,15 +199,13 @@ def case_kinds():
 
     # Tile (0, 4) gives direct row 4 and reduction row 70, tones 1 and 9 the upper half of
     # diagonal slot 0, tones 20 and 25 its lower half, and tone 90 a variance alone that is
-    # large enough to grow the exponent. A pass follows every even frame's sweep and is
-    # projected three and four frames later, so each pair gets four frames of one support from
-    # an even frame on, whose last frame shows the pass of the first. Tone 90 gets three, so
-    # that the first small frame shows the pass of tone 90 alone.
+    # large enough to grow the exponent. Each support fills the four sweeps of one pass, whose
+    # modes frames 4p + 5 to 4p + 7 then show while the next support runs.
     groups = [
         ({4: 150, 70: -130}, 4),
         ({1: 140, 9: -120}, 4),
         ({20: 160, 25: 110}, 4),
-        ({90: 20000}, 3),
+        ({90: 20000}, 4),
     ]
     frames = []
     for values, count in groups:
@@ -212,7 +213,7 @@ def case_kinds():
             frames.append(sparse({tone: value + rng.randint(-20, 20) for tone, value in values.items()}))
 
     # Small dense frames let the exponent shrink again
-    for _ in range(3):
+    for _ in range(4):
         frames.append([rng.randint(-40, 40) for _ in range(TONES)])
 
     beats = []
@@ -263,32 +264,33 @@ def case_saturate():
         weight = 3000 * rng.choice([-1, 1]) * rng.uniform(0.8, 1.0)
         return [clamp16(weight * s + rng.gauss(0.0, 2.0)) for s in shape]
 
-    # Rank-one frames, two at a time, until the newest pass holds a mode of more than 1.5 times
-    # unit norm. The next frame is then even, so a pass follows its sweep.
+    # Rank-one frames, four at a time, until the newest pass holds a mode of more than 1.5 times
+    # unit norm. The next frame then opens a pass, which multiplies that mode.
     beats = []
     longest_squared = 0
     while longest_squared < (1.5 * 32768) ** 2:
-        beats += frame_beats(common_frame()) + frame_beats(common_frame())
+        for _ in range(4):
+            beats += frame_beats(common_frame())
         _, state = model.run(beats, settings)
         modes, flags = state.halves[(state.passes_run - 1) % 2]
         lengths = [sum(v * v for v in mode) if flag else 0 for mode, flag in zip(modes, flags)]
         longest_squared = max(lengths)
         longest = modes[lengths.index(longest_squared)]
-        if len(beats) > 12 * TONES:
-            raise RuntimeError("no long mode in 12 frames")
+        if len(beats) > 24 * TONES:
+            raise RuntimeError("no long mode in 24 frames")
 
-    # A large frame along that mode saturates Y of the pass that follows its sweep
+    # A large frame along that mode saturates Y of the pass that its sweep opens
     peak = max(abs(v) for v in longest)
     beats += frame_beats([clamp16(24000 * v / peak) for v in longest])
 
-    for _ in range(2):
+    for _ in range(3):
         beats += frame_beats(common_frame())
     return beats, settings
 
 
 def case_floor():
     """Floors on both sides of mode 5's residual, so that a pass shows whose floor it took."""
-    count = 16
+    count = 20
     frames = common_mode_frames(seed=909, count=count, rank=3, amplitude=900, noise=60, offset=300)
 
     # Back to back for the first half, one phase every 64 cycles for the second
@@ -297,22 +299,42 @@ def case_floor():
         idle = 0 if number < count // 2 else 63
         beats += [(idle << 24) | word for word in frame_beats(phases)]
 
-    # Pass p follows sweep 2p and takes frame 2p's floor. Where mode 5 has the smallest
-    # residual r of the pass, frame 2p gets r and frame 2p + 1 gets r + 1 (the other way round
-    # for odd p), so that taking the odd frame's floor flips mode 5 alone.
+    # Pass p takes the floor of frame 4p + 3. Where one mode has the smallest residual r of the
+    # pass and every other mode's exceeds r + 1, frame 4p + 3 gets r and the other three frames
+    # r + 1 (the other way round for odd p), so that taking another frame's floor flips that
+    # mode alone. Rejecting it only raises the residuals of the later modes.
     settings = []
-    for number in range(count // 2):
-        probe = settings + [(2 * number, model.REG_RESIDUAL_FLOOR, 1)]
-        _, state = model.run(beats[:(2 * number + 1) * TONES], probe)
+    for number in range(count // 4):
+        last = 4 * number + 3
+        probe = settings + [(4 * number, model.REG_RESIDUAL_FLOOR, 1)]
+        _, state = model.run(beats[:(last + 1) * TONES], probe)
         residuals = state.residuals[number]
-        last = residuals[model.MODES - 1]
-        if last >= 1 and min(residuals[:-1]) > last + 1:
-            floors = [last, last + 1] if number % 2 == 0 else [last + 1, last]
+        smallest = min(residuals)
+        others = sorted(residuals)[1]
+        if smallest >= 1 and others > smallest + 1:
+            floors = [smallest, smallest + 1] if number % 2 == 0 else [smallest + 1, smallest]
         else:
             floors = [1, 1]
-        settings += [(2 * number, model.REG_RESIDUAL_FLOOR, floors[0]),
-                     (2 * number + 1, model.REG_RESIDUAL_FLOOR, floors[1])]
+        settings += [(frame, model.REG_RESIDUAL_FLOOR, floors[1]) for frame in range(4 * number, last)]
+        settings.append((last, model.REG_RESIDUAL_FLOOR, floors[0]))
     return beats, settings
+
+
+def case_power():
+    """A rank-2 common mode whose amplitude doubles inside pass 2 and again inside pass 3."""
+    rng = random.Random(1010)
+    shapes = [pattern(rng), pattern(rng)]
+    gains = [1] * 6 + [2] * 7 + [4] * 7
+    beats = []
+    for gain in gains:
+        weights = [rng.gauss(0.0, 150.0 * gain), rng.gauss(0.0, 50.0 * gain)]
+        phases = [clamp16(sum(w * shape[tone] for w, shape in zip(weights, shapes)) + rng.gauss(0.0, 3.0 * gain))
+                  for tone in range(TONES)]
+        beats += frame_beats(phases)
+
+    # A short forgetting time lets the exponent follow the steps one sweep at a time, so that the
+    # covariance never clips and its leading mode can be compared with a floating-point reference
+    return beats, [(0, model.REG_MEAN_SHIFT, 15), (0, model.REG_FORGET_SHIFT, 3)]
 
 
 def case_gaps():
@@ -376,6 +398,7 @@ CASES = {
     "saturate": case_saturate,
     "floor": case_floor,
     "gaps": case_gaps,
+    "power": case_power,
 }
 
 
@@ -420,6 +443,8 @@ def main(arguments):
         stops = stops[0] if stops else []
         words, counters = write_case(options.out / name, beats, settings, stops)
         frames = counters[model.REG_FRAMES]
+        if frames % 4:
+            raise RuntimeError(f"case {name} closes {frames} frames, not whole passes")
 
         # Revision A1 gets its own copy only where its results differ
         first = model.run(beats, settings, revision="A0", stops=stops)

@@ -1,6 +1,7 @@
 """Self-checks of the reference model (pytest, or plain python3)."""
 
 import functools
+import math
 import random
 import sys
 import tempfile
@@ -135,15 +136,22 @@ def test_exponent_grows_and_shrinks():
 
 
 # Convergence
+# Every pair of a pass sees the covariance after its own sweep, so a common mode whose power
+# changes from frame to frame tilts the modes (specification, Known limitations). These checks
+# therefore use a common mode of constant power and a forgetting time of two frames, and look
+# at frame 15, which projects with pass 2.
 def rank_one_frames(seed, count, rank=1):
     rng = random.Random(seed)
     shapes = [[rng.gauss(0.0, 1.0) for _ in range(TONES)] for _ in range(rank)]
     frames = []
     for _ in range(count):
-        weights = [rng.choice([-1, 1]) * rng.uniform(150, 250) for _ in range(rank)]
+        weights = [rng.choice([-1, 1]) * 200 for _ in range(rank)]
         frames.append([make_cases.clamp16(sum(w * s[t] for w, s in zip(weights, shapes)))
                        for t in range(TONES)])
     return frames, shapes[0]
+
+
+CONVERGENCE_SETTINGS = [(0, model.REG_MEAN_SHIFT, 15), (0, model.REG_FORGET_SHIFT, 1)]
 
 
 def first_mode_residual(frames):
@@ -151,7 +159,7 @@ def first_mode_residual(frames):
     beats = []
     for phases in frames:
         beats += make_cases.frame_beats(phases)
-    settings = [(0, model.REG_MODE_COUNT, 1), (0, model.REG_MEAN_SHIFT, 15)]
+    settings = CONVERGENCE_SETTINGS + [(0, model.REG_MODE_COUNT, 1)]
     words, _ = model.run(beats, settings)
     last = words[-(TONES + model.MODES):]
     cleaned = [signed(word, 16) for word in last[:TONES]]
@@ -160,21 +168,21 @@ def first_mode_residual(frames):
 
 
 def test_rank_one_converges():
-    frames, shape = rank_one_frames(seed=11, count=8)
+    frames, shape = rank_one_frames(seed=11, count=16)
     valid, residual = first_mode_residual(frames)
     assert valid and residual < 0.02
 
     beats = []
     for phases in frames:
         beats += make_cases.frame_beats(phases)
-    _, state = model.run(beats, [(0, model.REG_MEAN_SHIFT, 15)])
+    _, state = model.run(beats, CONVERGENCE_SETTINGS)
     mode = newest_modes(state)[0][0]
     cosine = sum(a * b for a, b in zip(mode, shape)) / (rms(mode) * rms(shape) * TONES)
     assert abs(cosine) > 0.999
 
 
 def test_residual_check_catches_a_second_mode():
-    frames, _ = rank_one_frames(seed=11, count=8, rank=2)
+    frames, _ = rank_one_frames(seed=11, count=16, rank=2)
     valid, residual = first_mode_residual(frames)
     assert valid and residual > 0.1
 
@@ -192,48 +200,59 @@ def test_leading_modes_orthonormal():
 
 def test_reset_modes_are_not_subtracted():
     beats, _ = make_cases.case_workload()
-    words, _ = model.run(beats[:4 * TONES])
-    for frame in range(3):
+    words, _ = model.run(beats[:6 * TONES])
+    for frame in range(5):
         assert all(word & ((1 << 27) - 1) == 0 for word in frame_amplitudes(words, frame))
-    assert any((word >> 26) & 1 for word in frame_amplitudes(words, 3))
+    assert any((word >> 26) & 1 for word in frame_amplitudes(words, 5))
 
 
 # Pass rule
-def pass_rule_errors(lanes):
-    """Only frame 4's floor accepts modes. At 8 lanes pass 2 follows sweep 4 and takes that
-    floor, and frames 7 and 8 project with it, so only they report valid amplitudes."""
+def pass_rule_errors(pass_of_frame=model.modes_pass):
+    """Only frame 7's floor accepts modes. Pass 1 takes it after pair 7, and frames 9 to 12
+    project with pass 1, so only they report valid amplitudes."""
     beats = []
-    frames = 12
+    frames = 16
     for phases in make_cases.common_mode_frames(seed=808, count=frames, rank=2, amplitude=900, noise=60, offset=0):
         beats += make_cases.frame_beats(phases)
     settings = [
         (0, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
-        (4, model.REG_RESIDUAL_FLOOR, 1),
-        (5, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
+        (7, model.REG_RESIDUAL_FLOOR, 1),
+        (8, model.REG_RESIDUAL_FLOOR, 0xFFFFFFFF),
     ]
-    words, state = model.run(beats, settings, lanes)
+    rule = model.modes_pass
+    model.modes_pass = pass_of_frame
+    try:
+        words, state = model.run(beats, settings)
+    except AssertionError as error:
+        return [str(error)]
+    finally:
+        model.modes_pass = rule
     errors = []
     flags = [[(word >> 26) & 1 for word in frame_amplitudes(words, frame)] for frame in range(frames)]
     valid = [frame for frame in range(frames) if any(flags[frame])]
-    if valid != [7, 8]:
-        errors.append(f"frames {valid} report valid amplitudes, expected [7, 8]")
-    elif flags[7] != flags[8]:
-        errors.append(f"frames 7 and 8 report valid flags {flags[7]} and {flags[8]}")
+    if valid != [9, 10, 11, 12]:
+        errors.append(f"frames {valid} report valid amplitudes, expected 9 to 12")
+    elif any(flags[frame] != flags[9] for frame in valid):
+        errors.append(f"frames 9 to 12 report valid flags {[flags[frame] for frame in valid]}")
     passes = state.read_register(model.REG_PASSES)
-    if passes != frames // 2:
-        errors.append(f"PASSES {passes}, expected {frames // 2}")
+    if passes != frames // 4:
+        errors.append(f"PASSES {passes}, expected {frames // 4}")
     rejected = state.read_register(model.REG_REJECTED)
-    if rejected != (frames // 2) * model.MODES - sum(flags[7]):
-        errors.append(f"REJECTED {rejected}, expected {(frames // 2) * model.MODES - sum(flags[7])}")
+    if rejected != (frames // 4) * model.MODES - sum(flags[9]):
+        errors.append(f"REJECTED {rejected}, expected {(frames // 4) * model.MODES - sum(flags[9])}")
     return errors
 
 
 def test_pass_rule():
-    assert pass_rule_errors(8) == []
+    assert pass_rule_errors() == []
 
 
-def test_pass_rule_check_catches_the_16_lane_rule():
-    assert pass_rule_errors(16)
+def test_pass_rule_check_catches_a_pass_one_frame_early():
+    assert pass_rule_errors(lambda frame: (frame + 4) // 4 - 2)
+
+
+def test_pass_rule_check_catches_the_eight_lane_rule():
+    assert pass_rule_errors(lambda frame: (frame + 1) // 2 - 2)
 
 
 @functools.lru_cache(maxsize=None)
@@ -242,37 +261,123 @@ def floor_case():
 
 
 def floor_case_flags(swapped_pass=None):
-    """Valid flags of every frame, with the floors of frames 2p and 2p + 1 swapped for one pass."""
+    """Valid flags of every frame, with the floors of frames 4p + 2 and 4p + 3 swapped for one pass."""
     beats, settings = floor_case()
-    pair = () if swapped_pass is None else (2 * swapped_pass, 2 * swapped_pass + 1)
+    pair = () if swapped_pass is None else (4 * swapped_pass + 2, 4 * swapped_pass + 3)
     settings = [(frame ^ 1 if frame in pair else frame, address, value) for frame, address, value in settings]
     words, _ = model.run(beats, settings)
-    return [[(word >> 26) & 1 for word in frame_amplitudes(words, frame)] for frame in range(16)]
+    return [[(word >> 26) & 1 for word in frame_amplitudes(words, frame)] for frame in range(20)]
 
 
 def test_floor_case_shows_the_floor_of_each_pass():
-    """Taking the odd frame's floor in pass p flips mode 5 in frame 2p + 3, its first user."""
+    """Taking frame 4p + 2's floor in pass p flips one mode in frame 4p + 5, its first user."""
     right = floor_case_flags()
-    assert all(right[frame][:5] == [1] * 5 for frame in range(3, 16))
-    assert [right[frame][5] for frame in range(3, 16, 2)] == [1, 0, 1, 0, 1, 0, 1]
-    for number in range(7):
+    assert all(sum(right[frame]) >= 5 for frame in range(5, 20))
+    assert [sum(right[frame]) for frame in range(5, 20, 4)] == [6, 5, 6, 5]
+    for number in range(4):
         wrong = floor_case_flags(number)
-        frame = 2 * number + 3
+        frame = 4 * number + 5
         assert wrong[:frame] == right[:frame]
-        assert wrong[frame][:5] == right[frame][:5] and wrong[frame][5] != right[frame][5]
+        assert sum(a != b for a, b in zip(wrong[frame], right[frame])) == 1
 
 
-def test_sweep_does_not_depend_on_lanes():
-    beats, _ = make_cases.case_workload()
-    states = [model.run(beats[:5 * TONES], (), lanes)[1] for lanes in model.LANE_CHOICES]
-    assert states[0].covariance == states[1].covariance
-    assert states[0].exponent == states[1].exponent and states[0].exponent > 0
+# Exponent steps inside a pass
+class RecordingModel(model.AkikikiModel):
+    """The model with each sweep's x, the start vector of each pass and each pass's result kept."""
+
+    def __init__(self):
+        super().__init__()
+        self.sweeps = []
+        self.start_modes = {}
+        self.pair_exponents = []
+        self.results = {}
+
+    def sweep(self, x, settings):
+        super().sweep(x, settings)
+        self.sweeps.append((list(x), settings.forget_shift))
+
+    def run_pair(self, sweep, settings):
+        number = sweep // 4
+        if sweep % 4 == 0:
+            self.start_modes[number] = [list(mode) for mode in self.halves[(number + 1) % 2][0]]
+        self.pair_exponents.append(self.exponent)
+        super().run_pair(sweep, settings)
+        if sweep % 4 == 3:
+            self.results[number] = self.halves[number % 2]
+
+
+class UncorrectedModel(RecordingModel):
+    """A copy that shifts every pair's Y as if the exponent had not moved since the pass began."""
+
+    def run_pair(self, sweep, settings):
+        if sweep % 4:
+            self.pass_exponent = self.exponent
+        super().run_pair(sweep, settings)
+
+
+def leading_mode_angles(model_class, beats, settings):
+    """Angle in degrees between each pass's mode 0 and a floating-point reference, which builds
+    each pair's rows of Y from an unquantized covariance after that pair's sweep and the pass's
+    own start vector."""
+    state = model_class()
+    for _, address, value in settings:
+        state.write_register(address, value)
+    for word in beats:
+        state.phase(word & 0xFFFFFF)
+
+    covariance = [[0.0] * TONES for _ in range(TONES)]
+    angles = []
+    y = None
+    for sweep, (x, forget) in enumerate(state.sweeps):
+        keep = 1.0 - 2.0 ** -forget
+        for i in range(TONES):
+            row = covariance[i]
+            scale = x[i] * 2.0 ** -forget
+            for j in range(TONES):
+                row[j] = row[j] * keep + scale * x[j]
+        number, blocks = model.sweep_pair(sweep)
+        if blocks[0] == 0:
+            start = state.start_modes[number][0]
+            y = [0.0] * TONES
+        for block in blocks:
+            for i in range(model.TILE * block, model.TILE * block + model.TILE):
+                y[i] = sum(c * v for c, v in zip(covariance[i], start))
+        if blocks[0] == 3 and number in state.results:
+            modes, flags = state.results[number]
+            mode = modes[0]
+            cosine = abs(sum(a * b for a, b in zip(mode, y))) / (rms(mode) * rms(y) * TONES)
+            angles.append(math.degrees(math.acos(min(1.0, cosine))) if flags[0] else 90.0)
+    return angles, state.pair_exponents
+
+
+POWER_ANGLE_LIMIT = 1.0
+
+
+def test_power_case_steps_the_exponent_inside_passes():
+    beats, settings = make_cases.case_power()
+    _, exponents = leading_mode_angles(RecordingModel, beats, settings)
+    inside = [number for number in range(len(exponents) // 4)
+              if len(set(exponents[4 * number:4 * number + 4])) > 1]
+    assert len(inside) >= 3 and max(exponents) - min(exponents) >= 4
+
+
+def test_power_case_follows_the_floating_point_leading_mode():
+    beats, settings = make_cases.case_power()
+    angles, _ = leading_mode_angles(RecordingModel, beats, settings)
+    assert len(angles) == 5 and max(angles) < POWER_ANGLE_LIMIT
+
+
+def test_power_check_catches_a_pass_without_the_exponent_correction():
+    beats, settings = make_cases.case_power()
+    angles, _ = leading_mode_angles(UncorrectedModel, beats, settings)
+    assert max(angles) > 10 * POWER_ANGLE_LIMIT
 
 
 # Case files
 def test_frame_pass_mapping():
-    assert [model.modes_pass(frame) for frame in range(8)] == [-2, -1, -1, 0, 0, 1, 1, 2]
-    assert [model.sweep_pass(sweep) for sweep in range(5)] == [0, None, 1, None, 2]
+    assert [model.modes_pass(frame) for frame in range(10)] == [-2, -1, -1, -1, -1, 0, 0, 0, 0, 1]
+    assert [model.sweep_pair(sweep) for sweep in range(5)] == [
+        (0, (0, 7)), (0, (1, 6)), (0, (2, 5)), (0, (3, 4)), (1, (0, 7))]
 
 
 def test_pacing_does_not_change_outputs():
@@ -301,20 +406,27 @@ def test_cases_reach_their_purpose():
         beats, settings = make_cases.CASES[name]()
         results[name] = model.run(beats, settings)
 
-    # Every frame from 3 on projects with valid modes of passes 0 to 6
+    # Every frame from 5 on projects with valid modes of passes 0 to 2
     words, state = results["workload"]
     frames = state.read_register(model.REG_FRAMES)
-    assert frames >= 16 and state.read_register(model.REG_PASSES) == frames // 2
-    assert all(any((word >> 26) & 1 for word in frame_amplitudes(words, frame)) for frame in range(3, frames))
+    assert frames >= 16 and state.read_register(model.REG_PASSES) == frames // 4
+    assert all(any((word >> 26) & 1 for word in frame_amplitudes(words, frame)) for frame in range(5, frames))
 
     assert results["saturate"][1].read_register(model.REG_SATURATED) > 0
     assert results["wrap"][1].read_register(model.REG_WRAPPED) > 3
     assert results["degenerate"][1].read_register(model.REG_REJECTED) > 0
 
-    # The settings case has a pass that rejects every mode between passes that accept
+    # In the settings case pass 2 rejects every mode between passes that accept
     words, state = results["settings"]
-    flags = [any((word >> 26) & 1 for word in frame_amplitudes(words, frame)) for frame in range(15)]
-    assert flags[9:15] == [True, True, False, False, True, True]
+    flags = [any((word >> 26) & 1 for word in frame_amplitudes(words, frame)) for frame in range(16)]
+    assert flags[5:16] == [True] * 8 + [False] * 3
+    assert state.read_register(model.REG_STATUS) & 0x7E
+
+    # Every case closes whole passes, so its counters hold once its last pass has ended
+    for name in make_cases.CASES:
+        beats, settings, *stops = make_cases.CASES[name]()
+        _, state = model.run(beats, settings, stops=stops[0] if stops else ())
+        assert state.read_register(model.REG_FRAMES) % 4 == 0, name
 
 
 def test_committed_cases_check():
