@@ -66,16 +66,15 @@
     "plusargs": [
       "+test=workload",
       "+test=spread",
-      "+test=burst",
       "+test=backpressure",
       "+test=settings",
       "+test=tones",
-      "+test=degenerate",
       "+test=kinds",
       "+test=resets",
       "+test=clear",
       "+test=floor",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=power"
     ]
   },
   "spec": "doc/plan.rst",
