@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Counter wrap runs of the whole block, and copies with one start condition halved, which must fail.
+# Counter wrap runs of the whole block, and copies with one start condition quartered, which must fail.
 # The argument picks the design runs (design), the copies (bad_input) or both (all, the default).
 set -u
 part=${1:-all}
@@ -26,7 +26,7 @@ run() {
   local name=$2
   shift 2
   "$out/$build/obj/Vtb_counter_wrap" "$@" > "$out/$build/$name.log" 2>&1
-  grep -q '^PASS$' "$out/$build/$name.log"
+  grep -q '^BENCH PASS$' "$out/$build/$name.log"
 }
 
 status=0
@@ -36,9 +36,10 @@ if ! build design "$root"; then
   exit 1
 fi
 
-# From frame 0, with F past 2^16 at the tenth frame, and with Pr, P and C past 2^16 as well
-for preset in "from_reset +frames=0 +passes=0" "frames_wrap +frames=65526 +passes=32763" \
-    "all_wrap +frames=65526 +passes=65531" "all_wrap_stalled +frames=65526 +passes=65531 +ready=1"; do
+# From frame 0, with F, S, K and O past 2^16 at the ninth frame, and with P and C past 2^16
+# after the second pass as well
+for preset in "from_reset +frames=0 +passes=0" "frames_wrap +frames=65528 +passes=16382" \
+    "all_wrap +frames=65528 +passes=65534" "all_wrap_stalled +frames=65528 +passes=65534 +ready=1"; do
   set -- $preset
   name=$1
   shift
@@ -53,8 +54,8 @@ fi
 
 [ "$part" = design ] && exit $status
 
-# Copies with one start condition halved, each of which must pass from reset and fail across the wrap
-halved() {
+# Copies with one start condition quartered, each of which must pass from reset and fail across the wrap
+weakened() {
   local name=$1
   local file=$2
   local expression=$3
@@ -74,7 +75,7 @@ halved() {
       echo "$name, from_reset: FAIL, the copy must pass away from the wrap"
       status=1
     fi
-    if run "$name" frames_wrap +case="$root/tests/cases/workload" +frames=65526 +passes=32763; then
+    if run "$name" frames_wrap +case="$root/tests/cases/workload" +frames=65528 +passes=16382; then
       echo "$name, frames_wrap: FAIL, not detected"
       status=1
     else
@@ -83,7 +84,8 @@ halved() {
   fi
 }
 
-# The projection's hold as P - floor((m + 1) / 2) + 1 >= 0, and sweep m's wait as Pr - floor((m + 1) / 2) >= 0
-halved halved cmd_project.sv "s/^  assign mode_lead = .*;/  assign mode_lead = passes_done - ((fit_number_next + 16'd1) >> 1) + 16'd1;/"
-halved halved_sweep cmd_sequencer.sv "s/^  assign products_ahead = .*;/  assign products_ahead = products_done - ((sweeps_done + 16'd1) >> 1);/"
+# The projection's hold as P - floor((m + 3) / 4) + 1 >= 0, and the wait of pair j for
+# normalize floor(j / 4) - 1 as P - floor(j / 4) >= 0
+weakened quartered cmd_project.sv "s/^  assign mode_lead = .*;/  assign mode_lead = passes_done - ((fit_number_next + 16'd3) >> 2) + 16'd1;/"
+weakened quartered_pair cmd_sequencer.sv "s/^  assign passes_ahead = .*;/  assign passes_ahead = passes_done - (pairs_done >> 2);/"
 exit $status

@@ -1,4 +1,4 @@
-// Counter wrap run of the whole block: a top-level case with F, S, Pr, P, O and C preset near 2^16
+// Counter wrap run of the whole block: a top-level case with F, S, K, P, O and C preset near 2^16
 `timescale 1ns / 1ps
 
 module tb_counter_wrap;
@@ -123,7 +123,7 @@ module tb_counter_wrap;
     end
   endtask
 
-  // Counters at frame F = base_frames with every unit idle: S = O = F, and Pr = P = C = F / 2
+  // Counters at frame F = base_frames with every unit idle: S = K = O = F, and P = C = F / 4
   task automatic preset_counters();
     logic [15:0] frames;
     logic [15:0] passes;
@@ -132,11 +132,11 @@ module tb_counter_wrap;
     u_dut.u_ingest.closes_accepted = frames;
     u_dut.u_ingest.frames_closed = frames;
     u_dut.u_sequencer.sweeps_done = frames;
-    u_dut.u_sequencer.products_done = passes;
+    u_dut.u_sequencer.pairs_done = frames;
     u_dut.u_normalizer.passes_done = passes;
     u_dut.u_normalizer.floor_index = passes;
     u_dut.u_project.fit_number = frames;
-    u_dut.u_project.fit_mode_half = frames[1] ^ frames[0];
+    u_dut.u_project.fit_mode_half = frames[2];
     u_dut.u_project.outputs_done = frames;
     u_dut.u_regs.u_status.outputs_seen = frames;
     u_dut.u_regs.u_status.passes_seen = passes;
@@ -147,13 +147,13 @@ module tb_counter_wrap;
       case_dir = "tests/cases/workload";
     end
     if (!$value$plusargs("frames=%d", base_frames)) begin
-      base_frames = 65526;
+      base_frames = 65528;
     end
     if (!$value$plusargs("passes=%d", base_passes)) begin
-      base_passes = 32763;
+      base_passes = 16382;
     end
     void'($value$plusargs("ready=%d", ready_mode));
-    if (base_frames % 2 != 0 || 16'(2 * base_passes - base_frames) != 16'd0) begin
+    if (base_frames % 4 != 0 || 16'(4 * base_passes - base_frames) != 16'd0) begin
       $fatal(1, "preset %0d frames and %0d passes is no idle state", base_frames, base_passes);
     end
 
@@ -204,7 +204,7 @@ module tb_counter_wrap;
     repeat (4) @(posedge clk_core);
     @(negedge clk_core);
     preset_counters();
-    $display("preset F = S = O = %0d, Pr = P = C = %0d; %0d frames and %0d passes to run", base_frames, base_passes,
+    $display("preset F = S = K = O = %0d, P = C = %0d; %0d frames and %0d passes to run", base_frames, base_passes,
              case_frames, case_passes);
 
     // Beats with the case's own pacing
@@ -215,8 +215,8 @@ module tb_counter_wrap;
       do begin
         @(posedge clk_core);
         if (cycle > TIMEOUT) begin
-          $display("ERROR beat %0d of %0d not taken: F %0d S %0d Pr %0d P %0d O %0d", b, beat_total,
-                   u_dut.frames_closed, u_dut.sweeps_done, u_dut.products_done, u_dut.passes_done, u_dut.outputs_done);
+          $display("ERROR beat %0d of %0d not taken: F %0d S %0d K %0d P %0d O %0d", b, beat_total,
+                   u_dut.frames_closed, u_dut.sweeps_done, u_dut.pairs_done, u_dut.passes_done, u_dut.outputs_done);
           $fatal(1, "FAIL time-out");
         end
       end while (!s_phase_tready);
@@ -238,7 +238,7 @@ module tb_counter_wrap;
     expect_counter("F", 32'(u_dut.frames_closed), {16'd0, 16'(base_frames + case_frames)});
     expect_counter("S", 32'(u_dut.sweeps_done), {16'd0, 16'(base_frames + case_frames)});
     expect_counter("O", 32'(u_dut.outputs_done), {16'd0, 16'(base_frames + case_frames)});
-    expect_counter("Pr", 32'(u_dut.products_done), {16'd0, 16'(base_passes + case_passes)});
+    expect_counter("K", 32'(u_dut.pairs_done), {16'd0, 16'(base_frames + case_frames)});
     expect_counter("P", 32'(u_dut.passes_done), {16'd0, 16'(base_passes + case_passes)});
     expect_counter("C", 32'(u_dut.u_normalizer.floor_index), {16'd0, 16'(base_passes + case_passes)});
     expect_counter("FRAMES", u_dut.u_regs.counters[0], 32'(case_frames));
@@ -246,9 +246,10 @@ module tb_counter_wrap;
     $display("RESULT case=%s frames=%0d passes=%0d words=%0d cycles=%0d errors=%0d", case_dir, case_frames, case_passes,
              words_seen, cycle, errors);
     if (errors != 0) begin
+      $display("BENCH FAIL: %0d errors", errors);
       $fatal(1, "FAIL");
     end
-    $display("PASS");
+    $display("BENCH PASS");
     $finish;
   end
 
