@@ -5,10 +5,10 @@ Akikiki-CMD specification
 Akikiki-CMD removes the common-mode signal from the 128 tones of one MKID
 feedline. Every 8,192 cycles a frame of 128 16-bit phases arrives on a
 valid/ready stream. Ingest removes each tone's running mean and stores the
-frame. Eight multiply-accumulate lanes update a 128 x 128 covariance from
+frame. Four multiply-accumulate lanes update a 128 x 128 covariance from
 every frame, with exponential forgetting and dithered rounding, and run one
 subspace iteration (Y = C V, then Gram-Schmidt) against the six current modes
-every second frame.
+every fourth frame, a quarter of its product after each frame.
 The projection unit fits six amplitudes to each frame and subtracts the fitted
 modes. Cleaned phases and amplitudes leave on a 32-bit stream, and AXI4-Lite
 registers hold the settings and counters.
@@ -33,75 +33,92 @@ cmd_sram_512x32, cmd_sram_256x32   macro wrappers with the read register beside 
 cmd_clock_gate, cmd_reset_sync     clock gate and reset synchronizer wrappers
 =================================  ====================================================
 
-The top has the parameter ``LANES``, set to 8, which the sequencer requires.
-The 16-lane design was built first and gave 130,888 cells against the planned
-90,000, so the lanes were halved (Floorplan, Size). The 4-lane schedule is not
-built.
+The top has the parameter ``LANES``, set to 4, which the sequencer and lanes
+require. The 16-lane design was built first and gave 130,888 cells against the
+planned 90,000, and 8 lanes still gave 104,583, so the lanes were halved twice
+(Floorplan, Size).
 
 Frame schedule
 ==============
 
 Frame m is the m-th frame closed since the core reset, and it lives in
-frame-buffer half m mod 2. A pass (one product and one normalize) spans two
-frames, and pass p belongs to frames 2p and 2p + 1. A frame's work starts when
+frame-buffer half m mod 2. A pass (one product and one normalize) spans four
+frames, and pass p belongs to frames 4p to 4p + 3. A frame's work starts when
 its tone-127 phase is accepted.
 
 ============  ================  ========================  ==============================================
-step          unit              cycles at 8 lanes         derivation
+step          unit              cycles at 4 lanes         derivation
 ============  ================  ========================  ==============================================
 fit           projection        during the input          one phase a cycle, from the ingest stream
 output        projection        134                       128 phase words and 6 amplitude words, one a cycle
 update sweep  sequencer, lanes  about 1,180, every frame  512 words per covariance bank, each read and written on one port
-product       lanes, reduce     about 10,500, every pass  16 sub-passes of 822 - 48R cycles (Product)
+pair          lanes, reduce     about 5,280, every frame  row blocks k and 7 - k, 4 x 1,308 cycles and the loads (Product)
 normalize     normalizer        about 1,250, every pass   7 streams of 128 tones, 6 square roots and reciprocals of about 60 cycles
 ============  ================  ========================  ==============================================
 
 The sweep is limited by the covariance banks, which use port 0 alone. Each of
 the 512 words of a bank is read once and written once, so the sweep needs
 1,024 port cycles, and the tone loads of the four diagonal pairs bring it to
-about 1,180. The lanes run sweep 0, product 0, sweep 1, sweep 2, product 1,
-sweep 3, sweep 4, product 2 and so on, so product p runs right after sweep 2p.
-Pass p therefore sees the covariance of frames 0 to 2p, and no sweep runs
-during a pass. The normalize of pass p runs after product p, beside sweeps
-2p + 1 and 2p + 2, which do not touch the mode banks. It is only about 50
-cycles longer than sweep 2p + 1, and product p + 1 waits for sweep 2p + 2
-anyway, so the normalize does not hold the lanes.
+about 1,180. Each lane keeps one sweep multiplier for each of its two banks,
+so the sweep is as long as at eight lanes. A whole product at four lanes
+takes about 20,930 cycles, more than two frame periods, so it is spread over
+the four frames of its pass. After sweep 4p + k (k = 0 to 3) the lanes run
+pair 4p + k, which computes row blocks k and 7 - k of pass p, so the lanes
+run sweep 0, pair 0, sweep 1, pair 1 and so on. Pairing k with 7 - k gives
+every pair the same length, 5,232 cycles of columns (Product), where two
+blocks in index order would take 7,564 cycles after the first sweep of a
+pass and 5,260 after the last. The normalize of pass p follows pair 4p + 3
+and runs beside sweep 4p + 4, which does not touch the mode banks. It is only
+about 70 cycles longer than that sweep, and pair 4p + 4 waits for it.
 
-Per pair of frames the lanes are busy for two sweeps and one product, about
-2 x 1,180 + 10,500 = 12,860 cycles, or 6,430 a frame. Ingest's writes have
-priority on the frame-buffer and variance ports and can take one cycle from
-each per accepted phase, so a frame arriving during a sweep or a product costs
-at most 128 more cycles. That leaves about 1,600 cycles (20%) of the 8,192.
-The workload run measured 6,558 cycles a frame (frame_cycles, in the sign-off
-run of lock, design and bench at ab792de). With frames offered back to back,
-frames close in pairs, so the figure is a mean over whole pairs.
+Each pair uses the covariance as its own sweep left it, so the rows of one
+pass come from four different covariances (Product, Known limitations).
+
+Per frame the lanes are busy for one sweep and one pair, about
+1,180 + 5,280 = 6,460 cycles. Ingest's writes have priority on the
+frame-buffer and variance ports and can take one cycle from each per
+accepted phase, so a frame arriving during a sweep or a pair costs at most 128
+more cycles. That leaves about 1,600 cycles (20%) of the 8,192. With frames
+offered back to back, frame m + 2 can open only once sweep m has freed its
+half, and frame 4p + 5 also waits for normalize p, so the closes of each
+group of four are unevenly spaced. The workload run measured a mean of 6,566
+cycles a frame over whole groups of four frames, at most 6,571 a frame over
+any four consecutive frames, and 13,111 cycles as the longest gap between two
+closes (frame_cycles and the run's own report, in the bench run of sign-off at
+commit 22265b0). The frame rate is therefore met as a mean over whole groups
+of four frames, which is the figure that frame_cycles gives, and not frame by
+frame.
 
 A unit starts when the counters between the units allow it. F counts closed
-frames, S sweeps, Pr products, P passes, O output frames and C the residual
-floors taken for passes. All are 16-bit counters. Each condition compares two
-counters at one scale, doubling Pr or P where it meets a frame or sweep count,
-and reads the 16-bit difference as signed. No condition halves a counter, so
-every comparison stays exact through the wrap.
+frames, S sweeps, K pairs, P passes, O output frames and C the residual floors
+taken for passes. All are 16-bit counters. Each condition compares two
+counters at one scale, multiplying P or C by four where it meets a frame,
+sweep or pair count, and reads the 16-bit difference as signed. No condition
+divides a counter, and 2^16 is a multiple of four, so every comparison stays
+exact through the wrap.
 
 ==============================  ========================================================================
 step                            may start when
 ==============================  ========================================================================
-any beat once F frames closed   O = F (frame F - 1 has been sent) and 2P - F >= F[0] - 2 (frame F's modes are complete)
+any beat once F frames closed   O = F (frame F - 1 has been sent) and 4P - F >= -1 - ((F + 3) mod 4) (frame F's modes are complete)
 start of frame F, none open     also F - S <= 1 (its buffer half is free)
-sweep m (m = S)                 F - S >= 1 and 2Pr - S >= S[0] (sweep 2p + 1 waits for product p)
-product p (p = Pr)              S - 2Pr >= 1 (sweep 2p is done) and P - Pr >= 0
-Y write of pass p               O - 2Pr >= 1 (frame 2p, the last reader of the half, has been sent)
-normalize p (p = P)             Pr - P >= 1 and C - P >= 1
-fit of frame m                  with each phase, which ingest takes only once 2P - m >= m[0] - 2
+sweep m (m = S)                 F - S >= 1 and K - S >= 0 (pair m - 1 is done)
+pair j (j = K)                  S - K >= 1 (sweep j is done) and 4P - K + (K mod 4) >= 0 (normalize floor(j / 4) - 1 is done)
+Y write of pair j               O - K >= 1 (frame j, for j = 4p the last reader of the half, has been sent)
+floor of pass c (c = C)         S - 4C >= 4 (sweep 4c + 3 is done), and pass c - 1 has taken its own floor
+normalize p (p = P)             K - 4P >= 4 (pair 4p + 3 is done) and C - P >= 1
+fit of frame m                  with each phase, which ingest takes only once 4P - m >= -1 - ((m + 3) mod 4)
 ==============================  ========================================================================
 
-For example, frame 3 needs pass 0, so 2P - 3 >= -1 asks for P >= 1, and
-frame 4 also needs pass 0, so 2P - 4 >= -2 asks for P >= 1 too.
+For example, frame 5 needs pass 0, so 4P - 5 >= -1 asks for P >= 1, and
+frame 8 also needs pass 0, so 4P - 8 >= -4 asks for P >= 1 too. Frame 9 is
+the first user of pass 1 (4P - 9 >= -1, P >= 2).
 
-Pass p uses the RESIDUAL_FLOOR of frame 2p, whose set lives with frame-buffer
-half 0. The normalizer copies it into a pending register when sweep 2p ends
-(odd sweeps load nothing), and normalize p copies that register into its own
-when it starts, so a floor held only by odd frames is never used.
+Pass p uses the RESIDUAL_FLOOR of frame 4p + 3, whose set lives with
+frame-buffer half 1. The normalizer copies it into a pending register when
+sweep 4p + 3 ends (other sweeps load nothing), and normalize p copies that
+register into its own when it starts, so a floor held only by the other three
+frames of a pass is never used.
 
 s_phase_tready is a register loaded from the state of the next cycle, so that
 s_phase_tdata and s_phase_tvalid do not reach the ready port within a cycle.
@@ -117,10 +134,10 @@ output, and the projection fits every phase one cycle after ingest writes
 it.
 
 With phases spread one every 64 cycles the modes are never the cause of a
-hold. Pass p ends about 1,180 + 10,500 + 1,250 = 12,930 cycles after frame 2p
-closes, and its first user is frame 2p + 3, whose first phase comes about
-16,500 cycles after that close. Frames 2p + 1 and 2p + 2 use pass p - 1, which
-ended long before. Each frame start still waits for the previous frame's
+hold. Pass p ends with normalize p, about 1,180 + 5,280 + 1,250 = 7,710 cycles
+after frame 4p + 3 closes, and its first user is frame 4p + 5, whose first
+phase comes about 8,350 cycles after that close. Frames 4p + 1 to 4p + 4 use
+pass p - 1, which ended long before. Each frame start still waits for the previous frame's
 output (O = F). Without back-pressure that output ends about 150 cycles after
 its close (134 words after the 16 cycles below), and s_phase_tready rises on
 the third edge after the last word's transfer, so a spread sender holds up to
@@ -128,8 +145,8 @@ two phases at each frame start, and about ten after a core reset, while the
 init sweep runs. While m_clean_tready is low during frame m's output, no phase
 of frame m + 1 is taken, so the sender must also hold phases for as long as
 the output is stalled. With frames offered back to back, the lanes set the
-pace, and frame 2p + 1 waits for pass p - 1, whose normalize ends about 30
-cycles after sweep 2p - 1.
+pace, and frame 4p + 5 waits for normalize p, which ends about 70 cycles after
+sweep 4p + 4.
 
 The first cleaned phase must leave at most 16 cycles after the frame's last
 phase is accepted, counted from the accepting edge of tone 127 to the edge of
@@ -168,12 +185,10 @@ edge  tone 127 and the fit                            tone 0 and the output
 
 That uses the whole budget, so any further stage on this path breaks the
 limit. Every bench run that measures the figure gave 16 (clean_latency_cycles,
-in the sign-off run of lock, design and bench at ab792de).
+in the bench run of sign-off at commit 22265b0).
 
-The sequencer is built for 8 lanes only, one lane for each covariance bank,
-and does not elaborate with another LANES. At 4 lanes each lane would have to
-serve two banks, and at 16 the old one-row lanes return, so either size needs
-its own lane and sequencer.
+The sequencer and lanes are built for 4 lanes only, one lane for each pair of
+covariance banks, and do not elaborate with another LANES.
 
 Mode halves and ownership
 =========================
@@ -181,22 +196,25 @@ Mode halves and ownership
 Each of the three mode banks holds two halves of 128 words. Pass p reads the
 result of pass p - 1 from half (p - 1) mod 2 as V and writes Y, then its own
 result, into half p mod 2. Frame m's projection uses pass
-floor((m + 1) / 2) - 2 from half floor((m + 1) / 2) mod 2, so frames 2p + 1 and
-2p + 2 use pass p - 1, and frames 0, 1 and 2 use the reset modes. The
-projection takes the mode half and the valid flags from bit 1 of m + 1, and
-the frame-buffer half, the received mask and the settings set from bit 0 of m.
-Which modes a frame uses is therefore fixed by frame and pass numbers, and
-timing decides only stalls.
+floor((m + 3) / 4) - 2 from half floor((m + 3) / 4) mod 2, so frames 4p + 5 to
+4p + 8 use pass p, and frames 0 to 4 use the reset modes. This is the newest
+pass that has ended before the frame can start its fit in every input
+pattern. The projection takes the mode half and the valid flags from bit 2 of
+m + 3, and the frame-buffer half, the received mask and the settings set from
+bit 0 of m. Which modes a frame uses is therefore fixed by frame and pass
+numbers, and timing decides only stalls.
 
-For example, frame 5 uses pass 1 from half 1, and frame 6 lives in
-frame-buffer half 0 but also uses pass 1 from half 1. Frame 7 is the first
-user of pass 2, from half 0.
+For example, frame 9 uses pass 1 from half 1, frame 10 lives in frame-buffer
+half 0 and also uses pass 1 from half 1, and frame 13 is the first user of
+pass 2, from half 0.
 
-Half p mod 2 last held pass p - 2, which frames 2p - 1 and 2p use, so pass p
-writes its half only after frame 2p has sent its last word (O - 2Pr >= 1).
-After a core reset both halves hold the first six unit vectors (entry 32767
-at tone k for mode k) with every valid flag 0, so nothing is subtracted until
-a pass produces a valid mode.
+Half p mod 2 last held pass p - 2, which frames 4p - 3 to 4p use, so pass p
+writes Y into its half only after frame 4p has sent its last word. The
+sequencer holds the Y writes of every pair j until frame j has been sent
+(O - K >= 1), which for j = 4p is that condition and for the other pairs of a
+pass holds anyway at the frame rate. After a core reset both halves hold the
+first six unit vectors (entry 32767 at tone k for mode k) with every valid
+flag 0, so nothing is subtracted until a pass produces a valid mode.
 
 Every pass is complete. A mode whose residual falls below the floor is marked
 invalid and replaced by a restart vector, and the other modes of the pass stay
@@ -226,10 +244,10 @@ m    diagonal pair slot            slots
 ===  ============================  ========
 
 The word of slot s, tile column b (0 to 15) is at address s x 16 + b in every
-bank. Bank l holds tile row a = 2l in bits [15:0] and a = 2l + 1 in bits
-[31:16], and lane l takes bank l alone and handles both of its tile rows. One
-word from each bank is one tile column of 16 entries, so the eight lanes see a
-whole tile column in one read, with no crossbar.
+bank. Bank b holds tile row a = 2b in bits [15:0] and a = 2b + 1 in bits
+[31:16]. Lane l takes banks 2l and 2l + 1 and handles their four tile rows,
+4l to 4l + 3. One word from each bank is one tile column of 16 entries, so the
+four lanes see a whole tile column in one read, with no crossbar.
 
 * Off-diagonal tile (R, S), R < S: entry (a, b) = C[16R + a][16S + b].
 * Diagonal pair m, a < b: entry (a, b) = C[32m + a][32m + b].
@@ -237,8 +255,8 @@ whole tile column in one read, with no crossbar.
 * Diagonal pair m, a = b: unused, written 0.
 
 For example, C[5][40] is in tile (0, 2), slot 2, at address 40 of bank 2,
-bits [31:16], on lane 2. C[50][60] is in diagonal pair 1 with a = 12 and
-b = 2, at address 226 of bank 6, bits [15:0], on lane 6.
+bits [31:16], on lane 1. C[50][60] is in diagonal pair 1 with a = 12 and
+b = 2, at address 226 of bank 6, bits [15:0], on lane 3.
 
 The variances C[i][i] use the same mantissa format and exponent and are held
 in the variance and mean bank at word 128 + i, bits [15:0].
@@ -252,72 +270,78 @@ the variance bank's ports.
 Product
 =======
 
-The product computes row block R in two sub-passes, s = 0 and then s = 1. In
-sub-pass s lane l owns row 16R + 2l + s and six 40-bit accumulators, one per
-mode. Each sub-pass visits the slot tiles of the block in the order of the
-table. A column takes six cycles, one mode a cycle.
+Pass p computes Y = C V over its four pairs. Pair 4p + k computes row blocks
+k and then 7 - k, each in four sub-passes, s = 0 to 3. In sub-pass s lane l
+owns row 16R + 4l + s and six 40-bit accumulators, one per mode. Each
+sub-pass visits the slot tiles of the block in the order of the table. A
+direct or variance column takes six cycles, one mode a cycle, and a reduction
+column twelve.
 
 ==============================  ========================  ======================================  ======================================
-visit                           columns                   multiplier A                            multiplier B
+visit                           columns                   multiplier A (bank 2l)                  multiplier B (bank 2l + 1)
 ==============================  ========================  ======================================  ======================================
-(S, R), S < R, reduction        the 8 with b mod 2 = s    low entry x held v, to the tree         high entry x held v, to the tree
-diagonal pair of R, reduction   the 8 with b mod 2 = s    low entry of the triangle x held v      high entry of the triangle x held v
+(S, R), S < R, reduction        the 4 with b mod 4 = s    low, then high entry x held v, to the tree  low, then high entry x held v, to the tree
+diagonal pair of R, reduction   the 4 with b mod 4 = s    the same, on the triangle of R          the same, on the triangle of R
 variance                        one                       C_ii x v_i of the owned row             idle
 diagonal pair of R, direct      16                        owned entry of the triangle x v_j       idle
 (R, S), S > R, direct           16                        owned entry x v_j, v_j broadcast        idle
 ==============================  ========================  ======================================  ======================================
 
-The owned entry is the low entry in sub-pass 0 and the high entry in
-sub-pass 1. An even row block uses the upper triangle of its diagonal pair
-(a < b) and an odd one the lower triangle (a > b), and the other entries are
-multiplied as 0.
+The owned entry is entry s of the lane, tile row 4l + s. An even row block
+uses the upper triangle of its diagonal pair (a < b) and an odd one the lower
+triangle (a > b), and the other entries are multiplied as 0.
 
-In a reduction column b every lane multiplies both of its entries with the v
-of their tile rows, so the 16 products of the 16-input adder tree are the
-whole column, and the sum belongs to row 16R + b. That row is owned in this
-sub-pass by lane b / 2, because a reduction visit takes only the columns of
-the sub-pass's parity. The tree returns the sum to that lane several cycles
-after the lane has moved on, so each accumulator takes a second input for
-returned sums, and the round trip is padded to exactly one column. The
-reduction visits come first and the variance column follows them, so the
-last returned sum of a sub-pass is added before its direct visits.
+In a reduction column b every lane multiplies its four entries with the v of
+their tile rows, the entries of tile rows 4l and 4l + 2 in the first six
+cycles and those of 4l + 1 and 4l + 3 in the last six. The 8-input adder tree
+sums each half, so the two halves together are the whole column, and the sum
+belongs to row 16R + b. That row is owned in this sub-pass by lane b / 4,
+because a reduction visit takes only the columns with b mod 4 = s. The tree
+returns each half's sum to that lane exactly six cycles after its products
+left, while the lane works on the next half or column, so each accumulator
+takes a second input for returned sums. The reduction visits come first and
+the variance column follows them, so the last returned sum of a sub-pass is
+added before its direct visits.
 
-Each lane holds the v of its two tile rows for the six modes, and a second
-set that is loaded for the next reduction visit during the current one, two
-mode-bank reads a column. The first reduction visit of every sub-pass takes
-the v of row block 0, which is loaded during the previous sub-pass's direct
-part of the diagonal pair, or before the pass for its first sub-pass. The
-variances of row block R are loaded into the lanes before sub-pass (R, 0) and
-serve both sub-passes.
+Each lane holds the v of its four tile rows for the six modes, and a second
+set that is loaded for the next reduction visit during the current one (16
+mode-bank reads). The first reduction visit of every sub-pass takes the v of
+row block 0, which is loaded before the pair and then during the previous
+sub-pass's direct part of the diagonal pair. The variances of row block k are
+loaded into the lanes before the pair, and those of 7 - k once the variance
+column of block k's last sub-pass has left the lanes. Each set serves the
+four sub-passes of its block.
 
-Sub-pass (R, s) takes 8R + 8 + 1 + 16 + 16(7 - R) = 137 - 8R columns, that is
-822 - 48R cycles, so the two sub-passes of all eight row blocks take
-2 x (8 x 822 - 48 x 28) = 10,464 cycles. With the loads before the first
-sub-pass, a flush column and the last Y writes, a pass took 10,512 cycles
-without input traffic and 10,639 while a frame arrived, because the variance
-loads share the variance bank's read port with ingest. We counted these with a
-cycle monitor in a copy of the sequencer at 3a00a2c, in the simulator's
-workload run. Each lane
-multiplies both entries in reduction columns, so a reduction visit takes 48
-cycles a sub-pass, against 96 for a direct visit, and the pass stays below
-2 x 774 cycles a row block.
+Sub-pass (R, s) takes 4R + 4 reduction columns, the variance column and
+16 + 16(7 - R) direct columns, that is 12 (4R + 4) + 6 + 96 + 96 (7 - R) =
+822 - 48R cycles. Pair k takes 4 (822 - 48k) + 4 (822 - 48 (7 - k)) = 5,232
+cycles of columns for every k, and a pass 4 x 5,232 = 20,928. The loads
+before the pair, a flush column and the last Y writes add about 50 cycles to
+a pair, and variance loads that meet ingest's mean reads on the variance
+bank's read port add up to about 128 more while a frame arrives.
 
-The eight rows of a sub-pass move out of the accumulators in the first column
-of the next sub-pass, and the sequencer writes them as eight Y words during
-that sub-pass. The next sub-pass but one starts only after those writes.
+The four rows of a sub-pass move out of the accumulators in the first column
+of the next sub-pass, and the sequencer writes them as four Y words during
+that sub-pass, one for each lane. The next sub-pass but one starts only after
+those writes.
 
 The sum is exact in 40 bits, with C in mantissas and v in Q1.15, so the order
-of its terms does not change it. It is stored as y = sat16(Y >>> ys) with
-ys = 19 - (E_now - E_pass_start), where E_now is the exponent when row i's
-block is computed. No sweep runs during a pass (Frame schedule), so ys = 19.
-That shift is the smallest that cannot
-overflow. With ``|c| <= 2^15`` and a unit-norm v, ``|Y| <= 2^15 x 2^15 x sqrt(128)``,
-about 2^33.5, and the shift brings that below 2^15. For example, a flat
-rank-one covariance with every entry 2^13 and the flat mode (entries 2,896)
-gives y = 5,792 at every tone. The bound holds only for modes of unit norm,
-so saturation is still possible after rounding has moved a mode far from
-it, and saturated entries are counted (SATURATED). Known limitations says when
-that happens.
+of its terms does not change it. Sweeps run between the pairs of a pass, so
+the shared exponent can step inside a pass, after a core reset and with every
+step of input power. Each pair's rows are therefore scaled to the exponent of
+the pass's first pair, y = sat16(Y >>> ys) with ys = 19 - (E_j - E_4p), where
+E_j is the exponent after sweep j and E_4p the one after sweep 4p. At most
+three sweeps lie between the first and the last pair of a pass, and each moves
+the exponent by at most one, so ys stays within 16 to 22. A shift of 19 is the
+smallest that cannot overflow on one covariance. With ``|c| <= 2^15`` and a
+unit-norm v, ``|Y| <= 2^15 x 2^15 x sqrt(128)``, about 2^33.5, and the shift
+brings that below 2^15. For example, a flat rank-one covariance with every
+entry 2^13 and the flat mode (entries 2,896) gives y = 5,792 at every tone.
+If the exponent has stepped up by one for the pair of blocks 3 and 4, their
+stored mantissas are 2^12 and ys is 18, which gives the same 5,792. The bound
+holds only for modes of unit norm and a covariance that does not grow inside
+the pass, so saturation is still possible, and saturated entries are counted
+(SATURATED). Known limitations says when that happens.
 
 Number formats and rounding
 ===========================
@@ -386,10 +410,13 @@ normalizer    16'h1D2C                                          once per tone fo
 ============  ================================================  ===========================================
 
 A column uses the state before the step. There are 16 tile-row generators,
-and lane l holds those of rows 2l and 2l + 1. Their seeds for a = 0 to 15 are
+one a tile row and not one a lane or bank, and lane l holds those of rows 4l
+to 4l + 3. Their seeds for a = 0 to 15 are
 ACE1, A3EE, B2FF, 81CC, 90DD, E7AA, F6BB, C588, D499, 2B66, 3A77, 0944, 1855,
 6F22, 7E33 and 4D00, none of them 0. The sweep and its dither are therefore
-the same as with one lane per tile row.
+the same at every lane count. One generator a bank would not do: the two rows
+of bank 0 hold 16'hB387 and 16'h8FB9 in the third column after the seeds, so
+with a fraction of 16'h6000 tile row 0 rounds up and tile row 1 down.
 
 Normalize
 =========
@@ -453,13 +480,16 @@ The settings cross from the bus domain into a set held with each frame-buffer
 half. The set is copied at the frame's first accepted phase and holds
 MEAN_SHIFT, FORGET_SHIFT, DITHER_EN, CLEAN_EN, MODE_COUNT and RESIDUAL_FLOOR.
 MEAN_SHIFT applies from that first phase on. The frame's fit, output and sweep
-use its set. Pass p, its product and its normalize, uses the set of frame 2p,
-whose sweep it follows. The normalize outlasts the half, so RESIDUAL_FLOOR of
-frame 2p is taken into a pending register when sweep 2p ends, and odd sweeps
-load nothing. Normalize p copies the pending register when it starts and uses
-that copy for every column, so a floor held only by odd frames is never used.
-A write during a frame therefore applies from the next frame, whatever the
-spacing of the phases.
+use its set. A pair reads no setting. The normalize of pass p uses
+RESIDUAL_FLOOR of frame 4p + 3, the frame whose sweep its last pair follows.
+The normalize outlasts that frame's half, so the floor is taken into a
+pending register when sweep 4p + 3 ends, and the other sweeps load nothing.
+Normalize p copies the pending register when it starts and uses that copy for
+every column, so a floor held only by frames 4p to 4p + 2 is never used. A
+write during a frame therefore applies from the next frame, whatever the
+spacing of the phases, and a change between the frames of one pass reaches
+the sweeps of the later frames and, for the floor, the pass only if it is
+made before frame 4p + 3.
 
 Clocks and resets
 =================
@@ -521,14 +551,13 @@ The block was planned at about 90,000 cells (1.05 mm2), with ``LANES`` set at
 synthesis to come nearest that count. The lanes were first built at 16 and
 gave 130,888 cells, because each lane takes about 3,300 cells and the
 normalizer about 21,000. At 8 lanes, one lane per covariance bank, the same
-synthesis gives 104,583 cells (RTL of 21d2b95). A 4-lane sequencer is not
-written, so its count is an estimate from the 8-lane netlist: about 98,000
-cells if every lane keeps both sweep multipliers, because the sweep is limited
-by the bank ports and must keep its length, or 82,000 to 85,000 with half the
-sweep multipliers and a sweep of about 2,300 cycles. Eight lanes hold the frame
-rate with margin (6,558 cycles a frame, Frame schedule) and refresh the modes
-every second frame, so we build 8. The count stays above the plan, mostly in
-the normalizer and the per-row accumulators that every lane count keeps.
+synthesis gave 104,583 cells (RTL of 21d2b95). At 4 lanes each lane serves
+two banks and keeps one sweep multiplier for each, because the sweep is
+limited by the bank ports and must keep its length, and the synthesis of the
+four-lane RTL of 6f33c6e gives 86,554 cells. That count replaces 90,000 as the
+planned size, and no unit is padded or cut to move it. Four lanes hold the
+frame rate as a mean over whole groups of four frames (6,566 cycles a frame,
+Frame schedule) and refresh the modes every fourth frame.
 
 Trial floorplan
 ---------------
@@ -1088,7 +1117,27 @@ Known limitations
   2^(30 - 6 - (n - 1)) to an entry, which reaches the mantissa's 2^15 for
   n up to 10. A common mode near full scale therefore saturates the
   covariance for about the first ten frames after a reset, and the modes of
-  those passes come from a clipped covariance.
+  those passes come from a clipped covariance. The same holds after a step of
+  input power that the exponent, one step a sweep, cannot follow. With
+  FORGET_SHIFT at 3, doubling the amplitude of a common mode keeps the
+  covariance unclipped (the ``power`` case), but a factor of four clips it
+  for a few sweeps, and the leading mode of the pass that meets the step lies
+  more than 5 degrees off the floating-point reference
+  (``test_limitation_fast_power_step`` in the model's self-checks).
+* Each pair of a pass uses the covariance after its own sweep, so a
+  covariance that grows or shrinks inside a pass tilts the modes, and the
+  exponent correction (Product) does not remove that. After a core reset with
+  every phase at 256, FORGET_SHIFT 6, MEAN_SHIFT 8 and dither off, every entry
+  is 1,024, 2,024, 3,009 and 3,970 after sweeps 0 to 3, pass 0's rows of
+  blocks 3 and 4 are 3.9 times those of blocks 0 and 7, and its first mode
+  lies 23.8 degrees from the flat leading mode. Passes 1 to 4 lie 9.1, 5.4,
+  3.7 and 2.7 degrees off, because each pass starts from the previous one.
+  A common mode whose amplitude changes from frame to frame does the same:
+  16 rank-one frames of random amplitude between 150 and 250 leave more than
+  5% of the last frame after subtracting mode 0, against under 2% with a
+  constant amplitude (``test_limitation_changing_amplitude`` in the model's
+  self-checks). After the first few hundred frames the forgetting averages the
+  changes out.
 * The means also start at 0 and follow the phases with a time constant of
   2^MEAN_SHIFT frames (256 at the default), so a static phase offset looks
   like a common signal for the first few hundred frames after a core reset.
@@ -1097,10 +1146,11 @@ Known limitations
   whose normalized modes can be far from unit norm. The default floor of 2^16
   lets noise modes through in the first passes after a reset, while the
   covariance has low rank and saturated entries.
-* Y saturates only for a mode far from unit norm (Product), so SATURATED
-  stays 0 in ordinary data. Only a constructed case makes it count (the
-  ``saturate`` case, a long mode from a low floor and then a frame along it,
-  which ``+test=clear`` replays).
+* Y saturates for a mode far from unit norm or a covariance that grows inside
+  a pass (Product). A long mode from a low floor and then a frame along it
+  makes it count (the ``saturate`` case, which ``+test=clear`` replays), and
+  so does a common mode near full scale in the first passes after a core
+  reset.
 * The input holds at the start of each frame and during output back-pressure
   (Frame schedule), so a sender with one phase every 64 cycles must buffer up
   to two phases at a frame start, about ten after a core reset, and any phases
@@ -1109,8 +1159,8 @@ Known limitations
 Build status
 ============
 
-The repository holds the RTL of every unit at ``LANES = 8``, the reference
-model with its cases, unit testbenches, the top-level testbench with its twelve
+The repository holds the RTL of every unit at ``LANES = 4``, the reference
+model with its cases, unit testbenches, the top-level testbench with its eleven
 runs, the layout flow through routing, fill and GDS (floorplan, scan swap,
 pins, power grid, taps, global placement, spare cells, scan chains, repair and
 detailed placement, clock tree, global and detailed routing, routed repair),
@@ -1119,7 +1169,8 @@ floorplan check, the early sign-off, the routed check and the project's own
 checks. Three whole sign-offs ran on routed A0 layouts, the third on the
 eight-lane layout (*Third whole sign-off*), and one on revision A1. Setup at
 the slow corner, slew and capacitance, and the clock tree's insertion delay
-and skew at the slow corner are still open. The 4-lane schedule is not built.
+and skew at the slow corner are still open. Those layouts and sign-offs were
+made at eight lanes, and no layout of the four-lane RTL has been made yet.
 
 These figures come from runs. Every other figure in this document is derived
 here.
@@ -1127,9 +1178,9 @@ here.
 =====================  ==========================  =====================================================
 figure                 value                       run
 =====================  ==========================  =====================================================
-synthesized cells      104,583 at eight lanes      synthesis of the RTL of 21d2b95 (130,888 at sixteen)
+synthesized cells      86,554 at four lanes        synthesis of the RTL of 6f33c6e (104,583 at eight, 130,888 at sixteen)
 die                    3,112.8 x 2,075.4 um        frozen outline, *Outline at eight lanes*
 spare cells            1.80% of the cell area      ``make check_spares`` on the layout of 661dcb2
-frame_cycles           6,558                       workload run, sign-off bench at ec367f1 and in the third whole sign-off
-clean_latency_cycles   16                          the same runs
+frame_cycles           6,566                       workload run, bench run of sign-off at 22265b0
+clean_latency_cycles   16                          the same run
 =====================  ==========================  =====================================================

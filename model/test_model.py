@@ -373,6 +373,32 @@ def test_power_check_catches_a_pass_without_the_exponent_correction():
     assert max(angles) > 10 * POWER_ANGLE_LIMIT
 
 
+# Known limitations of the four-lane schedule, kept as checks so that the specification's
+# statements stay true of the model
+def test_limitation_fast_power_step():
+    rng = random.Random(1010)
+    shapes = [make_cases.pattern(rng), make_cases.pattern(rng)]
+    beats = []
+    for gain in [1] * 6 + [4] * 6 + [1] * 4 + [4] * 4:
+        weights = [rng.gauss(0.0, 150.0 * gain), rng.gauss(0.0, 50.0 * gain)]
+        beats += make_cases.frame_beats([make_cases.clamp16(sum(w * shape[t] for w, shape in zip(weights, shapes))
+                                                            + rng.gauss(0.0, 3.0 * gain)) for t in range(TONES)])
+    settings = [(0, model.REG_MEAN_SHIFT, 15), (0, model.REG_FORGET_SHIFT, 3)]
+    angles, _ = leading_mode_angles(RecordingModel, beats, settings)
+    assert max(angles) > 5.0
+
+
+def test_limitation_changing_amplitude():
+    rng = random.Random(11)
+    shape = [rng.gauss(0.0, 1.0) for _ in range(TONES)]
+    frames = []
+    for _ in range(16):
+        weight = rng.choice([-1, 1]) * rng.uniform(150, 250)
+        frames.append([make_cases.clamp16(weight * s) for s in shape])
+    valid, residual = first_mode_residual(frames)
+    assert valid and residual > 0.05
+
+
 # Case files
 def test_frame_pass_mapping():
     assert [model.modes_pass(frame) for frame in range(10)] == [-2, -1, -1, -1, -1, 0, 0, 0, 0, 1]

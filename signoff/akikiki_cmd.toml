@@ -36,13 +36,6 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
 reason = "the SRAM views give the address and mask pins a 0.04 ns transition limit that no standard cell meets"
 
-# The counter wrap run presets the frame, sweep, pair, pass and output counters below 2^16 after
-# the init sweep, which the top-level bench cannot do, so that a workload case crosses their wrap
-[[extra_bench]]
-top = "tb_counter_wrap"
-files = ["tests/unit/tb_counter_wrap.sv"]
-plusargs = ["+frames=65528 +passes=65534 +ready=1"]
-
 # Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

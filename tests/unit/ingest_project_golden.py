@@ -78,9 +78,9 @@ class Golden:
 
     def project(self, number, half):
         # Frame m takes its settings from frame-buffer half m mod 2, and the modes and valid flags
-        # of pass floor((m + 1) / 2) - 2 from mode half floor((m + 1) / 2) mod 2.
+        # of pass floor((m + 3) / 4) - 2 from mode half floor((m + 3) / 4) mod 2.
         settings = self.sets[half]
-        mode_half = ((number + 1) >> 1) & 1
+        mode_half = ((number + 3) >> 2) & 1
         valid = self.flags[mode_half]
         vectors = [[self.modes[mode_half * TONES + t][k] for t in range(TONES)] for k in range(MODES)]
         amplitudes = []

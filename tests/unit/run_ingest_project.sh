@@ -96,7 +96,7 @@ mutate early_output rtl/cmd_project.sv "s/assign fit_late_drained = !p1_fit;/ass
 mutate output_not_awaited rtl/cmd_project.sv "s/ & \(outputs_done == fit_number\) & !out_active;/;/" project burst
 mutate modes_not_awaited rtl/cmd_project.sv "s/assign caught_up_next = !closing & modes_ready & /assign caught_up_next = !closing & /" project burst +pass_lag=1500
 mutate busy_without_caught_up rtl/cmd_project.sv "s/ \| \(caught_up_next != fit_caught_up\)//" project burst +gate
-mutate mode_half_of_frame rtl/cmd_project.sv "s/fit_mode_half <= fit_number_next\[1\] \^ fit_number_next\[0\];/fit_mode_half <= fit_number_next[0];/" project burst
+mutate eight_lane_mode_half rtl/cmd_project.sv "s/fit_mode_half <= fit_number_ahead\[2\];/fit_mode_half <= fit_number_next[1] ^ fit_number_next[0];/" project burst
 mutate pass_per_frame rtl/cmd_project.sv "s/assign mode_lead = .*;/assign mode_lead = passes_done - fit_number_next + 16'd1;/" project burst
 mutate missing_not_zero rtl/cmd_project.sv "s/assign out_sample = p4_missing \? 16'd0 : frame_data;/assign out_sample = frame_data;/" project faults
 mutate wrap_range rtl/cmd_project.sv "s/queue_value\[0\]\[25:15\] != \{11\{queue_value\[0\]\[15\]\}\}/queue_value[0][25:16] != {10{queue_value[0][16]}}/" project wrap

@@ -44,8 +44,8 @@ run reset_mid_pass obj "$vectors" +abort_pass=1 +abort_delay=700 +deny=10 +seed=
 run reset_in_gap obj "$vectors" +abort_pass=2 +abort_delay=150 +seed=5
 run random_state obj_random "$vectors" +verilator+rand+reset+2 +verilator+seed+7 +deny=10 +seed=6
 
-# Sweep 2p + 1 ends, and set 0 changes, at every cycle of pass p in turn, and sweep 2p + 2 takes
-# frame 2p + 2's floor soon after, while the pass still runs.
+# Sweep 4p + 4 ends, and set 1 changes, at every cycle of pass p in turn, and a later sweep takes
+# frame 4p + 7's floor soon after, while the pass still runs.
 timing="+vectors=$out/timing"
 run floor_each_cycle obj "$timing" +odd_offset=0 +odd_step=1 +even_offset=3
 run floor_each_cycle_denied obj "$timing" +deny=30 +seed=8 +odd_offset=0 +odd_step=2 +even_offset=40

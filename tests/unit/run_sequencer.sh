@@ -11,9 +11,9 @@ sources="$root/rtl/cmd_sequencer.sv $root/rtl/cmd_lane.sv $root/rtl/cmd_reduce.s
   $root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
   $root/tests/unit/tb_cmd_sequencer.sv"
 
-python3 "$root/tests/unit/sequencer_vectors.py" --out "$out/random" --seed 1 --frames 6
+python3 "$root/tests/unit/sequencer_vectors.py" --out "$out/random" --seed 1 --frames 8
 python3 "$root/tests/unit/sequencer_vectors.py" --out "$out/structured" --seed 2 --frames 8 --structured 1
-python3 "$root/tests/unit/sequencer_vectors.py" --out "$out/exponent" --seed 3 --frames 3 --exponent 31 --grow 1
+python3 "$root/tests/unit/sequencer_vectors.py" --out "$out/exponent" --seed 3 --frames 4 --exponent 31 --grow 1
 
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cmd_sequencer \
   -Mdir "$out/obj" -o tb_cmd_sequencer $sources > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
@@ -68,5 +68,5 @@ mutate() {
 }
 
 mutate y_write_not_held 's/assign write_allowed = outputs_ahead >= 16.sd0;/assign write_allowed = 1\x27b1;/'
-mutate sweep_before_product 's/ \&\& products_ahead >= 16.sd0;/;/'
+mutate sweep_before_pair 's/ \&\& pairs_ahead >= 16.sd0;/;/'
 exit $status

@@ -110,17 +110,18 @@ class Engine:
         self.shrink = largest < (1 << 13)
 
 
-def product(c, v):
-    y = [[0] * TONES for _ in range(MODES)]
+def product_rows(c, v, y, blocks, shift):
+    """Rows of the given row blocks of Y = C V, stored with the pair's shift. Returns the saturated count."""
     saturated = 0
-    for i in range(TONES):
-        for k in range(MODES):
-            total = sum(c[i][j] * v[k][j] for j in range(TONES))
-            value = total >> Y_SHIFT
-            if value < -32768 or value > 32767:
-                saturated += 1
-            y[k][i] = sat16(value)
-    return y, saturated
+    for block in blocks:
+        for i in range(TILE * block, TILE * block + TILE):
+            for k in range(MODES):
+                total = sum(c[i][j] * v[k][j] for j in range(TONES))
+                value = total >> shift
+                if value < -32768 or value > 32767:
+                    saturated += 1
+                y[k][i] = sat16(value)
+    return saturated
 
 
 def cov_image(c):
@@ -217,21 +218,26 @@ def main():
         mask_words = [sum(mask[32 * w + b] << b for b in range(32)) for w in range(4)]
         frames += stored + mask_words + [forget | (dither_en << 4)]
 
-        # Pass p runs its product right after sweep 2p, on the covariance of frames 0 to 2p, and
-        # its result becomes the V of pass p + 1. Odd frames carry no product.
+        # Pair 4p + k runs row blocks k and 7 - k of pass p right after sweep 4p + k, on the
+        # covariance as that sweep left it, with Y shifted by the exponent change since pair 4p.
+        # The pass's Y is checked after its last pair, and its result becomes the V of pass p + 1.
         engine.sweep(c, x, forget, dither_en)
         expect += cov_image(c) + [c[t][t] & 0xFFFF for t in range(TONES)]
-        if f % 2 == 0:
-            y, saturated = product(c, modes)
+        step = f % 4
+        if step == 0:
+            y = [[0] * TONES for _ in range(MODES)]
+            pass_exponent = engine.exponent
+            saturated = 0
+        saturated += product_rows(c, modes, y, (step, 7 - step), Y_SHIFT - (engine.exponent - pass_exponent))
+        if step == 3:
             expect += mode_words(y) + [engine.exponent, saturated]
             if args.structured:
-                low = (4000, 12000, 1000)[f // 2 % 3]
+                low = (4000, 12000, 1000)[f // 4 % 3]
                 modes = [[signs[t] * rng.randint(low, 32767) for t in range(TONES)] for _ in range(MODES)]
             else:
-                modes = random_modes(rng, (9000, 20000, 3000)[f // 2 % 3])
+                modes = random_modes(rng, (9000, 20000, 3000)[f // 4 % 3])
             new_modes += mode_words(modes)
         else:
-            saturated = 0
             expect += [0] * (3 * TONES) + [engine.exponent, 0]
         summary.append(f"frame {f}: exponent {engine.exponent} grow {int(engine.grow)} "
                        f"shrink {int(engine.shrink)} saturated {saturated}")

@@ -12,7 +12,7 @@ module tb_cmd_normalizer;
   logic        rst_n;
   logic        gate_enable;
   logic        gated_clk;
-  logic [15:0] products_done;
+  logic [15:0] pairs_done;
   logic [15:0] sweeps_done;
   logic [31:0] set_floor;
   logic [15:0] passes_done;
@@ -61,9 +61,9 @@ module tb_cmd_normalizer;
   cmd_normalizer u_dut (
     .clk(gated_clk),
     .rst_n(rst_n),
-    .products_done(products_done),
+    .pairs_done(pairs_done),
     .sweeps_done(sweeps_done),
-    .set_floor0(set_floor),
+    .set_floor1(set_floor),
     .passes_done(passes_done),
     .mode_valid0(mode_valid[0]),
     .mode_valid1(mode_valid[1]),
@@ -228,31 +228,32 @@ module tb_cmd_normalizer;
     errors += mismatches;
   endtask
 
-  // A floor that flips the outcome of the pass's residual tests, held wherever set 0 must not be read
+  // A floor that flips the outcome of the pass's residual tests, held wherever set 1 must not be read
   function automatic logic [31:0] wrong_floor(int pass);
     return pass_words[2 * pass + 1][5:0] != 6'd0 ? 32'hFFFFFFFF : 32'd1;
   endfunction
 
-  // Sweep 2p ends with frame 2p's floor in set 0, which changes three cycles later
-  task automatic end_even_sweep(int pass);
+  // Sweep 4p + 3 ends with frame 4p + 3's floor in set 1, which changes three cycles later
+  task automatic end_floor_sweep(int pass);
     set_floor = pass_words[2 * pass];
     repeat (2) @(posedge clk);
-    #1 sweeps_done = 16'(2 * pass + 1);
+    #1 sweeps_done = 16'(4 * pass + 4);
     repeat (3) @(posedge clk);
     #1 set_floor = wrong_floor(pass);
   endtask
 
-  // Sweeps 2p + 1 and 2p + 2 beside pass p: sweep 2p + 1 ends odd_offset + p x odd_step cycles after
-  // the pass starts and changes set 0, and sweep 2p + 2 ends even_offset cycles later with frame
-  // 2p + 2's floor.
+  // Sweep 4p + 4 beside pass p ends odd_offset + p x odd_step cycles after the pass starts and
+  // changes set 1. Sweep 4p + 7 then ends even_offset cycles later with frame 4p + 7's floor, which
+  // the block itself never does during the pass (pair 4p + 4 waits for it), so that the pending
+  // floor is also loaded while the pass runs.
   task automatic sweeps_beside(int pass);
     if (odd_offset >= 0) begin
       repeat (odd_offset + pass * odd_step) @(posedge clk);
-      #1 sweeps_done = 16'(2 * pass + 2);
+      #1 sweeps_done = 16'(4 * pass + 5);
       set_floor = ~set_floor;
       if (even_offset >= 0 && pass + 1 < pass_count) begin
         repeat (even_offset) @(posedge clk);
-        end_even_sweep(pass + 1);
+        end_floor_sweep(pass + 1);
       end
     end
   endtask
@@ -262,7 +263,7 @@ module tb_cmd_normalizer;
     int finish;
     int rejected_before;
     int rejected_expected;
-    products_done = 16'd0;
+    pairs_done = 16'd0;
     sweeps_done = 16'd0;
     set_floor = 32'hDEAD0000;
 
@@ -290,15 +291,15 @@ module tb_cmd_normalizer;
     end
     $display("init cycles %0d", cycle - start);
 
-    // Pass p follows sweep 2p and must use the floor that set 0 held when that sweep ended.
+    // Pass p follows pair 4p + 3 and must use the floor that set 1 held when sweep 4p + 3 ended.
     for (int pass = 0; pass < pass_count; pass++) begin
       load_y(pass);
-      if (sweeps_done != 16'(2 * pass + 1)) begin
-        end_even_sweep(pass);
+      if (sweeps_done != 16'(4 * pass + 4)) begin
+        end_floor_sweep(pass);
       end
       repeat (5) @(posedge clk);
       rejected_before = rejected_seen;
-      #1 products_done = 16'(pass + 1);
+      #1 pairs_done = 16'(4 * pass + 4);
       start = cycle;
       if (pass == stop_pass) begin
         repeat (stop_delay) @(posedge clk);
@@ -333,8 +334,8 @@ module tb_cmd_normalizer;
       if (pass < 16 || pass % 100 == 0) begin
         $display("pass %0d cycles %0d flags %b", pass, finish - start, mode_valid[pass % 2]);
       end
-      if (sweeps_done == 16'(2 * pass + 1)) begin
-        #1 sweeps_done = 16'(2 * pass + 2);
+      if (sweeps_done == 16'(4 * pass + 4)) begin
+        #1 sweeps_done = 16'(4 * pass + 5);
         set_floor = ~set_floor;
       end
     end

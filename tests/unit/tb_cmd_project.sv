@@ -216,9 +216,9 @@ module tb_cmd_project;
   endtask
 
   // Sweeps and passes
-  // Sweep m ends sweep_lag cycles after frame m closes. Pass p belongs to frames 2p and 2p + 1 and
-  // ends pass_lag cycles after frame 2p + 1 closes. Its first user is frame 2p + 3, so with a long
-  // lag the frames after 2p + 2 wait for it.
+  // Sweep m ends sweep_lag cycles after frame m closes. Pass p belongs to frames 4p to 4p + 3 and
+  // ends pass_lag cycles after frame 4p + 3 closes. Its first user is frame 4p + 5, so with a long
+  // lag the frames after 4p + 4 wait for it.
   int sweep_lag = 60;
   int pass_lag = 0;
   int ready_mode = 0;
@@ -235,7 +235,7 @@ module tb_cmd_project;
     if ((sweeps_done < fit_closes) && (cycle >= close_cycle[sweeps_done] + sweep_lag)) begin
       sweeps_done <= sweeps_done + 16'd1;
     end
-    if ((2 * 32'(passes_done) + 2 <= fit_closes) && (cycle >= close_cycle[2 * passes_done + 1] + pass_lag)) begin
+    if ((4 * 32'(passes_done) + 4 <= fit_closes) && (cycle >= close_cycle[4 * passes_done + 3] + pass_lag)) begin
       passes_done <= passes_done + 16'd1;
     end
   end
@@ -278,8 +278,8 @@ module tb_cmd_project;
       gated_cycles <= gated_cycles + int'(!gate_enable);
       stream_fits <= stream_fits + int'(fit_valid);
       if (s_phase_tvalid & s_phase_tready) begin
-        // Once F frames have closed, a beat is taken only when O = F and 2P - F >= F[0] - 2.
-        if (int'(outputs_done) != close_accepts || 2 * int'(passes_done) - close_accepts < close_accepts % 2 - 2) begin
+        // Once F frames have closed, a beat is taken only when O = F and 4P - F >= -1 - (F + 3) mod 4.
+        if (int'(outputs_done) != close_accepts || 4 * int'(passes_done) - close_accepts < -1 - (close_accepts + 3) % 4) begin
           if (errors < 12) begin
             $display("ERROR beat taken with %0d frames closed, %0d sent and %0d passes", close_accepts, outputs_done, passes_done);
           end

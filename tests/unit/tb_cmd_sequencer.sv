@@ -22,7 +22,7 @@ module tb_cmd_sequencer;
   logic [3:0]    set_forget_shift [2];
   logic          set_dither_en [2];
   logic [15:0]   sweeps_done;
-  logic [15:0]   products_done;
+  logic [15:0]   pairs_done;
   logic [4:0]    exponent;
   logic          event_saturated;
 
@@ -130,7 +130,7 @@ module tb_cmd_sequencer;
     .set_dither_en0    (set_dither_en[0]),
     .set_dither_en1    (set_dither_en[1]),
     .sweeps_done       (sweeps_done),
-    .products_done     (products_done),
+    .pairs_done        (pairs_done),
     .exponent          (exponent),
     .event_saturated   (event_saturated),
     .cov_0_en          (cov_0_en),
@@ -262,8 +262,8 @@ module tb_cmd_sequencer;
     if (rst_n && varmean_1_en && varmean_0_en && !varmean_0_we) begin
       $error("variance bank port 0 read by the sequencer");
     end
-    if (rst_n && mode_0_en != 3'd0 && $signed(outputs_done - {products_done[14:0], 1'b0}) < 16'sd1) begin
-      $error("Y write of pass %0d before frame %0d was sent", products_done, 2 * products_done);
+    if (rst_n && mode_0_en != 3'd0 && $signed(outputs_done - pairs_done) < 16'sd1) begin
+      $error("Y write of pair %0d before frame %0d was sent", pairs_done, pairs_done);
       errors++;
     end
     if (rst_n && enable == 1'b0 && (cov_0_en || varmean_0_en || varmean_1_en || frame_0_en || mode_0_en != 3'd0 || mode_1_en || event_saturated)) begin
@@ -392,13 +392,13 @@ module tb_cmd_sequencer;
     errors += bad;
   endtask
 
-  // Product p follows sweep 2p and writes Y into half p mod 2
+  // Pass p's pairs follow sweeps 4p to 4p + 3 and write Y into half p mod 2
   task automatic check_product(int p);
     int base;
     int half;
     int bad;
     int f;
-    f = 2 * p;
+    f = 4 * p + 3;
     base = EXPECT_WORDS * f + 4224;
     half = p % 2;
     bad = 0;
@@ -443,7 +443,7 @@ module tb_cmd_sequencer;
     $readmemh({vectors, "/expect.hex"}, expect_words);
     $readmemh({vectors, "/config.hex"}, config_words);
     frame_count = int'(config_words[0]);
-    pass_count = (frame_count + 1) / 2;
+    pass_count = frame_count / 4;
     sweeps_checked = 0;
 
     errors = 0;
@@ -533,30 +533,34 @@ module tb_cmd_sequencer;
     end
   end
 
-  // Passes: frame 2p is sent a while after product p starts, and pass p's modes arrive a while after Y
+  // Passes: frame j is sent a while after pair j starts, and pass p's modes arrive a while after
+  // its last pair's Y
   initial begin
     for (int f = 0; f < MAX_FRAMES; f++) begin
       sweep_begin[f] = -1;
     end
     wait (rst_n);
     for (int p = 0; p < pass_count; p++) begin
-      wait (products_done == 16'(p) && mode_1_en);
-      product_begin[p] = cycle;
       saturated_seen = 0;
-      repeat ($urandom % 1500) @(posedge clk);
-      @(negedge clk);
-      outputs_done = 16'(2 * p + 1);
-      fork
-        begin
-          wait (products_done == 16'(p + 1));
-        end
-        begin
-          repeat (TIMEOUT) @(posedge clk);
-          $fatal(1, "product %0d did not finish", p);
-        end
-      join_any
-      disable fork;
-      product_cycles[p] = cycle - product_begin[p];
+      product_cycles[p] = 0;
+      for (int j = 4 * p; j < 4 * p + 4; j++) begin
+        wait (pairs_done == 16'(j) && mode_1_en);
+        product_begin[p] = cycle;
+        repeat ($urandom % 1500) @(posedge clk);
+        @(negedge clk);
+        outputs_done = 16'(j + 1);
+        fork
+          begin
+            wait (pairs_done == 16'(j + 1));
+          end
+          begin
+            repeat (TIMEOUT) @(posedge clk);
+            $fatal(1, "pair %0d did not finish", j);
+          end
+        join_any
+        disable fork;
+        product_cycles[p] += cycle - product_begin[p];
+      end
       check_product(p);
       repeat ($urandom % 300) @(posedge clk);
       @(negedge clk);
@@ -574,15 +578,15 @@ module tb_cmd_sequencer;
     join_any
     disable fork;
     repeat (20) @(posedge clk);
-    if (products_done != 16'(pass_count)) begin
-      $display("%0d products, expected %0d", products_done, pass_count);
+    if (pairs_done != 16'(4 * pass_count)) begin
+      $display("%0d pairs, expected %0d", pairs_done, 4 * pass_count);
       errors++;
     end
     for (int f = 0; f < frame_count; f++) begin
       $display("frame %0d: sweep %0d cycles", f, sweep_cycles[f]);
     end
     for (int p = 0; p < pass_count; p++) begin
-      $display("pass %0d: product %0d cycles", p, product_cycles[p]);
+      $display("pass %0d: four pairs %0d cycles", p, product_cycles[p]);
     end
     if (errors == 0) begin
       $display("PASS %0d frames, %0d passes", frame_count, pass_count);
