@@ -132,9 +132,10 @@ def build_cases(rng):
     cases = {}
     offsets = [rng.randint(-20000, 20000) for _ in range(TONES)]
 
-    # Bursts, back to back
+    # Bursts, back to back. Frame 5 is the first user of pass 0, so seven frames show both halves
+    # and the wait for a pass that ends late.
     beats = []
-    for _ in range(5):
+    for _ in range(7):
         beats += frame_beats(rng, offsets, lambda: 0)
     cases["burst"] = dict(beats=beats, modes=random_modes(rng, 12000), flags=(0x3F, 0x3F))
 

@@ -74,7 +74,7 @@ module tb_cmd_project;
     .mean_shift, .forget_shift(4'd6), .dither_en(1'b1), .clean_en, .mode_count, .residual_floor(32'h0001_0000),
     .sweeps_done, .outputs_done, .fit_caught_up, .frames_closed, .rx_mask0, .rx_mask1,
     .set_forget_shift0(), .set_forget_shift1(), .set_dither_en0(), .set_dither_en1(),
-    .set_clean_en0, .set_clean_en1, .set_mode_count0, .set_mode_count1, .set_floor0(),
+    .set_clean_en0, .set_clean_en1, .set_mode_count0, .set_mode_count1, .set_floor1(),
     .fit_valid, .fit_tone, .fit_x, .fit_restart,
     .event_abandoned, .event_dropped, .event_duplicate, .event_mismatch, .status_reserved(), .clear_reserved(1'b0),
     .varmean_0_en, .varmean_0_we(), .varmean_0_wmask(), .varmean_0_addr, .varmean_0_wdata,

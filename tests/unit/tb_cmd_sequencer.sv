@@ -114,7 +114,7 @@ module tb_cmd_sequencer;
   assign gated_clk = clk && enable_latch;
 
   cmd_sequencer #(
-    .LANES (8)
+    .LANES (4)
   ) u_dut (
     .clk               (gated_clk),
     .rst_n             (rst_n),
