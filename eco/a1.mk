@@ -38,7 +38,7 @@ bench_a1: $(A1_DIR)/design.json
 # each part of the gaps run alone. Every run must fail, which shows that each check tells the
 # revisions apart.
 A1_CROSSED_RUNS := test=gaps test=gaps,+gaps_part=sweep test=gaps,+gaps_part=strobes \
-	test=gaps,+gaps_part=resets test=backpressure test=tones test=degenerate
+	test=gaps,+gaps_part=resets test=backpressure test=tones test=kinds
 
 crossed_runs = set --; for run in $(A1_CROSSED_RUNS); do set -- "$$@" "+revision=$(1) +$$(echo $$run | tr , ' ')"; done
 

@@ -52,34 +52,32 @@
    ],
    "inc": [],
    "clocks": [
-@@ -64,18 +63,18 @@
+@@ -64,17 +63,17 @@
      ],
      "seconds": 20,
      "plusargs": [
 -      "+test=workload",
 -      "+test=spread",
--      "+test=burst",
 -      "+test=backpressure",
 -      "+test=settings",
 -      "+test=tones",
--      "+test=degenerate",
 -      "+test=kinds",
 -      "+test=resets",
 -      "+test=clear",
 -      "+test=floor",
--      "+test=gaps"
+-      "+test=gaps",
+-      "+test=power"
 +      "+revision=a1 +test=workload",
 +      "+revision=a1 +test=spread",
-+      "+revision=a1 +test=burst",
 +      "+revision=a1 +test=backpressure",
 +      "+revision=a1 +test=settings",
 +      "+revision=a1 +test=tones",
-+      "+revision=a1 +test=degenerate",
 +      "+revision=a1 +test=kinds",
 +      "+revision=a1 +test=resets",
 +      "+revision=a1 +test=clear",
 +      "+revision=a1 +test=floor",
-+      "+revision=a1 +test=gaps"
++      "+revision=a1 +test=gaps",
++      "+revision=a1 +test=power"
      ]
    },
    "spec": "doc/plan.rst",
