@@ -201,7 +201,7 @@ unit:
 	done; \
 	exit $$status
 
-# The counter wrap run on copies whose projection hold or sweep wait halves the frame or sweep count
+# The counter wrap run on copies whose projection hold or pair wait quarters the frame or pair count
 unit_counter_wrap_bad_input:
 	tests/unit/run_counter_wrap.sh bad_input
 

@@ -436,8 +436,9 @@ list of about 420 nets at natural widths therefore needs 258 um of cell-free
 width across the middle row. The outline was sized with 11.05 um2 a cell
 and about 3.68 mm2 of macros and keep-outs (*Outline at eight lanes*). All
 figures of this section are derived from the specification's arithmetic and the
-eight-lane measurements that it quotes. The four-lane RTL is not built, so
-the last column names the run that must cover each row, and none has run.
+eight-lane measurements that it quotes. The four-lane RTL is now built, and
+the last column gives the result of each bench run that covers a row (bench
+run of sign-off at 22265b0). The layout rows D3, D4 and F4 have not run.
 
 .. list-table::
    :header-rows: 1
@@ -459,10 +460,11 @@ the last column names the run that must cover each row, and none has run.
        sweep 4p + 3 ends, and a half is free when its frame's sweep ends
        (a frame start needs F - S <= 1). With phases spread no frame waits
        for a half.
-     - ``+test=workload``, ``+test=spread``, ``+test=burst`` and
-       ``+test=backpressure`` at four lanes against the model, with the most
-       phases held at a frame start, and ``+test=settings`` and
-       ``+test=floor`` with changes between the frames of one pass. Not run.
+     - ``+test=workload``, ``+test=spread`` (which also sends the frames in
+       bursts) and ``+test=backpressure`` pass against the model, with at
+       most 2 phases held at a spread sender after frame 0, and
+       ``+test=settings`` and ``+test=floor`` pass with changes between the
+       frames of one pass.
    * - D2
      - With sweeps between the pairs of a pass, the shared exponent steps
        inside the pass, and Y taken at the pass's first exponent scales the
@@ -472,8 +474,11 @@ the last column names the run that must cover each row, and none has run.
        counted. At most three sweeps lie between the first and last pair of
        a pass, so ys stays within 16 to 22. The shift is right for the
        exponent but leaves the growth of the covariance itself (F1).
-     - The power-step run and the core-reset run over the first 16 frames,
-       against the model and a floating-point reference. Not run.
+     - ``+test=power`` passes against the model, whose leading mode of every
+       pass lies within 1 degree of a floating-point reference (19 to 38
+       degrees off without the correction), and every case starts with the
+       first 16 or more frames after a core reset, where the exponent steps
+       inside pass 0.
    * - D3
      - The crossing list left out the net groups that the middle banks'
        ports force, about 420 nets at natural widths against about 260 at
@@ -505,7 +510,8 @@ the last column names the run that must cover each row, and none has run.
      - Pairs k and 7 - k take 4 x (822 - 48k + 822 - 48(7 - k)) = 5,232
        cycles for every k, 6,412 with the sweep. F3 gives the figure with
        loads and stalls.
-     - ``+test=workload``, frame cycles and the per-frame maximum. Not run.
+     - ``+test=workload`` gives 6,566 cycles a frame, at most 6,571 a frame
+       over any four frames.
    * - F1
      - Each pair uses the covariance after its own sweep, so a covariance
        that grows inside a pass tilts the modes. After a core reset with
@@ -535,9 +541,10 @@ the last column names the run that must cover each row, and none has run.
        known limitation, and the floating-point reference of the power-step
        run builds each pair's rows from the covariance after that pair's
        sweep.
-     - The core-reset run over the first 16 frames and the power-step run,
-       each reporting every pass's angle to the leading eigenvector and the
-       SATURATED count. Not run.
+     - The model's self-checks hold the tilt as a limitation (a power step of
+       four times the amplitude, and rank-one frames of changing amplitude).
+       The power case keeps to steps that the exponent follows, and the
+       bench reports no angle, because it reads nothing inside the design.
    * - F2
      - The schedule gives one dither generator a covariance bank, but the
        eight-lane sweep has one a tile row, 16 with seeds
@@ -550,8 +557,9 @@ the last column names the run that must cover each row, and none has run.
      - minor
      - Two generators a bank, one a tile row, with the eight-lane seeds and
        steps. Lane l holds those of tile rows 4l to 4l + 3.
-     - The sweep unit bench and ``+test=workload`` with dither on, at four
-       lanes against the model. Not run.
+     - Every bench case with dither on passes against the model's 16
+       generators, and the sequencer unit bench checks every covariance word
+       after each sweep with dither on and off.
    * - F3
      - The schedule expects 6,410 to 6,500 cycles a frame and at most 8,192
        per frame. Back to back, frame m starts only after sweep m - 2, and
@@ -570,8 +578,10 @@ the last column names the run that must cover each row, and none has run.
        4p + 3 closes, 609 cycles before frame 4p + 5 may take a phase, so
        only the two phases of E3 wait, and frames sent as bursts every 8,192
        cycles wait for nothing.
-     - ``+test=workload`` (mean and per-frame maximum), ``+test=spread`` (at
-       most two phases waiting) and ``+test=burst``. Not run.
+     - ``+test=workload`` gives a mean of 6,566 cycles a frame over whole
+       groups of four, at most 6,571 over any four and 13,111 as the longest
+       close to close; ``+test=spread`` holds at most 2 phases and then sends
+       the bursts.
    * - F4
      - The budget counts both ends of the middle row at half their vertical
        tracks. At 98,000 cells the 55% outline leaves 178.5 um at each end

@@ -101,7 +101,7 @@ in these cases.
   ready.
 * From the cycle after a frame closes until that frame's last word has been
   sent and the modes of the next frame are complete (frame m uses pass
-  floor((m + 1) / 2) - 2). With complete modes, s_phase_tready rises on the third clk_core
+  floor((m + 3) / 4) - 2, so frame 4p + 5 waits for pass p). With complete modes, s_phase_tready rises on the third clk_core
   edge after the transfer of the last amplitude word. A frame's phases
   therefore never overlap the output of the frame before it.
 * No frame is open and the frame-buffer half of the next frame number is not
@@ -121,8 +121,10 @@ Two of these holds can be long. Every frame waits until the previous frame
 has been sent, about 150 cycles after that frame closes, so a sender with one
 phase every 64 cycles holds up to two phases at the start of every frame, and
 about ten after a core reset while the init sweep runs (*Akikiki-CMD
-specification*, Frame schedule). The modes that a frame uses are complete
-long before it opens once the lanes run ahead of the frames. And while
+specification*, Frame schedule). At the frame rate the modes that a frame
+uses are complete before it opens. With frames offered back to back the lanes
+set the pace, and the frames of each group of four close unevenly spaced,
+up to about 13,100 cycles apart, at a mean of about 6,570 cycles a frame. And while
 m_clean_tready is low during a frame's output, no phase is taken at all, so
 the sender must hold its phases for as long as the output is stalled.
 
@@ -234,7 +236,7 @@ Where requests meet
    * - settings write while a frame is open
      - the open frame keeps its set. Frames whose first phase is accepted after bvalid use the new value, and a first phase accepted during the write gets either
    * - settings write while a pass runs
-     - the pass uses the floor of its frame's set, copied when that frame's sweep ended
+     - pass p uses the floor of frame 4p + 3's set, copied when that frame's sweep ended; writes that only frames 4p to 4p + 2 hold are never used
    * - fit of frame m + 1 against the output of frame m (mode port 0, amplitude registers)
      - never meet, because ingest takes no phase of frame m + 1 until frame m has been sent
    * - ingest write against the sweep's x read (frame buffer port 0)

@@ -6,10 +6,9 @@ Akikiki-CMD is verified at its ports by one top-level testbench,
 ``akikiki_cmd_tb``. It replays the reference model's cases in tests/cases as a
 phase sender, an output sink and an AXI4-Lite master would, and compares every
 cleaned word and every counter with the model's. It reads nothing inside the
-design. The sign-off bench is its twelve runs, selected with ``+test=NAME``,
-and the sign-off's coverage and mutant checks use the same runs. The model is
-built for 8 lanes, the built configuration, and keeps the 16-lane pass rule as
-an option (``--lanes 16``) so that the two rules can be compared.
+design. The sign-off bench is its eleven runs, selected with ``+test=NAME``,
+and the sign-off's coverage and mutant checks use the same runs. The model
+follows the four-lane schedule of the RTL and has no other lane count.
 
 Every run
 =========
@@ -27,7 +26,9 @@ and then applies the case. These checks hold in every run.
 * No tone 127 is accepted while words of the previous frame are unsent, and no
   frame start while words of the frame two back in the same half are unsent.
 * PASSES, read after the last word until it reaches the case's final count
-  (one pass for every two frames, rounded up), never exceeds that count.
+  (one pass for every four frames), never exceeds that count. Every case
+  closes a multiple of four frames, so no pair or sweep runs after the last
+  pass and the counters and EXPONENT hold from then on.
 * With the output always ready, the first word of each frame leaves at most 16
   cycles after tone 127 is accepted.
 * Every bus response is OKAY, is held until taken and follows its request, and
@@ -41,30 +42,41 @@ and then applies the case. These checks hold in every run.
 Runs
 ====
 
+Two runs take two cases in turn, each from power-up: spread sends its frames
+on a fixed schedule and then the same frames in bursts, and kinds takes the
+degenerate frames after its own. The counter wrap run is a unit run (Unit
+benches), because it must preset counters inside the design.
+
 =============  ==========  ==========================  ====================================================
 run            case        pacing and output ready     what the run adds
 =============  ==========  ==========================  ====================================================
-workload       workload    back to back, always ready  frame_cycles and clean_latency_cycles figures
-spread         spread      every 64 cycles on a fixed  phases waiting at the sender after frame 0, at most
-                           schedule, always ready      two, latency
-burst          burst       bursts, always ready        latency with bursts of up to 160 phases
+workload       workload    back to back, always ready  frame_cycles and clean_latency_cycles figures, the
+                                                       most cycles a frame over any four frames
+spread         spread,     every 64 cycles on a fixed  phases waiting at the sender after frame 0, at most
+               burst       schedule, then bursts of    two, and latency, then latency with bursts of up
+                           up to 160 phases, always    to 160 phases
+                           ready
 backpressure   wrap        back to back, stretches     both input holds under a first stall of 6,000
                            of low ready                cycles and later stalls of 100 to 6,099, WRAPPED
 settings       settings    every 64 cycles, random     register map at reset, settings between frames at
                                                        random points, s_axi_aresetn during a frame
 tones          tones       back to back, always ready  missing, repeated and out-of-order tones, abandoned
                                                        frames, phases outside a frame
-degenerate     degenerate  back to back, random        zero and constant frames, a dead tone, rejected modes
-kinds          kinds       back to back, random        every tile kind of the product, exponent growth and
-                                                       shrink
+kinds          kinds,      back to back, random        every tile kind of the product, exponent growth and
+               degenerate                              shrink, then zero and constant frames, a dead
+                                                       tone, rejected modes
 resets         workload    random, random              core and bus resets in traffic, core reset in each
                                                        cycle of a core-register access, both together
 clear          saturate    back to back, random        SATURATED, clear against an event, ingest counters,
                                                        accesses held by the init sweep
-floor          floor       8 frames back to back, 8    the floor each pass takes, with mode 5's
-                           every 64 cycles, always     residual between the floors of its two frames
+floor          floor       10 frames back to back, 10  the floor each pass takes, with one mode's residual
+                           every 64 cycles, always     between the floor of frame 4p + 3 and that of the
+                           ready                       pass's other frames
 gaps           gaps        back to back, random        tone-gap flag of revision A1 (STATUS bit 7) after each
                                                        kind of gap, against its clear, strobes and resets
+power          power       back to back, always ready  the exponent stepping between the pairs of passes
+                                                       0, 2, 3 and 4, with the leading mode of every pass
+                                                       within 1 degree of a floating-point reference
 =============  ==========  ==========================  ====================================================
 
 The register map check of the settings run reads every register at reset,
@@ -93,28 +105,39 @@ frame rules.
 Pass rule
 =========
 
-At 8 lanes a pass follows the sweep of every even frame, so pass p sees the
-covariance of frames 0 to 2p and takes frame 2p's settings, and frame m
-projects with pass floor((m + 1) / 2) - 2. Frames 0, 1 and 2 use the reset
-modes. The cases are long enough that the mapping is seen over several passes
-with valid modes. In workload, spread and burst (16 frames) frames 3 to 15
-project with passes 0 to 6, and each pass is used by two frames. In kinds (18
-frames) each support runs for four frames from an even frame on, so the pass
-of its first frame is projected by its last. The 8-lane cases fail on the
-16-lane RTL at frame 2, the first frame whose pass differs, and the model's
-self-check holds a case in which only frame 4's floor accepts modes. It passes
-when frames 7 and 8 alone report valid amplitudes, and it is seen to fail on
-the 16-lane rule.
+At 4 lanes pair 4p + k follows sweep 4p + k, pass p sees the covariance after
+each of sweeps 4p to 4p + 3 in its four pairs and takes frame 4p + 3's floor,
+and frame m projects with pass floor((m + 3) / 4) - 2. Frames 0 to 4 use the
+reset modes. The cases are long enough that the mapping is seen over several
+passes with valid modes. In workload, spread and burst (16 frames) frames 5
+to 15 project with passes 0 to 2, each pass used by four frames. In kinds (20
+frames) each support fills the four sweeps of one pass, which frames 4p + 5
+to 4p + 7 then show. The model's self-check holds a case in which only frame
+7's floor accepts modes. It passes when frames 9 to 12 alone report valid
+amplitudes, and it is seen to fail on the rule shifted by one frame and on the
+eight-lane rule, floor((m + 1) / 2) - 2.
 
-The floor case places RESIDUAL_FLOOR on both sides of mode 5's residual. For
-each pass p one of frames 2p and 2p + 1 gets the residual and the other one
-more, alternating between passes, so mode 5 of each pass is kept or rejected
-according to whose floor the pass took. Mode 5 is the column tested last,
-about 1,070 cycles into the normalize, which is when sweep 2p + 1 ends beside
-it. The first eight frames come back to back and the last eight one phase
-every 64 cycles. Swapping the two floors of any single pass p in the model
-changes frame 2p + 3, and a run against expected words in which pass 0 took
-frame 1's floor failed at frame 3.
+The floor case places RESIDUAL_FLOOR on both sides of the smallest residual of
+each pass. Frame 4p + 3 gets the residual and the other three frames of the
+pass one more, the other way round for odd p, so that one mode of each pass is
+kept or rejected according to whose floor the pass took. The first ten frames
+come back to back and the last ten one phase every 64 cycles. Swapping the
+floors of frames 4p + 2 and 4p + 3 of any single pass p in the model changes
+exactly one flag of frame 4p + 5 and nothing before it
+(``test_floor_case_shows_the_floor_of_each_pass``).
+
+The power case doubles the amplitude of a rank-2 common mode inside pass 2
+and again inside pass 3, with FORGET_SHIFT 3, so the exponent moves between
+the pairs of passes 0 (after the reset), 2, 3 and 4. The expected words come
+from the model, whose leading mode of every pass lies within 1 degree of a
+floating-point reference that builds each pair's rows of Y from an
+unquantized covariance after that pair's sweep and the pass's own start
+vector (``test_power_case_follows_the_floating_point_leading_mode``). A copy
+of the model that leaves out the exponent correction lies 19 to 38 degrees
+off in those passes, and the check fails on it
+(``test_power_check_catches_a_pass_without_the_exponent_correction``). The
+bench itself compares the RTL's words with the model's bit for bit, so the
+angle is checked on the model and carried to the RTL by that comparison.
 
 The spread run sends each phase at a fixed cycle, one every 64 cycles, and
 keeps a phase that the block does not take waiting at the sender. After frame
@@ -122,140 +145,131 @@ keeps a phase that the block does not take waiting at the sender. After frame
 the largest number and the longest wait. With a limit of one it failed at the
 start of frame 1.
 
-The review of the eight-lane schedule (*Akikiki-CMD design review*,
-Eight-lane schedule) asks for these tests.
+The review of the four-lane schedule (*Akikiki-CMD design review*, Four-lane
+schedule) asks for these tests.
 
 ====  ==========================================  ==============================================
 id    finding                                     covered by
 ====  ==========================================  ==============================================
-E1    start conditions that halve a counter stop  not by this bench, see Not checked
-      the block after 65,535 frames
-E2    the floor of pass p changes when sweep      floor run, back to back and spread, and the
-      2p + 1 ends beside its normalize            settings run, whose odd frames 5 and 9 set
-                                                  floors that no pass may take
-E3    a spread sender holds two phases at each    spread run, at most two waiting after frame 0
-      frame start
+D1    an unbroken product holds a frame-buffer    workload, spread (with bursts) and backpressure
+      half and deadlocks                          against the model, at most 2 phases waiting at a
+                                                  spread sender, and settings and floor with
+                                                  changes between the frames of one pass
+D2    the exponent steps inside a pass            power run against the model, whose leading mode
+                                                  follows the floating-point reference; the
+                                                  core-reset frames of every case (pass 0 steps in
+                                                  the workload and power cases)
+D3    crossing list and budget                    not by this bench (floorplan check)
+D4    outline below the covariance row's width    not by this bench (synthesis and floorplan)
+D5    unequal frames with blocks in index order   workload, most cycles a frame over any four
+F1    tilt of a pass whose covariance grows       stated as a limitation, with the model's checks
+                                                  ``test_limitation_fast_power_step`` and
+                                                  ``test_limitation_changing_amplitude``; the
+                                                  power case keeps to steps that do not clip
+F2    one dither generator a tile row             every case with dither on (the reset setting)
+                                                  against the model's 16 generators, and the
+                                                  sequencer unit bench with dither on and off
+F3    frame time as a mean over groups of four    workload: mean over whole groups of four, most
+                                                  over any four, longest close to close
+F4    crossing budget's ends                      not by this bench (floorplan check)
 ====  ==========================================  ==============================================
 
 Results
 =======
 
-These figures come from sign-off runs at commit ec367f1, the 8-lane RTL with
-this bench and its cases: ``signoff run --only lock,design,bench`` and
-``--only coverage,mutants``, and ``--only gatesim`` on the synthesized
-netlist of the same commit.
+These figures come from sign-off runs on the four-lane RTL of 6f33c6e with
+this bench and its cases at commit 22265b0: ``signoff run --only
+lock,design,bench`` and ``--only coverage,mutants``. Gate-level simulation has
+not run at four lanes.
 
 ====================================  ===============================================
 item                                  result
 ====================================  ===============================================
-bench                                 11 of 11 runs pass, 7.2 s of simulation in all
-frame_cycles                          6,558 (workload, frames 3 to 15)
-clean_latency_cycles                  16 (workload, spread, burst, tones and floor)
+bench                                 11 of 11 runs pass, 11 s for the bench check
+frame_cycles                          6,566 (workload, frames 3 to 15, whole groups of four)
+most cycles a frame over any four     6,571 (workload), longest close to close 13,111
+clean_latency_cycles                  16 (workload, spread, burst, tones, floor and power)
 phases waiting at a spread sender     at most 2 after frame 0, longest wait 104 cycles
-line coverage                         99.6% (1,671 of 1,677)
-branch coverage                       98.5% (777 of 789)
-mutants over all modules              29 of 30 caught (bar 26), 19 set aside and redrawn,
-                                      1 survives
+line coverage                         99.5% (1,697 of 1,705)
+branch coverage                       98.6% (789 of 800)
+mutants over all modules              28 of 30 caught (bar 26), 19 set aside and redrawn,
+                                      2 survive
 mutants in control logic              15 of 20 caught (bar 14), 5 survive
-gatesim                               synthesized netlist only, see below
 ====================================  ===============================================
 
-At 16 lanes (revision 22aa456) the same bench had ten runs, and the figures
-were 7,600 cycles a frame, 30 of 30 and 16 of 20 mutants. At ec367f1 all
-eleven runs also pass in the project's four-state simulator (tools/README.rst),
-with the same figures.
-
-Gate-level simulation is sign-off's gatesim check, which runs every bench run
-on the synthesized netlist and on the final layout's netlist, each from three
-random start states and from all ones. The whole sign-offs of the eight-lane
-layout simulate both the synthesized and the final netlist.
-
-==========  ============================  ===========================================
-commit      netlist                       result
-==========  ============================  ===========================================
-cc55e0d     synthesized, 106,631 cells    44 of 44 runs pass (11 runs from 4 starts)
-ec367f1     synthesized, 104,596 cells    44 of 44 runs pass (11 runs from 4 starts)
-661dcb2     synthesized and final layout  gatesim 24 of 24 items pass (*Third whole sign-off*, A0 and A1)
-==========  ============================  ===========================================
+At eight lanes (commit ec367f1) the same bench had eleven runs and gave 6,558
+cycles a frame, 29 of 30 and 15 of 20 mutants.
 
 Surviving mutants
 =================
 
-The six survivors change no port in any cycle, so no test can catch them. The
-whole-design proof that would replace them does not finish in its time. For
-each we give the reason from the RTL. Each was simulated through all eleven
-runs of the mutated bench of the run above, and every run passed. To see that
-the runs reach the changed logic, we ran the unmutated RTL with a probe that
-shadows the mutant's register or condition and counts, over the runs, the
-cycles where it differs from the design's and the cycles where a differing
-value is read. The probe reads internal signals, so it is an analysis aid and
-not part of the bench or the repository. The probes of 21 and 108 ran at
-ec367f1. Those of 90, 94, 96 and 97 ran on the 16-lane RTL at 66d3b5a (then
-numbered 90, 95, 96 and 97). Their mutated lines are unchanged since, but the
-pass start of 94 now compares the counters as differences, so its count is
-from the 16-lane schedule.
+The seven survivors change no port in any reachable state, so no test at the
+ports can catch them, and the whole-design proof that would replace them does
+not finish in its time. For each we give the reason from the RTL. Five are
+the control survivors of the eight-lane bench in the same lines, whose
+reasons carry over to four lanes as given.
 
-====  =====================================  ================================================  ===============
-no.   place                                  change                                            differs / read
-====  =====================================  ================================================  ===============
-21    cmd_lane, variance load of lane 4      a high tone load also writes the variance         185,021 / 0
-90    cmd_project, mode_data load            ``p3_fit | p3_out`` stuck at 1                    4,815 / 0
-94    cmd_normalizer, valid clear            ``pass_start`` inverted                           332,596 / 0
-96    cmd_reciprocal, top_index load         ``start`` stuck at 1                              7,398 / 0
-97    cmd_ingest, free_now                   ``output_lead[15:1] == 15'd0`` stuck at 1         0 / 0
-108   cmd_normalizer, floor capture          ``floor_index == passes_done`` stuck at 1         0 / 0
-====  =====================================  ================================================  ===============
+====  =====================================  ================================================
+no.   place                                  change
+====  =====================================  ================================================
+18    cmd_reduce, valid_pipe                 the return tag's valid pipeline loses its reset
+28    cmd_sequencer, step_end                ``fetch_valid`` stuck at 1 in ``fetch_valid && visit_end``
+90    cmd_project, mode_data load            ``p3_fit | p3_out`` stuck at 1
+94    cmd_normalizer, valid clear            ``pass_start`` inverted
+96    cmd_reciprocal, top_index load         ``start`` stuck at 1
+97    cmd_ingest, free_now                   ``output_lead[15:1] == 15'd0`` stuck at 1
+107   cmd_normalizer, floor capture          ``floor_index == passes_done`` stuck at 1
+====  =====================================  ================================================
 
-Variance registers of a lane (21)
----------------------------------
+Return tag without reset (18)
+-----------------------------
 
-The mutant lets every tone load of a high tile row in lane 4 also write the
-lane's variance register, so the sweep overwrites the variances with tone
-values. Tone loads come only in the sweep, and the variance registers are read
-only in the product's variance columns. No sweep runs during a product
-(*Akikiki-CMD specification*, Frame schedule), and every product loads the
-variances of row block 0 when it starts and those of each later block before
-its variance column. So a tone value written by a sweep is always replaced
-before it is read. In the runs lane 4's shadow differs in 185,021 cycles
-(5,561 to 35,464 a run) and is never read, and the other lanes behave alike.
+valid_pipe carries the reduction tree's valid tag through five registers and
+is fed from tag_valid, which the core reset clears. The sequencer's clock gate
+is enabled while init_done is low, so the clock runs throughout a core reset.
+The shortest core reset (4 cycles at the port and 2 more for the
+synchronizer's release) gives at least five edges with a zero tag at the
+input, which flush the pipeline, whatever it held before. A stale tag could
+show only after a reset shorter than the specification allows.
+
+Sub-pass end (28)
+-----------------
+
+step_end ends a sub-pass after the last column of its last direct tile (or
+of the diagonal pair for block 7). fetch_valid is 0 in exactly two kinds of
+state in a pair: while the next sub-pass waits for its Y writes or variances,
+when fetch_wait is 1 and the fetch kind is a reduction or the flush, and after
+the flush window, when the kind is the flush. step_end is used only as
+``step_end || fetch_wait``, and it also needs a direct or diagonal kind, so the
+fetch_valid term changes no value.
 
 Mode read register (90)
 -----------------------
 
 The mutant loads mode_data at every projection clock edge instead of only when
 a mode read arrives. mode_data is used only in the next cycle (p4_fit or
-p4_out). The products formed from it reach the amplitudes only on m_fit and
-the output queue only on u_out, and both follow that cycle in lockstep. In it,
-both versions hold the value loaded when the read arrived, and a value loaded
-in any other cycle is replaced before it is used. The enable only saves power.
-In the runs the two differ only in the tones, clear and resets runs, which
-abandon frames with reads in flight or reset the core.
+p4_out), and the products formed from it reach the amplitudes only on m_fit
+and the output queue only on u_out, both in lockstep with that cycle. In it,
+both versions hold the value loaded when the read arrived. The enable only
+saves power.
 
 Valid flags of a pass (94)
 --------------------------
 
 The original clears valid when a pass starts. The mutant clears it in every
-idle cycle without a pass start and keeps it at the start. After a core reset
-valid is already 0. After a pass the normalizer idles for at least one cycle
-without a start, because product p + 1 starts only once pass p has completed
-(P - Pr >= 0, *Akikiki-CMD specification*, Frame schedule), so PASSES and the
-product count are equal when it returns to idle. Valid is therefore 0 in both versions when
-each pass starts. Independently of that, each flag is written in the check of
-its own column before it is read in that pass (by the projection coefficients,
-the restart choice and the flags stored at the end), so the clear is
-redundant. The two differ only while the normalizer idles.
+idle cycle without a pass start and keeps it at the start. Normalize p + 1
+starts only after pair 4p + 7, thousands of cycles after normalize p has
+returned to idle, so valid is 0 in both versions when each pass starts. Each
+flag is also written in the check of its own column before it is read in
+that pass, so the clear is redundant.
 
 Reciprocal shift (96)
 ---------------------
 
-The mutant reloads top_index, the position of the root's leading one, from the
-square root's output at every normalizer clock edge. The root changes only
-while the square root runs after a column's check, and it is steady from the
-reciprocal's start to the end of the following sweep. top_index reaches the q
-values and the dot products only through the scaled entries of that sweep, so
-both versions use the same value. A sweep that follows a rejected column
-writes the restart vector and uses no scaled entry. In the runs the two never
-differ during a sweep.
+The mutant reloads top_index, the position of the root's leading one, at every
+normalizer clock edge. The root changes only while the square root runs after
+a column's check, and it is steady from the reciprocal's start to the end of
+the following stream, the only time top_index is used.
 
 Output term of the free half (97)
 ---------------------------------
@@ -264,101 +278,133 @@ free_now lets a frame start in when the frame two back in the same half has
 finished its sweep and its output. Ingest takes no beat from the cycle after a
 close until that frame's last word has been sent (*Akikiki-CMD interface*,
 Phase input), so at most one closed frame is ever unsent and the output term
-is 1 in every reachable state. The mutant changes no value at all, and the
-probe never saw the term at 0. The output part of the free-half rule is
-implied by the output hold, which the bench checks directly. Only the sweep
-part is a hold of its own.
+is 1 in every reachable state.
 
-Floor capture (108)
+Floor capture (107)
 -------------------
 
-The normalizer takes frame 2p's floor into its pending register when sweep 2p
-has ended, but only when the previous pending floor has been used, that is
-when the capture count equals PASSES or a normalize is running (and so has
-copied it). The mutant drops that condition and captures as soon as the sweep
-has ended. The two differ only when sweep 2p + 2 has ended while normalize p
-has not started. Normalize p starts in the cycle after product p ends, since
-normalize p - 1 ended about 10,000 cycles earlier, and sweeps 2p + 1 and
-2p + 2 cannot start before product p ends (*Akikiki-CMD specification*, Frame
-schedule), so that state is never reached. The probe counted the cycles in
-which the mutant's capture condition holds and the design's does not, and
-found none in any run. The floor run, which would show a floor taken from the
-wrong frame, passes with the mutant.
+The normalizer takes frame 4p + 3's floor into its pending register when
+sweep 4p + 3 has ended, but only once the previous pending floor has been used
+(the capture count equals PASSES or a normalize is running). The mutant drops
+that condition. The two differ only if sweep 4p + 7 ends before normalize p
+starts. Sweep 4p + 5 waits for pair 4p + 4, which waits for normalize p to
+end (*Akikiki-CMD specification*, Frame schedule), so that state is never
+reached. The normalizer unit bench, which drives the sweep count itself, ends
+a later floor sweep during a pass, but not before it starts.
 
 Unit benches
 ============
 
 Each unit also has a bench of its own in tests/unit, written from the
-specification at eight lanes, with golden vectors from a small Python model of
-the unit. ``make unit`` runs them all, each with the broken copies of the RTL
-that it must reject, and fails if any run fails. They are not part of
-``make test`` or of sign-off. Unlike the top-level bench, some of them drive or
-read signals inside the design.
+specification, with golden vectors from a small Python model of the unit.
+``make unit`` runs them all, each with the broken copies of the RTL that it
+must reject, and fails if any run fails. They are not part of ``make test`` or
+of sign-off. Unlike the top-level bench, some of them drive or read signals
+inside the design.
 
 ==============  =============================================================  ===========================
-bench           what it checks                                                 result at 6bb5b85
+bench           what it checks                                                 result at the four-lane RTL
 ==============  =============================================================  ===========================
 cmd_regs        bus accesses, held core-register reads, settings, counters,    197 checks pass,
                 one-cycle clear pulses, a clear meeting an event               3 of 3 copies rejected
 cmd_sram        wrapper read register and its hold on the behavioural macro    25 checks pass,
                 models                                                         1 of 1 copy rejected
 sequencer       every covariance word, variance and the exponent after each    7 of 7 runs pass,
-                sweep, Y of each pass bit for bit, product p after sweep 2p    2 of 2 copies rejected
-                with V from half (p - 1) mod 2 and Y into half p mod 2, no Y
-                write before frame 2p is sent, under port denial, bursts,
-                gating and a random start state
+                sweep, with dither on and off, Y of each pass bit for bit      2 of 2 copies rejected
+                from pairs 4p to 4p + 3 (rows k and 7 - k after sweep 4p + k,
+                shifted by the exponent change since pair 4p), V from half
+                (p - 1) mod 2 and Y into half p mod 2, no Y write of pair j
+                before frame j is sent, under port denial, bursts, gating
+                and a random start state
 normalizer      q and valid flags of each pass bit for bit, REJECTED, reset    9 of 9 runs pass,
-                modes, the floor of pass p taken from set 0 when sweep 2p      1 of 1 copy rejected
+                modes, the floor of pass p taken from set 1 when sweep 4p + 3  1 of 1 copy rejected
                 ends, core reset mid-pass and in a gap
 ingest_project  stored phases, means and counts, every output word, frame m's  44 of 44 runs pass,
-                modes and flags from half floor((m + 1) / 2) mod 2 and its     14 of 14 copies rejected,
+                modes and flags from half floor((m + 3) / 4) mod 2 and its     14 of 14 copies rejected,
                 settings from half m mod 2, every beat taken only with O = F   ready register check passes
-                and 2P - F >= F[0] - 2, first word within 16 cycles
-counter_wrap    the whole block on the workload case with F, S, O preset to    4 of 4 runs pass, both
-                65,526 and Pr, P, C to 32,763 or 65,531, every word and the    halved copies pass from
-                counters against the model's counts from frame 0 modulo 2^16   reset and fail across
-                                                                               the wrap
+                and 4P - F >= -1 - ((F + 3) mod 4), first word within 16
+                cycles
+counter_wrap    the whole block on the workload case with F, S, K and O        4 of 4 runs pass, both
+                preset to 65,528 and P and C to 16,382 or 65,534, every word   quartered copies pass from
+                and the counters against the model's counts from frame 0       reset and fail across
+                modulo 2^16                                                    the wrap
 ==============  =============================================================  ===========================
 
-The normalizer's floor runs answer the second finding of the eight-lane
-review. Two runs of 1,300 passes end sweep 2p + 1, and change set 0, at each
-cycle of pass p in turn (passes of 1,064 to 1,244 cycles, every cycle at full
-rate and every second cycle with port 0 denied 30%), and sweep 2p + 2 then
-takes frame 2p + 2's floor while the pass still runs. Wherever the rule says
-set 0 is not read, the bench holds a floor there that flips the pass's residual
-tests. The copy that tests columns against the pending floor fails with 2,360
-errors.
+These ran on the RTL of 6f33c6e with the benches of this branch after the
+sign-off runs above. The sequencer bench first instantiated the sequencer
+with LANES at 8, which the sequencer refuses only by an elaboration message
+that the simulator does not stop on. Lanes 4 to 7 then drove the same write
+bits as lanes 0 to 3 with other dither generators, and 1.5% of the covariance
+words differed by one LSB, with dither on only. The bench now sets LANES to 4.
 
-The counter wrap run answers the first finding. After the init sweep the bench
-deposits the counters of an idle block that has closed 65,526 frames (F, S and
-O in ingest, the sequencer and the projection, Pr, P and C in the sequencer and
-the normalizer, and the projection's fit number and the status unit's copies),
-so F wraps at the tenth of the 16 frames. The preset with 65,531 passes also
-wraps Pr, P and C after five passes. With 32,763 passes an odd pass count
-swaps the roles of the two mode halves, which hold the same reset modes, so
-the expected words are the case's own. Two broken copies
-(``make unit_counter_wrap_bad_input``) take the natural halved conditions in
-16 bits, P - floor((m + 1) / 2) + 1 >= 0 for the projection's hold and
-Pr - floor((m + 1) / 2) >= 0 for sweep m. Both pass from reset and fail across
-the wrap. In the first, ingest's assertion that a beat is taken only while the
-projection has caught up fires. The second stalls with the phases of frame
-65,537 held, which the bench's time-out reports.
+The normalizer's floor runs of 1,300 passes end sweep 4p + 4, and change
+set 1, at each cycle of pass p in turn (passes of 1,064 to 1,244 cycles, every
+cycle at full rate and every second cycle with port 0 denied 30%), and a later
+sweep then takes frame 4p + 7's floor while the pass still runs, which the
+block itself never does. Wherever the rule says set 1 is not read, the bench
+holds a floor there that flips the pass's residual tests. The copy that tests
+columns against the pending floor fails with 2,360 errors.
+
+The counter wrap run answers finding E1 of the eight-lane review at four
+lanes. It must preset counters inside the design, which the top-level bench
+may not do, and sign-off builds its mutant benches against a flattened
+netlist, so the run stays a unit run and is not one of the bench's runs.
+After the init sweep the bench deposits the counters of an idle block that
+has closed 65,528 frames (F, S, K and O in ingest, the sequencer and the
+projection, P and C in the normalizer, and the projection's fit number and
+mode half and the status unit's copies), so F, S, K and O wrap at the ninth of
+the 16 frames. The preset with 65,534 passes also wraps P and C after the
+second pass. Two broken copies (``make unit_counter_wrap_bad_input``) take
+the natural quartered conditions in 16 bits, P - floor((m + 3) / 4) + 1 >= 0
+for the projection's hold and P - floor(K / 4) >= 0 for the pair's wait for
+its pass. Both pass from reset and fail across the wrap, the first with
+wrong words at frame 5 and the second by the mode banks' access assertion.
 
 No unit run failed, so no miss is listed. Their weaknesses are these.
 
 * The projection bench keeps one set of modes in each half for a whole case,
   so it shows which half a frame reads but not which pass.
 * The sequencer bench releases frames as soon as their buffer half is free and
-  passes as soon as their product ends, so it never holds a frame for its
+  pairs as soon as the previous one ends, so it never holds a frame for its
   modes as the block does.
 * The counter wrap run relies on the deposit reaching every copy of the
   counters. A copy that the bench does not know of would keep its reset value
   and show as a stall or wrong words, not as a wrap fault.
-* The halved projection copy is caught by an assertion in the RTL, built with
-  assertions on, before the bench's own time-out would catch the stall.
 
 Revision A1
 ===========
+
+Revision A1 saturates cleaned phases and sets the tone-gap flag in STATUS
+bit 7 (*Akikiki-CMD specification*, Revision A1). The same bench checks both
+revisions. With ``+revision=a1`` a run takes its case from tests/cases/a1
+where A1's results differ from A0's (``wrap``, ``tones``, ``degenerate`` and
+``gaps``) and expects the flag's behaviour in the gaps run. ``make bench_a0``
+runs the eleven runs on the RTL, and ``make bench_a1`` runs them with
+``+revision=a1`` on A1's RTL, the copy that ``make a1_rtl`` patches.
+
+The gaps run checks the flag after each of 19 stretches with one kind of gap,
+a phase out of step swept over 33 cycles around one CLEAR write, the byte
+strobes of the clear, and the flag through a bus reset and a core reset. Each
+check was seen to fail on the other revision (``make
+bench_revisions_crossed``), and three broken copies of A1's RTL are refused
+by ``make bench_a1_bad_input``.
+
+==================================  ===========================================
+run                                 result
+==================================  ===========================================
+``make bench_a0``                   11 of 11 runs pass
+``make bench_a1``                   11 of 11 runs pass
+``make bench_revisions_crossed``    7 of 7 runs fail each way, as they must
+``make bench_a1_bad_input``         all three copies refused
+``signoff run`` on A1, design and   15 of 15 bench items pass, frame_cycles
+bench                               6,566, clean_latency_cycles 16
+``make model_check``                the model's self-checks and A1's pass
+==================================  ===========================================
+
+These ran on the four-lane RTL of 6f33c6e with A1's patches of this branch.
+A1's netlists at four lanes do not exist yet, so no gate-level run or
+equivalence proof of A1 has been made at four lanes.
+
 Not checked
 ===========
 
@@ -380,8 +426,12 @@ The bench does not check these cases.
 * The first-word latency under random or stretched output ready. It is
   measured only with the output always ready.
 * The scan ports, which are held at 0.
-* The start conditions through the wrap of the 16-bit frame, sweep, product
+* The start conditions through the wrap of the 16-bit frame, sweep, pair
   and pass counters (review finding E1). The first wrap comes after 65,535
   frames, about 430 million cycles back to back, and the bench cannot set the
   counters. The counter wrap unit run (Unit benches) presets them below the
   wrap instead, so the top-level bench itself does not reach it.
+* The leading mode's angle to a floating-point reference is checked on the
+  model, not read from the design; the bench carries it to the RTL only
+  through its bit-exact comparison of the words.
+* Gate-level simulation of the four-lane netlists.
