@@ -137,7 +137,8 @@ def build_cases(rng):
     cases = {}
     offsets = [rng.randint(-20000, 20000) for _ in range(TONES)]
 
-    # Bursts, back to back
+    # Bursts, back to back. Frame 5 is the first user of pass 0, so seven frames show both halves
+    # and the wait for a pass that ends late.
     beats = []
     for _ in range(7):
         beats += frame_beats(rng, offsets, lambda: 0)
