@@ -438,7 +438,7 @@ and about 3.68 mm2 of macros and keep-outs (*Outline at eight lanes*). All
 figures of this section are derived from the specification's arithmetic and the
 eight-lane measurements that it quotes. The four-lane RTL is now built, and
 the last column gives the result of each bench run that covers a row (bench
-run of sign-off at 22265b0). The layout rows D3, D4 and F4 have not run.
+run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
 
 .. list-table::
    :header-rows: 1

@@ -124,7 +124,8 @@ about ten after a core reset while the init sweep runs (*Akikiki-CMD
 specification*, Frame schedule). At the frame rate the modes that a frame
 uses are complete before it opens. With frames offered back to back the lanes
 set the pace, and the frames of each group of four close unevenly spaced,
-up to about 13,100 cycles apart, at a mean of about 6,570 cycles a frame. And while
+up to about 13,100 cycles apart, at a mean of about 6,570 cycles a frame (the
+workload run in *Akikiki-CMD verification*). And while
 m_clean_tready is low during a frame's output, no phase is taken at all, so
 the sender must hold its phases for as long as the output is stalled.
 

@@ -65,9 +65,9 @@ takes about 20,930 cycles, more than two frame periods, so it is spread over
 the four frames of its pass. After sweep 4p + k (k = 0 to 3) the lanes run
 pair 4p + k, which computes row blocks k and 7 - k of pass p, so the lanes
 run sweep 0, pair 0, sweep 1, pair 1 and so on. Pairing k with 7 - k gives
-every pair the same length, 5,232 cycles of columns (Product), where two
-blocks in index order would take 7,564 cycles after the first sweep of a
-pass and 5,260 after the last. The normalize of pass p follows pair 4p + 3
+every pair the same length, 5,232 cycles of columns (Product). Two blocks in
+index order would make the first frame of a pass take 7,564 cycles with its
+sweep and the last 5,260. The normalize of pass p follows pair 4p + 3
 and runs beside sweep 4p + 4, which does not touch the mode banks. It is only
 about 70 cycles longer than that sweep, and pair 4p + 4 waits for it.
 
@@ -85,7 +85,7 @@ group of four are unevenly spaced. The workload run measured a mean of 6,566
 cycles a frame over whole groups of four frames, at most 6,571 a frame over
 any four consecutive frames, and 13,111 cycles as the longest gap between two
 closes (frame_cycles and the run's own report, in the bench run of sign-off at
-commit 22265b0). The frame rate is therefore met as a mean over whole groups
+commit 8bf0244). The frame rate is therefore met as a mean over whole groups
 of four frames, which is the figure that frame_cycles gives, and not frame by
 frame.
 
@@ -185,7 +185,7 @@ edge  tone 127 and the fit                            tone 0 and the output
 
 That uses the whole budget, so any further stage on this path breaks the
 limit. Every bench run that measures the figure gave 16 (clean_latency_cycles,
-in the bench run of sign-off at commit 22265b0).
+in the bench run of sign-off at commit 8bf0244).
 
 The sequencer and lanes are built for 4 lanes only, one lane for each pair of
 covariance banks, and do not elaborate with another LANES.
@@ -277,15 +277,15 @@ sub-pass visits the slot tiles of the block in the order of the table. A
 direct or variance column takes six cycles, one mode a cycle, and a reduction
 column twelve.
 
-==============================  ========================  ======================================  ======================================
-visit                           columns                   multiplier A (bank 2l)                  multiplier B (bank 2l + 1)
-==============================  ========================  ======================================  ======================================
-(S, R), S < R, reduction        the 4 with b mod 4 = s    low, then high entry x held v, to the tree  low, then high entry x held v, to the tree
-diagonal pair of R, reduction   the 4 with b mod 4 = s    the same, on the triangle of R          the same, on the triangle of R
-variance                        one                       C_ii x v_i of the owned row             idle
-diagonal pair of R, direct      16                        owned entry of the triangle x v_j       idle
-(R, S), S > R, direct           16                        owned entry x v_j, v_j broadcast        idle
-==============================  ========================  ======================================  ======================================
+==============================  ========================  ==========================================  ==========================================
+visit                           columns                   multiplier A                                multiplier B
+==============================  ========================  ==========================================  ==========================================
+(S, R), S < R, reduction        the 4 with b mod 4 = s    bank 2l's low, then high entry x held v     bank 2l + 1's low, then high entry x held v
+diagonal pair of R, reduction   the 4 with b mod 4 = s    the same, on the triangle of R              the same, on the triangle of R
+variance                        one                       C_ii x v_i of the owned row                 idle
+diagonal pair of R, direct      16                        owned entry of the triangle x v_j           idle
+(R, S), S > R, direct           16                        owned entry x v_j, v_j broadcast            idle
+==============================  ========================  ==========================================  ==========================================
 
 The owned entry is entry s of the lane, tile row 4l + s. An even row block
 uses the upper triangle of its diagonal pair (a < b) and an odd one the lower
@@ -1181,6 +1181,6 @@ figure                 value                       run
 synthesized cells      86,554 at four lanes        synthesis of the RTL of 6f33c6e (104,583 at eight, 130,888 at sixteen)
 die                    3,112.8 x 2,075.4 um        frozen outline, *Outline at eight lanes*
 spare cells            1.80% of the cell area      ``make check_spares`` on the layout of 661dcb2
-frame_cycles           6,566                       workload run, bench run of sign-off at 22265b0
+frame_cycles           6,566                       workload run, bench run of sign-off at 8bf0244
 clean_latency_cycles   16                          the same run
 =====================  ==========================  =====================================================

@@ -178,14 +178,14 @@ Results
 =======
 
 These figures come from sign-off runs on the four-lane RTL of 6f33c6e with
-this bench and its cases at commit 22265b0: ``signoff run --only
-lock,design,bench`` and ``--only coverage,mutants``. Gate-level simulation has
-not run at four lanes.
+this bench and its cases at commit 8bf0244: ``signoff run --only
+lock,design,bench`` and ``--only coverage,mutants``, both with the same
+results as at 22265b0. Gate-level simulation has not run at four lanes.
 
 ====================================  ===============================================
 item                                  result
 ====================================  ===============================================
-bench                                 11 of 11 runs pass, 11 s for the bench check
+bench                                 11 of 11 runs pass, 15 s for the bench check
 frame_cycles                          6,566 (workload, frames 3 to 15, whole groups of four)
 most cycles a frame over any four     6,571 (workload), longest close to close 13,111
 clean_latency_cycles                  16 (workload, spread, burst, tones, floor and power)
