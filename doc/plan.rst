@@ -22,7 +22,8 @@ module                             unit
 =================================  ====================================================
 akikiki_cmd                        top, bank instances, port arbitration, clock gates
 cmd_ingest                         input handshake, frame assembly, running mean, frame-buffer writes
-cmd_sequencer                      tile schedule, bank addresses, broadcast of x, v and variances
+cmd_sequencer                      tile schedule, command words, broadcast of x, v and variances, variance updates
+cmd_cluster                        two lanes, port-0 control of four covariance banks, dither generators, partial reduction
 cmd_lane                           two 16 x 16 multipliers, six 40-bit accumulators, covariance update, dither
 cmd_reduce                         pipelined adder tree over the lanes
 cmd_normalizer                     Gram-Schmidt, square root and reciprocal, mode valid flags
@@ -621,8 +622,10 @@ normalizer about 21,000. At 8 lanes, one lane per covariance bank, the same
 synthesis gave 104,583 cells (RTL of 21d2b95). At 4 lanes each lane serves
 two banks and keeps one sweep multiplier for each, because the sweep is
 limited by the bank ports and must keep its length, and the synthesis of the
-four-lane RTL of 6f33c6e gives 86,554 cells. That count replaces 90,000 as the
-planned size, and no unit is padded or cut to move it. Four lanes hold the
+four-lane RTL of 6f33c6e gave 86,554 cells. The lane clusters (about 550 cells
+of repeated command, broadcast and mode registers) and the registered port
+paths bring the RTL of 18ee66e to 87,040 cells. That count replaces 90,000 as
+the planned size, and no unit is padded or cut to move it. Four lanes hold the
 frame rate as a mean over whole groups of four frames (6,566 cycles a frame,
 Frame schedule) and refresh the modes every fourth frame.
 
@@ -780,16 +783,16 @@ row or the number of crossing nets changes.
 The eight-lane layout has 608 such nets (run A of *Crossing buffers*, with
 the stage of commit 7204ec6 and a 600 um wire limit):
 
-=========  ===================  ======  ======  =====  ==================
-opening    x (um)               tracks  limit   nets   extra length (um)
-=========  ===================  ======  ======  =====  ==================
-west end   11.96 to 196.88      603     301     161    98,684
-channel 1  676.66 to 756.24     259     129     129    5,234
-channel 2  1,236.02 to 1,316.06 260     130     130    0
-channel 3  1,795.84 to 1,875.88 261     130     130    68,095
-channel 4  2,355.66 to 2,435.70 260     130     28     14,429
-east end   2,915.48 to 3,100.86 604     302     30     0
-=========  ===================  ======  ======  =====  ==================
+=========  ====================  ======  ======  =====  ==================
+opening    x (um)                tracks  limit   nets   extra length (um)
+=========  ====================  ======  ======  =====  ==================
+west end   11.96 to 196.88       603     301     161    98,684
+channel 1  676.66 to 756.24      259     129     129    5,234
+channel 2  1,236.02 to 1,316.06  260     130     130    0
+channel 3  1,795.84 to 1,875.88  261     130     130    68,095
+channel 4  2,355.66 to 2,435.70  260     130     28     14,429
+east end   2,915.48 to 3,100.86  604     302     30     0
+=========  ====================  ======  ======  =====  ==================
 
 The extra length is what the nets given to an opening travel beyond their
 best opening. Channels 1 to 3 are full, so the 161 nets at the west end
@@ -1407,7 +1410,7 @@ here.
 =====================  ==========================  =====================================================
 figure                 value                       run
 =====================  ==========================  =====================================================
-synthesized cells      86,554 at four lanes        synthesis of the RTL of 6f33c6e (104,583 at eight, 130,888 at sixteen)
+synthesized cells      87,040 at four lanes        synthesis of the RTL of 18ee66e (104,583 at eight, 130,888 at sixteen)
 die                    3,112.8 x 2,075.4 um        frozen outline, *Outline at eight lanes*
 spare cells            1.80% of the cell area      ``make check_spares`` on the layout of 661dcb2
 frame_cycles           6,566                       workload run, bench run of sign-off at 8bf0244
