@@ -1326,15 +1326,15 @@ project's synthesis script with four threads, the old one from the RTL of
 44fd4d6 (86,554 cells) and the new one from the RTL of a82e83d (87,239
 cells).
 
-=================================================  ===============  ===============
-path                                               RTL of 44fd4d6   registered ports
-=================================================  ===============  ===============
-s_phase_tdata, s_phase_tvalid to any register      1.320 ns         2.227 ns
-s_phase_tdata, s_phase_tvalid to the settings sets 2.346 ns         no path
-m_clean_tready to any register                     1.767 ns         3.484 ns
-into the phase bits of the output data registers   1.767 ns         4.885 ns
-output registers to m_clean_tdata, m_clean_tvalid  3.535 ns         2.909 ns
-=================================================  ===============  ===============
+===================================================  ===============  ================
+path                                                 RTL of 44fd4d6   registered ports
+===================================================  ===============  ================
+s_phase_tdata, s_phase_tvalid to any register        1.320 ns         2.227 ns
+s_phase_tdata, s_phase_tvalid to the settings sets   2.346 ns         no path
+m_clean_tready to any register                       1.767 ns         3.484 ns
+into the phase bits of the output data registers     1.767 ns         4.885 ns
+output registers to m_clean_tdata, m_clean_tvalid    3.535 ns         2.909 ns
+===================================================  ===============  ================
 
 The 4.885 ns into the output entries stands against the 3.0 ns that
 revision A1 needs there. The layout's wires and clock tree will take part of
