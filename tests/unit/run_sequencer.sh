@@ -1,11 +1,12 @@
 #!/bin/sh
-# Covariance engine unit test: vectors, build, and runs with and without port traffic
+# Covariance engine unit test (sequencer and both lane clusters): vectors, build, and runs with and
+# without port traffic
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/lanes
 mkdir -p "$out"
 
-sources="$root/rtl/cmd_sequencer.sv $root/rtl/cmd_lane.sv $root/rtl/cmd_reduce.sv $root/rtl/cmd_mult.sv \
+sources="$root/rtl/cmd_sequencer.sv $root/rtl/cmd_cluster.sv $root/rtl/cmd_lane.sv $root/rtl/cmd_reduce.sv $root/rtl/cmd_mult.sv \
   $root/rtl/cmd_update.sv $root/rtl/cmd_fetch.sv $root/rtl/cmd_variance.sv \
   $root/rtl/cmd_sram_512x32.sv $root/rtl/cmd_sram_256x32.sv \
   $root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
@@ -30,6 +31,7 @@ run() {
   if "$out/$build/tb_cmd_sequencer" "$@" > "$out/$name.log" 2>&1 && grep -q '^PASS' "$out/$name.log"; then
     echo "$name: $(grep '^PASS' "$out/$name.log")"
     grep '^frame' "$out/$name.log" | head -1
+    grep 'released' "$out/$name.log" || true
   else
     echo "$name: FAIL (see $out/$name.log)"
     status=1
@@ -63,10 +65,32 @@ mutate() {
     echo "$name: FAIL, not detected"
     status=1
   else
-    echo "$name: detected ($(grep -m1 -E 'Y write|mismatch|expected|FAIL' "$copy/run.log"))"
+    echo "$name: detected ($(grep -m1 -E 'Y write|reads|mismatch|expected|FAIL' "$copy/run.log"))"
   fi
 }
 
 mutate y_write_not_held 's/assign write_allowed = outputs_ahead >= 16.sd0;/assign write_allowed = 1\x27b1;/'
 mutate sweep_before_pair 's/ \&\& pairs_ahead >= 16.sd0;/;/'
+mutate pair_before_normalize 's/ \&\& passes_ahead >= 16.sd0;/;/'
+
+# Bad clock gates of the clusters, each of which one check of the cluster clock must reject:
+# the sequencer's own edges, and the right edges with one in every 1,000 dropped
+gate() {
+  name=$1
+  gating=$2
+  message=$3
+  if "$out/obj/tb_cmd_sequencer" +vectors="$out/random" +gating=$gating +verilator+error+limit+100000 > "$out/$name.log" 2>&1 \
+      && grep -q '^PASS' "$out/$name.log"; then
+    echo "$name: FAIL, not detected"
+    status=1
+  elif grep -q "$message" "$out/$name.log"; then
+    echo "$name: detected ($(grep -m1 "$message" "$out/$name.log"))"
+  else
+    echo "$name: FAIL, rejected without the message '$message' (see $out/$name.log)"
+    status=1
+  fi
+}
+
+gate clusters_early 2 "covariance request .* while the clusters' clock stops"
+gate clusters_dropped 3 "on the word while the clusters' clock stops"
 exit $status

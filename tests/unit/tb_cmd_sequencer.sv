@@ -1,4 +1,5 @@
-// Unit testbench of the covariance engine against vectors from sequencer_vectors.py
+// Unit testbench of the covariance engine (sequencer and both lane clusters) against vectors from
+// sequencer_vectors.py
 `timescale 1ns / 1ps
 
 module tb_cmd_sequencer;
@@ -14,6 +15,9 @@ module tb_cmd_sequencer;
   logic          enable;
   logic          enable_latch;
   logic          gated_clk;
+  logic          cluster_enable;
+  logic          cluster_latch;
+  logic          cluster_clk;
   logic          init_done;
   logic [15:0]   frames_closed;
   logic [15:0]   passes_done;
@@ -26,12 +30,50 @@ module tb_cmd_sequencer;
   logic [4:0]    exponent;
   logic          event_saturated;
 
-  logic          cov_0_en;
-  logic          cov_0_we;
-  logic [3:0]    cov_0_wmask;
-  logic [8:0]    cov_0_addr;
-  logic [255:0]  cov_0_wdata;
-  logic [255:0]  cov_0_rdata;
+  // Command word and broadcast
+  logic [2:0]          command_op;
+  logic [11:0]         command_field;
+  logic                command_held;
+  logic [3:0]          command_held_row;
+  logic [1:0]          command_y_second;
+  logic [15:0]         broadcast_value;
+  logic [15:0]         broadcast_second;
+  logic                broadcast_load;
+  logic [3:0]          broadcast_load_row;
+  logic [1:0]          broadcast_load_target;
+  logic [1:0]          lane_adjust;
+  logic [3:0]          lane_forget_shift;
+  logic [5:0]          lane_update_shift;
+  logic                lane_dither_en;
+  logic [2:0]          lane_y_shift;
+  logic                counting;
+  logic [3:0]          variance_row;
+
+  // Cluster results
+  logic signed [33:0]  north_sum;
+  logic signed [33:0]  south_sum;
+  logic                return_valid;
+  logic [1:0]          return_lane;
+  logic signed [34:0]  return_sum;
+  logic                north_flag_huge;
+  logic                north_flag_large;
+  logic                south_flag_huge;
+  logic                south_flag_large;
+  logic [95:0]         north_y;
+  logic [95:0]         south_y;
+  logic [5:0]          north_y_saturated;
+  logic [5:0]          south_y_saturated;
+  logic [15:0]         north_x;
+  logic [15:0]         south_x;
+  logic [95:0]         mode_copy;
+
+  // Covariance banks, port 0 of four from each cluster
+  logic [1:0]          cov_en;
+  logic [1:0]          cov_we;
+  logic [3:0]          cov_wmask [2];
+  logic [8:0]          cov_addr [2];
+  logic [255:0]        cov_wdata;
+  logic [255:0]        cov_rdata;
   logic          varmean_0_en;
   logic          varmean_0_we;
   logic [3:0]    varmean_0_wmask;
@@ -89,6 +131,7 @@ module tb_cmd_sequencer;
   int            burst_period;
   int            gating;
   int            seed;
+  int            normalize_cycles;
   int            cycle;
   int            saturated_seen;
   int            sweep_begin [MAX_FRAMES];
@@ -99,7 +142,10 @@ module tb_cmd_sequencer;
   int            sweeps_checked;
   string         vectors;
 
-  // Clock and the clock gate that the top places in front of the unit
+  // Clock and the clock gates that the top places in front of the units
+  // The sequencer's gate passes exactly the edges that its enable asks for. Each cluster's gate
+  // passes the edge one cycle after each edge of the sequencer, as the top's registered cluster
+  // enables do, so a cluster never runs on its own.
   initial begin
     clk = 1'b0;
     forever #4.8828125 clk = !clk;
@@ -113,67 +159,200 @@ module tb_cmd_sequencer;
 
   assign gated_clk = clk && enable_latch;
 
+  always_ff @(posedge clk) begin
+    cluster_enable <= enable_latch;
+  end
+
+  // Gating 2 gives the clusters the sequencer's own edges, and gating 3 drops one of their edges
+  // in every 1,000 cycles. Both are bad inputs that the checks of the cluster clock must refuse.
+  always_latch begin
+    if (!clk) begin
+      case (gating)
+        0: cluster_latch = 1'b1;
+        2: cluster_latch = enable_latch;
+        3: cluster_latch = cluster_enable && cycle % 1000 != 999;
+        default: cluster_latch = cluster_enable;
+      endcase
+    end
+  end
+
+  assign cluster_clk = clk && cluster_latch;
+
   cmd_sequencer #(
     .LANES (4)
-  ) u_dut (
-    .clk               (gated_clk),
-    .rst_n             (rst_n),
-    .enable            (enable),
-    .init_done         (init_done),
-    .frames_closed     (frames_closed),
-    .passes_done       (passes_done),
-    .outputs_done      (outputs_done),
-    .rx_mask0          (rx_mask[0]),
-    .rx_mask1          (rx_mask[1]),
-    .set_forget_shift0 (set_forget_shift[0]),
-    .set_forget_shift1 (set_forget_shift[1]),
-    .set_dither_en0    (set_dither_en[0]),
-    .set_dither_en1    (set_dither_en[1]),
-    .sweeps_done       (sweeps_done),
-    .pairs_done        (pairs_done),
-    .exponent          (exponent),
-    .event_saturated   (event_saturated),
-    .cov_0_en          (cov_0_en),
-    .cov_0_we          (cov_0_we),
-    .cov_0_wmask       (cov_0_wmask),
-    .cov_0_addr        (cov_0_addr),
-    .cov_0_wdata       (cov_0_wdata),
-    .cov_0_rdata       (cov_0_rdata),
-    .varmean_0_en      (varmean_0_en),
-    .varmean_0_we      (varmean_0_we),
-    .varmean_0_wmask   (varmean_0_wmask),
-    .varmean_0_addr    (varmean_0_addr),
-    .varmean_0_wdata   (varmean_0_wdata),
-    .varmean_0_gnt     (varmean_0_gnt),
-    .varmean_1_en      (varmean_1_en),
-    .varmean_1_addr    (varmean_1_addr),
-    .varmean_1_gnt     (varmean_1_gnt),
-    .varmean_1_rdata   (varmean_1_rdata),
-    .frame_0_en        (frame_0_en),
-    .frame_0_addr      (frame_0_addr),
-    .frame_0_gnt       (frame_0_gnt),
-    .frame_0_rdata     (frame_0_rdata),
-    .mode_0_en         (mode_0_en),
-    .mode_0_we         (mode_0_we),
-    .mode_0_wmask      (mode_0_wmask),
-    .mode_0_addr       (mode_0_addr),
-    .mode_0_wdata      (mode_0_wdata),
-    .mode_0_gnt        (mode_0_gnt),
-    .mode_1_en         (mode_1_en),
-    .mode_1_addr       (mode_1_addr),
-    .mode_1_rdata      (mode_1_rdata)
+  ) u_sequencer (
+    .clk                   (gated_clk),
+    .rst_n                 (rst_n),
+    .enable                (enable),
+    .init_done             (init_done),
+    .frames_closed         (frames_closed),
+    .passes_done           (passes_done),
+    .outputs_done          (outputs_done),
+    .rx_mask0              (rx_mask[0]),
+    .rx_mask1              (rx_mask[1]),
+    .set_forget_shift0     (set_forget_shift[0]),
+    .set_forget_shift1     (set_forget_shift[1]),
+    .set_dither_en0        (set_dither_en[0]),
+    .set_dither_en1        (set_dither_en[1]),
+    .sweeps_done           (sweeps_done),
+    .pairs_done            (pairs_done),
+    .exponent              (exponent),
+    .event_saturated       (event_saturated),
+    .command_op            (command_op),
+    .command_field         (command_field),
+    .command_held          (command_held),
+    .command_held_row      (command_held_row),
+    .command_y_second      (command_y_second),
+    .broadcast_value       (broadcast_value),
+    .broadcast_second      (broadcast_second),
+    .broadcast_load        (broadcast_load),
+    .broadcast_load_row    (broadcast_load_row),
+    .broadcast_load_target (broadcast_load_target),
+    .adjust                (lane_adjust),
+    .forget_shift          (lane_forget_shift),
+    .update_shift          (lane_update_shift),
+    .dither_en             (lane_dither_en),
+    .y_shift               (lane_y_shift),
+    .counting              (counting),
+    .variance_row          (variance_row),
+    .north_sum             (north_sum),
+    .south_sum             (south_sum),
+    .return_valid          (return_valid),
+    .return_lane           (return_lane),
+    .return_sum            (return_sum),
+    .north_flag_huge       (north_flag_huge),
+    .north_flag_large      (north_flag_large),
+    .south_flag_huge       (south_flag_huge),
+    .south_flag_large      (south_flag_large),
+    .north_y               (north_y),
+    .south_y               (south_y),
+    .north_y_saturated     (north_y_saturated),
+    .south_y_saturated     (south_y_saturated),
+    .north_x               (north_x),
+    .south_x               (south_x),
+    .varmean_0_en          (varmean_0_en),
+    .varmean_0_we          (varmean_0_we),
+    .varmean_0_wmask       (varmean_0_wmask),
+    .varmean_0_addr        (varmean_0_addr),
+    .varmean_0_wdata       (varmean_0_wdata),
+    .varmean_0_gnt         (varmean_0_gnt),
+    .varmean_1_en          (varmean_1_en),
+    .varmean_1_addr        (varmean_1_addr),
+    .varmean_1_gnt         (varmean_1_gnt),
+    .varmean_1_rdata       (varmean_1_rdata),
+    .frame_0_en            (frame_0_en),
+    .frame_0_addr          (frame_0_addr),
+    .frame_0_gnt           (frame_0_gnt),
+    .frame_0_rdata         (frame_0_rdata),
+    .mode_0_en             (mode_0_en),
+    .mode_0_we             (mode_0_we),
+    .mode_0_wmask          (mode_0_wmask),
+    .mode_0_addr           (mode_0_addr),
+    .mode_0_wdata          (mode_0_wdata),
+    .mode_0_gnt            (mode_0_gnt),
+    .mode_1_en             (mode_1_en),
+    .mode_1_addr           (mode_1_addr),
+    .mode_1_rdata          (mode_1_rdata)
+  );
+
+  // Lane clusters
+  // As in the top, the north cluster takes the mode word from port 1's read register and the
+  // south cluster from a copy registered on its own clock.
+  always_ff @(posedge cluster_clk) begin
+    mode_copy <= mode_1_rdata;
+  end
+
+  cmd_cluster #(
+    .FIRST_LANE    (0),
+    .MODE_REGISTER (1)
+  ) u_north (
+    .clk                   (cluster_clk),
+    .rst_n                 (rst_n),
+    .command_op            (command_op),
+    .command_field         (command_field),
+    .command_held          (command_held),
+    .command_held_row      (command_held_row),
+    .command_y_second      (command_y_second[0]),
+    .broadcast_value       (broadcast_value),
+    .broadcast_second      (broadcast_second),
+    .broadcast_load        (broadcast_load),
+    .broadcast_load_row    (broadcast_load_row),
+    .broadcast_load_target (broadcast_load_target),
+    .adjust                (lane_adjust),
+    .forget_shift          (lane_forget_shift),
+    .update_shift          (lane_update_shift),
+    .dither_en             (lane_dither_en),
+    .y_shift               (lane_y_shift),
+    .mode_word             (mode_1_rdata),
+    .variance_row          (variance_row),
+    .return_valid          (return_valid),
+    .return_lane           (return_lane),
+    .return_sum            (return_sum),
+    .cov_en                (cov_en[0]),
+    .cov_we                (cov_we[0]),
+    .cov_wmask             (cov_wmask[0]),
+    .cov_addr              (cov_addr[0]),
+    .cov_wdata             (cov_wdata[127:0]),
+    .cov_rdata             (cov_rdata[127:0]),
+    .reduced_sum           (north_sum),
+    .flag_huge             (north_flag_huge),
+    .flag_large            (north_flag_large),
+    .y_word                (north_y),
+    .y_saturated           (north_y_saturated),
+    .variance_x            (north_x)
+  );
+
+  cmd_cluster #(
+    .FIRST_LANE    (2),
+    .MODE_REGISTER (0)
+  ) u_south (
+    .clk                   (cluster_clk),
+    .rst_n                 (rst_n),
+    .command_op            (command_op),
+    .command_field         (command_field),
+    .command_held          (command_held),
+    .command_held_row      (command_held_row),
+    .command_y_second      (command_y_second[1]),
+    .broadcast_value       (broadcast_value),
+    .broadcast_second      (broadcast_second),
+    .broadcast_load        (broadcast_load),
+    .broadcast_load_row    (broadcast_load_row),
+    .broadcast_load_target (broadcast_load_target),
+    .adjust                (lane_adjust),
+    .forget_shift          (lane_forget_shift),
+    .update_shift          (lane_update_shift),
+    .dither_en             (lane_dither_en),
+    .y_shift               (lane_y_shift),
+    .mode_word             (mode_copy),
+    .variance_row          (variance_row),
+    .return_valid          (return_valid),
+    .return_lane           (return_lane),
+    .return_sum            (return_sum),
+    .cov_en                (cov_en[1]),
+    .cov_we                (cov_we[1]),
+    .cov_wmask             (cov_wmask[1]),
+    .cov_addr              (cov_addr[1]),
+    .cov_wdata             (cov_wdata[255:128]),
+    .cov_rdata             (cov_rdata[255:128]),
+    .reduced_sum           (south_sum),
+    .flag_huge             (south_flag_huge),
+    .flag_large            (south_flag_large),
+    .y_word                (south_y),
+    .y_saturated           (south_y_saturated),
+    .variance_x            (south_x)
   );
 
   // Covariance banks
+  // Banks 0 to 3 belong to the north cluster, 4 to 7 to the south cluster.
   for (genvar b = 0; b < 8; b++) begin : g_cov
     cmd_sram_512x32 u_bank (
       .clk    (clk),
-      .en0    (cov_0_en),
-      .we0    (cov_0_we),
-      .wmask0 (cov_0_wmask),
-      .addr0  (cov_0_addr),
-      .wdata0 (cov_0_wdata[32*b +: 32]),
-      .rdata0 (cov_0_rdata[32*b +: 32])
+      .en0    (cov_en[b / 4]),
+      .we0    (cov_we[b / 4]),
+      .wmask0 (cov_wmask[b / 4]),
+      .addr0  (cov_addr[b / 4]),
+      .wdata0 (cov_wdata[32*b +: 32]),
+      .rdata0 (cov_rdata[32*b +: 32])
     );
   end
 
@@ -266,8 +445,37 @@ module tb_cmd_sequencer;
       $error("Y write of pair %0d before frame %0d was sent", pairs_done, pairs_done);
       errors++;
     end
-    if (rst_n && enable == 1'b0 && (cov_0_en || varmean_0_en || varmean_1_en || frame_0_en || mode_0_en != 3'd0 || mode_1_en || event_saturated)) begin
+    if (rst_n && enable == 1'b0 && (varmean_0_en || varmean_1_en || frame_0_en || mode_0_en != 3'd0 || mode_1_en || event_saturated)) begin
       $error("request or event while enable is low");
+    end
+  end
+
+  // A cluster's clock runs whenever the sequencer shows it a command, and a cluster asks its banks
+  // only in a cycle whose edge it takes, so a stopped clock never repeats a request.
+  always_ff @(posedge clk) begin
+    if (rst_n && (command_op != 3'd0 || command_held || broadcast_load) && !cluster_latch) begin
+      $error("command %0d on the word while the clusters' clock stops", command_op);
+      errors++;
+    end
+    if (rst_n && cov_en != 2'b00 && !cluster_latch) begin
+      $error("covariance request %b while the clusters' clock stops", cov_en);
+      errors++;
+    end
+  end
+
+  // Start rules of the frame schedule: sweep m reads frames only once frame m has closed and
+  // pair m - 1 is done (F - S >= 1, K - S >= 0), and pair j reads modes only once sweep j and,
+  // for the first pair of a pass, the previous normalize are done (S - K >= 1,
+  // 4P - K + (K mod 4) >= 0).
+  always_ff @(posedge clk) begin
+    if (rst_n && init_checked && frame_0_en && !($signed(frames_closed - sweeps_done) >= 16'sd1 && $signed(pairs_done - sweeps_done) >= 16'sd0)) begin
+      $error("sweep %0d reads a frame with F = %0d and K = %0d", sweeps_done, frames_closed, pairs_done);
+      errors++;
+    end
+    if (rst_n && init_checked && mode_1_en
+        && !($signed(sweeps_done - pairs_done) >= 16'sd1 && $signed({passes_done[13:0], 2'b00} - pairs_done + {14'd0, pairs_done[1:0]}) >= 16'sd0)) begin
+      $error("pair %0d reads modes with S = %0d and P = %0d", pairs_done, sweeps_done, passes_done);
+      errors++;
     end
   end
 
@@ -436,6 +644,9 @@ module tb_cmd_sequencer;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("normalize=%d", normalize_cycles)) begin
+      normalize_cycles = 1250;
+    end
     void'($urandom(seed));
     $readmemh({vectors, "/init.hex"}, init_words);
     $readmemh({vectors, "/frames.hex"}, frame_words);
@@ -500,8 +711,8 @@ module tb_cmd_sequencer;
     @(negedge clk);
     load_banks();
     if (config_words[1] != 32'd0 || config_words[2] != 32'd0) begin
-      u_dut.exponent = 5'(config_words[1]);
-      u_dut.grow_flag = config_words[2][0];
+      u_sequencer.exponent = 5'(config_words[1]);
+      u_sequencer.grow_flag = config_words[2][0];
     end
 
     for (int f = 0; f < frame_count; f++) begin
@@ -533,8 +744,9 @@ module tb_cmd_sequencer;
     end
   end
 
-  // Passes: frame j is sent a while after pair j starts, and pass p's modes arrive a while after
-  // its last pair's Y
+  // Passes: frame j is sent a while after pair j starts, and pass p's modes arrive as long after
+  // its last pair's Y as a normalize takes. At the default of 1,250 to 1,349 cycles a sweep at
+  // full rate ends first, so pair 4p + 4 waits for the pass, and slower sweeps end after it.
   initial begin
     for (int f = 0; f < MAX_FRAMES; f++) begin
       sweep_begin[f] = -1;
@@ -562,10 +774,13 @@ module tb_cmd_sequencer;
         product_cycles[p] += cycle - product_begin[p];
       end
       check_product(p);
-      repeat ($urandom % 300) @(posedge clk);
+      repeat (normalize_cycles + $urandom % 100) @(posedge clk);
       @(negedge clk);
       write_modes(p);
       passes_done = 16'(p + 1);
+      if (4 * p + 4 < frame_count) begin
+        $display("pass %0d: released %0s sweep %0d ended", p, int'(sweeps_done) > 4 * p + 4 ? "after" : "before", 4 * p + 4);
+      end
     end
     fork
       begin
