@@ -215,6 +215,28 @@ differential:
 differential_bad_input:
 	tests/unit/run_differential.sh $(DIFFERENTIAL_BASE) bad_input
 
+# Gate-level bench
+# The top-level bench on the synthesized netlist and on the last layout's netlist, in four-state
+# simulation with the kit's functional cell models: the eleven runs from unknown registers, and
+# the workload and resets runs also from all ones and from two random starts.
+GATES_DIR := build/gates
+.PHONY: bench_gates bench_gates_synth bench_gates_final bench_gates_bad_input
+bench_gates: bench_gates_synth bench_gates_final
+
+bench_gates_synth: $(FLOW_DIR)/1_synth.v
+	tools/gates.sh $< $(GATES_DIR)/synth
+
+bench_gates_final: check_netlist
+	tools/gates.sh $(CHECK_NETLIST) $(GATES_DIR)/final
+
+# The synthesized netlist with m_clean_tdata[0] cut from its driver, which the workload run must refuse
+bench_gates_bad_input: $(FLOW_DIR)/1_synth.v
+	@mkdir -p $(GATES_DIR)/bad_input
+	sed 's/\.\([XY]\)(m_clean_tdata\[0\])/.\1(bad_input_open)/' $< > $(GATES_DIR)/bad_input/cut.v
+	! cmp -s $< $(GATES_DIR)/bad_input/cut.v
+	! tools/gates.sh $(GATES_DIR)/bad_input/cut.v $(GATES_DIR)/bad_input/run "x +test=workload" > $(GATES_DIR)/bad_input.log 2>&1
+	grep -E "^x \+test=workload: FAIL" $(GATES_DIR)/bad_input.log
+
 # Project checks
 # Targets that the specification sets and sign-off does not measure, each with a run on a bad
 # input that it must refuse. Outputs go to build/checks.
