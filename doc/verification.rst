@@ -180,7 +180,7 @@ Results
 These figures come from sign-off runs on the four-lane RTL of 6f33c6e with
 this bench and its cases at commit 8bf0244: ``signoff run --only
 lock,design,bench`` and ``--only coverage,mutants``, both with the same
-results as at 22265b0. Gate-level simulation has not run at four lanes.
+results as at 22265b0. The gate-level runs are in Gate-level simulation.
 
 ====================================  ===============================================
 item                                  result
@@ -309,12 +309,15 @@ cmd_regs        bus accesses, held core-register reads, settings, counters,    1
                 one-cycle clear pulses, a clear meeting an event               3 of 3 copies rejected
 cmd_sram        wrapper read register and its hold on the behavioural macro    25 checks pass,
                 models                                                         1 of 1 copy rejected
-sequencer       every covariance word, variance and the exponent after each    7 of 7 runs pass,
-                sweep, with dither on and off, Y of each pass bit for bit      2 of 2 copies rejected
-                from pairs 4p to 4p + 3 (rows k and 7 - k after sweep 4p + k,
-                shifted by the exponent change since pair 4p), V from half
-                (p - 1) mod 2 and Y into half p mod 2, no Y write of pair j
-                before frame j is sent, under port denial, bursts, gating
+sequencer       the sequencer with both lane clusters, which drive port 0 of   at 357219c: 7 of 7 runs
+                their four covariance banks each: every covariance word,       pass, 3 of 3 copies and
+                variance and the exponent after each sweep, with dither on     2 of 2 cluster clocks
+                and off, Y of each pass bit for bit from pairs 4p to 4p + 3    rejected
+                (rows k and 7 - k after sweep 4p + k, shifted by the
+                exponent change since pair 4p), V from half (p - 1) mod 2
+                and Y into half p mod 2, the start rules of sweeps, pairs
+                and Y writes, no command or covariance request while the
+                clusters' clock stops, under port denial, bursts, gating
                 and a random start state
 normalizer      q and valid flags of each pass bit for bit, REJECTED, reset    9 of 9 runs pass,
                 modes, the floor of pass p taken from set 1 when sweep 4p + 3  1 of 1 copy rejected
@@ -340,6 +343,43 @@ with LANES at 8, which the sequencer refuses only by an elaboration message
 that the simulator does not stop on. Lanes 4 to 7 then drove the same write
 bits as lanes 0 to 3 with other dither generators, and 1.5% of the covariance
 words differed by one LSB, with dither on only. The bench now sets LANES to 4.
+
+With the lane clusters (merged at 3b0a435) the sequencer no longer drives the
+covariance banks, and its bench no longer built, so ``make unit`` failed
+there. The unit under test is now the sequencer with the north and south
+clusters, wired as in the top: each cluster drives port 0 of its four banks,
+the north cluster takes the mode word from port 1's read register and the
+south cluster from a copy registered on its own clock. The sequencer's gate
+passes exactly the edges that its enable asks for, and the clusters' gate
+passes the edge one cycle after each of the sequencer's, as the top's
+registered cluster enables do. The vectors and the checks of every word are
+unchanged. The bench also checks, at every edge, the start rules of *Akikiki-
+CMD specification*, Frame schedule: a sweep reads the frame bank only with F -
+S >= 1 and K - S >= 0, a pair reads the mode banks only with S - K >= 1 and 4P
+- K + (K mod 4) >= 0, and a Y write needs O - K >= 1. It fails a command word
+or a covariance request shown in a cycle whose edge the clusters do not take.
+Pass p is released 1,250 to 1,349 cycles after its last pair, about a
+normalize, so at full rate pair 4p + 4 waits for it, and with bursts (sweeps
+of up to 1,645 cycles) it does not.
+
+The broken copies and bad clocks that ``tests/unit/run_sequencer.sh``
+rejects:
+
+=====================  ==========================================  ==========================================
+copy                   change                                      first message
+=====================  ==========================================  ==========================================
+y_write_not_held       Y writes without O - K >= 1                 Y write of pair 1 before frame 1 was sent
+sweep_before_pair      sweeps without K - S >= 0                   sweep 1 reads a frame with F = 3, K = 0
+pair_before_normalize  pairs without the pass term                 pair 4 reads modes with S = 5, P = 0
+clusters_early         clusters on the sequencer's own edges       covariance request while the clusters'
+                                                                   clock stops
+clusters_dropped       one cluster edge in 1,000 dropped           command 3 on the word while the clusters'
+                                                                   clock stops
+=====================  ==========================================  ==========================================
+
+Before this change pair_before_normalize passed, because the bench released
+each pass within 300 cycles of its last pair, always before the next sweep
+ended.
 
 The normalizer's floor runs of 1,300 passes end sweep 4p + 4, and change
 set 1, at each cycle of pass p in turn (passes of 1,064 to 1,244 cycles, every
@@ -368,12 +408,67 @@ No unit run failed, so no miss is listed. Their weaknesses are these.
 
 * The projection bench keeps one set of modes in each half for a whole case,
   so it shows which half a frame reads but not which pass.
-* The sequencer bench releases frames as soon as their buffer half is free and
-  pairs as soon as the previous one ends, so it never holds a frame for its
-  modes as the block does.
+* The sequencer bench releases frames as soon as their buffer half is free,
+  so it never holds a frame for its modes as the block does.
+* The sequencer bench's gate passes only the edges that the sequencer's enable
+  asks for, while the top's registered gate also passes the edge after. The
+  ungated run gives every unit all edges, but no run gives exactly the top's
+  gate. Both clusters share one gated clock in the bench, where the top has
+  one gate each with the same enable.
 * The counter wrap run relies on the deposit reaching every copy of the
   counters. A copy that the bench does not know of would keep its reset value
   and show as a stall or wrong words, not as a wrap fault.
+
+Gate-level simulation
+=====================
+
+``make bench_gates_synth`` and ``make bench_gates_final`` run the top-level
+bench on the synthesized netlist (``build/flow/1_synth.v``) and on the routed
+netlist that ``make check_netlist`` writes from the final DEF
+(``build/checks/netlist/last.v``). The simulator runs in four states with the
+kit's functional cell models, without delays or timing checks
+(``tools/gates.sh``). The eleven runs start from unknown registers, and the
+workload and resets runs also start from all ones and from two random states,
+17 runs in all. The bench holds both resets from time zero, so each run also
+shows that the netlist leaves an unknown state through its resets.
+
+These runs were made at 357219c, whose RTL and flow are those of 18ee66e.
+``make synth`` gave 87,040 cells (17,827 registers), and ``make final`` with
+three layout threads built the routed database that the second netlist comes
+from (114,582 instances with the clock tree, repair buffers and spare cells).
+
+==============================  =================  =================  ==========================
+run                             synthesized        routed             figures (both netlists)
+==============================  =================  =================  ==========================
+eleven runs, unknown start      11 of 11 pass      11 of 11 pass      frame_cycles 6,570,
+                                                                      clean_latency_cycles 16
+workload, resets from all ones  2 of 2 pass        2 of 2 pass        frame_cycles 6,570
+workload, resets from random    4 of 4 pass        4 of 4 pass        frame_cycles 6,570
+starts (seeds 1 and 2)
+``make bench_gates_bad_input``  refused            not run            m_clean_tdata[0] cut from
+                                                                      its driver: unknown bits
+                                                                      in word 0
+==============================  =================  =================  ==========================
+
+The RTL gives the same workload figures at this commit (frame_cycles 6,570,
+at most 6,575 a frame over any four, longest close to close 13,117). They
+differ from the 6,566 of 8bf0244 because the registered port paths were
+merged since. A run takes 5 to 30 seconds on either netlist.
+
+We first built the netlist with the same cell models in Verilator 5.046, as
+the RTL bench and the scan shift check do. Every run failed before the first
+STATUS read returned. A test of two flip-flops in series showed why: with
+the kit's models Verilator gives the second flip-flop the first one's new
+value at the same edge, with UNIT_DELAY empty and with #1. Icarus Verilog
+gets the same pair right, but takes a flip-flop behind the kit's clock gate
+one edge early unless UNIT_DELAY is #1, and it cannot read the bench. The
+four-state simulator handles both cases, so the gate-level runs use it. The
+scan shift check (``checks/scan_shift.sh``) builds a layout netlist in
+Verilator with the same models. It was not run here, and its result should be
+read with this in mind.
+
+Not run: sign-off's own gatesim item, whose models come from Liberty, and any
+gate-level run of revision A1.
 
 Revision A1
 ===========
@@ -438,4 +533,5 @@ The bench does not check these cases.
 * The leading mode's angle to a floating-point reference is checked on the
   model, not read from the design; the bench carries it to the RTL only
   through its bit-exact comparison of the words.
-* Gate-level simulation of the four-lane netlists.
+* Gate-level runs of revision A1, whose netlists at four lanes do not exist
+  yet.
