@@ -432,8 +432,8 @@ workload and resets runs also start from all ones and from two random states,
 17 runs in all. The bench holds both resets from time zero, so each run also
 shows that the netlist leaves an unknown state through its resets.
 
-These runs were made at 357219c, whose RTL and flow are those of 18ee66e.
-``make synth`` gave 87,040 cells (17,827 registers), and ``make final`` with
+``make bench_gates`` ran at d6de699, whose RTL, flow, bench and sign-off
+configuration are those of 18ee66e. ``make synth`` gave 87,040 cells (17,827 registers), and ``make final`` with
 three layout threads built the routed database that the second netlist comes
 from (114,582 instances with the clock tree, repair buffers and spare cells).
 
@@ -467,8 +467,11 @@ scan shift check (``checks/scan_shift.sh``) builds a layout netlist in
 Verilator with the same models. It was not run here, and its result should be
 read with this in mind.
 
-Not run: sign-off's own gatesim item, whose models come from Liberty, and any
-gate-level run of revision A1.
+Sign-off's own gatesim item, whose cell models come from Liberty and which
+runs in Verilator, passed on the same two netlists (``signoff run
+signoff/akikiki_cmd.toml --only gatesim``, 22 of 22 items, each of the eleven
+runs from three random starts and from all ones on each netlist, 457 s).
+No gate-level run of revision A1 was made.
 
 Revision A1
 ===========
