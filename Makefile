@@ -243,6 +243,15 @@ check_clock_tree_bad_input:
 	! checks/clock_tree.sh $(CHECK_PLACED_DEF) estimate $(CHECKS_DIR)/clock_tree_bad_input > $(CHECKS_DIR)/clock_tree_bad_input.log 2>&1
 	grep -E "^slow +func +clk_core .*FAIL insertion skew" $(CHECKS_DIR)/clock_tree_bad_input.log
 
+# Stage table of the latest and earliest clk_core pins at the slow corner, on the parasitics that
+# the clock check extracted (run make check_clock_tree first), for the run records
+.PHONY: clock_path_table
+clock_path_table:
+	CLOCK_PATH_DEF=$(CLOCK_DEF) CLOCK_PATH_SPEF=$(CHECKS_DIR)/clock_tree/spef/slow.spef \
+		openroad -no_init -exit flow/clock_path_table.tcl > $(CHECKS_DIR)/clock_path_table.log 2>&1 || \
+		{ tail -n 5 $(CHECKS_DIR)/clock_path_table.log; exit 1; }
+	grep -vE "^(\[|Warning|OpenROAD|Features|This program|Components)" $(CHECKS_DIR)/clock_path_table.log
+
 # A copy of the routed layout whose clk_core taps are clkinv_1, too weak for their leaf trees
 CLOCK_WEAK_DEF := $(CHECKS_DIR)/clock_tree_slew_bad_input/weak_taps.def
 check_clock_tree_slew_bad_input:

@@ -67,3 +67,4 @@ crossing_buffers_a,7204ec6,signoff,0.018,,0.113,5858 over adjusted capacity at f
 crossing_buffers_b,7204ec6,signoff,-0.103,-0.425,0.122,5687 over adjusted capacity at first route,0,,as committed (550 um); 620 crossing nets; 1 slew miss at ss (u_frame.read1_pending SCE 0.85 ns); flow clk_core 4.93 ns skew 0.36 ns slow
 clock_tree_levels,28cef6d,routed_check,,,,,,,trunk t2 on the eight-lane placement; clk_core 3.45 to 4.48 ns skew 1.03 ns slow; trunk level 3.47 ns against 1.6; 8 clock pins over 0.75 ns slew
 landing_dry_run,ffbbc40,final,0.085,,0.122,,0,6460220,make test on a clean clone with an empty HOME in 848 s: eight-lane RTL with the crossing buffers and spare landings; flow's own routed slack at slow and hold at fast; 853 nets cross the middle row against a budget of 1056; equivalence of the routed netlist exit 0
+four_lane_flow,6f33c6e,final,0.163,0,0.112,2425 over adjusted capacity after the repair (1662 at the first route); all edges with free tracks,0,4394115,four-lane RTL of 6f33c6e with its flow unchanged; 86554 cells; flow's routed slack at slow and hold at fast; library tree: clk_core 3.293 to 3.682 ns skew 0.389 ns slow (make check_clock_tree) which fails on missing taps and 765 data cells; 756 nets cross the middle row against 1056
