@@ -750,15 +750,21 @@ gates and a head buffer for the ungated loads sit beside the clock pin, and
 each drives a trunk of its own, so every gate is at the root of its branch.
 Each logic strip (the north strip and the strips between the macro rows) gets
 four taps at equal spacing across the core, and every load goes to its
-nearest tap, with a tap of over 1,500 loads split in two. From the taps
-upwards each trunk has the same inverter levels: tap, pair, strip node and a
-strip driver beside the root, with a pair of inverters in each strip that the
-way to a lower strip crosses, through the channel of the macro row nearest
-the pin. The tree builder makes the leaf level under each tap. Balance
-buffers then hold back each strip branch by as much as all its taps allow,
-and each tap at its input, until every tap's latest load is within half a
-buffer of the latest tap's (``flow/clock_balance.tcl``). The trunk nets get
-twice the spacing on met3 and met4 and are routed first.
+nearest tap, with a tap of over 400 loads split by position. From the taps
+upwards each trunk has the same four levels: a tap and a pair inverter for
+every two neighbouring taps, then a strip node and a strip driver beside the
+root, both clock buffers, whose small inputs keep the long nets above them
+light. The driver reaches a lower strip in one net through the channel of
+each macro row nearest the root, and the strip node sits there. The tree
+builder makes the leaf level under each tap. The skew limit asks only that
+every clock pin lie within 0.6 ns of the latest, so the balance
+(``flow/clock_balance.tcl``) holds a tap back only until its earliest pin is
+within 0.4 ns of the latest pin, keeping 0.2 ns for the routed wires, and
+never past the latest pin. Its clock buffers go ahead of the tap while the tap
+stays no later than the latest tap, and below it after that, so that no level
+takes longer than in the deepest branch. The trunk nets get half as much width
+again and twice the spacing on met3 and met4, and a length bound that routes
+them before the signal nets.
 
 The farthest loads are those of strip 2, below the middle row, about 1.9 mm of
 trunk from the pin. The budget at the slow corner (ss, 1.60 V, 100 C) for that
@@ -796,6 +802,16 @@ limits yet, and the flow still builds the library's tree below the clock
 gates by default (``CLOCK_TRUNK=1`` takes the trunk). With the library's
 tree the routed layout gives 4.55 to 5.68 ns and 1.12 ns of skew at the slow
 corner (``make check_clock_tree``).
+
+At four lanes the trunk described above reaches 2.81 to 3.46 ns on placement
+estimates, but 4.06 ns with 0.69 ns of skew on global routes, with a trunk
+level of 2.74 ns against its 1.6 ns, because the driver and the strip node of
+the strip 2 branch each drive 1.2 to 1.7 mm of wire (run t4 of *Clock path at
+four lanes*). The library's tree, with the gates at the centre of their loads,
+routes to 3.29 to 3.68 ns with 0.39 ns of skew at the slow corner, but takes
+765 data cells, and its first level alone takes 1.67 ns (*First flow on the
+four-lane RTL*). Built from clock cells alone it reaches 4.15 ns. The flow
+keeps the library's tree by default.
 
 A third way copies each clock gate by location (``flow/clock_clones.tcl``,
 ``CLOCK_COPIES=1``): each gate's registers are cut by recursive halving into

@@ -65,38 +65,34 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-# Taps below a strip driver, through the trunk's own cells
-proc branch_taps {net} {
-    set taps {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach iterm [input_loads $current] {
-            set inst [$iterm getInst]
-            if {[string match clock_*_tap_* [$inst getName]]} {
-                lappend taps $inst
-            } elseif {[string match clock_* [$inst getName]]} {
-                lappend queue [output_net $inst]
-            }
-        }
-    }
-    return $taps
+proc earliest_arrival {iterms} {
+    return [tcl::mathfunc::min {*}[lmap iterm $iterms {
+        get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+    }]]
 }
 
-proc room {taps latest} {
-    global tap_sinks
-    return [tcl::mathfunc::min {*}[lmap tap $taps { expr {$latest - [latest_arrival [dict get $tap_sinks $tap]]} }]]
+proc tap_arrival {tap} {
+    return [get_property [get_pins [$tap getName]/[[[output_net_iterm $tap] getMTerm] getName]] arrival_max_rise]
+}
+
+proc output_net_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
 }
 
 # Balance of the taps
 # The tree builder balances the loads of each tap but not the taps against each other, and a
-# tap's depth follows its load count. So the balance cells of an earlier round are taken out,
-# each branch from a strip driver is held back, by buffers ahead of the driver, as far as all its
-# taps allow, and then each tap at its input, until every tap's latest load is within half a
-# buffer of the latest tap's at the slow corner. The buffers go ahead of the cells they hold
-# back, so that the long trunk nets keep their global routes when the balance is redone there.
+# tap's depth follows its load count. The skew limit leaves a window below the latest clock pin,
+# less a margin for routing, so a tap is held back only until its earliest pin lies inside that
+# window, never up to the latest tap, and never past the latest pin. Its delay cells go ahead of the tap while the tap stays
+# no later than the latest tap, and below it after that, so that each level stays within the
+# time that the deepest branch spends there. The cells of an earlier round are taken out
+# first, so that the balance can be redone on global routes.
 proc balance_clock_taps {estimate} {
-    global clock_balance_cell clock_balance_step clock_gate_offset tap_sinks
+    global clock_balance_cell clock_balance_step clock_skew_limit clock_balance_margin tap_sinks
 
     foreach inst [[block] getInsts] {
         if {[string match clock_* [$inst getName]]} {
@@ -128,45 +124,31 @@ proc balance_clock_taps {estimate} {
         }
     }
     set latest [tcl::mathfunc::max {*}[lmap {tap sinks} $tap_sinks { latest_arrival $sinks }]]
-
-    foreach inst [[block] getInsts] {
-        if {![regexp {^clock_(.+)_driver_[0-9]+$} [$inst getName] -> domain]} {
-            continue
-        }
-        set driven [output_net $inst]
-        set taps [branch_taps $driven]
-        lassign [inst_centre $inst] x y
-        set step $clock_balance_step
-        set left [room $taps $latest]
-        set cells 0
-        while {$left > $step / 2 && $step > 0 && $cells < 8} {
-            insert_level [list [$inst findITerm A]] $clock_balance_cell $x [expr {$y - $clock_gate_offset}] clock_${domain}_hold
-            estimate_parasitics $estimate
-            set before $left
-            set left [room $taps $latest]
-            set step [expr {$before - $left}]
-            incr cells
-        }
-        puts [format "Clock branch %s: %d taps, %d balance cells, %.3f ns left to the latest tap" [$inst getName] \
-            [llength $taps] $cells $left]
-    }
+    set latest_tap [tcl::mathfunc::max {*}[lmap tap [dict keys $tap_sinks] { tap_arrival $tap }]]
+    set floor [expr {$latest - $clock_skew_limit + $clock_balance_margin}]
 
     dict for {tap sinks} $tap_sinks {
         regexp {^clock_(.+)_tap_[0-9]+$} [$tap getName] -> domain
         lassign [inst_centre $tap] x y
         set step $clock_balance_step
-        set left [room [list $tap] $latest]
-        set cells 0
-        while {$left > $step / 2 && $step > 0 && $cells < 8} {
-            lassign [insert_level [list [$tap findITerm A]] $clock_balance_cell $x [expr {$y - 5.0}] clock_${domain}_hold] input net
+        set earliest [earliest_arrival $sinks]
+        set above 0
+        set below 0
+        while {$floor - $earliest > $step / 2 && [latest_arrival $sinks] + $step <= $latest && $step > 0 && $above + $below < 8} {
+            if {[tap_arrival $tap] + $step <= $latest_tap} {
+                insert_level [list [$tap findITerm A]] $clock_balance_cell $x [expr {$y + 5.0}] clock_${domain}_hold
+                incr above
+            } else {
+                insert_level [input_loads [output_net $tap]] $clock_balance_cell $x [expr {$y - 5.0}] clock_${domain}_hold
+                incr below
+            }
             estimate_parasitics $estimate
-            set before $left
-            set left [room [list $tap] $latest]
-            set step [expr {$before - $left}]
-            incr cells
+            set before $earliest
+            set earliest [earliest_arrival $sinks]
+            set step [expr {$earliest - $before}]
         }
-        puts [format "Clock tap %s: %d loads, %d balance cells, latest %.3f ns against %.3f ns" [$tap getName] \
-            [llength $sinks] $cells [expr {$latest - $left}] $latest]
+        puts [format "Clock tap %s: %d loads, %d balance cells above and %d below, %.3f to %.3f ns against a floor of %.3f ns" \
+            [$tap getName] [llength $sinks] $above $below $earliest [latest_arrival $sinks] $floor]
     }
 
     # The trunk stays as built: the repairs would buffer its long wires with data cells. The

@@ -93,12 +93,13 @@ proc iterm_location {iterm} {
 }
 
 # Trunk of one clock net
-# The net's loads go to their nearest tap. Inverters are then inserted from the taps upwards, so
-# that every load sees the same four inverter levels (tap, pair, strip, and a strip driver
-# beside the net's root) and keeps its polarity, with a clock buffer in each strip crossed on
-# the way to a lower one.
+# The net's loads go to their nearest tap. The levels are then inserted from the taps upwards:
+# tap, pair, strip node and a strip driver beside the net's root. Drivers and strip nodes are
+# clock buffers, whose small inputs keep the long nets above them light, and pairs and taps
+# are inverters, so every load keeps its polarity.
 proc build_trunk {net domain offset} {
-    global taps strips root_x root_y clock_trunk_cell clock_head_cell clock_tap_loads
+    global taps strips root_x root_y clock_trunk_cell clock_tap_cell clock_strip_cell clock_driver_cell clock_tap_loads \
+        clock_pair_taps
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -121,37 +122,42 @@ proc build_trunk {net domain offset} {
 
     set tap_nets {}
     set trunk_nets {}
-    set pairs {}
+    set strip_taps {}
     # A tap with more loads than the limit is split by position, so that no leaf tree is deeper
     # than the others for its load count alone.
     dict for {index iterms} $loads {
-        lassign [lindex $taps $index] strip pair x y
+        lassign [lindex $taps $index] strip slot x y
         set parts [expr {int(ceil([llength $iterms] / double($clock_tap_loads)))}]
         set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [iterm_location $iterm] 0] $iterm }]]
         set size [expr {int(ceil([llength $sorted] / double($parts)))}]
         for {set part 0} {$part < $parts} {incr part} {
             set group [lmap entry [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] { lindex $entry 1 }]
             set group_x [expr {[tcl::mathop::+ {*}[lmap iterm $group { lindex [iterm_location $iterm] 0 }]] / [llength $group]}]
-            lassign [insert_level $group $clock_trunk_cell [expr {$group_x + $offset}] $y clock_${domain}_tap] input output
+            lassign [insert_level $group $clock_tap_cell [expr {$group_x + $offset}] $y clock_${domain}_tap] input output
             lappend tap_nets $output
-            dict lappend pairs [list $strip $pair] $input
+            dict lappend strip_taps $strip [list $group_x $input]
             puts [format "Clock tap %s %d: %d loads at %.0f %.0f um" $domain $index [llength $group] $group_x $y]
         }
     }
-    # One inverter between the taps of a pair drives them all, since each inverter's input
-    # weighs on the long strip net above it.
+    # Neighbouring taps of a strip share one pair inverter, so that no pair net spans more than
+    # a few taps.
     set strip_inputs {}
-    dict for {key iterms} $pairs {
-        lassign $key strip pair
-        set xs [lmap iterm $iterms { lindex [inst_centre [$iterm getInst]] 0 }]
-        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    dict for {strip entries} $strip_taps {
+        set sorted [lsort -real -index 0 $entries]
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
-        lassign [insert_level $iterms $clock_trunk_cell $x $y clock_${domain}_pair] input output
-        lappend trunk_nets $output
-        dict lappend strip_inputs $strip [list $input]
+        for {set first 0} {$first < [llength $sorted]} {incr first $clock_pair_taps} {
+            set group [lrange $sorted $first [expr {$first + $clock_pair_taps - 1}]]
+            set xs [lmap entry $group { lindex $entry 0 }]
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 + $offset}]
+            lassign [insert_level [lmap entry $group { lindex $entry 1 }] $clock_trunk_cell $x $y clock_${domain}_pair] input output
+            lappend trunk_nets $output
+            dict lappend strip_inputs $strip [list $input]
+        }
     }
-    # A strip below the first is reached through the channels of the macro rows above it, with
-    # a clock buffer in each strip that the way crosses.
+    # A strip below the first is reached through the channels of the macro rows above it, the
+    # nearest to the root first. Its strip node sits in the last of those channels' columns, and
+    # the driver beside the root reaches it in one net, without relays, so every load passes the
+    # same four cells.
     dict for {strip iterms} $strip_inputs {
         set way [list $root_x]
         for {set step 1} {$step <= $strip} {incr step} {
@@ -160,19 +166,12 @@ proc build_trunk {net domain offset} {
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
         set inputs {}
         foreach iterm $iterms {
-            lassign [insert_level $iterm $clock_trunk_cell [expr {[lindex $way end] + $offset}] $y clock_${domain}_strip] \
+            lassign [insert_level $iterm $clock_strip_cell [expr {[lindex $way end] + $offset}] $y clock_${domain}_strip] \
                 input output
             lappend trunk_nets $output
             lappend inputs $input
         }
-        for {set relay [expr {$strip - 1}]} {$relay > 0} {incr relay -1} {
-            set relay_y [lindex [lsearch -inline -index 0 $taps $relay] 3]
-            lassign [insert_level $inputs $clock_head_cell [expr {[lindex $way [expr {$relay + 1}]] + $offset}] $relay_y \
-                clock_${domain}_relay] input output
-            lappend trunk_nets $output
-            set inputs [list $input]
-        }
-        lassign [insert_level $inputs $clock_trunk_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
+        lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
         lappend trunk_nets $output
     }
     return [list $tap_nets $trunk_nets]
@@ -204,18 +203,11 @@ foreach iterm [[$clock_port getNet] getITerms] {
 lassign [insert_level $ungated $clock_head_cell [expr {$root_x + $offset}] [expr {$root_y + $clock_gate_offset}] clock_core_head] \
     input head_net
 
-# A clock buffer after each gate, since the gate itself is too weak for the strip drivers
-set gate_nets {}
-foreach inst $gate_insts {
-    set output [[$inst findITerm GCLK] getNet]
-    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    lassign [insert_level $loads $clock_head_cell [microns [lindex [$inst getLocation] 0]] [expr {$root_y + $clock_gate_offset}] \
-        clock_gate_buffer] input net
-    lappend gate_nets $net
-}
+# Each gate drives its strip drivers itself, at most one clock buffer for each strip.
+set gate_nets [lmap inst $gate_insts { [$inst findITerm GCLK] getNet }]
 
 set tap_nets {}
-set trunk_nets [concat [list [$clock_port getNet]] [lmap inst $gate_insts { [$inst findITerm GCLK] getNet }]]
+set trunk_nets [list [$clock_port getNet]]
 set offset 0.0
 foreach domain [concat [list core] [lmap inst $gate_insts { string map {u_ "" _gate ""} [lindex [split [$inst getName] .] 0] }]] \
     net [concat [list $head_net] $gate_nets] {

@@ -160,11 +160,18 @@ set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 
 # Leaf trees under the taps are built from clock cells alone, never from data buffers.
 set clock_leaf_cells [lmap cell {clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4 clkinv_8 clkinv_16} { string cat sky130_fd_sc_hd__ $cell }]
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_tap_cell sky130_fd_sc_hd__clkinv_16
+set clock_strip_cell sky130_fd_sc_hd__clkbuf_16
+set clock_driver_cell sky130_fd_sc_hd__clkbuf_16
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
+set clock_pair_taps 2
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
-set clock_balance_step 0.3
+set clock_balance_step 0.25
+# Share of the skew limit that the balance on placement estimates and global routes leaves for
+# the routed wires
+set clock_balance_margin 0.2
 set clock_tap_pitch 800.0
-set clock_tap_loads 800
+set clock_tap_loads 400
 set clock_strip_min 40.0
 set clock_channel_min 30.0
 set clock_trunk_detour 1.25

@@ -1,0 +1,131 @@
+Clock path at four lanes
+========================
+
+The table below follows clk_core from its pin to the latest and to the earliest clock pin of the
+first four-lane layout (*First flow on the four-lane RTL*), routed, with the kit's maximum
+extraction at ss_100C_1v60. The flow built the library's tree below the three clock gates. The
+table comes from ``flow/clock_path_table.tcl`` (``make clock_path_table`` after ``make
+check_clock_tree``), on the final DEF and the slow SPEF that the check extracted. Each row is
+one cell with the net that it drives, the cell's delay, the wire's delay to the next cell and
+the arrival there. Wire is the routed length of the whole net and its main layers.
+
+===========  ===================================  ======  ===================  =======  =======  ==========
+level        cell                                 fanout  wire                 cell_ns  wire_ns  arrival_ns
+===========  ===================================  ======  ===================  =======  =======  ==========
+pin          clk_core (port)                      1       14 um met2                    0.136    0.136
+pin to gate  clkbuf_0_clk_core (inv_16)           1       859 um met4          0.163    0.025    0.324
+pin to gate  clkbuf_1_0__f_clk_core (clkinv_16)   3       1833 um met3         0.322    0.019    0.665
+pin to gate  clkbuf_leaf_0_clk_core (clkbuf_16)   3       979 um met4/met3     0.543    0.006    1.213
+pin to gate  u_sequencer_gate.u_gate (sdlclkp_4)  1       6 um met3/met2/met1  0.451    0.001    1.665
+below gate   clkbuf_0__000834_ (inv_8)            1       267 um met4/met3     0.139    0.006    1.811
+below gate   clkbuf_2_0_0__000834_ (clkinv_16)    2       538 um met3          0.204    0.007    2.021
+below gate   clkbuf_3_1_0__000834_ (inv_16)       2       721 um met3/met4     0.199    0.015    2.235
+below gate   clkbuf_4_2_0__000834_ (clkinv_16)    3       1056 um met4/met3    0.285    0.022    2.543
+below gate   clkbuf_5_7_0__000834_ (inv_8)        2       379 um met4/met3     0.248    0.005    2.796
+below gate   clkbuf_6_28__f__000834_ (inv_12)     8       808 um met4/met3     0.346    0.008    3.150
+below gate   clkbuf_leaf_412__000834_ (bufbuf_8)  1       9 um met1/met2       0.532    0.000    3.682
+sink         lane 1, ``a_x[15]`` clock pin                                                   3.682
+===========  ===================================  ======  ===================  =======  =======  ==========
+
+===========  ====================================  ======  =================  =======  =======  ==========
+level        cell                                  fanout  wire               cell_ns  wire_ns  arrival_ns
+===========  ====================================  ======  =================  =======  =======  ==========
+pin          clk_core (port)                       1       14 um met2                  0.136    0.136
+ungated      clkbuf_0_clk_core (inv_16)            1       859 um met4        0.163    0.025    0.324
+ungated      clkbuf_1_0__f_clk_core (clkinv_16)    3       1833 um met3       0.322    0.025    0.671
+ungated      clkbuf_2_1_0_clk_core (buf_4)         1       7 um met1/met2     0.330    0.000    1.001
+ungated      clkbuf_3_3__f_clk_core (clkbuf_16)    2       82 um met4/met3    0.261    0.001    1.263
+ungated      clkbuf_leaf_2_clk_core (buf_16)       4       1099 um met4/met3  0.383    0.005    1.650
+ungated      clkbuf_5_9_0_clk_core (clkbuf_4)      1       164 um met3/met4   0.471    0.002    2.123
+ungated      clkbuf_6_20_0_clk_core (clkbuf_16)    3       671 um met3/met4   0.442    0.009    2.574
+ungated      clkbuf_7_18__f_clk_core (buf_12)      5       895 um met4/met3   0.418    0.003    2.995
+ungated      clkbuf_leaf_301_clk_core (clkbuf_16)  1       25 um met2/met1    0.298    0.000    3.293
+sink         ``spare_flop_12_5`` clock pin                                                    3.293
+===========  ====================================  ======  =================  =======  =======  ==========
+
+Where the time goes
+-------------------
+
+The plan budgets 0.8 ns from the pin to the gates' outputs, 1.6 ns of trunk and 1.2 ns of leaves
+at the slow corner. On the latest path the first level takes 1.665 ns, twice its budget. The flow
+places each gate at the centre of the registers that it clocks, which for the sequencer is near
+the middle of the die, so three cells (0.29, 0.34 and 0.55 ns with their wires) carry the edge about 2.5 mm from the
+pin before the gate adds its own 0.45 ns. Below the gate seven levels take 2.017 ns, within the
+2.8 ns that trunk and leaves have together, although the tree has no taps at which the two could
+be told apart. Wire delay is small everywhere (25 ps at most): the time goes into cells driving
+long met3 and met4 nets of 0.5 to 1.8 mm. The earliest pin is an ungated spare flop, reached
+through nine cells of the same net as the gates. Four of those cells (inv_16, buf_4, buf_16,
+buf_12) and the latest path's inv_8, inv_16, inv_12 and bufbuf_8 are data cells, 765 in all on
+clk_core, which the plan does not allow.
+
+The trunk of commit 6f33c6e (``CLOCK_TRUNK=1``) puts the gates beside the pin and balances the
+taps in ``flow/clock_balance.tcl``. That step pads every tap, and every strip branch ahead of its
+driver, with clock buffers until its latest pin reaches the latest tap's, although the skew limit
+only asks that every pin lie within 0.6 ns of the latest, less what the tap's own leaf tree
+spreads. On this placement it added up to eight buffers of 0.2 to 0.3 ns to a branch, and the
+padding itself made the latest pin: a projection register at 3.774 ns behind five balance
+buffers, where the same path unpadded reaches about 2.5 ns.
+
+Trunk from the table
+--------------------
+
+We changed the trunk as follows, each step judged at the clock tree stage on placement estimates
+(the flow's report and ``flow/clock_path_table.tcl`` with ``CLOCK_PATH_SPEF=estimate``), on the
+placement of the first flow. The gates and the ungated head stay beside the pin, which the port
+reaches in 0.13 ns, so the first level takes 0.43 to 0.57 ns. The trunk nets keep the wider and
+spaced rule on met3 and met4 and their length bound, which routes them before the signal nets.
+
+- t1: the balance holds a tap back only until its earliest pin lies within 0.4 ns of the latest
+  pin (the 0.6 ns limit less 0.2 ns for the routed wires), with no balance ahead of the strip
+  drivers, and the relays on the way to strip 2 are gone: the driver beside the root reaches the
+  strip node in strip 2 in one net through the middle row's nearest channel.
+- t2: the gates drive their strip drivers without a buffer, the drivers are clock buffers
+  (7.5 fF of input against 38 fF for clkinv_16), neighbouring taps share a pair inverter, and the
+  balance cells go ahead of a tap while it stays no later than the latest tap and below it after
+  that, so that no level exceeds what the deepest branch spends there.
+- t3: strip nodes clock buffers and taps inverters, for the same polarity with lighter long nets.
+- t4: no balance cell may carry a tap past the latest pin, and taps take at most 400 loads
+  (800 before), for leaf trees of two or three levels.
+
+======  =================================  ================  =========  =========  =============================
+run     change                             estimate, slow    trunk      leaf       global routes, slow
+                                           (ns, pins)        level      level
+======  =================================  ================  =========  =========  =============================
+lib     library's tree (first flow)        3.45 / 0.12                             4.00 / 0.51, setup +0.133
+t0      trunk of 6f33c6e                   3.185 to 3.774    3.200      1.254
+t1      balance in the window, no relays   2.889 to 3.451    2.221      1.844
+t2      buffers for drivers and taps       3.049 to 3.631    2.136      1.250
+t3      buffers for strip nodes            3.073 to 3.940    2.127      1.334
+t4      guard at the latest pin, 400 loads 2.810 to 3.463    2.259      1.139      4.056 / 0.690, setup -0.983
+======  =================================  ================  =========  =========  =============================
+
+The library row and the global-route column give the flow's own report (latest pin and skew).
+t4 is the best trunk: its placement-estimate insertion (3.46 ns) is about the library tree's,
+but on global routes it reaches 4.056 ns with 0.690 ns of skew, three clock pins over the
+0.75 ns slew limit (0.779 ns at a sequencer pair inverter), setup at -0.983 ns and
+6,719 tracks over the adjusted capacity against 2,425 for the library tree. Its trunk level
+stays at 2.26 ns on estimates and 2.74 ns on global routes, against 1.6 ns. The deepest branch
+(strip 2, about 1.4 mm down through the middle row's channel and up to 1.2 mm across the strip)
+spends 0.2 to 0.7 ns in each of its four cells on estimates, most in the driver and the strip
+node, which drive nets of 1.2 to 1.7 mm, and one more level per branch would cost about as much
+as it saves. Since setup was far from met,
+t4 was not routed, as the closing notes advise.
+
+The library's tree built from clock buffers and clock inverters alone (``-buf_list`` with the
+leaf cells) was also tried, as the flow's default on the second four-lane layout: 4.053 ns with
+0.258 ns of skew after the tree, 4.660 ns and 0.373 ns on global routes, and 4.150 ns with
+0.392 ns in the final stage's report, against 3.550 ns for the same tree with data cells.
+
+Result
+------
+
+None of the trees meets every target. The library's own tree with data cells meets insertion
+and skew at every corner once routed (3.682 ns and 0.389 ns at ss), and stays the flow's
+default; the trunk keeps the changes above behind ``CLOCK_TRUNK=1``. What is still missing is
+a trunk level of 1.6 ns for the farthest strip, which needs either a root nearer the middle of
+the die, so that strip 2 is reached in less wire, or clock gates whose branches cover less of
+it. The project's clock check therefore still fails: with the library's tree it has no taps at
+which to judge the levels, and 765 data cells.
+
+Not done: a routed run of any trunk, and the check on one. ``make check_clock_tree_slew_bad_input``
+is reported in *Crossing budget from cell-free width*.
