@@ -4,7 +4,7 @@ include flow/config.mk
 export FLOW_RUN_DIR := $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts global_route route final check_route check_floorplan check_floorplan_bad_input crossings
-.PHONY: check_floorplan_crossings_bad_input early clean_flow FORCE
+.PHONY: check_floorplan_crossings_bad_input check_floorplan_column_cells_bad_input early clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -157,6 +157,26 @@ check_floorplan_crossings_bad_input: $(FLOW_DIR)/3_4_place.odb
 	grep -E "^crossings: openings" $(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log
 	grep -E "^FAIL: [0-9]+ signal nets cross the middle row .* against a budget of [0-9]+, ends less 200.0 um" \
 		$(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log
+
+# A copy of the placed DEF with spare gates stood across the column of every channel of the
+# middle row, which leaves the channels only their keep-outs for the nets that cross
+check_floorplan_column_cells_bad_input: $(FLOW_DIR)/3_4_place.odb
+	awk 'FNR == NR { first = NR; if ($$1 ~ /^channel/) channels[++count] = $$2; next } \
+		/^ *- u_frame[.][^ ]* sky130_sram/ && !y { y = $$(NF - 3) + 200000 } \
+		{ lines[NR] = $$0 } \
+		END { moved = 0; for (line = first + 1; line <= NR; line++) { text = lines[line]; \
+			if (text ~ /^ *- spare_[^ ]* sky130_fd_sc_hd__[a-z0-9]+_2 [+] PLACED/ && moved < 4 * 34) { \
+				channel = int(moved / 34) + 1; step = moved % 34; moved++; \
+				x = int((channels[channel] + 21 + step) * 1000); \
+				sub(/PLACED [(] [0-9]+ [0-9]+ [)]/, "PLACED ( " x " " y + 2720 * step " )", text) } \
+			print text } }' \
+		$(FLOW_DIR)/reports/crossings.txt $(FLOW_DIR)/3_4_place.def > $(FLOW_DIR)/column_cells.def
+	! cmp -s $(FLOW_DIR)/3_4_place.def $(FLOW_DIR)/column_cells.def
+	! CHECK_DEF=$(FLOW_DIR)/column_cells.def openroad -no_init -exit flow/check_floorplan.tcl \
+		> $(FLOW_DIR)/logs/check_floorplan_column_cells_bad_input.log 2>&1
+	grep -E "^crossings: openings" $(FLOW_DIR)/logs/check_floorplan_column_cells_bad_input.log
+	grep -E "^FAIL: [0-9]+ signal nets cross the middle row .* against a budget of [0-9]+" \
+		$(FLOW_DIR)/logs/check_floorplan_column_cells_bad_input.log
 
 # Routed block: constraints, SRAMs, supplies, routing and routed slack at both corners
 check_route: $(FLOW_DIR)/5_route.odb

@@ -661,44 +661,59 @@ formula shows why a detour cannot be repaired by sizing: a crossing net taken
 round an end of the middle row runs about 2.8 mm, and on met2 its wire term
 alone is about 1.7 ns, whatever drives it.
 
-The middle row blocks met1 to met3 over its banks and met4 at their rings, so
-a net between the two logic strips passes either through one of the four
+The middle row blocks met1 to met3 over its banks and met4 over most of them,
+so a net between the two logic strips passes either through one of the four
 channels or round one of the row's ends. Before global routing the flow
 (``flow/crossings.tcl``) finds every signal net whose driver lies on one side
 of the row and some of whose loads lie on the other, and gives it to one
-opening. Each opening takes nets up to half of its vertical met2 and met4
-tracks, half being the share that the router can fill there, and a net goes to the
-opening nearest to its pins on both sides, with the nets that lose most by a
-second choice choosing first. A buf_8 in the opening, at the end that faces
-the driver, then takes over the loads on the far side, so the wire through
-the opening is a piece of its own (about 440 um, straight) and the router has
-no reason to take it round. These buffers are kept through the later repairs.
-Each opening has a column of rows for them: the rows of a channel between the
-keep-outs (40 um) and a 40 um column beside the end bank at each end of the
-row. Soft blockages keep logic out of these columns in global placement. Nets
-driven from inside an opening (ingest at the west end, the projection at the
-east end) reach both sides from there and are left alone. Every opening and
-width is found from the placed banks, so the stage needs no change when the
-row or the number of crossing nets changes.
+opening. A net goes to the opening nearest to its pins on both sides, with the
+nets that lose most by a second choice choosing first. A buf_8 in the opening,
+at the end that faces the driver, then takes over the loads on the far side,
+so the wire through the opening is a piece of its own (about 440 um, straight)
+and the router has no reason to take it round. These buffers are kept through
+the later repairs. Nets driven from inside an opening (ingest at the west end,
+the projection at the east end) reach both sides from there and are left
+alone. Every opening and width is found from the placed banks, so the stage
+needs no change when the row or the number of crossing nets changes.
 
-The eight-lane layout has 608 such nets (run A of *Crossing buffers*, with
-the stage of commit 7204ec6 and a 600 um wire limit):
+An opening counts only the width that no cell stands under over the whole
+height of the row, because logic beside a crossing fills met2 with its own
+wires. That is all of each channel (two 20 um keep-outs and the 40 um column
+between them) and, at each end, the end bank's 20 um keep-out and an 80 um
+corridor beside it. The rest of each end holds ingest or the projection and
+counts nothing, nor does the band of one keep-out at the core edge, which the
+side pins' wires use. The channels' columns and the corridors form one
+exclusive placement region, which takes only the crossing buffers and the
+taps, so they stay free from global placement to the end of the flow. An
+opening takes nets up to half of its vertical met2 (0.46 um pitch) and met4
+(0.92 um pitch) tracks, half being the share that the router can fill there,
+so each micron of free width carries (1 / 0.46 + 1 / 0.92) / 2 = 1.63 nets:
 
-=========  ===================  ======  ======  =====  ==================
-opening    x (um)               tracks  limit   nets   extra length (um)
-=========  ===================  ======  ======  =====  ==================
-west end   11.96 to 196.88      603     301     161    98,684
-channel 1  676.66 to 756.24     259     129     129    5,234
-channel 2  1,236.02 to 1,316.06 260     130     130    0
-channel 3  1,795.84 to 1,875.88 261     130     130    68,095
-channel 4  2,355.66 to 2,435.70 260     130     28     14,429
-east end   2,915.48 to 3,100.86 604     302     30     0
-=========  ===================  ======  ======  =====  ==================
+==============  ==========  ==============  ======
+opening         free width  met2 + met4     nets
+                            tracks
+==============  ==========  ==============  ======
+each channel    80.0 um     174 + 87        130
+each end        100.0 um    217 + 108       162
+the whole row                               843
+==============  ==========  ==============  ======
 
-The extra length is what the nets given to an opening travel beyond their
-best opening. Channels 1 to 3 are full, so the 161 nets at the west end
-travel about 610 um further each, which is the price of the eight-lane
-partition and falls away with the four-lane clusters.
+(The first channel is 79.6 um wide and takes 129.) The channel width is fixed
+by the macro row, so the corridors are sized from the crossing count. The
+four-lane placement has 754 nets across the row (``make check_floorplan`` on
+the layout of *Crossing budget from cell-free width*). With the four channels
+full (519), each end must carry (754 - 519) / 2 = 118 nets, which needs
+118 / 1.63 = 72 um of free width, a corridor of 52 um beside the keep-out. The
+80 um corridor leaves 89 nets, or 12% of the count, in hand. The floorplan check
+counts the signal nets with pins on both sides of the row on the placed design,
+measures each opening's free width there, and fails when the count exceeds the
+budget.
+
+The crossing stage on the same layout gave 693 nets a buffer. The demand lies
+west of the row's middle: the west end (163 nets) and the first three channels
+are full, the fourth takes 128 and the east end 13, so the nets that lose their
+nearest opening travel about 130 mm further in all at the west end and as much
+again at the fourth channel. The eight-lane figures are in *Crossing buffers*.
 
 Power grid
 ==========

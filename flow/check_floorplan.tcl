@@ -172,9 +172,8 @@ foreach row {north south} {
 # Supply and clock nets are left out.
 set crossing_share 0.5
 set crossing_layers {met2 met4}
-# Each end is open from the outermost bank to the core edge, less a corridor of one keep-out
-# beside the core edge, which the side pins' wires use. CROSSING_END_CORRIDOR sets another
-# corridor, for the run that narrows the ends.
+# An end never counts the band of one keep-out beside the core edge, which the side pins' wires
+# use. CROSSING_END_CORRIDOR widens that band, for the run that closes the ends.
 set end_corridor [expr {[info exists ::env(CROSSING_END_CORRIDOR)] ? $::env(CROSSING_END_CORRIDOR) : $keepout}]
 
 set middle_banks {}
@@ -192,15 +191,60 @@ if {[llength $middle_banks] != [llength $middle_row]} {
     set centre [expr {($row_bottom + $row_top) / 2}]
 
     # Openings
+    # A crossing net can use a vertical track only where no cell stands under it over the row's
+    # height, since the logic at the row's ends fills met2 with its own wires. So an opening
+    # counts only the width that its cells leave free: the channels, and at each end the bank's
+    # keep-out and the crossing corridor beside it, never the rest of the end or the band at the
+    # core edge. Taps, fill and the crossing buffers, which a later stage puts in the corridors
+    # for these nets, leave a track free.
+    set blocked {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match crossing_buffer_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMax] > $row_bottom && [$box yMin] < $row_top} {
+            lappend blocked [list [$box xMin] [$box xMax]]
+        }
+    }
+    set blocked [lsort -integer -index 0 $blocked]
+
+    # Width of a span that no blocked interval covers, in um
+    proc free_width {x0 x1 blocked} {
+        set free 0
+        set edge $x0
+        foreach interval $blocked {
+            lassign $interval low high
+            if {$high <= $edge} {
+                continue
+            }
+            if {$low >= $x1} {
+                break
+            }
+            set free [expr {$free + max(0, $low - $edge)}]
+            set edge [expr {max($edge, $high)}]
+        }
+        set free [expr {$free + max(0, $x1 - $edge)}]
+        return [um $free]
+    }
+
     set openings {}
     set first [lindex $middle_banks 0]
     set last [lindex $middle_banks end]
-    lappend openings [list "west end" [expr {max(0.0, [um [expr {[[$first getBBox] xMin] - [$core xMin]}]] - $end_corridor)}]]
+    set corridor [expr {round($end_corridor * $unit)}]
+    set reserved [expr {round(($keepout + $crossing_column) * $unit)}]
+    set west_edge [expr {max([$core xMin] + $corridor, [[$first getBBox] xMin] - $reserved)}]
+    set east_edge [expr {min([$core xMax] - $corridor, [[$last getBBox] xMax] + $reserved)}]
+    lappend openings [list "west end" [um [expr {max(0, [[$first getBBox] xMin] - $west_edge)}]] \
+        [free_width $west_edge [[$first getBBox] xMin] $blocked]]
     foreach west [lrange $middle_banks 0 end-1] east [lrange $middle_banks 1 end] {
         set name "[lindex [dict keys [dict filter $banks script {bank insts} { expr {[lindex $insts 0] eq $west} }]] 0]-[lindex [dict keys [dict filter $banks script {bank insts} { expr {[lindex $insts 0] eq $east} }]] 0]"
-        lappend openings [list "channel $name" [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]]
+        lappend openings [list "channel $name" [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]] \
+            [free_width [[$west getBBox] xMax] [[$east getBBox] xMin] $blocked]]
     }
-    lappend openings [list "east end" [expr {max(0.0, [um [expr {[$core xMax] - [[$last getBBox] xMax]}]] - $end_corridor)}]]
+    lappend openings [list "east end" [um [expr {max(0, $east_edge - [[$last getBBox] xMax])}]] \
+        [free_width [[$last getBBox] xMax] $east_edge $blocked]]
     set pitches {}
     foreach name $crossing_layers {
         set layer [[$block getTech] findLayer $name]
@@ -213,16 +257,16 @@ if {[llength $middle_banks] != [llength $middle_row]} {
     set budget 0
     set opening_text {}
     foreach opening $openings {
-        lassign $opening name width
+        lassign $opening name width free
         set tracks 0
         dict for {layer pitch} $pitches {
-            incr tracks [expr {int($width / $pitch)}]
+            incr tracks [expr {int($free / $pitch)}]
         }
         set share [expr {int($crossing_share * $tracks)}]
         incr budget $share
-        lappend opening_text [format "%s %.2f um %d" $name $width $share]
+        lappend opening_text [format "%s %.2f of %.2f um free %d" $name $free $width $share]
     }
-    puts "crossings: openings (width, nets at [format %.0f [expr {100 * $crossing_share}]]% of the [join [lmap {layer pitch} $pitches { format "%s %.2f um" $layer $pitch }] { and }] tracks) [join $opening_text {, }]"
+    puts "crossings: openings (cell-free width of the opening, nets at [format %.0f [expr {100 * $crossing_share}]]% of the [join [lmap {layer pitch} $pitches { format "%s %.2f um" $layer $pitch }] { and }] tracks) [join $opening_text {, }]"
 
     # Side of each middle bank's ports
     set port_side {}

@@ -444,8 +444,9 @@ proc vertical_tracks {x0 x1} {
 }
 
 # Openings of the middle row: its two ends and the channels between its banks, each as a dict
-# with its span in x, the row's span in y, the column of rows kept for crossing buffers and its
-# vertical tracks
+# with its span in x, the row's span in y, the column of rows kept for crossing buffers and the
+# vertical tracks that no cell stands under (a whole channel, and at an end the bank's keep-out
+# and the column beside it)
 proc row_openings {} {
     global keepout crossing_column
     set boxes [middle_row_boxes]
@@ -465,12 +466,21 @@ proc row_openings {} {
     foreach span $spans {
         lassign $span name x0 x1
         switch -glob $name {
-            west { set column [list [expr {$x1 - $keepout - $crossing_column}] [expr {$x1 - $keepout}]] }
-            east { set column [list [expr {$x0 + $keepout}] [expr {$x0 + $keepout + $crossing_column}]] }
-            default { set column [list [expr {$x0 + $keepout}] [expr {$x1 - $keepout}]] }
+            west {
+                set column [list [expr {$x1 - $keepout - $crossing_column}] [expr {$x1 - $keepout}]]
+                set free [list [lindex $column 0] $x1]
+            }
+            east {
+                set column [list [expr {$x0 + $keepout}] [expr {$x0 + $keepout + $crossing_column}]]
+                set free [list $x0 [lindex $column 1]]
+            }
+            default {
+                set column [list [expr {$x0 + $keepout}] [expr {$x1 - $keepout}]]
+                set free [list $x0 $x1]
+            }
         }
         lappend openings [dict create name $name x0 $x0 x1 $x1 y0 $y0 y1 $y1 column $column \
-            tracks [vertical_tracks $x0 $x1]]
+            tracks [vertical_tracks {*}$free]]
     }
     return $openings
 }

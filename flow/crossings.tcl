@@ -114,6 +114,10 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
 # faces the driver. They are kept through the repairs, which could remove them and let the
 # router choose the way again.
 set master [[ord::get_db] findMaster $crossing_buffer]
+set columns [[block] findGroup crossing_columns]
+if {$columns eq "NULL"} {
+    error "crossings: no group of crossing columns"
+}
 set count 0
 dict for {index number} $choices {
     set crossing [lindex $crossings $index]
@@ -137,6 +141,7 @@ dict for {index number} $choices {
     $inst setLocation [database_units [expr {$x - [microns [$master getWidth]] / 2}]] [database_units $y]
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
+    $columns addInst $inst
 }
 
 file mkdir $run_dir/reports

@@ -55,14 +55,18 @@ foreach pattern $output_stage_cells {
 puts "Output stage: [llength [$group getInsts]] registers within $output_stage_width um of the east edge"
 
 # Crossing columns
-# Soft blockages keep logic out of each opening's column of rows, so that the crossing buffers
-# find their sites there.
+# Each opening's column of rows is one exclusive region, so that no cell is placed there in any
+# legalization but the crossing buffers, which join its group when they are made, and the taps.
+set columns [odb::dbRegion_create [block] crossing_columns]
+$columns setRegionType EXCLUSIVE
 foreach opening [row_openings] {
     lassign [dict get $opening column] x0 x1
-    create_blockage -soft -region [list $x0 [dict get $opening y0] $x1 [dict get $opening y1]]
+    odb::dbBox_create $columns [database_units $x0] [database_units [dict get $opening y0]] \
+        [database_units $x1] [database_units [dict get $opening y1]]
     puts [format "Crossing column %-9s %8.2f to %8.2f um, %d vertical tracks in the opening" \
         [dict get $opening name] $x0 $x1 [dict get $opening tracks]]
 }
+odb::dbGroup_create $columns crossing_columns
 
 global_placement -timing_driven -routability_driven -density $place_density
 save_stage 3_1_global_place

@@ -195,9 +195,11 @@ set clock_skew_limit 0.6
 # Every net with pins on both sides of the middle row is given to one opening of the row (a
 # channel or an end) and gets a buffer in that opening's column, at the end that faces its
 # driver, so the router has no reason to take it round. Each opening takes nets up to a share
-# of its vertical tracks, and the columns are kept free of logic in global placement.
+# of its vertical tracks, and the columns are kept free of every other cell.
 set crossing_buffer sky130_fd_sc_hd__buf_8
-set crossing_column 40.0
+# Width of the corridor beside each end bank's keep-out, sized from the count of crossing nets;
+# a channel's column lies between its keep-outs.
+set crossing_column 80.0
 set crossing_share 0.5
 set crossing_inset 6.0
 
