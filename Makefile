@@ -272,11 +272,13 @@ clock_path_table:
 		{ tail -n 5 $(CHECKS_DIR)/clock_path_table.log; exit 1; }
 	grep -vE "^(\[|Warning|OpenROAD|Features|This program|Components)" $(CHECKS_DIR)/clock_path_table.log
 
-# A copy of the routed layout whose clk_core taps are clkinv_1, too weak for their leaf trees
+# A copy of the routed layout whose ungated clk_core taps, or with the library's tree the leaf
+# drivers of the ungated loads, are clkinv_1 or clkbuf_1, too weak for their loads
 CLOCK_WEAK_DEF := $(CHECKS_DIR)/clock_tree_slew_bad_input/weak_taps.def
 check_clock_tree_slew_bad_input:
 	@mkdir -p $(dir $(CLOCK_WEAK_DEF))
-	sed -E 's/^( *- clock_core_tap_[0-9]+ )sky130_fd_sc_hd__clkinv_16 /\1sky130_fd_sc_hd__clkinv_1 /' $(CLOCK_DEF) > $(CLOCK_WEAK_DEF)
+	sed -E 's/^( *- (clock_core_tap_[0-9]+|clkbuf_leaf_[0-9]+_clk_core) )sky130_fd_sc_hd__(clk)?(inv|buf)_(8|12|16) /\1sky130_fd_sc_hd__clk\4_1 /' \
+		$(CLOCK_DEF) > $(CLOCK_WEAK_DEF)
 	! cmp -s $(CLOCK_DEF) $(CLOCK_WEAK_DEF)
 	! checks/clock_tree.sh $(CLOCK_WEAK_DEF) estimate $(CHECKS_DIR)/clock_tree_slew_bad_input/run \
 		> $(CHECKS_DIR)/clock_tree_slew_bad_input.log 2>&1

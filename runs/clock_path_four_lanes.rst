@@ -127,5 +127,13 @@ the die, so that strip 2 is reached in less wire, or clock gates whose branches 
 it. The project's clock check therefore still fails: with the library's tree it has no taps at
 which to judge the levels, and 765 data cells.
 
-Not done: a routed run of any trunk, and the check on one. ``make check_clock_tree_slew_bad_input``
-is reported in *Crossing budget from cell-free width*.
+The slew check's bad input was run once, on the routed layout of 4fce34b with the library's
+tree. That layout has no taps, so the target now also turns the library tree's leaf drivers of
+the ungated loads (``clkbuf_leaf_N_clk_core`` of drive 8 to 16) into clkbuf_1 or clkinv_1. The
+check failed on it, as it must, and the target passed::
+
+    slow     func   clk_core     20112     0.750     1.266     4  FAIL slew clkbuf_5_3_0_clk_core/A
+    typical  func   clk_core     20112     0.750     0.802     4  FAIL slew clkbuf_5_3_0_clk_core/A
+    fast     func   clk_core     20112     0.750     0.601     0  ok       clkbuf_5_3_0_clk_core/A
+
+Not done: a routed run of any trunk, and the clock check on one.

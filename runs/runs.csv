@@ -68,3 +68,5 @@ crossing_buffers_b,7204ec6,signoff,-0.103,-0.425,0.122,5687 over adjusted capaci
 clock_tree_levels,28cef6d,routed_check,,,,,,,trunk t2 on the eight-lane placement; clk_core 3.45 to 4.48 ns skew 1.03 ns slow; trunk level 3.47 ns against 1.6; 8 clock pins over 0.75 ns slew
 landing_dry_run,ffbbc40,final,0.085,,0.122,,0,6460220,make test on a clean clone with an empty HOME in 848 s: eight-lane RTL with the crossing buffers and spare landings; flow's own routed slack at slow and hold at fast; 853 nets cross the middle row against a budget of 1056; equivalence of the routed netlist exit 0
 four_lane_flow,6f33c6e,final,0.163,0,0.112,2425 over adjusted capacity after the repair (1662 at the first route); all edges with free tracks,0,4394115,four-lane RTL of 6f33c6e with its flow unchanged; 86554 cells; flow's routed slack at slow and hold at fast; library tree: clk_core 3.293 to 3.682 ns skew 0.389 ns slow (make check_clock_tree) which fails on missing taps and 765 data cells; 756 nets cross the middle row against 1056
+crossing_budget,4fce34b,final,0.178,0,0.109,2197 over adjusted capacity after the repair (1700 at the first route); all edges with free tracks,0,4409603,754 nets cross the middle row against a budget of 843 from cell-free width; 693 nets buffered; library tree: clk_core 3.770 to 4.258 ns skew 0.489 ns slow (make check_clock_tree) over the insertion limit; s_axi_aclk 4.045 ns
+clock_path_t4,01d304e,5_1_global_route,-0.983,-8.799,0.057,6719 over adjusted capacity; all edges with free tracks,,,trunk t4 on the first four-lane placement; clk_core 4.056 ns skew 0.690 ns slow on global routes; trunk level 2.741 ns against 1.6; 3 clock pins over 0.75 ns slew; not routed
