@@ -1,0 +1,9 @@
+# Leaf tree options of the layout tool, under the taps of the clock trunk
+# The taps are balanced against each other, and every tap's own spread comes out of the same
+# skew limit, so the leaf trees get a tighter skew bound than a whole tree.
+set index [lsearch -exact $cts_options -max_skew]
+if {$index >= 0} {
+    lset cts_options [expr {$index + 1}] 0.1
+} else {
+    lappend cts_options -max_skew 0.1
+}
