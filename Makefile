@@ -70,7 +70,7 @@ $(FLOW_DIR)/3_3_scan_chains.odb: $(call content,flow/scan_chains.tcl $(LAYOUT_CO
 $(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
 	$(call timed,3_4_place,$(call run_layout,flow/detail_place.tcl))
 
-$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options) $(FLOW_DIR)/3_4_place.odb)
+$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options cts_leaf_options) $(FLOW_DIR)/3_4_place.odb)
 	$(call timed,4_cts,$(call run_layout,flow/clock_tree.tcl))
 
 # Crossings of the middle row and long wires, buffered before global routing

@@ -774,7 +774,7 @@ each macro row nearest the root, and the strip node sits there. The tree
 builder makes the leaf level under each tap. The skew limit asks only that
 every clock pin lie within 0.6 ns of the latest, so the balance
 (``flow/clock_balance.tcl``) holds a tap back only until its earliest pin is
-within 0.4 ns of the latest pin, keeping 0.2 ns for the routed wires, and
+within 0.35 ns of the latest pin, keeping 0.25 ns for the routed wires, and
 never past the latest pin. Its clock buffers go ahead of the tap while the tap
 stays no later than the latest tap, and below it after that, so that no level
 takes longer than in the deepest branch. The trunk nets get half as much width
@@ -818,15 +818,18 @@ gates by default (``CLOCK_TRUNK=1`` takes the trunk). With the library's
 tree the routed layout gives 4.55 to 5.68 ns and 1.12 ns of skew at the slow
 corner (``make check_clock_tree``).
 
-At four lanes the trunk described above reaches 2.81 to 3.46 ns on placement
-estimates, but 4.06 ns with 0.69 ns of skew on global routes, with a trunk
-level of 2.74 ns against its 1.6 ns, because the driver and the strip node of
-the strip 2 branch each drive 1.2 to 1.7 mm of wire (run t4 of *Clock path at
-four lanes*). The library's tree, with the gates at the centre of their loads,
-routes to 3.29 to 3.68 ns with 0.39 ns of skew at the slow corner, but takes
-765 data cells, and its first level alone takes 1.67 ns (*First flow on the
-four-lane RTL*). Built from clock cells alone it reaches 4.15 ns. The flow
-keeps the library's tree by default.
+At four lanes, with the crossing corridors in place, the trunk described above
+routes to 2.940 to 3.528 ns with 0.588 ns of skew at the slow corner, 1.631 to
+1.984 ns (0.353 ns) at the typical one and 1.086 to 1.321 ns (0.234 ns) at the
+fast one, with s_axi_aclk inside that range and a worst clock slew of 0.738 ns
+(*Clock path at four lanes*, run t5). The tree builder makes the leaf trees
+with a skew bound of 0.1 ns, so that the taps' own spread leaves room for the
+balance. It is the flow's default. The levels do not meet their budgets at the
+slow corner: the trunk takes 2.57 ns, because the driver and the strip node of
+the strip 2 branch each drive 1.2 to 1.7 mm of wire, and the leaves 1.25 ns
+with the balance cells below the shallow taps. On the same placement the
+library's tree, with the gates at the centre of their loads, routes to 4.26 ns
+and takes 1,316 data cells, its first level alone up to 2.47 ns.
 
 A third way copies each clock gate by location (``flow/clock_clones.tcl``,
 ``CLOCK_COPIES=1``): each gate's registers are cut by recursive halving into

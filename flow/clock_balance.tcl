@@ -71,11 +71,7 @@ proc earliest_arrival {iterms} {
     }]]
 }
 
-proc tap_arrival {tap} {
-    return [get_property [get_pins [$tap getName]/[[[output_net_iterm $tap] getMTerm] getName]] arrival_max_rise]
-}
-
-proc output_net_iterm {inst} {
+proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
             return $iterm
@@ -83,14 +79,18 @@ proc output_net_iterm {inst} {
     }
 }
 
+proc tap_arrival {tap} {
+    return [get_property [get_pins [$tap getName]/[[[output_iterm $tap] getMTerm] getName]] arrival_max_rise]
+}
+
 # Balance of the taps
 # The tree builder balances the loads of each tap but not the taps against each other, and a
-# tap's depth follows its load count. The skew limit leaves a window below the latest clock pin,
-# less a margin for routing, so a tap is held back only until its earliest pin lies inside that
-# window, never up to the latest tap, and never past the latest pin. Its delay cells go ahead of the tap while the tap stays
-# no later than the latest tap, and below it after that, so that each level stays within the
-# time that the deepest branch spends there. The cells of an earlier round are taken out
-# first, so that the balance can be redone on global routes.
+# tap's depth follows its load count. The skew limit leaves a window below the latest clock
+# pin, less a margin for routing, so a tap is held back only until its earliest pin lies inside
+# that window, never up to the latest tap, and never past the latest pin. Its delay cells go
+# ahead of the tap while the tap stays no later than the latest tap, and below it after that,
+# so that each level stays within the time that the deepest branch spends there. The cells of
+# an earlier round are taken out first, so that the balance can be redone on global routes.
 proc balance_clock_taps {estimate} {
     global clock_balance_cell clock_balance_step clock_skew_limit clock_balance_margin tap_sinks
 

@@ -226,6 +226,7 @@ detailed_placement
 estimate_parasitics -placement
 set cts_options {}
 runner_hook cts_options
+runner_hook cts_leaf_options
 set bus_net [[[block] findBTerm s_axi_aclk] getNet]
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_net]] { $net getName }] -buf_list $clock_leaf_cells \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_options

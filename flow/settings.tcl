@@ -155,8 +155,9 @@ set clock_head_name clock_*_head_*
 set clock_tap_name clock_*_tap_*
 
 # Trunk from the clock pin to the taps in the logic strips
-# It is off until it meets the limits once routed; CLOCK_TRUNK=1 takes it.
-set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 0}]
+# CLOCK_TRUNK=0 takes the library's tree below the clock gates instead, which meets neither the
+# insertion limit on this placement nor the rule of clock cells alone.
+set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 1}]
 # Leaf trees under the taps are built from clock cells alone, never from data buffers.
 set clock_leaf_cells [lmap cell {clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4 clkinv_8 clkinv_16} { string cat sky130_fd_sc_hd__ $cell }]
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
@@ -169,7 +170,7 @@ set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.25
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
 # the routed wires
-set clock_balance_margin 0.2
+set clock_balance_margin 0.25
 set clock_tap_pitch 800.0
 set clock_tap_loads 400
 set clock_strip_min 40.0

@@ -116,16 +116,108 @@ leaf cells) was also tried, as the flow's default on the second four-lane layout
 0.258 ns of skew after the tree, 4.660 ns and 0.373 ns on global routes, and 4.150 ns with
 0.392 ns in the final stage's report, against 3.550 ns for the same tree with data cells.
 
+On the layout with the crossing corridors
+-----------------------------------------
+
+The crossing corridors of *Crossing budget from cell-free width* changed the placement, and the
+library's tree on it routed to 3.770 to 4.258 ns at ss, over the limit. We took the trunk of t4
+through the whole flow on that placement (t4b), since on global routes its setup was met:
+
+=================================  =====================  =====================
+figure                             library's tree         trunk t4b
+=================================  =====================  =====================
+after the tree stage, slow         3.686 / 0.166          3.205 / 0.536
+global routes, slow                4.264 / 0.498          3.680 / 0.660
+global routes, setup               +0.187                 +0.028
+global routes, tracks over         2,197                  3,170
+routed check, clk_core ss          3.770 to 4.258 ns      2.883 to 3.592 ns
+routed check, skew ss / tt / ff    0.489 / 0.292 / 0.198  0.709 / 0.406 / 0.288
+routed check, s_axi_aclk ss        4.031 to 4.045 ns      3.167 to 3.185 ns
+routed check, clock slew ss        0.500 ns               0.701 ns
+data cells in the clock networks   1,316                  0
+levels at ss (gate, trunk, leaf)   not judged (no taps)   0.565, 2.614, 1.299
+routed setup slow, hold fast       +0.178, +0.109 ns      +0.162, +0.118 ns
+=================================  =====================  =====================
+
+The first four rows are the flow's own report (latest pin and skew). The trunk meets insertion
+at every corner, the slew limit and the clock cell rule, and matches s_axi_aclk to 3.17 ns
+against clk_core's mean. It misses skew at ss by 0.109 ns, between COV7's clock pin (2.883 ns)
+and a mode copy register (3.592 ns), and the trunk and leaf levels at ss. The tree builder was
+given the whole tree's skew bound of 0.4 ns under each tap, so the spread inside a tap came out
+of the same 0.6 ns as the spread between taps (0.35 ns inside one ungated tap on global routes).
+Note also that the balance on global routes runs inside an incremental routing session, so its
+balance cells' nets have no route yet when their delay is read (GRT-1271 warnings), and it
+reads them a little short.
+
+t5 gives the leaf trees under the taps a skew bound of 0.1 ns (a layout tool hook of its own,
+``tools/layout/cts_leaf_options.tcl``) and the balance a margin of 0.25 ns, so taps are held
+back into a window of 0.35 ns. The trunk is now the flow's default (``CLOCK_TRUNK=0`` takes the
+library's tree), and the whole flow of this commit (``make final``) gives the same layout as t5:
+
+=================================  =====================
+figure                             trunk t5
+=================================  =====================
+after the tree stage, slow         3.174 / 0.477
+global routes, slow                3.642 / 0.478
+global routes, setup               -0.062, TNS -0.181
+global routes, tracks over         2,077
+routed check, clk_core ss          2.940 to 3.528 ns
+routed check, skew ss / tt / ff    0.588 / 0.353 / 0.234
+routed check, s_axi_aclk ss        3.162 to 3.205 ns
+routed check, clock slew ss        0.738 ns
+data cells in the clock networks   0
+levels at ss (gate, trunk, leaf)   0.567, 2.568, 1.251
+routed setup slow, hold fast       +0.109, +0.107 ns
+=================================  =====================
+
+The routed trunk at ss, from the same script on the check's extraction of this layout:
+
+===========  ==============================================  ======  =================  =======  =======  ==========
+level        cell                                            fanout  wire               cell_ns  wire_ns  arrival_ns
+===========  ==============================================  ======  =================  =======  =======  ==========
+pin          clk_core (port)                                 4       78 um met2/met3             0.127    0.127
+pin to gate  clock_core_head_142857 (clkbuf_16)              3       67 um met3/met4    0.300    0.001    0.428
+trunk        clock_core_driver_142884 (clkbuf_16)            2       1706 um met4/met3  0.517    0.086    1.031
+trunk        clock_core_strip_142882 (clkbuf_16)             1       1320 um met3/met1  0.677    0.111    1.819
+trunk        clock_core_pair_142874 (clkinv_16)              2       736 um met3        0.432    0.012    2.262
+trunk        clock_core_tap_142862 (clkinv_16)               1       216 um met3/met4   0.221    0.005    2.489
+leaf         clkbuf_0_clock_core_tap_net_142862 (clkinv_16)  7       1504 um met4/met3  0.320    0.008    2.817
+leaf         ..._4__f_clock_core_tap_net_142862 (clkbuf_8)   3       445 um met3/met4   0.560    0.004    3.381
+leaf         ...af_11_clock_core_tap_net_142862 (clkinv_8)   5       34 um met1/met2    0.146    0.001    3.528
+sink         ingest, ``fit_x[15]`` clock pin                                                                 3.528
+===========  ==============================================  ======  =================  =======  =======  ==========
+
+===========  ==============================================  ======  =====================  =======  =======  ==========
+level        cell                                            fanout  wire                   cell_ns  wire_ns  arrival_ns
+===========  ==============================================  ======  =====================  =======  =======  ==========
+pin          clk_core (port)                                 4       78 um met2/met3                 0.127    0.127
+pin to gate  u_normalizer_gate.u_gate (sdlclkp_4)            3       27 um met1/met2        0.437    0.001    0.565
+trunk        clock_normalizer_driver_142907 (clkbuf_16)      3       704 um met4            0.410    0.018    0.993
+trunk        clock_normalizer_strip_142906 (clkbuf_16)       1       1276 um met3/met4      0.591    0.063    1.647
+trunk        clock_normalizer_pair_142900 (clkinv_16)        2       192 um met3            0.245    0.002    1.894
+trunk        clock_normalizer_hold_147584 (clkbuf_16)        1       18 um met2/met1        0.322    0.002    2.219
+trunk        clock_normalizer_tap_142892 (clkinv_16)         25      1076 um met4/met3      0.315    0.010    2.544
+leaf         ...clock_normalizer_tap_net_142892 (clkbuf_16)  14      116 um met2/met1/met3  0.395    0.001    2.940
+sink         ...tiplier.product[13]$_DFF_P_/CLK                                                               2.940
+===========  ==============================================  ======  =====================  =======  =======  ==========
+
+The latest pin is an ungated register of ingest at the west end, in a tap whose leaf tree spans
+1.5 mm; the earliest a normalizer register one balance cell below its tap. The strip node's net
+of 1.32 mm takes 0.68 ns and its driver's 1.71 mm another 0.52 ns, which is where the trunk level
+goes past its budget.
+
 Result
 ------
 
-None of the trees meets every target. The library's own tree with data cells meets insertion
-and skew at every corner once routed (3.682 ns and 0.389 ns at ss), and stays the flow's
-default; the trunk keeps the changes above behind ``CLOCK_TRUNK=1``. What is still missing is
-a trunk level of 1.6 ns for the farthest strip, which needs either a root nearer the middle of
-the die, so that strip 2 is reached in less wire, or clock gates whose branches cover less of
-it. The project's clock check therefore still fails: with the library's tree it has no taps at
-which to judge the levels, and 765 data cells.
+With the trunk, clk_core meets the insertion limit (3.528 ns at ss, 1.984 ns at tt, 1.321 ns at
+ff) and the skew limit (0.588, 0.353 and 0.234 ns) at every corner, s_axi_aclk lies inside
+clk_core's range at every corner, the worst clock slew is 0.738 ns against 0.75 ns, and every
+cell of both networks is a clock cell. ``make check_clock_tree`` still fails on the level
+budgets at ss: the trunk takes 2.568 ns against 1.6 ns and the leaves 1.251 ns against 1.2 ns,
+while the first level takes 0.567 ns against 0.8 ns. The trunk's deepest branch is strip 2's,
+whose driver and strip node carry 1.2 to 1.7 mm each, and the leaf level includes the balance
+cells below the shallow taps. The skew has 12 ps in hand and the slew 12 ps, so both are
+fragile; the balance reads global routes whose balance nets are not yet routed.
 
 The slew check's bad input was run once, on the routed layout of 4fce34b with the library's
 tree. That layout has no taps, so the target now also turns the library tree's leaf drivers of

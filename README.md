@@ -65,8 +65,9 @@ Closed:
   spare count and XOR through li1.
 - The build redoes a stage only when its inputs' content changes: `make a1` no longer rebuilds A0
   (runs/build_rules.rst). The floorplan check counts the signal nets that cross the middle row
-  against half the vertical tracks of its openings (890 against 1,056 on the eight-lane
-  placement, with its bad input), and sign-off's undecided A1 register was traced to the
+  against half the vertical tracks of the width that no cell stands under in its openings
+  (754 against 843 on the four-lane placement, runs/crossing_budget.rst, with two bad inputs),
+  and sign-off's undecided A1 register was traced to the
   second synthesis of the patched RTL that sign-off compares against (runs/a1_equiv_cone.rst).
 
 Open (each miss stands in `signoff/pending` with its figure and cause):
@@ -98,6 +99,10 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
   it at 3.47 ns (runs/clock_tree_levels.rst). The spare landings hold, but the output data
   register keeps 2.07 ns of setup slack at ss against the 3.0 ns that A1 needs, and A1's route
   on the landed A0 ends with 2 router violations (runs/spare_landings.rst).
+- The clock trunk on the four-lane layout (runs/clock_path_four_lanes.rst) meets clk_core's
+  insertion and skew at every corner (2.940 to 3.528 ns and 0.588 ns at ss) with clock cells
+  alone, but its trunk level takes 2.57 ns against the plan's 1.6 ns at ss, so the clock check
+  still fails there.
 - The four-lane RTL, its model, cases and bench and the lane clusters of the plan are not in
   this repository yet; the review of the four-lane schedule is (doc/design_review.rst, rows D1
   to D5 and F1 to F4).
