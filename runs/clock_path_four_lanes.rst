@@ -211,13 +211,27 @@ Result
 
 With the trunk, clk_core meets the insertion limit (3.528 ns at ss, 1.984 ns at tt, 1.321 ns at
 ff) and the skew limit (0.588, 0.353 and 0.234 ns) at every corner, s_axi_aclk lies inside
-clk_core's range at every corner, the worst clock slew is 0.738 ns against 0.75 ns, and every
-cell of both networks is a clock cell. ``make check_clock_tree`` still fails on the level
+clk_core's range at every corner, the worst clock slew is 0.738 ns against 0.75 ns by the
+project's check (0.778 ns by sign-off's, below), and every cell of both networks is a clock
+cell. ``make check_clock_tree`` still fails on the level
 budgets at ss: the trunk takes 2.568 ns against 1.6 ns and the leaves 1.251 ns against 1.2 ns,
 while the first level takes 0.567 ns against 0.8 ns. The trunk's deepest branch is strip 2's,
 whose driver and strip node carry 1.2 to 1.7 mm each, and the leaf level includes the balance
 cells below the shallow taps. The skew has 12 ps in hand and the slew 12 ps, so both are
 fragile; the balance reads global routes whose balance nets are not yet routed.
+
+Sign-off's slack and electrical checks (``signoff run signoff/akikiki_cmd.toml --only
+slack,electrical --out build/so_trunk``) on this layout read its own extraction. Setup and hold
+pass in both modes at every corner: setup +0.043 ns at ss, +2.473 ns at tt and +3.184 ns at ff,
+hold +0.525, +0.225 and +0.109 ns. Slack fails only because the pending row for setup now lists
+a miss that is gone. Electrical has one miss, on the trunk itself::
+
+    fail slew/func/ss_100C_1v60: 1 pins over; worst clock_sequencer_pair_142971/A 0.7776 ns (at most 0.75)
+
+That pin is the pair inverter at the end of the sequencer's 1.3 mm strip net in strip 2, which
+the project's check reads at 0.738 ns. So the clock slew limit is missed by 28 ps at ss by
+sign-off's extraction. A strip node placed part of the way towards its far pair, or a pair net
+split once more, should mend it; neither was run.
 
 The slew check's bad input was run once, on the routed layout of 4fce34b with the library's
 tree. That layout has no taps, so the target now also turns the library tree's leaf drivers of

@@ -64,4 +64,16 @@ east edge, 2.47 ns from the pin (``make clock_path_table``). Typical and fast pa
 2.362 ns and 1.346 to 1.543 ns). So the crossing budget holds at the price of the clock limit
 at the slow corner, with the library's tree; *Clock path at four lanes* gives the trunk.
 
-Not run: sign-off, and the project's spare, scan, reset and equivalence checks on this layout.
+The check judges the placed design, where every opening is free. The exclusive region does
+not hold in the later stages: the repair on global routes put its buffers into the corridors and
+columns (``load_slew43643`` at 2,970.7, 973.8 um in the east corridor), and the floorplan
+check's measure on the global-route DEF reads the west end 31.9 um free and the channels 43.7 to
+58.9 um, a budget of 562 against the 754 nets. The legalization in those stages does not keep
+cells without a group out of the region. The same buffers are the farthest cells from a spare:
+``make check_spares`` on the final layout of the trunk (a973c16) finds 29 cells farther than
+100 um from a spare gate and 13 farther than 200 um from a spare flop, most of them in the
+corridors and columns, where the spare grid now puts nothing; on the first four-lane layout it
+found 7 and 6, at the east end. Both are open.
+
+Not run: the whole sign-off, and the project's scan, reset and equivalence checks on this
+layout.
