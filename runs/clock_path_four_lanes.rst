@@ -24,7 +24,7 @@ below gate   clkbuf_4_2_0__000834_ (clkinv_16)    3       1056 um met4/met3    0
 below gate   clkbuf_5_7_0__000834_ (inv_8)        2       379 um met4/met3     0.248    0.005    2.796
 below gate   clkbuf_6_28__f__000834_ (inv_12)     8       808 um met4/met3     0.346    0.008    3.150
 below gate   clkbuf_leaf_412__000834_ (bufbuf_8)  1       9 um met1/met2       0.532    0.000    3.682
-sink         lane 1, ``a_x[15]`` clock pin                                                   3.682
+sink         lane 1, ``a_x[15]`` clock pin                                                       3.682
 ===========  ===================================  ======  ===================  =======  =======  ==========
 
 ===========  ====================================  ======  =================  =======  =======  ==========
@@ -40,7 +40,7 @@ ungated      clkbuf_5_9_0_clk_core (clkbuf_4)      1       164 um met3/met4   0.
 ungated      clkbuf_6_20_0_clk_core (clkbuf_16)    3       671 um met3/met4   0.442    0.009    2.574
 ungated      clkbuf_7_18__f_clk_core (buf_12)      5       895 um met4/met3   0.418    0.003    2.995
 ungated      clkbuf_leaf_301_clk_core (clkbuf_16)  1       25 um met2/met1    0.298    0.000    3.293
-sink         ``spare_flop_12_5`` clock pin                                                    3.293
+sink         ``spare_flop_12_5`` clock pin                                                      3.293
 ===========  ====================================  ======  =================  =======  =======  ==========
 
 Where the time goes
@@ -96,7 +96,7 @@ t0      trunk of 6f33c6e                   3.185 to 3.774    3.200      1.254
 t1      balance in the window, no relays   2.889 to 3.451    2.221      1.844
 t2      buffers for drivers and taps       3.049 to 3.631    2.136      1.250
 t3      buffers for strip nodes            3.073 to 3.940    2.127      1.334
-t4      guard at the latest pin, 400 loads 2.810 to 3.463    2.259      1.139      4.056 / 0.690, setup -0.983
+t4      latest-pin guard, 400 loads        2.810 to 3.463    2.259      1.139      4.056 / 0.690, setup -0.983
 ======  =================================  ================  =========  =========  =============================
 
 The library row and the global-route column give the flow's own report (latest pin and skew).
@@ -108,8 +108,7 @@ stays at 2.26 ns on estimates and 2.74 ns on global routes, against 1.6 ns. The 
 (strip 2, about 1.4 mm down through the middle row's channel and up to 1.2 mm across the strip)
 spends 0.2 to 0.7 ns in each of its four cells on estimates, most in the driver and the strip
 node, which drive nets of 1.2 to 1.7 mm, and one more level per branch would cost about as much
-as it saves. Since setup was far from met,
-t4 was not routed, as the closing notes advise.
+as it saves. Since setup was far from met, t4 was not routed, as the closing notes advise.
 
 The library's tree built from clock buffers and clock inverters alone (``-buf_list`` with the
 leaf cells) was also tried, as the flow's default on the second four-lane layout: 4.053 ns with
@@ -184,7 +183,7 @@ trunk        clock_core_tap_142862 (clkinv_16)               1       216 um met3
 leaf         clkbuf_0_clock_core_tap_net_142862 (clkinv_16)  7       1504 um met4/met3  0.320    0.008    2.817
 leaf         ..._4__f_clock_core_tap_net_142862 (clkbuf_8)   3       445 um met3/met4   0.560    0.004    3.381
 leaf         ...af_11_clock_core_tap_net_142862 (clkinv_8)   5       34 um met1/met2    0.146    0.001    3.528
-sink         ingest, ``fit_x[15]`` clock pin                                                                 3.528
+sink         ingest, ``fit_x[15]`` clock pin                                                              3.528
 ===========  ==============================================  ======  =================  =======  =======  ==========
 
 ===========  ==============================================  ======  =====================  =======  =======  ==========

@@ -42,7 +42,7 @@ nets given a crossing buffer           489                         693
 global route, tracks over adjusted     1,662 first, 2,425 last     1,700 first, 2,197 last
 routed setup at slow, hold at fast     +0.163, +0.112 ns           +0.178, +0.109 ns
 router violations                      0                           0
-clk_core at ss (make check_clock_tree) 3.293 to 3.682 ns, 0.389    3.770 to 4.258 ns, 0.489
+clk_core at ss (clock check)           3.293 to 3.682 ns, 0.389    3.770 to 4.258 ns, 0.489
 =====================================  ==========================  ==========================
 
 The check fails, as it must, on two bad inputs of this placement:
