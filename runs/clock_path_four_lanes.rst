@@ -230,7 +230,11 @@ a miss that is gone. Electrical has one miss, on the trunk itself::
 That pin is the pair inverter at the end of the sequencer's 1.3 mm strip net in strip 2, which
 the project's check reads at 0.738 ns. So the clock slew limit is missed by 28 ps at ss by
 sign-off's extraction. A strip node placed part of the way towards its far pair, or a pair net
-split once more, should mend it; neither was run.
+split once more, might mend it. The first was tried (t6): each strip node whose pair lay more
+than 800 um from the channel moved towards it, so that no strip net was longer than 800 um. The
+slew limit then broke on the driver nets instead (12 pins over 0.75 ns on global routes, worst
+0.945 ns at a sequencer strip node), and the routed layout read 3.838 ns with 0.718 ns of skew
+in the flow's report, so the change was dropped.
 
 The slew check's bad input was run once, on the routed layout of 4fce34b with the library's
 tree. That layout has no taps, so the target now also turns the library tree's leaf drivers of
