@@ -4,7 +4,7 @@ include flow/config.mk
 export FLOW_RUN_DIR := $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts global_route route final check_route check_floorplan check_floorplan_bad_input crossings
-.PHONY: check_floorplan_crossings_bad_input early clean_flow FORCE
+.PHONY: check_floorplan_crossings_bad_input check_floorplan_column_cells_bad_input early clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,7 +70,7 @@ $(FLOW_DIR)/3_3_scan_chains.odb: $(call content,flow/scan_chains.tcl $(LAYOUT_CO
 $(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
 	$(call timed,3_4_place,$(call run_layout,flow/detail_place.tcl))
 
-$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options) $(FLOW_DIR)/3_4_place.odb)
+$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options cts_leaf_options) $(FLOW_DIR)/3_4_place.odb)
 	$(call timed,4_cts,$(call run_layout,flow/clock_tree.tcl))
 
 # Crossings of the middle row and long wires, buffered before global routing
@@ -157,6 +157,26 @@ check_floorplan_crossings_bad_input: $(FLOW_DIR)/3_4_place.odb
 	grep -E "^crossings: openings" $(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log
 	grep -E "^FAIL: [0-9]+ signal nets cross the middle row .* against a budget of [0-9]+, ends less 200.0 um" \
 		$(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log
+
+# A copy of the placed DEF with spare gates stood across the column of every channel of the
+# middle row, which leaves the channels only their keep-outs for the nets that cross
+check_floorplan_column_cells_bad_input: $(FLOW_DIR)/3_4_place.odb
+	awk 'FNR == NR { first = NR; if ($$1 ~ /^channel/) channels[++count] = $$2; next } \
+		/^ *- u_frame[.][^ ]* sky130_sram/ && !y { y = $$(NF - 3) + 200000 } \
+		{ lines[NR] = $$0 } \
+		END { moved = 0; for (line = first + 1; line <= NR; line++) { text = lines[line]; \
+			if (text ~ /^ *- spare_[^ ]* sky130_fd_sc_hd__[a-z0-9]+_2 [+] PLACED/ && moved < 4 * 34) { \
+				channel = int(moved / 34) + 1; step = moved % 34; moved++; \
+				x = int((channels[channel] + 21 + step) * 1000); \
+				sub(/PLACED [(] [0-9]+ [0-9]+ [)]/, "PLACED ( " x " " y + 2720 * step " )", text) } \
+			print text } }' \
+		$(FLOW_DIR)/reports/crossings.txt $(FLOW_DIR)/3_4_place.def > $(FLOW_DIR)/column_cells.def
+	! cmp -s $(FLOW_DIR)/3_4_place.def $(FLOW_DIR)/column_cells.def
+	! CHECK_DEF=$(FLOW_DIR)/column_cells.def openroad -no_init -exit flow/check_floorplan.tcl \
+		> $(FLOW_DIR)/logs/check_floorplan_column_cells_bad_input.log 2>&1
+	grep -E "^crossings: openings" $(FLOW_DIR)/logs/check_floorplan_column_cells_bad_input.log
+	grep -E "^FAIL: [0-9]+ signal nets cross the middle row .* against a budget of [0-9]+" \
+		$(FLOW_DIR)/logs/check_floorplan_column_cells_bad_input.log
 
 # Routed block: constraints, SRAMs, supplies, routing and routed slack at both corners
 check_route: $(FLOW_DIR)/5_route.odb
@@ -275,11 +295,22 @@ check_clock_tree_bad_input:
 	! checks/clock_tree.sh $(CHECK_PLACED_DEF) estimate $(CHECKS_DIR)/clock_tree_bad_input > $(CHECKS_DIR)/clock_tree_bad_input.log 2>&1
 	grep -E "^slow +func +clk_core .*FAIL insertion skew" $(CHECKS_DIR)/clock_tree_bad_input.log
 
-# A copy of the routed layout whose clk_core taps are clkinv_1, too weak for their leaf trees
+# Stage table of the latest and earliest clk_core pins at the slow corner, on the parasitics that
+# the clock check extracted (run make check_clock_tree first), for the run records
+.PHONY: clock_path_table
+clock_path_table:
+	CLOCK_PATH_DEF=$(CLOCK_DEF) CLOCK_PATH_SPEF=$(CHECKS_DIR)/clock_tree/spef/slow.spef \
+		openroad -no_init -exit flow/clock_path_table.tcl > $(CHECKS_DIR)/clock_path_table.log 2>&1 || \
+		{ tail -n 5 $(CHECKS_DIR)/clock_path_table.log; exit 1; }
+	grep -vE "^(\[|Warning|OpenROAD|Features|This program|Components)" $(CHECKS_DIR)/clock_path_table.log
+
+# A copy of the routed layout whose ungated clk_core taps, or with the library's tree the leaf
+# drivers of the ungated loads, are clkinv_1 or clkbuf_1, too weak for their loads
 CLOCK_WEAK_DEF := $(CHECKS_DIR)/clock_tree_slew_bad_input/weak_taps.def
 check_clock_tree_slew_bad_input:
 	@mkdir -p $(dir $(CLOCK_WEAK_DEF))
-	sed -E 's/^( *- clock_core_tap_[0-9]+ )sky130_fd_sc_hd__clkinv_16 /\1sky130_fd_sc_hd__clkinv_1 /' $(CLOCK_DEF) > $(CLOCK_WEAK_DEF)
+	sed -E 's/^( *- (clock_core_tap_[0-9]+|clkbuf_leaf_[0-9]+_clk_core) )sky130_fd_sc_hd__(clk)?(inv|buf)_(8|12|16) /\1sky130_fd_sc_hd__clk\4_1 /' \
+		$(CLOCK_DEF) > $(CLOCK_WEAK_DEF)
 	! cmp -s $(CLOCK_DEF) $(CLOCK_WEAK_DEF)
 	! checks/clock_tree.sh $(CLOCK_WEAK_DEF) estimate $(CHECKS_DIR)/clock_tree_slew_bad_input/run \
 		> $(CHECKS_DIR)/clock_tree_slew_bad_input.log 2>&1

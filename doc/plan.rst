@@ -760,30 +760,34 @@ formula shows why a detour cannot be repaired by sizing: a crossing net taken
 round an end of the middle row runs about 2.8 mm, and on met2 its wire term
 alone is about 1.7 ns, whatever drives it.
 
-The middle row blocks met1 to met3 over its banks and met4 at their rings, so
-a net between the two logic strips passes either through one of the four
+The middle row blocks met1 to met3 over its banks and met4 over most of them,
+so a net between the two logic strips passes either through one of the four
 channels or round one of the row's ends. Before global routing the flow
 (``flow/crossings.tcl``) finds every signal net whose driver lies on one side
 of the row and some of whose loads lie on the other, and gives it to one
-opening. Each opening takes nets up to half of its vertical met2 and met4
-tracks, half being the share that the router can fill there, and a net goes to the
-opening nearest to its pins on both sides, with the nets that lose most by a
-second choice choosing first. A buf_8 in the opening, at the end that faces
-the driver, then takes over the loads on the far side, so the wire through
-the opening is a piece of its own (about 440 um, straight) and the router has
-no reason to take it round. These buffers are kept through the later repairs.
-Each opening has a column of rows for them: the rows of a channel between the
-keep-outs (40 um) and a 40 um column beside the end bank at each end of the
-row. Soft blockages keep logic out of these columns in global placement. Nets
-driven from inside an opening (ingest at the west end, the projection at the
-east end) reach both sides from there and are left alone. Every opening and
-width is found from the placed banks, so the stage needs no change when the
-row or the number of crossing nets changes.
+opening. A net goes to the opening nearest to its pins on both sides, with the
+nets that lose most by a second choice choosing first. A buf_8 in the opening,
+at the end that faces the driver, then takes over the loads on the far side,
+so the wire through the opening is a piece of its own (about 440 um, straight)
+and the router has no reason to take it round. These buffers are kept through
+the later repairs. Nets driven from inside an opening (ingest at the west end,
+the projection at the east end) reach both sides from there and are left
+alone. Every opening and width is found from the placed banks, so the stage
+needs no change when the row or the number of crossing nets changes.
 
-The eight-lane layout has 608 such nets (run A of *Crossing buffers*, with
-the stage of commit 7204ec6 and a 600 um wire limit):
+An opening counts only the width that no cell stands under over the whole
+height of the row, because logic beside a crossing fills met2 with its own
+wires. That is all of each channel (two 20 um keep-outs and the 40 um column
+between them) and, at each end, the end bank's 20 um keep-out and an 80 um
+corridor beside it. The rest of each end holds ingest or the projection and
+counts nothing, nor does the band of one keep-out at the core edge, which the
+side pins' wires use. The channels' columns and the corridors form one
+exclusive placement region, which takes only the crossing buffers and the
+taps, so they stay free from global placement to the end of the flow. An
+opening takes nets up to half of its vertical met2 (0.46 um pitch) and met4
+(0.92 um pitch) tracks, half being the share that the router can fill there,
+so each micron of free width carries (1 / 0.46 + 1 / 0.92) / 2 = 1.63 nets:
 
-=========  ====================  ======  ======  =====  ==================
 opening    x (um)                tracks  limit   nets   extra length (um)
 =========  ====================  ======  ======  =====  ==================
 west end   11.96 to 196.88       603     301     161    98,684
@@ -793,11 +797,32 @@ channel 3  1,795.84 to 1,875.88  261     130     130    68,095
 channel 4  2,355.66 to 2,435.70  260     130     28     14,429
 east end   2,915.48 to 3,100.86  604     302     30     0
 =========  ====================  ======  ======  =====  ==================
+=======
+==============  ==========  ==============  ======
+opening         free width  met2 + met4     nets
+                            tracks
+==============  ==========  ==============  ======
+each channel    80.0 um     174 + 87        130
+each end        100.0 um    217 + 108       162
+the whole row                               843
+==============  ==========  ==============  ======
 
-The extra length is what the nets given to an opening travel beyond their
-best opening. Channels 1 to 3 are full, so the 161 nets at the west end
-travel about 610 um further each, which is the price of the eight-lane
-partition and falls away with the four-lane clusters.
+(The first channel is 79.6 um wide and takes 129.) The channel width is fixed
+by the macro row, so the corridors are sized from the crossing count. The
+four-lane placement has 754 nets across the row (``make check_floorplan`` on
+the layout of *Crossing budget from cell-free width*). With the four channels
+full (519), each end must carry (754 - 519) / 2 = 118 nets, which needs
+118 / 1.63 = 72 um of free width, a corridor of 52 um beside the keep-out. The
+80 um corridor leaves 89 nets, or 12% of the count, in hand. The floorplan check
+counts the signal nets with pins on both sides of the row on the placed design,
+measures each opening's free width there, and fails when the count exceeds the
+budget.
+
+The crossing stage on the same layout gave 693 nets a buffer. The demand lies
+west of the row's middle: the west end (163 nets) and the first three channels
+are full, the fourth takes 128 and the east end 13, so the nets that lose their
+nearest opening travel about 130 mm further in all at the west end and as much
+again at the fourth channel. The eight-lane figures are in *Crossing buffers*.
 
 Middle-row crossings
 --------------------
@@ -960,15 +985,21 @@ gates and a head buffer for the ungated loads sit beside the clock pin, and
 each drives a trunk of its own, so every gate is at the root of its branch.
 Each logic strip (the north strip and the strips between the macro rows) gets
 four taps at equal spacing across the core, and every load goes to its
-nearest tap, with a tap of over 1,500 loads split in two. From the taps
-upwards each trunk has the same inverter levels: tap, pair, strip node and a
-strip driver beside the root, with a pair of inverters in each strip that the
-way to a lower strip crosses, through the channel of the macro row nearest
-the pin. The tree builder makes the leaf level under each tap. Balance
-buffers then hold back each strip branch by as much as all its taps allow,
-and each tap at its input, until every tap's latest load is within half a
-buffer of the latest tap's (``flow/clock_balance.tcl``). The trunk nets get
-twice the spacing on met3 and met4 and are routed first.
+nearest tap, with a tap of over 400 loads split by position. From the taps
+upwards each trunk has the same four levels: a tap and a pair inverter for
+every two neighbouring taps, then a strip node and a strip driver beside the
+root, both clock buffers, whose small inputs keep the long nets above them
+light. The driver reaches a lower strip in one net through the channel of
+each macro row nearest the root, and the strip node sits there. The tree
+builder makes the leaf level under each tap. The skew limit asks only that
+every clock pin lie within 0.6 ns of the latest, so the balance
+(``flow/clock_balance.tcl``) holds a tap back only until its earliest pin is
+within 0.35 ns of the latest pin, keeping 0.25 ns for the routed wires, and
+never past the latest pin. Its clock buffers go ahead of the tap while the tap
+stays no later than the latest tap, and below it after that, so that no level
+takes longer than in the deepest branch. The trunk nets get half as much width
+again and twice the spacing on met3 and met4, and a length bound that routes
+them before the signal nets.
 
 The farthest loads are those of strip 2, below the middle row, about 1.9 mm of
 trunk from the pin. The budget at the slow corner (ss, 1.60 V, 100 C) for that
@@ -1006,6 +1037,19 @@ limits yet, and the flow still builds the library's tree below the clock
 gates by default (``CLOCK_TRUNK=1`` takes the trunk). With the library's
 tree the routed layout gives 4.55 to 5.68 ns and 1.12 ns of skew at the slow
 corner (``make check_clock_tree``).
+
+At four lanes, with the crossing corridors in place, the trunk described above
+routes to 2.940 to 3.528 ns with 0.588 ns of skew at the slow corner, 1.631 to
+1.984 ns (0.353 ns) at the typical one and 1.086 to 1.321 ns (0.234 ns) at the
+fast one, with s_axi_aclk inside that range and a worst clock slew of 0.738 ns
+(*Clock path at four lanes*, run t5). The tree builder makes the leaf trees
+with a skew bound of 0.1 ns, so that the taps' own spread leaves room for the
+balance. It is the flow's default. The levels do not meet their budgets at the
+slow corner: the trunk takes 2.57 ns, because the driver and the strip node of
+the strip 2 branch each drive 1.2 to 1.7 mm of wire, and the leaves 1.25 ns
+with the balance cells below the shallow taps. On the same placement the
+library's tree, with the gates at the centre of their loads, routes to 4.26 ns
+and takes 1,316 data cells, its first level alone up to 2.47 ns.
 
 A third way copies each clock gate by location (``flow/clock_clones.tcl``,
 ``CLOCK_COPIES=1``): each gate's registers are cut by recursive halving into

@@ -155,16 +155,24 @@ set clock_head_name clock_*_head_*
 set clock_tap_name clock_*_tap_*
 
 # Trunk from the clock pin to the taps in the logic strips
-# It is off until it meets the limits once routed; CLOCK_TRUNK=1 takes it.
-set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 0}]
+# CLOCK_TRUNK=0 takes the library's tree below the clock gates instead, which meets neither the
+# insertion limit on this placement nor the rule of clock cells alone.
+set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 1}]
 # Leaf trees under the taps are built from clock cells alone, never from data buffers.
 set clock_leaf_cells [lmap cell {clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4 clkinv_8 clkinv_16} { string cat sky130_fd_sc_hd__ $cell }]
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_tap_cell sky130_fd_sc_hd__clkinv_16
+set clock_strip_cell sky130_fd_sc_hd__clkbuf_16
+set clock_driver_cell sky130_fd_sc_hd__clkbuf_16
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
+set clock_pair_taps 2
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
-set clock_balance_step 0.3
+set clock_balance_step 0.25
+# Share of the skew limit that the balance on placement estimates and global routes leaves for
+# the routed wires
+set clock_balance_margin 0.25
 set clock_tap_pitch 800.0
-set clock_tap_loads 800
+set clock_tap_loads 400
 set clock_strip_min 40.0
 set clock_channel_min 30.0
 set clock_trunk_detour 1.25
@@ -188,9 +196,11 @@ set clock_skew_limit 0.6
 # Every net with pins on both sides of the middle row is given to one opening of the row (a
 # channel or an end) and gets a buffer in that opening's column, at the end that faces its
 # driver, so the router has no reason to take it round. Each opening takes nets up to a share
-# of its vertical tracks, and the columns are kept free of logic in global placement.
+# of its vertical tracks, and the columns are kept free of every other cell.
 set crossing_buffer sky130_fd_sc_hd__buf_8
-set crossing_column 40.0
+# Width of the corridor beside each end bank's keep-out, sized from the count of crossing nets;
+# a channel's column lies between its keep-outs.
+set crossing_column 80.0
 set crossing_share 0.5
 set crossing_inset 6.0
 
