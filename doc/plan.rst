@@ -788,16 +788,6 @@ opening takes nets up to half of its vertical met2 (0.46 um pitch) and met4
 (0.92 um pitch) tracks, half being the share that the router can fill there,
 so each micron of free width carries (1 / 0.46 + 1 / 0.92) / 2 = 1.63 nets:
 
-opening    x (um)                tracks  limit   nets   extra length (um)
-=========  ====================  ======  ======  =====  ==================
-west end   11.96 to 196.88       603     301     161    98,684
-channel 1  676.66 to 756.24      259     129     129    5,234
-channel 2  1,236.02 to 1,316.06  260     130     130    0
-channel 3  1,795.84 to 1,875.88  261     130     130    68,095
-channel 4  2,355.66 to 2,435.70  260     130     28     14,429
-east end   2,915.48 to 3,100.86  604     302     30     0
-=========  ====================  ======  ======  =====  ==================
-=======
 ==============  ==========  ==============  ======
 opening         free width  met2 + met4     nets
                             tracks
