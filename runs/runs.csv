@@ -71,3 +71,4 @@ four_lane_flow,6f33c6e,final,0.163,0,0.112,2425 over adjusted capacity after the
 crossing_budget,4fce34b,final,0.178,0,0.109,2197 over adjusted capacity after the repair (1700 at the first route); all edges with free tracks,0,4409603,754 nets cross the middle row against a budget of 843 from cell-free width; 693 nets buffered; library tree: clk_core 3.770 to 4.258 ns skew 0.489 ns slow (make check_clock_tree) over the insertion limit; s_axi_aclk 4.045 ns
 clock_path_t4,01d304e,5_1_global_route,-0.983,-8.799,0.057,6719 over adjusted capacity; all edges with free tracks,,,trunk t4 on the first four-lane placement; clk_core 4.056 ns skew 0.690 ns slow on global routes; trunk level 2.741 ns against 1.6; 3 clock pins over 0.75 ns slew; not routed
 trunk_default,a973c16,signoff,0.043,0,0.109,2077 over adjusted capacity at the end of global routing; all edges with free tracks,0,4435364,clock trunk as the default on the four-lane layout with the crossing corridors; signoff --only slack and electrical: setup and hold met at every corner and 1 slew miss (clock pair inverter 0.778 ns at ss); make check_clock_tree clk_core 2.940 to 3.528 ns skew 0.588 ns slow and fails on the trunk and leaf levels; make check_spares fails on 29 and 13 cells
+signoff_four_lanes,18ee66e,signoff,0.321,0,0.121,,0,6460220,first whole sign-off at four lanes: SIGNOFF FAIL only on stale eight-lane pending rows and record; 0 slew and capacitance misses; power 205 mW; clock check clk_core 3.205 to 3.741 ns skew 0.536 ns at ss but no taps and data inverters in the library tree
