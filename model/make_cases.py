@@ -81,7 +81,7 @@ def case_burst():
 
 
 def case_tones():
-    frames = common_mode_frames(seed=303, count=14, rank=2, amplitude=900, noise=60, offset=200)
+    frames = common_mode_frames(seed=303, count=18, rank=2, amplitude=900, noise=60, offset=200)
     beats = []
 
     # Phases before any frame opens
@@ -122,13 +122,20 @@ def case_tones():
     # One-phase frame of tone 127
     beats += [beat(127, frames[8][127], start=True)]
 
+    # Tone 127 outside a frame at once after a close, then a start followed at once by tone 127,
+    # and a start followed at once by a start on the same tone
+    beats += [beat(127, -321)]
+    beats += [beat(0, frames[14][0], start=True), beat(127, frames[14][127])]
+    beats += [beat(0, 2222, start=True)]
+    beats += frame_beats(frames[15])
+
     # Two abandons in a row, then a frame without tone 0
     beats += frame_beats(frames[9])[:3]
     beats += frame_beats(frames[9])[:100]
     beats += frame_beats(frames[10], list(range(1, TONES)))
 
     # Whole frames, so that the passes of the irregular frames are projected
-    for number in range(11, 14):
+    for number in [11, 12, 13, 16, 17]:
         beats += frame_beats(frames[number])
 
     # Trailing phases outside a frame
@@ -137,9 +144,17 @@ def case_tones():
 
 
 def case_settings():
+    # Every odd frame opens with a start that the next beat, a start on the same tone, abandons
+    # at once, so that the frame's own start waits in ingest's first stage
     beats = []
-    for phases in common_mode_frames(seed=404, count=16, rank=2, amplitude=900, noise=60, offset=1500):
+    idles = []
+    for number, phases in enumerate(common_mode_frames(seed=404, count=16, rank=2, amplitude=900, noise=60,
+                                                       offset=1500)):
+        if number % 2:
+            beats.append(beat(0, -phases[0], start=True))
+            idles.append(63)
         beats += frame_beats(phases)
+        idles += [0 if number % 2 else 63] + [63] * (TONES - 1)
 
     # Pass p takes the floor of frame 4p + 3, the last of its four sweeps. The other frames of
     # each pass set floors that the pass must not take: pass 1 accepts on frame 7's floor of 0
@@ -167,7 +182,7 @@ def case_settings():
         (14, model.REG_FORGET_SHIFT, 6),
         (15, model.REG_RESIDUAL_FLOOR, 0x10000),
     ]
-    return repace(beats, [63] * len(beats)), settings
+    return repace(beats, idles), settings
 
 
 def case_degenerate():
