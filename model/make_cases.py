@@ -182,6 +182,12 @@ def case_settings():
         (14, model.REG_FORGET_SHIFT, 6),
         (15, model.REG_RESIDUAL_FLOOR, 0x10000),
     ]
+
+    # MEAN_SHIFT changes before every later frame with writes, so that a write landing in any
+    # cycle after a frame start shows in the words of the frame that must not take it
+    for frame in (2, 3, 4, 5, 7, 8, 9, 11, 12, 14, 15):
+        settings.append((frame, model.REG_MEAN_SHIFT, 5 if frame % 2 == 0 else 3))
+    settings.sort(key=lambda row: row[0])
     return repace(beats, idles), settings
 
 
