@@ -21,6 +21,23 @@ and then applies the case. These checks hold in every run.
   STATUS equal the case's values once PASSES has reached its final count.
 * m_clean_tdata and m_clean_tvalid hold while the word is stalled, and no word
   is offered during a core reset.
+* m_clean_tvalid follows the output buffer's rules on every edge. The bench
+  counts the words that the two-entry buffer holds from the edge that offers a
+  frame's first word: a word is loaded on every edge where fewer than two are
+  held and words of the frame remain, and one leaves on every edge with
+  m_clean_tready high. A cycle without a word is allowed only where the buffer
+  would have been empty after a load that the queue could not supply (see
+  Listed misses), never after a stall.
+* m_clean_tvalid, m_clean_tdata and s_phase_tready change only at rising
+  edges of clk_core, apart from the asynchronous core reset. m_clean_tready
+  changes at falling edges, and so does s_phase_tdata while s_phase_tvalid is
+  low, so a path from them to these outputs within a cycle shows as a change
+  between rising edges.
+* No beat is accepted from the cycle after a close until the closed frame's
+  last word has been sent, nor before the fourth edge after that transfer
+  (s_phase_tready rises on the third). No beat is accepted, and
+  s_phase_tready is low, in the cycle after any accepted tone 127, in a frame
+  or not.
 * s_phase_tready is low during a core reset and for at least 512 cycles after
   its release, the shortest init sweep that can clear the covariance banks.
 * No tone 127 is accepted while words of the previous frame are unsent, and no
@@ -29,8 +46,8 @@ and then applies the case. These checks hold in every run.
   (one pass for every four frames), never exceeds that count. Every case
   closes a multiple of four frames, so no pair or sweep runs after the last
   pass and the counters and EXPONENT hold from then on.
-* With the output always ready, the first word of each frame leaves at most 16
-  cycles after tone 127 is accepted.
+* The first word of every frame whose output was ready on every edge from its
+  close to that word leaves at most 16 cycles after tone 127 is accepted.
 * Every bus response is OKAY, is held until taken and follows its request, and
   the slave is idle while s_axi_aresetn is low.
 * Each CLEAR bit clears its own counter and no other, a CLEAR write with all
@@ -56,12 +73,19 @@ spread         spread,     every 64 cycles on a fixed  phases waiting at the sen
                burst       schedule, then bursts of    two, and latency, then latency with bursts of up
                            up to 160 phases, always    to 160 phases
                            ready
-backpressure   wrap        back to back, stretches     both input holds under a first stall of 6,000
-                           of low ready                cycles and later stalls of 100 to 6,099, WRAPPED
-settings       settings    every 64 cycles, random     register map at reset, settings between frames at
-                                                       random points, s_axi_aresetn during a frame
+backpressure   wrap        back to back, four ready    both input holds under a first stall of 6,000
+                           patterns in turn            cycles and later stalls of 100 to 6,099, WRAPPED,
+                                                       ready low and high for one cycle and for longer in
+                                                       each buffer state, latency, a core reset with 0, 1
+                                                       and 2 words in the buffer
+settings       settings    every 64 cycles, random     register map at reset, MEAN_SHIFT writes landing
+                                                       on chosen edges 0 to 8 after a frame start, other
+                                                       settings between frames at random points,
+                                                       s_axi_aresetn during a frame
 tones          tones       back to back, always ready  missing, repeated and out-of-order tones, abandoned
-                                                       frames, phases outside a frame
+                                                       frames, phases outside a frame, a tone 127 outside
+                                                       a frame at once after a close, start then start,
+                                                       start then tone 127
 kinds          kinds,      back to back, random        every tile kind of the product, exponent growth and
                degenerate                              shrink, then zero and constant frames, a dead
                                                        tone, rejected modes
@@ -95,6 +119,62 @@ values. It holds the core in reset for 40 cycles while ID and the settings
 stay accessible and a FRAMES read waits, asserts the core reset in each of the
 8 clk_core cycles of a FRAMES read and of a CLEAR write, and finally asserts
 both resets together and replays the whole case.
+
+The back-pressure run gives each output frame one of four ready patterns in
+turn: the stretches above, single-cycle lows from 6 to 18 cycles after the
+close and then every 2 to 7 cycles to the frame's end, ready on every edge,
+and runs of one to three cycles of each value. The bench classes every cycle
+by its ready value, by whether that value lasts one cycle or more, and by the
+words that the buffer holds in it, and fails unless each class is met. One
+class cannot occur, because a transfer always leaves at most one word held:
+ready low for a single cycle with two words. With the RTL of this branch the
+counts were these (one run, 133,475 cycles).
+
+==================  ========  =======  ========
+ready in the cycle  0 words   1 word   2 words
+==================  ========  =======  ========
+low, one cycle      3,690     367      0
+low, longer         60,092    146      25,033
+high, one cycle     3,689     2        198
+high, longer        37,039    2,170    311
+==================  ========  =======  ========
+
+After the case, the run resets the core, replays the case, and asserts
+rst_core_n again in a cycle with two words in the buffer, then in one with one
+word, then between a close and its first word (none held). Each time the case
+starts again from its first beat, and its words and counters are checked to
+the end of the last replay.
+
+The settings run writes MEAN_SHIFT before every frame of the case that takes
+writes, because a wrong MEAN_SHIFT changes that frame's own mean updates and
+so the words after it. The bench offers a frame start while s_phase_tready is
+high, so that it is accepted on an edge it has planned, and issues the write
+so that bvalid rises a chosen number of edges after that accept (4 edges
+after the s_axi_aclk edge before the write, measured at the start of the
+run). Where the next frame also takes writes, the write lands 1 to 8 edges
+after the previous frame's start, so that frame must keep the old value. Six
+of those starts follow an abandoning start on the same tone by one cycle and
+wait in ingest's first stage. Where it does not, the write lands on the
+accepting edge of the frame's own start, which must take the new value. Offsets
+0 to 8 must all be met.
+
+=======  =================  ========================
+offset   frames (plain)     frames (waiting start)
+=======  =================  ========================
+0        12, 15
+1        11                 2
+2                           4
+3                           6
+4                           8
+5        3                  10
+6        5                  14
+7        7
+8        9
+=======  =================  ========================
+
+Each entry names the frame that must take the new value. For offset 0 this is
+the frame whose own start is accepted on the bvalid edge. Frame 15 opens with
+a start that the next beat abandons, and both starts take the new value.
 
 The clear run sweeps a dropped phase over 33 cycles around a CLEAR write of
 DROPPED. DROPPED must end at 0 for the early phases and at 1 for the late
@@ -409,6 +489,62 @@ These ran on the four-lane RTL of 6f33c6e with A1's patches of this branch.
 A1's netlists at four lanes do not exist yet, so no gate-level run or
 equivalence proof of A1 has been made at four lanes.
 
+Listed misses
+=============
+
+The cleaned output must send the words of a frame one a cycle while
+m_clean_tready is high (*Akikiki-CMD interface*, Cleaned output). The RTL
+sends eight words and then leaves one cycle without a word, 15 such cycles in
+every frame with the output always ready (240 in the 16 frames of the workload
+run), so a frame's output takes about 149 cycles instead of 134. The
+projection issues a frame-buffer read only while fewer than eight of its
+eight queue credits are used, and a credit comes back only when its word
+leaves the queue, about nine cycles after the read. The
+``+rate=strict`` plusarg holds the bench to one word a cycle, and fails at
+once on this RTL::
+
+  tb/run_bench.sh design.json build/bench_strict "+test=workload +rate=strict"
+  +test=workload +rate=strict: FAIL: m_clean_tvalid is 0 with 1 words of the
+  frame held in the output buffer by its rules (8 sent) (cycle 685)
+
+The sign-off runs leave the plusarg off, so that they judge everything else,
+and the miss stands in signoff/pending as ``output_rate``. The longer output
+also delays each frame's input by about 15 cycles, which the frame time and
+the spread sender's at most two waiting phases absorb.
+
+Bad inputs
+==========
+
+Each check added for the registered port paths was seen to fail on a broken
+copy of the RTL, built outside the repository from this branch's RTL with one
+change, and run with ``tb/run_bench.sh`` on the runs named.
+
+======================  =================================================  ===========================================
+copy                    change                                             failure
+======================  =================================================  ===========================================
+ready_ignores_tone127   the ready register does not decode the tone 127    tones and workload: s_phase_tready high in
+                        on offer (review finding G1)                       the cycle after a tone 127
+ready_early             the projection counts a frame as sent on the       workload and tones: beat accepted 3 edges
+                        transfer of its last word, not a cycle later       after the frame's last word
+frame_open_late         stage 1 classifies a beat from the frame state     tones: beat accepted with a closed frame's
+                        one cycle late (finding G2)                        134 words unsent, since ingest missed the
+                                                                           close
+capture_on_leave        the settings set loads when the start leaves       settings: first mismatch in frame 2, tone 0
+                        stage 1 (finding G3)
+capture_late            the settings set loads two edges after the accept  settings: first mismatch in frame 1, tone 0
+capture_early           the settings set loads on the accepting edge       settings: first mismatch in frame 13, tone 0,
+                                                                           after the write on frame 12's accepting edge
+single_entry            an entry loads only when both are empty            backpressure: m_clean_tvalid low with one
+                                                                           word held by the rules (the workload run
+                                                                           passes)
+valid_from_ready        m_clean_tvalid gated by m_clean_tready             backpressure: m_clean_tvalid changed between
+                                                                           rising edges
+first_word_late         the first word of a frame loads one cycle late     backpressure: frame 2's first word 17 cycles
+                                                                           after its close
+entry_keeps_reset       the output entries' flags and selects keep their   backpressure: m_clean_tvalid high during the
+                        value through a core reset                         core reset with two words held
+======================  =================================================  ===========================================
+
 Not checked
 ===========
 
@@ -417,7 +553,6 @@ The bench does not check these cases.
 * The exact cycle where a clear and an event meet. The clear sweep checks only
   the two orders and the single change between them.
 * Counters at 2^32 - 1.
-* A settings write in the cycle a frame's first phase is accepted.
 * A counter read in the cycle it changes.
 * The sweep part of the free-half rule. A frame start taken before the sweep
   of the frame two back has ended would show only as wrong results, and no
@@ -427,8 +562,13 @@ The bench does not check these cases.
   FORGET_SHIFT.
 * Resets asserted or released exactly on a clock edge. The bench changes them
   at falling edges of clk_core.
-* The first-word latency under random or stretched output ready. It is
-  measured only with the output always ready.
+* The first-word latency of a frame whose output was not ready on some edge
+  between its close and its first word. The specification bounds it only with
+  the output ready.
+* The output rate with the output always ready, in the sign-off runs. They
+  allow a cycle without a word where the buffer would have been empty, which
+  the RTL needs (Listed misses), so a buffer that refills only every other
+  cycle passes the always-ready runs and fails only in the back-pressure run.
 * The scan ports, which are held at 0.
 * The start conditions through the wrap of the 16-bit frame, sweep, pair
   and pass counters (review finding E1). The first wrap comes after 65,535
