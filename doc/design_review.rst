@@ -694,8 +694,12 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        the cycle after tone 127, with the ingest and projection assertions
        on and every word checked against the model. The unit benches pass
        (``make unit``, ingest_project, faults and burst cases), and the copy
-       whose ready register ignores the tone 127 on offer is rejected. The
-       top-level runs have not run.
+       whose ready register ignores the tone 127 on offer is rejected. At
+       the top level the tones and workload runs offer a beat in every
+       cycle after each close and check s_phase_tready low in the cycle
+       after every tone 127. Both pass, and both fail on the copy that
+       ignores the tone 127 on offer (*Akikiki-CMD verification*, Bad
+       inputs).
    * - G2
      - Suppose frame_open and the close count load from stage 1 while the
        beat's class (in a frame, abandon, close, half) is still decided at
@@ -716,8 +720,9 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        cycle, DROPPED, ABANDONED and the missing flags checked against the
        model, including a start followed at once by a start, by tone 1 and by
        tone 127. The unit benches' faults case holds those three sequences
-       and passes with every count and word checked. The top-level runs have
-       not run.
+       and passes with every count and word checked. The top-level tones
+       run holds the three sequences and a tone 127 outside a frame at
+       once after a close, and passes against the model.
    * - G3
      - A capture made when stage 1 passes the start on breaks two rules.
        Stage 2 loads the half's MEAN_SHIFT on that same edge, before the
@@ -743,8 +748,12 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        settings case does this at the settings inputs (``+poke`` changes them
        1 to 8 edges after each start, and every third start waits six cycles
        in stage 1) and passes. Copies that capture when the start leaves
-       stage 1, or take a start's MEAN_SHIFT from the set, are rejected. The
-       top-level run has not run.
+       stage 1, or take a start's MEAN_SHIFT from the set, are rejected.
+       The top-level settings run lands MEAN_SHIFT writes 0 to 8 edges
+       after frame starts, six of them after a start that waits in stage
+       1, and passes. It fails on copies that capture when the start
+       leaves stage 1, two edges after the accept, or on the accepting
+       edge.
    * - G4
      - A register that drives m_clean_tdata must load on the edge of a
        transfer, so its enable needs m_clean_tready at that edge. Taken
@@ -785,8 +794,12 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        copy that refills an entry in the cycle of its transfer. Static
        timing of the synthesized netlist gives 4.885 ns into the entries'
        phase bits at ss without wires (1.767 ns into the old output
-       register). The top-level run and the reserve on a layout have not
-       run.
+       register). The top-level backpressure run meets ready low and high
+       for one cycle and for longer in each buffer state, resets the core
+       with 0, 1 and 2 words held, and passes. It found that the output
+       leaves a cycle without a word after every eight with the output
+       ready, a listed miss (``output_rate``). The reserve on a layout
+       has not run.
    * - G5
      - The latency table uses all 16 edges. An input register in front of
        stage 1 moves the mean read from edge 1 to edge 2, and every later
@@ -805,5 +818,6 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
      - ``clean_latency_cycles`` at most 16 in ``+test=burst``,
        ``+test=spread``, ``+test=workload`` and ``+test=backpressure`` at four
        lanes. The projection unit bench measures 16 in its 20 runs with the
-       output ready, and in the 2 on A1's RTL. The top-level runs have not
-       run.
+       output ready, and in the 2 on A1's RTL. The top-level workload,
+       spread (with the burst case), tones, floor, power and backpressure
+       runs give 16.
