@@ -257,51 +257,58 @@ F4    crossing budget's ends                      not by this bench (floorplan c
 Results
 =======
 
-These figures come from sign-off runs on the four-lane RTL of 6f33c6e with
-this bench and its cases at commit 8bf0244: ``signoff run --only
-lock,design,bench`` and ``--only coverage,mutants``, both with the same
-results as at 22265b0. Gate-level simulation has not run at four lanes.
+These figures come from sign-off runs on the RTL of this branch (the
+four-lane RTL with the registered port paths) with this bench and its cases:
+``signoff run signoff/akikiki_cmd.toml --only lock,design,bench --out
+build/so_bench`` at commit BENCH_COMMIT, and ``--only coverage,mutants --out
+build/so_cov -j 4`` at commit f1390fe, whose bench differs from the later one
+only in a printed line. Gate-level simulation has not run at four lanes.
 
 ====================================  ===============================================
 item                                  result
 ====================================  ===============================================
-bench                                 11 of 11 runs pass, 15 s for the bench check
-frame_cycles                          6,566 (workload, frames 3 to 15, whole groups of four)
-most cycles a frame over any four     6,571 (workload), longest close to close 13,111
-clean_latency_cycles                  16 (workload, spread, burst, tones, floor and power)
+bench                                 11 of 11 runs pass, 15 of 15 bench items, BENCH_SECONDS s
+frame_cycles                          6,570 (workload, frames 3 to 15, whole groups of four)
+most cycles a frame over any four     6,575 (workload), longest close to close 13,117
+clean_latency_cycles                  16 in workload, spread and burst, backpressure,
+                                      tones, floor and power
 phases waiting at a spread sender     at most 2 after frame 0, longest wait 104 cycles
-line coverage                         99.5% (1,697 of 1,705)
-branch coverage                       98.6% (789 of 800)
-mutants over all modules              28 of 30 caught (bar 26), 19 set aside and redrawn,
-                                      2 survive
-mutants in control logic              15 of 20 caught (bar 14), 5 survive
+line coverage                         99.8%
+branch coverage                       99.0%
+mutants over all modules              29 of 30 caught (bar 26), 20 set aside by rule
+                                      and redrawn, 1 survives
+mutants in control logic              16 of 20 caught (bar 14), 4 survive
 ====================================  ===============================================
 
-At eight lanes (commit ec367f1) the same bench had eleven runs and gave 6,558
-cycles a frame, 29 of 30 and 15 of 20 mutants.
+At 6f33c6e, before the port paths were registered, the bench gave 6,566
+cycles a frame, 28 of 30 and 15 of 20 mutants. Its output always ready, the
+RTL of this branch also gives 6,570 with the bench before this change.
 
 Surviving mutants
 =================
 
-The seven survivors change no port in any reachable state, so no test at the
+The five survivors change no port in any reachable state, so no test at the
 ports can catch them, and the whole-design proof that would replace them does
-not finish in its time. For each we give the reason from the RTL. Five are
-the control survivors of the eight-lane bench in the same lines, whose
-reasons carry over to four lanes as given.
+not finish in its time. They are the survivors of the bench at 6f33c6e in the
+same lines, under the numbers of this draw (19, 90, 95, 97 and 108 were 18,
+90, 94, 96 and 107), and the RTL that their reasons rest on has not changed.
+The two other survivors at 6f33c6e, in the sequencer's sub-pass end and in
+ingest's free-half rule, were not drawn this time, so their reasons below
+still stand but were not run again.
 
 ====  =====================================  ================================================
 no.   place                                  change
 ====  =====================================  ================================================
-18    cmd_reduce, valid_pipe                 the return tag's valid pipeline loses its reset
-28    cmd_sequencer, step_end                ``fetch_valid`` stuck at 1 in ``fetch_valid && visit_end``
+19    cmd_reduce, valid_pipe                 the return tag's valid pipeline loses its reset
+--    cmd_sequencer, step_end                ``fetch_valid`` stuck at 1 in ``fetch_valid && visit_end`` (28 at 6f33c6e)
 90    cmd_project, mode_data load            ``p3_fit | p3_out`` stuck at 1
-94    cmd_normalizer, valid clear            ``pass_start`` inverted
-96    cmd_reciprocal, top_index load         ``start`` stuck at 1
-97    cmd_ingest, free_now                   ``output_lead[15:1] == 15'd0`` stuck at 1
-107   cmd_normalizer, floor capture          ``floor_index == passes_done`` stuck at 1
+95    cmd_normalizer, valid clear            ``pass_start`` inverted
+97    cmd_reciprocal, top_index load         ``start`` stuck at 1
+--    cmd_ingest, free_now                   output term of the free half stuck at 1 (97 at 6f33c6e)
+108   cmd_normalizer, floor capture          ``floor_index == passes_done`` stuck at 1
 ====  =====================================  ================================================
 
-Return tag without reset (18)
+Return tag without reset (19)
 -----------------------------
 
 valid_pipe carries the reduction tree's valid tag through five registers and
@@ -312,8 +319,8 @@ synchronizer's release) gives at least five edges with a zero tag at the
 input, which flush the pipeline, whatever it held before. A stale tag could
 show only after a reset shorter than the specification allows.
 
-Sub-pass end (28)
------------------
+Sub-pass end (not drawn)
+------------------------
 
 step_end ends a sub-pass after the last column of its last direct tile (or
 of the diagonal pair for block 7). fetch_valid is 0 in exactly two kinds of
@@ -333,7 +340,7 @@ and the output queue only on u_out, both in lockstep with that cycle. In it,
 both versions hold the value loaded when the read arrived. The enable only
 saves power.
 
-Valid flags of a pass (94)
+Valid flags of a pass (95)
 --------------------------
 
 The original clears valid when a pass starts. The mutant clears it in every
@@ -343,7 +350,7 @@ returned to idle, so valid is 0 in both versions when each pass starts. Each
 flag is also written in the check of its own column before it is read in
 that pass, so the clear is redundant.
 
-Reciprocal shift (96)
+Reciprocal shift (97)
 ---------------------
 
 The mutant reloads top_index, the position of the root's leading one, at every
@@ -351,8 +358,8 @@ normalizer clock edge. The root changes only while the square root runs after
 a column's check, and it is steady from the reciprocal's start to the end of
 the following stream, the only time top_index is used.
 
-Output term of the free half (97)
----------------------------------
+Output term of the free half (not drawn)
+----------------------------------------
 
 free_now lets a frame start in when the frame two back in the same half has
 finished its sweep and its output. Ingest takes no beat from the cycle after a
@@ -360,7 +367,7 @@ close until that frame's last word has been sent (*Akikiki-CMD interface*,
 Phase input), so at most one closed frame is ever unsent and the output term
 is 1 in every reachable state.
 
-Floor capture (107)
+Floor capture (108)
 -------------------
 
 The normalizer takes frame 4p + 3's floor into its pending register when
@@ -543,7 +550,15 @@ first_word_late         the first word of a frame loads one cycle late     backp
                                                                            after its close
 entry_keeps_reset       the output entries' flags and selects keep their   backpressure: m_clean_tvalid high during the
                         value through a core reset                         core reset with two words held
+start_ready_gap         s_phase_tready low for a cycle after every          settings: the frame start at beat 128 not
+                        accepted start                                     accepted on its planned edge, with the
+                                                                           abandoning start's successor on the next
 ======================  =================================================  ===========================================
+
+The bench's own coverage check of the back-pressure run was seen to fail on a
+copy of the bench whose single-cycle-low and short-run patterns keep ready
+high: ``m_clean_tready 0 for one cycle never met 0 words in the output
+buffer``.
 
 Not checked
 ===========
