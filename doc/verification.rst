@@ -550,9 +550,9 @@ first_word_late         the first word of a frame loads one cycle late     backp
                                                                            after its close
 entry_keeps_reset       the output entries' flags and selects keep their   backpressure: m_clean_tvalid high during the
                         value through a core reset                         core reset with two words held
-start_ready_gap         s_phase_tready low for a cycle after every          settings: the frame start at beat 128 not
+start_ready_gap         s_phase_tready low for a cycle after every         settings: the frame start at beat 128 not
                         accepted start                                     accepted on its planned edge, with the
-                                                                           abandoning start's successor on the next
+                                                                           next start one edge later
 ======================  =================================================  ===========================================
 
 The bench's own coverage check of the back-pressure run was seen to fail on a
