@@ -262,7 +262,7 @@ four-lane RTL with the registered port paths) with this bench and its cases:
 ``signoff run signoff/akikiki_cmd.toml --only lock,design,bench --out
 build/so_bench`` at commit BENCH_COMMIT, and ``--only coverage,mutants --out
 build/so_cov -j 4`` at commit f1390fe, whose bench differs from the later one
-only in a printed line. Gate-level simulation has not run at four lanes.
+only in printed lines and the wording of one failure message. Gate-level simulation has not run at four lanes.
 
 ====================================  ===============================================
 item                                  result
@@ -484,8 +484,8 @@ by ``make bench_a1_bad_input``.
 run                                 result
 ==================================  ===========================================
 ``make bench_a0``                   11 of 11 runs pass
-``make bench_a1``                   11 of 11 runs pass
-``make bench_revisions_crossed``    7 of 7 runs fail each way, as they must
+``make bench_a1``                   11 of 11 runs pass (with this bench and its cases at 96b4eda)
+``make bench_revisions_crossed``    7 of 7 runs fail each way, as they must (at 96b4eda)
 ``make bench_a1_bad_input``         all three copies refused
 ``signoff run`` on A1, design and   15 of 15 bench items pass, frame_cycles
 bench                               6,566, clean_latency_cycles 16
