@@ -260,18 +260,20 @@ Results
 These figures come from sign-off runs on the RTL of this branch (the
 four-lane RTL with the registered port paths) with this bench and its cases:
 ``signoff run signoff/akikiki_cmd.toml --only lock,design,bench --out
-build/so_bench`` at commit BENCH_COMMIT, and ``--only coverage,mutants --out
+build/so_bench`` at commit d54dc2a, and ``--only coverage,mutants --out
 build/so_cov -j 4`` at commit f1390fe, whose bench differs from the later one
 only in printed lines and the wording of one failure message. Gate-level simulation has not run at four lanes.
 
 ====================================  ===============================================
 item                                  result
 ====================================  ===============================================
-bench                                 11 of 11 runs pass, 15 of 15 bench items, BENCH_SECONDS s
+bench                                 11 of 11 runs pass, 15 of 15 bench items, 14 s
 frame_cycles                          6,570 (workload, frames 3 to 15, whole groups of four)
 most cycles a frame over any four     6,575 (workload), longest close to close 13,117
-clean_latency_cycles                  16 in workload, spread and burst, backpressure,
-                                      tones, floor and power
+clean_latency_cycles                  16 in workload (16 frames), spread and burst (32),
+                                      backpressure (the 5 frames whose output was
+                                      ready from their close), tones (16), floor and
+                                      power (20 each)
 phases waiting at a spread sender     at most 2 after frame 0, longest wait 104 cycles
 line coverage                         99.8%
 branch coverage                       99.0%
@@ -484,7 +486,7 @@ by ``make bench_a1_bad_input``.
 run                                 result
 ==================================  ===========================================
 ``make bench_a0``                   11 of 11 runs pass
-``make bench_a1``                   11 of 11 runs pass (with this bench and its cases at 96b4eda)
+``make bench_a1``                   11 of 11 runs pass (with this bench and its cases at 0965683)
 ``make bench_revisions_crossed``    7 of 7 runs fail each way, as they must (at 96b4eda)
 ``make bench_a1_bad_input``         all three copies refused
 ``signoff run`` on A1, design and   15 of 15 bench items pass, frame_cycles
