@@ -127,7 +127,7 @@ and runs of one to three cycles of each value. The bench classes every cycle
 by its ready value, by whether that value lasts one cycle or more, and by the
 words that the buffer holds in it, and fails unless each class is met. One
 class cannot occur, because a transfer always leaves at most one word held:
-ready low for a single cycle with two words. With the RTL of this branch the
+ready low for a single cycle with two words. With the RTL of commit 3b9adec the
 counts were these (one run, 133,475 cycles).
 
 ==================  ========  =======  ========
@@ -284,7 +284,7 @@ mutants in control logic              16 of 20 caught (bar 14), 4 survive
 
 At 6f33c6e, before the port paths were registered, the bench gave 6,566
 cycles a frame, 28 of 30 and 15 of 20 mutants. Its output always ready, the
-RTL of this branch also gives 6,570 with the bench before this change.
+RTL of 3b9adec also gives 6,570 with the bench before this change.
 
 Surviving mutants
 =================
@@ -426,7 +426,7 @@ counter_wrap    the whole block on the workload case with F, S, K and O        4
                 modulo 2^16                                                    the wrap
 ==============  =============================================================  ===========================
 
-These ran on the RTL of 6f33c6e with the benches of this branch after the
+These ran on the RTL of 6f33c6e with the benches of commit 8bf0244 after the
 sign-off runs above. The sequencer bench first instantiated the sequencer
 with LANES at 8, which the sequencer refuses only by an elaboration message
 that the simulator does not stop on. Lanes 4 to 7 then drove the same write
@@ -592,7 +592,7 @@ bench                               6,566, clean_latency_cycles 16
 ``make model_check``                the model's self-checks and A1's pass
 ==================================  ===========================================
 
-These ran on the four-lane RTL of 6f33c6e with A1's patches of this branch.
+These ran on the four-lane RTL of 6f33c6e with A1's patches of commit 855c38d.
 A1's netlists at four lanes do not exist yet, so no gate-level run or
 equivalence proof of A1 has been made at four lanes.
 
@@ -623,7 +623,7 @@ Bad inputs
 ==========
 
 Each check added for the registered port paths was seen to fail on a broken
-copy of the RTL, built outside the repository from this branch's RTL with one
+copy of the RTL, built outside the repository from the RTL of 3b9adec with one
 change, and run with ``tb/run_bench.sh`` on the runs named.
 
 ======================  =================================================  ===========================================
