@@ -147,6 +147,82 @@ proc nearest_spare {cell target {pattern spare_*}} {
     return $best
 }
 
+# Phase path of each output bit
+# For bit b the phase field of the output word takes bit b of the full-width head of the output
+# queue. Its loads that lead to bit b of either output entry, through buffers and inverters of
+# even count, are where the saturated bit goes in (one in A0, at the entries' shared D input).
+set phase_bits 16
+set search_depth 8
+
+proc register_bit {name bit} {
+    return [find_inst "u_project.$name\\\[$bit\\\]\$_DFFE_PP0P_"]
+}
+
+proc head_net {bit} {
+    return [find_net "u_project.queue_value\\\[0\\\]\\\[$bit\\\]"]
+}
+
+proc is_flop {inst} {
+    return [regexp {^s?df} [cell_name $inst]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} [cell_name $inst]]
+}
+
+proc reaches_registers {inst registers} {
+    global search_depth
+    set front [list $inst]
+    set seen {}
+    for {set depth 0} {$depth < $search_depth && [llength $front]} {incr depth} {
+        set next {}
+        foreach gate $front {
+            set net [output_net $gate]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach load [net_loads $net] {
+                set cell [$load getInst]
+                if {[is_flop $cell]} {
+                    if {[[$load getMTerm] getName] eq "D" && $cell in $registers} {
+                        return 1
+                    }
+                } elseif {$cell ni $seen} {
+                    lappend seen $cell
+                    lappend next $cell
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
+proc phase_pins {bit} {
+    set registers [list [register_bit entry_word0 $bit] [register_bit entry_word1 $bit]]
+    set pins {}
+    set nets [list [list [head_net $bit] 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net inverted
+        foreach load [net_loads $net] {
+            set cell [$load getInst]
+            if {[is_flop $cell]} {
+                continue
+            }
+            if {[is_buffer $cell]} {
+                lappend nets [list [output_net $cell] [expr {$inverted ^ [string match *inv* [cell_name $cell]]}]]
+            } elseif {[reaches_registers $cell $registers]} {
+                lappend pins [list $load $inverted]
+            }
+        }
+    }
+    if {![llength $pins] || [lsearch -index 1 $pins 1] >= 0} {
+        error "bit $bit: expected loads of even polarity on the phase path, found [llength $pins] with polarities [lmap pin $pins { lindex $pin 1 }]"
+    }
+    return [lmap pin $pins { lindex $pin 0 }]
+}
+
 # Rewiring
 # Each net that gains or loses a pin is noted, and its wire is routed anew at the end.
 proc touch {net} {

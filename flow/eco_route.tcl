@@ -32,6 +32,12 @@ proc wire_items {net} {
             $odb::dbWireDecoder_RECT { lappend items [list rect {*}[$decoder getRect]] } \
             $odb::dbWireDecoder_ITERM { lappend items [list iterm [$decoder getITerm]] } \
             $odb::dbWireDecoder_BTERM { lappend items [list bterm [$decoder getBTerm]] } \
+            $odb::dbWireDecoder_RULE {
+                if {[lindex $items end 0] ni {path junction}} {
+                    error "wire of [$net getName] holds a rule that follows no path"
+                }
+                lset items end [linsert [lindex $items end] end [$decoder getRule]]
+            } \
             default { error "wire of [$net getName] holds an element ($op) that the landing repair does not rewrite" }
     }
     return $items

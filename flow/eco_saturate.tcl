@@ -3,82 +3,6 @@ source flow/eco.tcl
 load_eco $run_dir/final/$design.odb
 global_route -start_incremental
 
-# Phase path of each output bit
-# For bit b the phase field of the output word takes bit b of the full-width head of the output
-# queue. Its loads that lead to bit b of either output entry, through buffers and inverters of
-# even count, are where the saturated bit goes in (one in A0, at the entries' shared D input).
-set phase_bits 16
-set search_depth 8
-
-proc register_bit {name bit} {
-    return [find_inst "u_project.$name\\\[$bit\\\]\$_DFFE_PP0P_"]
-}
-
-proc head_net {bit} {
-    return [find_net "u_project.queue_value\\\[0\\\]\\\[$bit\\\]"]
-}
-
-proc is_flop {inst} {
-    return [regexp {^s?df} [cell_name $inst]]
-}
-
-proc is_buffer {inst} {
-    return [regexp {^(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} [cell_name $inst]]
-}
-
-proc reaches_registers {inst registers} {
-    global search_depth
-    set front [list $inst]
-    set seen {}
-    for {set depth 0} {$depth < $search_depth && [llength $front]} {incr depth} {
-        set next {}
-        foreach gate $front {
-            set net [output_net $gate]
-            if {$net eq "NULL"} {
-                continue
-            }
-            foreach load [net_loads $net] {
-                set cell [$load getInst]
-                if {[is_flop $cell]} {
-                    if {[[$load getMTerm] getName] eq "D" && $cell in $registers} {
-                        return 1
-                    }
-                } elseif {$cell ni $seen} {
-                    lappend seen $cell
-                    lappend next $cell
-                }
-            }
-        }
-        set front $next
-    }
-    return 0
-}
-
-proc phase_pins {bit} {
-    set registers [list [register_bit entry_word0 $bit] [register_bit entry_word1 $bit]]
-    set pins {}
-    set nets [list [list [head_net $bit] 0]]
-    while {[llength $nets]} {
-        set nets [lassign $nets entry]
-        lassign $entry net inverted
-        foreach load [net_loads $net] {
-            set cell [$load getInst]
-            if {[is_flop $cell]} {
-                continue
-            }
-            if {[is_buffer $cell]} {
-                lappend nets [list [output_net $cell] [expr {$inverted ^ [string match *inv* [cell_name $cell]]}]]
-            } elseif {[reaches_registers $cell $registers]} {
-                lappend pins [list $load $inverted]
-            }
-        }
-    }
-    if {![llength $pins] || [lsearch -index 1 $pins 1] >= 0} {
-        error "bit $bit: expected loads of even polarity on the phase path, found [llength $pins] with polarities [lmap pin $pins { lindex $pin 1 }]"
-    }
-    return [lmap pin $pins { lindex $pin 0 }]
-}
-
 # Saturated field
 # In range, bit 25 of the full-width value equals bit 15, so bit 15 of the field is bit 25 in
 # every case. Bits 14 to 0 take the complement of bit 25 when the value is out of range, through
@@ -90,6 +14,10 @@ proc phase_pins {bit} {
 # missed setup at the slow corner by 0.20 ns (runs/revision_a1.rst).
 set sign [head_net 25]
 set out_of_range [find_net u_project.out_of_range]
+
+# The loads are found before anything is rewired: once the selects are in place, the range
+# logic that reads bit 15 also reaches the entries.
+set phase_loads [lmap bit [lsearch -all [lrepeat $phase_bits x] x] { phase_pins $bit }]
 
 set muxes {}
 for {set bit 0} {$bit < $phase_bits - 1} {incr bit} {
@@ -141,7 +69,7 @@ foreach half [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]] {
 # Each phase-path load leaves its bit of the head for the mux output, or for bit 25 at bit 15.
 # The mux takes the bit from the net that reached that load, the head's own or a buffer of it.
 for {set bit 0} {$bit < $phase_bits} {incr bit} {
-    set pins [phase_pins $bit]
+    set pins [lindex $phase_loads $bit]
     set value [[lindex $pins 0] getNet]
     if {$bit == $phase_bits - 1} {
         set target $sign_copy
