@@ -109,10 +109,17 @@ A1_DEF ?= $(A1_FINAL).def
 A1_GDS ?= $(A1_FINAL).gds
 ECO_COMMON := flow/eco.tcl $(LAYOUT_COMMON)
 
-$(A1_LAYOUT)/1_saturate.odb: $(call content,flow/eco_saturate.tcl $(ECO_COMMON) $(FINAL).def)
+# Spares beside which a route of A1 left violations, left out by the next attempt. A new A0
+# starts the list afresh.
+A1_EXCLUDED := $(A1_LAYOUT)/excluded_spares.txt
+$(A1_EXCLUDED): $(call content,$(FINAL).def)
+	@mkdir -p $(@D)
+	: > $@
+
+$(A1_LAYOUT)/1_saturate.odb: $(call content,flow/eco_saturate.tcl $(ECO_COMMON) $(FINAL).def $(A1_EXCLUDED))
 	$(call timed,a1_1_saturate,$(call run_layout,flow/eco_saturate.tcl))
 
-$(A1_LAYOUT)/2_gap_flag.odb: $(call content,flow/eco_gap_flag.tcl $(ECO_COMMON) $(A1_LAYOUT)/1_saturate.odb)
+$(A1_LAYOUT)/2_gap_flag.odb: $(call content,flow/eco_gap_flag.tcl $(ECO_COMMON) $(A1_LAYOUT)/1_saturate.odb $(A1_EXCLUDED))
 	$(call timed,a1_2_gap_flag,$(call run_layout,flow/eco_gap_flag.tcl))
 
 $(A1_FINAL).def: $(call content,flow/eco_route.tcl $(ECO_COMMON) $(A1_LAYOUT)/2_gap_flag.odb)
@@ -124,8 +131,26 @@ $(A1_FINAL).gds: $(call content,flow/gds.py $(A1_FINAL).def $(VIEW_FILES))
 	ln -sfn ../$(notdir $(FLOW_DIR))/views $(A1_LAYOUT)/views
 	$(call timed,a1_gds,python3 flow/gds.py $(A1_FINAL).def $@)
 
-.PHONY: a1
-a1: $(A1_FINAL).gds
+# A0's synthesized netlist with A1's two changes, sign-off's reference for A1's routed netlist
+A1_REFERENCE := $(A1_LAYOUT)/reference/akikiki_cmd.v
+$(A1_REFERENCE): $(call content,flow/eco_reference.tcl $(ECO_COMMON) $(FLOW_DIR)/1_synth.v $(A1_LAYOUT)/2_gap_flag.odb)
+	$(call timed,a1_reference,$(call run_layout,flow/eco_reference.tcl))
+
+# Every other net keeps its wire in A1, so a spare whose landing its neighbours' wires box in
+# cannot be reached. The route stage then names the spares beside its violations, and the
+# next attempt takes others.
+A1_ATTEMPTS := 4
+.PHONY: a1 a1_reference
+a1:
+	@for attempt in $$(seq $(A1_ATTEMPTS)); do \
+		before=$$(cat $(A1_EXCLUDED) 2> /dev/null | wc -l); \
+		$(MAKE) --no-print-directory $(A1_FINAL).gds && exit 0; \
+		after=$$(cat $(A1_EXCLUDED) 2> /dev/null | wc -l); \
+		[ $$after -gt $$before ] || exit 1; \
+		echo "a1: attempt $$attempt left violations beside $$((after - before)) spares, which the next attempt leaves out"; \
+	done; \
+	exit 1
+a1_reference: $(A1_REFERENCE)
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_taps.odb
@@ -368,7 +393,25 @@ check_equiv_a1_bad_input: check_netlist a1_rtl
 
 # Revision A1's own checks, on its final layout
 .PHONY: checks_a1
-checks_a1: check_a1_spares check_equiv_a1
+checks_a1: check_a1_spares check_a1_nets check_equiv_a1
+
+# Every net but those that A1's changes name keeps A0's wires and vias
+.PHONY: check_a1_nets check_a1_nets_bad_input
+check_a1_nets:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/a1_nets.py $(FINAL).def $(A1_FINAL).def > $(CHECKS_DIR)/a1_nets.log 2>&1; \
+		status=$$?; cat $(CHECKS_DIR)/a1_nets.log; exit $$status
+
+# A copy of the A1 layout in which the first wire of one untouched net starts a track further east
+check_a1_nets_bad_input:
+	@mkdir -p $(CHECKS_DIR)/a1_nets_bad_input
+	perl -pe 'if (/^NETS /) { $$nets = 1 } elsif ($$nets && /^\s*- (\S+)/) { $$net = $$1 } \
+		if (!$$done && $$nets && $$net !~ /spare|a1_/ && s/(\+ ROUTED met\d \( )(\d+)/$$1 . ($$2 + 460)/e) { $$done = 1 }' \
+		$(A1_FINAL).def > $(CHECKS_DIR)/a1_nets_bad_input/moved.def
+	! cmp -s $(A1_FINAL).def $(CHECKS_DIR)/a1_nets_bad_input/moved.def
+	! python3 checks/a1_nets.py $(FINAL).def $(CHECKS_DIR)/a1_nets_bad_input/moved.def \
+		> $(CHECKS_DIR)/a1_nets_bad_input.log 2>&1
+	grep -E "FAIL: 1 nets that A1 does not change have other wires or vias" $(CHECKS_DIR)/a1_nets_bad_input.log
 
 # Spare cells that revision A1 takes, counted between A0's final layout and A1's
 A1_SPARE_LIMIT := 30
@@ -396,7 +439,7 @@ check_a1_spares_bad_input:
 SIGNOFF_A1_CONFIG := signoff/akikiki_cmd_a1.toml
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final a1 a1_synth
+signoff: final a1 a1_reference
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/akikiki_cmd || status=1; \
 	signoff run $(SIGNOFF_A1_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/akikiki_cmd_a1 || status=1; \

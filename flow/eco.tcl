@@ -119,14 +119,30 @@ proc spare_free {inst} {
     return 1
 }
 
+# Spares at which an earlier route of A1 was left with violations, one name a line, written by
+# the route stage. Every other net keeps its wire in A1, so a landing boxed in by its neighbours'
+# wires has no way out, and the next attempt takes another spare.
+proc excluded_spares {} {
+    global eco_dir
+    set file $eco_dir/excluded_spares.txt
+    if {![file exists $file]} {
+        return {}
+    }
+    set channel [open $file]
+    set names [lsearch -all -inline -not [split [read $channel] \n] ""]
+    close $channel
+    return $names
+}
+set eco_excluded [excluded_spares]
+
 # Nearest free spare of a cell type to a target instance or point, taken for this stage,
 # among the spares whose names match a pattern
 proc nearest_spare {cell target {pattern spare_*}} {
-    global eco_spares eco_used
+    global eco_spares eco_used eco_excluded
     set best NULL
     set best_distance inf
     dict for {name type} $eco_spares {
-        if {$type ne $cell || $name in $eco_used || ![string match $pattern $name]} {
+        if {$type ne $cell || $name in $eco_used || $name in $eco_excluded || ![string match $pattern $name]} {
             continue
         }
         set inst [[block] findInst $name]
@@ -268,6 +284,104 @@ proc new_net {name} {
     return $net
 }
 
+# A0's wire of a net cut back to its landings: each landing via, the met1 pieces that touch it
+# and the met1 to met2 vias on those pieces. A piece that comes within met1 spacing of a via
+# that the net has lost goes too, since that via now belongs to another net. A landing left
+# without a piece gets a stub.
+proc keep_landing_wire {net points} {
+    if {[$net getWire] eq "NULL"} {
+        add_landings $net $points 1
+        return
+    }
+    set tech [ord::get_db_tech]
+    set spacing 140
+    set pad_x 145
+    set pad_y 115
+    set vias {}
+    set pieces {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            lappend vias [list [$via getName] $via [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $rect]
+        } elseif {[[$shape getTechLayer] getName] eq "met1"} {
+            lappend pieces $rect
+        }
+    }
+    set lost {}
+    foreach via $vias {
+        lassign $via name - x y
+        if {[string match L1M1* $name] && [list $x $y] ni $points} {
+            lappend lost [list [expr {$x - $pad_x - $spacing}] [expr {$y - $pad_y - $spacing}] [expr {$x + $pad_x + $spacing}] [expr {$y + $pad_y + $spacing}]]
+        }
+    }
+    set kept_pieces {}
+    foreach piece $pieces {
+        set touches 0
+        foreach point $points {
+            lassign $point x y
+            if {[overlap $piece [list [expr {$x - $pad_x}] [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]]]} {
+                set touches 1
+            }
+        }
+        foreach area $lost {
+            if {[overlap $piece $area]} {
+                set touches 0
+            }
+        }
+        if {$touches} {
+            lappend kept_pieces $piece
+        }
+    }
+    if {![llength $kept_pieces]} {
+        add_landings $net $points 1
+        return
+    }
+
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach point $points {
+        $encoder newPath [$tech findLayer li1] ROUTED
+        $encoder addPoint {*}$point
+        $encoder addTechVia [$tech findVia L1M1_PR]
+    }
+    set placed {}
+    foreach piece $kept_pieces {
+        lassign $piece xl yl xh yh
+        $encoder newPath [$tech findLayer met1] ROUTED
+        if {$xh - $xl >= $yh - $yl} {
+            set half [expr {($yh - $yl) / 2}]
+            $encoder addPoint [expr {$xl + $half}] [expr {$yl + $half}]
+            $encoder addPoint [expr {$xh - $half}] [expr {$yl + $half}]
+        } else {
+            set half [expr {($xh - $xl) / 2}]
+            $encoder addPoint [expr {$xl + $half}] [expr {$yl + $half}]
+            $encoder addPoint [expr {$xl + $half}] [expr {$yh - $half}]
+        }
+        foreach via $vias {
+            lassign $via name tech_via x y
+            if {[string match M1M2* $name] && [overlap $piece [list $x $y $x $y]] && "$x $y" ni $placed} {
+                lappend placed "$x $y"
+                $encoder newPath [$tech findLayer met1] ROUTED
+                $encoder addPoint $x $y
+                $encoder addTechVia $tech_via
+            }
+        }
+    }
+    $encoder end
+}
+
+proc overlap {a b} {
+    lassign $a axl ayl axh ayh
+    lassign $b bxl byl bxh byh
+    return [expr {$axl <= $bxh && $bxl <= $axh && $ayl <= $byh && $byl <= $ayh}]
+}
+
 # Routes of the touched nets
 # Every touched net loses its wire and gets a new global route; detailed routing follows in the
 # route stage. The mcon vias of the old wires stay where A0 put them, each given to the net that
@@ -330,8 +444,16 @@ proc finish_eco {stage} {
             puts "Removed net $name, which has no pin left"
             continue
         }
+        # A net that the route joins keeps its vias without the met1 stubs of A0's open pins:
+        # spare inputs tied together in A0 have their vias on one met1 track, one pin apart, where
+        # stubs of different nets would touch. A net left with its driver alone is not routed
+        # again and keeps a piece of its own A0 wire at its landing instead.
         set alone [expr {![llength [net_loads $net]]}]
-        add_landings $net $net_points 1
+        if {$alone} {
+            keep_landing_wire $net $net_points
+        } else {
+            add_landings $net $net_points 0
+        }
         foreach point $net_points {
             lappend kept [list $name {*}$point]
         }

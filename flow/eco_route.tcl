@@ -56,6 +56,46 @@ proc rewrite_wire {net moves {type ""}} {
             lset items [expr {$i + 1}] [list point {*}[dict get $moves "$x $y"]]
         }
     }
+
+    # A met1 segment that ends at the moved via and runs along the move is drawn to the landing
+    # instead. A separate join there would be a piece a few nanometres long, which the router's
+    # check counts as an open and its next route moves again.
+    set joined {}
+    set path_layer ""
+    set previous ""
+    for {set i 0} {$i < [llength $items]} {incr i} {
+        set item [lindex $items $i]
+        switch [lindex $item 0] {
+            path - junction {
+                set path_layer [expr {[lindex $item 0] eq "path" ? [[lindex $item 1] getName] : ""}]
+                set previous ""
+            }
+            tech_via - via {
+                set path_layer ""
+            }
+            point {
+                lassign $item - x y
+                if {$path_layer eq "met1" && [dict exists $moves "$x $y"] && "$x $y" ni $joined} {
+                    lassign [dict get $moves "$x $y"] x1 y1
+                    set neighbour $previous
+                    if {$neighbour eq ""} {
+                        set next [lindex $items [expr {$i + 1}]]
+                        if {[lindex $next 0] eq "point"} {
+                            set neighbour [lrange $next 1 2]
+                        }
+                    }
+                    if {$neighbour ne ""} {
+                        lassign $neighbour nx ny
+                        if {($nx == $x && $x1 == $x) || ($ny == $y && $y1 == $y)} {
+                            lset items $i [list point $x1 $y1]
+                            lappend joined "$x $y"
+                        }
+                    }
+                }
+                set previous [list $x $y]
+            }
+        }
+    }
     odb::dbWire_destroy [$net getWire]
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
@@ -77,6 +117,9 @@ proc rewrite_wire {net moves {type ""}} {
         }
     }
     dict for {from to} $moves {
+        if {$from in $joined} {
+            continue
+        }
         lassign $from x0 y0
         lassign $to x1 y1
         $encoder newPath $met1 ROUTED
@@ -154,6 +197,19 @@ dict for {name net} $held {
 }
 puts "ECO route: [dict size $held] nets beside the change held as fixed wire"
 
+# The landings of the touched nets are fixed wire too. A via of the router's own in a landing's
+# hole would meet the landing's cut, so the route can join each pin only at the via that A0 put
+# there, and no via slides off.
+set touched {}
+dict for {name points} $landings {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [dict exists $held $name] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    rewrite_wire $net {} FIXED
+    dict set touched $name $net
+}
+
 set blockages {}
 set mcon [[ord::get_db_tech] findLayer mcon]
 set hole 280
@@ -211,12 +267,20 @@ puts "ECO route: [llength $blockages] mcon blockages round the landings of [dict
 file mkdir $eco_dir/reports
 
 
+# The touched nets stay below met4. Where a phase net reached its mux on met2 or met3 and its
+# driver only through met4, the gate's piece had no diffusion and the route left antennas, which
+# only metal bridges over the held wires could cure.
+set routed_nets [lmap name [dict keys $touched] { expr {[llength [[[block] findNet $name] getITerms]] > 1 ? $name : [continue]} }]
+set_net_routing -layers $signal_layer_min-met3 [get_nets $routed_nets]
+
+set route_options [expr {[info exists ::env(A1_ROUTE_OPTIONS)] ? $::env(A1_ROUTE_OPTIONS) : ""}]
+
 # Route, then put back the vias that moved and route again to clear what that left, until no
 # via moves
 proc route_round {round} {
     global signal_layer_min signal_layer_max eco_dir landings
     detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-        -bridge_antennas -via_in_pin_bottom_layer li1 -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
+        -bridge_antennas -via_in_pin_bottom_layer li1 {*}$::route_options -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
     set snapped 0
     dict for {name points} $landings {
         set net [[block] findNet $name]
@@ -276,7 +340,7 @@ if {[ant::antenna_violation_count] > 0} {
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
-dict for {name net} $held {
+dict for {name net} [dict merge $held $touched] {
     rewrite_wire $net {} ROUTED
 }
 foreach inst [[block] getInsts] {
@@ -315,10 +379,42 @@ if {![file exists $eco_dir/reports/route_drc.rpt]} {
     lappend failures "the router's check wrote no report"
 } else {
     set channel [open $eco_dir/reports/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    set report [read $channel]
     close $channel
+    set violations [regexp -all -line {^\s*violation type} $report]
     if {$violations > 0} {
         lappend failures "$violations router violations"
+    }
+
+    # Spares taken by this revision within a few microns of a violation are noted for the
+    # next attempt, which takes other spares in their place.
+    set taken {}
+    foreach stage {1_saturate 2_gap_flag} {
+        set channel [open $eco_dir/reports/$stage.txt]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^spare (\S+) } $line -> name]} {
+                lappend taken $name
+            }
+        }
+        close $channel
+    }
+    set margin [database_units 2.0]
+    set blamed {}
+    foreach {- xl yl xh yh} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
+        foreach name $taken {
+            set box [[find_inst $name] getBBox]
+            if {[database_units $xh] >= [$box xMin] - $margin && [database_units $xl] <= [$box xMax] + $margin
+                    && [database_units $yh] >= [$box yMin] - $margin && [database_units $yl] <= [$box yMax] + $margin
+                    && $name ni $blamed} {
+                lappend blamed $name
+            }
+        }
+    }
+    if {[llength $blamed]} {
+        set channel [open $eco_dir/excluded_spares.txt a]
+        puts $channel [join $blamed \n]
+        close $channel
+        puts "ECO route: violations beside the spares [join $blamed {, }], which the next attempt leaves out"
     }
 }
 set moved {}

@@ -7,7 +7,8 @@ patience = 4
 related_clocks = [["clk_core", "s_axi_aclk"]]
 
 [files]
-synth = "build/a1/synth/akikiki_cmd.v"
+# A0's synthesized netlist with A1's changes made as the layout stages make them (make a1_reference)
+synth = "build/a1/reference/akikiki_cmd.v"
 def = "build/a1/final/akikiki_cmd.def"
 gds = "build/a1/final/akikiki_cmd.gds"
 
