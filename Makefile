@@ -402,13 +402,12 @@ check_a1_nets:
 	python3 checks/a1_nets.py $(FINAL).def $(A1_FINAL).def > $(CHECKS_DIR)/a1_nets.log 2>&1; \
 		status=$$?; cat $(CHECKS_DIR)/a1_nets.log; exit $$status
 
-# A copy of the A1 layout in which the first wire of one untouched net starts a track further east
+# A0's layout against a copy of itself in which the first wire of one net starts a track further east
 check_a1_nets_bad_input:
 	@mkdir -p $(CHECKS_DIR)/a1_nets_bad_input
-	perl -pe 'if (/^NETS /) { $$nets = 1 } elsif ($$nets && /^\s*- (\S+)/) { $$net = $$1 } \
-		if (!$$done && $$nets && $$net !~ /spare|a1_/ && s/(\+ ROUTED met\d \( )(\d+)/$$1 . ($$2 + 460)/e) { $$done = 1 }' \
-		$(A1_FINAL).def > $(CHECKS_DIR)/a1_nets_bad_input/moved.def
-	! cmp -s $(A1_FINAL).def $(CHECKS_DIR)/a1_nets_bad_input/moved.def
+	perl -pe '$$nets = 1 if /^NETS /; $$net = $$1 if $$nets && /^\s*- (\S+)/; $$done = 1 if !$$done && $$nets && $$net !~ /spare|a1_/ && s/(\+ ROUTED met\d \( )(\d+)/$$1 . ($$2 + 460)/e' \
+		$(FINAL).def > $(CHECKS_DIR)/a1_nets_bad_input/moved.def
+	! cmp -s $(FINAL).def $(CHECKS_DIR)/a1_nets_bad_input/moved.def
 	! python3 checks/a1_nets.py $(FINAL).def $(CHECKS_DIR)/a1_nets_bad_input/moved.def \
 		> $(CHECKS_DIR)/a1_nets_bad_input.log 2>&1
 	grep -E "FAIL: 1 nets that A1 does not change have other wires or vias" $(CHECKS_DIR)/a1_nets_bad_input.log

@@ -152,50 +152,22 @@ foreach stage {1_saturate 2_gap_flag} {
     }
     close $channel
 }
-# Nets beside the change
-# The router moves sound wires to make way for new ones, and on this layout it moved the pin vias
-# of untouched nets beside the change. Every net with a pin within reach of a touched net's pins
-# is therefore held as fixed wire for the route, and its pin vias are held by blockages and put
-# back like the landings.
-set reach [database_units 30.0]
-set boxes {}
-dict for {name points} $landings {
-    set net [[block] findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-}
+# Every other net
+# The router moves sound wires to make way for new ones: with only the nets beside the change
+# held, it moved wires and pin vias of nets along the new routes. So every net that the change
+# does not name is held as fixed wire for the route, and its own vias cannot move.
 set held {}
-foreach inst [[block] getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} {
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $landings [$net getName]]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $landings [$net getName]]} {
-            continue
-        }
-        dict set held [$net getName] $net
-    }
+    dict set held [$net getName] $net
 }
 dict for {name net} $held {
     dict set landings $name [wire_vias $net]
     rewrite_wire $net {} FIXED
 }
-puts "ECO route: [dict size $held] nets beside the change held as fixed wire"
+puts "ECO route: [dict size $held] other nets held as fixed wire"
 
 # The landings of the touched nets are fixed wire too. A via of the router's own in a landing's
 # hole would meet the landing's cut, so the route can join each pin only at the via that A0 put
@@ -217,7 +189,7 @@ set sliver 10
 set edge 85
 dict for {name points} $landings {
     set net [[block] findNet $name]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [dict exists $held $name]} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -266,12 +238,6 @@ puts "ECO route: [llength $blockages] mcon blockages round the landings of [dict
 
 file mkdir $eco_dir/reports
 
-
-# The touched nets stay below met4. Where a phase net reached its mux on met2 or met3 and its
-# driver only through met4, the gate's piece had no diffusion and the route left antennas, which
-# only metal bridges over the held wires could cure.
-set routed_nets [lmap name [dict keys $touched] { expr {[llength [[[block] findNet $name] getITerms]] > 1 ? $name : [continue]} }]
-set_net_routing -layers $signal_layer_min-met3 [get_nets $routed_nets]
 
 set route_options [expr {[info exists ::env(A1_ROUTE_OPTIONS)] ? $::env(A1_ROUTE_OPTIONS) : ""}]
 
@@ -322,21 +288,6 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 
-# Antennas
-# Held wires cannot take the metal bridges that cure an antenna, so where the route left
-# antennas the held nets are freed, and their vias stay held by the blockages.
-check_antennas
-if {[ant::antenna_violation_count] > 0} {
-    dict for {name net} $held {
-        rewrite_wire $net {} ROUTED
-    }
-    set held {}
-    for {set round 4} {$round <= 10} {incr round} {
-        if {![route_round $round]} {
-            break
-        }
-    }
-}
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
@@ -398,7 +349,7 @@ if {![file exists $eco_dir/reports/route_drc.rpt]} {
         }
         close $channel
     }
-    set margin [database_units 2.0]
+    set margin [database_units 10.0]
     set blamed {}
     foreach {- xl yl xh yh} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
         foreach name $taken {
@@ -409,6 +360,20 @@ if {![file exists $eco_dir/reports/route_drc.rpt]} {
                 lappend blamed $name
             }
         }
+    }
+    # A spare input that the route left with an antenna is blamed too: every neighbour is held,
+    # so no metal bridge can cure it, and a spare elsewhere takes another route.
+    if {[file exists $eco_dir/reports/antenna.rpt]} {
+        set channel [open $eco_dir/reports/antenna.rpt]
+        set pin ""
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*Pin:\s+(\S+)/} $line -> instance]} {
+                set pin $instance
+            } elseif {[string match *VIOLATED* $line] && $pin in $taken && $pin ni $blamed} {
+                lappend blamed $pin
+            }
+        }
+        close $channel
     }
     if {[llength $blamed]} {
         set channel [open $eco_dir/excluded_spares.txt a]

@@ -6,10 +6,12 @@ global_route -start_incremental
 # Saturated field
 # In range, bit 25 of the full-width value equals bit 15, so bit 15 of the field is bit 25 in
 # every case. Bits 14 to 0 take the complement of bit 25 when the value is out of range, through
-# one mux2 each from the group that A0 placed beside output entry 0 (nearest to the
-# entry bit first). Bit 25 comes from a small head register that also feeds the range logic,
-# so the complement is taken by an inverter beside that register, which drives the long wire to
-# the muxes, and bit 15 by a second inverter beside the muxes. On the eight-lane layout a
+# one mux2 each, the free spare nearest to the gate that it feeds. On the four-lane layout those
+# gates sit about 480 um west of the output entries, and the group that A0 placed beside entry 0
+# put that wire after the mux: 0.15 pF on each mux output and up to 0.85 ns of setup missed at
+# the slow corner (runs/a1_four_lanes.rst). Bit 25 comes from a small head register that also
+# feeds the range logic, so the complement is taken by an inverter beside that register, which
+# drives the wire to the muxes, and bit 15 by a second inverter beside the muxes. On the eight-lane layout a
 # complement taken at the muxes loaded the head register's own output with the whole wire and
 # missed setup at the slow corner by 0.20 ns (runs/revision_a1.rst).
 set sign [head_net 25]
@@ -21,7 +23,7 @@ set phase_loads [lmap bit [lsearch -all [lrepeat $phase_bits x] x] { phase_pins 
 
 set muxes {}
 for {set bit 0} {$bit < $phase_bits - 1} {incr bit} {
-    lappend muxes [nearest_spare mux2_2 [register_bit entry_word0 $bit] spare_a1_out_*]
+    lappend muxes [nearest_spare mux2_2 [[lindex $phase_loads $bit 0] getInst]]
 }
 
 set xs [lmap mux $muxes { lindex [inst_centre $mux] 0 }]
