@@ -113,8 +113,85 @@ that the layout took, with its or2, mux2 and and2. ``--only equiv`` passed in 63
 ``u_project.m_low[3][23]``, which a second synthesis of the patched RTL had left undecided on the
 eight-lane layout (runs/a1_equiv_cone.rst). The pending row for it was removed.
 
+Timing of the changed paths
+---------------------------
+
+``signoff run signoff/akikiki_cmd_a1.toml --only slack,electrical --out build/so_timing`` (759 s)
+passed 44 of 45 slack items. Hold holds at every corner (worst +0.121 ns at ff, A0's own path),
+and the changed paths keep at least +0.275 ns of hold at ff in the stage's report. Setup at ss
+misses:
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.67148 ns (at least 0),
+        u_project.queue_value[0][15]$_DFFE_PP_/Q to u_project.entry_word1[14]$_DFFE_PP0P_/D;
+        14 of 36432 endpoints miss, by 4.117 ns in all
+
+     2   30.6220    0.2725    0.3087    6.8445 v _106015_/Y (sky130_fd_sc_hd__o21ai_2)
+     2  105.4179    0.7532    0.7017    7.5462 ^ spare_20_5_inv_2_0/Y (sky130_fd_sc_hd__inv_2)
+     7  174.1101    0.7576    0.9365    8.4827 v spare_20_4_inv_2_0/Y (sky130_fd_sc_hd__inv_2)
+     1   89.7252    0.4405    1.2595    9.7422 v spare_19_3_mux2_2_7/X (sky130_fd_sc_hd__mux2_2)
+
+A0's own setup passes at every corner (+0.321 ns at ss), in a sign-off run on a DEF with the same
+sha256 as this A0 (b141db60). The 14 endpoints are all phase bits of the output entries, through
+the saturation. ``out_of_range`` leaves its o21ai at 6.84 ns, 3.45 ns after the clock at the head
+register, and from the mux output to the entry register A0's phase-field logic takes another
+3.1 ns (seven cells, two of them repair buffers), because on this layout that logic sits about
+480 um west of the entries. A0 leaves 2.127 ns of setup slack at the entries' phase bits
+(``checks/a1_slack.tcl`` on A0's slow SPEF), against the 3.0 ns that the specification reserves
+for A1, so the miss is A0's before it is A1's. With the muxes in the output group beside the
+entries (the second row of the table at the top) each mux drove 0.15 pF back west and the miss
+was -0.847 ns. Taking the mux nearest to each gate brought it to -0.671 ns, and what is left is
+the select and complement trees, whose two inverters each drive 0.10 to 0.38 pF to muxes spread
+over about 280 um.
+
+=============================================  ==============  ==============  =========
+A1                                             setup ss        TNS ss          hold ff
+=============================================  ==============  ==============  =========
+output-group muxes, nets beside change held    -0.847 ns       -7.845 ns       +0.120 ns
+mux nearest each phase gate, all nets held     -0.671 ns       -4.117 ns       +0.121 ns
+=============================================  ==============  ==============  =========
+
+The first row is the flow's extraction in the stage's log, the second sign-off's.
+
+Slew and capacitance
+--------------------
+
+A0 has no slew, capacitance or fanout miss at any corner in that same sign-off run. A1 has 64
+slew pins over at ss (36 at tt, 17 at ff) and 3 capacitance pins at ss (1 at tt), in both
+modes. We traced every pin through A1's final DEF to its net (``build/so_logs`` holds the
+table). All of them lie on 11 nets that A1's changes name, and none on any other net:
+
+========================================  ==========  ======================================================
+net                                       pins at ss  cause
+========================================  ==========  ======================================================
+``a1_saturate_sign_n``                    17 + 1 cap  one inv_2 drives the complement to all 15 mux A1
+                                                      inputs and the bit 15 inverter, 378 fF (limit 210)
+``a1_saturate_select_0``, ``_1``          8, 9 + 1    each half driver (inv_2) drives 7 or 8 selects
+``a1_saturate_select_n``                  3           the select root drives both half drivers
+``u_project.queue_value[0][6,8,9,10,      4 each,     the head registers (dfxtp_1) now also drive a mux
+11,14]``                                  1 cap       input up to 280 um away
+``status_reserved``                       3           and2_2 in place of the tie, into A0's antenna buffer
+========================================  ==========  ======================================================
+
+The fix would be more drive where A1 fans out: a buffer tree for the complement and the
+selects, and muxes nearer the head registers. That needs more spare gates than the 7 left under
+the limit, or spares that A0 places beside the phase-field logic instead of beside the entries.
+Both stand open.
+
+Equivalence and XOR
+-------------------
+
+``make xor`` (282 s): ``layers through li1: 34 compared, 0 differ``, ``XOR PASS: every layer
+through li1 is equal``. mcon is among the equal layers, as the frozen check found. met1 to met4
+and their vias differ.
+
 Not run or not met
 ------------------
 
-The setup, slew and capacitance results, the project's equivalence job and the XOR are in the
-sections that the later commits of this record add; the whole A1 sign-off was not run.
+* Setup at ss on the changed paths, and the slew and capacitance misses above, are not met.
+  Their pending rows give the figures.
+* The whole A1 sign-off was not run, nor its DRC, LVS, routing and antenna checks (the stage's
+  own router check and ``check_antennas`` found nothing).
+* The bench on A1's netlist (gate-level simulation) was not run.
+* The first row of the route table was stopped by hand in its second round.
