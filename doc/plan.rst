@@ -1099,8 +1099,11 @@ RTL of A1 is A0's frozen RTL with the patches in ``eco/``, which ``make
 a1_rtl`` applies to a copy in ``build/a1/rtl``. That copy is the reference
 for the equivalence proof of A1's routed netlist (the equivalence script
 takes ``build/a1/design.json`` as its reference), and the A1 bench runs on it
-(*Akikiki-CMD verification*, Revision A1). A0 keeps wrapping and STATUS bit 7
-stays 0 there.
+(*Akikiki-CMD verification*, Revision A1). Sign-off's own comparison of A1's
+routed netlist takes A0's synthesized netlist with the same two changes made
+in it (``make a1_reference``), because a second synthesis of the patched RTL
+builds the projection's multipliers in other forms. A0 keeps wrapping and
+STATUS bit 7 stays 0 there.
 
 Saturation
 ----------
@@ -1194,10 +1197,13 @@ the RTL's and the spare stage's (*Spare cells and revision A1*). A spare
 gate's input is taken off its tie net only where the table connects it, and
 every other spare input stays tied.
 
-Saturation, for each bit i from 0 to 14, with one mux2_2 of
-``spare_a1_out_N_mux2_0`` (N from 0 to 19, any fifteen, nearest to bit i
-first), one inv_2 beside the head register of bit 25 and one beside the
-muxes:
+Saturation, for each bit i from 0 to 14, with one mux2_2, one inv_2 beside
+the head register of bit 25 and one beside the muxes. The plan took the
+muxes from ``spare_a1_out_N_mux2_0`` beside the output entries. On the
+four-lane layout the gates that the muxes feed sit about 480 um west of the
+entries, so the stage takes the free spare mux2_2 nearest to each of those
+gates instead, and a spare beside which A1's route left a violation or an
+antenna is left out by the next attempt:
 
 ==========================  ===========================================================================
 pin                         net
