@@ -166,7 +166,7 @@ proc nearest_spare {cell target {pattern spare_*}} {
 # Phase path of each output bit
 # For bit b the phase field of the output word takes bit b of the full-width head of the output
 # queue. Its loads that lead to bit b of either output entry, through buffers and inverters of
-# even count, are where the saturated bit goes in (one in A0, at the entries' shared D input).
+# even count, are where the saturated bit goes in (one in A0, at the entries' common D input).
 set phase_bits 16
 set search_depth 8
 
