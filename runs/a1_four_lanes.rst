@@ -182,6 +182,21 @@ Both stand open.
 Equivalence and XOR
 -------------------
 
+``make check_equiv_a1`` proves a netlist written from A1's final DEF against the patched RTL,
+with A0's synthesis stages as hints. It did not decide:
+
+.. code-block:: text
+
+   equivalence: exit 2 after 3595 s
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted 112 compare points are not decided:
+     _9972_[11]@1, _9972_[12]@1, _9972_[13]@1, ... _9972_[18]@1
+
+An undecided proof is a failure. The hints come from A0's synthesis of A0's RTL, so they do not
+cover the saturation and the flag, and we have not traced which RTL signal ``_9972_`` stands for
+(the reference's own name for a word of the patched RTL). Sign-off's equiv against the reference
+netlist decides every register (above), and its rtl check, which compares with the patched RTL
+and falls back on random runs, was not run.
+
 ``make xor`` (282 s): ``layers through li1: 34 compared, 0 differ``, ``XOR PASS: every layer
 through li1 is equal``. mcon is among the equal layers, as the frozen check found. met1 to met4
 and their vias differ.
@@ -191,6 +206,7 @@ Not run or not met
 
 * Setup at ss on the changed paths, and the slew and capacitance misses above, are not met.
   Their pending rows give the figures.
+* The project's equivalence job on A1 ended undecided (exit 2), so it fails.
 * The whole A1 sign-off was not run, nor its DRC, LVS, routing and antenna checks (the stage's
   own router check and ``check_antennas`` found nothing).
 * The bench on A1's netlist (gate-level simulation) was not run.
