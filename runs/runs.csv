@@ -67,7 +67,7 @@ crossing_buffers_a,7204ec6,signoff,0.018,,0.113,5858 over adjusted capacity at f
 crossing_buffers_b,7204ec6,signoff,-0.103,-0.425,0.122,5687 over adjusted capacity at first route,0,,as committed (550 um); 620 crossing nets; 1 slew miss at ss (u_frame.read1_pending SCE 0.85 ns); flow clk_core 4.93 ns skew 0.36 ns slow
 clock_tree_levels,28cef6d,routed_check,,,,,,,trunk t2 on the eight-lane placement; clk_core 3.45 to 4.48 ns skew 1.03 ns slow; trunk level 3.47 ns against 1.6; 8 clock pins over 0.75 ns slew
 landing_dry_run,ffbbc40,final,0.085,,0.122,,0,6460220,make test on a clean clone with an empty HOME in 848 s: eight-lane RTL with the crossing buffers and spare landings; flow's own routed slack at slow and hold at fast; 853 nets cross the middle row against a budget of 1056; equivalence of the routed netlist exit 0
-a1_four_lanes_received,e1ff7b5,a1_route,,,,,2,,A1 stages as received on the four-lane A0 of 18ee66e; 2 shorts at spare_a1_out_7_mux2_0 and spare_a1_out_6_mux2_0 left after 20 iterations; 16 12 and 7 vias put back in three rounds; stopped
-a1_four_lanes_freed,c797a84,a1_route,-0.847,-7.845,0.120,,0,,landings fixed and the two muxes left out; clean only after the antenna fallback freed the nets held within 30 um; 26 untouched nets moved; frozen li1 14 new mcon vias on them; output-group muxes 480 um from the phase gates
-a1_four_lanes,1b6c455,a1_route,-0.755,-5.138,0.120,,0,,every other net held (118455); mux2 nearest each phase gate; second attempt after 3 spares left out; 0 antennas; no via moved; check_a1_nets and check_a1_spares pass (23 gates 1 flop); frozen passes li1 with 0 changes; equiv 17828 of 17828 registers in 63 s
-a1_four_lanes_equiv,fcc4d95,equiv_job,,,,,,,make check_equiv_a1 on the four-lane A1 against the patched RTL with A0's synthesis stages as hints: exit 2 after 3595 s; 112 compare points of _9972_ undecided
+a1_four_lanes_received,1cd2da2,a1_route,,,,,2,,A1 stages as received on the four-lane A0 of 18ee66e; 2 shorts at spare_a1_out_7_mux2_0 and spare_a1_out_6_mux2_0 left after 20 iterations; 16 12 and 7 vias put back in three rounds; stopped
+a1_four_lanes_freed,86ec911,a1_route,-0.847,-7.845,0.120,,0,,landings fixed and the two muxes left out; clean only after the antenna fallback freed the nets held within 30 um; 26 untouched nets moved; frozen li1 14 new mcon vias on them; output-group muxes 480 um from the phase gates
+a1_four_lanes,be24da8,a1_route,-0.755,-5.138,0.120,,0,,every other net held (118455); mux2 nearest each phase gate; second attempt after 3 spares left out; 0 antennas; no via moved; check_a1_nets and check_a1_spares pass (23 gates 1 flop); frozen passes li1 with 0 changes; equiv 17828 of 17828 registers in 63 s
+a1_four_lanes_equiv,95da02c,equiv_job,,,,,,,make check_equiv_a1 on the four-lane A1 against the patched RTL with A0's synthesis stages as hints: exit 2 after 3595 s; 112 compare points of _9972_ undecided
