@@ -119,14 +119,30 @@ proc spare_free {inst} {
     return 1
 }
 
+# Spares at which an earlier route of A1 was left with violations, one name a line, written by
+# the route stage. Every other net keeps its wire in A1, so a landing boxed in by its neighbours'
+# wires has no way out, and the next attempt takes another spare.
+proc excluded_spares {} {
+    global eco_dir
+    set file $eco_dir/excluded_spares.txt
+    if {![file exists $file]} {
+        return {}
+    }
+    set channel [open $file]
+    set names [lsearch -all -inline -not [split [read $channel] \n] ""]
+    close $channel
+    return $names
+}
+set eco_excluded [excluded_spares]
+
 # Nearest free spare of a cell type to a target instance or point, taken for this stage,
 # among the spares whose names match a pattern
 proc nearest_spare {cell target {pattern spare_*}} {
-    global eco_spares eco_used
+    global eco_spares eco_used eco_excluded
     set best NULL
     set best_distance inf
     dict for {name type} $eco_spares {
-        if {$type ne $cell || $name in $eco_used || ![string match $pattern $name]} {
+        if {$type ne $cell || $name in $eco_used || $name in $eco_excluded || ![string match $pattern $name]} {
             continue
         }
         set inst [[block] findInst $name]
@@ -145,6 +161,82 @@ proc nearest_spare {cell target {pattern spare_*}} {
     lappend eco_used [$best getName]
     puts [format "Spare %s (%s) for %s, %.1f um away" [$best getName] $cell [target_name $target] $best_distance]
     return $best
+}
+
+# Phase path of each output bit
+# For bit b the phase field of the output word takes bit b of the full-width head of the output
+# queue. Its loads that lead to bit b of either output entry, through buffers and inverters of
+# even count, are where the saturated bit goes in (one in A0, at the entries' common D input).
+set phase_bits 16
+set search_depth 8
+
+proc register_bit {name bit} {
+    return [find_inst "u_project.$name\\\[$bit\\\]\$_DFFE_PP0P_"]
+}
+
+proc head_net {bit} {
+    return [find_net "u_project.queue_value\\\[0\\\]\\\[$bit\\\]"]
+}
+
+proc is_flop {inst} {
+    return [regexp {^s?df} [cell_name $inst]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} [cell_name $inst]]
+}
+
+proc reaches_registers {inst registers} {
+    global search_depth
+    set front [list $inst]
+    set seen {}
+    for {set depth 0} {$depth < $search_depth && [llength $front]} {incr depth} {
+        set next {}
+        foreach gate $front {
+            set net [output_net $gate]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach load [net_loads $net] {
+                set cell [$load getInst]
+                if {[is_flop $cell]} {
+                    if {[[$load getMTerm] getName] eq "D" && $cell in $registers} {
+                        return 1
+                    }
+                } elseif {$cell ni $seen} {
+                    lappend seen $cell
+                    lappend next $cell
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
+proc phase_pins {bit} {
+    set registers [list [register_bit entry_word0 $bit] [register_bit entry_word1 $bit]]
+    set pins {}
+    set nets [list [list [head_net $bit] 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net inverted
+        foreach load [net_loads $net] {
+            set cell [$load getInst]
+            if {[is_flop $cell]} {
+                continue
+            }
+            if {[is_buffer $cell]} {
+                lappend nets [list [output_net $cell] [expr {$inverted ^ [string match *inv* [cell_name $cell]]}]]
+            } elseif {[reaches_registers $cell $registers]} {
+                lappend pins [list $load $inverted]
+            }
+        }
+    }
+    if {![llength $pins] || [lsearch -index 1 $pins 1] >= 0} {
+        error "bit $bit: expected loads of even polarity on the phase path, found [llength $pins] with polarities [lmap pin $pins { lindex $pin 1 }]"
+    }
+    return [lmap pin $pins { lindex $pin 0 }]
 }
 
 # Rewiring
@@ -190,6 +282,104 @@ proc new_net {name} {
     set net [odb::dbNet_create [block] $name]
     touch $net
     return $net
+}
+
+# A0's wire of a net cut back to its landings: each landing via, the met1 pieces that touch it
+# and the met1 to met2 vias on those pieces. A piece that comes within met1 spacing of a via
+# that the net has lost goes too, since that via now belongs to another net. A landing left
+# without a piece gets a stub.
+proc keep_landing_wire {net points} {
+    if {[$net getWire] eq "NULL"} {
+        add_landings $net $points 1
+        return
+    }
+    set tech [ord::get_db_tech]
+    set spacing 140
+    set pad_x 145
+    set pad_y 115
+    set vias {}
+    set pieces {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            lappend vias [list [$via getName] $via [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $rect]
+        } elseif {[[$shape getTechLayer] getName] eq "met1"} {
+            lappend pieces $rect
+        }
+    }
+    set lost {}
+    foreach via $vias {
+        lassign $via name - x y
+        if {[string match L1M1* $name] && [list $x $y] ni $points} {
+            lappend lost [list [expr {$x - $pad_x - $spacing}] [expr {$y - $pad_y - $spacing}] [expr {$x + $pad_x + $spacing}] [expr {$y + $pad_y + $spacing}]]
+        }
+    }
+    set kept_pieces {}
+    foreach piece $pieces {
+        set touches 0
+        foreach point $points {
+            lassign $point x y
+            if {[overlap $piece [list [expr {$x - $pad_x}] [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]]]} {
+                set touches 1
+            }
+        }
+        foreach area $lost {
+            if {[overlap $piece $area]} {
+                set touches 0
+            }
+        }
+        if {$touches} {
+            lappend kept_pieces $piece
+        }
+    }
+    if {![llength $kept_pieces]} {
+        add_landings $net $points 1
+        return
+    }
+
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach point $points {
+        $encoder newPath [$tech findLayer li1] ROUTED
+        $encoder addPoint {*}$point
+        $encoder addTechVia [$tech findVia L1M1_PR]
+    }
+    set placed {}
+    foreach piece $kept_pieces {
+        lassign $piece xl yl xh yh
+        $encoder newPath [$tech findLayer met1] ROUTED
+        if {$xh - $xl >= $yh - $yl} {
+            set half [expr {($yh - $yl) / 2}]
+            $encoder addPoint [expr {$xl + $half}] [expr {$yl + $half}]
+            $encoder addPoint [expr {$xh - $half}] [expr {$yl + $half}]
+        } else {
+            set half [expr {($xh - $xl) / 2}]
+            $encoder addPoint [expr {$xl + $half}] [expr {$yl + $half}]
+            $encoder addPoint [expr {$xl + $half}] [expr {$yh - $half}]
+        }
+        foreach via $vias {
+            lassign $via name tech_via x y
+            if {[string match M1M2* $name] && [overlap $piece [list $x $y $x $y]] && "$x $y" ni $placed} {
+                lappend placed "$x $y"
+                $encoder newPath [$tech findLayer met1] ROUTED
+                $encoder addPoint $x $y
+                $encoder addTechVia $tech_via
+            }
+        }
+    }
+    $encoder end
+}
+
+proc overlap {a b} {
+    lassign $a axl ayl axh ayh
+    lassign $b bxl byl bxh byh
+    return [expr {$axl <= $bxh && $bxl <= $axh && $ayl <= $byh && $byl <= $ayh}]
 }
 
 # Routes of the touched nets
@@ -254,8 +444,16 @@ proc finish_eco {stage} {
             puts "Removed net $name, which has no pin left"
             continue
         }
+        # A net that the route joins keeps its vias without the met1 stubs of A0's open pins:
+        # spare inputs tied together in A0 have their vias on one met1 track, one pin apart, where
+        # stubs of different nets would touch. A net left with its driver alone is not routed
+        # again and keeps a piece of its own A0 wire at its landing instead.
         set alone [expr {![llength [net_loads $net]]}]
-        add_landings $net $net_points 1
+        if {$alone} {
+            keep_landing_wire $net $net_points
+        } else {
+            add_landings $net $net_points 0
+        }
         foreach point $net_points {
             lappend kept [list $name {*}$point]
         }

@@ -32,6 +32,12 @@ proc wire_items {net} {
             $odb::dbWireDecoder_RECT { lappend items [list rect {*}[$decoder getRect]] } \
             $odb::dbWireDecoder_ITERM { lappend items [list iterm [$decoder getITerm]] } \
             $odb::dbWireDecoder_BTERM { lappend items [list bterm [$decoder getBTerm]] } \
+            $odb::dbWireDecoder_RULE {
+                if {[lindex $items end 0] ni {path junction}} {
+                    error "wire of [$net getName] holds a rule that follows no path"
+                }
+                lset items end [linsert [lindex $items end] end [$decoder getRule]]
+            } \
             default { error "wire of [$net getName] holds an element ($op) that the landing repair does not rewrite" }
     }
     return $items
@@ -48,6 +54,46 @@ proc rewrite_wire {net moves {type ""}} {
         if {$kind eq "path" && [$layer getName] eq "li1" && $point_kind eq "point" && $via_kind eq "tech_via"
                 && [dict exists $moves "$x $y"]} {
             lset items [expr {$i + 1}] [list point {*}[dict get $moves "$x $y"]]
+        }
+    }
+
+    # A met1 segment that ends at the moved via and runs along the move is drawn to the landing
+    # instead. A separate join there would be a piece a few nanometres long, which the router's
+    # check counts as an open and its next route moves again.
+    set joined {}
+    set path_layer ""
+    set previous ""
+    for {set i 0} {$i < [llength $items]} {incr i} {
+        set item [lindex $items $i]
+        switch [lindex $item 0] {
+            path - junction {
+                set path_layer [expr {[lindex $item 0] eq "path" ? [[lindex $item 1] getName] : ""}]
+                set previous ""
+            }
+            tech_via - via {
+                set path_layer ""
+            }
+            point {
+                lassign $item - x y
+                if {$path_layer eq "met1" && [dict exists $moves "$x $y"] && "$x $y" ni $joined} {
+                    lassign [dict get $moves "$x $y"] x1 y1
+                    set neighbour $previous
+                    if {$neighbour eq ""} {
+                        set next [lindex $items [expr {$i + 1}]]
+                        if {[lindex $next 0] eq "point"} {
+                            set neighbour [lrange $next 1 2]
+                        }
+                    }
+                    if {$neighbour ne ""} {
+                        lassign $neighbour nx ny
+                        if {($nx == $x && $x1 == $x) || ($ny == $y && $y1 == $y)} {
+                            lset items $i [list point $x1 $y1]
+                            lappend joined "$x $y"
+                        }
+                    }
+                }
+                set previous [list $x $y]
+            }
         }
     }
     odb::dbWire_destroy [$net getWire]
@@ -71,6 +117,9 @@ proc rewrite_wire {net moves {type ""}} {
         }
     }
     dict for {from to} $moves {
+        if {$from in $joined} {
+            continue
+        }
         lassign $from x0 y0
         lassign $to x1 y1
         $encoder newPath $met1 ROUTED
@@ -103,50 +152,35 @@ foreach stage {1_saturate 2_gap_flag} {
     }
     close $channel
 }
-# Nets beside the change
-# The router moves sound wires to make way for new ones, and on this layout it moved the pin vias
-# of untouched nets beside the change. Every net with a pin within reach of a touched net's pins
-# is therefore held as fixed wire for the route, and its pin vias are held by blockages and put
-# back like the landings.
-set reach [database_units 30.0]
-set boxes {}
-dict for {name points} $landings {
-    set net [[block] findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-}
+# Every other net
+# The router moves sound wires to make way for new ones: with only the nets beside the change
+# held, it moved wires and pin vias of nets along the new routes. So every net that the change
+# does not name is held as fixed wire for the route, and its own vias cannot move.
 set held {}
-foreach inst [[block] getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} {
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $landings [$net getName]]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $landings [$net getName]]} {
-            continue
-        }
-        dict set held [$net getName] $net
-    }
+    dict set held [$net getName] $net
 }
 dict for {name net} $held {
     dict set landings $name [wire_vias $net]
     rewrite_wire $net {} FIXED
 }
-puts "ECO route: [dict size $held] nets beside the change held as fixed wire"
+puts "ECO route: [dict size $held] other nets held as fixed wire"
+
+# The landings of the touched nets are fixed wire too. A via of the router's own in a landing's
+# hole would meet the landing's cut, so the route can join each pin only at the via that A0 put
+# there, and no via slides off.
+set touched {}
+dict for {name points} $landings {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [dict exists $held $name] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    rewrite_wire $net {} FIXED
+    dict set touched $name $net
+}
 
 set blockages {}
 set mcon [[ord::get_db_tech] findLayer mcon]
@@ -155,7 +189,7 @@ set sliver 10
 set edge 85
 dict for {name points} $landings {
     set net [[block] findNet $name]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [dict exists $held $name]} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -205,12 +239,14 @@ puts "ECO route: [llength $blockages] mcon blockages round the landings of [dict
 file mkdir $eco_dir/reports
 
 
+set route_options [expr {[info exists ::env(A1_ROUTE_OPTIONS)] ? $::env(A1_ROUTE_OPTIONS) : ""}]
+
 # Route, then put back the vias that moved and route again to clear what that left, until no
 # via moves
 proc route_round {round} {
     global signal_layer_min signal_layer_max eco_dir landings
     detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-        -bridge_antennas -via_in_pin_bottom_layer li1 -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
+        -bridge_antennas -via_in_pin_bottom_layer li1 {*}$::route_options -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
     set snapped 0
     dict for {name points} $landings {
         set net [[block] findNet $name]
@@ -252,25 +288,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 
-# Antennas
-# Held wires cannot take the metal bridges that cure an antenna, so where the route left
-# antennas the held nets are freed, and their vias stay held by the blockages.
-check_antennas
-if {[ant::antenna_violation_count] > 0} {
-    dict for {name net} $held {
-        rewrite_wire $net {} ROUTED
-    }
-    set held {}
-    for {set round 4} {$round <= 10} {incr round} {
-        if {![route_round $round]} {
-            break
-        }
-    }
-}
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
-dict for {name net} $held {
+dict for {name net} [dict merge $held $touched] {
     rewrite_wire $net {} ROUTED
 }
 foreach inst [[block] getInsts] {
@@ -309,10 +330,56 @@ if {![file exists $eco_dir/reports/route_drc.rpt]} {
     lappend failures "the router's check wrote no report"
 } else {
     set channel [open $eco_dir/reports/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    set report [read $channel]
     close $channel
+    set violations [regexp -all -line {^\s*violation type} $report]
     if {$violations > 0} {
         lappend failures "$violations router violations"
+    }
+
+    # Spares taken by this revision within a few microns of a violation are noted for the
+    # next attempt, which takes other spares in their place.
+    set taken {}
+    foreach stage {1_saturate 2_gap_flag} {
+        set channel [open $eco_dir/reports/$stage.txt]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^spare (\S+) } $line -> name]} {
+                lappend taken $name
+            }
+        }
+        close $channel
+    }
+    set margin [database_units 10.0]
+    set blamed {}
+    foreach {- xl yl xh yh} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
+        foreach name $taken {
+            set box [[find_inst $name] getBBox]
+            if {[database_units $xh] >= [$box xMin] - $margin && [database_units $xl] <= [$box xMax] + $margin
+                    && [database_units $yh] >= [$box yMin] - $margin && [database_units $yl] <= [$box yMax] + $margin
+                    && $name ni $blamed} {
+                lappend blamed $name
+            }
+        }
+    }
+    # A spare input that the route left with an antenna is blamed too: every neighbour is held,
+    # so no metal bridge can cure it, and a spare elsewhere takes another route.
+    if {[file exists $eco_dir/reports/antenna.rpt]} {
+        set channel [open $eco_dir/reports/antenna.rpt]
+        set pin ""
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*Pin:\s+(\S+)/} $line -> instance]} {
+                set pin $instance
+            } elseif {[string match *VIOLATED* $line] && $pin in $taken && $pin ni $blamed} {
+                lappend blamed $pin
+            }
+        }
+        close $channel
+    }
+    if {[llength $blamed]} {
+        set channel [open $eco_dir/excluded_spares.txt a]
+        puts $channel [join $blamed \n]
+        close $channel
+        puts "ECO route: violations beside the spares [join $blamed {, }], which the next attempt leaves out"
     }
 }
 set moved {}

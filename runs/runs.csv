@@ -72,3 +72,7 @@ crossing_budget,4fce34b,final,0.178,0,0.109,2197 over adjusted capacity after th
 clock_path_t4,01d304e,5_1_global_route,-0.983,-8.799,0.057,6719 over adjusted capacity; all edges with free tracks,,,trunk t4 on the first four-lane placement; clk_core 4.056 ns skew 0.690 ns slow on global routes; trunk level 2.741 ns against 1.6; 3 clock pins over 0.75 ns slew; not routed
 trunk_default,a973c16,signoff,0.043,0,0.109,2077 over adjusted capacity at the end of global routing; all edges with free tracks,0,4435364,clock trunk as the default on the four-lane layout with the crossing corridors; signoff --only slack and electrical: setup and hold met at every corner and 1 slew miss (clock pair inverter 0.778 ns at ss); make check_clock_tree clk_core 2.940 to 3.528 ns skew 0.588 ns slow and fails on the trunk and leaf levels; make check_spares fails on 29 and 13 cells
 signoff_four_lanes,18ee66e,signoff,0.321,0,0.121,,0,6460220,first whole sign-off at four lanes: SIGNOFF FAIL only on stale eight-lane pending rows and record; 0 slew and capacitance misses; power 205 mW; clock check clk_core 3.205 to 3.741 ns skew 0.536 ns at ss but no taps and data inverters in the library tree
+a1_four_lanes_received,1cd2da2,a1_route,,,,,2,,A1 stages as received on the four-lane A0 of 18ee66e; 2 shorts at spare_a1_out_7_mux2_0 and spare_a1_out_6_mux2_0 left after 20 iterations; 16 12 and 7 vias put back in three rounds; stopped
+a1_four_lanes_freed,86ec911,a1_route,-0.847,-7.845,0.120,,0,,landings fixed and the two muxes left out; clean only after the antenna fallback freed the nets held within 30 um; 26 untouched nets moved; frozen li1 14 new mcon vias on them; output-group muxes 480 um from the phase gates
+a1_four_lanes,be24da8,a1_route,-0.755,-5.138,0.120,,0,,every other net held (118455); mux2 nearest each phase gate; second attempt after 3 spares left out; 0 antennas; no via moved; check_a1_nets and check_a1_spares pass (23 gates 1 flop); frozen passes li1 with 0 changes; equiv 17828 of 17828 registers in 63 s
+a1_four_lanes_equiv,95da02c,equiv_job,,,,,,,make check_equiv_a1 on the four-lane A1 against the patched RTL with A0's synthesis stages as hints: exit 2 after 3595 s; 112 compare points of _9972_ undecided
