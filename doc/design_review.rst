@@ -797,8 +797,9 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        register). The top-level backpressure run meets ready low and high
        for one cycle and for longer in each buffer state, resets the core
        with 0, 1 and 2 words held, and passes. It found that the output
-       leaves a cycle without a word after every eight with the output
-       ready, a listed miss (``output_rate``). The reserve on a layout
+       left a cycle without a word after every eight with the output
+       ready, until the output queue was made ten words deep
+       (Verification, Output rate). The reserve on a layout
        has not run.
    * - G5
      - The latency table uses all 16 edges. An input register in front of

@@ -25,9 +25,8 @@ and then applies the case. These checks hold in every run.
   counts the words that the two-entry buffer holds from the edge that offers a
   frame's first word: a word is loaded on every edge where fewer than two are
   held and words of the frame remain, and one leaves on every edge with
-  m_clean_tready high. A cycle without a word is allowed only where the buffer
-  would have been empty after a load that the queue could not supply (see
-  Listed misses), never after a stall.
+  m_clean_tready high, so no cycle goes without a word while words of the
+  frame remain and the output is ready (Output rate).
 * m_clean_tvalid, m_clean_tdata and s_phase_tready change only at rising
   edges of clk_core, apart from the asynchronous core reset. m_clean_tready
   changes at falling edges, and so does s_phase_tdata while s_phase_tvalid is
@@ -596,28 +595,27 @@ These ran on the four-lane RTL of 6f33c6e with A1's patches of commit 855c38d.
 A1's netlists at four lanes do not exist yet, so no gate-level run or
 equivalence proof of A1 has been made at four lanes.
 
-Listed misses
-=============
+Output rate
+===========
 
 The cleaned output must send the words of a frame one a cycle while
-m_clean_tready is high (*Akikiki-CMD interface*, Cleaned output). The RTL
-sends eight words and then leaves one cycle without a word, 15 such cycles in
-every frame with the output always ready (240 in the 16 frames of the workload
-run), so a frame's output takes about 149 cycles instead of 134. The
-projection issues a frame-buffer read only while fewer than eight of its
-eight queue credits are used, and a credit comes back only when its word
-leaves the queue, about nine cycles after the read. The
-``+rate=strict`` plusarg holds the bench to one word a cycle, and fails at
-once on this RTL::
+m_clean_tready is high (*Akikiki-CMD interface*, Cleaned output). The RTL of
+3b9adec sent eight words and then left one cycle without a word, 15 such
+cycles in every frame with the output always ready (240 in the 16 frames of the
+workload run), so a frame's output took about 149 cycles instead of 134. The
+projection issues a frame-buffer read only while a queue credit is free, and a
+credit comes back only when its word leaves the queue, about nine cycles after
+the read, so eight credits could not cover the round trip. The queue now holds
+ten words. The bench holds the design to one word a cycle in every run
+(``+rate=loose`` relaxes it), and the RTL of 3b9adec fails at once::
 
-  tb/run_bench.sh design.json build/bench_strict "+test=workload +rate=strict"
-  +test=workload +rate=strict: FAIL: m_clean_tvalid is 0 with 1 words of the
-  frame held in the output buffer by its rules (8 sent) (cycle 685)
+  tb/run_bench.sh design.json out "+test=workload"
+  +test=workload: FAIL, 0.0 s: BENCH FAIL: m_clean_tvalid is 0 with 1 words of
+  the frame held in the output buffer by its rules (8 sent) (test=workload
+  case=workload cycle 685)
 
-The sign-off runs leave the plusarg off, so that they judge everything else,
-and the miss stands in signoff/pending as ``output_rate``. The longer output
-also delays each frame's input by about 15 cycles, which the frame time and
-the spread sender's at most two waiting phases absorb.
+With ten entries all eleven runs pass held to that rate, and the sign-off
+bench gives the same figures (frame_cycles 6,570, clean_latency_cycles 16).
 
 Bad inputs
 ==========
@@ -680,10 +678,6 @@ The bench does not check these cases.
 * The first-word latency of a frame whose output was not ready on some edge
   between its close and its first word. The specification bounds it only with
   the output ready.
-* The output rate with the output always ready, in the sign-off runs. They
-  allow a cycle without a word where the buffer would have been empty, which
-  the RTL needs (Listed misses), so a buffer that refills only every other
-  cycle passes the always-ready runs and fails only in the back-pressure run.
 * The scan ports, which are held at 0.
 * The start conditions through the wrap of the 16-bit frame, sweep, pair
   and pass counters (review finding E1). The first wrap comes after 65,535

@@ -43,7 +43,7 @@ module cmd_project (
 );
 
   localparam int MODES = 6;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 10;
   localparam logic [38:0] ROUND = 39'd16384;
 
   // Fit state
