@@ -86,6 +86,7 @@ proc core_box {height} {
 # so the ends of the middle row take ingest (west) and the projection (east).
 proc macro_plan {core} {
     global north_row middle_row south_row row_orientation north_strip middle_channel site_width
+    global keepout north_share
     global cov_width cov_height bank_width bank_height
     lassign $core x0 y0 x1 y1
     set plan {}
@@ -100,10 +101,12 @@ proc macro_plan {core} {
         lappend plan [list $south $x $south_y $cov_width $cov_height [dict get $row_orientation south]]
     }
 
+    # The middle row divides the rows between the COV rows by the strips' shares of the logic.
     set count [llength $middle_row]
     set span [expr {$count * $bank_width + ($count - 1) * $middle_channel}]
     set gap_bottom [expr {$south_y + $cov_height}]
-    set middle_y [grid_row [expr {($gap_bottom + $north_y - $bank_height) / 2}] $bank_height 0]
+    set rows [expr {$north_y - $gap_bottom - $bank_height - 4 * $keepout}]
+    set middle_y [grid_row [expr {$gap_bottom + 2 * $keepout + (1 - $north_share) * $rows}] $bank_height 0]
     set start [snap [expr {$x0 + ($x1 - $x0 - $span) / 2}] $site_width]
     foreach bank $middle_row index [lsearch -all $middle_row *] {
         set x [expr {$start + $index * ($bank_width + $middle_channel)}]
@@ -112,15 +115,55 @@ proc macro_plan {core} {
     return $plan
 }
 
-# Core area outside the keep-outs
-proc free_area {core plan} {
+# Inner parts of the middle row's openings, which hold no rows
+# Only crossing buffers may stand inside the middle row's band, since a cell there counts on
+# the side of the row's centre line where it lies, and a repair buffer halfway up a channel
+# would make two crossings of one net. The channels keep rows only in a mouth of one keep-out
+# at each edge of the row, and the ends keep none south of the centre line, where ingest and
+# the projection do not reach.
+proc opening_cuts {core plan} {
     global keepout
     lassign $core x0 y0 x1 y1
+    set middle [lrange $plan 8 end]
+    lassign [lindex $middle 0] bank first_x band_y0 width height
+    set band_y1 [expr {$band_y0 + $height}]
+    set centre [expr {($band_y0 + $band_y1) / 2}]
+    set cuts [list [list $x0 [expr {$band_y0 + $keepout}] [expr {$first_x - $keepout}] $centre]]
+    foreach west [lrange $middle 0 end-1] east [lrange $middle 1 end] {
+        lappend cuts [list [expr {[lindex $west 1] + $width + $keepout}] [expr {$band_y0 + $keepout}] \
+            [expr {[lindex $east 1] - $keepout}] [expr {$band_y1 - $keepout}]]
+    }
+    lappend cuts [list [expr {[lindex $middle end 1] + $width + $keepout}] [expr {$band_y0 + $keepout}] $x1 $centre]
+    return $cuts
+}
+
+# Area of the rows that the core keeps: outside the keep-outs, taken out to whole rows, outside
+# the openings' inner parts, and outside gaps between keep-outs too narrow for a row with a tap
+proc free_area {core plan} {
+    global keepout row_height tap_distance
+    lassign $core x0 y0 x1 y1
     set boxes {}
+    foreach cut [opening_cuts $core $plan] {
+        lassign $cut cx0 cy0 cx1 cy1
+        lappend boxes [list $cx0 [expr {$y0 + ceil(($cy0 - $y0) / $row_height - 1e-9) * $row_height}] \
+            $cx1 [expr {$y0 + floor(($cy1 - $y0) / $row_height + 1e-9) * $row_height}]]
+    }
+    set keep_outs {}
     foreach macro $plan {
         lassign $macro bank x y width height
-        lappend boxes [list [expr {max($x0, $x - $keepout)}] [expr {max($y0, $y - $keepout)}] \
-            [expr {min($x1, $x + $width + $keepout)}] [expr {min($y1, $y + $height + $keepout)}]]
+        set by0 [expr {max($y0, $y0 + floor(($y - $keepout - $y0) / $row_height + 1e-9) * $row_height)}]
+        set by1 [expr {min($y1, $y0 + ceil(($y + $height + $keepout - $y0) / $row_height - 1e-9) * $row_height)}]
+        lappend keep_outs [list [expr {max($x0, $x - $keepout)}] $by0 [expr {min($x1, $x + $width + $keepout)}] $by1]
+    }
+    lappend boxes {*}$keep_outs
+    foreach box $keep_outs {
+        foreach other $keep_outs {
+            lassign $box ax0 ay0 ax1 ay1
+            lassign $other bx0 by0 bx1 by1
+            if {$ay0 == $by0 && $ay1 == $by1 && $bx0 > $ax1 && $bx0 - $ax1 < $tap_distance} {
+                lappend boxes [list $ax1 $ay0 $bx0 $ay1]
+            }
+        }
     }
     set blocked 0.0
     foreach box $boxes index [lsearch -all $boxes *] {
@@ -137,6 +180,17 @@ proc free_area {core plan} {
     }
     return [expr {($x1 - $x0) * ($y1 - $y0) - $blocked}]
 }
+
+# Middle channels
+# The four channels carry the nets of the crossing list at the share of their vertical tracks
+# that the crossing budget allows, so their width follows the count.
+set tracks_per_um 0.0
+foreach name $crossing_layers {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set tracks_per_um [expr {$tracks_per_um + 1.0 / [microns [$layer getPitchX]]}]
+}
+set channel_need [expr {$crossing_nets / ($crossing_share * $tracks_per_um)}]
+set middle_channel [expr {max(2 * $keepout, ceil($channel_need / ([llength $middle_row] - 1) / $site_width) * $site_width)}]
 
 # Die height
 # The smallest die at which the cells fill the free area to the utilization, and the COV row
@@ -157,9 +211,17 @@ if {[llength $die_size] == 2} {
         }
     }
     set die_height $high
-    set least_width [expr {[llength $north_row] * $cov_width + ([llength $north_row] - 1) * 2 * $keepout + 2 * $core_inset}]
+
+    # Below the count that fills this die, the wider of the two rows sets the width: the COV row
+    # with channels of two keep-outs, or the middle row with its channels and an end at each side
+    # wide enough for a keep-out and a column of crossing buffers.
+    set count [llength $middle_row]
+    set cov_row_width [expr {[llength $north_row] * $cov_width + ([llength $north_row] - 1) * 2 * $keepout + 2 * $core_inset}]
+    set middle_row_width [expr {$count * $bank_width + ($count - 1) * $middle_channel + 2 * ($keepout + $crossing_column) + 2 * $core_inset}]
+    set least_width [expr {max($cov_row_width, $middle_row_width)}]
     if {$die_aspect * $die_height < $least_width} {
-        puts "Floorplan: $utilization of the free area would give a die [format %.1f [expr {$die_aspect * $die_height}]] um wide, too narrow for the COV rows; the die takes the rows' width"
+        puts [format "Floorplan: %.2f of the free area would give a die %.1f um wide, narrower than the rows need (COV %.1f um, middle %.1f um); the die takes %.1f um" \
+            $utilization [expr {$die_aspect * $die_height}] $cov_row_width $middle_row_width $least_width]
         set die_height [expr {$least_width / $die_aspect}]
     }
 }
@@ -186,6 +248,34 @@ foreach macro $plan {
 # Keep-outs
 cut_rows -halo_width_x $keepout -halo_width_y $keepout -row_min_width $tap_distance
 
+# Middle row openings
+set cuts [opening_cuts $core $plan]
+foreach cut $cuts {
+    lassign [lmap value $cut { database_units $value }] cut_x0 cut_y0 cut_x1 cut_y1
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $cut_y0 || [$box yMax] > $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} {
+            continue
+        }
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set orient [$row getOrient]
+        set site_step [$row getSpacing]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        odb::dbRow_destroy $row
+        set left [expr {($cut_x0 - $row_x0) / $site_step}]
+        if {$left * [microns $site_step] >= $tap_distance} {
+            odb::dbRow_create [block] ${name}_west $row_site $row_x0 [lindex $origin 1] $orient HORIZONTAL $left $site_step
+        }
+        set start [expr {$row_x0 + int(ceil(double($cut_x1 - $row_x0) / $site_step)) * $site_step}]
+        set right [expr {($row_x1 - $start) / $site_step}]
+        if {$right * [microns $site_step] >= $tap_distance} {
+            odb::dbRow_create [block] ${name}_east $row_site $start [lindex $origin 1] $orient HORIZONTAL $right $site_step
+        }
+    }
+}
+
 set row_area 0.0
 foreach row [[block] getRows] {
     set box [$row getBBox]
@@ -202,7 +292,13 @@ foreach macro $plan {
     puts [format "Floorplan: %-8s %-40s %8.2f %8.2f %s" $bank [[dict get $banks $bank] getName] $x $y $orientation]
 }
 set cov_channel [expr {[lindex $plan 2 1] - [lindex $plan 0 1] - $cov_width}]
-puts [format "Floorplan: COV channels %.2f um, middle row ends %.2f um" $cov_channel \
-    [expr {[lindex $plan 8 1] - $core_x0}]]
+puts [format "Floorplan: COV channels %.2f um, middle channels %.2f um for %d crossing nets (%.1f um at %.0f%% of the tracks), middle row ends %.2f um" \
+    $cov_channel $middle_channel $crossing_nets $channel_need [expr {100 * $crossing_share}] [expr {[lindex $plan 8 1] - $core_x0}]]
+set rows_by_strip {}
+foreach {name y0 y1} [list north [expr {[lindex $plan 9 2] + $bank_height + $keepout}] [expr {[lindex $plan 0 2] - $keepout}] \
+    south [expr {[lindex $plan 1 2] + $cov_height + $keepout}] [expr {[lindex $plan 9 2] - $keepout}]] {
+    lappend rows_by_strip [format "%s %.1f um" $name [expr {$y1 - $y0}]]
+}
+puts "Floorplan: rows between the macro rows, [join $rows_by_strip {, }]"
 
 save_stage 2_1_floorplan

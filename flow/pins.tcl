@@ -45,7 +45,9 @@ foreach port $north index [lsearch -all $north *] {
         -pin_size [list [expr {2 * [microns [[[[block] getTech] findLayer $pin_layer_north] getWidth]]}] $pin_depth]
 }
 
-# West and east: phase input and cleaned output, level with the middle SRAM row
+# West and east: phase input and cleaned output, upwards from the middle SRAM row's centre line
+# Ingest and the projection lie north of that line, and a pin below it would count as a
+# crossing of the row.
 set middle_y {}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] eq $bank_macro} {
@@ -61,7 +63,7 @@ set side_width [expr {2 * [microns [[[[block] getTech] findLayer $pin_layer_side
 foreach side {west east} x [list [expr {$pin_depth / 2}] [expr {$die_width - $pin_depth / 2}]] {
     set names [set $side]
     foreach port $names index [lsearch -all $names *] {
-        set y [track [expr {$centre + ($index - ([llength $names] - 1) / 2.0) * $pin_pitch_side}] $offset $pitch]
+        set y [track [expr {$centre + ($index + 1) * $pin_pitch_side}] $offset $pitch]
         place_pin -pin_name $port -layer $pin_layer_side -location [list $x $y] -pin_size [list $pin_depth $side_width]
     }
 }
