@@ -493,26 +493,53 @@ Floorplan
 
 The die is a 3:2 rectangle. Until RTL freeze the flow sizes it from the
 synthesized cell area, with every flop counted at the area of its scan twin,
-which replaces it after the floorplan. The cells then fill 55% of the core
-outside the macros' 20 um keep-outs. Counting the plain flops instead let
+which replaces it after the floorplan. The cells then fill 55% of the free
+area, which is the area of the rows that the core keeps: outside the macros'
+20 um keep-outs, outside gaps between keep-outs too narrow for a row with a
+tap, and outside the inner parts of the middle row's openings, which are
+left to the crossing wires (Floorplan at four lanes). Counting the plain flops instead let
 the scan swap raise placement to 65%, which left little room for the clock
 tree and repair (*First placement at full size*, Die sizing). The core is
 inset about 12 um on every side (11.96 um east and west, 10.88 um north and
 south, on the site and row grid), a routing band for the north pins and the
 ties of unused SRAM pins.
 
-The outline was frozen with the sixteen-lane RTL, whose 130,352 cells filled
-55.2% of the free area in a die of 3,112.82 x 2,075.36 um (6.46 mm2, 1.5:1,
-under the 7 mm2 allowed). The RTL was then reopened for eight lanes (Size) and
-is frozen again at commit 21d2b95, which synthesizes to 104,583 cells. Sized
-for 55% at that count, the die would be 2,976.66 x 1,982.88 um, and that
-outline, a 50% one and every outline with the lanes held to their banks
-overflowed global routing (*Outline at eight lanes*). The flow therefore keeps
-the frozen outline (``die_size`` in the flow settings), in which the
-eight-lane cells fill 43.6% of the free area, and widens the middle row's
-channels to 80 um. The 55% starting utilization stays a listed miss. Later
-work on revision A0 changes the layout only, and revision A1 changes met1 and
-above.
+The four-lane RTL (87,088 cells, 967,632 um2 with scan flops) gives a die of
+2,918.24 x 1,944.80 um (5.68 mm2), well under the 7 mm2 allowed. The earlier
+outlines were frozen for sixteen and eight lanes (3,112.82 x 2,075.36 um,
+*Outline at eight lanes*). The flow does not freeze the four-lane outline
+yet (``die_size`` is empty in the flow settings), so it follows the netlist
+until RTL freeze.
+
+Smallest count at the 55% outline
+---------------------------------
+
+The die must be at least as wide as either macro row. The COV row needs four
+683.1 um banks, three channels of two keep-outs and the insets, 2,876.4 um.
+The middle row needs five 479.78 um banks, the four channels that the
+crossing list asks for, and at each end a keep-out and a 40 um column for
+crossing buffers. A channel carries its nets at half of its vertical met2
+(0.46 um) and met4 (0.92 um) tracks, 1.63 nets per um, so each crossing net
+takes 0.613 um of channel.
+
+=========================  =============  ================  ======================
+crossing nets in channels  channel width  middle row width  55% outline holds from
+=========================  =============  ================  ======================
+475, the list (flow)       73.14 um       2,835.5 um        about 79,500 cells
+600, as placed             92.00 um       2,910.9 um        about 85,700 cells
+653, the list at R0        100.28 um      2,944.0 um        about 91,700 cells
+=========================  =============  ================  ======================
+
+With the list's channels the COV row sets the width (2,876.4 um). The counts
+come from the die at 87,088 cells (2,918.24 um wide with 475-net
+channels, 2,918.70 um with 600) and the slope of the 55% die, about 182 cells
+per um of width (0.55 of the 3,675 um2 of rows that each um adds, over a mean
+cell area of 11.11 um2 with scan flops). Below that count the floorplan keeps
+the die at the wider row's width, so the outline stays 3:2 and the cells
+fill less than 55%, about 54.4% at 79,000 cells with the list's channels and
+about 51% at 80,000 cells with 600-net channels. The four-lane netlist lies
+about 7,600 cells above the limit of the flow's channels, and about 1,400
+above that of channels sized for the nets as placed.
 
 Size
 ----
@@ -530,91 +557,101 @@ rate with margin (6,558 cycles a frame, Frame schedule) and refresh the modes
 every second frame, so we build 8. The count stays above the plan, mostly in
 the normalizer and the per-row accumulators that every lane count keeps.
 
-Trial floorplan
----------------
+Floorplan at four lanes
+-----------------------
 
-These figures are the trial floorplan, from the placement run at revision
-e7464ff (``make place`` and ``make check_floorplan``). Its die is the outline
-frozen at RTL freeze.
+These figures are the floorplan of commit 409a2d8 on the four-lane netlist,
+placed and routed through detailed routing (*Outline at four lanes*, run F).
 
 =============================================  ============================
 quantity                                       value
 =============================================  ============================
 512x32 macro (8)                               683.1 x 416.54 um, 0.2845 mm2
 256x32 macro (5)                               479.78 x 397.5 um, 0.1907 mm2
-macros                                         3.23 mm2
-cells, flops at scan area                      131,382 cells, 1.46 mm2
-free area outside the keep-outs                2.66 mm2, 54.9% filled
-core                                           3,088.9 x 2,053.6 um, 6.34 mm2
-die                                            3,112.8 x 2,075.4 um, 6.46 mm2
-COV channels                                   118.7 um
-middle row ends                                265.0 um
-north strip                                    104.1 um
-placed cells and taps                          60.4% of the free area
+cells, flops at scan area                      87,088 cells, 0.968 mm2
+rows (the free area)                           1.747 mm2, 55.4% filled
+core                                           2,894.3 x 1,923.0 um, 5.57 mm2
+die                                            2,918.2 x 1,944.8 um, 5.68 mm2
+COV channels                                   53.82 um
+middle channels                                73.14 um
+middle row ends                                101.20 um
+north strip                                    63.2 um
+rows north and south of the middle row         412.9 um and 135.2 um
+placed cells and taps                          65.8% of the rows
+nets across the middle row at placement        597
 =============================================  ============================
-
-The macros and their keep-outs block about 3.69 mm2 of the core, nearly the
-same at any die near this size. A 7 mm2 die (a 6.88 mm2 core) therefore
-leaves about 3.19 mm2 of free area, and the die stays under 7 mm2 up to about
-1.75 mm2 of cells, 20% above the trial figure. The covariance rows set a floor too. Four banks with 40 um
-channels and the insets need a die 2,876.4 um wide, so below that the row
-width would set the outline.
 
 ::
 
                   north: register bus, clocks, resets, scan
    +-----------------------------------------------------------------+
-   |  north strip: register file, clock entry, scan chain ends       |
+   |  north strip: register file, clock entry, gates, chain ends     |
    |  COV0          COV1          COV2          COV3        R0       |
-   |  strip 1: lanes 0-7, sequencer, reduction tree                  |
-   |  ingest | VARMEAN  FRAME  MODE0  MODE1  MODE2 | projection      |
-   |  strip 2: lanes 8-15, normalizer                                |
+   |  ingest | north cluster, sequencer, normalizer | projection     |
+   |  ingest | VARMEAN  FRAME  MODE0  MODE1  MODE2  | projection  MX |
+   |  south cluster                                                  |
    |  COV4          COV5          COV6          COV7        MX       |
    +-----------------------------------------------------------------+
    west: phase input                                east: cleaned output
 
-Each covariance row is four 683.1 um macros placed from core edge to core
-edge, so the three channels share what the core width leaves,
-(3,088.9 - 4 x 683.1) / 3 = 118.8 um, of which about 79 um between the
-keep-outs hold rows and logic. The middle row is five 479.78 um macros with
-40 um channels (two keep-outs), 2,558.9 um centred in the core, which leaves
-265.0 um at each end for ingest (west) and the projection (east). In height,
-from north to south, the core holds the north strip (104.1 um, with the north
-row's keep-out), the north row (416.5 um), strip 1 (316.3 um between
-keep-outs), the middle row (397.5 um), strip 2 (321.5 um between keep-outs)
-and the south row, which sits on the core's south edge. Every SRAM row lies
-on a 6.9 um grid, because the rows route clean when their top edge lies 0.8 um
-above a multiple of it.
+Each COV row is four 683.1 um macros from core edge to core edge, with
+channels of (2,894.32 - 4 x 683.1) / 3 = 53.82 um. Such a channel is keep-out
+but for 13.8 um, too narrow for a row with a tap, so it holds no cells. The
+north row is placed R0, so that port 0 faces the north cluster, and the south
+row MX, so that it faces the south cluster. The middle row is five 479.78 um
+macros with 73.14 um channels, centred in the core, which leaves 101.20 um at
+each end. It is placed MX: port 0 (din0, dout0, wmask0) faces north, where
+the sequencer writes Y, the normalizer writes its modes, ingest writes means
+and phases and the sweep reads x and writes variances, and port 1 faces
+south. Every SRAM row lies on the 6.9 um grid, because the rows route clean
+when their top edge lies 0.8 um above a multiple of it.
 
-The covariance banks use port 0 only. Its pins lie on the south edge (din0,
-dout0, wmask0) and the west edge (addr0, csb0, web0, clk0). The north row is
-placed R0 so that port 0 faces strip 1, and the south row MX so that it faces
-strip 2. Each lane pair sits at its bank's south or north edge. The 256x32
-banks use both ports (port 0 on the south edge, port 1 and clk1 on the north
-edge), so they form the middle row between the strips. Ingest sits beside the
-phase pins, VARMEAN and FRAME, and the projection beside MODE2 and the output
-pins, and the projection extends into the east ends of both strips. The mode
-and frame broadcast reaches strip 2 through the middle row's channels and is
-registered once on each side. The normalizer sits in strip 2 under the mode
-banks and reads port 1 through a channel. The register file, clock entry and
-scan chain ends sit in the north strip, so only settings, status, the clock
-trunk and the chain wires cross the north row. The port-1 pins of the
-covariance banks are tied off through the routing band, clk1 low.
+From north to south the core holds the north strip (63.2 um with the north
+row's keep-out), the north row, 412.9 um of rows, the middle row, 135.2 um of
+rows and the south row on the core's south edge. The middle row splits the
+rows between the COV rows 75 to 25, because north of it lie the north cluster,
+the sequencer and the normalizer (543,000 um2 of cells) and south of it only
+the south cluster (237,000 um2). The north strip needs only the register file,
+the clock gates and reset synchronizers (26,000 um2), so it is kept at 60 um
+to give the strips the rest.
 
-Every bank wrapper registers its read data on the rising edge after the macro
-drives it, so a read takes two cycles from the request to the wrapper's
-register. The sequencer and lanes take that register directly. Ingest, the
-projection and the normalizer sit across the macro row from their banks (the
-projection's frame-buffer reads cross about 2 mm), so the top registers their
-read data once more, and they take it three cycles after the request. The projection registers its data
-again on arrival.
+Global placement holds each unit to its part of the die by a region: the
+north cluster, sequencer and normalizer to the rows between the north row and
+the middle row, the south cluster and the mode copy to the rows south of the
+middle row, ingest to the west end north of the middle row's centre line and
+the projection to the east end, each end with as much of the north rows as
+its cells need at 60%. Synthesis names only the registers after their module,
+so the scripts find each unit's registers by name and label the other cells
+through the netlist. A cell first takes the unit of the registers that it
+feeds, so that a path between two units makes one long wire at its start,
+and the rest take the unit of most of their neighbours. The logic on each
+SRAM output and the read registers that it feeds take the strip that faces
+the pins, and are moved in front of them after global placement, because the
+read data arrive half a cycle before the register's edge. The regions are
+removed after global placement, since the legalizer keeps every cell outside
+a group out of all regions, and the repairs of the later stages add such
+cells.
+
+The middle row's openings hold rows only in a mouth of one keep-out at each
+edge of the row, where the crossing buffers stand, and the ends hold none
+south of the centre line. A cell inside the row's band counts on the side of
+the centre line where it lies, so a repair buffer halfway up a channel would
+cross the row twice. These 76,000 um2 count as routing space, like the
+keep-outs, when the die is sized. The 26 phase input pins and 34 output pins
+go north from the middle row's centre line at 6.8 um on met3, so that ingest
+and the projection take them without a crossing.
 
 The 144 north pins (108 bus, 2 clock and reset, 34 scan) sit over the north
-strip, the 26 phase input pins on the west edge, and the 34 output pins on
-the east edge. The scripts place macros by query from the data flow. The
-placed cells fill 60.4% of the free area after the scan swap, the spare
-cells and repair, under the 68% at which the floorplan check fails. Local density in the
-strips and the channels' global-route overflow have not been checked yet.
+strip. The port-1 pins of the COV banks are tied off through the routing
+band, clk1 low. The placed cells fill 65.8% of the rows after the scan swap,
+the spare cells and repair, under the 68% at which the floorplan check fails.
+Global routing leaves no gcell edge short of free tracks, and 17% to 19% of
+the die above 115% of the adjusted capacity, mostly in the north cluster's
+rows along the COV port-0 pins and in the south rows near the middle
+channels. The routed layout has no router violation, setup slack +0.162 ns
+at the slow corner and hold slack +0.049 ns at the fast corner in the flow's
+own timing (``make check_route``). The clk_core tree misses its limits on that
+layout (1.16 ns of skew at the slow corner).
 
 Long nets and crossings
 -----------------------
@@ -681,24 +718,26 @@ east end) reach both sides from there and are left alone. Every opening and
 width is found from the placed banks, so the stage needs no change when the
 row or the number of crossing nets changes.
 
-The eight-lane layout has 608 such nets (run A of *Crossing buffers*, with
-the stage of commit 7204ec6 and a 600 um wire limit):
+On the four-lane layout the stage gives 335 nets to the openings (run F of
+*Outline at four lanes*, commit 409a2d8):
 
-=========  ===================  ======  ======  =====  ==================
-opening    x (um)               tracks  limit   nets   extra length (um)
-=========  ===================  ======  ======  =====  ==================
-west end   11.96 to 196.88      603     301     161    98,684
-channel 1  676.66 to 756.24     259     129     129    5,234
-channel 2  1,236.02 to 1,316.06 260     130     130    0
-channel 3  1,795.84 to 1,875.88 261     130     130    68,095
-channel 4  2,355.66 to 2,435.70 260     130     28     14,429
-east end   2,915.48 to 3,100.86 604     302     30     0
-=========  ===================  ======  ======  =====  ==================
+=========  ====================  ======  ======  =====  ==================
+opening    x (um)                tracks  limit   nets   extra length (um)
+=========  ====================  ======  ======  =====  ==================
+west end   11.96 to 113.16       330     165     18     0
+channel 1  592.94 to 666.08      238     119     103    1,599
+channel 2  1,145.86 to 1,219.00  238     119     119    0
+channel 3  1,698.78 to 1,771.92  238     119     53     11,002
+channel 4  2,251.70 to 2,324.84  238     119     41     0
+east end   2,804.62 to 2,906.28  331     165     1      0
+=========  ====================  ======  ======  =====  ==================
 
 The extra length is what the nets given to an opening travel beyond their
-best opening. Channels 1 to 3 are full, so the 161 nets at the west end
-travel about 610 um further each, which is the price of the eight-lane
-partition and falls away with the four-lane clusters.
+best opening. Only channel 2, between FRAME and MODE0, is full. The stage
+counts fewer nets than the floorplan check (597), because it leaves out nets
+driven from inside an opening and port nets, and counts after the clock
+tree's repair. The eight-lane layout had 608 such nets, and its full channels
+sent 161 of them about 610 um further to the west end (*Crossing buffers*).
 
 Middle-row crossings
 --------------------
@@ -709,7 +748,7 @@ control of COV0 to COV3, ``u_south`` lanes 2 and 3 and COV4 to COV7. A cluster
 also holds its lanes' dither generators and the first two levels of the
 reduction, so only its 34-bit partial sum leaves it. The sequencer keeps the
 schedule (counters, tile and sub-pass state), the variance updates and the
-last reduction level in one place, beside the mode banks' port 1, and sends
+last reduction level in one place, north of the middle row, and sends
 both clusters one registered command word a cycle:
 
 ==========  =====  ==============================================================
@@ -760,16 +799,13 @@ edge, so the gates open in every cycle in which the unit's own enable opened
 them before, and a few more in which nothing changes.
 
 The table counts every net group that crosses the middle row, from the RTL
-of the four-lane clusters. We take the north side to hold the north strip
-(register file, clock entry, the gates and their enable registers, reset
-synchronizers), the north cluster, the sequencer, the normalizer, the south
-cluster's mode copy register and the port-1 pins of the middle banks, and the
-south side to hold the south cluster and the port-0 pins of the middle banks,
-with each bank's port arbitration beside its pins. Ingest and the projection
-sit in the row's ends and reach both sides from there, so their nets are not
-counted. Constant bits (the Y write mask, the upper half of the variance
-write word) are not nets, and a net that several bank ports share (the
-normalizer's write address and mask) counts once.
+of the four-lane clusters, with the middle row placed MX. The north side
+holds the north strip (register file, clock entry, the gates and their enable
+registers, reset synchronizers), the north cluster, the sequencer, the
+normalizer, ingest, the projection, the late read registers and the port-0
+pins of the middle banks. The south side holds the south cluster, the mode
+copy register and the port-1 pins of the middle banks with the read
+registers behind them. Constant bits are not nets.
 
 ======================================================  ==========================  =====
 net group                                               direction                   nets
@@ -783,33 +819,42 @@ growth flags                                            south to sequencer      
 variance tone index                                     sequencer to south          4
 variance tone value                                     south to sequencer          16
 south Y rows and saturation flags                       south to sequencer          102
-mode copy                                               copy register to south      96
-Y writes on the mode banks' port 0                      sequencer to port 0         107
-normalizer writes on the mode banks' port 0             normalizer to port 0        111
-mode port-0 grant                                       port 0 to north             1
-VARMEAN sweep writes on port 0, and grant               both                        26
-FRAME sweep reads on port 0 (request, data, grant)      both                        26
+mode banks' port-1 read data                            port 1 to north             96
+mode banks' port-1 address and enable                   north to port 1             27
+VARMEAN port 1 (address, enable, read data)             both                        41
+FRAME port 1, the projection's (address, enable, data)  both                        25
 settings and status                                     none cross                  0
 scan chains (about five chains in and out)              north to south and back     10
 core reset                                              north to south              1
 scan enable                                             north to south              1
 gate enables                                            none cross (gates north)    0
 clocks (clk_core, south cluster's gated clock)          north to south              2
-total                                                                               653
+total                                                                               475
 ======================================================  ==========================  =====
 
-VARMEAN's variance reads use port 1 and stay on the north side. The scan
-count is an estimate: the south cluster has 4,812 of the 17,824 registers
-(``make synth`` of the RTL of commit 8fdf2c2, 87,101 cells), about 4.3
-chains' worth of the 16, and the chains are stitched by location. The groups
-beyond the partition's own (command word, broadcast, lane settings, sums,
-flags, variance tone index and value and mode copy, 266 nets together) are
-the mode banks' port 0,
-which the sequencer and normalizer reach from the north, and the south
-lanes' Y rows, which come north to the Y write register. Placing that
-register at port 0 would carry the north Y rows (102) across instead, so it
-changes nothing. Channel widths and the crossing budget follow from this list
-in the flow.
+With the row placed R0, port 0 faced south, and the Y writes (107), the
+normalizer writes (111), the port-0 grant (1) and VARMEAN's and FRAME's sweep
+traffic (26 and 26) crossed, together with the mode copy (96), 653 nets. MX
+keeps all of these north and moves the port-1 reads south instead. The
+mode banks' port-1 data then cross once, from the read registers beside the
+pins to the north cluster and the normalizer's late register, while the mode
+copy register sits beside the pins and feeds the south cluster on its own
+side. Arbitrating the mode banks' port 0 on the north side would have cut
+the R0 list only to about 570, and moving the normalizer south would have
+brought its settings, status and sequencer handshakes across and its writes
+back across with MX. The scan count is an estimate: the south cluster has
+4,812 of the 17,824 registers, about 4.3 chains' worth of the 16, and the
+chains are stitched by location.
+
+The placed design of *Outline at four lanes* (run F) counts 597 nets across
+the row, 122 more than the list. The lane settings, which drive every row of
+both south lanes, come out of the repair as buffer trees whose branches
+cross one by one (64 nets for 16 bits), and about 60 single repair nets
+cross at other places. The flow sizes the channels for the list (475 nets,
+73.14 um). Sized for 600 nets (92.00 um) they carried the count alone, but
+the ends shrank to 63.94 um, the placed count rose to 607, and the worst
+setup slack at global routing fell from -0.446 to -1.236 ns, on the paths
+from ingest to the projection (run G of that record).
 
 Power grid
 ==========

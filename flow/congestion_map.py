@@ -1,8 +1,8 @@
 """Congestion map of a global route: python3 flow/congestion_map.py DEF REPORT PICTURE.png
 
 The SRAMs are drawn grey from the DEF, and every gcell edge of the router's congestion report
-in red, darker with more tracks over capacity (horizontal edges in the red channel's upper
-rows of the cell, vertical ones in its lower rows are not told apart).
+in red, darker with more tracks over its adjusted capacity. Horizontal and vertical edges are
+drawn alike.
 """
 import re
 import struct

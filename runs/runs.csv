@@ -67,3 +67,11 @@ crossing_buffers_a,7204ec6,signoff,0.018,,0.113,5858 over adjusted capacity at f
 crossing_buffers_b,7204ec6,signoff,-0.103,-0.425,0.122,5687 over adjusted capacity at first route,0,,as committed (550 um); 620 crossing nets; 1 slew miss at ss (u_frame.read1_pending SCE 0.85 ns); flow clk_core 4.93 ns skew 0.36 ns slow
 clock_tree_levels,28cef6d,routed_check,,,,,,,trunk t2 on the eight-lane placement; clk_core 3.45 to 4.48 ns skew 1.03 ns slow; trunk level 3.47 ns against 1.6; 8 clock pins over 0.75 ns slew
 landing_dry_run,ffbbc40,final,0.085,,0.122,,0,6460220,make test on a clean clone with an empty HOME in 848 s: eight-lane RTL with the crossing buffers and spare landings; flow's own routed slack at slow and hold at fast; 853 nets cross the middle row against a budget of 1056; equivalence of the routed netlist exit 0
+outline_four_lanes_a,3b0a435,5_1_global_route,,,,23138 edges short of free tracks; 13% of the die over,,,55% outline (2888.34 x 1925.76 um) with the eight-lane floorplan; 610 crossing nets of 690; 1047 nets across the north COV row against 409 tracks
+outline_four_lanes_b,3b0a435,5_1_global_route,,,,115061 edges short of free tracks; 57% of the die over,,,uncommitted trial: MX middle row and strip regions; 1523 crossing nets; unplaced repair cells kept out of every region
+outline_four_lanes_c,3b0a435,5_1_global_route,,,,98294 edges short of free tracks; 53% of the die over,,,uncommitted trial: ends north of the centre line; 1455 crossing nets; repair buffers in the north strip
+outline_four_lanes_d,3b0a435,5_1_global_route,-5.208,-16.420,0.104,0 edges short; 6263 tracks over 115% of adjusted capacity,,4447208,uncommitted trial: regions dropped after global placement; 856 crossing nets; ingest to projection path crossed the die four times
+outline_four_lanes_e,3b0a435,5_1_global_route,-0.936,-1.451,0.092,0 edges short; 13901 tracks over 115% of adjusted capacity,,4469115,uncommitted trial: logic labelled from the register it feeds; 631 crossing nets of 720
+outline_four_lanes_f,409a2d8,5_1_global_route,-0.446,-2.536,0.103,0 edges short; 5032 tracks over 115% of adjusted capacity,,4443992,2918.24 x 1944.80 um; 55.4% of the rows; 597 crossing nets of 740; clk_core 5.39 ns insertion 1.245 ns skew at slow
+outline_four_lanes_f,409a2d8,routed_check,0.162,,0.049,,0,,make check_route passes; setup at slow and hold at fast on the flow's extraction; clk_core skew 1.16 ns
+outline_four_lanes_g,409a2d8,5_1_global_route,-1.236,-21.751,0.105,0 edges short; 6737 tracks over 115% of adjusted capacity,,,uncommitted trial: channels for 600 nets (92.00 um); 607 crossing nets of 742; routed setup -0.158 ns at slow
