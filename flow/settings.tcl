@@ -69,7 +69,7 @@ set north_strip 60.0
 set crossing_nets 475
 set crossing_layers {met2 met4}
 # Share of the rows between the COV rows that lies north of the middle row. The north cluster,
-# sequencer and normalizer hold about 2.4 times the cell area of the south cluster.
+# sequencer and normalizer hold about 2.3 times the cell area of the south cluster.
 set north_share 0.75
 set die_limit_um2 7.0e6
 
