@@ -72,3 +72,11 @@ crossing_budget,4fce34b,final,0.178,0,0.109,2197 over adjusted capacity after th
 clock_path_t4,01d304e,5_1_global_route,-0.983,-8.799,0.057,6719 over adjusted capacity; all edges with free tracks,,,trunk t4 on the first four-lane placement; clk_core 4.056 ns skew 0.690 ns slow on global routes; trunk level 2.741 ns against 1.6; 3 clock pins over 0.75 ns slew; not routed
 trunk_default,a973c16,signoff,0.043,0,0.109,2077 over adjusted capacity at the end of global routing; all edges with free tracks,0,4435364,clock trunk as the default on the four-lane layout with the crossing corridors; signoff --only slack and electrical: setup and hold met at every corner and 1 slew miss (clock pair inverter 0.778 ns at ss); make check_clock_tree clk_core 2.940 to 3.528 ns skew 0.588 ns slow and fails on the trunk and leaf levels; make check_spares fails on 29 and 13 cells
 signoff_four_lanes,18ee66e,signoff,0.321,0,0.121,,0,6460220,first whole sign-off at four lanes: SIGNOFF FAIL only on stale eight-lane pending rows and record; 0 slew and capacitance misses; power 205 mW; clock check clk_core 3.205 to 3.741 ns skew 0.536 ns at ss but no taps and data inverters in the library tree
+outline_four_lanes_a,3b0a435,5_1_global_route,,,,23138 edges short of free tracks; 13% of the die over,,,55% outline (2888.34 x 1925.76 um) with the eight-lane floorplan; 610 crossing nets of 690; 1047 nets across the north COV row against 409 tracks
+outline_four_lanes_b,3b0a435,5_1_global_route,,,,115061 edges short of free tracks; 57% of the die over,,,uncommitted trial: MX middle row and strip regions; 1523 crossing nets; unplaced repair cells kept out of every region
+outline_four_lanes_c,3b0a435,5_1_global_route,,,,98294 edges short of free tracks; 53% of the die over,,,uncommitted trial: ends north of the centre line; 1455 crossing nets; repair buffers in the north strip
+outline_four_lanes_d,3b0a435,5_1_global_route,-5.208,-16.420,0.104,0 edges short; 6263 tracks over 115% of adjusted capacity,,4447208,uncommitted trial: regions dropped after global placement; 856 crossing nets; ingest to projection path crossed the die four times
+outline_four_lanes_e,3b0a435,5_1_global_route,-0.936,-1.451,0.092,0 edges short; 13901 tracks over 115% of adjusted capacity,,4469115,uncommitted trial: logic labelled from the register it feeds; 631 crossing nets of 720
+outline_four_lanes_f,409a2d8,5_1_global_route,-0.446,-2.536,0.103,0 edges short; 5032 tracks over 115% of adjusted capacity,,4443992,2918.24 x 1944.80 um; 55.4% of the rows; 597 crossing nets of 740; clk_core 5.39 ns insertion 1.245 ns skew at slow
+outline_four_lanes_f,409a2d8,routed_check,0.162,,0.049,,0,,make check_route passes; setup at slow and hold at fast on the flow's extraction; clk_core skew 1.16 ns
+outline_four_lanes_g,409a2d8,5_1_global_route,-1.236,-21.751,0.105,0 edges short; 6737 tracks over 115% of adjusted capacity,,,uncommitted trial: channels for 600 nets (92.00 um); 607 crossing nets of 742; routed setup -0.158 ns at slow
