@@ -1,6 +1,6 @@
 --- a/rtl/cmd_project.sv
 +++ b/rtl/cmd_project.sv
-@@ -440,9 +440,12 @@
+@@ -449,14 +449,20 @@
    end
  
    // Output word
@@ -13,10 +13,7 @@
 +  logic [15:0] phase_limit;
 +  logic [15:0] phase_saturated;
    logic [15:0] phase_field;
-   logic [2:0]  amplitude_index;
    logic [31:0] phase_word;
-@@ -450,7 +453,10 @@
-   logic [31:0] amplitude_word;
  
    assign out_of_range = queue_value[0][25:15] != {11{queue_value[0][15]}};
 -  assign phase_field = queue_missing[0] ? 16'd0 : queue_value[0][15:0];
@@ -24,6 +21,6 @@
 +  assign phase_saturated[15] = queue_value[0][25];
 +  assign phase_saturated[14:0] = out_of_range ? phase_limit[14:0] : queue_value[0][14:0];
 +  assign phase_field = queue_missing[0] ? 16'd0 : phase_saturated;
-   assign phase_word = {(word_count[6:0] == 7'd0), 1'b0, word_count[6:0], 6'd0, queue_missing[0], phase_field};
-   assign amplitude_index = word_count[2:0];
-   logic        amplitude_flag;
+   assign phase_word = {word_format[31:17], queue_missing[0], phase_field};
+ 
+   logic [31:0] next_word;

@@ -61,6 +61,8 @@ module cmd_project (
   logic [3:0]   credits_used;
   logic [7:0]   word_count;
   logic         frame_counted;
+  logic         word_ready;
+  logic [31:0]  word_format;
 
   // Output buffer
   logic [31:0]  entry_word0;
@@ -373,7 +375,7 @@ module cmd_project (
 
   assign entry_free = write_select ? !entry_full1 : !entry_full0;
   assign word_is_phase = !word_count[7];
-  assign word_load = out_active & entry_free & (word_count != 8'd134) & (word_is_phase ? (queue_count != 4'd0) : 1'b1);
+  assign word_load = word_ready & entry_free;
   assign queue_pop = word_load & word_is_phase;
   assign transfer = m_clean_tvalid & m_clean_tready;
   assign out_last = read_select ? entry_last1 : entry_last0;
@@ -434,11 +436,15 @@ module cmd_project (
     end
   end
 
+  logic [3:0] queue_count_next;
+
+  assign queue_count_next = queue_write + {3'd0, u_out};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 4'd0;
     end else begin
-      queue_count <= queue_write + {3'd0, u_out};
+      queue_count <= queue_count_next;
     end
   end
 
@@ -447,16 +453,44 @@ module cmd_project (
   // placed in front of the output entries with most of the cycle left.
   logic        out_of_range;
   logic [15:0] phase_field;
-  logic [2:0]  amplitude_index;
   logic [31:0] phase_word;
-  logic [23:0] amplitude;
-  logic [31:0] amplitude_word;
 
   assign out_of_range = queue_value[0][25:15] != {11{queue_value[0][15]}};
   assign phase_field = queue_missing[0] ? 16'd0 : queue_value[0][15:0];
-  assign phase_word = {(word_count[6:0] == 7'd0), 1'b0, word_count[6:0], 6'd0, queue_missing[0], phase_field};
-  assign amplitude_index = word_count[2:0];
+  assign phase_word = {word_format[31:17], queue_missing[0], phase_field};
+
+  logic [31:0] next_word;
+  logic        next_last;
+
+  assign next_word = word_is_phase ? phase_word : word_format;
+  assign next_last = word_count == 8'd133;
+
+  // Word format
+  // Every field that the word count selects is formatted one cycle ahead from the next count,
+  // and so is the condition for loading a word bar a free entry, so each entry bit is one select
+  // behind registers. A phase word's low 17 bits are left 0 here and come from the queue head.
+  logic        out_active_next;
+  logic [7:0]  word_count_next;
+  logic        word_ready_next;
+  logic [2:0]  amplitude_index;
   logic        amplitude_flag;
+  logic [23:0] amplitude;
+  logic [31:0] header_word;
+  logic [31:0] amplitude_word;
+
+  always_comb begin
+    if (frame_counted) begin
+      word_count_next = 8'd0;
+    end else if (word_load) begin
+      word_count_next = word_count + 8'd1;
+    end else begin
+      word_count_next = word_count;
+    end
+  end
+
+  assign out_active_next = out_start | (out_active & !frame_counted);
+  assign word_ready_next = out_active_next & (word_count_next != 8'd134) & (word_count_next[7] | (queue_count_next != 4'd0));
+  assign amplitude_index = word_count_next[2:0];
 
   always_comb begin
     amplitude_flag = 1'b0;
@@ -469,25 +503,29 @@ module cmd_project (
     end
   end
 
+  assign header_word = {(word_count_next[6:0] == 7'd0), 1'b0, word_count_next[6:0], 23'd0};
   assign amplitude_word = {2'b01, amplitude_index, amplitude_flag, 2'b00, amplitude};
-
-  logic [31:0] next_word;
-  logic        next_last;
-
-  assign next_word = word_is_phase ? phase_word : amplitude_word;
-  assign next_last = word_count == 8'd133;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= 8'd0;
+      word_ready <= 1'b0;
+      word_format <= 32'h8000_0000;
       event_wrapped <= 1'b0;
     end else begin
+      word_count <= word_count_next;
+      word_ready <= word_ready_next;
+      word_format <= word_count_next[7] ? amplitude_word : header_word;
       event_wrapped <= queue_pop & out_of_range;
-      if (frame_counted) begin
-        word_count <= 8'd0;
-      end else if (word_load) begin
-        word_count <= word_count + 8'd1;
-      end
+    end
+  end
+
+  // An amplitude word is formatted from the accumulators and valid flags of the cycle before it
+  // is loaded, so neither may change once the next word is an amplitude word.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!word_count_next[7] || !(flush | m_fit | out_start));
+      assert (word_ready == (out_active & (word_count != 8'd134) & (word_is_phase ? (queue_count != 4'd0) : 1'b1)));
     end
   end
 
