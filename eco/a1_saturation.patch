@@ -1,6 +1,6 @@
 --- a/rtl/cmd_project.sv
 +++ b/rtl/cmd_project.sv
-@@ -449,14 +449,20 @@
+@@ -452,14 +452,20 @@
    end
  
    // Output word

@@ -61,7 +61,8 @@ module cmd_project (
   logic [3:0]   credits_used;
   logic [7:0]   word_count;
   logic         frame_counted;
-  logic         word_ready;
+  logic         words_formatted;
+  logic         queue_filled;
   logic [31:0]  word_format;
 
   // Output buffer
@@ -375,7 +376,7 @@ module cmd_project (
 
   assign entry_free = write_select ? !entry_full1 : !entry_full0;
   assign word_is_phase = !word_count[7];
-  assign word_load = word_ready & entry_free;
+  assign word_load = out_active & entry_free & !words_formatted & (word_is_phase ? queue_filled : 1'b1);
   assign queue_pop = word_load & word_is_phase;
   assign transfer = m_clean_tvalid & m_clean_tready;
   assign out_last = read_select ? entry_last1 : entry_last0;
@@ -443,8 +444,10 @@ module cmd_project (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 4'd0;
+      queue_filled <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
+      queue_filled <= queue_count_next != 4'd0;
     end
   end
 
@@ -467,11 +470,10 @@ module cmd_project (
 
   // Word format
   // Every field that the word count selects is formatted one cycle ahead from the next count,
-  // and so is the condition for loading a word bar a free entry, so each entry bit is one select
-  // behind registers. A phase word's low 17 bits are left 0 here and come from the queue head.
-  logic        out_active_next;
+  // and the load's compares of the word and queue counts are registered too, so each entry bit
+  // is one select behind registers. A phase word's low 17 bits are left 0 here and come from the
+  // queue head.
   logic [7:0]  word_count_next;
-  logic        word_ready_next;
   logic [2:0]  amplitude_index;
   logic        amplitude_flag;
   logic [23:0] amplitude;
@@ -488,8 +490,6 @@ module cmd_project (
     end
   end
 
-  assign out_active_next = out_start | (out_active & !frame_counted);
-  assign word_ready_next = out_active_next & (word_count_next != 8'd134) & (word_count_next[7] | (queue_count_next != 4'd0));
   assign amplitude_index = word_count_next[2:0];
 
   always_comb begin
@@ -509,12 +509,12 @@ module cmd_project (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= 8'd0;
-      word_ready <= 1'b0;
+      words_formatted <= 1'b0;
       word_format <= 32'h8000_0000;
       event_wrapped <= 1'b0;
     end else begin
       word_count <= word_count_next;
-      word_ready <= word_ready_next;
+      words_formatted <= word_count_next == 8'd134;
       word_format <= word_count_next[7] ? amplitude_word : header_word;
       event_wrapped <= queue_pop & out_of_range;
     end
@@ -525,7 +525,8 @@ module cmd_project (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!word_count_next[7] || !(flush | m_fit | out_start));
-      assert (word_ready == (out_active & (word_count != 8'd134) & (word_is_phase ? (queue_count != 4'd0) : 1'b1)));
+      assert (words_formatted == (word_count == 8'd134));
+      assert (queue_filled == (queue_count != 4'd0));
     end
   end
 
