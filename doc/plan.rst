@@ -201,13 +201,14 @@ limit. The registered ports add none. At edge 0 tone 127 is loaded into
 ingest's input register, which is stage 1 itself and requests the mean read
 at edge 1 as before. At edge 15 the word is loaded from the queue head into
 the output entry that the write select names, on an enable made from
-registers in the cycle before (the entry's full flag, the write select, the
-queue count and the word count), exactly where the output register used to
-load. The entry drives m_clean_tdata through the output mux, with no register
-between, so the word is offered from edge 15 and transferred at edge 16 with
-m_clean_tready high. The unit bench of ingest and projection gives 16 in
-every run with the output ready, and so does every top-level bench run that
-measures the figure (clean_latency_cycles, Verification).
+registers in the cycle before (the entry's full flag, the write select and
+flags registered from the queue count and the word count), exactly where the
+output register used to load. The entry drives m_clean_tdata through the
+output mux, with no register between, so the word is offered from edge 15
+and transferred at edge 16 with m_clean_tready high. The unit bench of ingest
+and projection gives 16 in every run with the output ready, and so does every
+top-level bench run that measures the figure (clean_latency_cycles,
+Verification).
 
 The sequencer and lanes are built for 4 lanes only, one lane for each pair of
 covariance banks, and do not elaborate with another LANES.
@@ -505,6 +506,20 @@ m_clean_tdata, so that no flop drives all 33 selects. m_clean_tready reaches
 only the two full flags, the read select and its copies, and the frame-sent
 flag.
 
+Everything that the word count decides is formatted one cycle ahead. From
+the word count and queue count that the next edge will load, the output
+stage registers the word's header or, for an amplitude word, the whole word
+with the amplitude selected from the six accumulators (``word_format``), and
+the two compares that the load needs (``words_formatted`` for the end of
+the frame's 134 words, ``queue_filled`` for a word in the queue). An entry
+bit is then one select behind registers: a phase bit takes the queue head
+(0 for a missing tone) in a phase word and ``word_format`` otherwise. The formatted
+word is the one the old formatter gave at the load, because the amplitudes
+and their valid flags never change once the next word is an amplitude word
+(an assertion in the projection checks this). On the four-lane layout of
+18ee66e the worst path into the phase bits ran from the word count through
+its decode and the amplitude select, about 6.4 ns of logic.
+
 ==================================  ====  ============================================================
 register                            bits  loaded
 ==================================  ====  ============================================================
@@ -514,6 +529,9 @@ entry_full0, entry_full1            1     set by a load, cleared by the transfer
 write_select                        1     toggles on every load
 read_select                         1     toggles on every transfer, selects m_clean_tvalid
 byte_select                         4     copies of read_select, each selects one byte of m_clean_tdata
+word_format                         32    every cycle, the word for the next word count (low 17 bits 0 in a phase word)
+words_formatted                     1     every cycle, the next word count is 134
+queue_filled                        1     every cycle, the next queue count is not 0
 frame_counted                       1     the transfer of a frame's last word
 ==================================  ====  ============================================================
 
@@ -1120,10 +1138,42 @@ two changes are specified in Revision A1. A0 provides for them as follows.
   inside ingest and uses the spare flop on an ungated clk_core leaf beside it.
 
 A0 must leave at least 3.0 ns of setup slack at the slow corner into the
-phase bits of both output entries and at the flag's site. The entries'
-enables come from registers, so the paths that A1 lengthens, from the queue
-head through ``out_of_range`` and the phase field, are the ones that set
-that slack. It has not been measured at four lanes yet.
+phase bits of both output entries and at the flag's site. On the four-lane
+layout of 18ee66e ``make check_spares`` read 2.127 ns into the phase bits,
+on a path from the word count through the output formatting, and 3.875 ns
+at the flag's site. The output word is therefore formatted one cycle ahead
+(Projection and output), so the phase bits are one select behind registers
+and their enables one gate behind registers. Static timing of the
+synthesized netlists (ideal clocks, no wires, ss, the constraints'
+uncertainty and derates) gives these worst setup slacks. Both netlists came
+from the project's synthesis script, the old one with three threads (87,040
+cells) and the new one with three (87,125 cells, 34 registers more). The
+layout has not been measured with this change yet.
+
+===============================================  ===============  ===================
+path                                             RTL of 5adaace   formatted one ahead
+===============================================  ===============  ===================
+into the phase bits of both output entries       5.473 ns         6.114 ns
+from the queue head into the phase bits          7.007 ns         7.709 ns
+into bits 16 to 31 of both output entries        5.176 ns         6.114 ns
+through ``u_project.out_of_range``               6.395 ns         6.404 ns
+through ``event_mismatch``                       6.100 ns         6.470 ns
+===============================================  ===============  ===================
+
+The worst path into the phase bits now runs from an entry's full flag
+through the enable (fan-out 33 for each entry) to the entry's mux. A1's
+saturation adds its mux2 on the queue head's path, which has 1.6 ns more.
+A version that also registered the whole load condition bar the full flag
+gave 6.087 ns and 88,412 cells, so it was not kept.
+
+The CLEAR strobe of the flag (``clear_reserved``) keeps its single cycle
+from ``clear_pulse[9]`` in the register file to ingest. A register on the way
+would clear the flag one cycle after the counters' pulse, so a gap in the
+cycle of the clear would be lost, and delaying the mismatch event with it
+would move STATUS bit 7 to two cycles after MISMATCHES. Both break the
+flag's rules (*Akikiki-CMD interface*, Revision A1). Its slack is a matter
+of placement. The strobe ends in a kept buffer with an open output in A0, so
+timing reads no path through it until A1 connects the flag.
 
 Revision A1
 ===========
@@ -1371,8 +1421,8 @@ output registers to m_clean_tdata, m_clean_tvalid    3.535 ns         2.909 ns
 ===================================================  ===============  ================
 
 The 4.885 ns into the output entries stands against the 3.0 ns that
-revision A1 needs there. The layout's wires and clock tree will take part of
-it, and it has not been measured on a layout at four lanes.
+revision A1 needs there. The four-lane layout left 2.127 ns of it, and the
+output word is now formatted one cycle ahead (Spare cells and revision A1).
 
 Known limitations
 =================
