@@ -270,10 +270,13 @@ dict for {cell target} $read_cells {
 }
 puts "Read registers: [dict size $read_cells] cells moved in front of their bank pins"
 
-# The regions end with global placement. The repairs of the later stages add cells that join no
-# group, and the legalizer would keep those out of every region, so they piled up in the north
-# strip.
+# The strip regions end with global placement. The repairs of the later stages add cells that
+# join no group, and the legalizer would keep those out of every region, so they piled up in the
+# north strip. The crossing columns stay, so that only crossing buffers and taps stand there.
 foreach group [[block] getGroups] {
+    if {[$group getName] eq "crossing_columns"} {
+        continue
+    }
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     if {$region ne "NULL"} {

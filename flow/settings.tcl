@@ -65,7 +65,8 @@ set north_strip 60.0
 # Every net between the two logic strips crosses the middle row in its channels or round its
 # ends, since the banks block met1 to met3 and their rings met4. The floorplan sizes the four
 # channels for the nets of the specification's crossing list, at crossing_share of their
-# vertical tracks on these layers.
+# vertical tracks on these layers. The list counts 475; the placed design adds about 130 nets of
+# repair trees on the lane settings, which crossed 605 against a budget of 604 on 475.
 set crossing_nets 475
 set crossing_layers {met2 met4}
 # Share of the rows between the COV rows that lies north of the middle row. The north cluster,
@@ -183,7 +184,7 @@ set clock_pair_taps 2
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.25
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
-# the routed wires
+# the routed wires: on the 55% outline the routed skew came out 0.33 ns above the balance window
 set clock_balance_margin 0.25
 set clock_tap_pitch 800.0
 set clock_tap_loads 400
@@ -212,9 +213,10 @@ set clock_skew_limit 0.6
 # driver, so the router has no reason to take it round. Each opening takes nets up to a share
 # of its vertical tracks, and the columns are kept free of every other cell.
 set crossing_buffer sky130_fd_sc_hd__buf_8
-# Width of the corridor beside each end bank's keep-out, sized from the count of crossing nets;
-# a channel's column lies between its keep-outs.
-set crossing_column 80.0
+# Width of the corridor beside each end bank's keep-out; a channel's column lies between its
+# keep-outs. The channels are sized for the whole crossing list, so the ends keep only a
+# corridor of one keep-out and hold ingest and the projection.
+set crossing_column 20.0
 set crossing_share 0.5
 set crossing_inset 6.0
 
