@@ -76,3 +76,19 @@ a1_four_lanes_received,1cd2da2,a1_route,,,,,2,,A1 stages as received on the four
 a1_four_lanes_freed,86ec911,a1_route,-0.847,-7.845,0.120,,0,,landings fixed and the two muxes left out; clean only after the antenna fallback freed the nets held within 30 um; 26 untouched nets moved; frozen li1 14 new mcon vias on them; output-group muxes 480 um from the phase gates
 a1_four_lanes,be24da8,a1_route,-0.755,-5.138,0.120,,0,,every other net held (118455); mux2 nearest each phase gate; second attempt after 3 spares left out; 0 antennas; no via moved; check_a1_nets and check_a1_spares pass (23 gates 1 flop); frozen passes li1 with 0 changes; equiv 17828 of 17828 registers in 63 s
 a1_four_lanes_equiv,95da02c,equiv_job,,,,,,,make check_equiv_a1 on the four-lane A1 against the patched RTL with A0's synthesis stages as hints: exit 2 after 3595 s; 112 compare points of _9972_ undecided
+outline_four_lanes_a,3b0a435,5_1_global_route,,,,23138 edges short of free tracks; 13% of the die over,,,55% outline (2888.34 x 1925.76 um) with the eight-lane floorplan; 610 crossing nets of 690; 1047 nets across the north COV row against 409 tracks
+outline_four_lanes_b,3b0a435,5_1_global_route,,,,115061 edges short of free tracks; 57% of the die over,,,uncommitted trial: MX middle row and strip regions; 1523 crossing nets; unplaced repair cells kept out of every region
+outline_four_lanes_c,3b0a435,5_1_global_route,,,,98294 edges short of free tracks; 53% of the die over,,,uncommitted trial: ends north of the centre line; 1455 crossing nets; repair buffers in the north strip
+outline_four_lanes_d,3b0a435,5_1_global_route,-5.208,-16.420,0.104,0 edges short; 6263 tracks over 115% of adjusted capacity,,4447208,uncommitted trial: regions dropped after global placement; 856 crossing nets; ingest to projection path crossed the die four times
+outline_four_lanes_e,3b0a435,5_1_global_route,-0.936,-1.451,0.092,0 edges short; 13901 tracks over 115% of adjusted capacity,,4469115,uncommitted trial: logic labelled from the register it feeds; 631 crossing nets of 720
+outline_four_lanes_f,409a2d8,5_1_global_route,-0.446,-2.536,0.103,0 edges short; 5032 tracks over 115% of adjusted capacity,,4443992,2918.24 x 1944.80 um; 55.4% of the rows; 597 crossing nets of 740; clk_core 5.39 ns insertion 1.245 ns skew at slow
+outline_four_lanes_f,409a2d8,routed_check,0.162,,0.049,,0,,make check_route passes; setup at slow and hold at fast on the flow's extraction; clk_core skew 1.16 ns
+outline_four_lanes_g,409a2d8,5_1_global_route,-1.236,-21.751,0.105,0 edges short; 6737 tracks over 115% of adjusted capacity,,,uncommitted trial: channels for 600 nets (92.00 um); 607 crossing nets of 742; routed setup -0.158 ns at slow
+outline_integrated_h,f5300c7,routed_check,-0.055,-0.483,0.065,0 edges short,0,5676000,55% outline with the crossing columns kept; 605 crossing nets against 604; clk_core 3.031 to 3.713 ns skew 0.682 ns at ss; RTL without the early output format
+outline_integrated_i,f5300c7,5_1_global_route,,,,3219 edges short,,,channels for 520 nets and balance margin 0.40 with the early output format; 4003 nets across x 752 to 1690 um over 3119 tracks
+outline_integrated_j,f5300c7,5_1_global_route,,,,2948 edges short,,,channels for 475 nets and balance margin 0.40 with the early output format; 636 crossing nets against 604
+outline_integrated_k,f5300c7,5_1_global_route,,,,4590 edges short,,,channels for 500 nets and balance margin 0.40; 654 crossing nets against 624
+outline_integrated_l,f5300c7,5_4_landings,,,,4 edges short,,,balance margin 0.25 with the early output format; routed but one spare pin lost its landing; 636 crossing nets against 604
+outline_integrated_m,f5300c7,5_1_global_route,,,,3941 edges short,,,channels for 490 nets; 637 crossing nets against 620
+outline_integrated_n,f5300c7,routed_check,-0.022,-0.022,0.108,,0,6460220,the outline's floorplan on the frozen die with a 124 um spare pitch; 662 crossing nets against 604
+outline_integrated_o,272d62f,routed_check,0.154,,0.112,,0,6460220,flow of bccddce with the ten-word queue (b791c9a) and the early output format (272d62f); 933 crossing nets against 843

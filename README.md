@@ -11,16 +11,20 @@ A0 through spare cells: cleaned phases saturate, and a sticky flag reports tone-
 
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
-**Status: neither revision is signed off.** Revision A0 now has four lanes in two lane clusters
-and registered port paths (87,040 synthesized cells, RTL not yet frozen again). Its first whole
-sign-off (runs/signoff_four_lanes.rst), on the layout that the flow of commit 18ee66e built on
-the frozen sixteen-lane outline with the library's clock tree, passed every item but the
+**Status: neither revision is signed off.** Revision A0 now has four lanes in two lane clusters,
+registered port paths and a ten-word output queue (about 87,100 synthesized cells). Its first
+whole sign-off (runs/signoff_four_lanes.rst), on the layout that the flow of commit 18ee66e built
+on the frozen sixteen-lane outline with the library's clock tree, passed every item but the
 eight-lane pending rows, which it found nothing under and which have since been removed, and
 record. That layout is the one in the picture. Since then the flow builds the clock trunk of the
 specification by default and keeps the middle row's crossing columns free of logic
-(runs/clock_path_four_lanes.rst, runs/crossing_budget.rst), and the 55% outline is being
-judged. Revision A1 has its model, cases, bench and patches at four lanes, but no A1 layout on
-the four-lane A0 exists yet; the A1 figures below are those of the eight-lane A0.
+(runs/clock_path_four_lanes.rst, runs/crossing_budget.rst); no whole sign-off has run on a
+layout of that flow. The 55% outline routed in some runs but none passed the landing checks
+(runs/outline_four_lanes.rst, runs/outline_integration.rst), so the flow keeps the frozen
+outline. Revision A1 is built on the four-lane A0 by scripted stages (runs/a1_four_lanes.rst):
+its route keeps every other net's wires, its frozen check and XOR are clean through li1 and
+sign-off's equiv decides every register, but its changed paths miss setup at ss and it adds
+slew and capacitance misses on its own nets.
 
 ## Targets and results
 
@@ -37,12 +41,12 @@ the four-lane A0 exists yet; the A1 figures below are those of the eight-lane A0
 | outline | 3:2, under 7 mm2, die_area_um2 at most 6,460,223 | 3,112.82 x 2,075.36 um, 6.46 mm2 | | met |
 | static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.15% VPWR, 0.13% VGND at 205 mW, an estimate since the SRAM models are typical only | | met |
 | spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.67% (2,196 gates, 94 flops, 292 ties), every cell within both distances (`make check_spares`, layout of 18ee66e) | | met |
-| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 2.127 ns into the output entries' phase bits; 5.115 ns through the saturation select; 3.875 ns at the flag's site | | not met |
+| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 2.127 ns into the output entries' phase bits; 5.115 ns through the saturation select; 3.875 ns at the flag's site (layout of 18ee66e) | | not met |
 | frame throughput | `bench_frame_cycles` at most 8,192 | 6,570 (sign-off bench at 18ee66e) | A1's RTL passes the same eleven runs | met |
 | first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 | | met, no margin |
-| size | about 90,000 cells, the four-lane count replacing it | 87,040 synthesized cells at `LANES = 4` | | met |
+| size | about 90,000 cells, the four-lane count replacing it | 87,040 synthesized cells at `LANES = 4` (RTL of 18ee66e; the ten-word output queue adds 54 flops) | | met |
 | routing, antennas, DRC, LVS | no violation | 0 router violations, antennas, DRC and LVS clean | eight-lane: the same | A0 met |
-| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1 | | eight-lane A0: 23 gates and 1 flop, XOR equal through li1; not built on the four-lane A0 | open |
+| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1, A0's targets | | 23 gates and 1 flop (`make check_a1_spares`); every other net keeps its wires (`make check_a1_nets`); frozen and XOR clean through li1; sign-off's equiv passes against A0's synthesized netlist with A1's changes, the project's job ends undecided; setup -0.671 ns at ss on the changed paths, 64 slew and 3 capacitance pins on its 11 nets (runs/a1_four_lanes.rst) | not met |
 
 ## What is closed and what is open
 
@@ -57,7 +61,9 @@ Closed:
   registered command word a cycle and one registered broadcast from the sequencer. Every clock
   gate's enable comes from a register. Ingest's input register is the source of every enable
   that the phase stream decides, and the output stage is a two-entry buffer whose data
-  registers load on enables made from registers.
+  registers load on enables made from registers. The output queue holds ten words, so the
+  cleaned output sends one word a cycle with the output ready, and every bench run holds it to
+  that rate (doc/verification.rst, Output rate).
 - The bit-exact reference model, its cases and the top-level testbench at four lanes: eleven
   runs pass in the simulator and in sign-off, burst traffic and the power step inside a pass
   among them; coverage 99.8% of lines and 99.0% of branches; mutants 29 of 30 over all modules and 16 of 20 in
@@ -73,16 +79,24 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure and cause):
 
-- Starting utilization, 36.7% against 55%: the 55% outline at four lanes (about 2,878 x
-  1,918 um, with 40 um channels in the covariance rows) with the clusters placed in their
-  strips is being judged.
+- Starting utilization, 36.7% of the frozen outline against 55%. The 55% outline at four lanes
+  (about 2,918 x 1,945 um) routed with the clusters held to their strips, but the landing checks
+  failed on the middle row's crossing count (605 against 604 and more), setup (-0.055 ns in the
+  flow's own timing) and the clock skew (0.682 ns at ss); three attempts before the integration
+  and six after it are recorded with their causes (runs/outline_four_lanes.rst,
+  runs/outline_integration.rst).
 - The clock check: the trunk built to the level budgets (now the flow's default) keeps insertion
   and skew within their limits on its layout but misses the trunk and leaf budgets at ss, and
   sign-off finds one clock pin 28 ps over the slew limit there (runs/clock_path_four_lanes.rst).
 - The spare reach on the layout with the crossing columns, which no spare may enter
   (`make check_spares`, pending row spares).
-- Revision A1's reserve of 3.0 ns into the output entries (2.127 ns), and revision A1 itself on
-  the four-lane A0.
+- Revision A1's reserve of 3.0 ns into the output entries (2.127 ns). Formatting the output word
+  a cycle ahead took the word counter's decode off that path in synthesis, but raised the
+  crossing count above its budget on both floorplans, so it is kept in the history and not in
+  the RTL (runs/outline_integration.rst).
+- Revision A1: the changed paths miss setup at ss by 0.671 ns, A1 adds 64 slew and 3 capacitance
+  pins on the nets it changes, and the project's equivalence job on A1 ends undecided; no whole
+  sign-off of A1 at four lanes has run.
 - Mutant 19 (a reduction valid pipeline without reset, flushed by every core reset) and four
   control survivors; doc/verification.rst gives their reasons.
 - Known limitations of the design (doc/plan.rst): the exponent starts at 0 after a core reset
