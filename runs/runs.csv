@@ -92,3 +92,5 @@ outline_integrated_l,f5300c7,5_4_landings,,,,4 edges short,,,balance margin 0.25
 outline_integrated_m,f5300c7,5_1_global_route,,,,3941 edges short,,,channels for 490 nets; 637 crossing nets against 620
 outline_integrated_n,f5300c7,routed_check,-0.022,-0.022,0.108,,0,6460220,the outline's floorplan on the frozen die with a 124 um spare pitch; 662 crossing nets against 604
 outline_integrated_o,272d62f,routed_check,0.154,,0.112,,0,6460220,flow of bccddce with the ten-word queue (b791c9a) and the early output format (272d62f); 933 crossing nets against 843
+landing_dry_run_4,85a4463,final,0.159,,0.114,,0,6460220,make test on a clean clone with an empty HOME in 762 s: four-lane RTL with clusters and registered port paths and the ten-word output queue; 738 crossing nets against 843; equivalence of the routed netlist exit 0 in 22 s
+signoff_trunk,85a4463,signoff,0.281,0,0.111,,,6460220,whole sign-off of the landing checks' layout with the clock trunk: placement fails (12 crossing buffers outside their region) and clocks fail (98 clock pins over 150 ps at tt); 1 clock slew miss at ss; DRC LVS rtl not finished when recorded

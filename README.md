@@ -18,8 +18,10 @@ on the frozen sixteen-lane outline with the library's clock tree, passed every i
 eight-lane pending rows, which it found nothing under and which have since been removed, and
 record. That layout is the one in the picture. Since then the flow builds the clock trunk of the
 specification by default and keeps the middle row's crossing columns free of logic
-(runs/clock_path_four_lanes.rst, runs/crossing_budget.rst); no whole sign-off has run on a
-layout of that flow. The 55% outline routed in some runs but none passed the landing checks
+(runs/clock_path_four_lanes.rst, runs/crossing_budget.rst). The whole sign-off of that flow's
+layout at 85a4463 (runs/signoff_trunk.rst) meets setup and hold but fails placement (12 crossing
+buffers outside their region) and the clock slew at the typical corner, so the trunk is worse at
+sign-off than the library's tree was. The 55% outline routed in some runs but none passed the landing checks
 (runs/outline_four_lanes.rst, runs/outline_integration.rst), so the flow keeps the frozen
 outline. Revision A1 is built on the four-lane A0 by scripted stages (runs/a1_four_lanes.rst):
 its route keeps every other net's wires, its frozen check and XOR are clean through li1 and
@@ -85,9 +87,11 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
   flow's own timing) and the clock skew (0.682 ns at ss); three attempts before the integration
   and six after it are recorded with their causes (runs/outline_four_lanes.rst,
   runs/outline_integration.rst).
-- The clock check: the trunk built to the level budgets (now the flow's default) keeps insertion
-  and skew within their limits on its layout but misses the trunk and leaf budgets at ss, and
-  sign-off finds one clock pin 28 ps over the slew limit there (runs/clock_path_four_lanes.rst).
+- The clock tree: the trunk built to the level budgets (now the flow's default) gives clk_core
+  3.131 to 3.834 ns with 0.703 ns of skew at ss on the layout of 85a4463, misses the trunk and
+  leaf budgets, and fails sign-off's clock slew at the typical corner at 98 pins and its slew
+  limit at one pair inverter at ss (runs/signoff_trunk.rst).
+- Placement: 12 crossing buffers end outside the crossing columns' region (runs/signoff_trunk.rst).
 - The spare reach on the layout with the crossing columns, which no spare may enter
   (`make check_spares`, pending row spares).
 - Revision A1's reserve of 3.0 ns into the output entries (2.127 ns). Formatting the output word
