@@ -29,6 +29,20 @@ foreach {master pin} $tie_cells {
 }
 set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
 
+# Crossing columns
+# Each opening's column of rows is one exclusive region, so that no cell is placed there in any
+# legalization but the crossing buffers, which join its group when they are made, and the taps.
+set columns [odb::dbRegion_create [block] crossing_columns]
+$columns setRegionType EXCLUSIVE
+foreach opening [row_openings] {
+    lassign [dict get $opening column] x0 x1
+    odb::dbBox_create $columns [database_units $x0] [database_units [dict get $opening y0]] \
+        [database_units $x1] [database_units [dict get $opening y1]]
+    puts [format "Crossing column %-9s %8.2f to %8.2f um, %d vertical tracks in the opening" \
+        [dict get $opening name] $x0 $x1 [dict get $opening tracks]]
+}
+odb::dbGroup_create $columns crossing_columns
+
 # Output stage of the projection
 # The projection's logic settles at the west end, and its output registers followed it about
 # 2.9 mm from the east pins. A region beside the pins keeps them there, so that the crossing
@@ -43,7 +57,41 @@ set region_y0 [tcl::mathfunc::min {*}[lmap box $pin_boxes { $box yMin }]]
 set region_y1 [tcl::mathfunc::max {*}[lmap box $pin_boxes { $box yMax }]]
 set region [odb::dbRegion_create [block] output_stage]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {[$core xMax] - [database_units $output_stage_width]}] $region_y0 [$core xMax] $region_y1
+
+# The region leaves out the east crossing column, which it would otherwise overlap: the
+# placement check read from the DEF gives each site to one region only, so the crossing buffers
+# there failed it although the database placed them legally.
+set pieces [list [list [expr {[$core xMax] - [database_units $output_stage_width]}] $region_y0 [$core xMax] $region_y1]]
+foreach box [$columns getBoundaries] {
+    set cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set kept {}
+    foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        lassign $cut cx0 cy0 cx1 cy1
+        if {$cx1 <= $x0 || $cx0 >= $x1 || $cy1 <= $y0 || $cy0 >= $y1} {
+            lappend kept $piece
+            continue
+        }
+        if {$cx0 > $x0} {
+            lappend kept [list $x0 $y0 $cx0 $y1]
+        }
+        if {$cx1 < $x1} {
+            lappend kept [list $cx1 $y0 $x1 $y1]
+        }
+        set mx0 [expr {max($x0, $cx0)}]
+        set mx1 [expr {min($x1, $cx1)}]
+        if {$cy0 > $y0} {
+            lappend kept [list $mx0 $y0 $mx1 $cy0]
+        }
+        if {$cy1 < $y1} {
+            lappend kept [list $mx0 $cy1 $mx1 $y1]
+        }
+    }
+    set pieces $kept
+}
+foreach piece $pieces {
+    odb::dbBox_create $region {*}$piece
+}
 set group [odb::dbGroup_create $region output_stage]
 foreach pattern $output_stage_cells {
     foreach inst [[block] getInsts] {
@@ -53,20 +101,6 @@ foreach pattern $output_stage_cells {
     }
 }
 puts "Output stage: [llength [$group getInsts]] registers within $output_stage_width um of the east edge"
-
-# Crossing columns
-# Each opening's column of rows is one exclusive region, so that no cell is placed there in any
-# legalization but the crossing buffers, which join its group when they are made, and the taps.
-set columns [odb::dbRegion_create [block] crossing_columns]
-$columns setRegionType EXCLUSIVE
-foreach opening [row_openings] {
-    lassign [dict get $opening column] x0 x1
-    odb::dbBox_create $columns [database_units $x0] [database_units [dict get $opening y0]] \
-        [database_units $x1] [database_units [dict get $opening y1]]
-    puts [format "Crossing column %-9s %8.2f to %8.2f um, %d vertical tracks in the opening" \
-        [dict get $opening name] $x0 $x1 [dict get $opening tracks]]
-}
-odb::dbGroup_create $columns crossing_columns
 
 global_placement -timing_driven -routability_driven -density $place_density
 save_stage 3_1_global_place
