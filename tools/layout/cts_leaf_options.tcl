@@ -7,3 +7,6 @@ if {$index >= 0} {
 } else {
     lappend cts_options -max_skew 0.1
 }
+
+# Sharper edges at the registers for the typical corner's 150 ps clock pin limit
+lappend cts_options -max_sink_slew 0.14
