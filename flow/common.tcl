@@ -379,6 +379,39 @@ proc add_landings {net points stubs} {
 # layout stages ask that many more nanoseconds of setup slack there than the constraints do.
 # The reserve is the clock pins' own setup uncertainty, which stands in for the clock's; it is
 # never part of the sign-off constraints.
+# Registers that a net reaches through combinational cells
+proc register_fanout {net} {
+    set registers {}
+    set seen [dict create]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend registers $inst
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
 proc reserve_a1_slack {} {
     global setup_uncertainty a1_setup_reserve a1_reserved_registers
     if {$a1_setup_reserve <= 0} {
@@ -394,6 +427,18 @@ proc reserve_a1_slack {} {
     }
     if {![llength $pins]} {
         error "no registers match $a1_reserved_registers"
+    }
+
+    # The registers that the nets A1 rewires reach through logic, where its other changes end
+    global a1_nets
+    foreach name $a1_nets {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            error "no revision A1 net $name"
+        }
+        foreach inst [register_fanout $net] {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
     }
     set_clock_uncertainty -setup [expr {$setup_uncertainty + $a1_setup_reserve}] $pins
     puts "Revision A1 reserve: $a1_setup_reserve ns more setup slack asked at [llength $pins] registers"

@@ -44,11 +44,10 @@ set a1_nets {status_reserved clear_reserved event_mismatch u_project.out_of_rang
 # Kit cells that end the reserved status bit and the clear strobe in ingest
 set a1_cells {u_ingest.u_reserved_tie.u_cell u_ingest.u_clear_end.u_cell}
 # Phase bits of both output entries, where A1's saturation ends, and the setup slack that
-# the layout stages keep there for it above the constraints' own uncertainty. It is off unless
-# A1_SETUP_RESERVE gives it: at 3.0 ns the repair's buffers overflowed global routing
-# (runs/spare_landings.rst).
+# the layout stages keep there for it above the constraints' own uncertainty. The registers
+# that the nets above reach through logic keep it too. A1_SETUP_RESERVE=0 turns it off.
 set a1_reserved_registers {{u_project.entry_word[01]\[[0-9]\]$*} {u_project.entry_word[01]\[1[0-5]\]$*}}
-set a1_setup_reserve [expr {[info exists ::env(A1_SETUP_RESERVE)] ? $::env(A1_SETUP_RESERVE) : 0.0}]
+set a1_setup_reserve [expr {[info exists ::env(A1_SETUP_RESERVE)] ? $::env(A1_SETUP_RESERVE) : 3.0}]
 set setup_uncertainty 0.30
 
 # Floorplan
