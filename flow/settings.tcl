@@ -170,7 +170,9 @@ set clock_balance_step 0.25
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
 # the routed wires
 set clock_balance_margin 0.25
-set clock_tap_pitch 800.0
+# Taps 400 um apart keep each leaf tree to about 20 loads and its root net short: at 800 um
+# the leaf level took up to 1.33 ns at the slow corner, behind root nets of 1.2 mm.
+set clock_tap_pitch 400.0
 set clock_tap_loads 400
 set clock_strip_min 40.0
 set clock_channel_min 30.0
