@@ -14,6 +14,68 @@ set extract_args [list -ext_model_file $slow_rc_rules]
 # The routes of the tree differ from the estimates that it was built and balanced on.
 runner_hook routed_clock_tree
 
+# Tap balance on the routed wires
+# The taps were balanced on global routes, whose estimates for the trunk's long nets differ from
+# their extracted wires by up to half a nanosecond, so a tap far down the trunk can arrive well
+# before one that the estimates padded. On the extracted wires, each tap whose earliest clock
+# pin lies more than the window below the latest pin gets clock buffers ahead of it, and none
+# that would carry its own latest pin past the latest of all. Two rounds take the buffers'
+# real delays into account.
+source flow/clock_balance.tcl
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 2} {incr round} {
+    extract_parasitics {*}$extract_args -for_timing
+    set tap_sinks {}
+    foreach inst [[block] getInsts] {
+        if {[string match clock_*_tap_* [$inst getName]]} {
+            dict set tap_sinks $inst [tree_sinks [output_net $inst]]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap {tap sinks} $tap_sinks { latest_arrival $sinks }]]
+    set floor [expr {$latest - $clock_skew_limit + $routed_balance_margin}]
+    set added 0
+    global_route -start_incremental
+    dict for {tap sinks} $tap_sinks {
+        set earliest [earliest_arrival $sinks]
+        set late [latest_arrival $sinks]
+        set count [expr {int(ceil(($floor - $earliest) / $clock_balance_step))}]
+        while {$count > 0 && $late + $count * $clock_balance_step > $latest} {
+            incr count -1
+        }
+        regexp {^clock_(.+)_tap_[0-9]+$} [$tap getName] -> domain
+        lassign [inst_centre $tap] x y
+        if {$count > 0} {
+            unset_dont_touch [get_cells [$tap getName]]
+            unset_dont_touch [get_nets [[[$tap findITerm A] getNet] getName]]
+        }
+        for {set cell 0} {$cell < $count} {incr cell} {
+            set buffer [insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$tap getName]/A] \
+                -location [list $x [expr {$y + 5.0 + 3.0 * $cell}]] -buffer_name clock_${domain}_routed \
+                -net_name clock_${domain}_routed_net]
+            incr added
+        }
+        if {$count > 0} {
+            set_dont_touch [get_cells [$tap getName]]
+            puts [format "Routed tap balance %d: %s %.3f to %.3f ns, floor %.3f ns, %d cells" $round [$tap getName] \
+                $earliest $late $floor $count]
+        }
+    }
+    set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    foreach inst [[block] getInsts] {
+        if {[string match clock_*_routed* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            [[$inst findITerm X] getNet] setDoNotTouch 1
+        }
+    }
+    puts [format "Routed tap balance %d: latest pin %.3f ns, floor %.3f ns, %d cells added" $round $latest $floor $added]
+    if {!$added} {
+        break
+    }
+}
+
 # Bus clock latency
 # The delay cells at the s_axi_aclk root were matched to clk_core's mean latency on placement
 # estimates; routing moves clk_core further, so cells are added for the rest of the gap.

@@ -170,6 +170,9 @@ set clock_balance_step 0.25
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
 # the routed wires
 set clock_balance_margin 0.25
+# On the extracted wires of the routed stage the window is wider, for what repair and the other
+# corners add.
+set routed_balance_margin 0.15
 # Taps 400 um apart keep each leaf tree to about 20 loads and its root net short: at 800 um
 # the leaf level took up to 1.33 ns at the slow corner, behind root nets of 1.2 mm.
 set clock_tap_pitch 400.0
