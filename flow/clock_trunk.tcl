@@ -99,7 +99,7 @@ proc iterm_location {iterm} {
 # are inverters, so every load keeps its polarity.
 proc build_trunk {net domain offset} {
     global taps strips root_x root_y clock_trunk_cell clock_tap_cell clock_strip_cell clock_driver_cell clock_tap_loads \
-        clock_pair_taps
+        clock_pair_taps clock_relay_span
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -165,9 +165,19 @@ proc build_trunk {net domain offset} {
         }
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
         set inputs {}
+        set strip_x [expr {[lindex $way end] + $offset}]
         foreach iterm $iterms {
-            lassign [insert_level $iterm $clock_strip_cell [expr {[lindex $way end] + $offset}] $y clock_${domain}_strip] \
-                input output
+            # A strip node far from its pair drives it through relays, since one clock buffer
+            # over more than the relay span left the pair's input at 0.83 ns of slew at ss.
+            set load $iterm
+            set pair_x [lindex [iterm_location $iterm] 0]
+            set relays [expr {int(abs($pair_x - $strip_x) / $clock_relay_span)}]
+            for {set relay $relays} {$relay >= 1} {incr relay -1} {
+                set x [expr {$strip_x + ($pair_x - $strip_x) * $relay / ($relays + 1.0)}]
+                lassign [insert_level $load $clock_strip_cell $x $y clock_${domain}_relay] load output
+                lappend trunk_nets $output
+            }
+            lassign [insert_level $load $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
             lappend trunk_nets $output
             lappend inputs $input
         }

@@ -177,6 +177,8 @@ set routed_balance_margin 0.15
 # the leaf level took up to 1.33 ns at the slow corner, behind root nets of 1.2 mm.
 set clock_tap_pitch 400.0
 set clock_tap_loads 400
+# Longest way along a strip from a strip node to its pair without a relay
+set clock_relay_span 1150.0
 set clock_strip_min 40.0
 set clock_channel_min 30.0
 set clock_trunk_detour 1.25
