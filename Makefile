@@ -365,6 +365,19 @@ check_spares_bad_input:
 		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares_bad_input/layout.log 2>&1
 	grep "FAIL: no spare mux2 of its own within 50.0 um of output data bits" $(CHECKS_DIR)/spares_bad_input/layout.log
 
+# A copy of the layout in which spare_flop_10_1, 76 repeaters down the scan_en tree, takes the
+# input of the inverter before its SCE
+.PHONY: check_spares_enable_bad_input
+check_spares_enable_bad_input:
+	@mkdir -p $(CHECKS_DIR)/spares_enable_bad_input
+	INVERT_DEF=$(CHECK_LAST_DEF) INVERT_FLOP=spare_flop_10_1 INVERT_OUT=$(CHECKS_DIR)/spares_enable_bad_input/inverted.def \
+		openroad -no_init -exit tests/spares/invert_enable.tcl > $(CHECKS_DIR)/spares_enable_bad_input/invert.log 2>&1 || \
+		{ tail -n 5 $(CHECKS_DIR)/spares_enable_bad_input/invert.log; exit 1; }
+	! SPARES_INPUT=$(CHECKS_DIR)/spares_enable_bad_input/inverted.def SPARES_CHAINS=$(CHECK_CHAINS) SPARES_MAP=$(CHECK_SPARE_MAP) \
+		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares_enable_bad_input/layout.log 2>&1
+	grep "FAIL: 1 spare flop faults: spare_flop_10_1 SCE on the complement of scan_en" \
+		$(CHECKS_DIR)/spares_enable_bad_input/layout.log
+
 # A copy of the layout in which the first spare output's landing has lost its wire
 .PHONY: check_spares_landing_bad_input check_spares_slack_bad_input
 check_spares_landing_bad_input:

@@ -116,11 +116,22 @@ proc is_clock_gate {inst} {
     return [string match *dlclkp_* [cell_of $inst]]
 }
 
-# Port behind a net through repeaters; gated is set if a clock gate lies on the way
-proc source_port {net gated_name} {
-    upvar $gated_name gated
+proc is_inverter {inst} {
+    return [string match *inv* [cell_of $inst]]
+}
+
+# Port behind a net through repeaters, with the inverters on the way; gated is set if a clock
+# gate lies on the way, and end names the cell where a walk stops short of a port
+# The walk ends only at a net already seen, because the repairs grow the scan_en tree to more
+# than 70 repeaters.
+proc source_port {net gated_name inverters_name end_name} {
+    upvar $gated_name gated $inverters_name inverters $end_name end
     set gated 0
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set inverters 0
+    set end "an open net"
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen [$net getId]]} {
+        dict set seen [$net getId] 1
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [$bterm getName]
@@ -128,16 +139,24 @@ proc source_port {net gated_name} {
         }
         set driver [driver_of $net]
         if {$driver eq "NULL"} {
+            set end "undriven net [$net getName]"
             return ""
         }
         if {[is_clock_gate $driver]} {
             set gated 1
             set net [[$driver findITerm CLK] getNet]
         } elseif {[is_repeater $driver]} {
+            if {[is_inverter $driver]} {
+                incr inverters
+            }
             set net [[$driver findITerm A] getNet]
         } else {
+            set end "[plain [$driver getName]] ([cell_of $driver])"
             return ""
         }
+    }
+    if {$net ne "NULL"} {
+        set end "a loop at net [$net getName]"
     }
     return ""
 }
@@ -433,6 +452,7 @@ if {![dict size $chained]} {
 
 set flop_faults {}
 set ungated_near_ingest {}
+set enable_depth 0
 dict for {name kind} $spares {
     if {$kind ne "flop"} {
         continue
@@ -444,17 +464,26 @@ dict for {name kind} $spares {
         set iterm [$inst findITerm $pin]
         dict set pins $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     }
-    if {[source_port [dict get $pins CLK] gated] ne "clk_core"} {
-        lappend flop_faults "$name not on clk_core"
+    set port [source_port [dict get $pins CLK] gated inverters end]
+    if {$port ne "clk_core"} {
+        lappend flop_faults "$name not on clk_core (its clock ends at $end)"
         continue
+    }
+    if {$inverters % 2} {
+        lappend flop_faults "$name clocked on the inverse of clk_core, through $inverters inverters"
     }
     if {![dict exists $chained $name]} {
         lappend flop_faults "$name in no scan chain"
     } elseif {[driver_of [dict get $pins SCD]] eq "NULL" && [llength [[dict get $pins SCD] getBTerms]] == 0} {
         lappend flop_faults "$name has an undriven SCD"
     }
-    if {[source_port [dict get $pins SCE] unused] ne "scan_en"} {
-        lappend flop_faults "$name SCE not on scan_en"
+    set port [source_port [dict get $pins SCE] unused inverters end]
+    if {$port ne "scan_en"} {
+        lappend flop_faults "$name SCE not on scan_en (it ends at $end)"
+    } elseif {$inverters % 2} {
+        lappend flop_faults "$name SCE on the complement of scan_en, through $inverters inverters"
+    } else {
+        set enable_depth [expr {max($enable_depth, $inverters)}]
     }
     if {[dict get $pins D] eq "NULL"} {
         lappend flop_faults "$name D open"
@@ -475,7 +504,7 @@ dict for {name kind} $spares {
 if {[llength $flop_faults]} {
     fail "[llength $flop_faults] spare flop faults: [join [lrange $flop_faults 0 4] {; }]"
 } else {
-    pass "[dict get $counts flop] spare flops on clk_core, chained, SCE on scan_en, D looped to Q"
+    pass "[dict get $counts flop] spare flops on clk_core, chained, SCE on scan_en in its polarity (at most $enable_depth inverters on the way), D looped to Q"
 }
 
 # Spare gate inputs
