@@ -136,6 +136,8 @@ set spare_gate_reach 100.0
 set spare_flop_reach 200.0
 set spare_margin 15.0
 set spare_share {0.015 0.020}
+# Heights of the gate stacks in each channel's column, as fractions of the middle row's height
+set spare_column_stacks {0.25 0.75}
 set spare_output_mux mux2_2
 set spare_output_muxes 20
 set spare_scan_buffer sky130_fd_sc_hd__buf_2
