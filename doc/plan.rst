@@ -1094,6 +1094,13 @@ that range.
 * Where a cell lies more than 85 um from a cluster or 185 um from a flop (the
   reach less 15 um for legalization and the tree's buffers), the stage adds a
   cluster or a flop beside it.
+* The columns of the four channels of the middle row, kept for crossing
+  buffers, lie up to 199 um from the rows outside the row, beyond the grids'
+  reach, and the repairs put repeaters there. Each column holds two stacks of
+  a cluster's gates, one gate to a row, at a quarter and three quarters of the
+  row's height, and a spare flop in its outermost row at each end. They stand
+  at the column's west edge, so they take 11.5 um (a flop's width) of the
+  channel's crossing tracks, and they belong to the columns' group.
 * For revision A1 the stage places 20 mux2_2, each with its own tie, beside
   the phase bits of output entry 0 (``entry_word0``), and one cluster and one
   flop beside ingest's tone-mismatch register.
