@@ -95,4 +95,4 @@ outline_integrated_o,272d62f,routed_check,0.154,,0.112,,0,6460220,flow of bccddc
 landing_dry_run_4,85a4463,final,0.159,,0.114,,0,6460220,make test on a clean clone with an empty HOME in 762 s: four-lane RTL with clusters and registered port paths and the ten-word output queue; 738 crossing nets against 843; equivalence of the routed netlist exit 0 in 22 s
 signoff_trunk,85a4463,signoff,0.281,0,0.111,,,6460220,whole sign-off of the landing checks' layout with the clock trunk: placement fails (12 crossing buffers outside their region) and clocks fail (98 clock pins over 150 ps at tt); 1 clock slew miss at ss; DRC LVS rtl not finished when recorded
 spare_columns_b,9133bb1,final,0.158,,0.134,,0,6460220,main on three threads; sign-off slack fails setup/shift/ss at -7.122 ns from scan_en to u_normalizer_gate.u_gate/SCE with the scan_en tree 99 repeaters deep; 9 cells beyond a spare gate's reach and 4 beyond a flop's; 678 crossing nets against 843
-spare_columns_c,a30f210,final,0.158,,0.119,,0,6460220,spares in the channels' columns; every spare rule passes; sign-off slack passes with shift setup at ss +8.019 ns and the scan_en tree 64 deep; 680 crossing nets against 768
+spare_columns_d,45324ef,final,0.166,,0.108,,0,6460220,spares in the channels' columns on main at 7657741; make check_spares passes with A1's reserve; sign-off slack passes with shift setup at ss +8.973 ns and the scan_en tree 51 deep; 668 crossing nets against 768

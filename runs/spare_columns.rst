@@ -4,12 +4,14 @@ Spare flops' scan enable and spares in the crossing columns
 ``make check_spares`` failed on the layout of the landing checks with the clock trunk and the
 crossing columns (*Whole sign-off with the clock trunk*) in two ways: 35 spare flops whose SCE
 it did not trace to scan_en, and 5 cells out of a spare gate's reach and 1 out of a spare
-flop's, all in the columns of the middle row. We traced both on three layouts:
+flop's, all in the columns of the middle row. We traced both on four layouts:
 
 * A: the final layout that ``make final`` of a15f2c7 built in the main build folder.
 * B: main at 9133bb1 (the output stage region without the east column), ``make final`` on
   cores 8 to 10 with three threads.
-* C: B with this record's two changes (commit a30f210), built the same way.
+* C: B with this record's two changes, built the same way.
+* D: main at 7657741 (clock taps 400 um apart, A1's setup reserve in the flow by default) with
+  the two changes (45324ef), built the same way.
 
 Scan enable of the spare flops
 ------------------------------
@@ -45,7 +47,8 @@ at ss::
         fail setup/shift/ss_100C_1v60: -7.1223 ns (at least 0), scan_en to u_normalizer_gate.u_gate/SCE;
         65 of 54512 endpoints miss, by 41.87 ns in all
 
-On C the same run passes with 8.019 ns on the same path, because its tree came out 64 deep.
+On C the same run passes with 8.019 ns on the same path, because its tree came out 64 deep,
+and on D with 8.973 ns at 51 deep.
 A came out 81 deep. Its ``make check_spares`` figures are those of the layout of 85a4463, whose
 whole sign-off passed slack. The depth thus varies by 35 levels between two runs of nearly the
 same flow, and nothing in the flow bounds it.
@@ -58,15 +61,15 @@ adds them is still open. A tree built once, after placement, and kept out of the
 could bound the depth, but it needs changes to the tree, crossing and global routing stages,
 and it was not tried.
 
-=================================  ==============  ==============  ==============
-scan_en tree                       A               B               C
-=================================  ==============  ==============  ==============
-repeaters                          1,750           1,806           1,735
-deepest SCE, repeaters             81              99              64
-deepest spare flop, repeaters      78              94              62
-SCE pins on the complement         0               0               0
-shift setup at ss (sign-off)       pass            -7.122 ns       +8.019 ns
-=================================  ==============  ==============  ==============
+================================  ===========  ===========  ===========  ===========
+scan_en tree                      A            B            C            D
+================================  ===========  ===========  ===========  ===========
+repeaters                         1,750        1,806        1,735        1,705
+deepest SCE, repeaters            81           99           64           51
+deepest spare flop, repeaters     78           94           62           51
+SCE pins on the complement        0            0            0            0
+shift setup at ss (sign-off)      pass         -7.122 ns    +8.019 ns    +8.973 ns
+================================  ===========  ===========  ===========  ===========
 
 Spares in the channels' columns
 -------------------------------
@@ -98,42 +101,50 @@ for the four channels. The crossing stage gives each opening nets by its vertica
 is unchanged, and the floorplan check's budget, which counts the width that no cell stands
 under, falls from 129 or 130 nets to 111 in each channel.
 
-==================================  =====================  =====================  =====================
-figure                              A                      B                      C
-==================================  =====================  =====================  =====================
-spare cells, share (check)          2,591, 1.58%           2,591, 1.57%           2,671, 1.65%
-cells beyond 100 um of a gate       5                      9                      0 (farthest 87.8 um)
-cells beyond 200 um of a flop       1                      4                      0 (farthest 188.7 um)
-spare flops failed, old/new check   35, 0                  55, 0                  n/a, 0
-crossing nets, floorplan budget     738 of 843             678 of 843             680 of 768
-crossing buffers                    n/a                    603                    606
-routed setup, hold (flow)           n/a                    +0.158, +0.134 ns      +0.158, +0.119 ns
-router violations, antennas         0, 0                   0, 0                   0, 0
-==================================  =====================  =====================  =====================
+=================================  ============  ============  ============  ============
+figure                             A             B             C             D
+=================================  ============  ============  ============  ============
+spare cells                        2,591         2,591         2,671         2,662
+share of the cells (check)         1.58%         1.57%         1.65%         1.62%
+cells beyond 100 um of a gate      5             9             0             0
+cells beyond 200 um of a flop      1             4             0             0
+farthest from a gate, a flop (um)  163.2, 202.6  n/a           87.8, 188.7   85.1, 185.2
+spare flops failed, old check      35            55            n/a           n/a
+spare flops failed, new check      0             0             0             0
+crossing nets, floorplan budget    738 of 843    678 of 843    680 of 768    668 of 768
+crossing buffers                   n/a           603           606           597
+routed setup (flow)                n/a           +0.158 ns     +0.158 ns     +0.166 ns
+routed hold (flow)                 n/a           +0.134 ns     +0.119 ns     +0.108 ns
+router violations, antennas        0, 0          0, 0          0, 0          0, 0
+=================================  ============  ============  ============  ============
 
 On B the old check also failed spare_a1_ingest_flop, whose SCE lay past its 64 nets, and with
 it the spare flop beside the tone-mismatch register. The new check passes both there.
 
-``make check_spares`` on C passes every spare rule::
+``make check_spares`` passes on D, A1's reserve included::
 
-  ok: spares 19664 um2 (2268 gates, 102 flops, 301 ties) of 1192455 um2 of cells, 1.65%
+  ok: spares 19606 um2 (2260 gates, 102 flops, 300 ties) of 1207278 um2 of cells, 1.62%
   ok: every cell within 100.0 um of a spare gate
   ok: every cell within 200.0 um of a spare flop
-  ok: 102 spare flops on clk_core, chained, SCE on scan_en in its polarity (at most 48 inverters on the way), D looped to Q
-  ok: all 7940 signal pins of the spare cells and the A1 ends carry an mcon and met1 landing
+  ok: 102 spare flops on clk_core, chained, SCE on scan_en in its polarity (at most 38 inverters on the way), D looped to Q
+  ok: all 7914 signal pins of the spare cells and the A1 ends carry an mcon and met1 landing
   spares: passed, build/flow/final/akikiki_cmd.def
+  ok: output entries, phase bits: setup slack 3.594 ns
+  ok: through event_mismatch: setup slack 4.187 ns
+  a1 slack: passed, build/flow/final/akikiki_cmd.def
 
-The target still fails on A1's reserve (``checks/a1_slack.tcl``): 2.407 ns at the phase bits
-of the output entries and 2.317 ns through event_mismatch, against 3.0 ns (1.806 and 1.958 ns
-on B). On C the other bad inputs are refused as before: ``check_spares_bad_input`` (no spare
-mux2 within 50 um of 12 output data bits), ``check_spares_landing_bad_input`` (1 pin without a
-landing) and ``check_floorplan_column_cells_bad_input`` (687 crossing nets against a budget of
-605).
+On C every spare rule passed and A1's reserve failed (2.407 ns at the phase bits of the output
+entries and 2.317 ns through event_mismatch, against 3.0 ns), since B's flow did not keep the
+reserve yet. On C the other bad inputs are refused as before: ``check_spares_bad_input`` (no
+spare mux2 within 50 um of 12 output data bits), ``check_spares_landing_bad_input`` (1 pin
+without a landing) and ``check_floorplan_column_cells_bad_input`` (687 crossing nets against a
+budget of 605). ``make check_scan_shift`` passes on C (16 chains, 1,389 shift cycles), the
+channels' flops among them. On D the enable bad input is refused through 29 inverters.
 
 Not run
 -------
 
-The whole sign-off, the scan shift, reset and equivalence checks, and revision A1 on C. A1's
-stages take the nearest free spares, and the channels' spares are new candidates for them. The
-depth of the scan_en tree is not bounded by this change: C passes shift setup only because its
-tree came out shallower.
+The whole sign-off, the reset and equivalence checks, and revision A1 on C and D, and the scan
+shift and other bad inputs on D. A1's stages take the nearest free spares, and the channels'
+spares are new candidates for them. The depth of the scan_en tree is not bounded by this
+change: C and D pass shift setup only because their trees came out shallower.
