@@ -13,6 +13,25 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
 
+# SRAM inputs
+# Sign-off's antenna check gives the SRAM input pins no credit for the driver's diffusion, and
+# counts all met4 of the net against the pin's 0.06 um2 of gate, so some 15 um of met4 breaks
+# the side-area rule. Their nets keep to met1 to met3 but where they enter the pin.
+set sram_input_nets {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_macros} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match clk* [[$iterm getMTerm] getName]]} {
+            lappend sram_input_nets [[$iterm getNet] getName]
+        }
+    }
+}
+set sram_input_nets [lsort -unique $sram_input_nets]
+set_net_routing -layers $signal_layer_min-met3 [get_nets $sram_input_nets]
+puts "SRAM inputs: [llength $sram_input_nets] nets kept to $signal_layer_min to met3"
+
 file mkdir $run_dir/reports
 global_route -congestion_report_file $run_dir/reports/congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
