@@ -96,3 +96,14 @@ landing_dry_run_4,85a4463,final,0.159,,0.114,,0,6460220,make test on a clean clo
 signoff_trunk,85a4463,signoff,0.281,0,0.111,,,6460220,whole sign-off of the landing checks' layout with the clock trunk: placement fails (12 crossing buffers outside their region) and clocks fail (98 clock pins over 150 ps at tt); 1 clock slew miss at ss; DRC LVS rtl not finished when recorded
 spare_columns_b,9133bb1,final,0.158,,0.134,,0,6460220,main on three threads; sign-off slack fails setup/shift/ss at -7.122 ns from scan_en to u_normalizer_gate.u_gate/SCE with the scan_en tree 99 repeaters deep; 9 cells beyond a spare gate's reach and 4 beyond a flop's; 678 crossing nets against 843
 spare_columns_d,45324ef,final,0.166,,0.108,,0,6460220,spares in the channels' columns on main at 7657741; make check_spares passes with A1's reserve; sign-off slack passes with shift setup at ss +8.973 ns and the scan_en tree 51 deep; 668 crossing nets against 768
+region_fix_r1,9133bb1,signoff,,,,,,6460220,placement and electrical pass; clocks fail at 26 pins over 150 ps at tt (150.97 ps); clk_core 3.374 to 4.017 ns skew 0.644 ns at ss in the clock check
+taps_400_e1,9133bb1,final,0.157,0,0.457,,,,taps 400 um apart (uncommitted trial); clk_core 2.863 to 3.332 ns skew 0.469 ns at ss; leaf 0.593 trunk 2.477 ns; typical clock slew estimate up to 183 ps behind balance cells
+leaf_slew_e4,9133bb1,final,0.165,0,0.540,,,,taps 400 um and -max_sink_slew 0.14 (trial); clk_core 3.024 to 3.693 ns skew 0.669 ns at ss; latest pin behind four balance cells from global routes
+a1_reserve_e2,9133bb1,final,0.196,0,0.501,4393 tracks before repair,,,A1 reserve of 3.0 ns with the registers behind A1's nets (trial); entries 3.556 ns event_mismatch 3.870 ns
+reserve_taps_e5,9133bb1,final,0.160,0,0.465,,,,taps 400 um + leaf slew + A1 reserve; clk_core 2.929 to 3.479 ns skew 0.549 ns; entries 3.567 ns event_mismatch 4.208 ns
+routed_balance_e6,9133bb1,final,0.157,0,0.463,,,,e5 + tap balance on routed wires (5 cells); clk_core 2.988 to 3.484 ns skew 0.496 ns at ss
+taps_c1,7657741,signoff,0.266,,0.112,,0,6460220,whole sign-off so_whole1: SIGNOFF FAIL on electrical alone (clock_sequencer_pair_143406/A 0.8268 ns at ss); DRC LVS rtl equiv slack clocks placement IR mutants pass; 220.8 mW
+relays_e7,b3d46c3,final,0.158,0,0.444,,,,relays on strip nets over 1150 um (trial); worst trunk input 0.618 ns; clk_core 3.280 to 3.720 ns skew 0.439 ns
+spares_relays_c2,20e752b,signoff,0.307,,0.123,,0,6460220,whole sign-off so_whole2: SIGNOFF FAIL on antenna alone (net26817 at COV1 din0[29] 1044.9 against 400); electrical clocks slack DRC LVS pass; 220.4 mW
+sram_layers_e8,20e752b,final,-1.386,-70.801,0.067,,,,SRAM input nets on met1 to met3 including the clock pins' nets (trial): COV3 clock at 6.48 ns; 0 antenna violations in OpenROAD
+sram_layers_e9,94e8b20,final,0.259,0,0.068,,,,SRAM input nets but clocks on met1 to met3: 0 antenna violations in OpenROAD; clk_core 3.418 to 3.885 ns skew 0.466 ns; entries 3.627 ns; make check_spares passes
