@@ -974,8 +974,8 @@ The trunk is built from the floorplan (``flow/clock_trunk.tcl``). The three
 gates and a head buffer for the ungated loads sit beside the clock pin, and
 each drives a trunk of its own, so every gate is at the root of its branch.
 Each logic strip (the north strip and the strips between the macro rows) gets
-four taps at equal spacing across the core, and every load goes to its
-nearest tap, with a tap of over 400 loads split by position. From the taps
+taps 400 um apart across the core, and every load goes to its nearest tap,
+with a tap of over 400 loads split by position. From the taps
 upwards each trunk has the same four levels: a tap and a pair inverter for
 every two neighbouring taps, then a strip node and a strip driver beside the
 root, both clock buffers, whose small inputs keep the long nets above them
@@ -1040,6 +1040,24 @@ the strip 2 branch each drive 1.2 to 1.7 mm of wire, and the leaves 1.25 ns
 with the balance cells below the shallow taps. On the same placement the
 library's tree, with the gates at the centre of their loads, routes to 4.26 ns
 and takes 1,316 data cells, its first level alone up to 2.47 ns.
+
+The taps now stand 400 um apart, eight to a strip, so that each leaf tree
+covers about 200 um either side of its tap. At 800 um the leaf trees' root
+nets ran over a millimetre and the leaf level took up to 1.33 ns. The leaf
+trees aim at 0.14 ns of slew at the registers, for the typical corner's 150 ps
+clock pin limit. A strip node whose pair lies more than 1,150 um along the
+strip drives it through relays, clock buffers at equal spacing, since one
+clock buffer over 1.7 mm left 0.83 ns of slew at the pair's input at ss.
+Because the estimates on global routes read the long trunk nets slower than
+their extracted wires, the routed stage balances the taps once more on the
+extracted wires: a tap whose earliest pin lies more than 0.45 ns below the
+latest pin gets clock buffers ahead of it, never past the latest pin. On the
+layout of commit 94e8b20 this gives 3.418 to 3.885 ns with 0.466 ns of skew at
+the slow corner, 1.886 to 2.163 ns at the typical one and 1.253 to 1.463 ns at
+the fast one, and a worst clock slew of 0.602 ns (``make check_clock_tree``).
+The gate and leaf levels meet their budgets (0.671 and 1.128 ns), but the
+trunk takes 2.611 ns against 1.6 ns, with the routed balance's buffers counted
+in it (*Clock taps, leaf slew and the A1 reserve*).
 
 A third way copies each clock gate by location (``flow/clock_clones.tcl``,
 ``CLOCK_COPIES=1``): each gate's registers are cut by recursive halving into
