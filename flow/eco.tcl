@@ -239,6 +239,106 @@ proc phase_pins {bit} {
     return [lmap pin $pins { lindex $pin 0 }]
 }
 
+# Formatted word at the entries
+# Each output entry loads bit b of the formatted word through a gate of its own at its D input.
+# The net that both gates take from the phase path's forward cone carries the formatted bit
+# beside the entries; its two load pins are returned.
+proc word_pins {bit} {
+    global search_depth
+    set cone {}
+    set front [lmap pin [phase_pins $bit] { output_net [$pin getInst] }]
+    for {set depth 0} {$depth < $search_depth && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL" || [$net getName] in $cone} {
+                continue
+            }
+            lappend cone [$net getName]
+            foreach load [net_loads $net] {
+                if {![is_flop [$load getInst]]} {
+                    lappend next [output_net [$load getInst]]
+                }
+            }
+        }
+        set front $next
+    }
+    set pins {}
+    foreach register [list [register_bit entry_word0 $bit] [register_bit entry_word1 $bit]] {
+        set gate [[net_driver [[$register findITerm D] getNet]] getInst]
+        set found [lmap iterm [$gate getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $cone ? $iterm : [continue]}
+        }]
+        if {[llength $found] != 1} {
+            error "bit $bit: the D gate [$gate getName] of [$register getName] takes [llength $found] inputs from the phase path"
+        }
+        lappend pins [lindex $found 0]
+    }
+    if {[[lindex $pins 0] getNet] ne [[lindex $pins 1] getNet]} {
+        error "bit $bit: the two output entries take the formatted word from different nets"
+    }
+    return $pins
+}
+
+# Net behind non-inverting buffers
+proc buffer_source {net} {
+    for {set depth 0} {$depth < $::search_depth} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^(clk)?(buf|dlygate|dlymetal|clkdlybuf)} [cell_name [$driver getInst]]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    error "no source of [$net getName] within $::search_depth buffers"
+}
+
+# Phase select
+# A phase gate passes its head bit in an AND term (A1 A2 of an a22o, say), and the other input
+# of that term is the condition under which the formatted word is the head bit: a phase word
+# that is not missing. Every bit must find the same net behind buffers.
+proc phase_select {phase_loads} {
+    set sources {}
+    foreach pins $phase_loads {
+        foreach pin $pins {
+            set gate [$pin getInst]
+            set name [[$pin getMTerm] getName]
+            if {[regexp {^a[0-9]+oi?_} [cell_name $gate]] && [regexp {^([A-D])[0-9]$} $name -> letter]} {
+                set pattern "^$letter\[0-9\]\$"
+            } elseif {[regexp {^n?and2_} [cell_name $gate]]} {
+                set pattern {^[AB]$}
+            } else {
+                error "phase gate [$gate getName] ([cell_name $gate]) has no AND term that the select can be read from"
+            }
+            set partners [lmap iterm [$gate getITerms] {
+                set other [[$iterm getMTerm] getName]
+                expr {$other ne $name && [$iterm isInputSignal] && [regexp $pattern $other] ? $iterm : [continue]}
+            }]
+            if {[llength $partners] != 1} {
+                error "phase gate [$gate getName]: [llength $partners] inputs share the term of $name"
+            }
+            set source [buffer_source [[lindex $partners 0] getNet]]
+            if {$source ni $sources} {
+                lappend sources $source
+            }
+        }
+    }
+    if {[llength $sources] != 1} {
+        error "the phase gates take their select from [llength $sources] nets: [lmap net $sources { $net getName }]"
+    }
+    return [lindex $sources 0]
+}
+
+proc halfway {from to} {
+    lassign [place_of $from] x0 y0
+    lassign [place_of $to] x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+proc centre_of {insts} {
+    set xs [lmap inst $insts { lindex [inst_centre $inst] 0 }]
+    set ys [lmap inst $insts { lindex [inst_centre $inst] 1 }]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 # Rewiring
 # Each net that gains or loses a pin is noted, and its wire is routed anew at the end.
 proc touch {net} {

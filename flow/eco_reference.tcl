@@ -29,35 +29,46 @@ proc new_cell {cell name} {
 }
 
 # Saturated field
-# Bits 14 to 0 take the complement of bit 25 when the value is out of range, and bit 15 takes
-# bit 25, at the same loads of the phase path that the layout stage rewires.
+# Bits 14 to 0 take the complement of bit 25 at the formatted word's net before both entries,
+# selected when the value is out of range in a phase word that is not missing, and bit 15 takes
+# bit 25 at its phase gate, at the same pins that the layout stage rewires.
 set sign [head_net 25]
 set out_of_range [find_net u_project.out_of_range]
-set phase_loads [lmap bit [lsearch -all [lrepeat $phase_bits x] x] { phase_pins $bit }]
+set bits [lsearch -all [lrepeat $phase_bits x] x]
+set phase_loads [lmap bit $bits { phase_pins $bit }]
+set word_loads [lmap bit [lrange $bits 0 end-1] { word_pins $bit }]
+set phase_select [phase_select $phase_loads]
+
+set select [new_net a1_saturate_select]
+set select_gate [new_cell and2_2 a1_saturate_select_and]
+connect_pin $select_gate A $out_of_range
+connect_pin $select_gate B $phase_select
+connect_pin $select_gate X $select
 set complement [new_net a1_saturate_sign_n]
 set inverter [new_cell inv_2 a1_saturate_sign_inv]
 connect_pin $inverter A $sign
 connect_pin $inverter Y $complement
 
-for {set bit 0} {$bit < $phase_bits} {incr bit} {
-    set pins [lindex $phase_loads $bit]
+foreach bit [lrange $bits 0 end-1] pins $word_loads {
     set value [[lindex $pins 0] getNet]
-    if {$bit == $phase_bits - 1} {
-        set target $sign
-    } else {
-        set mux [new_cell mux2_2 a1_saturate_mux_$bit]
-        set target [new_net a1_saturated_phase_$bit]
-        connect_pin $mux A0 $value
-        connect_pin $mux A1 $complement
-        connect_pin $mux S $out_of_range
-        connect_pin $mux X $target
-    }
+    set mux [new_cell mux2_2 a1_saturate_mux_$bit]
+    set target [new_net a1_saturated_phase_$bit]
+    connect_pin $mux A0 $value
+    connect_pin $mux A1 $complement
+    connect_pin $mux S $select
+    connect_pin $mux X $target
     foreach pin $pins {
         set load [$pin getInst]
         set load_pin [[$pin getMTerm] getName]
-        puts "Bit $bit: [$load getName]/$load_pin from [[$pin getNet] getName] to [$target getName]"
+        puts "Bit $bit: [$load getName]/$load_pin from [$value getName] to [$target getName]"
         connect_pin $load $load_pin $target
     }
+}
+foreach pin [lindex $phase_loads end] {
+    set load [$pin getInst]
+    set load_pin [[$pin getMTerm] getName]
+    puts "Bit 15: [$load getName]/$load_pin from [[$pin getNet] getName] to [$sign getName]"
+    connect_pin $load $load_pin $sign
 }
 
 # Tone-gap flag
