@@ -1159,9 +1159,8 @@ The output stage already has the registered full-width value
 1 when q[25:15] are not all equal. In range, q[25] equals q[15], so bit 15
 of the saturated field is q[25] in every case and needs no gate. Bits 14 to 0
 are ``out_of_range ? !q[25] : q[i]``, one mux2 each, with one inverter for
-!q[25]. A1 therefore takes 15 of the 20 mux2 placed for it, one fewer than
-first counted. The missing-tone zero and the rest of the word follow as in
-A0.
+!q[25]. A1 therefore takes 15 mux2, one fewer than first counted. The
+missing-tone zero and the rest of the word follow as in A0.
 
 Tone-gap flag
 -------------
@@ -1222,11 +1221,12 @@ The requirements allow at most 30 spare gates for both changes together.
 ==============  ====================================================  =====
 change          spare cells                                           gates
 ==============  ====================================================  =====
-saturation      15 mux2_2 of the output group, 2 inv_2 for !q[25]      20
-                and its copy at the muxes, 3 inv_2 for the select
+saturation      15 mux2_2 beside the output entries, nand2_2 and 4        24
+                inv_2 for the select, 5 inv_2 for !q[25] and the
+                copy of q[25] at bit 15
 tone-gap flag   or2_2, mux2_2 and and2_2 of the cluster beside         3
                 ingest's tone-mismatch register, 1 sdfrtp_1
-total                                                                  23
+total                                                                  27
 ==============  ====================================================  =====
 
 The ECO script on A0's routed database makes these connections. Names are
@@ -1234,34 +1234,41 @@ the RTL's and the spare stage's (*Spare cells and revision A1*). A spare
 gate's input is taken off its tie net only where the table connects it, and
 every other spare input stays tied.
 
-Saturation, for each bit i from 0 to 14, with one mux2_2, one inv_2 beside
-the head register of bit 25 and one beside the muxes. The plan took the
-muxes from ``spare_a1_out_N_mux2_0`` beside the output entries. On the
-four-lane layout the gates that the muxes feed sit about 480 um west of the
-entries, so the stage takes the free spare mux2_2 nearest to each of those
-gates instead, and a spare beside which A1's route left a violation or an
-antenna is left out by the next attempt:
+Saturation, for each bit i from 0 to 14, with one mux2_2 at the formatted
+word's net beside the output entries. Each entry loads bit i of the formatted
+word through a load gate of its own, and both gates take it from one net
+(``next_word[i]`` of the RTL), which on the four-lane layout runs about
+400 um from the phase-field logic to the entries. The mux goes into that net
+beside the gates, so the phase-field logic lies before it. Its select must
+then also hold the condition under which that net carries the head bit, a
+phase word that is not missing (``phase_select`` below, the net that gates
+q[i] in each bit's phase gate). The stage takes the free spare mux2_2 nearest
+to each bit's two load gates, which are mostly the ``spare_a1_out_N_mux2_0``
+group, and a spare beside which A1's route left a violation or an antenna is
+left out by the next attempt:
 
 ==========================  ===========================================================================
 pin                         net
 ==========================  ===========================================================================
-inv_2 A (beside bit 25)     ``u_project.queue_value[0][25]``
-inv_2 Y (beside bit 25)     new net, to A1 of all fifteen mux2 and to the second inv_2
-second inv_2 Y              new net, to the pins of bit 15 (below)
-mux2 A0                     ``u_project.queue_value[0][i]``
-mux2 S                      ``u_project.out_of_range`` through two inv_2 (see below)
-mux2 X                      new net, to the pins that took ``u_project.queue_value[0][i]`` into the output word
+nand2_2 A, B                ``u_project.out_of_range``, ``phase_select``, beside both drivers
+inv_2 halfway               the nand2's Y, giving the select on a new net
+inv_2 for each half         the select, giving the inverted select to S of its half of the mux2
+inv_2 beside q[25]          ``u_project.queue_value[0][25]``, giving !q[25] on a new net
+inv_2 halfway               !q[25], giving q[25] on a new net
+inv_2 for each half         q[25], giving !q[25] to A0 of its half of the mux2
+mux2 A1                     ``next_word[i]``, the net that fed both load gates
+mux2 X                      new net, to the two load gates of bit i
+inv_2 beside bit 15         !q[25], giving q[25] to the pin of bit 15 (below)
 ==========================  ===========================================================================
 
-Those pins are the logic of phase_field bit i, which feeds the D paths of
-``u_project.entry_word0[i]`` and ``u_project.entry_word1[i]``. They leave
-``u_project.queue_value[0][i]``, which keeps its other loads: queue entry 0's own
-next-state logic and the scan input (SCD) of the flop after it in its
-chain. For bit 15, the pins that took ``u_project.queue_value[0][15]`` into
-the output word move to the second inverter's output, a copy of
-``u_project.queue_value[0][25]``, and
-the other loads of bit 15 (the range check among them) stay. ``out_of_range``
-keeps its load into ``event_wrapped``, so WRAPPED counts as before.
+Each half is seven or eight mux2 split at the median along the group's longer
+side. No spare gate drives more than about 90 fF, the limit of a drive of 2
+under the slow corner's slew limit of 0.75 ns, and with every other net held,
+A1's route detours, so a 400 um wire came to 110 fF. For bit 15, the pin of
+bit 15's phase gate that took ``u_project.queue_value[0][15]`` moves to the
+copy of q[25] beside it, and the other loads of bit 15 (the range check among
+them) stay. ``out_of_range`` keeps its load into ``event_wrapped``, so WRAPPED
+counts as before.
 
 Tone-gap flag, with the cluster ``spare_a1_ingest`` and its flop:
 
@@ -1288,16 +1295,16 @@ it, in the A0 layout that the second whole sign-off judged, too long for the
 flop's Q. In the RTL the flag is the register ``u_ingest.tone_gap``, which the
 equivalence proof must pair with ``spare_a1_ingest_flop``.
 
-Saturation adds a mux2 after the range check on the paths into both output
-entries, and the flag adds an or2 and a mux2 after ``event_mismatch``. Both
-use the setup slack that A0 reserves at those sites (*Spare cells and
-revision A1*). On the eight-lane layout that slack was smaller than planned
-at the output register: ``out_of_range`` comes from an o21ai_1 about 3.5 ns
-after the clock at the slow corner, and with all fifteen selects on it the
-saturated bits missed setup by up to 0.38 ns. The select therefore runs
-through three spare inv_2, one beside the range logic that drives one for
-each half of the fifteen mux2, which brings the worst saturated path to
-+0.59 ns.
+Saturation adds a mux2 on the paths into both output entries, and the flag
+adds an or2 and a mux2 after ``event_mismatch``. Both use the setup slack
+that A0 reserves at those sites (*Spare cells and revision A1*). On the
+eight-lane layout the select missed setup at the output register by up to
+0.38 ns with all fifteen selects on the o21ai_1 of ``out_of_range``. On the
+four-lane layout, with the mux at each phase gate, the mux output still
+passed through about 3 ns of phase-field logic and missed by 0.671 ns.
+At the formatted word's net the select and the limit arrive with over 2 ns
+to spare, and the mux adds 0.5 to 0.8 ns to A0's own path of the formatted
+bit (runs/a1_saturation_at_entries.rst).
 
 Timing budgets
 ==============

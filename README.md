@@ -23,22 +23,23 @@ layout at 85a4463 (runs/signoff_trunk.rst) meets setup and hold but fails placem
 buffers outside their region) and the clock slew at the typical corner, so the trunk is worse at
 sign-off than the library's tree was. The 55% outline routed in some runs but none passed the landing checks
 (runs/outline_four_lanes.rst, runs/outline_integration.rst), so the flow keeps the frozen
-outline. Revision A1 is built on the four-lane A0 by scripted stages (runs/a1_four_lanes.rst):
-its route keeps every other net's wires, its frozen check and XOR are clean through li1 and
-sign-off's equiv decides every register, but its changed paths miss setup at ss and it adds
-slew and capacitance misses on its own nets.
+outline. Revision A1 is built on the four-lane A0 by scripted stages (runs/a1_four_lanes.rst,
+runs/a1_saturation_at_entries.rst): its saturation muxes sit at the formatted word beside the
+output entries, its route keeps every other net's wires, its frozen check is clean through li1,
+sign-off's equiv decides every register, and it meets setup and adds no slew or capacitance
+miss at any corner, but the project's equivalence job against the patched RTL does not decide.
 
 ## Targets and results
 
 | target | specification | A0 measured | A1 measured | status |
 |---|---|---|---|---|
-| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.321 ns in func, +12.17 ns in shift (runs/signoff_four_lanes.rst) | eight-lane A0: the saturation's changed paths -0.12 ns | A0 met |
+| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.321 ns in func, +12.17 ns in shift (runs/signoff_four_lanes.rst) | +0.281 ns at ss, A0's own path; the changed paths +1.484 ns (runs/a1_saturation_at_entries.rst) | A0 met, A1 met |
 | hold | slack >= 0 with 50 ps uncertainty | +0.121 ns at ff | eight-lane: +0.061 ns | A0 met |
 | AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew | sdc, constrained, exceptions and clocks pass | | A0 met |
 | clk_core insertion delay | at most 4.0 ns at every corner | 3.205 to 3.741 ns at ss, 1.804 to 2.063 ns typical, 1.201 to 1.385 ns fast (`make check_clock_tree`, layout of 18ee66e) | | met, but the check fails: no taps for the level budgets and data inverters in the library's tree |
 | clk_core skew | at most 0.6 ns | 0.536 ns at ss, 0.259 ns typical, 0.184 ns fast | | met |
 | s_axi_aclk | matched to clk_core | 3.323 to 3.340 ns at ss | | met |
-| slew, capacitance | Liberty's and the SDC's limits | 0 misses at every corner | eight-lane: 352 slew and 15 capacitance misses | A0 met |
+| slew, capacitance | Liberty's and the SDC's limits | 0 misses at every corner | none on the nets A1 changes at any corner; A0's one trunk pin at ss stays | A0 met |
 | starting utilization | 55% | 36.7% of the free area of the frozen outline (`make check_floorplan`) | | not met |
 | outline | 3:2, under 7 mm2, die_area_um2 at most 6,460,223 | 3,112.82 x 2,075.36 um, 6.46 mm2 | | met |
 | static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.15% VPWR, 0.13% VGND at 205 mW, an estimate since the SRAM models are typical only | | met |
@@ -48,7 +49,7 @@ slew and capacitance misses on its own nets.
 | first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 | | met, no margin |
 | size | about 90,000 cells, the four-lane count replacing it | 87,040 synthesized cells at `LANES = 4` (RTL of 18ee66e; the ten-word output queue adds 54 flops) | | met |
 | routing, antennas, DRC, LVS | no violation | 0 router violations, antennas, DRC and LVS clean | eight-lane: the same | A0 met |
-| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1, A0's targets | | 23 gates and 1 flop (`make check_a1_spares`); every other net keeps its wires (`make check_a1_nets`); frozen and XOR clean through li1; sign-off's equiv passes against A0's synthesized netlist with A1's changes, the project's job ends undecided; setup -0.671 ns at ss on the changed paths, 64 slew and 3 capacitance pins on its 11 nets (runs/a1_four_lanes.rst) | not met |
+| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1, A0's targets | | 27 gates and 1 flop (`make check_a1_spares`); every other net keeps its wires (`make check_a1_nets`); frozen clean through li1; sign-off's equiv passes against A0's synthesized netlist with A1's changes, the project's job does not decide; setup +0.281 ns at ss (A0's own path; changed paths +1.484 ns), no slew or capacitance pin over on its nets (runs/a1_saturation_at_entries.rst, A0 of a15f2c7); XOR not run on this A1 | not met |
 
 ## What is closed and what is open
 
@@ -98,9 +99,8 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
   a cycle ahead took the word counter's decode off that path in synthesis, but raised the
   crossing count above its budget on both floorplans, so it is kept in the history and not in
   the RTL (runs/outline_integration.rst).
-- Revision A1: the changed paths miss setup at ss by 0.671 ns, A1 adds 64 slew and 3 capacitance
-  pins on the nets it changes, and the project's equivalence job on A1 ends undecided; no whole
-  sign-off of A1 at four lanes has run.
+- Revision A1: the project's equivalence job on A1 does not decide (runs/a1_saturation_at_entries.rst);
+  no whole sign-off or XOR of the A1 with the muxes at the entries has run.
 - Mutant 19 (a reduction valid pipeline without reset, flushed by every core reset) and four
   control survivors; doc/verification.rst gives their reasons.
 - Known limitations of the design (doc/plan.rst): the exponent starts at 0 after a core reset
