@@ -148,7 +148,50 @@ select, the inverter of q[25] and the 15 mux2 at the same load gates), and ``sig
 signoff/akikiki_cmd_a1.toml --only equiv --out build/so/equiv`` passed, 6 of 6 items in 151 s.
 ``signoff --only frozen --out build/so/frozen`` passed 8 of 8 items, ``layer/li1`` among them.
 
-The project's job against the patched RTL (``make check_equiv_a1``) is covered below.
+The project's job (``make check_equiv_a1``, ``tools/equiv.sh``) proves a netlist written from
+A1's final DEF against the patched RTL, and only exit 0 passes. It did not decide on this A1
+with any of the hints tried, each run with the job of ``tools/equiv.yaml`` on four cores
+(``build/eq``):
+
+==========================================  ========================  ==========================================
+hints                                       candidate                 result
+==========================================  ========================  ==========================================
+A0's synthesis stages (the job as it is)    A1 as routed              still searching at 1,400 s, stopped
+A1's own synthesis stages (``make           A1 as routed              exit 2 after 3,595 s, 479 points of
+a1_synth``)                                                           ``_10292_`` (``u_project.m_high[0]``) open
+A0's and A1's stages together               A1 as routed              still searching at 2,760 s, stopped
+A0's stages, golden with one unused         A0 as routed              exit 0 after 58 s
+expression added in ingest
+A0's stages, golden with the saturation     A0 with the saturation    still searching at 540 s, stopped
+patch only                                  stage only
+A0's stages, golden with the tone-gap       A0 with the flag stage    still searching at 540 s, stopped
+patch only                                  only
+A0's stages and a file naming the two       A1 as routed              see below
+changed points (``next_word[14:0]`` at the
+mux outputs, ``tone_gap`` at the spare
+flop's Q)
+==========================================  ========================  ==========================================
+
+On A0 the same job decides in 54 s (``make check_equiv``). The fourth row shows that a shift
+of the RTL's own elaboration, which renumbers every later expression of the golden, does not
+hurt A0's hints. Either change of A1 on its own does: with either patch the job leaves the
+projection's product registers open (``u_project.m_high[0]`` bits 11 to 18 in the second
+row and in the earlier run of runs/a1_four_lanes.rst), which neither change touches.
+A1's own stages do not help, because synthesis is timing-driven and builds the whole design
+afresh for the patched RTL: 88,278 cells against A0's 86,885, and 8,976 full adders in the
+word-level stage against 8,805 (``u_project`` 910 against 769, ``u_normalizer`` 633
+against 612), so its ladder ends at multipliers of another structure than A1's layout,
+which is A0's. The tone-gap patch alone gives 8,980, the saturation patch alone 8,805, and
+cutting the status path's timing for that synthesis 8,886, so no setting of the A1 synthesis
+that we tried gives A0's structure back.
+
+What the job needs is a ladder from the patched RTL to A0's structure with A1's changes,
+that is A0's stages with the two changes made in each of them, as ``make a1_reference``
+makes them in the gate-level netlist. That was not built. Until then A1's layout is proved
+equal only to the reference (sign-off's equiv above), and the reference's change is made by
+the same queries as the layout's (``word_pins``, ``phase_select``), so a fault in those
+queries would be in both. Sign-off's rtl check, which compares with the patched RTL, was not
+run on this A1.
 
 Not run or not met
 ------------------

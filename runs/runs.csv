@@ -94,3 +94,8 @@ outline_integrated_n,f5300c7,routed_check,-0.022,-0.022,0.108,,0,6460220,the out
 outline_integrated_o,272d62f,routed_check,0.154,,0.112,,0,6460220,flow of bccddce with the ten-word queue (b791c9a) and the early output format (272d62f); 933 crossing nets against 843
 landing_dry_run_4,85a4463,final,0.159,,0.114,,0,6460220,make test on a clean clone with an empty HOME in 762 s: four-lane RTL with clusters and registered port paths and the ten-word output queue; 738 crossing nets against 843; equivalence of the routed netlist exit 0 in 22 s
 signoff_trunk,85a4463,signoff,0.281,0,0.111,,,6460220,whole sign-off of the landing checks' layout with the clock trunk: placement fails (12 crossing buffers outside their region) and clocks fail (98 clock pins over 150 ps at tt); 1 clock slew miss at ss; DRC LVS rtl not finished when recorded
+a1_entries_1,a15f2c7,a1_route,0.159,0,0.114,,0,,muxes at the formatted word beside the output entries (stage uncommitted); third attempt clean after 2 router violations and 6 met3 antennas at mux A1 inputs; a1_saturate_select 110 fF on one inv_2 and 0.79 ns at 3 pins in the flow's extraction; WNS and hold are A0's own paths
+a1_entries_2,a15f2c7,a1_route,0.159,0,0.114,,0,,select repeated halfway and bit 15 from a copy beside its phase gate (stage uncommitted); first attempt clean; a1_saturate_sign_n 0.86 ns at 4 pins
+a1_entries_3,416be09,a1_route,0.159,0,0.114,,0,,complement repeated halfway and an inv_2 for each half's limit; first attempt clean; no A1 pin over slew or capacitance; changed paths +1.369 ns setup ss in the flow's extraction; 27 spare gates and 1 flop
+signoff_a1_entries,416be09,signoff,0.281,0,0.111,,,,sign-off slack electrical frozen equiv of A1 on the A0 of a15f2c7; setup passes every corner (pending row to remove); electrical only A0's trunk pin clock_core_pair_144586/A 0.7597 ns at ss; changed paths +1.484 ns at ss with sign-off's parasitics; frozen and equiv pass
+a1_entries_equiv,416be09,equiv_job,,,,,,,make check_equiv_a1 hints: A0 stages still searching at 1400 s (stopped); A1's own stages exit 2 after 3595 s with 479 points of u_project.m_high[0] open; both still searching at 2760 s (stopped); A0 with either patch alone still searching at 540 s where A0 decides in 54 s
