@@ -166,17 +166,21 @@ A0's stages, golden with the saturation     A0 with the saturation    still sear
 patch only                                  stage only
 A0's stages, golden with the tone-gap       A0 with the flag stage    still searching at 540 s, stopped
 patch only                                  only
-A0's stages and a file naming the two       A1 as routed              see below
+A0's stages and a file naming the two       A1 as routed              still searching at 840 s, stopped
 changed points (``next_word[14:0]`` at the
 mux outputs, ``tone_gap`` at the spare
 flop's Q)
 ==========================================  ========================  ==========================================
 
-On A0 the same job decides in 54 s (``make check_equiv``). The fourth row shows that a shift
+The file of the last row gives two statements in the form that the job's own report of open
+points uses, and the job took it without complaint, but it did not decide sooner either. On
+A0 the same job decides in 54 s (``make check_equiv``). The fourth row shows that a shift
 of the RTL's own elaboration, which renumbers every later expression of the golden, does not
-hurt A0's hints. Either change of A1 on its own does: with either patch the job leaves the
-projection's product registers open (``u_project.m_high[0]`` bits 11 to 18 in the second
-row and in the earlier run of runs/a1_four_lanes.rst), which neither change touches.
+hurt A0's hints. Either change of A1 on its own does: the job no longer decides within nine
+minutes. Where a run ended, the points left open were a product register of the projection
+(``u_project.m_high[0]`` bits 11 to 18, in the second row and in the earlier run of
+runs/a1_four_lanes.rst), which neither change touches. The first row ran on the netlist of
+the first stage version, which differs from the last only in its drivers.
 A1's own stages do not help, because synthesis is timing-driven and builds the whole design
 afresh for the patched RTL: 88,278 cells against A0's 86,885, and 8,976 full adders in the
 word-level stage against 8,805 (``u_project`` 910 against 769, ``u_normalizer`` 633
