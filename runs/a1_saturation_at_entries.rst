@@ -194,8 +194,13 @@ that is A0's stages with the two changes made in each of them, as ``make a1_refe
 makes them in the gate-level netlist. That was not built. Until then A1's layout is proved
 equal only to the reference (sign-off's equiv above), and the reference's change is made by
 the same queries as the layout's (``word_pins``, ``phase_select``), so a fault in those
-queries would be in both. Sign-off's rtl check, which compares with the patched RTL, was not
-run on this A1.
+queries would be in both. Sign-off's rtl check compares the final netlist with the patched
+RTL, by proof and by random cycles where the proof is incomplete. ``signoff run
+signoff/akikiki_cmd_a1.toml --only rtl --out build/so/rtl`` passed, 7 of 7 items in 1,051 s,
+with 1,428 of 54,478 compare points resting on 20,000 random cycles (``u_ingest.event_duplicate``,
+``u_ingest.s2_valid``, ``u_normalizer.dot[0][13]`` and more). None of those points is an
+output entry bit, the flag or ``reserved_flag``, so A1's changed registers are among the
+proved ones. That is no exit 0 of the project's job, which stays open.
 
 Not run or not met
 ------------------
@@ -204,5 +209,6 @@ Not run or not met
   of the specification, and at ``event_mismatch`` 2.330 ns. A1 meets setup without it here.
 * The retry left bit 14 on a mux about 150 um away. A fresh exclusion list may give it a
   nearer one, which was not tried.
-* Frozen, XOR, DRC, LVS, routing, antenna and the whole sign-off of this A1 were not run; the
+* The XOR, DRC, LVS, routing, antenna and the whole sign-off of this A1 were not run; the
   stage's own router check and ``check_antennas`` found nothing.
+* ``make check_equiv_a1`` does not decide (above).
