@@ -76,10 +76,10 @@ Runs
 =============================================  ==============================================================
 stage version                                  result (flow's extraction after the A1 route)
 =============================================  ==============================================================
-muxes at the entries, one inverter for the     attempt 1: 2 router violations (at the tie of the ingest
-select and one for the complement driving the  cluster and at ``spare_a1_out_0_mux2_0``) and 6 met3 antennas
-wire to the entries, an inv_2 and an or2_2 for at mux A1 inputs (side-area ratio 464 to 1,805 against 400);
-each half                                      attempt 2: violations beside 4 spares; attempt 3 clean.
+muxes at the entries, one inverter each for    attempt 1: 2 router violations (at the tie of the ingest
+the select and the complement driving the      cluster and at ``spare_a1_out_0_mux2_0``) and 6 met3 antennas
+wire to the entries, an inv_2 and an or2_2     at mux A1 inputs (side-area ratio 464 to 1,805 against 400);
+for each half                                  attempt 2: violations beside 4 spares; attempt 3 clean.
                                                ``a1_saturate_select``: 110 fF on one inv_2, 0.79 ns at 3 pins
 select repeated halfway, bit 15 from a copy    routed at the first attempt; ``a1_saturate_sign_n`` 0.86 ns at
 beside its phase gate                          4 pins
@@ -157,8 +157,8 @@ with any of the hints tried, each run with the job of ``tools/equiv.yaml`` on fo
 hints                                       candidate                 result
 ==========================================  ========================  ==========================================
 A0's synthesis stages (the job as it is)    A1 as routed              still searching at 1,400 s, stopped
-A1's own synthesis stages (``make           A1 as routed              exit 2 after 3,595 s, 479 points of
-a1_synth``)                                                           ``_10292_`` (``u_project.m_high[0]``) open
+A1's own synthesis stages (make a1_synth)    A1 as routed              exit 2 after 3,595 s, 479 points of
+                                                                      ``_10292_`` (``u_project.m_high[0]``) open
 A0's and A1's stages together               A1 as routed              still searching at 2,760 s, stopped
 A0's stages, golden with one unused         A0 as routed              exit 0 after 58 s
 expression added in ingest
