@@ -157,8 +157,7 @@ with any of the hints tried, each run with the job of ``tools/equiv.yaml`` on fo
 hints                                       candidate                 result
 ==========================================  ========================  ==========================================
 A0's synthesis stages (the job as it is)    A1 as routed              still searching at 1,400 s, stopped
-A1's own synthesis stages (make a1_synth)    A1 as routed              exit 2 after 3,595 s, 479 points of
-                                                                      ``_10292_`` (``u_project.m_high[0]``) open
+A1's own synthesis stages (make a1_synth)    A1 as routed              exit 2 after 3,595 s, 479 points open
 A0's and A1's stages together               A1 as routed              still searching at 2,760 s, stopped
 A0's stages, golden with one unused         A0 as routed              exit 0 after 58 s
 expression added in ingest
