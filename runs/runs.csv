@@ -107,3 +107,8 @@ relays_e7,b3d46c3,final,0.158,0,0.444,,,,relays on strip nets over 1150 um (tria
 spares_relays_c2,20e752b,signoff,0.307,,0.123,,0,6460220,whole sign-off so_whole2: SIGNOFF FAIL on antenna alone (net26817 at COV1 din0[29] 1044.9 against 400); electrical clocks slack DRC LVS pass; 220.4 mW
 sram_layers_e8,20e752b,final,-1.386,-70.801,0.067,,,,SRAM input nets on met1 to met3 including the clock pins' nets (trial): COV3 clock at 6.48 ns; 0 antenna violations in OpenROAD
 sram_layers_e9,94e8b20,final,0.259,0,0.068,,,,SRAM input nets but clocks on met1 to met3: 0 antenna violations in OpenROAD; clk_core 3.418 to 3.885 ns skew 0.466 ns; entries 3.627 ns; make check_spares passes
+a1_entries_1,a15f2c7,a1_route,0.159,0,0.114,,0,,muxes at the formatted word beside the output entries (stage uncommitted); third attempt clean after 2 router violations and 6 met3 antennas at mux A1 inputs; a1_saturate_select 110 fF on one inv_2 and 0.79 ns at 3 pins in the flow's extraction; WNS and hold are A0's own paths
+a1_entries_2,a15f2c7,a1_route,0.159,0,0.114,,0,,select repeated halfway and bit 15 from a copy beside its phase gate (stage uncommitted); first attempt clean; a1_saturate_sign_n 0.86 ns at 4 pins
+a1_entries_3,416be09,a1_route,0.159,0,0.114,,0,,complement repeated halfway and an inv_2 for each half's limit; first attempt clean; no A1 pin over slew or capacitance; changed paths +1.369 ns setup ss in the flow's extraction; 27 spare gates and 1 flop
+signoff_a1_entries,416be09,signoff,0.281,0,0.111,,,,sign-off slack electrical frozen equiv of A1 on the A0 of a15f2c7; setup passes every corner (pending row to remove); electrical only A0's trunk pin clock_core_pair_144586/A 0.7597 ns at ss; changed paths +1.484 ns at ss with sign-off's parasitics; frozen and equiv pass
+a1_entries_equiv,416be09,equiv_job,,,,,,,make check_equiv_a1 hints: A0 stages still searching at 1400 s (stopped); A1's own stages exit 2 after 3595 s with 479 points of u_project.m_high[0] open; both still searching at 2760 s (stopped); A0 with either patch alone still searching at 540 s where A0 decides in 54 s; A0 stages with a file naming next_word[14:0] and tone_gap still searching at 840 s (stopped)
