@@ -1,19 +1,19 @@
 name,figure,value
 akikiki_cmd,bench_clean_latency_cycles,16
-akikiki_cmd,bench_frame_cycles,6558
-akikiki_cmd,cell_area_um2,1.37139e+06
+akikiki_cmd,bench_frame_cycles,6570
+akikiki_cmd,cell_area_um2,1.20964e+06
 akikiki_cmd,core_area_um2,6.34337e+06
 akikiki_cmd,die_area_um2,6.46022e+06
-akikiki_cmd,excepted_endpoints,3170
+akikiki_cmd,excepted_endpoints,3584
 akikiki_cmd,exceptions,7
-akikiki_cmd,hold_slack_ns,0.061154
+akikiki_cmd,hold_slack_ns,0.125534
 akikiki_cmd,max_delays_ns,29.7656
 akikiki_cmd,period_ns,9.76562
-akikiki_cmd,power_mw,241.102
-akikiki_cmd,setup_slack_ns,-0.224852
-akikiki_cmd,synth_cells,104570
-akikiki_cmd,timed_endpoints,109381
-akikiki_cmd,wire_length_um,7.13036e+06
+akikiki_cmd,power_mw,220.386
+akikiki_cmd,setup_slack_ns,0.374164
+akikiki_cmd,synth_cells,86872
+akikiki_cmd,timed_endpoints,94836
+akikiki_cmd,wire_length_um,6.16177e+06
 akikiki_cmd_a1,bench_clean_latency_cycles,16
 akikiki_cmd_a1,bench_frame_cycles,6558
 akikiki_cmd_a1,cell_area_um2,1.37139e+06
