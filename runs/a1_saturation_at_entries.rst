@@ -211,3 +211,23 @@ Not run or not met
 * The XOR, DRC, LVS, routing, antenna and the whole sign-off of this A1 were not run; the
   stage's own router check and ``check_antennas`` found nothing.
 * ``make check_equiv_a1`` does not decide (above).
+
+On the A0 of 94e8b20
+--------------------
+
+The A0 that passed its whole sign-off (*Whole sign-off of A0 at 94e8b20*) differs from the A0 of
+a15f2c7 by the A1 reserve in its repairs, the clock taps, the spares in the crossing columns and
+the SRAM input nets on the lower layers. On it ``make a1`` did not route. Each of ten attempts
+(``A1_ATTEMPTS`` of 4 and then 6, on eight threads) ended with antenna violations on A1's new
+nets at the spare muxes' inputs and a few router violations, and left out the spares beside
+them::
+
+  ECO route: 13 antenna violations
+  ECO route: 5 router violations
+  Error: eco_route.tcl, 415 the routed revision A1 has 2 faults
+
+After the tenth attempt 113 spares were left out and the stages had moved to spares farther
+from the entries (clusters 15 to 19), so more attempts were not run. A1 has no layout on this
+A0, and its sign-off, XOR and checks were not run on it. The cause was not traced further: A1 is
+metal-only, so its stages cannot add diodes, and the met3 pieces into the spare muxes' inputs
+are what breaks the rule.

@@ -113,3 +113,4 @@ a1_entries_3,416be09,a1_route,0.159,0,0.114,,0,,complement repeated halfway and 
 signoff_a1_entries,416be09,signoff,0.281,0,0.111,,,,sign-off slack electrical frozen equiv of A1 on the A0 of a15f2c7; setup passes every corner (pending row to remove); electrical only A0's trunk pin clock_core_pair_144586/A 0.7597 ns at ss; changed paths +1.484 ns at ss with sign-off's parasitics; frozen and equiv pass
 a1_entries_equiv,416be09,equiv_job,,,,,,,make check_equiv_a1 hints: A0 stages still searching at 1400 s (stopped); A1's own stages exit 2 after 3595 s with 479 points of u_project.m_high[0] open; both still searching at 2760 s (stopped); A0 with either patch alone still searching at 540 s where A0 decides in 54 s; A0 stages with a file naming next_word[14:0] and tone_gap still searching at 840 s (stopped)
 signoff_a0_pass,94e8b20,signoff,0.374,0,0.126,,0,6460222,whole sign-off so_whole3 with --record: SIGNOFF PASS for akikiki_cmd (lock not compared in that checkout); clock skew 0.444 ns; IR 0.152%; 220.4 mW
+a1_on_94e8b20,d3bc3f3,a1_route,,,,,5,,make a1 on the A0 of 94e8b20: ten attempts end with antenna (13) and router (5) violations beside the spare muxes; 113 spares left out; no A1 layout
