@@ -11,45 +11,42 @@ A0 through spare cells: cleaned phases saturate, and a sticky flag reports tone-
 
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
-**Status: neither revision is signed off.** Revision A0 now has four lanes in two lane clusters,
-registered port paths and a ten-word output queue (about 87,100 synthesized cells). Its first
-whole sign-off (runs/signoff_four_lanes.rst), on the layout that the flow of commit 18ee66e built
-on the frozen sixteen-lane outline with the library's clock tree, passed every item but the
-eight-lane pending rows, which it found nothing under and which have since been removed, and
-record. That layout is the one in the picture. Since then the flow builds the clock trunk of the
-specification by default and keeps the middle row's crossing columns free of logic
-(runs/clock_path_four_lanes.rst, runs/crossing_budget.rst). The whole sign-off of that flow's
-layout at 85a4463 (runs/signoff_trunk.rst) meets setup and hold but fails placement (12 crossing
-buffers outside their region) and the clock slew at the typical corner, so the trunk is worse at
-sign-off than the library's tree was. The 55% outline routed in some runs but none passed the landing checks
-(runs/outline_four_lanes.rst, runs/outline_integration.rst), so the flow keeps the frozen
-outline. Revision A1 is built on the four-lane A0 by scripted stages (runs/a1_four_lanes.rst,
-runs/a1_saturation_at_entries.rst): its saturation muxes sit at the formatted word beside the
-output entries, its route keeps every other net's wires, its frozen check is clean through li1,
-sign-off's equiv decides every register, and it meets setup and adds no slew or capacitance
-miss at any corner, but the project's equivalence job against the patched RTL does not decide.
+**Status: not signed off. Revision A0 gives SIGNOFF PASS in a whole sign-off run of its own,
+not yet in one `make signoff` from a clean checkout, and two of the project's checks still
+fail on it; revision A1 has no layout on that A0, and no release is made.** A0 has four lanes in two lane clusters, registered port paths and a
+ten-word output queue (86,872 synthesized cells). The layout that the flow of commit 94e8b20
+builds, the one in the picture, gives SIGNOFF PASS in `signoff run signoff/akikiki_cmd.toml
+--record` (runs/signoff_a0_pass.rst): setup +0.374 ns and hold +0.126 ns, DRC, LVS, antennas,
+IR drop and every other item pass. That run was not a `make signoff` from a clean checkout.
+The project's checks on that layout pass but two: the clock check meets insertion and skew but
+not its trunk level budget, and the floorplan check lists the starting utilization, 36.8% of
+the frozen outline against 55%. Revision A1's stages, rebuilt with its saturation muxes at the
+formatted word beside the output entries, met setup and added no slew or capacitance miss on
+the earlier A0 of a15f2c7 (runs/a1_saturation_at_entries.rst), but on the A0 that passed they
+do not route (antenna and router violations at the spare muxes), so A1 has no layout there,
+and the project's equivalence job on A1 does not decide.
 
 ## Targets and results
 
 | target | specification | A0 measured | A1 measured | status |
 |---|---|---|---|---|
-| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.321 ns in func, +12.17 ns in shift (runs/signoff_four_lanes.rst) | +0.281 ns at ss, A0's own path; the changed paths +1.484 ns (runs/a1_saturation_at_entries.rst) | A0 met, A1 met |
-| hold | slack >= 0 with 50 ps uncertainty | +0.121 ns at ff | eight-lane: +0.061 ns | A0 met |
-| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew | sdc, constrained, exceptions and clocks pass | | A0 met |
-| clk_core insertion delay | at most 4.0 ns at every corner | 3.205 to 3.741 ns at ss, 1.804 to 2.063 ns typical, 1.201 to 1.385 ns fast (`make check_clock_tree`, layout of 18ee66e) | | met, but the check fails: no taps for the level budgets and data inverters in the library's tree |
-| clk_core skew | at most 0.6 ns | 0.536 ns at ss, 0.259 ns typical, 0.184 ns fast | | met |
-| s_axi_aclk | matched to clk_core | 3.323 to 3.340 ns at ss | | met |
-| slew, capacitance | Liberty's and the SDC's limits | 0 misses at every corner | none on the nets A1 changes at any corner; A0's one trunk pin at ss stays | A0 met |
-| starting utilization | 55% | 36.7% of the free area of the frozen outline (`make check_floorplan`) | | not met |
+| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.374 ns in func, +9.356 ns in shift (runs/signoff_a0_pass.rst) | on the A0 of a15f2c7: +0.281 ns, the changed paths +1.484 ns (runs/a1_saturation_at_entries.rst); no A1 on the A0 of 94e8b20 | A0 met |
+| hold | slack >= 0 with 50 ps uncertainty | +0.126 ns at ff | on the A0 of a15f2c7: +0.111 ns | A0 met |
+| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew | sdc, constrained, exceptions and clocks pass; port skew 0.247 ns | | A0 met |
+| clk_core insertion delay | at most 4.0 ns at every corner | 3.418 to 3.885 ns at ss, 1.886 to 2.163 ns typical, 1.253 to 1.463 ns fast (`make check_clock_tree`, layout of 94e8b20) | | met; the check fails on the trunk level, 2.611 ns against its budget of 1.6 ns |
+| clk_core skew | at most 0.6 ns | 0.466 ns at ss, 0.276 ns typical, 0.210 ns fast | | met |
+| s_axi_aclk | matched to clk_core | mean clock arrival 3.437 ns against clk_core's 3.459 ns at ss (sign-off) | | met |
+| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; clock pin slew 112.7 ps at tt | on the A0 of a15f2c7: none on the nets A1 changes | A0 met |
+| starting utilization | 55% | 36.8% of the free area of the frozen outline (`make check_floorplan`) | | not met |
 | outline | 3:2, under 7 mm2, die_area_um2 at most 6,460,223 | 3,112.82 x 2,075.36 um, 6.46 mm2 | | met |
-| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.15% VPWR, 0.13% VGND at 205 mW, an estimate since the SRAM models are typical only | | met |
-| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.67% (2,196 gates, 94 flops, 292 ties), every cell within both distances (`make check_spares`, layout of 18ee66e) | | met |
-| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 2.127 ns into the output entries' phase bits; 5.115 ns through the saturation select; 3.875 ns at the flag's site (layout of 18ee66e) | | not met |
-| frame throughput | `bench_frame_cycles` at most 8,192 | 6,570 (sign-off bench at 18ee66e) | A1's RTL passes the same eleven runs | met |
+| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.152% at 220.4 mW, an estimate since the SRAM models are typical only | | met |
+| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.62% (2,260 gates, 102 flops, 300 ties), every cell within both distances, spares in the crossing columns too (`make check_spares`, layout of 94e8b20) | | met |
+| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 3.627 ns into the output entries' phase bits, 4.676 ns through the saturation select, 4.357 ns through event_mismatch (layout of 94e8b20) | | met |
+| frame throughput | `bench_frame_cycles` at most 8,192 | 6,570 (runs/signoff_a0_pass.rst) | A1's RTL passes the same eleven runs | met |
 | first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 | | met, no margin |
-| size | about 90,000 cells, the four-lane count replacing it | 87,040 synthesized cells at `LANES = 4` (RTL of 18ee66e; the ten-word output queue adds 54 flops) | | met |
-| routing, antennas, DRC, LVS | no violation | 0 router violations, antennas, DRC and LVS clean | eight-lane: the same | A0 met |
-| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1, A0's targets | | 27 gates and 1 flop (`make check_a1_spares`); every other net keeps its wires (`make check_a1_nets`); frozen clean through li1; sign-off's equiv passes against A0's synthesized netlist with A1's changes, the project's job does not decide; setup +0.281 ns at ss (A0's own path; changed paths +1.484 ns), no slew or capacitance pin over on its nets (runs/a1_saturation_at_entries.rst, A0 of a15f2c7); XOR not run on this A1 | not met |
+| size | about 90,000 cells, the four-lane count replacing it | 86,872 synthesized cells at `LANES = 4` (runs/signoff_a0_pass.rst) | | met |
+| routing, antennas, DRC, LVS | no violation | 0 router violations, antennas, DRC and LVS clean (runs/signoff_a0_pass.rst) | | A0 met |
+| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1, A0's targets | | on the A0 of a15f2c7: 27 gates and 1 flop, every other net keeps its wires, frozen clean through li1, sign-off's equiv passes, the project's job does not decide, XOR not run; on the A0 of 94e8b20 `make a1` does not route | not met |
 
 ## What is closed and what is open
 
@@ -70,37 +67,38 @@ Closed:
 - The bit-exact reference model, its cases and the top-level testbench at four lanes: eleven
   runs pass in the simulator and in sign-off, burst traffic and the power step inside a pass
   among them; coverage 99.8% of lines and 99.0% of branches; mutants 29 of 30 over all modules and 16 of 20 in
-  control logic (sign-off run at 18ee66e), survivors listed in doc/verification.rst. The unit benches (`make unit`),
+  control logic (sign-off run at 94e8b20), survivors listed in doc/verification.rst. The unit benches (`make unit`),
   the differential bench against the flat four-lane RTL (`make differential`, 55 runs equal) and
   gate-level simulation of the synthesized and routed netlists (`make bench_gates_synth`,
   `bench_gates_final`) pass.
 - Equivalence: synthesis writes its inner stages and the equivalence job takes them as hints,
   which decides the four-lane proof in about 25 s (runs/equivalence_hints.rst); the job fails on
   a changed netlist.
-- Sign-off on the four-lane layout of 18ee66e: every item passes but record
-  (runs/signoff_four_lanes.rst).
+- The clock tree: clock buffers and inverters only, taps 400 um apart, relays on long strip
+  nets and a tap balance on the routed wires; insertion and skew within their limits at every
+  corner (runs/clock_taps_routed.rst).
+- Revision A1's provisions in A0: 3.0 ns kept at the output entries and the flag's site, spares
+  in reach of every cell including the crossing columns (runs/spare_columns.rst).
+- Whole sign-off of A0 on the layout of 94e8b20: SIGNOFF PASS, recorded in runs/signoff.csv
+  (runs/signoff_a0_pass.rst).
 
 Open (each miss stands in `signoff/pending` with its figure and cause):
 
-- Starting utilization, 36.7% of the frozen outline against 55%. The 55% outline at four lanes
+- Starting utilization, 36.8% of the frozen outline against 55%. The 55% outline at four lanes
   (about 2,918 x 1,945 um) routed with the clusters held to their strips, but the landing checks
-  failed on the middle row's crossing count (605 against 604 and more), setup (-0.055 ns in the
-  flow's own timing) and the clock skew (0.682 ns at ss); three attempts before the integration
-  and six after it are recorded with their causes (runs/outline_four_lanes.rst,
+  failed on the middle row's crossing count, setup and the clock skew; three attempts before the
+  integration and six after it are recorded with their causes (runs/outline_four_lanes.rst,
   runs/outline_integration.rst).
-- The clock tree: the trunk built to the level budgets (now the flow's default) gives clk_core
-  3.131 to 3.834 ns with 0.703 ns of skew at ss on the layout of 85a4463, misses the trunk and
-  leaf budgets, and fails sign-off's clock slew at the typical corner at 98 pins and its slew
-  limit at one pair inverter at ss (runs/signoff_trunk.rst).
-- Placement: 12 crossing buffers end outside the crossing columns' region (runs/signoff_trunk.rst).
-- The spare reach on the layout with the crossing columns, which no spare may enter
-  (`make check_spares`, pending row spares).
-- Revision A1's reserve of 3.0 ns into the output entries (2.127 ns). Formatting the output word
-  a cycle ahead took the word counter's decode off that path in synthesis, but raised the
-  crossing count above its budget on both floorplans, so it is kept in the history and not in
-  the RTL (runs/outline_integration.rst).
-- Revision A1: the project's equivalence job on A1 does not decide (runs/a1_saturation_at_entries.rst);
-  no whole sign-off or XOR of the A1 with the muxes at the entries has run.
+- The clock tree's trunk level: 2.611 ns at ss against the plan's budget of 1.6 ns, because the
+  far strips are reached through nets of 1.2 to 1.8 mm and the routed balance's buffers count in
+  that level (pending row clock_tree).
+- The scan_en tree's depth varies from build to build (pending row scan_en_tree); on one build
+  of an earlier commit sign-off's shift setup failed, on the layout of 94e8b20 it is +9.356 ns.
+- The flow's own antenna check does not read SRAM input pins as sign-off does; the SRAM input
+  nets are kept off met4 to avoid it (runs/sram_input_antennas.rst).
+- Revision A1: `make a1` does not route on the A0 of 94e8b20, its equivalence job does not
+  decide, and no whole sign-off or XOR of A1 has run at four lanes
+  (runs/a1_saturation_at_entries.rst).
 - Mutant 19 (a reduction valid pipeline without reset, flushed by every core reset) and four
   control survivors; doc/verification.rst gives their reasons.
 - Known limitations of the design (doc/plan.rst): the exponent starts at 0 after a core reset
@@ -108,7 +106,8 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
   meets it; a common mode whose amplitude changes between the pairs of one pass tilts the modes;
   the residual floor is absolute; the input is held at each frame start and during output
   back-pressure.
-- No release 1.0 is made.
+- No release 1.0 is made: neither revision has been signed off in one `make signoff` from a
+  clean checkout.
 
 ## Building and testing
 
@@ -128,7 +127,7 @@ them and which tool runs each step). `build/` is the only output folder.
 
 No release 1.0 is made yet. It is to be the commit whose `make signoff`, run from a clean
 checkout, gives the figures of this page; the figures here come from separate runs at the
-commits named above, and neither revision passes.
+commits named above; A0 passes in the run of 94e8b20 and A1 has no layout on that A0.
 
 The sign-off command `signoff` is part of the installation this project needs; its verdict is
 the project's sign-off, and only SIGNOFF PASS counts as signed off.
