@@ -51,3 +51,7 @@ utilization against 55%, the latter listed in signoff/pending.
 
 This was not a ``make signoff`` from a clean checkout, and revision A1 was not signed off with
 it, so it is not a release.
+
+The landing checks (``.ci/run`` with an empty HOME) on a clean clone of commit e8001f4 passed
+in 691 s, and their final DEF has the same sha256 (fe7e50a3...) as the layout judged here, so
+the flow rebuilds this layout exactly on eight threads.
