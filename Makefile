@@ -109,17 +109,10 @@ A1_DEF ?= $(A1_FINAL).def
 A1_GDS ?= $(A1_FINAL).gds
 ECO_COMMON := flow/eco.tcl $(LAYOUT_COMMON)
 
-# Spares beside which a route of A1 left violations, left out by the next attempt. A new A0
-# starts the list afresh.
-A1_EXCLUDED := $(A1_LAYOUT)/excluded_spares.txt
-$(A1_EXCLUDED): $(call content,$(FINAL).def)
-	@mkdir -p $(@D)
-	: > $@
-
-$(A1_LAYOUT)/1_saturate.odb: $(call content,flow/eco_saturate.tcl $(ECO_COMMON) $(FINAL).def $(A1_EXCLUDED))
+$(A1_LAYOUT)/1_saturate.odb: $(call content,flow/eco_saturate.tcl $(ECO_COMMON) $(FINAL).def)
 	$(call timed,a1_1_saturate,$(call run_layout,flow/eco_saturate.tcl))
 
-$(A1_LAYOUT)/2_gap_flag.odb: $(call content,flow/eco_gap_flag.tcl $(ECO_COMMON) $(A1_LAYOUT)/1_saturate.odb $(A1_EXCLUDED))
+$(A1_LAYOUT)/2_gap_flag.odb: $(call content,flow/eco_gap_flag.tcl $(ECO_COMMON) $(A1_LAYOUT)/1_saturate.odb)
 	$(call timed,a1_2_gap_flag,$(call run_layout,flow/eco_gap_flag.tcl))
 
 $(A1_FINAL).def: $(call content,flow/eco_route.tcl $(ECO_COMMON) $(A1_LAYOUT)/2_gap_flag.odb)
@@ -136,20 +129,8 @@ A1_REFERENCE := $(A1_LAYOUT)/reference/akikiki_cmd.v
 $(A1_REFERENCE): $(call content,flow/eco_reference.tcl $(ECO_COMMON) $(FLOW_DIR)/1_synth.v $(A1_LAYOUT)/2_gap_flag.odb)
 	$(call timed,a1_reference,$(call run_layout,flow/eco_reference.tcl))
 
-# Every other net keeps its wire in A1, so a spare whose landing its neighbours' wires box in
-# cannot be reached. The route stage then names the spares beside its violations, and the
-# next attempt takes others.
-A1_ATTEMPTS := 4
 .PHONY: a1 a1_reference
-a1:
-	@for attempt in $$(seq $(A1_ATTEMPTS)); do \
-		before=$$(cat $(A1_EXCLUDED) 2> /dev/null | wc -l); \
-		$(MAKE) --no-print-directory $(A1_FINAL).gds && exit 0; \
-		after=$$(cat $(A1_EXCLUDED) 2> /dev/null | wc -l); \
-		[ $$after -gt $$before ] || exit 1; \
-		echo "a1: attempt $$attempt left violations beside $$((after - before)) spares, which the next attempt leaves out"; \
-	done; \
-	exit 1
+a1: $(A1_FINAL).gds
 a1_reference: $(A1_REFERENCE)
 
 synth: $(FLOW_DIR)/1_synth.v

@@ -1246,12 +1246,12 @@ The requirements allow at most 30 spare gates for both changes together.
 ==============  ====================================================  =====
 change          spare cells                                           gates
 ==============  ====================================================  =====
-saturation      15 mux2_2 beside the output entries, nand2_2 and 4        24
-                inv_2 for the select, 5 inv_2 for !q[25] and the
-                copy of q[25] at bit 15
-tone-gap flag   or2_2, mux2_2 and and2_2 of the cluster beside         3
-                ingest's tone-mismatch register, 1 sdfrtp_1
-total                                                                  27
+saturation      15 mux2_2 beside the output entries, 2 nand2_2,        23
+                and2_2 and 5 inv_2 for the select, q[25], !q[25]
+                and the copy of q[25] at bit 15
+tone-gap flag   2 or2_2 and mux2_2 beside ingest's tone-mismatch        3
+                register, 1 sdfrtp_1
+total                                                                  26
 ==============  ====================================================  =====
 
 The ECO script on A0's routed database makes these connections. Names are
@@ -1269,27 +1269,34 @@ then also hold the condition under which that net carries the head bit, a
 phase word that is not missing (``phase_select`` below, the net that gates
 q[i] in each bit's phase gate). The stage takes the free spare mux2_2 nearest
 to each bit's two load gates, which are mostly the ``spare_a1_out_N_mux2_0``
-group, and a spare beside which A1's route left a violation or an antenna is
-left out by the next attempt:
+group. The bit drives the mux's select pin, and the data inputs take the two
+values between which it selects, so that the bit's long net ends on the
+select's gate, which is twice the size of a data input's:
 
 ==========================  ===========================================================================
 pin                         net
 ==========================  ===========================================================================
 nand2_2 A, B                ``u_project.out_of_range``, ``phase_select``, beside both drivers
 inv_2 halfway               the nand2's Y, giving the select on a new net
-inv_2 for each half         the select, giving the inverted select to S of its half of the mux2
 inv_2 beside q[25]          ``u_project.queue_value[0][25]``, giving !q[25] on a new net
 inv_2 halfway               !q[25], giving q[25] on a new net
-inv_2 for each half         q[25], giving !q[25] to A0 of its half of the mux2
-mux2 A1                     ``next_word[i]``, the net that fed both load gates
+inv_2 beside the muxes      q[25], giving !q[25] on a new net
+nand2_2 beside the muxes    the select and q[25], giving !(select & q[25]) to A1 of every mux2
+and2_2 beside the muxes     the select and !q[25], giving select & !q[25] to A0 of every mux2
+mux2 S                      ``next_word[i]``, the net that fed both load gates
 mux2 X                      new net, to the two load gates of bit i
 inv_2 beside bit 15         !q[25], giving q[25] to the pin of bit 15 (below)
 ==========================  ===========================================================================
 
-Each half is seven or eight mux2 split at the median along the group's longer
-side. No spare gate drives more than about 90 fF, the limit of a drive of 2
+In range the mux passes the bit (1 on A1, 0 on A0), and out of range both
+inputs carry !q[25]. No spare gate drives more than about 90 fF, the limit of a drive of 2
 under the slow corner's slew limit of 0.75 ns, and with every other net held,
-A1's route detours, so a 400 um wire came to 110 fF. For bit 15, the pin of
+A1's route detours, so a 400 um wire came to 110 fF. A1's new nets are
+routed on met1 to met3 only, so that each bit's 400 um net reaches its
+driver's diffusion on every layer that the antenna rule judges: on one data
+input (0.159 um2 of gate) the same route broke the side-area ratio on met2 and
+met3, and on the select (0.318 um2) it stays within it
+(runs/a1_routed_on_signed_a0.rst). For bit 15, the pin of
 bit 15's phase gate that took ``u_project.queue_value[0][15]`` moves to the
 copy of q[25] beside it, and the other loads of bit 15 (the range check among
 them) stay. ``out_of_range`` keeps its load into ``event_wrapped``, so WRAPPED
@@ -1302,19 +1309,18 @@ pin                                               net
 ================================================  ============================================================
 ``spare_a1_ingest_or2_2_5`` A                     the flop's Q, ``spare_a1_ingest_flop_q``
 ``spare_a1_ingest_or2_2_5`` B                     ``event_mismatch``
-``spare_a1_ingest_mux2_2_8`` A0                   the or2_2's X, new net
-``spare_a1_ingest_mux2_2_8`` A1                   ``event_mismatch``
-``spare_a1_ingest_mux2_2_8`` S                    X of ``u_ingest.u_clear_end.u_cell``, open in A0
+``spare_a1_ingest_mux2_2_7`` A0                   the or2_2's X, new net
+``spare_a1_ingest_mux2_2_7`` A1                   ``event_mismatch``
+``spare_a1_ingest_mux2_2_7`` S                    X of ``u_ingest.u_clear_end.u_cell``, open in A0
 ``spare_a1_ingest_flop`` D                        the mux2_2's X, new net, in place of the loop from Q
-``spare_a1_ingest_and2_2_4`` A                    ``spare_a1_ingest_flop_q``
-``spare_a1_ingest_and2_2_4`` B                    HI of ``spare_a1_ingest_tie``
-``spare_a1_ingest_and2_2_4`` X                    ``status_reserved``, taken off LO of ``u_ingest.u_reserved_tie.u_cell``
+next free or2_2 nearest the flop A                ``spare_a1_ingest_flop_q``, B stays on its spare tie (LO)
+next free or2_2 nearest the flop X                ``status_reserved``, taken off LO of ``u_ingest.u_reserved_tie.u_cell``
 ================================================  ============================================================
 
 The flop keeps its clock leaf, its reset (the core reset of the nearest
 ungated ingest flop), its scan enable and chain connections, and Q keeps its
 load to the chain. The tie ``u_ingest.u_reserved_tie.u_cell`` stays placed
-with LO open. The and2_2 drives ``status_reserved`` because that net runs
+with LO open. That or2_2 drives ``status_reserved`` because that net runs
 about 0.9 mm from ingest to the buffer that the routed antenna repair put on
 it, in the A0 layout that the second whole sign-off judged, too long for the
 flop's Q. In the RTL the flag is the register ``u_ingest.tone_gap``, which the

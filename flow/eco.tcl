@@ -5,6 +5,9 @@ set eco_dir [file join [file dirname $run_dir] a1]
 set eco_touched {}
 set eco_used {}
 
+# Top routing layer of the nets that A1 routes anew
+set a1_top_layer met3
+
 proc load_eco {file} {
     read_libraries
     read_db $file
@@ -119,30 +122,15 @@ proc spare_free {inst} {
     return 1
 }
 
-# Spares at which an earlier route of A1 was left with violations, one name a line, written by
-# the route stage. Every other net keeps its wire in A1, so a landing boxed in by its neighbours'
-# wires has no way out, and the next attempt takes another spare.
-proc excluded_spares {} {
-    global eco_dir
-    set file $eco_dir/excluded_spares.txt
-    if {![file exists $file]} {
-        return {}
-    }
-    set channel [open $file]
-    set names [lsearch -all -inline -not [split [read $channel] \n] ""]
-    close $channel
-    return $names
-}
-set eco_excluded [excluded_spares]
 
 # Nearest free spare of a cell type to a target instance or point, taken for this stage,
 # among the spares whose names match a pattern
 proc nearest_spare {cell target {pattern spare_*}} {
-    global eco_spares eco_used eco_excluded
+    global eco_spares eco_used
     set best NULL
     set best_distance inf
     dict for {name type} $eco_spares {
-        if {$type ne $cell || $name in $eco_used || $name in $eco_excluded || ![string match $pattern $name]} {
+        if {$type ne $cell || $name in $eco_used || ![string match $pattern $name]} {
             continue
         }
         set inst [[block] findInst $name]
@@ -419,25 +407,66 @@ proc keep_landing_wire {net points} {
             lappend lost [list [expr {$x - $pad_x - $spacing}] [expr {$y - $pad_y - $spacing}] [expr {$x + $pad_x + $spacing}] [expr {$y + $pad_y + $spacing}]]
         }
     }
+    # A piece that reaches towards a lost via is cut back along its length to end a spacing
+    # short of it, so that what is kept lies inside A0's own metal.
     set kept_pieces {}
     foreach piece $pieces {
-        set touches 0
         foreach point $points {
             lassign $point x y
-            if {[overlap $piece [list [expr {$x - $pad_x}] [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]]]} {
-                set touches 1
+            set pad [list [expr {$x - $pad_x}] [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]]
+            if {![overlap $piece $pad]} {
+                continue
             }
-        }
-        foreach area $lost {
-            if {[overlap $piece $area]} {
-                set touches 0
+            lassign $piece xl yl xh yh
+            set along [expr {$xh - $xl >= $yh - $yl ? 0 : 1}]
+            set low [lindex $piece $along]
+            set high [lindex $piece [expr {$along + 2}]]
+            set pad_low [lindex $pad $along]
+            set pad_high [lindex $pad [expr {$along + 2}]]
+            foreach area $lost {
+                if {![overlap [list $xl $yl $xh $yh] $area]} {
+                    continue
+                }
+                set area_low [lindex $area $along]
+                set area_high [lindex $area [expr {$along + 2}]]
+                if {$area_high <= $pad_low} {
+                    set low [expr {max($low, $area_high)}]
+                } elseif {$area_low >= $pad_high} {
+                    set high [expr {min($high, $area_low)}]
+                } else {
+                    set low ""
+                    break
+                }
             }
-        }
-        if {$touches} {
-            lappend kept_pieces $piece
+            if {$low eq "" || $low >= $pad_high || $high <= $pad_low || $high - $low < 2 * $::landing_stub_half} {
+                continue
+            }
+            set cut $piece
+            lset cut $along $low
+            lset cut [expr {$along + 2}] $high
+            lappend kept_pieces $cut
         }
     }
-    if {![llength $kept_pieces]} {
+    # A landing that A0 left on met2 at once keeps the met1 of that via instead, which is as large
+    # as the layer's minimum area and stands where A0 had metal of the same net.
+    set pads {}
+    foreach via $vias {
+        lassign $via name tech_via x y
+        if {![string match M1M2* $name]} {
+            continue
+        }
+        foreach point $points {
+            lassign $point px py
+            if {abs($px - $x) <= $pad_x && abs($py - $y) <= $pad_y} {
+                foreach box [$tech_via getBoxes] {
+                    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met1"} {
+                        lappend pads [list $x $y [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $kept_pieces] && ![llength $pads]} {
         add_landings $net $points 1
         return
     }
@@ -449,6 +478,12 @@ proc keep_landing_wire {net points} {
         $encoder newPath [$tech findLayer li1] ROUTED
         $encoder addPoint {*}$point
         $encoder addTechVia [$tech findVia L1M1_PR]
+    }
+    foreach pad $pads {
+        lassign $pad x y xl yl xh yh
+        $encoder newPath [$tech findLayer met1] ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect $xl $yl $xh $yh
     }
     set placed {}
     foreach piece $kept_pieces {
@@ -563,6 +598,11 @@ proc finish_eco {stage} {
             lappend routed $name
         }
     }
+    # A formatted bit's net runs about 400 um from its driver to one mux select pin. Kept to
+    # met3 and below it joins the driver's diffusion on every layer that the rule counts, so
+    # its side area is judged against the larger, diffusion-backed ratio.
+    set_net_routing -layers $::signal_layer_min-$::a1_top_layer [get_nets $routed]
+    puts "$stage: [llength $routed] nets kept to $::signal_layer_min to $::a1_top_layer"
     global_route -end_incremental
 
     file mkdir $eco_dir/reports

@@ -22,7 +22,7 @@ set mismatch_register [[net_driver $mismatch] getInst]
 set flag [nearest_spare sdfrtp_1 $mismatch_register]
 set set_gate [nearest_spare or2_2 $flag]
 set clear_mux [nearest_spare mux2_2 $flag]
-set status_gate [nearest_spare and2_2 $flag]
+set status_gate [nearest_spare or2_2 $flag]
 
 # Next state
 # next = clear ? gap : (flag | gap), so a gap in the cycle of a clear leaves the flag set. The
@@ -41,17 +41,11 @@ connect_pin $flag D $next
 
 # Status bit
 # The reserved bit runs the length of the die to the register file, too far for the flop's Q,
-# so an and2 with its other input on the high side of its cluster's tie drives it in place of
-# the tie cell of ingest, whose output is left open.
-set tie [[net_driver [[$status_gate findITerm B] getNet]] getInst]
-set high [[$tie findITerm HI] getNet]
-if {$high eq "NULL"} {
-    set high [new_net [$tie getName]_high]
-    connect_pin $tie HI $high
-}
+# so an or2 whose other input stays on its spare tie low drives it in place of the tie cell of
+# ingest, whose output is left open. A landing on the high side of a tie was boxed in by held
+# wires on met1 and met2 (runs/a1_routed_on_signed_a0.rst).
 connect_pin $reserved_tie LO NULL
 connect_pin $status_gate A $flag_q
-connect_pin $status_gate B $high
 connect_pin $status_gate X $status
 
 finish_eco 2_gap_flag

@@ -116,13 +116,13 @@ connect_pin $clear_mux A1 $mismatch
 connect_pin $clear_mux S $clear
 connect_pin $clear_mux X $next
 
-set high_tie [new_cell conb_1 a1_gap_tie]
-set high [new_net a1_gap_high]
-connect_pin $high_tie HI $high
-set status_gate [new_cell and2_2 a1_gap_status]
+set low_tie [new_cell conb_1 a1_gap_tie]
+set low [new_net a1_gap_low]
+connect_pin $low_tie LO $low
+set status_gate [new_cell or2_2 a1_gap_status]
 connect_pin [find_inst $tie_name] LO NULL
 connect_pin $status_gate A $flag_q
-connect_pin $status_gate B $high
+connect_pin $status_gate B $low
 connect_pin $status_gate X $status
 
 file mkdir $reference_dir

@@ -288,6 +288,42 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 
+# Pins under a held wire
+# Where a held met2 wire runs over a landing, the router may drop its met1 to met2 via onto the
+# landing and short that wire. Such a net is routed again with the via layer blocked round the
+# short, so that it leaves its landing in met1 first.
+set via_layer [[ord::get_db_tech] findLayer via]
+for {set round 1} {$round <= 2} {incr round} {
+    set report_file $eco_dir/reports/route_shorts.rpt
+    file delete $report_file
+    detailed_route -check_only -output_drc $report_file -verbose 0
+    set channel [open $report_file]
+    set report [read $channel]
+    close $channel
+    set rerouted {}
+    foreach {- type sources xl yl xh yh} [regexp -all -inline {violation type: (\w+)[^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
+        if {$type ne "Short"} {
+            continue
+        }
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source -> name] || ![dict exists $touched $name] || $name in $rerouted} {
+                continue
+            }
+            set margin 0.5
+            lappend blockages [odb::dbObstruction_create [block] $via_layer \
+                [database_units [expr {$xl - $margin}]] [database_units [expr {$yl - $margin}]] \
+                [database_units [expr {$xh + $margin}]] [database_units [expr {$yh + $margin}]]]
+            add_landings [dict get $touched $name] [dict get $landings $name] 0
+            lappend rerouted $name
+        }
+    }
+    if {![llength $rerouted]} {
+        break
+    }
+    puts "ECO route: shorts round $round routes [join $rerouted {, }] again with the via layer blocked at the short"
+    route_round short_$round
+}
+
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
@@ -335,51 +371,6 @@ if {![file exists $eco_dir/reports/route_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} $report]
     if {$violations > 0} {
         lappend failures "$violations router violations"
-    }
-
-    # Spares taken by this revision within a few microns of a violation are noted for the
-    # next attempt, which takes other spares in their place.
-    set taken {}
-    foreach stage {1_saturate 2_gap_flag} {
-        set channel [open $eco_dir/reports/$stage.txt]
-        foreach line [split [read $channel] \n] {
-            if {[regexp {^spare (\S+) } $line -> name]} {
-                lappend taken $name
-            }
-        }
-        close $channel
-    }
-    set margin [database_units 10.0]
-    set blamed {}
-    foreach {- xl yl xh yh} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
-        foreach name $taken {
-            set box [[find_inst $name] getBBox]
-            if {[database_units $xh] >= [$box xMin] - $margin && [database_units $xl] <= [$box xMax] + $margin
-                    && [database_units $yh] >= [$box yMin] - $margin && [database_units $yl] <= [$box yMax] + $margin
-                    && $name ni $blamed} {
-                lappend blamed $name
-            }
-        }
-    }
-    # A spare input that the route left with an antenna is blamed too: every neighbour is held,
-    # so no metal bridge can cure it, and a spare elsewhere takes another route.
-    if {[file exists $eco_dir/reports/antenna.rpt]} {
-        set channel [open $eco_dir/reports/antenna.rpt]
-        set pin ""
-        foreach line [split [read $channel] \n] {
-            if {[regexp {^\s*Pin:\s+(\S+)/} $line -> instance]} {
-                set pin $instance
-            } elseif {[string match *VIOLATED* $line] && $pin in $taken && $pin ni $blamed} {
-                lappend blamed $pin
-            }
-        }
-        close $channel
-    }
-    if {[llength $blamed]} {
-        set channel [open $eco_dir/excluded_spares.txt a]
-        puts $channel [join $blamed \n]
-        close $channel
-        puts "ECO route: violations beside the spares [join $blamed {, }], which the next attempt leaves out"
     }
 }
 set moved {}

@@ -22,19 +22,11 @@ set phase_select [phase_select $phase_loads]
 
 set muxes [lmap pins $word_loads { nearest_spare mux2_2 [centre_of [lmap pin $pins { $pin getInst }]] }]
 
-# Halves of the muxes, split at the median along the group's longer side
-set xs [lmap mux $muxes { lindex [inst_centre $mux] 0 }]
-set ys [lmap mux $muxes { lindex [inst_centre $mux] 1 }]
-set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-set sorted [lmap item [lsort -real -index 1 [lmap mux $muxes { list $mux [lindex [inst_centre $mux] $axis] }]] { lindex $item 0 }]
-set middle [expr {[llength $sorted] / 2}]
-set halves [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]]
-
 # Drivers
 # No spare may drive more than about 90 fF, the slow corner's slew limit for a drive of 2, and
 # the router detours round the held nets, so a wire of 400 um came to 110 fF. The select is
 # taken beside its two drivers and the complement beside its head register, each is repeated
-# halfway to the entries, and each half of the muxes has an inverter of its own for each.
+# halfway to the entries.
 set select_gate [nearest_spare nand2_2 [centre_of [list [[net_driver $out_of_range] getInst] [[net_driver $phase_select] getInst]]]]
 set group_centre [centre_of $muxes]
 set select_repeater [nearest_spare inv_2 [halfway $select_gate $group_centre]]
@@ -42,9 +34,7 @@ set complement_driver [nearest_spare inv_2 [[net_driver $sign] getInst]]
 set sign_repeater [nearest_spare inv_2 [halfway $complement_driver $group_centre]]
 
 # Select
-# select = out_of_range & phase_select. The nand2 and the halfway inverter give the select, and
-# each half's inverter gives its muxes the inverted select, so they take the limit on A0 and
-# the formatted bit on A1.
+# select = out_of_range & phase_select, from the nand2 and the halfway inverter
 set select_n [new_net a1_saturate_select_n]
 set select [new_net a1_saturate_select]
 connect_pin $select_gate A $out_of_range
@@ -54,8 +44,7 @@ connect_pin $select_repeater A $select_n
 connect_pin $select_repeater Y $select
 
 # Limit
-# The complement of bit 25 is taken beside its head register and inverted again halfway, and
-# each half's inverter gives its muxes the complement.
+# The complement of bit 25 is taken beside its head register and inverted again halfway.
 set complement [new_net a1_saturate_sign_n]
 set sign_far [new_net a1_saturate_sign_far]
 connect_pin $complement_driver A $sign
@@ -63,28 +52,37 @@ connect_pin $complement_driver Y $complement
 connect_pin $sign_repeater A $complement
 connect_pin $sign_repeater Y $sign_far
 
-set half_index 0
-foreach half $halves {
-    set inverter [nearest_spare inv_2 [centre_of $half]]
-    set limit_driver [nearest_spare inv_2 [centre_of $half]]
-    set half_select [new_net a1_saturate_select_n_$half_index]
-    set half_limit [new_net a1_saturate_limit_$half_index]
-    connect_pin $inverter A $select
-    connect_pin $inverter Y $half_select
-    connect_pin $limit_driver A $sign_far
-    connect_pin $limit_driver Y $half_limit
-    foreach mux $half {
-        connect_pin $mux S $half_select
-        connect_pin $mux A0 $half_limit
-    }
-    incr half_index
+# Mux inputs
+# Each formatted bit drives its mux's select pin, whose gate is twice that of a data input, so
+# that the wire from the bit's driver, about 400 um, stays inside the antenna rule on one small
+# gate. The data inputs take the two values that the bit selects between: 1 and 0 in range, the
+# limit in both when the value saturates.
+#   pass = !(select & bit 25), the value for a 1 (the limit, or 1 in range)
+#   hold = select & !bit 25, the value for a 0 (the limit, or 0 in range)
+set group_limit_gate [nearest_spare inv_2 $group_centre]
+set pass_gate [nearest_spare nand2_2 $group_centre]
+set hold_gate [nearest_spare and2_2 $group_centre]
+set group_limit [new_net a1_saturate_limit]
+set pass [new_net a1_saturate_pass]
+set hold [new_net a1_saturate_hold]
+connect_pin $group_limit_gate A $sign_far
+connect_pin $group_limit_gate Y $group_limit
+connect_pin $pass_gate A $select
+connect_pin $pass_gate B $sign_far
+connect_pin $pass_gate Y $pass
+connect_pin $hold_gate A $select
+connect_pin $hold_gate B $group_limit
+connect_pin $hold_gate X $hold
+foreach mux $muxes {
+    connect_pin $mux A1 $pass
+    connect_pin $mux A0 $hold
 }
 
 # Each formatted bit goes through its mux on the way to both entries' load gates.
 foreach bit [lrange $bits 0 end-1] mux $muxes pins $word_loads {
     set value [[lindex $pins 0] getNet]
     set target [new_net a1_saturated_phase_$bit]
-    connect_pin $mux A1 $value
+    connect_pin $mux S $value
     connect_pin $mux X $target
     foreach pin $pins {
         set load [$pin getInst]
