@@ -115,3 +115,4 @@ a1_entries_equiv,416be09,equiv_job,,,,,,,make check_equiv_a1 hints: A0 stages st
 signoff_a0_pass,94e8b20,signoff,0.374,0,0.126,,0,6460222,whole sign-off so_whole3 with --record: SIGNOFF PASS for akikiki_cmd (lock not compared in that checkout); clock skew 0.444 ns; IR 0.152%; 220.4 mW
 a1_on_94e8b20,d3bc3f3,a1_route,,,,,5,,make a1 on the A0 of 94e8b20: ten attempts end with antenna (13) and router (5) violations beside the spare muxes; 113 spares left out; no A1 layout
 landing_dry_run_5,e8001f4,final,0.259,,0.068,,0,6460222,make test on a clean clone with an empty HOME in 691 s (rc 0); final DEF equal by sha256 (fe7e50a3) to the layout of 94e8b20 that passed sign-off; 668 crossing nets against 768; equivalence exit 0 in 21 s
+a1_routed_t7,d912855,a1_route,2.308,0,0.307,,0,,make a1 on the A0 of 94e8b20: 0 antenna and 0 router violations; 26 gates and 1 flop; changed paths setup ss and hold ff; whole A1 sign-off fails only electrical (stale pending row, since removed) and record; XOR through li1 empty
