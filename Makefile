@@ -70,21 +70,21 @@ $(FLOW_DIR)/3_3_scan_chains.odb: $(call content,flow/scan_chains.tcl $(LAYOUT_CO
 $(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
 	$(call timed,3_4_place,$(call run_layout,flow/detail_place.tcl))
 
-$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options cts_leaf_options) $(FLOW_DIR)/3_4_place.odb)
+$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_levels.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options cts_leaf_options) $(FLOW_DIR)/3_4_place.odb)
 	$(call timed,4_cts,$(call run_layout,flow/clock_tree.tcl))
 
 # Crossings of the middle row and long wires, buffered before global routing
 $(FLOW_DIR)/4_2_crossings.odb: $(call content,flow/crossings.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_cts.odb)
 	$(call timed,4_2_crossings,$(call run_layout,flow/crossings.tcl))
 
-$(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl $(LAYOUT_COMMON) $(call layout_hooks,global_route_clock) $(FLOW_DIR)/4_2_crossings.odb)
+$(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl flow/clock_balance.tcl flow/clock_levels.tcl $(LAYOUT_COMMON) $(call layout_hooks,global_route_clock) $(FLOW_DIR)/4_2_crossings.odb)
 	$(call timed,5_1_global_route,$(call run_layout,flow/global_route.tcl))
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(call content,flow/detail_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_1_global_route.odb)
 	$(call timed,5_2_detail_route,$(call run_layout,flow/detail_route.tcl))
 
 # Repair on the routed wires, then fill
-$(FLOW_DIR)/5_route.odb: $(call content,flow/route_repair.tcl $(LAYOUT_COMMON) $(call layout_hooks,routed_clock_tree routed_repair) $(FLOW_DIR)/5_2_detail_route.odb)
+$(FLOW_DIR)/5_route.odb: $(call content,flow/route_repair.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(call layout_hooks,routed_clock_tree routed_repair) $(FLOW_DIR)/5_2_detail_route.odb)
 	$(call timed,5_3_route_repair,$(call run_layout,flow/route_repair.tcl))
 
 # Landings at the open pins of the spare cells, with the route round them

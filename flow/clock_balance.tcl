@@ -48,15 +48,26 @@ proc latest_arrival {iterms} {
 }
 
 # Clock pins below a net, through the buffers and inverters of the tree
+# Antenna diodes and the open-ended cells that antenna repair puts on clock nets are no sinks:
+# a diode below an inverter reads the clock's falling edge, and once took the routed balance's
+# latest pin to 7.6 ns.
 proc tree_sinks {net} {
+    global antenna_diode
     set sinks {}
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue current]
         foreach iterm [input_loads $current] {
             set inst [$iterm getInst]
-            if {[regexp {__(clk)?(buf|inv|dlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
-                lappend queue [output_net $inst]
+            set master [[$inst getMaster] getName]
+            if {$master eq $antenna_diode} {
+                continue
+            }
+            if {[regexp {__(clk)?(buf|inv|dlybuf)[a-z0-9]*_[0-9]+$} $master]} {
+                set output [output_net $inst]
+                if {$output ne "" && $output ne "NULL"} {
+                    lappend queue $output
+                }
             } else {
                 lappend sinks $iterm
             }
