@@ -67,7 +67,10 @@ $(FLOW_DIR)/3_2_spares.odb: $(call content,flow/spares.tcl $(LAYOUT_COMMON) $(FL
 $(FLOW_DIR)/3_3_scan_chains.odb: $(call content,flow/scan_chains.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_2_spares.odb)
 	$(call timed,3_3_scan_chains,$(call run_layout,flow/scan_chains.tcl))
 
-$(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
+$(FLOW_DIR)/3_3_scan_enable.odb: $(call content,flow/scan_enable.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
+	$(call timed,3_3_scan_enable,$(call run_layout,flow/scan_enable.tcl))
+
+$(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_enable.odb)
 	$(call timed,3_4_place,$(call run_layout,flow/detail_place.tcl))
 
 $(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_levels.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options cts_leaf_options) $(FLOW_DIR)/3_4_place.odb)
@@ -365,8 +368,7 @@ check_spares_bad_input:
 		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares_bad_input/layout.log 2>&1
 	grep "FAIL: no spare mux2 of its own within 50.0 um of output data bits" $(CHECKS_DIR)/spares_bad_input/layout.log
 
-# A copy of the layout in which spare_flop_10_1, 76 repeaters down the scan_en tree, takes the
-# input of the inverter before its SCE
+# A copy of the layout in which spare_flop_10_1 takes its SCE through a new inverter
 .PHONY: check_spares_enable_bad_input
 check_spares_enable_bad_input:
 	@mkdir -p $(CHECKS_DIR)/spares_enable_bad_input

@@ -78,13 +78,11 @@ set ::clock_tree_built 1
 read_constraints
 reserve_a1_slack
 
-# scan_en is left free for its buffer tree and for hold, so that the shift paths from Q to SCD
-# get hold repair too. Setup is repaired in the functional mode: with scan_en free, its paths
-# to every scan enable were timed against the functional clock and drove the repair.
-unset_case_analysis [get_ports scan_en]
+# scan_en is left free for hold alone, so that the shift paths from Q to SCD get hold repair too.
+# Setup is repaired in the functional mode: with scan_en free, its paths to every scan enable
+# were timed against the functional clock and drove the repair. Its own tree is kept as built.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

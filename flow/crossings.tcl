@@ -157,13 +157,10 @@ close $report
 puts "Crossings: $count nets cross the middle row, each with a buffer in its opening"
 
 # Long wires
-# scan_en is left free as at the clock tree, so that its tree is repaired too.
 set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
 detailed_placement
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

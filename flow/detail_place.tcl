@@ -1,14 +1,12 @@
 # Design repair and detailed placement
 source flow/common.tcl
-load_stage 3_3_scan_chains
+load_stage 3_3_scan_enable
 reserve_a1_slack
 
 # Repair
-# scan_en is constant in the functional constraints, yet switches in shift, so it is buffered too.
-unset_case_analysis [get_ports scan_en]
+# scan_en's tree is built by its own stage and kept (dont_touch), so the repair leaves it alone.
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 # Setup repair under ideal clocks; the tree's own repair follows it
 estimate_parasitics -placement

@@ -32,6 +32,16 @@ set sram_input_nets [lsort -unique $sram_input_nets]
 set_net_routing -layers $signal_layer_min-met3 [get_nets $sram_input_nets]
 puts "SRAM inputs: [llength $sram_input_nets] nets kept to $signal_layer_min to met3"
 
+# Scan enable tree
+# Its nets above the nodes run along the strips and through the channels, up to 1.9 mm. Routed
+# partly on met1 and met2, a half driver's net of 1.9 mm left 1.09 ns of slew at ss, so these
+# nets keep to met3 and met4.
+set scan_enable_nets [lmap net [[block] getNets] {
+    expr {[regexp {^scan_enable_(port|relay|half|section)_net(_[0-9]+)?$} [$net getName]] ? [$net getName] : [continue]}
+}]
+set_net_routing -layers met3-$signal_layer_max [get_nets $scan_enable_nets]
+puts "Scan enable: [llength $scan_enable_nets] nets kept to met3 to $signal_layer_max"
+
 file mkdir $run_dir/reports
 global_route -congestion_report_file $run_dir/reports/congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
@@ -46,8 +56,8 @@ detailed_placement
 global_route -end_incremental
 
 # Repair on the global routes
-# The tree is evened out on its routes first. scan_en is left free as at the clock tree, but
-# for setup.
+# The tree is evened out on its routes first. scan_en is left free for hold, as at the clock
+# tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
 runner_hook global_route_clock
@@ -59,9 +69,7 @@ if {$clock_trunk} {
     source flow/clock_balance.tcl
     balance_clock_taps -global_routing
 }
-unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

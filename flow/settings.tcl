@@ -83,6 +83,20 @@ set scan_chains 16
 set scan_bus_chain 15
 set scan_skip {u_core_reset.* u_axi_reset.*}
 
+# Scan enable tree
+# Leaves drive compact groups of scan enable pins and nodes groups of leaves, and each strip is
+# cut into sections across its width. A group is halved while it has more members or spans more
+# (width and height) than given. Above the leaves the tree takes double buffers, whose small
+# inputs keep its long nets light. The sizes are derived in the specification (Scan).
+set scan_enable_leaf_pins 32
+set scan_enable_leaf_span 150.0
+set scan_enable_node_leaves 12
+set scan_enable_node_span 500.0
+set scan_enable_section_pitch 500.0
+set scan_enable_cells {
+    port bufbuf_16 relay bufbuf_16 half bufbuf_16 section bufbuf_16 node bufbuf_16 leaf buf_12 gates buf_4
+}
+
 # Pins
 set pin_layer_north met2
 set pin_layer_side met3

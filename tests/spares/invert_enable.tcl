@@ -21,27 +21,19 @@ if {$flop eq "NULL"} {
     error "no flop $::env(INVERT_FLOP)"
 }
 
-# The SCE pin moves to the input of the nearest inverter before it, so one inverter less
-# lies between it and scan_en.
+# The SCE pin moves behind a new inverter beside the flop, so one inverter more lies between it
+# and scan_en. The tree is built of buffers alone, so there is no inverter above to take.
 set enable [$flop findITerm SCE]
 set net [$enable getNet]
-while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv)} [[$driver getMaster] getName]]} {
-        error "no inverter between [$flop getName]/SCE and scan_en"
-    }
-    set net [[$driver findITerm A] getNet]
-    if {[string match *inv* [[$driver getMaster] getName]]} {
-        break
-    }
-}
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2] bad_input_inverter]
+set inverted [odb::dbNet_create $block bad_input_inverted]
+[$inverter findITerm A] connect $net
+[$inverter findITerm Y] connect $inverted
 $enable disconnect
-$enable connect $net
-puts "SCE of [$flop getName] now on [$net getName], the input of inverter [$driver getName]"
+$enable connect $inverted
+lassign [$flop getLocation] x y
+$inverter setLocation $x [expr {$y + [[$flop getMaster] getHeight]}]
+$inverter setPlacementStatus PLACED
+puts "SCE of [$flop getName] now on [$inverted getName], behind inverter [$inverter getName] on [$net getName]"
 
 write_def $::env(INVERT_OUT)
