@@ -298,11 +298,12 @@ CLOCK_DEF ?= $(CHECK_FINAL_DEF)
 CLOCK_PARASITICS ?= extract
 CLOCK_SPEF_DIR ?=
 
-.PHONY: checks check_clock_tree check_spares check_scan_shift check_reset_x check_equiv
+.PHONY: checks check_clock_tree check_spares check_scan_shift check_scan_enable check_reset_x check_equiv
 .PHONY: check_clock_tree_bad_input check_clock_tree_slew_bad_input check_spares_bad_input check_scan_shift_bad_input
+.PHONY: check_scan_enable_bad_input
 .PHONY: check_reset_x_bad_input check_equiv_bad_input
 
-checks: check_reset_x check_spares check_equiv check_scan_shift check_clock_tree
+checks: check_reset_x check_spares check_equiv check_scan_shift check_scan_enable check_clock_tree
 
 # Netlist of the flow's last layout
 # Written afresh on every run, and never through the flow's own rules, so that a check judges
@@ -401,6 +402,29 @@ check_spares_slack_bad_input:
 		openroad -no_init -exit checks/a1_slack.tcl > $(CHECKS_DIR)/spares_slack_bad_input/slack.log 2>&1
 	grep -E "FAIL: output data register, phase bits: setup slack -?[0-9.]+ ns, below the reserve of 3.0 ns" \
 		$(CHECKS_DIR)/spares_slack_bad_input/slack.log
+
+# Depth of the scan_en tree and the latest arrival at a scan enable pin, in mode shift at ss, on
+# the final layout with its slow parasitics
+check_scan_enable:
+	@mkdir -p $(CHECKS_DIR)/scan_enable
+	ENABLE_DEF=$(CHECK_FINAL_DEF) ENABLE_SPEF=$(CHECK_SLOW_SPEF) openroad -no_init -exit checks/scan_enable.tcl \
+		> $(CHECKS_DIR)/scan_enable/check.log 2>&1; status=$$?; \
+		grep -E "^(ok|FAIL|scan enable):" $(CHECKS_DIR)/scan_enable/check.log; exit $$status
+
+# The same on two copies of the final layout: one with a buffer more ahead of the deepest scan
+# enable pin's leaf, and one whose leaf, node and section above that pin are buf_1
+ENABLE_BAD_DIR := $(CHECKS_DIR)/scan_enable_bad_input
+check_scan_enable_bad_input:
+	@mkdir -p $(ENABLE_BAD_DIR)
+	DEEPEN_DEF=$(CHECK_FINAL_DEF) DEEPEN_OUT=$(ENABLE_BAD_DIR)/deeper.def WEAKEN_OUT=$(ENABLE_BAD_DIR)/weaker.def \
+		openroad -no_init -exit tests/scan/deepen_enable.tcl > $(ENABLE_BAD_DIR)/deepen.log 2>&1 || \
+		{ tail -n 5 $(ENABLE_BAD_DIR)/deepen.log; exit 1; }
+	! ENABLE_DEF=$(ENABLE_BAD_DIR)/deeper.def ENABLE_SPEF=$(CHECK_SLOW_SPEF) openroad -no_init -exit checks/scan_enable.tcl \
+		> $(ENABLE_BAD_DIR)/deeper.log 2>&1
+	grep -E "^FAIL: deepest scan enable pin .* lies [0-9]+ repeaters down the tree, above the limit" $(ENABLE_BAD_DIR)/deeper.log
+	! ENABLE_DEF=$(ENABLE_BAD_DIR)/weaker.def ENABLE_SPEF=$(CHECK_SLOW_SPEF) openroad -no_init -exit checks/scan_enable.tcl \
+		> $(ENABLE_BAD_DIR)/weaker.log 2>&1
+	grep -E "^FAIL: latest scan enable arrival [0-9.]+ ns at .*, above the limit" $(ENABLE_BAD_DIR)/weaker.log
 
 # Scan shift through all chains of the last layout's netlist
 check_scan_shift: check_netlist
