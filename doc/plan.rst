@@ -1094,6 +1094,79 @@ chains hold 1,763 or 1,764 flops and the s_axi_aclk chain 152 (``make
 check_floorplan``). In mode func, scan_mode and scan_en are 0. In mode shift,
 scan_mode is 1 and scan_en is timed as a port.
 
+Scan enable tree
+----------------
+
+scan_en drives the SCE pin of every scan flop and the test enable of the five
+clock gates, 17,982 pins on the four-lane layout. Its buffer tree is built
+once, by its own stage after the chains are stitched (``flow/scan_enable.tcl``),
+from the places of those pins. The stage first removes the repeaters that
+timed placement put on scan_en. Every cell and net of the new tree is
+dont_touch, so the later repairs neither buffer nor remove any of it, and the
+upper nets keep to met3 and met4 in routing. The later stages still leave
+scan_en free for their hold repair, so that the shift paths from Q to SCD are
+padded, but never for repair_design or setup repair.
+
+The tree follows the floorplan. The port buffer beside the pin drives the half
+drivers of the north strip and strip 1, the relays toward strip 2 and a leaf
+for the clock gates, which sit beside the clock pin once the clock tree is
+built. Each strip is cut into six
+sections of about 515 um across its width, and its western and eastern three
+sections form its halves. A half's driver sits where its way from the root
+enters the strip. Through each macro row on the way the half takes the channel
+that makes the way to its sections shortest, and a strip passed on the way
+holds a relay in line with the next channel. So strip 1 is entered through the
+north row's channel under the root, and the halves of strip 2 through the
+middle row's second and third channels (x = 1,276 and 1,836 um), with a relay
+each in strip 1. In a section, the pins are cut by repeated halving into leaf
+groups of at most 32 pins and 150 um of width and height together, and the
+leaves into nodes of at most 12 leaves and 500 um. A pin in a macro row's
+channel or at the middle row's ends belongs to the nearest strip.
+
+=============  ==========  =======================================  =====
+level          cell        drives                                   count
+=============  ==========  =======================================  =====
+port buffer    bufbuf_16   halves of the north strip and strip 1,   1
+                           relays, gate leaf
+relay          bufbuf_16   one half of strip 2                      2
+half           bufbuf_16   three sections                           6
+section        bufbuf_16   up to 12 nodes                           18
+node           bufbuf_16   up to 12 leaves                          82
+leaf           buf_12      up to 32 scan enable pins                784
+gate leaf      buf_4       the five clock gates                     1
+=============  ==========  =======================================  =====
+
+The double buffer has the output stage of buf_16 behind an input of 2.3 fF
+(buf_16 takes 13.3 fF), so the long upper nets carry little beyond their own
+wire. At ss and 0.4 ns of input slew the Liberty gives it 0.47 ns of output
+slew and 0.89 ns of delay into 300 fF, and 0.62 and 0.99 ns into 400 fF. The
+upper nets are the longest, 1.5 to 2.2 mm of routed wire and up to 0.37 pF.
+A leaf's 32 pins of 4.0 fF and about 250 um of wire come to about 180 fF,
+into which buf_12 gives about 0.33 ns of slew and 0.51 ns of delay.
+
+The deepest scan enable pins lie 6 repeaters down (strip 2: port buffer,
+relay, half, section, node, leaf), strip 1 and the north strip 5, and the
+clock gates 2. In mode shift the port's input delay is 10 ns from the mean
+clock arrival of the registers, which is at most 4.0 ns by the insertion
+limit. With at most 1.0 ns for each double-buffer level and its net and
+0.65 ns for a leaf, the latest scan enable pin is reached by
+
+    10 + 4.0 + 0.05 (port) + 5 x 1.0 + 0.65 = 19.7 ns
+
+at ss, against a requirement of about 42.4 ns (40 ns, plus a register's
+clock arrival of at least 3.2 ns, less 0.30 ns of uncertainty and 0.36 to
+0.51 ns of setup). ``make check_scan_enable`` reads the depth and the latest
+arrival on the final DEF with its slow SPEF in mode shift and fails above
+6 repeaters or 19.7 ns. On the layout of *Scan enable tree built once* it reads
+6 repeaters and 18.854 ns (13.655 ns at the port and 5.199 ns through the
+tree, the section level taking up to 1.03 ns with its net), with 23.6 ns of
+setup slack at the worst scan enable pin.
+
+The tree's own delay also covers hold. On the same layout the hold checks of
+the scan enable pins in shift meet with at least 0.85 ns at ff and 1.30 ns at
+tt (read on sign-off's parasitics of that layout), so the worst hold in shift
+stays on the Q to SCD paths of the chains, which the hold repairs pad.
+
 Spare cells and revision A1
 ===========================
 

@@ -115,3 +115,6 @@ a1_entries_equiv,416be09,equiv_job,,,,,,,make check_equiv_a1 hints: A0 stages st
 signoff_a0_pass,94e8b20,signoff,0.374,0,0.126,,0,6460222,whole sign-off so_whole3 with --record: SIGNOFF PASS for akikiki_cmd (lock not compared in that checkout); clock skew 0.444 ns; IR 0.152%; 220.4 mW
 a1_on_94e8b20,d3bc3f3,a1_route,,,,,5,,make a1 on the A0 of 94e8b20: ten attempts end with antenna (13) and router (5) violations beside the spare muxes; 113 spares left out; no A1 layout
 landing_dry_run_5,e8001f4,final,0.259,,0.068,,0,6460222,make test on a clean clone with an empty HOME in 691 s (rc 0); final DEF equal by sha256 (fe7e50a3) to the layout of 94e8b20 that passed sign-off; 668 crossing nets against 768; equivalence exit 0 in 21 s
+scan_enable_tree_t2,,signoff,0.267,0,0.110,,0,,slack and electrical (so_se1) on run t2 of the record (flow not committed): the first tree with its fixes (one entry per strip); electrical fails 5 pins at ss on scan_enable_section_16/A 1.087 ns (half net on met1 and met2); tree 7 deep; latest SCE arrival 19.197 ns
+scan_enable_tree,26396da,final,0.171,0,0.086,,0,6460222,make final on cores 0-5 with 8 threads; DEF 035b58c4; scan_en tree built once (894 cells; deepest SCE 6 repeaters against 57; latest SCE arrival 18.854 ns at ss in shift against 30.878); 121910 standard cells against 123266
+scan_enable_tree,26396da,signoff,0.178,0,0.078,,,,slack and electrical (so_se2) on DEF 035b58c4 pass; shift setup at ss +15.947 ns (+9.356 before); func setup +0.178 ns and hold at ff +0.078 ns against +0.374 and +0.126 on the layout of 94e8b20
