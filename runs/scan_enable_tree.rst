@@ -64,8 +64,17 @@ leaf (7 repeaters) and the copy whose leaf, node and section above that pin are 
 (23.020 ns). On t4 ``make check_floorplan`` passes (661 crossing nets against 768),
 ``make check_spares`` passes (1.61%, every cell in reach, 3.381 ns into the output entries,
 3.826 ns through event_mismatch), ``make check_scan_shift`` passes (16 chains, 1,389 shift
-cycles) and ``make check_spares_enable_bad_input`` is refused through the new inverter. The
-routed layout has no router or antenna violation.
+cycles) and ``make check_spares_enable_bad_input`` is refused through the new inverter.
+``make check_route`` passes (setup +0.173 ns at slow, hold +0.086 ns at fast, every net
+routed, no router violation), and ``make check_equiv`` ends with exit 0 after 24 s.
+
+``make check_clock_tree`` gives clk_core 3.413 to 3.908 ns with 0.496 ns of skew at ss
+(3.418 to 3.885 ns and 0.466 ns before) and a worst clock slew of 0.579 ns, and fails its
+trunk level rows as before, now at 2.881 ns at ss (2.611 ns before) and also at tt, 1.632 ns
+against the budget of 1.6 ns::
+
+  slow     func   clk_core    trunk      1.600     2.881  FAIL     clock_core_tap_142485
+  typical  func   clk_core    trunk      1.600     1.632  FAIL     clock_core_tap_142485
 
 Before and after
 ----------------
@@ -106,5 +115,6 @@ The strip halves' nets are the tree's weak point: 1.5 to 2.2 mm of routed wire, 
 of slew at ss on the flow's parasitics against a limit of 0.75 ns, because the router jogs the
 horizontal runs onto met4. The gate leaf assumes the clock gates beside the clock pin, where
 the trunk puts them; with ``CLOCK_TRUNK=0`` they move to their loads and its net runs over a
-millimetre. The tree was built on the A0 flow only; revision A1, the whole sign-off, the
-clock, reset and equivalence checks, and the other bad inputs were not run on t4.
+millimetre. The clock check's trunk level row at tt, which passed before, now fails by
+0.032 ns on the same tap. The tree was built on the A0 flow only. Revision A1, the whole
+sign-off, the early sign-off, the reset check and the other bad inputs were not run on t4.
