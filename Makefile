@@ -67,24 +67,27 @@ $(FLOW_DIR)/3_2_spares.odb: $(call content,flow/spares.tcl $(LAYOUT_COMMON) $(FL
 $(FLOW_DIR)/3_3_scan_chains.odb: $(call content,flow/scan_chains.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_2_spares.odb)
 	$(call timed,3_3_scan_chains,$(call run_layout,flow/scan_chains.tcl))
 
-$(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
+$(FLOW_DIR)/3_3_scan_enable.odb: $(call content,flow/scan_enable.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_chains.odb)
+	$(call timed,3_3_scan_enable,$(call run_layout,flow/scan_enable.tcl))
+
+$(FLOW_DIR)/3_4_place.odb: $(call content,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_3_scan_enable.odb)
 	$(call timed,3_4_place,$(call run_layout,flow/detail_place.tcl))
 
-$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options cts_leaf_options) $(FLOW_DIR)/3_4_place.odb)
+$(FLOW_DIR)/4_cts.odb: $(call content,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_levels.tcl $(LAYOUT_COMMON) $(call layout_hooks,cts_options cts_leaf_options) $(FLOW_DIR)/3_4_place.odb)
 	$(call timed,4_cts,$(call run_layout,flow/clock_tree.tcl))
 
 # Crossings of the middle row and long wires, buffered before global routing
 $(FLOW_DIR)/4_2_crossings.odb: $(call content,flow/crossings.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_cts.odb)
 	$(call timed,4_2_crossings,$(call run_layout,flow/crossings.tcl))
 
-$(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl $(LAYOUT_COMMON) $(call layout_hooks,global_route_clock) $(FLOW_DIR)/4_2_crossings.odb)
+$(FLOW_DIR)/5_1_global_route.odb: $(call content,flow/global_route.tcl flow/clock_balance.tcl flow/clock_levels.tcl $(LAYOUT_COMMON) $(call layout_hooks,global_route_clock) $(FLOW_DIR)/4_2_crossings.odb)
 	$(call timed,5_1_global_route,$(call run_layout,flow/global_route.tcl))
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(call content,flow/detail_route.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_1_global_route.odb)
 	$(call timed,5_2_detail_route,$(call run_layout,flow/detail_route.tcl))
 
 # Repair on the routed wires, then fill
-$(FLOW_DIR)/5_route.odb: $(call content,flow/route_repair.tcl $(LAYOUT_COMMON) $(call layout_hooks,routed_clock_tree routed_repair) $(FLOW_DIR)/5_2_detail_route.odb)
+$(FLOW_DIR)/5_route.odb: $(call content,flow/route_repair.tcl flow/clock_balance.tcl $(LAYOUT_COMMON) $(call layout_hooks,routed_clock_tree routed_repair) $(FLOW_DIR)/5_2_detail_route.odb)
 	$(call timed,5_3_route_repair,$(call run_layout,flow/route_repair.tcl))
 
 # Landings at the open pins of the spare cells, with the route round them
@@ -276,11 +279,12 @@ CLOCK_DEF ?= $(CHECK_FINAL_DEF)
 CLOCK_PARASITICS ?= extract
 CLOCK_SPEF_DIR ?=
 
-.PHONY: checks check_clock_tree check_spares check_scan_shift check_reset_x check_equiv
+.PHONY: checks check_clock_tree check_spares check_scan_shift check_scan_enable check_reset_x check_equiv
 .PHONY: check_clock_tree_bad_input check_clock_tree_slew_bad_input check_spares_bad_input check_scan_shift_bad_input
+.PHONY: check_scan_enable_bad_input
 .PHONY: check_reset_x_bad_input check_equiv_bad_input
 
-checks: check_reset_x check_spares check_equiv check_scan_shift check_clock_tree
+checks: check_reset_x check_spares check_equiv check_scan_shift check_scan_enable check_clock_tree
 
 # Netlist of the flow's last layout
 # Written afresh on every run, and never through the flow's own rules, so that a check judges
@@ -346,8 +350,7 @@ check_spares_bad_input:
 		openroad -no_init -exit checks/spares.tcl > $(CHECKS_DIR)/spares_bad_input/layout.log 2>&1
 	grep "FAIL: no spare mux2 of its own within 50.0 um of output data bits" $(CHECKS_DIR)/spares_bad_input/layout.log
 
-# A copy of the layout in which spare_flop_10_1, 76 repeaters down the scan_en tree, takes the
-# input of the inverter before its SCE
+# A copy of the layout in which spare_flop_10_1 takes its SCE through a new inverter
 .PHONY: check_spares_enable_bad_input
 check_spares_enable_bad_input:
 	@mkdir -p $(CHECKS_DIR)/spares_enable_bad_input
@@ -380,6 +383,29 @@ check_spares_slack_bad_input:
 		openroad -no_init -exit checks/a1_slack.tcl > $(CHECKS_DIR)/spares_slack_bad_input/slack.log 2>&1
 	grep -E "FAIL: output data register, phase bits: setup slack -?[0-9.]+ ns, below the reserve of 3.0 ns" \
 		$(CHECKS_DIR)/spares_slack_bad_input/slack.log
+
+# Depth of the scan_en tree and the latest arrival at a scan enable pin, in mode shift at ss, on
+# the final layout with its slow parasitics
+check_scan_enable:
+	@mkdir -p $(CHECKS_DIR)/scan_enable
+	ENABLE_DEF=$(CHECK_FINAL_DEF) ENABLE_SPEF=$(CHECK_SLOW_SPEF) openroad -no_init -exit checks/scan_enable.tcl \
+		> $(CHECKS_DIR)/scan_enable/check.log 2>&1; status=$$?; \
+		grep -E "^(ok|FAIL|scan enable):" $(CHECKS_DIR)/scan_enable/check.log; exit $$status
+
+# The same on two copies of the final layout: one with a buffer more ahead of the deepest scan
+# enable pin's leaf, and one whose leaf, node and section above that pin are buf_1
+ENABLE_BAD_DIR := $(CHECKS_DIR)/scan_enable_bad_input
+check_scan_enable_bad_input:
+	@mkdir -p $(ENABLE_BAD_DIR)
+	DEEPEN_DEF=$(CHECK_FINAL_DEF) DEEPEN_OUT=$(ENABLE_BAD_DIR)/deeper.def WEAKEN_OUT=$(ENABLE_BAD_DIR)/weaker.def \
+		openroad -no_init -exit tests/scan/deepen_enable.tcl > $(ENABLE_BAD_DIR)/deepen.log 2>&1 || \
+		{ tail -n 5 $(ENABLE_BAD_DIR)/deepen.log; exit 1; }
+	! ENABLE_DEF=$(ENABLE_BAD_DIR)/deeper.def ENABLE_SPEF=$(CHECK_SLOW_SPEF) openroad -no_init -exit checks/scan_enable.tcl \
+		> $(ENABLE_BAD_DIR)/deeper.log 2>&1
+	grep -E "^FAIL: deepest scan enable pin .* lies [0-9]+ repeaters down the tree, above the limit" $(ENABLE_BAD_DIR)/deeper.log
+	! ENABLE_DEF=$(ENABLE_BAD_DIR)/weaker.def ENABLE_SPEF=$(CHECK_SLOW_SPEF) openroad -no_init -exit checks/scan_enable.tcl \
+		> $(ENABLE_BAD_DIR)/weaker.log 2>&1
+	grep -E "^FAIL: latest scan enable arrival [0-9.]+ ns at .*, above the limit" $(ENABLE_BAD_DIR)/weaker.log
 
 # Scan shift through all chains of the last layout's netlist
 check_scan_shift: check_netlist
