@@ -5,8 +5,9 @@ set eco_dir [file join [file dirname $run_dir] a1]
 set eco_touched {}
 set eco_used {}
 
-# Top routing layer of the nets that A1 routes anew
+# Top routing layer of the long nets that A1 routes anew to a single gate, named by the stages
 set a1_top_layer met3
+set eco_low_nets {}
 
 proc load_eco {file} {
     read_libraries
@@ -408,7 +409,8 @@ proc keep_landing_wire {net points} {
         }
     }
     # A piece that reaches towards a lost via is cut back along its length to end a spacing
-    # short of it, so that what is kept lies inside A0's own metal.
+    # short of it, and to a stub's length beside the landing, so that what is kept lies inside
+    # A0's own metal and leaves the track along the freed pins to the new routes.
     set kept_pieces {}
     foreach piece $pieces {
         foreach point $points {
@@ -438,7 +440,12 @@ proc keep_landing_wire {net points} {
                     break
                 }
             }
-            if {$low eq "" || $low >= $pad_high || $high <= $pad_low || $high - $low < 2 * $::landing_stub_half} {
+            if {$low eq ""} {
+                continue
+            }
+            set low [expr {max($low, $pad_low - 2 * $::landing_stub_half)}]
+            set high [expr {min($high, $pad_high + 2 * $::landing_stub_half)}]
+            if {$low >= $pad_high || $high <= $pad_low || $high - $low < 2 * $::landing_stub_half} {
                 continue
             }
             set cut $piece
@@ -600,9 +607,13 @@ proc finish_eco {stage} {
     }
     # A formatted bit's net runs about 400 um from its driver to one mux select pin. Kept to
     # met3 and below it joins the driver's diffusion on every layer that the rule counts, so
-    # its side area is judged against the larger, diffusion-backed ratio.
-    set_net_routing -layers $::signal_layer_min-$::a1_top_layer [get_nets $routed]
-    puts "$stage: [llength $routed] nets kept to $::signal_layer_min to $::a1_top_layer"
+    # its side area is judged against the larger, diffusion-backed ratio. The other new nets
+    # end on several gates each and keep every layer, which the boxed-in spare pins need.
+    set low [lmap name $::eco_low_nets { expr {$name in $routed ? $name : [continue]} }]
+    if {[llength $low]} {
+        set_net_routing -layers $::signal_layer_min-$::a1_top_layer [get_nets $low]
+    }
+    puts "$stage: [llength $low] of [llength $routed] nets kept to $::signal_layer_min to $::a1_top_layer"
     global_route -end_incremental
 
     file mkdir $eco_dir/reports

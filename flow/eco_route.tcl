@@ -290,8 +290,8 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Pins under a held wire
 # Where a held met2 wire runs over a landing, the router may drop its met1 to met2 via onto the
-# landing and short that wire. Such a net is routed again with the via layer blocked round the
-# short, so that it leaves its landing in met1 first.
+# landing and short that wire. Such a net is routed again with the via layer blocked round a
+# met2 short, so that it leaves its landing in met1 first.
 set via_layer [[ord::get_db_tech] findLayer via]
 for {set round 1} {$round <= 2} {incr round} {
     set report_file $eco_dir/reports/route_shorts.rpt
@@ -301,18 +301,27 @@ for {set round 1} {$round <= 2} {incr round} {
     set report [read $channel]
     close $channel
     set rerouted {}
-    foreach {- type sources xl yl xh yh} [regexp -all -inline {violation type: (\w+)[^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
+    foreach {- type sources xl yl xh yh layer} [regexp -all -inline {violation type: (\w+)[^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $report] {
         if {$type ne "Short"} {
             continue
         }
-        foreach source $sources {
-            if {![regexp {^net:(.+)$} $source -> name] || ![dict exists $touched $name] || $name in $rerouted} {
+        # Of two new nets that short, the first keeps its wire, held fixed, and the second is
+        # routed again round it: the router alone put both on one free met1 track.
+        set names [lmap source $sources { expr {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name] ? $name : [continue]} }]
+        if {[llength $names] > 1 && [lindex $names 0] ni $rerouted} {
+            rewrite_wire [dict get $touched [lindex $names 0]] {} FIXED
+            set names [lrange $names 1 end]
+        }
+        foreach name $names {
+            if {$name in $rerouted} {
                 continue
             }
-            set margin 0.5
-            lappend blockages [odb::dbObstruction_create [block] $via_layer \
-                [database_units [expr {$xl - $margin}]] [database_units [expr {$yl - $margin}]] \
-                [database_units [expr {$xh + $margin}]] [database_units [expr {$yh + $margin}]]]
+            if {$layer eq "met2"} {
+                set margin 0.5
+                lappend blockages [odb::dbObstruction_create [block] $via_layer \
+                    [database_units [expr {$xl - $margin}]] [database_units [expr {$yl - $margin}]] \
+                    [database_units [expr {$xh + $margin}]] [database_units [expr {$yh + $margin}]]]
+            }
             add_landings [dict get $touched $name] [dict get $landings $name] 0
             lappend rerouted $name
         }
@@ -320,7 +329,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {![llength $rerouted]} {
         break
     }
-    puts "ECO route: shorts round $round routes [join $rerouted {, }] again with the via layer blocked at the short"
+    puts "ECO route: shorts round $round routes [join $rerouted {, }] again"
     route_round short_$round
 }
 

@@ -83,6 +83,7 @@ foreach bit [lrange $bits 0 end-1] mux $muxes pins $word_loads {
     set value [[lindex $pins 0] getNet]
     set target [new_net a1_saturated_phase_$bit]
     connect_pin $mux S $value
+    lappend eco_low_nets [$value getName]
     connect_pin $mux X $target
     foreach pin $pins {
         set load [$pin getInst]
