@@ -654,3 +654,4 @@ spare_map_trial: $(a0_DEF_INPUT) $(VIEWS_DIR)/a0/spare_map.txt tests/spares/a1_t
 	grep "^# change" $(VIEWS_DIR)/a1_trial/spare_map.txt
 
 include eco/a1.mk
+include tb/invariants.mk
