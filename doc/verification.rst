@@ -261,12 +261,16 @@ clusters and the registered port paths, with this bench and its cases:
 ``signoff run signoff/akikiki_cmd.toml --only lock,design,bench`` at commit
 d54dc2a, and ``--only coverage,mutants -j 4`` at commit f1390fe, whose bench
 differs from the later one only in printed lines and the wording of one
-failure message. The gate-level runs are in Gate-level simulation.
+failure message. The bench, coverage and mutant rows were run again with
+``--only bench,coverage,mutants -j 2`` at 27c0317 (before the unit invariants
+and proofs) and at 02c0562 (with them), and both runs give every figure below
+but the simulation time. The gate-level runs are in Gate-level simulation.
 
 ====================================  ===============================================
 item                                  result
 ====================================  ===============================================
 bench                                 11 of 11 runs pass, 15 of 15 bench items, 14 s
+                                      (6.1 s at 27c0317 and 7.4 s at 02c0562)
 frame_cycles                          6,570 (workload, frames 3 to 15, whole groups of four)
 most cycles a frame over any four     6,575 (workload), longest close to close 13,117
 clean_latency_cycles                  16 in workload (16 frames), spread and burst (32),
@@ -277,8 +281,9 @@ phases waiting at a spread sender     at most 2 after frame 0, longest wait 104 
 line coverage                         99.8%
 branch coverage                       99.0%
 mutants over all modules              29 of 30 caught (bar 26), 20 set aside by rule
-                                      and redrawn, 1 survives
-mutants in control logic              16 of 20 caught (bar 14), 4 survive
+                                      and redrawn, 1 survives (19)
+mutants in control logic              16 of 20 caught (bar 14), 4 survive (90, 95,
+                                      97 and 108)
 ====================================  ===============================================
 
 At 6f33c6e, before the port paths were registered, the bench gave 6,566
@@ -288,85 +293,101 @@ RTL of 3b9adec also gives 6,570 with the bench before this change.
 Surviving mutants
 =================
 
-The five survivors change no port in any reachable state, so no test at the
-ports can catch them, and the whole-design proof that would replace them does
-not finish in its time. They are the survivors of the bench at 6f33c6e in the
-same lines, under the numbers of this draw (19, 90, 95, 97 and 108 were 18,
-90, 94, 96 and 107), and the RTL that their reasons rest on has not changed.
-The two other survivors at 6f33c6e, in the sequencer's sub-pass end and in
-ingest's free-half rule, were not drawn this time, so their reasons below
-still stand but were not run again.
+Sign-off's draw leaves five survivors. None of them changes a port in any state
+that the block reaches, so no test at the ports can catch them, and sign-off's
+own proof, which works on the whole flattened design, does not finish in its
+time. We answer each one twice. The invariant that makes the mutant harmless
+is checked from inside the design in every run of the project's bench, and a
+proof on the mutant's own unit shows that the mutant equals the design at the
+unit's outputs, assuming at most what the bench checks.
 
-====  =====================================  ================================================
-no.   place                                  change
-====  =====================================  ================================================
-19    cmd_reduce, valid_pipe                 the return tag's valid pipeline loses its reset
---    cmd_sequencer, step_end                ``fetch_valid`` stuck at 1 in ``fetch_valid && visit_end`` (28 at 6f33c6e)
-90    cmd_project, mode_data load            ``p3_fit | p3_out`` stuck at 1
-95    cmd_normalizer, valid clear            ``pass_start`` inverted
-97    cmd_reciprocal, top_index load         ``start`` stuck at 1
---    cmd_ingest, free_now                   output term of the free half stuck at 1 (97 at 6f33c6e)
-108   cmd_normalizer, floor capture          ``floor_index == passes_done`` stuck at 1
-====  =====================================  ================================================
+They are the survivors of the bench at 6f33c6e in the same lines, under the
+numbers of this draw (19, 90, 95, 97 and 108 were 18, 90, 94, 96 and 107). The
+two other survivors at 6f33c6e, in the sequencer's sub-pass end and in
+ingest's free-half rule, were not drawn this time, so their reasons below
+still stand but were not run again, and they have neither an invariant nor a
+proof.
+
+====  ==============================  ============================================  ============================================
+no.   place and change                invariant in the bench                        proof (tests/unit/mutants), assumption
+====  ==============================  ============================================  ============================================
+19    cmd_reduce, valid_pipe loses    the pipe is clear after every core reset      reduce_tag: every core reset gives the pipe
+      its reset                       edge, and every core reset gives it five      five edges with a low tag
+                                      edges with a low tag
+--    cmd_sequencer, step_end,        none                                          none
+      ``fetch_valid`` stuck at 1 in
+      ``fetch_valid && visit_end``
+      (28 at 6f33c6e)
+90    cmd_project, mode_data load,    mode_data holds the data of the last mode     project_mode_data: none
+      ``p3_fit | p3_out`` stuck at 1  read to arrive
+95    cmd_normalizer, valid clear,    valid changes only at a pass start or in a    normalizer_valid: none
+      ``pass_start`` inverted         column check
+97    cmd_reciprocal, top_index       top_index changes only at a reciprocal        normalizer_top_index: none
+      load, ``start`` stuck at 1      start, and the root holds from that start
+                                      to the next square-root start
+--    cmd_ingest, free_now, output    none                                          none
+      term of the free half stuck
+      at 1 (97 at 6f33c6e)
+108   cmd_normalizer, floor capture,  the schedule counters keep the start rules,   normalizer_floor: the start rules on the
+      ``floor_index ==                and an idle normalizer with a floor pending   counters that the normalizer receives
+      passes_done`` stuck at 1        never sees the sweep that takes the next one
+====  ==============================  ============================================  ============================================
 
 Return tag without reset (19)
 -----------------------------
 
 valid_pipe carries the reduction tree's valid tag through five registers and
 is fed from tag_valid, which the core reset clears. The sequencer's clock gate
-is enabled while init_done is low, so the clock runs throughout a core reset.
-The shortest core reset (4 cycles at the port and 2 more for the
-synchronizer's release) gives at least five edges with a zero tag at the
-input, which flush the pipeline, whatever it held before. A stale tag could
-show only after a reset shorter than the specification allows.
+is enabled while init_done is low, and its enable register is set by the reset
+itself, so the clock runs throughout a core reset. The shortest core reset (4
+cycles at the port and 2 more for the synchronizer's release) gives six edges
+with a zero tag at the input, which flush the pipeline whatever it held
+before. Five would do, so the margin is one edge. A stale tag could show only
+after a reset shorter than the specification allows.
 
-Sub-pass end (not drawn)
-------------------------
-
-step_end ends a sub-pass after the last column of its last direct tile (or
-of the diagonal pair for block 7). fetch_valid is 0 in exactly two kinds of
-state in a pair: while the next sub-pass waits for its Y writes or variances,
-when fetch_wait is 1 and the fetch kind is a reduction or the flush, and after
-the flush window, when the kind is the flush. step_end is used only as
-``step_end || fetch_wait``, and it also needs a direct or diagonal kind, so the
-fetch_valid term changes no value.
+The bench counts those edges at every core reset and fails below five. It also
+checks that the pipe is clear after every reset edge, which the mutant breaks
+only when it starts from a random or unknown state, because the bench's own
+resets then find an empty pipe. With Verilator's random start (seed 1) the
+resets run fails at 29 ns, and in four-state simulation at the first reset.
 
 Mode read register (90)
 -----------------------
 
 The mutant loads mode_data at every projection clock edge instead of only when
-a mode read arrives. mode_data is used only in the next cycle (p4_fit or
+a mode read arrives. mode_data is used one cycle after an arrival (p4_fit or
 p4_out), and the products formed from it reach the amplitudes only on m_fit
 and the output queue only on u_out, both in lockstep with that cycle. In it,
-both versions hold the value loaded when the read arrived. The enable only
-saves power.
+both versions hold the value loaded when the read arrived, so the enable only
+saves power. The bench checks the register's own rule, that mode_data holds
+the data of the last read to arrive. The mutant breaks it whenever the mode
+read register changes at an edge where no read arrives at the projection,
+which the resets run shows at 115.9 us.
 
 Valid flags of a pass (95)
 --------------------------
 
 The original clears valid when a pass starts. The mutant clears it in every
-idle cycle without a pass start and keeps it at the start. Normalize p + 1
-starts only after pair 4p + 7, thousands of cycles after normalize p has
-returned to idle, so valid is 0 in both versions when each pass starts. Each
-flag is also written in the check of its own column before it is read in
-that pass, so the clear is redundant.
+idle cycle without a pass start and keeps it at the start. Each flag of a pass
+is written by the check of its own column before the pass reads it, in the
+next sweep's column_valid, in the projection coefficients and in the copy to
+mode_valid0 or mode_valid1 at the end. The flags left from the previous pass
+are therefore never read, and the clear is redundant. Note that the design
+keeps the previous pass's flags until the start edge, so valid is not 0 when a
+pass starts, as this section said before. The bench checks that valid changes
+only at a pass start or in a column check, which the mutant breaks after every
+pass with a flag set (the workload run fails at 275.9 us).
 
 Reciprocal shift (97)
 ---------------------
 
 The mutant reloads top_index, the position of the root's leading one, at every
 normalizer clock edge. The root changes only while the square root runs after
-a column's check, and it is steady from the reciprocal's start to the end of
-the following stream, the only time top_index is used.
-
-Output term of the free half (not drawn)
-----------------------------------------
-
-free_now lets a frame start in when the frame two back in the same half has
-finished its sweep and its output. Ingest takes no beat from the cycle after a
-close until that frame's last word has been sent (*Akikiki-CMD interface*,
-Phase input), so at most one closed frame is ever unsent and the output term
-is 1 in every reachable state.
+a column's check, so it is steady from the reciprocal's start to the end of
+the following sweep, the only time top_index is used. The bench checks both
+parts: top_index changes only at a reciprocal start, which the mutant breaks
+in the workload run at 265.3 us, and the root holds from each reciprocal start
+to the next square-root start.
 
 Floor capture (108)
 -------------------
@@ -379,6 +400,148 @@ starts. Sweep 4p + 5 waits for pair 4p + 4, which waits for normalize p to
 end (*Akikiki-CMD specification*, Frame schedule), so that state is never
 reached. The normalizer unit bench, which drives the sweep count itself, ends
 a later floor sweep during a pass, but not before it starts.
+
+The bench checks that an idle normalizer with a floor pending never sees that
+sweep end, and it checks the start rules themselves on the counters that the
+normalizer receives: S and K step by one, a sweep ends only with K - S >= 0
+and a pair only with S - K >= 1 and 4P - K + (K mod 4) >= 0. A rule that held
+at a start still holds at the end, because K and P only grow. Both are judged
+at the normalizer's own edges, because the counters move while its clock is
+stopped and the gate opens at the edge after each move. The mutant itself
+passes all eleven runs with every invariant, as it must, so these checks are
+shown on other copies below.
+
+Sub-pass end (not drawn)
+------------------------
+
+step_end ends a sub-pass after the last column of its last direct tile (or
+of the diagonal pair for block 7). fetch_valid is 0 in exactly two kinds of
+state in a pair: while the next sub-pass waits for its Y writes or variances,
+when fetch_wait is 1 and the fetch kind is a reduction or the flush, and after
+the flush window, when the kind is the flush. step_end is used only as
+``step_end || fetch_wait``, and it also needs a direct or diagonal kind, so the
+fetch_valid term changes no value.
+
+Output term of the free half (not drawn)
+----------------------------------------
+
+free_now lets a frame start in when the frame two back in the same half has
+finished its sweep and its output. Ingest takes no beat from the cycle after a
+close until that frame's last word has been sent (*Akikiki-CMD interface*,
+Phase input), so at most one closed frame is ever unsent and the output term
+is 1 in every reachable state.
+
+Invariants in the bench
+-----------------------
+
+The checkers are in ``tb/akikiki_cmd_invariants.sv`` and are bound into
+cmd_reduce, cmd_project and cmd_normalizer by ``tb/run_bench.sh``, so every
+run of ``make bench_a0``, ``make bench_a1`` and the bad-input targets checks
+them. They stay out of design.json. The sign-off bench may not reach inside
+the design, and sign-off builds its mutant benches on one flattened module in
+which these names no longer exist, so the checkers cannot move sign-off's
+mutant figures, and the five remain survivors there. The runs of Results
+before and after them agree.
+
+========================  ======================================  ======================================
+sign-off figure           27c0317, before                         02c0562, after
+========================  ======================================  ======================================
+mutants, all modules      29 of 30 caught (bar 26), 19 survives   29 of 30 caught (bar 26), 19 survives
+mutants, control logic    16 of 20 caught (bar 14), 90, 95, 97    16 of 20 caught (bar 14), 90, 95, 97
+                          and 108 survive                         and 108 survive
+lines, branches           99.8%, 99.0%                            99.8%, 99.0%
+bench runs                11                                      11
+========================  ======================================  ======================================
+
+``make bench_invariants_bad_input`` copies the RTL to build/, changes one
+line with perl, runs the bench and finds the message. The first four copies
+carry exactly the change of sign-off's mutant.
+
+==============================  ==============================================  ==========  =====================================================
+copy                            change                                          run         message
+==============================  ==============================================  ==========  =====================================================
+tag_pipe_without_reset          mutant 19                                       resets,     return tag pipe holds 11100 after a core reset edge
+                                                                                random
+                                                                                start
+mode_data_every_edge            mutant 90                                       resets      mode_data is not the data of the last mode read to
+                                                                                            arrive
+valid_clear_inverted            mutant 95                                       workload    valid went from 111111 to 000000 outside a pass start
+                                                                                            and a column check
+top_index_every_edge            mutant 97                                       workload    top_index changed from 0 to 1 without a reciprocal
+                                                                                            start
+reset_released_unsynchronized   core reset released straight from the port      resets      a core reset gave 4 edges with a low tag, fewer than 5
+root_restarted_by_reciprocal    square root restarted at the reciprocal's       workload    root changed after the reciprocal started on it
+                                start
+sweep_before_pair               sweeps without K - S >= 0                       workload    schedule counters went from S 1, K 0 to S 2, K 0
+                                                                                            with P 0
+floor_taken_early               floors_behind without its -4, so each floor     workload    idle with the floor of pass 0 pending after 4 sweeps
+                                is taken a pass early
+==============================  ==============================================  ==========  =====================================================
+
+The unchanged RTL passes the eleven runs with the checkers bound, in Verilator
+from zeros and, for the resets, workload and spread runs, from three random
+starts (seeds 1 to 3). In four-state simulation in the team's simulator
+(tools/README.rst), where the same file binds as it is, the eleven runs pass
+from unknown registers and the resets run from two random starts and from all
+ones, and each of the eight copies fails with the same message. These
+simulator runs were made by hand, and no make target repeats them.
+
+Proofs
+------
+
+Each proof binds a harness into the unmodified unit. The harness holds the
+mutant's version of the changed register, computed from the design's own
+signals, flags the later registers that may differ from the design's, and
+asserts at every reader of those registers that nothing differs when it is
+read. The mutant's unit differs from the design's only in that register's
+next state, so the two run alike for as long as the assertions hold, and
+proving them shows the mutant equal to the design at the unit's outputs. The
+RTL's own assertions are left to the bench. In the normalizer the init count,
+the tone count and the residual are cut free, which only adds behaviour and
+drops the multipliers. Each proof has a bad input, a harness for a change that
+does show, which a bounded check must fail.
+
+``make mutant_proofs`` (``tests/unit/run_mutant_proofs.sh``) ran at 02c0562
+with PDR on every proof and the bounded check on every bad input.
+
+====================  ==============  ===============================================  ======================================  ==========
+proof                 unit            assumption                                       bad input, which fails                  time
+====================  ==============  ===============================================  ======================================  ==========
+reduce_tag            cmd_reduce      starts in reset; every core reset lasts five     resets of four edges                    1 s
+                                      edges with a low tag
+project_mode_data     cmd_project     starts in reset                                  register that takes output reads alone  1 s
+normalizer_valid      cmd_normalizer  starts in reset                                  check of column 0 writes nothing        13 s
+normalizer_top_index  cmd_normalizer  starts in reset                                  shift taken when the next square root   16 s
+                                                                                       starts
+normalizer_floor      cmd_normalizer  starts in reset; S and K follow the start        pairs that do not wait for the pass     375 s
+                                      rules, and the reset clears them
+====================  ==============  ===============================================  ======================================  ==========
+
+normalizer_floor also proves the steps of its argument, each at every cycle
+outside a reset: S - K is 0 or 1, K - 4P lies in 0 to 4, the floors taken run
+at most one ahead of the passes, and a running pass has K - 4P = 4 and its own
+floor taken. With a pending floor, S - 4P is then at most 5, so floors_behind
+is at most -3 and the two captures agree.
+
+These results were seen, and these points were left open.
+
+* The readers of each flagged register were found by reading the RTL. A
+  reader missed there would be a gap in its proof.
+* The assumptions of reduce_tag and normalizer_floor are checked in the
+  bench's runs, not proved for the whole design.
+* The proofs step the unit's clock at every cycle and take the inputs as the
+  unit sees them at its edges. A stopped clock only removes edges, between
+  which the unit's registers hold. The one output read between edges, the
+  normalizer's busy flag, sees the held registers with the new counters, which
+  is the state that normalizer_floor checks at the next edge.
+* The invariants run in the project's bench and not in sign-off or in CI.
+  ``make bench_a0`` starts from zeros in Verilator, where mutant 19 leaves the
+  pipe clear, so only a random or unknown start shows it.
+* From a random start, seeds 4, 5 and 6 of the bench stop at 5 ns on the
+  RTL's own assertions (``cmd_project.sv`` line 557, ``akikiki_cmd.sv`` lines
+  279 and 280), which are enabled by a reset signal that a random start can
+  set high before the reset has acted. This is older than this change and
+  stays listed, because the RTL is frozen.
 
 Unit benches
 ============
