@@ -511,7 +511,7 @@ check_a1_spares_bad_input:
 SIGNOFF_A1_CONFIG := signoff/akikiki_cmd_a1.toml
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final a1 a1_reference
+signoff: final a1 a1_reference a1_rtl
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/akikiki_cmd || status=1; \
 	signoff run $(SIGNOFF_A1_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/akikiki_cmd_a1 || status=1; \
