@@ -441,21 +441,91 @@ check_equiv_bad_input: check_netlist
 	grep -E "equivalence: exit [1-9] " $(CHECKS_DIR)/equiv_bad_input.log
 
 # Equivalence of revision A1's routed netlist with A0's RTL patched for A1
+# The direct job does not decide, because A0's synthesis stages no longer fit the patched RTL
+# (runs/a1_equivalence.rst). So the proof is made in three parts, which compose:
+#   1. A1's routed netlist against the reference, A0's synthesized netlist with A1's changes;
+#   2. the reference against the patched RTL in the cones of the registers that A1 changes, cut
+#      at every other register, after a check that A1's change of the reference reaches no other
+#      register or output;
+#   3. A0's synthesized netlist against the frozen RTL, which pairs every register by its name.
+# Every part runs, and check_equiv_a1 fails unless each ends with exit 0. The reference and the
+# layout are read as they stand (make a1 a1_reference builds them).
 A1_NETLIST := $(CHECKS_DIR)/netlist/a1.v
-.PHONY: check_netlist_a1 check_equiv_a1 check_equiv_a1_bad_input
+A1_CONE_REGISTERS := u_project.entry_word0 u_project.entry_word1 u_ingest.tone_gap u_regs.u_status.reserved_flag
+A1_FLAG_REPORT := $(A1_LAYOUT)/reports/2_gap_flag.txt
+a1_cone_options = $(foreach name,$(1),--register $(name)) $(foreach name,$(A1_CHANGED_NETS),--changed $(name)) \
+	--rename $$(awk '$$1 == "spare" && $$3 ~ /^sdfrtp/ { print $$2 }' $(A1_FLAG_REPORT))=u_ingest.tone_gap
+.PHONY: check_netlist_a1 check_equiv_a1 check_equiv_a1_layout check_equiv_a1_cones check_equiv_synth
+.PHONY: check_equiv_a1_direct check_equiv_a1_bad_input check_equiv_a1_layout_bad_input
+.PHONY: check_equiv_a1_cones_bad_input check_equiv_a1_cones_reach_bad_input check_equiv_synth_bad_input
 check_netlist_a1:
 	@mkdir -p $(dir $(A1_NETLIST))
 	NETLIST_DEF=$(A1_FINAL).def NETLIST_OUT=$(A1_NETLIST) openroad -no_init -exit checks/write_netlist.tcl \
 		> $(basename $(A1_NETLIST)).log 2>&1 || { tail -n 5 $(basename $(A1_NETLIST)).log; exit 1; }
 
-check_equiv_a1: check_netlist_a1 a1_rtl
-	tools/equiv.sh $(A1_NETLIST) $(CHECKS_DIR)/equiv_a1 $(SYNTH_STAGES) $(A1_DIR)/design.json
+check_equiv_a1:
+	@status=0; \
+	for part in check_equiv_a1_layout check_equiv_a1_cones check_equiv_synth; do \
+		echo "$$part"; \
+		$(MAKE) --no-print-directory $$part || status=1; \
+	done; \
+	exit $$status
 
-# A0's routed netlist, which neither saturates nor sets the flag, against the patched RTL
-check_equiv_a1_bad_input: check_netlist a1_rtl
-	! tools/equiv.sh $(CHECK_NETLIST) $(CHECKS_DIR)/equiv_a1_bad_input $(SYNTH_STAGES) $(A1_DIR)/design.json \
-		> $(CHECKS_DIR)/equiv_a1_bad_input.log 2>&1
-	grep -E "equivalence: exit [1-9] " $(CHECKS_DIR)/equiv_a1_bad_input.log
+check_equiv_a1_layout: check_netlist_a1
+	tools/equiv_netlists.sh $(A1_REFERENCE) $(A1_NETLIST) $(CHECKS_DIR)/equiv_a1_layout
+
+check_equiv_a1_cones: a1_rtl
+	tools/equiv_cones.sh $(A1_REFERENCE) $(FLOW_DIR)/1_synth.v $(CHECKS_DIR)/equiv_a1_cones $(A1_DIR)/design.json \
+		$(call a1_cone_options,$(A1_CONE_REGISTERS))
+
+check_equiv_synth:
+	tools/equiv.sh $(FLOW_DIR)/1_synth.v $(CHECKS_DIR)/equiv_synth $(SYNTH_STAGES)
+
+# A1's routed netlist against the patched RTL in one job, which does not decide (kept for the record)
+check_equiv_a1_direct: check_netlist_a1 a1_rtl
+	tools/equiv.sh $(A1_NETLIST) $(CHECKS_DIR)/equiv_a1_direct $(SYNTH_STAGES) $(A1_DIR)/design.json
+
+# Each part on a bad input, and the cone job with a register left out, all of which must fail
+check_equiv_a1_bad_input: check_equiv_a1_layout_bad_input check_equiv_a1_cones_bad_input \
+	check_equiv_a1_cones_reach_bad_input check_equiv_synth_bad_input
+
+# A copy of A1's routed netlist whose bit-0 saturation mux has its two data inputs swapped
+check_equiv_a1_layout_bad_input: check_netlist_a1
+	@mkdir -p $(CHECKS_DIR)/equiv_a1_layout_bad_input
+	perl -0pe 's/\.A0\(([^()]*)\),(\s*)\.A1\(([^()]*)\)(,\s*\.S\([^()]*\),\s*\.X\(a1_saturated_phase_0\))/.A0($$3),$$2.A1($$1)$$4/' \
+		$(A1_NETLIST) > $(CHECKS_DIR)/equiv_a1_layout_bad_input/swapped.v
+	! cmp -s $(A1_NETLIST) $(CHECKS_DIR)/equiv_a1_layout_bad_input/swapped.v
+	! tools/equiv_netlists.sh $(A1_REFERENCE) $(CHECKS_DIR)/equiv_a1_layout_bad_input/swapped.v \
+		$(CHECKS_DIR)/equiv_a1_layout_bad_input/run > $(CHECKS_DIR)/equiv_a1_layout_bad_input.log 2>&1
+	grep -E "equivalence: exit [1-9] " $(CHECKS_DIR)/equiv_a1_layout_bad_input.log
+
+# A copy of the reference whose flag clear mux has its two data inputs swapped
+check_equiv_a1_cones_bad_input: a1_rtl
+	@mkdir -p $(CHECKS_DIR)/equiv_a1_cones_bad_input
+	perl -0pe 's/\.A0\(([^()]*)\),(\s*)\.A1\(([^()]*)\)(,\s*\.S\([^()]*\),\s*\.X\(a1_gap_next\))/.A0($$3),$$2.A1($$1)$$4/' \
+		$(A1_REFERENCE) > $(CHECKS_DIR)/equiv_a1_cones_bad_input/swapped.v
+	! cmp -s $(A1_REFERENCE) $(CHECKS_DIR)/equiv_a1_cones_bad_input/swapped.v
+	! tools/equiv_cones.sh $(CHECKS_DIR)/equiv_a1_cones_bad_input/swapped.v $(FLOW_DIR)/1_synth.v \
+		$(CHECKS_DIR)/equiv_a1_cones_bad_input/run $(A1_DIR)/design.json $(call a1_cone_options,$(A1_CONE_REGISTERS)) \
+		> $(CHECKS_DIR)/equiv_a1_cones_bad_input.log 2>&1
+	grep -E "equivalence: exit 1 " $(CHECKS_DIR)/equiv_a1_cones_bad_input.log
+
+# The cone job without the status register, which the flag reaches
+check_equiv_a1_cones_reach_bad_input: a1_rtl
+	! tools/equiv_cones.sh $(A1_REFERENCE) $(FLOW_DIR)/1_synth.v $(CHECKS_DIR)/equiv_a1_cones_reach_bad_input \
+		$(A1_DIR)/design.json $(call a1_cone_options,$(filter-out u_regs.u_status.reserved_flag,$(A1_CONE_REGISTERS))) \
+		> $(CHECKS_DIR)/equiv_a1_cones_reach_bad_input.log 2>&1
+	grep -E "the change reaches 1 registers or outputs outside the cones: u_regs.u_status.reserved_flag" \
+		$(CHECKS_DIR)/equiv_a1_cones_reach_bad_input.log
+
+# A0's synthesized netlist with its first nand2_1 turned into a nor2_1
+check_equiv_synth_bad_input:
+	@mkdir -p $(CHECKS_DIR)/equiv_synth_bad_input
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(FLOW_DIR)/1_synth.v > $(CHECKS_DIR)/equiv_synth_bad_input/changed.v
+	! cmp -s $(FLOW_DIR)/1_synth.v $(CHECKS_DIR)/equiv_synth_bad_input/changed.v
+	! tools/equiv.sh $(CHECKS_DIR)/equiv_synth_bad_input/changed.v $(CHECKS_DIR)/equiv_synth_bad_input/run $(SYNTH_STAGES) \
+		> $(CHECKS_DIR)/equiv_synth_bad_input.log 2>&1
+	grep -E "equivalence: exit [1-9] " $(CHECKS_DIR)/equiv_synth_bad_input.log
 
 # Revision A1's own checks, on its final layout
 .PHONY: checks_a1

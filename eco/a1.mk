@@ -5,6 +5,11 @@
 A1_DIR := build/a1
 A1_RTL_PATCHES := eco/a1_saturation.patch eco/a1_tone_gap.patch
 A1_PATCHES := $(A1_RTL_PATCHES) eco/a1_design.patch
+
+# Nets that the RTL patches add or give another function, as the RTL reference names them. The
+# equivalence cones must hold every register that they reach.
+A1_CHANGED_NETS := u_project.phase_saturated u_project.phase_field u_ingest.tone_gap u_ingest.tone_gap_held \
+	u_ingest.tone_gap_next u_ingest.status_reserved status_reserved
 BENCH_DIR := build/bench
 
 .PHONY: a1_rtl bench_a0 bench_a1 bench_revisions_crossed bench_a1_bad_input
