@@ -118,9 +118,32 @@ The record item compares with the A1 row of runs/signoff.csv, last written for t
 A1, and is renewed only by a run with ``--record``. The A0 to A1 XOR of t7's GDS against A0's
 (``make xor``) found all 33 layers through li1 equal.
 
+A1 on the A0 with the designed scan_en tree
+-------------------------------------------
+
+The A0 that builds the scan_en tree in a stage of its own (commit 3bb4290, DEF sha256 035b58c4)
+placed its cells differently, and the stages of t7 left two met1 shorts there, between
+``net41109`` (bit 11) and ``a1_saturate_hold`` at (2984.18, 756.60). Both land on adjacent pins
+of ``spare_a1_out_9_mux2_0`` (S and A0). Every met2 track over the two landings carries a held
+wire (``_034323_``, ``net113``), the row's power rail runs 0.9 um below them, and the mux's own
+tie kept 13 um of its A0 met1 along the landing row, up to one spacing from the S landing. Only
+two met1 tracks led out, and the router put both nets on one of them in every round, also when
+the hold net was routed again alone. Three changes route it clean (commit 81838d6):
+
+* a tie that keeps its landing keeps at most a stub's length of its A0 piece beside it, which
+  frees the track along the released pins;
+* of two new nets that short, the first is held while the second is routed again;
+* only the formatted bits' nets keep to met3 and below. The select, limit and data nets end on
+  several gates each, and the route may take met4 for them.
+
+On this A0 the route has no antenna and no router violation, the changed paths keep +2.404 ns of
+setup at ss and +0.289 ns of hold at ff, ``make check_a1_nets`` and ``make check_a1_spares``
+pass (26 gates and 1 flop), and ``make check_equiv_a1`` decides in its three parts (exit 0 each,
+49 s in all).
+
 What was not checked
 --------------------
 
-This A1 stands on the A0 of 94e8b20. The A0 of the release changes the scan_en tree and must be
-routed again with these stages. The project's A1 equivalence job was not run on t7, and sign-off's equiv item, which compares
+The whole A1 sign-off above stands on the A0 of 94e8b20. On the scan-tree A0 only the route
+stage's own checks and the project's A1 checks were run. The project's A1 equivalence job was not run on t7, and sign-off's equiv item, which compares
 A1's routed netlist with A0's synthesized netlist carrying A1's changes, passed.
