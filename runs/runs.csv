@@ -119,3 +119,7 @@ a1_routed_t7,d912855,a1_route,2.308,0,0.307,,0,,make a1 on the A0 of 94e8b20: 0 
 scan_enable_tree_t2,,signoff,0.267,0,0.110,,0,,slack and electrical (so_se1) on run t2 of the record (flow not committed): the first tree with its fixes (one entry per strip); electrical fails 5 pins at ss on scan_enable_section_16/A 1.087 ns (half net on met1 and met2); tree 7 deep; latest SCE arrival 19.197 ns
 scan_enable_tree,26396da,final,0.171,0,0.086,,0,6460222,make final on cores 0-5 with 8 threads; DEF 035b58c4; scan_en tree built once (894 cells; deepest SCE 6 repeaters against 57; latest SCE arrival 18.854 ns at ss in shift against 30.878); 121910 standard cells against 123266
 scan_enable_tree,26396da,signoff,0.178,0,0.078,,,,slack and electrical (so_se2) on DEF 035b58c4 pass; shift setup at ss +15.947 ns (+9.356 before); func setup +0.178 ns and hold at ff +0.078 ns against +0.374 and +0.126 on the layout of 94e8b20
+clock_levels_1,2211ea4,final,0.172,0,0.117,,0,,ways through the channels without relays and a trunk cap in the balance; clk_core 2.819 to 3.252 ns skew 0.432 ns at ss; levels gate 0.717 trunk 2.197 leaf 0.945 ns against 0.8 1.6 1.2 (trunk fails); worst clock slew 0.690 ns; flow's routed slack
+clock_levels_2,0fa3bcc,final,0.215,0,0.135,,0,,no strip nodes (pair in the channel column); clk_core 2.759 to 3.224 ns skew 0.464 ns; levels gate 0.786 trunk 1.961 leaf 1.038 ns (trunk fails); natural trunk up to 1.727 ns; 2 clock pins over 0.75 ns slew (0.761 ns)
+clock_levels_3,32ef1fd,final,0.202,0,0.128,,0,,drivers by load and routed cells moved below the taps; budgets 0.8 1.9 1.1 ns; clk_core 2.827 to 3.297 ns skew 0.469 ns; levels gate 0.830 trunk 1.760 leaf 1.126 ns (gate and leaf fail); worst clock slew 0.747 ns
+signoff_clk1,32ef1fd,signoff,0.324,,0.055,,,,sign-off --only slack electrical clocks on clock_levels_3 (so_clk1): slack and clocks pass; electrical fails on clock_sequencer_pair_143398/A 0.76 ns at ss; clock skew 0.465 ns
