@@ -125,9 +125,11 @@ still above zero with the 50 ps uncertainty counted.
 Not checked
 -----------
 
-The level rows still fail, so the ``clock_tree`` row of signoff/pending stands, and its
-figures are those of 94e8b20, not of attempt 3. Attempt 3's electrical miss has no pending row. No whole sign-off, ``make checks`` or A1 build ran on these layouts, and
-attempts 1 and 2 had no sign-off run. The hold and setup columns are the flow's extraction, not
-sign-off's. Each attempt ran once, so the spread between runs of the same settings was not
-measured. The two follow-ups named above (two pairs to a driver again, and moving only as many
-cells as the cap needs) were not tried, because three attempts had been made.
+The level rows failed in all three attempts, and attempt 3 fails sign-off's electrical item,
+which the trunk of 94e8b20 passes, so the flow keeps that trunk and the ``clock_tree`` row of
+signoff/pending stands with the figures of the release's layout. The attempts stay in the
+history of the commits named above, which were merged without their changes. No whole
+sign-off, ``make checks`` or A1 build ran on these layouts, and attempts 1 and 2 had no sign-off
+run. The hold and setup columns are the flow's extraction, not sign-off's. Each attempt ran
+once, so the spread between runs of the same settings was not measured. Two follow-ups (two
+pairs to a driver again, and moving only as many cells as the cap needs) were not tried.
