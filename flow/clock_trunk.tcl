@@ -37,15 +37,25 @@ dict for {bottom spans} $row_macros {
     }
 }
 
-# Channel of the macro row between two strips nearest to x
-proc crossing_x {upper lower x} {
+# Channels of the macro row between two strips
+proc row_channels {upper lower} {
     global rows channels
     foreach {bottom top} $rows {
         if {$bottom >= [lindex $lower 1] && $top <= [lindex $upper 0]} {
-            return [lindex [lsort -real -index 1 [lmap centre [dict get $channels $bottom] { list $centre [expr {abs($centre - $x)}] }]] 0 0]
+            return [dict get $channels $bottom]
         }
     }
-    return $x
+    return {}
+}
+
+# Order of two ways' costs, compared term by term
+proc way_cost_less {cost other} {
+    foreach term $cost against $other {
+        if {$term != $against} {
+            return [expr {$term < $against}]
+        }
+    }
+    return 0
 }
 
 # Logic strips
@@ -154,35 +164,63 @@ proc build_trunk {net domain offset} {
             dict lappend strip_inputs $strip [list $input]
         }
     }
-    # A strip below the first is reached through the channels of the macro rows above it, the
-    # nearest to the root first. Its strip node sits in the last of those channels' columns, and
-    # the driver beside the root reaches it in one net, without relays, so every load passes the
-    # same four cells.
+    # A strip below the first is reached through one channel of each macro row above it. Each
+    # pair takes the way that needs the fewest relays, then the shortest, then the one whose longer
+    # net is shortest, so that the length is shared between the driver's net and the strip node's.
+    # Pairs on one way share a driver beside the root, and their strip nodes sit in the column of
+    # the way's last channel.
     dict for {strip iterms} $strip_inputs {
-        set way [list $root_x]
+        set ways [list [list $root_x]]
         for {set step 1} {$step <= $strip} {incr step} {
-            lappend way [crossing_x [lindex $strips [expr {$step - 1}]] [lindex $strips $step] [lindex $way end]]
+            set centres [row_channels [lindex $strips [expr {$step - 1}]] [lindex $strips $step]]
+            if {![llength $centres]} {
+                set centres [list $root_x]
+            }
+            set ways [concat {*}[lmap way $ways { lmap centre $centres { concat $way [list $centre] } }]]
         }
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
-        set inputs {}
-        set strip_x [expr {[lindex $way end] + $offset}]
+        set drop [expr {$root_y - $y}]
+        set groups {}
         foreach iterm $iterms {
-            # A strip node far from its pair drives it through relays, since one clock buffer
-            # over more than the relay span left the pair's input at 0.83 ns of slew at ss.
-            set load $iterm
             set pair_x [lindex [iterm_location $iterm] 0]
-            set relays [expr {int(abs($pair_x - $strip_x) / $clock_relay_span)}]
-            for {set relay $relays} {$relay >= 1} {incr relay -1} {
-                set x [expr {$strip_x + ($pair_x - $strip_x) * $relay / ($relays + 1.0)}]
-                lassign [insert_level $load $clock_strip_cell $x $y clock_${domain}_relay] load output
-                lappend trunk_nets $output
+            set best ""
+            foreach way $ways {
+                set driver_length $drop
+                foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+                    set driver_length [expr {$driver_length + abs($to - $from)}]
+                }
+                set node_length [expr {abs($pair_x - [lindex $way end] - $offset)}]
+                set cost [list [expr {int($node_length / $clock_relay_span)}] [expr {round($driver_length + $node_length)}] \
+                    [expr {max($driver_length, $node_length)}]]
+                if {$best eq "" || [way_cost_less $cost [lindex $best 0]]} {
+                    set best [list $cost $way]
+                }
             }
-            lassign [insert_level $load $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
-            lappend trunk_nets $output
-            lappend inputs $input
+            dict lappend groups [lindex $best 1] $iterm
         }
-        lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
-        lappend trunk_nets $output
+        dict for {way loads} $groups {
+            set inputs {}
+            set strip_x [expr {[lindex $way end] + $offset}]
+            foreach iterm $loads {
+                # A strip node far from its pair drives it through relays, since one clock buffer
+                # over more than the relay span left the pair's input at 0.83 ns of slew at ss.
+                set load $iterm
+                set pair_x [lindex [iterm_location $iterm] 0]
+                set relays [expr {int(abs($pair_x - $strip_x) / $clock_relay_span)}]
+                for {set relay $relays} {$relay >= 1} {incr relay -1} {
+                    set x [expr {$strip_x + ($pair_x - $strip_x) * $relay / ($relays + 1.0)}]
+                    lassign [insert_level $load $clock_strip_cell $x $y clock_${domain}_relay] load output
+                    lappend trunk_nets $output
+                }
+                lassign [insert_level $load $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
+                lappend trunk_nets $output
+                lappend inputs $input
+            }
+            lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
+            lappend trunk_nets $output
+            puts [format "Clock way %s, strip %d: channels %s, %d pairs" $domain $strip [join [lmap centre [lrange $way 1 end] { format %.0f $centre }] " "] \
+                [llength $loads]]
+        }
     }
     return [list $tap_nets $trunk_nets]
 }
@@ -213,7 +251,7 @@ foreach iterm [[$clock_port getNet] getITerms] {
 lassign [insert_level $ungated $clock_head_cell [expr {$root_x + $offset}] [expr {$root_y + $clock_gate_offset}] clock_core_head] \
     input head_net
 
-# Each gate drives its strip drivers itself, at most one clock buffer for each strip.
+# Each gate drives its strip drivers itself, one clock buffer for each way to a strip.
 set gate_nets [lmap inst $gate_insts { [$inst findITerm GCLK] getNet }]
 
 set tap_nets {}

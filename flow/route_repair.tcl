@@ -18,9 +18,10 @@ runner_hook routed_clock_tree
 # The taps were balanced on global routes, whose estimates for the trunk's long nets differ from
 # their extracted wires by up to half a nanosecond, so a tap far down the trunk can arrive well
 # before one that the estimates padded. On the extracted wires, each tap whose earliest clock
-# pin lies more than the window below the latest pin gets clock buffers ahead of it, and none
-# that would carry its own latest pin past the latest of all. Two rounds take the buffers'
-# real delays into account.
+# pin lies more than the window below the latest pin gets clock buffers, and none that would
+# carry its own latest pin past the latest of all. They go ahead of the tap while its trunk stays
+# within the longest natural trunk, and below it after that, as on global routes. Two rounds
+# take the buffers' real delays into account.
 source flow/clock_balance.tcl
 set_propagated_clock [all_clocks]
 for {set round 1} {$round <= 2} {incr round} {
@@ -33,6 +34,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set latest [tcl::mathfunc::max {*}[lmap {tap sinks} $tap_sinks { latest_arrival $sinks }]]
     set floor [expr {$latest - $clock_skew_limit + $routed_balance_margin}]
+    set trunk_cap [natural_trunk [dict keys $tap_sinks]]
     set added 0
     global_route -start_incremental
     dict for {tap sinks} $tap_sinks {
@@ -42,23 +44,30 @@ for {set round 1} {$round <= 2} {incr round} {
         while {$count > 0 && $late + $count * $clock_balance_step > $latest} {
             incr count -1
         }
+        if {$count <= 0} {
+            continue
+        }
+        set trunk [expr {[tap_arrival $tap] - [tap_root_arrival $tap]}]
+        set above [expr {max(0, min($count, int(floor(($trunk_cap - $trunk) / $clock_balance_step))))}]
         regexp {^clock_(.+)_tap_[0-9]+$} [$tap getName] -> domain
         lassign [inst_centre $tap] x y
-        if {$count > 0} {
-            unset_dont_touch [get_cells [$tap getName]]
-            unset_dont_touch [get_nets [[[$tap findITerm A] getNet] getName]]
-        }
+        unset_dont_touch [get_cells [$tap getName]]
+        unset_dont_touch [get_nets [[[$tap findITerm A] getNet] getName]]
         for {set cell 0} {$cell < $count} {incr cell} {
-            set buffer [insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$tap getName]/A] \
-                -location [list $x [expr {$y + 5.0 + 3.0 * $cell}]] -buffer_name clock_${domain}_routed \
-                -net_name clock_${domain}_routed_net]
+            if {$cell < $above} {
+                set loads [get_pins [$tap getName]/A]
+                set place [list $x [expr {$y + 5.0 + 3.0 * $cell}]]
+            } else {
+                set loads [lmap iterm [input_loads [output_net $tap]] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+                set place [list $x [expr {$y - 5.0 - 3.0 * ($cell - $above)}]]
+            }
+            insert_buffer -buffer_cell $clock_balance_cell -load_pins $loads -location $place \
+                -buffer_name clock_${domain}_routed -net_name clock_${domain}_routed_net
             incr added
         }
-        if {$count > 0} {
-            set_dont_touch [get_cells [$tap getName]]
-            puts [format "Routed tap balance %d: %s %.3f to %.3f ns, floor %.3f ns, %d cells" $round [$tap getName] \
-                $earliest $late $floor $count]
-        }
+        set_dont_touch [get_cells [$tap getName]]
+        puts [format "Routed tap balance %d: %s %.3f to %.3f ns, trunk %.3f ns against %.3f ns, floor %.3f ns, %d cells above and %d below" \
+            $round [$tap getName] $earliest $late $trunk $trunk_cap $floor $above [expr {$count - $above}]]
     }
     set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
     detailed_placement
@@ -70,7 +79,8 @@ for {set round 1} {$round <= 2} {incr round} {
             [[$inst findITerm X] getNet] setDoNotTouch 1
         }
     }
-    puts [format "Routed tap balance %d: latest pin %.3f ns, floor %.3f ns, %d cells added" $round $latest $floor $added]
+    puts [format "Routed tap balance %d: latest pin %.3f ns, floor %.3f ns, longest natural trunk %.3f ns, %d cells added" \
+        $round $latest $floor $trunk_cap $added]
     if {!$added} {
         break
     }
