@@ -104,12 +104,11 @@ proc iterm_location {iterm} {
 
 # Trunk of one clock net
 # The net's loads go to their nearest tap. The levels are then inserted from the taps upwards:
-# tap, pair, strip node and a strip driver beside the net's root. Drivers and strip nodes are
-# clock buffers, whose small inputs keep the long nets above them light, and pairs and taps
-# are inverters, so every load keeps its polarity.
+# tap, pair and a driver beside the net's root. Pairs and taps are inverters, so every load keeps
+# its polarity, and drivers are clock buffers, whose small inputs keep the gate's net light.
 proc build_trunk {net domain offset} {
-    global taps strips root_x root_y clock_trunk_cell clock_tap_cell clock_strip_cell clock_driver_cell clock_tap_loads \
-        clock_pair_taps clock_relay_span
+    global taps strips root_x root_y clock_trunk_cell clock_tap_cell clock_relay_cell clock_driver_cell clock_tap_loads \
+        clock_pair_taps clock_relay_span clock_driver_pairs
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -149,27 +148,14 @@ proc build_trunk {net domain offset} {
             puts [format "Clock tap %s %d: %d loads at %.0f %.0f um" $domain $index [llength $group] $group_x $y]
         }
     }
-    # Neighbouring taps of a strip share one pair inverter, so that no pair net spans more than
-    # a few taps.
-    set strip_inputs {}
+    # Neighbouring taps of a strip share one pair inverter, which drives them in one net. A strip
+    # below the first is reached through one channel of each macro row above it, and its pairs sit
+    # in the column of the way's last channel, so that the driver's net crosses the rows and the
+    # pair's net runs along the strip, with no buffer between them. Each pair takes the way that
+    # needs the fewest relays, then the shortest, then the one whose longer net is shortest. The
+    # pairs of the first strip sit between their taps. Pairs on one way share a driver beside the
+    # root, a few to each driver, since their inputs load its long net.
     dict for {strip entries} $strip_taps {
-        set sorted [lsort -real -index 0 $entries]
-        set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
-        for {set first 0} {$first < [llength $sorted]} {incr first $clock_pair_taps} {
-            set group [lrange $sorted $first [expr {$first + $clock_pair_taps - 1}]]
-            set xs [lmap entry $group { lindex $entry 0 }]
-            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 + $offset}]
-            lassign [insert_level [lmap entry $group { lindex $entry 1 }] $clock_trunk_cell $x $y clock_${domain}_pair] input output
-            lappend trunk_nets $output
-            dict lappend strip_inputs $strip [list $input]
-        }
-    }
-    # A strip below the first is reached through one channel of each macro row above it. Each
-    # pair takes the way that needs the fewest relays, then the shortest, then the one whose longer
-    # net is shortest, so that the length is shared between the driver's net and the strip node's.
-    # Pairs on one way share a driver beside the root, and their strip nodes sit in the column of
-    # the way's last channel.
-    dict for {strip iterms} $strip_inputs {
         set ways [list [list $root_x]]
         for {set step 1} {$step <= $strip} {incr step} {
             set centres [row_channels [lindex $strips [expr {$step - 1}]] [lindex $strips $step]]
@@ -180,46 +166,56 @@ proc build_trunk {net domain offset} {
         }
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
         set drop [expr {$root_y - $y}]
+        set sorted [lsort -real -index 0 $entries]
         set groups {}
-        foreach iterm $iterms {
-            set pair_x [lindex [iterm_location $iterm] 0]
+        for {set first 0} {$first < [llength $sorted]} {incr first $clock_pair_taps} {
+            set group [lrange $sorted $first [expr {$first + $clock_pair_taps - 1}]]
+            set xs [lmap entry $group { expr {[lindex $entry 0] + $offset} }]
+            set low [tcl::mathfunc::min {*}$xs]
+            set high [tcl::mathfunc::max {*}$xs]
             set best ""
             foreach way $ways {
-                set driver_length $drop
-                foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
-                    set driver_length [expr {$driver_length + abs($to - $from)}]
+                set pair_x [expr {$strip ? [lindex $way end] + $offset : ($low + $high) / 2}]
+                set driver_length [expr {$drop + abs($pair_x - $root_x - $offset)}]
+                if {$strip} {
+                    set driver_length $drop
+                    foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+                        set driver_length [expr {$driver_length + abs($to - $from)}]
+                    }
                 }
-                set node_length [expr {abs($pair_x - [lindex $way end] - $offset)}]
-                set cost [list [expr {int($node_length / $clock_relay_span)}] [expr {round($driver_length + $node_length)}] \
-                    [expr {max($driver_length, $node_length)}]]
+                set pair_length [expr {max($high, $pair_x) - min($low, $pair_x)}]
+                set cost [list [expr {int($pair_length / $clock_relay_span)}] [expr {round($driver_length + $pair_length)}] \
+                    [expr {max($driver_length, $pair_length)}]]
                 if {$best eq "" || [way_cost_less $cost [lindex $best 0]]} {
-                    set best [list $cost $way]
+                    set best [list $cost $way $pair_x]
                 }
             }
-            dict lappend groups [lindex $best 1] $iterm
-        }
-        dict for {way loads} $groups {
-            set inputs {}
-            set strip_x [expr {[lindex $way end] + $offset}]
-            foreach iterm $loads {
-                # A strip node far from its pair drives it through relays, since one clock buffer
-                # over more than the relay span left the pair's input at 0.83 ns of slew at ss.
-                set load $iterm
-                set pair_x [lindex [iterm_location $iterm] 0]
-                set relays [expr {int(abs($pair_x - $strip_x) / $clock_relay_span)}]
-                for {set relay $relays} {$relay >= 1} {incr relay -1} {
-                    set x [expr {$strip_x + ($pair_x - $strip_x) * $relay / ($relays + 1.0)}]
-                    lassign [insert_level $load $clock_strip_cell $x $y clock_${domain}_relay] load output
-                    lappend trunk_nets $output
-                }
-                lassign [insert_level $load $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
+            lassign $best cost way pair_x
+            # A pair far from its taps drives them through relays, since one clock buffer over
+            # more than the relay span left the next input at 0.83 ns of slew at ss.
+            set load [lmap entry $group { lindex $entry 1 }]
+            set relays [lindex $cost 0]
+            set centre [expr {($low + $high) / 2}]
+            for {set relay $relays} {$relay >= 1} {incr relay -1} {
+                set x [expr {$pair_x + ($centre - $pair_x) * $relay / ($relays + 1.0)}]
+                lassign [insert_level $load $clock_relay_cell $x $y clock_${domain}_relay] input output
+                set load [list $input]
                 lappend trunk_nets $output
-                lappend inputs $input
             }
-            lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
+            lassign [insert_level $load $clock_trunk_cell $pair_x $y clock_${domain}_pair] input output
             lappend trunk_nets $output
-            puts [format "Clock way %s, strip %d: channels %s, %d pairs" $domain $strip [join [lmap centre [lrange $way 1 end] { format %.0f $centre }] " "] \
-                [llength $loads]]
+            dict lappend groups $way [list $pair_x $input]
+        }
+        dict for {way pairs} $groups {
+            set pairs [lsort -real -index 0 $pairs]
+            for {set first 0} {$first < [llength $pairs]} {incr first $clock_driver_pairs} {
+                set inputs [lmap entry [lrange $pairs $first [expr {$first + $clock_driver_pairs - 1}]] { lindex $entry 1 }]
+                lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
+                lappend trunk_nets $output
+                puts [format "Clock way %s, strip %d: channels %s, %d pairs at %s um" $domain $strip \
+                    [join [lmap centre [lrange $way 1 end] { format %.0f $centre }] " "] [llength $inputs] \
+                    [join [lmap entry [lrange $pairs $first [expr {$first + $clock_driver_pairs - 1}]] { format %.0f [lindex $entry 0] }] " "]]
+            }
         }
     }
     return [list $tap_nets $trunk_nets]

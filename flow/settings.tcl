@@ -163,10 +163,12 @@ set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 
 set clock_leaf_cells [lmap cell {clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4 clkinv_8 clkinv_16} { string cat sky130_fd_sc_hd__ $cell }]
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_cell sky130_fd_sc_hd__clkinv_16
-set clock_strip_cell sky130_fd_sc_hd__clkbuf_16
+set clock_relay_cell sky130_fd_sc_hd__clkbuf_16
 set clock_driver_cell sky130_fd_sc_hd__clkbuf_16
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
 set clock_pair_taps 2
+# Pairs on one driver: each pair's input adds 38 fF to the driver's net, which is up to 2.3 mm long.
+set clock_driver_pairs 2
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.25
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
