@@ -51,8 +51,13 @@ for {set round 1} {$round <= 2} {incr round} {
         set above [expr {max(0, min($count, int(floor(($trunk_cap - $trunk) / $clock_balance_step))))}]
         regexp {^clock_(.+)_tap_[0-9]+$} [$tap getName] -> domain
         lassign [inst_centre $tap] x y
-        unset_dont_touch [get_cells [$tap getName]]
-        unset_dont_touch [get_nets [[[$tap findITerm A] getNet] getName]]
+        # Balance cells below the tap from global routes are kept from the repairs with the
+        # tap's output net, so both are freed while cells go in under the tap.
+        set below_held [lmap iterm [input_loads [output_net $tap]] {
+            expr {[string match clock_* [[$iterm getInst] getName]] ? [[$iterm getInst] getName] : [continue]}
+        }]
+        unset_dont_touch [get_cells [concat [list [$tap getName]] $below_held]]
+        unset_dont_touch [get_nets [list [[[$tap findITerm A] getNet] getName] [[output_net $tap] getName]]]
         for {set cell 0} {$cell < $count} {incr cell} {
             if {$cell < $above} {
                 set loads [get_pins [$tap getName]/A]
@@ -65,7 +70,7 @@ for {set round 1} {$round <= 2} {incr round} {
                 -buffer_name clock_${domain}_routed -net_name clock_${domain}_routed_net
             incr added
         }
-        set_dont_touch [get_cells [$tap getName]]
+        set_dont_touch [get_cells [concat [list [$tap getName]] $below_held]]
         puts [format "Routed tap balance %d: %s %.3f to %.3f ns, trunk %.3f ns against %.3f ns, floor %.3f ns, %d cells above and %d below" \
             $round [$tap getName] $earliest $late $trunk $trunk_cap $floor $above [expr {$count - $above}]]
     }
