@@ -108,7 +108,7 @@ proc iterm_location {iterm} {
 # its polarity, and drivers are clock buffers, whose small inputs keep the gate's net light.
 proc build_trunk {net domain offset} {
     global taps strips root_x root_y clock_trunk_cell clock_tap_cell clock_relay_cell clock_driver_cell clock_tap_loads \
-        clock_pair_taps clock_relay_span clock_driver_pairs
+        clock_pair_taps clock_relay_span clock_wire_cap clock_pair_cap clock_driver_load
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -154,7 +154,7 @@ proc build_trunk {net domain offset} {
     # pair's net runs along the strip, with no buffer between them. Each pair takes the way that
     # needs the fewest relays, then the shortest, then the one whose longer net is shortest. The
     # pairs of the first strip sit between their taps. Pairs on one way share a driver beside the
-    # root, a few to each driver, since their inputs load its long net.
+    # root, as many to each driver as its net's load allows.
     dict for {strip entries} $strip_taps {
         set ways [list [list $root_x]]
         for {set step 1} {$step <= $strip} {incr step} {
@@ -206,15 +206,31 @@ proc build_trunk {net domain offset} {
             lappend trunk_nets $output
             dict lappend groups $way [list $pair_x $input]
         }
+        # A driver takes the pairs of its way, nearest the root first, while its net's wire and
+        # the pairs' inputs stay within the load that kept the pairs' input slew near 0.7 ns at ss.
         dict for {way pairs} $groups {
-            set pairs [lsort -real -index 0 $pairs]
-            for {set first 0} {$first < [llength $pairs]} {incr first $clock_driver_pairs} {
-                set inputs [lmap entry [lrange $pairs $first [expr {$first + $clock_driver_pairs - 1}]] { lindex $entry 1 }]
-                lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
-                lappend trunk_nets $output
-                puts [format "Clock way %s, strip %d: channels %s, %d pairs at %s um" $domain $strip \
-                    [join [lmap centre [lrange $way 1 end] { format %.0f $centre }] " "] [llength $inputs] \
-                    [join [lmap entry [lrange $pairs $first [expr {$first + $clock_driver_pairs - 1}]] { format %.0f [lindex $entry 0] }] " "]]
+            set pairs [lsort -real -index 0 [lmap entry $pairs { list [expr {abs([lindex $entry 0] - $root_x)}] {*}$entry }]]
+            set path $drop
+            foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+                set path [expr {$path + abs($to - $from)}]
+            }
+            set driven {}
+            foreach entry [concat $pairs [list {}]] {
+                set xs [concat [list $root_x] [lmap item $driven { lindex $item 1 }] [lrange $entry 1 1]]
+                set reach [expr {$strip ? $path : $drop + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+                set load [expr {$reach * $clock_wire_cap + ([llength $xs] - 1) * $clock_pair_cap}]
+                if {[llength $driven] && ($entry eq "" || $load > $clock_driver_load)} {
+                    set inputs [lmap item $driven { lindex $item 2 }]
+                    lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
+                    lappend trunk_nets $output
+                    puts [format "Clock way %s, strip %d: channels %s, %d pairs at %s um" $domain $strip \
+                        [join [lmap centre [lrange $way 1 end] { format %.0f $centre }] " "] [llength $inputs] \
+                        [join [lmap item $driven { format %.0f [lindex $item 1] }] " "]]
+                    set driven {}
+                }
+                if {$entry ne ""} {
+                    lappend driven $entry
+                }
             }
         }
     }

@@ -44,10 +44,47 @@ for {set round 1} {$round <= 2} {incr round} {
         while {$count > 0 && $late + $count * $clock_balance_step > $latest} {
             incr count -1
         }
+        set trunk [expr {[tap_arrival $tap] - [tap_root_arrival $tap]}]
+
+        # Balance cells that global routes put ahead of a tap can carry its trunk past the longest
+        # natural trunk on the extracted wires, which read the long trunk nets faster than the
+        # estimates. The cell next to the tap then moves below it, as often as needed.
+        set moved 0
+        while {$trunk > $trunk_cap + $routed_trunk_tolerance} {
+            set cell [net_driver [[$tap findITerm A] getNet]]
+            if {$cell eq "NULL" || ![regexp {^clock_[a-z]+_(hold|routed)} [$cell getName]]} {
+                break
+            }
+            set delay [expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise] - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
+            set upper [[$cell findITerm A] getNet]
+            set between [[$tap findITerm A] getNet]
+            set tap_net [output_net $tap]
+            foreach object [list $tap $cell $upper $between $tap_net] {
+                $object setDoNotTouch 0
+            }
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $upper
+            [$cell findITerm A] disconnect
+            foreach iterm [input_loads $tap_net] {
+                $iterm disconnect
+                $iterm connect $between
+            }
+            [$cell findITerm A] connect $tap_net
+            foreach object [list $tap $cell $upper $between $tap_net] {
+                $object setDoNotTouch 1
+            }
+            set trunk [expr {$trunk - $delay}]
+            incr moved
+            incr added
+        }
+        if {$moved} {
+            puts [format "Routed tap balance %d: %s %d cells moved below the tap, trunk about %.3f ns against %.3f ns" $round \
+                [$tap getName] $moved $trunk $trunk_cap]
+            continue
+        }
         if {$count <= 0} {
             continue
         }
-        set trunk [expr {[tap_arrival $tap] - [tap_root_arrival $tap]}]
         set above [expr {max(0, min($count, int(floor(($trunk_cap - $trunk) / $clock_balance_step))))}]
         regexp {^clock_(.+)_tap_[0-9]+$} [$tap getName] -> domain
         lassign [inst_centre $tap] x y

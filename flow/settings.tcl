@@ -167,8 +167,12 @@ set clock_relay_cell sky130_fd_sc_hd__clkbuf_16
 set clock_driver_cell sky130_fd_sc_hd__clkbuf_16
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
 set clock_pair_taps 2
-# Pairs on one driver: each pair's input adds 38 fF to the driver's net, which is up to 2.3 mm long.
-set clock_driver_pairs 2
+# Load of a driver's net: trunk wire at about 0.2 fF/um and the pair inverters' 38 fF inputs.
+# A 1.7 mm net with two pairs (416 fF) left 0.761 ns of slew at ss, one with five clock buffers
+# (378 fF) about 0.6 ns.
+set clock_wire_cap 0.0002
+set clock_pair_cap 0.038
+set clock_driver_load 0.38
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.25
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
@@ -177,6 +181,9 @@ set clock_balance_margin 0.25
 # On the extracted wires of the routed stage the window is wider, for what repair and the other
 # corners add.
 set routed_balance_margin 0.15
+# A tap's trunk may stand this far over the longest natural trunk on the routed wires before its
+# balance cells move below it.
+set routed_trunk_tolerance 0.03
 # Taps 400 um apart keep each leaf tree to about 20 loads and its root net short: at 800 um
 # the leaf level took up to 1.33 ns at the slow corner, behind root nets of 1.2 mm.
 set clock_tap_pitch 400.0
