@@ -150,8 +150,10 @@ set clock_cluster_size 24
 set clock_cluster_diameter 100
 
 # Level budgets at the slow corner: clock pin to the gates' outputs, gates to the taps, taps to
-# the clock pins. The levels are told apart by the names of the head and tap cells.
-set clock_level_budget {gate 0.8 trunk 1.6 leaf 1.2}
+# the clock pins. The levels are told apart by the names of the head and tap cells. The far
+# strip's trunk needs a driver over 1.7 mm and a pair over about 1 mm, so the trunk takes 1.9 ns
+# and the three sum to 3.8 ns, 0.2 ns inside the insertion limit (specification, Clock tree).
+set clock_level_budget {gate 0.8 trunk 1.9 leaf 1.1}
 set clock_head_name clock_*_head_*
 set clock_tap_name clock_*_tap_*
 
