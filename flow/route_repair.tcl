@@ -59,7 +59,9 @@ for {set round 1} {$round <= 2} {incr round} {
             set upper [[$cell findITerm A] getNet]
             set between [[$tap findITerm A] getNet]
             set tap_net [output_net $tap]
-            foreach object [list $tap $cell $upper $between $tap_net] {
+            set held {}
+            foreach object [concat [list $tap $cell $upper $between $tap_net] [lmap iterm [input_loads $tap_net] { $iterm getInst }]] {
+                lappend held [list $object [$object isDoNotTouch]]
                 $object setDoNotTouch 0
             }
             [$tap findITerm A] disconnect
@@ -70,8 +72,9 @@ for {set round 1} {$round <= 2} {incr round} {
                 $iterm connect $between
             }
             [$cell findITerm A] connect $tap_net
-            foreach object [list $tap $cell $upper $between $tap_net] {
-                $object setDoNotTouch 1
+            foreach entry $held {
+                lassign $entry object flag
+                $object setDoNotTouch $flag
             }
             set trunk [expr {$trunk - $delay}]
             incr moved
