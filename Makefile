@@ -310,6 +310,15 @@ clock_path_table:
 		{ tail -n 5 $(CHECKS_DIR)/clock_path_table.log; exit 1; }
 	grep -vE "^(\[|Warning|OpenROAD|Features|This program|Components)" $(CHECKS_DIR)/clock_path_table.log
 
+# Trunk of every clk_core tap on the path to its latest pin, with and without its balance cells,
+# on the same parasitics
+.PHONY: clock_tap_table
+clock_tap_table:
+	CLOCK_PATH_DEF=$(CLOCK_DEF) CLOCK_PATH_SPEF=$(CHECKS_DIR)/clock_tree/spef/slow.spef \
+		openroad -no_init -exit flow/clock_tap_table.tcl > $(CHECKS_DIR)/clock_tap_table.log 2>&1 || \
+		{ tail -n 5 $(CHECKS_DIR)/clock_tap_table.log; exit 1; }
+	grep -vE "^(\[|Warning|OpenROAD|Features|This program|Components)" $(CHECKS_DIR)/clock_tap_table.log
+
 # A copy of the routed layout whose ungated clk_core taps, or with the library's tree the leaf
 # drivers of the ungated loads, are clkinv_1 or clkbuf_1, too weak for their loads
 CLOCK_WEAK_DEF := $(CHECKS_DIR)/clock_tree_slew_bad_input/weak_taps.def
