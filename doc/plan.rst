@@ -964,102 +964,82 @@ registers. Its insertion delay must be at most 4.0 ns and its skew at most
 0.6 ns at every corner. The 512x32 wrapper ties clk1 low with the rest of the
 unused port, so those pins are not clock sinks. s_axi_aclk is balanced to the
 same mean latency by delay cells at its root, so that the crossings see no
-more than the skew limit. Three clock gates (sdlclkp, test enable from
-scan_en) gate the sequencer with its lanes (20,205 registers over the whole
-die west of x = 2.4 mm), the normalizer (2,850) and the projection (1,440).
-The 2,002 ungated loads, the SRAM pins among them, are spread over the whole
+more than the skew limit. Five clock gates (sdlclkp, test enable from
+scan_en) gate the north and south lane clusters (4,908 clock pins each), the
+sequencer (1,756), the normalizer (2,850) and the projection (1,502). The
+1,940 ungated clock pins, the SRAM pins among them, are spread over the whole
 die.
 
-The trunk is built from the floorplan (``flow/clock_trunk.tcl``). The three
+The trunk is built from the floorplan (``flow/clock_trunk.tcl``). The
 gates and a head buffer for the ungated loads sit beside the clock pin, and
 each drives a trunk of its own, so every gate is at the root of its branch.
 Each logic strip (the north strip and the strips between the macro rows) gets
 taps 400 um apart across the core, and every load goes to its nearest tap,
-with a tap of over 400 loads split by position. From the taps
-upwards each trunk has the same four levels: a tap and a pair inverter for
-every two neighbouring taps, then a strip node and a strip driver beside the
-root, both clock buffers, whose small inputs keep the long nets above them
-light. The driver reaches a lower strip in one net through the channel of
-each macro row nearest the root, and the strip node sits there. The tree
-builder makes the leaf level under each tap. The skew limit asks only that
-every clock pin lie within 0.6 ns of the latest, so the balance
-(``flow/clock_balance.tcl``) holds a tap back only until its earliest pin is
-within 0.35 ns of the latest pin, keeping 0.25 ns for the routed wires, and
-never past the latest pin. Its clock buffers go ahead of the tap while the tap
-stays no later than the latest tap, and below it after that, so that no level
-takes longer than in the deepest branch. The trunk nets get half as much width
-again and twice the spacing on met3 and met4, and a length bound that routes
-them before the signal nets.
+with a tap of over 400 loads split by position. Every two neighbouring taps
+share a pair inverter, which drives both in one net, and the pairs are driven
+by clock buffers beside the root, whose small inputs keep the gates' nets
+light. So a branch has three trunk cells: driver, pair and tap. In the north
+strip a pair sits between its taps. A lower strip is reached through one
+channel of each macro row above it, and its pairs sit in the column of the
+last channel, so that the driver's net crosses the rows and the pair's net
+runs along the strip. Each pair takes the way that needs no relay (a clock
+buffer on a pair net longer than 1,150 um), then the shortest, then the one
+whose longer net is shorter. The far strip's western pairs therefore drop
+through the channel between FRAME and MODE0 and its eastern pairs through the
+one between MODE0 and MODE1. A driver takes the pairs of one way while its
+wire (about 0.2 fF/um) and the pairs' 38 fF inputs stay within 0.38 pF. The
+tree builder makes the leaf level under each tap, with a skew bound of 0.1 ns
+and an aim of 0.14 ns of slew at the registers, for the typical corner's
+150 ps clock pin limit. The trunk nets get half as much width again and twice
+the spacing on met3 and met4, and a length bound that routes them before the
+signal nets.
 
-The farthest loads are those of strip 2, below the middle row, about 1.9 mm of
-trunk from the pin. The budget at the slow corner (ss, 1.60 V, 100 C) for that
-path is given below, from the kit's tables (clkinv_16 takes 0.17 ns into 50 fF
-and 0.29 ns into 230 fF, clkbuf_16 0.32 ns into 40 fF and 0.48 ns into
-180 fF) with 0.2 fF/um of trunk wire. The measured columns are one strip 2
-load of the sequencer in the last run of *Clock tree designed from the
-floorplan*, on placement estimates and on global routes.
+The skew limit asks only that every clock pin lie within 0.6 ns of the latest,
+so the balance (``flow/clock_balance.tcl``) holds a tap back with clock
+buffers only until its earliest pin is within 0.35 ns of the latest pin on
+global routes, and never past the latest pin. The cells go ahead of the tap
+while its trunk, from its gate or head buffer to the tap, stays within the
+longest natural trunk of any tap, and below the tap after that, so that no
+tap's trunk takes longer than the slowest branch needs. The routed stage
+balances the taps again on the extracted wires, with a window of 0.45 ns and
+the same rule. Global routes read the long trunk nets slower than their
+extracted wires, so there a tap whose trunk stands more than 0.03 ns over the
+longest natural trunk first has the cells ahead of it moved below it.
 
-==================  ==============  ================  ======  ======  ========
-level               cell            load              budget  placed  global
-                                                      (ns)    (ns)    routes
-                                                                      (ns)
-==================  ==============  ================  ======  ======  ========
-clock pin           port            four cells        0.13    0.13    0.13
-clock gate          sdlclkp_4       one clkbuf_16     0.37    0.37    0.37
-gate buffer         clkbuf_16       three drivers     0.35    0.37    0.38
-strip driver        clkinv_16       0.65 mm           0.30    0.27    0.35
-relay pair          2 x clkinv_16   1.3 mm            0.40    0.38    0.51
-strip node          clkinv_16       0.8 mm            0.30    0.33    0.48
-pair node           clkinv_16       0.4 mm            0.20    0.16    0.20
-tap                 clkinv_16       leaf root         0.20    0.21    0.21
-leaf tree           library         clusters of 24    0.90    0.42    0.42
-total                                                 3.15    2.64    3.05
-==================  ==============  ================  ======  ======  ========
+The levels have budgets at ss, which sum to 3.8 ns and leave 0.2 ns of the
+insertion limit. The check takes each level's worst over all clock pins, and
+those worst cases lie on different pins, so the sum of the budgets, not the
+latest pin, is held to the limit.
 
-The budget leaves 0.85 ns for the routed wires and the skew. The balance
-added three buffers (0.78 ns) before this tap, which the totals leave out,
-because its leaf tree is two levels deep while the deepest taps take 1.0 to
-1.5 ns. On global routes the trunk nets carry about 1.8 times the
-capacitance of the placement estimate, and the balance, made on placement
-estimates, no longer holds: clk_core reaches 4.39 ns with 1.10 ns of skew at
-the slow corner, on an ungated tap in strip 1. So the trunk does not meet the
-limits yet, and the flow still builds the library's tree below the clock
-gates by default (``CLOCK_TRUNK=1`` takes the trunk). With the library's
-tree the routed layout gives 4.55 to 5.68 ns and 1.12 ns of skew at the slow
-corner (``make check_clock_tree``).
+==========  ==========================  ========  =========================================
+level       from, to                    budget    what sets it
+==========  ==========================  ========  =========================================
+gate        clock pin, gate outputs     0.8 ns    port net (0.19 ns), sdlclkp_4 into up to
+                                                  eight drivers
+trunk       gate outputs, tap outputs   1.9 ns    far strip: driver over 1.7 mm (0.5 to
+                                                  0.7 ns), pair over 1 mm to two taps (0.5
+                                                  to 0.9 ns), tap (0.2 to 0.4 ns)
+leaf        tap outputs, clock pins     1.1 ns    leaf trees (0.4 to 0.9 ns) and the balance
+                                                  cells below a tap
+==========  ==========================  ========  =========================================
 
-At four lanes, with the crossing corridors in place, the trunk described above
-routes to 2.940 to 3.528 ns with 0.588 ns of skew at the slow corner, 1.631 to
-1.984 ns (0.353 ns) at the typical one and 1.086 to 1.321 ns (0.234 ns) at the
-fast one, with s_axi_aclk inside that range and a worst clock slew of 0.738 ns
-(*Clock path at four lanes*, run t5). The tree builder makes the leaf trees
-with a skew bound of 0.1 ns, so that the taps' own spread leaves room for the
-balance. It is the flow's default. The levels do not meet their budgets at the
-slow corner: the trunk takes 2.57 ns, because the driver and the strip node of
-the strip 2 branch each drive 1.2 to 1.7 mm of wire, and the leaves 1.25 ns
-with the balance cells below the shallow taps. On the same placement the
-library's tree, with the gates at the centre of their loads, routes to 4.26 ns
-and takes 1,316 data cells, its first level alone up to 2.47 ns.
+The first budgets gave the trunk 1.6 ns and the leaves 1.2 ns. With the root
+at the north middle the far strip's western taps lie about 2.7 mm from the clock
+pin, and the fewest trunk stages that the macro rows allow, with one net
+across both rows and one along the strip, take 1.73 to 1.76 ns there at ss.
+Earlier trunks with strip nodes and relays took 2.2 to 2.4 ns. The trunk
+budget is therefore 1.9 ns, and the leaf budget is cut to 1.1 ns to keep the
+sum. On the layout of commit 32ef1fd the tree reaches 2.827 to 3.297 ns with
+0.469 ns of skew at the slow corner, 1.562 to 1.854 ns at the typical one and
+1.043 to 1.254 ns at the fast one, with a worst clock slew of 0.747 ns
+(``make check_clock_tree``). The trunk takes 1.760 ns, but the gate level
+takes 0.830 ns and the leaf level 1.126 ns, so two level rows still fail
+(*Clock tree levels and the trunk*). Sign-off's electrical item reads one far
+strip pair's input at 0.76 ns at ss, over the 0.75 ns limit, because the
+driver's 1.7 mm net now ends on an inverter's 38 fF input. ``make
+clock_tap_table`` lists every tap's trunk with and without its balance cells.
 
-The taps now stand 400 um apart, eight to a strip, so that each leaf tree
-covers about 200 um either side of its tap. At 800 um the leaf trees' root
-nets ran over a millimetre and the leaf level took up to 1.33 ns. The leaf
-trees aim at 0.14 ns of slew at the registers, for the typical corner's 150 ps
-clock pin limit. A strip node whose pair lies more than 1,150 um along the
-strip drives it through relays, clock buffers at equal spacing, since one
-clock buffer over 1.7 mm left 0.83 ns of slew at the pair's input at ss.
-Because the estimates on global routes read the long trunk nets slower than
-their extracted wires, the routed stage balances the taps once more on the
-extracted wires: a tap whose earliest pin lies more than 0.45 ns below the
-latest pin gets clock buffers ahead of it, never past the latest pin. On the
-layout of commit 94e8b20 this gives 3.418 to 3.885 ns with 0.466 ns of skew at
-the slow corner, 1.886 to 2.163 ns at the typical one and 1.253 to 1.463 ns at
-the fast one, and a worst clock slew of 0.602 ns (``make check_clock_tree``).
-The gate and leaf levels meet their budgets (0.671 and 1.128 ns), but the
-trunk takes 2.611 ns against 1.6 ns, with the routed balance's buffers counted
-in it (*Clock taps, leaf slew and the A1 reserve*).
-
-A third way copies each clock gate by location (``flow/clock_clones.tcl``,
+Another way copies each clock gate by location (``flow/clock_clones.tcl``,
 ``CLOCK_COPIES=1``): each gate's registers are cut by recursive halving into
 compact groups of at most 1,000, and each group gets an exact copy of the
 gate at its centre, on the same clock, enable and test enable, so that the
