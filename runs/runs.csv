@@ -115,3 +115,7 @@ a1_entries_equiv,416be09,equiv_job,,,,,,,make check_equiv_a1 hints: A0 stages st
 signoff_a0_pass,94e8b20,signoff,0.374,0,0.126,,0,6460222,whole sign-off so_whole3 with --record: SIGNOFF PASS for akikiki_cmd (lock not compared in that checkout); clock skew 0.444 ns; IR 0.152%; 220.4 mW
 a1_on_94e8b20,d3bc3f3,a1_route,,,,,5,,make a1 on the A0 of 94e8b20: ten attempts end with antenna (13) and router (5) violations beside the spare muxes; 113 spares left out; no A1 layout
 landing_dry_run_5,e8001f4,final,0.259,,0.068,,0,6460222,make test on a clean clone with an empty HOME in 691 s (rc 0); final DEF equal by sha256 (fe7e50a3) to the layout of 94e8b20 that passed sign-off; 668 crossing nets against 768; equivalence exit 0 in 21 s
+clock_levels_1,2211ea4,final,0.172,0,0.117,,0,,ways through the channels without relays and a trunk cap in the balance; clk_core 2.819 to 3.252 ns skew 0.432 ns at ss; levels gate 0.717 trunk 2.197 leaf 0.945 ns against 0.8 1.6 1.2 (trunk fails); worst clock slew 0.690 ns; flow's routed slack
+clock_levels_2,0fa3bcc,final,0.215,0,0.135,,0,,no strip nodes (pair in the channel column); clk_core 2.759 to 3.224 ns skew 0.464 ns; levels gate 0.786 trunk 1.961 leaf 1.038 ns (trunk fails); natural trunk up to 1.727 ns; 2 clock pins over 0.75 ns slew (0.761 ns)
+clock_levels_3,32ef1fd,final,0.202,0,0.128,,0,,drivers by load and routed cells moved below the taps; budgets 0.8 1.9 1.1 ns; clk_core 2.827 to 3.297 ns skew 0.469 ns; levels gate 0.830 trunk 1.760 leaf 1.126 ns (gate and leaf fail); worst clock slew 0.747 ns
+signoff_clk1,32ef1fd,signoff,0.324,,0.055,,,,sign-off --only slack electrical clocks on clock_levels_3 (so_clk1): slack and clocks pass; electrical fails on clock_sequencer_pair_143398/A 0.76 ns at ss; clock skew 0.465 ns
