@@ -964,13 +964,13 @@ registers. Its insertion delay must be at most 4.0 ns and its skew at most
 0.6 ns at every corner. The 512x32 wrapper ties clk1 low with the rest of the
 unused port, so those pins are not clock sinks. s_axi_aclk is balanced to the
 same mean latency by delay cells at its root, so that the crossings see no
-more than the skew limit. Three clock gates (sdlclkp, test enable from
-scan_en) gate the sequencer with its lanes (20,205 registers over the whole
-die west of x = 2.4 mm), the normalizer (2,850) and the projection (1,440).
-The 2,002 ungated loads, the SRAM pins among them, are spread over the whole
+more than the skew limit. Five clock gates (sdlclkp, test enable from
+scan_en) gate the north and south lane clusters (4,908 clock pins each), the
+sequencer (1,756), the normalizer (2,850) and the projection (1,502). The
+1,940 ungated clock pins, the SRAM pins among them, are spread over the whole
 die.
 
-The trunk is built from the floorplan (``flow/clock_trunk.tcl``). The three
+The trunk is built from the floorplan (``flow/clock_trunk.tcl``). The
 gates and a head buffer for the ungated loads sit beside the clock pin, and
 each drives a trunk of its own, so every gate is at the root of its branch.
 Each logic strip (the north strip and the strips between the macro rows) gets
@@ -1058,6 +1058,22 @@ the fast one, and a worst clock slew of 0.602 ns (``make check_clock_tree``).
 The gate and leaf levels meet their budgets (0.671 and 1.128 ns), but the
 trunk takes 2.611 ns against 1.6 ns, with the routed balance's buffers counted
 in it (*Clock taps, leaf slew and the A1 reserve*).
+
+With the designed scan_en tree in place (commit 3bb4290) the same trunk gives
+3.413 to 3.908 ns with 0.496 ns of skew at ss and 1.271 to 1.478 ns at ff, and
+the trunk level reads 2.881 ns. The per-tap table (``make clock_tap_table``)
+shows why: the far strip's western taps are reached through a relay and take
+2.25 to 2.38 ns of trunk before any balance cell, and the balance pads every
+other tap to them ahead of the tap, so a tap with a short leaf tree carries
+its whole padding in the trunk level. The level budgets therefore cannot sum
+to the latest pin, and the check's level rows fail while insertion and skew
+meet the limits. Three trunk changes were tried (*Clock tree levels and the
+trunk*): ways through the channels that need no relay with a trunk cap in the
+balance, no strip nodes, and drivers by load with budgets divided again at
+0.8, 1.9 and 1.1 ns. They brought the latest pin to 3.22 to 3.30 ns at ss, but
+each failed a level row, and the last failed sign-off's slew limit at a pair
+inverter's input (0.76 ns against 0.75), so the flow keeps the trunk above
+and its budgets of 0.8, 1.6 and 1.2 ns stand as a listed miss.
 
 A third way copies each clock gate by location (``flow/clock_clones.tcl``,
 ``CLOCK_COPIES=1``): each gate's registers are cut by recursive halving into
