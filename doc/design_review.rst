@@ -12,20 +12,26 @@ were worked through in the same way (T1 and T2), and the rows that named the
 removed behaviour now give the fix as built. Every fix below is in
 *Akikiki-CMD specification* and *Akikiki-CMD interface*.
 
-The last column names the run or case that covers each finding and gives
-its result with the commit it ran at. Bench runs are selected with
-``+test=NAME`` and check every output word and counter against the reference
-model's cases in tests/cases. At 16 lanes the whole sign-off records report
-the bench (*First whole sign-off*, *Second whole sign-off*). At 8 lanes, the
-built configuration, all eleven runs pass in sign-off's bench at ec367f1
-(*Akikiki-CMD verification*, Results), and we ran the bench again at c4bcff0
-(``signoff run signoff/akikiki_cmd.toml --only lock,design,bench``), where
-its design and bench checks passed with the same figures. "Bench at ec367f1
-and c4bcff0" below means these two runs. Unit runs are those of ``make unit``
-at 6bb5b85 (*Akikiki-CMD verification*, Unit benches), which we ran again at
-c4bcff0 with the same results. Layout figures come from the eight-lane
-layout of the flow at 661dcb2 (*Third whole sign-off*) where it has been
-measured, and from the sixteen-lane layout of 40a1b2a where noted.
+The last column names the four-lane run or case that covers each finding
+and gives its result at commit 7acccbc. Bench runs are selected with
+``+test=NAME`` and check every output word and counter against the
+reference model's cases in tests/cases. "Bench at 7acccbc" below means
+sign-off's bench at that commit (``signoff run signoff/akikiki_cmd.toml
+--only lock,design,bench,coverage``). Its design, bench and coverage checks
+passed, with all eleven runs passing, frame_cycles 6,570,
+clean_latency_cycles 16, and 99.8% of lines and 99.0% of branches covered.
+The checkout had no lock folder beside it, so the lock was not compared.
+``make bench_a0`` and ``make bench_a1`` ran the same eleven runs in the
+simulator with the unit invariants bound in, on A0's RTL and on A1's patched
+copy, and all 22 passed with the same figures. "Unit runs at 7acccbc" are
+those of ``make unit`` at that commit, in which every unit bench passed and
+rejected each of its broken copies. The RTL, the testbench, the cases,
+design.json and the model stay as they are until the release, so these runs
+stand for the release commit as long as ``git diff 7acccbc -- rtl tb tests
+design.json model`` is empty. Layout figures come from the two four-lane
+layouts in *Whole sign-off of A0 at 94e8b20* (the layout of 94e8b20, whose
+whole sign-off passed) and *Scan enable tree built once* (the layout of
+26396da, run t4), as measured there.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +53,11 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
        its last word. Ingest takes no beat while a close could not be taken
        (modes of the next frame complete, previous frame sent), so every
        phase is fitted from the stream with complete modes.
-     - ``+test=burst``, ``+test=spread`` and ``+test=workload`` pass on the
-       same frames with clean_latency_cycles 16 in each (bench at ec367f1 and
-       c4bcff0). They check the 8-lane rule that replaced pass m - 2, in which
-       frame m uses pass floor((m + 1) / 2) - 2.
+     - ``+test=spread`` sends the same frames one phase every 64 cycles and
+       then in bursts, and ``+test=workload`` sends them back to back. Both
+       pass against the model with clean_latency_cycles 16 in each (bench at
+       7acccbc). They check the four-lane rule that replaced pass m - 2, in
+       which frame m uses pass floor((m + 3) / 4) - 2.
    * - R2
      - A reduction sum returns to its lane after the lane has moved on, so
        two terms reach one accumulator in one cycle and one is lost, at every
@@ -58,10 +65,11 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
      - serious
      - Second accumulator input for returned sums, round trip padded to whole
        columns, row block closed after its last returned sum.
-     - ``+test=kinds`` passes (bench at ec367f1 and c4bcff0), now on the 8-lane
-       product with its two sub-passes. The sequencer unit bench checks Y of
-       each pass bit for bit and passes 7 of 7 runs, rejecting 2 of 2 broken
-       copies (``make unit`` at 6bb5b85 and c4bcff0).
+     - ``+test=kinds`` passes on the four-lane product, with pairs of row
+       blocks k and 7 - k after each sweep (bench at 7acccbc). The sequencer
+       unit bench, with both lane clusters, checks Y of each pass bit for bit
+       and passes 7 of 7 runs, rejecting 3 of 3 broken copies and 2 of 2 bad
+       cluster clocks (unit runs at 7acccbc).
    * - R3
      - Settings copied at the next frame's first phase reach the previous
        frame's sweep and output when phases are spread, so a write's effect
@@ -69,15 +77,15 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
      - serious
      - A settings set per frame-buffer half, copied at the frame's first
        phase and used by its fit, output and sweep.
-     - ``+test=settings`` passes (bench at ec367f1 and c4bcff0).
+     - ``+test=settings`` passes with phases one every 64 cycles and MEAN_SHIFT
+       writes landing 0 to 8 edges after frame starts (bench at 7acccbc).
    * - R4
      - The sweep and the output both read frame-buffer port 1 right after
        each frame closes, so the sweep stalls about 128 cycles a frame.
      - minor
      - The sweep reads x on port 0, behind ingest's writes.
-     - ``+test=workload`` passes with frame_cycles 6,558 against 8,192 (bench
-       at ec367f1 and c4bcff0). At 16 lanes it gave 7,600 (*Second whole
-       sign-off*, layout of 40a1b2a).
+     - ``+test=workload`` passes with frame_cycles 6,570 against 8,192, and at
+       most 6,575 a frame over any four (bench at 7acccbc).
    * - R5
      - After a core reset the covariance has rank k after frame k, so
        Gram-Schmidt normalizes zero or noise residuals. Zero and constant
@@ -88,17 +96,19 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
        first planned was replaced by per-mode rejection (S1, S2). The floor
        is absolute, and the specification lists what that leaves (Known
        limitations).
-     - ``+test=degenerate`` and ``+test=resets`` pass (bench at ec367f1 and
-       c4bcff0). The normalizer unit bench, which checks REJECTED, the reset
-       modes and a core reset mid-pass, passes 9 of 9 runs (``make unit`` at
-       6bb5b85 and c4bcff0).
+     - ``+test=kinds``, which takes the zero and constant frames of the
+       degenerate case after its own, and ``+test=resets`` pass (bench at
+       7acccbc). The normalizer unit bench, which checks REJECTED, the reset
+       modes and a core reset mid-pass, passes 9 of 9 runs and rejects 1 of 1
+       broken copy (unit runs at 7acccbc).
    * - R6
      - Storing the k-th phase at address k lets one lost phase move the means
        of every later tone, for many frames.
      - serious
      - Phases and means addressed by tone, frame closed at tone 127,
        tone-count mismatches counted on a live net.
-     - ``+test=tones`` passes (bench at ec367f1 and c4bcff0).
+     - ``+test=tones`` passes against the model with a dropped tone, duplicated
+       tones, tones out of order and abandoned frames (bench at 7acccbc).
    * - R7
      - Revision A1 cannot be built from A0. Wrapping lets synthesis remove
        the bits that saturation needs, a constant status bit is folded away,
@@ -109,49 +119,51 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
        register file, 20 spare mux2 at the output register and a spare
        cluster and flop at ingest.
      - ``+test=backpressure`` passes on the ``wrap`` case with WRAPPED checked
-       (bench at ec367f1 and c4bcff0). ``make check_spares`` now checks that
-       the reserved bit, the clear strobe, the mismatch net and the
-       out-of-range net survive synthesis and layout (*Revision A1 nets kept by
-       kit cells in ingest*), and it passed on the sixteen-lane layout of
-       40a1b2a (*Second whole sign-off*) and again on the eight-lane layout of
-       661dcb2. The A1 ECO ran on that layout with 23 spare gates and 1 flop,
-       its routed netlist is equal to the patched RTL and its XOR with A0 is
-       equal through li1 (*Revision A1 on the routed A0 database*); its
-       changed paths miss setup at ss by 0.12 ns (listed in signoff/pending).
+       (bench at 7acccbc), and ``make bench_a1`` passes all eleven runs on A1's
+       RTL with A1's results, saturated phases and the tone-gap flag of
+       ``+test=gaps`` among them. ``make check_spares`` checks that the
+       reserved bit, the clear strobe, the mismatch net and the out-of-range
+       net survive synthesis and layout. It passed on the four-lane layout of
+       94e8b20 (1.62% spares, every cell in reach, 3.627 ns into the output
+       entries and 4.357 ns through event_mismatch, *Whole sign-off of A0 at
+       94e8b20*) and on that of 26396da (1.61%, 3.381 ns and 3.826 ns, *Scan
+       enable tree built once*). The A1 ECO has been routed on the A0 of
+       94e8b20 (*A1 routed on the signed-off A0*), but no run of it on the
+       layout of 26396da is recorded, so no run covers the ECO on that A0.
    * - R8
      - A bus clear lasting two clk_core cycles loses an event that meets it.
      - minor
      - Status and counters in clk_core, cleared by a one-cycle pulse.
-     - ``+test=clear`` passes (bench at ec367f1 and c4bcff0), with a dropped
-       phase swept over 33 cycles around a CLEAR write. The cmd_regs unit
-       bench, which meets an event with a clear, passes 197 checks and rejects
-       3 of 3 broken copies (``make unit`` at 6bb5b85 and c4bcff0). The exact
-       cycle of the meeting is not checked (*Akikiki-CMD verification*, Not
-       checked).
+     - ``+test=clear`` passes with a dropped phase swept over 33 cycles around
+       a CLEAR write (bench at 7acccbc). The cmd_regs unit bench, which meets
+       an event with a clear, passes 197 checks and rejects 3 of 3 broken
+       copies (unit runs at 7acccbc). No run checks the exact cycle of the
+       meeting (*Akikiki-CMD verification*, Not checked).
    * - R9
      - A core reset during the output leaves a word-counting packetizer out
        of step for good.
      - minor
      - Frame-start bit in the output words (bit 31 on tone 0).
-     - ``+test=resets`` passes (bench at ec367f1 and c4bcff0), with a 4-cycle
-       core reset during a frame's output and the next frames checked.
+     - ``+test=resets`` passes with a 4-cycle core reset during a frame's
+       output and the next frames checked, and ``+test=backpressure`` resets
+       the core with 2, 1 and 0 words in the output buffer and checks the
+       replayed case to its end (bench at 7acccbc).
    * - R10
      - Holding every bus access during a core reset hangs a master that sets
        the block up before releasing the core.
      - minor
      - Only core-domain accesses wait for READY.
-     - ``+test=resets`` passes (bench at ec367f1 and c4bcff0), with settings
-       written during a 40-cycle core reset and a FRAMES read held until the
-       init sweep ends.
+     - ``+test=resets`` passes with settings written during a 40-cycle core
+       reset and a FRAMES read held until the init sweep ends (bench at
+       7acccbc).
    * - R11
      - At 4 lanes a multiplied forgetting factor would push the sweep past
        the frame.
      - minor
      - Forgetting by 1 - 2^-k as shift and subtract.
-     - No run covers 4 lanes, because 4 lanes are not built. At 8 lanes, the
-       built configuration, ``+test=workload`` gives frame_cycles 6,558 (bench
-       at ec367f1 and c4bcff0), and at 16 lanes it gave 7,600 (*Second whole
-       sign-off*).
+     - ``+test=workload`` passes at four lanes with frame_cycles 6,570 against
+       8,192 (bench at 7acccbc), and the sequencer unit bench measures a sweep
+       of 1,182 cycles at full rate (unit runs at 7acccbc).
    * - R12
      - The north covariance row with a 100 um middle channel is 2,952 um
        wide, wider than the core of the 55% outline.
@@ -160,27 +172,23 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
        rows from core edge to core edge with channels taking the rest of the
        core width (about 119 um in the trial floorplan), row widths checked
        before the outline is frozen.
-     - ``make check_floorplan`` passed on the sixteen-lane placement of
-       e7464ff, from which the outline was frozen (*First placement at full
-       size*). At 8 lanes only the frozen outline routes globally, and with
-       80 um middle channels it gives 10,564 edges over the adjusted capacity
-       and 6 short of free tracks (run f80 at 5d543f9, *Outline at eight
-       lanes*). The floorplan check passes on the eight-lane placement of
-       the landing checks at 8913779, with the 43.8% starting utilization
-       listed in signoff/pending.
+     - ``make check_floorplan`` passes on the four-lane layout of 26396da with
+       661 crossing nets against a budget of 768 (*Scan enable tree built
+       once*). On that of 94e8b20 it gives 668 against 768 and 36.8%
+       utilization against 55%, which is listed in signoff/pending (*Whole
+       sign-off of A0 at 94e8b20*). Neither record quotes the row widths.
    * - R13
      - The covariance port-0 pins were misplaced, and with the rows flush to
        the die edges the port-1 ties and the 144 north pins had no room.
      - serious
      - Pin edges corrected, 12 um routing band round the core, north pins
        over the north strip.
-     - ``make check_floorplan`` passed on the placement of e7464ff and refused
-       COV4 turned to R0 (*First placement at full size*). The routed check's
-       unrouted-net test (``make check_route``) passed on the first routed
-       layout of 59e6dc9 (*First routed block*), and sign-off's routing check
-       passed with 0 router violations on the sixteen-lane layout of 40a1b2a
-       (*Second whole sign-off*) and on the eight-lane layout of 661dcb2
-       (*Third whole sign-off*).
+     - ``make check_floorplan`` passes on the four-lane layout of 26396da, and
+       ``make check_route`` passes there with every net routed and no router
+       violation (*Scan enable tree built once*). The whole sign-off of 94e8b20
+       passed, its DRC with 3 of 3 items and LVS with 11 of 11 (*Whole sign-off
+       of A0 at 94e8b20*). Neither record gives a four-lane run of the
+       floorplan check's bad input.
    * - R14
      - The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
        meets, and the tree has 18 macro clock pins, not 13.
@@ -189,17 +197,16 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
        to 18 pins. The 512x32 wrapper ties its unused clk1 low, so the
        covariance banks add no sinks beyond clk0.
      - ``make check_clock_tree`` counts the 18 macro clock pins among
-       clk_core's sinks. On the eight-lane layout of 661dcb2 it fails at the
-       slow corner only (3.420 to 4.196 ns, skew 0.776 ns) and passes at
-       typical and fast (*Third whole sign-off*). On the sixteen-lane layout of 40a1b2a it failed at the
-       slow corner (clk_core 4.554 to 5.675 ns, skew 1.120 ns, against 4.0 and
-       0.6 ns) and on skew at typical (0.621 ns), and passes at the fast corner
-       (*Second whole sign-off*, listed in signoff/pending). Sign-off's clock
-       check passed there. On a copy of that layout after the routed repair of
-       1e32014, sign-off's slew check left 37 misses at the slow corner
-       (*Routed repair of slew and load*). The tree built from the floorplan
-       missed both limits on global routes at 4c0e605 and was not routed
-       (*Clock tree designed from the floorplan*).
+       clk_core's sinks. On the layout of 26396da it gives clk_core 3.413 to
+       3.908 ns with 0.496 ns of skew at ss and a worst clock slew of 0.579 ns,
+       and fails only its trunk level rows, 2.881 ns at ss and 1.632 ns at
+       typical against 1.6 ns (*Scan enable tree built once*). On the layout of
+       94e8b20 it gave 3.418 to 3.885 ns with 0.466 ns of skew and failed only
+       the trunk level row at ss (2.611 ns), which is listed in
+       signoff/pending. Sign-off's clocks check passed there with 16 of 16
+       items (3.459 ns latency, 0.444 ns skew), and its electrical check with
+       19 of 19, the address and mask pins held to the constraints' limit
+       (*Whole sign-off of A0 at 94e8b20*).
    * - R15
      - A frame's fit and the previous frame's output both need mode port 0
        and the amplitude registers at once.
@@ -208,21 +215,20 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
        Since the registered s_phase_tready, ingest takes no phase of frame
        m + 1 until frame m has been sent, so the two never meet and one
        amplitude set serves both.
-     - ``+test=workload`` and ``+test=backpressure`` pass (bench at ec367f1 and
-       c4bcff0). The ingest and projection unit runs, in which an assertion
-       fails if a fit beat meets an output read and the bench fails a phase
-       taken before the last close has reached the projection, pass 44 of 44
-       runs and reject 14 of 14 broken copies (``make unit`` at 6bb5b85 and
-       c4bcff0).
+     - ``+test=workload`` and ``+test=backpressure`` pass (bench at 7acccbc).
+       The ingest and projection unit runs, in which an assertion fails if a
+       fit beat meets an output read and the bench fails a phase taken before
+       the last close has reached the projection, pass 75 of 75 runs and reject
+       20 of 20 broken copies (unit runs at 7acccbc).
    * - S1
      - After a rejected pass, the next pass writes half p mod 2, which holds
        the only good modes, so both halves end with no valid mode.
      - serious
      - Per-mode rejection with restart vectors. Every pass is complete, so
        halves always alternate and no pass leaves a half without good modes.
-     - ``+test=degenerate`` passes (bench at ec367f1 and c4bcff0). The
-       normalizer unit bench checks q and the valid flags of each pass bit for
-       bit and passes 9 of 9 runs (``make unit`` at 6bb5b85 and c4bcff0).
+     - ``+test=kinds`` passes with the degenerate case's rejected modes (bench
+       at 7acccbc). The normalizer unit bench checks q and the valid flags of
+       each pass bit for bit and passes 9 of 9 runs (unit runs at 7acccbc).
    * - S2
      - One dead tone among tones 0 to 5 gives its unit-vector start mode a
        zero column, so the whole pass is rejected every time and cleaning
@@ -230,8 +236,8 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
      - serious
      - Per-mode rejection. An invalid mode gets a restart vector of
        +-2,896 with dither signs, which starts the next pass.
-     - ``+test=degenerate`` (tone 3 never sent) and ``+test=tones`` pass (bench
-       at ec367f1 and c4bcff0).
+     - ``+test=kinds`` (tone 3 never sent in its degenerate case) and
+       ``+test=tones`` pass (bench at 7acccbc).
    * - S3
      - A missing tone's buffer word still holds frame m - 2's phase. The
        stream fit skips it and the catch-up fit includes it, so the result
@@ -241,8 +247,8 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
        output, repeated tones dropped before store, mean and fit. The
        catch-up fit was later removed, so the fit reads only the stream, in
        which a missing tone never appears.
-     - ``+test=tones``, ``+test=spread`` and ``+test=burst`` pass (bench at
-       ec367f1 and c4bcff0).
+     - ``+test=tones`` and ``+test=spread``, which sends the same frames spread
+       and in bursts, pass (bench at 7acccbc).
    * - S4
      - Asserting one reset clears the settings asynchronously inside the
        setup window of the core's registers that sample them, corrupting the
@@ -250,19 +256,18 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
      - serious
      - Registers that cross domains are reset on a clock edge, through a
        clocked stage after the synchronizer.
-     - ``+test=resets`` passes (bench at ec367f1 and c4bcff0), with each reset
-       alone and both together in traffic, and a core reset in each of the 8
-       cycles of a FRAMES read and of a CLEAR write.
+     - ``+test=resets`` passes with each reset alone and both together in
+       traffic, and a core reset in each of the 8 cycles of a FRAMES read and
+       of a CLEAR write (bench at 7acccbc).
    * - S5
      - A new frame overwrites the settings that a running product and
        normalize still use, because they outlast the frame-buffer half.
      - serious
      - The pass's floor is copied from its frame's set when the frame's
        sweep ends.
-     - Superseded by E2. Pass p now takes frame 2p's floor when sweep 2p ends,
-       and normalize p copies it when it starts. ``+test=settings`` and
-       ``+test=floor`` pass (bench at ec367f1 and c4bcff0), and so do the
-       normalizer's floor runs (E2).
+     - Superseded by E2. At four lanes pass p takes frame 4p + 3's floor when
+       sweep 4p + 3 ends. ``+test=settings`` and ``+test=floor`` pass (bench at
+       7acccbc), and so do the normalizer's floor runs (E2).
    * - T1
      - While m_clean_tready is low during frame m's output, no phase of
        frame m + 1 is taken, because every beat waits until frame m has been
@@ -276,7 +281,7 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
        packetizer must not stall.
      - ``+test=backpressure`` passes with a first stall of 6,000 cycles and
        later stalls of 100 to 6,099 cycles, every word in order (bench at
-       ec367f1 and c4bcff0). No run measures how long the input is held.
+       7acccbc). No run measures how long the input is held.
    * - T2
      - Frame m + 1 needs pass m - 1, which ends about 8,700 cycles after
        frame m - 1 closes, about 500 cycles after frame m closes. With one
@@ -289,7 +294,7 @@ measured, and from the sixteen-lane layout of 40a1b2a where noted.
        states the hold, so the sender buffers up to eight phases.
      - Superseded by E3. A spread sender now holds at most two phases at a
        frame start, which ``+test=spread`` checks (E3). It passes with
-       clean_latency_cycles 16 (bench at ec367f1 and c4bcff0).
+       clean_latency_cycles 16 (bench at 7acccbc).
 
 Eight-lane schedule
 ===================
@@ -318,9 +323,9 @@ cycles (950 with the longest product and every stall) before frame 2p + 3,
 its first user, opens. The path from tone 127 to the first cleaned word uses
 no lane or covariance port and keeps its priority on the mode and frame
 ports, so its 16 edges are unchanged. The fixes below are now in
-*Akikiki-CMD specification* and *Akikiki-CMD interface*, and the eight-lane
-RTL is built, so the last column gives each run's result as in the first
-table.
+*Akikiki-CMD specification* and *Akikiki-CMD interface*, and the last
+column gives the four-lane run that covers each row and its result, as in
+the first table.
 
 .. list-table::
    :header-rows: 1
@@ -349,12 +354,13 @@ table.
        needs S - 2Pr >= 1 and P - Pr >= 0, its Y write O - 2Pr >= 1, and
        normalize p = P needs Pr - P >= 1. Every true difference stays within
        a few counts, so each compare is exact through the wrap.
-     - The counter wrap run runs the whole block on the workload case with F, S
-       and O preset to 65,526 and Pr, P and C to 32,763 or 65,531, so that F
-       wraps at the tenth frame and in the second preset the pass counters wrap
-       too. All 4 runs pass, and both copies with a halved compare pass from
-       reset and fail across the wrap (``make unit`` at 6bb5b85 and c4bcff0).
-       The top-level bench does not reach the wrap.
+     - The counter wrap run runs the whole four-lane block on the workload case
+       from reset and with F, S, K and O preset to 65,528 and P and C to 16,382
+       or 65,534 (once with the output stalled), so that F, S, K and O wrap at
+       the ninth of the 16 frames, and with 65,534 passes P and C wrap too.
+       All 4 runs pass, and both copies with a quartered compare pass from
+       reset and fail across the wrap (unit runs at 7acccbc). The top-level
+       bench does not reach the wrap.
    * - E2
      - The specification loads the pending floor when each sweep ends
        (Settings sets). At 8 lanes sweep 2p + 1 runs beside normalize p and
@@ -372,13 +378,17 @@ table.
        has been made. The specification and interface state that pass p
        uses frame 2p's floor, so a value held only by odd frames is never
        used.
-     - The normalizer's two floor runs of 1,300 passes end sweep 2p + 1 at each
-       cycle of a pass in turn. They pass among its 9 of 9 runs, and the copy
-       that tests columns against the pending floor fails with 2,360 errors
-       (``make unit`` at 6bb5b85 and c4bcff0). ``+test=floor`` (the floor
-       changed between frames 2p and 2p + 1, back to back and spread) and
-       ``+test=settings`` (floors on odd frames that no pass may take) pass
-       (bench at ec367f1 and c4bcff0).
+     - The normalizer's two floor runs of 1,300 passes end sweep 4p + 4, and
+       change set 1, at each cycle of pass p in turn. They pass among its 9 of
+       9 runs, and the copy that tests columns against the pending floor fails
+       with 2,360 errors (unit runs at 7acccbc). ``+test=floor`` (the floor of
+       frame 4p + 3 against that of the pass's other frames, back to back and
+       spread) and ``+test=settings`` (floors on the first three frames of each
+       pass, which no pass takes) pass (bench at 7acccbc). The proof
+       normalizer_floor of ``make mutant_proofs`` shows on the normalizer alone
+       that the floors taken run at most one ahead of the passes and that a
+       running pass has its own floor taken, and its bad input fails (at
+       7acccbc).
    * - E3
      - The schedule states that with phases spread one every 64 cycles no
        phase is held at a frame start, because normalize p ends before frame
@@ -396,10 +406,9 @@ table.
        a core reset, besides those that arrive during output back-pressure
        (T1). The eight phases of T2 no longer apply.
      - ``+test=spread`` passes with at most 2 phases waiting at once after
-       frame 0 and a longest wait of 104 cycles (bench at ec367f1 and c4bcff0).
-       With a limit of one it failed at the start of frame 1 (*Akikiki-CMD
-       verification*, Pass rule). The phases held after a core reset are not
-       measured.
+       frame 0 and a longest wait of 89 cycles (bench at 7acccbc). With a limit
+       of one it failed at the start of frame 1 (*Akikiki-CMD verification*,
+       Pass rule). No run measures the phases held after a core reset.
 
 Four-lane schedule
 ==================
@@ -437,8 +446,9 @@ width across the middle row. The outline was sized with 11.05 um2 a cell
 and about 3.68 mm2 of macros and keep-outs (*Outline at eight lanes*). All
 figures of this section are derived from the specification's arithmetic and the
 eight-lane measurements that it quotes. The four-lane RTL is now built, and
-the last column gives the result of each bench run that covers a row (bench
-run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
+the last column gives the result at 7acccbc of each run that covers a row,
+as in the first table. For the layout rows D3, D4 and F4 it quotes the
+four-lane layouts of 94e8b20 and 26396da.
 
 .. list-table::
    :header-rows: 1
@@ -461,10 +471,10 @@ run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
        (a frame start needs F - S <= 1). With phases spread no frame waits
        for a half.
      - ``+test=workload``, ``+test=spread`` (which also sends the frames in
-       bursts) and ``+test=backpressure`` pass against the model, with at
-       most 2 phases held at a spread sender after frame 0, and
-       ``+test=settings`` and ``+test=floor`` pass with changes between the
-       frames of one pass.
+       bursts) and ``+test=backpressure`` pass against the model, with at most
+       2 phases held at a spread sender after frame 0, and ``+test=settings``
+       and ``+test=floor`` pass with changes between the frames of one pass
+       (bench at 7acccbc).
    * - D2
      - With sweeps between the pairs of a pass, the shared exponent steps
        inside the pass, and Y taken at the pass's first exponent scales the
@@ -474,11 +484,13 @@ run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
        counted. At most three sweeps lie between the first and last pair of
        a pass, so ys stays within 16 to 22. The shift is right for the
        exponent but leaves the growth of the covariance itself (F1).
-     - ``+test=power`` passes against the model, whose leading mode of every
-       pass lies within 1 degree of a floating-point reference (19 to 38
-       degrees off without the correction), and every case starts with the
-       first 16 or more frames after a core reset, where the exponent steps
-       inside pass 0.
+     - ``+test=power`` passes against the model (bench at 7acccbc). The model's
+       self-checks pass at 7acccbc (``make model_check``): its leading mode of
+       every pass lies within 1 degree of a floating-point reference, and the
+       check fails on a copy without the correction, which lies 19 to 38
+       degrees off (*Akikiki-CMD verification*, Pass rule). The exponent also
+       steps inside pass 0 in the workload and power cases, which start from a
+       core reset, and both runs pass.
    * - D3
      - The crossing list left out the net groups that the middle banks'
        ports force, about 420 nets at natural widths against about 260 at
@@ -488,9 +500,12 @@ run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
        corridors sized from the list (258 um of cell-free width for 420
        nets). The four-lane schedule does not change the list. The budget's
        ends need a stricter count (F4).
-     - The floorplan check's crossing count on the placed design, seen to
-       fail once on a bad input, and global routing's overflow per region.
-       Not run.
+     - ``make check_floorplan`` counts 661 crossing nets against a budget of
+       768 on the four-lane layout of 26396da and passes (*Scan enable tree
+       built once*), and it gives 668 against 768 on that of 94e8b20 (*Whole
+       sign-off of A0 at 94e8b20*). No four-lane run of its bad input or of
+       global routing's overflow per region is recorded there, so those parts
+       are not covered.
    * - D4
      - The 55% outline narrows below the width of a covariance row with
        40 um channels (a die of 2,876.3 um) at about 85,900 cells, inside the
@@ -501,8 +516,11 @@ run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
        61 um covariance channels and 517 um beside the middle row's macros.
        Below 85,900 cells the outline is held at the row's width and the
        lower utilization is listed as a miss.
-     - The synthesized four-lane count and the floorplan check's row widths.
-       Not run.
+     - The four-lane RTL synthesizes to 86,872 cells at 94e8b20, above the
+       85,900 at which the 55% outline narrows below the row. The layout keeps
+       the frozen outline, which the cells fill to 36.8% against 55%, listed in
+       signoff/pending (*Whole sign-off of A0 at 94e8b20*). The floorplan
+       check's row widths are not quoted there, so that part is not covered.
    * - D5
      - Two row blocks in index order after each sweep give 7,564 cycles in
        the first frame of a pass and 5,260 in the last.
@@ -510,8 +528,8 @@ run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
      - Pairs k and 7 - k take 4 x (822 - 48k + 822 - 48(7 - k)) = 5,232
        cycles for every k, 6,412 with the sweep. F3 gives the figure with
        loads and stalls.
-     - ``+test=workload`` gives 6,566 cycles a frame, at most 6,571 a frame
-       over any four frames.
+     - ``+test=workload`` gives 6,570 cycles a frame and at most 6,575 a frame
+       over any four (bench at 7acccbc).
    * - F1
      - Each pair uses the covariance after its own sweep, so a covariance
        that grows inside a pass tilts the modes. After a core reset with
@@ -541,10 +559,12 @@ run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
        known limitation, and the floating-point reference of the power-step
        run builds each pair's rows from the covariance after that pair's
        sweep.
-     - The model's self-checks hold the tilt as a limitation (a power step of
-       four times the amplitude, and rank-one frames of changing amplitude).
-       The power case keeps to steps that the exponent follows, and the
-       bench reports no angle, because it reads nothing inside the design.
+     - No run measures the tilt in the design. The model's self-checks hold it
+       as a limitation (a power step of four times the amplitude, and rank-one
+       frames of changing amplitude) and pass at 7acccbc
+       (``make model_check``). The power case keeps to steps that the exponent
+       follows, and ``+test=power`` passes (bench at 7acccbc). The bench
+       reports no angle, because it reads nothing inside the design.
    * - F2
      - The schedule gives one dither generator a covariance bank, but the
        eight-lane sweep has one a tile row, 16 with seeds
@@ -557,9 +577,10 @@ run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
      - minor
      - Two generators a bank, one a tile row, with the eight-lane seeds and
        steps. Lane l holds those of tile rows 4l to 4l + 3.
-     - Every bench case with dither on passes against the model's 16
-       generators, and the sequencer unit bench checks every covariance word
-       after each sweep with dither on and off.
+     - Every bench case with dither on passes against the model's 16 generators
+       (bench at 7acccbc), and the sequencer unit bench, which checks every
+       covariance word after each sweep with dither on and off, passes 7 of 7
+       runs (unit runs at 7acccbc).
    * - F3
      - The schedule expects 6,410 to 6,500 cycles a frame and at most 8,192
        per frame. Back to back, frame m starts only after sweep m - 2, and
@@ -578,10 +599,10 @@ run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
        4p + 3 closes, 609 cycles before frame 4p + 5 may take a phase, so
        only the two phases of E3 wait, and frames sent as bursts every 8,192
        cycles wait for nothing.
-     - ``+test=workload`` gives a mean of 6,566 cycles a frame over whole
-       groups of four, at most 6,571 over any four and 13,111 as the longest
-       close to close; ``+test=spread`` holds at most 2 phases and then sends
-       the bursts.
+     - ``+test=workload`` gives a mean of 6,570 cycles a frame over whole
+       groups of four, at most 6,575 over any four and 13,117 as the longest
+       close to close, and ``+test=spread`` holds at most 2 phases and then
+       sends the bursts (bench at 7acccbc).
    * - F4
      - The budget counts both ends of the middle row at half their vertical
        tracks. At 98,000 cells the 55% outline leaves 178.5 um at each end
@@ -594,8 +615,10 @@ run of sign-off at 8bf0244). The layout rows D3, D4 and F4 have not run.
        20 um keep-outs at the ends and a corridor held clear by a placement
        blockage. The 420 nets fit, for example, in four 40 um channels, both
        end keep-outs and a 29 um corridor at each end (258 um).
-     - The floorplan check's crossing count, seen to fail once on a
-       floorplan without the corridors. Not run.
+     - ``make check_floorplan`` counts 661 crossing nets against 768 on the
+       four-lane layout of 26396da and passes (*Scan enable tree built once*).
+       No four-lane run of the check on a floorplan without the corridors is
+       recorded there, so the bad input is not covered.
 
 Registered port paths
 =====================
@@ -688,18 +711,14 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        way, a ready that is high only every other cycle, from registers
        alone, halves the input rate. The specification states which is
        built.
-     - The ingest unit bench offering a beat in every cycle after each close
-       (a start, a phase without start, a tone 127), and ``+test=burst`` and
-       ``+test=workload`` at four lanes with the next frame's start offered in
-       the cycle after tone 127, with the ingest and projection assertions
-       on and every word checked against the model. The unit benches pass
-       (``make unit``, ingest_project, faults and burst cases), and the copy
-       whose ready register ignores the tone 127 on offer is rejected. At
-       the top level the tones and workload runs offer a beat in every
-       cycle after each close and check s_phase_tready low in the cycle
-       after every tone 127. Both pass, and both fail on the copy that
-       ignores the tone 127 on offer (*Akikiki-CMD verification*, Bad
-       inputs).
+     - The ingest and projection unit bench passes 75 of 75 runs, its faults
+       and burst cases among them, and rejects the copy whose ready register
+       ignores the tone 127 on offer (unit runs at 7acccbc). At the top level
+       ``+test=tones`` and ``+test=workload`` offer a beat in every cycle after
+       each close, check s_phase_tready low in the cycle after every tone 127,
+       and pass (bench at 7acccbc). Both failed on the same broken copy
+       (*Akikiki-CMD verification*, Bad inputs), which was not run again at
+       7acccbc.
    * - G2
      - Suppose frame_open and the close count load from stage 1 while the
        beat's class (in a frame, abandon, close, half) is still decided at
@@ -716,13 +735,12 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        the close count, which the beat before updated as it left stage 1.
        The ready flop's port decode uses only tvalid, the tone and the
        stage registers (G1).
-     - ``+test=burst`` and ``+test=tones`` at four lanes with phases one a
-       cycle, DROPPED, ABANDONED and the missing flags checked against the
-       model, including a start followed at once by a start, by tone 1 and by
-       tone 127. The unit benches' faults case holds those three sequences
-       and passes with every count and word checked. The top-level tones
-       run holds the three sequences and a tone 127 outside a frame at
-       once after a close, and passes against the model.
+     - ``+test=tones`` holds a start followed at once by a start, by tone 1 and
+       by tone 127, and a tone 127 outside a frame at once after a close, and
+       passes against the model with DROPPED, ABANDONED and the missing flags
+       checked (bench at 7acccbc). The unit benches' faults case holds those
+       three sequences and passes with every count and word checked (unit runs
+       at 7acccbc).
    * - G3
      - A capture made when stage 1 passes the start on breaks two rules.
        Stage 2 loads the half's MEAN_SHIFT on that same edge, before the
@@ -741,19 +759,14 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        that the accept sets, whether or not the beat then waits. Stage 2
        takes a start's MEAN_SHIFT from the capture's input, not from the
        set.
-     - ``+test=settings`` at four lanes with MEAN_SHIFT, CLEAN_EN and
-       MODE_COUNT changed before every frame and phases one a cycle, and a
-       write whose beats arrive in each of the eight cycles after a start
-       that waits in stage 1, checked against the model. The unit benches'
-       settings case does this at the settings inputs (``+poke`` changes them
-       1 to 8 edges after each start, and every third start waits six cycles
-       in stage 1) and passes. Copies that capture when the start leaves
-       stage 1, or take a start's MEAN_SHIFT from the set, are rejected.
-       The top-level settings run lands MEAN_SHIFT writes 0 to 8 edges
-       after frame starts, six of them after a start that waits in stage
-       1, and passes. It fails on copies that capture when the start
-       leaves stage 1, two edges after the accept, or on the accepting
-       edge.
+     - ``+test=settings`` lands MEAN_SHIFT writes 0 to 8 edges after frame
+       starts, six of them after a start that waits in stage 1, and passes
+       (bench at 7acccbc). The unit benches' settings case (``+poke`` changes
+       the settings 1 to 8 edges after each start) passes, and the copies that
+       capture when the start leaves stage 1 or take a start's MEAN_SHIFT from
+       the set are rejected (unit runs at 7acccbc). The top-level copies that
+       capture late or early failed the settings run (*Akikiki-CMD
+       verification*, Bad inputs) and were not run again at 7acccbc.
    * - G4
      - A register that drives m_clean_tdata must load on the edge of a
        transfer, so its enable needs m_clean_tready at that edge. Taken
@@ -780,27 +793,16 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        budgets allow the mux inside the 4.47 ns (1.62 ns on the data and
        1.95 ns on a byte select at ss without wires). A1's saturation stays
        a mux2 at the entries' shared D input.
-     - ``+test=backpressure`` with a ready pattern that holds each state
-       (empty, one, two entries) with ready low and high for one cycle and
-       for many (the present stretches hold it low for at least 100
-       cycles), every word checked once and in order against the model,
-       and ``make check_spares`` reporting the reserve by path on the
-       four-lane A0, seen to fail once on a bad input. The unit bench runs
-       ready patterns with one-cycle lows and one-cycle highs that meet the
-       buffer empty, with one entry and with two, every word checked once
-       and in order, and rejects a copy that pops on a registered ready (the
-       failure of the table above). A structure check of the synthesized
-       projection lists the flops that m_clean_tready reaches and rejects a
-       copy that refills an entry in the cycle of its transfer. Static
-       timing of the synthesized netlist gives 4.885 ns into the entries'
-       phase bits at ss without wires (1.767 ns into the old output
-       register). The top-level backpressure run meets ready low and high
-       for one cycle and for longer in each buffer state, resets the core
-       with 0, 1 and 2 words held, and passes. It found that the output
-       left a cycle without a word after every eight with the output
-       ready, until the output queue was made ten words deep
-       (Verification, Output rate). The reserve on a layout
-       has not run.
+     - ``+test=backpressure`` passes, meeting ready low and high for one cycle
+       and for longer in each buffer state and resetting the core with 2, 1 and
+       0 words held (bench at 7acccbc). The unit bench rejects the copy that
+       pops on a registered ready, and the structure check of the synthesized
+       projection passes and rejects the copy that refills an entry in the
+       cycle of its transfer (unit runs at 7acccbc). ``make check_spares``
+       gives 3.627 ns into the output entries on the layout of 94e8b20 (*Whole
+       sign-off of A0 at 94e8b20*) and 3.381 ns on that of 26396da (*Scan
+       enable tree built once*), and passes on both. The static timing of the
+       synthesized projection was not run again at 7acccbc.
    * - G5
      - The latency table uses all 16 edges. An input register in front of
        stage 1 moves the mean read from edge 1 to edge 2, and every later
@@ -816,9 +818,9 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        requests the mean read as today (G2). The output entries load at edge
        15 where the output register did and drive the port through the mux
        (G4). The 16 edges of the table are then unchanged.
-     - ``clean_latency_cycles`` at most 16 in ``+test=burst``,
-       ``+test=spread``, ``+test=workload`` and ``+test=backpressure`` at four
-       lanes. The projection unit bench measures 16 in its 20 runs with the
-       output ready, and in the 2 on A1's RTL. The top-level workload,
-       spread (with the burst case), tones, floor, power and backpressure
-       runs give 16.
+     - clean_latency_cycles is 16 in ``+test=workload``, ``+test=spread`` (with
+       the burst case), ``+test=tones``, ``+test=floor``, ``+test=power``,
+       ``+test=resets``, and in ``+test=backpressure`` over the 6 frames whose
+       output was ready from their close (bench at 7acccbc). The projection unit
+       bench measures 16 in its 20 runs with the output ready and in the 2 on
+       A1's RTL (unit runs at 7acccbc).

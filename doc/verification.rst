@@ -274,10 +274,10 @@ bench                                 11 of 11 runs pass, 15 of 15 bench items, 
 frame_cycles                          6,570 (workload, frames 3 to 15, whole groups of four)
 most cycles a frame over any four     6,575 (workload), longest close to close 13,117
 clean_latency_cycles                  16 in workload (16 frames), spread and burst (32),
-                                      backpressure (the 5 frames whose output was
+                                      backpressure (the 6 frames whose output was
                                       ready from their close), tones (16), floor and
                                       power (20 each)
-phases waiting at a spread sender     at most 2 after frame 0, longest wait 104 cycles
+phases waiting at a spread sender     at most 2 after frame 0, longest wait 89 cycles
 line coverage                         99.8%
 branch coverage                       99.0%
 mutants over all modules              29 of 30 caught (bar 26), 20 set aside by rule
@@ -285,6 +285,10 @@ mutants over all modules              29 of 30 caught (bar 26), 20 set aside by 
 mutants in control logic              16 of 20 caught (bar 14), 4 survive (90, 95,
                                       97 and 108)
 ====================================  ===============================================
+
+The spread sender's longest wait and the number of back-pressure frames
+were read again from sign-off's bench at 7acccbc (89 cycles and 6 frames),
+whose RTL and bench equal those of 27c0317 and 02c0562.
 
 At 6f33c6e, before the port paths were registered, the bench gave 6,566
 cycles a frame, 28 of 30 and 15 of 20 mutants. Its output always ready, the
