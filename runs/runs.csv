@@ -123,3 +123,4 @@ clock_levels_1,2211ea4,final,0.172,0,0.117,,0,,ways through the channels without
 clock_levels_2,0fa3bcc,final,0.215,0,0.135,,0,,no strip nodes (pair in the channel column); clk_core 2.759 to 3.224 ns skew 0.464 ns; levels gate 0.786 trunk 1.961 leaf 1.038 ns (trunk fails); natural trunk up to 1.727 ns; 2 clock pins over 0.75 ns slew (0.761 ns)
 clock_levels_3,32ef1fd,final,0.202,0,0.128,,0,,drivers by load and routed cells moved below the taps; budgets 0.8 1.9 1.1 ns; clk_core 2.827 to 3.297 ns skew 0.469 ns; levels gate 0.830 trunk 1.760 leaf 1.126 ns (gate and leaf fail); worst clock slew 0.747 ns
 signoff_clk1,32ef1fd,signoff,0.324,,0.055,,,,sign-off --only slack electrical clocks on clock_levels_3 (so_clk1): slack and clocks pass; electrical fails on clock_sequencer_pair_143398/A 0.76 ns at ss; clock skew 0.465 ns
+release_1_0,8aaee6e,signoff,0.178,0,0.078,,0,6460222,make signoff SIGNOFF_FLAGS=--record on a clean clone in 6049 s: SIGNOFF PASS akikiki_cmd (29 passed) and akikiki_cmd_a1 (30 passed); checks pass but the clock level rows (trunk 2.881 ns at ss); checks_a1 and XOR pass; exit 2 from the clock check
