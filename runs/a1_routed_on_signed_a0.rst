@@ -44,29 +44,19 @@ The change costs one gate less than the two inverters of each half that it repla
 Router violations
 -----------------
 
-=====  =====================================================  ==========================================
-run    violation                                              cause and fix
-=====  =====================================================  ==========================================
-t1     met1 spacing, ``spare_a1_out_14_low`` and ``net28343``  a tie whose mux inputs all went to A1
-       (3012.93, 760.34), and two more like it                 nets keeps its landing; its A0 met1 piece
-                                                               reached the lost mux vias, so it got a
-                                                               new stub of 0.34 um, 0.06 um from the
-                                                               neighbour's via (t4: the piece is cut back
-                                                               to end a spacing short of the lost vias,
-                                                               inside A0's own metal)
-t4     met1 spacing at ``spare_a1_out_19_low`` and             the tie's landing left A0 on met2 at once,
-       ``spare_a1_out_4_low``                                  with no met1 piece to keep (t5: it keeps
-                                                               that via's met1 enclosure, which meets the
-                                                               minimum area)
-t1     met2 short, ``_002537_`` and                            the tie-high landing of the status gate
-       ``spare_a1_ingest_tie_HI`` (1807.04, 684.43)            lies under a held met2 wire, and the router
-                                                               dropped its via onto the landing; blocked
-                                                               there (t6), it shorted ``net13814``'s met1
-                                                               beside it instead, so the landing is boxed
-                                                               in (t7: the status bit's gate is an or2
-                                                               whose other input stays on its spare low
-                                                               tie, and needs no tie-high)
-=====  =====================================================  ==========================================
+* t1, met1 spacing between ``spare_a1_out_14_low`` and ``net28343`` at (3012.93, 760.34), and
+  two more like it. A tie whose mux inputs all went to A1 nets keeps its landing. Its A0 met1
+  piece reached the lost mux vias, so it got a new stub of 0.34 um, 0.06 um from the
+  neighbour's via. In t4 the piece is cut back to end a spacing short of the lost vias, inside
+  A0's own metal.
+* t4, met1 spacing at ``spare_a1_out_19_low`` and ``spare_a1_out_4_low``. The tie's landing left
+  A0 on met2 at once, with no met1 piece to keep. In t5 it keeps that via's met1 enclosure,
+  which meets the minimum area.
+* t1, met2 short between ``_002537_`` and ``spare_a1_ingest_tie_HI`` at (1807.04, 684.43). The
+  tie-high landing of the status gate lies under a held met2 wire, and the router dropped its
+  via onto the landing. With the via layer blocked there (t6) it shorted the met1 of
+  ``net13814`` beside it instead, so the landing is boxed in. In t7 the status bit's gate is an
+  or2 whose other input stays on its spare low tie, and needs no tie-high.
 
 The via-layer blockage of t6 stays in the route stage: a short between a new net and a held wire
 gets one more route of that net with the via layer blocked at the short. The retry loop that left
