@@ -70,7 +70,7 @@ run() {
 export -f run
 export out
 
-cases=$(cd tests/cases && ls -d */ | tr -d / | grep -v '^a1$\|^rtl_check_array$')
+cases=$(cd tests/cases && ls -d */ | tr -d / | grep -v '^a1$')
 seed=1
 for name in $cases; do
   echo "$name 0 0 0 0"

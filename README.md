@@ -33,7 +33,7 @@ only.
 | s_axi_aclk | matched to clk_core | mean port-register arrival 3.560 ns against clk_core's 3.439 ns at ss | A0's tree | met |
 | slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; clock pin slew 105.8 ps at tt | 0 misses at every corner | met |
 | starting utilization | 55% | 36.8% of the free area of the frozen outline (`make check_floorplan`) | | not met (pending row utilization) |
-| outline | 3:2, under 7 mm2, die_area_um2 at most 6,460,223 | 3,112.82 x 2,075.36 um, 6.46 mm2 | same | met |
+| outline | 3:2, under 7 mm2, die_area_um2 at most 5,690,000 (the four-lane outline at 55%) | 3,112.82 x 2,075.36 um, 6.46 mm2 (release 1.0's outline, frozen with sixteen lanes) | same | not met (pending row die_area_um2) |
 | static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.159% on VPWR at 223.2 mW, an estimate since the SRAM models are typical only | 0.159%, 223.2 mW | met |
 | spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.62% (2,260 gates, 102 flops, 300 ties), every cell within both distances (`make check_spares`) | 2,234 gates and 101 flops left | met |
 | A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 3.381 ns into the output entries' phase bits, 5.057 ns through the out-of-range flag, 3.826 ns through event_mismatch (`make check_spares`) | changed paths +2.404 ns setup at ss, +0.289 ns hold at ff (route stage) | met |
