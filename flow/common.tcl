@@ -490,10 +490,10 @@ proc vertical_tracks {x0 x1} {
 
 # Openings of the middle row: its two ends and the channels between its banks, each as a dict
 # with its span in x, the row's span in y, the column of rows kept for crossing buffers and the
-# vertical tracks that no cell stands under (a whole channel, and at an end the bank's keep-out
-# and the column beside it)
+# vertical tracks that no cell stands under (the whole opening, since ingest and the projection
+# stand north of the row)
 proc row_openings {} {
-    global keepout crossing_column
+    global keepout
     set boxes [middle_row_boxes]
     set core [[block] getCoreArea]
     set core_x0 [microns [$core xMin]]
@@ -512,18 +512,16 @@ proc row_openings {} {
         lassign $span name x0 x1
         switch -glob $name {
             west {
-                set column [list [expr {$x1 - $keepout - $crossing_column}] [expr {$x1 - $keepout}]]
-                set free [list [lindex $column 0] $x1]
+                set column [list $x0 [expr {$x1 - $keepout}]]
             }
             east {
-                set column [list [expr {$x0 + $keepout}] [expr {$x0 + $keepout + $crossing_column}]]
-                set free [list $x0 [lindex $column 1]]
+                set column [list [expr {$x0 + $keepout}] $x1]
             }
             default {
                 set column [list [expr {$x0 + $keepout}] [expr {$x1 - $keepout}]]
-                set free [list $x0 $x1]
             }
         }
+        set free [list $x0 $x1]
         lappend openings [dict create name $name x0 $x0 x1 $x1 y0 $y0 y1 $y1 column $column \
             tracks [vertical_tracks {*}$free]]
     }

@@ -82,10 +82,10 @@ proc core_box {height} {
 }
 
 # Macro boxes {bank x y width height orientation} for a core
-# COV rows run flush from core edge to core edge, the middle row is centred with its channels,
-# so the ends of the middle row take ingest (west) and the projection (east).
+# COV rows run flush from core edge to core edge, and the middle row's openings are equal.
 proc macro_plan {core} {
-    global north_row middle_row south_row row_orientation north_strip middle_channel site_width
+    global north_row middle_row south_row row_orientation north_strip site_width
+    global keepout north_share
     global cov_width cov_height bank_width bank_height
     lassign $core x0 y0 x1 y1
     set plan {}
@@ -100,27 +100,67 @@ proc macro_plan {core} {
         lappend plan [list $south $x $south_y $cov_width $cov_height [dict get $row_orientation south]]
     }
 
+    # The middle row divides the rows between the COV rows by the strips' shares of the logic,
+    # and its six openings share the width that the banks leave.
     set count [llength $middle_row]
-    set span [expr {$count * $bank_width + ($count - 1) * $middle_channel}]
+    set opening [snap [expr {($x1 - $x0 - $count * $bank_width) / ($count + 1)}] $site_width]
     set gap_bottom [expr {$south_y + $cov_height}]
-    set middle_y [grid_row [expr {($gap_bottom + $north_y - $bank_height) / 2}] $bank_height 0]
-    set start [snap [expr {$x0 + ($x1 - $x0 - $span) / 2}] $site_width]
+    set rows [expr {$north_y - $gap_bottom - $bank_height - 4 * $keepout}]
+    set middle_y [grid_row [expr {$gap_bottom + 2 * $keepout + (1 - $north_share) * $rows}] $bank_height 0]
     foreach bank $middle_row index [lsearch -all $middle_row *] {
-        set x [expr {$start + $index * ($bank_width + $middle_channel)}]
+        set x [expr {$x0 + $opening + $index * ($bank_width + $opening)}]
         lappend plan [list $bank [snap $x $site_width] $middle_y $bank_width $bank_height [dict get $row_orientation middle]]
     }
     return $plan
 }
 
-# Core area outside the keep-outs
-proc free_area {core plan} {
+# Inner parts of the middle row's openings, which hold no rows
+# Only crossing buffers may stand inside the middle row's band, since a cell there counts on
+# the side of the row's centre line where it lies, and a repair buffer halfway up an opening
+# would make two crossings of one net. Every opening, the ends included, keeps rows only in a
+# mouth of one keep-out at each edge of the row.
+proc opening_cuts {core plan} {
     global keepout
     lassign $core x0 y0 x1 y1
+    set middle [lrange $plan 8 end]
+    lassign [lindex $middle 0] bank first_x band_y0 width height
+    set band_y1 [expr {$band_y0 + $height}]
+    set cuts [list [list $x0 [expr {$band_y0 + $keepout}] [expr {$first_x - $keepout}] [expr {$band_y1 - $keepout}]]]
+    foreach west [lrange $middle 0 end-1] east [lrange $middle 1 end] {
+        lappend cuts [list [expr {[lindex $west 1] + $width + $keepout}] [expr {$band_y0 + $keepout}] \
+            [expr {[lindex $east 1] - $keepout}] [expr {$band_y1 - $keepout}]]
+    }
+    lappend cuts [list [expr {[lindex $middle end 1] + $width + $keepout}] [expr {$band_y0 + $keepout}] $x1 [expr {$band_y1 - $keepout}]]
+    return $cuts
+}
+
+# Area of the rows that the core keeps: outside the keep-outs, taken out to whole rows, outside
+# the openings' inner parts, and outside gaps between keep-outs too narrow for a row with a tap
+proc free_area {core plan} {
+    global keepout row_height tap_distance
+    lassign $core x0 y0 x1 y1
     set boxes {}
+    foreach cut [opening_cuts $core $plan] {
+        lassign $cut cx0 cy0 cx1 cy1
+        lappend boxes [list $cx0 [expr {$y0 + ceil(($cy0 - $y0) / $row_height - 1e-9) * $row_height}] \
+            $cx1 [expr {$y0 + floor(($cy1 - $y0) / $row_height + 1e-9) * $row_height}]]
+    }
+    set keep_outs {}
     foreach macro $plan {
         lassign $macro bank x y width height
-        lappend boxes [list [expr {max($x0, $x - $keepout)}] [expr {max($y0, $y - $keepout)}] \
-            [expr {min($x1, $x + $width + $keepout)}] [expr {min($y1, $y + $height + $keepout)}]]
+        set by0 [expr {max($y0, $y0 + floor(($y - $keepout - $y0) / $row_height + 1e-9) * $row_height)}]
+        set by1 [expr {min($y1, $y0 + ceil(($y + $height + $keepout - $y0) / $row_height - 1e-9) * $row_height)}]
+        lappend keep_outs [list [expr {max($x0, $x - $keepout)}] $by0 [expr {min($x1, $x + $width + $keepout)}] $by1]
+    }
+    lappend boxes {*}$keep_outs
+    foreach box $keep_outs {
+        foreach other $keep_outs {
+            lassign $box ax0 ay0 ax1 ay1
+            lassign $other bx0 by0 bx1 by1
+            if {$ay0 == $by0 && $ay1 == $by1 && $bx0 > $ax1 && $bx0 - $ax1 < $tap_distance} {
+                lappend boxes [list $ax1 $ay0 $bx0 $ay1]
+            }
+        }
     }
     set blocked 0.0
     foreach box $boxes index [lsearch -all $boxes *] {
@@ -159,7 +199,8 @@ if {[llength $die_size] == 2} {
     set die_height $high
     set least_width [expr {[llength $north_row] * $cov_width + ([llength $north_row] - 1) * 2 * $keepout + 2 * $core_inset}]
     if {$die_aspect * $die_height < $least_width} {
-        puts "Floorplan: $utilization of the free area would give a die [format %.1f [expr {$die_aspect * $die_height}]] um wide, too narrow for the COV rows; the die takes the rows' width"
+        puts [format "Floorplan: %.2f of the free area would give a die %.1f um wide, narrower than the COV rows need; the die takes %.1f um" \
+            $utilization [expr {$die_aspect * $die_height}] $least_width]
         set die_height [expr {$least_width / $die_aspect}]
     }
 }
@@ -186,6 +227,34 @@ foreach macro $plan {
 # Keep-outs
 cut_rows -halo_width_x $keepout -halo_width_y $keepout -row_min_width $tap_distance
 
+# Middle row openings
+set cuts [opening_cuts $core $plan]
+foreach cut $cuts {
+    lassign [lmap value $cut { database_units $value }] cut_x0 cut_y0 cut_x1 cut_y1
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $cut_y0 || [$box yMax] > $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} {
+            continue
+        }
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set orient [$row getOrient]
+        set site_step [$row getSpacing]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        odb::dbRow_destroy $row
+        set left [expr {($cut_x0 - $row_x0) / $site_step}]
+        if {$left * [microns $site_step] >= $tap_distance} {
+            odb::dbRow_create [block] ${name}_west $row_site $row_x0 [lindex $origin 1] $orient HORIZONTAL $left $site_step
+        }
+        set start [expr {$row_x0 + int(ceil(double($cut_x1 - $row_x0) / $site_step)) * $site_step}]
+        set right [expr {($row_x1 - $start) / $site_step}]
+        if {$right * [microns $site_step] >= $tap_distance} {
+            odb::dbRow_create [block] ${name}_east $row_site $start [lindex $origin 1] $orient HORIZONTAL $right $site_step
+        }
+    }
+}
+
 set row_area 0.0
 foreach row [[block] getRows] {
     set box [$row getBBox]
@@ -202,7 +271,14 @@ foreach macro $plan {
     puts [format "Floorplan: %-8s %-40s %8.2f %8.2f %s" $bank [[dict get $banks $bank] getName] $x $y $orientation]
 }
 set cov_channel [expr {[lindex $plan 2 1] - [lindex $plan 0 1] - $cov_width}]
-puts [format "Floorplan: COV channels %.2f um, middle row ends %.2f um" $cov_channel \
-    [expr {[lindex $plan 8 1] - $core_x0}]]
+set middle_opening [expr {[lindex $plan 9 1] - [lindex $plan 8 1] - $bank_width}]
+puts [format "Floorplan: COV channels %.2f um, middle row openings %.2f um (ends %.2f and %.2f um)" $cov_channel $middle_opening \
+    [expr {[lindex $plan 8 1] - $core_x0}] [expr {$core_x1 - [lindex $plan end 1] - $bank_width}]]
+set rows_by_strip {}
+foreach {name y0 y1} [list north [expr {[lindex $plan 9 2] + $bank_height + $keepout}] [expr {[lindex $plan 0 2] - $keepout}] \
+    south [expr {[lindex $plan 1 2] + $cov_height + $keepout}] [expr {[lindex $plan 9 2] - $keepout}]] {
+    lappend rows_by_strip [format "%s %.1f um" $name [expr {$y1 - $y0}]]
+}
+puts "Floorplan: rows between the macro rows, [join $rows_by_strip {, }]"
 
 save_stage 2_1_floorplan

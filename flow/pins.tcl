@@ -45,15 +45,20 @@ foreach port $north index [lsearch -all $north *] {
         -pin_size [list [expr {2 * [microns [[[[block] getTech] findLayer $pin_layer_north] getWidth]]}] $pin_depth]
 }
 
-# West and east: phase input and cleaned output, level with the middle SRAM row
-set middle_y {}
+# West and east: phase input and cleaned output, centred on the strip north of the middle row
+# Ingest and the projection stand at the ends of that strip, and a pin beside the middle row would
+# have to cross it.
+set middle_top 0.0
+set north_bottom inf
 foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
     if {[[$inst getMaster] getName] eq $bank_macro} {
-        set box [$inst getBBox]
-        lappend middle_y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+        set middle_top [expr {max($middle_top, [microns [$box yMax]])}]
+    } elseif {[[$inst getMaster] getName] eq $cov_macro && [microns [$box yMin]] > $die_height / 2} {
+        set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
     }
 }
-set centre [expr {[tcl::mathop::+ {*}$middle_y] / [llength $middle_y]}]
+set centre [expr {($middle_top + $north_bottom) / 2}]
 set west [ports s_phase_tvalid s_phase_tready s_phase_tdata*]
 set east [ports m_clean_tvalid m_clean_tready m_clean_tdata*]
 lassign [layer_track $pin_layer_side] offset pitch

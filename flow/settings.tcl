@@ -51,28 +51,30 @@ set a1_setup_reserve [expr {[info exists ::env(A1_SETUP_RESERVE)] ? $::env(A1_SE
 set setup_uncertainty 0.30
 
 # Floorplan
-# The die is a 3:2 rectangle. Until RTL freeze it was sized from the synthesized cell area,
-# so that the cells fill utilization of the core outside the macro keep-outs. The outline was
-# frozen at the size that 130,352 cells of the sixteen-lane RTL gave (55.2% of the free area).
-# It stays for the eight-lane RTL, which fills 43.6% of it, because the outlines sized for 55%
-# and 50% at eight lanes did not route (runs/outline_eight_lanes.rst).
-set die_size {3112.82 2075.36}
+# The die is a 3:2 rectangle sized from the synthesized cell area, so that the cells, with every
+# flop at its scan twin's area, fill utilization of the free area: the rows outside the macro
+# keep-outs and outside the middle row's openings, which carry the crossing nets and hold only
+# their buffers. The specification derives the arrangement and its margins (Floorplan).
+set die_size {}
 set utilization 0.55
 set die_aspect 1.5
 set core_inset 12.0
 set keepout 20.0
-set north_strip 100.0
-# Every net between the two logic strips crosses the middle row in its channels or round its
-# ends, since the banks block met1 to met3 and their rings met4. Channels of twice the keep-out
-# hold no cells and were the tightest part of global routing (runs/outline_eight_lanes.rst).
-set middle_channel 80.0
-set die_limit_um2 7.0e6
+set north_strip 60.0
+# Share of the rows between the COV rows that lies north of the middle row. The north side holds
+# the north cluster, sequencer, normalizer, ingest and projection, about 2.8 times the cell area
+# of the south cluster.
+set north_share 0.74
+# The middle row's six openings (four channels and two ends) share the width that its banks
+# leave equally, since ingest and the projection stand north of the row and both ends are free.
+set crossing_layers {met2 met4}
+set die_limit_um2 5.69e6
 
 # Macro rows, north to south, with bank names as they appear in the instance names
 set north_row {cov0 cov1 cov2 cov3}
 set middle_row {varmean frame mode0 mode1 mode2}
 set south_row {cov4 cov5 cov6 cov7}
-set row_orientation {north R0 middle R0 south MX}
+set row_orientation {north R0 middle MX south MX}
 
 # SRAM rows route clean when their top edge lies 0.8 um above a multiple of 6.9 um.
 set macro_grid 6.9
@@ -101,7 +103,7 @@ set scan_enable_cells {
 set pin_layer_north met2
 set pin_layer_side met3
 set pin_pitch_north 6.9
-set pin_pitch_side 13.6
+set pin_pitch_side 6.8
 set pin_depth 2.0
 
 # Routing layers
@@ -133,9 +135,22 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set tie_cells {sky130_fd_sc_hd__conb_1 HI sky130_fd_sc_hd__conb_1 LO}
 set tie_spacing 1
 set utilization_ceiling 0.68
-set output_stage_ports {m_clean_tdata[*] m_clean_tvalid}
-set output_stage_cells {u_project.entry_word* u_project.entry_last* u_project.entry_full* u_project.read_select* u_project.write_select*}
-set output_stage_width 200.0
+
+# Strips
+# Regions for the units by the names of their registers: the north cluster with the sequencer
+# and normalizer, the south cluster, and ingest and the projection at the west and east ends of
+# the north strip. The late read registers serve units north of the row, and the mode copy the
+# south cluster.
+set strip_units {
+    north {u_north.* u_sequencer.* u_normalizer.* *_late*}
+    south {u_south.* mode_copy*}
+    west {u_ingest.*}
+    east {u_project.*}
+}
+set strip_trace_pins 32
+# Register buses whose select logic stands with their own unit, by pattern and strip
+set strip_bus_sources {u_ingest.rx_mask* west}
+set strip_density 0.6
 
 
 # Spares
@@ -144,14 +159,12 @@ set output_stage_width 200.0
 # reach every cell with the margin to spare, for legalization and the tree's buffers.
 set spare_gates {inv_2 inv_2 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 mux2_2}
 set spare_flop sdfrtp_1
-set spare_pitch 124.0
+set spare_pitch 110.0
 set spare_flop_every 2
 set spare_gate_reach 100.0
 set spare_flop_reach 200.0
 set spare_margin 15.0
 set spare_share {0.015 0.020}
-# Heights of the gate stacks in each channel's column, as fractions of the middle row's height
-set spare_column_stacks {0.25 0.75}
 set spare_output_mux mux2_2
 set spare_output_muxes 20
 set spare_scan_buffer sky130_fd_sc_hd__buf_2
@@ -220,9 +233,6 @@ set clock_skew_limit 0.6
 # driver, so the router has no reason to take it round. Each opening takes nets up to a share
 # of its vertical tracks, and the columns are kept free of every other cell.
 set crossing_buffer sky130_fd_sc_hd__buf_8
-# Width of the corridor beside each end bank's keep-out, sized from the count of crossing nets;
-# a channel's column lies between its keep-outs.
-set crossing_column 80.0
 set crossing_share 0.5
 set crossing_inset 6.0
 

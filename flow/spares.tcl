@@ -223,19 +223,15 @@ foreach site $flops {
     spare_flop spare_flop_$name $x $y
 }
 
-# Spares in the channels' columns
-# The columns between the middle banks hold crossing buffers and repair repeaters up to 200 um
-# from the strips, beyond the grid's reach. Each gets a stack of the cluster's gates, one to a
-# row, at a quarter and three quarters of the row's height, and a flop in its outermost row at
-# each end. All stand at the column's west edge, so they take only a flop's width of crossing
-# tracks, and they join the columns' group, which keeps them there and other cells out.
+# Spares at the openings' mouths
+# Each opening of the middle row holds rows only in a mouth at each edge of the row, where its
+# crossing buffers stand, beyond the grid's planned reach until they are made. Every opening
+# gets a stack of the cluster's gates, one to a row, at its west edge just outside each mouth,
+# and a flop at its end. The stacks take only a flop's width of crossing tracks and stay outside
+# the crossing columns' region.
 set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
 set site_width [microns [[[lindex [[block] getRows] 0] getSite] getWidth]]
 set core_x0 [microns [[[block] getCoreArea] xMin]]
-set column_group [[block] findGroup crossing_columns]
-if {$column_group eq "NULL"} {
-    error "no group of crossing columns"
-}
 
 # Rows that hold a cell from x over width inside y0 to y1, south to north
 proc column_rows {x width y0 y1} {
@@ -250,43 +246,33 @@ proc column_rows {x width y0 y1} {
     return [lsort -real -unique $found]
 }
 
-proc column_spare {inst} {
-    $::column_group addInst $inst
-    lappend ::column_spares $inst
-}
-
 set column_spares {}
+set stack_height [expr {2 * ([llength $spare_gates] + 2) * $row_height}]
 foreach opening [row_openings] {
     set name [dict get $opening name]
-    if {![string match channel* $name]} {
-        continue
-    }
     lassign [dict get $opening column] x0 x1
     set x [expr {$core_x0 + ceil(($x0 - $core_x0) / $site_width - 1e-6) * $site_width}]
     set y0 [dict get $opening y0]
     set y1 [dict get $opening y1]
-    set ys [column_rows $x $flop_width $y0 $y1]
-    if {[llength $ys] < 2 * ([llength $spare_gates] + 1)} {
-        error "column of $name: [llength $ys] rows at x $x"
-    }
-
-    foreach fraction $spare_column_stacks index [lsearch -all $spare_column_stacks *] {
-        set target [expr {$y0 + $fraction * ($y1 - $y0)}]
-        set nearest [lsort -real -index 1 [lmap y $ys { list $y [expr {abs($y - $target)}] }]]
-        set stack [lsort -real [lmap entry [lrange $nearest 0 [llength $spare_gates]] { lindex $entry 0 }]]
-        set stack_name spare_${name}_$index
-        set middle [expr {[llength $spare_gates] / 2}]
-        set tie [spare_tie $stack_name $x [lindex $stack $middle]]
-        column_spare [[block] findInst ${stack_name}_tie]
-        set gate_rows [lreplace $stack $middle $middle]
-        foreach cell $spare_gates number [lsearch -all $spare_gates *] {
-            column_spare [spare_gate ${stack_name}_${cell}_$number $cell $x [lindex $gate_rows $number] $tie]
+    foreach side {south north} {
+        if {$side eq "south"} {
+            set ys [lreverse [column_rows $x $flop_width [expr {$y0 - $keepout - $stack_height}] [expr {$y0 - $keepout}]]]
+        } else {
+            set ys [column_rows $x $flop_width [expr {$y1 + $keepout}] [expr {$y1 + $keepout + $stack_height}]]
         }
+        if {[llength $ys] < [llength $spare_gates] + 2} {
+            error "mouth of $name, $side: [llength $ys] rows at x $x"
+        }
+        set stack_name spare_${name}_$side
+        set tie [spare_tie $stack_name $x [lindex $ys 0]]
+        lappend column_spares [[block] findInst ${stack_name}_tie]
+        foreach cell $spare_gates number [lsearch -all $spare_gates *] {
+            lappend column_spares [spare_gate ${stack_name}_${cell}_$number $cell $x [lindex $ys [expr {$number + 1}]] $tie]
+        }
+        lappend column_spares [spare_flop spare_flop_${name}_$side $x [lindex $ys end]]
     }
-    column_spare [spare_flop spare_flop_${name}_south $x [lindex $ys 0]]
-    column_spare [spare_flop spare_flop_${name}_north $x [lindex $ys end]]
 }
-puts "Spares: [llength $column_spares] cells in the channels' columns"
+puts "Spares: [llength $column_spares] cells beside the openings' mouths"
 
 # Whether a point lies on a row; global placement leaves some cells over the keep-outs
 set row_spans {}
