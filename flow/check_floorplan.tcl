@@ -1,5 +1,6 @@
-# Floorplan and scan targets on a placed DEF
+# Floorplan and scan targets on a placed DEF, and the middle row's crossings after the crossing stage
 # openroad -exit flow/check_floorplan.tcl, with CHECK_DEF naming another DEF than the placed one
+# and CHECK_CROSSINGS_DEF another than the crossing stage's
 source [file join [file dirname [info script]] common.tcl]
 
 set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$run_dir/3_4_place.def"}]
@@ -164,116 +165,192 @@ foreach row {north south} {
 }
 
 # Middle row crossings
-# Every signal net with pins on both sides of the middle row must pass it in a channel between
-# its banks or round one of its ends. A pin of a cell or port counts on the side of the row's
-# centre line where it lies, so ingest and the projection at the row's ends count on the side
-# of their own cells. A pin of a middle bank counts on the side of its port, taken from where
-# most of that port's pins lie, because a few port-1 address pins sit on the bank's south edge.
-# Supply and clock nets are left out.
-set crossing_share 0.5
-set crossing_layers {met2 met4}
-# An end never counts the band of one keep-out beside the core edge, which the side pins' wires
-# use. CROSSING_END_CORRIDOR widens that band, for the run that closes the ends.
-set end_corridor [expr {[info exists ::env(CROSSING_END_CORRIDOR)] ? $::env(CROSSING_END_CORRIDOR) : $keepout}]
+# Counted on the crossing stage's DEF, whose buffers stand in the openings that their nets take.
+# A pin lies in the north strip above the middle row's band, in the south strip below it, and
+# otherwise in the opening nearest to it. A middle bank's pin counts on the side of its port,
+# taken from where most of that port's pins lie, because a few port-1 address pins sit on the
+# bank's far edge. The nets on both sides of a buffer or inverter inside an opening form one
+# signal, which crosses there once if it has pins in both strips. A crossing with no cell inside
+# an opening is left to the router and counted at the opening nearest to its pins. Supply and
+# clock nets are left out.
+set crossings_def [expr {[info exists ::env(CHECK_CROSSINGS_DEF)] ? $::env(CHECK_CROSSINGS_DEF) : "$run_dir/4_2_crossings.def"}]
 
-set middle_banks {}
-foreach bank $middle_row {
-    if {[dict exists $banks $bank]} {
-        lappend middle_banks [lindex [dict get $banks $bank] 0]
+# Nearest opening to an x in database units, as an index into spans of {name x0 x1}
+proc nearest_opening {x spans} {
+    set best 0
+    set best_distance inf
+    foreach span $spans index [lsearch -all $spans *] {
+        lassign $span name x0 x1
+        set distance [expr {max(0, $x0 - $x, $x - $x1)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
     }
+    return $best
 }
-set middle_banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $middle_banks]
-if {[llength $middle_banks] != [llength $middle_row]} {
-    fail "middle row crossings: [llength $middle_banks] of [llength $middle_row] middle banks found"
-} else {
-    set row_bottom [tcl::mathfunc::min {*}[lmap inst $middle_banks { [$inst getBBox] yMin }]]
-    set row_top [tcl::mathfunc::max {*}[lmap inst $middle_banks { [$inst getBBox] yMax }]]
-    set centre [expr {($row_bottom + $row_top) / 2}]
 
-    # Openings
-    # A crossing net can use a vertical track only where no cell stands under it over the row's
-    # height, since the logic at the row's ends fills met2 with its own wires. So an opening
-    # counts only the width that its cells leave free: the channels, and at each end the bank's
-    # keep-out and the crossing corridor beside it, never the rest of the end or the band at the
-    # core edge. Taps, fill and the crossing buffers, which a later stage puts in the corridors
-    # for these nets, leave a track free.
-    set blocked {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match crossing_buffer_* [$inst getName]]} {
+# A net that repair or synthesis named is traced back through buffers and inverters to a
+# named net, or else named after the cell that drives it.
+proc source_name {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set name [string map {\\ ""} [$net getName]]
+        if {![regexp {^(net|load_slew|split|max_length|wire|clone|rebuffer|place|crossing_net_|_)[0-9]+} $name]} {
+            return $name
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} {
+            return $name
+        }
+        if {![regexp {__(buf|inv|clkbuf|clkinv|bufinv|bufbuf)_} [[$driver getMaster] getName]]} {
+            return [regsub {\$.*$} [string map {\\ ""} [$driver getName]] ""]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $name
+        }
+        set net [$input getNet]
+    }
+    return [string map {\\ ""} [$net getName]]
+}
+
+# Width of a span that no blocked interval covers, in um
+proc free_width {x0 x1 blocked} {
+    set free 0
+    set edge $x0
+    foreach interval $blocked {
+        lassign $interval low high
+        if {$high <= $edge} {
             continue
         }
-        set box [$inst getBBox]
-        if {[$box yMax] > $row_bottom && [$box yMin] < $row_top} {
-            lappend blocked [list [$box xMin] [$box xMax]]
+        if {$low >= $x1} {
+            break
         }
+        set free [expr {$free + max(0, $low - $edge)}]
+        set edge [expr {max($edge, $high)}]
+    }
+    set free [expr {$free + max(0, $x1 - $edge)}]
+    return [um $free]
+}
+
+# Signal that a net belongs to, once the nets on both sides of the cells in the openings are joined
+proc signal_of {name} {
+    global signal_parent
+    while {[dict exists $signal_parent $name]} {
+        set name [dict get $signal_parent $name]
+    }
+    return $name
+}
+
+# A missing DEF or any error below fails the crossings, and the other sections still run.
+if {[catch {
+    if {![file exists $crossings_def]} {
+        error "no crossing stage DEF $crossings_def"
+    }
+    set openings [row_openings]
+
+    # Crossing stage's layout, in a database of its own beside the placed one
+    set crossing_db [odb::dbDatabase_create]
+    foreach lef [concat [list $tech_lef $cell_lef] $sram_lefs] {
+        odb::read_lef $crossing_db $lef
+    }
+    set crossing_chip [odb::read_def [$crossing_db getTech] $crossings_def]
+    if {$crossing_chip eq "NULL"} {
+        error "$crossings_def could not be read"
+    }
+    set crossing_block [$crossing_chip getBlock]
+    if {[$crossing_block getDbUnitsPerMicron] != [$block getDbUnitsPerMicron]} {
+        error "$crossings_def has other database units than $placed_def"
+    }
+
+    # Middle banks, which must stand where the placed DEF has them
+    set middle_banks {}
+    foreach inst [$crossing_block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set plain [regsub -all {[^a-z0-9]} [string tolower [$inst getName]] ""]
+        foreach bank $middle_row {
+            if {[string first $bank $plain] >= 0} {
+                lappend middle_banks $inst
+            }
+        }
+    }
+    set boxes [lsort -real -index 0 [lmap inst $middle_banks {
+        set box [$inst getBBox]
+        list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+    }]]
+    if {$boxes ne [middle_row_boxes]} {
+        error "the middle banks of $crossings_def do not stand where $placed_def has them"
+    }
+    set band_bottom [expr {round([dict get [lindex $openings 0] y0] * $unit)}]
+    set band_top [expr {round([dict get [lindex $openings 0] y1] * $unit)}]
+    set centre [expr {($band_bottom + $band_top) / 2}]
+    set spans [lmap opening $openings {
+        list [dict get $opening name] [expr {round([dict get $opening x0] * $unit)}] [expr {round([dict get $opening x1] * $unit)}]
+    }]
+
+    # Cells in the band
+    # Every cell but taps, fill and the crossing buffers takes its width from the opening's
+    # free tracks.
+    set blocked {}
+    set others {}
+    set signal_parent {}
+    set band_driven {}
+    set joins {}
+    foreach inst [$crossing_block getInsts] {
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        if {[$master isBlock] || [$box yMax] <= $band_bottom || [$box yMin] >= $band_top} {
+            continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set opening [nearest_opening $x $spans]
+        if {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match crossing_buffer_* [$inst getName]]} {
+            lappend blocked [list [$box xMin] [$box xMax]]
+            dict incr others $opening
+        }
+        if {$y < $band_bottom || $y > $band_top} {
+            continue
+        }
+        set inputs {}
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                lappend outputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1 || [llength $outputs] != 1 || "NULL" in [concat $inputs $outputs]} {
+            continue
+        }
+        set input [signal_of [[lindex $inputs 0] getName]]
+        set output [signal_of [[lindex $outputs 0] getName]]
+        if {$input ne $output} {
+            dict set signal_parent $output $input
+        }
+        dict set band_driven [[lindex $outputs 0] getName] 1
+        lappend joins [list [[lindex $inputs 0] getName] $opening]
     }
     set blocked [lsort -integer -index 0 $blocked]
-
-    # Width of a span that no blocked interval covers, in um
-    proc free_width {x0 x1 blocked} {
-        set free 0
-        set edge $x0
-        foreach interval $blocked {
-            lassign $interval low high
-            if {$high <= $edge} {
-                continue
-            }
-            if {$low >= $x1} {
-                break
-            }
-            set free [expr {$free + max(0, $low - $edge)}]
-            set edge [expr {max($edge, $high)}]
-        }
-        set free [expr {$free + max(0, $x1 - $edge)}]
-        return [um $free]
+    set through {}
+    foreach join $joins {
+        lassign $join name opening
+        dict set through [signal_of $name] $opening 1
     }
-
-    set openings {}
-    set first [lindex $middle_banks 0]
-    set last [lindex $middle_banks end]
-    set corridor [expr {round($end_corridor * $unit)}]
-    set reserved [expr {round(($keepout + $crossing_column) * $unit)}]
-    set west_edge [expr {max([$core xMin] + $corridor, [[$first getBBox] xMin] - $reserved)}]
-    set east_edge [expr {min([$core xMax] - $corridor, [[$last getBBox] xMax] + $reserved)}]
-    lappend openings [list "west end" [um [expr {max(0, [[$first getBBox] xMin] - $west_edge)}]] \
-        [free_width $west_edge [[$first getBBox] xMin] $blocked]]
-    foreach west [lrange $middle_banks 0 end-1] east [lrange $middle_banks 1 end] {
-        set name "[lindex [dict keys [dict filter $banks script {bank insts} { expr {[lindex $insts 0] eq $west} }]] 0]-[lindex [dict keys [dict filter $banks script {bank insts} { expr {[lindex $insts 0] eq $east} }]] 0]"
-        lappend openings [list "channel $name" [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]] \
-            [free_width [[$west getBBox] xMax] [[$east getBBox] xMin] $blocked]]
-    }
-    lappend openings [list "east end" [um [expr {max(0, $east_edge - [[$last getBBox] xMax])}]] \
-        [free_width [[$last getBBox] xMax] $east_edge $blocked]]
-    set pitches {}
-    foreach name $crossing_layers {
-        set layer [[$block getTech] findLayer $name]
-        if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} {
-            fail "middle row crossings: $name is no vertical routing layer"
-            continue
-        }
-        dict set pitches $name [um [$layer getPitchX]]
-    }
-    set budget 0
-    set opening_text {}
-    foreach opening $openings {
-        lassign $opening name width free
-        set tracks 0
-        dict for {layer pitch} $pitches {
-            incr tracks [expr {int($free / $pitch)}]
-        }
-        set share [expr {int($crossing_share * $tracks)}]
-        incr budget $share
-        lappend opening_text [format "%s %.2f of %.2f um free %d" $name $free $width $share]
-    }
-    puts "crossings: openings (cell-free width of the opening, nets at [format %.0f [expr {100 * $crossing_share}]]% of the [join [lmap {layer pitch} $pitches { format "%s %.2f um" $layer $pitch }] { and }] tracks) [join $opening_text {, }]"
 
     # Side of each middle bank's ports
     set port_side {}
     foreach inst $middle_banks {
         set votes {}
         foreach iterm [$inst getITerms] {
-            if {![regexp {^[a-z_]+?([01])(\[|$)} [[$iterm getMTerm] getName] -> port]} {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND} || ![regexp {^[a-z_]+?([01])(\[|$)} [$mterm getName] -> port]} {
                 continue
             }
             set box [$iterm getBBox]
@@ -286,74 +363,136 @@ if {[llength $middle_banks] != [llength $middle_row]} {
         }
     }
 
-    # A net that repair or synthesis named is traced back through buffers and inverters to a
-    # named net, or else named after the cell that drives it.
-    proc source_name {net} {
-        for {set depth 0} {$depth < 16} {incr depth} {
-            set name [string map {\\ ""} [$net getName]]
-            if {![regexp {^(net|load_slew|split|max_length|wire|clone|rebuffer|place|_)[0-9]+} $name]} {
-                return $name
-            }
-            set driver NULL
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            }
-            if {$driver eq "NULL"} {
-                return $name
-            }
-            if {![regexp {__(buf|inv|clkbuf|clkinv|bufinv|bufbuf)_} [[$driver getMaster] getName]]} {
-                return [regsub {\$.*$} [string map {\\ ""} [$driver getName]] ""]
-            }
-            set input [$driver findITerm A]
-            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-                return $name
-            }
-            set net [$input getNet]
+    # Pins of each signal by strip
+    set north_pins {}
+    set south_pins {}
+    set x_sum {}
+    set x_count {}
+    set clocked {}
+    set head {}
+    set direct {}
+    foreach net [$crossing_block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
         }
-        return [string map {\\ ""} [$net getName]]
-    }
-
-    set crossing 0
-    set groups {}
-    set prefixes {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        set name [$net getName]
+        set signal [signal_of $name]
+        if {![dict exists $band_driven $name]} {
+            dict set head $signal $net
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set clocked $signal 1
             continue
         }
         set north 0
         set south 0
-        set clock 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] eq "CLOCK" || ([[$inst getMaster] isBlock] && [string match clk* [$mterm getName]])} {
-                set clock 1
+                dict set clocked $signal 1
                 break
             }
+            set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict incr x_sum $signal [expr {([$box xMin] + [$box xMax]) / 2}]
+            dict incr x_count $signal
             if {[dict exists $port_side $inst] && [regexp {^[a-z_]+?([01])(\[|$)} [$mterm getName] -> port]} {
                 set side [dict get $port_side $inst $port]
             } else {
-                set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
-                set side [expr {([$box yMin] + [$box yMax]) / 2 > $centre ? "north" : "south"}]
+                set side [expr {$y > $band_top ? "north" : $y < $band_bottom ? "south" : "opening"}]
             }
-            if {$side eq "north"} { incr north } else { incr south }
-        }
-        if {$clock} {
-            continue
+            switch $side {
+                north { incr north }
+                south { incr south }
+            }
         }
         foreach bterm [$net getBTerms] {
             set box [$bterm getBBox]
-            if {([$box yMin] + [$box yMax]) / 2 > $centre} { incr north } else { incr south }
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict incr x_sum $signal [expr {([$box xMin] + [$box xMax]) / 2}]
+            dict incr x_count $signal
+            if {$y > $band_top} {
+                incr north
+            } elseif {$y < $band_bottom} {
+                incr south
+            }
         }
-        if {!$north || !$south} {
+        dict incr north_pins $signal $north
+        dict incr south_pins $signal $south
+        if {$north && $south} {
+            dict set direct $signal 1
+        }
+    }
+
+    # Crossing signals by opening
+    set counts {}
+    set unbuffered {}
+    set unbuffered_names {}
+    set several {}
+    set partly 0
+    set groups {}
+    set prefixes {}
+    set crossing 0
+    dict for {signal north} $north_pins {
+        if {!$north || ![dict get $south_pins $signal] || [dict exists $clocked $signal]} {
             continue
         }
         incr crossing
-        set name [source_name $net]
+        set name [expr {[dict exists $head $signal] ? [source_name [dict get $head $signal]] : [string map {\\ ""} $signal]}]
+        if {[dict exists $through $signal]} {
+            set used [dict keys [dict get $through $signal]]
+            if {[llength $used] > 1} {
+                lappend several $name
+            }
+            if {[dict exists $direct $signal]} {
+                incr partly
+            }
+        } else {
+            set used [list [nearest_opening [expr {[dict get $x_sum $signal] / [dict get $x_count $signal]}] $spans]]
+            dict incr unbuffered [lindex $used 0]
+            lappend unbuffered_names "$name ([lindex $spans [lindex $used 0] 0])"
+        }
+        foreach opening $used {
+            dict incr counts $opening
+        }
         set group [regsub {[0-9]+$} [regsub -all {\[[0-9]+\]} $name {[*]}] {*}]
         dict incr groups $group
         dict incr prefixes [lindex [split $group .] 0]
     }
+
+    # Capacity
+    # Half of the met2 and met4 tracks over each opening's free width
+    set tracks_per_um 0.0
+    foreach name $crossing_layers {
+        set layer [[$crossing_db getTech] findLayer $name]
+        if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} {
+            error "$name is no vertical routing layer"
+        }
+        set tracks_per_um [expr {$tracks_per_um + $unit / [$layer getPitchX]}]
+    }
+    puts [format "crossings: %s, nets at %.0f%% of %.3f vertical tracks per um (%s) over the width that no cell but taps, fill and crossing buffers covers" \
+        $crossings_def [expr {100 * $crossing_share}] $tracks_per_um [join $crossing_layers { and }]]
+    set total_capacity 0
+    foreach span $spans index [lsearch -all $spans *] {
+        lassign $span name x0 x1
+        set free [free_width $x0 $x1 $blocked]
+        set capacity [expr {int($crossing_share * $free * $tracks_per_um)}]
+        incr total_capacity $capacity
+        set count [expr {[dict exists $counts $index] ? [dict get $counts $index] : 0}]
+        set line [format "crossings %-9s %6.2f of %6.2f um free, capacity %3d, %3d nets through it (%d unbuffered), %d other cells in it" \
+            $name $free [um [expr {$x1 - $x0}]] $capacity $count \
+            [expr {[dict exists $unbuffered $index] ? [dict get $unbuffered $index] : 0}] \
+            [expr {[dict exists $others $index] ? [dict get $others $index] : 0}]]
+        if {$count > $capacity} {
+            fail $line
+        } else {
+            pass $line
+        }
+    }
+    puts "crossings: unbuffered [llength $unbuffered_names]: [join [lsort $unbuffered_names] {, }]"
+    puts "crossings: [llength $several] nets through more than one opening[expr {[llength $several] ? ": [join [lsort $several] {, }]" : ""}]"
+    puts "crossings: $partly buffered nets that also cross without a buffer"
     set ranked [lsort -integer -decreasing -stride 2 -index 1 $groups]
     set top {}
     foreach {group count} [lrange $ranked 0 39] {
@@ -366,12 +505,14 @@ if {[llength $middle_banks] != [llength $middle_row]} {
         lappend top "$prefix $count"
     }
     puts "crossings: by top-level name: [join $top {, }]"
-    set line [format "%d signal nets cross the middle row (centre line y = %.2f um) against a budget of %d, ends less %.1f um" $crossing [um $centre] $budget $end_corridor]
-    if {$crossing > $budget} {
+    set line "$crossing signal nets cross the middle row against a capacity of $total_capacity in its [llength $spans] openings"
+    if {$crossing > $total_capacity} {
         fail $line
     } else {
         pass $line
     }
+} message]} {
+    fail "middle row crossings: $message"
 }
 
 # Keep-outs and utilization
@@ -599,7 +740,7 @@ if {![file exists $chain_list]} {
 }
 
 if {$failures} {
-    puts "check_floorplan: $failures failures in $placed_def"
+    puts "check_floorplan: $failures failures in $placed_def and $crossings_def"
     exit 1
 }
-puts "check_floorplan: passed, $placed_def"
+puts "check_floorplan: passed, $placed_def and $crossings_def"
