@@ -4,7 +4,7 @@ include flow/config.mk
 export FLOW_RUN_DIR := $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts global_route route final check_route check_floorplan check_floorplan_bad_input crossings
-.PHONY: check_floorplan_crossings_bad_input check_floorplan_column_cells_bad_input early clean_flow FORCE
+.PHONY: check_floorplan_crossings_bad_input early clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -145,11 +145,12 @@ global_route: $(FLOW_DIR)/5_1_global_route.odb
 route: $(FLOW_DIR)/5_route.odb
 final: $(FINAL).gds
 
-# Floorplan and scan targets on the placed design
-check_floorplan: $(FLOW_DIR)/3_4_place.odb
+# Floorplan and scan targets on the placed design, and the middle row's crossings on the
+# crossing stage's layout
+check_floorplan: $(FLOW_DIR)/4_2_crossings.odb
 	openroad -no_init -exit flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 || \
-		{ grep -E "^crossings:|FAIL|Error" $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
-	grep -E "^ok:|^crossings:|passed" $(FLOW_DIR)/logs/check_floorplan.log
+		{ grep -E "^(ok|FAIL|crossings):|^Error|failures" $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
+	grep -E "^(ok|crossings):|passed" $(FLOW_DIR)/logs/check_floorplan.log
 
 # The same check on a copy of the placed DEF with COV4 turned to R0, which it must refuse
 check_floorplan_bad_input: $(FLOW_DIR)/3_4_place.odb
@@ -158,34 +159,19 @@ check_floorplan_bad_input: $(FLOW_DIR)/3_4_place.odb
 		> $(FLOW_DIR)/logs/check_floorplan_bad_input.log 2>&1
 	grep "FAIL: bank cov4 .* is R0, its row wants MX" $(FLOW_DIR)/logs/check_floorplan_bad_input.log
 
-# The same check with the middle row's ends closed, which leaves its channels too few tracks
-# for the nets that cross it
-check_floorplan_crossings_bad_input: $(FLOW_DIR)/3_4_place.odb
-	! CROSSING_END_CORRIDOR=200 openroad -no_init -exit flow/check_floorplan.tcl \
+# A copy of the crossing stage's DEF with the crossing buffers of the first channel moved into
+# the second channel's column, which then carries more nets than its tracks take
+check_floorplan_crossings_bad_input: $(FLOW_DIR)/4_2_crossings.odb
+	awk 'FNR == NR { if ($$1 == "channel1") { x0 = int($$2 * 1000 + 0.5); x1 = int($$3 * 1000 + 0.5) } \
+			if ($$1 == "channel2") { shift = int($$2 * 1000 + 0.5) - x0 } next } \
+		$$1 == "-" && $$2 ~ /^crossing_buffer_[0-9]+$$/ && $$5 == "PLACED" && $$7 >= x0 && $$7 < x1 { $$7 += shift } \
+		{ print }' $(FLOW_DIR)/reports/crossings.txt $(FLOW_DIR)/4_2_crossings.def > $(FLOW_DIR)/crossings_moved.def
+	! cmp -s $(FLOW_DIR)/4_2_crossings.def $(FLOW_DIR)/crossings_moved.def
+	! CHECK_CROSSINGS_DEF=$(FLOW_DIR)/crossings_moved.def openroad -no_init -exit flow/check_floorplan.tcl \
 		> $(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log 2>&1
-	grep -E "^crossings: openings" $(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log
-	grep -E "^FAIL: [0-9]+ signal nets cross the middle row .* against a budget of [0-9]+, ends less 200.0 um" \
+	grep -E "^(ok|FAIL): crossings " $(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log
+	grep -E "^FAIL: crossings channel2 .* capacity +[0-9]+, +[0-9]+ nets through it" \
 		$(FLOW_DIR)/logs/check_floorplan_crossings_bad_input.log
-
-# A copy of the placed DEF with spare gates stood across the column of every channel of the
-# middle row, which leaves the channels only their keep-outs for the nets that cross
-check_floorplan_column_cells_bad_input: $(FLOW_DIR)/3_4_place.odb
-	awk 'FNR == NR { first = NR; if ($$1 ~ /^channel/) channels[++count] = $$2; next } \
-		/^ *- u_frame[.][^ ]* sky130_sram/ && !y { y = $$(NF - 3) + 200000 } \
-		{ lines[NR] = $$0 } \
-		END { moved = 0; for (line = first + 1; line <= NR; line++) { text = lines[line]; \
-			if (text ~ /^ *- spare_[^ ]* sky130_fd_sc_hd__[a-z0-9]+_2 [+] PLACED/ && moved < 4 * 34) { \
-				channel = int(moved / 34) + 1; step = moved % 34; moved++; \
-				x = int((channels[channel] + 21 + step) * 1000); \
-				sub(/PLACED [(] [0-9]+ [0-9]+ [)]/, "PLACED ( " x " " y + 2720 * step " )", text) } \
-			print text } }' \
-		$(FLOW_DIR)/reports/crossings.txt $(FLOW_DIR)/3_4_place.def > $(FLOW_DIR)/column_cells.def
-	! cmp -s $(FLOW_DIR)/3_4_place.def $(FLOW_DIR)/column_cells.def
-	! CHECK_DEF=$(FLOW_DIR)/column_cells.def openroad -no_init -exit flow/check_floorplan.tcl \
-		> $(FLOW_DIR)/logs/check_floorplan_column_cells_bad_input.log 2>&1
-	grep -E "^crossings: openings" $(FLOW_DIR)/logs/check_floorplan_column_cells_bad_input.log
-	grep -E "^FAIL: [0-9]+ signal nets cross the middle row .* against a budget of [0-9]+" \
-		$(FLOW_DIR)/logs/check_floorplan_column_cells_bad_input.log
 
 # Routed block: constraints, SRAMs, supplies, routing and routed slack at both corners
 check_route: $(FLOW_DIR)/5_route.odb
