@@ -727,3 +727,14 @@ spare_map_trial: $(a0_DEF_INPUT) $(VIEWS_DIR)/a0/spare_map.txt tests/spares/a1_t
 
 include eco/a1.mk
 include tb/invariants.mk
+
+# Crossing list of the middle row by unit, from the RTL's top level, for the specification's
+# Floorplan section
+.PHONY: crossing_list
+crossing_list: $(RTL)
+	@mkdir -p build/crossing_list
+	yosys -q -p "read_verilog -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v; \
+		read_verilog -lib $(wildcard tb/models/sky130_sram_*.v); read_slang $(RTL) --top akikiki_cmd --keep-hierarchy; \
+		hierarchy -top akikiki_cmd; proc; write_json build/crossing_list/top.json" > build/crossing_list/yosys.log 2>&1 || \
+		{ tail -n 5 build/crossing_list/yosys.log; exit 1; }
+	python3 flow/crossing_list.py build/crossing_list/top.json

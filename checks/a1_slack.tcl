@@ -45,6 +45,8 @@ foreach lib $kit_sram_libs {
     read_liberty $lib
 }
 read_def $layout
+# Port budgets count from the tree's mean arrival at the port registers, as in sign-off
+set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef

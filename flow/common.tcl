@@ -527,3 +527,24 @@ proc row_openings {} {
     }
     return $openings
 }
+
+# Repair cells leave the crossing columns
+# A repair that buffers a crossing buffer's net puts its new cells into the buffer's group, so
+# they would stand in the mouths and take the tracks of the crossings. Released from the group,
+# they are moved out of the columns by the next legalization.
+proc release_column_strays {} {
+    set group [[block] findGroup crossing_columns]
+    if {$group eq "NULL"} {
+        return
+    }
+    set strays {}
+    foreach inst [$group getInsts] {
+        if {![string match crossing_buffer_* [$inst getName]]} {
+            lappend strays $inst
+        }
+    }
+    foreach inst $strays {
+        $group removeInst $inst
+    }
+    puts "Crossing columns: [llength $strays] repair cells released"
+}

@@ -158,11 +158,13 @@ puts "Crossings: $count nets cross the middle row, each with a buffer in its ope
 
 # Long wires
 set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+release_column_strays
 detailed_placement
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+release_column_strays
 detailed_placement
 check_placement -verbose
 global_connect

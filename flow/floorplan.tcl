@@ -118,26 +118,27 @@ proc macro_plan {core} {
 # Only crossing buffers may stand inside the middle row's band, since a cell there counts on
 # the side of the row's centre line where it lies, and a repair buffer halfway up an opening
 # would make two crossings of one net. Every opening, the ends included, keeps rows only in a
-# mouth of one keep-out at each edge of the row.
+# mouth at each edge of the row, deep enough for the crossing buffers that face that edge.
 proc opening_cuts {core plan} {
-    global keepout
+    global opening_mouth
     lassign $core x0 y0 x1 y1
     set middle [lrange $plan 8 end]
     lassign [lindex $middle 0] bank first_x band_y0 width height
-    set band_y1 [expr {$band_y0 + $height}]
-    set cuts [list [list $x0 [expr {$band_y0 + $keepout}] [expr {$first_x - $keepout}] [expr {$band_y1 - $keepout}]]]
+    set inner_y0 [expr {$band_y0 + $opening_mouth}]
+    set inner_y1 [expr {$band_y0 + $height - $opening_mouth}]
+    set cuts [list [list $x0 $inner_y0 [expr {$first_x - $::keepout}] $inner_y1]]
     foreach west [lrange $middle 0 end-1] east [lrange $middle 1 end] {
-        lappend cuts [list [expr {[lindex $west 1] + $width + $keepout}] [expr {$band_y0 + $keepout}] \
-            [expr {[lindex $east 1] - $keepout}] [expr {$band_y1 - $keepout}]]
+        lappend cuts [list [expr {[lindex $west 1] + $width + $::keepout}] $inner_y0 [expr {[lindex $east 1] - $::keepout}] $inner_y1]
     }
-    lappend cuts [list [expr {[lindex $middle end 1] + $width + $keepout}] [expr {$band_y0 + $keepout}] $x1 [expr {$band_y1 - $keepout}]]
+    lappend cuts [list [expr {[lindex $middle end 1] + $width + $::keepout}] $inner_y0 $x1 $inner_y1]
     return $cuts
 }
 
 # Area of the rows that the core keeps: outside the keep-outs, taken out to whole rows, outside
 # the openings' inner parts, and outside gaps between keep-outs too narrow for a row with a tap
+# once the row is cut to whole sites at both ends (the COV rows' channels)
 proc free_area {core plan} {
-    global keepout row_height tap_distance
+    global keepout row_height tap_distance site_width
     lassign $core x0 y0 x1 y1
     set boxes {}
     foreach cut [opening_cuts $core $plan] {
@@ -157,7 +158,7 @@ proc free_area {core plan} {
         foreach other $keep_outs {
             lassign $box ax0 ay0 ax1 ay1
             lassign $other bx0 by0 bx1 by1
-            if {$ay0 == $by0 && $ay1 == $by1 && $bx0 > $ax1 && $bx0 - $ax1 < $tap_distance} {
+            if {$ay0 == $by0 && $ay1 == $by1 && $bx0 > $ax1 && $bx0 - $ax1 - 2 * $site_width < $tap_distance} {
                 lappend boxes [list $ax1 $ay0 $bx0 $ay1]
             }
         }
@@ -202,6 +203,23 @@ if {[llength $die_size] == 2} {
         puts [format "Floorplan: %.2f of the free area would give a die %.1f um wide, narrower than the COV rows need; the die takes %.1f um" \
             $utilization [expr {$die_aspect * $die_height}] $least_width]
         set die_height [expr {$least_width / $die_aspect}]
+    }
+
+    # The die area goal binds before the utilization does: the die is then the largest 3:2
+    # rectangle on the row grid within it.
+    set core [core_box $die_height]
+    if {([lindex $core 2] + [lindex $core 0]) * ([lindex $core 3] + [lindex $core 1]) > $die_limit_um2} {
+        set wanted [expr {([lindex $core 2] + [lindex $core 0]) * ([lindex $core 3] + [lindex $core 1])}]
+        set die_height [expr {sqrt($die_limit_um2 / $die_aspect)}]
+        while {1} {
+            set core [core_box $die_height]
+            if {([lindex $core 2] + [lindex $core 0]) * ([lindex $core 3] + [lindex $core 1]) <= $die_limit_um2} {
+                break
+            }
+            set die_height [expr {$die_height - 0.1}]
+        }
+        puts [format "Floorplan: %.2f of the free area would take a die of %.0f um2, over the goal of %.0f um2; the die takes the goal" \
+            $utilization $wanted $die_limit_um2]
     }
 }
 set core [core_box $die_height]
@@ -264,8 +282,8 @@ foreach row [[block] getRows] {
 # Report
 puts [format "Floorplan: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um" $die_width $die_height \
     [expr {$die_width * $die_height / 1e6}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-puts [format "Floorplan: synthesized cell area with scan flops %.0f um2, free area %.0f um2 (rows %.0f um2), utilization %.1f%%" \
-    $cell_area $free $row_area [expr {100.0 * $cell_area / $free}]]
+puts [format "Floorplan: synthesized cell area with scan flops %.0f um2, free area %.0f um2 in rows (%.0f um2 planned), utilization %.1f%%" \
+    $cell_area $row_area $free [expr {100.0 * $cell_area / $row_area}]]
 foreach macro $plan {
     lassign $macro bank x y width height orientation
     puts [format "Floorplan: %-8s %-40s %8.2f %8.2f %s" $bank [[dict get $banks $bank] getName] $x $y $orientation]

@@ -52,6 +52,7 @@ report_worst_slack -min -digits 3
 # Diodes and repeaters go in first, so that the timing repair below sees them.
 global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+release_column_strays
 detailed_placement
 global_route -end_incremental
 
@@ -73,6 +74,7 @@ repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+release_column_strays
 detailed_placement
 global_route -end_incremental -congestion_report_file $run_dir/reports/congestion.rpt
 set_case_analysis 0 [get_ports scan_en]

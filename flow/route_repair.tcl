@@ -61,6 +61,7 @@ for {set round 1} {$round <= 2} {incr round} {
         }
     }
     set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+    release_column_strays
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args
@@ -96,6 +97,7 @@ if {$cells > 0} {
             -buffer_name bus_clock_routed_delay -net_name bus_clock_routed_delayed
     }
     set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+    release_column_strays
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args

@@ -68,6 +68,10 @@ set north_share 0.74
 # The middle row's six openings (four channels and two ends) share the width that its banks
 # leave equally, since ingest and the projection stand north of the row and both ends are free.
 set crossing_layers {met2 met4}
+# Depth of the rows that each opening keeps at each edge of the middle row, for the crossing
+# buffers of the nets driven from that side: about 80 buf_8 in a channel's column at this depth
+set opening_mouth 40.0
+# The specification's die area goal
 set die_limit_um2 5.69e6
 
 # Macro rows, north to south, with bank names as they appear in the instance names
@@ -157,7 +161,7 @@ set strip_density 0.6
 # Gate clusters on a grid of this pitch, a flop in every second one each way, each cluster
 # with its own tie cell. The reaches are the specification's; clusters are planned to
 # reach every cell with the margin to spare, for legalization and the tree's buffers.
-set spare_gates {inv_2 inv_2 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 mux2_2}
+set spare_gates {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 and2_2 or2_2 a21oi_2 mux2_2 mux2_2}
 set spare_flop sdfrtp_1
 set spare_pitch 110.0
 set spare_flop_every 2
@@ -165,6 +169,10 @@ set spare_gate_reach 100.0
 set spare_flop_reach 200.0
 set spare_margin 15.0
 set spare_share {0.015 0.020}
+# Cell area grows from this stage to the final layout by the repairs, the clock tree and the
+# crossing and hold buffers (973,027 to 1,214,557 um2 on the first layout of this outline), and
+# the share is judged on the final layout, so the stage sizes the spares for it.
+set spare_area_growth 1.25
 set spare_output_mux mux2_2
 set spare_output_muxes 20
 set spare_scan_buffer sky130_fd_sc_hd__buf_2

@@ -395,9 +395,9 @@ set spare_area 0.0
 foreach inst $spare_insts {
     set spare_area [expr {$spare_area + [area [$inst getMaster]]}]
 }
-set share [expr {$spare_area / $cell_area}]
-puts [format "Spares: %d clusters, %d cells, %.0f um2, %.2f%% of %.0f um2 of cells" \
-    [expr {[llength $clusters] + [llength $added_clusters] + 1}] [llength $spare_insts] $spare_area [expr {100 * $share}] $cell_area]
+set share [expr {$spare_area / ($cell_area * $spare_area_growth)}]
+puts [format "Spares: %d clusters, %d cells, %.0f um2, %.2f%% of %.0f um2 of cells expected on the final layout" \
+    [expr {[llength $clusters] + [llength $added_clusters] + 1}] [llength $spare_insts] $spare_area [expr {100 * $share}] [expr {$cell_area * $spare_area_growth}]]
 if {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} {
     error [format "spare cells take %.2f%% of the cell area, outside %.1f%% to %.1f%%" \
         [expr {100 * $share}] [expr {100 * [lindex $spare_share 0]}] [expr {100 * [lindex $spare_share 1]}]]
