@@ -589,28 +589,120 @@ ports is specified in *Akikiki-CMD interface*, section Resets.
 Floorplan
 =========
 
-The die is a 3:2 rectangle. Until RTL freeze the flow sizes it from the
-synthesized cell area, with every flop counted at the area of its scan twin,
-which replaces it after the floorplan. The cells then fill 55% of the core
-outside the macros' 20 um keep-outs. Counting the plain flops instead let
-the scan swap raise placement to 65%, which left little room for the clock
-tree and repair (*First placement at full size*, Die sizing). The core is
-inset about 12 um on every side (11.96 um east and west, 10.88 um north and
-south, on the site and row grid), a routing band for the north pins and the
-ties of unused SRAM pins.
+The die is a 3:2 rectangle sized from the synthesized cell area, with every
+flop counted at the area of its scan twin, which replaces it after the
+floorplan. The cells must fill 55% of the free area. We take the free area to
+be the rows that the floorplan leaves: outside the macros' 20 um keep-outs,
+outside the inner part of the middle row's openings (which carry the
+crossing nets and keep rows only in a mouth at each edge of the row, for the
+crossing buffers), and outside the COV rows' channels, where less than a
+row with a tap is left between two keep-outs. The core is inset about 12 um
+on every side (11.96 um east and west, 10.88 um north and south, on the site
+and row grid), a routing band for the north pins and the ties of unused SRAM
+pins.
 
-The outline was frozen with the sixteen-lane RTL, whose 130,352 cells filled
-55.2% of the free area in a die of 3,112.82 x 2,075.36 um (6.46 mm2, 1.5:1,
-under the 7 mm2 allowed). The RTL was then reopened for eight lanes (Size) and
-is frozen again at commit 21d2b95, which synthesizes to 104,583 cells. Sized
-for 55% at that count, the die would be 2,976.66 x 1,982.88 um, and that
-outline, a 50% one and every outline with the lanes held to their banks
-overflowed global routing (*Outline at eight lanes*). The flow therefore keeps
-the frozen outline (``die_size`` in the flow settings), in which the
-eight-lane cells fill 43.6% of the free area, and widens the middle row's
-channels to 80 um. The 55% starting utilization stays a listed miss. Later
-work on revision A0 changes the layout only, and revision A1 changes met1 and
-above.
+At four lanes the 55% point meets the specification's die area goal of
+5.69 mm2. The floorplan takes the largest 3:2 die on the row grid within that
+goal, 2,921.46 x 1,947.52 um, in which the 971,255 um2 of synthesized cells
+fill 55.8% of 1,740,234 um2 of rows (``make check_floorplan``). Exactly 55%
+would need about 5.73 mm2. The floorplan check accepts up to one point over
+the starting utilization.
+
+Release 1.0 kept the outline frozen with the sixteen-lane RTL,
+3,112.82 x 2,075.36 um, in which the four-lane cells fill 36.8% of the free
+area. It stays buildable from its commit. Nine runs on a 55% outline with
+ingest and the projection in the middle row's ends missed on crossings,
+overflow, setup or skew (*Outline at four lanes*, *Outline at four lanes,
+integrated*), and the arrangement below was derived on paper before the runs
+of *Outline at 55%, rearranged*.
+
+Arrangement
+-----------
+
+::
+
+                  north: register bus, clocks, resets, scan
+   +-----------------------------------------------------------------+
+   |  north strip: register file, clock entry, gates, chain ends      |
+   |  COV0          COV1          COV2          COV3        R0        |
+   |  ingest | north cluster, sequencer, normalizer | projection      |
+   |  end  VARMEAN  ch  FRAME  ch  MODE0  ch  MODE1  ch  MODE2  end   |  MX
+   |  south cluster                                                   |
+   |  COV4          COV5          COV6          COV7        MX        |
+   +-----------------------------------------------------------------+
+   west: phase input                                east: cleaned output
+
+The SRAMs obstruct met1 to met4 and met5 belongs to the chip grid, so a signal
+passes a macro row only through its openings, and only met1 and met3 run east
+to west in the logic strips. The arrangement follows from three counts: the
+nets that must cross the middle row, the nets that must cross the north COV
+row, and the nets that run along the strips.
+
+The middle row is turned MX, so that port 0 of its banks faces the strip
+north of it, where the sequencer writes Y, the normalizer writes its modes,
+ingest writes means and frames and the projection reads the modes. Only the
+port-1 reads cross it. Ingest and the projection stand at the west and east
+ends of that strip, beside their pins and their banks' port 0, and not in the
+row's ends. That costs the 17 nets of ingest's mean reads on VARMEAN's port 1
+and the 41 nets of the projection's frame reads on FRAME's port 1, but it
+leaves both ends of the row free, and each end carries as many nets as a
+channel. The row's six openings share the 498.6 um that its banks leave
+equally, 82.80 um each (the east end 84.64 um).
+
+The crossing list comes from the RTL's top level (``make crossing_list``):
+every bit of a top-level net whose ends lie on both sides of the row, with
+the sides as above and the late read registers with their readers.
+
+======================================================  ======
+net group                                               nets
+======================================================  ======
+Y rows and saturation flags of the south lanes          102
+returned sum, lane and valid                            38
+reduced sum and growth flags of the south cluster       36
+broadcast of x, v and the variances                     39
+command word                                            21
+lane settings (shifts, adjust, dither enable)           16
+variance row index and tone value                       20
+mode banks' port 1: read data, addresses and enables    132
+VARMEAN port 1: read data, addresses and enables        50
+FRAME port 1: read data, address and enable             41
+core reset and the south cluster's gated clock          2
+total                                                   497
+======================================================  ======
+
+An opening carries nets up to half of its vertical met2 (0.46 um pitch) and
+met4 (0.92 um pitch) tracks, half being the share that the router can fill
+beside the crossing buffers, so each micron of free width carries
+(1 / 0.46 + 1 / 0.92) / 2 = 1.63 nets. Each opening carries 135 (the east end
+138), the row 813. The list takes 61% of that. The layouts add about 60 to
+100 more crossings: repair trees on the lane settings, hold buffers and the
+scan chains, which run north to south through the strips. The crossing stage
+fills each opening to 45% of its tracks (121 nets), and the later repairs
+make 4 to 12 crossings of their own through each opening, which the
+floorplan check counts against its 50%.
+
+The north COV row's three channels are 54.74 um wide, all of it keep-out, so
+they carry 89 nets each at the same share, 267 in all. Only the register
+file, the clock entry, the gates and the chain ends stand north of that row:
+settings, status and counters take 120 nets, the scan chains 32, and scan
+enable, resets, gate enables and clocks about 10, 162 in all, which leaves 39%
+of the channels free. Regions hold every other unit south of the row until
+global placement ends, so that no lane or normalizer logic settles in the
+north strip (run A of *Outline at four lanes* counted 1,047 nets there).
+
+East to west, the strip north of the middle row holds 406 um of rows and its
+keep-outs, about 650 met3 tracks. Ingest's received-tone masks (256 nets)
+are read 16 bits at a time by the sequencer and one bit at a time by the
+projection. Placed with their readers, the select logic drew all 256 nets
+across the strip, a fifth of the 1,115 nets that crossed its middle at
+x = 1,200 um, and global routing showed 22% of the die over capacity. The
+select logic now stands with ingest (``strip_bus_sources``), and only the
+selects and the chosen bits cross.
+
+The rows between the COV rows are shared in the ratio of the strips' cell
+area: 406.0 um north of the middle row (north cluster, sequencer,
+normalizer, ingest and the projection, about 709,000 um2) and 142.1 um south
+of it (the south cluster, about 237,000 um2). The north strip is 60 um.
 
 Size
 ----
@@ -629,12 +721,11 @@ the planned size, and no unit is padded or cut to move it. Four lanes hold the
 frame rate as a mean over whole groups of four frames (6,566 cycles a frame,
 Frame schedule) and refresh the modes every fourth frame.
 
-Trial floorplan
+Outline figures
 ---------------
 
-These figures are the trial floorplan, from the placement run at revision
-e7464ff (``make place`` and ``make check_floorplan``). Its die is the outline
-frozen at RTL freeze.
+These figures come from ``make place`` and ``make check_floorplan`` on the
+layout of *Outline at 55%, rearranged* that the flow keeps.
 
 =============================================  ============================
 quantity                                       value
@@ -642,78 +733,41 @@ quantity                                       value
 512x32 macro (8)                               683.1 x 416.54 um, 0.2845 mm2
 256x32 macro (5)                               479.78 x 397.5 um, 0.1907 mm2
 macros                                         3.23 mm2
-cells, flops at scan area                      131,382 cells, 1.46 mm2
-free area outside the keep-outs                2.66 mm2, 54.9% filled
-core                                           3,088.9 x 2,053.6 um, 6.34 mm2
-die                                            3,112.8 x 2,075.4 um, 6.46 mm2
-COV channels                                   118.7 um
-middle row ends                                265.0 um
-north strip                                    104.1 um
-placed cells and taps                          60.4% of the free area
+synthesized cells, flops at scan area          971,255 um2
+free area (rows)                               1,740,234 um2, 55.8% filled
+core                                           2,897.54 x 1,925.76 um
+die                                            2,921.46 x 1,947.52 um, 5.690 mm2
+COV channels                                   54.74 um, no rows
+middle row openings                            82.80 um (east end 84.64 um)
+north strip                                    65.9 um above the COV row
+rows north of the middle row                   406.0 um
+rows south of the middle row                   142.1 um
+placed cells and taps                          66.1% of the free area
 =============================================  ============================
 
-The macros and their keep-outs block about 3.69 mm2 of the core, nearly the
-same at any die near this size. A 7 mm2 die (a 6.88 mm2 core) therefore
-leaves about 3.19 mm2 of free area, and the die stays under 7 mm2 up to about
-1.75 mm2 of cells, 20% above the trial figure. The covariance rows set a floor too. Four banks with 40 um
-channels and the insets need a die 2,876.4 um wide, so below that the row
-width would set the outline.
-
-::
-
-                  north: register bus, clocks, resets, scan
-   +-----------------------------------------------------------------+
-   |  north strip: register file, clock entry, scan chain ends       |
-   |  COV0          COV1          COV2          COV3        R0       |
-   |  strip 1: lanes 0-7, sequencer, reduction tree                  |
-   |  ingest | VARMEAN  FRAME  MODE0  MODE1  MODE2 | projection      |
-   |  strip 2: lanes 8-15, normalizer                                |
-   |  COV4          COV5          COV6          COV7        MX       |
-   +-----------------------------------------------------------------+
-   west: phase input                                east: cleaned output
-
 Each covariance row is four 683.1 um macros placed from core edge to core
-edge, so the three channels share what the core width leaves,
-(3,088.9 - 4 x 683.1) / 3 = 118.8 um, of which about 79 um between the
-keep-outs hold rows and logic. The middle row is five 479.78 um macros with
-40 um channels (two keep-outs), 2,558.9 um centred in the core, which leaves
-265.0 um at each end for ingest (west) and the projection (east). In height,
-from north to south, the core holds the north strip (104.1 um, with the north
-row's keep-out), the north row (416.5 um), strip 1 (316.3 um between
-keep-outs), the middle row (397.5 um), strip 2 (321.5 um between keep-outs)
-and the south row, which sits on the core's south edge. Every SRAM row lies
-on a 6.9 um grid, because the rows route clean when their top edge lies 0.8 um
+edge, so its three channels share what the core width leaves. The north row
+is placed R0 so that port 0 (din0, dout0 and wmask0 on its south edge, addr0,
+csb0, web0 and clk0 on its west edge) faces the north cluster, and the south
+row MX so that it faces the south cluster. The port-1 pins of the covariance
+banks are tied off through the routing band, clk1 low. Every SRAM row lies on
+a 6.9 um grid, because the rows route clean when their top edge lies 0.8 um
 above a multiple of it.
-
-The covariance banks use port 0 only. Its pins lie on the south edge (din0,
-dout0, wmask0) and the west edge (addr0, csb0, web0, clk0). The north row is
-placed R0 so that port 0 faces strip 1, and the south row MX so that it faces
-strip 2. Each lane pair sits at its bank's south or north edge. The 256x32
-banks use both ports (port 0 on the south edge, port 1 and clk1 on the north
-edge), so they form the middle row between the strips. Ingest sits beside the
-phase pins, VARMEAN and FRAME, and the projection beside MODE2 and the output
-pins, and the projection extends into the east ends of both strips. The mode
-and frame broadcast reaches strip 2 through the middle row's channels and is
-registered once on each side. The normalizer sits in strip 2 under the mode
-banks and reads port 1 through a channel. The register file, clock entry and
-scan chain ends sit in the north strip, so only settings, status, the clock
-trunk and the chain wires cross the north row. The port-1 pins of the
-covariance banks are tied off through the routing band, clk1 low.
 
 Every bank wrapper registers its read data on the rising edge after the macro
 drives it, so a read takes two cycles from the request to the wrapper's
 register. The sequencer and lanes take that register directly. Ingest, the
-projection and the normalizer sit across the macro row from their banks (the
-projection's frame-buffer reads cross about 2 mm), so the top registers their
-read data once more, and they take it three cycles after the request. The projection registers its data
-again on arrival.
+projection and the normalizer take port-1 data from across the middle row,
+so the top registers their read data once more, and they take it three
+cycles after the request. The projection registers its data again on
+arrival. Global placement moves the read registers in front of their pins.
 
 The 144 north pins (108 bus, 2 clock and reset, 34 scan) sit over the north
-strip, the 26 phase input pins on the west edge, and the 34 output pins on
-the east edge. The scripts place macros by query from the data flow. The
-placed cells fill 60.4% of the free area after the scan swap, the spare
-cells and repair, under the 68% at which the floorplan check fails. Local density in the
-strips and the channels' global-route overflow have not been checked yet.
+strip, and the 26 phase input pins (west edge) and 34 output pins (east
+edge) are centred on the strip north of the middle row, beside ingest and the
+projection. The scripts place macros by query from the data flow. The placed
+cells fill 66.1% of the free area after the scan swap, the spare cells and
+repair, under the 68% at which the floorplan check fails.
 
 Long nets and crossings
 -----------------------
@@ -760,59 +814,32 @@ formula shows why a detour cannot be repaired by sizing: a crossing net taken
 round an end of the middle row runs about 2.8 mm, and on met2 its wire term
 alone is about 1.7 ns, whatever drives it.
 
-The middle row blocks met1 to met3 over its banks and met4 over most of them,
-so a net between the two logic strips passes either through one of the four
-channels or round one of the row's ends. Before global routing the flow
-(``flow/crossings.tcl``) finds every signal net whose driver lies on one side
-of the row and some of whose loads lie on the other, and gives it to one
-opening. A net goes to the opening nearest to its pins on both sides, with the
-nets that lose most by a second choice choosing first. A buf_8 in the opening,
-at the end that faces the driver, then takes over the loads on the far side,
-so the wire through the opening is a piece of its own (about 440 um, straight)
-and the router has no reason to take it round. These buffers are kept through
-the later repairs. Nets driven from inside an opening (ingest at the west end,
-the projection at the east end) reach both sides from there and are left
-alone. Every opening and width is found from the placed banks, so the stage
-needs no change when the row or the number of crossing nets changes.
+The middle row blocks met1 to met4 over its banks, so a net between the two
+logic strips passes through one of its six openings. Before global routing
+the flow (``flow/crossings.tcl``) finds every signal net whose driver lies on
+one side of the row and some of whose loads lie on the other, and gives it to
+one opening. A net goes to the opening nearest to its pins on both sides,
+with the nets that lose most by a second choice choosing first, up to 45% of
+the opening's vertical tracks. A buf_8 in the opening's mouth that faces the
+driver then takes over the loads on the far side, so the wire through the
+opening is a piece of its own (about 400 um, straight) and the router has no
+reason to take it round. These buffers are kept through the later repairs,
+and a repair cell that joins their group is released from it, so that the
+legalizer moves it out of the opening. Every opening and width is found from
+the placed banks, so the stage needs no change when the row or the number of
+crossing nets changes.
 
-An opening counts only the width that no cell stands under over the whole
-height of the row, because logic beside a crossing fills met2 with its own
-wires. That is all of each channel (two 20 um keep-outs and the 40 um column
-between them) and, at each end, the end bank's 20 um keep-out and an 80 um
-corridor beside it. The rest of each end holds ingest or the projection and
-counts nothing, nor does the band of one keep-out at the core edge, which the
-side pins' wires use. The channels' columns and the corridors form one
+Each opening's column of rows, between the keep-outs of its banks, is one
 exclusive placement region, which takes only the crossing buffers and the
-taps, so they stay free from global placement to the end of the flow. An
-opening takes nets up to half of its vertical met2 (0.46 um pitch) and met4
-(0.92 um pitch) tracks, half being the share that the router can fill there,
-so each micron of free width carries (1 / 0.46 + 1 / 0.92) / 2 = 1.63 nets:
-
-==============  ==========  ==============  ======
-opening         free width  met2 + met4     nets
-                            tracks
-==============  ==========  ==============  ======
-each channel    80.0 um     174 + 87        130
-each end        100.0 um    217 + 108       162
-the whole row                               843
-==============  ==========  ==============  ======
-
-(The first channel is 79.6 um wide and takes 129.) The channel width is fixed
-by the macro row, so the corridors are sized from the crossing count. The
-four-lane placement has 754 nets across the row (``make check_floorplan`` on
-the layout of *Crossing budget from cell-free width*). With the four channels
-full (519), each end must carry (754 - 519) / 2 = 118 nets, which needs
-118 / 1.63 = 72 um of free width, a corridor of 52 um beside the keep-out. The
-80 um corridor leaves 89 nets, or 12% of the count, in hand. The floorplan check
-counts the signal nets with pins on both sides of the row on the placed design,
-measures each opening's free width there, and fails when the count exceeds the
-budget.
-
-The crossing stage on the same layout gave 693 nets a buffer. The demand lies
-west of the row's middle: the west end (163 nets) and the first three channels
-are full, the fourth takes 128 and the east end 13, so the nets that lose their
-nearest opening travel about 130 mm further in all at the west end and as much
-again at the fourth channel. The eight-lane figures are in *Crossing buffers*.
+taps. Its mouths of 40 um at each edge of the row hold about 80 buf_8 each.
+The floorplan check (``make check_floorplan``) reads the crossing stage's
+layout and counts, for each opening, the signal nets that have pins in both
+strips and pass through it: a crossing buffer joins the two nets on its
+sides, and a crossing without a buffer counts at the opening nearest to its
+pins. It measures each opening's free width (the width that no cell other
+than the crossing buffers and taps covers over the row's height) and fails
+an opening whose count exceeds half of its tracks there. The capacities are
+derived in *Arrangement* above.
 
 Middle-row crossings
 --------------------
@@ -873,57 +900,16 @@ Each wake-up term is the event that changes an input of the unit at the next
 edge, so the gates open in every cycle in which the unit's own enable opened
 them before, and a few more in which nothing changes.
 
-The table counts every net group that crosses the middle row, from the RTL
-of the four-lane clusters. We take the north side to hold the north strip
-(register file, clock entry, the gates and their enable registers, reset
-synchronizers), the north cluster, the sequencer, the normalizer, the south
-cluster's mode copy register and the port-1 pins of the middle banks, and the
-south side to hold the south cluster and the port-0 pins of the middle banks,
-with each bank's port arbitration beside its pins. Ingest and the projection
-sit in the row's ends and reach both sides from there, so their nets are not
-counted. Constant bits (the Y write mask, the upper half of the variance
-write word) are not nets, and a net that several bank ports share (the
-normalizer's write address and mask) counts once.
-
-======================================================  ==========================  =====
-net group                                               direction                   nets
-======================================================  ==========================  =====
-command word                                            sequencer to south          21
-broadcast                                               sequencer to south          39
-lane settings (adjust, shifts, dither enable)           sequencer to south          16
-reduced sum                                             south to sequencer          34
-returned sum, valid and lane                            sequencer to south          38
-growth flags                                            south to sequencer          2
-variance tone index                                     sequencer to south          4
-variance tone value                                     south to sequencer          16
-south Y rows and saturation flags                       south to sequencer          102
-mode copy                                               copy register to south      96
-Y writes on the mode banks' port 0                      sequencer to port 0         107
-normalizer writes on the mode banks' port 0             normalizer to port 0        111
-mode port-0 grant                                       port 0 to north             1
-VARMEAN sweep writes on port 0, and grant               both                        26
-FRAME sweep reads on port 0 (request, data, grant)      both                        26
-settings and status                                     none cross                  0
-scan chains (about five chains in and out)              north to south and back     10
-core reset                                              north to south              1
-scan enable                                             north to south              1
-gate enables                                            none cross (gates north)    0
-clocks (clk_core, south cluster's gated clock)          north to south              2
-total                                                                               653
-======================================================  ==========================  =====
-
-VARMEAN's variance reads use port 1 and stay on the north side. The scan
-count is an estimate: the south cluster has 4,812 of the 17,824 registers
-(``make synth`` of the RTL of commit 8fdf2c2, 87,101 cells), about 4.3
-chains' worth of the 16, and the chains are stitched by location. The groups
-beyond the partition's own (command word, broadcast, lane settings, sums,
-flags, variance tone index and value and mode copy, 266 nets together) are
-the mode banks' port 0,
-which the sequencer and normalizer reach from the north, and the south
-lanes' Y rows, which come north to the Y write register. Placing that
-register at port 0 would carry the north Y rows (102) across instead, so it
-changes nothing. Channel widths and the crossing budget follow from this list
-in the flow.
+The crossing list of *Arrangement* counts these groups from the RTL's top
+level. The partition's own groups (command word, broadcast, lane settings,
+sums, flags, the variance row index and tone value) make 272 nets, and the
+south lanes' Y rows come north to the Y write register beside the mode
+banks' port 0. Placing that register on the south side would carry the north
+Y rows (102) across instead, so it changes nothing. The middle banks' port 1
+reads make the rest, since the middle row is turned MX: their port 0 faces
+the sequencer, normalizer, ingest and projection. Turned R0, the row would
+carry the Y and normalizer writes and the projection's mode reads instead,
+653 nets in all.
 
 Power grid
 ==========

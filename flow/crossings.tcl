@@ -83,7 +83,7 @@ foreach net [[block] getNets] {
 # Openings by cost and capacity
 # Nets that lose most by a second choice choose first; each opening takes nets up to its share
 # of tracks.
-set capacity [lmap opening $openings { expr {int([dict get $opening tracks] * $crossing_share)} }]
+set capacity [lmap opening $openings { expr {int([dict get $opening tracks] * $crossing_plan_share)} }]
 set order {}
 foreach crossing $crossings index [lsearch -all $crossings *] {
     set sorted [lsort -real [dict get $crossing costs]]

@@ -352,6 +352,97 @@ dict for {cell target} $read_cells {
 }
 puts "Read registers: [dict size $read_cells] cells moved in front of their bank pins"
 
+# Accumulator rings beside their lanes
+# A lane's six accumulators rotate one place a mode, so the ring is tied to the rest of its lane
+# only at its head and tail, and global placement left one ring 2.3 mm from its lane's
+# multiplier in the thin south strip. Each ring, with the gates that serve it alone, moves to the
+# centre of the cells that it connects to, packed at the strips' density for the legalizer.
+set rings {}
+foreach inst [[block] getInsts] {
+    if {[regexp $placement_rings [string map {\\ ""} [$inst getName]] -> key] && [[$inst getMaster] isSequential]} {
+        dict lappend rings $key $inst
+    }
+}
+proc ring_nets {inst} {
+    global strip_trace_pins
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= $strip_trace_pins} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+dict for {key members} $rings {
+    set ring [dict create]
+    foreach inst $members {
+        dict set ring $inst 1
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [dict keys $ring] {
+            foreach net [ring_nets $inst] {
+                foreach iterm [$net getITerms] {
+                    set cell [$iterm getInst]
+                    if {[dict exists $ring $cell] || [[$cell getMaster] isSequential] || [$cell isFixed]} {
+                        continue
+                    }
+                    set private 1
+                    foreach other [ring_nets $cell] {
+                        foreach pin [$other getITerms] {
+                            if {[$pin getInst] ne $cell && ![dict exists $ring [$pin getInst]]} {
+                                set private 0
+                            }
+                        }
+                    }
+                    if {$private} {
+                        dict set ring $cell 1
+                        set grown 1
+                    }
+                }
+            }
+        }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set area 0.0
+    foreach inst [dict keys $ring] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        foreach net [ring_nets $inst] {
+            foreach iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                if {![dict exists $ring $cell]} {
+                    lassign [inst_centre $cell] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+        }
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set side [expr {sqrt($area / $strip_density)}]
+    set x [expr {$centre_x - $side / 2}]
+    set y [expr {$centre_y - $side / 2}]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $ring]] {
+        set width [microns [[$inst getMaster] getWidth]]
+        if {$x + $width > $centre_x + $side / 2} {
+            set x [expr {$centre_x - $side / 2}]
+            set y [expr {$y + $row_height}]
+        }
+        $inst setLocation [database_units $x] [database_units $y]
+        set x [expr {$x + $width / $strip_density}]
+    }
+    puts [format "Ring %s: %d registers and %d gates moved to %.0f %.0f um" $key [llength $members] \
+        [expr {[dict size $ring] - [llength $members]}] $centre_x $centre_y]
+}
+
 # The strip regions end with global placement. The repairs of the later stages add cells that
 # join no group, and the legalizer would keep those out of every region, so they piled up in the
 # north strip. The crossing columns stay, so that only crossing buffers and taps stand there.

@@ -152,6 +152,9 @@ set strip_units {
     east {u_project.*}
 }
 set strip_trace_pins 32
+# Registers that rotate among themselves (each lane's accumulators), grouped by the first
+# capture of this expression
+set placement_rings {^(u_(?:north|south)\.g_lane\[[01]\]\.u_lane)\.accumulator\[}
 # Register buses whose select logic stands with their own unit, by pattern and strip
 set strip_bus_sources {u_ingest.rx_mask* west}
 set strip_density 0.6
@@ -242,6 +245,9 @@ set clock_skew_limit 0.6
 # of its vertical tracks, and the columns are kept free of every other cell.
 set crossing_buffer sky130_fd_sc_hd__buf_8
 set crossing_share 0.5
+# The stage fills each opening only to this share, since later repairs add a few crossings of
+# their own through each (4 to 12 an opening on the layouts of this outline).
+set crossing_plan_share 0.45
 set crossing_inset 6.0
 
 # Routing
