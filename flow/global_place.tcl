@@ -346,17 +346,12 @@ odb::dbGroup_create $columns crossing_columns
 # to the repairs of the later stages.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
-# Read registers in front of their pins, for the legalizer to settle
-dict for {cell target} $read_cells {
-    $cell setLocation {*}$target
-}
-puts "Read registers: [dict size $read_cells] cells moved in front of their bank pins"
-
 # Accumulator rings beside their lanes
 # A lane's six accumulators rotate one place a mode, so the ring is tied to the rest of its lane
 # only at its head and tail, and global placement left one ring 2.3 mm from its lane's
-# multiplier in the thin south strip. Each ring, with the gates that serve it alone, moves to the
-# centre of the cells that it connects to, packed at the strips' density for the legalizer.
+# multiplier in the thin south strip. Each ring, with the gates whose loads all lie in it, moves
+# to the centre of the cells that it connects to, and an incremental placement settles the rest
+# around it.
 set rings {}
 foreach inst [[block] getInsts] {
     if {[regexp $placement_rings [string map {\\ ""} [$inst getName]] -> key] && [[$inst getMaster] isSequential]} {
@@ -384,16 +379,23 @@ dict for {key members} $rings {
     while {$grown} {
         set grown 0
         foreach inst [dict keys $ring] {
-            foreach net [ring_nets $inst] {
-                foreach iterm [$net getITerms] {
-                    set cell [$iterm getInst]
-                    if {[dict exists $ring $cell] || [[$cell getMaster] isSequential] || [$cell isFixed]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach pin [$net getITerms] {
+                    set cell [$pin getInst]
+                    if {![$pin isOutputSignal] || [dict exists $ring $cell] || [[$cell getMaster] isSequential] || [$cell isFixed]} {
                         continue
                     }
                     set private 1
-                    foreach other [ring_nets $cell] {
-                        foreach pin [$other getITerms] {
-                            if {[$pin getInst] ne $cell && ![dict exists $ring [$pin getInst]]} {
+                    foreach output [$cell getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                            continue
+                        }
+                        foreach load [[$output getNet] getITerms] {
+                            if {[$load isInputSignal] && ![dict exists $ring [$load getInst]]} {
                                 set private 0
                             }
                         }
@@ -442,6 +444,14 @@ dict for {key members} $rings {
     puts [format "Ring %s: %d registers and %d gates moved to %.0f %.0f um" $key [llength $members] \
         [expr {[dict size $ring] - [llength $members]}] $centre_x $centre_y]
 }
+
+global_placement -incremental -routability_driven -density $place_density
+
+# Read registers in front of their pins, for the legalizer to settle
+dict for {cell target} $read_cells {
+    $cell setLocation {*}$target
+}
+puts "Read registers: [dict size $read_cells] cells moved in front of their bank pins"
 
 # The strip regions end with global placement. The repairs of the later stages add cells that
 # join no group, and the legalizer would keep those out of every region, so they piled up in the
