@@ -76,7 +76,7 @@ set die_limit_um2 5.69e6
 
 # Macro rows, north to south, with bank names as they appear in the instance names
 set north_row {cov0 cov1 cov2 cov3}
-set middle_row {varmean frame mode0 mode1 mode2}
+set middle_row {varmean mode0 mode1 mode2 frame}
 set south_row {cov4 cov5 cov6 cov7}
 set row_orientation {north R0 middle MX south MX}
 
