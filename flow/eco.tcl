@@ -379,7 +379,7 @@ proc new_net {name} {
 # without a piece gets a stub.
 proc keep_landing_wire {net points} {
     if {[$net getWire] eq "NULL"} {
-        add_landings $net $points 1
+        open_pin_landings $net $points
         return
     }
     set tech [ord::get_db_tech]
@@ -514,6 +514,99 @@ proc keep_landing_wire {net points} {
                 $encoder addTechVia $tech_via
             }
         }
+    }
+    $encoder end
+}
+
+# Landings of a pin taken off its net, each with a met1 stub that keeps the layer's spacing from
+# the metal of other nets and from the cell's rails: along the row where it can, across it
+# otherwise. A0's wire of the pin's old net reached the landing from one side only, and a
+# neighbour's via can stand a stub's length away on the other (a hold buffer beside the reserved
+# bit's tie on the 55% outline).
+proc open_pin_landings {net points} {
+    global landing_via landing_stub_half
+    set tech [ord::get_db_tech]
+    set via [$tech findVia $landing_via]
+    set spacing 140
+    set half_width 70
+    set reach 3000
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach point $points {
+        lassign $point x y
+        set near {}
+        foreach inst [[block] getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set other [$iterm getNet]
+                if {$other ne "NULL" && $other ne $net && [$other getWire] ne "NULL"} {
+                    dict set near $other 1
+                }
+            }
+        }
+        set metal {}
+        foreach other [dict keys $near] {
+            set shapes [odb::dbWireShapeItr]
+            set shape [odb::dbShape]
+            $shapes begin [$other getWire]
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    foreach box [[$shape getTechVia] getBoxes] {
+                        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met1"} {
+                            set centre [$shape getBox]
+                            set cx [expr {([$centre xMin] + [$centre xMax]) / 2}]
+                            set cy [expr {([$centre yMin] + [$centre yMax]) / 2}]
+                            lappend metal [list [expr {$cx + [$box xMin]}] [expr {$cy + [$box yMin]}] [expr {$cx + [$box xMax]}] [expr {$cy + [$box yMax]}]]
+                        }
+                    }
+                } elseif {[[$shape getTechLayer] getName] eq "met1"} {
+                    set box [$shape getBox]
+                    lappend metal [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        # The cell's own rails count too.
+        set cell_box [[lindex [$net getITerms] 0] getInst]
+        set cell_box [$cell_box getBBox]
+        foreach rail_y [list [$cell_box yMin] [$cell_box yMax]] {
+            lappend metal [list [expr {$x - $reach}] [expr {$rail_y - 240}] [expr {$x + $reach}] [expr {$rail_y + 240}]]
+        }
+        set length [expr {2 * $landing_stub_half}]
+        set candidates [list \
+            [list [expr {$x - $landing_stub_half}] $y [expr {$x + $landing_stub_half}] $y "along the row"] \
+            [list [expr {$x - $length}] $y $x $y "along the row, west"] \
+            [list $x $y [expr {$x + $length}] $y "along the row, east"] \
+            [list $x [expr {$y - $landing_stub_half}] $x [expr {$y + $landing_stub_half}] "across the row"] \
+            [list $x [expr {$y - $length}] $x $y "across the row, south"] \
+            [list $x $y $x [expr {$y + $length}] "across the row, north"]]
+        set chosen [lindex $candidates 0]
+        foreach candidate $candidates {
+            lassign $candidate x0 y0 x1 y1
+            set grown [list [expr {$x0 - $half_width - $spacing + 1}] [expr {$y0 - $half_width - $spacing + 1}] \
+                [expr {$x1 + $half_width + $spacing - 1}] [expr {$y1 + $half_width + $spacing - 1}]]
+            set clear 1
+            foreach rect $metal {
+                if {[overlap $grown $rect]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                set chosen $candidate
+                break
+            }
+        }
+        lassign $chosen x0 y0 x1 y1 where
+        $encoder newPath [$tech findLayer met1] ROUTED
+        $encoder addPoint $x0 $y0
+        $encoder addPoint $x1 $y1
+        $encoder newPath [$tech findLayer li1] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia $via
+        puts "Open pin landing on [$net getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, stub $where"
     }
     $encoder end
 }

@@ -101,6 +101,8 @@ set sign_copy_gate [nearest_spare inv_2 [[lindex $bit15_pins 0] getInst]]
 set sign_copy [new_net a1_saturate_sign]
 connect_pin $sign_copy_gate A $complement
 connect_pin $sign_copy_gate Y $sign_copy
+# It ends on one small gate too, about 100 um away, so it keeps to met3 and below as well.
+lappend eco_low_nets [$sign_copy getName]
 foreach pin $bit15_pins {
     set load [$pin getInst]
     set load_pin [[$pin getMTerm] getName]

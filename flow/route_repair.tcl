@@ -79,11 +79,13 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # Bus clock latency
 # The delay cells at the s_axi_aclk root were matched to clk_core's mean latency on placement
-# estimates; routing moves clk_core further, so cells are added for the rest of the gap.
+# estimates; routing moves clk_core further, so cells are added for the rest of the gap. The
+# count is rounded down, since a cell takes more than the step on routed wires (three cells put
+# s_axi_aclk 0.29 ns past clk_core's mean on the 55% outline, and its latest pin past 4.0 ns).
 extract_parasitics {*}$extract_args -for_timing
 set core_latency [mean_clock_arrival clk_core slow]
 set bus_latency [mean_clock_arrival s_axi_aclk slow]
-set cells [expr {int(round(($core_latency - $bus_latency) / $clock_delay_step))}]
+set cells [expr {int(($core_latency - $bus_latency) / $clock_delay_step)}]
 puts [format "Bus clock: mean latency %.3f ns against %.3f ns, %d delay cells to add" $bus_latency $core_latency [expr {max($cells, 0)}]]
 if {$cells > 0} {
     set bus_port [[block] findBTerm s_axi_aclk]
