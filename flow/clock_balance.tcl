@@ -94,14 +94,61 @@ proc tap_arrival {tap} {
     return [get_property [get_pins [$tap getName]/[[[output_iterm $tap] getMTerm] getName]] arrival_max_rise]
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Arrival at the output of the clock gate or head buffer above a tap. Every branch has an even
+# number of inverters from there to the tap's output, so the rising edges match.
+proc tap_root_arrival {tap} {
+    set inst $tap
+    while {$inst ne "NULL"} {
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master] || [string match clock_*_head_* [$inst getName]]} {
+            return [get_property [get_pins [$inst getName]/[[[output_iterm $inst] getMTerm] getName]] arrival_max_rise]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set inst [net_driver [$input getNet]]
+    }
+    error "no clock gate or head above [$tap getName]"
+}
+
+# Delay of the balance cells right ahead of a tap
+proc balance_delay_above {tap} {
+    set delay 0.0
+    set inst [net_driver [[$tap findITerm A] getNet]]
+    while {$inst ne "NULL" && [regexp {^clock_[a-z]+_(hold|routed)} [$inst getName]]} {
+        set output [get_property [get_pins [$inst getName]/[[[output_iterm $inst] getMTerm] getName]] arrival_max_rise]
+        set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+        set delay [expr {$delay + $output - $input}]
+        set inst [net_driver [[$inst findITerm A] getNet]]
+    }
+    return $delay
+}
+
+# Longest trunk of any tap without its balance cells, the time that the slowest branch needs
+# from its root to its tap
+proc natural_trunk {taps} {
+    return [tcl::mathfunc::max {*}[lmap tap $taps { expr {[tap_arrival $tap] - [tap_root_arrival $tap] - [balance_delay_above $tap]} }]]
+}
+
 # Balance of the taps
 # The tree builder balances the loads of each tap but not the taps against each other, and a
 # tap's depth follows its load count. The skew limit leaves a window below the latest clock
 # pin, less a margin for routing, so a tap is held back only until its earliest pin lies inside
-# that window, never up to the latest tap, and never past the latest pin. Its delay cells go
-# ahead of the tap while the tap stays no later than the latest tap, and below it after that,
-# so that each level stays within the time that the deepest branch spends there. The cells of
-# an earlier round are taken out first, so that the balance can be redone on global routes.
+# that window, and never past the latest pin. Its delay cells go ahead of the tap while its
+# trunk, from the gate or head buffer to the tap, stays within the longest natural trunk, and
+# below the tap after that, so that no tap's trunk level takes longer than the slowest branch
+# needs. The cells of an earlier round are taken out first, so that the balance can be redone
+# on global routes.
 proc balance_clock_taps {estimate} {
     global clock_balance_cell clock_balance_step clock_skew_limit clock_balance_margin tap_sinks
 
@@ -135,18 +182,20 @@ proc balance_clock_taps {estimate} {
         }
     }
     set latest [tcl::mathfunc::max {*}[lmap {tap sinks} $tap_sinks { latest_arrival $sinks }]]
-    set latest_tap [tcl::mathfunc::max {*}[lmap tap [dict keys $tap_sinks] { tap_arrival $tap }]]
+    set trunk_cap [natural_trunk [dict keys $tap_sinks]]
     set floor [expr {$latest - $clock_skew_limit + $clock_balance_margin}]
+    puts [format "Clock tap balance: latest pin %.3f ns, floor %.3f ns, longest natural trunk %.3f ns" $latest $floor $trunk_cap]
 
     dict for {tap sinks} $tap_sinks {
         regexp {^clock_(.+)_tap_[0-9]+$} [$tap getName] -> domain
         lassign [inst_centre $tap] x y
         set step $clock_balance_step
+        set root [tap_root_arrival $tap]
         set earliest [earliest_arrival $sinks]
         set above 0
         set below 0
         while {$floor - $earliest > $step / 2 && [latest_arrival $sinks] + $step <= $latest && $step > 0 && $above + $below < 8} {
-            if {[tap_arrival $tap] + $step <= $latest_tap} {
+            if {[tap_arrival $tap] + $step - $root <= $trunk_cap} {
                 insert_level [list [$tap findITerm A]] $clock_balance_cell $x [expr {$y + 5.0}] clock_${domain}_hold
                 incr above
             } else {
@@ -158,8 +207,8 @@ proc balance_clock_taps {estimate} {
             set earliest [earliest_arrival $sinks]
             set step [expr {$earliest - $before}]
         }
-        puts [format "Clock tap %s: %d loads, %d balance cells above and %d below, %.3f to %.3f ns against a floor of %.3f ns" \
-            [$tap getName] [llength $sinks] $above $below $earliest [latest_arrival $sinks] $floor]
+        puts [format "Clock tap %s: %d loads, %d balance cells above and %d below, trunk %.3f ns, %.3f to %.3f ns against a floor of %.3f ns" \
+            [$tap getName] [llength $sinks] $above $below [expr {[tap_arrival $tap] - $root}] $earliest [latest_arrival $sinks] $floor]
     }
 
     # The trunk stays as built: the repairs would buffer its long wires with data cells. The

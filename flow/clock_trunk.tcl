@@ -92,14 +92,21 @@ proc iterm_location {iterm} {
     return [list [microns [lindex $place 1]] [microns [lindex $place 2]]]
 }
 
+# Input capacitance of a cell at the slow corner, whose library is read first, in pF
+proc clock_input_cap {cell} {
+    set master [[ord::get_db] findMaster $cell]
+    return [get_property [lindex [get_lib_pins */$cell/[signal_term $master INPUT]] 0] capacitance]
+}
+
 # Trunk of one clock net
 # The net's loads go to their nearest tap. The levels are then inserted from the taps upwards:
-# tap, pair, strip node and a strip driver beside the net's root. Drivers and strip nodes are
-# clock buffers, whose small inputs keep the long nets above them light, and pairs and taps
-# are inverters, so every load keeps its polarity.
+# tap, pair, strip node and a strip driver beside the net's root, all inverters, so every load
+# passes four of them and keeps its polarity. An inverter drives a millimetre of trunk wire in
+# about 0.3 ns at the slow corner, a clock buffer in about 0.55 ns, and the wire's own load
+# outweighs the inverter's larger input.
 proc build_trunk {net domain offset} {
     global taps strips root_x root_y clock_trunk_cell clock_tap_cell clock_strip_cell clock_driver_cell clock_tap_loads \
-        clock_pair_taps clock_relay_span
+        clock_pair_taps clock_node_load clock_wire_cap
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -155,31 +162,43 @@ proc build_trunk {net domain offset} {
         }
     }
     # A strip below the first is reached through the channels of the macro rows above it, the
-    # nearest to the root first. Its strip node sits in the last of those channels' columns, and
-    # the driver beside the root reaches it in one net, without relays, so every load passes the
-    # same four cells.
+    # nearest to the root first, and its strip nodes sit in the last of those channels' columns.
+    # The pairs on each side of that column share nodes, nearest first, while a node's wire
+    # along the strip and its pairs' inputs stay within the node load, so that one node drives
+    # the far end of a strip without relays.
     dict for {strip iterms} $strip_inputs {
         set way [list $root_x]
         for {set step 1} {$step <= $strip} {incr step} {
             lappend way [crossing_x [lindex $strips [expr {$step - 1}]] [lindex $strips $step] [lindex $way end]]
         }
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
-        set inputs {}
         set strip_x [expr {[lindex $way end] + $offset}]
-        foreach iterm $iterms {
-            # A strip node far from its pair drives it through relays, since one clock buffer
-            # over more than the relay span left the pair's input at 0.83 ns of slew at ss.
-            set load $iterm
-            set pair_x [lindex [iterm_location $iterm] 0]
-            set relays [expr {int(abs($pair_x - $strip_x) / $clock_relay_span)}]
-            for {set relay $relays} {$relay >= 1} {incr relay -1} {
-                set x [expr {$strip_x + ($pair_x - $strip_x) * $relay / ($relays + 1.0)}]
-                lassign [insert_level $load $clock_strip_cell $x $y clock_${domain}_relay] load output
-                lappend trunk_nets $output
+        set inputs {}
+        foreach side {west east} {
+            set members {}
+            foreach iterm $iterms {
+                set distance [expr {[lindex [iterm_location $iterm] 0] - $strip_x}]
+                if {($side eq "west") == ($distance < 0)} {
+                    lappend members [list [expr {abs($distance)}] $iterm]
+                }
             }
-            lassign [insert_level $load $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
-            lappend trunk_nets $output
-            lappend inputs $input
+            set group {}
+            foreach member [lsort -real -index 0 $members] {
+                lassign $member distance iterm
+                set load [expr {$clock_wire_cap * $distance + [clock_input_cap $clock_trunk_cell] * ([llength $group] + 1)}]
+                if {[llength $group] && $load > $clock_node_load} {
+                    lassign [insert_level $group $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
+                    lappend trunk_nets $output
+                    lappend inputs $input
+                    set group {}
+                }
+                lappend group $iterm
+            }
+            if {[llength $group]} {
+                lassign [insert_level $group $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
+                lappend trunk_nets $output
+                lappend inputs $input
+            }
         }
         lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
         lappend trunk_nets $output

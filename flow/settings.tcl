@@ -190,8 +190,8 @@ set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 
 set clock_leaf_cells [lmap cell {clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4 clkinv_8 clkinv_16} { string cat sky130_fd_sc_hd__ $cell }]
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_cell sky130_fd_sc_hd__clkinv_16
-set clock_strip_cell sky130_fd_sc_hd__clkbuf_16
-set clock_driver_cell sky130_fd_sc_hd__clkbuf_16
+set clock_strip_cell sky130_fd_sc_hd__clkinv_16
+set clock_driver_cell sky130_fd_sc_hd__clkinv_16
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
 set clock_pair_taps 2
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
@@ -206,8 +206,11 @@ set routed_balance_margin 0.15
 # the leaf level took up to 1.33 ns at the slow corner, behind root nets of 1.2 mm.
 set clock_tap_pitch 400.0
 set clock_tap_loads 400
-# Longest way along a strip from a strip node to its pair without a relay
-set clock_relay_span 1150.0
+# Load of one strip node: its wire along the strip, at the extracted trunk wire's 0.19 fF/um,
+# and its pairs' inputs. A clkinv_16 keeps 0.45 pF within about 0.55 ns and 0.5 ns of slew at
+# the slow corner.
+set clock_wire_cap 0.00019
+set clock_node_load 0.45
 set clock_strip_min 40.0
 set clock_channel_min 30.0
 set clock_trunk_detour 1.25
