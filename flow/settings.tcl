@@ -211,11 +211,11 @@ set routed_balance_margin 0.15
 set clock_tap_pitch 400.0
 set clock_tap_loads 400
 # Load of one strip node: its wire along the strip, at the extracted trunk wire's 0.19 fF/um,
-# and its pairs' inputs. At 0.45 pF the node left 0.56 ns of slew at its far pair's input and
-# that pair took 0.44 ns, so the far branch's trunk read 1.78 ns at the slow corner; 0.3 pF keeps
-# a clkinv_16 node within about 0.45 ns and 0.35 ns of slew.
+# and its pairs' inputs. A clkinv_16 keeps 0.45 pF within about 0.55 ns and 0.5 ns of slew at
+# the slow corner. At 0.3 pF the far branch took 1.86 ns of trunk against 1.78 ns, because the
+# driver took the extra nodes' inputs.
 set clock_wire_cap 0.00019
-set clock_node_load 0.30
+set clock_node_load 0.45
 set clock_strip_min 40.0
 set clock_channel_min 30.0
 set clock_trunk_detour 1.25
