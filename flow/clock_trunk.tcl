@@ -48,28 +48,6 @@ proc crossing_x {upper lower x} {
     return $x
 }
 
-# Channel of the macro row between two strips nearest to x on one side of it; a channel within
-# the minimum channel width of x serves both sides.
-proc side_crossing {upper lower x side} {
-    global rows channels clock_channel_min
-    foreach {bottom top} $rows {
-        if {$bottom >= [lindex $lower 1] && $top <= [lindex $upper 0]} {
-            set candidates {}
-            foreach centre [dict get $channels $bottom] {
-                set along [expr {$centre - $x}]
-                if {abs($along) < $clock_channel_min || ($side eq "west") == ($along < 0)} {
-                    lappend candidates [list $centre [expr {abs($along)}]]
-                }
-            }
-            if {![llength $candidates]} {
-                return [crossing_x $upper $lower $x]
-            }
-            return [lindex [lsort -real -index 1 $candidates] 0 0]
-        }
-    }
-    return $x
-}
-
 # Logic strips
 # A strip is the height between two macro rows, or between a row and the core edge, less the
 # keep-outs. Strips run the full core width, and the middle row's ends fall to the nearer strip.
@@ -184,31 +162,24 @@ proc build_trunk {net domain offset} {
         }
     }
     # A strip below the first is reached through the channels of the macro rows above it, the
-    # nearest to the root first. In the last row each side of the strip takes the nearest channel
-    # on its own side of the way, and its strip nodes sit in that channel's column, each with a
-    # driver of its own. One column for a whole strip left the far pairs 1.6 mm along the strip
-    # from their node, the slowest branch of the tree. The pairs on each side share nodes,
-    # nearest first, while a node's wire along the strip and its pairs' inputs stay within the
-    # node load, so that one node drives the far end of a side without relays.
+    # nearest to the root first, and its strip nodes sit in the last of those channels' columns.
+    # The pairs on each side of that column share nodes, nearest first, while a node's wire
+    # along the strip and its pairs' inputs stay within the node load, so that one node drives
+    # the far end of a strip without relays.
     dict for {strip iterms} $strip_inputs {
         set way [list $root_x]
-        for {set step 1} {$step < $strip} {incr step} {
+        for {set step 1} {$step <= $strip} {incr step} {
             lappend way [crossing_x [lindex $strips [expr {$step - 1}]] [lindex $strips $step] [lindex $way end]]
         }
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
-        set way_x [lindex $way end]
-        set columns {}
+        set strip_x [expr {[lindex $way end] + $offset}]
+        set inputs {}
         foreach side {west east} {
-            set column $way_x
-            if {$strip > 0} {
-                set column [side_crossing [lindex $strips [expr {$strip - 1}]] [lindex $strips $strip] $way_x $side]
-            }
-            set strip_x [expr {$column + $offset}]
             set members {}
             foreach iterm $iterms {
-                set along [expr {[lindex [iterm_location $iterm] 0] - $way_x}]
-                if {($side eq "west") == ($along < 0)} {
-                    lappend members [list [expr {abs([lindex [iterm_location $iterm] 0] - $strip_x)}] $iterm]
+                set distance [expr {[lindex [iterm_location $iterm] 0] - $strip_x}]
+                if {($side eq "west") == ($distance < 0)} {
+                    lappend members [list [expr {abs($distance)}] $iterm]
                 }
             }
             set group {}
@@ -218,7 +189,7 @@ proc build_trunk {net domain offset} {
                 if {[llength $group] && $load > $clock_node_load} {
                     lassign [insert_level $group $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
                     lappend trunk_nets $output
-                    dict lappend columns $column $input
+                    lappend inputs $input
                     set group {}
                 }
                 lappend group $iterm
@@ -226,13 +197,11 @@ proc build_trunk {net domain offset} {
             if {[llength $group]} {
                 lassign [insert_level $group $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
                 lappend trunk_nets $output
-                dict lappend columns $column $input
+                lappend inputs $input
             }
         }
-        dict for {column inputs} $columns {
-            lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
-            lappend trunk_nets $output
-        }
+        lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
+        lappend trunk_nets $output
     }
     return [list $tap_nets $trunk_nets]
 }

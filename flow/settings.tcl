@@ -196,10 +196,6 @@ set clock_head_cell sky130_fd_sc_hd__clkbuf_16
 set clock_pair_taps 2
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.25
-# Share of the trunk budget kept free of balance cells ahead of the taps for the routed balance,
-# which puts a clock buffer (0.32 to 0.36 ns at the slow corner) ahead of a tap that routing
-# made early
-set clock_trunk_reserve 0.35
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
 # the routed wires
 set clock_balance_margin 0.25
@@ -212,8 +208,7 @@ set clock_tap_pitch 400.0
 set clock_tap_loads 400
 # Load of one strip node: its wire along the strip, at the extracted trunk wire's 0.19 fF/um,
 # and its pairs' inputs. A clkinv_16 keeps 0.45 pF within about 0.55 ns and 0.5 ns of slew at
-# the slow corner. At 0.3 pF the far branch took 1.86 ns of trunk against 1.78 ns, because the
-# driver took the extra nodes' inputs.
+# the slow corner.
 set clock_wire_cap 0.00019
 set clock_node_load 0.45
 set clock_strip_min 40.0
