@@ -177,7 +177,9 @@ set clock_cluster_size 24
 set clock_cluster_diameter 100
 
 # Level budgets at the slow corner: clock pin to the gates' outputs, gates to the taps, taps to
-# the clock pins. The levels are told apart by the names of the head and tap cells.
+# the clock pins, derived for the 55% outline from the farthest tap's way, the trunk inverters'
+# stage delay and the largest tap's leaf tree (specification, Clock level budget). The levels
+# are told apart by the names of the head and tap cells.
 set clock_level_budget {gate 0.8 trunk 1.6 leaf 1.2}
 set clock_head_name clock_*_head_*
 set clock_tap_name clock_*_tap_*
