@@ -199,8 +199,11 @@ set clock_pair_taps 2
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.25
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
-# the routed wires
-set clock_balance_margin 0.25
+# the routed wires. The estimates on global routes read the far branches about 0.26 ns later
+# than their extracted wires, so a margin of 0.25 ns padded the near taps past the far branch
+# once routed (latest pin 3.247 ns, far branch 3.12 ns at ss); the routed balance adds cells
+# to a tap that routing leaves early.
+set clock_balance_margin 0.10
 # On the extracted wires of the routed stage the window is wider, for what repair and the other
 # corners add.
 set routed_balance_margin 0.15
