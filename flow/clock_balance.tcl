@@ -145,16 +145,12 @@ proc natural_trunk {taps} {
 # tap's depth follows its load count. The skew limit leaves a window below the latest clock
 # pin, less a margin for routing, so a tap is held back only until its earliest pin lies inside
 # that window, and never past the latest pin. Its delay cells go ahead of the tap while its
-# trunk, from the gate or head buffer to the tap, stays within the longest natural trunk and
-# within the trunk budget less the reserve for the routed balance, and below the tap after
-# that while the leaf level stays within its budget, so that no tap's trunk level takes longer
-# than the slowest branch needs. Where neither level has room, the cell goes to the one with
-# less overrun. The estimates on global routes read the far branches up to 0.26 ns slower than
-# their extracted wires, so the natural trunk alone let the padding past the budget. The cells
-# of an earlier round are taken out first, so that the balance can be redone on global routes.
+# trunk, from the gate or head buffer to the tap, stays within the longest natural trunk, and
+# below the tap after that, so that no tap's trunk level takes longer than the slowest branch
+# needs. The cells of an earlier round are taken out first, so that the balance can be redone
+# on global routes.
 proc balance_clock_taps {estimate} {
-    global clock_balance_cell clock_balance_step clock_skew_limit clock_balance_margin tap_sinks clock_level_budget \
-        clock_trunk_reserve
+    global clock_balance_cell clock_balance_step clock_skew_limit clock_balance_margin tap_sinks
 
     foreach inst [[block] getInsts] {
         if {[string match clock_* [$inst getName]]} {
@@ -186,12 +182,9 @@ proc balance_clock_taps {estimate} {
         }
     }
     set latest [tcl::mathfunc::max {*}[lmap {tap sinks} $tap_sinks { latest_arrival $sinks }]]
-    set natural [natural_trunk [dict keys $tap_sinks]]
-    set trunk_cap [expr {min($natural, [dict get $clock_level_budget trunk] - $clock_trunk_reserve)}]
-    set leaf_cap [dict get $clock_level_budget leaf]
+    set trunk_cap [natural_trunk [dict keys $tap_sinks]]
     set floor [expr {$latest - $clock_skew_limit + $clock_balance_margin}]
-    puts [format "Clock tap balance: latest pin %.3f ns, floor %.3f ns, longest natural trunk %.3f ns, cells ahead of a tap up to a trunk of %.3f ns" \
-        $latest $floor $natural $trunk_cap]
+    puts [format "Clock tap balance: latest pin %.3f ns, floor %.3f ns, longest natural trunk %.3f ns" $latest $floor $trunk_cap]
 
     dict for {tap sinks} $tap_sinks {
         regexp {^clock_(.+)_tap_[0-9]+$} [$tap getName] -> domain
@@ -202,9 +195,7 @@ proc balance_clock_taps {estimate} {
         set above 0
         set below 0
         while {$floor - $earliest > $step / 2 && [latest_arrival $sinks] + $step <= $latest && $step > 0 && $above + $below < 8} {
-            set trunk_room [expr {$trunk_cap - ([tap_arrival $tap] + $step - $root)}]
-            set leaf_room [expr {$leaf_cap - ([latest_arrival $sinks] + $step - [tap_arrival $tap])}]
-            if {$trunk_room >= 0 || ($leaf_room < 0 && $trunk_room >= $leaf_room)} {
+            if {[tap_arrival $tap] + $step - $root <= $trunk_cap} {
                 insert_level [list [$tap findITerm A]] $clock_balance_cell $x [expr {$y + 5.0}] clock_${domain}_hold
                 incr above
             } else {

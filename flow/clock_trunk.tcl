@@ -48,28 +48,6 @@ proc crossing_x {upper lower x} {
     return $x
 }
 
-# Channel of the macro row between two strips nearest to x on one side of it; a channel within
-# the minimum channel width of x serves both sides.
-proc side_crossing {upper lower x side} {
-    global rows channels clock_channel_min
-    foreach {bottom top} $rows {
-        if {$bottom >= [lindex $lower 1] && $top <= [lindex $upper 0]} {
-            set candidates {}
-            foreach centre [dict get $channels $bottom] {
-                set along [expr {$centre - $x}]
-                if {abs($along) < $clock_channel_min || ($side eq "west") == ($along < 0)} {
-                    lappend candidates [list $centre [expr {abs($along)}]]
-                }
-            }
-            if {![llength $candidates]} {
-                return [crossing_x $upper $lower $x]
-            }
-            return [lindex [lsort -real -index 1 $candidates] 0 0]
-        }
-    }
-    return $x
-}
-
 # Logic strips
 # A strip is the height between two macro rows, or between a row and the core edge, less the
 # keep-outs. Strips run the full core width, and the middle row's ends fall to the nearer strip.
@@ -169,14 +147,9 @@ proc build_trunk {net domain offset} {
         }
     }
     # Neighbouring taps of a strip share one pair inverter, so that no pair net spans more than
-    # a few taps. A strip behind two macro rows has no pairs: its strip nodes drive the taps, and
-    # a relay in the strip above each node's column keeps four inverters on every branch.
+    # a few taps.
     set strip_inputs {}
     dict for {strip entries} $strip_taps {
-        if {$strip >= 2} {
-            dict set strip_inputs $strip [lmap entry $entries { lindex $entry 1 }]
-            continue
-        }
         set sorted [lsort -real -index 0 $entries]
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
         for {set first 0} {$first < [llength $sorted]} {incr first $clock_pair_taps} {
@@ -189,43 +162,34 @@ proc build_trunk {net domain offset} {
         }
     }
     # A strip below the first is reached through the channels of the macro rows above it, the
-    # nearest to the root first. In the last row each side of the strip takes the nearest channel
-    # on its own side of the way, and its strip nodes sit in that channel's column. The inputs on
-    # each side share nodes, nearest first, while a node's wire along the strip and its inputs
-    # stay within the node load, so that one node drives the far end of a side. A node column of
-    # a strip behind two rows gets its relay in the strip above, and the relays share the
-    # strip's driver: with one column for the whole far strip, its far pairs lay 1.6 mm from
-    # their node, the slowest branch of the tree (1.78 ns at the slow corner), and a driver for
-    # each column loaded the south gate to 0.85 ns.
+    # nearest to the root first, and its strip nodes sit in the last of those channels' columns.
+    # The pairs on each side of that column share nodes, nearest first, while a node's wire
+    # along the strip and its pairs' inputs stay within the node load, so that one node drives
+    # the far end of a strip without relays.
     dict for {strip iterms} $strip_inputs {
         set way [list $root_x]
-        for {set step 1} {$step < $strip} {incr step} {
+        for {set step 1} {$step <= $strip} {incr step} {
             lappend way [crossing_x [lindex $strips [expr {$step - 1}]] [lindex $strips $step] [lindex $way end]]
         }
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
-        set way_x [lindex $way end]
-        set columns {}
+        set strip_x [expr {[lindex $way end] + $offset}]
+        set inputs {}
         foreach side {west east} {
-            set column $way_x
-            if {$strip > 0} {
-                set column [side_crossing [lindex $strips [expr {$strip - 1}]] [lindex $strips $strip] $way_x $side]
-            }
-            set strip_x [expr {$column + $offset}]
             set members {}
             foreach iterm $iterms {
-                set along [expr {[lindex [iterm_location $iterm] 0] - $way_x}]
-                if {($side eq "west") == ($along < 0)} {
-                    lappend members [list [expr {abs([lindex [iterm_location $iterm] 0] - $strip_x)}] $iterm]
+                set distance [expr {[lindex [iterm_location $iterm] 0] - $strip_x}]
+                if {($side eq "west") == ($distance < 0)} {
+                    lappend members [list [expr {abs($distance)}] $iterm]
                 }
             }
             set group {}
             foreach member [lsort -real -index 0 $members] {
                 lassign $member distance iterm
-                set load [expr {$clock_wire_cap * $distance + [clock_input_cap [[[$iterm getInst] getMaster] getName]] * ([llength $group] + 1)}]
+                set load [expr {$clock_wire_cap * $distance + [clock_input_cap $clock_trunk_cell] * ([llength $group] + 1)}]
                 if {[llength $group] && $load > $clock_node_load} {
                     lassign [insert_level $group $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
                     lappend trunk_nets $output
-                    dict lappend columns $column $input
+                    lappend inputs $input
                     set group {}
                 }
                 lappend group $iterm
@@ -233,18 +197,7 @@ proc build_trunk {net domain offset} {
             if {[llength $group]} {
                 lassign [insert_level $group $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
                 lappend trunk_nets $output
-                dict lappend columns $column $input
-            }
-        }
-        set inputs {}
-        dict for {column nodes} $columns {
-            if {$strip >= 2} {
-                set above [lindex [lsearch -inline -index 0 $taps [expr {$strip - 1}]] 3]
-                lassign [insert_level $nodes $clock_strip_cell [expr {$column + $offset}] $above clock_${domain}_relay] input output
-                lappend trunk_nets $output
                 lappend inputs $input
-            } else {
-                lappend inputs {*}$nodes
             }
         }
         lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output

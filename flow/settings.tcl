@@ -198,16 +198,9 @@ set clock_head_cell sky130_fd_sc_hd__clkbuf_16
 set clock_pair_taps 2
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.25
-# Share of the trunk budget kept free of balance cells ahead of the taps for the routed balance,
-# which puts a clock buffer (0.32 to 0.36 ns at the slow corner) ahead of a tap that routing
-# made early
-set clock_trunk_reserve 0.35
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
-# the routed wires. The estimates on global routes read the far branches about 0.26 ns later
-# than their extracted wires, so a margin of 0.25 ns padded the near taps past the far branch
-# once routed (latest pin 3.247 ns, far branch 3.12 ns at ss); the routed balance adds cells
-# to a tap that routing leaves early.
-set clock_balance_margin 0.10
+# the routed wires
+set clock_balance_margin 0.25
 # On the extracted wires of the routed stage the window is wider, for what repair and the other
 # corners add.
 set routed_balance_margin 0.15
