@@ -18,14 +18,14 @@ centred at x = 53, 616, 1,178, 1,741, 2,304 and 2,867 um. The taps lie at
 y = 1,914 um (north strip), 1,231 um (strip 1) and 520 um (strip 2), seven to a
 strip and 414 um apart, and a tap of more than 400 loads is split by position.
 
-================================  ==========  ==========================
-tap                               position    way from the root (um)
-================================  ==========  ==========================
-north strip, east end             2,570 1,915   about 1,130
-strip 1, west end                 46 1,231      about 2,080
-strip 2, west end                 73 520        2,765 shortest, 3,325 built
-strip 2, east end                 2,816 520     2,730 shortest and built
-================================  ==========  ==========================
+=====================  ==============  ==========================
+tap                    position (um)   way from the root (um)
+=====================  ==============  ==========================
+north strip, east end  2,570 1,915     about 1,130
+strip 1, west end      46 1,231        about 2,080
+strip 2, west end      73 520          2,765 shortest, 3,325 built
+strip 2, east end      2,816 520       2,730 shortest and built
+=====================  ==============  ==========================
 
 The farthest taps are the ends of strip 2. The shortest way to the west end
 runs down the middle channel of the north row and through any opening of the
@@ -54,7 +54,7 @@ buffer in about 0.53 ns. The buffer's small input (7.5 fF against 38 fF) does
 not pay for its intrinsic delay, because the wire's own load is 190 fF per
 millimetre. The first run's trunk to the strip 2 west end used clock buffers
 for its driver, strip node and relay and took 2.40 to 2.45 ns of trunk at ss
-before any balance cell, about 0.1 ns more than the same tables give
+before any balance cell, 0.13 to 0.18 ns more than the same tables give
 (2.27 ns).
 
 The trunk is therefore built of inverters: driver, strip node, pair and tap,
@@ -146,8 +146,25 @@ The trunk level of 2.194 ns is not the far branch but a north strip tap
 ahead of it. On global routes the estimates read the far branch's natural
 trunk at 2.036 ns, 0.26 ns over its extracted value, and the balance capped
 the cells ahead of the taps there. The routed balance then puts its own cells
-ahead of a tap. Holding the cells ahead of a tap to the trunk budget less one
-routed balance cell moved the padding below the taps, where the leaf level
-reached 1.417 ns (commit 55415ef), and a channel column for each side of
-strip 2 with its own driver took the far branch to 1.71 ns but the south gate
-to 0.852 ns (commit c66f5ee). Neither was kept.
+ahead of a tap. Three further arrangements were routed and not kept:
+
+==========  ==================================================  =======  =======  =======  ==========
+commit      change                                              gate     trunk    leaf     latest pin
+==========  ==================================================  =======  =======  =======  ==========
+55415ef     strip nodes up to 0.3 pF, cells ahead of a tap      0.709    1.882    1.417    3.199
+            within the trunk budget less one routed cell
+c66f5ee     a channel column and a driver for each side of      0.852    1.832    1.396    3.334
+            strip 2, cells below a tap within the leaf budget
+3d7e115     strip 2 nodes drive the taps, relays in strip 1,    0.711    1.871    1.325    3.233
+            balance margin 0.1 ns
+==========  ==================================================  =======  =======  =======  ==========
+
+Lighter strip nodes loaded the driver with more node inputs, and the far
+branch rose to 1.86 ns. A column for each side brought the strip 2 west branch
+to 1.56 ns, but the south gate then drove two inverter inputs and its level
+reached 0.852 ns. Without pairs, each strip 2 node drove several taps over up
+to a millimetre, and the taps took 0.34 to 0.47 ns behind 0.58 ns of input
+slew. That layout also failed setup at ss by 0.829 ns in the south cluster,
+which was not traced. In every arrangement the four-inverter branch to the far
+strip took 1.56 to 1.86 ns on the routed wires, so no arrangement tried meets
+the 1.6 ns trunk budget at ss with room to spare.
