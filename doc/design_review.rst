@@ -824,3 +824,104 @@ edge  m_clean_tready  enable from the     output register after the edge,     ou
        output was ready from their close (bench at 7acccbc). The projection unit
        bench measures 16 in its 20 runs with the output ready and in the 2 on
        A1's RTL (unit runs at 7acccbc).
+
+The 55% outline
+===============
+
+The outline moves to the 55% point of the four-lane RTL, which lands on the
+specification's die area goal: 2,921.46 x 1,947.52 um. The middle row is
+turned MX, ordered VARMEAN, MODE0, MODE1, MODE2 and FRAME, with six equal
+openings of 82.8 um, and ingest and the projection stand at the ends of the
+strip north of it instead of in the row's ends. The crossing list is 497 nets
+against 813 at half of the openings' tracks (*Akikiki-CMD specification*,
+Floorplan, Arrangement).
+
+The change was reviewed against the requirements, the plan and the
+specification's Floorplan section by working these cases: area, pins and row
+heights against the outline, each opening's and channel's capacity against
+the crossing list, east-to-west track demand in the strips, paths across the
+new distances (ingest to FRAME's port 0, the mask selects, the fit stream),
+the clock plan against the new distances, and the spares and A1's provisions.
+These held: the die area and aspect, the pins on their sides within the
+strips, the middle row's 813 nets against 497, the north COV row's 267
+against 162, the paths on paper (the projection's mask select round trip,
+about 5 mm, is the longest and leaves about 1.9 ns), the spare share and A1's
+reserves. The rows below give what fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run and its result
+   * - O1
+     - The clock budget was derived on a layout with the earlier middle-row
+       order, and the one run with the final order (run 8 of *Outline at 55%,
+       rearranged*) reads clk_core 3.381 to 3.935 ns but s_axi_aclk 4.079 to
+       4.156 ns, 0.775 ns between the two synchronous clocks, 8 clock pins at
+       0.760 ns of slew against 0.75 ns, and the trunk and leaf levels over
+       their budgets. The MX row also puts the five middle banks' clk1 pins
+       and port-1 read registers into the far strip.
+     - serious
+     - The inverter trunk is built on the final order, and s_axi_aclk's
+       routed delay cells are rounded down, since one cell takes more than
+       the 0.3 ns step on routed wires. The trunk and leaf rows at ss stay a
+       listed miss with their figures.
+     - Run 9: clk_core 2.871 to 3.349 ns, skew 0.478 ns, s_axi_aclk 3.123 to
+       3.191 ns, worst clock slew 0.638 ns, tt and ff levels pass; at ss the
+       trunk level is 2.272 ns and the leaf 1.272 ns (``make
+       check_clock_tree``, pending row clock_tree).
+   * - O2
+     - The openings' capacities leave out the bank pins that face them: with
+       the row turned MX each bank's west edge carries port 0's address, chip
+       select and write enable 128 to 171 um below the row's top, and its east
+       edge port 1's chip select, about 13 routes a channel from the north
+       mouth. A channel filled to 121 crossings and 12 repair crossings then
+       holds 146 routes in its upper part, 54% of its tracks. The list also
+       counts about 35 port-1 address nets whose pins lie near the top, and
+       leaves out about 30 scan hops and the scan enable relays.
+     - minor
+     - The specification states the side-pin routes and the list's two
+       errors. The check counts the crossings and the free width only, so a
+       channel's upper part is not judged on its own.
+     - Global routing of run 9 has no edge short of free tracks and detailed
+       routing no violation. No bad input covers the side pins.
+   * - O3
+     - East-to-west demand north of the middle row was derived only for the
+       earlier order: 1,115 nets across x = 1,200 um, about 890 once the
+       masks' select logic moved, against the 650 met3 tracks quoted.
+     - minor
+     - The specification counts met1 and met3 with the router's adjustments,
+       about 1,210 tracks, 74% used.
+     - Global routing of runs 8 and 9, 16% of the die over the adjusted
+       capacity and no edge short of free tracks.
+   * - O4
+     - The specification contradicted the change: the diagram's bank order,
+       ingest beside FRAME's port 0 (now 2.2 mm away), the north strip's
+       60 um against 65.9 um, the placed share, the sequencer beside port 1,
+       the spare section's grid and stacks, and the scan enable tree's
+       channels and sections.
+     - minor
+     - Each statement is corrected in the specification.
+     - None; documents are not tested.
+   * - O5
+     - The pending list still described the frozen outline (its die area
+       rows and utilization) and the release's clock figures.
+     - minor
+     - The die area rows and the utilization row go with the outline, and
+       the clock row gives run 9's figures.
+     - ``signoff run --only lock,design,bench`` in CI, and the release's
+       whole sign-off.
+   * - O6
+     - The spare reaches do not say how distance is measured. At a 110 um
+       pitch the worst point lies 75.8 um from a spare gate in a straight
+       line but 107.2 um along a route, and 148.8 um and 210.5 um from a
+       spare flop.
+     - minor
+     - The specification states the straight line between cell centres, the
+       measure of the spare check; A1's routes are judged by its own route
+       and timing checks.
+     - ``make check_spares`` on run 9's layout passes both reaches.

@@ -626,7 +626,7 @@ Arrangement
    |  north strip: register file, clock entry, gates, chain ends      |
    |  COV0          COV1          COV2          COV3        R0        |
    |  ingest | north cluster, sequencer, normalizer | projection      |
-   |  end  VARMEAN  ch  FRAME  ch  MODE0  ch  MODE1  ch  MODE2  end   |  MX
+   |  end  VARMEAN  ch  MODE0  ch  MODE1  ch  MODE2  ch  FRAME  end   |  MX
    |  south cluster                                                   |
    |  COV4          COV5          COV6          COV7        MX        |
    +-----------------------------------------------------------------+
@@ -642,12 +642,14 @@ The middle row is turned MX, so that port 0 of its banks faces the strip
 north of it, where the sequencer writes Y, the normalizer writes its modes,
 ingest writes means and frames and the projection reads the modes. Only the
 port-1 reads cross it. Ingest and the projection stand at the west and east
-ends of that strip, beside their pins and their banks' port 0, and not in the
-row's ends. That costs the 17 nets of ingest's mean reads on VARMEAN's port 1
-and the 41 nets of the projection's frame reads on FRAME's port 1, but it
-leaves both ends of the row free, and each end carries as many nets as a
-channel. The row's six openings share the 498.6 um that its banks leave
-equally, 82.80 um each (the east end 84.64 um).
+ends of that strip, beside their pins, and not in the row's ends. That costs
+the 17 nets of ingest's mean reads on VARMEAN's port 1 and the 41 nets of the
+projection's frame reads on FRAME's port 1, but it leaves both ends of the row
+free, and each end carries as many nets as a channel. The mode banks, which
+feed all four lanes, stand in the middle of the row, VARMEAN beside ingest and
+FRAME beside the projection, so ingest's frame writes (46 nets) run the length
+of the strip to FRAME's port 0. The row's six openings share the 498.6 um that
+its banks leave equally, 82.80 um each (the east end 84.64 um).
 
 The crossing list comes from the RTL's top level (``make crossing_list``):
 every bit of a top-level net whose ends lie on both sides of the row, with
@@ -681,6 +683,18 @@ fills each opening to 45% of its tracks (121 nets), and the later repairs
 make 4 to 12 crossings of their own through each opening, which the
 floorplan check counts against its 50%.
 
+The list is conservative in one way and leaves out two things. It counts
+every port-1 address of the middle banks as a crossing, although most of
+those pins lie on the banks' east edges within about 80 um of the row's top,
+reached from the north mouth without crossing (about 35 nets). It leaves out
+the scan chains (about 30 hops north to south and back) and the scan enable
+relays, which the layouts' counts include. And a channel also carries the
+neighbouring banks' side pins that face it: port 0's address, chip select and
+write enable on a bank's west edge, 128 to 171 um below the row's top, and
+port 1's chip select on its east edge, about 13 routes a channel from the
+north mouth that cross nothing. At 121 crossings and 13 side-pin routes a
+channel holds 134 nets in its upper part, on the 50% share.
+
 The north COV row's three channels are 54.74 um wide, all of it keep-out, so
 they carry 89 nets each at the same share, 267 in all. Only the register
 file, the clock entry, the gates and the chain ends stand north of that row:
@@ -691,18 +705,24 @@ global placement ends, so that no lane or normalizer logic settles in the
 north strip (run A of *Outline at four lanes* counted 1,047 nets there).
 
 East to west, the strip north of the middle row holds 406 um of rows and its
-keep-outs, about 650 met3 tracks. Ingest's received-tone masks (256 nets)
+keep-outs, about 650 met3 tracks and 1,310 met1 tracks; with the router's
+adjustments (met1 0.5, met3 0.15) about 1,210 of them carry wires. Ingest's received-tone masks (256 nets)
 are read 16 bits at a time by the sequencer and one bit at a time by the
 projection. Placed with their readers, the select logic drew all 256 nets
 across the strip, a fifth of the 1,115 nets that crossed its middle at
 x = 1,200 um, and global routing showed 22% of the die over capacity. The
 select logic now stands with ingest (``strip_bus_sources``), and only the
-selects and the chosen bits cross.
+selects and the chosen bits cross, which leaves about 890 nets at that cut,
+74% of the adjusted tracks. The longest path between the regions is now the
+projection's mask select: its tone index runs to ingest at the west end and
+the chosen bit back, about 5 mm, which repeaters every 550 um carry in about
+7.6 ns of the cycle.
 
 The rows between the COV rows are shared in the ratio of the strips' cell
 area: 406.0 um north of the middle row (north cluster, sequencer,
 normalizer, ingest and the projection, about 709,000 um2) and 142.1 um south
-of it (the south cluster, about 237,000 um2). The north strip is 60 um.
+of it (the south cluster, about 237,000 um2). The north strip is 60 um in the
+settings and 65.9 um above the COV row once that row is put on the 6.9 um grid.
 
 Size
 ----
@@ -742,7 +762,7 @@ middle row openings                            82.80 um (east end 84.64 um)
 north strip                                    65.9 um above the COV row
 rows north of the middle row                   406.0 um
 rows south of the middle row                   142.1 um
-placed cells and taps                          66.1% of the free area
+placed cells and taps                          66.6% of the free area
 =============================================  ============================
 
 Each covariance row is four 683.1 um macros placed from core edge to core
@@ -766,7 +786,7 @@ The 144 north pins (108 bus, 2 clock and reset, 34 scan) sit over the north
 strip, and the 26 phase input pins (west edge) and 34 output pins (east
 edge) are centred on the strip north of the middle row, beside ingest and the
 projection. The scripts place macros by query from the data flow. The placed
-cells fill 66.1% of the free area after the scan swap, the spare cells and
+cells fill 66.6% of the free area after the scan swap, the spare cells and
 repair, under the 68% at which the floorplan check fails.
 
 Long nets and crossings
@@ -850,7 +870,7 @@ control of COV0 to COV3, ``u_south`` lanes 2 and 3 and COV4 to COV7. A cluster
 also holds its lanes' dither generators and the first two levels of the
 reduction, so only its 34-bit partial sum leaves it. The sequencer keeps the
 schedule (counters, tile and sub-pass state), the variance updates and the
-last reduction level in one place, beside the mode banks' port 1, and sends
+last reduction level in one place, beside the mode banks' port 0, and sends
 both clusters one registered command word a cycle:
 
 ==========  =====  ==============================================================
@@ -1076,6 +1096,181 @@ routes, so the gain does not hold. The project's equivalence job left the
 copies undecided after its hour, so the flow does not carry them; the trial
 scripts stay in the history of that record's commits.
 
+Level budget at the 55% outline
+-------------------------------
+
+On the 55% outline the trunk is built of inverters (``flow/clock_trunk.tcl``
+since commit 2943b8c), and the budget below is derived for it.
+
+
+The level budget follows from three figures of the outline: how far the
+farthest tap lies from the clock entry, what a trunk stage costs at the slow
+corner (ss, 1.60 V, 100 C) for the wire that it drives, and how deep the leaf
+tree under the largest tap is. The sum of the three levels must stay under the
+specification's 4.0 ns insertion limit with room for the routed wires and for
+sign-off's own reading of the clock.
+
+On the 55% outline (die 2,921.46 x 1,947.52 um, core inset 12 um) clk_core
+enters at x = 1,460.7 um on the north edge, and the gates, the head buffer and
+the strip drivers stand about 40 um below the core edge. The north COV row
+(y = 1,454 to 1,871 um) leaves three channels of 54.74 to 55.2 um, centred at
+x = 722, 1,460 and 2,199 um, so the trunk drops into strip 1 straight below the
+pin. The middle row (y = 611 to 1,008 um) leaves six openings of 82.8 um,
+centred at x = 53, 616, 1,178, 1,741, 2,304 and 2,867 um. The taps lie at
+y = 1,914 um (north strip), 1,231 um (strip 1) and 520 um (strip 2), seven to a
+strip and 414 um apart, and a tap of more than 400 loads is split by position.
+
+=====================  ==============  ==========================
+tap                    position (um)   way from the root (um)
+=====================  ==============  ==========================
+north strip, east end  2,570 1,915     about 1,130
+strip 1, west end      46 1,231        about 2,080
+strip 2, west end      73 520          2,765 shortest, 3,325 built
+strip 2, east end      2,816 520       2,730 shortest and built
+=====================  ==============  ==========================
+
+The farthest taps are the ends of strip 2. The shortest way to the west end
+runs down the middle channel of the north row and through any opening of the
+middle row west of the pin (2.77 mm). The trunk takes the opening nearest the
+pin (x = 1,741 um) for the whole strip, so its west end is reached over
+1.66 mm from the root to that column and 1.67 mm along the strip.
+
+A trunk stage is one cell driving one net of trunk wire (met3 and met4, 1.5
+times the width, twice the spacing). The extracted trunk nets of the first run
+on this outline carry about 0.19 fF/um. From the kit's ss tables, with each
+cell's output slew fed to the next, a clkinv_16 and a clkbuf_16 take the
+following for one stage, including the next cell's input.
+
+===========  ==========================  ==========================
+wire (um)    clkinv_16 (ns, slew)        clkbuf_16 (ns, slew)
+===========  ==========================  ==========================
+500          0.21, 0.16                  0.39, 0.18
+900          0.31, 0.23                  0.51, 0.29
+1,100        0.36, 0.28                  0.58, 0.35
+1,400        0.44, 0.35                  0.68, 0.43
+1,700        0.53, 0.41                  0.79, 0.52
+===========  ==========================  ==========================
+
+So an inverter drives a millimetre of trunk in about 0.33 ns and a clock
+buffer in about 0.53 ns. The buffer's small input (7.5 fF against 38 fF) does
+not pay for its intrinsic delay, because the wire's own load is 190 fF per
+millimetre. The first run's trunk to the strip 2 west end used clock buffers
+for its driver, strip node and relay and took 2.40 to 2.45 ns of trunk at ss
+before any balance cell, 0.13 to 0.18 ns more than the same tables give
+(2.27 ns).
+
+The trunk is therefore built of inverters: driver, strip node, pair and tap,
+four a branch, so every clock pin keeps its polarity. A strip node drives the
+pairs on one side of its column up to 0.45 pF of wire and pair inputs, which
+keeps it within about 0.55 ns and 0.5 ns of slew at ss without relays. For the
+strip 2 west end the tables give:
+
+==========  =========  ===========================================  ==========
+stage       cell       load                                         ss (ns)
+==========  =========  ===========================================  ==========
+driver      clkinv_16  1.66 mm and three node inputs, 0.44 pF       0.43
+strip node  clkinv_16  1.6 mm and its pairs, 0.45 pF                0.58
+pair        clkinv_16  150 um and two taps, 0.11 pF                 0.31
+tap         clkinv_16  leaf root, 0.08 pF                           0.17
+trunk                                                               1.49
+==========  =========  ===========================================  ==========
+
+The gate level is the port net (0.19 ns at the gates' clock pins in the first
+run) and an sdlclkp_4 into one driver input and its short wire (0.06 pF,
+0.50 ns), or the head clkbuf_16 into three driver inputs (0.42 ns): about
+0.7 ns. The largest taps hold 360 to 395 loads. Under such a tap the tree
+builder makes clusters of 24 and two levels above them (an inverter root into
+eight clock buffers, each into two or three leaves), about 0.7 ns at ss from
+the tables, and the first run read 0.64 to 1.12 ns for these taps once routed.
+
+The budget at ss is set from these figures with about 0.1 ns over each for the
+routed wires:
+
+=========  ===========  ==============================================
+level      budget (ns)  derivation
+=========  ===========  ==============================================
+gate       0.8          port 0.19 and sdlclkp_4 into one driver 0.50
+trunk      1.6          four inverter stages to the strip 2 west end, 1.49
+leaf       1.2          largest tap of about 390 loads, 1.12 routed
+sum        3.6          0.4 ns under the 4.0 ns insertion limit
+=========  ===========  ==============================================
+
+The budgets keep the values set before this outline, which now have a
+derivation. The balance pads the taps with shorter branches. Its cells go ahead
+of a tap only while that tap's trunk stays within the longest natural trunk,
+and below the tap after that, so that the padding of a tap with a shallow leaf
+tree falls into its leaf level. The latest pin is then the slowest branch
+itself, about 0.2 + 0.5 + 1.5 + 1.1 = 3.3 ns at ss, and every other pin only
+has to lie within the 0.6 ns skew limit below it.
+
+Measured trunk
+^^^^^^^^^^^^^^
+
+The inverter trunk (commit 2943b8c) was routed on the outline's placement and
+checked with ``make check_clock_tree`` and ``make clock_tap_table`` at ss. The
+table's branches without their balance cells run from 0.750 to 1.781 ns,
+against 0.919 to 2.446 ns for the clock-buffer trunk of the outline's first
+run (commit cb62f9a). The strip 2 west branch reads:
+
+===========  ==================  ==============
+stage        tables (ns)         routed (ns)
+===========  ==================  ==============
+driver       0.43                0.39
+strip node   0.58                0.69
+pair         0.31                0.44
+tap          0.17                0.26
+trunk        1.49                1.78
+===========  ==================  ==============
+
+The strip node's 1.6 mm net reads slower than the tables give for its load,
+and it leaves 0.56 ns of slew at the far pair's input, which slows the pair and
+the tap. So the far branch alone takes 1.78 ns of trunk, 0.18 ns over its
+budget, and the trunk level does not meet 1.6 ns on this outline with one
+strip node column for strip 2. With the measured far branch the three levels
+sum to 0.8 + 1.9 + 1.2 = 3.9 ns, which leaves 0.1 ns under the insertion limit,
+too little for sign-off's own reading of the clock, so the budget is kept at
+0.8, 1.6 and 1.2 ns and the trunk row stays a listed miss.
+
+==========================  ===============  ===============
+figure at ss                commit cb62f9a   commit 2943b8c
+==========================  ===============  ===============
+clk_core                    3.510 - 3.992    2.823 - 3.247
+skew                        0.483            0.424
+gate level                  0.591            0.724
+trunk level                 2.950            2.194
+leaf level                  1.124            1.022
+natural trunk               0.919 - 2.446    0.750 - 1.781
+worst clock slew            0.593            0.561
+==========================  ===============  ===============
+
+The trunk level of 2.194 ns is not the far branch but a north strip tap
+(``clock_core_tap_128387``, natural trunk 0.882 ns) with five balance cells
+ahead of it. On global routes the estimates read the far branch's natural
+trunk at 2.036 ns, 0.26 ns over its extracted value, and the balance capped
+the cells ahead of the taps there. The routed balance then puts its own cells
+ahead of a tap. Three further arrangements were routed and not kept:
+
+==========  ==================================================  =======  =======  =======  ==========
+commit      change                                              gate     trunk    leaf     latest pin
+==========  ==================================================  =======  =======  =======  ==========
+55415ef     strip nodes up to 0.3 pF, cells ahead of a tap      0.709    1.882    1.417    3.199
+            within the trunk budget less one routed cell
+c66f5ee     a channel column and a driver for each side of      0.852    1.832    1.396    3.334
+            strip 2, cells below a tap within the leaf budget
+3d7e115     strip 2 nodes drive the taps, relays in strip 1,    0.711    1.871    1.325    3.233
+            balance margin 0.1 ns
+==========  ==================================================  =======  =======  =======  ==========
+
+Lighter strip nodes loaded the driver with more node inputs, and the far
+branch rose to 1.86 ns. A column for each side brought the strip 2 west branch
+to 1.56 ns, but the south gate then drove two inverter inputs and its level
+reached 0.852 ns. Without pairs, each strip 2 node drove several taps over up
+to a millimetre, and the taps took 0.34 to 0.47 ns behind 0.58 ns of input
+slew. That layout also failed setup at ss by 0.829 ns in the south cluster,
+which was not traced. In every arrangement the four-inverter branch to the far
+strip took 1.56 to 1.86 ns on the routed wires, so no arrangement tried meets
+the 1.6 ns trunk budget at ss with room to spare.
+
 Scan
 ====
 
@@ -1113,14 +1308,15 @@ The tree follows the floorplan. The port buffer beside the pin drives the half
 drivers of the north strip and strip 1, the relays toward strip 2 and a leaf
 for the clock gates, which sit beside the clock pin once the clock tree is
 built. Each strip is cut into six
-sections of about 515 um across its width, and its western and eastern three
-sections form its halves. A half's driver sits where its way from the root
+sections of about 483 um across its width on the 55% outline (515 um on the
+outline of release 1.0), and its western and eastern three sections form its
+halves. A half's driver sits where its way from the root
 enters the strip. Through each macro row on the way the half takes the channel
 that makes the way to its sections shortest, and a strip passed on the way
 holds a relay in line with the next channel. So strip 1 is entered through the
 north row's channel under the root, and the halves of strip 2 through the
-middle row's second and third channels (x = 1,276 and 1,836 um), with a relay
-each in strip 1. In a section, the pins are cut by repeated halving into leaf
+middle row's openings next to the root on either side (x = 1,178 and 1,741 um
+on the 55% outline), with a relay each in strip 1. In a section, the pins are cut by repeated halving into leaf
 groups of at most 32 pins and 150 um of width and height together, and the
 leaves into nodes of at most 12 leaves and 500 um. A pin in a macro row's
 channel or at the middle row's ends belongs to the nearest strip.
@@ -1173,39 +1369,42 @@ Spare cells and revision A1
 ===========================
 
 Spare cells must take 1.5 to 2% of the cell area, with a spare gate within
-100 um and a spare flop within 200 um of every cell. A spare stage after
-global placement places them and stops the flow if their share falls outside
-that range.
+100 um and a spare flop within 200 um of every cell. We measure the reach in a
+straight line between cell centres, as the spare check does. A spare stage
+after global placement places them and stops the flow if their share of the
+final cell area falls outside that range. The cells grow by about a quarter
+from that stage to the final layout, through the repairs, the clock tree and
+the crossing and hold buffers (973,027 to 1,214,557 um2 on the first layout of
+the 55% outline), so the stage sizes the spares for the final area.
 
-* Gate clusters sit one in each 100 um square of the core that holds rows, at
-  the row point nearest the square's centre. Each has ten gates (2 inv_2,
-  nand2_2, nor2_2, and2_2, or2_2, a21oi_2, o21ai_2, mux2_2 and xor2_1) whose
-  inputs are tied low through a tie cell of its own.
-* Spare scan flops (sdfrtp_1) sit in every second square each way, a 200 um
+* Gate clusters sit one in each 110 um square of the core that holds rows, at
+  the row point nearest the square's centre, so no point of a square lies
+  more than 78 um from its cluster and 15 um are left for legalization and
+  the tree's buffers. Each has eleven gates (2 inv_2, 2 nand2_2, 2 nor2_2,
+  and2_2, or2_2, a21oi_2 and 2 mux2_2), whose inputs are tied low through a
+  tie cell of its own. Eleven gates at that pitch make about 1.8% of the final
+  cell area, where eight made 1.32%.
+* Spare scan flops (sdfrtp_1) sit in every second square each way, a 220 um
   grid, with D looped to Q. Each takes clk_core ahead of every clock gate and
   the reset and scan enable of the nearest ungated core flop.
 * Where a cell lies more than 85 um from a cluster or 185 um from a flop (the
-  reach less 15 um for legalization and the tree's buffers), the stage adds a
-  cluster or a flop beside it.
-* The columns of the four channels of the middle row, kept for crossing
-  buffers, lie up to 199 um from the rows outside the row, beyond the grids'
-  reach, and the repairs put repeaters there. Each column holds two stacks of
-  a cluster's gates, one gate to a row, at a quarter and three quarters of the
-  row's height, and a spare flop in its outermost row at each end. They stand
-  at the column's west edge, so they take 11.5 um (a flop's width) of the
-  channel's crossing tracks, and they belong to the columns' group.
+  reach less 15 um), the stage adds a cluster or a flop beside it.
+* The middle row's openings keep rows only in their mouths, where the
+  crossing buffers stand once the crossing stage has run, beyond the grids'
+  planned reach. Each opening gets a stack of a cluster's gates, one gate to a
+  row, at its west edge just outside each mouth, and a spare flop at the
+  stack's far end. The stacks take a flop's width of the opening and stay
+  outside the crossing columns' region.
 * For revision A1 the stage places 20 mux2_2, each with its own tie, beside
   the phase bits of output entry 0 (``entry_word0``), and one cluster and one
   flop beside ingest's tone-mismatch register.
 
-In the trial placement that gives 327 clusters and 131 flops on the grids
-(none added), 3,300 spare gates, 132 spare flops and 348 tie cells in all,
-29,053 um2 or 1.91% of the other cells' area. After detailed placement every
-cell lies within 69 um of a spare gate and 138 um of a spare flop. The stage
-writes the spare map (``reports/spares.txt`` in the run folder), which lists
-every spare cell and its place. Spare ties and the flops' D-to-Q loops must
-use met1 and above, never li1. Routing has not been run, so that rule is not
-enforced or checked yet.
+On the kept layout of the 55% outline that gives 1.80% of the final cell area
+(2,616 gates, 83 flops and 256 ties, 22,090 um2), and every cell lies within
+100 um of a spare gate and 200 um of a spare flop (``make check_spares``). The
+stage writes the spare map (``reports/spares.txt`` in the run folder), which
+lists every spare cell and its place. Spare ties and the flops' D-to-Q loops
+use met1 and above, never li1.
 
 Revision A1 changes only met1 and above and uses at most 30 spare gates. Its
 two changes are specified in Revision A1. A0 provides for them as follows.

@@ -34,11 +34,27 @@ puts "SRAM inputs: [llength $sram_input_nets] nets kept to $signal_layer_min to 
 
 # Scan enable tree
 # Its nets above the nodes run along the strips and through the channels, up to 1.9 mm. Routed
-# partly on met1 and met2, a half driver's net of 1.9 mm left 1.09 ns of slew at ss, so these
-# nets keep to met3 and met4.
-set scan_enable_nets [lmap net [[block] getNets] {
-    expr {[regexp {^scan_enable_(port|relay|half|section)_net(_[0-9]+)?$} [$net getName]] ? [$net getName] : [continue]}
-}]
+# partly on met1 and met2, a half driver's net of 1.9 mm left 1.09 ns of slew at ss, so the nets
+# whose pins span more than scan_enable_upper_span keep to met3 and met4. The shorter ones take
+# every layer: in the thin strip south of the middle row, where met3 is crowded, a half's net of
+# 0.9 mm held to met3 and met4 was routed over 4.2 mm and left 1.01 ns of slew.
+set scan_enable_nets {}
+foreach net [[block] getNets] {
+    if {![regexp {^scan_enable_(port|relay|half|section)_net(_[0-9]+)?$} [$net getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [inst_centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $scan_enable_upper_span} {
+        lappend scan_enable_nets [$net getName]
+    }
+}
 set_net_routing -layers met3-$signal_layer_max [get_nets $scan_enable_nets]
 puts "Scan enable: [llength $scan_enable_nets] nets kept to met3 to $signal_layer_max"
 

@@ -102,6 +102,8 @@ set scan_enable_section_pitch 500.0
 set scan_enable_cells {
     port bufbuf_16 relay bufbuf_16 half bufbuf_16 section bufbuf_16 node bufbuf_16 leaf buf_12 gates buf_4
 }
+# Pin span above which a scan enable net keeps to met3 and met4 (global routing)
+set scan_enable_upper_span 1000.0
 
 # Pins
 set pin_layer_north met2
@@ -189,8 +191,8 @@ set clock_cluster_diameter 100
 
 # Level budgets at the slow corner: clock pin to the gates' outputs, gates to the taps, taps to
 # the clock pins, derived for the 55% outline from the farthest tap's way, the trunk inverters'
-# stage delay and the largest tap's leaf tree (specification, Clock level budget). The levels
-# are told apart by the names of the head and tap cells.
+# stage delay and the largest tap's leaf tree (specification, Level budget at the 55% outline).
+# The levels are told apart by the names of the head and tap cells.
 set clock_level_budget {gate 0.8 trunk 1.6 leaf 1.2}
 set clock_head_name clock_*_head_*
 set clock_tap_name clock_*_tap_*

@@ -124,3 +124,14 @@ clock_levels_2,0fa3bcc,final,0.215,0,0.135,,0,,no strip nodes (pair in the chann
 clock_levels_3,32ef1fd,final,0.202,0,0.128,,0,,drivers by load and routed cells moved below the taps; budgets 0.8 1.9 1.1 ns; clk_core 2.827 to 3.297 ns skew 0.469 ns; levels gate 0.830 trunk 1.760 leaf 1.126 ns (gate and leaf fail); worst clock slew 0.747 ns
 signoff_clk1,32ef1fd,signoff,0.324,,0.055,,,,sign-off --only slack electrical clocks on clock_levels_3 (so_clk1): slack and clocks pass; electrical fails on clock_sequencer_pair_143398/A 0.76 ns at ss; clock skew 0.465 ns
 release_1_0,8aaee6e,signoff,0.178,0,0.078,,0,6460222,make signoff SIGNOFF_FLAGS=--record on a clean clone in 6049 s: SIGNOFF PASS akikiki_cmd (29 passed) and akikiki_cmd_a1 (30 passed); checks pass but the clock level rows (trunk 2.881 ns at ss); checks_a1 and XOR pass; exit 2 from the clock check
+outline55_1a,bcf8ee3,5_1_global_route,-1.686,,,"22% of the die over; 16489 tracks over 115%; 0 edges short",,,55% outline rearranged (MX middle row with six equal openings; ingest and projection at the north strip's ends); received-tone masks' select logic with its readers: 256 mask nets across the north strip; not routed; flow of cb62f9a without the masks' placement, not committed
+outline55_1,cb62f9a,5_route,-0.061,,0.100,"10% over; 2219 tracks over 115%; 0 short",0,,masks' select logic with ingest; check_route +0.088 ns ss hold +0.047 ns ff; crossings over in both ends (buffers displaced from full mouths); utilization 56.2%; spares 1.32% of the final cells; clk_core 3.510 to 3.992 ns skew 0.483 ns; trunk 2.950 ns
+outline55_2,90666c2,5_route,-0.517,-8.5,0.102,"13% over; 5336 tracks over 115%; 0 short",0,,mouths of 40 um; repair cells out of the crossing columns; spares at 96 um; die on the rows as cut (55.8%); setup at global route -1.809 ns in the south cluster's lane 0 (spread over the strip); changes on top of the commit named, committed with the next runs
+outline55_3,90666c2,5_route,-0.831,-24.4,0.097,"16% over; 4994 tracks over 115%; 0 short",0,,middle row VARMEAN MODE0-2 FRAME; its route stages ran while run 4 rebuilt the earlier stages in the same folder; no check run; changes on top of the commit named, committed with the next runs
+outline55_3a,90666c2,5_1_global_route,,,,"2156 edges short; peak 195%",,,each south lane held to its half of the strip and a 30 um band for the cluster's shared logic; the whole south strip overflows; changes on top of the commit named, committed with the next runs
+outline55_4,90666c2,5_1_global_route,,,,"4709 edges short; peak 406%",,,each south lane held to its part of the strip and a 400 um middle part for the shared logic; overflow beside channel 3; changes on top of the commit named, committed with the next runs
+outline55_5,f569586,5_route,-0.196,-0.196,0.101,"13% over; 5776 tracks over 115%; 0 short",0,,spares at 110 um in clusters of 11 gates (1.81%); check_route +0.040 ns ss hold +0.095 ns ff; floorplan check fails channels 1 and 4 (143 and 145 against 135); clk_core 3.476 to 3.886 ns; trunk 2.883 ns
+outline55_6,f569586,5_route,-0.267,-0.5,0.101,"13% over; 0 short",0,,crossing stage fills openings to 45%; floorplan check passes (127 to 132 nets in the channels); changes on top of the commit named, committed with the next runs
+outline55_7,478631a,5_route,-0.086,-0.086,0.090,"16% over; 0 short",0,,accumulator rings with the gates that serve them moved beside their lanes and an incremental placement
+outline55_8,3869cd7,5_route,0.326,0,0.100,"16% over; 5009 tracks over 115%; 0 short",0,,middle row VARMEAN MODE0-2 FRAME; check_route +0.326 ns ss hold +0.047 ns ff; floorplan spares scan reset equiv pass; clock fails: s_axi_aclk to 4.156 ns; 8 clock pins at 0.760 ns slew; trunk 2.948 ns; A1 routed after two fixes (sign copy antenna and open-pin stub)
+outline55_9,7ad3f45,5_route,0.160,0,0.100,,0,,inverter trunk (2943b8c) and s_axi_aclk's routed delay cells rounded down; check_route +0.159 ns ss hold +0.074 ns ff; clk_core 2.871 to 3.349 ns skew 0.478 ns at ss; s_axi_aclk 3.123 to 3.191 ns; levels at ss gate 0.705 trunk 2.272 leaf 1.272 ns (trunk and leaf fail); tt and ff levels pass
