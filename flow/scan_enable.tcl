@@ -233,7 +233,7 @@ dict for {key items} $pins {
         lappend nodes [list $x $y [add_cell node $x $y [lmap item $group { lindex $item 2 }]]]
     }
     set x [lindex [centroid $nodes] 0]
-    set y [expr {($low + $high) / 2}]
+    set y [expr {$strip in $scan_enable_edge_strips ? $high - 3.0 : ($low + $high) / 2}]
     dict lappend strip_sections $strip [list $x $y [add_cell section $x $y [lmap item $nodes { lindex $item 2 }]]]
     puts [format "Scan enable: strip %d section %d, %d pins, %d leaves, %d nodes, driver at %.0f %.0f um" \
         $strip $section [llength $items] [llength $leaves] [llength $nodes] $x $y]
@@ -260,7 +260,7 @@ foreach strip [lsort -integer [dict keys $strip_sections]] {
                 list $channel [expr {abs($channel - $x) + abs($channel - $target)}]
             }]] 0 0]
             lassign [lindex $strips [expr {$step + 1}]] low high
-            lappend way [list $x [expr {($low + $high) / 2}]]
+            lappend way [list $x [expr {$step + 1 in $scan_enable_edge_strips ? $high - 3.0 : ($low + $high) / 2}]]
         }
         lassign [lindex $way end] x y
         set loads [list [add_cell half $x $y [lmap section $half { lindex $section 2 }]]]

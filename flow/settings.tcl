@@ -104,6 +104,10 @@ set scan_enable_cells {
 }
 # Pin span above which a scan enable net keeps to met3 and met4 (global routing)
 set scan_enable_upper_span 1000.0
+# Strips, counted from the north, whose half and section drivers stand in the top row, beside the
+# middle row's keep-out: the strip south of that row is 142 um high and crowded on met3, and a
+# half's net of 0.9 mm between drivers in its middle was routed over 3.8 to 4.2 mm.
+set scan_enable_edge_strips {2}
 
 # Pins
 set pin_layer_north met2
