@@ -274,8 +274,25 @@ foreach strip [lsort -integer [dict keys $strip_sections]] {
     }
 }
 lappend root_loads [add_cell gates $root_x [expr {$root_y - 10.0}] $gate_pins]
+
+# Roots
+# The port buffer keeps the drivers of its own strip and the gates' leaf. Two more port buffers
+# beside it take the western and the eastern drivers of the strips further south, since one net
+# to all of them ran about 3 mm on the 55% outline and left 0.93 ns of slew at ss.
+set south_loads [dict create west {} east {}]
 foreach iterm $root_loads {
-    $iterm connect $root_net
+    lassign [inst_centre [$iterm getInst]] x y
+    if {[strip_of $y] == $root_strip} {
+        $iterm connect $root_net
+    } else {
+        dict lappend south_loads [expr {$x < $root_x ? "west" : "east"}] $iterm
+    }
+}
+foreach side {west east} offset {-10.0 10.0} {
+    set loads [dict get $south_loads $side]
+    if {[llength $loads]} {
+        [add_cell port [expr {$root_x + $offset}] $root_y $loads] connect $port_net
+    }
 }
 
 # The repairs that follow may not buffer or remove any of it.
