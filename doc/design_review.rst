@@ -870,9 +870,9 @@ reserves. The rows below give what fails.
        routed delay cells are rounded down, since one cell takes more than
        the 0.3 ns step on routed wires. The trunk and leaf rows at ss stay a
        listed miss with their figures.
-     - Run 9: clk_core 2.871 to 3.349 ns, skew 0.478 ns, s_axi_aclk 3.123 to
-       3.191 ns, worst clock slew 0.638 ns, tt and ff levels pass; at ss the
-       trunk level is 2.272 ns and the leaf 1.272 ns (``make
+     - Run 12: clk_core 2.916 to 3.418 ns, skew 0.502 ns, s_axi_aclk 3.099 to
+       3.198 ns, worst clock slew 0.566 ns, tt and ff levels pass; at ss the
+       trunk level is 2.036 ns and the leaf 1.206 ns (``make
        check_clock_tree``, pending row clock_tree).
    * - O2
      - The openings' capacities leave out the bank pins that face them: with
@@ -887,7 +887,7 @@ reserves. The rows below give what fails.
      - The specification states the side-pin routes and the list's two
        errors. The check counts the crossings and the free width only, so a
        channel's upper part is not judged on its own.
-     - Global routing of run 9 has no edge short of free tracks and detailed
+     - Global routing of run 12 has no edge short of free tracks and detailed
        routing no violation. No bad input covers the side pins.
    * - O3
      - East-to-west demand north of the middle row was derived only for the
@@ -896,7 +896,7 @@ reserves. The rows below give what fails.
      - minor
      - The specification counts met1 and met3 with the router's adjustments,
        about 1,210 tracks, 74% used.
-     - Global routing of runs 8 and 9, 16% of the die over the adjusted
+     - Global routing of runs 8 to 12, about 16% of the die over the adjusted
        capacity and no edge short of free tracks.
    * - O4
      - The specification contradicted the change: the diagram's bank order,
@@ -912,7 +912,7 @@ reserves. The rows below give what fails.
        rows and utilization) and the release's clock figures.
      - minor
      - The die area rows and the utilization row go with the outline, and
-       the clock row gives run 9's figures.
+       the clock row gives run 12's figures.
      - ``signoff run --only lock,design,bench`` in CI, and the release's
        whole sign-off.
    * - O6
@@ -924,4 +924,4 @@ reserves. The rows below give what fails.
      - The specification states the straight line between cell centres, the
        measure of the spare check; A1's routes are judged by its own route
        and timing checks.
-     - ``make check_spares`` on run 9's layout passes both reaches.
+     - ``make check_spares`` on run 12's layout passes both reaches.

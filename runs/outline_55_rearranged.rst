@@ -89,23 +89,67 @@ Run 5 passed check_route but the floorplan check counted 143 and 145 nets throug
 4: the crossing stage had filled them to 135, and the later repairs made 10 and 12 crossings of
 their own there. The stage now fills each opening to 45% of its tracks.
 
-Figures of run 8
-----------------
+Runs 9 to 12
+------------
+
+=====  ==================================================  ==========================================
+run    change                                              result
+=====  ==================================================  ==========================================
+9      8 with the clock trunk of inverters (2943b8c) and   routed +0.160 ns; clk_core 2.871 to 3.349 ns
+       s_axi_aclk's routed delay cells rounded down        at ss, skew 0.478 ns, s_axi_aclk 3.123 to
+                                                           3.191 ns; sign-off's electrical item fails:
+                                                           15 pins over 0.75 ns at ss, worst
+                                                           scan_enable_section_11/A 1.013 ns
+10     scan enable nets under 1 mm of pin span take        routed +0.185 ns; electrical fails, worst
+       every layer (e6b19c9)                               scan_enable_section_11/A 1.21 ns
+11     the south strip's half and section drivers of the   routed +0.160 ns; electrical fails: the
+       scan enable tree in its top row (2cc78bf)           scan enable root net 0.93 ns, a repair
+                                                           chain 1.056 ns; A1 stops on an antenna
+12     two more scan enable port buffers for the           routed +0.179 ns; sign-off's slack,
+       southern drivers (5ae395f)                          electrical and clocks pass; A1 routed
+                                                           after b4d4677
+=====  ==================================================  ==========================================
+
+Cause and fix of runs 9 to 12. Run 8's clock misses came from the clock-buffer trunk and the
+balance on global routes (*Level budget at the 55% outline* in the specification), and the
+inverter trunk brought the latest pin from 3.935 to 3.349 ns. Sign-off's electrical item, run with
+``--only slack,electrical,clocks`` on each layout, then failed on the designed scan_en tree. The
+western half of the south strip's tree was routed over 4.2 mm for a span of 0.9 mm: held to met3
+and met4 in a strip whose met3 is crowded, and still over 3.8 mm on every layer. Its drivers now
+stand in the strip's top row beside the middle row's keep-out, where that net runs 2.2 mm. The
+port buffer's one net to seven drivers over about 3 mm then read 0.93 ns, and two more port
+buffers beside it take the southern drivers, at the same depth.
+
+The A1 route on these layouts met three faults that the earlier A0 had not shown: the sign copy
+of bit 15 over the antenna rule on met3 (kept to met3 and below, like the formatted bits), the
+stub of the reserved bit's open tie pin against a hold buffer's via and then its cell's rail (the
+stub now takes the first direction clear of both), and a loop that A0's own routed repair left on
+a reset net, which the route check no longer counts against A1.
+
+Figures of run 12
+-----------------
 
 ====================================  ================================================
 check                                 result
 ====================================  ================================================
 floorplan                             die 2,921.46 x 1,947.52 um (5.690 mm2); 55.8% of
-                                      the rows; placed 66.6%; 581 crossings against
+                                      the rows; placed 66.6%; 582 crossings against
                                       813, each opening within its capacity
-route                                 setup +0.326 ns at ss, hold +0.047 ns at ff, 0
+route                                 setup +0.179 ns at ss, hold +0.083 ns at ff, 0
                                       router violations
-spares                                1.80% of 1,230,534 um2, every cell within both
-                                      reaches, A1 reserve 3.560, 5.661, 3.983 ns
-scan shift, scan enable, reset, equiv pass (scan enable 19.482 ns against 19.7 ns)
-clock                                 clk_core 3.381 to 3.935 ns at ss, skew 0.554 ns;
-                                      fails: s_axi_aclk 4.079 to 4.156 ns, 8 clock pins
-                                      at 0.760 ns of slew, trunk 2.948 and leaf 1.242 ns
+sign-off slack, electrical, clocks    pass: setup +0.311 ns at ss, hold +0.077 ns at
+                                      ff, 0 slew misses, port skew within 0.127 ns
+spares                                1.8% of the final cells, every cell within both
+                                      reaches, A1 reserve 3.961, 5.631, 4.156 ns
+scan shift, scan enable, reset, equiv pass (scan enable 4 levels of the tree below the
+                                      port buffers, 6 in all)
+clock                                 clk_core 2.916 to 3.418 ns at ss, skew 0.502 ns;
+                                      s_axi_aclk 3.099 to 3.198 ns; slews pass; at ss
+                                      the trunk level 2.036 and the leaf 1.206 ns fail
+A1                                    26 gates and 1 flop; checks_a1 and the XOR pass
 ====================================  ================================================
 
-The congestion map of run 8 is ``runs/images/outline_55_8.png``. Not run on these layouts: sign-off.
+Runs 1 to 8 are in the table above; their figures of run 8 were: route +0.326 ns at ss, and the
+clock failed on s_axi_aclk (4.156 ns), 8 clock pins at 0.760 ns and the levels. The congestion map
+of run 8 is ``runs/images/outline_55_8.png``. The whole sign-off of this outline is the release's
+(runs/release_1_1.rst).

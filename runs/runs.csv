@@ -135,3 +135,6 @@ outline55_6,f569586,5_route,-0.267,-0.5,0.101,"13% over; 0 short",0,,crossing st
 outline55_7,478631a,5_route,-0.086,-0.086,0.090,"16% over; 0 short",0,,accumulator rings with the gates that serve them moved beside their lanes and an incremental placement
 outline55_8,3869cd7,5_route,0.326,0,0.100,"16% over; 5009 tracks over 115%; 0 short",0,,middle row VARMEAN MODE0-2 FRAME; check_route +0.326 ns ss hold +0.047 ns ff; floorplan spares scan reset equiv pass; clock fails: s_axi_aclk to 4.156 ns; 8 clock pins at 0.760 ns slew; trunk 2.948 ns; A1 routed after two fixes (sign copy antenna and open-pin stub)
 outline55_9,7ad3f45,5_route,0.160,0,0.100,,0,,inverter trunk (2943b8c) and s_axi_aclk's routed delay cells rounded down; check_route +0.159 ns ss hold +0.074 ns ff; clk_core 2.871 to 3.349 ns skew 0.478 ns at ss; s_axi_aclk 3.123 to 3.191 ns; levels at ss gate 0.705 trunk 2.272 leaf 1.272 ns (trunk and leaf fail); tt and ff levels pass
+outline55_10,e6b19c9,5_route,0.185,0,0.101,,0,,scan enable nets of under 1 mm span take every layer; sign-off electrical fails: 12 pins over slew at ss, scan_enable_section_11/A 1.21 ns (its half's net routed over 3.8 mm in the south strip)
+outline55_11,2cc78bf,5_route,0.160,0,0.101,,0,,south strip's scan enable drivers in its top row (the half net 2.2 mm); sign-off electrical fails: 12 pins over, the scan enable root net to seven drivers (0.93 ns) and a repair chain in the south strip (1.056 ns); A1 route stopped on an antenna of status_reserved and an A0 loop
+outline55_12,5ae395f,5_route,0.179,0,0.101,,0,,two more scan enable port buffers for the southern drivers; sign-off slack electrical clocks pass (setup +0.311 ns ss hold +0.077 ns ff); check_route +0.179 ns hold +0.083 ns ff; floorplan spares scan reset equiv pass; clk_core 2.916 to 3.418 ns skew 0.502 ns; trunk 2.036 leaf 1.206 ns at ss fail; A1 26 gates 1 flop; checks_a1 and XOR pass

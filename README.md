@@ -11,14 +11,12 @@ A0 through spare cells: cleaned phases saturate, and a sticky flag reports tone-
 
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
-**Status: release 1.0 is commit 8aaee6e.** One `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of that commit rebuilt both revisions from the RTL and gave SIGNOFF PASS for A0
-(`akikiki_cmd`) and SIGNOFF PASS for A1 (`akikiki_cmd_a1`). In the same run the project's checks
-of A1 and the A0-to-A1 XOR passed, and the project's checks of A0 passed but for the clock
-check's level rows (trunk 2.881 ns at ss against the plan's 1.6 ns, with insertion and skew within the specification), so the run ended with exit 2 on that check alone (runs/release_1_0.rst). Two targets of the plan stay open and
-are listed in `signoff/pending`: the clock trunk's level budget and the starting utilization.
-Figures below come from that run unless another run is named; later commits change documents
-only.
+**Status: the flow builds the 55% outline, 2,921.46 x 1,947.52 um.** Release 1.0 (commit 8aaee6e)
+signed off both revisions on the outline frozen with sixteen lanes; it stays buildable from that
+commit. On the new outline the project's checks of A0 pass but for the clock check's level rows at
+ss, A1's checks and the XOR pass, and sign-off's slack, electrical and clocks items pass (run 12 of
+runs/outline_55_rearranged.rst). The whole sign-off of this outline is release 1.1's run. The
+table below still gives release 1.0's figures.
 
 ## Targets and results
 
