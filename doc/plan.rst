@@ -589,28 +589,140 @@ ports is specified in *Akikiki-CMD interface*, section Resets.
 Floorplan
 =========
 
-The die is a 3:2 rectangle. Until RTL freeze the flow sizes it from the
-synthesized cell area, with every flop counted at the area of its scan twin,
-which replaces it after the floorplan. The cells then fill 55% of the core
-outside the macros' 20 um keep-outs. Counting the plain flops instead let
-the scan swap raise placement to 65%, which left little room for the clock
-tree and repair (*First placement at full size*, Die sizing). The core is
-inset about 12 um on every side (11.96 um east and west, 10.88 um north and
-south, on the site and row grid), a routing band for the north pins and the
-ties of unused SRAM pins.
+The die is a 3:2 rectangle sized from the synthesized cell area, with every
+flop counted at the area of its scan twin, which replaces it after the
+floorplan. The cells must fill 55% of the free area. We take the free area to
+be the rows that the floorplan leaves: outside the macros' 20 um keep-outs,
+outside the inner part of the middle row's openings (which carry the
+crossing nets and keep rows only in a mouth at each edge of the row, for the
+crossing buffers), and outside the COV rows' channels, where less than a
+row with a tap is left between two keep-outs. The core is inset about 12 um
+on every side (11.96 um east and west, 10.88 um north and south, on the site
+and row grid), a routing band for the north pins and the ties of unused SRAM
+pins.
 
-The outline was frozen with the sixteen-lane RTL, whose 130,352 cells filled
-55.2% of the free area in a die of 3,112.82 x 2,075.36 um (6.46 mm2, 1.5:1,
-under the 7 mm2 allowed). The RTL was then reopened for eight lanes (Size) and
-is frozen again at commit 21d2b95, which synthesizes to 104,583 cells. Sized
-for 55% at that count, the die would be 2,976.66 x 1,982.88 um, and that
-outline, a 50% one and every outline with the lanes held to their banks
-overflowed global routing (*Outline at eight lanes*). The flow therefore keeps
-the frozen outline (``die_size`` in the flow settings), in which the
-eight-lane cells fill 43.6% of the free area, and widens the middle row's
-channels to 80 um. The 55% starting utilization stays a listed miss. Later
-work on revision A0 changes the layout only, and revision A1 changes met1 and
-above.
+At four lanes the 55% point meets the specification's die area goal of
+5.69 mm2. The floorplan takes the largest 3:2 die on the row grid within that
+goal, 2,921.46 x 1,947.52 um, in which the 971,255 um2 of synthesized cells
+fill 55.8% of 1,740,234 um2 of rows (``make check_floorplan``). Exactly 55%
+would need about 5.73 mm2. The floorplan check accepts up to one point over
+the starting utilization.
+
+Release 1.0 kept the outline frozen with the sixteen-lane RTL,
+3,112.82 x 2,075.36 um, in which the four-lane cells fill 36.8% of the free
+area. It stays buildable from its commit. Nine runs on a 55% outline with
+ingest and the projection in the middle row's ends missed on crossings,
+overflow, setup or skew (*Outline at four lanes*, *Outline at four lanes,
+integrated*), and the arrangement below was derived on paper before the runs
+of *Outline at 55%, rearranged*.
+
+Arrangement
+-----------
+
+::
+
+                  north: register bus, clocks, resets, scan
+   +-----------------------------------------------------------------+
+   |  north strip: register file, clock entry, gates, chain ends      |
+   |  COV0          COV1          COV2          COV3        R0        |
+   |  ingest | north cluster, sequencer, normalizer | projection      |
+   |  end  VARMEAN  ch  MODE0  ch  MODE1  ch  MODE2  ch  FRAME  end   |  MX
+   |  south cluster                                                   |
+   |  COV4          COV5          COV6          COV7        MX        |
+   +-----------------------------------------------------------------+
+   west: phase input                                east: cleaned output
+
+The SRAMs obstruct met1 to met4 and met5 belongs to the chip grid, so a signal
+passes a macro row only through its openings, and only met1 and met3 run east
+to west in the logic strips. The arrangement follows from three counts: the
+nets that must cross the middle row, the nets that must cross the north COV
+row, and the nets that run along the strips.
+
+The middle row is turned MX, so that port 0 of its banks faces the strip
+north of it, where the sequencer writes Y, the normalizer writes its modes,
+ingest writes means and frames and the projection reads the modes. Only the
+port-1 reads cross it. Ingest and the projection stand at the west and east
+ends of that strip, beside their pins, and not in the row's ends. That costs
+the 17 nets of ingest's mean reads on VARMEAN's port 1 and the 41 nets of the
+projection's frame reads on FRAME's port 1, but it leaves both ends of the row
+free, and each end carries as many nets as a channel. The mode banks, which
+feed all four lanes, stand in the middle of the row, VARMEAN beside ingest and
+FRAME beside the projection, so ingest's frame writes (46 nets) run the length
+of the strip to FRAME's port 0. The row's six openings share the 498.6 um that
+its banks leave equally, 82.80 um each (the east end 84.64 um).
+
+The crossing list comes from the RTL's top level (``make crossing_list``):
+every bit of a top-level net whose ends lie on both sides of the row, with
+the sides as above and the late read registers with their readers.
+
+======================================================  ======
+net group                                               nets
+======================================================  ======
+Y rows and saturation flags of the south lanes          102
+returned sum, lane and valid                            38
+reduced sum and growth flags of the south cluster       36
+broadcast of x, v and the variances                     39
+command word                                            21
+lane settings (shifts, adjust, dither enable)           16
+variance row index and tone value                       20
+mode banks' port 1: read data, addresses and enables    132
+VARMEAN port 1: read data, addresses and enables        50
+FRAME port 1: read data, address and enable             41
+core reset and the south cluster's gated clock          2
+total                                                   497
+======================================================  ======
+
+An opening carries nets up to half of its vertical met2 (0.46 um pitch) and
+met4 (0.92 um pitch) tracks, half being the share that the router can fill
+beside the crossing buffers, so each micron of free width carries
+(1 / 0.46 + 1 / 0.92) / 2 = 1.63 nets. Each opening carries 135 (the east end
+138), the row 813. The list takes 61% of that. The layouts add about 60 to
+100 more crossings: repair trees on the lane settings, hold buffers and the
+scan chains, which run north to south through the strips. The crossing stage
+fills each opening to 45% of its tracks (121 nets), and the later repairs
+make 4 to 12 crossings of their own through each opening, which the
+floorplan check counts against its 50%.
+
+The list is conservative in one way and leaves out two things. It counts
+every port-1 address of the middle banks as a crossing, although most of
+those pins lie on the banks' east edges within about 80 um of the row's top,
+reached from the north mouth without crossing (about 35 nets). It leaves out
+the scan chains (about 30 hops north to south and back) and the scan enable
+relays, which the layouts' counts include. And a channel also carries the
+neighbouring banks' side pins that face it: port 0's address, chip select and
+write enable on a bank's west edge, 128 to 171 um below the row's top, and
+port 1's chip select on its east edge, about 13 routes a channel from the
+north mouth that cross nothing. At 121 crossings and 13 side-pin routes a
+channel holds 134 nets in its upper part, on the 50% share.
+
+The north COV row's three channels are 54.74 um wide, all of it keep-out, so
+they carry 89 nets each at the same share, 267 in all. Only the register
+file, the clock entry, the gates and the chain ends stand north of that row:
+settings, status and counters take 120 nets, the scan chains 32, and scan
+enable, resets, gate enables and clocks about 10, 162 in all, which leaves 39%
+of the channels free. Regions hold every other unit south of the row until
+global placement ends, so that no lane or normalizer logic settles in the
+north strip (run A of *Outline at four lanes* counted 1,047 nets there).
+
+East to west, the strip north of the middle row holds 406 um of rows and its
+keep-outs, about 650 met3 tracks and 1,310 met1 tracks; with the router's
+adjustments (met1 0.5, met3 0.15) about 1,210 of them carry wires. Ingest's received-tone masks (256 nets)
+are read 16 bits at a time by the sequencer and one bit at a time by the
+projection. Placed with their readers, the select logic drew all 256 nets
+across the strip, a fifth of the 1,115 nets that crossed its middle at
+x = 1,200 um, and global routing showed 22% of the die over capacity. The
+select logic now stands with ingest (``strip_bus_sources``), and only the
+selects and the chosen bits cross, which leaves about 890 nets at that cut,
+74% of the adjusted tracks. The longest path between the regions is now the
+projection's mask select: its tone index runs to ingest at the west end and
+the chosen bit back, about 5 mm, which repeaters every 550 um carry in about
+7.6 ns of the cycle.
+
+The rows between the COV rows are shared in the ratio of the strips' cell
+area: 406.0 um north of the middle row (north cluster, sequencer,
+normalizer, ingest and the projection, about 709,000 um2) and 142.1 um south
+of it (the south cluster, about 237,000 um2). The north strip is 60 um in the
+settings and 65.9 um above the COV row once that row is put on the 6.9 um grid.
 
 Size
 ----
@@ -629,12 +741,11 @@ the planned size, and no unit is padded or cut to move it. Four lanes hold the
 frame rate as a mean over whole groups of four frames (6,566 cycles a frame,
 Frame schedule) and refresh the modes every fourth frame.
 
-Trial floorplan
+Outline figures
 ---------------
 
-These figures are the trial floorplan, from the placement run at revision
-e7464ff (``make place`` and ``make check_floorplan``). Its die is the outline
-frozen at RTL freeze.
+These figures come from ``make place`` and ``make check_floorplan`` on the
+layout of *Outline at 55%, rearranged* that the flow keeps.
 
 =============================================  ============================
 quantity                                       value
@@ -642,78 +753,41 @@ quantity                                       value
 512x32 macro (8)                               683.1 x 416.54 um, 0.2845 mm2
 256x32 macro (5)                               479.78 x 397.5 um, 0.1907 mm2
 macros                                         3.23 mm2
-cells, flops at scan area                      131,382 cells, 1.46 mm2
-free area outside the keep-outs                2.66 mm2, 54.9% filled
-core                                           3,088.9 x 2,053.6 um, 6.34 mm2
-die                                            3,112.8 x 2,075.4 um, 6.46 mm2
-COV channels                                   118.7 um
-middle row ends                                265.0 um
-north strip                                    104.1 um
-placed cells and taps                          60.4% of the free area
+synthesized cells, flops at scan area          971,255 um2
+free area (rows)                               1,740,234 um2, 55.8% filled
+core                                           2,897.54 x 1,925.76 um
+die                                            2,921.46 x 1,947.52 um, 5.690 mm2
+COV channels                                   54.74 um, no rows
+middle row openings                            82.80 um (east end 84.64 um)
+north strip                                    65.9 um above the COV row
+rows north of the middle row                   406.0 um
+rows south of the middle row                   142.1 um
+placed cells and taps                          66.6% of the free area
 =============================================  ============================
 
-The macros and their keep-outs block about 3.69 mm2 of the core, nearly the
-same at any die near this size. A 7 mm2 die (a 6.88 mm2 core) therefore
-leaves about 3.19 mm2 of free area, and the die stays under 7 mm2 up to about
-1.75 mm2 of cells, 20% above the trial figure. The covariance rows set a floor too. Four banks with 40 um
-channels and the insets need a die 2,876.4 um wide, so below that the row
-width would set the outline.
-
-::
-
-                  north: register bus, clocks, resets, scan
-   +-----------------------------------------------------------------+
-   |  north strip: register file, clock entry, scan chain ends       |
-   |  COV0          COV1          COV2          COV3        R0       |
-   |  strip 1: lanes 0-7, sequencer, reduction tree                  |
-   |  ingest | VARMEAN  FRAME  MODE0  MODE1  MODE2 | projection      |
-   |  strip 2: lanes 8-15, normalizer                                |
-   |  COV4          COV5          COV6          COV7        MX       |
-   +-----------------------------------------------------------------+
-   west: phase input                                east: cleaned output
-
 Each covariance row is four 683.1 um macros placed from core edge to core
-edge, so the three channels share what the core width leaves,
-(3,088.9 - 4 x 683.1) / 3 = 118.8 um, of which about 79 um between the
-keep-outs hold rows and logic. The middle row is five 479.78 um macros with
-40 um channels (two keep-outs), 2,558.9 um centred in the core, which leaves
-265.0 um at each end for ingest (west) and the projection (east). In height,
-from north to south, the core holds the north strip (104.1 um, with the north
-row's keep-out), the north row (416.5 um), strip 1 (316.3 um between
-keep-outs), the middle row (397.5 um), strip 2 (321.5 um between keep-outs)
-and the south row, which sits on the core's south edge. Every SRAM row lies
-on a 6.9 um grid, because the rows route clean when their top edge lies 0.8 um
+edge, so its three channels share what the core width leaves. The north row
+is placed R0 so that port 0 (din0, dout0 and wmask0 on its south edge, addr0,
+csb0, web0 and clk0 on its west edge) faces the north cluster, and the south
+row MX so that it faces the south cluster. The port-1 pins of the covariance
+banks are tied off through the routing band, clk1 low. Every SRAM row lies on
+a 6.9 um grid, because the rows route clean when their top edge lies 0.8 um
 above a multiple of it.
-
-The covariance banks use port 0 only. Its pins lie on the south edge (din0,
-dout0, wmask0) and the west edge (addr0, csb0, web0, clk0). The north row is
-placed R0 so that port 0 faces strip 1, and the south row MX so that it faces
-strip 2. Each lane pair sits at its bank's south or north edge. The 256x32
-banks use both ports (port 0 on the south edge, port 1 and clk1 on the north
-edge), so they form the middle row between the strips. Ingest sits beside the
-phase pins, VARMEAN and FRAME, and the projection beside MODE2 and the output
-pins, and the projection extends into the east ends of both strips. The mode
-and frame broadcast reaches strip 2 through the middle row's channels and is
-registered once on each side. The normalizer sits in strip 2 under the mode
-banks and reads port 1 through a channel. The register file, clock entry and
-scan chain ends sit in the north strip, so only settings, status, the clock
-trunk and the chain wires cross the north row. The port-1 pins of the
-covariance banks are tied off through the routing band, clk1 low.
 
 Every bank wrapper registers its read data on the rising edge after the macro
 drives it, so a read takes two cycles from the request to the wrapper's
 register. The sequencer and lanes take that register directly. Ingest, the
-projection and the normalizer sit across the macro row from their banks (the
-projection's frame-buffer reads cross about 2 mm), so the top registers their
-read data once more, and they take it three cycles after the request. The projection registers its data
-again on arrival.
+projection and the normalizer take port-1 data from across the middle row,
+so the top registers their read data once more, and they take it three
+cycles after the request. The projection registers its data again on
+arrival. Global placement moves the read registers in front of their pins.
 
 The 144 north pins (108 bus, 2 clock and reset, 34 scan) sit over the north
-strip, the 26 phase input pins on the west edge, and the 34 output pins on
-the east edge. The scripts place macros by query from the data flow. The
-placed cells fill 60.4% of the free area after the scan swap, the spare
-cells and repair, under the 68% at which the floorplan check fails. Local density in the
-strips and the channels' global-route overflow have not been checked yet.
+strip, and the 26 phase input pins (west edge) and 34 output pins (east
+edge) are centred on the strip north of the middle row, beside ingest and the
+projection. The scripts place macros by query from the data flow. The placed
+cells fill 66.6% of the free area after the scan swap, the spare cells and
+repair, under the 68% at which the floorplan check fails.
 
 Long nets and crossings
 -----------------------
@@ -760,59 +834,32 @@ formula shows why a detour cannot be repaired by sizing: a crossing net taken
 round an end of the middle row runs about 2.8 mm, and on met2 its wire term
 alone is about 1.7 ns, whatever drives it.
 
-The middle row blocks met1 to met3 over its banks and met4 over most of them,
-so a net between the two logic strips passes either through one of the four
-channels or round one of the row's ends. Before global routing the flow
-(``flow/crossings.tcl``) finds every signal net whose driver lies on one side
-of the row and some of whose loads lie on the other, and gives it to one
-opening. A net goes to the opening nearest to its pins on both sides, with the
-nets that lose most by a second choice choosing first. A buf_8 in the opening,
-at the end that faces the driver, then takes over the loads on the far side,
-so the wire through the opening is a piece of its own (about 440 um, straight)
-and the router has no reason to take it round. These buffers are kept through
-the later repairs. Nets driven from inside an opening (ingest at the west end,
-the projection at the east end) reach both sides from there and are left
-alone. Every opening and width is found from the placed banks, so the stage
-needs no change when the row or the number of crossing nets changes.
+The middle row blocks met1 to met4 over its banks, so a net between the two
+logic strips passes through one of its six openings. Before global routing
+the flow (``flow/crossings.tcl``) finds every signal net whose driver lies on
+one side of the row and some of whose loads lie on the other, and gives it to
+one opening. A net goes to the opening nearest to its pins on both sides,
+with the nets that lose most by a second choice choosing first, up to 45% of
+the opening's vertical tracks. A buf_8 in the opening's mouth that faces the
+driver then takes over the loads on the far side, so the wire through the
+opening is a piece of its own (about 400 um, straight) and the router has no
+reason to take it round. These buffers are kept through the later repairs,
+and a repair cell that joins their group is released from it, so that the
+legalizer moves it out of the opening. Every opening and width is found from
+the placed banks, so the stage needs no change when the row or the number of
+crossing nets changes.
 
-An opening counts only the width that no cell stands under over the whole
-height of the row, because logic beside a crossing fills met2 with its own
-wires. That is all of each channel (two 20 um keep-outs and the 40 um column
-between them) and, at each end, the end bank's 20 um keep-out and an 80 um
-corridor beside it. The rest of each end holds ingest or the projection and
-counts nothing, nor does the band of one keep-out at the core edge, which the
-side pins' wires use. The channels' columns and the corridors form one
+Each opening's column of rows, between the keep-outs of its banks, is one
 exclusive placement region, which takes only the crossing buffers and the
-taps, so they stay free from global placement to the end of the flow. An
-opening takes nets up to half of its vertical met2 (0.46 um pitch) and met4
-(0.92 um pitch) tracks, half being the share that the router can fill there,
-so each micron of free width carries (1 / 0.46 + 1 / 0.92) / 2 = 1.63 nets:
-
-==============  ==========  ==============  ======
-opening         free width  met2 + met4     nets
-                            tracks
-==============  ==========  ==============  ======
-each channel    80.0 um     174 + 87        130
-each end        100.0 um    217 + 108       162
-the whole row                               843
-==============  ==========  ==============  ======
-
-(The first channel is 79.6 um wide and takes 129.) The channel width is fixed
-by the macro row, so the corridors are sized from the crossing count. The
-four-lane placement has 754 nets across the row (``make check_floorplan`` on
-the layout of *Crossing budget from cell-free width*). With the four channels
-full (519), each end must carry (754 - 519) / 2 = 118 nets, which needs
-118 / 1.63 = 72 um of free width, a corridor of 52 um beside the keep-out. The
-80 um corridor leaves 89 nets, or 12% of the count, in hand. The floorplan check
-counts the signal nets with pins on both sides of the row on the placed design,
-measures each opening's free width there, and fails when the count exceeds the
-budget.
-
-The crossing stage on the same layout gave 693 nets a buffer. The demand lies
-west of the row's middle: the west end (163 nets) and the first three channels
-are full, the fourth takes 128 and the east end 13, so the nets that lose their
-nearest opening travel about 130 mm further in all at the west end and as much
-again at the fourth channel. The eight-lane figures are in *Crossing buffers*.
+taps. Its mouths of 40 um at each edge of the row hold about 80 buf_8 each.
+The floorplan check (``make check_floorplan``) reads the crossing stage's
+layout and counts, for each opening, the signal nets that have pins in both
+strips and pass through it: a crossing buffer joins the two nets on its
+sides, and a crossing without a buffer counts at the opening nearest to its
+pins. It measures each opening's free width (the width that no cell other
+than the crossing buffers and taps covers over the row's height) and fails
+an opening whose count exceeds half of its tracks there. The capacities are
+derived in *Arrangement* above.
 
 Middle-row crossings
 --------------------
@@ -823,7 +870,7 @@ control of COV0 to COV3, ``u_south`` lanes 2 and 3 and COV4 to COV7. A cluster
 also holds its lanes' dither generators and the first two levels of the
 reduction, so only its 34-bit partial sum leaves it. The sequencer keeps the
 schedule (counters, tile and sub-pass state), the variance updates and the
-last reduction level in one place, beside the mode banks' port 1, and sends
+last reduction level in one place, beside the mode banks' port 0, and sends
 both clusters one registered command word a cycle:
 
 ==========  =====  ==============================================================
@@ -873,57 +920,16 @@ Each wake-up term is the event that changes an input of the unit at the next
 edge, so the gates open in every cycle in which the unit's own enable opened
 them before, and a few more in which nothing changes.
 
-The table counts every net group that crosses the middle row, from the RTL
-of the four-lane clusters. We take the north side to hold the north strip
-(register file, clock entry, the gates and their enable registers, reset
-synchronizers), the north cluster, the sequencer, the normalizer, the south
-cluster's mode copy register and the port-1 pins of the middle banks, and the
-south side to hold the south cluster and the port-0 pins of the middle banks,
-with each bank's port arbitration beside its pins. Ingest and the projection
-sit in the row's ends and reach both sides from there, so their nets are not
-counted. Constant bits (the Y write mask, the upper half of the variance
-write word) are not nets, and a net that several bank ports share (the
-normalizer's write address and mask) counts once.
-
-======================================================  ==========================  =====
-net group                                               direction                   nets
-======================================================  ==========================  =====
-command word                                            sequencer to south          21
-broadcast                                               sequencer to south          39
-lane settings (adjust, shifts, dither enable)           sequencer to south          16
-reduced sum                                             south to sequencer          34
-returned sum, valid and lane                            sequencer to south          38
-growth flags                                            south to sequencer          2
-variance tone index                                     sequencer to south          4
-variance tone value                                     south to sequencer          16
-south Y rows and saturation flags                       south to sequencer          102
-mode copy                                               copy register to south      96
-Y writes on the mode banks' port 0                      sequencer to port 0         107
-normalizer writes on the mode banks' port 0             normalizer to port 0        111
-mode port-0 grant                                       port 0 to north             1
-VARMEAN sweep writes on port 0, and grant               both                        26
-FRAME sweep reads on port 0 (request, data, grant)      both                        26
-settings and status                                     none cross                  0
-scan chains (about five chains in and out)              north to south and back     10
-core reset                                              north to south              1
-scan enable                                             north to south              1
-gate enables                                            none cross (gates north)    0
-clocks (clk_core, south cluster's gated clock)          north to south              2
-total                                                                               653
-======================================================  ==========================  =====
-
-VARMEAN's variance reads use port 1 and stay on the north side. The scan
-count is an estimate: the south cluster has 4,812 of the 17,824 registers
-(``make synth`` of the RTL of commit 8fdf2c2, 87,101 cells), about 4.3
-chains' worth of the 16, and the chains are stitched by location. The groups
-beyond the partition's own (command word, broadcast, lane settings, sums,
-flags, variance tone index and value and mode copy, 266 nets together) are
-the mode banks' port 0,
-which the sequencer and normalizer reach from the north, and the south
-lanes' Y rows, which come north to the Y write register. Placing that
-register at port 0 would carry the north Y rows (102) across instead, so it
-changes nothing. Channel widths and the crossing budget follow from this list
-in the flow.
+The crossing list of *Arrangement* counts these groups from the RTL's top
+level. The partition's own groups (command word, broadcast, lane settings,
+sums, flags, the variance row index and tone value) make 272 nets, and the
+south lanes' Y rows come north to the Y write register beside the mode
+banks' port 0. Placing that register on the south side would carry the north
+Y rows (102) across instead, so it changes nothing. The middle banks' port 1
+reads make the rest, since the middle row is turned MX: their port 0 faces
+the sequencer, normalizer, ingest and projection. Turned R0, the row would
+carry the Y and normalizer writes and the projection's mode reads instead,
+653 nets in all.
 
 Power grid
 ==========
@@ -1090,6 +1096,181 @@ routes, so the gain does not hold. The project's equivalence job left the
 copies undecided after its hour, so the flow does not carry them; the trial
 scripts stay in the history of that record's commits.
 
+Level budget at the 55% outline
+-------------------------------
+
+On the 55% outline the trunk is built of inverters (``flow/clock_trunk.tcl``
+since commit 2943b8c), and the budget below is derived for it.
+
+
+The level budget follows from three figures of the outline: how far the
+farthest tap lies from the clock entry, what a trunk stage costs at the slow
+corner (ss, 1.60 V, 100 C) for the wire that it drives, and how deep the leaf
+tree under the largest tap is. The sum of the three levels must stay under the
+specification's 4.0 ns insertion limit with room for the routed wires and for
+sign-off's own reading of the clock.
+
+On the 55% outline (die 2,921.46 x 1,947.52 um, core inset 12 um) clk_core
+enters at x = 1,460.7 um on the north edge, and the gates, the head buffer and
+the strip drivers stand about 40 um below the core edge. The north COV row
+(y = 1,454 to 1,871 um) leaves three channels of 54.74 to 55.2 um, centred at
+x = 722, 1,460 and 2,199 um, so the trunk drops into strip 1 straight below the
+pin. The middle row (y = 611 to 1,008 um) leaves six openings of 82.8 um,
+centred at x = 53, 616, 1,178, 1,741, 2,304 and 2,867 um. The taps lie at
+y = 1,914 um (north strip), 1,231 um (strip 1) and 520 um (strip 2), seven to a
+strip and 414 um apart, and a tap of more than 400 loads is split by position.
+
+=====================  ==============  ==========================
+tap                    position (um)   way from the root (um)
+=====================  ==============  ==========================
+north strip, east end  2,570 1,915     about 1,130
+strip 1, west end      46 1,231        about 2,080
+strip 2, west end      73 520          2,765 shortest, 3,325 built
+strip 2, east end      2,816 520       2,730 shortest and built
+=====================  ==============  ==========================
+
+The farthest taps are the ends of strip 2. The shortest way to the west end
+runs down the middle channel of the north row and through any opening of the
+middle row west of the pin (2.77 mm). The trunk takes the opening nearest the
+pin (x = 1,741 um) for the whole strip, so its west end is reached over
+1.66 mm from the root to that column and 1.67 mm along the strip.
+
+A trunk stage is one cell driving one net of trunk wire (met3 and met4, 1.5
+times the width, twice the spacing). The extracted trunk nets of the first run
+on this outline carry about 0.19 fF/um. From the kit's ss tables, with each
+cell's output slew fed to the next, a clkinv_16 and a clkbuf_16 take the
+following for one stage, including the next cell's input.
+
+===========  ==========================  ==========================
+wire (um)    clkinv_16 (ns, slew)        clkbuf_16 (ns, slew)
+===========  ==========================  ==========================
+500          0.21, 0.16                  0.39, 0.18
+900          0.31, 0.23                  0.51, 0.29
+1,100        0.36, 0.28                  0.58, 0.35
+1,400        0.44, 0.35                  0.68, 0.43
+1,700        0.53, 0.41                  0.79, 0.52
+===========  ==========================  ==========================
+
+So an inverter drives a millimetre of trunk in about 0.33 ns and a clock
+buffer in about 0.53 ns. The buffer's small input (7.5 fF against 38 fF) does
+not pay for its intrinsic delay, because the wire's own load is 190 fF per
+millimetre. The first run's trunk to the strip 2 west end used clock buffers
+for its driver, strip node and relay and took 2.40 to 2.45 ns of trunk at ss
+before any balance cell, 0.13 to 0.18 ns more than the same tables give
+(2.27 ns).
+
+The trunk is therefore built of inverters: driver, strip node, pair and tap,
+four a branch, so every clock pin keeps its polarity. A strip node drives the
+pairs on one side of its column up to 0.45 pF of wire and pair inputs, which
+keeps it within about 0.55 ns and 0.5 ns of slew at ss without relays. For the
+strip 2 west end the tables give:
+
+==========  =========  ===========================================  ==========
+stage       cell       load                                         ss (ns)
+==========  =========  ===========================================  ==========
+driver      clkinv_16  1.66 mm and three node inputs, 0.44 pF       0.43
+strip node  clkinv_16  1.6 mm and its pairs, 0.45 pF                0.58
+pair        clkinv_16  150 um and two taps, 0.11 pF                 0.31
+tap         clkinv_16  leaf root, 0.08 pF                           0.17
+trunk                                                               1.49
+==========  =========  ===========================================  ==========
+
+The gate level is the port net (0.19 ns at the gates' clock pins in the first
+run) and an sdlclkp_4 into one driver input and its short wire (0.06 pF,
+0.50 ns), or the head clkbuf_16 into three driver inputs (0.42 ns): about
+0.7 ns. The largest taps hold 360 to 395 loads. Under such a tap the tree
+builder makes clusters of 24 and two levels above them (an inverter root into
+eight clock buffers, each into two or three leaves), about 0.7 ns at ss from
+the tables, and the first run read 0.64 to 1.12 ns for these taps once routed.
+
+The budget at ss is set from these figures with about 0.1 ns over each for the
+routed wires:
+
+=========  ===========  ==============================================
+level      budget (ns)  derivation
+=========  ===========  ==============================================
+gate       0.8          port 0.19 and sdlclkp_4 into one driver 0.50
+trunk      1.6          four inverter stages to the strip 2 west end, 1.49
+leaf       1.2          largest tap of about 390 loads, 1.12 routed
+sum        3.6          0.4 ns under the 4.0 ns insertion limit
+=========  ===========  ==============================================
+
+The budgets keep the values set before this outline, which now have a
+derivation. The balance pads the taps with shorter branches. Its cells go ahead
+of a tap only while that tap's trunk stays within the longest natural trunk,
+and below the tap after that, so that the padding of a tap with a shallow leaf
+tree falls into its leaf level. The latest pin is then the slowest branch
+itself, about 0.2 + 0.5 + 1.5 + 1.1 = 3.3 ns at ss, and every other pin only
+has to lie within the 0.6 ns skew limit below it.
+
+Measured trunk
+^^^^^^^^^^^^^^
+
+The inverter trunk (commit 2943b8c) was routed on the outline's placement and
+checked with ``make check_clock_tree`` and ``make clock_tap_table`` at ss. The
+table's branches without their balance cells run from 0.750 to 1.781 ns,
+against 0.919 to 2.446 ns for the clock-buffer trunk of the outline's first
+run (commit cb62f9a). The strip 2 west branch reads:
+
+===========  ==================  ==============
+stage        tables (ns)         routed (ns)
+===========  ==================  ==============
+driver       0.43                0.39
+strip node   0.58                0.69
+pair         0.31                0.44
+tap          0.17                0.26
+trunk        1.49                1.78
+===========  ==================  ==============
+
+The strip node's 1.6 mm net reads slower than the tables give for its load,
+and it leaves 0.56 ns of slew at the far pair's input, which slows the pair and
+the tap. So the far branch alone takes 1.78 ns of trunk, 0.18 ns over its
+budget, and the trunk level does not meet 1.6 ns on this outline with one
+strip node column for strip 2. With the measured far branch the three levels
+sum to 0.8 + 1.9 + 1.2 = 3.9 ns, which leaves 0.1 ns under the insertion limit,
+too little for sign-off's own reading of the clock, so the budget is kept at
+0.8, 1.6 and 1.2 ns and the trunk row stays a listed miss.
+
+==========================  ===============  ===============
+figure at ss                commit cb62f9a   commit 2943b8c
+==========================  ===============  ===============
+clk_core                    3.510 - 3.992    2.823 - 3.247
+skew                        0.483            0.424
+gate level                  0.591            0.724
+trunk level                 2.950            2.194
+leaf level                  1.124            1.022
+natural trunk               0.919 - 2.446    0.750 - 1.781
+worst clock slew            0.593            0.561
+==========================  ===============  ===============
+
+The trunk level of 2.194 ns is not the far branch but a north strip tap
+(``clock_core_tap_128387``, natural trunk 0.882 ns) with five balance cells
+ahead of it. On global routes the estimates read the far branch's natural
+trunk at 2.036 ns, 0.26 ns over its extracted value, and the balance capped
+the cells ahead of the taps there. The routed balance then puts its own cells
+ahead of a tap. Three further arrangements were routed and not kept:
+
+==========  ==================================================  =======  =======  =======  ==========
+commit      change                                              gate     trunk    leaf     latest pin
+==========  ==================================================  =======  =======  =======  ==========
+55415ef     strip nodes up to 0.3 pF, cells ahead of a tap      0.709    1.882    1.417    3.199
+            within the trunk budget less one routed cell
+c66f5ee     a channel column and a driver for each side of      0.852    1.832    1.396    3.334
+            strip 2, cells below a tap within the leaf budget
+3d7e115     strip 2 nodes drive the taps, relays in strip 1,    0.711    1.871    1.325    3.233
+            balance margin 0.1 ns
+==========  ==================================================  =======  =======  =======  ==========
+
+Lighter strip nodes loaded the driver with more node inputs, and the far
+branch rose to 1.86 ns. A column for each side brought the strip 2 west branch
+to 1.56 ns, but the south gate then drove two inverter inputs and its level
+reached 0.852 ns. Without pairs, each strip 2 node drove several taps over up
+to a millimetre, and the taps took 0.34 to 0.47 ns behind 0.58 ns of input
+slew. That layout also failed setup at ss by 0.829 ns in the south cluster,
+which was not traced. In every arrangement the four-inverter branch to the far
+strip took 1.56 to 1.86 ns on the routed wires, so no arrangement tried meets
+the 1.6 ns trunk budget at ss with room to spare.
+
 Scan
 ====
 
@@ -1127,14 +1308,15 @@ The tree follows the floorplan. The port buffer beside the pin drives the half
 drivers of the north strip and strip 1, the relays toward strip 2 and a leaf
 for the clock gates, which sit beside the clock pin once the clock tree is
 built. Each strip is cut into six
-sections of about 515 um across its width, and its western and eastern three
-sections form its halves. A half's driver sits where its way from the root
+sections of about 483 um across its width on the 55% outline (515 um on the
+outline of release 1.0), and its western and eastern three sections form its
+halves. A half's driver sits where its way from the root
 enters the strip. Through each macro row on the way the half takes the channel
 that makes the way to its sections shortest, and a strip passed on the way
 holds a relay in line with the next channel. So strip 1 is entered through the
 north row's channel under the root, and the halves of strip 2 through the
-middle row's second and third channels (x = 1,276 and 1,836 um), with a relay
-each in strip 1. In a section, the pins are cut by repeated halving into leaf
+middle row's openings next to the root on either side (x = 1,178 and 1,741 um
+on the 55% outline), with a relay each in strip 1. In a section, the pins are cut by repeated halving into leaf
 groups of at most 32 pins and 150 um of width and height together, and the
 leaves into nodes of at most 12 leaves and 500 um. A pin in a macro row's
 channel or at the middle row's ends belongs to the nearest strip.
@@ -1187,39 +1369,42 @@ Spare cells and revision A1
 ===========================
 
 Spare cells must take 1.5 to 2% of the cell area, with a spare gate within
-100 um and a spare flop within 200 um of every cell. A spare stage after
-global placement places them and stops the flow if their share falls outside
-that range.
+100 um and a spare flop within 200 um of every cell. We measure the reach in a
+straight line between cell centres, as the spare check does. A spare stage
+after global placement places them and stops the flow if their share of the
+final cell area falls outside that range. The cells grow by about a quarter
+from that stage to the final layout, through the repairs, the clock tree and
+the crossing and hold buffers (973,027 to 1,214,557 um2 on the first layout of
+the 55% outline), so the stage sizes the spares for the final area.
 
-* Gate clusters sit one in each 100 um square of the core that holds rows, at
-  the row point nearest the square's centre. Each has ten gates (2 inv_2,
-  nand2_2, nor2_2, and2_2, or2_2, a21oi_2, o21ai_2, mux2_2 and xor2_1) whose
-  inputs are tied low through a tie cell of its own.
-* Spare scan flops (sdfrtp_1) sit in every second square each way, a 200 um
+* Gate clusters sit one in each 110 um square of the core that holds rows, at
+  the row point nearest the square's centre, so no point of a square lies
+  more than 78 um from its cluster and 15 um are left for legalization and
+  the tree's buffers. Each has eleven gates (2 inv_2, 2 nand2_2, 2 nor2_2,
+  and2_2, or2_2, a21oi_2 and 2 mux2_2), whose inputs are tied low through a
+  tie cell of its own. Eleven gates at that pitch make about 1.8% of the final
+  cell area, where eight made 1.32%.
+* Spare scan flops (sdfrtp_1) sit in every second square each way, a 220 um
   grid, with D looped to Q. Each takes clk_core ahead of every clock gate and
   the reset and scan enable of the nearest ungated core flop.
 * Where a cell lies more than 85 um from a cluster or 185 um from a flop (the
-  reach less 15 um for legalization and the tree's buffers), the stage adds a
-  cluster or a flop beside it.
-* The columns of the four channels of the middle row, kept for crossing
-  buffers, lie up to 199 um from the rows outside the row, beyond the grids'
-  reach, and the repairs put repeaters there. Each column holds two stacks of
-  a cluster's gates, one gate to a row, at a quarter and three quarters of the
-  row's height, and a spare flop in its outermost row at each end. They stand
-  at the column's west edge, so they take 11.5 um (a flop's width) of the
-  channel's crossing tracks, and they belong to the columns' group.
+  reach less 15 um), the stage adds a cluster or a flop beside it.
+* The middle row's openings keep rows only in their mouths, where the
+  crossing buffers stand once the crossing stage has run, beyond the grids'
+  planned reach. Each opening gets a stack of a cluster's gates, one gate to a
+  row, at its west edge just outside each mouth, and a spare flop at the
+  stack's far end. The stacks take a flop's width of the opening and stay
+  outside the crossing columns' region.
 * For revision A1 the stage places 20 mux2_2, each with its own tie, beside
   the phase bits of output entry 0 (``entry_word0``), and one cluster and one
   flop beside ingest's tone-mismatch register.
 
-In the trial placement that gives 327 clusters and 131 flops on the grids
-(none added), 3,300 spare gates, 132 spare flops and 348 tie cells in all,
-29,053 um2 or 1.91% of the other cells' area. After detailed placement every
-cell lies within 69 um of a spare gate and 138 um of a spare flop. The stage
-writes the spare map (``reports/spares.txt`` in the run folder), which lists
-every spare cell and its place. Spare ties and the flops' D-to-Q loops must
-use met1 and above, never li1. Routing has not been run, so that rule is not
-enforced or checked yet.
+On the kept layout of the 55% outline that gives 1.80% of the final cell area
+(2,616 gates, 83 flops and 256 ties, 22,090 um2), and every cell lies within
+100 um of a spare gate and 200 um of a spare flop (``make check_spares``). The
+stage writes the spare map (``reports/spares.txt`` in the run folder), which
+lists every spare cell and its place. Spare ties and the flops' D-to-Q loops
+use met1 and above, never li1.
 
 Revision A1 changes only met1 and above and uses at most 30 spare gates. Its
 two changes are specified in Revision A1. A0 provides for them as follows.

@@ -83,7 +83,7 @@ foreach net [[block] getNets] {
 # Openings by cost and capacity
 # Nets that lose most by a second choice choose first; each opening takes nets up to its share
 # of tracks.
-set capacity [lmap opening $openings { expr {int([dict get $opening tracks] * $crossing_share)} }]
+set capacity [lmap opening $openings { expr {int([dict get $opening tracks] * $crossing_plan_share)} }]
 set order {}
 foreach crossing $crossings index [lsearch -all $crossings *] {
     set sorted [lsort -real [dict get $crossing costs]]
@@ -158,11 +158,13 @@ puts "Crossings: $count nets cross the middle row, each with a buffer in its ope
 
 # Long wires
 set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+release_column_strays
 detailed_placement
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+release_column_strays
 detailed_placement
 check_placement -verbose
 global_connect

@@ -233,7 +233,7 @@ dict for {key items} $pins {
         lappend nodes [list $x $y [add_cell node $x $y [lmap item $group { lindex $item 2 }]]]
     }
     set x [lindex [centroid $nodes] 0]
-    set y [expr {($low + $high) / 2}]
+    set y [expr {$strip in $scan_enable_edge_strips ? $high - 3.0 : ($low + $high) / 2}]
     dict lappend strip_sections $strip [list $x $y [add_cell section $x $y [lmap item $nodes { lindex $item 2 }]]]
     puts [format "Scan enable: strip %d section %d, %d pins, %d leaves, %d nodes, driver at %.0f %.0f um" \
         $strip $section [llength $items] [llength $leaves] [llength $nodes] $x $y]
@@ -260,7 +260,7 @@ foreach strip [lsort -integer [dict keys $strip_sections]] {
                 list $channel [expr {abs($channel - $x) + abs($channel - $target)}]
             }]] 0 0]
             lassign [lindex $strips [expr {$step + 1}]] low high
-            lappend way [list $x [expr {($low + $high) / 2}]]
+            lappend way [list $x [expr {$step + 1 in $scan_enable_edge_strips ? $high - 3.0 : ($low + $high) / 2}]]
         }
         lassign [lindex $way end] x y
         set loads [list [add_cell half $x $y [lmap section $half { lindex $section 2 }]]]
@@ -274,8 +274,25 @@ foreach strip [lsort -integer [dict keys $strip_sections]] {
     }
 }
 lappend root_loads [add_cell gates $root_x [expr {$root_y - 10.0}] $gate_pins]
+
+# Roots
+# The port buffer keeps the drivers of its own strip and the gates' leaf. Two more port buffers
+# beside it take the western and the eastern drivers of the strips further south, since one net
+# to all of them ran about 3 mm on the 55% outline and left 0.93 ns of slew at ss.
+set south_loads [dict create west {} east {}]
 foreach iterm $root_loads {
-    $iterm connect $root_net
+    lassign [inst_centre [$iterm getInst]] x y
+    if {[strip_of $y] == $root_strip} {
+        $iterm connect $root_net
+    } else {
+        dict lappend south_loads [expr {$x < $root_x ? "west" : "east"}] $iterm
+    }
+}
+foreach side {west east} offset {-10.0 10.0} {
+    set loads [dict get $south_loads $side]
+    if {[llength $loads]} {
+        [add_cell port [expr {$root_x + $offset}] $root_y $loads] connect $port_net
+    }
 }
 
 # The repairs that follow may not buffer or remove any of it.

@@ -51,28 +51,34 @@ set a1_setup_reserve [expr {[info exists ::env(A1_SETUP_RESERVE)] ? $::env(A1_SE
 set setup_uncertainty 0.30
 
 # Floorplan
-# The die is a 3:2 rectangle. Until RTL freeze it was sized from the synthesized cell area,
-# so that the cells fill utilization of the core outside the macro keep-outs. The outline was
-# frozen at the size that 130,352 cells of the sixteen-lane RTL gave (55.2% of the free area).
-# It stays for the eight-lane RTL, which fills 43.6% of it, because the outlines sized for 55%
-# and 50% at eight lanes did not route (runs/outline_eight_lanes.rst).
-set die_size {3112.82 2075.36}
+# The die is a 3:2 rectangle sized from the synthesized cell area, so that the cells, with every
+# flop at its scan twin's area, fill utilization of the free area: the rows outside the macro
+# keep-outs and outside the middle row's openings, which carry the crossing nets and hold only
+# their buffers. The specification derives the arrangement and its margins (Floorplan).
+set die_size {}
 set utilization 0.55
 set die_aspect 1.5
 set core_inset 12.0
 set keepout 20.0
-set north_strip 100.0
-# Every net between the two logic strips crosses the middle row in its channels or round its
-# ends, since the banks block met1 to met3 and their rings met4. Channels of twice the keep-out
-# hold no cells and were the tightest part of global routing (runs/outline_eight_lanes.rst).
-set middle_channel 80.0
-set die_limit_um2 7.0e6
+set north_strip 60.0
+# Share of the rows between the COV rows that lies north of the middle row. The north side holds
+# the north cluster, sequencer, normalizer, ingest and projection, about 2.8 times the cell area
+# of the south cluster.
+set north_share 0.74
+# The middle row's six openings (four channels and two ends) share the width that its banks
+# leave equally, since ingest and the projection stand north of the row and both ends are free.
+set crossing_layers {met2 met4}
+# Depth of the rows that each opening keeps at each edge of the middle row, for the crossing
+# buffers of the nets driven from that side: about 80 buf_8 in a channel's column at this depth
+set opening_mouth 40.0
+# The specification's die area goal
+set die_limit_um2 5.69e6
 
 # Macro rows, north to south, with bank names as they appear in the instance names
 set north_row {cov0 cov1 cov2 cov3}
-set middle_row {varmean frame mode0 mode1 mode2}
+set middle_row {varmean mode0 mode1 mode2 frame}
 set south_row {cov4 cov5 cov6 cov7}
-set row_orientation {north R0 middle R0 south MX}
+set row_orientation {north R0 middle MX south MX}
 
 # SRAM rows route clean when their top edge lies 0.8 um above a multiple of 6.9 um.
 set macro_grid 6.9
@@ -96,12 +102,18 @@ set scan_enable_section_pitch 500.0
 set scan_enable_cells {
     port bufbuf_16 relay bufbuf_16 half bufbuf_16 section bufbuf_16 node bufbuf_16 leaf buf_12 gates buf_4
 }
+# Pin span above which a scan enable net keeps to met3 and met4 (global routing)
+set scan_enable_upper_span 1000.0
+# Strips, counted from the north, whose half and section drivers stand in the top row, beside the
+# middle row's keep-out: the strip south of that row is 142 um high and crowded on met3, and a
+# half's net of 0.9 mm between drivers in its middle was routed over 3.8 to 4.2 mm.
+set scan_enable_edge_strips {2}
 
 # Pins
 set pin_layer_north met2
 set pin_layer_side met3
 set pin_pitch_north 6.9
-set pin_pitch_side 13.6
+set pin_pitch_side 6.8
 set pin_depth 2.0
 
 # Routing layers
@@ -133,25 +145,43 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set tie_cells {sky130_fd_sc_hd__conb_1 HI sky130_fd_sc_hd__conb_1 LO}
 set tie_spacing 1
 set utilization_ceiling 0.68
-set output_stage_ports {m_clean_tdata[*] m_clean_tvalid}
-set output_stage_cells {u_project.entry_word* u_project.entry_last* u_project.entry_full* u_project.read_select* u_project.write_select*}
-set output_stage_width 200.0
+
+# Strips
+# Regions for the units by the names of their registers: the north cluster with the sequencer
+# and normalizer, the south cluster, and ingest and the projection at the west and east ends of
+# the north strip. The late read registers serve units north of the row, and the mode copy the
+# south cluster.
+set strip_units {
+    north {u_north.* u_sequencer.* u_normalizer.* *_late*}
+    south {u_south.* mode_copy*}
+    west {u_ingest.*}
+    east {u_project.*}
+}
+set strip_trace_pins 32
+# Registers that rotate among themselves (each lane's accumulators), grouped by the first
+# capture of this expression
+set placement_rings {^(u_(?:north|south)\.g_lane\[[01]\]\.u_lane)\.accumulator\[}
+# Register buses whose select logic stands with their own unit, by pattern and strip
+set strip_bus_sources {u_ingest.rx_mask* west}
+set strip_density 0.6
 
 
 # Spares
 # Gate clusters on a grid of this pitch, a flop in every second one each way, each cluster
 # with its own tie cell. The reaches are the specification's; clusters are planned to
 # reach every cell with the margin to spare, for legalization and the tree's buffers.
-set spare_gates {inv_2 inv_2 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 mux2_2}
+set spare_gates {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 and2_2 or2_2 a21oi_2 mux2_2 mux2_2}
 set spare_flop sdfrtp_1
-set spare_pitch 124.0
+set spare_pitch 110.0
 set spare_flop_every 2
 set spare_gate_reach 100.0
 set spare_flop_reach 200.0
 set spare_margin 15.0
 set spare_share {0.015 0.020}
-# Heights of the gate stacks in each channel's column, as fractions of the middle row's height
-set spare_column_stacks {0.25 0.75}
+# Cell area grows from this stage to the final layout by the repairs, the clock tree and the
+# crossing and hold buffers (973,027 to 1,214,557 um2 on the first layout of this outline), and
+# the share is judged on the final layout, so the stage sizes the spares for it.
+set spare_area_growth 1.25
 set spare_output_mux mux2_2
 set spare_output_muxes 20
 set spare_scan_buffer sky130_fd_sc_hd__buf_2
@@ -164,7 +194,9 @@ set clock_cluster_size 24
 set clock_cluster_diameter 100
 
 # Level budgets at the slow corner: clock pin to the gates' outputs, gates to the taps, taps to
-# the clock pins. The levels are told apart by the names of the head and tap cells.
+# the clock pins, derived for the 55% outline from the farthest tap's way, the trunk inverters'
+# stage delay and the largest tap's leaf tree (specification, Level budget at the 55% outline).
+# The levels are told apart by the names of the head and tap cells.
 set clock_level_budget {gate 0.8 trunk 1.6 leaf 1.2}
 set clock_head_name clock_*_head_*
 set clock_tap_name clock_*_tap_*
@@ -177,8 +209,8 @@ set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 
 set clock_leaf_cells [lmap cell {clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4 clkinv_8 clkinv_16} { string cat sky130_fd_sc_hd__ $cell }]
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_cell sky130_fd_sc_hd__clkinv_16
-set clock_strip_cell sky130_fd_sc_hd__clkbuf_16
-set clock_driver_cell sky130_fd_sc_hd__clkbuf_16
+set clock_strip_cell sky130_fd_sc_hd__clkinv_16
+set clock_driver_cell sky130_fd_sc_hd__clkinv_16
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
 set clock_pair_taps 2
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
@@ -193,8 +225,11 @@ set routed_balance_margin 0.15
 # the leaf level took up to 1.33 ns at the slow corner, behind root nets of 1.2 mm.
 set clock_tap_pitch 400.0
 set clock_tap_loads 400
-# Longest way along a strip from a strip node to its pair without a relay
-set clock_relay_span 1150.0
+# Load of one strip node: its wire along the strip, at the extracted trunk wire's 0.19 fF/um,
+# and its pairs' inputs. A clkinv_16 keeps 0.45 pF within about 0.55 ns and 0.5 ns of slew at
+# the slow corner.
+set clock_wire_cap 0.00019
+set clock_node_load 0.45
 set clock_strip_min 40.0
 set clock_channel_min 30.0
 set clock_trunk_detour 1.25
@@ -220,10 +255,10 @@ set clock_skew_limit 0.6
 # driver, so the router has no reason to take it round. Each opening takes nets up to a share
 # of its vertical tracks, and the columns are kept free of every other cell.
 set crossing_buffer sky130_fd_sc_hd__buf_8
-# Width of the corridor beside each end bank's keep-out, sized from the count of crossing nets;
-# a channel's column lies between its keep-outs.
-set crossing_column 80.0
 set crossing_share 0.5
+# The stage fills each opening only to this share, since later repairs add a few crossings of
+# their own through each (4 to 12 an opening on the layouts of this outline).
+set crossing_plan_share 0.45
 set crossing_inset 6.0
 
 # Routing
