@@ -4,6 +4,17 @@ load_stage 5_4_landings
 set ::clock_tree_built 1
 read_constraints
 
+# Crossing columns
+# Their exclusive region held other cells out of the openings in every legalization. The final
+# layout drops it: read back from the DEF, the placement check put the 220 crossing buffers of
+# the openings' upper mouths outside it, although the database holds them inside its boxes.
+set columns [[block] findGroup crossing_columns]
+if {$columns ne "NULL"} {
+    set region [$columns getRegion]
+    odb::dbGroup_destroy $columns
+    odb::dbRegion_destroy $region
+}
+
 # Database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
 file mkdir $run_dir/final $run_dir/reports
