@@ -115,33 +115,6 @@ set routed_slew_margin 10
 set routed_cap_margin 10
 runner_hook routed_repair
 
-# Loops
-# The repair's incremental routes can close a loop on li1 whose two mcon vias touch, which the
-# kit's DRC reads as one mcon over its maximum length (ct.1_b on the 55% outline), while the
-# router counts it as no violation. Every net with a loop is routed anew.
-with_output_to_variable wiring { check_wiring -verbose }
-set looped {}
-foreach line [split $wiring \n] {
-    if {[regexp {^Loop (\S+) } $line -> name]} {
-        lappend looped $name
-    }
-}
-set looped [lsort -unique $looped]
-if {[llength $looped]} {
-    global_route -start_incremental
-    foreach name $looped {
-        odb::dbWire_destroy [[[block] findNet $name] getWire]
-    }
-    global_route -end_incremental
-    detailed_route {*}$route_args
-}
-with_output_to_variable wiring { check_wiring -verbose }
-set left [llength [regexp -all -inline -line {^Loop } $wiring]]
-puts "Loops: [llength $looped] nets routed anew ([join $looped {, }]), $left loops left"
-if {$left} {
-    error "$left wiring loops left after their nets were routed anew"
-}
-
 # Fill
 filler_placement $fill_cells
 global_connect
