@@ -174,94 +174,11 @@ if {[llength $failures]} {
     error "the landings left [llength $failures] faults"
 }
 # Loops at met1 pins
-# Some cells (sdfstp_1's SET_B) have a pin on met1 and on li1, and the router sometimes
-# reaches both: a met1 wire onto the pin's met1 and a branch down to its li1 with an mcon of its
-# own. That branch closes a loop, and its mcon stands against an mcon inside the cell that the
-# LEF does not show, which the kit's DRC reads as one mcon over its maximum length (ct.1_b in
-# release 1.1's sign-off). Where the net also has a met1 point on the via, the li1 branch goes.
-proc wire_items {net} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set items {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $op \
-            $odb::dbWireDecoder_PATH { lappend items [list path [$decoder getLayer] [$decoder getWireType]] } \
-            $odb::dbWireDecoder_JUNCTION { lappend items [list junction [$decoder getJunctionValue] [$decoder getWireType]] } \
-            $odb::dbWireDecoder_POINT { lappend items [list point {*}[$decoder getPoint]] } \
-            $odb::dbWireDecoder_POINT_EXT { lappend items [list point_ext {*}[$decoder getPoint_ext]] } \
-            $odb::dbWireDecoder_TECH_VIA { lappend items [list tech_via [$decoder getTechVia]] } \
-            $odb::dbWireDecoder_VIA { lappend items [list via [$decoder getVia]] } \
-            $odb::dbWireDecoder_RECT { lappend items [list rect {*}[$decoder getRect]] } \
-            $odb::dbWireDecoder_ITERM { lappend items [list iterm [$decoder getITerm]] } \
-            $odb::dbWireDecoder_BTERM { lappend items [list bterm [$decoder getBTerm]] } \
-            $odb::dbWireDecoder_RULE { lset items end [linsert [lindex $items end] end [$decoder getRule]] } \
-            default { error "wire of [$net getName] holds an element ($op) that the loop repair does not rewrite" }
-    }
-    return $items
-}
-
-with_output_to_variable wiring { check_wiring -verbose }
-set loops 0
-set cut 0
-foreach line [split $wiring \n] {
-    if {![regexp {^Loop (\S+) li1 \(([-0-9.]+), ([-0-9.]+)\)} $line -> name loop_x loop_y]} {
-        continue
-    }
-    incr loops
-    set net [[block] findNet $name]
-    set x [database_units $loop_x]
-    set y [database_units $loop_y]
-    set items [wire_items $net]
-    set met1_point 0
-    set layer ""
-    foreach item $items {
-        if {[lindex $item 0] in {path junction}} {
-            set layer [expr {[lindex $item 0] eq "path" ? [[lindex $item 1] getName] : $layer}]
-        } elseif {[lindex $item 0] eq "point" && $layer eq "met1" && [lindex $item 1] == $x && [lindex $item 2] == $y} {
-            set met1_point 1
-        }
-    }
-    set found -1
-    for {set i 0} {$i + 2 < [llength $items]} {incr i} {
-        set path [lindex $items $i]
-        set point [lindex $items [expr {$i + 1}]]
-        set via [lindex $items [expr {$i + 2}]]
-        if {[lindex $path 0] eq "path" && [[lindex $path 1] getName] eq "li1" && [lindex $point 0] eq "point"
-                && [lindex $point 1] == $x && [lindex $point 2] == $y && [lindex $via 0] eq "tech_via"
-                && ($i + 3 == [llength $items] || [lindex $items [expr {$i + 3}] 0] eq "path")} {
-            set found $i
-        }
-    }
-    set later [lsearch -all -index 0 [lrange $items [expr {$found + 3}] end] junction]
-    if {!$met1_point || $found < 0 || [llength $later]} {
-        puts "Loop on $name at $loop_x $loop_y: no li1 branch to remove"
-        continue
-    }
-    set items [lreplace $items $found [expr {$found + 2}]]
-    odb::dbWire_destroy [$net getWire]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $net]
-    foreach item $items {
-        set arguments [lassign $item kind]
-        switch $kind {
-            path - junction { $encoder newPath {*}$arguments }
-            point - point_ext { $encoder addPoint {*}$arguments }
-            tech_via { $encoder addTechVia {*}$arguments }
-            via { $encoder addVia {*}$arguments }
-            rect { $encoder addRect {*}$arguments }
-            iterm { $encoder addITerm {*}$arguments }
-            bterm { $encoder addBTerm {*}$arguments }
-        }
-    }
-    $encoder end
-    incr cut
-    puts "Loop on $name at $loop_x $loop_y: li1 branch removed, the net keeps the pin on met1"
-}
-with_output_to_variable wiring { check_wiring -verbose }
-set left [llength [regexp -all -inline -line {^Loop } $wiring]]
-puts "Loops: $loops found, $cut li1 branches removed, $left left"
-if {$left} {
-    error "$left wiring loops left"
-}
-
+# Some cells (sdfstp_1's SET_B) have a pin on met1 and on li1, and the router sometimes reaches
+# both: a met1 wire onto the pin's met1 and a branch down to its li1 with an mcon of its own.
+# That branch closes a loop, and its mcon stands against an mcon inside the cell that the LEF
+# does not show, which the kit's DRC reads as one mcon over its maximum length (ct.1_b in
+# release 1.1's sign-off). The router puts the branch back in every detailed route, so it goes
+# after each.
+remove_pin_loops
 save_stage 5_4_landings
