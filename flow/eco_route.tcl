@@ -343,10 +343,6 @@ foreach inst [[block] getInsts] {
     $inst setPlacementStatus [dict get $statuses [$inst getName]]
 }
 
-# The router puts back the li1 branch that the landings stage took off a net reaching a pin on
-# met1 and li1 (flow/spare_landings.tcl), so it goes here too.
-remove_pin_loops
-
 # Route checks
 # Cells, antennas and opens. A new cell, a router violation or an antenna stops the stage.
 set failures {}

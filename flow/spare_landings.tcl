@@ -173,12 +173,4 @@ foreach failure $failures {
 if {[llength $failures]} {
     error "the landings left [llength $failures] faults"
 }
-# Loops at met1 pins
-# Some cells (sdfstp_1's SET_B) have a pin on met1 and on li1, and the router sometimes reaches
-# both: a met1 wire onto the pin's met1 and a branch down to its li1 with an mcon of its own.
-# That branch closes a loop, and its mcon stands against an mcon inside the cell that the LEF
-# does not show, which the kit's DRC reads as one mcon over its maximum length (ct.1_b in
-# release 1.1's sign-off). The router puts the branch back in every detailed route, so it goes
-# after each.
-remove_pin_loops
 save_stage 5_4_landings
