@@ -46,6 +46,27 @@ connect_pin $flag D $next
 # wires on met1 and met2 (runs/a1_routed_on_signed_a0.rst).
 connect_pin $reserved_tie LO NULL
 connect_pin $status_gate A $flag_q
-connect_pin $status_gate X $status
+
+# On the 55% outline ingest stands at the west end of its strip, and the loads that A0 left on
+# the bit (an antenna buffer and a diode) more than 1 mm away: the or2 drove 220 fF against its
+# 190 fF limit and left 1.745 ns of slew at ss. Two spare inverters repeat the bit at a third
+# and two thirds of the way when the loads lie more than 500 um off.
+set status_loads [lmap iterm [net_loads $status] { $iterm getInst }]
+lassign [inst_centre $status_gate] gate_x gate_y
+lassign [centre_of $status_loads] load_x load_y
+if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > 500.0} {
+    set near [nearest_spare inv_2 [list [expr {$gate_x + ($load_x - $gate_x) / 3}] [expr {$gate_y + ($load_y - $gate_y) / 3}]]]
+    set far [nearest_spare inv_2 [list [expr {$gate_x + 2 * ($load_x - $gate_x) / 3}] [expr {$gate_y + 2 * ($load_y - $gate_y) / 3}]]]
+    set status_near [new_net a1_gap_status_near]
+    set status_far [new_net a1_gap_status_far]
+    connect_pin $status_gate X $status_near
+    connect_pin $near A $status_near
+    connect_pin $near Y $status_far
+    connect_pin $far A $status_far
+    connect_pin $far Y $status
+    puts "Status bit: repeated by [$near getName] and [$far getName] over [format %.0f [expr {abs($load_x - $gate_x) + abs($load_y - $gate_y)}]] um"
+} else {
+    connect_pin $status_gate X $status
+}
 
 finish_eco 2_gap_flag
