@@ -138,3 +138,5 @@ outline55_9,7ad3f45,5_route,0.160,0,0.100,,0,,inverter trunk (2943b8c) and s_axi
 outline55_10,e6b19c9,5_route,0.185,0,0.101,,0,,scan enable nets of under 1 mm span take every layer; sign-off electrical fails: 12 pins over slew at ss, scan_enable_section_11/A 1.21 ns (its half's net routed over 3.8 mm in the south strip)
 outline55_11,2cc78bf,5_route,0.160,0,0.101,,0,,south strip's scan enable drivers in its top row (the half net 2.2 mm); sign-off electrical fails: 12 pins over, the scan enable root net to seven drivers (0.93 ns) and a repair chain in the south strip (1.056 ns); A1 route stopped on an antenna of status_reserved and an A0 loop
 outline55_12,5ae395f,5_route,0.179,0,0.101,,0,,two more scan enable port buffers for the southern drivers; sign-off slack electrical clocks pass (setup +0.311 ns ss hold +0.077 ns ff); check_route +0.179 ns hold +0.083 ns ff; floorplan spares scan reset equiv pass; clk_core 2.916 to 3.418 ns skew 0.502 ns; trunk 2.036 leaf 1.206 ns at ss fail; A1 26 gates 1 flop; checks_a1 and XOR pass
+release_1_1,e7cfcd5,signoff,0.311,0,0.077,,2,5689602,make signoff SIGNOFF_FLAGS=--record on a clean clone: SIGNOFF FAIL akikiki_cmd (27 passed; placement: 220 crossing buffers of the upper mouths read outside their region; drc: 2 ct.1_b markers of one merged mcon) and akikiki_cmd_a1 (27 passed; the same two and electrical on the reserved status bit 1.745 ns 220.6 fF); checks pass but the clock level rows at ss; power 219.0 mW; IR 0.175%
+release_1_1_fixes,dc3716f,signoff,,,,,,,region dropped from the final layout: A0 placement PASS (--only placement); A1 status bit repeated by 2 inv_2: checks_a1 pass (28 gates 1 flop); A1 --only electrical placement antenna routing in a clean clone of main

@@ -1,0 +1,133 @@
+Release 1.1
+===========
+
+Release 1.1 is the design of release 1.0 on the 55% outline (2,921.46 x 1,947.52 um, the
+specification's die area goal). Its sign-off run is one ``make signoff SIGNOFF_FLAGS=--record``
+from a clean clone of commit e7cfcd5, with an empty build folder and the locked limits beside the
+checkout, so that the lock item was judged. The run rebuilt A0 from the RTL, revision A1 from
+A0's final database, A1's patched RTL and its reference, then ran A0's and A1's whole sign-offs,
+the project's checks of both revisions and the A0 to A1 XOR. It took 96 minutes 42 seconds and ended
+with exit 2. It did not sign off: A0's sign-off failed two items and A1's three, each traced
+below. The fix of A0's placement item is on main; A1's electrical item is reduced there but not
+met; the DRC item stays open. A whole sign-off of main has not been run.
+
+========================  ======================================================================
+layout                    final DEF sha256
+========================  ======================================================================
+A0                        d774f88350e0977c... (equal to run 12 of the outline and to the CI dry
+                          run's)
+A1                        28d4b9415bdefed1...
+========================  ======================================================================
+
+The first start of this run, at commit de5592f, was stopped before its sign-off, because the CI
+dry run beside it found the locked file tests/cases/README.rst changed; e7cfcd5 puts it back as
+the lock holds it.
+
+A0 sign-off
+-----------
+
+::
+
+  PASS  lock         3 of 3 items passed
+  FAIL  placement    3 of 4 items passed, 273 s
+          fail legal: check_placement: region placement (220): crossing_buffer_1, crossing_buffer_101 and 218 more
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        45 of 45 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  rtl          7 of 7 items passed
+  FAIL  drc          3 of 4 items passed, 2105 s
+          fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (2199.37, 1416.02) in akikiki_cmd, (2199.37, 1415.85) in akikiki_cmd
+  PASS  goals        3 of 3 items passed (die_area_um2 5.6896e+06, at most 5.69e+06)
+  SIGNOFF FAIL akikiki_cmd (not signed off): 27 passed; failed: placement, drc; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ===============================================================
+figure                      value
+==========================  ===============================================================
+setup slack                 +0.311 ns at ss (func), +12.578 ns in shift
+hold slack                  +0.077 ns at ff
+port skew                   clk_core registers within 0.127 ns of their mean 2.966 ns at ss
+clock pin slew              111.5 ps at tt
+power                       219.0 mW at the workload run's activity (typical corner)
+static IR drop              0.175% on VGND, 0.153% on VPWR
+cells                       86,872 synthesized; 1,221,863 um2 placed
+coverage, mutants           99.78% of lines, 98.95% of branches; 29 of 30 and 16 of 20
+==========================  ===============================================================
+
+Placement. Every one of the 220 flagged cells is a crossing buffer in an upper mouth of the
+middle row's openings; none in the lower mouths. The check reads the layout back from the DEF,
+where the crossing columns are one FENCE region, and counts those cells outside it, although
+their boxes lie inside the region's boxes in the database and in the DEF. The cause inside the
+check was not found. The region is a constraint of the flow's own legalizations, so the final
+stage now drops it before the database and DEF are written (``flow/final.tcl``). On that layout,
+which differs from the release's only in the missing region, ``signoff run --only
+placement,routing,antenna`` gives placement PASS (4 of 4) and antenna PASS; routing failed there
+on a trial of the second fix below, which was then withdrawn.
+
+DRC. The two markers are one merged mcon: the router reached the SET_B pin of an sdfstp_1 in
+u_north's lane 0 both on met1 and on li1, and its L1M1 via on the li1 branch stands against an
+mcon inside the cell that the cell's LEF does not show. check_wiring reports that branch as a
+loop on net102216, which the router does not count. Removing the branch left a met1 stub that
+broke met1 spacing beside the pin (sign-off's routing item), and removing the stub too would have
+renumbered the wire's junctions, so the layout keeps the branch and the item stays open
+(signoff/pending).
+
+A1 sign-off
+-----------
+
+::
+
+  FAIL  placement    3 of 4 items passed (the same 220 crossing buffers as A0)
+  FAIL  drc          3 of 4 items passed (the same two ct.1_b markers as A0)
+  FAIL  electrical   13 of 19 items passed
+          fail slew/func/ss_100C_1v60: 6 pins over; worst antbuf123234/A 1.745 ns (at most 0.75)
+          fail capacitance/func/ss_100C_1v60: 1 pins over; worst spare_1_11_or2_2_7/X 220.6 fF (at most 190.4)
+  PASS  frozen       8 of 8 items passed (0 changes in ports, clock tree, placement, base
+                     layers, pins, pin order, outline and li1)
+  PASS  equiv        6 of 6 items passed (17,882 registers)
+  PASS  slack        setup +0.311 ns at ss, hold +0.077 ns at ff
+  SIGNOFF FAIL akikiki_cmd_a1 (not signed off): 27 passed; failed: placement, drc, electrical
+
+Electrical. The reserved status bit leaves ingest from the spare or2 that A1 puts in place of the
+tie, and on this outline ingest stands at the west end of its strip, so the loads that A0 left on
+the bit (an antenna buffer and a diode) lie 770 um away: the or2 drove 220.6 fF against its limit
+of 190.4 fF. A1 now repeats the bit with two spare inverters at a third and two thirds of that
+way when its loads lie more than 500 um off (``flow/eco_gap_flag.tcl``), 28 spare gates and one
+flop in all against the limit of 30. On that A1, built from main in a clean clone,
+``make checks_a1`` passes (28 gates and 1 flop; nets; equivalence in three parts) and
+``signoff run signoff/akikiki_cmd_a1.toml --only electrical,placement,antenna,routing`` gives
+placement PASS (4 of 4) and antenna PASS, but electrical still fails: the capacitance miss is
+gone, and the routed segment between the two inverters leaves 1.32 ns of slew at ss (0.81 ns at
+tt) at the second inverter's input. That segment was not traced in this session; the item stays
+open (signoff/pending, akikiki_cmd_a1:electrical:*).
+
+Project checks
+--------------
+
+=========================  ====================================================================
+check                      result at e7cfcd5
+=========================  ====================================================================
+four-state reset           X PASS
+spares                     pass: 1.82% of the final cells, every cell within both reaches; A1
+                           reserve 3.961 ns into the output entries, 5.631 ns through the
+                           out-of-range flag, 4.156 ns through event_mismatch
+equivalence (A0)           exit 0 after 19 s
+scan shift                 SCAN PASS: 16 chains, 1,388 shift cycles
+scan enable                pass: 6 levels, latest arrival 17.745 ns at ss (limit 19.7 ns)
+clock tree                 clk_core 2.916 to 3.418 ns, skew 0.502 ns at ss; FAIL on the level
+                           rows at ss (trunk 2.036 ns, leaf 1.206 ns; pending row clock_tree)
+A1 spares, nets            26 gates and 1 flop; 95 nets changed, none other with other wires
+A1 equivalence, XOR        the three parts exit 0; XOR PASS through li1
+=========================  ====================================================================
+
+What this run did not cover
+---------------------------
+
+The changes on main were checked item by item on layouts built from main (A0's placement and
+antenna, A1's electrical, placement and antenna, A1's checks and XOR), not by a whole sign-off of
+one commit; A0's routing item on main was not run again (the layout differs from e7cfcd5's, which
+passed it, only in the dropped region). The merged mcon of ct.1_b stays open in both revisions. The SRAMs
+have typical views only, so their paths at ss and ff, and the power and drop, are estimates.
