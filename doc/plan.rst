@@ -1523,9 +1523,11 @@ change          spare cells                                           gates
 saturation      15 mux2_2 beside the output entries, 2 nand2_2,        23
                 and2_2 and 5 inv_2 for the select, q[25], !q[25]
                 and the copy of q[25] at bit 15
-tone-gap flag   2 or2_2 and mux2_2 beside ingest's tone-mismatch        3
-                register, 1 sdfrtp_1
-total                                                                  26
+tone-gap flag   2 or2_2 and mux2_2 beside ingest's tone-mismatch        5
+                register, 1 sdfrtp_1, and 2 inv_2 that repeat the
+                status bit when its loads lie over 500 um off (770 um
+                on the 55% outline)
+total                                                                  28
 ==============  ====================================================  =====
 
 The ECO script on A0's routed database makes these connections. Names are
