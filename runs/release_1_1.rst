@@ -99,7 +99,7 @@ way when its loads lie more than 500 um off (``flow/eco_gap_flag.tcl``), 28 spar
 flop in all against the limit of 30. On that A1, built from main in a clean clone,
 ``make checks_a1`` passes (28 gates and 1 flop; nets; equivalence in three parts) and
 ``signoff run signoff/akikiki_cmd_a1.toml --only electrical,placement,antenna,routing`` gives
-placement PASS (4 of 4) and antenna PASS, but electrical still fails: the capacitance miss is
+placement PASS (4 of 4), antenna PASS and routing PASS (5 of 5), but electrical still fails: the capacitance miss is
 gone, and the routed segment between the two inverters leaves 1.32 ns of slew at ss (0.81 ns at
 tt) at the second inverter's input. That segment was not traced in this session; the item stays
 open (signoff/pending, akikiki_cmd_a1:electrical:*).
