@@ -347,6 +347,172 @@ proc wire_vias {net} {
     return $points
 }
 
+# A net's wire as a list of its encoder's items: path, junction, point, point_ext, tech_via,
+# via, rect, iterm and bterm, each with the encoder's arguments
+proc wire_items {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set items {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $op \
+            $odb::dbWireDecoder_PATH { lappend items [list path [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_JUNCTION { lappend items [list junction [$decoder getJunctionValue] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_POINT { lappend items [list point {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend items [list point_ext {*}[$decoder getPoint_ext]] } \
+            $odb::dbWireDecoder_TECH_VIA { lappend items [list tech_via [$decoder getTechVia]] } \
+            $odb::dbWireDecoder_VIA { lappend items [list via [$decoder getVia]] } \
+            $odb::dbWireDecoder_RECT { lappend items [list rect {*}[$decoder getRect]] } \
+            $odb::dbWireDecoder_ITERM { lappend items [list iterm [$decoder getITerm]] } \
+            $odb::dbWireDecoder_BTERM { lappend items [list bterm [$decoder getBTerm]] } \
+            $odb::dbWireDecoder_RULE {
+                if {[lindex $items end 0] ni {path junction}} {
+                    error "wire of [$net getName] holds a rule that follows no path"
+                }
+                lset items end [linsert [lindex $items end] end [$decoder getRule]]
+            } \
+            default { error "wire of [$net getName] holds an element ($op) that the wire rewrite does not handle" }
+    }
+    return $items
+}
+
+# Wire made anew from such a list
+proc encode_wire {net items} {
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach item $items {
+        set arguments [lassign $item kind]
+        switch $kind {
+            path - junction { $encoder newPath {*}$arguments }
+            point - point_ext { $encoder addPoint {*}$arguments }
+            tech_via { $encoder addTechVia {*}$arguments }
+            via { $encoder addVia {*}$arguments }
+            rect { $encoder addRect {*}$arguments }
+            iterm { $encoder addITerm {*}$arguments }
+            bterm { $encoder addBTerm {*}$arguments }
+        }
+    }
+    $encoder end
+}
+
+# Second entries into pins drawn on met1
+# A pin that the cell draws on met1 (the flops' set and reset) is joined on met1. The kit's LEF
+# gives such a pin's li1 too but leaves out one of the cell's mcon vias under its met1, so the
+# router can enter the pin a second time through its own mcon beside the hidden one, and the two
+# cuts close into one over the layer's maximum length of 0.17 um (ct.1_b; an sdfstp_1 SET_B in
+# the 55% outline's first sign-off). Such a via adds no connection: it goes, with every met1
+# path of the net that lies inside the pin's met1 and ends at it. A via that a li1 path of the
+# net leads on from, or whose met1 piece has no other end on the pin, stays and is reported.
+proc drop_pin_mcon_branches {} {
+    set dropped 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set rects {}
+        foreach iterm [$net getITerms] {
+            if {![met1_pin $iterm]} {
+                continue
+            }
+            set transform [[$iterm getInst] getTransform]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "met1"} {
+                        continue
+                    }
+                    set rect [odb::Rect]
+                    $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    $transform apply $rect
+                    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+        if {![llength $rects]} {
+            continue
+        }
+        set items [wire_items $net]
+        # Paths as ranges of items: the start item's index, the end's, the layer and the points
+        set paths {}
+        set count [llength $items]
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $items $i 0] ni {path junction}} {
+                continue
+            }
+            set j [expr {$i + 1}]
+            while {$j < $count && [lindex $items $j 0] ni {path junction}} {
+                incr j
+            }
+            set layer [expr {[lindex $items $i 0] eq "path" ? [[lindex $items $i 1] getName] : ""}]
+            lappend paths [list $i [expr {$j - 1}] $layer [lrange $items [expr {$i + 1}] [expr {$j - 1}]]]
+        }
+        set drop {}
+        foreach path $paths {
+            lassign $path first last layer body
+            if {$layer ne "li1" || [llength $body] != 2 || [lindex $body 0 0] ne "point" || [lindex $body 1 0] ne "tech_via"
+                    || ![string match L1M1* [[lindex $body 1 1] getName]]} {
+                continue
+            }
+            set point [lrange [lindex $body 0] 1 2]
+            set pin {}
+            foreach rect $rects {
+                if {[inside $point [list $rect] 0]} {
+                    set pin $rect
+                    break
+                }
+            }
+            if {$pin eq ""} {
+                continue
+            }
+            # Other li1 of the net at the via, and the met1 pieces that lead to it
+            set held 0
+            set pieces {}
+            foreach other $paths {
+                lassign $other other_first - other_layer other_body
+                if {$other_first == $first} {
+                    continue
+                }
+                set points [lmap item $other_body { expr {[lindex $item 0] eq "point" ? [lrange $item 1 2] : [continue]} }]
+                if {$other_layer eq "li1" && $point in $points} {
+                    set held 1
+                }
+                if {$other_layer eq "met1" && [llength $other_body] == 2 && [llength $points] == 2 && $point in $points} {
+                    set far [lindex $points [expr {[lindex $points 0] eq $point ? 1 : 0}]]
+                    if {[inside $far [list $pin] 0]} {
+                        lappend pieces $other_first
+                    } else {
+                        set held 1
+                    }
+                }
+            }
+            set where [format "%.3f %.3f" [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]]
+            if {$held} {
+                puts "Pin mcon: [$net getName] at $where um kept, a li1 path or a met1 piece beyond the pin leads on from it"
+                continue
+            }
+            lappend drop $first {*}$pieces
+            puts "Pin mcon: [$net getName] at $where um removed with [llength $pieces] met1 pieces inside the pin"
+            incr dropped
+        }
+        if {![llength $drop]} {
+            continue
+        }
+        # A junction names an earlier item by its place in the wire, which dropping items moves.
+        if {[lsearch -index 0 $items junction] >= 0} {
+            error "wire of [$net getName] joins its paths by junctions, which removing a pin's mcon branch would renumber"
+        }
+        set kept {}
+        foreach path $paths {
+            lassign $path first last
+            if {$first ni $drop} {
+                lappend kept {*}[lrange $items $first $last]
+            }
+        }
+        encode_wire $net $kept
+    }
+    puts "Pin mcon: $dropped vias removed"
+    return $dropped
+}
+
 # A net's wire made anew from landings alone, each with a met1 stub where no route will join it
 proc add_landings {net points stubs} {
     global landing_via landing_stub_half

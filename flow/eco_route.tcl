@@ -17,32 +17,6 @@ foreach inst [[block] getInsts] {
 # Landings moved by the route
 # The route may line a pin's via up with its met1 wire a little off the landing, inside the hole
 # of the blockage. That via goes back onto the landing, and a met1 piece joins the two places.
-proc wire_items {net} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set items {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $op \
-            $odb::dbWireDecoder_PATH { lappend items [list path [$decoder getLayer] [$decoder getWireType]] } \
-            $odb::dbWireDecoder_JUNCTION { lappend items [list junction [$decoder getJunctionValue] [$decoder getWireType]] } \
-            $odb::dbWireDecoder_POINT { lappend items [list point {*}[$decoder getPoint]] } \
-            $odb::dbWireDecoder_POINT_EXT { lappend items [list point_ext {*}[$decoder getPoint_ext]] } \
-            $odb::dbWireDecoder_TECH_VIA { lappend items [list tech_via [$decoder getTechVia]] } \
-            $odb::dbWireDecoder_VIA { lappend items [list via [$decoder getVia]] } \
-            $odb::dbWireDecoder_RECT { lappend items [list rect {*}[$decoder getRect]] } \
-            $odb::dbWireDecoder_ITERM { lappend items [list iterm [$decoder getITerm]] } \
-            $odb::dbWireDecoder_BTERM { lappend items [list bterm [$decoder getBTerm]] } \
-            $odb::dbWireDecoder_RULE {
-                if {[lindex $items end 0] ni {path junction}} {
-                    error "wire of [$net getName] holds a rule that follows no path"
-                }
-                lset items end [linsert [lindex $items end] end [$decoder getRule]]
-            } \
-            default { error "wire of [$net getName] holds an element ($op) that the landing repair does not rewrite" }
-    }
-    return $items
-}
-
 proc rewrite_wire {net moves {type ""}} {
     set items [wire_items $net]
     set tech [ord::get_db_tech]
@@ -342,6 +316,9 @@ dict for {name net} [dict merge $held $touched] {
 foreach inst [[block] getInsts] {
     $inst setPlacementStatus [dict get $statuses [$inst getName]]
 }
+
+# Second entries into pins drawn on met1, as in A0's final stage (common.tcl)
+drop_pin_mcon_branches
 
 # Route checks
 # Cells, antennas and opens. A new cell, a router violation or an antenna stops the stage.

@@ -15,6 +15,9 @@ if {$columns ne "NULL"} {
     odb::dbRegion_destroy $region
 }
 
+# Second entries into pins drawn on met1 (common.tcl)
+drop_pin_mcon_branches
+
 # Database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
 file mkdir $run_dir/final $run_dir/reports
