@@ -1510,7 +1510,21 @@ write cut by the bus reset either clears it or not, as for the counters.
 The logic is next = clear ? gap : (flag | gap), where gap is the registered
 tone-mismatch net ``event_mismatch`` and clear is the clear strobe that the
 buffer ``u_clear_end`` ends in A0. The flag drives the reserved status bit in
-place of the tie cell.
+place of the tie cell, through an or2_2 whose other input stays on its spare
+tie low.
+
+On the 55% outline ingest stands at the west end of its strip, and the loads
+that A0 left on the bit (an antenna buffer and a diode before the STATUS
+register) stand north of the north row of macros, so the bit takes the
+opening east of the first macro: about 1.6 mm of way. An or2_2 alone drove
+220 fF there against its limit of 190 fF. The ECO script finds the way on a
+10 um grid round the macros, with 20 um kept from their edges, and repeats the
+bit with one more spare or2_2 for each 450 um of it, at equal parts of its
+length (three on this outline). At the slow corner an or2_2 leaves about
+0.55 ns of slew into 110 fF, and 450 um of routed wire is 80 to 120 fF. Two
+inverters chosen on the straight line between the ends stood at the two ends
+of the opening's way instead and left 179 fF and 1.32 ns on the wire between
+them.
 
 Spare cells, nets and gate budget
 ---------------------------------
@@ -1523,11 +1537,11 @@ change          spare cells                                           gates
 saturation      15 mux2_2 beside the output entries, 2 nand2_2,        23
                 and2_2 and 5 inv_2 for the select, q[25], !q[25]
                 and the copy of q[25] at bit 15
-tone-gap flag   2 or2_2 and mux2_2 beside ingest's tone-mismatch        5
-                register, 1 sdfrtp_1, and 2 inv_2 that repeat the
-                status bit when its loads lie over 500 um off (770 um
-                on the 55% outline)
-total                                                                  28
+tone-gap flag   2 or2_2 and mux2_2 beside ingest's tone-mismatch        6
+                register, 1 sdfrtp_1, and one or2_2 for each 450 um
+                of the status bit's way round the macros past the
+                first (3 on the 55% outline, whose way is 1.6 mm)
+total                                                                  29
 ==============  ====================================================  =====
 
 The ECO script on A0's routed database makes these connections. Names are

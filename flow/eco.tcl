@@ -322,6 +322,113 @@ proc halfway {from to} {
     return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
 
+# Way between two places round the macros: the shortest path on a 10 um grid whose nodes
+# stand 20 um or more outside every macro, as a list of points in microns, with its length. The
+# margin keeps the way in the openings between macros, out of the few microns that a macro leaves
+# to the core's edge.
+proc macro_way {from to} {
+    set step 10.0
+    set margin 20.0
+    set unit [[block] getDbUnitsPerMicron]
+    set core [[block] getCoreArea]
+    set x0 [expr {[$core xMin] / double($unit)}]
+    set y0 [expr {[$core yMin] / double($unit)}]
+    set columns [expr {int(([$core xMax] / double($unit) - $x0) / $step) + 1}]
+    set rows [expr {int(([$core yMax] / double($unit) - $y0) / $step) + 1}]
+    set blocked [dict create]
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set i0 [expr {max(0, int(ceil(([$box xMin] / double($unit) - $margin - $x0) / $step)))}]
+        set i1 [expr {min($columns - 1, int(floor(([$box xMax] / double($unit) + $margin - $x0) / $step)))}]
+        set j0 [expr {max(0, int(ceil(([$box yMin] / double($unit) - $margin - $y0) / $step)))}]
+        set j1 [expr {min($rows - 1, int(floor(([$box yMax] / double($unit) + $margin - $y0) / $step)))}]
+        for {set i $i0} {$i <= $i1} {incr i} {
+            for {set j $j0} {$j <= $j1} {incr j} {
+                dict set blocked "$i $j" 1
+            }
+        }
+    }
+    set ends {}
+    foreach place [list $from $to] {
+        lassign $place x y
+        set node [list [expr {min($columns - 1, max(0, round(($x - $x0) / $step)))}] [expr {min($rows - 1, max(0, round(($y - $y0) / $step)))}]]
+        # An end within the margin starts from the nearest node outside it.
+        set free ""
+        for {set r 0} {$r <= 4 && $free eq ""} {incr r} {
+            lassign $node i j
+            foreach {di dj} [list 0 0 $r 0 -$r 0 0 $r 0 -$r $r $r -$r -$r $r -$r -$r $r] {
+                set candidate [list [expr {$i + $di}] [expr {$j + $dj}]]
+                if {![dict exists $blocked $candidate]} {
+                    set free $candidate
+                    break
+                }
+            }
+        }
+        if {$free eq ""} {
+            error "way round the macros: [target_name $place] lies within a macro"
+        }
+        lappend ends $free
+    }
+    lassign $ends start goal
+    # Breadth-first search; every step costs the same
+    set came [dict create $start ""]
+    set frontier [list $start]
+    while {[llength $frontier] && ![dict exists $came $goal]} {
+        set next {}
+        foreach node $frontier {
+            lassign $node i j
+            foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+                set ni [expr {$i + $di}]
+                set nj [expr {$j + $dj}]
+                set neighbour "$ni $nj"
+                if {$ni < 0 || $nj < 0 || $ni >= $columns || $nj >= $rows || [dict exists $blocked $neighbour] || [dict exists $came $neighbour]} {
+                    continue
+                }
+                dict set came $neighbour $node
+                lappend next $neighbour
+            }
+        }
+        set frontier $next
+    }
+    if {![dict exists $came $goal]} {
+        error "way round the macros: no way from [target_name $from] to [target_name $to]"
+    }
+    set nodes {}
+    for {set node $goal} {$node ne ""} {set node [dict get $came $node]} {
+        set nodes [linsert $nodes 0 $node]
+    }
+    set way [list $from]
+    foreach node [lrange $nodes 1 end-1] {
+        lassign $node i j
+        lappend way [list [expr {$x0 + $i * $step}] [expr {$y0 + $j * $step}]]
+    }
+    lappend way $to
+    set length 0.0
+    foreach a [lrange $way 0 end-1] b [lrange $way 1 end] {
+        set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+    return [list $way $length]
+}
+
+# Point at a length along a way
+proc way_point {way length} {
+    set walked 0.0
+    foreach a [lrange $way 0 end-1] b [lrange $way 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set piece [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$walked + $piece >= $length && $piece > 0} {
+            set f [expr {($length - $walked) / $piece}]
+            return [list [expr {$ax + $f * ($bx - $ax)}] [expr {$ay + $f * ($by - $ay)}]]
+        }
+        set walked [expr {$walked + $piece}]
+    }
+    return [lindex $way end]
+}
+
 proc centre_of {insts} {
     set xs [lmap inst $insts { lindex [inst_centre $inst] 0 }]
     set ys [lmap inst $insts { lindex [inst_centre $inst] 1 }]

@@ -48,25 +48,29 @@ connect_pin $reserved_tie LO NULL
 connect_pin $status_gate A $flag_q
 
 # On the 55% outline ingest stands at the west end of its strip, and the loads that A0 left on
-# the bit (an antenna buffer and a diode) more than 1 mm away: the or2 drove 220 fF against its
-# 190 fF limit and left 1.745 ns of slew at ss. Two spare inverters repeat the bit at a third
-# and two thirds of the way when the loads lie more than 500 um off.
+# the bit (an antenna buffer and a diode) lie north of the north row of macros, which the bit
+# passes through the opening east of the first: about 1.6 mm of way. Alone, the or2 drove
+# 220 fF against its 190 fF limit and left 1.745 ns of slew at ss; two inverters placed by the
+# straight line between its ends stood at the ends of the opening's way and left 179 fF and
+# 1.32 ns on the wire between them. Spare or2 gates, each with its other input on its spare
+# tie low, repeat the bit along the way round the macros instead, one for each 450 um of it,
+# at equal parts of its length.
+set repeat_length 450.0
 set status_loads [lmap iterm [net_loads $status] { $iterm getInst }]
-lassign [inst_centre $status_gate] gate_x gate_y
-lassign [centre_of $status_loads] load_x load_y
-if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > 500.0} {
-    set near [nearest_spare inv_2 [list [expr {$gate_x + ($load_x - $gate_x) / 3}] [expr {$gate_y + ($load_y - $gate_y) / 3}]]]
-    set far [nearest_spare inv_2 [list [expr {$gate_x + 2 * ($load_x - $gate_x) / 3}] [expr {$gate_y + 2 * ($load_y - $gate_y) / 3}]]]
-    set status_near [new_net a1_gap_status_near]
-    set status_far [new_net a1_gap_status_far]
-    connect_pin $status_gate X $status_near
-    connect_pin $near A $status_near
-    connect_pin $near Y $status_far
-    connect_pin $far A $status_far
-    connect_pin $far Y $status
-    puts "Status bit: repeated by [$near getName] and [$far getName] over [format %.0f [expr {abs($load_x - $gate_x) + abs($load_y - $gate_y)}]] um"
-} else {
-    connect_pin $status_gate X $status
+set gate_place [inst_centre $status_gate]
+set load_place [centre_of $status_loads]
+lassign [macro_way $gate_place $load_place] way way_length
+set repeaters [expr {int(ceil($way_length / $repeat_length)) - 1}]
+puts [format "Status bit: %.0f um of way round the macros from %s to the loads, %d repeaters" \
+    $way_length [$status_gate getName] $repeaters]
+set driver $status_gate
+for {set k 1} {$k <= $repeaters} {incr k} {
+    set repeater [nearest_spare or2_2 [way_point $way [expr {$k * $way_length / ($repeaters + 1)}]]]
+    set segment [new_net a1_gap_status_$k]
+    connect_pin $driver X $segment
+    connect_pin $repeater A $segment
+    set driver $repeater
 }
+connect_pin $driver X $status
 
 finish_eco 2_gap_flag
