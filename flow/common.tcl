@@ -400,9 +400,11 @@ proc encode_wire {net items} {
 # gives such a pin's li1 too but leaves out one of the cell's mcon vias under its met1, so the
 # router can enter the pin a second time through its own mcon beside the hidden one, and the two
 # cuts close into one over the layer's maximum length of 0.17 um (ct.1_b; an sdfstp_1 SET_B in
-# the 55% outline's first sign-off). Such a via adds no connection: it goes, with every met1
-# path of the net that lies inside the pin's met1 and ends at it. A via that a li1 path of the
-# net leads on from, or whose met1 piece has no other end on the pin, stays and is reported.
+# the 55% outline's first sign-off). Such a via adds no connection. Its cut and li1 go, and its
+# met1 stays as a patch of the same size, which also fills the notch that the pin's pad and the
+# router's met1 leave beside it (removing the met1 too left a same-net notch of 0.10 um, which
+# A1's router patched on an A0 net). A via that a li1 path of the net leads on from stays and is
+# reported.
 proc drop_pin_mcon_branches {} {
     set dropped 0
     foreach net [[block] getNets] {
@@ -431,7 +433,7 @@ proc drop_pin_mcon_branches {} {
             continue
         }
         set items [wire_items $net]
-        # Paths as ranges of items: the start item's index, the end's, the layer and the points
+        # Paths as the index of their first item, the layer and their items
         set paths {}
         set count [llength $items]
         for {set i 0} {$i < $count} {incr i} {
@@ -443,71 +445,62 @@ proc drop_pin_mcon_branches {} {
                 incr j
             }
             set layer [expr {[lindex $items $i 0] eq "path" ? [[lindex $items $i 1] getName] : ""}]
-            lappend paths [list $i [expr {$j - 1}] $layer [lrange $items [expr {$i + 1}] [expr {$j - 1}]]]
+            lappend paths [list $i $layer [lrange $items [expr {$i + 1}] [expr {$j - 1}]]]
         }
-        set drop {}
+        set changed 0
         foreach path $paths {
-            lassign $path first last layer body
+            lassign $path first layer body
             if {$layer ne "li1" || [llength $body] != 2 || [lindex $body 0 0] ne "point" || [lindex $body 1 0] ne "tech_via"
                     || ![string match L1M1* [[lindex $body 1 1] getName]]} {
                 continue
             }
             set point [lrange [lindex $body 0] 1 2]
-            set pin {}
+            set on_pin 0
             foreach rect $rects {
                 if {[inside $point [list $rect] 0]} {
-                    set pin $rect
+                    set on_pin 1
                     break
                 }
             }
-            if {$pin eq ""} {
+            if {!$on_pin} {
                 continue
-            }
-            # Other li1 of the net at the via, and the met1 pieces that lead to it
-            set held 0
-            set pieces {}
-            foreach other $paths {
-                lassign $other other_first - other_layer other_body
-                if {$other_first == $first} {
-                    continue
-                }
-                set points [lmap item $other_body { expr {[lindex $item 0] eq "point" ? [lrange $item 1 2] : [continue]} }]
-                if {$other_layer eq "li1" && $point in $points} {
-                    set held 1
-                }
-                if {$other_layer eq "met1" && [llength $other_body] == 2 && [llength $points] == 2 && $point in $points} {
-                    set far [lindex $points [expr {[lindex $points 0] eq $point ? 1 : 0}]]
-                    if {[inside $far [list $pin] 0]} {
-                        lappend pieces $other_first
-                    } else {
-                        set held 1
-                    }
-                }
             }
             set where [format "%.3f %.3f" [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]]
+            set held 0
+            foreach other $paths {
+                lassign $other other_first other_layer other_body
+                if {$other_first != $first && $other_layer eq "li1" && [lsearch -exact [lmap item $other_body { lrange $item 1 2 }] $point] >= 0} {
+                    set held 1
+                }
+            }
             if {$held} {
-                puts "Pin mcon: [$net getName] at $where um kept, a li1 path or a met1 piece beyond the pin leads on from it"
+                puts "Pin mcon: [$net getName] at $where um kept, a li1 path leads on from it"
                 continue
             }
-            lappend drop $first {*}$pieces
-            puts "Pin mcon: [$net getName] at $where um removed with [llength $pieces] met1 pieces inside the pin"
+            set via [lindex $body 1 1]
+            set pad {}
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met1"} {
+                    set pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            if {$pad eq ""} {
+                error "via [$via getName] has no met1 box"
+            }
+            lset items $first [list path [[ord::get_db_tech] findLayer met1] [lindex $items $first 2] {*}[lrange [lindex $items $first] 3 end]]
+            lset items [expr {$first + 2}] [list rect {*}$pad]
+            puts "Pin mcon: [$net getName] at $where um, the via's cut and li1 removed, its met1 kept as a patch"
+            incr changed
             incr dropped
         }
-        if {![llength $drop]} {
+        if {!$changed} {
             continue
         }
-        # A junction names an earlier item by its place in the wire, which dropping items moves.
+        # A junction names an earlier item by its place in the wire, which the patch may move.
         if {[lsearch -index 0 $items junction] >= 0} {
-            error "wire of [$net getName] joins its paths by junctions, which removing a pin's mcon branch would renumber"
+            error "wire of [$net getName] joins its paths by junctions, which replacing a pin's mcon via would renumber"
         }
-        set kept {}
-        foreach path $paths {
-            lassign $path first last
-            if {$first ni $drop} {
-                lappend kept {*}[lrange $items $first $last]
-            }
-        }
-        encode_wire $net $kept
+        encode_wire $net $items
     }
     puts "Pin mcon: $dropped vias removed"
     return $dropped
