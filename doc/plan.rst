@@ -1510,21 +1510,23 @@ write cut by the bus reset either clears it or not, as for the counters.
 The logic is next = clear ? gap : (flag | gap), where gap is the registered
 tone-mismatch net ``event_mismatch`` and clear is the clear strobe that the
 buffer ``u_clear_end`` ends in A0. The flag drives the reserved status bit in
-place of the tie cell, through an or2_2 whose other input stays on its spare
-tie low.
+place of the tie cell, through a spare inv_2 and the inverters that repeat
+it (an even number of inversions in all).
 
 On the 55% outline ingest stands at the west end of its strip, and the loads
 that A0 left on the bit (an antenna buffer and a diode before the STATUS
 register) stand north of the north row of macros, so the bit takes the
 opening east of the first macro: about 1.6 mm of way. An or2_2 alone drove
 220 fF there against its limit of 190 fF. The ECO script finds the way on a
-10 um grid round the macros, with 20 um kept from their edges, and repeats the
-bit with one more spare or2_2 for each 450 um of it, at equal parts of its
-length (three on this outline). At the slow corner an or2_2 leaves about
-0.55 ns of slew into 110 fF, and 450 um of routed wire is 80 to 120 fF. Two
-inverters chosen on the straight line between the ends stood at the two ends
-of the opening's way instead and left 179 fF and 1.32 ns on the wire between
-them.
+10 um grid round the macros, with 20 um kept from their edges. Free spare
+inverters within 60 um of the way are the candidates, and the script takes
+the odd count, up to five, at which every segment longer than 350 um runs
+between two neighbouring candidates (the opening holds no spares), choosing
+the set with the least sum of squared segments. At the slow corner a drive
+of 2 leaves about 0.75 ns of slew into 95 fF, and A1's routes came to 0.19
+to 0.27 fF a micron. Inverters, not or2 gates, repeat it because an or2
+input has a quarter of an inverter's gate area, and five or2 repeaters broke
+the antenna rule on three segments.
 
 Spare cells, nets and gate budget
 ---------------------------------
@@ -1534,14 +1536,15 @@ The requirements allow at most 30 spare gates for both changes together.
 ==============  ====================================================  =====
 change          spare cells                                           gates
 ==============  ====================================================  =====
-saturation      15 mux2_2 beside the output entries, 2 nand2_2,        23
-                and2_2 and 5 inv_2 for the select, q[25], !q[25]
+saturation      15 mux2_2 beside the output entries, 1 nand2_2,        22
+                2 and2_2 and 4 inv_2 for the select, q[25], !q[25]
                 and the copy of q[25] at bit 15
-tone-gap flag   2 or2_2 and mux2_2 beside ingest's tone-mismatch        6
-                register, 1 sdfrtp_1, and one or2_2 for each 450 um
-                of the status bit's way round the macros past the
-                first (3 on the 55% outline, whose way is 1.6 mm)
-total                                                                  29
+tone-gap flag   or2_2 and mux2_2 beside ingest's tone-mismatch          8
+                register, 1 sdfrtp_1, an inv_2 that drives the
+                status bit and an odd number of inv_2 that repeat it
+                along its way round the macros (5 on the 55%
+                outline, whose way is 1.6 mm)
+total                                                                  30
 ==============  ====================================================  =====
 
 The ECO script on A0's routed database makes these connections. Names are
@@ -1566,8 +1569,7 @@ select's gate, which is twice the size of a data input's:
 ==========================  ===========================================================================
 pin                         net
 ==========================  ===========================================================================
-nand2_2 A, B                ``u_project.out_of_range``, ``phase_select``, beside both drivers
-inv_2 halfway               the nand2's Y, giving the select on a new net
+and2_2 A, B                 ``u_project.out_of_range``, ``phase_select``, beside the first's driver, giving the select
 inv_2 beside q[25]          ``u_project.queue_value[0][25]``, giving !q[25] on a new net
 inv_2 halfway               !q[25], giving q[25] on a new net
 inv_2 beside the muxes      q[25], giving !q[25] on a new net
@@ -1603,17 +1605,23 @@ pin                                               net
 ``spare_a1_ingest_mux2_2_7`` A1                   ``event_mismatch``
 ``spare_a1_ingest_mux2_2_7`` S                    X of ``u_ingest.u_clear_end.u_cell``, open in A0
 ``spare_a1_ingest_flop`` D                        the mux2_2's X, new net, in place of the loop from Q
-next free or2_2 nearest the flop A                ``spare_a1_ingest_flop_q``, B stays on its spare tie (LO)
-next free or2_2 nearest the flop X                ``status_reserved``, taken off LO of ``u_ingest.u_reserved_tie.u_cell``
+next free inv_2 nearest the flop A                ``spare_a1_ingest_flop_q``
+its Y and the repeaters' A and Y                  new nets ``a1_gap_status_N``, one for each segment of the way
+last repeater (an inv_2) Y                        ``status_reserved``, taken off LO of ``u_ingest.u_reserved_tie.u_cell``
 ================================================  ============================================================
 
 The flop keeps its clock leaf, its reset (the core reset of the nearest
 ungated ingest flop), its scan enable and chain connections, and Q keeps its
 load to the chain. The tie ``u_ingest.u_reserved_tie.u_cell`` stays placed
-with LO open. That or2_2 drives ``status_reserved`` because that net runs
+with LO open. A spare gate drives ``status_reserved`` because that net runs
 about 0.9 mm from ingest to the buffer that the routed antenna repair put on
 it, in the A0 layout that the second whole sign-off judged, too long for the
-flop's Q. In the RTL the flag is the register ``u_ingest.tone_gap``, which the
+flop's Q (1.6 mm of way on the 55% outline, above). The select's and2 stands
+beside the o21ai_1 that drives ``out_of_range``: a nand2_2 halfway to the
+phase select's driver put 21 fF and 0.87 ns of slew at ss on it (release
+1.1's A1), and an and2 input is a third of a nand2's. ``phase_select``, which
+A1 routes anew to its loads and the and2, keeps to met3 and below like the
+formatted bits. In the RTL the flag is the register ``u_ingest.tone_gap``, which the
 equivalence proof must pair with ``spare_a1_ingest_flop``.
 
 Saturation adds a mux2 on the paths into both output entries, and the flag

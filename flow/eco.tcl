@@ -429,6 +429,111 @@ proc way_point {way length} {
     return [lindex $way end]
 }
 
+# Repeaters along a way
+# Free spares of a cell within 60 um of the way are candidates, each at the length of the way
+# point nearest to it. A segment between two repeaters is counted as the way between those
+# points and both offsets. For each count up to the largest, the choice with the least sum of
+# squared segments is found, which shortens the longest segments first. The smallest count is
+# taken at which every segment longer than the target runs between two neighbouring candidates,
+# so that no further repeater could split it (an opening between macros holds no spares), or
+# the largest count. Inverting repeaters ask for an odd or an even count (parity odd or even).
+# The way's ends are the driver and the loads.
+proc way_repeaters {way cell target largest {parity any}} {
+    global eco_spares eco_used
+    set reach 60.0
+    set arcs {0.0}
+    foreach a [lrange $way 0 end-1] b [lrange $way 1 end] {
+        lappend arcs [expr {[lindex $arcs end] + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    set total [lindex $arcs end]
+    set candidates {}
+    dict for {name type} $eco_spares {
+        if {$type ne $cell || $name in $eco_used} {
+            continue
+        }
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL" || ![spare_free $inst]} {
+            continue
+        }
+        lassign [inst_centre $inst] x y
+        set best_offset inf
+        set best_arc 0.0
+        foreach point $way arc $arcs {
+            set offset [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+            if {$offset < $best_offset} {
+                set best_offset $offset
+                set best_arc $arc
+            }
+        }
+        if {$best_offset <= $reach} {
+            lappend candidates [list $best_arc $best_offset $inst]
+        }
+    }
+    set nodes [concat [list [list 0.0 0.0 NULL]] [lsort -real -index 0 $candidates] [list [list $total 0.0 NULL]]]
+    set last [expr {[llength $nodes] - 1}]
+    # cost($k,$j): the least sum of squared segments that reaches node j with k repeaters,
+    # through from($k,$j); longest($k,$j): the longest segment of that choice
+    for {set j 1} {$j <= $last} {incr j} {
+        lassign [lindex $nodes $j] arc offset
+        set segment [expr {$arc + $offset}]
+        set cost(0,$j) [expr {$segment * $segment}]
+        set longest(0,$j) $segment
+        set from(0,$j) 0
+    }
+    set chosen {}
+    set chosen_longest inf
+    for {set k 1} {$k <= $largest} {incr k} {
+        for {set j 1} {$j <= $last} {incr j} {
+            set cost($k,$j) inf
+            lassign [lindex $nodes $j] arc_j offset_j
+            for {set i 1} {$i < $j} {incr i} {
+                if {![info exists cost([expr {$k - 1}],$i)] || $cost([expr {$k - 1}],$i) == inf} {
+                    continue
+                }
+                lassign [lindex $nodes $i] arc_i offset_i
+                set segment [expr {$arc_j - $arc_i + $offset_i + $offset_j}]
+                set value [expr {$cost([expr {$k - 1}],$i) + $segment * $segment}]
+                if {$value < $cost($k,$j)} {
+                    set cost($k,$j) $value
+                    set longest($k,$j) [expr {max($longest([expr {$k - 1}],$i), $segment)}]
+                    set from($k,$j) $i
+                }
+            }
+        }
+        if {$cost($k,$last) == inf} {
+            break
+        }
+        set path {}
+        set j $last
+        for {set level $k} {$level > 0} {incr level -1} {
+            set j $from($level,$j)
+            set path [linsert $path 0 $j]
+        }
+        if {($parity eq "odd" && $k % 2 == 0) || ($parity eq "even" && $k % 2 == 1)} {
+            continue
+        }
+        set chosen [lmap i $path { lindex $nodes $i 2 }]
+        set chosen_longest $longest($k,$last)
+        set splittable 0
+        foreach i [concat 0 $path] j [concat $path $last] {
+            lassign [lindex $nodes $i] arc_i offset_i
+            lassign [lindex $nodes $j] arc_j offset_j
+            if {$arc_j - $arc_i + $offset_i + $offset_j > $target && $j > $i + 1} {
+                incr splittable
+            }
+        }
+        if {!$splittable} {
+            break
+        }
+    }
+    foreach inst $chosen {
+        lappend eco_used [$inst getName]
+    }
+    puts [format "Repeaters along the way: %d of %d candidates taken, %s, longest segment %.0f um (target %.0f um)" \
+        [llength $chosen] [llength $candidates] [join [lmap inst $chosen { $inst getName }] {, }] $chosen_longest $target]
+    return $chosen
+}
+
 proc centre_of {insts} {
     set xs [lmap inst $insts { lindex [inst_centre $inst] 0 }]
     set ys [lmap inst $insts { lindex [inst_centre $inst] 1 }]

@@ -22,7 +22,7 @@ set mismatch_register [[net_driver $mismatch] getInst]
 set flag [nearest_spare sdfrtp_1 $mismatch_register]
 set set_gate [nearest_spare or2_2 $flag]
 set clear_mux [nearest_spare mux2_2 $flag]
-set status_gate [nearest_spare or2_2 $flag]
+set status_gate [nearest_spare inv_2 $flag]
 
 # Next state
 # next = clear ? gap : (flag | gap), so a gap in the cycle of a clear leaves the flag set. The
@@ -41,36 +41,36 @@ connect_pin $flag D $next
 
 # Status bit
 # The reserved bit runs the length of the die to the register file, too far for the flop's Q,
-# so an or2 whose other input stays on its spare tie low drives it in place of the tie cell of
-# ingest, whose output is left open. A landing on the high side of a tie was boxed in by held
-# wires on met1 and met2 (runs/a1_routed_on_signed_a0.rst).
-connect_pin $reserved_tie LO NULL
-connect_pin $status_gate A $flag_q
-
+# so a spare gate beside the flop drives it in place of the tie cell of ingest, whose output is
+# left open. A landing on the high side of a tie was boxed in by held wires on met1 and met2
+# (runs/a1_routed_on_signed_a0.rst).
+#
 # On the 55% outline ingest stands at the west end of its strip, and the loads that A0 left on
 # the bit (an antenna buffer and a diode) lie north of the north row of macros, which the bit
-# passes through the opening east of the first: about 1.6 mm of way. Alone, the or2 drove
-# 220 fF against its 190 fF limit and left 1.745 ns of slew at ss; two inverters placed by the
-# straight line between its ends stood at the ends of the opening's way and left 179 fF and
-# 1.32 ns on the wire between them. Spare or2 gates, each with its other input on its spare
-# tie low, repeat the bit along the way round the macros instead, one for each 450 um of it,
-# at equal parts of its length.
-set repeat_length 450.0
+# passes through the opening east of the first: about 1.6 mm of way. An or2 alone drove 220 fF
+# against its 190 fF limit and left 1.745 ns of slew at ss. Two inverters placed on the straight
+# line between its ends stood at the two ends of the opening's way and left 179 fF and 1.32 ns
+# between them; three or2 gates at equal parts of the way left 112 fF and 0.90 ns on the first
+# part, in ingest's crowded strip, and five or2 gates broke the antenna rule on three parts,
+# since an or2 input has a quarter of an inverter's gate area. The bit now leaves the flop
+# through a spare inverter and is repeated by an odd number of spare inverters along the way
+# round the macros, until no segment that a further repeater could split is longer than 350 um
+# of way, within the six inverters that the budget of 30 gates leaves to the bit.
+connect_pin $reserved_tie LO NULL
+connect_pin $status_gate A $flag_q
 set status_loads [lmap iterm [net_loads $status] { $iterm getInst }]
 set gate_place [inst_centre $status_gate]
 set load_place [centre_of $status_loads]
 lassign [macro_way $gate_place $load_place] way way_length
-set repeaters [expr {int(ceil($way_length / $repeat_length)) - 1}]
-puts [format "Status bit: %.0f um of way round the macros from %s to the loads, %d repeaters" \
-    $way_length [$status_gate getName] $repeaters]
+puts [format "Status bit: %.0f um of way round the macros from %s to the loads" $way_length [$status_gate getName]]
 set driver $status_gate
-for {set k 1} {$k <= $repeaters} {incr k} {
-    set repeater [nearest_spare or2_2 [way_point $way [expr {$k * $way_length / ($repeaters + 1)}]]]
-    set segment [new_net a1_gap_status_$k]
-    connect_pin $driver X $segment
+set k 0
+foreach repeater [way_repeaters $way inv_2 350.0 5 odd] {
+    set segment [new_net a1_gap_status_[incr k]]
+    connect_pin $driver Y $segment
     connect_pin $repeater A $segment
     set driver $repeater
 }
-connect_pin $driver X $status
+connect_pin $driver Y $status
 
 finish_eco 2_gap_flag

@@ -24,24 +24,27 @@ set muxes [lmap pins $word_loads { nearest_spare mux2_2 [centre_of [lmap pin $pi
 
 # Drivers
 # No spare may drive more than about 90 fF, the slow corner's slew limit for a drive of 2, and
-# the router detours round the held nets, so a wire of 400 um came to 110 fF. The select is
-# taken beside its two drivers and the complement beside its head register, each is repeated
-# halfway to the entries.
-set select_gate [nearest_spare nand2_2 [centre_of [list [[net_driver $out_of_range] getInst] [[net_driver $phase_select] getInst]]]]
+# the router detours round the held nets, so a wire of 400 um came to 110 fF. The complement is
+# taken beside its head register and repeated halfway to the entries. The select is an and2
+# taken beside the out-of-range flag's driver, an o21ai_1 that A0 left with one load 8 um away:
+# a nand2 halfway between that driver and the phase select's, 91 um off, put 21 fF on it and
+# 0.87 ns of slew at ss (release 1.1's A1), where an and2 input is a third of a nand2's. The
+# and2 drives the two gates at the entries itself.
+set select_gate [nearest_spare and2_2 [[net_driver $out_of_range] getInst]]
 set group_centre [centre_of $muxes]
-set select_repeater [nearest_spare inv_2 [halfway $select_gate $group_centre]]
 set complement_driver [nearest_spare inv_2 [[net_driver $sign] getInst]]
 set sign_repeater [nearest_spare inv_2 [halfway $complement_driver $group_centre]]
 
 # Select
-# select = out_of_range & phase_select, from the nand2 and the halfway inverter
-set select_n [new_net a1_saturate_select_n]
+# select = out_of_range & phase_select. The phase select's net, which A1 routes anew to its
+# sixteen loads and the and2, keeps to met3 and below, so that its side area is judged against
+# the diffusion-backed ratio: routed on every layer, a met2 piece to an a22o_1 input came to a
+# ratio of 671 against 400.
 set select [new_net a1_saturate_select]
 connect_pin $select_gate A $out_of_range
 connect_pin $select_gate B $phase_select
-connect_pin $select_gate Y $select_n
-connect_pin $select_repeater A $select_n
-connect_pin $select_repeater Y $select
+connect_pin $select_gate X $select
+lappend eco_low_nets [$phase_select getName]
 
 # Limit
 # The complement of bit 25 is taken beside its head register and inverted again halfway.
