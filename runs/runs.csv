@@ -140,3 +140,7 @@ outline55_11,2cc78bf,5_route,0.160,0,0.101,,0,,south strip's scan enable drivers
 outline55_12,5ae395f,5_route,0.179,0,0.101,,0,,two more scan enable port buffers for the southern drivers; sign-off slack electrical clocks pass (setup +0.311 ns ss hold +0.077 ns ff); check_route +0.179 ns hold +0.083 ns ff; floorplan spares scan reset equiv pass; clk_core 2.916 to 3.418 ns skew 0.502 ns; trunk 2.036 leaf 1.206 ns at ss fail; A1 26 gates 1 flop; checks_a1 and XOR pass
 release_1_1,e7cfcd5,signoff,0.311,0,0.077,,2,5689602,make signoff SIGNOFF_FLAGS=--record on a clean clone: SIGNOFF FAIL akikiki_cmd (27 passed; placement: 220 crossing buffers of the upper mouths read outside their region; drc: 2 ct.1_b markers of one merged mcon) and akikiki_cmd_a1 (27 passed; the same two and electrical on the reserved status bit 1.745 ns 220.6 fF); checks pass but the clock level rows at ss; power 219.0 mW; IR 0.175%
 release_1_1_fixes,dc3716f,signoff,,,,,,,region dropped from the final layout: A0 placement PASS (--only placement); A1 status bit repeated by 2 inv_2: checks_a1 pass (28 gates 1 flop); A1 --only electrical placement antenna routing in a clean clone of main
+release_1_1_mcon,e6e29a6,signoff,,,,,2,,router's L1M1 via at net102216's SET_B pin removed with its met1: ct.1_b gone but m1.2 2 markers and routing met1 spacing at net102216 (--only drc routing)
+release_1_1_mcon,13e1540,signoff,,,,,0,,via's cut and li1 removed and its met1 kept as a patch: A0 --only drc routing pass (drc only the pending row to remove); A1 keeps net102216
+release_1_1_a1,cbb3846,signoff,0.311,0,,,,,A1 status bit by 3 or2_2 at equal parts of the 1612 um way: electrical fails 0.904 ns at the first segment (112 fF) and out_of_range 0.872 ns
+release_1_1_a1,c35f4c9,signoff,0.311,0,0.406,,,,A1 status bit by inv_2 and 5 inv_2 along the way and the select as one and2 by out_of_range's driver: A1 --only electrical placement antenna frozen routing slack pass (worst segment 0.743 ns 98.8 fF); checks_a1 30 gates 1 flop; XOR pass
