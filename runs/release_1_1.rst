@@ -3,13 +3,141 @@ Release 1.1
 
 Release 1.1 is the design of release 1.0 on the 55% outline (2,921.46 x 1,947.52 um, the
 specification's die area goal). Its sign-off run is one ``make signoff SIGNOFF_FLAGS=--record``
-from a clean clone of commit e7cfcd5, with an empty build folder and the locked limits beside the
+from a clean clone of commit 339bbcc, with an empty build folder and the locked limits beside the
 checkout, so that the lock item was judged. The run rebuilt A0 from the RTL, revision A1 from
 A0's final database, A1's patched RTL and its reference, then ran A0's and A1's whole sign-offs,
-the project's checks of both revisions and the A0 to A1 XOR. It took 96 minutes 42 seconds and ended
-with exit 2. It did not sign off: A0's sign-off failed two items and A1's three, each traced
-below. The fix of A0's placement item is on main; A1's electrical item is reduced there but not
-met; the DRC item stays open. A whole sign-off of main has not been run.
+the project's checks of both revisions and the A0 to A1 XOR. It took 92 minutes 59 seconds and
+ended with exit 2, on the clock check's level rows at ss alone (pending row clock_tree), as
+release 1.0's run did. Both revisions give SIGNOFF PASS. ``make views``, ``make spare_map`` and
+``make spare_map_a1`` ran afterwards in the same clone; the pin check passes on both revisions.
+
+The first run of this release, at e7cfcd5, did not sign off; it is recorded below. Between the
+two, main dropped the crossing columns' placement region from the final layout, replaced the
+router's mcon via inside a met1 pin by its met1, and rebuilt A1's status bit and saturation
+select (runs/release_1_1_closure.rst).
+
+========================  ======================================================================
+layout                    final DEF sha256
+========================  ======================================================================
+A0                        dca449a00218e7c9... (equal to the DEF that ``make final`` built from
+                          main in another build folder)
+A1                        1dc0cf406711ec4d...
+========================  ======================================================================
+
+A0 sign-off
+-----------
+
+::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 18 s
+  PASS  bench        15 of 15 items passed, 18 s
+  PASS  grid         7 of 7 items passed, 61 s
+  PASS  coverage     3 of 3 items passed, 81 s
+  PASS  structure    7 of 7 items passed, 82 s
+  PASS  antenna      1 of 1 items passed, 167 s
+  PASS  macros       11 of 11 items passed, 210 s
+  PASS  placement    4 of 4 items passed, 217 s
+  PASS  crossings    6 of 6 items passed, 270 s
+  PASS  equiv        6 of 6 items passed, 290 s
+  PASS  parasitics   3 of 3 items passed, 314 s
+  PASS  mutants      2 of 2 items passed, 315 s
+  PASS  electrical   19 of 19 items passed, 316 s
+  PASS  slack        45 of 45 items passed, 322 s
+  PASS  corners      12 of 12 items passed, 327 s
+  PASS  exceptions   3 of 3 items passed, 499 s
+  PASS  constrained  19 of 19 items passed, 500 s
+  PASS  clocks       16 of 16 items passed, 500 s
+  PASS  sdc          21 of 21 items passed, 500 s
+  PASS  gatesim      22 of 22 items passed, 500 s
+  PASS  power        4 of 4 items passed, 598 s
+  PASS  ir           2 of 2 items passed, 680 s
+  PASS  routing      5 of 5 items passed, 863 s
+  PASS  lvs          11 of 11 items passed, 1200 s
+  PASS  rtl          7 of 7 items passed, 1224 s
+  PASS  drc          3 of 3 items passed, 2105 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS akikiki_cmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A1 sign-off
+-----------
+
+::
+
+  PASS  lock         2 of 2 items passed, 1 s
+  PASS  placement    4 of 4 items passed, 292 s
+  PASS  electrical   19 of 19 items passed, 331 s
+  PASS  slack        45 of 45 items passed, 343 s
+  PASS  equiv        6 of 6 items passed, 344 s
+  PASS  frozen       8 of 8 items passed, 588 s
+  PASS  routing      5 of 5 items passed, 923 s
+  PASS  lvs          11 of 11 items passed, 1305 s
+  PASS  drc          3 of 3 items passed, 2183 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS akikiki_cmd_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The A1 excerpt leaves out items that passed as A0's did; every item of both runs passed.
+
+==========================  ===========================================  ==============================
+figure                      A0                                           A1
+==========================  ===========================================  ==============================
+setup slack, func, ss       +0.311 ns (credits_used[2] to MODE0 addr0)   +0.311 ns
+setup slack, shift, ss      +18.1 ns; recovery +12.578 ns                the same
+hold slack, ff              +0.077 ns                                    +0.077 ns
+port skew, ss               clk_core within 0.127 ns of 2.966 ns;        0.126 ns of 2.967 ns
+                            s_axi_aclk within 0.066 ns of 2.989 ns
+clock pin slew, tt          111.5 ps                                     111.5 ps
+worst signal slew, ss       0.607 ns (an SRAM address pin, limit 0.75)   0.608 ns
+power (workload, tt)        219.0 mW                                     219.0 mW
+static IR drop              0.175% VGND, 0.153% VPWR                     the same
+frozen (A1)                 --                                           0 changes in ports, clock
+                                                                         tree, placement, base
+                                                                         layers, pins, pin order,
+                                                                         outline and li1
+equivalence registers       17,881                                       17,882
+die area                    5.6896 mm2 (goal at most 5.69)               the same
+==========================  ===========================================  ==============================
+
+Project checks
+--------------
+
+=========================  ====================================================================
+check                      result at 339bbcc
+=========================  ====================================================================
+four-state reset           X PASS: 915 cycles after reset, 134 output words
+spares                     pass: 1.81% of the cells (2,616 gates, 83 flops, 256 ties), every
+                           cell within both reaches; A1 reserve 3.961 ns into the output
+                           entries, 5.631 ns through the out-of-range flag, 4.156 ns through
+                           event_mismatch
+equivalence (A0)           exit 0 after 18 s
+scan shift                 SCAN PASS: 16 chains, 1,388 shift cycles
+scan enable                pass: 6 levels, latest arrival 17.745 ns at ss (limit 19.7 ns)
+clock tree                 clk_core 2.916 to 3.418 ns, skew 0.502 ns at ss; FAIL on 4 of 18
+                           level rows at ss (trunk 2.036 ns against 1.6, leaf 1.206 ns against
+                           1.2, both modes; pending row clock_tree)
+A1 spares, nets            30 gates and 1 flop (limit 30 gates); 106 nets changed, no other net
+                           with other wires
+A1 equivalence, XOR        the three parts exit 0; XOR PASS through li1
+views                      PINS PASS on A0 and A1: 204 signal and 2 supply pins in every view
+=========================  ====================================================================
+
+What this run did not cover
+---------------------------
+
+The SRAMs have typical views only, so their paths at ss and ff, and the power and drop, are
+estimates. The clock check's level rows at ss stay open. A1 uses all 30 spare gates, and its
+status bit's segment through the north row's opening leaves 0.743 ns of slew at ss against
+0.75 ns (runs/release_1_1_closure.rst).
+
+First run, at e7cfcd5
+---------------------
+
+The first run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit e7cfcd5,
+took 96 minutes 42 seconds and ended with exit 2. It did not sign off: A0's sign-off failed two
+items and A1's three, each traced below and fixed before the second run.
 
 ========================  ======================================================================
 layout                    final DEF sha256
@@ -23,8 +151,8 @@ The first start of this run, at commit de5592f, was stopped before its sign-off,
 dry run beside it found the locked file tests/cases/README.rst changed; e7cfcd5 puts it back as
 the lock holds it.
 
-A0 sign-off
------------
+A0 sign-off of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -75,8 +203,8 @@ broke met1 spacing beside the pin (sign-off's routing item), and removing the st
 renumbered the wire's junctions, so the layout keeps the branch and the item stays open
 (signoff/pending).
 
-A1 sign-off
------------
+A1 sign-off of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -104,8 +232,8 @@ gone, and the routed segment between the two inverters leaves 1.32 ns of slew at
 tt) at the second inverter's input. That segment was not traced in this session; the item stays
 open (signoff/pending, akikiki_cmd_a1:electrical:*).
 
-Project checks
---------------
+Project checks of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =========================  ====================================================================
 check                      result at e7cfcd5
@@ -123,8 +251,8 @@ A1 spares, nets            26 gates and 1 flop; 95 nets changed, none other with
 A1 equivalence, XOR        the three parts exit 0; XOR PASS through li1
 =========================  ====================================================================
 
-What this run did not cover
----------------------------
+What the first run did not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The changes on main were checked item by item on layouts built from main (A0's placement and
 antenna, A1's electrical, placement and antenna, A1's checks and XOR), not by a whole sign-off of

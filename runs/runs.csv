@@ -144,3 +144,4 @@ release_1_1_mcon,e6e29a6,signoff,,,,,2,,router's L1M1 via at net102216's SET_B p
 release_1_1_mcon,13e1540,signoff,,,,,0,,via's cut and li1 removed and its met1 kept as a patch: A0 --only drc routing pass (drc only the pending row to remove); A1 keeps net102216
 release_1_1_a1,cbb3846,signoff,0.311,0,,,,,A1 status bit by 3 or2_2 at equal parts of the 1612 um way: electrical fails 0.904 ns at the first segment (112 fF) and out_of_range 0.872 ns
 release_1_1_a1,c35f4c9,signoff,0.311,0,0.406,,,,A1 status bit by inv_2 and 5 inv_2 along the way and the select as one and2 by out_of_range's driver: A1 --only electrical placement antenna frozen routing slack pass (worst segment 0.743 ns 98.8 fF); checks_a1 30 gates 1 flop; XOR pass
+release_1_1,339bbcc,signoff,0.311,0,0.077,,0,5689602,make signoff SIGNOFF_FLAGS=--record on a clean clone: SIGNOFF PASS akikiki_cmd (29 passed) and akikiki_cmd_a1 (30 passed); exit 2 on the clock check's level rows at ss alone (trunk 2.036 leaf 1.206 ns); checks_a1 30 gates 1 flop; XOR pass; make views PINS PASS on both; power 219.0 mW; IR 0.175%

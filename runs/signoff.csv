@@ -21,11 +21,11 @@ akikiki_cmd_a1,core_area_um2,4.31108e+06
 akikiki_cmd_a1,die_area_um2,5.6896e+06
 akikiki_cmd_a1,excepted_endpoints,3546
 akikiki_cmd_a1,exceptions,7
-akikiki_cmd_a1,hold_slack_ns,0.076776
+akikiki_cmd_a1,hold_slack_ns,0.076648
 akikiki_cmd_a1,max_delays_ns,29.7656
 akikiki_cmd_a1,period_ns,9.76562
-akikiki_cmd_a1,power_mw,218.989
-akikiki_cmd_a1,setup_slack_ns,0.311121
+akikiki_cmd_a1,power_mw,218.988
+akikiki_cmd_a1,setup_slack_ns,0.311124
 akikiki_cmd_a1,synth_cells,86894
 akikiki_cmd_a1,timed_endpoints,94705
-akikiki_cmd_a1,wire_length_um,6.93375e+06
+akikiki_cmd_a1,wire_length_um,6.93431e+06

@@ -11,23 +11,21 @@ A0 through spare cells: cleaned phases saturate, and a sticky flag reports tone-
 
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
-**Status: release 1.1 did not sign off.** Its run, one `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit e7cfcd5, built the same design on the 55% outline, 2,921.46 x 1,947.52 um
-(5.690 mm2, the specification's die area goal), and gave SIGNOFF FAIL for A0 (27 passed; failed:
-placement, drc) and for A1 (27 passed; failed: placement, drc, electrical); the project's checks
-passed but for the clock check's level rows at ss (runs/release_1_1.rst). Two of the three
-causes were worked on main and checked item by item on layouts built from main: the final layout
-drops the crossing columns' region, which sign-off's placement check read back wrongly (placement
-now passes), and A1 repeats the reserved status bit with two spare inverters (the capacitance miss
-is gone, but one routed segment still leaves 1.32 ns of slew at ss). Open in `signoff/pending`:
-that A1 slew and a merged mcon where the router reached a scan flop's SET_B pin on both met1 and
-li1 (DRC ct.1_b, two markers). No whole sign-off of main has been run, so the last
-signed-off release is still 1.0.
+**Status: release 1.1 is signed off, at commit 339bbcc.** Its run, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit, built the same design on the 55%
+outline, 2,921.46 x 1,947.52 um (5.690 mm2, the specification's die area goal), and gave SIGNOFF
+PASS for A0 (29 items) and for A1 (30 items). The project's checks of both revisions and the
+A0-to-A1 XOR passed but for the clock check's level rows at ss, which stay open in
+`signoff/pending`, so `make signoff` ended with exit 2, as release 1.0's run did
+(runs/release_1_1.rst). Between release 1.1's first run (e7cfcd5, SIGNOFF FAIL) and this one,
+the final layout dropped the crossing columns' placement region, replaced a router's mcon via
+inside a flop's met1 pin by its met1 (DRC ct.1_b), and A1 took a new way for its status bit and
+saturation select (runs/release_1_1_closure.rst).
 
 Release 1.0 (commit 8aaee6e) signed off both revisions on the outline frozen with sixteen lanes,
 3,112.82 x 2,075.36 um, and stays buildable from that commit (`git checkout 8aaee6e`, then
-`make signoff`; runs/release_1_0.rst). Figures below come from release 1.1's run at e7cfcd5 unless another
-run is named; the commits after it fix the layout as described above and change the documents.
+`make signoff`; runs/release_1_0.rst). Figures below come from release 1.1's run at 339bbcc unless
+another run is named; the commits after it change the documents and records only.
 
 ## Targets and results
 
@@ -40,19 +38,19 @@ run is named; the commits after it fix the layout as described above and change 
 | clk_core skew | at most 0.6 ns | 0.502 ns at ss, 0.292 ns typical, 0.197 ns fast | A0's tree | met |
 | clock tree levels (plan) | gate 0.8, trunk 1.6, leaf 1.2 ns at ss | gate 0.715, trunk 2.036, leaf 1.206 ns at ss; every level met at tt and ff | A0's tree | not met at ss (pending row clock_tree) |
 | s_axi_aclk | matched to clk_core | 3.099 to 3.198 ns at ss | A0's tree | met |
-| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; clock pin slew 111.5 ps at tt | at e7cfcd5 6 slew and 1 capacitance misses on the reserved status bit (1.745 ns, 220.6 fF); on main 5 slew misses, worst 1.32 ns at ss | A0 met; A1 not met (pending) |
+| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; worst signal slew 0.607 ns at ss (an SRAM address pin); clock pin slew 111.5 ps at tt | 0 misses; the status bit's segment through the north row's opening 0.743 ns at ss against 0.75 ns | met |
 | starting utilization | 55% | 55.8% of the free area (`make check_floorplan`), since the die area goal binds; 55% would take about 5.73 mm2 | same | met within the check's one point |
 | outline | 3:2, under 7 mm2, die_area_um2 at most 5,690,000 | 2,921.46 x 1,947.52 um, 5.690 mm2 | same | met |
 | middle-row crossings | each opening within half of its vertical tracks | 582 nets against 813, 11 to 132 an opening against 135 to 138 (`make check_floorplan`) | | met |
 | static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.175% on VGND and 0.153% on VPWR at 219.0 mW, an estimate since the SRAM models are typical only | 0.175%, 219.0 mW | met |
-| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.82% of the final cells (2,616 gates, 83 flops, 256 ties), every cell within both distances (`make check_spares`) | 2,588 gates and 82 flops left on main | met |
+| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.81% of the final cells (2,616 gates, 83 flops, 256 ties), every cell within both distances (`make check_spares`) | 2,586 gates and 82 flops left | met |
 | A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 3.961 ns into the output entries' phase bits, 5.631 ns through the out-of-range flag, 4.156 ns through event_mismatch (`make check_spares`) | | met |
 | scan_en tree | depth and latest scan-enable arrival of the specification (6 levels, 19.7 ns) | 6 levels, 17.745 ns at ss in shift, 17,963 pins behind 721 repeaters (`make check_scan_enable`) | A0's tree | met |
 | frame throughput | `bench_frame_cycles` at most 8,192 | 6,570 | A1's RTL passes the same eleven runs | met |
 | first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 | 16 | met, no margin |
-| size | about 90,000 cells, the four-lane count replacing it | 86,872 synthesized cells at `LANES = 4` | 26 gates and 1 flop taken from the spares at e7cfcd5, 28 gates and 1 flop on main | met |
-| routing, antennas, DRC, LVS | no violation | 0 router violations, antennas and LVS clean; DRC: two ct.1_b markers of one merged mcon (pending) | as A0; frozen clean through li1 | not met (DRC) |
-| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1, A0's targets | | 28 gates and 1 flop on main (`make check_a1_spares`), every other net keeps its wires (`make check_a1_nets`), equivalence decided in three parts (`make check_equiv_a1`, exit 0 each), XOR through li1 empty (`make xor`) | met |
+| size | about 90,000 cells, the four-lane count replacing it | 86,872 synthesized cells at `LANES = 4` | 30 gates and 1 flop taken from the spares | met |
+| routing, antennas, DRC, LVS | no violation | 0 router violations; antennas, DRC and LVS clean | as A0; frozen clean through li1 | met |
+| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1, A0's targets | | 30 gates and 1 flop (`make check_a1_spares`), the limit in full, every other net keeps its wires (`make check_a1_nets`), equivalence decided in three parts (`make check_equiv_a1`, exit 0 each), XOR through li1 empty (`make xor`) | met |
 
 ## What is closed and what is open
 
@@ -76,22 +74,28 @@ Closed:
   the invariant its reason rests on, seen to fail on a copy with that mutant (`make
   bench_invariants_bad_input`), and a unit proof (`make mutant_proofs`) (doc/verification.rst).
 - Revision A1 routed on the new A0 with metal only, after three route fixes that the new layout
-  called for (runs/outline_55_rearranged.rst); its equivalence decides in three parts.
+  called for (runs/outline_55_rearranged.rst); its equivalence decides in three parts. Its
+  status bit leaves the flag through a spare inverter and five more repeat it along its 1.6 mm
+  way round the north row's first macro, and the saturation select is one and2 beside the
+  out-of-range flag's driver (runs/release_1_1_closure.rst).
+- Sign-off: release 1.1's run at 339bbcc gave SIGNOFF PASS for A0 and A1 (runs/release_1_1.rst).
+  The merged mcon of its first run (DRC ct.1_b at an sdfstp_1 SET_B pin, where the kit's LEF
+  leaves out one of the cell's mcon vias) is gone: the final stage keeps a router's mcon via
+  inside a pin drawn on met1 as met1 only.
 - Hand-off: `make views` writes both revisions' views and its pin check passes on both (204
   signal and 2 supply pins); the spare maps come from `make spare_map` and `make spare_map_a1`.
-- CI: `make test` on a clean clone of e7cfcd5 with an empty HOME passed in 20 minutes (beside the release run, on cores 8 to 14), and its final DEF equals that of run 12. In the same clone at the later fixes, the final stage, `make check_route`, A1's route and `make checks_a1` passed.
+- CI: `make test` on a clean clone of 78f82c7 (the release commit's parent, which differs from it in
+  records only) with an empty HOME passed in 15 minutes, beside a sign-off DRC run.
 
 Open (each miss stands in `signoff/pending` with its figure and cause):
 
 - The clock check's level rows at ss: trunk 2.036 ns against 1.6 ns and leaf 1.206 ns against
   1.2 ns. The far strip's inverter branch takes 1.56 to 1.86 ns of trunk on the routed wires in
   every arrangement tried (doc/plan.rst, Level budget at the 55% outline).
-- Sign-off of main: release 1.1's run failed on placement (fixed on main), on A1's status bit
-  (reduced on main to 1.32 ns of slew at ss, open) and on DRC ct.1_b (open); a whole `make
-  signoff` of main has not been run.
-- DRC ct.1_b: the router reached the SET_B pin of an sdfstp_1 on met1 and on li1, and the li1
-  branch's mcon merges with one inside the cell that its LEF does not show. Removing the branch
-  broke met1 spacing at the stub it left (runs/release_1_1.rst).
+- Revision A1 takes all 30 spare gates that the requirements allow, and the status bit's segment
+  through the north row's opening, between the spares at its two mouths, leaves 0.743 ns of slew
+  at ss against 0.75 ns. A further metal-only change has neither gates nor margin on that net
+  without a new budget or spares inside the opening (an A0 change).
 - Starting utilization reads 55.8%, not 55%, since the die area goal binds; the floorplan check
   accepts one point over.
 - Sign-off's mutant check still counts the five survivors above, and the unit proofs' two
@@ -122,8 +126,8 @@ them and which tool runs each step). `build/` is the only output folder.
 | `make unit`, `bench_a0`, `bench_a1`, `mutant_proofs` | the unit benches, the top-level bench in the simulator on each revision's RTL with the bench invariants bound in (`make a1_rtl` patches A1's copy into `build/a1`), and the unit proofs of the five surviving mutants | about 15, 2 and 7 minutes |
 | `make differential`, `bench_gates_synth`, `bench_gates_final` | the RTL against the flat four-lane RTL of 6f33c6e on every case, and the top-level bench on the synthesized and routed netlists | about 1 and 20 minutes |
 
-Release 1.1's run at commit e7cfcd5 gave the figures of this page (runs/release_1_1.rst); it did
-not sign off. Release 1.0 is commit 8aaee6e (runs/release_1_0.rst).
+Release 1.1's run at commit 339bbcc gave the figures of this page and signed off both revisions
+(runs/release_1_1.rst). Release 1.0 is commit 8aaee6e (runs/release_1_0.rst).
 
 The sign-off command `signoff` is part of the installation this project needs; its verdict is
 the project's sign-off, and only SIGNOFF PASS counts as signed off.
