@@ -96,8 +96,8 @@ Open (each miss stands in `signoff/pending` with its figure and cause):
   through the north row's opening, between the spares at its two mouths, leaves 0.743 ns of slew
   at ss against 0.75 ns. A further metal-only change has neither gates nor margin on that net
   without a new budget or spares inside the opening (an A0 change).
-- Starting utilization reads 55.8%, not 55%, since the die area goal binds; the floorplan check
-  accepts one point over.
+- Starting utilization reads 55.8%, not 55%, since the locked die area goal binds (55% would take
+  about 5.73 mm2); the floorplan check accepts one point over, so this has no pending row.
 - Sign-off's mutant check still counts the five survivors above, and the unit proofs' two
   assumptions (the reset length and the frame schedule) are checked in the bench, not proved for
   the whole design.
