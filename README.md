@@ -11,6 +11,8 @@ A0 through spare cells: cleaned phases saturate, and a sticky flag reports tone-
 
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
+*Revision A0 as routed in release 1.1's run at 339bbcc (`make picture`).*
+
 **Status: release 1.1 is signed off, at commit 339bbcc.** Its run, one `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of that commit, built the same design on the 55%
 outline, 2,921.46 x 1,947.52 um (5.690 mm2, the specification's die area goal), and gave SIGNOFF
@@ -87,7 +89,7 @@ Closed:
 - CI: `make test` on a clean clone of 78f82c7 (the release commit's parent, which differs from it in
   records only) with an empty HOME passed in 15 minutes, beside a sign-off DRC run.
 
-Open (each miss stands in `signoff/pending` with its figure and cause):
+Open (the clock level rows are the one miss, in `signoff/pending` with their figures and cause; the rest are weaknesses that no check fails):
 
 - The clock check's level rows at ss: trunk 2.036 ns against 1.6 ns and leaf 1.206 ns against
   1.2 ns. The far strip's inverter branch takes 1.56 to 1.86 ns of trunk on the routed wires in
