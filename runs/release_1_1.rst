@@ -24,6 +24,18 @@ A0                        dca449a00218e7c9... (equal to the DEF that ``make fina
 A1                        1dc0cf406711ec4d...
 ========================  ======================================================================
 
+Global route of the released layout
+-----------------------------------
+
+The global route stage of the run read 25,581 gcell edges over their adjusted capacity by 44,499
+tracks in all, and none over its free tracks, so detailed routing started without overflow. The
+map (``python3 flow/congestion_map.py`` on the stage's DEF and congestion report, red where an
+edge holds more wires than its adjusted capacity) is ``runs/images/release_1_1_congestion.png``:
+the demand lies in the strips north and south of the middle row, densest south of it around
+x = 1,900 um, and at the north edge under the register bus pins. At that stage the clock tree
+read 3.503 ns of insertion and 0.465 ns of skew at ss on the estimated wires, and setup -0.022 ns
+on one recovery path, which the routed repair closed (+0.311 ns at sign-off).
+
 A0 sign-off
 -----------
 
