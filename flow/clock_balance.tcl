@@ -145,12 +145,14 @@ proc natural_trunk {taps} {
 # tap's depth follows its load count. The skew limit leaves a window below the latest clock
 # pin, less a margin for routing, so a tap is held back only until its earliest pin lies inside
 # that window, and never past the latest pin. Its delay cells go ahead of the tap while its
-# trunk, from the gate or head buffer to the tap, stays within the longest natural trunk, and
-# below the tap after that, so that no tap's trunk level takes longer than the slowest branch
-# needs. The cells of an earlier round are taken out first, so that the balance can be redone
+# trunk, from the gate or head buffer to the tap, stays within the longest natural trunk and the
+# trunk budget less a reserve, and below the tap after that while its leaf level stays within the
+# leaf budget less the reserve, so that the padding never takes a level over its budget; a tap
+# that would need more keeps the rest of its skew. The cells of an earlier round are taken out first, so that the balance can be redone
 # on global routes.
 proc balance_clock_taps {estimate} {
-    global clock_balance_cell clock_balance_step clock_skew_limit clock_balance_margin tap_sinks
+    global clock_balance_cell clock_balance_step clock_skew_limit clock_balance_margin tap_sinks \
+        clock_level_budget clock_level_reserve
 
     foreach inst [[block] getInsts] {
         if {[string match clock_* [$inst getName]]} {
@@ -182,9 +184,12 @@ proc balance_clock_taps {estimate} {
         }
     }
     set latest [tcl::mathfunc::max {*}[lmap {tap sinks} $tap_sinks { latest_arrival $sinks }]]
-    set trunk_cap [natural_trunk [dict keys $tap_sinks]]
+    set natural [natural_trunk [dict keys $tap_sinks]]
+    set trunk_cap [expr {min($natural, [dict get $clock_level_budget trunk] - $clock_level_reserve)}]
+    set leaf_cap [expr {[dict get $clock_level_budget leaf] - $clock_level_reserve}]
     set floor [expr {$latest - $clock_skew_limit + $clock_balance_margin}]
-    puts [format "Clock tap balance: latest pin %.3f ns, floor %.3f ns, longest natural trunk %.3f ns" $latest $floor $trunk_cap]
+    puts [format "Clock tap balance: latest pin %.3f ns, floor %.3f ns, longest natural trunk %.3f ns, trunk cap %.3f ns, leaf cap %.3f ns" \
+        $latest $floor $natural $trunk_cap $leaf_cap]
 
     dict for {tap sinks} $tap_sinks {
         regexp {^clock_(.+)_tap_[0-9]+$} [$tap getName] -> domain
@@ -198,9 +203,11 @@ proc balance_clock_taps {estimate} {
             if {[tap_arrival $tap] + $step - $root <= $trunk_cap} {
                 insert_level [list [$tap findITerm A]] $clock_balance_cell $x [expr {$y + 5.0}] clock_${domain}_hold
                 incr above
-            } else {
+            } elseif {[latest_arrival $sinks] + $step - [tap_arrival $tap] <= $leaf_cap} {
                 insert_level [input_loads [output_net $tap]] $clock_balance_cell $x [expr {$y - 5.0}] clock_${domain}_hold
                 incr below
+            } else {
+                break
             }
             estimate_parasitics $estimate
             set before $earliest

@@ -48,6 +48,29 @@ proc crossing_x {upper lower x} {
     return $x
 }
 
+# Columns of the last macro row between two strips: the channel nearest to x, and where that
+# lies more than the column reach from x, also the nearest channel on the other side of x, so
+# that each half of the strip gets a column of its own and no strip node drives the whole strip.
+proc crossing_columns {upper lower x} {
+    global rows channels clock_column_reach
+    foreach {bottom top} $rows {
+        if {$bottom >= [lindex $lower 1] && $top <= [lindex $upper 0]} {
+            set sorted [lsort -real -index 1 [lmap centre [dict get $channels $bottom] { list $centre [expr {abs($centre - $x)}] }]]
+            set nearest [lindex $sorted 0 0]
+            if {abs($nearest - $x) <= $clock_column_reach} {
+                return [list $nearest]
+            }
+            foreach entry $sorted {
+                if {([lindex $entry 0] < $x) != ($nearest < $x)} {
+                    return [list $nearest [lindex $entry 0]]
+                }
+            }
+            return [list $nearest]
+        }
+    }
+    return [list $x]
+}
+
 # Logic strips
 # A strip is the height between two macro rows, or between a row and the core edge, less the
 # keep-outs. Strips run the full core width, and the middle row's ends fall to the nearer strip.
@@ -100,10 +123,12 @@ proc clock_input_cap {cell} {
 
 # Trunk of one clock net
 # The net's loads go to their nearest tap. The levels are then inserted from the taps upwards:
-# tap, pair, strip node and a strip driver beside the net's root, all inverters, so every load
-# passes four of them and keeps its polarity. An inverter drives a millimetre of trunk wire in
-# about 0.3 ns at the slow corner, a clock buffer in about 0.55 ns, and the wire's own load
-# outweighs the inverter's larger input.
+# tap, pair (where taps share one), strip node and a strip driver beside the net's root. The
+# driver and the strip node are inverters: one drives a millimetre of trunk wire in about 0.3 ns
+# at the slow corner, a clock buffer in about 0.55 ns, and the wire's own load outweighs the
+# inverter's larger input. With no pairs the tap is a clock buffer, whose input is a fifth of an
+# inverter's, so a strip node's load is nearly all wire and every load still passes an even
+# number of inverters.
 proc build_trunk {net domain offset} {
     global taps strips root_x root_y clock_trunk_cell clock_tap_cell clock_strip_cell clock_driver_cell clock_tap_loads \
         clock_pair_taps clock_node_load clock_wire_cap
@@ -147,8 +172,16 @@ proc build_trunk {net domain offset} {
         }
     }
     # Neighbouring taps of a strip share one pair inverter, so that no pair net spans more than
-    # a few taps.
+    # a few taps. With no pairs, the strip nodes drive the taps' inputs themselves.
     set strip_inputs {}
+    if {$clock_pair_taps == 0} {
+        dict for {strip entries} $strip_taps {
+            foreach entry $entries {
+                dict lappend strip_inputs $strip [lindex $entry 1]
+            }
+        }
+        set strip_taps {}
+    }
     dict for {strip entries} $strip_taps {
         set sorted [lsort -real -index 0 $entries]
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
@@ -163,41 +196,50 @@ proc build_trunk {net domain offset} {
     }
     # A strip below the first is reached through the channels of the macro rows above it, the
     # nearest to the root first, and its strip nodes sit in the last of those channels' columns.
-    # The pairs on each side of that column share nodes, nearest first, while a node's wire
-    # along the strip and its pairs' inputs stay within the node load, so that one node drives
-    # the far end of a strip without relays.
+    # The pairs, or the taps where there are no pairs, on each side of that column share nodes,
+    # nearest first, while a node's wire along the strip and its loads' inputs stay within the
+    # node load, so that one node drives the far end of a strip without relays.
     dict for {strip iterms} $strip_inputs {
         set way [list $root_x]
-        for {set step 1} {$step <= $strip} {incr step} {
+        for {set step 1} {$step < $strip} {incr step} {
             lappend way [crossing_x [lindex $strips [expr {$step - 1}]] [lindex $strips $step] [lindex $way end]]
         }
+        set columns [expr {$strip ? [crossing_columns [lindex $strips [expr {$strip - 1}]] [lindex $strips $strip] [lindex $way end]] : [list $root_x]}]
         set y [lindex [lsearch -inline -index 0 $taps $strip] 3]
-        set strip_x [expr {[lindex $way end] + $offset}]
+        set node_load_cell [expr {$clock_pair_taps == 0 ? $clock_tap_cell : $clock_trunk_cell}]
         set inputs {}
-        foreach side {west east} {
-            set members {}
-            foreach iterm $iterms {
-                set distance [expr {[lindex [iterm_location $iterm] 0] - $strip_x}]
-                if {($side eq "west") == ($distance < 0)} {
-                    lappend members [list [expr {abs($distance)}] $iterm]
+        foreach column $columns {
+            set strip_x [expr {$column + $offset}]
+            foreach side {west east} {
+                set members {}
+                foreach iterm $iterms {
+                    set x [lindex [iterm_location $iterm] 0]
+                    set nearest [lindex [lsort -real -index 1 [lmap other $columns { list $other [expr {abs($other - $x)}] }]] 0 0]
+                    if {$nearest != $column} {
+                        continue
+                    }
+                    set distance [expr {$x - $strip_x}]
+                    if {($side eq "west") == ($distance < 0)} {
+                        lappend members [list [expr {abs($distance)}] $iterm]
+                    }
                 }
-            }
-            set group {}
-            foreach member [lsort -real -index 0 $members] {
-                lassign $member distance iterm
-                set load [expr {$clock_wire_cap * $distance + [clock_input_cap $clock_trunk_cell] * ([llength $group] + 1)}]
-                if {[llength $group] && $load > $clock_node_load} {
+                set group {}
+                foreach member [lsort -real -index 0 $members] {
+                    lassign $member distance iterm
+                    set load [expr {$clock_wire_cap * $distance + [clock_input_cap $node_load_cell] * ([llength $group] + 1)}]
+                    if {[llength $group] && $load > $clock_node_load} {
+                        lassign [insert_level $group $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
+                        lappend trunk_nets $output
+                        lappend inputs $input
+                        set group {}
+                    }
+                    lappend group $iterm
+                }
+                if {[llength $group]} {
                     lassign [insert_level $group $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
                     lappend trunk_nets $output
                     lappend inputs $input
-                    set group {}
                 }
-                lappend group $iterm
-            }
-            if {[llength $group]} {
-                lassign [insert_level $group $clock_strip_cell $strip_x $y clock_${domain}_strip] input output
-                lappend trunk_nets $output
-                lappend inputs $input
             }
         }
         lassign [insert_level $inputs $clock_driver_cell [expr {$root_x + $offset}] $root_y clock_${domain}_driver] input output
@@ -251,22 +293,23 @@ detailed_placement
 
 # Leaf level
 # The tree builder drives each tap's loads, in clusters, with the skew bound keeping it from
-# spending skew on timing.
+# spending skew on timing, from a root of the given cell beside the tap.
 estimate_parasitics -placement
 set cts_options {}
 runner_hook cts_options
 runner_hook cts_leaf_options
 set bus_net [[[block] findBTerm s_axi_aclk] getNet]
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_net]] { $net getName }] -buf_list $clock_leaf_cells \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_options
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -root_buf $clock_leaf_root_cell {*}$cts_options
 
 # Balance
 balance_clock_taps -placement
 
 # Trunk wires
-# Half as wide again and twice the spacing on met3 and met4, which keeps the coupling off the
-# trunk and its resistance low over the longest nets.
-create_ndr -name clock_trunk -width {met3:met4 *1.5} -spacing {met3:met4 *2}
+# The least width and three times the spacing on met3 and met4: the coupling to neighbouring
+# wires is most of a trunk net's load, and its resistance over the longest nets (1.7 mm) adds
+# about 0.04 ns at the least width.
+create_ndr -name clock_trunk -width {met3:met4 *1} -spacing {met3:met4 *3}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

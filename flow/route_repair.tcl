@@ -18,9 +18,9 @@ runner_hook routed_clock_tree
 # The taps were balanced on global routes, whose estimates for the trunk's long nets differ from
 # their extracted wires by up to half a nanosecond, so a tap far down the trunk can arrive well
 # before one that the estimates padded. On the extracted wires, each tap whose earliest clock
-# pin lies more than the window below the latest pin gets clock buffers ahead of it, and none
-# that would carry its own latest pin past the latest of all. Two rounds take the buffers'
-# real delays into account.
+# pin lies more than the window below the latest pin gets clock buffers, and none that would
+# carry its own latest pin past the latest of all: ahead of the tap within the trunk budget,
+# below it within the leaf budget. Two rounds take the buffers' real delays into account.
 source flow/clock_balance.tcl
 set_propagated_clock [all_clocks]
 for {set round 1} {$round <= 2} {incr round} {
@@ -42,22 +42,55 @@ for {set round 1} {$round <= 2} {incr round} {
         while {$count > 0 && $late + $count * $clock_balance_step > $latest} {
             incr count -1
         }
+        # Cells go ahead of the tap while its trunk stays within the trunk budget less the
+        # routed reserve, and below it while its leaf level stays within the leaf budget less
+        # that reserve; a tap that would need more keeps the rest of its skew.
+        set trunk [expr {[tap_arrival $tap] - [tap_root_arrival $tap]}]
+        set leaf [expr {$late - [tap_arrival $tap]}]
+        set above 0
+        set below 0
+        for {set cell 0} {$cell < $count} {incr cell} {
+            if {$trunk + ($above + 1) * $routed_cell_delay <= [dict get $clock_level_budget trunk] - $routed_level_reserve} {
+                incr above
+            } elseif {$leaf + ($below + 1) * $routed_cell_delay <= [dict get $clock_level_budget leaf] - $routed_level_reserve} {
+                incr below
+            }
+        }
         regexp {^clock_(.+)_tap_[0-9]+$} [$tap getName] -> domain
         lassign [inst_centre $tap] x y
-        if {$count > 0} {
+        if {$above + $below > 0} {
             unset_dont_touch [get_cells [$tap getName]]
             unset_dont_touch [get_nets [[[$tap findITerm A] getNet] getName]]
+            unset_dont_touch [get_nets [[output_net $tap] getName]]
         }
-        for {set cell 0} {$cell < $count} {incr cell} {
+        for {set cell 0} {$cell < $above} {incr cell} {
             set buffer [insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$tap getName]/A] \
                 -location [list $x [expr {$y + 5.0 + 3.0 * $cell}]] -buffer_name clock_${domain}_routed \
                 -net_name clock_${domain}_routed_net]
             incr added
         }
-        if {$count > 0} {
+        for {set cell 0} {$cell < $below} {incr cell} {
+            set load_cells [lmap iterm [input_loads [output_net $tap]] { $iterm getInst }]
+            set kept [lmap inst $load_cells { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+            foreach inst $kept {
+                unset_dont_touch [get_cells [$inst getName]]
+            }
+            set loads [lmap iterm [input_loads [output_net $tap]] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+            set buffer [insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins $loads] \
+                -location [list $x [expr {$y - 5.0 - 3.0 * $cell}]] -buffer_name clock_${domain}_routed \
+                -net_name clock_${domain}_routed_net]
+            foreach inst $kept {
+                set_dont_touch [get_cells [$inst getName]]
+            }
+            incr added
+        }
+        if {$above + $below > 0} {
             set_dont_touch [get_cells [$tap getName]]
-            puts [format "Routed tap balance %d: %s %.3f to %.3f ns, floor %.3f ns, %d cells" $round [$tap getName] \
-                $earliest $late $floor $count]
+            puts [format "Routed tap balance %d: %s %.3f to %.3f ns, floor %.3f ns, trunk %.3f ns, leaf %.3f ns, %d cells of %d above and %d below" \
+                $round [$tap getName] $earliest $late $floor $trunk $leaf $count $above $below]
+        } elseif {$count > 0} {
+            puts [format "Routed tap balance %d: %s %.3f to %.3f ns, floor %.3f ns, trunk %.3f ns, leaf %.3f ns, no room for %d cells" \
+                $round [$tap getName] $earliest $late $floor $trunk $leaf $count]
         }
     }
     set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1

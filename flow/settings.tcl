@@ -190,11 +190,13 @@ set spare_scan_buffer sky130_fd_sc_hd__buf_2
 set clock_gates {u_sequencer_gate.u_gate u_normalizer_gate.u_gate u_project_gate.u_gate u_north_gate.u_gate u_south_gate.u_gate}
 # The tree's cells come from the library, inverters included: with clock buffers alone the
 # tree took 12 to 17 levels and 4.1 to 5.4 ns at the slow corner, against 9 to 14 levels and 3.7 ns.
+# Clusters span up to 150 um: at 100 um a tap of 145 scattered loads (spare flops and register
+# file) took a leaf tree of six levels, 1.31 ns at the slow corner.
 set clock_cluster_size 24
-set clock_cluster_diameter 100
+set clock_cluster_diameter 150
 
 # Level budgets at the slow corner: clock pin to the gates' outputs, gates to the taps, taps to
-# the clock pins, derived for the 55% outline from the farthest tap's way, the trunk inverters'
+# the clock pins, derived for the 55% outline from the farthest tap's way, the trunk cells'
 # stage delay and the largest tap's leaf tree (specification, Level budget at the 55% outline).
 # The levels are told apart by the names of the head and tap cells.
 set clock_level_budget {gate 0.8 trunk 1.6 leaf 1.2}
@@ -207,20 +209,32 @@ set clock_tap_name clock_*_tap_*
 set clock_trunk [expr {[info exists ::env(CLOCK_TRUNK)] ? $::env(CLOCK_TRUNK) : 1}]
 # Leaf trees under the taps are built from clock cells alone, never from data buffers.
 set clock_leaf_cells [lmap cell {clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4 clkinv_8 clkinv_16} { string cat sky130_fd_sc_hd__ $cell }]
+# Root of each leaf tree, the tap's only load: a small inverter keeps the tap's own stage short,
+# where the tree builder's choice of a clkinv_16 root cost a far tap 0.05 ns.
+set clock_leaf_root_cell sky130_fd_sc_hd__clkinv_8
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
-set clock_tap_cell sky130_fd_sc_hd__clkinv_16
+set clock_tap_cell sky130_fd_sc_hd__clkbuf_16
 set clock_strip_cell sky130_fd_sc_hd__clkinv_16
 set clock_driver_cell sky130_fd_sc_hd__clkinv_16
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
-set clock_pair_taps 2
+# Taps that share one pair inverter; with none, the strip nodes drive the taps, which are then
+# clock buffers: the far strip's pair and inverter tap took 0.58 ns behind the node's 0.5 ns of
+# slew, and its trunk 1.65 ns against the budget of 1.6 ns.
+set clock_pair_taps 0
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.25
 # Share of the skew limit that the balance on placement estimates and global routes leaves for
 # the routed wires
-set clock_balance_margin 0.25
+set clock_balance_margin 0.15
 # On the extracted wires of the routed stage the window is wider, for what repair and the other
 # corners add.
 set routed_balance_margin 0.15
+# Room that the balance leaves under the trunk and leaf budgets: on placement estimates and
+# global routes for the routed wires, and on the extracted wires for repair and sign-off's own
+# reading. A balance cell of the routed stage is counted at its routed delay, 0.34 ns at ss.
+set clock_level_reserve 0.2
+set routed_level_reserve 0.03
+set routed_cell_delay 0.35
 # Taps 400 um apart keep each leaf tree to about 20 loads and its root net short: at 800 um
 # the leaf level took up to 1.33 ns at the slow corner, behind root nets of 1.2 mm.
 set clock_tap_pitch 400.0
@@ -232,6 +246,11 @@ set clock_wire_cap 0.00019
 set clock_node_load 0.45
 set clock_strip_min 40.0
 set clock_channel_min 30.0
+# A strip behind a macro row gets a second column where the nearest channel lies further than
+# this from the way above it. Beyond the core width every strip keeps one column: with a second
+# column behind the middle row, the one driver's longer wire slowed both halves (1.72 ns of
+# trunk at ss), and a driver for each column loaded the gate to 0.84 ns.
+set clock_column_reach 10000.0
 set clock_trunk_detour 1.25
 set clock_root_depth 40.0
 set clock_gate_offset 15.0
