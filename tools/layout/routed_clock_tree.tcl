@@ -1,2 +1,3 @@
-# Clock tree on the routed wires, extracted as sign-off reads the slow corner
-repair_clock_tree -max_slew 0.2 -max_skew 0.4 -extract_args $extract_args -route_args $route_args
+# Clock tree on the routed wires
+# No retune here either (see global_route_clock.tcl): the routed tap balance of the flow evens
+# the taps out on the extracted wires, within each level's budget.
