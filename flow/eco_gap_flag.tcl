@@ -65,10 +65,15 @@ lassign [macro_way $gate_place $load_place] way way_length
 puts [format "Status bit: %.0f um of way round the macros from %s to the loads" $way_length [$status_gate getName]]
 set driver $status_gate
 set k 0
+# The segments keep twice the spacing from other wires: the one through the north row's opening
+# (about 480 um between the spares at its mouths, where no row holds a spare) carried 112 fF,
+# most of it coupling, and left 0.83 ns of slew at ss behind an inverter.
+create_ndr -name a1_status -spacing {met2:met4 *2}
 foreach repeater [way_repeaters $way inv_2 350.0 5 odd] {
     set segment [new_net a1_gap_status_[incr k]]
     connect_pin $driver Y $segment
     connect_pin $repeater A $segment
+    assign_ndr -ndr a1_status -net [$segment getName]
     set driver $repeater
 }
 connect_pin $driver Y $status
