@@ -1099,8 +1099,10 @@ scripts stay in the history of that record's commits.
 Level budget at the 55% outline
 -------------------------------
 
-On the 55% outline the trunk is built of inverters (``flow/clock_trunk.tcl``
-since commit 2943b8c), and the budget below is derived for it.
+On the 55% outline the trunk was first built of inverters (``flow/clock_trunk.tcl``
+since commit 2943b8c), and the budget below is derived for it; the trunk of
+buffer taps that the flow builds now is derived the same way in *Trunk of
+buffer taps* below.
 
 
 The level budget follows from three figures of the outline: how far the
@@ -1270,6 +1272,48 @@ slew. That layout also failed setup at ss by 0.829 ns in the south cluster,
 which was not traced. In every arrangement the four-inverter branch to the far
 strip took 1.56 to 1.86 ns on the routed wires, so no arrangement tried meets
 the 1.6 ns trunk budget at ss with room to spare.
+
+Trunk of buffer taps
+^^^^^^^^^^^^^^^^^^^^
+
+The flow's trunk since commit 044d1c6 has no pairs. A strip node drives the
+taps of its side itself, and the taps are clock buffers (clkbuf_16), whose
+input of 7.5 fF is a fifth of an inverter's: a node's load is then nearly all
+wire, and every branch passes the driver and the strip node, two inverters,
+and the buffer tap. For the strip 2 west end the stages follow from the
+figures above: the driver is the stage derived there (0.43 ns, now with two
+node inputs in place of three); the strip node's load falls from 0.45 to
+about 0.35 pF (1.67 mm and four tap inputs), about 0.5 ns by the table's
+1,700 um row; and the buffer tap drives only the root of its leaf tree, about
+0.45 ns behind the node's slew by the table's clkbuf_16 column. The branch is
+then about 1.4 ns against 1.49 ns for the four inverters.
+
+With about 0.1 ns over each level for the routed wires, the budget of 0.8, 1.6
+and 1.2 ns stands for this trunk as derived above: 3.6 ns, 0.4 ns under the
+4.0 ns insertion limit. Three further choices keep the routed levels within
+it (*Clock trunk of buffer taps on the 55% outline*):
+
+- The trunk's wires take the least width at three times the spacing on met3
+  and met4, since the coupling to neighbouring wires is most of a trunk net's
+  load.
+- Each leaf tree starts from a clkinv_8 beside its tap; the tree builder's own
+  choice of a clkinv_16 root (55 fF with its wire, against 16 fF at the
+  neighbouring taps) cost a far tap 0.05 ns. Leaf clusters of 24 loads span up
+  to 150 um: at 100 um a tap of 145 scattered loads (spare flops, register
+  file) took six levels and 1.31 ns.
+- The tap balance puts its cells ahead of a tap only while that tap's trunk
+  stays within the trunk budget less 0.2 ns on the global routes' estimates,
+  and less 0.03 ns on the routed wires, where each of its cells counts at
+  0.35 ns; below the tap only while the leaf level stays within its budget less
+  the same reserve; and a tap that would need more keeps the rest of its skew.
+  The layout tool's retune of the tree, which evened skew out by slowing the
+  short branches' leaf trees (one to 1.70 ns), is no longer called.
+
+On the layout of that commit (``make check_clock_tree``) clk_core spans 2.621
+to 3.044 ns at ss with 0.423 ns of skew, and the levels read 0.703 ns (gate),
+1.550 ns (trunk, the far strip's west end: driver 0.37, strip node 0.62, tap
+0.56 ns) and 1.141 ns (leaf), each within its budget. The release's figures
+are in the integration notes.
 
 Scan
 ====

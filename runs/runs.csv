@@ -145,3 +145,9 @@ release_1_1_mcon,13e1540,signoff,,,,,0,,via's cut and li1 removed and its met1 k
 release_1_1_a1,cbb3846,signoff,0.311,0,,,,,A1 status bit by 3 or2_2 at equal parts of the 1612 um way: electrical fails 0.904 ns at the first segment (112 fF) and out_of_range 0.872 ns
 release_1_1_a1,c35f4c9,signoff,0.311,0,0.406,,,,A1 status bit by inv_2 and 5 inv_2 along the way and the select as one and2 by out_of_range's driver: A1 --only electrical placement antenna frozen routing slack pass (worst segment 0.743 ns 98.8 fF); checks_a1 30 gates 1 flop; XOR pass
 release_1_1,339bbcc,signoff,0.311,0,0.077,,0,5689602,make signoff SIGNOFF_FLAGS=--record on a clean clone: SIGNOFF PASS akikiki_cmd (29 passed) and akikiki_cmd_a1 (30 passed); exit 2 on the clock check's level rows at ss alone (trunk 2.036 leaf 1.206 ns); checks_a1 30 gates 1 flop; XOR pass; make views PINS PASS on both; power 219.0 mW; IR 0.175%
+clock_buffer_taps_A,8bb0950,check_clock_tree,,,,,,,trial on 8bb0950, not committed: clkbuf_16 taps without pairs and level caps in the balance; trunk 1.578 leaf 1.700 ns at ss skew 0.604: the layout tool's retune resized leaf trees to clkinv_4 (3288 clock cells and connections)
+clock_buffer_taps_A2,8bb0950,check_clock_tree,,,,,,,trial on 8bb0950, not committed: A without the retune: trunk 1.609 leaf 1.307 ns (a tap of 145 scattered loads with six leaf levels) skew 0.440
+clock_buffer_taps_F,8bb0950,signoff,0.108,0,0.092,,,,trial on 8bb0950, not committed: trunk wires at least width and 3x spacing with clusters of 150 um and balance reserve 0.2: every level row met (trunk 1.590 leaf 1.041) but electrical fails 2 pins (1.155 ns on a repair net routed round the die's south edge)
+clock_buffer_taps_G16,8bb0950,signoff,0.294,0,0.085,,,,trial on 8bb0950, not committed: a driver for each of two columns behind the middle row: electrical pass; gate level 0.839 and trunk 1.602 ns over budget
+clock_buffer_taps_I,317fc70,signoff,0.157,0,0.090,,,,trial build of the change that main took at 317fc70, with the same final DEF: F with a clkinv_8 root under each tap: every level and slew row of make check_clock_tree met (gate 0.703 trunk 1.550 leaf 1.141 ns at ss; clk_core 2.621-3.044 skew 0.423); electrical and slack pass; make checks pass
+clock_buffer_taps_I_a1,a3c9098,signoff,0.155,0,0.090,,,,A1 on run I: the status segment through the north row's opening read 0.833 ns (111.6 fF) until its segments took twice the spacing; then electrical slack placement frozen antenna pass; checks_a1 30 gates 1 flop; XOR pass
