@@ -1079,7 +1079,9 @@ balance, no strip nodes, and drivers by load with budgets divided again at
 0.8, 1.9 and 1.1 ns. They brought the latest pin to 3.22 to 3.30 ns at ss, but
 each failed a level row, and the last failed sign-off's slew limit at a pair
 inverter's input (0.76 ns against 0.75), so the flow keeps the trunk above
-and its budgets of 0.8, 1.6 and 1.2 ns stand as a listed miss.
+and its budgets of 0.8, 1.6 and 1.2 ns stood as a listed miss on that
+outline (on the 55% outline the trunk of buffer taps meets them, *Trunk of
+buffer taps*).
 
 A third way copies each clock gate by location (``flow/clock_clones.tcl``,
 ``CLOCK_COPIES=1``): each gate's registers are cut by recursive halving into
@@ -1231,7 +1233,8 @@ budget, and the trunk level does not meet 1.6 ns on this outline with one
 strip node column for strip 2. With the measured far branch the three levels
 sum to 0.8 + 1.9 + 1.2 = 3.9 ns, which leaves 0.1 ns under the insertion limit,
 too little for sign-off's own reading of the clock, so the budget is kept at
-0.8, 1.6 and 1.2 ns and the trunk row stays a listed miss.
+0.8, 1.6 and 1.2 ns and the trunk row stayed a listed miss until the trunk of
+buffer taps below.
 
 ==========================  ===============  ===============
 figure at ss                commit cb62f9a   commit 2943b8c

@@ -118,8 +118,8 @@ nets that neighbouring wires push over 0.75 ns: the scan enable tree's section i
 layout), a repair net of F that the router sent through two openings of the bottom macro row and
 along the die's south edge (632 um between its pins, 1.5 mm routed), and strip node inputs where a
 column driver was weak. The congestion map of F's global route
-(``runs/images/clock_buffer_taps_f_congestion.png``) is that of the release
-(``runs/images/release_1_1_congestion.png``): the same band over strip 2, densest at
+(``runs/images/clock_buffer_taps_f_congestion.png``) is that of the run at 339bbcc
+(``runs/images/release_1_1_339bbcc_congestion.png``): the same band over strip 2, densest at
 x = 1,900 um, so the clock arrangement did not move the crowding; which nets end near the limit
 changes from layout to layout. Run I passes the item, and main takes run I's arrangement. The
 scan enable section nets stay a listed weakness: they are within 0.07 ns of the limit on the
@@ -136,7 +136,8 @@ electrical item for A1 then failed on the segment through the north row's openin
 The length is the same; the extra load is coupling to the new neighbours. The segments now take
 twice the spacing (``flow/eco_gap_flag.tcl``, commit a3c9098), and A1's electrical and slack
 items pass (setup +0.155 ns, hold +0.090 ns), as do its placement, frozen and antenna items,
-``make checks_a1`` (30 gates and one flop) and the XOR through li1.
+``make checks_a1`` (30 gates and one flop) and the XOR through li1. In the release run the
+segment carries 86.5 fF and 0.662 ns of slew at ss.
 
 Kept
 ----

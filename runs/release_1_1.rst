@@ -3,6 +3,142 @@ Release 1.1
 
 Release 1.1 is the design of release 1.0 on the 55% outline (2,921.46 x 1,947.52 um, the
 specification's die area goal). Its sign-off run is one ``make signoff SIGNOFF_FLAGS=--record``
+from a clean clone of commit 29142f9, with an empty build folder and the locked limits beside the
+checkout, so that the lock item was judged. The run rebuilt A0 from the RTL, revision A1 from
+A0's final database, A1's patched RTL and its reference, then ran A0's and A1's whole sign-offs,
+the project's checks of both revisions and the A0 to A1 XOR. It took 86 minutes 23 seconds and
+ended with exit 0: both revisions give SIGNOFF PASS, and ``make checks`` (the clock check's level
+rows included), ``make checks_a1`` and ``make xor`` pass. ``make picture``, ``make views``,
+``make spare_map`` and ``make spare_map_a1`` ran afterwards in the same clone; the pin check
+passes on both revisions.
+
+Release 1.1 was first signed off at commit 339bbcc, with the clock check's level rows at ss open
+(that run is recorded below, and its first run at e7cfcd5 after it). Between 339bbcc and 29142f9
+the flow took the trunk of buffer taps and its level-capped balance, the layout tool's retune of
+the tree went, and A1's status bit segments took twice the spacing (*Clock trunk of buffer taps
+on the 55% outline*). The RTL, floorplan, placement before the tree and spares are those of the
+earlier run.
+
+========================  ======================================================================
+layout                    final DEF sha256
+========================  ======================================================================
+A0                        0b3da69d27e5f5be... (equal to the DEF that ``make final`` built from
+                          main at 317fc70 in another build folder)
+A1                        3e86d72edfd70b22...
+========================  ======================================================================
+
+Global route of the released layout
+-----------------------------------
+
+The global route stage read 23,490 gcell edges over their adjusted capacity by 40,590 tracks in
+all, and none over its free tracks, so detailed routing started without overflow. The map
+(``runs/images/release_1_1_congestion.png``, made by ``python3 flow/congestion_map.py`` on the
+stage's DEF and congestion report) has the same band over the strip south of the middle row as
+the earlier run's, densest around x = 1,800 to 1,900 um. At that stage setup read -0.530 ns
+(total -2.410 ns) on the global routes' estimates, against -0.022 ns in the earlier run; the
+routed repair closed it to +0.157 ns at sign-off. That gap was not traced path by path; the
+estimates read the trunk's long nets late (the far branch's natural trunk 1.766 ns there against
+1.550 ns extracted).
+
+A0 sign-off
+-----------
+
+::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  design       14 of 14 items passed
+  PASS  antenna      1 of 1 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  electrical   19 of 19 items passed, 303 s
+  PASS  slack        45 of 45 items passed, 315 s
+  PASS  clocks       16 of 16 items passed, 484 s
+  PASS  power        4 of 4 items passed, 596 s
+  PASS  ir           2 of 2 items passed, 641 s
+  PASS  routing      5 of 5 items passed, 714 s
+  PASS  lvs          11 of 11 items passed, 1084 s
+  PASS  rtl          7 of 7 items passed, 1217 s
+  PASS  drc          3 of 3 items passed, 1918 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS akikiki_cmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A1 sign-off
+-----------
+
+::
+
+  PASS  lock         2 of 2 items passed, 1 s
+  PASS  electrical   19 of 19 items passed, 292 s
+  PASS  slack        45 of 45 items passed, 301 s
+  PASS  equiv        6 of 6 items passed, 287 s
+  PASS  frozen       8 of 8 items passed, 515 s
+  PASS  routing      5 of 5 items passed, 764 s
+  PASS  lvs          11 of 11 items passed, 1212 s
+  PASS  drc          3 of 3 items passed, 2083 s
+  SIGNOFF PASS akikiki_cmd_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The excerpts leave out items that passed; every item of both runs passed.
+
+==========================  ===========================================  ==============================
+figure                      A0                                           A1
+==========================  ===========================================  ==============================
+setup slack, func, ss       +0.157 ns (credits_used[2] to MODE0 addr0)   +0.155 ns
+setup slack, shift, ss      +18.161 ns; recovery +12.579 ns              the same
+hold slack, ff              +0.090 ns                                    +0.090 ns
+port skew, ss               clk_core within 0.237 ns of 2.759 ns;        0.238 ns of 2.760 ns
+                            s_axi_aclk within 0.078 ns of 2.547 ns
+clock pin slew, tt          79.2 ps                                      79.2 ps
+worst signal slew, ss       0.619 ns (an SRAM address pin, limit 0.75)   0.619 ns
+power (workload, tt)        224.0 mW                                     224.1 mW
+static IR drop              0.197% VGND, 0.153% VPWR                     the same
+frozen (A1)                 --                                           0 changes in ports, clock
+                                                                         tree, placement, base
+                                                                         layers, pins, pin order,
+                                                                         outline and li1
+equivalence registers       17,881                                       17,882
+die area                    5.6896 mm2 (goal at most 5.69)               the same
+==========================  ===========================================  ==============================
+
+Power rose by 5.1 mW over the earlier run, from the clock tree: clock buffer taps in place of
+inverter pairs and taps, and the balance cells below the taps.
+
+Project checks
+--------------
+
+=========================  ====================================================================
+check                      result at 29142f9
+=========================  ====================================================================
+four-state reset           X PASS: 915 cycles after reset, 134 output words
+spares                     pass: 1.81% of the cells (2,616 gates, 83 flops, 256 ties), every
+                           cell within both reaches; A1 reserve 3.669 ns into the output
+                           entries, 5.690 ns through the out-of-range flag, 4.264 ns through
+                           event_mismatch
+equivalence (A0)           exit 0 after 17 s
+scan shift                 SCAN PASS: 16 chains, 1,388 shift cycles
+scan enable                pass: 6 levels, latest arrival 17.380 ns at ss (limit 19.7 ns)
+clock tree                 CLOCK PASS: clk_core 2.621 to 3.044 ns, skew 0.423 ns at ss (1.493
+                           to 1.695 ns typical, 1.008 to 1.135 ns fast); levels at ss gate
+                           0.703, trunk 1.550, leaf 1.141 ns against 0.8, 1.6 and 1.2 ns;
+                           worst clock slew 0.537 ns at ss
+A1 spares, nets            30 gates and 1 flop (limit 30 gates); no net but A1's with other
+                           wires
+A1 equivalence, XOR        the three parts exit 0; XOR PASS through li1
+views                      PINS PASS on A0 and A1: 204 signal and 2 supply pins in every view
+=========================  ====================================================================
+
+What this run did not cover
+---------------------------
+
+The SRAMs have typical views only, so their paths at ss and ff, and the power and drop, are
+estimates. A1 uses all 30 spare gates. The trunk level keeps 0.05 ns and the leaf level
+0.059 ns under their budgets at ss. The scan enable tree's section inputs in strip 1 lie near
+the slew limit on these layouts (0.678 ns on the earlier run's), and other trials of the clock
+tree pushed them over it (*Clock trunk of buffer taps on the 55% outline*); this layout passes.
+
+Run at 339bbcc
+--------------
+
+This earlier run of release 1.1 is one ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone of commit 339bbcc, with an empty build folder and the locked limits beside the
 checkout, so that the lock item was judged. The run rebuilt A0 from the RTL, revision A1 from
 A0's final database, A1's patched RTL and its reference, then ran A0's and A1's whole sign-offs,
@@ -25,19 +161,19 @@ A1                        1dc0cf406711ec4d...
 ========================  ======================================================================
 
 Global route of the released layout
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The global route stage of the run read 25,581 gcell edges over their adjusted capacity by 44,499
 tracks in all, and none over its free tracks, so detailed routing started without overflow. The
 map (``python3 flow/congestion_map.py`` on the stage's DEF and congestion report, red where an
-edge holds more wires than its adjusted capacity) is ``runs/images/release_1_1_congestion.png``:
+edge holds more wires than its adjusted capacity) is ``runs/images/release_1_1_339bbcc_congestion.png``:
 the demand lies in the strips north and south of the middle row, densest south of it around
 x = 1,900 um, and at the north edge under the register bus pins. At that stage the clock tree
 read 3.503 ns of insertion and 0.465 ns of skew at ss on the estimated wires, and setup -0.022 ns
 on one recovery path, which the routed repair closed (+0.311 ns at sign-off).
 
 A0 sign-off
------------
+~~~~~~~~~~~
 
 ::
 
@@ -75,7 +211,7 @@ A0 sign-off
   SIGNOFF PASS akikiki_cmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 A1 sign-off
------------
+~~~~~~~~~~~
 
 ::
 
@@ -114,7 +250,7 @@ die area                    5.6896 mm2 (goal at most 5.69)               the sam
 ==========================  ===========================================  ==============================
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 =========================  ====================================================================
 check                      result at 339bbcc
@@ -137,7 +273,7 @@ views                      PINS PASS on A0 and A1: 204 signal and 2 supply pins 
 =========================  ====================================================================
 
 What this run did not cover
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAMs have typical views only, so their paths at ss and ff, and the power and drop, are
 estimates. The clock check's level rows at ss stay open. A1 uses all 30 spare gates, and its
@@ -145,7 +281,7 @@ status bit's segment through the north row's opening leaves 0.743 ns of slew at 
 0.75 ns (runs/release_1_1_closure.rst).
 
 First run, at e7cfcd5
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The first run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit e7cfcd5,
 took 96 minutes 42 seconds and ended with exit 2. It did not sign off: A0's sign-off failed two
@@ -164,7 +300,7 @@ dry run beside it found the locked file tests/cases/README.rst changed; e7cfcd5 
 the lock holds it.
 
 A0 sign-off of the first run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ::
 
@@ -216,7 +352,7 @@ renumbered the wire's junctions, so the layout keeps the branch and the item sta
 (signoff/pending).
 
 A1 sign-off of the first run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ::
 
@@ -245,7 +381,7 @@ tt) at the second inverter's input. That segment was not traced in this session;
 open (signoff/pending, akikiki_cmd_a1:electrical:*).
 
 Project checks of the first run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 =========================  ====================================================================
 check                      result at e7cfcd5
@@ -264,7 +400,7 @@ A1 equivalence, XOR        the three parts exit 0; XOR PASS through li1
 =========================  ====================================================================
 
 What the first run did not cover
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The changes on main were checked item by item on layouts built from main (A0's placement and
 antenna, A1's electrical, placement and antenna, A1's checks and XOR), not by a whole sign-off of

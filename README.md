@@ -11,43 +11,42 @@ A0 through spare cells: cleaned phases saturate, and a sticky flag reports tone-
 
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
-*Revision A0 as routed in release 1.1's run at 339bbcc (`make picture`).*
+*Revision A0 as routed in release 1.1's run at 29142f9 (`make picture`).*
 
-**Status: release 1.1 is signed off, at commit 339bbcc.** Its run, one `make signoff
+**Status: release 1.1 is signed off, at commit 29142f9.** Its run, one `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of that commit, built the same design on the 55%
-outline, 2,921.46 x 1,947.52 um (5.690 mm2, the specification's die area goal), and gave SIGNOFF
-PASS for A0 (29 items) and for A1 (30 items). The project's checks of both revisions and the
-A0-to-A1 XOR passed but for the clock check's level rows at ss, which stay open in
-`signoff/pending`, so `make signoff` ended with exit 2, as release 1.0's run did
-(runs/release_1_1.rst). Between release 1.1's first run (e7cfcd5, SIGNOFF FAIL) and this one,
-the final layout dropped the crossing columns' placement region, replaced a router's mcon via
-inside a flop's met1 pin by its met1 (DRC ct.1_b), and A1 took a new way for its status bit and
-saturation select (runs/release_1_1_closure.rst).
+outline, 2,921.46 x 1,947.52 um (5.690 mm2, the specification's die area goal), gave SIGNOFF PASS
+for A0 (29 items) and for A1 (30 items), and ended with exit 0: the project's checks of both
+revisions, the clock check's level rows included, and the A0-to-A1 XOR pass (runs/release_1_1.rst).
+Release 1.1 was first signed off at 339bbcc with the clock level rows at ss open; since then the
+clock trunk drives clock-buffer taps from its strip nodes and balances the taps within each
+level's budget, and A1's status bit segments keep twice the spacing (runs/clock_buffer_taps.rst).
+`signoff/pending` has no row.
 
 Release 1.0 (commit 8aaee6e) signed off both revisions on the outline frozen with sixteen lanes,
 3,112.82 x 2,075.36 um, and stays buildable from that commit (`git checkout 8aaee6e`, then
-`make signoff`; runs/release_1_0.rst). Figures below come from release 1.1's run at 339bbcc unless
+`make signoff`; runs/release_1_0.rst). Figures below come from release 1.1's run at 29142f9 unless
 another run is named; the commits after it change the documents and records only.
 
 ## Targets and results
 
 | target | specification | A0 measured | A1 measured | status |
 |---|---|---|---|---|
-| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.311 ns in func, +12.578 ns in shift | +0.311 ns in func (A0's paths) | met |
-| hold | slack >= 0 with 50 ps uncertainty | +0.077 ns at ff | +0.077 ns at ff | met |
-| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew at most 0.5 ns | port registers within 0.127 ns of the mean 2.966 ns at ss (s_axi_aclk within 0.066 ns of 2.989 ns) | A0's tree | met |
-| clk_core insertion delay | at most 4.0 ns at every corner | 2.916 to 3.418 ns at ss, 1.615 to 1.907 ns typical, 1.080 to 1.276 ns fast (`make check_clock_tree`) | A0's tree | met |
-| clk_core skew | at most 0.6 ns | 0.502 ns at ss, 0.292 ns typical, 0.197 ns fast | A0's tree | met |
-| clock tree levels (plan) | gate 0.8, trunk 1.6, leaf 1.2 ns at ss | gate 0.715, trunk 2.036, leaf 1.206 ns at ss; every level met at tt and ff | A0's tree | not met at ss (pending row clock_tree) |
-| s_axi_aclk | matched to clk_core | 3.099 to 3.198 ns at ss | A0's tree | met |
-| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; worst signal slew 0.607 ns at ss (an SRAM address pin); clock pin slew 111.5 ps at tt | 0 misses; the status bit's segment through the north row's opening 0.743 ns at ss against 0.75 ns | met |
+| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.157 ns in func, +12.579 ns in shift | +0.155 ns in func | met |
+| hold | slack >= 0 with 50 ps uncertainty | +0.090 ns at ff | +0.090 ns at ff | met |
+| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew at most 0.5 ns | port registers within 0.237 ns of the mean 2.759 ns at ss (s_axi_aclk within 0.078 ns of 2.547 ns) | within 0.238 ns of 2.760 ns | met |
+| clk_core insertion delay | at most 4.0 ns at every corner | 2.621 to 3.044 ns at ss, 1.493 to 1.695 ns typical, 1.008 to 1.135 ns fast (`make check_clock_tree`) | A0's tree | met |
+| clk_core skew | at most 0.6 ns | 0.423 ns at ss, 0.202 ns typical, 0.127 ns fast | A0's tree | met |
+| clock tree levels (plan) | gate 0.8, trunk 1.6, leaf 1.2 ns at ss | gate 0.703, trunk 1.550, leaf 1.141 ns at ss; every level met at tt and ff | A0's tree | met |
+| s_axi_aclk | matched to clk_core | 2.645 to 2.752 ns at ss | A0's tree | met |
+| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; worst signal slew 0.619 ns at ss (an SRAM address pin); clock pin slew 79.2 ps at tt; worst clock-net slew 0.537 ns at ss | 0 misses; worst 0.619 ns at ss | met |
 | starting utilization | 55% | 55.8% of the free area (`make check_floorplan`), since the die area goal binds; 55% would take about 5.73 mm2 | same | met within the check's one point |
 | outline | 3:2, under 7 mm2, die_area_um2 at most 5,690,000 | 2,921.46 x 1,947.52 um, 5.690 mm2 | same | met |
 | middle-row crossings | each opening within half of its vertical tracks | 582 nets against 813, 11 to 132 an opening against 135 to 138 (`make check_floorplan`) | | met |
-| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.175% on VGND and 0.153% on VPWR at 219.0 mW, an estimate since the SRAM models are typical only | 0.175%, 219.0 mW | met |
+| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.197% on VGND and 0.153% on VPWR at 224.0 mW, an estimate since the SRAM models are typical only | 0.197%, 224.1 mW | met |
 | spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.81% of the final cells (2,616 gates, 83 flops, 256 ties), every cell within both distances (`make check_spares`) | 2,586 gates and 82 flops left | met |
-| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 3.961 ns into the output entries' phase bits, 5.631 ns through the out-of-range flag, 4.156 ns through event_mismatch (`make check_spares`) | | met |
-| scan_en tree | depth and latest scan-enable arrival of the specification (6 levels, 19.7 ns) | 6 levels, 17.745 ns at ss in shift, 17,963 pins behind 721 repeaters (`make check_scan_enable`) | A0's tree | met |
+| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 3.669 ns into the output entries' phase bits, 5.690 ns through the out-of-range flag, 4.264 ns through event_mismatch (`make check_spares`) | | met |
+| scan_en tree | depth and latest scan-enable arrival of the specification (6 levels, 19.7 ns) | 6 levels, 17.380 ns at ss in shift, 17,963 pins behind 721 repeaters (`make check_scan_enable`) | A0's tree | met |
 | frame throughput | `bench_frame_cycles` at most 8,192 | 6,570 | A1's RTL passes the same eleven runs | met |
 | first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 | 16 | met, no margin |
 | size | about 90,000 cells, the four-lane count replacing it | 86,872 synthesized cells at `LANES = 4` | 30 gates and 1 flop taken from the spares | met |
@@ -80,24 +79,35 @@ Closed:
   status bit leaves the flag through a spare inverter and five more repeat it along its 1.6 mm
   way round the north row's first macro, and the saturation select is one and2 beside the
   out-of-range flag's driver (runs/release_1_1_closure.rst).
-- Sign-off: release 1.1's run at 339bbcc gave SIGNOFF PASS for A0 and A1 (runs/release_1_1.rst).
+- Sign-off: release 1.1's run at 29142f9 gave SIGNOFF PASS for A0 and A1 and passed every
+  project check and the XOR (runs/release_1_1.rst); the earlier run at 339bbcc did the same but
+  for the clock level rows.
+- The clock tree meets the plan's level budgets at ss (gate 0.703, trunk 1.550, leaf 1.141 ns
+  against 0.8, 1.6 and 1.2 ns): the strip nodes drive clock-buffer taps, the leaf trees start from
+  a small inverter, the trunk wires take three times the spacing, and the tap balance keeps each
+  level within its budget (doc/plan.rst, Trunk of buffer taps; runs/clock_buffer_taps.rst).
   The merged mcon of its first run (DRC ct.1_b at an sdfstp_1 SET_B pin, where the kit's LEF
   leaves out one of the cell's mcon vias) is gone: the final stage keeps a router's mcon via
   inside a pin drawn on met1 as met1 only.
 - Hand-off: `make views` writes both revisions' views and its pin check passes on both (204
   signal and 2 supply pins); the spare maps come from `make spare_map` and `make spare_map_a1`.
-- CI: `make test` on a clean clone of 78f82c7 (the release commit's parent, which differs from it in
-  records only) with an empty HOME passed in 15 minutes, beside a sign-off DRC run.
+- CI: `make test` on a clean clone of 29142f9 with an empty HOME passed in 12.5 minutes, beside
+  that commit's release run.
 
-Open (the clock level rows are the one miss, in `signoff/pending` with their figures and cause; the rest are weaknesses that no check fails):
+Open (no check fails and `signoff/pending` has no row; these are weaknesses and limits):
 
-- The clock check's level rows at ss: trunk 2.036 ns against 1.6 ns and leaf 1.206 ns against
-  1.2 ns. The far strip's inverter branch takes 1.56 to 1.86 ns of trunk on the routed wires in
-  every arrangement tried (doc/plan.rst, Level budget at the 55% outline).
+- The clock levels keep little room at ss: 0.05 ns under the trunk budget and 0.059 ns under the
+  leaf budget. Of fifteen trial arrangements of the tree, the released one is the only one seen
+  to pass every level row and sign-off's electrical item together; six were not read at the
+  electrical item (runs/clock_buffer_taps.rst).
+- The scan enable tree's section inputs in strip 1 lie near the slew limit at ss (0.678 ns on the
+  layout of 339bbcc), and five trial layouts of the clock tree pushed some of them, or a
+  repair net, over 0.75 ns. The released layout passes; a change of the tree or the placement
+  can bring it back.
 - Revision A1 takes all 30 spare gates that the requirements allow, and the status bit's segment
-  through the north row's opening, between the spares at its two mouths, leaves 0.743 ns of slew
-  at ss against 0.75 ns. A further metal-only change has neither gates nor margin on that net
-  without a new budget or spares inside the opening (an A0 change).
+  through the north row's opening runs about 480 um between the spares at its mouths; it passes
+  with twice the spacing, but a further metal-only change has no gates left without a new budget
+  or spares inside the opening (an A0 change).
 - Starting utilization reads 55.8%, not 55%, since the locked die area goal binds (55% would take
   about 5.73 mm2); the floorplan check accepts one point over, so this has no pending row.
 - Sign-off's mutant check still counts the five survivors above, and the unit proofs' two
@@ -128,7 +138,7 @@ them and which tool runs each step). `build/` is the only output folder.
 | `make unit`, `bench_a0`, `bench_a1`, `mutant_proofs` | the unit benches, the top-level bench in the simulator on each revision's RTL with the bench invariants bound in (`make a1_rtl` patches A1's copy into `build/a1`), and the unit proofs of the five surviving mutants | about 15, 2 and 7 minutes |
 | `make differential`, `bench_gates_synth`, `bench_gates_final` | the RTL against the flat four-lane RTL of 6f33c6e on every case, and the top-level bench on the synthesized and routed netlists | about 1 and 20 minutes |
 
-Release 1.1's run at commit 339bbcc gave the figures of this page and signed off both revisions
+Release 1.1's run at commit 29142f9 gave the figures of this page and signed off both revisions
 (runs/release_1_1.rst). Release 1.0 is commit 8aaee6e (runs/release_1_0.rst).
 
 The sign-off command `signoff` is part of the installation this project needs; its verdict is
