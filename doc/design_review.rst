@@ -873,7 +873,10 @@ reserves. The rows below give what fails.
      - Run 12: clk_core 2.916 to 3.418 ns, skew 0.502 ns, s_axi_aclk 3.099 to
        3.198 ns, worst clock slew 0.566 ns, tt and ff levels pass; at ss the
        trunk level is 2.036 ns and the leaf 1.206 ns (``make
-       check_clock_tree``, pending row clock_tree).
+       check_clock_tree``, then pending row clock_tree). Release 1.1's run
+       at 29142f9, with the trunk of buffer taps: clk_core 2.621 to 3.044 ns,
+       skew 0.423 ns, s_axi_aclk 2.645 to 2.752 ns, levels 0.703, 1.550 and
+       1.141 ns at ss, every level row met.
    * - O2
      - The openings' capacities leave out the bank pins that face them: with
        the row turned MX each bank's west edge carries port 0's address, chip

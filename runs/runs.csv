@@ -151,3 +151,4 @@ clock_buffer_taps_F,8bb0950,signoff,0.108,0,0.092,,,,trial on 8bb0950, not commi
 clock_buffer_taps_G16,8bb0950,signoff,0.294,0,0.085,,,,trial on 8bb0950, not committed: a driver for each of two columns behind the middle row: electrical pass; gate level 0.839 and trunk 1.602 ns over budget
 clock_buffer_taps_I,317fc70,signoff,0.157,0,0.090,,,,trial build of the change that main took at 317fc70, with the same final DEF: F with a clkinv_8 root under each tap: every level and slew row of make check_clock_tree met (gate 0.703 trunk 1.550 leaf 1.141 ns at ss; clk_core 2.621-3.044 skew 0.423); electrical and slack pass; make checks pass
 clock_buffer_taps_I_a1,a3c9098,signoff,0.155,0,0.090,,,,A1 on run I: the status segment through the north row's opening read 0.833 ns (111.6 fF) until its segments took twice the spacing; then electrical slack placement frozen antenna pass; checks_a1 30 gates 1 flop; XOR pass
+release_1_1,29142f9,signoff,0.157,0,0.090,,0,5689602,make signoff SIGNOFF_FLAGS=--record on a clean clone in 86 min: SIGNOFF PASS akikiki_cmd (29 passed) and akikiki_cmd_a1 (30 passed); exit 0: make checks (clock levels gate 0.703 trunk 1.550 leaf 1.141 ns at ss; clk_core 2.621-3.044 skew 0.423) checks_a1 (30 gates 1 flop) and XOR pass; make views PINS PASS on both; power 224.0 mW; IR 0.197%
