@@ -79,7 +79,7 @@ What each step showed
 - **Buffer taps (A).** A clock buffer's input is a fifth of an inverter's (7.5 against 38 fF),
   so with no pairs a strip node's load is nearly all wire, and the branch is three stages: driver
   and strip node (inverters) and the tap (a buffer), an even number of inversions. The far
-  branch took 1.578 ns. But the layout tool's retune of the tree (``repair_clock_tree``) changed
+  branch took 1.578 ns. But the layout tool's retune of the tree changed
   3,288 clock cells and connections on the global routes, and resized leaf trees down to
   clkinv_4 stages: one took 1.70 ns (``g_mode[1].u_mode.u_macro/clk0``). It evens out skew by
   slowing the short branches' leaves, which is the leaf level's budget, so the flow no longer
