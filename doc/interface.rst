@@ -77,9 +77,9 @@ increment is counted in MISMATCHES. The special cases are as follows.
 input                                           outcome
 ==============================================  ==============================================
 tone missing from a frame                       x = 0 in the fit and sweep, mean unchanged, output word marked missing
-tone repeated in a frame                        first phase kept, later ones not stored and not used, counted in DUPLICATES
+tone repeated in a frame                        first phase kept, later ones not stored, not used and leave the mean unchanged, counted in DUPLICATES
 start set while a frame is open                 open frame abandoned (no output, counted in ABANDONED), new frame opens in the same half
-start clear and no frame open                   phase accepted and dropped, counted in DROPPED
+start clear and no frame open                   phase accepted and dropped, mean unchanged, counted in DROPPED
 start set on tone 127                           frame opens and closes on that phase
 ==============================================  ==============================================
 
@@ -113,8 +113,9 @@ s_phase_tready is low in these cases.
   accepted. A start in an open frame reuses that frame's half, so it never
   waits for this.
 * For up to six cycles after ingest accepts a phase of a frame whose tone was
-  accepted in the previous six cycles, so that its mean update follows the
-  earlier one. In a well-formed frame tones do not repeat, so this happens
+  accepted in the previous six cycles (a phase that was itself held counts
+  from the last cycle of its hold), so that the mean read of that tone
+  follows the earlier phase's mean write. In a well-formed frame tones do not repeat, so this happens
   only around duplicates and abandoned frames.
 
 A frame start that finds no free half is held, not dropped, and is accepted
@@ -205,7 +206,7 @@ addr     name            access  domain  reset       fields
 0x004    CTRL            RW      bus     0x3         [0] CLEAN_EN, [1] DITHER_EN
 0x008    MEAN_SHIFT      RW      bus     8           [3:0], 0 acts as 1
 0x00C    FORGET_SHIFT    RW      bus     6           [3:0], 0 acts as 1
-0x010    RESIDUAL_FLOOR  RW      bus     0x00010000  [31:0], 0 acts as 1
+0x010    RESIDUAL_FLOOR  RW      bus     0x00010000  [31:0] unsigned, 0 acts as 1
 0x014    MODE_COUNT      RW      bus     6           [2:0], 7 acts as 6
 0x020    STATUS          RO/W1C  core    0           [0] READY, [6:1] valid flags of the newest pass, [7] reserved W1C
 0x024    EXPONENT        RO      core    0           [4:0] covariance exponent E
@@ -218,7 +219,7 @@ addr     name            access  domain  reset       fields
 0x048    REJECTED        RO      core    0           modes below the residual floor
 0x04C    SATURATED       RO      core    0           Y entries saturated
 0x050    PASSES          RO      core    0           passes completed
-0x060    CLEAR           WO      core    none        bit n clears the counter at 0x030 + 4n (n = 0 to 8), bit 16 clears STATUS[7]
+0x060    CLEAR           WO      core    none        bit n clears the counter at 0x030 + 4n (n = 0 to 8), bit 16 clears STATUS[7], reads 0
 =======  ==============  ======  ======  ==========  =========================================
 
 Settings registers read back what was written, so MEAN_SHIFT can read 0 while
@@ -363,7 +364,7 @@ is cleared.
 addr     name    access  domain  reset  A1 fields
 =======  ======  ======  ======  =====  ==============================================================
 0x020    STATUS  RO/W1C  core    0      [0] READY, [6:1] valid flags of the newest pass, [7] tone-gap flag, W1C
-0x060    CLEAR   WO      core    none   bit n clears the counter at 0x030 + 4n (n = 0 to 8), bit 16 clears the tone-gap flag
+0x060    CLEAR   WO      core    none   bit n clears the counter at 0x030 + 4n (n = 0 to 8), bit 16 clears the tone-gap flag, reads 0
 =======  ======  ======  ======  =====  ==============================================================
 
 ================================================  ==========================================

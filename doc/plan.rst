@@ -957,9 +957,9 @@ via stacks   at every rail and strap crossing     below 0.5 mV
 
 The met5 term assumes the worst case, in which the chip feeds each strap only
 at its ends. At a 200 um pitch every macro is crossed by at least two straps
-of each net. The static IR figure will come from the sign-off run, which has
-not been made yet, and the drop is dominated by the macro currents through
-met5.
+of each net. Release 1.1's sign-off measured 0.197% on VGND and 0.153% on
+VPWR at 224.0 mW, an estimate because the SRAMs have typical views only. The
+drop is dominated by the macro currents through met5.
 
 Clock tree
 ==========
@@ -1333,8 +1333,8 @@ The clk_core flops are sorted by x and cut into 15 columns of the die. Each
 chain runs down the west half of its column from the north and back up the
 east half, so both of its ends lie near the north edge beside the scan pins.
 scan_in reaches the first flop through a buffer beside its pin, and the last
-flop drives scan_out through another. In the trial placement the clk_core
-chains hold 1,763 or 1,764 flops and the s_axi_aclk chain 152 (``make
+flop drives scan_out through another. In the released layout the clk_core
+chains hold 1,187 or 1,188 flops and the s_axi_aclk chain 152 (``make
 check_floorplan``). In mode func, scan_mode and scan_en are 0. In mode shift,
 scan_mode is 1 and scan_en is timed as a port.
 
@@ -1469,7 +1469,9 @@ A0 must leave at least 3.0 ns of setup slack at the slow corner into the
 phase bits of both output entries and at the flag's site. The entries'
 enables come from registers, so the paths that A1 lengthens, from the queue
 head through ``out_of_range`` and the phase field, are the ones that set
-that slack. It has not been measured at four lanes yet.
+that slack. Release 1.1's layout leaves 3.669 ns into the entries' phase bits,
+5.690 ns through ``out_of_range`` and 4.264 ns at the flag's site
+(``make check_spares``).
 
 Revision A1
 ===========
@@ -1697,7 +1699,7 @@ interface              clock       external  inside the block
 phase input            clk_core    3.9 ns    5.57 ns into the first register and from the s_phase_tready register
 cleaned output         clk_core    5.0 ns    4.47 ns from the output entries and the read select through the output mux
 register bus           s_axi_aclk  8.8 ns    10.43 ns
-resets                 own clock   5.0 ns    assertion asynchronous, release timed into the synchronizer
+resets                 own clock   none      no input delay, assertion within 9.77 ns of the port at every register (20 ns in shift), release through the synchronizer
 scan_mode, scan_en     func        none      0 by case analysis
 scan ports             shift       10 ns     29.7 ns of the 40 ns period
 domain crossings       both        none      one clk_core period less 0.30 ns and the skew between the trees
@@ -1760,8 +1762,8 @@ output registers to m_clean_tdata, m_clean_tvalid    3.535 ns         2.909 ns
 ===================================================  ===============  ================
 
 The 4.885 ns into the output entries stands against the 3.0 ns that
-revision A1 needs there. The layout's wires and clock tree will take part of
-it, and it has not been measured on a layout at four lanes.
+revision A1 needs there. The layout's wires and clock tree take part of it,
+and release 1.1's layout leaves 3.669 ns (``make check_spares``).
 
 Known limitations
 =================
@@ -1816,16 +1818,12 @@ Build status
 
 The repository holds the RTL of every unit at ``LANES = 4``, the reference
 model with its cases, unit testbenches, the top-level testbench with its eleven
-runs, the layout flow through routing, fill and GDS (floorplan, scan swap,
-pins, power grid, taps, global placement, spare cells, scan chains, repair and
-detailed placement, clock tree, global and detailed routing, routed repair),
-revision A1's patches and its stages on A0's routed database, with the
-floorplan check, the early sign-off, the routed check and the project's own
-checks. Three whole sign-offs ran on routed A0 layouts, the third on the
-eight-lane layout (*Third whole sign-off*), and one on revision A1. Setup at
-the slow corner, slew and capacitance, and the clock tree's insertion delay
-and skew at the slow corner are still open. Those layouts and sign-offs were
-made at eight lanes, and no layout of the four-lane RTL has been made yet.
+runs, the layout flow through routing, fill and GDS, revision A1's patches and
+its stages on A0's routed database, the hand-off views, the floorplan check,
+the early sign-off, the routed check and the project's own checks. Release
+1.1 is the four-lane design laid out on the 55% outline, and its sign-off run
+at commit 29142f9 gave SIGNOFF PASS for A0 and A1, with every project check
+and the A0 to A1 XOR passing.
 
 These figures come from runs. Every other figure in this document is derived
 here.
@@ -1833,9 +1831,9 @@ here.
 =====================  ==========================  =====================================================
 figure                 value                       run
 =====================  ==========================  =====================================================
-synthesized cells      87,040 at four lanes        synthesis of the RTL of 18ee66e (104,583 at eight, 130,888 at sixteen)
-die                    3,112.8 x 2,075.4 um        frozen outline, *Outline at eight lanes*
-spare cells            1.80% of the cell area      ``make check_spares`` on the layout of 661dcb2
-frame_cycles           6,566                       workload run, bench run of sign-off at 8bf0244
+synthesized cells      86,872 at four lanes        synthesis in release 1.1's sign-off run (104,583 at eight, 130,888 at sixteen)
+die                    2,921.5 x 1,947.5 um        the 55% outline (*Outline figures*)
+spare cells            1.81% of the cell area      ``make check_spares`` on release 1.1's layout
+frame_cycles           6,570                       workload run in release 1.1's sign-off
 clean_latency_cycles   16                          the same run
 =====================  ==========================  =====================================================

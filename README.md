@@ -32,14 +32,14 @@ another run is named; the commits after it change the documents and records only
 
 | target | specification | A0 measured | A1 measured | status |
 |---|---|---|---|---|
-| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.157 ns in func, +12.579 ns in shift | +0.155 ns in func | met |
+| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.157 ns in func (an estimate: the worst path ends at MODE0's addr0 pin, and the SRAMs have typical views only), +18.161 ns in shift | +0.155 ns in func | met |
 | hold | slack >= 0 with 50 ps uncertainty | +0.090 ns at ff | +0.090 ns at ff | met |
 | AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew at most 0.5 ns | port registers within 0.237 ns of the mean 2.759 ns at ss (s_axi_aclk within 0.078 ns of 2.547 ns) | within 0.238 ns of 2.760 ns | met |
 | clk_core insertion delay | at most 4.0 ns at every corner | 2.621 to 3.044 ns at ss, 1.493 to 1.695 ns typical, 1.008 to 1.135 ns fast (`make check_clock_tree`) | A0's tree | met |
 | clk_core skew | at most 0.6 ns | 0.423 ns at ss, 0.202 ns typical, 0.127 ns fast | A0's tree | met |
 | clock tree levels (plan) | gate 0.8, trunk 1.6, leaf 1.2 ns at ss | gate 0.703, trunk 1.550, leaf 1.141 ns at ss; every level met at tt and ff | A0's tree | met |
 | s_axi_aclk | matched to clk_core | 2.645 to 2.752 ns at ss | A0's tree | met |
-| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; worst signal slew 0.619 ns at ss (an SRAM address pin); clock pin slew 79.2 ps at tt; worst clock-net slew 0.537 ns at ss | 0 misses; worst 0.619 ns at ss | met |
+| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; worst signal slew 0.619 ns at ss (an SRAM address pin, an estimate from the SRAMs' typical views); clock pin slew 79.2 ps at tt; worst clock-net slew 0.537 ns at ss | 0 misses; worst 0.619 ns at ss | met |
 | starting utilization | 55% | 55.8% of the free area (`make check_floorplan`), since the die area goal binds; 55% would take about 5.73 mm2 | same | met within the check's one point |
 | outline | 3:2, under 7 mm2, die_area_um2 at most 5,690,000 | 2,921.46 x 1,947.52 um, 5.690 mm2 | same | met |
 | middle-row crossings | each opening within half of its vertical tracks | 582 nets against 813, 11 to 132 an opening against 135 to 138 (`make check_floorplan`) | | met |
