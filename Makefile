@@ -199,15 +199,15 @@ model_check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
-test: model_check function place check_floorplan early route check_route final check_equiv
+test: model_check check_reset_window function place check_floorplan early route check_route final check_equiv
 
 # Unit benches
 # Each unit against its own golden vectors with the broken copies that it must reject, and the
 # counter wrap run of the whole block. They run outside the landing checks, every one even when
 # one before it fails, and any failing fails the target. Logs go to build/.
-UNIT_RUNS := cmd_regs cmd_sram sequencer normalizer ingest_project counter_wrap
+UNIT_RUNS := cmd_regs reset_window cmd_sram sequencer normalizer ingest_project counter_wrap
 
-.PHONY: unit unit_counter_wrap_bad_input
+.PHONY: unit unit_counter_wrap_bad_input check_reset_window
 unit:
 	@status=0; \
 	for run in $(UNIT_RUNS); do \
@@ -215,6 +215,10 @@ unit:
 		tests/unit/run_$$run.sh || { echo "unit $$run: FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+# The register file with each reset inside an edge's capture window, and its two broken copies
+check_reset_window:
+	tests/unit/run_reset_window.sh
 
 # The counter wrap run on copies whose projection hold or pair wait quarters the frame or pair count
 unit_counter_wrap_bad_input:

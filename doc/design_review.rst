@@ -255,10 +255,15 @@ whole sign-off passed) and *Scan enable tree built once* (the layout of
        running domain.
      - serious
      - Registers that cross domains are reset on a clock edge, through a
-       clocked stage after the synchronizer.
+       clocked stage after the synchronizer, and take their load decisions and
+       data from registers that the asynchronous reset does not clear between
+       edges (Clocks and resets).
      - ``+test=resets`` passes with each reset alone and both together in
        traffic, and a core reset in each of the 8 cycles of a FRAMES read and
-       of a CLEAR write (bench at 7acccbc).
+       of a CLEAR write (bench at 7acccbc). The register file's reset window
+       test asserts each reset inside the capture window of every step of a
+       settings write, a CLEAR and a core read, with flops that take X there
+       (``make check_reset_window``).
    * - S5
      - A new frame overwrites the settings that a running product and
        normalize still use, because they outlast the frame-buffer half.

@@ -299,7 +299,8 @@ Resets
 Both resets are active low. Each is asserted asynchronously and released
 through a two-flop synchronizer in its own domain. Registers whose outputs
 cross into the other domain take a third, clocked stage, so they change only
-on their own clock edge.
+on their own clock edge, and they take nothing straight from a register that
+the asynchronous assertion clears.
 
 .. list-table::
    :header-rows: 1
@@ -317,19 +318,21 @@ on their own clock edge.
        rises within 600 clk_core cycles of the release, and from then on
        phases are accepted and the next output word is a tone-0 word with
        bit 31 set. Settings keep their values and stay writable. Accesses to
-       core registers wait for READY. A read whose response was already
-       under way returns the old value, and any later one the value after
-       the reset.
+       core registers wait for READY, which falls within three clk_core
+       cycles of the assertion. A read performed before READY falls returns
+       the old values, and any later one the values after the reset.
    * - s_axi_aresetn alone
      - The slave goes idle and abandons a transfer in progress (the master
        is reset with it). awready, wready, arready, bvalid and rvalid are low
-       until the release. Settings return to their reset values on an
-       s_axi_aclk edge. The core keeps running, and frames already opened
-       keep the sets they captured. A frame whose first phase is accepted on
-       or after the s_axi_aclk edge of the change gets the reset values, one
-       accepted earlier the old values, never a mix.
-       Counters and STATUS keep their values, and a CLEAR write cut by the
-       reset either takes effect or not.
+       until the release. Settings return to their reset values on one
+       s_axi_aclk edge, the second or third after the assertion. A write cut
+       by the reset (settings, STATUS or CLEAR) takes effect whole on one
+       edge or not at all, and gets no response. The core keeps running, and
+       frames already opened keep the sets they captured. A frame whose first
+       phase is accepted on or after the s_axi_aclk edge of a change gets the
+       values after it, one accepted earlier the values before it, never a
+       mix. Counters and STATUS keep their values but for a cut CLEAR that
+       takes effect.
    * - both
      - The block returns to its power-up state, whatever the order and
        overlap of the two.

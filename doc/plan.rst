@@ -581,7 +581,25 @@ is the synchronous reset of every register whose output enters the other
 domain (settings, status and counters read by the bus, the clear strobe and
 the core-ready flag). A reset of one domain therefore changes those registers
 only on its own clock edge, and the other domain never samples them while
-they change. Each reset must be asserted for at least 4 cycles of its own
+they change.
+
+The asynchronous assertion can also fall inside the capture window of an edge
+at which a register samples something that it clears, and the flop of
+``reset_sync_n`` that samples it then resolves either way, so the clocked
+reset is certain only from the second edge after the assertion. A register on
+the clocked reset therefore takes no load decision or data straight from a
+register that the asynchronous reset clears. In the register file the write
+decision comes from holding flags on the clocked reset and passes one more
+register (``write_commit``) before it loads a setting, the clear toggle or
+the response, so a write cut by the bus reset takes effect whole or not at
+all. A settings write responds on the second s_axi_aclk edge after both of
+its beats are taken, and a STATUS or CLEAR write one bus cycle later. In
+``cmd_status`` every input from the core's units passes two registers
+without reset before the status bits and counters that the bus reads, and
+the counters take a clear two cycles after the clear strobe leaves for
+ingest, in step with their events. A read performed before READY falls
+(within three clk_core cycles of a core reset's assertion) returns the old
+values. Each reset must be asserted for at least 4 cycles of its own
 clock. In scan mode the synchronizers pass their port straight through, so
 that shifting their flops cannot reset the chains. What each reset does at the
 ports is specified in *Akikiki-CMD interface*, section Resets.
@@ -1542,10 +1560,12 @@ sequence, and the counters tell how.
 The flag is bit 7 of STATUS (0x020), read-only and write-one-to-clear, reset
 value 0, in the clk_core domain. Writing STATUS with bit 7 at 1 and byte
 strobe 0 set, or CLEAR with bit 16 at 1 and byte strobe 2 set, clears it.
-Both reach ingest as the clear strobe, a pulse one clk_core cycle long, in
-the same cycle as the counter clears of the same write. The flag sets on the
-same clk_core edge at which MISMATCHES counts, and STATUS bit 7 shows it one
-cycle later, because the status path is registered once more. A gap and a
+Both reach ingest as the clear strobe, a pulse one clk_core cycle long, two
+cycles before the counters take the clear of the same write. The flag sets
+two cycles before MISMATCHES counts the same phase, because the counters take
+their events through the register file's two input stages, and STATUS bit 7
+shows it one cycle after MISMATCHES counts, because the status bit passes the
+same stages and one more register. A gap and a
 clear in the same clk_core cycle leave the flag at 1, as they leave a counter
 at 1 (*Akikiki-CMD interface*, Where requests meet). A gap in the cycle
 before the clear is cleared, and one in the cycle after sets the flag again.

@@ -553,8 +553,8 @@ Unit benches
 Each unit also has a bench of its own in tests/unit, written from the
 specification, with golden vectors from a small Python model of the unit.
 ``make unit`` runs them all, each with the broken copies of the RTL that it
-must reject, and fails if any run fails. They are not part of ``make test`` or
-of sign-off. Unlike the top-level bench, some of them drive or read signals
+must reject, and fails if any run fails. They are not part of sign-off, and
+of them only the reset window test is part of ``make test``. Unlike the top-level bench, some of them drive or read signals
 inside the design.
 
 ==============  =============================================================  ===========================
@@ -562,6 +562,16 @@ bench           what it checks                                                 r
 ==============  =============================================================  ===========================
 cmd_regs        bus accesses, held core-register reads, settings, counters,    197 checks pass,
                 one-cycle clear pulses, a clear meeting an event               3 of 3 copies rejected
+reset_window    the register file as generic flip-flops that take X when D     12,290 output checks pass,
+                changes less than 0.3 ns before their edge, with the bus       2 of 2 copies rejected
+                reset 0.1 ns before each edge of a settings write and of a
+                CLEAR of DROPPED after a CLEAR of every counter, and the
+                core reset before each core edge of a counter, EXPONENT and
+                STATUS read, with the clocked reset on the next edge or one
+                later: no output is X, RESIDUAL_FLOOR goes from its old
+                value to the written one and to the reset value and never
+                back or to a mix, only DROPPED may be cleared, and a read
+                returns the old value or the one after the reset
 cmd_sram        wrapper read register and its hold on the behavioural macro    25 checks pass,
                 models                                                         1 of 1 copy rejected
 sequencer       the sequencer with both lane clusters, which drive port 0 of   at 357219c: 7 of 7 runs
@@ -593,7 +603,10 @@ counter_wrap    the whole block on the workload case with F, S, K and O        4
 ==============  =============================================================  ===========================
 
 These ran on the RTL of 6f33c6e with the benches of commit 8bf0244 after the
-sign-off runs above. The sequencer bench first instantiated the sequencer
+sign-off runs above, but for cmd_regs and reset_window, which ran on the RTL
+of the register file's reset-domain mend (runs/reset_domain_mend.rst). On
+release 1.1's register file the reset window test fails at its first cut
+write, with RESIDUAL_FLOOR at X. The sequencer bench first instantiated the sequencer
 with LANES at 8, which the sequencer refuses only by an elaboration message
 that the simulator does not stop on. Lanes 4 to 7 then drove the same write
 bits as lanes 0 to 3 with other dither generators, and 1.5% of the covariance

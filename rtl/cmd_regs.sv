@@ -83,6 +83,10 @@ module cmd_regs (
   logic             write_data_valid;
   logic             write_core;
   logic             write_go;
+  logic             write_commit;
+  logic             write_late;
+  logic             write_respond;
+  logic             write_pending;
   logic [9:0]       write_clear_bits;
 
   logic [9:0]       read_word;
@@ -108,23 +112,33 @@ module cmd_regs (
   assign write_core = write_word >= WORD_STATUS && write_word <= WORD_CLEAR;
   assign read_core = read_word >= WORD_STATUS && read_word <= WORD_CLEAR;
 
-  assign write_go = write_address_valid && write_data_valid && !s_axi_bvalid && (core_ready || !write_core);
+  assign write_go = write_address_valid && write_data_valid && !write_pending && !write_commit && !write_late &&
+                    (core_ready || !write_core);
   assign read_go = read_address_valid && !s_axi_rvalid && (core_ready || !read_core);
 
   // Write channels
-  // Each ready is a register that mirrors the free holding register. It is low during reset.
+  // Each ready is a register that mirrors the free holding register, cleared at once by the bus
+  // reset. The holding registers' flags take the clocked reset instead, so that the write decision
+  // changes only on clock edges.
   always_ff @(posedge s_axi_aclk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
-      write_address_valid <= 1'b0;
       s_axi_awready <= 1'b0;
     end else if (s_axi_awvalid && s_axi_awready) begin
-      write_address_valid <= 1'b1;
       s_axi_awready <= 1'b0;
-    end else if (write_go) begin
-      write_address_valid <= 1'b0;
+    end else if (write_respond) begin
       s_axi_awready <= 1'b1;
     end else begin
       s_axi_awready <= !write_address_valid;
+    end
+  end
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (!axi_reset_sync_n) begin
+      write_address_valid <= 1'b0;
+    end else if (s_axi_awvalid && s_axi_awready) begin
+      write_address_valid <= 1'b1;
+    end else if (write_respond) begin
+      write_address_valid <= 1'b0;
     end
   end
 
@@ -136,16 +150,23 @@ module cmd_regs (
 
   always_ff @(posedge s_axi_aclk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
-      write_data_valid <= 1'b0;
       s_axi_wready <= 1'b0;
     end else if (s_axi_wvalid && s_axi_wready) begin
-      write_data_valid <= 1'b1;
       s_axi_wready <= 1'b0;
-    end else if (write_go) begin
-      write_data_valid <= 1'b0;
+    end else if (write_respond) begin
       s_axi_wready <= 1'b1;
     end else begin
       s_axi_wready <= !write_data_valid;
+    end
+  end
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (!axi_reset_sync_n) begin
+      write_data_valid <= 1'b0;
+    end else if (s_axi_wvalid && s_axi_wready) begin
+      write_data_valid <= 1'b1;
+    end else if (write_respond) begin
+      write_data_valid <= 1'b0;
     end
   end
 
@@ -156,14 +177,39 @@ module cmd_regs (
     end
   end
 
+  // Write commit
+  // The bus reset can fall inside the capture window of the edge that takes a beat or a response,
+  // so the holding flags may resolve either way there. write_go passes one more register before it
+  // loads a setting, the clear or the response: the clocked reset is certain from the second edge
+  // after the assertion on, so a write cut by the reset takes effect whole or not at all.
+  // A core write responds one bus cycle after its clear, because the counters take the clear two
+  // core cycles after the tone-gap flag does (u_status), and a read after the response must find
+  // both.
+  always_ff @(posedge s_axi_aclk) begin
+    write_commit <= write_go;
+    write_late <= write_commit && write_core;
+  end
+
+  assign write_respond = write_core ? write_late : write_commit;
+
   // Write response
   always_ff @(posedge s_axi_aclk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       s_axi_bvalid <= 1'b0;
-    end else if (write_go) begin
+    end else if (write_respond) begin
       s_axi_bvalid <= 1'b1;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (!axi_reset_sync_n) begin
+      write_pending <= 1'b0;
+    end else if (write_respond) begin
+      write_pending <= 1'b1;
+    end else if (s_axi_bready) begin
+      write_pending <= 1'b0;
     end
   end
 
@@ -177,7 +223,7 @@ module cmd_regs (
       forget_shift_value <= 4'd6;
       floor_value <= 32'h0001_0000;
       mode_count_value <= 3'd6;
-    end else if (write_go) begin
+    end else if (write_respond) begin
       if (write_word == WORD_CTRL && write_strobe[0]) begin
         ctrl_value <= write_data[1:0];
       end
@@ -224,7 +270,7 @@ module cmd_regs (
     if (!axi_reset_sync_n) begin
       clear_toggle <= 1'b0;
       clear_mask <= '0;
-    end else if (write_go && (write_word == WORD_CLEAR || write_word == WORD_STATUS)) begin
+    end else if (write_commit && (write_word == WORD_CLEAR || write_word == WORD_STATUS)) begin
       clear_toggle <= !clear_toggle;
       clear_mask <= write_clear_bits;
     end

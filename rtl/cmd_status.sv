@@ -1,5 +1,5 @@
 // Status bits, event counters and clear pulses in the core clock domain.
-// Every register here is read over the bus, so each takes the core's fully synchronous reset.
+// The registers that the bus reads take the core's clocked reset and change only on clock edges.
 // A clear arrives from the register file as a toggle with a bit mask. The first core edge that
 // sees the toggle change loads the mask into clear_pulse, which is then high for exactly one cycle.
 module cmd_status (
@@ -35,35 +35,24 @@ module cmd_status (
 
   logic [15:0] outputs_seen;
   logic [15:0] passes_seen;
+  logic [8:0]  events;
+  logic [21:0] unit_inputs;
+  logic [21:0] unit_inputs_first;
+  logic [21:0] unit_inputs_second;
+  logic        ready_staged;
+  logic [4:0]  exponent_staged;
+  logic [5:0]  mode_valid_staged;
+  logic        reserved_staged;
+  logic [8:0]  events_staged;
   logic        clear_seen;
   logic [9:0]  clear_pulse;
-  logic [8:0]  events;
-
-  // Status bits
-  // The newest pass is passes_done - 1, so an odd count points at half 0.
-  always_ff @(posedge clk) begin
-    if (!reset_sync_n) begin
-      core_ready <= 1'b0;
-      mode_valid <= '0;
-      reserved_flag <= 1'b0;
-      exponent_value <= '0;
-    end else begin
-      core_ready <= sequencer_init_done && normalizer_init_done;
-      mode_valid <= passes_done[0] ? mode_valid0 : mode_valid1;
-      reserved_flag <= status_reserved;
-      exponent_value <= exponent;
-    end
-  end
+  logic [8:0]  clear_counters_first;
+  logic [8:0]  clear_counters;
 
   // Frame and pass events from the done counters
   always_ff @(posedge clk) begin
-    if (!reset_sync_n) begin
-      outputs_seen <= '0;
-      passes_seen <= '0;
-    end else begin
-      outputs_seen <= outputs_done;
-      passes_seen <= passes_done;
-    end
+    outputs_seen <= outputs_done;
+    passes_seen <= passes_done;
   end
 
   assign events[0] = outputs_done != outputs_seen;
@@ -75,6 +64,42 @@ module cmd_status (
   assign events[6] = event_rejected;
   assign events[7] = event_saturated;
   assign events[8] = passes_done != passes_seen;
+
+  // Input stages
+  // The core reset clears the units' registers between clock edges, so every input here can
+  // change inside the capture window of an edge. Two registers without reset stand between the
+  // units and the registers that the bus reads, because the clocked reset is certain only from
+  // the second edge after the assertion on. The newest pass is passes_done - 1, so an odd count
+  // points at half 0.
+  assign unit_inputs = {
+    sequencer_init_done && normalizer_init_done,
+    exponent,
+    passes_done[0] ? mode_valid0 : mode_valid1,
+    status_reserved,
+    events
+  };
+
+  always_ff @(posedge clk) begin
+    unit_inputs_first <= unit_inputs;
+    unit_inputs_second <= unit_inputs_first;
+  end
+
+  assign {ready_staged, exponent_staged, mode_valid_staged, reserved_staged, events_staged} = unit_inputs_second;
+
+  // Status bits
+  always_ff @(posedge clk) begin
+    if (!reset_sync_n) begin
+      core_ready <= 1'b0;
+      mode_valid <= '0;
+      reserved_flag <= 1'b0;
+      exponent_value <= '0;
+    end else begin
+      core_ready <= ready_staged;
+      mode_valid <= mode_valid_staged;
+      reserved_flag <= reserved_staged;
+      exponent_value <= exponent_staged;
+    end
+  end
 
   // Clear toggle to pulse
   // clear_seen needs no reset because it only follows the toggle. A toggle that changed
@@ -93,7 +118,19 @@ module cmd_status (
     end
   end
 
+  // The tone-gap flag in ingest takes its clear at once, and the counters two cycles later, as
+  // they take their events through the input stages.
   assign clear_reserved = clear_pulse[9];
+
+  always_ff @(posedge clk) begin
+    if (!reset_sync_n) begin
+      clear_counters_first <= '0;
+      clear_counters <= '0;
+    end else begin
+      clear_counters_first <= clear_pulse[8:0];
+      clear_counters <= clear_counters_first;
+    end
+  end
 
   // Saturating counters
   // A clear meeting an event leaves 1, so the event is not lost.
@@ -101,9 +138,9 @@ module cmd_status (
     always_ff @(posedge clk) begin
       if (!reset_sync_n) begin
         counters[n] <= '0;
-      end else if (clear_pulse[n]) begin
-        counters[n] <= {31'd0, events[n]};
-      end else if (events[n] && counters[n] != '1) begin
+      end else if (clear_counters[n]) begin
+        counters[n] <= {31'd0, events_staged[n]};
+      end else if (events_staged[n] && counters[n] != '1) begin
         counters[n] <= counters[n] + 32'd1;
       end
     end

@@ -292,8 +292,9 @@ module cmd_regs_tb;
   endtask
 
   // Clear meeting one event
-  // The event is driven in core cycle offset from the edge at which bvalid rises.
-  // The pulse occupies the cycle after that edge, so offsets 0, 1, 2 give counts 0, 1, 1.
+  // The event is driven in core cycle offset from the edge at which the clear toggle changes.
+  // The pulse occupies the cycle after that edge, and the counters take it, as they take the
+  // events, two cycles later, so offsets 0, 1, 2 give counts 0, 1, 1.
   task automatic clear_with_event(input int offset, input logic [31:0] want);
     logic [31:0] data;
     pulse_event(0);
@@ -301,7 +302,7 @@ module cmd_regs_tb;
     fork
       axi_write(12'h060, 32'h0001_0002, 4'hF, 0);
       begin
-        @(posedge s_axi_bvalid);
+        @(dut.clear_toggle);
         #1;
         repeat (offset) begin
           @(posedge clk_core);

@@ -53,7 +53,7 @@ mutate() {
   fi
 }
 
-mutate clear_loses_event rtl/cmd_status.sv "s/counters\[n\] <= \{31'd0, events\[n\]\};/counters[n] <= '0;/"
+mutate clear_loses_event rtl/cmd_status.sv "s/counters\[n\] <= \{31'd0, events_staged\[n\]\};/counters[n] <= '0;/"
 mutate pulse_too_long rtl/cmd_status.sv "s/end else begin\n      clear_pulse <= '0;\n    end/end/"
 mutate read_not_held rtl/cmd_regs.sv "s/\(core_ready \|\| !read_core\)/(1'b1 || !read_core)/"
 

@@ -1,0 +1,100 @@
+Reset-domain mend of the register file
+======================================
+
+Release 1.1's register file loaded its settings, the clear toggle and the clear mask on
+``write_go``, which it formed from the write channel's holding flags and ``s_axi_bvalid``. The
+bus reset clears those flags asynchronously, so when s_axi_aresetn falls just before the edge
+that ends a write's completing cycle, ``write_go`` falls inside that edge's capture window,
+while the settings, which take only the clocked reset, still sample it. Each flop resolves on
+its own: RESIDUAL_FLOOR can hold a mix of the old and the written bytes for a cycle, and a
+CLEAR can flip the toggle while the mask keeps bits of an earlier CLEAR. ``cmd_status`` had the
+same pattern on the core side: its status bits and counters, read by the bus, took the units'
+events and flags straight from registers on the asynchronous core reset, and ``core_ready``
+went from there into the bus decisions.
+
+The flop of ``reset_sync_n`` samples the same falling edge, so it may itself resolve late. The
+clocked reset is therefore certain only from the second edge after the assertion, and a
+register on it must take nothing that was decided inside the window less than two registers
+earlier.
+
+The mend
+--------
+
+* Bus side. The holding flags of the address and data beats and the response flag take the
+  clocked reset; only the ready and valid outputs are cleared at once. A beat or a response
+  taken in the window can leave a holding flag either way, so ``write_go`` passes one more
+  register (``write_commit``) before it loads a setting, the clear toggle and mask, or the
+  response. A settings write now responds on the second s_axi_aclk edge after its last beat
+  (one cycle later than release 1.1), and a STATUS or CLEAR write one cycle after that, because
+  the counters take the clear two core cycles after the tone-gap flag does.
+* Core side. Every input of ``cmd_status`` passes two registers without reset before the
+  registers that the bus reads, and the counters take their clear through two registers too,
+  so the tone-gap flag of revision A1 and MISMATCHES still see a gap and a clear in the same
+  order. READY falls within three clk_core cycles of a core reset's assertion, and a read
+  performed before then returns the old values.
+* The constraints give each path between the two clocks 0.25 ns of skew between the clock pins
+  in either direction (hold uncertainty 0.30 ns and setup 0.55 ns between the clocks), and the
+  comments on ``set_case_analysis`` of scan_mode now say that it selects only the reset
+  synchronizers' bypass.
+
+The reset window test
+---------------------
+
+``make check_reset_window`` (in ``make test``) maps ``cmd_regs`` to generic flip-flops whose
+model takes X when D changes less than 0.3 ns before the clock edge, and asserts each reset
+0.1 ns before every edge of a settings write, of a CLEAR of DROPPED after a CLEAR of every
+counter, and of a counter, EXPONENT and STATUS read, with the clocked reset on the next edge or
+one later.
+
+==============================================  ===================================================
+register file                                   result
+==============================================  ===================================================
+this mend                                       PASS, 12,290 output checks
+release 1.1 (commit 29142f9)                    FAIL at the first cut write: RESIDUAL_FLOOR X after
+                                                the bus reset before edge W + 1
+settings loaded on ``write_go`` again           FAIL (the same line)
+counters counting the unstaged events           FAIL: a DROPPED read returns X with the core reset
+                                                before core edge R + 0, clocked reset late
+one input stage in ``cmd_status``               FAIL: core_ready X, clocked reset late
+==============================================  ===================================================
+
+The last row was run by hand on a copy, and the two rows above it are the test's own bad inputs.
+The unit bench of ``cmd_regs`` (197 checks) passes. Its clear-meets-event case now counts from
+the edge at which the clear toggle changes rather than from bvalid's rise, since the two no
+longer coincide.
+
+Drafts that moved the locked bench's back-pressure run
+------------------------------------------------------
+
+Three earlier drafts left the holding flags on the asynchronous reset and passed ``write_go``
+through two registers, so a settings write responded two or three bus cycles later than in
+release 1.1: (A) every write three cycles later, (B) settings writes two and core writes three,
+(D) every write two, with core reads held for two cycles after a core write. Each passed the
+reset window test, but the locked bench's back-pressure run failed all three alike::
+
+  BENCH FAIL: m_clean_tready 1 for one cycle never met 1 words in the output buffer
+  output buffer cycles by ready low or high, for several cycles or one, with 0, 1 and 2 words:
+    62627 163 25793 4056 367 0 34988 2160 325 4014 0 196
+
+The run meets that case only by the timing of its ready pattern: release 1.1's RTL met it twice
+and the core-side mend alone once, each time at output word 403, beside the first buffer reset.
+The frame-0 settings write came 4 core cycles later in the drafts, and the run's first buffer
+reset 8 cycles later (73,614 against 73,606 with the core-side mend alone). With the holding
+flags on the clocked reset, the decision is taken where the window really is, the settings
+write responds one cycle later than in release 1.1, and the run passes with the case met once,
+as with the core-side mend alone; its first buffer reset falls on cycle 73,606 again. That
+margin is thin: the case is met once in 141,931 cycles, and a later change of bus timing can
+lose it again.
+
+========================  ==========  ==========  ==================  ==============================
+RTL                       A0 bench    A1 bench    back-pressure case  first buffer reset (cycle)
+========================  ==========  ==========  ==================  ==============================
+release 1.1               11 of 11    11 of 11    met 2 times         73,608
+core-side mend alone      not run     not run     met once            73,606
+drafts A, B, D            10 of 11    10 of 11    not met             73,614
+this mend                 11 of 11    11 of 11    met once            73,606
+========================  ==========  ==========  ==================  ==============================
+
+Sign-off's function checks on this RTL (``signoff run --only lock,design,bench,coverage,mutants``)
+pass: bench 15 of 15, coverage, and mutants with the five survivors of release 1.1 (19, 90, 95,
+97, 108).
