@@ -703,6 +703,26 @@ $(VIEWS_DIR)/a1/spare_map.txt: $(a1_DEF_INPUT) $(SPARE_REFERENCE) flow/spare_map
 spare_map: $(VIEWS_DIR)/a0/spare_map.txt
 spare_map_a1: $(VIEWS_DIR)/a1/spare_map.txt
 
+# Paths between the clocks
+# Worst setup and hold slack of the paths from clk_core to s_axi_aclk and back, at ss and ff,
+# on each revision's hand-off parasitics; the integration notes derive the allowed skew between
+# the two clock pins from them.
+.PHONY: cross_domain cross_domain_a0 cross_domain_a1
+
+define revision_cross
+$(VIEWS_DIR)/$(1)/cross_domain_%.txt: $$($(1)_DEF_INPUT) $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.spef flow/cross_domain_slack.tcl \
+		flow/settings.tcl constraints/func.sdc $(VIEW_FILES)
+	$$(call views_run,$$(@D),CROSS_DEF=$$< CROSS_SPEF=$$(word 2,$$^) CROSS_CORNER=$$* CROSS_OUT=$$@,flow/cross_domain_slack.tcl,cross_domain_$$*)
+	cat $$@
+
+cross_domain_$(1): $(VIEWS_DIR)/$(1)/cross_domain_ss.txt $(VIEWS_DIR)/$(1)/cross_domain_ff.txt
+endef
+
+$(eval $(call revision_cross,a0))
+$(eval $(call revision_cross,a1))
+
+cross_domain: cross_domain_a0 cross_domain_a1
+
 # A0 to A1 XOR
 # Every layer through li1 must be equal, and the layers above li1 that differ are listed.
 XOR_DIR := $(VIEWS_DIR)/xor
