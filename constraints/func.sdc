@@ -10,14 +10,6 @@ create_clock -name s_axi_aclk -period 19.53125 -waveform {0 9.765625} [get_ports
 set_clock_uncertainty -setup 0.30 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Skew between the two clock pins
-# The chip makes the clocks in different divider stages and tree branches, so one pin can see
-# its edge before the other's. Each crossing keeps 0.25 ns for it in either direction.
-foreach {launch capture} {clk_core s_axi_aclk s_axi_aclk clk_core} {
-    set_clock_uncertainty -setup 0.55 -from [get_clocks $launch] -to [get_clocks $capture]
-    set_clock_uncertainty -hold 0.30 -from [get_clocks $launch] -to [get_clocks $capture]
-}
-
 # Test controls
 # scan_mode selects only the reset synchronizers' bypass, which is off in functional mode
 set_case_analysis 0 [get_ports scan_mode]

@@ -8,14 +8,6 @@ create_clock -name s_axi_aclk -period 40.0 [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 0.30 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Skew between the two clock pins
-# The chip makes the clocks in different divider stages and tree branches, so one pin can see
-# its edge before the other's. Each crossing keeps 0.25 ns for it in either direction.
-foreach {launch capture} {clk_core s_axi_aclk s_axi_aclk clk_core} {
-    set_clock_uncertainty -setup 0.55 -from [get_clocks $launch] -to [get_clocks $capture]
-    set_clock_uncertainty -hold 0.30 -from [get_clocks $launch] -to [get_clocks $capture]
-}
-
 # Test controls
 # scan_mode bypasses the reset synchronizers. The gates' test enable comes from scan_en, which
 # stays a timed port.

@@ -32,9 +32,7 @@ The mend
   so the tone-gap flag of revision A1 and MISMATCHES still see a gap and a clear in the same
   order. READY falls within three clk_core cycles of a core reset's assertion, and a read
   performed before then returns the old values.
-* The constraints give each path between the two clocks 0.25 ns of skew between the clock pins
-  in either direction (hold uncertainty 0.30 ns and setup 0.55 ns between the clocks), and the
-  comments on ``set_case_analysis`` of scan_mode now say that it selects only the reset
+* The comments on ``set_case_analysis`` of scan_mode now say that it selects only the reset
   synchronizers' bypass.
 
 The reset window test
@@ -98,3 +96,27 @@ this mend                 11 of 11    11 of 11    met once            73,606
 Sign-off's function checks on this RTL (``signoff run --only lock,design,bench,coverage,mutants``)
 pass: bench 15 of 15, coverage, and mutants with the five survivors of release 1.1 (19, 90, 95,
 97, 108).
+
+A skew budget between the clock pins, tried and taken out
+---------------------------------------------------------
+
+The first layout of the mend also gave every path between the two clocks 0.25 ns of skew
+between the clock pins in either direction (hold uncertainty 0.30 ns and setup 0.55 ns between
+the clocks), so that the integration notes could allow that much. It cost more than it gave:
+
+=================================  =====================  =====================
+stage                              release 1.1            mend with the budget
+=================================  =====================  =====================
+hold buffers at global route       595                    1,459
+hold buffers in the routed repair  6                      167
+setup after detailed routing       -0.042 ns              -1.418 ns
+setup after the routed repair      +0.172 ns              -0.214 ns (22 ends)
+pins at or over a limit            0                      21
+=================================  =====================  =====================
+
+The worst path after the repair ran inside the sequencer, from ``adjust[1]`` to the variance
+update's ``kept_1[13]``, with its launch clock 0.470 ns later than its capture clock (3.196
+against 2.726 ns), and the landing stage then lost the met1 landing of one spare output
+(``spare_2_10_or2_2_7/X``) to a spacing fix and stopped. The budget was taken out of the
+constraints; the allowed skew is derived from the slacks that the layout leaves instead
+(integration notes, Clocks).
