@@ -457,7 +457,7 @@ check_equiv_bad_input: check_netlist
 # Every part runs, and check_equiv_a1 fails unless each ends with exit 0. The reference and the
 # layout are read as they stand (make a1 a1_reference builds them).
 A1_NETLIST := $(CHECKS_DIR)/netlist/a1.v
-A1_CONE_REGISTERS := u_project.entry_word0 u_project.entry_word1 u_ingest.tone_gap u_regs.u_status.reserved_flag
+A1_CONE_REGISTERS := u_project.entry_word0 u_project.entry_word1 u_ingest.tone_gap u_regs.u_status.unit_inputs_first
 A1_FLAG_REPORT := $(A1_LAYOUT)/reports/2_gap_flag.txt
 a1_cone_options = $(foreach name,$(1),--register $(name)) $(foreach name,$(A1_CHANGED_NETS),--changed $(name)) \
 	--rename $$(awk '$$1 == "spare" && $$3 ~ /^sdfrtp/ { print $$2 }' $(A1_FLAG_REPORT))=u_ingest.tone_gap
@@ -516,12 +516,12 @@ check_equiv_a1_cones_bad_input: a1_rtl
 		> $(CHECKS_DIR)/equiv_a1_cones_bad_input.log 2>&1
 	grep -E "equivalence: exit 1 " $(CHECKS_DIR)/equiv_a1_cones_bad_input.log
 
-# The cone job without the status register, which the flag reaches
+# The cone job without the status path's first input stage, which the flag reaches
 check_equiv_a1_cones_reach_bad_input: a1_rtl
 	! tools/equiv_cones.sh $(A1_REFERENCE) $(FLOW_DIR)/1_synth.v $(CHECKS_DIR)/equiv_a1_cones_reach_bad_input \
-		$(A1_DIR)/design.json $(call a1_cone_options,$(filter-out u_regs.u_status.reserved_flag,$(A1_CONE_REGISTERS))) \
+		$(A1_DIR)/design.json $(call a1_cone_options,$(filter-out u_regs.u_status.unit_inputs_first,$(A1_CONE_REGISTERS))) \
 		> $(CHECKS_DIR)/equiv_a1_cones_reach_bad_input.log 2>&1
-	grep -E "the change reaches 1 registers or outputs outside the cones: u_regs.u_status.reserved_flag" \
+	grep -F "the change reaches 1 registers or outputs outside the cones: u_regs.u_status.unit_inputs_first[9]" \
 		$(CHECKS_DIR)/equiv_a1_cones_reach_bad_input.log
 
 # A0's synthesized netlist with its first nand2_1 turned into a nor2_1

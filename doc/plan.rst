@@ -1660,7 +1660,11 @@ met3, and on the select (0.318 um2) it stays within it
 (runs/a1_routed_on_signed_a0.rst). For bit 15, the pin of
 bit 15's phase gate that took ``u_project.queue_value[0][15]`` moves to the
 copy of q[25] beside it, and the other loads of bit 15 (the range check among
-them) stay. ``out_of_range`` keeps its load into ``event_wrapped``, so WRAPPED
+them) stay. Synthesis may take a head bit into an OR term through an inverter
+instead (an o22ai_1 behind an inv_1, for some bits of the reset-domain
+mend's layout). The stage then reads ``phase_select`` from the bits whose
+phase gate has an AND term, and a bit-15 pin that takes q[15] inverted takes
+!q[25] itself, so that no inverter is needed beside it. ``out_of_range`` keeps its load into ``event_wrapped``, so WRAPPED
 counts as before.
 
 Tone-gap flag, with the cluster ``spare_a1_ingest`` and its flop:

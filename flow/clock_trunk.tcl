@@ -131,6 +131,7 @@ proc clock_input_cap {cell} {
 # number of inverters.
 proc build_trunk {net domain offset} {
     global taps strips root_x root_y clock_trunk_cell clock_tap_cell clock_strip_cell clock_driver_cell clock_tap_loads \
+        clock_tap_spread_loads clock_tap_pitch \
         clock_pair_taps clock_node_load clock_wire_cap
     set loads {}
     foreach iterm [$net getITerms] {
@@ -156,10 +157,16 @@ proc build_trunk {net domain offset} {
     set trunk_nets {}
     set strip_taps {}
     # A tap with more loads than the limit is split by position, so that no leaf tree is deeper
-    # than the others for its load count alone.
+    # than the others for its load count alone, and so is a large tap whose loads spread wider
+    # than the tap pitch.
     dict for {index iterms} $loads {
         lassign [lindex $taps $index] strip slot x y
         set parts [expr {int(ceil([llength $iterms] / double($clock_tap_loads)))}]
+        set load_xs [lmap iterm $iterms { lindex [iterm_location $iterm] 0 }]
+        if {$parts == 1 && [llength $iterms] > $clock_tap_spread_loads &&
+                [tcl::mathfunc::max {*}$load_xs] - [tcl::mathfunc::min {*}$load_xs] > $clock_tap_pitch} {
+            set parts 2
+        }
         set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [iterm_location $iterm] 0] $iterm }]]
         set size [expr {int(ceil([llength $sorted] / double($parts)))}]
         for {set part 0} {$part < $parts} {incr part} {

@@ -203,6 +203,13 @@ proc reaches_registers {inst registers} {
     return 0
 }
 
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Loads of a head bit's phase path that reach the output entries, each of whose polarity against
+# the head bit is kept in phase_inverted: synthesis takes some bits into an OR term through an
+# inverter (an o22ai behind an inv, say).
 proc phase_pins {bit} {
     set registers [list [register_bit entry_word0 $bit] [register_bit entry_word1 $bit]]
     set pins {}
@@ -222,8 +229,11 @@ proc phase_pins {bit} {
             }
         }
     }
-    if {![llength $pins] || [lsearch -index 1 $pins 1] >= 0} {
-        error "bit $bit: expected loads of even polarity on the phase path, found [llength $pins] with polarities [lmap pin $pins { lindex $pin 1 }]"
+    if {![llength $pins]} {
+        error "bit $bit: found no load on the phase path"
+    }
+    foreach pin $pins {
+        set ::phase_inverted([pin_name [lindex $pin 0]]) [lindex $pin 1]
     }
     return [lmap pin $pins { lindex $pin 0 }]
 }
@@ -290,12 +300,15 @@ proc phase_select {phase_loads} {
         foreach pin $pins {
             set gate [$pin getInst]
             set name [[$pin getMTerm] getName]
+            if {$::phase_inverted([pin_name $pin])} {
+                continue
+            }
             if {[regexp {^a[0-9]+oi?_} [cell_name $gate]] && [regexp {^([A-D])[0-9]$} $name -> letter]} {
                 set pattern "^$letter\[0-9\]\$"
             } elseif {[regexp {^n?and2_} [cell_name $gate]]} {
                 set pattern {^[AB]$}
             } else {
-                error "phase gate [$gate getName] ([cell_name $gate]) has no AND term that the select can be read from"
+                continue
             }
             set partners [lmap iterm [$gate getITerms] {
                 set other [[$iterm getMTerm] getName]

@@ -31,7 +31,8 @@ proc new_cell {cell name} {
 # Saturated field
 # Bits 14 to 0 take the complement of bit 25 at the formatted word's net before both entries,
 # selected when the value is out of range in a phase word that is not missing, and bit 15 takes
-# bit 25 at its phase gate, at the same pins that the layout stage rewires.
+# bit 25 at its phase gate, or its complement where that gate takes bit 15 inverted, at the same
+# pins that the layout stage rewires.
 set sign [head_net 25]
 set out_of_range [find_net u_project.out_of_range]
 set bits [lsearch -all [lrepeat $phase_bits x] x]
@@ -67,8 +68,9 @@ foreach bit [lrange $bits 0 end-1] pins $word_loads {
 foreach pin [lindex $phase_loads end] {
     set load [$pin getInst]
     set load_pin [[$pin getMTerm] getName]
-    puts "Bit 15: [$load getName]/$load_pin from [[$pin getNet] getName] to [$sign getName]"
-    connect_pin $load $load_pin $sign
+    set value [expr {$phase_inverted([pin_name $pin]) ? $complement : $sign}]
+    puts "Bit 15: [$load getName]/$load_pin from [[$pin getNet] getName] to [$value getName]"
+    connect_pin $load $load_pin $value
 }
 
 # Tone-gap flag

@@ -98,19 +98,28 @@ foreach bit [lrange $bits 0 end-1] mux $muxes pins $word_loads {
 
 # Bit 15 at its phase gate
 # The head register of bit 25 (a drive of 1) is left with its own loads and the complement's
-# inverter, and bit 15 takes the complement again from an inverter beside its phase gate.
+# inverter, and bit 15 takes the complement again from an inverter beside its phase gate. A
+# phase gate that takes bit 15 through an inverter takes the complement itself.
 set bit15_pins [lindex $phase_loads end]
-set sign_copy_gate [nearest_spare inv_2 [[lindex $bit15_pins 0] getInst]]
-set sign_copy [new_net a1_saturate_sign]
-connect_pin $sign_copy_gate A $complement
-connect_pin $sign_copy_gate Y $sign_copy
-# It ends on one small gate too, about 100 um away, so it keeps to met3 and below as well.
-lappend eco_low_nets [$sign_copy getName]
+set sign_copy ""
 foreach pin $bit15_pins {
     set load [$pin getInst]
     set load_pin [[$pin getMTerm] getName]
-    puts "Bit 15: [$load getName]/$load_pin from [[$pin getNet] getName] to [$sign_copy getName]"
-    connect_pin $load $load_pin $sign_copy
+    if {$phase_inverted([pin_name $pin])} {
+        set value $complement
+    } else {
+        if {$sign_copy eq ""} {
+            set sign_copy_gate [nearest_spare inv_2 $load]
+            set sign_copy [new_net a1_saturate_sign]
+            connect_pin $sign_copy_gate A $complement
+            connect_pin $sign_copy_gate Y $sign_copy
+            # It ends on one small gate too, about 100 um away, so it keeps to met3 and below as well.
+            lappend eco_low_nets [$sign_copy getName]
+        }
+        set value $sign_copy
+    }
+    puts "Bit 15: $load_pin of [$load getName] from [[$pin getNet] getName] to [$value getName]"
+    connect_pin $load $load_pin $value
 }
 
 finish_eco 1_saturate

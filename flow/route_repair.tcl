@@ -148,6 +148,107 @@ set routed_slew_margin 10
 set routed_cap_margin 10
 runner_hook routed_repair
 
+# Last slew misses
+# The repair's rounds stop where they mend nothing more, and a driver can still leave a load over
+# the slew limit at the slow corner: on the layout of the register file's reset-domain mend a
+# buf_2 at the end of a chain of repair buffers drove three loads over 290 um at 0.79 ns. Each
+# driver of a load within a tenth of the limit takes the next larger cell of its kind, and only
+# the resized cells move. Other drivers are listed and left to sign-off.
+set larger_cells {}
+foreach family {buf clkbuf inv clkinv} sizes {{1 2 4 6 8 12 16} {1 2 4 8 16} {1 2 4 6 8 12 16} {1 2 4 8 16}} {
+    foreach size [lrange $sizes 0 end-1] next [lrange $sizes 1 end] {
+        dict set larger_cells sky130_fd_sc_hd__${family}_$size sky130_fd_sc_hd__${family}_$next
+    }
+}
+set slew_limit 0.75
+set slew_aim [expr {0.9 * $slew_limit}]
+
+# Revision A1 takes its saturation select from an and2 spare beside the out-of-range flag's
+# driver, which can lie 100 um away. A driver of drive 1 left that net at 0.84 ns of slew at ss
+# once the spare's input and wire were added, so A0 gives it a drive of 2.
+set a1_select_drivers {}
+set a1_select_net [[block] findNet u_project.out_of_range]
+if {$a1_select_net eq "NULL"} {
+    error "no net u_project.out_of_range for revision A1's select"
+}
+foreach iterm [$a1_select_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regsub {_1$} $master _2 stronger] && [[ord::get_db] findMaster $stronger] ne "NULL"} {
+            dict set a1_select_drivers [$inst getName] $stronger
+        }
+    }
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics {*}$extract_args -for_timing
+    set_max_transition $slew_aim [current_design]
+    with_output_to_variable slew_report { report_check_types -max_slew -violators -corner slow }
+    set_max_transition $slew_limit [current_design]
+    set drivers {}
+    foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $slew_report] {
+        lassign [split $pin /] inst_name term_name
+        set iterm [[[block] findInst $inst_name] findITerm $term_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict set drivers [[$driver getInst] getName] $pin
+            }
+        }
+    }
+    set resized {}
+    dict for {name cell} $a1_select_drivers {
+        lappend resized [list [[block] findInst $name] $cell]
+        puts "Slew: $name drives u_project.out_of_range for revision A1's select, takes $cell"
+        dict unset drivers $name
+    }
+    set a1_select_drivers {}
+    dict for {name pin} $drivers {
+        set inst [[block] findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $larger_cells $master] && ![$inst isDoNotTouch]} {
+            lappend resized [list $inst [dict get $larger_cells $master]]
+            puts "Slew: $name ($master) drives $pin over [format %.3f $slew_aim] ns, takes [dict get $larger_cells $master]"
+        } else {
+            puts "Slew: $name ($master) drives $pin over [format %.3f $slew_aim] ns and is left as it is"
+        }
+    }
+    if {![llength $resized]} {
+        break
+    }
+    global_route -start_incremental
+    set statuses {}
+    foreach inst [[block] getInsts] {
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach entry $resized {
+        lassign $entry inst cell
+        replace_cell [$inst getName] $cell
+        $inst setPlacementStatus PLACED
+        dict set statuses [$inst getName] PLACED
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+    detailed_placement
+    foreach inst [[block] getInsts] {
+        $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
+
 # Fill
 filler_placement $fill_cells
 global_connect

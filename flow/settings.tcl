@@ -239,6 +239,10 @@ set routed_cell_delay 0.35
 # the leaf level took up to 1.33 ns at the slow corner, behind root nets of 1.2 mm.
 set clock_tap_pitch 400.0
 set clock_tap_loads 400
+# A tap of more than half that many loads spread wider than the pitch is split too: on the layout
+# of the register file's reset-domain mend one of 321 loads across 424 um took a leaf tree of five
+# stages, 1.294 ns at the slow corner, where taps of up to 398 loads across at most 232 um took four.
+set clock_tap_spread_loads 200
 # Load of one strip node: its wire along the strip, at the extracted trunk wire's 0.19 fF/um,
 # and its pairs' inputs. A clkinv_16 keeps 0.45 pF within about 0.55 ns and 0.5 ns of slew at
 # the slow corner.

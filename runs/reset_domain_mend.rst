@@ -120,3 +120,34 @@ against 2.726 ns), and the landing stage then lost the met1 landing of one spare
 (``spare_2_10_or2_2_7/X``) to a spacing fix and stopped. The budget was taken out of the
 constraints; the allowed skew is derived from the slacks that the layout leaves instead
 (integration notes, Clocks).
+
+Layout of the mend
+------------------
+
+Without the skew budget the mend's RTL (86,9xx synthesized cells, every stage on eight threads)
+routed with +0.164 ns of setup and +0.101 ns of hold after the routed repair, and sign-off's
+slack item passed (+0.304 ns setup at ss, +0.081 ns hold at ff). Four things failed on that
+first layout and its A1, each on a part that synthesis or placement had laid out anew:
+
+=========================================  ============================================  =======================================================
+miss                                       cause                                         fix in the flow
+=========================================  ============================================  =======================================================
+slew: 4 pins at 0.794 ns at ss             a buf_2 at the end of a chain of repair       drivers of loads within a tenth of the limit after the
+                                           buffers on MODE1's read data bit 31 drove     routed repair take the next larger cell of their kind,
+                                           three loads over 290 um                       and only they move (6 cells); sign-off's electrical
+                                                                                         item then passes
+clock leaf level 1.294 ns against 1.2 ns   a sequencer tap of 321 loads spread over      a tap of more than 200 loads spread wider than the tap
+                                           424 um took a leaf tree of five stages        pitch is split by position, as one over 400 loads is
+                                                                                         (161 and 160 loads)
+A1's saturation stage stopped              synthesis took the head bit of bits 2, 3, 4   the stage reads the phase select from the bits whose
+                                           and 12 into an o22ai OR term behind an        gate has an AND term, and a bit-15 pin taken inverted
+                                           inv_1, and bits 8 and 15 into an o2bb2ai      takes !q[25] itself (29 spare gates, equivalence in
+                                                                                         three parts exit 0)
+A1 slew: 3 pins at 0.844 ns at ss          the out-of-range flag's driver, an            A0 gives that driver a drive of 2
+                                           o21ai_1, drove the select's and2 spare
+                                           96 um away
+=========================================  ============================================  =======================================================
+
+With the split the clock check's leaf level reads 1.203 ns at ss, 3 ps over the plan's budget,
+under a project tap whose leaf tree the tree builder balanced with a chain of one-load stages
+(three inverters and a clkbuf_4 of 0.31 ns); that row stays open (signoff/pending).
