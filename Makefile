@@ -704,22 +704,26 @@ spare_map: $(VIEWS_DIR)/a0/spare_map.txt
 spare_map_a1: $(VIEWS_DIR)/a1/spare_map.txt
 
 # Paths between the clocks
-# Worst setup and hold slack of the paths from clk_core to s_axi_aclk and back, at ss and ff,
-# on each revision's hand-off parasitics; the integration notes derive the allowed skew between
-# the two clock pins from them.
+# Worst setup and hold slack of the paths from clk_core to s_axi_aclk and back, at ss and ff, on
+# the parasitics of each revision's whole sign-off (make signoff writes them); the integration
+# notes derive the allowed skew between the two clock pins from them.
 .PHONY: cross_domain cross_domain_a0 cross_domain_a1
+CROSS_CORNERS := ss:ss_100C_1v60 ff:ff_n40C_1v95
 
 define revision_cross
-$(VIEWS_DIR)/$(1)/cross_domain_%.txt: $$($(1)_DEF_INPUT) $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.spef flow/cross_domain_slack.tcl \
-		flow/settings.tcl constraints/func.sdc $(VIEW_FILES)
-	$$(call views_run,$$(@D),CROSS_DEF=$$< CROSS_SPEF=$$(word 2,$$^) CROSS_CORNER=$$* CROSS_OUT=$$@,flow/cross_domain_slack.tcl,cross_domain_$$*)
+$(VIEWS_DIR)/$(1)/cross_domain_$(3).txt: $$($(1)_DEF_INPUT) flow/cross_domain_slack.tcl flow/settings.tcl \
+		constraints/func.sdc $(VIEW_FILES)
+	@test -f build/signoff/$(2)/parasitics/$(4).spef || \
+		{ echo "cross domain: no build/signoff/$(2)/parasitics/$(4).spef; make signoff writes it"; exit 1; }
+	$$(call views_run,$$(@D),CROSS_DEF=$$< CROSS_SPEF=build/signoff/$(2)/parasitics/$(4).spef \
+		CROSS_CORNER=$(3) CROSS_OUT=$$@,flow/cross_domain_slack.tcl,cross_domain_$(3))
 	cat $$@
 
-cross_domain_$(1): $(VIEWS_DIR)/$(1)/cross_domain_ss.txt $(VIEWS_DIR)/$(1)/cross_domain_ff.txt
+cross_domain_$(1): $(VIEWS_DIR)/$(1)/cross_domain_$(3).txt
 endef
 
-$(eval $(call revision_cross,a0))
-$(eval $(call revision_cross,a1))
+$(foreach corner,$(CROSS_CORNERS),$(eval $(call revision_cross,a0,akikiki_cmd,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))
+$(foreach corner,$(CROSS_CORNERS),$(eval $(call revision_cross,a1,akikiki_cmd_a1,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))
 
 cross_domain: cross_domain_a0 cross_domain_a1
 
