@@ -881,7 +881,10 @@ reserves. The rows below give what fails.
        check_clock_tree``, then pending row clock_tree). Release 1.1's run
        at 29142f9, with the trunk of buffer taps: clk_core 2.621 to 3.044 ns,
        skew 0.423 ns, s_axi_aclk 2.645 to 2.752 ns, levels 0.703, 1.550 and
-       1.141 ns at ss, every level row met.
+       1.141 ns at ss, every level row met. The run at fe821b5, the
+       reset-domain mend laid out anew: clk_core 2.717 to 3.222 ns, skew
+       0.505 ns, s_axi_aclk 2.977 to 3.085 ns, levels 0.699, 1.554 and
+       1.203 ns at ss, the leaf row 3 ps over (pending row clock_tree).
    * - O2
      - The openings' capacities leave out the bank pins that face them: with
        the row turned MX each bank's west edge carries port 0's address, chip

@@ -975,8 +975,8 @@ via stacks   at every rail and strap crossing     below 0.5 mV
 
 The met5 term assumes the worst case, in which the chip feeds each strap only
 at its ends. At a 200 um pitch every macro is crossed by at least two straps
-of each net. Release 1.1's sign-off measured 0.197% on VGND and 0.153% on
-VPWR at 224.0 mW, an estimate because the SRAMs have typical views only. The
+of each net. The sign-off at fe821b5 measured 0.184% on VGND and 0.153% on
+VPWR at 224.9 mW, an estimate because the SRAMs have typical views only. The
 drop is dominated by the macro currents through met5.
 
 Clock tree
@@ -1352,7 +1352,7 @@ chain runs down the west half of its column from the north and back up the
 east half, so both of its ends lie near the north edge beside the scan pins.
 scan_in reaches the first flop through a buffer beside its pin, and the last
 flop drives scan_out through another. In the released layout the clk_core
-chains hold 1,187 or 1,188 flops and the s_axi_aclk chain 152 (``make
+chains hold 1,191 or 1,192 flops and the s_axi_aclk chain 155 (``make
 check_floorplan``). In mode func, scan_mode and scan_en are 0. In mode shift,
 scan_mode is 1 and scan_en is timed as a port.
 
@@ -1487,8 +1487,8 @@ A0 must leave at least 3.0 ns of setup slack at the slow corner into the
 phase bits of both output entries and at the flag's site. The entries'
 enables come from registers, so the paths that A1 lengthens, from the queue
 head through ``out_of_range`` and the phase field, are the ones that set
-that slack. Release 1.1's layout leaves 3.669 ns into the entries' phase bits,
-5.690 ns through ``out_of_range`` and 4.264 ns at the flag's site
+that slack. The released layout leaves 3.758 ns into the entries' phase bits,
+5.152 ns through ``out_of_range`` and 6.796 ns at the flag's site
 (``make check_spares``).
 
 Revision A1
@@ -1585,7 +1585,7 @@ it (an even number of inversions in all).
 On the 55% outline ingest stands at the west end of its strip, and the loads
 that A0 left on the bit (an antenna buffer and a diode before the STATUS
 register) stand north of the north row of macros, so the bit takes the
-opening east of the first macro: about 1.6 mm of way. An or2_2 alone drove
+opening east of the first macro: about 1.8 mm of way. An or2_2 alone drove
 220 fF there against its limit of 190 fF. The ECO script finds the way on a
 10 um grid round the macros, with 20 um kept from their edges. Free spare
 inverters within 60 um of the way are the candidates, and the script takes
@@ -1605,15 +1605,17 @@ The requirements allow at most 30 spare gates for both changes together.
 ==============  ====================================================  =====
 change          spare cells                                           gates
 ==============  ====================================================  =====
-saturation      15 mux2_2 beside the output entries, 1 nand2_2,        22
-                2 and2_2 and 4 inv_2 for the select, q[25], !q[25]
-                and the copy of q[25] at bit 15
+saturation      15 mux2_2 beside the output entries, 1 nand2_2,        21
+                2 and2_2 and 3 inv_2 for the select, q[25] and
+                !q[25], and a fourth inv_2 for the copy of q[25]
+                at bit 15 where its phase gate takes bit 15 as it
+                is (22 then)
 tone-gap flag   or2_2 and mux2_2 beside ingest's tone-mismatch          8
                 register, 1 sdfrtp_1, an inv_2 that drives the
                 status bit and an odd number of inv_2 that repeat it
                 along its way round the macros (5 on the 55%
-                outline, whose way is 1.6 mm)
-total                                                                  30
+                outline, whose way is about 1.8 mm)
+total                                                                  29
 ==============  ====================================================  =====
 
 The ECO script on A0's routed database makes these connections. Names are
@@ -1689,10 +1691,12 @@ load to the chain. The tie ``u_ingest.u_reserved_tie.u_cell`` stays placed
 with LO open. A spare gate drives ``status_reserved`` because that net runs
 about 0.9 mm from ingest to the buffer that the routed antenna repair put on
 it, in the A0 layout that the second whole sign-off judged, too long for the
-flop's Q (1.6 mm of way on the 55% outline, above). The select's and2 stands
-beside the o21ai_1 that drives ``out_of_range``: a nand2_2 halfway to the
-phase select's driver put 21 fF and 0.87 ns of slew at ss on it (release
-1.1's A1), and an and2 input is a third of a nand2's. ``phase_select``, which
+flop's Q (about 1.8 mm of way on the 55% outline, above). The select's and2 is the
+spare and2 nearest to the gate that drives ``out_of_range``: a nand2_2
+halfway to the phase select's driver put 21 fF and 0.87 ns of slew at ss on
+it (release 1.1's A1), and an and2 input is a third of a nand2's. A0's flow
+gives that driver a drive of 2, since the nearest and2 can stand about
+70 um away (0.84 ns behind an o21ai_1 on the reset-domain mend's layout). ``phase_select``, which
 A1 routes anew to its loads and the and2, keeps to met3 and below like the
 formatted bits. In the RTL the flag is the register ``u_ingest.tone_gap``, which the
 equivalence proof must pair with ``spare_a1_ingest_flop``.
@@ -1787,7 +1791,7 @@ output registers to m_clean_tdata, m_clean_tvalid    3.535 ns         2.909 ns
 
 The 4.885 ns into the output entries stands against the 3.0 ns that
 revision A1 needs there. The layout's wires and clock tree take part of it,
-and release 1.1's layout leaves 3.669 ns (``make check_spares``).
+and the released layout leaves 3.758 ns (``make check_spares``).
 
 Known limitations
 =================
@@ -1844,10 +1848,12 @@ The repository holds the RTL of every unit at ``LANES = 4``, the reference
 model with its cases, unit testbenches, the top-level testbench with its eleven
 runs, the layout flow through routing, fill and GDS, revision A1's patches and
 its stages on A0's routed database, the hand-off views, the floorplan check,
-the early sign-off, the routed check and the project's own checks. Release
-1.1 is the four-lane design laid out on the 55% outline, and its sign-off run
-at commit 29142f9 gave SIGNOFF PASS for A0 and A1, with every project check
-and the A0 to A1 XOR passing.
+the early sign-off, the routed check and the project's own checks. The
+four-lane design with the register file's reset-domain mend is laid out on
+the 55% outline, and its sign-off run at commit fe821b5 gave SIGNOFF PASS for
+A0 and PASS for A1; of the project's checks only the clock check's leaf level row at
+ss is open, 3 ps over its budget. Release 1.1 (commit 29142f9) is the design
+before the mend, signed off in full on the same outline.
 
 These figures come from runs. Every other figure in this document is derived
 here.
@@ -1855,9 +1861,9 @@ here.
 =====================  ==========================  =====================================================
 figure                 value                       run
 =====================  ==========================  =====================================================
-synthesized cells      86,872 at four lanes        synthesis in release 1.1's sign-off run (104,583 at eight, 130,888 at sixteen)
+synthesized cells      87,935 at four lanes        synthesis in the sign-off run at fe821b5 (104,583 at eight, 130,888 at sixteen)
 die                    2,921.5 x 1,947.5 um        the 55% outline (*Outline figures*)
-spare cells            1.81% of the cell area      ``make check_spares`` on release 1.1's layout
-frame_cycles           6,570                       workload run in release 1.1's sign-off
+spare cells            1.80% of the cell area      ``make check_spares`` on the layout of fe821b5
+frame_cycles           6,570                       workload run in the sign-off at fe821b5
 clean_latency_cycles   16                          the same run
 =====================  ==========================  =====================================================

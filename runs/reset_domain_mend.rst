@@ -124,7 +124,7 @@ constraints; the allowed skew is derived from the slacks that the layout leaves 
 Layout of the mend
 ------------------
 
-Without the skew budget the mend's RTL (86,9xx synthesized cells, every stage on eight threads)
+Without the skew budget the mend's RTL (87,922 synthesized cells, every stage on eight threads)
 routed with +0.164 ns of setup and +0.101 ns of hold after the routed repair, and sign-off's
 slack item passed (+0.304 ns setup at ss, +0.081 ns hold at ff). Four things failed on that
 first layout and its A1, each on a part that synthesis or placement had laid out anew:
@@ -151,3 +151,113 @@ A1 slew: 3 pins at 0.844 ns at ss          the out-of-range flag's driver, an   
 With the split the clock check's leaf level reads 1.203 ns at ss, 3 ps over the plan's budget,
 under a project tap whose leaf tree the tree builder balanced with a chain of one-load stages
 (three inverters and a clkbuf_4 of 0.31 ns); that row stays open (signoff/pending).
+
+Sign-off run at fe821b5
+-----------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit fe821b5, with an empty
+build folder and the locked limits beside the checkout. Its A0 final DEF is the one that the
+working build reached through the runs above (sha256 cf8bf6f9...), and so is its A1 DEF
+(50d68d87...).
+
+A0 sign-off::
+
+  PASS  lock         3 of 3 items passed, 2 s
+  PASS  bench        15 of 15 items passed, 29 s
+  PASS  coverage     3 of 3 items passed, 42 s
+  PASS  mutants      2 of 2 items passed, 457 s
+  PASS  equiv        6 of 6 items passed, 520 s
+  PASS  electrical   19 of 19 items passed, 591 s
+  PASS  slack        45 of 45 items passed, 659 s
+  PASS  gatesim      22 of 22 items passed, 1010 s
+  PASS  clocks       16 of 16 items passed, 1128 s
+  PASS  power        4 of 4 items passed, 1365 s
+  PASS  ir           2 of 2 items passed, 1440 s
+  PASS  routing      5 of 5 items passed, 1657 s
+  PASS  rtl          7 of 7 items passed, 2334 s
+  PASS  lvs          11 of 11 items passed, 2407 s
+  PASS  drc          3 of 3 items passed, 4828 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS akikiki_cmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A1 sign-off::
+
+  PASS  bench        15 of 15 items passed, 44 s
+  PASS  mutants      2 of 2 items passed, 478 s
+  PASS  equiv        6 of 6 items passed, 686 s
+  PASS  electrical   19 of 19 items passed, 749 s
+  PASS  slack        45 of 45 items passed, 765 s
+  PASS  gatesim      22 of 22 items passed, 1064 s
+  PASS  frozen       8 of 8 items passed, 1206 s
+  PASS  power        4 of 4 items passed, 1427 s
+  PASS  ir           2 of 2 items passed, 1597 s
+  PASS  routing      5 of 5 items passed, 1768 s
+  PASS  lvs          11 of 11 items passed, 2623 s
+  PASS  drc          3 of 3 items passed, 5170 s
+  SIGNOFF PASS akikiki_cmd_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The excerpts leave out items that passed; every item of both runs passed. The drc item ended 80
+and 86 minutes into each sign-off, the longest item of both.
+
+==========================  ===============================================  ==============================
+figure                      A0                                               A1
+==========================  ===============================================  ==============================
+setup slack, func, ss       +0.298 ns (u_ingest.s4_phase[0] to FRAME din0)   +0.298 ns
+setup slack, shift, ss      +16.517 ns; recovery +11.597 ns                  +16.528 ns; recovery +11.597 ns
+hold slack, ff              +0.085 ns                                        +0.085 ns
+port skew, ss               clk_core within 0.223 ns of 2.816 ns;            0.223 ns of 2.817 ns;
+                            s_axi_aclk within 0.072 ns of 2.870 ns           0.069 ns of 2.872 ns
+clock pin slew, tt          77.1 ps                                          77.1 ps
+worst signal slew, ss       0.561 ns (an SRAM address pin, limit 0.75)       0.561 ns
+power (workload, tt)        224.9 mW (clock 49.0 mW)                         224.9 mW
+static IR drop              0.184% VGND, 0.153% VPWR                         the same
+synthesized cells           87,922                                           the same netlist, patched
+die area                    5.6896 mm2 (goal at most 5.69)                   the same
+==========================  ===============================================  ==============================
+
+Paths between the clocks, on the sign-off parasitics (``make cross_domain``), in ns:
+
+=========================  =====  =======  =======  =======  =======
+from, to                   check  A0 ss    A0 ff    A1 ss    A1 ff
+=========================  =====  =======  =======  =======  =======
+clk_core to s_axi_aclk     setup  +1.391   +6.888   +1.390   +6.888
+clk_core to s_axi_aclk     hold   +0.831   +0.239   +0.831   +0.239
+s_axi_aclk to clk_core     setup  +3.942   +7.704   +3.935   +7.701
+s_axi_aclk to clk_core     hold   +0.947   +0.208   +0.950   +0.209
+=========================  =====  =======  =======  =======  =======
+
+The script's worst setup and hold slack over the whole block on the same parasitics (+0.299 and
++0.085 ns) agree with sign-off's within 2 ps. The s_axi_aclk pin may therefore be at most
+0.239 ns late and 0.208 ns early against the clk_core pin (integration notes, Clocks).
+
+Project checks
+--------------
+
+=========================  ====================================================================
+check                      result on the layouts of fe821b5
+=========================  ====================================================================
+four-state reset           X PASS: 917 cycles after reset, 134 output words
+reset window               PASS, 12,290 output checks (in ``make test``)
+spares                     pass: 1.80% of the cells (2,616 gates, 83 flops, 256 ties), every
+                           cell within both reaches; A1 reserve 3.758 ns into the output
+                           entries, 5.152 ns through the out-of-range flag, 6.796 ns through
+                           event_mismatch
+equivalence (A0)           exit 0
+scan shift                 SCAN PASS: 16 chains, 1,392 shift cycles
+scan enable                pass: 6 levels, latest arrival 17.456 ns at ss (limit 19.7 ns)
+clock tree                 CLOCK FAIL on the leaf level row at ss alone: 1.203 ns against
+                           1.2 ns; clk_core 2.717 to 3.222 ns, skew 0.505 ns at ss (1.525 to
+                           1.795 ns typical, 1.026 to 1.213 ns fast); gate 0.699 and trunk
+                           1.554 ns at ss; worst clock slew 0.548 ns at ss
+A1 spares, nets            29 gates and 1 flop (limit 30 gates); 105 nets changed by A1, no
+                           other net with other wires
+A1 equivalence, XOR        the three parts exit 0; XOR PASS through li1
+views                      PINS PASS on A0 and A1: 204 signal and 2 supply pins in every view
+=========================  ====================================================================
+
+What this run did not cover
+---------------------------
+
+The SRAMs have typical views only, so their paths at ss and ff, and the power and drop, are
+estimates. The clock tree's leaf level row stays open by 3 ps, and the trunk level keeps only
+0.046 ns under its budget. The back-pressure run's coverage case is met once.

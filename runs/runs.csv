@@ -152,3 +152,7 @@ clock_buffer_taps_G16,8bb0950,signoff,0.294,0,0.085,,,,trial on 8bb0950, not com
 clock_buffer_taps_I,317fc70,signoff,0.157,0,0.090,,,,trial build of the change that main took at 317fc70, with the same final DEF: F with a clkinv_8 root under each tap: every level and slew row of make check_clock_tree met (gate 0.703 trunk 1.550 leaf 1.141 ns at ss; clk_core 2.621-3.044 skew 0.423); electrical and slack pass; make checks pass
 clock_buffer_taps_I_a1,a3c9098,signoff,0.155,0,0.090,,,,A1 on run I: the status segment through the north row's opening read 0.833 ns (111.6 fF) until its segments took twice the spacing; then electrical slack placement frozen antenna pass; checks_a1 30 gates 1 flop; XOR pass
 release_1_1,29142f9,signoff,0.157,0,0.090,,0,5689602,make signoff SIGNOFF_FLAGS=--record on a clean clone in 86 min: SIGNOFF PASS akikiki_cmd (29 passed) and akikiki_cmd_a1 (30 passed); exit 0: make checks (clock levels gate 0.703 trunk 1.550 leaf 1.141 ns at ss; clk_core 2.621-3.044 skew 0.423) checks_a1 (30 gates 1 flop) and XOR pass; make views PINS PASS on both; power 224.0 mW; IR 0.197%
+mend_skew_budget,8649937,5_3_route_repair,-0.214,-3.5,0.100,28024 tracks over at global route,0,,reset-domain mend with 0.25 ns of skew budget between the clock pins: 1459 hold buffers at global route (595 in release 1.1); routed -1.418 ns before repair; 21 pins at limits; spare landing lost at 5_4; budget taken out
+mend_first,07b9fcb,signoff,0.304,0,0.081,,,,mend without the budget: electrical fail 4 pins 0.794 ns (repair buffer chain of MODE1 rdata0[31]); clock leaf 1.294 ns at ss (sequencer tap 321 loads over 424 um); A1 saturation stage stopped on phase gates in OR terms
+mend_closure,fe821b5,signoff,0.298,0,0.085,,,,slew closure after the routed repair (6 drivers), sequencer tap split (161 and 160 loads), out_of_range driver o21ai_2, A1 stage reads the select from AND-term bits: A0 and A1 electrical and slack pass; checks_a1 29 gates 1 flop, equivalence three parts exit 0; clock leaf 1.203 ns at ss (3 ps over)
+mend_signoff,fe821b5,signoff,0.298,0,0.085,,0,5689602,make signoff SIGNOFF_FLAGS=--record on a clean clone: SIGNOFF PASS akikiki_cmd (29 passed) and akikiki_cmd_a1 (30 passed); power 224.9 mW; IR 0.184%; clock check leaf 1.203 ns at ss (3 ps over); cross-domain holds +0.239 and +0.208 ns at ff

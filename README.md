@@ -11,52 +11,64 @@ A0 through spare cells: cleaned phases saturate, and a sticky flag reports tone-
 
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
-*Revision A0 as routed in release 1.1's run at 29142f9 (`make picture`).*
+*Revision A0 as routed in the sign-off run at fe821b5 (`make picture`).*
 
-**Status: release 1.1 is signed off, at commit 29142f9.** Its run, one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of that commit, built the same design on the 55%
-outline, 2,921.46 x 1,947.52 um (5.690 mm2, the specification's die area goal), gave SIGNOFF PASS
-for A0 (29 items) and for A1 (30 items), and ended with exit 0: the project's checks of both
-revisions, the clock check's level rows included, and the A0-to-A1 XOR pass (runs/release_1_1.rst).
-Release 1.1 was first signed off at 339bbcc with the clock level rows at ss open; since then the
-clock trunk drives clock-buffer taps from its strip nodes and balances the taps within each
-level's budget, and A1's status bit segments keep twice the spacing (runs/clock_buffer_taps.rst).
-`signoff/pending` has no row.
+**Status: sign-off gives SIGNOFF PASS for A0 and A1 at commit fe821b5; one project check is open
+by 3 ps.** That commit holds the register file's reset-domain mend (below). One `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of it rebuilt the design on the 55% outline,
+2,921.46 x 1,947.52 um (5.690 mm2, the specification's die area goal), and gave SIGNOFF PASS for
+A0 (29 items) and for A1 (30 items). On the same layouts (equal DEFs, in the working build) A1's
+checks and the A0-to-A1 XOR pass, and `make checks` passes but for the clock check's leaf level
+row at ss, 1.203 ns against the plan's budget of 1.2 ns, which `signoff/pending` lists; so `make
+signoff` ends with exit 1 (runs/reset_domain_mend.rst).
 
-Release 1.0 (commit 8aaee6e) signed off both revisions on the outline frozen with sixteen lanes,
-3,112.82 x 2,075.36 um, and stays buildable from that commit (`git checkout 8aaee6e`, then
-`make signoff`; runs/release_1_0.rst). Figures below come from release 1.1's run at 29142f9 unless
-another run is named; the commits after it change the documents and records only.
+Release 1.1 (commit 29142f9) is the design before the mend on the same outline, signed off in
+full (runs/release_1_1.rst), and release 1.0 (commit 8aaee6e) the same design on the outline
+frozen with sixteen lanes (runs/release_1_0.rst); each stays buildable from its commit (`git
+checkout`, then `make signoff`). Figures below come from the run at fe821b5 unless another run
+is named; the commits after it change documents, records and the `make cross_domain` target only.
 
 ## Targets and results
 
 | target | specification | A0 measured | A1 measured | status |
 |---|---|---|---|---|
-| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.157 ns in func (an estimate: the worst path ends at MODE0's addr0 pin, and the SRAMs have typical views only), +18.161 ns in shift | +0.155 ns in func | met |
-| hold | slack >= 0 with 50 ps uncertainty | +0.090 ns at ff | +0.090 ns at ff | met |
-| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew at most 0.5 ns | port registers within 0.237 ns of the mean 2.759 ns at ss (s_axi_aclk within 0.078 ns of 2.547 ns) | within 0.238 ns of 2.760 ns | met |
-| clk_core insertion delay | at most 4.0 ns at every corner | 2.621 to 3.044 ns at ss, 1.493 to 1.695 ns typical, 1.008 to 1.135 ns fast (`make check_clock_tree`) | A0's tree | met |
-| clk_core skew | at most 0.6 ns | 0.423 ns at ss, 0.202 ns typical, 0.127 ns fast | A0's tree | met |
-| clock tree levels (plan) | gate 0.8, trunk 1.6, leaf 1.2 ns at ss | gate 0.703, trunk 1.550, leaf 1.141 ns at ss; every level met at tt and ff | A0's tree | met |
-| s_axi_aclk | matched to clk_core | 2.645 to 2.752 ns at ss | A0's tree | met |
-| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; worst signal slew 0.619 ns at ss (an SRAM address pin, an estimate from the SRAMs' typical views); clock pin slew 79.2 ps at tt; worst clock-net slew 0.537 ns at ss | 0 misses; worst 0.619 ns at ss | met |
-| starting utilization | 55% | 55.8% of the free area (`make check_floorplan`), since the die area goal binds; 55% would take about 5.73 mm2 | same | met within the check's one point |
+| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.298 ns in func (an estimate: the worst path ends at an SRAM pin, and the SRAMs have typical views only), +16.517 (recovery +11.597 ns) ns in shift | +0.298 ns in func | met |
+| hold | slack >= 0 with 50 ps uncertainty | +0.085 ns at ff | +0.085 ns at ff | met |
+| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew at most 0.5 ns | port registers within 0.223 ns of the mean 2.816 ns at ss (s_axi_aclk within 0.072 ns of 2.870 ns) | within 0.223 ns of 2.817 ns (s_axi_aclk within 0.069 ns of 2.872 ns) | met |
+| clk_core insertion delay | at most 4.0 ns at every corner | 2.717 to 3.222 ns at ss, 1.525 to 1.795 ns typical, 1.026 to 1.213 ns fast (`make check_clock_tree`) | A0's tree | met |
+| clk_core skew | at most 0.6 ns | 0.505 ns at ss, 0.270 ns typical, 0.187 ns fast | A0's tree | met |
+| clock tree levels (plan) | gate 0.8, trunk 1.6, leaf 1.2 ns at ss | gate 0.699, trunk 1.554, leaf 1.203 ns at ss; every level met at tt and ff | A0's tree | leaf 3 ps over at ss, listed in `signoff/pending` |
+| s_axi_aclk | matched to clk_core | 2.977 to 3.085 ns at ss | A0's tree | met |
+| skew between the two clock pins | the crossings are single-cycle paths | s_axi_aclk at most 0.239 ns late and 0.208 ns early against clk_core (`make cross_domain`, doc/integration.rst) | 0.239 ns late and 0.209 ns early | stated for the chip |
+| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; worst signal slew 0.561 ns at ss (an SRAM address pin, an estimate from the SRAMs' typical views); clock pin slew 77.1 ps at tt; worst clock-net slew 0.548 ns at ss | 0 misses | met |
+| starting utilization | 55% | 55.9% of the free area (`make check_floorplan`), since the die area goal binds; 55% would take about 5.73 mm2 | same | met within the check's one point |
 | outline | 3:2, under 7 mm2, die_area_um2 at most 5,690,000 | 2,921.46 x 1,947.52 um, 5.690 mm2 | same | met |
-| middle-row crossings | each opening within half of its vertical tracks | 582 nets against 813, 11 to 132 an opening against 135 to 138 (`make check_floorplan`) | | met |
-| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.197% on VGND and 0.153% on VPWR at 224.0 mW, an estimate since the SRAM models are typical only | 0.197%, 224.1 mW | met |
-| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.81% of the final cells (2,616 gates, 83 flops, 256 ties), every cell within both distances (`make check_spares`) | 2,586 gates and 82 flops left | met |
-| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 3.669 ns into the output entries' phase bits, 5.690 ns through the out-of-range flag, 4.264 ns through event_mismatch (`make check_spares`) | | met |
-| scan_en tree | depth and latest scan-enable arrival of the specification (6 levels, 19.7 ns) | 6 levels, 17.380 ns at ss in shift, 17,963 pins behind 721 repeaters (`make check_scan_enable`) | A0's tree | met |
+| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.184% on VGND and 0.153% on VPWR at 224.9 mW, an estimate since the SRAM models are typical only | 0.184% and 0.153%, 224.9 mW | met |
+| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.80% of the final cells (2,616 gates, 83 flops, 256 ties), every cell within both distances (`make check_spares`) | 2,587 gates and 82 flops left | met |
+| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 3.758 ns into the output entries' phase bits, 5.152 ns through the out-of-range flag, 6.796 ns through event_mismatch (`make check_spares`) | | met |
+| scan_en tree | depth and latest scan-enable arrival of the specification (6 levels, 19.7 ns) | 6 levels, 17.456 ns at ss in shift, 18,028 pins behind 724 repeaters (`make check_scan_enable`) | A0's tree | met |
 | frame throughput | `bench_frame_cycles` at most 8,192 | 6,570 | A1's RTL passes the same eleven runs | met |
 | first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 | 16 | met, no margin |
-| size | about 90,000 cells, the four-lane count replacing it | 86,872 synthesized cells at `LANES = 4` | 30 gates and 1 flop taken from the spares | met |
+| size | about 90,000 cells, the four-lane count replacing it | 87,922 synthesized cells at `LANES = 4` | 29 gates and 1 flop taken from the spares | met |
 | routing, antennas, DRC, LVS | no violation | 0 router violations; antennas, DRC and LVS clean | as A0; frozen clean through li1 | met |
-| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1, A0's targets | | 30 gates and 1 flop (`make check_a1_spares`), the limit in full, every other net keeps its wires (`make check_a1_nets`), equivalence decided in three parts (`make check_equiv_a1`, exit 0 each), XOR through li1 empty (`make xor`) | met |
+| revision A1 | at most 30 spare gates, equivalent, XOR empty through li1, A0's targets | | 29 gates and 1 flop (`make check_a1_spares`), every other net keeps its wires (`make check_a1_nets`), equivalence decided in three parts (`make check_equiv_a1`, exit 0 each), XOR through li1 empty (`make xor`) | met |
 
 ## What is closed and what is open
 
 Closed:
 
+- The register file's reset-domain mend (runs/reset_domain_mend.rst). A register on a clocked
+  reset no longer takes a decision or data straight from registers that an asynchronous reset
+  clears between edges: the write channel's holding flags take the clocked reset and the write
+  decision passes one more register before it loads settings, the clear or the response, and
+  the status registers take every unit input through two registers. A bus reset in a write's
+  last cycle leaves each setting old, written or reset, never a mix, and a cut CLEAR clears its
+  own counter or nothing. The reset window test (`make check_reset_window`, in `make test`)
+  asserts each reset inside every capture window of a write, a CLEAR and a core read, on flops
+  that take X there; it fails on release 1.1's register file and on two broken copies.
+- The skew allowed between the two clock pins, from the slacks of the paths between the clocks
+  on sign-off's parasitics (`make cross_domain`), is in the integration notes, with the warning
+  that the timing views leave those paths out.
 - The 55% outline (doc/plan.rst, Floorplan): the middle row turned MX in the order VARMEAN,
   MODE0 to MODE2, FRAME, with six equal openings, ingest and the projection at the ends of the
   strip north of it, the crossing list by unit from the RTL (`make crossing_list`, 497 nets
@@ -67,52 +79,51 @@ Closed:
 - The floorplan check counts the crossings through each opening against that opening's capacity
   on the crossing stage's layout, and fails on a bad input that moves one channel's buffers into
   the next (`make check_floorplan_crossings_bad_input`).
-- The specification, interface, integration notes (with release 1.1's figures) and verification
-  records; the four-lane RTL in two lane clusters, the reference model, its cases and the
-  top-level testbench: eleven runs pass in the simulator and in sign-off; coverage 99.8% of lines and 99.0% of branches;
-  mutants 29 of 30 over all modules and 16 of 20 in control logic.
+- The specification, interface, integration notes (with the figures of the run at fe821b5) and
+  verification records; the four-lane RTL in two lane clusters, the reference model, its cases
+  and the top-level testbench: eleven runs pass in the simulator and in sign-off; coverage
+  99.8% of lines and 99.0% of branches; mutants 29 of 30 over all modules and 16 of 20 in control logic.
 - The five surviving mutants (19, 90, 95, 97, 108) change no port. Each has a bench assertion of
   the invariant its reason rests on, seen to fail on a copy with that mutant (`make
   bench_invariants_bad_input`), and a unit proof (`make mutant_proofs`) (doc/verification.rst).
-- Revision A1 routed on the new A0 with metal only, after three route fixes that the new layout
-  called for (runs/outline_55_rearranged.rst); its equivalence decides in three parts. Its
-  status bit leaves the flag through a spare inverter and five more repeat it along its 1.6 mm
-  way round the north row's first macro, and the saturation select is one and2 beside the
-  out-of-range flag's driver (runs/release_1_1_closure.rst).
-- Sign-off: release 1.1's run at 29142f9 gave SIGNOFF PASS for A0 and A1 and passed every
-  project check and the XOR (runs/release_1_1.rst); the earlier run at 339bbcc did the same but
-  for the clock level rows.
-- The clock tree meets the plan's level budgets at ss (gate 0.703, trunk 1.550, leaf 1.141 ns
-  against 0.8, 1.6 and 1.2 ns): the strip nodes drive clock-buffer taps, the leaf trees start from
-  a small inverter, the trunk wires take three times the spacing, and the tap balance keeps each
-  level within its budget (doc/plan.rst, Trunk of buffer taps; runs/clock_buffer_taps.rst).
-  The merged mcon of its first run (DRC ct.1_b at an sdfstp_1 SET_B pin, where the kit's LEF
-  leaves out one of the cell's mcon vias) is gone: the final stage keeps a router's mcon via
-  inside a pin drawn on met1 as met1 only.
+- Revision A1 routed on the new A0 with metal only; its equivalence decides in three parts. Its
+  saturation stage reads the phase select from the bits whose phase gate has an AND term, since
+  synthesis takes some bits into OR terms through an inverter, and the flow gives the
+  out-of-range flag's driver a drive of 2 for the select's and2. Its status bit leaves the flag
+  through a spare inverter and five more repeat it along its way round the north row's first
+  macro.
+- The flow's last slew misses after the routed repair are mended by the next larger driver, and
+  a large tap spread wider than the tap pitch is split like one over the load limit
+  (runs/reset_domain_mend.rst).
 - Hand-off: `make views` writes both revisions' views and its pin check passes on both (204
   signal and 2 supply pins); the spare maps come from `make spare_map` and `make spare_map_a1`.
-- CI: `make test` on a clean clone of 29142f9 with an empty HOME passed in 12.5 minutes, beside
-  that commit's release run.
+- CI: `make test` on a clean clone of 342c62a with an empty HOME passed in 26 minutes, while the
+  sign-off run at fe821b5 shared the machine.
 
-Open (no check fails and `signoff/pending` has no row; these are weaknesses and limits):
+Open:
 
-- The clock levels keep little room at ss: 0.05 ns under the trunk budget and 0.059 ns under the
-  leaf budget. Of fifteen trial arrangements of the tree, the released one is the only one seen
-  to pass every level row and sign-off's electrical item together; six were not read at the
-  electrical item (runs/clock_buffer_taps.rst).
-- The scan enable tree's section inputs in strip 1 lie near the slew limit at ss (0.678 ns on the
-  layout of 339bbcc), and five trial layouts of the clock tree pushed some of them, or a
-  repair net, over 0.75 ns. The released layout passes; a change of the tree or the placement
-  can bring it back.
-- Revision A1 takes all 30 spare gates that the requirements allow, and the status bit's segment
-  through the north row's opening runs about 480 um between the spares at its mouths; it passes
-  with twice the spacing, but a further metal-only change has no gates left without a new budget
-  or spares inside the opening (an A0 change).
-- Starting utilization reads 55.8%, not 55%, since the locked die area goal binds (55% would take
+- The clock check's leaf level reads 1.203 ns at ss against the plan's 1.2 ns, under a projection
+  tap whose leaf tree the tree builder balanced with a chain of one-load stages; `signoff/pending`
+  lists it, and `make signoff` fails on it. Insertion and skew meet the specification at every
+  corner, and the trunk level keeps only 0.046 ns under its budget.
+- s_axi_aclk may reach its pin at most 0.239 ns late and 0.208 ns early against clk_core; the
+  chip must hold its two clock branches within that or time the block flat.
+- The scan enable tree's section inputs in strip 1 lie near the slew limit at ss on earlier
+  layouts, and trial layouts of the clock tree pushed some of them over 0.75 ns; this layout
+  passes, but a change of the tree or the placement can bring it back.
+- Revision A1 takes 29 of the 30 spare gates that the requirements allow; a further metal-only
+  change has one gate left without a new budget.
+- A new synthesis of the RTL lays out anew: the drafts of the mend moved the clock leaf level,
+  slew on repair buffers and A1's phase gates, each mended above (runs/reset_domain_mend.rst).
+- Starting utilization reads 55.9%, not 55%, since the locked die area goal binds (55% would take
   about 5.73 mm2); the floorplan check accepts one point over, so this has no pending row.
 - Sign-off's mutant check still counts the five survivors above, and the unit proofs' two
   assumptions (the reset length and the frame schedule) are checked in the bench, not proved for
   the whole design.
+- The locked bench's back-pressure run meets one of its coverage cases (m_clean_tready high for
+  one cycle with one word held) only once in 141,931 cycles, by the timing of its ready pattern;
+  drafts of the mend that answered writes two or three bus cycles later lost it
+  (runs/reset_domain_mend.rst).
 - The flow's own antenna check does not read SRAM input pins as sign-off does; the SRAM input
   nets are kept off met4 to avoid it (runs/sram_input_antennas.rst).
 - The locked tests/cases/README.rst still describes the removed rtl-check case.
@@ -128,14 +139,15 @@ them and which tool runs each step). `build/` is the only output folder.
 
 | command | what it does | time on 15 cores |
 |---|---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): the model's self-check, sign-off's lock, design, bench, coverage and mutants, the flow through detailed routing with the floorplan check, the early sign-off on the placed design, the routed check, the final stage and the equivalence proof of the routed netlist | about 15 minutes |
+| `make test` | the landing checks that CI runs (`.ci/run`): the model's self-check, the register file's reset window test, sign-off's lock, design, bench, coverage and mutants, the flow through detailed routing with the floorplan check, the early sign-off on the placed design, the routed check, the final stage and the equivalence proof of the routed netlist | about 15 minutes |
 | `make signoff` | rebuilds A0 to GDS and A1 from it, runs the whole sign-off of each, then the project's checks of both (`make checks`, `make checks_a1`) and the A0-to-A1 XOR; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` | about 100 minutes |
 | `make crossing_list` | the middle row's crossing list by unit from the RTL's top level, for the specification | under a minute |
 | `make checks` | clock insertion, skew and levels at every corner and mode, spare rules and the A1 provisions, scan shift through all 16 chains, the scan_en tree's depth and latest arrival, the four-state reset check, equivalence | about 10 minutes |
 | `make place`, `route`, `final` | the flow to a stage; each stage restarts only when its inputs' content changes | about 10 minutes to `final` |
 | `make a1`, `checks_a1`, `xor` | revision A1 on A0's final database (the saturation and tone-gap stages, the route of the changed nets, the GDS, in `build/a1`); the spare gates and flops that A1 takes against the limit of 30 gates, the nets that keep A0's wires, and A1's equivalence in three parts; A1's GDS against A0's, equal through li1 | about 2, 1 and 4 minutes |
 | `make views`, `spare_map`, `spare_map_a1` | the hand-off views of both revisions (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supplies, SDC of each mode) with their pin check, and the spare maps, under `build/views` (doc/integration.rst) | about 3 minutes |
-| `make unit`, `bench_a0`, `bench_a1`, `mutant_proofs` | the unit benches, the top-level bench in the simulator on each revision's RTL with the bench invariants bound in (`make a1_rtl` patches A1's copy into `build/a1`), and the unit proofs of the five surviving mutants | about 15, 2 and 7 minutes |
+| `make cross_domain` | worst setup and hold slack of the paths between clk_core and s_axi_aclk, both ways, at ss and ff, on each revision's sign-off parasitics (after `make signoff`) | about 2 minutes |
+| `make unit`, `bench_a0`, `bench_a1`, `mutant_proofs` | the unit benches (the reset window test among them), the top-level bench in the simulator on each revision's RTL with the bench invariants bound in (`make a1_rtl` patches A1's copy into `build/a1`), and the unit proofs of the five surviving mutants | about 15, 2 and 7 minutes |
 | `make differential`, `bench_gates_synth`, `bench_gates_final` | the RTL against the flat four-lane RTL of 6f33c6e on every case, and the top-level bench on the synthesized and routed netlists | about 1 and 20 minutes |
 
 Release 1.1's run at commit 29142f9 gave the figures of this page and signed off both revisions
