@@ -10,3 +10,9 @@ if {$index >= 0} {
 
 # Sharper edges at the registers for the typical corner's 150 ps clock pin limit
 lappend cts_options -max_sink_slew 0.14
+
+# Clusters by place alone: with the data paths read, the tree builder grouped the registers of three
+# taps by their timing into clusters spread across the tap, whose trees took two levels more than
+# the rest (0.28 ns more at the slow corner) and put the leaf level over its budget. The taps are
+# balanced against each other by the flow, and no skew is spent on timing below them.
+lappend cts_options -no_timing
