@@ -1321,7 +1321,11 @@ it (*Clock trunk of buffer taps on the 55% outline*):
   choice of a clkinv_16 root (55 fF with its wire, against 16 fF at the
   neighbouring taps) cost a far tap 0.05 ns. Leaf clusters of 24 loads span up
   to 150 um: at 100 um a tap of 145 scattered loads (spare flops, register
-  file) took six levels and 1.31 ns.
+  file) took six levels and 1.31 ns. The clusters are drawn by place alone,
+  without the data paths: drawn by timing, the registers of three taps fell
+  into clusters spread across their taps, whose trees took seven levels in
+  place of five (1.10 to 1.16 ns against 0.88 to 0.98 ns on placement
+  estimates), and one leaf level routed at 1.203 ns against its budget.
 - The tap balance puts its cells ahead of a tap only while that tap's trunk
   stays within the trunk budget less 0.2 ns on the global routes' estimates,
   and less 0.03 ns on the routed wires, where each of its cells counts at

@@ -47,14 +47,14 @@ if {$clock_trunk} {
 # Bus clock latency
 # The s_axi_aclk tree is short, so a chain of delay cells at its root brings its registers to
 # the mean latency of clk_core's at the slow corner, and the crossings between the two clocks
-# see no skew.
+# see no skew. The chain stands beside the tree's root, not at the pin: the leaf trees' root lay
+# 300 um from the pin, and a delay cell at the pin left 0.746 ns of slew at the root at ss.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set core_latency [mean_clock_arrival clk_core slow]
 set bus_port [[block] findBTerm s_axi_aclk]
-set port_box [[lindex [$bus_port getBPins] 0] getBBox]
-set chain_x [microns [$port_box xMin]]
-set chain_y [expr {[microns [$port_box yMin]] - 20.0}]
+lassign [bus_clock_chain_place] chain_x chain_y
+set chain_x [expr {$chain_x + 5.0}]
 
 # A cell is added while the gap is over half of what the last cell added.
 set stage 0

@@ -97,6 +97,19 @@ proc spare_kind {inst} {
     return gate
 }
 
+# Place of the bus clock's delay cells: beside the cell that the s_axi_aclk pin drives, the root
+# of its tree or the head of the chain, so that each delay cell drives a short wire and the pin
+# itself drives the way from the pin to the root, as the tree builder planned it.
+proc bus_clock_chain_place {} {
+    set net [[[block] findBTerm s_axi_aclk] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [inst_centre [$iterm getInst]]
+        }
+    }
+    error "s_axi_aclk drives no cell"
+}
+
 proc inst_centre {inst} {
     set box [$inst getBBox]
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]

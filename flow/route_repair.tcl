@@ -122,9 +122,7 @@ set cells [expr {int(($core_latency - $bus_latency) / $clock_delay_step)}]
 puts [format "Bus clock: mean latency %.3f ns against %.3f ns, %d delay cells to add" $bus_latency $core_latency [expr {max($cells, 0)}]]
 if {$cells > 0} {
     set bus_port [[block] findBTerm s_axi_aclk]
-    set port_box [[lindex [$bus_port getBPins] 0] getBBox]
-    set chain_x [microns [$port_box xMin]]
-    set chain_y [expr {[microns [$port_box yMin]] - 20.0}]
+    lassign [bus_clock_chain_place] chain_x chain_y
     global_route -start_incremental
     for {set stage 1} {$stage <= $cells} {incr stage} {
         insert_buffer -buffer_cell $clock_delay_cell -net [[$bus_port getNet] getName] \
@@ -153,15 +151,32 @@ runner_hook routed_repair
 # the slew limit at the slow corner: on the layout of the register file's reset-domain mend a
 # buf_2 at the end of a chain of repair buffers drove three loads over 290 um at 0.79 ns. Each
 # driver of a load within a tenth of the limit takes the next larger cell of its kind, and only
-# the resized cells move. Other drivers are listed and left to sign-off.
+# the resized cells move. Where the driver is already the largest of its kind, a load pin more
+# than the split distance away gets a buffer halfway along: with the leaf
+# trees clustered by place, a clkinv_16 left a scan input 480 um away at 0.78 ns, its wire's
+# resistance alone. Other drivers are listed and left to sign-off.
+# The next larger cell is the same function at the next drive strength that the library has and
+# the flow may use. The scan flops count as usable: synthesis is kept from them only so that the
+# scan swap makes them. Delay cells keep their size, since a larger one is faster and holds less.
+set drives {}
+foreach lib_cell [get_lib_cells sky130_fd_sc_hd__*] {
+    set cell [get_name $lib_cell]
+    if {[regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} $cell -> function drive] && ![string match *dly* $function] &&
+            ([lsearch -glob $dont_use $cell] < 0 || [regexp {^sky130_fd_sc_hd__sdf[rx]tp$} $function])} {
+        dict set drives $function $drive 1
+    }
+}
 set larger_cells {}
-foreach family {buf clkbuf inv clkinv} sizes {{1 2 4 6 8 12 16} {1 2 4 8 16} {1 2 4 6 8 12 16} {1 2 4 8 16}} {
+dict for {function sizes} $drives {
+    set sizes [lsort -integer [dict keys $sizes]]
     foreach size [lrange $sizes 0 end-1] next [lrange $sizes 1 end] {
-        dict set larger_cells sky130_fd_sc_hd__${family}_$size sky130_fd_sc_hd__${family}_$next
+        dict set larger_cells ${function}_$size ${function}_$next
     }
 }
 set slew_limit 0.75
 set slew_aim [expr {0.9 * $slew_limit}]
+set slew_split_cell sky130_fd_sc_hd__buf_8
+set slew_split_distance 100.0
 
 # Revision A1 takes its saturation select from an and2 spare beside the out-of-range flag's
 # driver, which can lie 100 um away. A driver of drive 1 left that net at 0.84 ns of slew at ss
@@ -196,28 +211,41 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         foreach driver [$net getITerms] {
             if {[$driver isOutputSignal]} {
-                dict set drivers [[$driver getInst] getName] $pin
+                dict lappend drivers [[$driver getInst] getName] $iterm
             }
         }
     }
     set resized {}
+    set splits {}
     dict for {name cell} $a1_select_drivers {
         lappend resized [list [[block] findInst $name] $cell]
         puts "Slew: $name drives u_project.out_of_range for revision A1's select, takes $cell"
         dict unset drivers $name
     }
     set a1_select_drivers {}
-    dict for {name pin} $drivers {
+    dict for {name iterms} $drivers {
         set inst [[block] findInst $name]
         set master [[$inst getMaster] getName]
+        set pins [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
         if {[dict exists $larger_cells $master] && ![$inst isDoNotTouch]} {
             lappend resized [list $inst [dict get $larger_cells $master]]
-            puts "Slew: $name ($master) drives $pin over [format %.3f $slew_aim] ns, takes [dict get $larger_cells $master]"
-        } else {
-            puts "Slew: $name ($master) drives $pin over [format %.3f $slew_aim] ns and is left as it is"
+            puts "Slew: $name ($master) drives [join $pins] over [format %.3f $slew_aim] ns, takes [dict get $larger_cells $master]"
+            continue
+        }
+        lassign [inst_centre $inst] driver_x driver_y
+        foreach iterm $iterms pin $pins {
+            lassign [inst_centre [$iterm getInst]] load_x load_y
+            set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+            if {[$iterm isInputSignal] && ![$inst isDoNotTouch] && ![[$iterm getNet] isDoNotTouch] && $distance > $slew_split_distance} {
+                lappend splits [list $pin $iterm [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+                puts [format "Slew: %s (%s) drives %s over %.3f ns, %.0f um away, which takes a %s halfway" \
+                    $name $master $pin $slew_aim $distance $slew_split_cell]
+            } else {
+                puts "Slew: $name ($master) drives $pin over [format %.3f $slew_aim] ns and is left as it is"
+            }
         }
     }
-    if {![llength $resized]} {
+    if {![llength $resized] && ![llength $splits]} {
         break
     }
     global_route -start_incremental
@@ -239,6 +267,21 @@ for {set round 1} {$round <= 3} {incr round} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
+    }
+    foreach entry $splits {
+        lassign $entry pin iterm x y
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set buffer [insert_buffer -buffer_cell $slew_split_cell -load_pins [get_pins $pin] -location [list $x $y] \
+            -buffer_name slew_split -net_name slew_split_net]
+        if {[catch {$buffer getName} buffer_name]} {
+            set buffer_name [get_full_name $buffer]
+        }
+        set buffer_inst [[block] findInst $buffer_name]
+        $buffer_inst setPlacementStatus PLACED
+        dict set statuses [$buffer_inst getName] PLACED
     }
     set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
     detailed_placement

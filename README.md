@@ -26,7 +26,10 @@ Release 1.1 (commit 29142f9) is the design before the mend on the same outline, 
 full (runs/release_1_1.rst), and release 1.0 (commit 8aaee6e) the same design on the outline
 frozen with sixteen lanes (runs/release_1_0.rst); each stays buildable from its commit (`git
 checkout`, then `make signoff`). Figures below come from the run at fe821b5 unless another run
-is named; the commits after it change documents, records and the `make cross_domain` target only.
+is named; the commits after it up to 155b717 change documents, records and the `make cross_domain`
+target only. The commits after 155b717 change the clock tree's leaf clusters, the flow's slew
+closure and the place of the bus clock's delay cells (runs/leaf_clusters.rst); the figures on
+this page are not of their layout yet.
 
 ## Targets and results
 
