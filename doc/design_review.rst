@@ -873,8 +873,9 @@ reserves. The rows below give what fails.
      - serious
      - The inverter trunk is built on the final order, and s_axi_aclk's
        routed delay cells are rounded down, since one cell takes more than
-       the 0.3 ns step on routed wires. The trunk and leaf rows at ss stay a
-       listed miss with their figures.
+       the 0.3 ns step on routed wires, and stand beside the bus tree's
+       root. The trunk is built of clock-buffer taps, and the leaf trees are
+       clustered by place alone, so that no tap's tree takes extra levels.
      - Run 12: clk_core 2.916 to 3.418 ns, skew 0.502 ns, s_axi_aclk 3.099 to
        3.198 ns, worst clock slew 0.566 ns, tt and ff levels pass; at ss the
        trunk level is 2.036 ns and the leaf 1.206 ns (``make
@@ -884,7 +885,10 @@ reserves. The rows below give what fails.
        1.141 ns at ss, every level row met. The run at fe821b5, the
        reset-domain mend laid out anew: clk_core 2.717 to 3.222 ns, skew
        0.505 ns, s_axi_aclk 2.977 to 3.085 ns, levels 0.699, 1.554 and
-       1.203 ns at ss, the leaf row 3 ps over (pending row clock_tree).
+       1.203 ns at ss, the leaf row 3 ps over. The run at 60a5a61, with the
+       leaf trees clustered by place (runs/leaf_clusters.rst): clk_core
+       2.589 to 3.013 ns, skew 0.425 ns, s_axi_aclk 2.827 to 2.890 ns,
+       levels 0.707, 1.553 and 1.036 ns at ss, every level row met.
    * - O2
      - The openings' capacities leave out the bank pins that face them: with
        the row turned MX each bank's west edge carries port 0's address, chip

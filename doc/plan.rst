@@ -975,8 +975,8 @@ via stacks   at every rail and strap crossing     below 0.5 mV
 
 The met5 term assumes the worst case, in which the chip feeds each strap only
 at its ends. At a 200 um pitch every macro is crossed by at least two straps
-of each net. The sign-off at fe821b5 measured 0.184% on VGND and 0.153% on
-VPWR at 224.9 mW, an estimate because the SRAMs have typical views only. The
+of each net. The sign-off at 60a5a61 measured 0.178% on VGND and 0.153% on
+VPWR at 220.7 mW, an estimate because the SRAMs have typical views only. The
 drop is dominated by the macro currents through met5.
 
 Clock tree
@@ -1854,9 +1854,9 @@ runs, the layout flow through routing, fill and GDS, revision A1's patches and
 its stages on A0's routed database, the hand-off views, the floorplan check,
 the early sign-off, the routed check and the project's own checks. The
 four-lane design with the register file's reset-domain mend is laid out on
-the 55% outline, and its sign-off run at commit fe821b5 gave SIGNOFF PASS for
-A0 and PASS for A1; of the project's checks only the clock check's leaf level row at
-ss is open, 3 ps over its budget. Release 1.1 (commit 29142f9) is the design
+the 55% outline with the leaf trees clustered by place, and ``make signoff`` at
+commit 60a5a61 gave SIGNOFF PASS for A0 and A1 and passed the project's checks
+of both and the A0-to-A1 XOR. Release 1.1 (commit 29142f9) is the design
 before the mend, signed off in full on the same outline.
 
 These figures come from runs. Every other figure in this document is derived
@@ -1865,9 +1865,9 @@ here.
 =====================  ==========================  =====================================================
 figure                 value                       run
 =====================  ==========================  =====================================================
-synthesized cells      87,935 at four lanes        synthesis in the sign-off run at fe821b5 (104,583 at eight, 130,888 at sixteen)
+synthesized cells      87,922 at four lanes        synthesis in the sign-off run at 60a5a61 (104,583 at eight, 130,888 at sixteen)
 die                    2,921.5 x 1,947.5 um        the 55% outline (*Outline figures*)
-spare cells            1.80% of the cell area      ``make check_spares`` on the layout of fe821b5
-frame_cycles           6,570                       workload run in the sign-off at fe821b5
+spare cells            1.81% of the cell area      ``make check_spares`` on the layout of 60a5a61
+frame_cycles           6,570                       workload run in the sign-off at 60a5a61
 clean_latency_cycles   16                          the same run
 =====================  ==========================  =====================================================

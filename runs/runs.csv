@@ -156,3 +156,8 @@ mend_skew_budget,8649937,5_3_route_repair,-0.214,-3.5,0.100,28024 tracks over at
 mend_first,07b9fcb,signoff,0.304,0,0.081,,,,mend without the budget: electrical fail 4 pins 0.794 ns (repair buffer chain of MODE1 rdata0[31]); clock leaf 1.294 ns at ss (sequencer tap 321 loads over 424 um); A1 saturation stage stopped on phase gates in OR terms
 mend_closure,fe821b5,signoff,0.298,0,0.085,,,,slew closure after the routed repair (6 drivers), sequencer tap split (161 and 160 loads), out_of_range driver o21ai_2, A1 stage reads the select from AND-term bits: A0 and A1 electrical and slack pass; checks_a1 29 gates 1 flop, equivalence three parts exit 0; clock leaf 1.203 ns at ss (3 ps over)
 mend_signoff,fe821b5,signoff,0.298,0,0.085,,0,5689602,make signoff SIGNOFF_FLAGS=--record on a clean clone: SIGNOFF PASS akikiki_cmd (29 passed) and akikiki_cmd_a1 (30 passed); power 224.9 mW; IR 0.184%; clock check leaf 1.203 ns at ss (3 ps over); cross-domain holds +0.239 and +0.208 ns at ff
+leaf_by_place,f34b2d3,5_1_global_route,-0.131,-0.308,0.083,,,,leaf trees clustered by place (-no_timing): leaf 1.122 ns trunk 1.789 ns at ss on global-route estimates (fe821b5: leaf 1.221 trunk 1.739 setup -0.408)
+leaf_by_place,f34b2d3,signoff,0.291,0,0.078,,,,signoff --only slack electrical: electrical fail 1 pin 0.780 ns (max_length117982/A behind a clkinv_16 504 um away); clock check pass leaf 1.038 trunk 1.543 gate 0.702 ns at ss; bus tree root slew 0.746 ns at ss
+leaf_split,60a5a61 draft,signoff,0.293,0,0.079,,,,slew closure splits wires whose driver can grow no further (3 splits): slack electrical antenna pass
+leaf_chain,60a5a61,signoff,0.297,0,0.093,,,,bus delay cells beside the bus tree root and the slew closure's next drive for every function (22 drivers in round 1): slack electrical antenna pass on A0 and A1; clock check pass leaf 1.036 trunk 1.553 gate 0.707 ns at ss; bus root 0.258 ns; checks_a1 29 gates 1 flop; XOR pass
+leaf_signoff,60a5a61,signoff,0.297,0,0.093,,0,5689602,make signoff SIGNOFF_FLAGS=--record on a clean clone: SIGNOFF PASS akikiki_cmd (29 passed) and akikiki_cmd_a1 (30 passed); make checks checks_a1 xor pass; exit 0 after 215 min; power 220.7 mW; IR 0.178%; clock leaf 1.036 trunk 1.553 gate 0.707 ns at ss; cross-domain holds +0.275 and +0.328 ns at ff

@@ -11,45 +11,41 @@ A0 through spare cells: cleaned phases saturate, and a sticky flag reports tone-
 
 ![Routed revision A0](runs/images/akikiki_cmd_routed.png)
 
-*Revision A0 as routed in the sign-off run at fe821b5 (`make picture`).*
+*Revision A0 as routed in the sign-off run at 60a5a61 (`make picture`).*
 
-**Status: sign-off gives SIGNOFF PASS for A0 and A1 at commit fe821b5; one project check is open
-by 3 ps.** That commit holds the register file's reset-domain mend (below). One `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of it rebuilt the design on the 55% outline,
-2,921.46 x 1,947.52 um (5.690 mm2, the specification's die area goal), and gave SIGNOFF PASS for
-A0 (29 items) and for A1 (30 items). On the same layouts (equal DEFs, in the working build) A1's
-checks and the A0-to-A1 XOR pass, and `make checks` passes but for the clock check's leaf level
-row at ss, 1.203 ns against the plan's budget of 1.2 ns, which `signoff/pending` lists; so `make
-signoff` ends with exit 1 (runs/reset_domain_mend.rst).
+**Status: signed off. `make signoff` from a clean checkout of commit 60a5a61 passes: SIGNOFF
+PASS for A0 and A1, the project's checks of both and the A0-to-A1 XOR.** That commit holds the
+register file's reset-domain mend (runs/reset_domain_mend.rst) and the flow's leaf trees
+clustered by place (runs/leaf_clusters.rst). One `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of it rebuilt the design on the 55% outline, 2,921.46 x 1,947.52 um (5.690 mm2,
+the specification's die area goal), gave SIGNOFF PASS for A0 (29 items) and for A1 (30 items),
+and ended with exit 0. `signoff/pending` is empty.
 
 Release 1.1 (commit 29142f9) is the design before the mend on the same outline, signed off in
 full (runs/release_1_1.rst), and release 1.0 (commit 8aaee6e) the same design on the outline
 frozen with sixteen lanes (runs/release_1_0.rst); each stays buildable from its commit (`git
-checkout`, then `make signoff`). Figures below come from the run at fe821b5 unless another run
-is named; the commits after it up to 155b717 change documents, records and the `make cross_domain`
-target only. The commits after 155b717 change the clock tree's leaf clusters, the flow's slew
-closure and the place of the bus clock's delay cells (runs/leaf_clusters.rst); the figures on
-this page are not of their layout yet.
+checkout`, then `make signoff`). Figures below come from the run at 60a5a61 unless another run
+is named; the commits after it change documents and records only.
 
 ## Targets and results
 
 | target | specification | A0 measured | A1 measured | status |
 |---|---|---|---|---|
-| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.298 ns in func (an estimate: the worst path ends at an SRAM pin, and the SRAMs have typical views only), +16.517 (recovery +11.597 ns) ns in shift | +0.298 ns in func | met |
-| hold | slack >= 0 with 50 ps uncertainty | +0.085 ns at ff | +0.085 ns at ff | met |
-| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew at most 0.5 ns | port registers within 0.223 ns of the mean 2.816 ns at ss (s_axi_aclk within 0.072 ns of 2.870 ns) | within 0.223 ns of 2.817 ns (s_axi_aclk within 0.069 ns of 2.872 ns) | met |
-| clk_core insertion delay | at most 4.0 ns at every corner | 2.717 to 3.222 ns at ss, 1.525 to 1.795 ns typical, 1.026 to 1.213 ns fast (`make check_clock_tree`) | A0's tree | met |
-| clk_core skew | at most 0.6 ns | 0.505 ns at ss, 0.270 ns typical, 0.187 ns fast | A0's tree | met |
-| clock tree levels (plan) | gate 0.8, trunk 1.6, leaf 1.2 ns at ss | gate 0.699, trunk 1.554, leaf 1.203 ns at ss; every level met at tt and ff | A0's tree | leaf 3 ps over at ss, listed in `signoff/pending` |
-| s_axi_aclk | matched to clk_core | 2.977 to 3.085 ns at ss | A0's tree | met |
-| skew between the two clock pins | the crossings are single-cycle paths | s_axi_aclk at most 0.239 ns late and 0.208 ns early against clk_core (`make cross_domain`, doc/integration.rst) | 0.239 ns late and 0.209 ns early | stated for the chip |
-| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; worst signal slew 0.561 ns at ss (an SRAM address pin, an estimate from the SRAMs' typical views); clock pin slew 77.1 ps at tt; worst clock-net slew 0.548 ns at ss | 0 misses | met |
+| clk_core 102.4 MHz at ss, 1.60 V, 100 C, setup | slack >= 0 with 0.30 ns uncertainty and 5% OCV | +0.297 ns in func (register to register, u_sequencer.shrink_flag to update_shift), +16.430 ns in shift (recovery +11.735 ns) | +0.297 ns in func | met |
+| hold | slack >= 0 with 50 ps uncertainty | +0.093 ns at ff | +0.093 ns at ff | met |
+| AXI4-Lite 8.8 ns, phase input 3.9 ns, output 5.0 ns | port budgets from the mean clock arrival, port skew at most 0.5 ns | port registers within 0.193 ns of the mean 2.686 ns at ss (s_axi_aclk within 0.038 ns of 2.717 ns) | within 0.190 ns of 2.686 ns (s_axi_aclk within 0.037 ns of 2.718 ns) | met |
+| clk_core insertion delay | at most 4.0 ns at every corner | 2.589 to 3.013 ns at ss, 1.439 to 1.707 ns typical, 0.968 to 1.161 ns fast (`make check_clock_tree`) | A0's tree | met |
+| clk_core skew | at most 0.6 ns | 0.425 ns at ss, 0.268 ns typical, 0.193 ns fast | A0's tree | met |
+| clock tree levels (plan) | gate 0.8, trunk 1.6, leaf 1.2 ns at ss | gate 0.707, trunk 1.553, leaf 1.036 ns at ss; every level met at every corner | A0's tree | met |
+| s_axi_aclk | matched to clk_core | 2.827 to 2.890 ns at ss | A0's tree | met |
+| skew between the two clock pins | the crossings are single-cycle paths | s_axi_aclk at most 0.275 ns late and 0.328 ns early against clk_core (`make cross_domain`, doc/integration.rst) | 0.275 ns late and 0.329 ns early | stated for the chip |
+| slew, capacitance | Liberty's and the SDC's limits, 150 ps at clock pins at tt | 0 misses at every corner; worst signal slew 0.585 ns at ss (an SRAM address pin, an estimate from the SRAMs' typical views); clock pin slew 78.0 ps at tt; worst clock-net slew 0.524 ns at ss | 0 misses | met |
 | starting utilization | 55% | 55.9% of the free area (`make check_floorplan`), since the die area goal binds; 55% would take about 5.73 mm2 | same | met within the check's one point |
 | outline | 3:2, under 7 mm2, die_area_um2 at most 5,690,000 | 2,921.46 x 1,947.52 um, 5.690 mm2 | same | met |
-| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.184% on VGND and 0.153% on VPWR at 224.9 mW, an estimate since the SRAM models are typical only | 0.184% and 0.153%, 224.9 mW | met |
-| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.80% of the final cells (2,616 gates, 83 flops, 256 ties), every cell within both distances (`make check_spares`) | 2,587 gates and 82 flops left | met |
-| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 3.758 ns into the output entries' phase bits, 5.152 ns through the out-of-range flag, 6.796 ns through event_mismatch (`make check_spares`) | | met |
-| scan_en tree | depth and latest scan-enable arrival of the specification (6 levels, 19.7 ns) | 6 levels, 17.456 ns at ss in shift, 18,028 pins behind 724 repeaters (`make check_scan_enable`) | A0's tree | met |
+| static IR drop | 3% per rail, 4 mW per 512x32 and 3 mW per 256x32 macro | 0.178% on VGND and 0.153% on VPWR at 220.7 mW, an estimate since the SRAM models are typical only | 0.178% and 0.153%, 220.8 mW | met |
+| spares | 1.5 to 2% of cell area, gate within 100 um, flop within 200 um | 1.81% of the final cells (2,616 gates, 83 flops, 256 ties), every cell within both distances (`make check_spares`) | 2,587 gates and 82 flops left | met |
+| A1 provisions | 3.0 ns setup slack at ss into the output data registers and at the flag's site | 3.813 ns into the output entries' phase bits, 4.921 ns through the out-of-range flag, 7.132 ns through event_mismatch (`make check_spares`) | | met |
+| scan_en tree | depth and latest scan-enable arrival of the specification (6 levels, 19.7 ns) | 6 levels, 17.395 ns at ss in shift, 18,028 pins behind 724 repeaters (`make check_scan_enable`) | A0's tree | met |
 | frame throughput | `bench_frame_cycles` at most 8,192 | 6,570 | A1's RTL passes the same eleven runs | met |
 | first cleaned phase | `bench_clean_latency_cycles` at most 16 | 16 | 16 | met, no margin |
 | size | about 90,000 cells, the four-lane count replacing it | 87,922 synthesized cells at `LANES = 4` | 29 gates and 1 flop taken from the spares | met |
@@ -82,7 +78,7 @@ Closed:
 - The floorplan check counts the crossings through each opening against that opening's capacity
   on the crossing stage's layout, and fails on a bad input that moves one channel's buffers into
   the next (`make check_floorplan_crossings_bad_input`).
-- The specification, interface, integration notes (with the figures of the run at fe821b5) and
+- The specification, interface, integration notes (with the figures of the run at 60a5a61) and
   verification records; the four-lane RTL in two lane clusters, the reference model, its cases
   and the top-level testbench: eleven runs pass in the simulator and in sign-off; coverage
   99.8% of lines and 99.0% of branches; mutants 29 of 30 over all modules and 16 of 20 in control logic.
@@ -95,29 +91,36 @@ Closed:
   out-of-range flag's driver a drive of 2 for the select's and2. Its status bit leaves the flag
   through a spare inverter and five more repeat it along its way round the north row's first
   macro.
-- The flow's last slew misses after the routed repair are mended by the next larger driver, and
-  a large tap spread wider than the tap pitch is split like one over the load limit
-  (runs/reset_domain_mend.rst).
+- The flow's last slew misses after the routed repair are mended by the same function at the
+  next drive strength, scan flops included, or, where the driver can grow no further, by a
+  buffer halfway to a load over 100 um away; a large tap spread wider than the tap pitch is
+  split like one over the load limit (runs/reset_domain_mend.rst, runs/leaf_clusters.rst).
+- The clock check's leaf level: the leaf trees under the taps are clustered by place alone, where
+  clusters drawn by timing had given three taps two more levels and one leaf level 1.203 ns
+  against 1.2 ns; it now reads 1.036 ns at ss. The bus clock's delay cells stand beside its
+  tree's root, so the worst slew on its nets is 0.258 ns at ss, not 0.746 ns
+  (runs/leaf_clusters.rst).
 - Hand-off: `make views` writes both revisions' views and its pin check passes on both (204
   signal and 2 supply pins); the spare maps come from `make spare_map` and `make spare_map_a1`.
-- CI: `make test` on a clean clone of 342c62a with an empty HOME passed in 26 minutes, while the
-  sign-off run at fe821b5 shared the machine.
+- CI: `make test` on a clean clone of 60a5a61 with an empty HOME passed in 31 minutes, while the
+  sign-off run of that commit shared the machine.
 
 Open:
 
-- The clock check's leaf level reads 1.203 ns at ss against the plan's 1.2 ns, under a projection
-  tap whose leaf tree the tree builder balanced with a chain of one-load stages; `signoff/pending`
-  lists it, and `make signoff` fails on it. Insertion and skew meet the specification at every
-  corner, and the trunk level keeps only 0.046 ns under its budget.
-- s_axi_aclk may reach its pin at most 0.239 ns late and 0.208 ns early against clk_core; the
+- The clock trunk level keeps only 0.047 ns under its 1.6 ns budget at ss (1.553 ns); a change
+  of the placement or the tree can push it over, as it did at global route (1.789 ns) before the
+  routed balance.
+- s_axi_aclk may reach its pin at most 0.275 ns late and 0.328 ns early against clk_core; the
   chip must hold its two clock branches within that or time the block flat.
 - The scan enable tree's section inputs in strip 1 lie near the slew limit at ss on earlier
   layouts, and trial layouts of the clock tree pushed some of them over 0.75 ns; this layout
   passes, but a change of the tree or the placement can bring it back.
 - Revision A1 takes 29 of the 30 spare gates that the requirements allow; a further metal-only
   change has one gate left without a new budget.
-- A new synthesis of the RTL lays out anew: the drafts of the mend moved the clock leaf level,
-  slew on repair buffers and A1's phase gates, each mended above (runs/reset_domain_mend.rst).
+- A new synthesis of the RTL, or a change of the tree, lays out anew: the drafts of the mend
+  moved the clock leaf level, slew on repair buffers and A1's phase gates, and the leaf trees by
+  place moved a scan wire's slew and the bus clock's root, each mended above
+  (runs/reset_domain_mend.rst, runs/leaf_clusters.rst).
 - Starting utilization reads 55.9%, not 55%, since the locked die area goal binds (55% would take
   about 5.73 mm2); the floorplan check accepts one point over, so this has no pending row.
 - Sign-off's mutant check still counts the five survivors above, and the unit proofs' two
@@ -142,8 +145,8 @@ them and which tool runs each step). `build/` is the only output folder.
 
 | command | what it does | time on 15 cores |
 |---|---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): the model's self-check, the register file's reset window test, sign-off's lock, design, bench, coverage and mutants, the flow through detailed routing with the floorplan check, the early sign-off on the placed design, the routed check, the final stage and the equivalence proof of the routed netlist | about 15 minutes |
-| `make signoff` | rebuilds A0 to GDS and A1 from it, runs the whole sign-off of each, then the project's checks of both (`make checks`, `make checks_a1`) and the A0-to-A1 XOR; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` | about 100 minutes |
+| `make test` | the landing checks that CI runs (`.ci/run`): the model's self-check, the register file's reset window test, sign-off's lock, design, bench, coverage and mutants, the flow through detailed routing with the floorplan check, the early sign-off on the placed design, the routed check, the final stage and the equivalence proof of the routed netlist | about 20 minutes |
+| `make signoff` | rebuilds A0 to GDS and A1 from it, runs the whole sign-off of each, then the project's checks of both (`make checks`, `make checks_a1`) and the A0-to-A1 XOR; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` | about 3.6 hours, each DRC item 80 to 87 minutes |
 | `make crossing_list` | the middle row's crossing list by unit from the RTL's top level, for the specification | under a minute |
 | `make checks` | clock insertion, skew and levels at every corner and mode, spare rules and the A1 provisions, scan shift through all 16 chains, the scan_en tree's depth and latest arrival, the four-state reset check, equivalence | about 10 minutes |
 | `make place`, `route`, `final` | the flow to a stage; each stage restarts only when its inputs' content changes | about 10 minutes to `final` |
