@@ -33,9 +33,11 @@ Diagnostic reads, with scratch scripts that are not part of the tree, on the sta
   1.159 to 1.163 ns again: the stage repeats exactly.
 * Tap 130217's tree built again alone, with the same options, took five levels and 0.875 to
   0.881 ns.
-* The flow's call with ``-no_tree_balance``, ``-may_skew 0``, ``-useful_skew 0`` or
-  ``-no_insertion_delay`` added: each left tap 130217 at seven levels and 1.163 ns.
-* The flow's call with ``-no_timing`` added: tap 130217 took four levels and 0.781 to 0.786 ns,
+* The flow's call with the tree builder's options against waiting for a later tree, against skew
+  on purpose (two of them, each set to zero) or against counting the sinks' insertion delays
+  added, one at a time: each left tap 130217 at seven levels and 1.163 ns.
+* The flow's call with the option that builds the tree without reading the data paths added
+  (tools/README.rst names it): tap 130217 took four levels and 0.781 to 0.786 ns,
   tap 130205 four levels and 0.790 ns, tap 130189 four levels and 0.824 ns. No tap net took
   more than six levels, and the latest was 0.981 ns (``clock_core_tap_net_130155``). The
   s_axi_aclk tree, built in the same call, took seven levels and 1.59 ns in place of nine and
@@ -49,8 +51,8 @@ each other by the flow, and each leaf tree has a skew bound of 0.1 ns.
 Change
 ------
 
-The leaf trees are built with ``-no_timing`` (the layout tool's leaf hook), so that their
-clusters are drawn by place alone. On the same placement the stage gave:
+The leaf trees are built without the data paths (the layout tool's leaf hook,
+tools/layout/cts_leaf_options.tcl), so that their clusters are drawn by place alone. On the same placement the stage gave:
 
 =====================================  ==============  ==============
 figure                                 fe821b5         with the change
