@@ -156,8 +156,9 @@ them and which tool runs each step). `build/` is the only output folder.
 | `make unit`, `bench_a0`, `bench_a1`, `mutant_proofs` | the unit benches (the reset window test among them), the top-level bench in the simulator on each revision's RTL with the bench invariants bound in (`make a1_rtl` patches A1's copy into `build/a1`), and the unit proofs of the five surviving mutants | about 15, 2 and 7 minutes |
 | `make differential`, `bench_gates_synth`, `bench_gates_final` | the RTL against the flat four-lane RTL of 6f33c6e on every case, and the top-level bench on the synthesized and routed netlists | about 1 and 20 minutes |
 
-Release 1.1's run at commit 29142f9 gave the figures of this page and signed off both revisions
-(runs/release_1_1.rst). Release 1.0 is commit 8aaee6e (runs/release_1_0.rst).
+The run at commit 60a5a61 gave the figures of this page and signed off both revisions
+(runs/leaf_clusters.rst). Release 1.1 is commit 29142f9 (runs/release_1_1.rst), and release 1.0
+commit 8aaee6e (runs/release_1_0.rst).
 
 The sign-off command `signoff` is part of the installation this project needs; its verdict is
 the project's sign-off, and only SIGNOFF PASS counts as signed off.
