@@ -1468,7 +1468,7 @@ the 55% outline), so the stage sizes the spares for the final area.
   the phase bits of output entry 0 (``entry_word0``), and one cluster and one
   flop beside ingest's tone-mismatch register.
 
-On the kept layout of the 55% outline that gives 1.80% of the final cell area
+On the released layout that gives 1.81% of the final cell area
 (2,616 gates, 83 flops and 256 ties, 22,090 um2), and every cell lies within
 100 um of a spare gate and 200 um of a spare flop (``make check_spares``). The
 stage writes the spare map (``reports/spares.txt`` in the run folder), which
@@ -1491,8 +1491,8 @@ A0 must leave at least 3.0 ns of setup slack at the slow corner into the
 phase bits of both output entries and at the flag's site. The entries'
 enables come from registers, so the paths that A1 lengthens, from the queue
 head through ``out_of_range`` and the phase field, are the ones that set
-that slack. The released layout leaves 3.758 ns into the entries' phase bits,
-5.152 ns through ``out_of_range`` and 6.796 ns at the flag's site
+that slack. The released layout leaves 3.813 ns into the entries' phase bits,
+4.921 ns through ``out_of_range`` and 7.132 ns at the flag's site
 (``make check_spares``).
 
 Revision A1
@@ -1795,7 +1795,7 @@ output registers to m_clean_tdata, m_clean_tvalid    3.535 ns         2.909 ns
 
 The 4.885 ns into the output entries stands against the 3.0 ns that
 revision A1 needs there. The layout's wires and clock tree take part of it,
-and the released layout leaves 3.758 ns (``make check_spares``).
+and the released layout leaves 3.813 ns (``make check_spares``).
 
 Known limitations
 =================

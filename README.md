@@ -132,7 +132,6 @@ Open:
   (runs/reset_domain_mend.rst).
 - The flow's own antenna check does not read SRAM input pins as sign-off does; the SRAM input
   nets are kept off met4 to avoid it (runs/sram_input_antennas.rst).
-- The locked tests/cases/README.rst still describes the removed rtl-check case.
 - Known limitations of the design (doc/plan.rst): the exponent starts at 0 after a core reset
   and steps only once a sweep; a common mode whose amplitude changes between the pairs of one
   pass tilts the modes; the residual floor is absolute; the input is held at each frame start
